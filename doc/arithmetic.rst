@@ -152,6 +152,9 @@ fill reciprocal RC_m of the sector give::
     r_k  = sat18(rnd(A'_k, R_SHIFT))
     chi2 = sum(k) r_k^2
 
+The product t * RC_m is formed at its full 36 bits and then negated in a
+wider word, so t = -131072 needs no special case.
+
 xhat is the filled coordinate. Since A'_k is exactly the row sum with
 x_n = xhat, the residuals and chi2 are those of a direct twelve-coordinate
 refit with xhat inserted, bit for bit. The model tests this on every filled

@@ -141,7 +141,7 @@ Bits       Field
 [55]       incomplete (end of event only)
 [63:56]    group count (end of event only)
 [67:64]    set count (fit slot only)
-[69:68]    constant slot (set in the fit domain)
+[69:68]    constant slot (set by the constant cache at dispatch)
 [71:70]    reserved, 0
 =========  ================================================================
 
@@ -281,4 +281,5 @@ the word address within a bank, sector * 128 + word.
 5.2 Registers
 -------------
 
-The register map is given in the specification.
+The register map, the quad-SPI commands and the status bits are given in
+Extension-and-Refit Stage: Registers and Tables, sections 2 to 4.

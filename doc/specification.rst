@@ -93,9 +93,9 @@ Input link, per port              120 M words/s           20 words (all on one  
 Port buffer read and scheduler    75 M rows/s             12.5 cycles            8 cycles              64 %
 Accumulator, 4 engines            300 M cycles/s          50 cycles per engine   40 cycles per stage   80 %
 Collector into the fit FIFO       75 M rows/s             12.5 cycles            10 cycles             80 %
-Fitter, 5 engines                 500 M cycles/s          83 cycles per engine   56 + 10 cycles        79 %
+Fitter, 5 engines                 500 M cycles/s          83 cycles per engine   56 cycles             67 %
 Fill, 2 units                     66.7 M fills/s          48 M fills/s           3 cycles per fill     72 %
-Parameter calculator, 2 units     13.3 M tracks/s         6 M tracks/s           15 cycles             45 %
+Parameter calculator, 2 units     10.5 M tracks/s         6 M tracks/s           19 cycles             57 %
 Constant broadcast                100 M beats/s           28 beats per seed      14 beats per group    7 %
 SDRAM (set reads)                 1.0 M sets/s            0.5 M groups/s         98 cycles per set     49 %
 Output link                       120 M words/s           20 words               12.4 words            62 %
@@ -103,7 +103,8 @@ Output link                       120 M words/s           20 words              
 
 The input link figure counts a 17-word seed (16 candidates) and a 4-word
 group header shared by 12 seeds. The fitter figure is eight sets of seven
-rows plus ten cycles to load the slot. The fill figure assumes every set of
+rows. The next seed's slot is loaded while the current seed is fitted, so
+the load adds no cycles. The fill figure assumes every set of
 every seed is a three-layer set. The output link figure counts a 12-word
 track record and a 5-word group header per 12 seeds.
 
