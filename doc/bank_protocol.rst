@@ -183,8 +183,9 @@ Group queue       sector, bank, stage (queued, action, slotted) and slot,
                   kept in arrival order
 Tags              sector, bank, state (invalid, fetching, valid)
 Slots             sector, bank, state (empty, filling, ready), user count
-Read register     sector, bank, target line and slot of the one outstanding
-                  set read
+Read queue        sector, bank, target line, owning slot (or none) and
+                  state (stale or not) of up to two outstanding set
+                  reads, oldest first
 Broadcast bus     target slot, beats left
 ================  ============================================================
 
@@ -195,16 +196,31 @@ when it still holds a ready set.
 5.2 Stages
 ----------
 
-In the lookup stage the oldest queued group reads the slot and tag tables.
-If a slot holds its (sector, bank), the group joins it. Otherwise the group
-takes a free slot and, on a tag hit, requests a broadcast from the line, or
-on a miss takes a line that is not being fetched and issues a set read. In
-the next cycle the action stage writes the slot (filling, user count 1), the
-tag (fetching on a miss) and the read register, or starts the broadcast.
-Returned set data are written into the line and broadcast into the slot in
-one pass of 14 beats, and the slot becomes ready after the last beat. The
-head group of the queue is dispatched to the fitters when its slot is
-ready. A fitter that finishes a group decrements the slot's user count.
+In the lookup stage the oldest queued group reads the slot, tag and read
+tables. If a slot holds its (sector, bank), the group joins it. Otherwise
+the group takes a free slot and, on a tag hit, requests a broadcast from
+the line. If a read of its set is outstanding without a slot, the group
+attaches its slot to that read. On a miss it takes a line that is not
+being fetched and issues a set read. In the next cycle the action stage
+writes the slot (filling, user count 1), the tag (fetching on a miss), the
+read queue entry, or starts the broadcast.
+
+A group that finds no free slot still issues its set read on a miss, into a
+line and with no slot (a prefetch), and stays queued. It attaches a slot
+when one is freed. The set read of the next group therefore does not wait
+for the fitters to release a slot, which at 6-seed groups happens only
+about one group time before the slot is needed.
+
+The reads leave for the SDRAM in queue order, and the second is issued
+while the first is still being read, so the SDRAM reads sets back to back.
+The SDRAM returns them in the same order. Returned set data are written
+into the line of the oldest entry. If the read has a slot, the line is
+broadcast into it in one pass of 14 beats, and the slot becomes ready after
+the last beat. A read without a slot only makes its line valid, and its
+group later finds a tag hit. Words of the next set wait in the SDRAM read
+data FIFO until the oldest read has left the queue. The head group of the
+queue is dispatched to the fitters when its slot is ready. A fitter that
+finishes a group decrements the slot's user count.
 
 5.3 Stalls
 ----------
@@ -216,10 +232,12 @@ No.   Stall
 ====  ============================================================================
 S1    Lookup waits while a group is in the action stage.
 S2    Lookup waits when no slot holds the set and no slot is free.
-S3    Lookup waits on a miss while a set read is outstanding.
+S3    Lookup waits on a miss while two set reads are outstanding, and in a
+      cycle in which a read leaves the read queue.
 S4    A broadcast from a tag hit waits while the bus is busy or a fill takes it
       in the same cycle.
-S5    A returned fill waits in the SDRAM read data FIFO while the bus is busy.
+S5    A returned fill waits while the bus is busy, and the next set waits
+      behind it in the SDRAM read data FIFO.
 S6    Dispatch waits until the head group's slot is ready. Groups are
       dispatched in queue order.
 S7    The scheduler's request waits while the group queue is full.
@@ -227,7 +245,9 @@ S7    The scheduler's request waits while the group queue is full.
 
 S1 makes every lookup see the tables after the previous group's writes. A
 lookup every second cycle is far above the rate of one group per 200 fit
-cycles.
+cycles. The second part of S3 keeps a lookup from attaching a slot to a
+read that leaves the queue without a slot in the same cycle, which the
+cycle model found (section 9).
 
 5.4 Bypasses and priorities
 ---------------------------
@@ -259,9 +279,18 @@ including a word whose write was interrupted, the load error is set and
 swaps are refused until the host clears it and reloads the bank. A swap
 request that had already passed the loader is kept by the swap crossing,
 and one still queued is lost with the bank left open and standby. Set reads
-in flight are repeated by the cache. A reset longer than the refresh slack
-marks the table invalid (specification, section 8) and is outside this
-protocol.
+in flight are repeated by the cache in their order, once no set word has
+arrived for 512 fit cycles, so that no word of a lost read is taken for a
+repeated one. A reset longer than the refresh slack marks the table invalid
+(specification, section 8) and is outside this protocol.
+
+An acc-domain reset drops the groups that have not reached the fitters but
+not their set reads. A release can then arrive while a read of the
+released bank is still outstanding. That read is marked stale. Its words
+are still taken in order, but its line is left invalid, its set is not
+broadcast, and its slot, already emptied by the release, is not marked
+ready. A slot also stays unusable while a broadcast into it is under way,
+so that a broadcast never lands in a slot given to another set.
 
 7. Messages
 ===========
@@ -278,9 +307,10 @@ Swap           loader, scheduler   a swap is in flight or the old bank is still
 Release        scheduler, cache    a group or a set read still refers to the
                                    bank, or a reopen is in flight
 Reopen         cache, loader       the loader is open
-Set read       cache, SDRAM        a read is outstanding
+Set read       cache, SDRAM        two reads are outstanding
 Set data       SDRAM, cache        no slot is filling for that set, or its
-                                   line has been reused
+                                   line has been reused, or an older read
+                                   has not returned
 =============  ==================  ===========================================
 
 8. Model checks
@@ -309,6 +339,7 @@ Event numbers         modulo 16, live numbers within 2 of each other
 Groups in flight      2 (1 in the combined run) / queue of 3 and 2 fitters
 Cache lines           1 / 2
 Slots                 2 (1 in the combined run) / 2
+Set reads             one step / up to 2 outstanding, answered in order
 Loader FIFO depth     2 / not modelled
 Broadcast             one step / 2 beats
 ====================  ====================================================
@@ -366,10 +397,13 @@ bank_messages.links    link loss and relock, host follows     4,072,888   81 ...
 bank_messages.loads    host faults and SDRAM resets, links    4,503,828   78 ... 101 s
                        never lost
 bank_messages.both     both, one group in flight, one slot    5,412,048   81 ... 98 s
-prefetch_pipeline      as in section 8.1                      371,645     11 ... 13 s
+prefetch_pipeline      as in section 8.1                      564,429     14 s
 =====================  =====================================  ==========  ===========
 
-All four runs end with no error. The cycle model was also run once by
+All four runs end with no error. The prefetch_pipeline figure is from one
+run, after the second outstanding set read and the prefetch into a line
+were added. The message model runs gave the same state counts again.
+Before the second set read was added, the cycle model was also run once by
 hand with three slots, a queue of four and otherwise the same sizes. It
 explored 4,977,481 states in 314 s with no error, which is over the budget,
 so it is not part of make.
@@ -388,7 +422,10 @@ combined with load faults only with one group in flight. Progress is shown
 for a quiet environment and not under fairness.
 
 The cycle model leaves out the seeds themselves (a group is dispatched as a
-whole), resets, and the crossing of the requests from the acc domain. It
+whole), resets, and the crossing of the requests from the acc domain.
+Because it has no acc-domain reset, a release never meets a read of its
+own bank, and the stale read of section 6 is covered by the constant cache
+testbench instead. It
 has two slots instead of the four planned, so that all slots are in use
 with a queue of three. Deadlock freedom rests on the grant order and not on
 the number of slots.
@@ -416,15 +453,17 @@ bank-keep-swap-event       links                event numbers too far apart for 
 bank-release-resyncing     links                one event given two banks
 bank-direct-clear          loads                swap activates a bank whose load is incomplete
 pipe-no-slot-invalidate    prefetch_pipeline    invariant "ready slots and valid lines hold current data" failed
-pipe-no-lookup-stall       prefetch_pipeline    miss issued while a read is outstanding
+pipe-no-lookup-stall       prefetch_pipeline    slot overwritten while a group uses it
 pipe-dispatch-early        prefetch_pipeline    group dispatched before its set is in the slot
 pipe-slot-not-recycled     prefetch_pipeline    deadlock
+pipe-victim-fetching       prefetch_pipeline    victim line is still being filled
+pipe-attach-leaving        prefetch_pipeline    slot attached to a read that has gone
 =========================  ===================  ===============================================================
 
 9. Counterexamples and directed tests
 =====================================
 
-Three counterexamples were found while the protocol was written, and each
+Four counterexamples were found while the protocol was written, and each
 changed a rule. The first version kept the swap event until the old bank
 had drained. With a group of the old bank held in the queue, both ports ran
 on past E, and the release compared E - 1 with statuses more than half the
@@ -437,7 +476,10 @@ resyncing port now has to emit its own status for E - 1. The first error
 clear acted at once on the register. After an SDRAM reset had dropped two
 table words, a swap request queued before the clear was passed with an
 incomplete bank (bank-direct-clear). The clear now travels through the
-loader FIFO.
+loader FIFO. The first prefetch rule let a lookup attach a slot to a read
+without a slot in the cycle in which that read left the queue, so the slot
+never became ready (pipe-attach-leaving). The lookup now waits in that
+cycle.
 
 Every counterexample, planted or found, becomes a directed test of the
 top-level testbench. The scenarios are listed in the following table.
@@ -480,6 +522,13 @@ pipe-dispatch-early        Send a group of a new sector with the fitters idle. T
                            seed reaches a fitter only after the last broadcast beat.
 pipe-slot-not-recycled     Send groups of more distinct sets than there are slots, with
                            slow fitters. Every group is fitted and busy clears.
+pipe-victim-fetching       Hold the SDRAM and send groups of two new sectors. Both reads
+                           are outstanding at once, and each group is fitted with its
+                           own set (constant cache testbench, case 7).
+pipe-attach-leaving        Send groups of new sectors with every slot in use, so that
+                           reads start without a slot and are claimed later. Every group
+                           is fitted with its own set (constant cache testbench, case 1,
+                           which counts the reads started without a slot and claimed).
 =========================  ===================================================================
 
 10. Running the checks

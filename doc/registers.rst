@@ -101,38 +101,40 @@ extended. Reset values written as ``DEFAULT_...`` are those of
 ``rtl/include/fixed_point.vh``. The register map is given in the following
 table.
 
-=========  =================  ======  ===========================  =================================================
-Address    Name               Access  Reset                        Meaning
-=========  =================  ======  ===========================  =================================================
-0x000      ID                 R       0x58520100                   design identifier and version 1.0
-0x004      CONTROL            W       0                            commands, section 4.1; reads 0
-0x008      STATUS             R       see section 4.2              status, section 4.2
-0x00C      IRQ_ENABLE         RW      0                            interrupt enable per STATUS bit
-0x010      IRQ_PENDING        RW1C    0                            STATUS bits that changed, write 1 to clear
-0x014      SCRATCH            RW      0                            free for the host
-0x020      CHI2_CUT           RW      ``DEFAULT_CHI2_CUT``         chi-square cut, arithmetic specification 6
-0x024      INV_R_REF          RW      ``DEFAULT_INV_R_REF``        accumulator scale, 18 bits signed
-0x028      INV_R0             RW      ``DEFAULT_INV_R0``           strip layer 0 scale, 18 bits signed
-0x02C      INV_R1             RW      ``DEFAULT_INV_R1``           strip layer 1 scale, 18 bits signed
-0x030      INV_R2             RW      ``DEFAULT_INV_R2``           strip layer 2 scale, 18 bits signed
-0x034      INV_R3             RW      ``DEFAULT_INV_R3``           strip layer 3 scale, 18 bits signed
-0x038      STEP0              RW      ``DEFAULT_STEP0``            strip layer 0 half row step, 18 bits signed
-0x03C      STEP1              RW      ``DEFAULT_STEP1``            strip layer 1 half row step, 18 bits signed
-0x040      STEP2              RW      ``DEFAULT_STEP2``            strip layer 2 half row step, 18 bits signed
-0x044      STEP3              RW      ``DEFAULT_STEP3``            strip layer 3 half row step, 18 bits signed
-0x048      ANGLE_SHIFT        RW      ``DEFAULT_ANGLE_SHIFT``      angle bin width exponent, 4 bits
-0x04C      MIN_LAYERS_THREE   RW      ``DEFAULT_MIN_LAYERS_THREE`` 1: three-layer cells also yield sets
-0x050      BUSY_SEEDS         RW      96                           seed backlog threshold, both ports, 10 bits
-0x054      BUSY_GROUPS        RW      4                            group backlog threshold, both ports, 10 bits
-0x058      BUSY_PORT_SEEDS    RW      96                           seed backlog threshold of one port, 10 bits
-0x05C      BUSY_PORT_GROUPS   RW      4                            group backlog threshold of one port, 10 bits
-0x080      counters           R       0                            sixteen counters, section 5
-=========  =================  ======  ===========================  =================================================
+=========  =================  ======  =============================  =================================================
+Address    Name               Access  Reset                          Meaning
+=========  =================  ======  =============================  =================================================
+0x000      ID                 R       0x58520100                     design identifier and version 1.0
+0x004      CONTROL            W       0                              commands, section 4.1; reads 0
+0x008      STATUS             R       see section 4.2                status, section 4.2
+0x00C      IRQ_ENABLE         RW      0                              interrupt enable per STATUS bit
+0x010      IRQ_PENDING        RW1C    0                              STATUS bits that changed, write 1 to clear
+0x014      SCRATCH            RW      0                              free for the host
+0x020      CHI2_CUT           RW      ``DEFAULT_CHI2_CUT``           chi-square cut, arithmetic specification 6
+0x024      INV_R_REF          RW      ``DEFAULT_INV_R_REF``          accumulator scale, 18 bits signed
+0x028      INV_R0             RW      ``DEFAULT_INV_R0``             strip layer 0 scale, 18 bits signed
+0x02C      INV_R1             RW      ``DEFAULT_INV_R1``             strip layer 1 scale, 18 bits signed
+0x030      INV_R2             RW      ``DEFAULT_INV_R2``             strip layer 2 scale, 18 bits signed
+0x034      INV_R3             RW      ``DEFAULT_INV_R3``             strip layer 3 scale, 18 bits signed
+0x038      STEP0              RW      ``DEFAULT_STEP0``              strip layer 0 half row step, 18 bits signed
+0x03C      STEP1              RW      ``DEFAULT_STEP1``              strip layer 1 half row step, 18 bits signed
+0x040      STEP2              RW      ``DEFAULT_STEP2``              strip layer 2 half row step, 18 bits signed
+0x044      STEP3              RW      ``DEFAULT_STEP3``              strip layer 3 half row step, 18 bits signed
+0x048      ANGLE_SHIFT        RW      ``DEFAULT_ANGLE_SHIFT``        angle bin width exponent, 4 bits
+0x04C      MIN_LAYERS_THREE   RW      ``DEFAULT_MIN_LAYERS_THREE``   1: three-layer cells also yield sets
+0x050      BUSY_SEEDS         RW      96                             seed backlog threshold, both ports, 10 bits
+0x054      BUSY_GROUPS        RW      4                              group backlog threshold, both ports, 10 bits
+0x058      BUSY_PORT_SEEDS    RW      96                             seed backlog threshold of one port, 10 bits
+0x05C      BUSY_PORT_GROUPS   RW      4                              group backlog threshold of one port, 10 bits
+0x080      counters           R       0                              sixteen counters, section 5
+=========  =================  ======  =============================  =================================================
 
 The accumulator registers are explained in the arithmetic specification,
 section 3.1, and the busy thresholds in the specification, section 5.1.
-A port's backlog cannot exceed the total, so the per-port thresholds have
-no effect until they are set below the totals.
+Their reset values are the thresholds derived there. A BUSY_GROUPS above 4
+lets 1-seed groups exceed the 25 us latency limit while a table load takes
+its share of the SDRAM. A port's backlog cannot exceed the total, so the
+per-port thresholds have no effect until they are set below the totals.
 
 4. Control and status
 =====================

@@ -111,10 +111,31 @@ track record and a 5-word group header per 12 seeds.
 ----------------
 
 Groups smaller than 12 seeds raise the per-seed load of the group header
-and of the constant fetch. The SDRAM reads about 1.0 M sets/s, or about
-0.85 M sets/s while the loader takes its guaranteed share, so groups
-smaller than about 6 seeds make the SDRAM the limit when every group misses
-the cache. Busy is then raised (section 5), and no seed is dropped.
+and of the constant fetch. When every group misses the cache, the SDRAM
+must read one set per group.
+
+The constant cache keeps up to two set reads outstanding, so the SDRAM
+reads sets back to back. The second read is issued while the first set is
+still being read, and a group that finds no free engine slot still starts
+its read into a cache line and claims a slot later. Back-to-back set reads
+take 94 SDRAM cycles each (activate, 90 column reads, precharge and tRP),
+because the CAS latency of one read overlaps the activate of the next. The
+fetch rates that follow are given in the following table.
+
+==========================================  =================  ========  ==================
+Load on the SDRAM                           Set read interval  Sets/s    Group size at the
+                                                                         SDRAM limit
+==========================================  =================  ========  ==================
+Set reads and refresh                       0.95 us            1.05 M    5.7 seeds
+Set reads, refresh and the loader's share   1.03 us            0.97 M    6.2 seeds
+==========================================  =================  ========  ==================
+
+The loader's share is one 16-word burst of 21 cycles in every 256 cycles
+(section 8), and the second figure is the rate that the SDRAM testbench
+measures with a table load streaming. At 6 M seeds/s, groups of 6 seeds
+that all miss the cache therefore keep the rate only while no table load
+runs. Smaller groups, or 6-seed groups during a load, make the SDRAM the
+limit. Busy is then raised (section 5), and no seed is dropped.
 
 4. Latency
 ==========
@@ -154,26 +175,66 @@ delivered to the fitters (BUSY_GROUPS). Both busy outputs are raised while
 either backlog is at or above its threshold, and a port's own busy is also
 raised while that port is not locked.
 
-The upstream boards stop sending within a reaction time that is assumed to
-be at most 1 us (an assumed figure). In that time a port can still send
-120 words, which is 7 seeds of 17 words or 5.7 groups of one seed, so both
-ports together add at most 14 seeds or 12 groups beyond the threshold.
+The upstream boards stop sending within a reaction time R that is assumed
+to be at most 1 us (an assumed figure). A group is counted only when the
+scheduler admits it, and busy reaches the pins after a further delay.
+Every group that reaches the pins before upstream has stopped is still let
+in. The delays that open this window are given in the following table.
+
+==========================================================  =======
+Delay                                                       us
+==========================================================  =======
+Pins to admission (receiver, CRC, port buffer, scheduler)   0.30
+Backlog count to the busy pin (acc register, synchronizer)  0.05
+Upstream reaction R (assumed)                               1.00
+**Window W**                                                **1.35**
+==========================================================  =======
 
 The seed backlog drains at the rate of the slowest seed stage, 7.5 M
-seeds/s. The group backlog drains at the SDRAM's worst rate, 0.85 M sets/s
-with the loader running. The constant fetch runs ahead of the seeds, so the
-time to drain is bounded by the larger of the two, plus the unloaded path.
+seeds/s. Both ports can send 2 x 120 words in each microsecond, which is
+19 seeds of 17 words in W beyond BUSY_SEEDS, so (96 + 19) / 7.5 M/s =
+15.3 us of queue plus the 4.4 us unloaded path give 19.7 us.
 
-=================  =========  ========================================  ==========
-Threshold          Default    Worst drain time                          Latency
-=================  =========  ========================================  ==========
-BUSY_SEEDS         96         (96 + 14) / 7.5 M/s = 14.7 us             19.1 us
-BUSY_GROUPS        4          (4 + 12) / 0.85 M/s = 18.8 us             23.2 us
-=================  =========  ========================================  ==========
+The group threshold matters when the groups are small and each needs its
+own set, so that the SDRAM is the slowest stage. The worst case is a burst
+of 1-seed groups at the full link rate, 2 x 120 M words/s over 21 words a
+group (header and seed), or 11.4 M groups/s. A seed then leaves behind
+every group that arrived before it, one set read interval t_set after the
+group ahead of it. The latency of the last seed let in is therefore at most
+(N + 1) x t_set, where N + 1 counts its own group and the groups ahead of
+it as follows:
 
-At the rated load, about one constant fetch is pending on average, so busy
-stays low. Both thresholds are registers. The full-rate simulation runs
-report the busy duty and the latency distribution against these figures.
+1. Groups of the burst that arrive before the backlog count reaches the
+   threshold. The accumulator cluster admits at most 7.5 M seeds/s, so the
+   count reaches BUSY_GROUPS only after BUSY_GROUPS / 7.5 M/s, while
+   11.4 / 7.5 x BUSY_GROUPS groups arrive at the pins. The rest wait
+   uncounted in the port buffers.
+2. Groups that arrive in the window W after that, 11.4 M/s x 1.35 us =
+   15.4 groups, part of them also uncounted in the port buffers.
+3. Groups whose set has been delivered but whose seeds are still in the fit
+   cluster, parameter calculators, framer and transmitter. That path takes
+   about 1.45 us, which is 2 groups at t_set of 0.95 us or more.
+
+A burst that starts with an empty backlog gives the largest N, because the
+port buffers fill faster than the count. The resulting latencies are given
+in the following table, for the set read intervals of section 3.2.
+
+===========  ========================  ==============  ==============  ==========
+BUSY_GROUPS  N + 1                     Loader idle     Loader share    Verdict
+                                       (0.95 us)       (1.03 us)
+===========  ========================  ==============  ==============  ==========
+3            4.6 + 15.4 + 2 = 22.0     20.9 us         22.7 us         met
+4            6.1 + 15.4 + 2 = 23.5     22.3 us         24.2 us         met
+5            7.6 + 15.4 + 2 = 25.0     23.8 us         25.8 us         exceeded
+===========  ========================  ==============  ==============  ==========
+
+BUSY_GROUPS and BUSY_PORT_GROUPS default to 4, the largest threshold that
+keeps 25 us with the loader running. A larger threshold would help only the
+6-seed groups of section 3.2, which keep the rate at 4. The full-rate runs
+of 1-seed groups measure 20.9 us at 4 and 21.8 us at 5 with the loader
+idle, below the 22.3 and 23.8 us of this bound. At the rated load busy stays low. Both thresholds
+are registers, and the full-rate runs report the busy duty and the latency
+distribution.
 
 6. Buffers
 ==========

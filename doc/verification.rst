@@ -38,9 +38,10 @@ tb/link                dual-clock FIFO with 500 random one-sided resets at five 
                        cases with one word of lane skew and 200 ppm drift, CRC and
                        sequence errors with retraining, a stopped clock, overflow,
                        transmitter loopback
-tb/control             register read-back, first transfer after a quad-SPI reset, "not
-                       ready" during a fit reset, one swap taken exactly once with a
-                       10 ns and a 1 us CS_N hold, interrupt, clear against increment
+tb/control             register read-back, busy threshold reset values, first transfer
+                       after a quad-SPI reset, "not ready" during a fit reset, one swap
+                       taken exactly once with a 10 ns and a 1 us CS_N hold, interrupt,
+                       clear against increment
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages
@@ -48,8 +49,10 @@ tb/scheduler           overlapping groups on both ports, port B 5 us behind with
                        a swap before any event, 1-seed groups, merge rate, port down
 tb/output              framer records against the model for every committed case, port
                        down, stale end-of-event slots, wrap of event numbers
-tb/constants           set fill against the model, slot reuse after retire, the stale
-                       line after a swap and reload, SDRAM, fit and acc resets
+tb/constants           set fill against the model, slot reuse after retire, two set reads
+                       outstanding, reads started without a slot and claimed later, the
+                       stale line after a swap and reload, a release between two
+                       outstanding reads, SDRAM, fit and acc resets
 tb/top smoke, stalls   both ports through the whole design at the pins, bit for bit
 =====================  ==================================================================
 

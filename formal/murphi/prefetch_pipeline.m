@@ -9,6 +9,7 @@ const
   SLOTS:    2;
   LINES:    2;
   QUEUE:    3;
+  READS:    2;
   FITTERS:  2;
   BEATS:    2;
   USERS:    5;
@@ -21,6 +22,8 @@ type
   fitter_t:  scalarset(FITTERS);
   queue_i:   0..QUEUE-1;
   queue_n:   0..QUEUE;
+  read_i:    0..READS-1;
+  read_n:    0..READS;
   version_t: 0..1;
 
   -- which set a table entry's words came from
@@ -31,7 +34,7 @@ type
   end;
 
   stage_t:    enum { Queued, Action, Slotted };
-  decision_t: enum { Join, HitFill, MissFill };
+  decision_t: enum { Join, HitFill, MissFill, Attach, Prefetch };
   group_t: record
     stage:    stage_t;
     sector:   sector_t;
@@ -58,9 +61,10 @@ type
     data:   data_t;
   end;
 
-  read_state_t: enum { Idle, Waiting, Returned };
+  read_state_t: enum { Waiting, Returned };
   read_rec_t: record
     state:   read_state_t;
+    owned:   boolean;
     sector:  sector_t;
     bank:    bank_t;
     slot:    slot_t;
@@ -79,7 +83,8 @@ var
   queue_count: queue_n;
   slot:        array [slot_t] of slot_rec_t;
   line:        array [line_t] of line_rec_t;
-  read:        read_rec_t;
+  read:        array [read_i] of read_rec_t;
+  read_count:  read_n;
   bus_left:    0..BEATS;
   bus_slot:    slot_t;
   bus_data:    data_t;
@@ -182,15 +187,23 @@ var bus_free: boolean; fill_started: boolean;
     a: queue_n; q: queue_n; go: boolean;
     s: sector_t; b: bank_t; k: slot_t; l: line_t;
     hit: boolean; free: boolean; victim: boolean;
-    found: boolean; kind: decision_t;
+    found: boolean; pending: boolean; claimed: boolean; completing: boolean;
+    kind: decision_t;
 begin
   bus_free := bus_left = 0;
   a := first_action();
   q := first_queued();
 
+  -- A lookup waits in a cycle in which a read completes, so that it never
+  -- attaches a slot to a read that leaves the queue in that cycle.
+  completing := false;
+  if read_count > 0 then
+    if read[0].state = Returned & (!read[0].owned | bus_free) then completing := true; end;
+  end;
+
   -- lookup, from the tables as they stand at the start of the cycle
   go := false;
-  if q < QUEUE & a = QUEUE then
+  if q < QUEUE & a = QUEUE & !completing then
     s := queue[q].sector;
     b := queue[q].bank;
 
@@ -223,10 +236,25 @@ begin
         end;
       end;
 
+      -- a read of the set that no slot has claimed yet
+      pending := false;
+      for i: read_i do
+        if !pending & i < read_count then
+          if !read[i].owned & read[i].sector = s & read[i].bank = b then
+            l := read[i].line;
+            pending := true;
+          end;
+        end;
+      end;
+
+      -- without a free slot the read still starts, into a line only
       if free & hit then
         kind := HitFill;
         go := true;
-      elsif free & read.state = Idle then
+      elsif free & pending then
+        kind := Attach;
+        go := true;
+      elsif !hit & !pending & read_count < READS then
         victim := line[pick_line].state != Fetching;
         if victim then
           l := pick_line;
@@ -236,7 +264,7 @@ begin
           end;
         end;
         if victim then
-          kind := MissFill;
+          if free then kind := MissFill; else kind := Prefetch; end;
           go := true;
         end;
       end;
@@ -287,22 +315,57 @@ begin
 
   -- fill from SDRAM takes the bus first
   fill_started := false;
-  if bus_free & read.state = Returned then
-    if line[read.line].state != Fetching
-       | line[read.line].sector != read.sector
-       | line[read.line].bank != read.bank then
-      error "fill returns to a line that was reused";
+  -- from the oldest read, since the SDRAM answers in order. A read that no
+  -- slot has claimed only fills its line, unless a slot is being attached.
+  claimed := false;
+  if a < QUEUE & read_count > 0 then
+    if queue[a].decision = Attach then
+      if queue[a].line = read[0].line then claimed := true; end;
     end;
-    line[read.line].state := Valid;
-    line[read.line].data.sector := read.sector;
-    line[read.line].data.bank := read.bank;
-    line[read.line].data.version := read.version;
-    bus_slot := read.slot;
-    bus_data := line[read.line].data;
-    bus_left := BEATS;
-    fill_started := true;
-    undefine read;
-    read.state := Idle;
+  end;
+  if read_count > 0 & !claimed then
+    if read[0].state = Returned & !read[0].owned then
+      alias r: read[0] do
+        if line[r.line].state != Fetching
+           | line[r.line].sector != r.sector
+           | line[r.line].bank != r.bank then
+          error "fill returns to a line that was reused";
+        end;
+        line[r.line].state := Valid;
+        line[r.line].data.sector := r.sector;
+        line[r.line].data.bank := r.bank;
+        line[r.line].data.version := r.version;
+      end;
+      for i: read_i do
+        if i + 1 < read_count then read[i] := read[i + 1]; end;
+      end;
+      read_count := read_count - 1;
+      undefine read[read_count];
+    end;
+  end;
+  if bus_free & read_count > 0 then
+    if read[0].state = Returned & read[0].owned then
+      alias r: read[0] do
+        if line[r.line].state != Fetching
+           | line[r.line].sector != r.sector
+           | line[r.line].bank != r.bank then
+          error "fill returns to a line that was reused";
+        end;
+        line[r.line].state := Valid;
+        line[r.line].data.sector := r.sector;
+        line[r.line].data.bank := r.bank;
+        line[r.line].data.version := r.version;
+        bus_slot := r.slot;
+        bus_data := line[r.line].data;
+      end;
+      bus_left := BEATS;
+      fill_started := true;
+      for i: read_i do
+        if i + 1 < read_count then read[i] := read[i + 1]; end;
+      end;
+      read_count := read_count - 1;
+      undefine read[read_count];
+    end;
   end;
 
   -- action stage
@@ -339,9 +402,61 @@ begin
           undefine g.line;
         end;
 
+      elsif g.decision = Attach then
+        claimed := false;
+        for i: read_i do
+          if !claimed & i < read_count then
+            if !read[i].owned & read[i].line = g.line then
+              if read[i].sector != g.sector | read[i].bank != g.bank then
+                error "slot attached to a read of another set";
+              end;
+              read[i].owned := true;
+              read[i].slot := g.slot;
+              claimed := true;
+            end;
+          end;
+        end;
+        if !claimed then
+          error "slot attached to a read that has gone";
+        end;
+        if references(g.slot) != 0 then
+          error "slot overwritten while a group uses it";
+        end;
+        slot[g.slot].state := Filling;
+        slot[g.slot].sector := g.sector;
+        slot[g.slot].bank := g.bank;
+        slot[g.slot].users := 1;
+        undefine slot[g.slot].data;
+        g.stage := Slotted;
+        undefine g.decision;
+        undefine g.line;
+
+      elsif g.decision = Prefetch then
+        if read_count = READS then
+          error "miss issued while every read is outstanding";
+        end;
+        if line[g.line].state = Fetching then
+          error "victim line is still being filled";
+        end;
+        line[g.line].state := Fetching;
+        line[g.line].sector := g.sector;
+        line[g.line].bank := g.bank;
+        undefine line[g.line].data;
+        undefine read[read_count];
+        read[read_count].state := Waiting;
+        read[read_count].owned := false;
+        read[read_count].sector := g.sector;
+        read[read_count].bank := g.bank;
+        read[read_count].line := g.line;
+        read_count := read_count + 1;
+        g.stage := Queued;
+        undefine g.decision;
+        undefine g.slot;
+        undefine g.line;
+
       else
-        if read.state != Idle then
-          error "miss issued while a read is outstanding";
+        if read_count = READS then
+          error "miss issued while every read is outstanding";
         end;
         if references(g.slot) != 0 then
           error "slot overwritten while a group uses it";
@@ -358,11 +473,14 @@ begin
         line[g.line].sector := g.sector;
         line[g.line].bank := g.bank;
         undefine line[g.line].data;
-        read.state := Waiting;
-        read.sector := g.sector;
-        read.bank := g.bank;
-        read.slot := g.slot;
-        read.line := g.line;
+        undefine read[read_count];
+        read[read_count].state := Waiting;
+        read[read_count].owned := true;
+        read[read_count].sector := g.sector;
+        read[read_count].bank := g.bank;
+        read[read_count].slot := g.slot;
+        read[read_count].line := g.line;
+        read_count := read_count + 1;
         g.stage := Slotted;
         undefine g.decision;
         undefine g.line;
@@ -374,7 +492,11 @@ begin
   if go then
     queue[q].stage := Action;
     queue[q].decision := kind;
-    queue[q].slot := k;
+    if kind = Prefetch then
+      undefine queue[q].slot;
+    else
+      queue[q].slot := k;
+    end;
     if kind = Join then
       undefine queue[q].line;
     else
@@ -401,12 +523,12 @@ ruleset s: sector_t; b: bank_t do
   end;
 end;
 
-rule "sdram returns set"
-  read.state = Waiting
+rule "sdram returns oldest set"
+  read_count > 0 & read[0].state = Waiting
 ==>
 begin
-  read.version := table[read.bank][read.sector];
-  read.state := Returned;
+  read[0].version := table[read[0].bank][read[0].sector];
+  read[0].state := Returned;
 end;
 
 ruleset f: fitter_t do
@@ -480,7 +602,7 @@ begin
 end;
 
 rule "settled"
-  quiet & queue_count = 0 & read.state = Idle & bus_left = 0 & !inval
+  quiet & queue_count = 0 & read_count = 0 & bus_left = 0 & !inval
   & forall f: fitter_t do !fitter[f].busy end
 ==>
 begin
@@ -500,8 +622,8 @@ begin
     slot[k].users := 0;
   end;
   for l: line_t do clear_line(l); end;
-  undefine read;
-  read.state := Idle;
+  for i: read_i do undefine read[i]; end;
+  read_count := 0;
   bus_left := 0;
   undefine bus_slot;
   undefine bus_data;

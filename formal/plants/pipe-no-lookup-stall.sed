@@ -3,5 +3,5 @@
 # Lookup overlaps the action stage
 # ============================================================================
 # model: prefetch_pipeline
-# expect: miss issued while a read is outstanding
-s/^  if q < QUEUE & a = QUEUE then$/  if q < QUEUE then/
+# expect: slot overwritten while a group uses it
+s/^  if q < QUEUE & a = QUEUE & !completing then$/  if q < QUEUE \& !completing then/

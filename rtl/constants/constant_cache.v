@@ -70,13 +70,13 @@ module constant_cache #(
     localparam [1:0] LINE_FETCHING = 2'd1;
     localparam [1:0] LINE_VALID    = 2'd2;
 
-    localparam [1:0] DECIDE_JOIN = 2'd0;
-    localparam [1:0] DECIDE_HIT  = 2'd1;
-    localparam [1:0] DECIDE_MISS = 2'd2;
+    localparam [2:0] DECIDE_JOIN     = 3'd0;
+    localparam [2:0] DECIDE_HIT      = 3'd1;
+    localparam [2:0] DECIDE_MISS     = 3'd2;
+    localparam [2:0] DECIDE_ATTACH   = 3'd3;
+    localparam [2:0] DECIDE_PREFETCH = 3'd4;
 
-    localparam [1:0] READ_IDLE     = 2'd0;
-    localparam [1:0] READ_WAITING  = 2'd1;
-    localparam [1:0] READ_RETURNED = 2'd2;
+    localparam [1:0] READS = 2'd2;
 
     integer s, n, w, g, t, e;
 
@@ -105,14 +105,17 @@ module constant_cache #(
     reg [11:0]          line_sector [0:LINES-1];
     reg                 line_bank   [0:LINES-1];
 
+    reg [SLOTS-1:0]     slot_broadcast;
     reg [SLOTS-1:0]     slot_free;
     reg [2:0]           free_count;
 
+    // A slot stays taken while a broadcast into it is under way, even after
+    // an invalidation, so that the broadcast never lands in a new owner.
     always @(*) begin
         free_count = 3'd0;
         for (s = 0; s < SLOTS; s = s + 1) begin
             slot_free[s] = group_refs[s] == {REF_WIDTH{1'b0}} && seed_refs[s] == {REF_WIDTH{1'b0}} &&
-                           slot_state[s] != SLOT_FILLING;
+                           slot_state[s] != SLOT_FILLING && !slot_broadcast[s];
             free_count   = free_count + slot_free[s];
         end
     end
@@ -121,19 +124,47 @@ module constant_cache #(
     // Read and broadcast state
     // ------------------------------------------------------------------------
 
-    reg [1:0]           read_state;
-    reg [LINE_BITS-1:0] read_line;
-    reg [1:0]           read_slot;
-    reg                 read_issued;
+    reg                 action_valid;
+    reg [2:0]           action_decision;
+    reg                 action_entry;
+
+    // Set reads are kept in issue order, and the SDRAM returns them in that
+    // order. The head is the read being filled.
+    reg [1:0]           read_count;
+    reg                 read_head;
+    reg                 head_returned;
+    reg                 entry_issued [0:1];
+    reg                 entry_stale  [0:1];
+    reg                 entry_owned  [0:1];
+    reg [LINE_BITS-1:0] entry_line   [0:1];
+    reg [1:0]           entry_slot   [0:1];
+    reg [12:0]          entry_set    [0:1];
 
     reg                 bus_active;
     reg [3:0]           bus_beat;
     reg [1:0]           bus_slot;
     reg [LINE_BITS-1:0] bus_line;
 
-    wire bus_free     = !bus_active;
-    wire fill_start   = bus_free && read_state == READ_RETURNED;
-    wire read_idle    = read_state == READ_IDLE || fill_start;
+    wire                 bus_free      = !bus_active;
+    wire                 head_valid    = read_count != 2'd0;
+    wire                 second_valid  = read_count == READS;
+    wire [LINE_BITS-1:0] head_line     = entry_line[read_head];
+    wire [1:0]           head_slot     = entry_slot[read_head];
+
+    // A read of a released bank is still taken from the SDRAM in order, but
+    // its set is neither kept nor broadcast. A prefetched set that no slot
+    // has claimed yet is only kept in its line. The head stays while a slot
+    // is being attached to it.
+    wire head_claim  = action_valid && action_decision == DECIDE_ATTACH && action_entry == read_head;
+    wire head_stale  = entry_stale[read_head] ||
+                       (bank_release && released_bank == entry_set[read_head][12]);
+    wire head_done   = head_valid && head_returned;
+    wire fill_start  = bus_free && head_done && !head_stale && entry_owned[read_head];
+    wire fill_park   = head_done && !head_stale && !entry_owned[read_head] && !head_claim;
+    wire fill_drop   = head_done && head_stale && !head_claim;
+    wire read_pop    = fill_start || fill_park || fill_drop;
+    wire read_room   = read_count != READS || read_pop;
+    wire [0:0] push_index = read_head ^ read_count[0];
 
     // ------------------------------------------------------------------------
     // Lookup
@@ -142,8 +173,6 @@ module constant_cache #(
     // The lookup reads the tables as they stand at the start of the cycle and
     // hands its decision to the action stage. A new lookup waits until the
     // action stage is empty, so no decision is ever taken on stale tables.
-    reg                 action_valid;
-    reg [1:0]           action_decision;
     reg [1:0]           action_slot;
     reg [LINE_BITS-1:0] action_line;
     reg [11:0]          action_sector;
@@ -163,7 +192,7 @@ module constant_cache #(
     reg                 resolver_waiting;
 
     wire        lookup_from_orphan = orphan_valid;
-    wire        lookup_valid  = running && upstream_running && !action_valid &&
+    wire        lookup_valid  = running && upstream_running && !action_valid && !read_pop &&
                                 (orphan_valid || (request_valid && queue_count < QUEUE_DEPTH));
     wire [11:0] lookup_sector = lookup_from_orphan ? orphan_sector : request_sector;
     wire        lookup_bank   = lookup_from_orphan ? orphan_bank   : request_bank;
@@ -174,6 +203,8 @@ module constant_cache #(
     reg [1:0]           free_slot_pick;
     reg                 line_hit;
     reg [LINE_BITS-1:0] hit_line;
+    reg                 attach_found;
+    reg                 attach_entry;
     reg                 victim_found;
     reg [LINE_BITS-1:0] victim_line;
     reg [1:0]           slot_pointer;
@@ -216,12 +247,22 @@ module constant_cache #(
                 hit_line = n[LINE_BITS-1:0];
             end
 
+        // a prefetched read of the set that no slot has claimed
+        attach_found = 1'b0;
+        attach_entry = 1'b0;
+        for (n = 1; n >= 0; n = n - 1)
+            if ((n[0] == read_head ? head_valid : second_valid) && !entry_stale[n] && !entry_owned[n] &&
+                entry_set[n] == {lookup_bank, lookup_sector}) begin
+                attach_found = 1'b1;
+                attach_entry = n[0];
+            end
+
         // A victim is neither being filled nor being broadcast from. An
         // invalid line is taken first, else the first usable line from the
-        // round-robin pointer; at most two lines are unusable at a time.
+        // round-robin pointer; at most three lines are unusable at a time.
         victim_found = 1'b0;
         victim_line  = {LINE_BITS{1'b0}};
-        for (n = 2; n >= 0; n = n - 1) begin
+        for (n = 3; n >= 0; n = n - 1) begin
             rotated_line = line_pointer + n[LINE_BITS-1:0];
             if (line_state[rotated_line] != LINE_FETCHING &&
                 !(bus_active && bus_line == rotated_line)) begin
@@ -242,11 +283,17 @@ module constant_cache #(
                         (!recovering || lookup_from_orphan || free_count >= 3'd2 ||
                          (resolver_waiting && queue_count == 0));
 
-    wire lookup_join = slot_found;
-    wire lookup_hit  = !slot_found && slot_allowed && line_hit;
-    wire lookup_miss = !slot_found && slot_allowed && !line_hit && read_state == READ_IDLE &&
-                       victim_found;
-    wire lookup_go   = lookup_valid && (lookup_join || lookup_hit || lookup_miss);
+    // A request that finds no free slot still starts its set read into a
+    // line, so that the SDRAM does not wait for the fitters to free a slot.
+    wire lookup_join     = slot_found;
+    wire lookup_hit      = !slot_found && slot_allowed && line_hit;
+    wire lookup_attach   = !slot_found && slot_allowed && !line_hit && attach_found;
+    wire lookup_miss     = !slot_found && slot_allowed && !line_hit && !attach_found &&
+                           read_count != READS && victim_found;
+    wire lookup_prefetch = !lookup_from_orphan && !slot_found && !slot_allowed && !line_hit &&
+                           !attach_found && read_count != READS && victim_found;
+    wire lookup_go       = lookup_valid && (lookup_join || lookup_hit || lookup_attach || lookup_miss);
+    wire prefetch_go     = lookup_valid && lookup_prefetch;
 
     assign request_ready = (lookup_go && !lookup_from_orphan) ||
                            (running && !upstream_running && request_valid);
@@ -255,10 +302,13 @@ module constant_cache #(
     // Action
     // ------------------------------------------------------------------------
 
-    wire action_join = action_valid && action_decision == DECIDE_JOIN;
-    wire action_hit  = action_valid && action_decision == DECIDE_HIT && bus_free && !fill_start;
-    wire action_miss = action_valid && action_decision == DECIDE_MISS && read_idle;
-    wire action_done = action_join || action_hit || action_miss;
+    wire action_join     = action_valid && action_decision == DECIDE_JOIN;
+    wire action_hit      = action_valid && action_decision == DECIDE_HIT && bus_free && !fill_start;
+    wire action_attach   = action_valid && action_decision == DECIDE_ATTACH;
+    wire action_miss     = action_valid && action_decision == DECIDE_MISS && read_room;
+    wire action_prefetch = action_valid && action_decision == DECIDE_PREFETCH && read_room;
+    wire action_done     = action_join || action_hit || action_attach || action_miss;
+    wire action_read     = action_miss || action_prefetch;
 
     wire hit_start   = action_hit;
 
@@ -540,15 +590,18 @@ module constant_cache #(
     localparam [2:0] SEGMENT_Q = 3'd3;
     localparam [2:0] SEGMENT_R = 3'd4;
 
-    wire        fill_word  = read_data_valid && running && read_state == READ_WAITING &&
-                             read_issued && memory_running;
+    wire        fill_word  = read_data_valid && running && head_valid && !head_returned &&
+                             entry_issued[read_head] && memory_running;
     wire [47:0] gear_in    = ({16'd0, read_data} << gear_count) | {32'd0, gear_bits};
     wire [5:0]  gear_total = {1'b0, gear_count} + 6'd32;
     wire        gear_two   = gear_total >= 6'd36;
     wire [17:0] word0      = gear_in[17:0];
     wire [17:0] word1      = gear_in[35:18];
 
-    assign read_data_ready = running;
+    // Words of the next set wait in the read FIFO while the head waits for
+    // the bus. Words with no issued read are dropped.
+    assign read_data_ready = running && !head_done;
+    wire   word_dropped    = read_data_valid && read_data_ready && !fill_word;
 
     // Place of a set word: segment (S, h, B, q, RC), beat and position
     function [13:0] place_next;
@@ -656,7 +709,7 @@ module constant_cache #(
 
     always @(*) begin
         line_write         = fill_word && (closes0 || closes1);
-        line_write_address = {read_line, closes0 ? place_beat : place0[7:4]};
+        line_write_address = {head_line, closes0 ? place_beat : place0[7:4]};
         line_write_data    = closes0 ? beat_data(place_segment, merged0, h_hold) :
                                        beat_data(place0[10:8], merged1, h_hold);
     end
@@ -704,6 +757,7 @@ module constant_cache #(
             const_beat        <= 4'd0;
             bus_finished      <= 1'b0;
             bus_finished_slot <= 2'd0;
+            slot_broadcast    <= {SLOTS{1'b0}};
         end else begin
             bus_pending      <= bus_active;
             bus_pending_slot <= bus_slot;
@@ -720,11 +774,18 @@ module constant_cache #(
                 if (bus_beat == BEATS - 1)
                     bus_active <= 1'b0;
             end
+            if (bus_finished)
+                slot_broadcast[bus_finished_slot] <= 1'b0;
+            if (fill_start)
+                slot_broadcast[head_slot] <= 1'b1;
+            else if (hit_start)
+                slot_broadcast[action_slot] <= 1'b1;
+
             if (fill_start) begin
                 bus_active <= 1'b1;
                 bus_beat   <= 4'd0;
-                bus_slot   <= read_slot;
-                bus_line   <= read_line;
+                bus_slot   <= head_slot;
+                bus_line   <= head_line;
             end else if (hit_start) begin
                 bus_active <= 1'b1;
                 bus_beat   <= 4'd0;
@@ -743,12 +804,26 @@ module constant_cache #(
 
     wire read_restart = !memory_running || frame_error;
 
+    // the next read to hand to the SDRAM, oldest first
+    wire issue_head   = head_valid && !head_returned && !entry_issued[read_head];
+    wire issue_second = second_valid && !entry_issued[!read_head] &&
+                        (head_returned || entry_issued[read_head]);
+    wire issue_go     = !read_restart && !read_request_valid && quiet_count == QUIET_CYCLES[9:0] &&
+                        (issue_head || issue_second);
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            read_state         <= READ_IDLE;
-            read_line          <= {LINE_BITS{1'b0}};
-            read_slot          <= 2'd0;
-            read_issued        <= 1'b0;
+            read_count         <= 2'd0;
+            read_head          <= 1'b0;
+            head_returned      <= 1'b0;
+            for (g = 0; g < 2; g = g + 1) begin
+                entry_issued[g] <= 1'b0;
+                entry_stale[g]  <= 1'b0;
+                entry_owned[g]  <= 1'b0;
+                entry_line[g]   <= {LINE_BITS{1'b0}};
+                entry_slot[g]   <= 2'd0;
+                entry_set[g]    <= 13'd0;
+            end
             read_request_valid <= 1'b0;
             read_request_set   <= 13'd0;
             gear_bits          <= 16'd0;
@@ -762,30 +837,43 @@ module constant_cache #(
             for (g = 0; g < 12; g = g + 1)
                 gather[g] <= 18'd0;
         end else begin
-            // A fit-domain reset leaves the tail of a set read that was under
-            // way, so reads start only after the quiet time has passed.
-            if (quiet_count != QUIET_CYCLES[9:0])
+            // A fit-domain reset or a broken set leaves the tail of a read in
+            // flight, so reads are issued only once no word has arrived for
+            // the quiet time.
+            if (read_restart || word_dropped)
+                quiet_count <= 10'd0;
+            else if (quiet_count != QUIET_CYCLES[9:0])
                 quiet_count <= quiet_count + 10'd1;
 
             if (read_request_valid && read_request_ready)
                 read_request_valid <= 1'b0;
 
+            // Issue
             if (read_restart) begin
                 read_request_valid <= 1'b0;
-                read_issued        <= 1'b0;
-                gear_bits          <= 16'd0;
-                gear_count         <= 5'd0;
-                place_segment      <= SEGMENT_S;
-                place_beat         <= 4'd0;
-                place_position     <= 4'd0;
-                sdram_word         <= 7'd0;
-            end else if (read_state == READ_WAITING && !read_issued &&
-                         quiet_count == QUIET_CYCLES[9:0]) begin
+                for (g = 0; g < 2; g = g + 1)
+                    if (!(g[0] == read_head && head_returned))
+                        entry_issued[g] <= 1'b0;
+            end else if (issue_go) begin
                 read_request_valid <= 1'b1;
-                read_issued        <= 1'b1;
+                if (issue_head) begin
+                    read_request_set        <= entry_set[read_head];
+                    entry_issued[read_head] <= 1'b1;
+                end else begin
+                    read_request_set         <= entry_set[!read_head];
+                    entry_issued[!read_head] <= 1'b1;
+                end
             end
 
-            if (fill_word && !frame_error) begin
+            // Fill
+            if (read_restart || read_pop) begin
+                gear_bits      <= 16'd0;
+                gear_count     <= 5'd0;
+                place_segment  <= SEGMENT_S;
+                place_beat     <= 4'd0;
+                place_position <= 4'd0;
+                sdram_word     <= 7'd0;
+            end else if (fill_word) begin
                 sdram_word     <= sdram_word + 7'd1;
                 gear_bits      <= gear_two ? {4'd0, gear_in[47:36]} : gear_in[33:18];
                 gear_count     <= gear_two ? gear_total[4:0] - 5'd4 : gear_total[4:0] + 5'd14;
@@ -799,26 +887,36 @@ module constant_cache #(
                 else if (hold1)
                     h_hold <= merged1[125:0];
                 if (set_complete) begin
-                    read_state <= READ_RETURNED;
-                    sdram_word <= 7'd0;
+                    head_returned <= 1'b1;
+                    sdram_word    <= 7'd0;
                 end
             end
 
-            if (fill_start)
-                read_state <= READ_IDLE;
-            if (action_miss) begin
-                read_state       <= READ_WAITING;
-                read_issued      <= 1'b0;
-                read_line        <= action_line;
-                read_slot        <= action_slot;
-                read_request_set <= {action_bank, action_sector};
-                gear_bits        <= 16'd0;
-                gear_count       <= 5'd0;
-                place_segment    <= SEGMENT_S;
-                place_beat       <= 4'd0;
-                place_position   <= 4'd0;
-                sdram_word       <= 7'd0;
+            // Invalidation of queued reads, written before a new entry
+            if (bank_release)
+                for (g = 0; g < 2; g = g + 1)
+                    if ((g[0] == read_head ? head_valid : second_valid) &&
+                        entry_set[g][12] == released_bank)
+                        entry_stale[g] <= 1'b1;
+
+            // Queue
+            if (read_pop) begin
+                read_head     <= !read_head;
+                head_returned <= 1'b0;
             end
+            if (action_attach) begin
+                entry_owned[action_entry] <= 1'b1;
+                entry_slot[action_entry]  <= action_slot;
+            end
+            if (action_read) begin
+                entry_issued[push_index] <= 1'b0;
+                entry_stale[push_index]  <= 1'b0;
+                entry_owned[push_index]  <= action_miss;
+                entry_line[push_index]   <= action_line;
+                entry_slot[push_index]   <= action_slot;
+                entry_set[push_index]    <= {action_bank, action_sector};
+            end
+            read_count <= read_count - read_pop + action_read;
         end
     end
 
@@ -830,6 +928,7 @@ module constant_cache #(
         if (!reset_n) begin
             action_valid    <= 1'b0;
             action_decision <= DECIDE_JOIN;
+            action_entry    <= 1'b0;
             action_slot     <= 2'd0;
             action_line     <= {LINE_BITS{1'b0}};
             action_sector   <= 12'd0;
@@ -848,13 +947,17 @@ module constant_cache #(
             cache_miss      <= 1'b0;
         end else begin
             cache_hit  <= action_join || action_hit;
-            cache_miss <= action_miss;
+            cache_miss <= action_attach || action_miss;
 
-            if (action_done)
+            if (action_done || action_prefetch)
                 action_valid <= 1'b0;
-            if (lookup_go) begin
+            if (lookup_go || prefetch_go) begin
                 action_valid    <= 1'b1;
-                action_decision <= lookup_join ? DECIDE_JOIN : lookup_hit ? DECIDE_HIT : DECIDE_MISS;
+                action_decision <= lookup_join     ? DECIDE_JOIN :
+                                   lookup_hit      ? DECIDE_HIT :
+                                   lookup_attach   ? DECIDE_ATTACH :
+                                   lookup_miss     ? DECIDE_MISS : DECIDE_PREFETCH;
+                action_entry    <= attach_entry;
                 action_slot     <= lookup_join ? found_slot : free_slot_pick;
                 action_line     <= lookup_hit ? hit_line : victim_line;
                 action_sector   <= lookup_sector;
@@ -862,9 +965,9 @@ module constant_cache #(
                 action_port     <= lookup_from_orphan ? orphan_port  : request_port;
                 action_group    <= lookup_from_orphan ? orphan_group : request_group;
                 action_orphan   <= lookup_from_orphan;
-                if (!lookup_join)
+                if (lookup_go && !lookup_join)
                     slot_pointer <= free_slot_pick + 2'd1;
-                if (lookup_miss)
+                if (lookup_miss || lookup_prefetch)
                     line_pointer <= victim_line + 1'b1;
             end
 
@@ -961,7 +1064,8 @@ module constant_cache #(
                     if (!action_join)
                         slot_state[e] <= SLOT_FILLING;
                 end
-                if (bus_finished && bus_finished_slot == e[1:0])
+                if (bus_finished && bus_finished_slot == e[1:0] && slot_state[e] == SLOT_FILLING &&
+                    !(bank_release && slot_bank[e] == released_bank))
                     slot_state[e] <= SLOT_READY;
 
                 // deliveries waiting for a broadcast
@@ -979,13 +1083,15 @@ module constant_cache #(
             for (e = 0; e < LINES; e = e + 1) begin
                 if (bank_release && line_state[e] == LINE_VALID && line_bank[e] == released_bank)
                     line_state[e] <= LINE_INVALID;
-                if (action_miss && action_line == e[LINE_BITS-1:0]) begin
+                if (action_read && action_line == e[LINE_BITS-1:0]) begin
                     line_state[e]  <= LINE_FETCHING;
                     line_sector[e] <= action_sector;
                     line_bank[e]   <= action_bank;
                 end
-                if (fill_start && read_line == e[LINE_BITS-1:0])
+                if ((fill_start || fill_park) && head_line == e[LINE_BITS-1:0])
                     line_state[e] <= LINE_VALID;
+                if (fill_drop && head_line == e[LINE_BITS-1:0])
+                    line_state[e] <= LINE_INVALID;
             end
         end
     end

@@ -225,6 +225,9 @@ module constant_cache_tb;
     reg   [31:0] words [0:SDRAM_WORDS-1];
     integer      word_index = SDRAM_WORDS;
     integer      reads_served = 0;
+    integer      reads_done = 0;
+    integer      most_outstanding = 0;
+    reg          sdram_hold = 1'b0;
 
     task automatic pack_set(input integer c);
         reg [2879:0] stream;
@@ -245,15 +248,21 @@ module constant_cache_tb;
             read_tail <= read_tail + 1;
         end
 
-        if (read_data_valid && read_data_ready)
+        if (read_data_valid && read_data_ready) begin
             word_index = word_index + 1;
+            if (read_data_last)
+                reads_done = reads_done + 1;
+        end
+        if (read_tail - reads_done > most_outstanding)
+            most_outstanding = read_tail - reads_done;
 
         if (!memory_running) begin
             read_head  = read_tail;
+            reads_done = read_tail;
             word_index = SDRAM_WORDS;
             read_data_valid <= 1'b0;
         end else begin
-            if (word_index >= SDRAM_WORDS && read_head != read_tail) begin
+            if (word_index >= SDRAM_WORDS && read_head != read_tail && !sdram_hold) begin
                 check(table_map[read_queue[read_head % 64]] >= 0, "read of a set that the table does not hold");
                 pack_set(table_map[read_queue[read_head % 64]] < 0 ? 0 : table_map[read_queue[read_head % 64]]);
                 read_head    = read_head + 1;
@@ -518,11 +527,16 @@ module constant_cache_tb;
     // ------------------------------------------------------------------------
     integer hits = 0;
     integer misses = 0;
+    integer prefetches = 0;
+    integer claims = 0;
 
+    // reads started without a slot, and slots later given to them
     always @(posedge clock) begin
         if (reset_n) begin
-            hits   <= hits + cache_hit;
-            misses <= misses + cache_miss;
+            hits       <= hits + cache_hit;
+            misses     <= misses + cache_miss;
+            prefetches <= prefetches + dut.action_prefetch;
+            claims     <= claims + dut.action_attach;
         end
     end
 
@@ -566,6 +580,7 @@ module constant_cache_tb;
     integer event_number = 0;
     integer stale_sector;
     integer misses_before;
+    integer reads_before;
     integer i, s, p;
 
     initial begin
@@ -608,6 +623,9 @@ module constant_cache_tb;
         check(broadcasts > 0, "no set was broadcast");
         check(reads_served > 0, "no set was read from the SDRAM");
         check(hits > 0, "no request was served by the cache");
+        check(most_outstanding >= 2, $sformatf("at most %0d set reads outstanding", most_outstanding));
+        check(prefetches > 0 && claims > 0,
+              $sformatf("%0d reads started without a slot, %0d of them claimed", prefetches, claims));
 
         // ---- 2: one sector again and again, served without a read ----------
         misses_before = misses;
@@ -663,8 +681,8 @@ module constant_cache_tb;
               $sformatf("port B deliveries %0d, groups %0d", gray_value(delivered_groups_b_gray), groups_b));
         check(hits + misses == groups_a + groups_b,
               $sformatf("hits %0d and misses %0d for %0d groups", hits, misses, groups_a + groups_b));
-        $display("constant_cache_tb: %0d seeds, %0d groups, %0d reads, %0d broadcasts, %0d hits, %0d misses",
-                 seeds_total, groups_a + groups_b, reads_served, broadcasts, hits, misses);
+        $display("constant_cache_tb: %0d seeds, %0d groups, %0d reads, %0d broadcasts, %0d hits, %0d misses, %0d prefetches, %0d claimed",
+                 seeds_total, groups_a + groups_b, reads_served, broadcasts, hits, misses, prefetches, claims);
 
         // ---- 5: fit-domain reset with seeds in flight ----------------------
         // The requests of the groups in flight are lost with the reset, so
@@ -701,6 +719,52 @@ module constant_cache_tb;
         wait_drained(200000);
         check(row_out == row_tail, "rows left behind after the acc-domain reset");
         check(resync_active == 0, "no new slot after the acc-domain reset");
+
+        // ---- 7: bank release between two outstanding set reads -------------
+        // The group of (A, bank 0) is dropped by an acc-domain reset while its
+        // read is outstanding, (B, bank 1) is read behind it, and bank 0 is
+        // released before either set returns. B must arrive whole, and A
+        // must be read again with the reloaded contents.
+        table_map[set_key(0, 3201)] = derived_content(0, 5);
+        table_map[set_key(1, 3202)] = derived_content(1, 5);
+        sdram_hold = 1'b1;
+        reads_before = read_tail;
+        push_group(event_number, 0, 3201, 0, 0, 2);
+        wait (read_tail == reads_before + 1);
+        @(posedge clock);
+        upstream_running <= 1'b0;
+        repeat (2) @(posedge clock);
+        request_head  = request_tail;
+        row_head      = row_tail;
+        resync_to     = row_tail;
+        resync_active = 1;
+        bank_in_flight[0] = bank_in_flight[0] - 2;
+        repeat (4) @(posedge clock);
+        upstream_running <= 1'b1;
+        event_number = event_number + 1;
+        push_group(event_number, 0, 3202, 1, 1, 3);
+        for (i = 0; i < 2000 && read_tail != reads_before + 2; i = i + 1)
+            @(posedge clock);
+        @(posedge clock);
+        check(read_tail - reads_done == 2,
+              $sformatf("%0d set reads outstanding before the release, 2 expected", read_tail - reads_done));
+        bank_release  <= 1'b1;
+        released_bank <= 1'b0;
+        @(posedge clock);
+        bank_release  <= 1'b0;
+        repeat (5) @(posedge clock);
+        sdram_hold = 1'b0;
+        wait_drained(200000);
+        check(resync_active == 0, "no new slot after the acc-domain reset");
+        check(reads_done == reads_before + 2, "set reads lost or repeated around the release");
+        table_map[set_key(0, 3201)] = derived_content(0, 6);
+        misses_before = misses;
+        push_group(event_number + 1, 0, 3201, 0, 0, 2);
+        push_group(event_number + 1, 1, 3202, 1, 1, 2);
+        wait_drained(200000);
+        check(misses == misses_before + 1,
+              $sformatf("%0d misses for a released set and a cached one, 1 expected", misses - misses_before));
+        event_number = event_number + 2;
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -15,6 +15,7 @@ module control_tb;
     localparam [15:0] CHI2_CUT    = 16'h0020;
     localparam [15:0] INV_R_REF   = 16'h0024;
     localparam [15:0] INV_R0      = 16'h0028;
+    localparam [15:0] BUSY_SEEDS  = 16'h0050;
     localparam [15:0] SEEDS_IN_A  = 16'h0080;
 
     localparam [31:0] STATUS_ACTIVE_BANK  = 32'h002;
@@ -94,6 +95,12 @@ module control_tb;
 
         h.master.read_register(ID, status, value);
         check(status == 8'hA5 && value == 32'h58520100, "identification word");
+
+        // Busy thresholds after reset, as derived in the specification
+        h.master.read_registers(BUSY_SEEDS, 4);
+        check(h.master.status == 8'hA5 && h.master.buffer[0] == 32'd96 && h.master.buffer[1] == 32'd4 &&
+              h.master.buffer[2] == 32'd96 && h.master.buffer[3] == 32'd4,
+              "busy threshold reset values");
 
         h.master.buffer[0] = 32'h00001234;
         h.master.buffer[1] = 32'h0003FFFE;

@@ -177,7 +177,12 @@ module sdram_model #(
         output_scheduled = 1'b0;
     end
 
-    realtime now;
+    // A limit of whole cycles is met exactly, and the difference of two
+    // times late in a run loses its last digits, so each minimum is checked
+    // 1 ps short.
+    localparam real ROUNDING = 0.001;
+
+    realtime   now;
     reg [21:0] word_address;
     reg [31:0] word;
     integer    b;
@@ -233,12 +238,12 @@ module sdram_model #(
         b = ba;
         case (command)
             COMMAND_MODE: begin
-                if (now - power_start < T_POWER_UP)
+                if (now - power_start < T_POWER_UP - ROUNDING)
                     fail("mode register set before the power-up wait");
                 for (i = 0; i < 4; i = i + 1)
                     if (bank_active[i])
                         fail("mode register set with a bank open");
-                if (now - last_refresh < T_RFC)
+                if (now - last_refresh < T_RFC - ROUNDING)
                     fail("mode register set within tRFC");
                 if (address[2:0] != 3'b000)
                     fail("burst length other than 1");
@@ -257,13 +262,13 @@ module sdram_model #(
                     if (bank_active[i])
                         fail("refresh with a bank open");
                 for (i = 0; i < 4; i = i + 1)
-                    if (now - last_precharge[i] < T_RP)
+                    if (now - last_precharge[i] < T_RP - ROUNDING)
                         fail("refresh within tRP");
-                if (now - last_refresh < T_RFC)
+                if (now - last_refresh < T_RFC - ROUNDING)
                     fail("refresh within tRFC");
                 if (cycle - last_mode_cycle < T_MRD)
                     fail("refresh within tMRD");
-                if (now - power_start < T_POWER_UP)
+                if (now - power_start < T_POWER_UP - ROUNDING)
                     fail("refresh before the power-up wait");
                 refresh_row(refresh_pointer);
                 refresh_pointer = (refresh_pointer + 1) % ROWS;
@@ -274,7 +279,7 @@ module sdram_model #(
             end
 
             COMMAND_PRECHARGE: begin
-                if (now - power_start < T_POWER_UP)
+                if (now - power_start < T_POWER_UP - ROUNDING)
                     fail("precharge before the power-up wait");
                 if (address[10]) begin
                     for (i = 0; i < 4; i = i + 1)
@@ -291,13 +296,13 @@ module sdram_model #(
                     fail("activate before initialization");
                 if (bank_active[b])
                     fail("activate to an open bank");
-                if (now - last_precharge[b] < T_RP)
+                if (now - last_precharge[b] < T_RP - ROUNDING)
                     fail("activate within tRP");
-                if (now - last_activate[b] < T_RC)
+                if (now - last_activate[b] < T_RC - ROUNDING)
                     fail("activate within tRC");
-                if (now - any_activate < T_RRD)
+                if (now - any_activate < T_RRD - ROUNDING)
                     fail("activate within tRRD");
-                if (now - last_refresh < T_RFC)
+                if (now - last_refresh < T_RFC - ROUNDING)
                     fail("activate within tRFC");
                 if (cycle - last_mode_cycle < T_MRD)
                     fail("activate within tMRD");
@@ -310,7 +315,7 @@ module sdram_model #(
             COMMAND_READ: begin
                 if (!bank_active[b])
                     fail("read from a closed bank");
-                if (now - last_activate[b] < T_RCD)
+                if (now - last_activate[b] < T_RCD - ROUNDING)
                     fail("read within tRCD");
                 if (address[10])
                     fail("read with auto precharge");
@@ -323,7 +328,7 @@ module sdram_model #(
             COMMAND_WRITE: begin
                 if (!bank_active[b])
                     fail("write to a closed bank");
-                if (now - last_activate[b] < T_RCD)
+                if (now - last_activate[b] < T_RCD - ROUNDING)
                     fail("write within tRCD");
                 if (address[10])
                     fail("write with auto precharge");
@@ -349,9 +354,9 @@ module sdram_model #(
 
     task automatic precharge_bank(input integer index);
         if (bank_active[index]) begin
-            if (now - last_activate[index] < T_RAS)
+            if (now - last_activate[index] < T_RAS - ROUNDING)
                 fail("precharge within tRAS");
-            if (now - last_write[index] < T_WR)
+            if (now - last_write[index] < T_WR - ROUNDING)
                 fail("precharge within tWR");
         end
         if (bank_active[index] && now - last_activate[index] > T_RAS_MAX)

@@ -1,0 +1,7 @@
+# ============================================================================
+# pipe-attach-leaving.sed
+# Lookup attaches to a read that leaves the queue
+# ============================================================================
+# model: prefetch_pipeline
+# expect: slot attached to a read that has gone
+s/^  if q < QUEUE & a = QUEUE & !completing then$/  if q < QUEUE \& a = QUEUE then/

@@ -1,0 +1,7 @@
+# ============================================================================
+# pipe-victim-fetching.sed
+# Miss evicts a line that is still being filled
+# ============================================================================
+# model: prefetch_pipeline
+# expect: victim line is still being filled
+s/^        victim := line\[pick_line\]\.state != Fetching;$/        victim := true;/

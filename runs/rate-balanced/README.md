@@ -1,6 +1,8 @@
 # Full-rate run: balanced ports
 
-Commit: 0975c98 (its RTL is that of 3eb9b93). The figures before the transmitter fix are from 780d11e.
+Commit: working tree on b01cea9, with the constant cache keeping two set
+reads outstanding (section 3). The earlier figures are from 0975c98 (RTL of
+3eb9b93) and, before the transmitter fix, from 780d11e.
 
 Command:
 
@@ -13,38 +15,39 @@ the output link (harness in `tb/performance/README.rst`). The stimulus held
 groups of 6 to 18 seeds (mean 12.00) over 842 events, every group on a new
 sector, offered at 6.03 M seeds/s with half on each port. The constant sets
 were preloaded into the SDRAM model, and every set was read through the
-SDRAM controller. The run took 1,133 s of wall time for 10.2 ms of
-simulated time (source digest `417058899c1a6c51` of `run.sh`).
+SDRAM controller. The last run took 883 s of wall time for 10.2 ms of
+simulated time (source digest `2f53a90c27e20f83` of `run.sh`).
 
 ## 1. Results
 
 The figures of the run are given in the following table, together with the
 same run on the design before the transmitter fix of section 2 (source
-digest `adba060283176026`).
+digest `adba060283176026`) and after it, before the cache change (source
+digest `417058899c1a6c51`).
 
-| Figure                                   | Before the fix  | After the fix   | Target   |
-|------------------------------------------|-----------------|-----------------|----------|
-| seeds                                    | 60,000          | 60,000          | 20,000   |
-| offered rate (M seeds/s)                 | 6.030           | 6.030           | 6.0      |
-| accepted rate at the input pins          | 6.030           | 6.030           |          |
-| delivered rate at the output pins        | 6.024           | 6.029           |          |
-| sustained rate (M seeds/s)               | 6.024           | 6.029           | 6.0 min  |
-| busy duty, port A / port B               | 0 % / 0 %       | 0 % / 0 %       | 0 %      |
-| latency max (us)                         | 5.316           | 5.324           | 25 max   |
-| latency 99.9th percentile (us)           | 4.825           | 4.817           |          |
-| latency mean (us)                        | 3.851           | 3.851           |          |
-| seeds without a record                   | 50              | 0               | 0        |
-| records lost on the output link          | 66              | 0               | 0        |
-| output CRC errors                        | 64              | 0               | 0        |
-| records differing from the model         | 0               | 0               | 0        |
-| fitter rotation stalls                   | 0               | 0               |          |
-| SDRAM rows open                          | 46.2 %          | 46.2 %          |          |
-| constant broadcast busy                  | 7.0 %           | 7.0 %           |          |
-| SDRAM set read interval, min (ns)        | 1,130           | 1,130           |          |
-| verdict                                  | fail            | pass            |          |
+| Figure                                   | Before the fix  | After the fix   | Two set reads   | Target   |
+|------------------------------------------|-----------------|-----------------|-----------------|----------|
+| seeds                                    | 60,000          | 60,000          | 60,000          | 20,000   |
+| offered rate (M seeds/s)                 | 6.030           | 6.030           | 6.030           | 6.0      |
+| accepted rate at the input pins          | 6.030           | 6.030           | 6.030           |          |
+| delivered rate at the output pins        | 6.024           | 6.029           | 6.030           |          |
+| sustained rate (M seeds/s)               | 6.024           | 6.029           | 6.030           | 6.0 min  |
+| busy duty, port A / port B               | 0 % / 0 %       | 0 % / 0 %       | 0 % / 0 %       | 0 %      |
+| latency max (us)                         | 5.316           | 5.324           | 4.650           | 25 max   |
+| latency 99.9th percentile (us)           | 4.825           | 4.817           | 4.533           |          |
+| latency mean (us)                        | 3.851           | 3.851           | 3.792           |          |
+| seeds without a record                   | 50              | 0               | 0               | 0        |
+| records lost on the output link          | 66              | 0               | 0               | 0        |
+| output CRC errors                        | 64              | 0               | 0               | 0        |
+| records differing from the model         | 0               | 0               | 0               | 0        |
+| fitter rotation stalls                   | 0               | 0               | 0               |          |
+| SDRAM rows open                          | 46.2 %          | 46.2 %          | 46.2 %          |          |
+| constant broadcast busy                  | 7.0 %           | 7.0 %           | 7.0 %           |          |
+| SDRAM set read interval, min (ns)        | 1,130           | 1,130           | 940             |          |
+| verdict                                  | fail            | pass            | pass            |          |
 
 The design sustains the rated load with no busy and a worst latency of
-5.3 us. Every record equals the model's, including the port and group of
+4.7 us. Every record equals the model's, including the port and group of
 each track, with groups of both ports open at once, and the fitter rotation
 never stalled.
 
@@ -79,17 +82,26 @@ The fix compares only a valid head:
 A 24,000-seed run with only this line changed passed every check before the
 fix went into `rtl/link/link_transmitter.v`.
 
-## 3. Output
+## 3. Constant cache with two set reads
+
+The constant cache now keeps two set reads outstanding and starts a read
+before a slot is free (`runs/rate-new-sector`, section 2). At 12-seed
+groups the SDRAM is not the limit, so the rate is unchanged. A set that
+misses the cache arrives sooner when a read is already under way, which
+takes 0.67 us off the worst latency. The shortest interval between two
+set reads fell from 1,130 to 940 ns.
+
+## 4. Output
 
     10227.748 us: last seed sent
-    10237.573 us: end of run (all_records), 30000 + 30000 seeds in, 30000 + 30000 seed records out, 0 errors
-    - Verilator: $finish at 10ms; walltime 1133.428 s; speed 9.038 us/s
+    10237.373 us: end of run (all_records), 30000 + 30000 seeds in, 30000 + 30000 seed records out, 0 errors
+    - Verilator: $finish at 10ms; walltime 882.942 s; speed 11.640 us/s
     PASS every seed sent and answered by exactly one record
     PASS every record equal to the model
     PASS sustained rate at least 6.0 M seeds/s with 6.030 M seeds/s offered
     PASS every seed answered within 25 us
 
-## 4. Not covered
+## 5. Not covered
 
 The table was preloaded into the SDRAM model, so the quad-SPI table load and
 the loader's share of the SDRAM are absent. There was no bank swap, error,

@@ -1,6 +1,9 @@
 # Full-rate run: one strip layer empty in every seed
 
-Commit: 0975c98 (its RTL is that of 3eb9b93). The figures before the transmitter fix are from 780d11e.
+Commit: working tree on b01cea9, with the constant cache keeping two set
+reads outstanding (`runs/rate-new-sector`, section 2). The earlier figures
+are from 0975c98 (RTL of 3eb9b93) and, before the transmitter fix, from
+780d11e.
 
 Command:
 
@@ -14,33 +17,36 @@ held 50,000 seeds in 4,156 groups of 6 to 18 seeds (mean 12.03) over 695
 events, every group on a new sector, offered at 6.03 M seeds/s with half on
 each port. The model gives 3.60 sets per seed, all filled, which is
 21.7 M fills/s. The whole of `refit_top` was simulated from the input lanes
-to the output lanes as in `runs/rate-balanced`. The run took 993 s of wall
-time for 8.6 ms of simulated time (source digest `417058899c1a6c51`).
+to the output lanes as in `runs/rate-balanced`. The last run took 739 s of
+wall time for 8.6 ms of simulated time (source digest `2f53a90c27e20f83`).
 
 ## 1. Results
 
 The figures of the run are given in the following table, together with the
 same run before the transmitter fix of `runs/rate-balanced`, section 2
-(source digest `adba060283176026`).
+(source digest `adba060283176026`), and after it, before the cache change
+(source digest `417058899c1a6c51`).
 
-| Figure                                   | Before the fix  | After the fix   | Target   |
-|------------------------------------------|-----------------|-----------------|----------|
-| seeds                                    | 50,000          | 50,000          |          |
-| offered rate (M seeds/s)                 | 6.030           | 6.030           | 6.0      |
-| sustained rate (M seeds/s)               | 6.023           | 6.030           | 6.0 min  |
-| busy duty, port A / port B               | 0 % / 0 %       | 0 % / 0 %       | low      |
-| latency max (us)                         | 4.767           | 4.775           | 25 max   |
-| latency 99.9th percentile (us)           | 4.659           | 4.658           |          |
-| latency mean (us)                        | 3.735           | 3.735           |          |
-| seeds without a record                   | 53              | 0               | 0        |
-| records lost on the output link          | 67              | 0               | 0        |
-| output CRC errors                        | 66              | 0               | 0        |
-| records differing from the model         | 0               | 0               | 0        |
-| fitter rotation stalls                   | 0               | 0               |          |
-| verdict                                  | fail            | pass            |          |
+| Figure                                   | Before the fix  | After the fix   | Two set reads   | Target   |
+|------------------------------------------|-----------------|-----------------|-----------------|----------|
+| seeds                                    | 50,000          | 50,000          | 50,000          |          |
+| offered rate (M seeds/s)                 | 6.030           | 6.030           | 6.030           | 6.0      |
+| sustained rate (M seeds/s)               | 6.023           | 6.030           | 6.030           | 6.0 min  |
+| busy duty, port A / port B               | 0 % / 0 %       | 0 % / 0 %       | 0 % / 0 %       | low      |
+| latency max (us)                         | 4.767           | 4.775           | 4.583           | 25 max   |
+| latency 99.9th percentile (us)           | 4.659           | 4.658           | 4.476           |          |
+| latency mean (us)                        | 3.735           | 3.735           | 3.677           |          |
+| seeds without a record                   | 53              | 0               | 0               | 0        |
+| records lost on the output link          | 67              | 0               | 0               | 0        |
+| output CRC errors                        | 66              | 0               | 0               | 0        |
+| records differing from the model         | 0               | 0               | 0               | 0        |
+| fitter rotation stalls                   | 0               | 0               | 0               |          |
+| SDRAM set read interval, min (ns)        |                 |                 | 940             |          |
+| verdict                                  | fail            | pass            | pass            |          |
 
 Every filled track matched the model bit for bit, and the fill load raised
-neither busy nor latency. Before the fix the run lost records to the
+neither busy nor latency. The cache change took 0.19 us off the worst
+latency, for the reason given in `runs/rate-balanced`, section 3. Before the fix the run lost records to the
 `link_transmitter` fault of `runs/rate-balanced`, section 2:
 
     ERROR output record b692 1605 1fac 1fac 0e82 8002 c1bc dcc3 0828 0828 1020 : CRC 2875, expected c800 at 360.798 us
@@ -49,7 +55,7 @@ neither busy nor latency. Before the fix the run lost records to the
 
     8569.374 us: last seed sent
     8578.331 us: end of run (all_records), 25000 + 25000 seeds in, 25000 + 25000 seed records out, 0 errors
-    - Verilator: $finish at 9ms; walltime 993.010 s; speed 8.645 us/s
+    - Verilator: $finish at 9ms; walltime 739.200 s; speed 11.662 us/s
     PASS every record equal to the model
     PASS sustained rate at least 6.0 M seeds/s with 6.030 M seeds/s offered
     PASS every seed answered within 25 us
@@ -59,4 +65,4 @@ neither busy nor latency. Before the fix the run lost records to the
 The generator gives 3.60 filled sets per seed, not eight, so the fill units
 ran at 21.7 M of the 48 M fills/s that the fill budget is sized for. A
 stimulus with eight three-layer sets in every seed would be needed to load
-them fully. The other gaps are those of `runs/rate-balanced`, section 4.
+them fully. The other gaps are those of `runs/rate-balanced`, section 5.

@@ -1,6 +1,8 @@
 # Full-rate run: 6-seed groups, a new sector in every group
 
-Commit: 0975c98 (its RTL is that of 3eb9b93). The figures before the transmitter fix are from 780d11e.
+Commit: working tree on b01cea9. The figures before the change are from
+0975c98 (RTL of 3eb9b93), and those before the transmitter fix from
+780d11e.
 
 Command:
 
@@ -11,71 +13,101 @@ occupancy in 6,668 groups of exactly 6 seeds over 1,116 events, every group
 on a new sector, offered at 6.03 M seeds/s with half on each port. Every
 group needs its own constant set from the SDRAM, 1.005 M sets/s. The whole
 of `refit_top` was simulated from the input lanes to the output lanes as in
-`runs/rate-balanced`. The run took 722 s of wall time for 8.1 ms of
-simulated time (source digest `417058899c1a6c51`).
+`runs/rate-balanced`. The last run took 624 s of wall time for 6.9 ms of
+simulated time (source digest `2f53a90c27e20f83`).
 
 ## 1. Results
 
-The figures of the run are given in the following table, together with the
-same run before the transmitter fix of `runs/rate-balanced`, section 2
-(source digest `adba060283176026`).
+The figures are given in the following table for the design before the
+transmitter fix (source digest `adba060283176026`), after it with one set
+read outstanding (`417058899c1a6c51`), and with two set reads and the
+prefetch into a line of section 2 (`2f53a90c27e20f83`).
 
-| Figure                                   | Before the fix   | After the fix    | Target        |
-|------------------------------------------|------------------|------------------|---------------|
-| seeds                                    | 40,000           | 40,000           |               |
-| offered rate (M seeds/s)                 | 6.030            | 6.030            | 6.0           |
-| accepted rate at the input pins          | 5.150            | 5.150            |               |
-| sustained rate (M seeds/s)               | 5.147            | 5.149            | 6.0 min       |
-| busy duty, port A / port B               | 59.8 % / 59.8 %  | 59.8 % / 59.8 %  |               |
-| latency max (us)                         | 12.675           | 12.691           | 25 max        |
-| latency 99.9th percentile (us)           | 12.241           | 12.234           |               |
-| latency mean (us)                        | 7.575            | 7.575            |               |
-| seeds without a record                   | 15               | 0                | 0             |
-| records lost on the output link          | 45               | 0                | 0             |
-| records differing from the model         | 0                | 0                | 0             |
-| SDRAM set reads                          | 6,664            | 6,664            |               |
-| SDRAM set read interval, min / median    | 1,130 / 1,130 ns | 1,130 / 1,130 ns | 980 ns (plan) |
-| SDRAM rows open                          | 78.9 %           | 78.9 %           |               |
-| constant broadcast busy                  | 12.0 %           | 12.0 %           |               |
-| verdict                                  | fail             | fail             |               |
+| Figure                                   | Before the fix   | One set read     | Two set reads    | Target        |
+|------------------------------------------|------------------|------------------|------------------|---------------|
+| seeds                                    | 40,000           | 40,000           | 40,000           |               |
+| offered rate (M seeds/s)                 | 6.030            | 6.030            | 6.030            | 6.0           |
+| accepted rate at the input pins          | 5.150            | 5.150            | 6.030            |               |
+| sustained rate (M seeds/s)               | 5.147            | 5.149            | 6.029            | 6.0 min       |
+| busy duty, port A / port B               | 59.8 % / 59.8 %  | 59.8 % / 59.8 %  | 0 % / 0 %        |               |
+| latency max (us)                         | 12.675           | 12.691           | 4.684            | 25 max        |
+| latency 99.9th percentile (us)           | 12.241           | 12.234           | 4.608            |               |
+| latency mean (us)                        | 7.575            | 7.575            | 4.266            |               |
+| seeds without a record                   | 15               | 0                | 0                | 0             |
+| records lost on the output link          | 45               | 0                | 0                | 0             |
+| records differing from the model         | 0                | 0                | 0                | 0             |
+| SDRAM set reads                          | 6,664            | 6,664            | 6,665            |               |
+| SDRAM set read interval, min / median    | 1,130 / 1,130 ns | 1,130 / 1,130 ns | 940 / 980 ns     | 980 ns (plan) |
+| SDRAM rows open                          | 78.9 %           | 78.9 %           | 92.4 %           |               |
+| constant broadcast busy                  | 12.0 %           | 12.0 %           | 14.1 %           |               |
+| verdict                                  | fail             | fail             | pass             |               |
 
-The run fails the rate. Busy rises and throttles upstream to 5.15 M
-seeds/s, nothing is dropped, every record equals the model's, and every
-latency stays below 13 us.
+The case now passes. The rated load enters without busy, every record
+equals the model's, and every latency stays below 4.7 us.
 
-## 2. Cause
+## 2. Cause and fix
 
-The limit is the constant fetch from the SDRAM, not the broadcast copy,
-which is busy 12 % of the fit cycles. The median interval between two
-activates equals the shortest, 1,130 ns, so the set reads run back to back
-while busy is raised. They take 113 SDRAM cycles each instead of the 98 of
-the specification, section 8, which caps the fetch at 0.885 M sets/s and
-6-seed groups at 5.31 M seeds/s.
+With one set read outstanding the reads ran back to back at 1,130 ns while
+busy was raised. `constant_cache` took a miss only with no read under way,
+so the request crossing into the SDRAM domain, the read data crossing back
+and the lookup added to every set. The fetch was capped at 0.885 M sets/s
+and 6-seed groups at 5.31 M seeds/s.
 
-The read path accounts for the extra 15 cycles. `constant_cache` keeps one
-set read outstanding: a miss is taken only in `READ_IDLE`
-(`lookup_miss ... read_state == READ_IDLE`), and the next request leaves
-only after the previous set has come back through the response FIFO and
-its fill has started. The request crossing into the SDRAM domain, the read
-data crossing back and the cache's lookup therefore add to every set
-instead of overlapping the previous read. With a second request issued
-while the first set is still being read, the controller could keep the
-SDRAM at 98 cycles per set, 1.02 M sets/s. That is still within 2 % of the
-1.005 M sets/s this case needs, and the specification's own estimate
-(section 3.2) places 6-seed groups at the SDRAM limit. The case stays
-listed as failing the rate.
+The cache now keeps a read queue of two entries. The second read is issued
+while the first set is still streaming, and the words of the second set
+wait in the SDRAM read data FIFO until the first has been broadcast. The
+SDRAM controller needed no change, because it takes a request whenever it
+returns to idle with room for two sets in the read data FIFO. Back-to-back
+reads take 94 SDRAM cycles, since the CAS latency of one overlaps the
+activate of the next.
 
-## 3. Output
+A first run with two reads and no other change was stopped after 4.5 ms of
+simulated time. It accepted about 5.4 M seeds/s. Its activate intervals
+were 940 ns at the shortest, 990 ns at the median and above 1,230 ns for a
+quarter of the reads, a mean of 0.84 M sets/s. The SDRAM now waited for
+engine slots. A group takes its slot at lookup and keeps it until its last
+seed leaves a fitter, which spans the accumulator stage, the dispatch of
+its six seeds and the fit of the last one. The four slots were often all
+held, and the next group could then neither look up nor start its read. The lookup therefore now starts the set read of a group that
+finds no free slot into a cache line alone (a prefetch). The group stays at
+the head of the request queue and attaches a slot to that read when one is
+freed, or finds the line valid. With this change the median interval is
+980 ns and busy stays low.
 
-    8044.231 us: last seed sent
-    8055.114 us: end of run (all_records), 20000 + 20000 seeds in, 20000 + 20000 seed records out, 0 errors
-    - Verilator: $finish at 8ms; walltime 721.880 s; speed 11.162 us/s
-    FAIL sustained rate at least 6.0 M seeds/s with 6.030 M seeds/s offered
+The same prefetch and release rules were added to the cycle model of the
+constant pipeline, which found one more hazard: a lookup could attach a
+slot to a read that left the queue without a slot in the same cycle. The
+lookup now waits in that cycle (bank protocol specification, sections 5.3
+and 9).
+
+The first run of the two-read cache stopped on an SDRAM model error:
+
+    %Error: sdram_model.v:137: Assertion failed in performance_tb.sdram.fail: sdram_model: read within tRCD at 1048594166667
+
+The controller's activate and read were two cycles apart, exactly tRCD, but
+the model compared two times in ns near 1 ms as doubles and got
+19.999999999884 ns. The model now checks each minimum 1 ps short. Its
+planted tRCD fault in `tb/sdram` is still caught.
+
+## 3. Busy threshold
+
+A 12,000-seed run with BUSY_GROUPS = 3 (`TB_ARGS=+busy_groups=3`) also
+reached 6.028 M seeds/s, but raised busy 999 times for 12.3 % of the time.
+At the default of 4, busy never rose. The threshold of the specification,
+section 5.1, therefore costs this case nothing.
+
+## 4. Output
+
+    6911.023 us: last seed sent
+    6920.414 us: end of run (all_records), 20000 + 20000 seeds in, 20000 + 20000 seed records out, 0 errors
+    - Verilator: $finish at 7ms; walltime 623.578 s; speed 11.841 us/s
+    PASS sustained rate at least 6.0 M seeds/s with 6.030 M seeds/s offered
     PASS every seed answered within 25 us
 
-## 4. Not covered
+## 5. Not covered
 
 The loader was idle, so the SDRAM had no loader bursts to serve. With the
-quad-SPI port streaming a bank, the set reads lose up to one burst in 256
-cycles and the fetch rate drops further. The other gaps are those of
-`runs/rate-balanced`, section 4.
+quad-SPI port streaming a bank, the set reads lose one 21-cycle burst in
+256 cycles, the SDRAM delivers 0.97 M sets/s (`tb/sdram`), and 6-seed groups
+that all miss the cache raise busy. The other gaps are those of
+`runs/rate-balanced`, section 5.

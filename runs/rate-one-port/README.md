@@ -1,6 +1,9 @@
 # Full-rate run: all traffic on one port
 
-Commit: 0975c98 (its RTL is that of 3eb9b93). The figures before the transmitter fix are from 780d11e.
+Commit: working tree on b01cea9, with the constant cache keeping two set
+reads outstanding (`runs/rate-new-sector`, section 2). The earlier figures
+are from 0975c98 (RTL of 3eb9b93) and, before the transmitter fix, from
+780d11e.
 
 Command:
 
@@ -11,33 +14,38 @@ lanes to the output lanes, as in `runs/rate-balanced`. The stimulus held
 60,000 seeds at full occupancy in 4,997 groups of 6 to 18 seeds (mean
 12.01) over 1,662 events, every group on a new sector, all offered on
 port A at 6.03 M seeds/s. That is about 105 M of the link's 120 M words/s.
-Port B was locked and idle. The run took 1,123 s of wall time for 10.2 ms
-of simulated time (source digest `417058899c1a6c51`).
+Port B was locked and idle. The last run took 906 s of wall time for
+10.2 ms of simulated time (source digest `2f53a90c27e20f83`).
 
 ## 1. Results
 
 The figures of the run are given in the following table, together with the
 same run before the transmitter fix of `runs/rate-balanced`, section 2
-(source digest `adba060283176026`).
+(source digest `adba060283176026`), and after it, before the cache change
+(source digest `417058899c1a6c51`).
 
-| Figure                                   | Before the fix  | After the fix   | Target   |
-|------------------------------------------|-----------------|-----------------|----------|
-| seeds                                    | 60,000          | 60,000          | 20,000   |
-| offered rate (M seeds/s)                 | 6.030           | 6.030           | 6.0      |
-| accepted rate at the input pins          | 6.030           | 6.030           |          |
-| delivered rate at the output pins        | 6.022           | 6.030           |          |
-| sustained rate (M seeds/s)               | 6.022           | 6.030           | 6.0 min  |
-| busy duty, port A / port B               | 0 % / 0 %       | 0 % / 0 %       | 0 %      |
-| largest upstream lag behind schedule (us)| 0.21            | 0.21            |          |
-| latency max (us)                         | 4.075           | 4.100           | 25 max   |
-| latency 99.9th percentile (us)           | 3.942           | 3.942           |          |
-| latency mean (us)                        | 3.711           | 3.711           |          |
-| seeds without a record                   | 81              | 0               | 0        |
-| records lost on the output link          | 95              | 0               | 0        |
-| output CRC errors                        | 93              | 0               | 0        |
-| records differing from the model         | 0               | 0               | 0        |
-| SDRAM rows open                          | 46.2 %          | 46.2 %          |          |
-| verdict                                  | fail            | pass            |          |
+| Figure                                   | Before the fix  | After the fix   | Two set reads   | Target   |
+|------------------------------------------|-----------------|-----------------|-----------------|----------|
+| seeds                                    | 60,000          | 60,000          | 60,000          | 20,000   |
+| offered rate (M seeds/s)                 | 6.030           | 6.030           | 6.030           | 6.0      |
+| accepted rate at the input pins          | 6.030           | 6.030           | 6.030           |          |
+| delivered rate at the output pins        | 6.022           | 6.030           | 6.030           |          |
+| sustained rate (M seeds/s)               | 6.022           | 6.030           | 6.030           | 6.0 min  |
+| busy duty, port A / port B               | 0 % / 0 %       | 0 % / 0 %       | 0 % / 0 %       | 0 %      |
+| largest upstream lag behind schedule (us)| 0.21            | 0.21            | 0.21            |          |
+| latency max (us)                         | 4.075           | 4.100           | 4.009           | 25 max   |
+| latency 99.9th percentile (us)           | 3.942           | 3.942           | 3.934           |          |
+| latency mean (us)                        | 3.711           | 3.711           | 3.711           |          |
+| seeds without a record                   | 81              | 0               | 0               | 0        |
+| records lost on the output link          | 95              | 0               | 0               | 0        |
+| output CRC errors                        | 93              | 0               | 0               | 0        |
+| records differing from the model         | 0               | 0               | 0               | 0        |
+| SDRAM rows open                          | 46.2 %          | 46.2 %          | 46.2 %          |          |
+| SDRAM set read interval, min (ns)        |                 |                 | 940             |          |
+| verdict                                  | fail            | pass            | pass            |          |
+
+The cache change leaves this case as it was, because at 12-seed groups the
+SDRAM is half loaded.
 
 Port A alone carries the rated load without busy, so the 72-bit port
 buffer read, scheduler and collector keep up. Before the fix the run lost
@@ -49,7 +57,7 @@ records to the `link_transmitter` fault of `runs/rate-balanced`, section 2:
 
     10227.848 us: last seed sent
     10236.564 us: end of run (all_records), 60000 + 0 seeds in, 60000 + 0 seed records out, 0 errors
-    - Verilator: $finish at 10ms; walltime 1122.575 s; speed 9.122 us/s
+    - Verilator: $finish at 10ms; walltime 905.622 s; speed 11.354 us/s
     PASS sustained rate at least 6.0 M seeds/s with 6.030 M seeds/s offered
     PASS every seed answered within 25 us
 
