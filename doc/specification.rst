@@ -97,7 +97,7 @@ Fitter, 5 engines                 500 M cycles/s          83 cycles per engine  
 Fill, 2 units                     66.7 M fills/s          48 M fills/s           3 cycles per fill     72 %
 Parameter calculator, 2 units     10.5 M tracks/s         6 M tracks/s           19 cycles             57 %
 Constant broadcast                100 M beats/s           28 beats per seed      14 beats per group    7 %
-SDRAM (set reads)                 1.0 M sets/s            0.5 M groups/s         98 cycles per set     49 %
+SDRAM (set reads)                 1.05 M sets/s           0.5 M groups/s         94 cycles per set     48 %
 Output link                       120 M words/s           20 words               12.4 words            62 %
 ================================  ======================  =====================  ====================  =====
 
@@ -309,7 +309,9 @@ tREFI       7,800    780 (twice the minimum rate)
 ==========  =======  =======
 
 A set read is one activate, 90 back-to-back column reads, the CAS latency
-and a precharge, about 98 cycles. Refresh at twice the minimum rate costs
+and a precharge, about 98 cycles alone. The cache keeps two reads
+outstanding, so the CAS latency of one read overlaps the activate of the
+next and back-to-back reads take 94 cycles (section 3.2). Refresh at twice the minimum rate costs
 about 1 % of the cycles and leaves 32 ms of slack, so an SDRAM-domain reset
 shorter than 32 ms keeps the table. A longer reset marks the table invalid
 and raises the load-error status. The loader has a guaranteed share of one
