@@ -305,6 +305,10 @@ Bank release             acc           fit           constant request FIFO   5.0
 Bank reopen              fit           sdram         toggle handshake        5.0
 Set read request         fit           sdram         dual-clock FIFO         5.0
 Set read data            sdram         fit           dual-clock FIFO         5.0
+Bank state copy          acc           fit           two-flop sync (word)    5.0
+Held bank state          fit           acc           two-flop synchronizer   5.0
+Last closed event        fit           rx_a, rx_b    toggle handshake        4.1
+Records sent             tx            fit           toggle handshake        4.1
 Loader FIFO              qspi          sdram         dual-clock FIFO         5.0
 Register command         qspi          fit           two-flop sync (word)    5.0
 Register answer          fit           qspi          two-flop sync (word)    5.0
@@ -336,11 +340,20 @@ rx_a     Port A retrains. Port buffer A is flushed. Every open event of port A
 rx_b     As rx_a, for port B.
 acc      Both port buffers, the scheduler, the accumulators and the fit FIFO
          are flushed. Every open event on both ports is reported incomplete.
-         The bank state is held in the fit domain and is kept.
+         The bank state is held in the fit domain and is kept, a swap whose
+         old bank is still draining included. The scheduler takes back the
+         active bank, the swap event and the pending release after the
+         reset, so the old bank is released once both ports have passed
+         E - 1. Groups admitted before the reset no longer hold the release
+         back, because the reset ends every group that has not reached the
+         fitters, and the fitters keep their sets in their own slots.
 fit      The fit cluster, the constant cache and the register file return to
          their reset values. The host must rewrite the configuration. Reads
          from the quad-SPI port answer "not ready" during the reset. The table
-         in SDRAM is kept. Every open event is reported incomplete.
+         in SDRAM is kept. The output framer and the write side of the record
+         FIFO are reset only with the whole device, so every record already
+         written leaves and the sequence number runs on. Every event with
+         slots lost in the fit domain is reported incomplete (section 12).
 sdram    The SDRAM is re-initialized. Reads in flight are repeated by the
          cache. Loader words or a swap marker discarded by the reset, or an
          interrupted write, set the sticky load-error status, and swaps are
@@ -350,8 +363,12 @@ sdram    The SDRAM is re-initialized. Reads in flight are repeated by the
          runs on the quad-SPI clock, which stops between transfers, so its
          flush completes during the next transfer.
 tx       The transmitter restarts with idle words. The record FIFO is
-         flushed, and every event with records lost in it is reported
-         incomplete in its status records.
+         flushed. The sequence number of the last record sent and the event
+         of the last status record sent for each port are kept through the
+         reset. The framer continues the sequence from there and writes the
+         status records lost in the flush again, marked incomplete. An event
+         that was open is reported incomplete, and the header of its open
+         group is written again before the group's next seed.
 qspi     The front end is held in reset while CS_N is high. A reset clears
          only the bit counter and the command decoder. A command that was
          complete has already been handed over and is kept.
@@ -377,6 +394,50 @@ well under 1 ms. The other port runs on, and for every event number seen on
 either port the output carries one status record per port. Event numbers
 are compared with wrap-safe arithmetic: a is later than b when
 (a - b) mod 2^16 lies in 1 ... 2^15 - 1.
+
+12.1 Event status
+-----------------
+
+The output framer owns the status of both ports and keeps it through a
+reset of any single domain. Upstream numbers the events of each port
+consecutively, so a port's status advances one event number at a time.
+The first event that reaches the framer on either port sets the last
+closed event of both ports to the event before it. The rules are given in
+the following table.
+
+=======================  ==================================================
+Case                     Status records written
+=======================  ==================================================
+End of event             One for the event. It is complete only when the
+                         end-of-event slot says so, the groups arrived from
+                         group 0 with consecutive indices, the seeds of
+                         each group arrived in order up to its last seed,
+                         and the groups received equal the group count.
+Slot of a later event    The events between the last closed event and the
+                         slot's event are closed first as incomplete, the
+                         port's open event with the groups received so far.
+Other port closes an     The events up to that event are closed as
+event, this port down    incomplete, when this port has been locked since
+                         power-up.
+Gap above 256 events     Not filled. It is taken as a jump of the upstream
+                         numbering, and only the open event is closed.
+Record FIFO flushed      The status records after the last one sent are
+                         written again as incomplete, and the open event is
+                         reported incomplete.
+=======================  ==================================================
+
+A slot lost in any domain therefore ends in an incomplete status, whatever
+the cause. A lost end-of-event slot is closed when the port's next slot
+arrives, or along with the other port once this port is down. The limit of
+256 is far above the events that can be lost in flight, because the busy
+thresholds hold the backlog below 110 seeds, and a port that is down
+follows the other port's status.
+
+The framer's last closed event of each port crosses to that port's
+receiver, which compares group 0 with the later of its own last closed
+event and the framer's. The word arrives within a few port cycles, well
+inside the upstream's busy reaction time, so a group 0 that arrives after
+relock is compared with every status closed while the port was down.
 
 13. Constant banks
 ==================

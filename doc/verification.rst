@@ -37,7 +37,8 @@ tb/link                dual-clock FIFO with 500 random one-sided resets at five 
                        ratios, toggle handshake, CRC known answers, receiver on 14 model
                        cases with one word of lane skew and 200 ppm drift, CRC and
                        sequence errors with retraining, a stopped clock, overflow,
-                       transmitter loopback
+                       events already closed by the framer discarded, transmitter
+                       loopback
 tb/control             register read-back, first transfer after a quad-SPI reset, "not
                        ready" during a fit reset, one swap taken exactly once with a
                        10 ns and a 1 us CS_N hold, interrupt, clear against increment
@@ -45,9 +46,13 @@ tb/sdram               table words from quad-SPI into the SDRAM model, set reads
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages
 tb/scheduler           overlapping groups on both ports, port B 5 us behind with a swap,
-                       a swap before any event, 1-seed groups, merge rate, port down
+                       the same with an acc reset while the old bank drains, a swap
+                       before any event, 1-seed groups, merge rate, port down
 tb/output              framer records against the model for every committed case, port
-                       down, stale end-of-event slots, wrap of event numbers
+                       down, stale end-of-event slots, wrap of event numbers, skipped
+                       events, a lost end of event and a lost seed, record FIFO
+                       flushes in three places with the lost status records written
+                       again
 tb/constants           set fill against the model, slot reuse after retire, the stale
                        line after a swap and reload, SDRAM, fit and acc resets
 tb/top smoke, stalls   both ports through the whole design at the pins, bit for bit
@@ -61,22 +66,27 @@ design as committed are listed in the following table. A failing case
 stays in and is a listed miss.
 
 =================  ======  ===========================================================
-Case               Result  Cause of a failure
+Case               Result  Incomplete events reported (port A / port B)
 =================  ======  ===========================================================
 missing_layer      pass
 phase (3 offsets)  pass
 swap               pass
+crc_error          pass    4, 5 and 6 / none
+lost_clock         pass    4 and 5 / none
+reset_rx_a         pass    4 and 5 / none
+reset_rx_b         pass    none / 2 and 3
+reset_acc          pass    3 and 4 / 2
+reset_fit          pass    2, 3 and 4 / 2
 reset_sdram        pass
+reset_tx           pass    2 / 1
 reset_qspi         pass
 xcheck (Icarus)    pass    four-state run, no unknown control output after reset
-crc_error          fail    the event skipped after the error gets no status record
-lost_clock         fail    as crc_error
-reset_rx_a         fail    as crc_error
-reset_rx_b         fail    as crc_error
-reset_acc          fail    events lost in the acc domain are not reported incomplete
-reset_fit          fail    status records lost, output sequence restarts at 0
-reset_tx           fail    records lost in the record FIFO are not reported
 =================  ======  ===========================================================
+
+The status records come from the output framer, which closes every event
+that a slot loss left open or skipped (specification, section 12.1). The
+incomplete events listed are those of the runs recorded here, and which
+events are hit depends on where the fault falls in the traffic.
 
 4. Planted faults
 =================
@@ -125,4 +135,8 @@ The following checks of a release have not been run on this design.
 * Place and route on four seeds, and the crossing check against a routed
   report of the whole design (the check itself is exercised by its
   self-test with a planted 8 ns crossing).
+* The top-level fault cases hold the other port until the faulted port has
+  relocked, so the other port closing the faulted port's events and the
+  receiver discarding those events after relock are covered only by the
+  framer and link unit testbenches.
 * Grade 7 and the beam-spot coordinate.

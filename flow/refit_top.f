@@ -31,6 +31,7 @@ rtl/fit/fit_cluster.v
 rtl/fit/fitter_engine.v
 rtl/fit/parameter_calculator.v
 rtl/output/output_framer.v
+rtl/output/sent_records.v
 rtl/control/counter_bank.v
 rtl/control/qspi_port.v
 rtl/control/register_file.v

@@ -100,13 +100,16 @@ module refit_top (
     wire sdram_reset_request_n = reset_n && core_locked;
     wire bank_reset_request_n  = reset_n && core_locked;
     wire tx_reset_request_n    = reset_n && transmit_locked;
+    wire sent_reset_request_n  = reset_n && transmit_locked;
     wire qspi_reset_n          = reset_n;
 
     wire acc_reset_n;
     wire fit_reset_n;
     wire sdram_reset_n;
     wire bank_reset_n;
+    wire framer_reset_n;
     wire tx_reset_n;
+    wire sent_reset_n;
 
     reset_sync acc_reset (
         .clock       (acc_clock),
@@ -134,10 +137,28 @@ module refit_top (
         .reset_out_n (bank_reset_n)
     );
 
+    // The output framer and the write side of the record FIFO are kept
+    // through a fit-domain reset, so no record already written is lost and
+    // the status of every port runs on.
+    reset_sync framer_reset (
+        .clock       (fit_clock),
+        .reset_in_n  (bank_reset_request_n),
+        .reset_out_n (framer_reset_n)
+    );
+
     reset_sync tx_reset (
         .clock       (tx_word_clock),
         .reset_in_n  (tx_reset_request_n),
         .reset_out_n (tx_reset_n)
+    );
+
+    // What has left on the output link is kept through a tx-domain reset,
+    // because the framer rebuilds the records lost in the record FIFO
+    // from it.
+    reset_sync sent_reset (
+        .clock       (tx_word_clock),
+        .reset_in_n  (sent_reset_request_n),
+        .reset_out_n (sent_reset_n)
     );
 
     // ------------------------------------------------------------------------
@@ -146,6 +167,10 @@ module refit_top (
 
     wire        busy_a;
     wire        busy_b;
+
+    wire [1:0]  closed_seen_ports;
+    wire [15:0] closed_event_a;
+    wire [15:0] closed_event_b;
 
     wire        rx_a_word_clock;
     wire        rx_a_reset_n;
@@ -190,6 +215,10 @@ module refit_top (
         .block_data           (block_a_data),
         .block_level          (block_a_level),
         .locked_acc           (port_a_locked_acc),
+        .fit_clock            (fit_clock),
+        .framer_reset_n       (framer_reset_n),
+        .closed_seen          (closed_seen_ports[0]),
+        .closed_event         (closed_event_a),
         .locked               (port_a_locked),
         .crc_error            (crc_error_a),
         .sequence_error       (sequence_error_a),
@@ -247,6 +276,10 @@ module refit_top (
         .block_data           (block_b_data),
         .block_level          (block_b_level),
         .locked_acc           (port_b_locked_acc),
+        .fit_clock            (fit_clock),
+        .framer_reset_n       (framer_reset_n),
+        .closed_seen          (closed_seen_ports[1]),
+        .closed_event         (closed_event_b),
         .locked               (port_b_locked),
         .crc_error            (crc_error_b),
         .sequence_error       (sequence_error_b),
@@ -402,6 +435,8 @@ module refit_top (
     wire        swap_marker_bank;
     wire        held_table;
     wire        held_bank;
+    wire        held_pending;
+    wire [15:0] held_event;
     wire        scheduler_table_valid;
     wire        scheduler_active_bank;
     wire        bank_release;
@@ -427,8 +462,8 @@ module refit_top (
     wire [30:0] merged_seeds_a_unused;
     wire [30:0] merged_seeds_b_unused;
 
-    wire                   swap_pending_unused;
-    wire [15:0]            swap_event_unused;
+    wire                   swap_pending;
+    wire [15:0]            swap_event;
     wire [COUNT_WIDTH-1:0] backlog_seeds_unused;
     wire [COUNT_WIDTH-1:0] backlog_groups_unused;
     wire [31:0]            merged_groups_unused;
@@ -476,10 +511,12 @@ module refit_top (
         .swap_marker_valid       (swap_marker_valid),
         .swap_marker_ready       (swap_marker_ready),
         .swap_marker_bank        (swap_marker_bank),
-        .swap_pending            (swap_pending_unused),
-        .swap_event              (swap_event_unused),
+        .swap_pending            (swap_pending),
+        .swap_event              (swap_event),
         .held_table              (held_table),
         .held_bank               (held_bank),
+        .held_pending            (held_pending),
+        .held_event              (held_event),
         .table_valid             (scheduler_table_valid),
         .active_bank             (scheduler_active_bank),
         .bank_release            (bank_release),
@@ -619,6 +656,8 @@ module refit_top (
         .release_toggle      (release_toggle),
         .table_valid         (scheduler_table_valid),
         .active_bank         (scheduler_active_bank),
+        .swap_pending        (swap_pending),
+        .swap_event          (swap_event),
         .bank_release        (bank_release),
         .released_bank       (released_bank),
         .swap_marker_valid   (swap_marker_valid),
@@ -626,6 +665,8 @@ module refit_top (
         .swap_marker_bank    (swap_marker_bank),
         .held_table          (held_table),
         .held_bank           (held_bank),
+        .held_pending        (held_pending),
+        .held_event          (held_event),
         .fit_table_valid     (fit_table_valid_unused),
         .fit_active_bank     (fit_active_bank),
         .cache_release       (cache_release),
@@ -766,9 +807,6 @@ module refit_top (
     wire        retire_seed_b_unused;
     wire        retire_group_a_unused;
     wire        retire_group_b_unused;
-    wire [1:0]  closed_seen_ports_unused;
-    wire [15:0] closed_event_a_unused;
-    wire [15:0] closed_event_b_unused;
     wire [31:0] records_written_unused;
     wire [31:0] records_cut_unused;
     wire        port_a_down_fit;
@@ -781,12 +819,19 @@ module refit_top (
         .out     ({port_b_down_fit, port_a_down_fit})
     );
 
+    wire        sent_update;
+    wire        sent_any;
+    wire [5:0]  sent_sequence;
+    wire [1:0]  sent_seen;
+    wire [15:0] sent_event_a;
+    wire [15:0] sent_event_b;
+
     output_framer #(
         .LEVEL_WIDTH (11),
         .COUNT_WIDTH (COUNT_WIDTH)
     ) framer (
         .clock                 (fit_clock),
-        .reset_n               (fit_reset_n),
+        .reset_n               (framer_reset_n),
         .result_valid          (result_valid),
         .result_ready          (result_ready),
         .result_descriptor     (result_descriptor),
@@ -798,10 +843,18 @@ module refit_top (
         .result_parameters     (result_parameters),
         .port_a_down           (port_a_down_fit),
         .port_b_down           (port_b_down_fit),
+        .port_a_locked         (port_a_locked_fit),
+        .port_b_locked         (port_b_locked_fit),
         .record_valid          (record_valid),
         .record_ready          (record_ready),
         .record_data           (record_data),
         .record_level          (record_write_level),
+        .sent_update           (sent_update),
+        .sent_any              (sent_any),
+        .sent_sequence         (sent_sequence),
+        .sent_seen             (sent_seen),
+        .sent_event_a          (sent_event_a),
+        .sent_event_b          (sent_event_b),
         .retire_seed_a         (retire_seed_a_unused),
         .retire_seed_b         (retire_seed_b_unused),
         .retire_group_a        (retire_group_a_unused),
@@ -810,9 +863,9 @@ module refit_top (
         .retired_seeds_b_gray  (retired_seeds_b_gray),
         .retired_groups_a_gray (retired_groups_a_gray),
         .retired_groups_b_gray (retired_groups_b_gray),
-        .closed_seen_ports     (closed_seen_ports_unused),
-        .closed_event_a        (closed_event_a_unused),
-        .closed_event_b        (closed_event_b_unused),
+        .closed_seen_ports     (closed_seen_ports),
+        .closed_event_a        (closed_event_a),
+        .closed_event_b        (closed_event_b),
         .track_written         (track_written),
         .no_track_written      (no_track_written),
         .records_written       (records_written_unused),
@@ -824,7 +877,7 @@ module refit_top (
         .DEPTH_LOG2 (10)
     ) record_fifo (
         .write_clock   (fit_clock),
-        .write_reset_n (fit_reset_n),
+        .write_reset_n (framer_reset_n),
         .write_valid   (record_valid),
         .write_ready   (record_ready),
         .write_data    (record_data),
@@ -835,6 +888,22 @@ module refit_top (
         .read_ready    (link_record_ready),
         .read_data     (link_record_data),
         .read_level    (link_record_level)
+    );
+
+    sent_records sent (
+        .clock         (tx_word_clock),
+        .reset_n       (tx_reset_n),
+        .kept_reset_n  (sent_reset_n),
+        .word_valid    (link_record_valid && link_record_ready),
+        .word_data     (link_record_data),
+        .fit_clock     (fit_clock),
+        .fit_reset_n   (framer_reset_n),
+        .sent_update   (sent_update),
+        .sent_any      (sent_any),
+        .sent_sequence (sent_sequence),
+        .sent_seen     (sent_seen),
+        .sent_event_a  (sent_event_a),
+        .sent_event_b  (sent_event_b)
     );
 
     wire record_error_unused;

@@ -19,6 +19,9 @@ module link_receiver #(
     output wire [71:0] row_data,
     input  wire        row_flush,
 
+    input  wire        framer_closed_valid,
+    input  wire [15:0] framer_closed,
+
     output wire        locked,
     output wire        crc_error,
     output wire        sequence_error,
@@ -132,24 +135,26 @@ module link_receiver #(
     wire [33:0]           entry_data;
 
     link_record_check #(
-        .PORT         (PORT),
-        .STAGING_LOG2 (STAGING_LOG2)
+        .PORT                (PORT),
+        .STAGING_LOG2        (STAGING_LOG2)
     ) record_check (
-        .clock          (port_clock),
-        .reset_n        (port_reset_n),
-        .locked         (locked),
-        .word           (word),
-        .retrain        (retrain),
-        .entry_valid    (entry_write),
-        .entry_data     (entry_write_data),
-        .commit         (commit),
-        .rollback       (rollback),
-        .staging_free   (staging_free),
-        .crc_error      (crc_error),
-        .sequence_error (sequence_error),
-        .framing_error  (framing_error),
-        .overflow       (overflow),
-        .seed_accepted  (seed_received)
+        .clock               (port_clock),
+        .reset_n             (port_reset_n),
+        .locked              (locked),
+        .word                (word),
+        .retrain             (retrain),
+        .framer_closed_valid (framer_closed_valid),
+        .framer_closed       (framer_closed),
+        .entry_valid         (entry_write),
+        .entry_data          (entry_write_data),
+        .commit              (commit),
+        .rollback            (rollback),
+        .staging_free        (staging_free),
+        .crc_error           (crc_error),
+        .sequence_error      (sequence_error),
+        .framing_error       (framing_error),
+        .overflow            (overflow),
+        .seed_accepted       (seed_received)
     );
 
     link_staging #(

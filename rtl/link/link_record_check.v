@@ -12,6 +12,9 @@ module link_record_check #(
     input  wire [31:0]           word,
     output reg                   retrain,
 
+    input  wire                  framer_closed_valid,
+    input  wire [15:0]           framer_closed,
+
     output reg                   entry_valid,
     output reg  [33:0]           entry_data,
     output reg                   commit,
@@ -86,6 +89,13 @@ module link_record_check #(
     reg        event_open;
     reg [15:0] last_closed;
     reg        last_closed_valid;
+
+    // The framer's last closed event of this port runs ahead of the
+    // receiver's own while the port is down, because the framer closes the
+    // port's status along with the other port. Resuming compares with the
+    // later of the two, so no event is accepted after its status has left.
+    reg [15:0] resume_after;
+    reg        resume_after_valid;
 
     // ------------------------------------------------------------------------
     // Decode stage: the word and its comparisons, one cycle ahead
@@ -285,6 +295,19 @@ module link_record_check #(
             room <= (staging_free >= ROOM);
     end
 
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            resume_after       <= 16'd0;
+            resume_after_valid <= 1'b0;
+        end else begin
+            resume_after_valid <= last_closed_valid || framer_closed_valid;
+            if (framer_closed_valid && (!last_closed_valid || later(framer_closed, last_closed)))
+                resume_after <= framer_closed;
+            else
+                resume_after <= last_closed;
+        end
+    end
+
     reg [1:0]  active_type;
     reg        store;
     reg [15:0] field_event;
@@ -452,7 +475,7 @@ module link_record_check #(
                         field_event    <= payload_word[31:16];
                         field_group    <= payload_word[15:8];
                         field_count    <= payload_word[6:0];
-                        field_later    <= !last_closed_valid || later(payload_word[31:16], last_closed);
+                        field_later    <= !resume_after_valid || later(payload_word[31:16], resume_after);
                         field_same     <= (payload_word[31:16] == event_number);
                         field_zero     <= (payload_word[15:8] == 8'd0);
                         field_next     <= (payload_word[15:8] == next_group);

@@ -25,6 +25,11 @@ module port_input #(
     output wire [DEPTH_LOG2:0]   block_level,
     output wire                  locked_acc,
 
+    input  wire                  fit_clock,
+    input  wire                  framer_reset_n,
+    input  wire                  closed_seen,
+    input  wire [15:0]           closed_event,
+
     output wire                  locked,
     output wire                  crc_error,
     output wire                  sequence_error,
@@ -46,6 +51,39 @@ module port_input #(
     );
 
     // ------------------------------------------------------------------------
+    // Framer's last closed event of this port
+    // ------------------------------------------------------------------------
+    // The word is sent again as soon as the previous one has arrived, so
+    // the receiver's copy trails the framer by one round trip.
+    wire        closed_arrived;
+    wire [16:0] closed_word;
+    wire        closed_ready_unused;
+    reg         framer_closed_valid;
+    reg  [15:0] framer_closed;
+
+    toggle_handshake #(.WIDTH(17)) closed_crossing (
+        .source_clock        (fit_clock),
+        .source_reset_n      (framer_reset_n),
+        .source_valid        (1'b1),
+        .source_ready        (closed_ready_unused),
+        .source_data         ({closed_seen, closed_event}),
+        .destination_clock   (port_clock),
+        .destination_reset_n (port_reset_n),
+        .destination_valid   (closed_arrived),
+        .destination_data    (closed_word)
+    );
+
+    always @(posedge port_clock or negedge port_reset_n) begin
+        if (!port_reset_n) begin
+            framer_closed_valid <= 1'b0;
+            framer_closed       <= 16'd0;
+        end else if (closed_arrived) begin
+            framer_closed_valid <= closed_word[16];
+            framer_closed       <= closed_word[15:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Receiver
     // ------------------------------------------------------------------------
     wire              row_valid, row_ready;
@@ -59,26 +97,28 @@ module port_input #(
         .HOLDOFF_CYCLES (HOLDOFF_CYCLES),
         .WINDOW_CYCLES  (WINDOW_CYCLES)
     ) receiver (
-        .rx_data           (rx_data),
-        .rx_clock          (rx_clock),
-        .port_clock        (port_clock),
-        .port_reset_n      (port_reset_n),
-        .row_valid         (row_valid),
-        .row_ready         (row_ready),
-        .row_data          (row_data),
-        .row_flush         (row_flush),
-        .locked            (locked),
-        .crc_error         (crc_error),
-        .sequence_error    (sequence_error),
-        .framing_error     (framing_error),
-        .overflow          (overflow),
-        .seed_received     (seed_received),
-        .crc_errors        (crc_errors),
-        .sequence_errors   (sequence_errors),
-        .framing_errors    (framing_errors),
-        .overflows         (overflows),
-        .seeds_received    (seeds_received),
-        .training_attempts (training_attempts)
+        .rx_data             (rx_data),
+        .rx_clock            (rx_clock),
+        .port_clock          (port_clock),
+        .port_reset_n        (port_reset_n),
+        .row_valid           (row_valid),
+        .row_ready           (row_ready),
+        .row_data            (row_data),
+        .row_flush           (row_flush),
+        .framer_closed_valid (framer_closed_valid),
+        .framer_closed       (framer_closed),
+        .locked              (locked),
+        .crc_error           (crc_error),
+        .sequence_error      (sequence_error),
+        .framing_error       (framing_error),
+        .overflow            (overflow),
+        .seed_received       (seed_received),
+        .crc_errors          (crc_errors),
+        .sequence_errors     (sequence_errors),
+        .framing_errors      (framing_errors),
+        .overflows           (overflows),
+        .seeds_received      (seeds_received),
+        .training_attempts   (training_attempts)
     );
 
     // A write side that is not ready while the buffer is empty is in a flush,

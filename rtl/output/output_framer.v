@@ -5,7 +5,8 @@
 module output_framer #(
     parameter LEVEL_WIDTH = 11,
     parameter LEVEL_LAG   = 2,
-    parameter COUNT_WIDTH = 10
+    parameter COUNT_WIDTH = 10,
+    parameter FILL_LIMIT  = 256
 ) (
     input  wire                   clock,
     input  wire                   reset_n,
@@ -22,11 +23,20 @@ module output_framer #(
 
     input  wire                   port_a_down,
     input  wire                   port_b_down,
+    input  wire                   port_a_locked,
+    input  wire                   port_b_locked,
 
     output wire                   record_valid,
     input  wire                   record_ready,
     output wire [15:0]            record_data,
     input  wire [LEVEL_WIDTH-1:0] record_level,
+
+    input  wire                   sent_update,
+    input  wire                   sent_any,
+    input  wire [5:0]             sent_sequence,
+    input  wire [1:0]             sent_seen,
+    input  wire [15:0]            sent_event_a,
+    input  wire [15:0]            sent_event_b,
 
     output reg                    retire_seed_a,
     output reg                    retire_seed_b,
@@ -49,16 +59,17 @@ module output_framer #(
 
     localparam KIND_END_OF_EVENT = 2'd1;
 
-    localparam RECORD_HEADER       = 3'd0;
-    localparam RECORD_TRACK        = 3'd1;
-    localparam RECORD_NO_TRACK     = 3'd2;
-    localparam RECORD_STATUS_OWN   = 3'd3;
-    localparam RECORD_STATUS_OTHER = 3'd4;
+    localparam RECORD_HEADER   = 3'd0;
+    localparam RECORD_TRACK    = 3'd1;
+    localparam RECORD_NO_TRACK = 3'd2;
+    localparam RECORD_STATUS   = 3'd3;
 
     // largest result: group header and track record
     localparam MOST_WORDS  = 17;
     localparam FIFO_DEPTH  = 1 << (LEVEL_WIDTH - 1);
     localparam LEVEL_LIMIT = FIFO_DEPTH - MOST_WORDS - LEVEL_LAG;
+
+    localparam [15:0] FILL_SPAN = FILL_LIMIT;
 
     function later;
         input [15:0] a;
@@ -94,24 +105,56 @@ module output_framer #(
     endfunction
 
     // -----------------------------------------------------------------------
-    // Input register
+    // Record FIFO flush
     // -----------------------------------------------------------------------
 
-    reg running;
-    reg emitting;
-    reg take;
+    // The framer keeps the record FIFO below its depth, so write ready is
+    // low only while the FIFO is closed for a flush. The records that were
+    // in it are rebuilt from what the transmitter reports as sent, and that
+    // report is used only from its second arrival after the flush began,
+    // because the first may have left before the flush.
+    reg       running;
+    reg       fifo_open;
+    reg       rewind_wait;
+    reg [1:0] sent_updates;
+    reg       emitting;
+
+    wire flush_start  = fifo_open && !record_ready;
+    wire rewind_apply = rewind_wait && !emitting && record_ready && sent_updates == 2'd2;
 
     always @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
-            running <= 1'b0;
-        else
+        if (!reset_n) begin
+            running      <= 1'b0;
+            fifo_open    <= 1'b0;
+            rewind_wait  <= 1'b0;
+            sent_updates <= 2'd0;
+        end else begin
             running <= 1'b1;
+            if (flush_start)
+                fifo_open <= 1'b0;
+            else if (record_ready && !rewind_wait)
+                fifo_open <= 1'b1;
+
+            if (flush_start) begin
+                rewind_wait  <= 1'b1;
+                sent_updates <= 2'd0;
+            end else if (rewind_apply) begin
+                rewind_wait  <= 1'b0;
+            end else if (sent_update && sent_updates != 2'd2) begin
+                sent_updates <= sent_updates + 2'd1;
+            end
+        end
     end
 
     // A result is taken only when all records it can produce fit in the
     // record FIFO, so a record is never written in part.
-    wire space = record_ready && (record_level <= LEVEL_LIMIT);
+    wire space = record_ready && !rewind_wait && (record_level <= LEVEL_LIMIT);
 
+    // -----------------------------------------------------------------------
+    // Input register
+    // -----------------------------------------------------------------------
+
+    reg        take;
     reg        input_valid;
     reg [63:0] input_descriptor;
     reg        input_track;
@@ -157,134 +200,329 @@ module output_framer #(
     wire        in_port         = input_descriptor[36];
     wire        in_first        = input_descriptor[38];
     wire        in_group_last   = input_descriptor[39];
+    wire [5:0]  in_seed         = input_descriptor[45:40];
+    wire        in_incomplete   = input_descriptor[55];
+    wire [7:0]  in_group_count  = input_descriptor[63:56];
     wire        in_end_of_event = (input_descriptor[54:53] == KIND_END_OF_EVENT);
 
     // -----------------------------------------------------------------------
     // Port state
     // -----------------------------------------------------------------------
 
-    reg  [1:0]  group_open;
-    reg  [31:0] group_event;
-    reg  [15:0] group_index;
+    // The first event taken on either port fixes the status origin of both
+    // ports. A port's status then advances one event number at a time, and
+    // a gap is closed with incomplete status records by the fill step.
+    reg         origin_seen;
+    reg  [15:0] origin;
+    reg  [1:0]  closed_seen;
+    reg  [31:0] closed_event;
+    reg  [1:0]  fill_pending;
+    reg  [31:0] fill_to;
     reg  [1:0]  event_active;
     reg  [31:0] event_number;
     reg  [15:0] event_groups;
-    reg  [1:0]  closed_seen;
-    reg  [31:0] closed_event;
+    reg  [1:0]  event_intact;
+    reg  [1:0]  group_open;
+    reg  [31:0] group_event;
+    reg  [15:0] group_index;
+    reg  [11:0] next_seed;
+    reg  [1:0]  header_lost;
+    reg  [1:0]  ever_locked;
 
-    wire        own_open         = in_port ? group_open[1]        : group_open[0];
-    wire [15:0] own_group_event  = in_port ? group_event[31:16]   : group_event[15:0];
-    wire [7:0]  own_group_index  = in_port ? group_index[15:8]    : group_index[7:0];
-    wire        own_active       = in_port ? event_active[1]      : event_active[0];
-    wire [15:0] own_event        = in_port ? event_number[31:16]  : event_number[15:0];
-    wire [7:0]  own_groups       = in_port ? event_groups[15:8]   : event_groups[7:0];
-    wire        own_closed_seen  = in_port ? closed_seen[1]       : closed_seen[0];
-    wire [15:0] own_closed_event = in_port ? closed_event[31:16]  : closed_event[15:0];
+    wire [1:0]  port_down = {port_b_down, port_a_down};
 
-    wire        other_active       = in_port ? event_active[0]     : event_active[1];
-    wire [15:0] other_event        = in_port ? event_number[15:0]  : event_number[31:16];
-    wire [7:0]  other_groups       = in_port ? event_groups[7:0]   : event_groups[15:8];
-    wire        other_closed_seen  = in_port ? closed_seen[0]      : closed_seen[1];
-    wire [15:0] other_closed_event = in_port ? closed_event[15:0]  : closed_event[31:16];
-    wire        other_down         = in_port ? port_a_down         : port_b_down;
+    wire        own_closed_seen  = in_port ? closed_seen[1]      : closed_seen[0];
+    wire [15:0] own_closed_event = in_port ? closed_event[31:16] : closed_event[15:0];
+    wire        own_open         = in_port ? group_open[1]       : group_open[0];
+    wire [15:0] own_group_event  = in_port ? group_event[31:16]  : group_event[15:0];
+    wire [7:0]  own_group_index  = in_port ? group_index[15:8]   : group_index[7:0];
+    wire [5:0]  own_next_seed    = in_port ? next_seed[11:6]     : next_seed[5:0];
+    wire        own_active       = in_port ? event_active[1]     : event_active[0];
+    wire [15:0] own_event        = in_port ? event_number[31:16] : event_number[15:0];
+    wire [7:0]  own_groups       = in_port ? event_groups[15:8]  : event_groups[7:0];
+    wire        own_intact       = in_port ? event_intact[1]     : event_intact[0];
+    wire        own_header_lost  = in_port ? header_lost[1]      : header_lost[0];
+
+    wire        other_closed_seen  = in_port ? closed_seen[0]     : closed_seen[1];
+    wire [15:0] other_closed_event = in_port ? closed_event[15:0] : closed_event[31:16];
+    wire        other_fill_pending = in_port ? fill_pending[0]    : fill_pending[1];
+    wire [15:0] other_fill_to      = in_port ? fill_to[15:0]      : fill_to[31:16];
+    wire        other_down         = in_port ? port_down[0]       : port_down[1];
+    wire        other_locked_once  = in_port ? ever_locked[0]     : ever_locked[1];
+
+    wire        own_same_event = own_active && own_event == in_event;
 
     wire new_group = !in_end_of_event &&
                      (in_first || !own_open ||
                       in_event != own_group_event || in_group != own_group_index);
     wire new_event = !own_active || in_event != own_event;
 
-    // An event that this port has closed, or had closed for it, gives no
-    // second status record.
-    wire own_duplicate   = own_closed_seen && !later(in_event, own_closed_event);
-    wire other_duplicate = other_closed_seen && !later(in_event, other_closed_event);
+    // The base is the event before the next one this port may close.
+    wire        own_base_valid = own_closed_seen || own_active;
+    wire [15:0] own_base       = own_closed_seen ? own_closed_event : own_event - 16'd1;
 
     // -----------------------------------------------------------------------
-    // Plan
+    // Plan of the held result
     // -----------------------------------------------------------------------
 
-    // The plan of the held result is registered and is valid one cycle after
-    // the last change of the result or of the port state.
-    reg       plan_fresh;
-    reg       plan_new_group;
-    reg       plan_implicit_close;
-    reg       plan_status_own;
-    reg       plan_status_other;
-    reg       plan_own_match;
-    reg       plan_other_match;
-    reg [7:0] plan_groups_next;
-    reg [7:0] plan_own_received;
-    reg [7:0] plan_other_received;
+    // The plan is registered and is valid one cycle after the last change
+    // of the result or of the port state.
+    reg        plan_fresh;
+    reg        plan_origin;
+    reg        plan_gap;
+    reg        plan_header;
+    reg        plan_implicit_close;
+    reg        plan_status;
+    reg        plan_incomplete;
+    reg        plan_mirror;
+    reg [15:0] plan_mirror_to;
+    reg        plan_own_match;
+    reg        plan_intact;
+    reg [7:0]  plan_groups_next;
+    reg [7:0]  plan_received;
+    wire       state_change;
+
+    wire complete_here = own_same_event ? (own_intact && !own_open && own_groups == in_group_count)
+                                        : (in_group_count == 8'd0);
+
+    wire seed_intact = new_event ? (in_group == 8'd0 && in_seed == 6'd0) :
+                       new_group ? (own_intact && !own_open && in_group == own_group_index + 8'd1
+                                    && in_seed == 6'd0) :
+                                   (own_intact && in_seed == own_next_seed);
+
+    wire mirror_later = !other_fill_pending || later(in_event, other_fill_to);
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             plan_fresh          <= 1'b0;
-            plan_new_group      <= 1'b0;
+            plan_origin         <= 1'b0;
+            plan_gap            <= 1'b0;
+            plan_header         <= 1'b0;
             plan_implicit_close <= 1'b0;
-            plan_status_own     <= 1'b0;
-            plan_status_other   <= 1'b0;
+            plan_status         <= 1'b0;
+            plan_incomplete     <= 1'b0;
+            plan_mirror         <= 1'b0;
+            plan_mirror_to      <= 16'd0;
             plan_own_match      <= 1'b0;
-            plan_other_match    <= 1'b0;
+            plan_intact         <= 1'b0;
             plan_groups_next    <= 8'd0;
-            plan_own_received   <= 8'd0;
-            plan_other_received <= 8'd0;
+            plan_received       <= 8'd0;
         end else begin
-            plan_fresh          <= input_valid && !take;
-            plan_new_group      <= new_group;
+            plan_fresh          <= input_valid && !state_change;
+            plan_origin         <= !origin_seen;
+            plan_gap            <= own_base_valid && later(in_event, own_base + 16'd1);
+            plan_header         <= new_group || own_header_lost;
             plan_implicit_close <= own_open && (in_end_of_event || new_group);
-            plan_status_own     <= in_end_of_event && !own_duplicate;
-            plan_status_other   <= in_end_of_event && other_down && !other_duplicate;
-            plan_own_match      <= own_event == in_event;
-            plan_other_match    <= other_event == in_event;
+            plan_status         <= in_end_of_event && (!own_closed_seen || later(in_event, own_closed_event));
+            plan_incomplete     <= in_incomplete || !complete_here;
+            plan_mirror         <= in_end_of_event && other_down && other_locked_once && other_closed_seen
+                                   && later(in_event, other_closed_event);
+            plan_mirror_to      <= mirror_later ? in_event : other_fill_to;
+            plan_own_match      <= own_same_event;
+            plan_intact         <= seed_intact;
             plan_groups_next    <= new_event ? {7'd0, new_group} :
                                    (own_groups + {7'd0, new_group && own_groups != 8'hFF});
-            plan_own_received   <= (own_active   && own_event   == in_event) ? own_groups   : 8'd0;
-            plan_other_received <= (other_active && other_event == in_event) ? other_groups : 8'd0;
+            plan_received       <= own_same_event ? own_groups : 8'd0;
         end
     end
 
-    always @(*) take = input_valid && plan_fresh && !emitting && space;
+    // -----------------------------------------------------------------------
+    // Fill step
+    // -----------------------------------------------------------------------
+
+    // One incomplete status record for the event after the port's closed
+    // event, until the fill target is reached. A gap wider than FILL_LIMIT
+    // is not an outage but a jump of the upstream numbering, so only the
+    // port's open event is closed and the status moves to the target.
+    reg         fill_fresh;
+    reg         fill_port;
+    reg         fill_done;
+    reg         fill_record;
+    reg  [15:0] fill_event;
+    reg  [15:0] fill_closed;
+    reg         fill_clear;
+    reg         fill_close_open;
+    reg         fill_group_close;
+    reg  [7:0]  fill_received;
+
+    wire        fill_select     = !fill_pending[0];
+    wire [15:0] select_closed   = fill_select ? closed_event[31:16] : closed_event[15:0];
+    wire [15:0] select_to       = fill_select ? fill_to[31:16]      : fill_to[15:0];
+    wire        select_active   = fill_select ? event_active[1]     : event_active[0];
+    wire [15:0] select_event    = fill_select ? event_number[31:16] : event_number[15:0];
+    wire [7:0]  select_groups   = fill_select ? event_groups[15:8]  : event_groups[7:0];
+    wire        select_open     = fill_select ? group_open[1]       : group_open[0];
+    wire        select_seen     = fill_select ? closed_seen[1]      : closed_seen[0];
+    wire [15:0] select_span     = select_to - select_closed;
+    wire        select_far      = select_span > FILL_SPAN;
+    wire [15:0] select_next     = select_closed + 16'd1;
+    wire        select_open_in  = select_active && later(select_event, select_closed)
+                                  && !later(select_event, select_to);
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            fill_fresh       <= 1'b0;
+            fill_port        <= 1'b0;
+            fill_done        <= 1'b0;
+            fill_record      <= 1'b0;
+            fill_event       <= 16'd0;
+            fill_closed      <= 16'd0;
+            fill_clear       <= 1'b0;
+            fill_close_open  <= 1'b0;
+            fill_group_close <= 1'b0;
+            fill_received    <= 8'd0;
+        end else begin
+            fill_fresh  <= (|fill_pending) && !state_change;
+            fill_port   <= fill_select;
+            fill_done   <= !select_seen || !later(select_to, select_closed);
+            if (select_far) begin
+                fill_record      <= select_open_in;
+                fill_event       <= select_event;
+                fill_closed      <= select_open_in ? select_event : select_to;
+                fill_clear       <= !select_open_in;
+                fill_close_open  <= select_open_in;
+                fill_group_close <= select_open_in && select_open;
+                fill_received    <= select_groups;
+            end else begin
+                fill_record      <= 1'b1;
+                fill_event       <= select_next;
+                fill_closed      <= select_next;
+                fill_clear       <= select_next == select_to;
+                fill_close_open  <= select_active && select_event == select_next;
+                fill_group_close <= select_active && select_event == select_next && select_open;
+                fill_received    <= (select_active && select_event == select_next) ? select_groups : 8'd0;
+            end
+        end
+    end
+
+    wire fill_ready = fill_fresh && !emitting && !rewind_wait && space;
+    wire fill_stop  = fill_ready && fill_done;
+    wire fill_step  = fill_ready && !fill_done;
+
+    // -----------------------------------------------------------------------
+    // Input actions
+    // -----------------------------------------------------------------------
+
+    wire input_ready = input_valid && plan_fresh && !emitting && !rewind_wait && space
+                       && !(|fill_pending) && !fill_fresh;
+    wire set_origin  = input_ready && plan_origin;
+    wire open_gap    = input_ready && !plan_origin && plan_gap;
+
+    always @(*) take = input_ready && !plan_origin && !plan_gap;
+
+    // The plans are registered, so any change of the port state makes
+    // them stale for one cycle.
+    assign state_change = set_origin || open_gap || fill_ready || rewind_apply || take;
+
+    // -----------------------------------------------------------------------
+    // Port state updates
+    // -----------------------------------------------------------------------
+
+    wire [15:0] rewind_a = sent_seen[0] ? sent_event_a : origin;
+    wire [15:0] rewind_b = sent_seen[1] ? sent_event_b : origin;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            origin_seen  <= 1'b0;
+            origin       <= 16'd0;
+            closed_seen  <= 2'b00;
+            closed_event <= 32'd0;
+            fill_pending <= 2'b00;
+            fill_to      <= 32'd0;
             group_open   <= 2'b00;
             group_event  <= 32'd0;
             group_index  <= 16'd0;
+            next_seed    <= 12'd0;
             event_active <= 2'b00;
             event_number <= 32'd0;
             event_groups <= 16'd0;
-            closed_seen  <= 2'b00;
-            closed_event <= 32'd0;
-        end else if (take) begin
-            if (in_end_of_event) begin
-                group_open[in_port] <= 1'b0;
-                if (plan_own_match)
-                    event_active[in_port] <= 1'b0;
-                if (plan_status_own) begin
-                    closed_seen[in_port] <= 1'b1;
-                    if (in_port) closed_event[31:16] <= in_event;
-                    else         closed_event[15:0]  <= in_event;
-                end
-                if (plan_status_other) begin
-                    closed_seen[!in_port] <= 1'b1;
-                    if (plan_other_match)
-                        event_active[!in_port] <= 1'b0;
-                    if (in_port) closed_event[15:0]  <= in_event;
-                    else         closed_event[31:16] <= in_event;
-                end
-            end else begin
-                group_open[in_port]   <= !in_group_last;
-                event_active[in_port] <= 1'b1;
-                if (in_port) begin
-                    group_event[31:16]  <= in_event;
-                    group_index[15:8]   <= in_group;
-                    event_number[31:16] <= in_event;
-                    event_groups[15:8]  <= plan_groups_next;
+            event_intact <= 2'b00;
+            header_lost  <= 2'b00;
+            ever_locked  <= 2'b00;
+        end else begin
+            ever_locked <= ever_locked | {port_b_locked, port_a_locked};
+
+            if (set_origin) begin
+                origin_seen  <= 1'b1;
+                origin       <= in_event - 16'd1;
+                closed_seen  <= 2'b11;
+                closed_event <= {2{in_event - 16'd1}};
+            end
+
+            if (open_gap) begin
+                fill_pending[in_port] <= 1'b1;
+                if (in_port) fill_to[31:16] <= in_event - 16'd1;
+                else         fill_to[15:0]  <= in_event - 16'd1;
+            end
+
+            if (fill_stop)
+                fill_pending[fill_port] <= 1'b0;
+
+            if (fill_step) begin
+                if (fill_port) closed_event[31:16] <= fill_closed;
+                else           closed_event[15:0]  <= fill_closed;
+                if (fill_clear)
+                    fill_pending[fill_port] <= 1'b0;
+                if (fill_close_open)
+                    event_active[fill_port] <= 1'b0;
+                if (fill_group_close)
+                    group_open[fill_port] <= 1'b0;
+            end
+
+            if (take) begin
+                if (in_end_of_event) begin
+                    group_open[in_port]  <= 1'b0;
+                    header_lost[in_port] <= 1'b0;
+                    if (plan_own_match)
+                        event_active[in_port] <= 1'b0;
+                    if (plan_status) begin
+                        closed_seen[in_port] <= 1'b1;
+                        if (in_port) closed_event[31:16] <= in_event;
+                        else         closed_event[15:0]  <= in_event;
+                    end
+                    if (plan_mirror) begin
+                        fill_pending[!in_port] <= 1'b1;
+                        if (in_port) fill_to[15:0]  <= plan_mirror_to;
+                        else         fill_to[31:16] <= plan_mirror_to;
+                    end
                 end else begin
-                    group_event[15:0]   <= in_event;
-                    group_index[7:0]    <= in_group;
-                    event_number[15:0]  <= in_event;
-                    event_groups[7:0]   <= plan_groups_next;
+                    group_open[in_port]   <= !in_group_last;
+                    event_active[in_port] <= 1'b1;
+                    event_intact[in_port] <= plan_intact;
+                    header_lost[in_port]  <= 1'b0;
+                    if (in_port) begin
+                        group_event[31:16]  <= in_event;
+                        group_index[15:8]   <= in_group;
+                        next_seed[11:6]     <= in_seed + 6'd1;
+                        event_number[31:16] <= in_event;
+                        event_groups[15:8]  <= plan_groups_next;
+                    end else begin
+                        group_event[15:0]   <= in_event;
+                        group_index[7:0]    <= in_group;
+                        next_seed[5:0]      <= in_seed + 6'd1;
+                        event_number[15:0]  <= in_event;
+                        event_groups[7:0]   <= plan_groups_next;
+                    end
                 end
+            end
+
+            // Status records lost in the flush are written again as
+            // incomplete, and an open event has lost records.
+            if (rewind_apply) begin
+                if (closed_seen[0] && later(closed_event[15:0], rewind_a)) begin
+                    closed_event[15:0] <= rewind_a;
+                    fill_pending[0]    <= 1'b1;
+                    if (!fill_pending[0] || later(closed_event[15:0], fill_to[15:0]))
+                        fill_to[15:0] <= closed_event[15:0];
+                end
+                if (closed_seen[1] && later(closed_event[31:16], rewind_b)) begin
+                    closed_event[31:16] <= rewind_b;
+                    fill_pending[1]     <= 1'b1;
+                    if (!fill_pending[1] || later(closed_event[31:16], fill_to[31:16]))
+                        fill_to[31:16] <= closed_event[31:16];
+                end
+                event_intact <= event_intact & ~event_active;
+                header_lost  <= event_active;
             end
         end
     end
@@ -312,46 +550,50 @@ module output_framer #(
     reg [23:0] chi2;
     reg [3:0]  set_count;
     reg [89:0] parameters;
-    reg [7:0]  received_own;
-    reg [7:0]  received_other;
+    reg [7:0]  received;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            event_field    <= 16'd0;
-            group_field    <= 8'd0;
-            sector_field   <= 12'd0;
-            port_field     <= 1'b0;
-            bank_field     <= 1'b0;
-            group_last     <= 1'b0;
-            seed_index     <= 6'd0;
-            seed_count     <= 7'd0;
-            incomplete     <= 1'b0;
-            group_count    <= 8'd0;
-            set_index      <= 3'd0;
-            hits           <= 20'd0;
-            chi2           <= 24'd0;
-            set_count      <= 4'd0;
-            parameters     <= 90'd0;
-            received_own   <= 8'd0;
-            received_other <= 8'd0;
+            event_field  <= 16'd0;
+            group_field  <= 8'd0;
+            sector_field <= 12'd0;
+            port_field   <= 1'b0;
+            bank_field   <= 1'b0;
+            group_last   <= 1'b0;
+            seed_index   <= 6'd0;
+            seed_count   <= 7'd0;
+            incomplete   <= 1'b0;
+            group_count  <= 8'd0;
+            set_index    <= 3'd0;
+            hits         <= 20'd0;
+            chi2         <= 24'd0;
+            set_count    <= 4'd0;
+            parameters   <= 90'd0;
+            received     <= 8'd0;
         end else if (take) begin
-            event_field    <= in_event;
-            group_field    <= in_group;
-            sector_field   <= input_descriptor[35:24];
-            port_field     <= in_port;
-            bank_field     <= input_descriptor[37];
-            group_last     <= in_group_last;
-            seed_index     <= input_descriptor[45:40];
-            seed_count     <= input_descriptor[52:46];
-            incomplete     <= input_descriptor[55];
-            group_count    <= input_descriptor[63:56];
-            set_index      <= input_set_index;
-            hits           <= input_hits;
-            chi2           <= input_chi2;
-            set_count      <= input_set_count;
-            parameters     <= input_parameters;
-            received_own   <= plan_own_received;
-            received_other <= plan_other_received;
+            event_field  <= in_event;
+            group_field  <= in_group;
+            sector_field <= input_descriptor[35:24];
+            port_field   <= in_port;
+            bank_field   <= input_descriptor[37];
+            group_last   <= in_group_last;
+            seed_index   <= in_seed;
+            seed_count   <= input_descriptor[52:46];
+            incomplete   <= plan_incomplete;
+            group_count  <= in_group_count;
+            set_index    <= input_set_index;
+            hits         <= input_hits;
+            chi2         <= input_chi2;
+            set_count    <= input_set_count;
+            parameters   <= input_parameters;
+            received     <= plan_received;
+        end else if (fill_step && fill_record) begin
+            event_field  <= fill_event;
+            port_field   <= fill_port;
+            incomplete   <= 1'b1;
+            group_count  <= 8'd0;
+            received     <= fill_received;
+            group_last   <= 1'b0;
         end
     end
 
@@ -365,10 +607,8 @@ module output_framer #(
                                      1'b0, seed_index, group_field, port_field};
     wire [159:0] no_track_payload = {140'd0, set_count, 1'b0, seed_index,
                                      group_field, port_field};
-    wire [159:0] own_payload      = {126'd0, group_count, received_own, incomplete,
+    wire [159:0] status_payload   = {126'd0, group_count, received, incomplete,
                                      port_field, event_field};
-    wire [159:0] other_payload    = {126'd0, 8'd0, received_other, 1'b1,
-                                     !port_field, event_field};
 
     // -----------------------------------------------------------------------
     // Record sequence
@@ -394,32 +634,30 @@ module output_framer #(
         .crc_out (crc_next)
     );
 
-    assign record_valid = emitting;
+    // Records that are being emitted while the FIFO is flushed run on into
+    // nothing, so their seeds are still retired.
+    assign record_valid = emitting && !rewind_wait;
     assign record_data  = (word_index == 4'd0) ? control :
                           crc_word             ? crc     : payload[15:0];
 
-    wire write      = emitting && record_ready;
-    // Write ready drops inside a record only when the record FIFO is being
-    // flushed, so the rest of that record is dropped.
-    wire cut        = emitting && !record_ready && word_index != 4'd0;
-    wire record_end = (write && crc_word) || cut;
+    wire write      = emitting && (rewind_wait ? 1'b1 : record_ready);
+    wire record_end = write && crc_word;
+    wire cut        = flush_start && emitting && word_index != 4'd0;
 
-    wire [2:0] first_kind  = in_end_of_event ? (plan_status_own ? RECORD_STATUS_OWN : RECORD_STATUS_OTHER) :
-                             plan_new_group  ? RECORD_HEADER :
+    wire [2:0] first_kind  = in_end_of_event ? RECORD_STATUS :
+                             plan_header     ? RECORD_HEADER :
                              input_track     ? RECORD_TRACK : RECORD_NO_TRACK;
-    wire [2:0] last_kind   = in_end_of_event ? RECORD_STATUS_OTHER :
-                             input_track     ? RECORD_TRACK : RECORD_NO_TRACK;
-    wire       two_records = in_end_of_event ? (plan_status_own && plan_status_other) : plan_new_group;
-    wire       any_record  = !in_end_of_event || plan_status_own || plan_status_other;
+    wire [2:0] last_kind   = input_track ? RECORD_TRACK : RECORD_NO_TRACK;
+    wire       two_records = !in_end_of_event && plan_header;
+    wire       any_record  = !in_end_of_event || plan_status;
 
     reg [159:0] kind_payload;
     always @(*) begin
         case (kind)
-            RECORD_HEADER:     kind_payload = header_payload;
-            RECORD_TRACK:      kind_payload = track_payload;
-            RECORD_NO_TRACK:   kind_payload = no_track_payload;
-            RECORD_STATUS_OWN: kind_payload = own_payload;
-            default:           kind_payload = other_payload;
+            RECORD_HEADER:   kind_payload = header_payload;
+            RECORD_TRACK:    kind_payload = track_payload;
+            RECORD_NO_TRACK: kind_payload = no_track_payload;
+            default:         kind_payload = status_payload;
         endcase
     end
 
@@ -439,6 +677,13 @@ module output_framer #(
             next_kind  <= last_kind;
             second     <= two_records;
             word_index <= 4'd0;
+        end else if (fill_step && fill_record) begin
+            emitting   <= 1'b1;
+            kind       <= RECORD_STATUS;
+            second     <= 1'b0;
+            word_index <= 4'd0;
+        end else if (rewind_apply) begin
+            sequence_number <= sent_any ? sent_sequence + 6'd1 : 6'd0;
         end else if (emitting) begin
             if (word_index == 4'd0)
                 payload <= kind_payload;
@@ -466,12 +711,13 @@ module output_framer #(
 
     wire seed_retire  = record_end && (kind == RECORD_TRACK || kind == RECORD_NO_TRACK);
     wire group_retire = seed_retire && group_last;
-    wire close_retire = take && plan_implicit_close;
+    wire close_retire = (take && plan_implicit_close) || (fill_step && fill_group_close);
+    wire close_port   = take ? in_port : fill_port;
 
     wire seed_now_a  = seed_retire && !port_field;
     wire seed_now_b  = seed_retire &&  port_field;
-    wire group_now_a = (group_retire && !port_field) || (close_retire && !in_port);
-    wire group_now_b = (group_retire &&  port_field) || (close_retire &&  in_port);
+    wire group_now_a = (group_retire && !port_field) || (close_retire && !close_port);
+    wire group_now_b = (group_retire &&  port_field) || (close_retire &&  close_port);
 
     reg  [COUNT_WIDTH-1:0] seeds_a;
     reg  [COUNT_WIDTH-1:0] seeds_b;
@@ -526,9 +772,9 @@ module output_framer #(
             records_written  <= 32'd0;
             records_cut      <= 32'd0;
         end else begin
-            track_written    <= write && crc_word && kind == RECORD_TRACK;
-            no_track_written <= write && crc_word && kind == RECORD_NO_TRACK;
-            records_written  <= records_written + (write && crc_word);
+            track_written    <= record_end && !rewind_wait && kind == RECORD_TRACK;
+            no_track_written <= record_end && !rewind_wait && kind == RECORD_NO_TRACK;
+            records_written  <= records_written + (record_end && !rewind_wait);
             records_cut      <= records_cut + cut;
         end
     end

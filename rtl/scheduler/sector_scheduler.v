@@ -43,6 +43,8 @@ module sector_scheduler #(
     output reg  [15:0]            swap_event,
     input  wire                   held_table,
     input  wire                   held_bank,
+    input  wire                   held_pending,
+    input  wire [15:0]            held_event,
     output reg                    table_valid,
     output reg                    active_bank,
     output reg                    bank_release,
@@ -595,10 +597,13 @@ module sector_scheduler #(
         end else begin
             bank_release   <= 1'b0;
             // The bank state survives an acc-domain reset in the fit domain
-            // and is taken back from there.
+            // and is taken back from there, a swap still draining included.
             if (!running) begin
                 table_valid    <= held_table;
                 active_bank    <= held_bank;
+                swap_pending   <= held_pending;
+                swap_event     <= held_event;
+                last_old_event <= held_event - 16'd1;
             end else if (swap_fixing && !event_seen) begin
                 table_valid    <= 1'b1;
                 active_bank    <= swap_bank;

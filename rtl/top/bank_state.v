@@ -3,30 +3,34 @@
 // ============================================================================
 
 module bank_state (
-    input  wire fit_clock,
-    input  wire bank_reset_n,
+    input  wire        fit_clock,
+    input  wire        bank_reset_n,
 
-    input  wire acc_clock,
-    input  wire acc_reset_n,
+    input  wire        acc_clock,
+    input  wire        acc_reset_n,
 
-    input  wire swap_toggle,
-    input  wire standby_bank,
-    output reg  release_toggle,
+    input  wire        swap_toggle,
+    input  wire        standby_bank,
+    output reg         release_toggle,
 
-    input  wire table_valid,
-    input  wire active_bank,
-    input  wire bank_release,
-    input  wire released_bank,
-    output wire swap_marker_valid,
-    input  wire swap_marker_ready,
-    output wire swap_marker_bank,
-    output wire held_table,
-    output wire held_bank,
+    input  wire        table_valid,
+    input  wire        active_bank,
+    input  wire        swap_pending,
+    input  wire [15:0] swap_event,
+    input  wire        bank_release,
+    input  wire        released_bank,
+    output wire        swap_marker_valid,
+    input  wire        swap_marker_ready,
+    output wire        swap_marker_bank,
+    output wire        held_table,
+    output wire        held_bank,
+    output wire        held_pending,
+    output wire [15:0] held_event,
 
-    output reg  fit_table_valid,
-    output reg  fit_active_bank,
-    output reg  cache_release,
-    output reg  cache_released_bank
+    output reg         fit_table_valid,
+    output reg         fit_active_bank,
+    output reg         cache_release,
+    output reg         cache_released_bank
 );
 
     // The fit-side registers take the global reset only (bank_reset_n), so
@@ -45,50 +49,55 @@ module bank_state (
             acc_running <= 1'b1;
     end
 
-    wire running_seen;
-    wire table_seen;
-    wire bank_seen;
+    wire        running_seen;
+    wire [18:0] state_seen;
 
-    sync_bit #(.WIDTH(3)) scheduler_sync (
+    sync_bit #(.WIDTH(20)) scheduler_sync (
         .clock   (fit_clock),
         .reset_n (bank_reset_n),
-        .in      ({acc_running, table_valid, active_bank}),
-        .out     ({running_seen, table_seen, bank_seen})
+        .in      ({acc_running, table_valid, active_bank, swap_pending, swap_event}),
+        .out     ({running_seen, state_seen})
     );
 
     // An acc reset clears the scheduler's state and its running flag at
     // once, and the synchronizers can split them by a cycle. The state is
     // therefore used two cycles late and only after four running cycles.
-    reg [1:0] state_delayed [0:1];
-    reg [2:0] running_age;
-    wire      copy_enable = running_seen && running_age == 3'd4;
+    // The swap event is a word, so it is taken only when two samples agree.
+    reg  [18:0] state_delayed [0:1];
+    reg  [2:0]  running_age;
+    reg         fit_swap_pending;
+    reg  [15:0] fit_swap_event;
+    wire        copy_enable = running_seen && running_age == 3'd4
+                              && state_delayed[0] == state_delayed[1];
 
     always @(posedge fit_clock or negedge bank_reset_n) begin
         if (!bank_reset_n) begin
-            state_delayed[0] <= 2'b00;
-            state_delayed[1] <= 2'b00;
+            state_delayed[0] <= 19'd0;
+            state_delayed[1] <= 19'd0;
             running_age      <= 3'd0;
             fit_table_valid  <= 1'b0;
             fit_active_bank  <= 1'b0;
+            fit_swap_pending <= 1'b0;
+            fit_swap_event   <= 16'd0;
         end else begin
-            state_delayed[0] <= {table_seen, bank_seen};
+            state_delayed[0] <= state_seen;
             state_delayed[1] <= state_delayed[0];
             if (!running_seen)
                 running_age <= 3'd0;
             else if (running_age != 3'd4)
                 running_age <= running_age + 3'd1;
             if (copy_enable)
-                {fit_table_valid, fit_active_bank} <= state_delayed[1];
+                {fit_table_valid, fit_active_bank, fit_swap_pending, fit_swap_event} <= state_delayed[1];
         end
     end
 
     // The scheduler loads the held state in the first cycle after its reset,
     // so this synchronizer has no reset and is filled while acc is held.
-    sync_bit #(.WIDTH(2)) held_sync (
+    sync_bit #(.WIDTH(19)) held_sync (
         .clock   (acc_clock),
         .reset_n (1'b1),
-        .in      ({fit_table_valid, fit_active_bank}),
-        .out     ({held_table, held_bank})
+        .in      ({fit_table_valid, fit_active_bank, fit_swap_pending, fit_swap_event}),
+        .out     ({held_table, held_bank, held_pending, held_event})
     );
 
     // ------------------------------------------------------------------------

@@ -21,7 +21,8 @@ case $unit in
         sources="$root/tb/link/receiver_pins_top.v $root/rtl/link/port_input.v \
  $root/rtl/link/link_receiver.v $root/rtl/link/link_lane.v $root/rtl/link/link_training.v \
  $root/rtl/link/link_record_check.v $root/rtl/link/link_staging.v \
- $root/rtl/link/link_block_builder.v $root/rtl/common/crc32_word.v $common"
+ $root/rtl/link/link_block_builder.v $root/rtl/common/crc32_word.v \
+ $root/rtl/common/toggle_handshake.v $common"
         board_pins='"rx_a_'
         pin_count=10
         ;;

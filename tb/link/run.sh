@@ -51,7 +51,8 @@ tb="$root/tb"
 common="$rtl/common/dual_clock_fifo.v $rtl/common/flush_handshake.v $rtl/common/sync_bit.v"
 receiver="$rtl/link/port_input.v $rtl/link/link_receiver.v $rtl/link/link_lane.v \
  $rtl/link/link_training.v $rtl/link/link_record_check.v $rtl/link/link_staging.v \
- $rtl/link/link_block_builder.v $rtl/common/crc32_word.v $rtl/clocking/reset_sync.v $common"
+ $rtl/link/link_block_builder.v $rtl/common/crc32_word.v $rtl/clocking/reset_sync.v \
+ $rtl/common/toggle_handshake.v $common"
 primitives="$tb/primitives/ECLKSYNCB.v $tb/primitives/CLKDIVF.v $tb/primitives/DELAYF.v \
  $tb/primitives/IDDRX2F.v $tb/primitives/ODDRX2F.v"
 
@@ -131,6 +132,14 @@ directed() {
 check receiver_basic directed basic &
 check receiver_errors directed errors &
 check_fails receiver_bad_rows directed basic bad.rows &
+wait
+
+# The framer has closed the first two events of the port already, so they
+# are discarded without a status
+check receiver_framer_closed vvp -n receiver.vvp +words="$cases/long/port.words32" \
+    +rows="$cases/long/expected.rows" +framer_closed=2 &
+check_fails receiver_framer_closed_kept vvp -n receiver.vvp +words="$cases/long/port.words32" \
+    +rows="$cases/long/expected.rows" +framer_closed=2 +keep_closed &
 wait
 
 # Resets of either side, a stopped forwarded clock, and an overflow while

@@ -45,6 +45,16 @@ module tb_link_receiver;
     wire [15:0] crc_errors, sequence_errors, framing_errors, overflows, training_attempts;
     wire [31:0] seeds_received;
 
+    // The framer's last closed event of this port, set by +framer_closed=K
+    // to the K-th event of the words, so that the receiver discards the
+    // first K events. +keep_closed leaves them expected, which must fail.
+    reg        fit_clock    = 1'b0;
+    reg        closed_seen  = 1'b0;
+    reg [15:0] closed_event = 16'd0;
+    integer    closed_events = 0;
+
+    always #5000 fit_clock = ~fit_clock;
+
     lvds_lane_source #(
         .LANE_SKEW_PS   (LANE_SKEW_PS),
         .CLOCK_DELAY_PS (CLOCK_DELAY_PS),
@@ -74,6 +84,10 @@ module tb_link_receiver;
         .block_data           (block_data),
         .block_level          (block_level),
         .locked_acc           (locked_acc),
+        .fit_clock            (fit_clock),
+        .framer_reset_n       (acc_reset_n),
+        .closed_seen          (closed_seen),
+        .closed_event         (closed_event),
         .locked               (locked),
         .crc_error            (crc_error),
         .sequence_error       (sequence_error),
@@ -266,7 +280,8 @@ module tb_link_receiver;
     endtask
 
     reg [71:0] block [0:7];
-    integer    block_rows, b, file_ok;
+    integer    block_rows, b, file_ok, kept;
+    reg [15:0] difference;
 
     initial begin
         if (!$value$plusargs("words=%s", words_name) || !$value$plusargs("rows=%s", rows_name)) begin
@@ -310,6 +325,28 @@ module tb_link_receiver;
             $display("ERROR %0s does not hold whole seed blocks of port %0d", rows_name, PORT);
             $display("FAIL");
             $finish;
+        end
+
+        if ($value$plusargs("framer_closed=%d", closed_events) && closed_events > 0) begin
+            closed_event = expected[7][15:0] + closed_events[15:0] - 16'd1;
+            closed_seen  = 1'b1;
+            if (!$test$plusargs("keep_closed")) begin
+                kept           = 0;
+                expected_seeds = 0;
+                for (r = 0; r < expected_count; r = r + 8) begin
+                    difference = expected[r + 7][15:0] - closed_event;
+                    if (difference != 16'd0 && !difference[15]) begin
+                        for (b = 0; b < 8; b = b + 1)
+                            expected[kept + b] = expected[r + b];
+                        if (expected[r + 7][54:53] == 2'd0)
+                            expected_seeds = expected_seeds + 1;
+                        kept = kept + 8;
+                    end
+                end
+                $display("framer closed event %0d: %0d of %0d blocks expected", closed_event,
+                         kept / 8, expected_count / 8);
+                expected_count = kept;
+            end
         end
 
         expected_crc      = 0;

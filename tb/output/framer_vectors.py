@@ -98,13 +98,19 @@ class Result:
 class Framer:
     """Record rules of the output framer."""
 
+    FILL_LIMIT = 256
+
     def __init__(self):
         self.sequence = 0
         self.records = []
-        self.open = [None, None]
+        self.origin = None
+        self.closed = [None, None]
+        self.open = [False, False]
+        self.group = [None, None]
+        self.next_seed = [0, 0]
         self.event = [None, None]
         self.groups = [0, 0]
-        self.closed = [None, None]
+        self.intact = [False, False]
         self.retired_seeds = [0, 0]
         self.retired_groups = [0, 0]
 
@@ -121,39 +127,79 @@ class Framer:
     def received(self, port, event):
         return self.groups[port] if self.event[port] == event else 0
 
+    def close_open(self, port):
+        if self.open[port]:
+            self.retired_groups[port] += 1
+            self.open[port] = False
+
+    def fill(self, port, target):
+        """Incomplete status records up to the target, or a jump past a
+        gap wider than the fill limit."""
+        while later(target, self.closed[port]):
+            span = (target - self.closed[port]) & 0xFFFF
+            active = self.event[port]
+            if span > self.FILL_LIMIT:
+                if (active is not None and later(active, self.closed[port])
+                        and not later(active, target)):
+                    step = active
+                else:
+                    self.closed[port] = target
+                    continue
+            else:
+                step = (self.closed[port] + 1) & 0xFFFF
+            self.status(port, step, 1, self.received(port, step), 0)
+            self.closed[port] = step
+            if active == step:
+                self.close_open(port)
+                self.event[port] = None
+
     def take(self, result):
         d = result.descriptor
         port = d.port
+        other = 1 - port
+        if self.origin is None:
+            self.origin = (d.event - 1) & 0xFFFF
+            self.closed = [self.origin, self.origin]
+        if later(d.event, (self.closed[port] + 1) & 0xFFFF):
+            self.fill(port, (d.event - 1) & 0xFFFF)
+
         if d.end_of_event:
-            if self.open[port] is not None:
-                self.retired_groups[port] += 1
-                self.open[port] = None
-            other = 1 - port
-            own_new = self.closed[port] is None or later(d.event, self.closed[port])
-            other_new = result.down[other] and (
-                self.closed[other] is None or later(d.event, self.closed[other]))
-            if own_new:
-                self.status(port, d.event, d.incomplete, self.received(port, d.event),
+            if self.event[port] == d.event:
+                complete = (self.intact[port] and not self.open[port]
+                            and self.groups[port] == d.group_count)
+            else:
+                complete = d.group_count == 0
+            received = self.received(port, d.event)
+            self.close_open(port)
+            if later(d.event, self.closed[port]):
+                self.status(port, d.event, int(d.incomplete or not complete), received,
                             d.group_count)
                 self.closed[port] = d.event
-            if other_new:
-                self.status(other, d.event, 1, self.received(other, d.event), 0)
-                self.closed[other] = d.event
-                if self.event[other] == d.event:
-                    self.event[other] = None
             if self.event[port] == d.event:
                 self.event[port] = None
+            if result.down[other] and later(d.event, self.closed[other]):
+                self.fill(other, d.event)
             return
 
-        key = (d.event, d.group)
-        new_group = d.first or self.open[port] != key
-        if new_group and self.open[port] is not None:
-            self.retired_groups[port] += 1
-        if self.event[port] != d.event:
-            self.event[port] = d.event
-            self.groups[port] = 0
+        new_group = (d.first or not self.open[port]
+                     or self.group[port] != (d.event, d.group))
+        new_event = self.event[port] != d.event
+        if new_event:
+            intact = d.group == 0 and d.index == 0
+        elif new_group:
+            last_group = self.group[port][1] if self.group[port] else 0
+            intact = (self.intact[port] and not self.open[port]
+                      and d.group == (last_group + 1) & 0xFF and d.index == 0)
+        else:
+            intact = self.intact[port] and d.index == self.next_seed[port]
         if new_group:
+            self.close_open(port)
+        if new_event:
+            self.event[port] = d.event
+            self.groups[port] = 1 if new_group else 0
+        elif new_group:
             self.groups[port] = min(self.groups[port] + 1, 255)
+        if new_group:
             self.record(TYPE_HEADER, pack([(0, 1, port), (1, 8, d.group), (9, 7, d.count),
                                            (16, 16, d.event), (32, 12, d.sector),
                                            (44, 1, d.bank)], 3))
@@ -167,11 +213,14 @@ class Framer:
             self.record(TYPE_NO_TRACK, pack([(0, 1, port), (1, 8, d.group), (9, 7, d.index),
                                               (16, 4, result.set_count)], 2))
         self.retired_seeds[port] += 1
+        self.intact[port] = intact
+        self.group[port] = (d.event, d.group)
+        self.next_seed[port] = (d.index + 1) & 0x3F
         if d.last:
             self.retired_groups[port] += 1
-            self.open[port] = None
+            self.open[port] = False
         else:
-            self.open[port] = key
+            self.open[port] = True
 
 
 # ---------------------------------------------------------------------------
@@ -255,6 +304,7 @@ def scenario(generator):
     stream += [end_of_event(0, 16, 6), end_of_event(1, 16, 6)]
 
     # event numbers across the wrap, in steps of less than half the range
+    # and wider than the fill limit, so that no status is filled in
     for event in (0x4000, 0x8000, 0xC000, 0xFFFE, 0xFFFF, 0x0000, 0x0001):
         a = seeds(generator, 0, event, 0, 7, 2)
         b = seeds(generator, 1, event, 0, 8, 2)
@@ -267,18 +317,30 @@ def scenario(generator):
         stream += [end_of_event(0, event, 1, down=(0, 1))]
     stream += [end_of_event(1, 0xFFFF, 0, 1)]
 
-    # a long mixed tail that wraps the sequence number several times
-    for event in range(20, 40):
+    # a long mixed tail that wraps the sequence number several times, after
+    # a jump of the numbering wider than the fill limit. Events 0x208 to
+    # 0x20a are skipped on both ports, 0x20f on port B, the end of event of
+    # 0x205 is lost on port B, and a seed in mid-group is lost on port A in
+    # 0x203.
+    for event in list(range(0x200, 0x208)) + list(range(0x20B, 0x218)):
         a = []
         b = []
+        if event == 0x203:
+            a = seeds(generator, 0, event, 0, 17, 3)
+            del a[1]
         for group in range(generator.randrange(1, 4)):
-            a += seeds(generator, 0, event, group, generator.randrange(4096),
+            a += seeds(generator, 0, event, group + (event == 0x203), generator.randrange(4096),
                        generator.randrange(1, 7), bank=event & 1)
-        for group in range(generator.randrange(1, 4)):
-            b += seeds(generator, 1, event, group, generator.randrange(4096),
-                       generator.randrange(1, 7), bank=event & 1)
+        if event != 0x20F:
+            for group in range(generator.randrange(1, 4)):
+                b += seeds(generator, 1, event, group, generator.randrange(4096),
+                           generator.randrange(1, 7), bank=event & 1)
+        count_a = len({r.descriptor.group for r in a})
+        count_b = len({r.descriptor.group for r in b})
         stream += interleave(generator, a, b)
-        stream += [end_of_event(0, event, 3), end_of_event(1, event, 3)]
+        stream += [end_of_event(0, event, count_a)]
+        if event not in (0x205, 0x20F):
+            stream += [end_of_event(1, event, count_b)]
     return stream
 
 

@@ -59,6 +59,12 @@ module output_framer_tb;
     wire [15:0] closed_event_a, closed_event_b;
     wire [31:0] records_written, records_cut;
     wire        track_written, no_track_written;
+    reg         sent_update   = 1'b0;
+    reg         sent_any      = 1'b0;
+    reg  [5:0]  sent_sequence = 6'd0;
+    reg  [1:0]  sent_seen     = 2'b00;
+    reg  [15:0] sent_event_a  = 16'd0;
+    reg  [15:0] sent_event_b  = 16'd0;
 
     output_framer #(
         .LEVEL_WIDTH (LEVEL_WIDTH),
@@ -78,10 +84,18 @@ module output_framer_tb;
         .result_parameters     (result_line[161:72]),
         .port_a_down           (down[0]),
         .port_b_down           (down[1]),
+        .port_a_locked         (1'b1),
+        .port_b_locked         (1'b1),
         .record_valid          (record_valid),
         .record_ready          (record_ready),
         .record_data           (record_data),
         .record_level          (record_level),
+        .sent_update           (sent_update),
+        .sent_any              (sent_any),
+        .sent_sequence         (sent_sequence),
+        .sent_seen             (sent_seen),
+        .sent_event_a          (sent_event_a),
+        .sent_event_b          (sent_event_b),
         .retire_seed_a         (retire_seed_a),
         .retire_seed_b         (retire_seed_b),
         .retire_group_a        (retire_group_a),
@@ -227,11 +241,10 @@ module output_framer_tb;
     // Record checker
     // -----------------------------------------------------------------------
 
-    // Every event that appears gets exactly one status record per port.
-    // Events with records lost in a flush are left out.
+    // Every event that appears gets exactly one status record per port, a
+    // flush of the record FIFO included.
     integer status_count [0:131071];
     reg     event_count  [0:65535];
-    reg     event_lost   [0:65535];
     integer status_records = 0;
     integer tracks_parsed = 0, no_tracks_parsed = 0;
     integer tracks_pulsed = 0, no_tracks_pulsed = 0;
@@ -241,7 +254,6 @@ module output_framer_tb;
         integer index;
         for (index = 0; index < 131072; index = index + 1) status_count[index] = 0;
         for (index = 0; index < 65536; index = index + 1) event_count[index] = 1'b0;
-        for (index = 0; index < 65536; index = index + 1) event_lost[index]  = 1'b0;
     end
 
     task note_record;
@@ -268,7 +280,7 @@ module output_framer_tb;
         integer event_number, port;
         begin
             for (event_number = 0; event_number < 65536; event_number = event_number + 1)
-                if (event_count[event_number] && !event_lost[event_number])
+                if (event_count[event_number])
                     for (port = 0; port < 2; port = port + 1)
                         if (status_count[event_number * 2 + port] != 1)
                             fail($sformatf("event %04x port %0d has %0d status records", event_number,
@@ -280,9 +292,11 @@ module output_framer_tb;
     integer checked = 0;
     integer record_words = 0;
     integer record_length = 0;
-    integer skipped = 0;
     reg [15:0] crc;
     reg [15:0] word;
+    reg        sequence_seen = 1'b0;
+    reg [5:0]  last_sequence = 6'd0;
+    reg        free_run = 1'b0;
 
     initial begin : starts
         integer position;
@@ -305,28 +319,21 @@ module output_framer_tb;
         end
     endfunction
 
-    // After a flush the checker moves on to the expected record whose control
-    // word arrives next. It may skip at most a FIFO depth and one record.
+    // After a flush the framer writes the lost status records again, so the
+    // words no longer follow the model. From there on the records are
+    // checked for CRC, sequence and one status record per event and port.
     always @(posedge clock) begin
         if (fifo.size() > 0 && ($urandom % 100) < drain_percent) begin
             word = fifo.pop_front();
 
             if (resync) begin
-                while (checked < word_count && !(record_start[checked] && expected[checked] == word)) begin
-                    if (record_start[checked] && expected[checked][11:10] == 2'd3)
-                        event_lost[expected[checked + 1]] = 1'b1;
-                    if (record_start[checked] && expected[checked][11:10] == 2'd0)
-                        event_lost[expected[checked + 2]] = 1'b1;
-                    checked = checked + 1;
-                    skipped = skipped + 1;
-                end
                 record_words = 0;
                 resync       = 1'b0;
-                if (skipped > DEPTH + 17) fail($sformatf("resync skipped %0d words", skipped));
+                free_run     = 1'b1;
             end
 
             if (dump != 0) $fdisplay(dump, "%04x", word);
-            if (word_count < 0)
+            if (word_count < 0 || free_run)
                 ;
             else if (checked >= word_count)
                 fail($sformatf("word %0d beyond the expected %0d", checked, word_count));
@@ -346,9 +353,51 @@ module output_framer_tb;
                 record_words = record_words + 1;
             end else begin
                 if (word !== crc) fail($sformatf("CRC %04x, computed %04x", word, crc));
+                if (sequence_seen && record_buffer[0][5:0] != last_sequence + 6'd1)
+                    fail($sformatf("sequence %0d after %0d", record_buffer[0][5:0], last_sequence));
+                sequence_seen = 1'b1;
+                last_sequence = record_buffer[0][5:0];
                 note_record;
+                note_sent;
                 record_words = 0;
             end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Sent records, as the transmitter side reports them
+    // -----------------------------------------------------------------------
+
+    // Every record drained from the FIFO model counts as sent. The report
+    // is taken every eight cycles and arrives four cycles later, as through
+    // a toggle handshake.
+    reg        popped_any = 1'b0;
+    reg [5:0]  popped_sequence = 6'd0;
+    reg [1:0]  popped_seen = 2'b00;
+    reg [15:0] popped_event [0:1];
+    reg [40:0] report_taken;
+    integer    report_cycle = 0;
+
+    task note_sent;
+        begin
+            popped_any      = 1'b1;
+            popped_sequence = record_buffer[0][5:0];
+            if (record_buffer[0][11:10] == 2'd3) begin
+                popped_seen[record_buffer[2][0]]  = 1'b1;
+                popped_event[record_buffer[2][0]] = record_buffer[1];
+            end
+        end
+    endtask
+
+    always @(posedge clock) begin
+        report_cycle = report_cycle + 1;
+        sent_update <= 1'b0;
+        if (report_cycle % 8 == 0)
+            report_taken = {popped_any, popped_sequence, popped_seen, popped_event[1],
+                            popped_event[0] + (inject == "sent_late" ? 16'd1 : 16'd0)};
+        if (report_cycle % 8 == 4) begin
+            sent_update <= (inject != "report");
+            {sent_any, sent_sequence, sent_seen, sent_event_b, sent_event_a} <= report_taken;
         end
     end
 
@@ -388,20 +437,27 @@ module output_framer_tb;
     // -----------------------------------------------------------------------
 
     integer cycles = 0;
+    integer quiet = 0;
 
+    // The run ends after 200 cycles without a record, because the framer
+    // may still write status records once every result is in.
     initial begin
         repeat (5) @(posedge clock);
         reset_n = 1'b1;
-        while ((next_result < result_count || fifo.size() > 0 || record_valid) && cycles < 400000) begin
+        while (quiet < 200 && cycles < 400000) begin
             @(posedge clock);
             cycles = cycles + 1;
             if (next_result >= result_count && !record_valid) drain_percent = 100;
+            if (next_result >= result_count && fifo.size() == 0 && !record_valid)
+                quiet = quiet + 1;
+            else
+                quiet = 0;
         end
         repeat (10) @(posedge clock);
 
         if (cycles >= 400000) fail("time-out");
         if (dump != 0) $fclose(dump);
-        if (word_count >= 0 && checked != word_count)
+        if (word_count >= 0 && !free_run && checked != word_count)
             fail($sformatf("%0d words checked of %0d", checked, word_count));
         if (seeds_a != want_seeds_a || seeds_b != want_seeds_b)
             fail($sformatf("seed retires %0d/%0d, expected %0d/%0d",
@@ -416,8 +472,8 @@ module output_framer_tb;
         if (records_cut != flushes + (inject == "flush" ? 1 : 0))
             fail($sformatf("%0d records cut after %0d flushes", records_cut, flushes));
 
-        $display("%0d results, %0d words, %0d records, %0d skipped after flush, %0d cycles",
-                 result_count, checked, records_written, skipped, cycles);
+        $display("%0d results, %0d words, %0d records, %0d flushes, %0d cycles",
+                 result_count, checked, records_written, flushes, cycles);
         if (errors == 0) begin
             $display("PASS");
             $finish;

@@ -14,6 +14,8 @@ cd "$root"
 # ---------------------------------------------------------------------------
 
 verilator --lint-only -Wall --top-module output_framer rtl/output/output_framer.v rtl/common/crc16_word.v
+verilator --lint-only -Wall --top-module sent_records rtl/output/sent_records.v rtl/common/toggle_handshake.v \
+    rtl/common/flush_handshake.v rtl/common/sync_bit.v
 iverilog -g2012 -o "$work/framer_tb.vvp" tb/output/output_framer_tb.sv rtl/output/output_framer.v \
     rtl/common/crc16_word.v
 
@@ -37,12 +39,14 @@ for seed in 1 2 3; do
     fi
 done
 
-if run flush +vectors="$work/vectors_1" +flush=120; then
-    echo "pass  flush: $(grep -m1 'results,' "$work/flush.log")"
-else
-    echo "FAIL  flush (see $work/flush.log)"
-    failures=$((failures + 1))
-fi
+for flush in 20 120 300; do
+    if run "flush_$flush" +vectors="$work/vectors_1" +flush="$flush"; then
+        echo "pass  flush in record $flush: $(grep -m1 'results,' "$work/flush_$flush.log")"
+    else
+        echo "FAIL  flush_$flush (see $work/flush_$flush.log)"
+        failures=$((failures + 1))
+    fi
+done
 
 # ---------------------------------------------------------------------------
 # Model cases
@@ -73,6 +77,17 @@ fi
 
 for fault in word retire overflow crc gray reset flush status pulse; do
     if run "fault_$fault" +vectors="$work/vectors_1" +inject="$fault" > /dev/null; then
+        echo "FAIL  planted fault '$fault' was not caught"
+        failures=$((failures + 1))
+    else
+        echo "pass  planted fault '$fault' caught: $(grep -m1 '^FAIL' "$work/fault_$fault.log" || echo 'no message')"
+    fi
+done
+
+# a report of what was sent that never arrives, and one that claims a
+# status record too many, each with a flush
+for fault in report sent_late; do
+    if run "fault_$fault" +vectors="$work/vectors_1" +flush=120 +inject="$fault" > /dev/null; then
         echo "FAIL  planted fault '$fault' was not caught"
         failures=$((failures + 1))
     else

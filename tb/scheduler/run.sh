@@ -27,7 +27,7 @@ run() {
     vvp -n "$work/scheduler_tb.vvp" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS$' "$work/$name.log"
 }
 
-for test in overlap port_limits lag_swap early_swap small_groups rate down pause; do
+for test in overlap port_limits lag_swap reset_swap early_swap small_groups rate down pause; do
     for seed in 1 2 3; do
         if run "${test}_$seed" +test="$test" +seed="$seed"; then
             echo "pass  $test seed $seed: $(grep -m1 "^$test:" "$work/${test}_$seed.log")"
@@ -73,7 +73,8 @@ fi
 # ---------------------------------------------------------------------------
 
 for pair in overlap:row overlap:order overlap:bank overlap:request overlap:record overlap:status \
-            lag_swap:release lag_swap:retire_early lag_swap:swap_event small_groups:busy overlap:busy_low \
+            lag_swap:release lag_swap:retire_early lag_swap:swap_event reset_swap:held \
+            small_groups:busy overlap:busy_low \
             early_swap:table port_limits:port_limits down:unlocked rate:rate pause:pause; do
     test=${pair%%:*}
     fault=${pair##*:}

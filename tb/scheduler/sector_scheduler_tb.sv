@@ -104,6 +104,10 @@ module sector_scheduler_tb;
     wire        swap_marker_ready;
     reg         swap_marker_bank = 1'b0;
     reg         held_table = 1'b1;
+    wire        held_table_in;
+    wire        held_bank_in;
+    wire        held_pending_in;
+    wire [15:0] held_event_in;
     wire        table_valid;
     wire        swap_pending;
     wire [15:0] swap_event;
@@ -156,8 +160,10 @@ module sector_scheduler_tb;
         .swap_marker_bank      (swap_marker_bank),
         .swap_pending          (swap_pending),
         .swap_event            (swap_event),
-        .held_table            (held_table),
-        .held_bank             (1'b0),
+        .held_table            (held_table_in),
+        .held_bank             (held_bank_in),
+        .held_pending          (held_pending_in),
+        .held_event            (held_event_in),
         .table_valid           (table_valid),
         .active_bank           (active_bank),
         .bank_release          (bank_release),
@@ -203,6 +209,8 @@ module sector_scheduler_tb;
     wire [15:0] closed_event_a, closed_event_b;
     wire [31:0] records_written, records_cut;
 
+    // Both ports count as locked once before the test, so the framer closes
+    // the status of a port that is down along with the other port.
     output_framer #(
         .LEVEL_WIDTH (11),
         .COUNT_WIDTH (COUNT_WIDTH)
@@ -220,10 +228,18 @@ module sector_scheduler_tb;
         .result_parameters     (result_parameters),
         .port_a_down           (down_fit[0]),
         .port_b_down           (down_fit[1]),
+        .port_a_locked         (1'b1),
+        .port_b_locked         (1'b1),
         .record_valid          (record_valid),
         .record_ready          (1'b1),
         .record_data           (record_data),
         .record_level          (11'd0),
+        .sent_update           (1'b0),
+        .sent_any              (1'b0),
+        .sent_sequence         (6'd0),
+        .sent_seen             (2'b00),
+        .sent_event_a          (16'd0),
+        .sent_event_b          (16'd0),
         .retire_seed_a         (retire_seed_a),
         .retire_seed_b         (retire_seed_b),
         .retire_group_a        (retire_group_a),
@@ -350,7 +366,7 @@ module sector_scheduler_tb;
             for (group = 0; group < groups; group = group + 1)
                 add_group(port, event_number, group, $urandom % 4096,
                           smallest + $urandom % (largest - smallest + 1), interval);
-            if (!(inject == "status" && port && event_number == 16'd3))
+            if (!(inject == "status" && port && event_number == 16'd8))
                 add_end(port, event_number, groups, interval);
         end
     endtask
@@ -409,7 +425,7 @@ module sector_scheduler_tb;
             end
             // the swap is tested elsewhere, here it lands in mid-stream
             swap_cycle = 700;
-        end else if (test == "lag_swap") begin
+        end else if (test == "lag_swap" || test == "reset_swap") begin
             // port B runs 5 us (375 acc cycles) behind port A
             cursor_a = 20; cursor_b = 20 + 375;
             for (event_number = 1; event_number <= 10; event_number = event_number + 1) begin
@@ -470,6 +486,8 @@ module sector_scheduler_tb;
     reg [72:0] buffer_a [$];
     reg [72:0] buffer_b [$];
     integer    pushed_a = 0, pushed_b = 0;
+    integer    popped_a = 0, popped_b = 0;
+    reg        hold_ports = 1'b0;
     integer    row_a = 0, row_b = 0;
 
     // port side view of the merge
@@ -478,6 +496,7 @@ module sector_scheduler_tb;
     reg [1:0]  port_seen = 2'b00;
     reg [15:0] last_event [0:1];
     reg [1:0]  last_closed = 2'b00;
+    reg [1:0]  at_boundary = 2'b11;
     integer    admitted_seeds [0:1];
     integer    admitted_groups [0:1];
     initial begin
@@ -494,6 +513,7 @@ module sector_scheduler_tb;
             port_seen[port] = 1'b1;
             last_event[port] = data[15:0];
             last_closed[port] = data[53];
+            at_boundary[port] = data[53] || data[39];
             if (!data[53]) admitted_seeds[port] = admitted_seeds[port] + 1;
             if (!data[53] && data[38]) admitted_groups[port] = admitted_groups[port] + 1;
         end
@@ -512,10 +532,12 @@ module sector_scheduler_tb;
         if (port_a_valid && port_a_ready) begin
             if (port_a_last) note_descriptor(port_a_data);
             void'(buffer_a.pop_front());
+            popped_a = popped_a + 1;
         end
         if (port_b_valid && port_b_ready) begin
             if (port_b_last) note_descriptor(port_b_data);
             void'(buffer_b.pop_front());
+            popped_b = popped_b + 1;
         end
 
         for (k = 0; k < 2; k = k + 1) begin
@@ -533,11 +555,11 @@ module sector_scheduler_tb;
 
         head_a = buffer_a.size() > 0 ? buffer_a[0] : 73'd0;
         head_b = buffer_b.size() > 0 ? buffer_b[0] : 73'd0;
-        port_a_valid <= buffer_a.size() > 0;
+        port_a_valid <= buffer_a.size() > 0 && !(hold_ports && popped_a % 8 == 0);
         port_a_data  <= head_a[71:0];
         port_a_last  <= head_a[72];
         port_a_level <= buffer_a.size();
-        port_b_valid <= buffer_b.size() > 0;
+        port_b_valid <= buffer_b.size() > 0 && !(hold_ports && popped_b % 8 == 0);
         port_b_data  <= head_b[71:0];
         port_b_last  <= head_b[72];
         port_b_level <= buffer_b.size();
@@ -555,6 +577,8 @@ module sector_scheduler_tb;
     integer    releases = 0;
     integer    old_groups = 0;
     integer    old_groups_retired = 0;
+    reg        acc_was_reset = 1'b0;
+    integer    reset_cycle = -1;
 
     // The port models above run first in this time step, so the newest
     // event already includes a descriptor taken in the same cycle.
@@ -597,10 +621,77 @@ module sector_scheduler_tb;
                                         (last_event[1] == expected_swap_event - 16'd1 && last_closed[1])))
                       || (!port_b_locked && buffer_b.size() == 0)))
                     fail("bank released before port B passed the swap event");
-                if (old_groups_retired != old_groups)
+                // Groups admitted before an acc reset are not counted by the
+                // scheduler again, and the engines hold their sets.
+                if (old_groups_retired != old_groups && !acc_was_reset)
                     fail($sformatf("bank released with %0d of %0d old-bank groups retired",
                                    old_groups_retired, old_groups));
             end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Acc-domain reset with a swap draining
+    // -----------------------------------------------------------------------
+
+    // The bank state copy stands in for the fit-side copy of the top level,
+    // which follows the scheduler while acc runs and holds during its reset.
+    // The reset is placed where no slot is inside the scheduler, so no slot
+    // is lost, and it must leave the swap event and the release in place.
+    reg        copy_table = 1'b1;
+    reg        copy_bank = 1'b0;
+    reg        copy_pending = 1'b0;
+    reg [15:0] copy_event = 16'd0;
+    integer    copy_age = 0;
+    reg        use_copy = 1'b0;
+    reg        drop_pending = 1'b0;
+
+    initial begin
+        #1;
+        use_copy     = (test == "reset_swap");
+        drop_pending = (inject == "held");
+    end
+
+    assign held_table_in   = use_copy ? copy_table : held_table;
+    assign held_bank_in    = use_copy ? copy_bank : 1'b0;
+    assign held_pending_in = use_copy ? copy_pending && !drop_pending : 1'b0;
+    assign held_event_in   = use_copy ? copy_event : 16'd0;
+
+    always @(posedge acc_clock) begin
+        copy_age = acc_reset_n ? copy_age + 1 : 0;
+        if (copy_age > 4) begin
+            copy_table   <= table_valid;
+            copy_bank    <= active_bank;
+            copy_pending <= swap_pending;
+            copy_event   <= swap_event;
+        end
+    end
+
+    initial begin
+        if (test == "reset_swap") begin
+            wait (swap_pending === 1'b1);
+            repeat (40) @(posedge acc_clock);
+            // No new slot starts until the scheduler is empty at a group
+            // boundary of both ports, because a group cut by the reset asks
+            // for its constants again.
+            #1;
+            while (seed_valid || scheduler.active || request_valid || port_a_valid || port_b_valid
+                   || at_boundary != 2'b11) begin
+                hold_ports = at_boundary == 2'b11;
+                @(posedge acc_clock);
+                #1;
+            end
+            acc_reset_n   = 1'b0;
+            acc_was_reset = 1'b1;
+            reset_cycle   = acc_cycle;
+            repeat (5) @(posedge acc_clock);
+            #1;
+            acc_reset_n = 1'b1;
+            hold_ports  = 1'b0;
+            repeat (8) @(posedge acc_clock);
+            if (swap_pending !== 1'b1 || swap_event !== expected_swap_event)
+                fail($sformatf("after the acc reset swap pending %b, swap event %0d, expected %0d",
+                               swap_pending, swap_event, expected_swap_event));
         end
     end
 
@@ -921,9 +1012,9 @@ module sector_scheduler_tb;
                 low_run[port]  = (seeds_all + 4 < check_seeds && groups_all + 2 < check_groups &&
                                   seed_backlog[port] + 4 < check_port_seeds &&
                                   group_backlog[port] + 2 < check_port_groups) ? low_run[port] + 1 : 0;
-                // A fit-domain reset restarts the scheduler's counts from
-                // zero, which this model does not follow.
-                if (test == "pause" && acc_cycle >= 400) begin
+                // A fit-domain or acc-domain reset restarts the scheduler's
+                // counts from zero, which this model does not follow.
+                if ((test == "pause" && acc_cycle >= 400) || acc_was_reset) begin
                     high_run[port] = 0;
                     low_run[port]  = 0;
                 end
@@ -1012,7 +1103,8 @@ module sector_scheduler_tb;
         if (timeout == 0)
             fail($sformatf("time-out: %0d/%0d and %0d/%0d slots out, %0d/%0d records left",
                            out_a, slots_a, out_b, slots_b, records_a.size(), records_b.size()));
-        if (merged_seeds_a + merged_seeds_b != seeds_total)
+        // The merge counters restart in an acc reset.
+        if (!acc_was_reset && merged_seeds_a + merged_seeds_b != seeds_total)
             fail($sformatf("%0d seeds merged of %0d", merged_seeds_a + merged_seeds_b, seeds_total));
         if (requests_a.size() || requests_b.size() || groups_seen_a.size() || groups_seen_b.size())
             fail("constant requests and groups do not pair up");
@@ -1030,7 +1122,7 @@ module sector_scheduler_tb;
             end
         if (swap_cycle >= 0 && releases != 1)
             fail($sformatf("%0d bank releases", releases));
-        if (swap_cycle >= 0 && swaps_applied != 1)
+        if (swap_cycle >= 0 && !acc_was_reset && swaps_applied != 1)
             fail($sformatf("%0d swaps counted", swaps_applied));
 
         // one status record per port for every event
