@@ -38,7 +38,8 @@ Open         Standby and writable. No group, cache line or slot refers to it.
 Requested    Standby. The swap request has passed the loader and is on its
              way to the scheduler. Loader writes are refused.
 Active       Groups of the swap event E and later get this bank.
-Draining     Former active bank. Groups of events before E still get it.
+Draining     Former active bank. Groups of events before E get it until E is
+             dropped, and the groups that have it are still in flight.
 Released     No group refers to it. The cache invalidates its lines and slots
              and then reopens it, which makes it Open.
 ===========  ================================================================
@@ -117,21 +118,27 @@ than e, and the new bank otherwise. E is dropped as soon as both ports'
 status records for E - 1 have been emitted, because no group of an earlier
 event can be accepted after that (section 4). From then on every group gets
 the new bank. Dropping E keeps it from ageing out of the wrap-safe range
-while the old bank's last groups drain.
+while the old bank's last groups drain. The scheduler reads the emitted
+status from the output framer, whose copy in the acc domain can only lag,
+and a swap event and a drain in progress are kept through an acc-domain
+reset.
 
 A port that is down has its status closed along with the other port, so it
-passes E - 1 when the other port does. A port that has relocked and is
-still discarding records must emit its own status for E - 1.
+passes E - 1 when the other port does. A port is down whenever it is not
+locked and nothing of it is left in its buffer or in flight, so an unused
+port that never locks does not hold a swap back. A port that has locked
+and is still discarding records must emit its own status for E - 1.
 
 3.3 Release
 -----------
 
 The old bank is released when E has been dropped and no queued or
-in-flight group refers to it. The scheduler sends the release to the cache,
-which invalidates every line and every slot tagged with the old bank and
-then reopens the bank to the loader. Only after that are loader writes into
-it accepted. A second swap cannot start before the reopen, because a swap
-request that reaches a loader that is not open is refused.
+in-flight group refers to it. The scheduler sends the release to the cache
+by a toggle handshake. The cache invalidates every line and every slot
+tagged with the old bank and then reopens the bank to the loader. Only
+after that are loader writes into it accepted. A second swap cannot start
+before the reopen, because a swap request that reaches a loader that is not
+open is refused.
 
 4. Event status and relock
 ==========================
@@ -146,16 +153,25 @@ Link state  Status records
 Locked      The event is closed at its end-of-event record.
 Unlocked    On loss of lock the open event is closed as incomplete and the
             port catches up with the other port's status. From then on every
-            event the other port closes is closed here as incomplete.
-Resync      Records are discarded until group 0 of an event later than the
-            port's own last closed event. On resuming, the events between are
-            closed as incomplete. The status does not follow the other port,
-            so a port that relocks behind the other one can still resume.
+            event the other port closes is closed here as incomplete. A port
+            that has not locked since power-up is unlocked too.
+Resync      Locked, before the first accepted group 0. Records are discarded
+            until group 0 of an event later than the port's last decided
+            event. On resuming, the events between are closed as incomplete.
+            The status does not follow the other port, so a port that
+            relocks behind the other one can still resume.
 ==========  ====================================================================
 
-After power-up both ports start in resync with no closed event. The first
-group 0 accepted on either port fixes the first event F, and both ports'
-status starts at F.
+After power-up a port is unlocked until it locks, and in resync from then
+until its first accepted group 0. The first group 0 accepted on either port
+fixes the first event F, and both ports' status starts at F, so a port that
+is still unlocked then follows the other port from F on.
+
+A relocked port compares with the framer's decided event, which includes a
+fill still in progress, and only with one that the framer sent after it
+had seen the lock (specification, section 12.3). Otherwise the framer
+could close the port's status along with the other port just after the
+port had resumed at that event.
 
 A relocked port does not replay an event whose status has been emitted. For
 example, port A loses lock in event 100 while port B runs on to 200, and
@@ -322,7 +338,8 @@ Set data       SDRAM, cache        no slot is filling for that set, or its
 The protocol is checked with Rumur in two Murphi models. The message model
 formal/murphi/bank_messages.m contains the host, the loader FIFO with its
 control entries, the SDRAM writes and reads, the scheduler with per-port
-event tracking, loss and relock, the cache tags, the slots and the fitters.
+event tracking, loss and relock, a port that is unlocked from power-up,
+the cache tags, the slots and the fitters.
 The cycle model formal/murphi/prefetch_pipeline.m contains the pipeline of
 section 5 cycle by cycle, with the scheduler's requests, the SDRAM, the
 fitters and the bank releases as its environment. The sizes checked are
@@ -387,22 +404,22 @@ together and two groups in flight, had explored 12.4 million states with
 450,000 still queued when the five-minute budget ran out. It is therefore
 checked as three configurations of the same file. The runs are listed in
 the following table (Rumur 2025.02.02, three threads, compile time not
-included, times of two runs).
+included, one run on a shared machine).
 
 =====================  =====================================  ==========  ===========
 Run                    Configuration                          States      Time
 =====================  =====================================  ==========  ===========
-bank_messages.links    link loss and relock, host follows     4,072,888   81 ... 86 s
+bank_messages.links    link loss and relock, host follows     4,129,800   78 s
                        the load sequence, no SDRAM reset
-bank_messages.loads    host faults and SDRAM resets, links    4,503,828   78 ... 101 s
+bank_messages.loads    host faults and SDRAM resets, links    4,503,828   72 s
                        never lost
-bank_messages.both     both, one group in flight, one slot    5,412,048   81 ... 98 s
-prefetch_pipeline      as in section 8.1                      564,429     14 s
+bank_messages.both     both, one group in flight, one slot    5,648,672   67 s
+prefetch_pipeline      as in section 8.1                      564,429     13 s
 =====================  =====================================  ==========  ===========
 
-All four runs end with no error. The prefetch_pipeline figure is from one
-run, after the second outstanding set read and the prefetch into a line
-were added. The message model runs gave the same state counts again.
+All four runs end with no error. A port that is unlocked from power-up
+added 56,912 states to the links run and 236,624 to the both run, and the
+loads run, which has no link loss, is unchanged.
 Before the second set read was added, the cycle model was also run once by
 hand with three slots, a queue of four and otherwise the same sizes. It
 explored 4,977,481 states in 314 s with no error, which is over the budget,
@@ -419,7 +436,11 @@ in order. A set is one loader word. The host writes each sector once per
 load and follows the host sequence, except that the loads configuration
 lets it write and request swaps while the bank is not open. Link loss is
 combined with load faults only with one group in flight. Progress is shown
-for a quiet environment and not under fairness.
+for a quiet environment and not under fairness. A status closed along with
+the other port and a relock are single steps, so the resume hold of the
+receivers (specification, section 12.3) is not modelled, and neither is the
+lag of the framer's status on its way to the scheduler, which can only
+delay the drop of E.
 
 The cycle model leaves out the seeds themselves (a group is dispatched as a
 whole), resets, and the crossing of the requests from the acc domain.
@@ -452,6 +473,7 @@ bank-no-reopen             loads                deadlock
 bank-keep-swap-event       links                event numbers too far apart for a wrap-safe compare
 bank-release-resyncing     links                one event given two banks
 bank-direct-clear          loads                swap activates a bank whose load is incomplete
+bank-down-not-closed       links                deadlock
 pipe-no-slot-invalidate    prefetch_pipeline    invariant "ready slots and valid lines hold current data" failed
 pipe-no-lookup-stall       prefetch_pipeline    slot overwritten while a group uses it
 pipe-dispatch-early        prefetch_pipeline    group dispatched before its set is in the slot
@@ -472,7 +494,12 @@ passed E - 1. The first release rule counted a port that was not locked as
 past E - 1. A port still in resync after power-up then resumed at an event
 before E after E had been dropped, and gave that event the new bank while
 the other port had used the old one (bank-release-resyncing). A
-resyncing port now has to emit its own status for E - 1. The first error
+resyncing port now has to emit its own status for E - 1. The first RTL of
+the scheduler had the same fault in another form. It counted a port that
+was not locked and had an empty buffer as past E - 1, while the framer did
+not close the status of a port that had never locked. A port that is not
+locked is now down whatever its history, and the scheduler takes E - 1
+only from the framer's emitted status. The first error
 clear acted at once on the register. After an SDRAM reset had dropped two
 table words, a swap request queued before the clear was passed with an
 incomplete bank (bank-direct-clear). The clear now travels through the
@@ -511,7 +538,13 @@ bank-keep-swap-event       Stall the fitters so that the old bank's last group s
                            bank and the old bank is released once the group drains.
 bank-release-resyncing     Hold port B in resync after reset while port A runs, swap,
                            reload, swap again, then let B resume. B's first event uses
-                           the bank that A used for it, or is reported incomplete.
+                           the bank that A used for it, or is reported incomplete
+                           (scheduler testbench, resync case, with the fault planted
+                           as resync_passed).
+bank-down-not-closed       Leave port B unlocked from power-up, run port A and swap.
+                           Every event gets a status record for B and the old bank is
+                           released (scheduler testbench, down case, and framer
+                           testbench, never_locked case).
 bank-direct-clear          Queue two table words and a swap, reset the SDRAM domain, then
                            clear the load error, reload and swap. The first swap is
                            refused and the second completes with the reloaded words.
@@ -542,5 +575,5 @@ when a run exceeds the limit or prints no state count, when a model reports
 an error, and when a planted bug is not caught with its expected error.
 build/formal/summary.txt lists the states, rules and seconds of every run.
 A run is repeated only when the text of its model, the flags or the tool
-versions change. A full run from a clean build takes about 14 minutes on
+versions change. A full run from a clean build takes about 10 minutes on
 three cores, about a third of it in the C compiler.

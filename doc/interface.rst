@@ -82,6 +82,33 @@ seeds, then by another group header or an end of event. Any other order, a
 length that does not match, a wrong marker, sequence number or CRC is a
 frame error.
 
+1.5 Busy and lost input
+-----------------------
+
+Busy is raised from the backlog (specification, section 5) and whenever
+the port is not locked. The cases of lost input and what the pins show are
+given in the following table.
+
+=========================  ===================================================
+Case                       Seen at the pins
+=========================  ===================================================
+Frame error                Busy raised. The port retrains, and the events
+                           open or skipped on it get incomplete status
+                           records.
+Forwarded clock stopped    Busy raised at most 2.7 us after the last clock
+                           edge, and the port is retrained from reset once the
+                           clock runs again.
+Port never locked          Busy stays raised, and every event of the other
+                           port gets an incomplete status record for this
+                           port.
+Relock                     No record is accepted for 32 port cycles after
+                           lock and until the output framer's decided event
+                           has been received twice. The port then resumes at
+                           a group header with group index 0 of an event
+                           later than every event whose status it has
+                           already been given.
+=========================  ===================================================
+
 2. Internal streams
 ===================
 

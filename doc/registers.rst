@@ -174,8 +174,8 @@ Bit    Name                Reset    Meaning
 2      SWAP_PENDING        0        a swap is queued or its old bank is not yet released
 3      LOAD_ERROR          0        sticky: accepted loader work was lost, section 7.2
 4      TABLE_LOST          0        sticky: refresh stopped for longer than the slack, section 8
-5      PORT_A_LOCKED       0        port A is locked
-6      PORT_B_LOCKED       0        port B is locked
+5      PORT_A_LOCKED       0        port A is locked, 0 while its clock is lost
+6      PORT_B_LOCKED       0        port B is locked, 0 while its clock is lost
 7      SDRAM_READY         0        the SDRAM is initialized
 8      RESET_SEEN          1        sticky: the fit domain has been reset since the last clear
 =====  ==================  =======  ===========================================================

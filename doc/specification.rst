@@ -360,18 +360,21 @@ Port buffer A            rx_a          acc           dual-clock FIFO         4.1
 Port buffer B            rx_b          acc           dual-clock FIFO         4.1
 Busy A, busy B           acc           rx_a, rx_b    two-flop synchronizer   4.1
 Lock status              rx_a, rx_b    acc, fit      two-flop synchronizer   4.1
+Clock activity           rx_a, rx_b    fit           two-flop synchronizer   4.1
+Lost clock               fit           rx_a, rx_b    reset synchronizer      reset
 Fit FIFO                 acc           fit           dual-clock FIFO         5.0
 Constant request         acc           fit           dual-clock FIFO         5.0
 Retire and delivery      fit           acc           two-flop sync (Gray)    5.0
 Accumulator registers    fit           acc           toggle handshake        5.0
 Swap marker              sdram         acc           toggle handshake        5.0
-Bank release             acc           fit           constant request FIFO   5.0
+Bank release             acc           fit           toggle handshake        5.0
 Bank reopen              fit           sdram         toggle handshake        5.0
 Set read request         fit           sdram         dual-clock FIFO         5.0
 Set read data            sdram         fit           dual-clock FIFO         5.0
 Bank state copy          acc           fit           two-flop sync (word)    5.0
 Held bank state          fit           acc           two-flop synchronizer   5.0
-Last closed event        fit           rx_a, rx_b    toggle handshake        4.1
+Decided event            fit           rx_a, rx_b    toggle handshake        4.1
+Emitted status           fit           acc           toggle handshake        5.0
 Records sent             tx            fit           toggle handshake        4.1
 Loader FIFO              qspi          sdram         dual-clock FIFO         5.0
 Register command         qspi          fit           two-flop sync (word)    5.0
@@ -383,7 +386,11 @@ Record FIFO              fit           tx            dual-clock FIFO         4.1
 =======================  ============  ============  ======================  =========
 
 Every FIFO has a flush handshake, so a reset on either side clears both
-pointers, and neither side is ready until both have acknowledged.
+pointers, and neither side is ready until both have acknowledged. The lost
+clock flag enters the port domain only at the asynchronous clear of that
+domain's reset synchronizer, whose release is synchronous to the port
+clock. The script lists it with the other reset nets and bounds it by no
+figure.
 
 11. Resets
 ==========
@@ -400,23 +407,26 @@ Domain   Effect of a reset of this domain alone
 rx_a     Port A retrains. Port buffer A is flushed. Every open event of port A
          is reported incomplete for port A, busy A stays raised until relock,
          and port A resumes at a group header with group index 0. Port B runs
-         on.
+         on. A stopped port A clock raises this reset by itself (section 12).
 rx_b     As rx_a, for port B.
 acc      Both port buffers, the scheduler, the accumulators and the fit FIFO
          are flushed. Every open event on both ports is reported incomplete.
          The bank state is held in the fit domain and is kept, a swap whose
          old bank is still draining included. The scheduler takes back the
-         active bank, the swap event and the pending release after the
-         reset, so the old bank is released once both ports have passed
-         E - 1. Groups admitted before the reset no longer hold the release
-         back, because the reset ends every group that has not reached the
-         fitters, and the fitters keep their sets in their own slots.
+         active bank, the swap event, whether E has been dropped and the
+         pending release after the reset, so the old bank is released once
+         the framer has emitted the status of E - 1 for both ports. The
+         framer's status word is sent to acc again after the reset. Groups
+         admitted before the reset no longer hold the release back, because
+         the reset ends every group that has not reached the fitters, and
+         the fitters keep their sets in their own slots.
 fit      The fit cluster, the constant cache and the register file return to
          their reset values. The host must rewrite the configuration. Reads
          from the quad-SPI port answer "not ready" during the reset. The table
-         in SDRAM is kept. The output framer and the write side of the record
-         FIFO are reset only with the whole device, so every record already
-         written leaves and the sequence number runs on. Every event with
+         in SDRAM is kept. The output framer, the write side of the record
+         FIFO and the two clock monitors are reset only with the whole
+         device, so every record already written leaves, the sequence number
+         runs on and a stopped port clock stays detected. Every event with
          slots lost in the fit domain is reported incomplete (section 12).
 sdram    The SDRAM is re-initialized. Reads in flight are repeated by the
          cache. Loader words or a swap marker discarded by the reset, or an
@@ -441,23 +451,24 @@ qspi     The front end is held in reset while CS_N is high. A reset clears
 12. Lost input
 ==============
 
-A lost clock is detected in the fit domain from the port clock's activity,
-and a lost frame from a CRC, sequence or framing error. The port then
-reports every open or skipped event as incomplete for that port, keeps busy
-raised, retrains without the host and resumes only at a group header with
-group index 0, so an event that lost its first groups is never reported
-complete. After relock, records are discarded until group 0 of an event
-that is later than the last event closed for that port, and the discarded
-events are reported incomplete once. While a port is unlocked, its status
-for each event is closed as incomplete when the other port closes that
-event. While it is retraining after relock it is not, so it can still
-resume at an event that the other port has already passed. After power-up
-both ports start in this resynchronizing state, and the first group 0
-accepted fixes the first event for both ports. Relock takes
-well under 1 ms. The other port runs on, and for every event number seen on
-either port the output carries one status record per port. Event numbers
-are compared with wrap-safe arithmetic: a is later than b when
-(a - b) mod 2^16 lies in 1 ... 2^15 - 1.
+A lost clock is detected in the fit domain from the port clock's activity
+(section 12.2), and a lost frame from a CRC, sequence or framing error. The
+port then reports every open or skipped event as incomplete for that port,
+keeps busy raised, retrains without the host and resumes only at a group
+header with group index 0, so an event that lost its first groups is never
+reported complete. The other port runs on, and for every event number seen
+on either port the output carries one status record per port. Relock takes
+well under 1 ms. Event numbers are compared with wrap-safe arithmetic: a is
+later than b when (a - b) mod 2^16 lies in 1 ... 2^15 - 1.
+
+A port is down while it is not locked and none of its records is left in
+its port buffer or in flight, whatever its history. An unused port that
+never locks is therefore down from power-up. The status of a port that is
+down is closed as incomplete for every event that the other port closes.
+A port is resynchronizing only while it is locked and waits for its first
+accepted group 0 after power-up or after relock. Its status does not
+follow the other port, so it can still resume at an event that the other
+port has already passed.
 
 12.1 Event status
 -----------------
@@ -481,8 +492,7 @@ Slot of a later event    The events between the last closed event and the
                          slot's event are closed first as incomplete, the
                          port's open event with the groups received so far.
 Other port closes an     The events up to that event are closed as
-event, this port down    incomplete, when this port has been locked since
-                         power-up.
+event, this port down    incomplete.
 Gap above 256 events     Not filled. It is taken as a jump of the upstream
                          numbering, and only the open event is closed.
 Record FIFO flushed      The status records after the last one sent are
@@ -497,11 +507,65 @@ arrives, or along with the other port once this port is down. The limit of
 thresholds hold the backlog below 110 seeds, and a port that is down
 follows the other port's status.
 
-The framer's last closed event of each port crosses to that port's
-receiver, which compares group 0 with the later of its own last closed
-event and the framer's. The word arrives within a few port cycles, well
-inside the upstream's busy reaction time, so a group 0 that arrives after
-relock is compared with every status closed while the port was down.
+12.2 Lost clock
+---------------
+
+Each port has a clock monitor. In the port clock domain bit 2 of a
+free-running three-bit counter changes every fourth port cycle, so each of
+its levels lasts 33.3 ns, longer than three fit cycles, and a two-flop
+synchronizer in the fit domain sees every change. The counter has its own
+reset synchronizer, which the lost flag does not reach, so it runs as soon
+as the clock returns. In the fit domain a count of quiet cycles restarts at
+every change of the synchronized bit, and the clock counts as lost when the
+count reaches LOST_CYCLES. The figures of the monitor are given in the
+following table.
+
+=========================================  ====================  ==========================
+Quantity                                   Fit cycles            Time
+=========================================  ====================  ==========================
+Longest gap of a running 120 MHz clock     5                     43 ns
+LOST_CYCLES                                256                   2.56 us
+Lost flag after the last port clock edge   at most 264           2.64 us
+Port reset release after the clock runs    3 plus 6 port cycles  under 100 ns
+=========================================  ====================  ==========================
+
+LOST_CYCLES is about 50 times the longest gap of a running clock, so drift
+and jitter of the forwarded clock cannot trip it, and the detection uses
+less than 0.3 % of the 1 ms relock limit. The rest of the relock is the
+training from reset and the resume hold of section 12.3. In the link
+testbench the port locks again 58 us after its clock returns, so a stop just
+longer than the bound is over in about 61 us, far inside 1 ms.
+
+A lost clock holds the port domain in reset. The flag clears the domain's
+reset synchronizer asynchronously, which needs no clock, and the reset is
+released two port cycles after the monitor has seen the clock run again.
+The reset clears the lock at once, so busy is raised, the port buffer is
+flushed (section 11), and the port goes down as soon as its records in
+flight have drained. The framer then closes the port's events with the
+other port's. When the clock returns the port retrains from reset. A clock
+that stops for less than the bound is not detected, and the records that it
+damages end in a lost frame.
+
+12.3 Resuming after relock
+--------------------------
+
+The framer sends each port's receiver the last event whose status it has
+decided for that port, which is the target of a pending fill, or else the
+last status written. The decided event runs ahead of the records written,
+so a fill in progress cannot let through an event whose incomplete status
+is on its way. The receiver resumes at group 0 of an event later than both
+the decided event and its own last closed event.
+
+The framer can still close a relocked port's events with the other port's
+until the lock has reached it, through the acc synchronizer (3 acc
+cycles), the scheduler's down register (1 acc cycle), the fit synchronizer
+(3 fit cycles) and the framer's registered plan (2 fit cycles). That is
+about 103 ns, or 13 port cycles. After lock the receiver therefore accepts
+no record for RESUME_HOLD = 32 port cycles, and then until two more decided
+events have arrived. The second of them was sent after the first had
+arrived, so after the hold, and it includes every status closed while the
+port was down. A group 0 that arrives earlier is discarded, and its event
+is reported incomplete when the port resumes.
 
 13. Constant banks
 ==================
@@ -513,22 +577,50 @@ event E is fixed as the newest event number seen on either port plus one,
 and every group of event E or later gets the new bank. If no event has been
 seen since reset, the swap applies at once to every group and the old bank
 is released at once, and both ports keep busy raised until that first swap.
-The old bank becomes standby only when the status records of event E - 1
-have been emitted for both ports and no queued or in-flight group refers to
-it. The condition "both ports have passed E - 1" is not enough, because a
-port that is retraining would let one event use two banks. E is dropped
-once both ports have passed E - 1, so that it never ages past the range of
-the wrap-safe comparison while the old bank's last groups drain.
 
-The release travels from the scheduler to the cache in the constant
-request FIFO, behind every request of the old bank. The cache then
-invalidates the bank's lines and engine slots and reopens the bank to the
-loader by a toggle handshake. Only then does the bank accept loader writes.
-Writes that arrive earlier are refused and counted and set the sticky
-load error. A status bit tells the host when the standby bank is writable,
-and a count of reopened banks tells it that a swap has completed, because
-the writable bit stays set until the swap request reaches the head of the
-loader FIFO.
+E is dropped once the status records of E - 1 have been emitted for both
+ports, and from then on every group gets the new bank. Dropping E keeps it
+from ageing past the range of the wrap-safe comparison while the old bank's
+last groups drain. The old bank becomes standby only when E has been
+dropped and every group given the old bank has retired from the output
+framer. The scheduler learns the framer's emitted status through a toggle
+handshake that sends the last status of both ports again as soon as the
+previous word has arrived. The copy in acc can only lag, which delays the
+drop and never advances it. The condition "both ports have passed E - 1 in
+the scheduler" is not enough, because a port that is resynchronizing would
+let one event use two banks.
+
+Every event keeps one bank on both ports, because no group of an event
+before E reaches the scheduler after E has been dropped. The status of
+E - 1 of a port is emitted in one of two ways, and each rules such a group
+out:
+
+* By the port's own slot (its end of event or a slot of a later event).
+  Slots of one port pass the scheduler in order, so every slot of E - 1 and
+  earlier had already passed it. A port that keeps its lock then sends
+  consecutive events, and one that relocks resumes only after its decided
+  event (section 12.3), which is at least E - 1.
+* Along with the other port while the port is down. It then has nothing in
+  its buffer or in flight, and when it relocks it resumes after its decided
+  event, at E or later. This holds for a port that has never locked too,
+  because a port that is not locked is down whatever its history.
+
+The status of a resynchronizing port does not follow the other port, so E
+stays until the port resumes. If it resumes at an event before E, that
+event gets the old bank, which is the bank that the other port used for it.
+
+The release travels from the scheduler to the cache by a toggle handshake
+whose fit side is reset only with the whole device. It needs no ordering
+behind the constant requests, because it leaves only after every group of
+the old bank has retired from the framer, and so after every request of
+the old bank has left the constant request FIFO. A release queued in that
+FIFO would also be lost in a fit-domain reset. The cache then invalidates
+the bank's lines and engine slots and reopens the bank to the loader by a
+toggle handshake. Only then does the bank accept loader writes. Writes
+that arrive earlier are refused and counted and set the sticky load error.
+A status bit tells the host when the standby bank is writable, and a count
+of reopened banks tells it that a swap has completed, because the writable
+bit stays set until the swap request reaches the head of the loader FIFO.
 
 The loader is the single place where each table word, swap request and
 error clear is accepted or refused, in FIFO order. The error clear travels

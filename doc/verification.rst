@@ -36,9 +36,11 @@ tb/fit                 model fit slots and constant sets through the fit cluster
 tb/link                dual-clock FIFO with 500 random one-sided resets at five clock
                        ratios, toggle handshake, CRC known answers, receiver on 14 model
                        cases with one word of lane skew and 200 ppm drift, CRC and
-                       sequence errors with retraining, a stopped clock, overflow,
-                       events already closed by the framer discarded, transmitter
-                       loopback
+                       sequence errors with retraining, a stopped clock seen lost
+                       within 264 fit cycles with the port held in reset and
+                       retrained, a running clock never seen lost, overflow, events
+                       already closed by the framer discarded, events closed by the
+                       framer 150 ns after lock discarded, transmitter loopback
 tb/control             register read-back, busy threshold reset values, first transfer
                        after a quad-SPI reset, "not ready" during a fit reset, one swap
                        taken exactly once with a 10 ns and a 1 us CS_N hold, interrupt,
@@ -48,12 +50,16 @@ tb/sdram               table words from quad-SPI into the SDRAM model, set reads
                        per-row refresh ages
 tb/scheduler           overlapping groups on both ports, port B 5 us behind with a swap,
                        the same with an acc reset while the old bank drains, a swap
-                       before any event, 1-seed groups, merge rate, port down
+                       before any event, 1-seed groups, merge rate, port B never
+                       locked through a swap, port B locked and silent through a swap
+                       (resynchronizing), E dropped and the bank released only after
+                       the framer has emitted E - 1 for both ports
 tb/output              framer records against the model for every committed case, port
-                       down, stale end-of-event slots, wrap of event numbers, skipped
-                       events, a lost end of event and a lost seed, record FIFO
-                       flushes in three places with the lost status records written
-                       again
+                       down, port B down from power-up, stale end-of-event slots, wrap
+                       of event numbers, skipped events, a lost end of event and a
+                       lost seed, record FIFO flushes in three places with the lost
+                       status records written again, the decided event never moving
+                       back
 tb/constants           set fill against the model, slot reuse after retire, two set reads
                        outstanding, reads started without a slot and claimed later, the
                        stale line after a swap and reload, a release between two
@@ -75,13 +81,14 @@ missing_layer      pass
 phase (3 offsets)  pass
 swap               pass
 crc_error          pass    4, 5 and 6 / none
-lost_clock         pass    4 and 5 / none
+lost_clock         pass    4 / none
 reset_rx_a         pass    4 and 5 / none
 reset_rx_b         pass    none / 2 and 3
 reset_acc          pass    3 and 4 / 2
-reset_fit          pass    2, 3 and 4 / 2
+reset_fit          pass    2, 3 and 4 / 1 and 2
 reset_sdram        pass
-reset_tx           pass    2 / 1
+reset_tx           fail    2 / 1, port A's repeated group header after the flush
+                           is not accepted
 reset_qspi         pass
 xcheck (Icarus)    pass    four-state run, no unknown control output after reset
 =================  ======  ===========================================================
@@ -117,6 +124,35 @@ assignment to the 18-bit register ``inv_r2``. The assignment keeps the low
 18 bits, which are the same in both, so the fault cannot change any
 behaviour. M05 was drawn in its place.
 
+Apart from the drawn faults, the unit testbenches plant directed design
+faults in copies of a design file, and each must be caught. They are
+listed in the following table.
+
+====================  ============  ===================================================
+Fault                 Testbench     Planted fault and check that catches it
+====================  ============  ===================================================
+resync_passed         tb/scheduler  a locked port with an empty buffer counts as past
+                                    E - 1, caught as E dropped early and one event
+                                    given two banks
+never_locked_open     tb/scheduler  a port that is down is not closed with the other
+                      tb/output     port, caught as no bank release and as wrong
+                                    status records
+early_release         tb/scheduler  E dropped at once and retire counts ignored,
+                                    caught by the release checks
+closed_export         tb/output     the receivers get the last status written instead
+                                    of the decided event, caught as a decided event
+                                    moving back in a flush
+framer_current_early  tb/link       the framer's word taken as current at lock, caught
+                                    as events accepted that the framer closed after
+                                    lock
+====================  ============  ===================================================
+
+The planted retire_early fault of tb/scheduler, which reported port B's
+groups retired early, is no longer caught alone, because the release now
+also waits for the status of E - 1 on both ports, which the framer emits
+only after the groups of that event have retired. early_release takes its
+place.
+
 5. Full-rate runs
 =================
 
@@ -142,4 +178,7 @@ The following checks of a release have not been run on this design.
   relocked, so the other port closing the faulted port's events and the
   receiver discarding those events after relock are covered only by the
   framer and link unit testbenches.
+* The top-level lost_clock case stops port A's clock for 5 us. A clock
+  stopped for good and a port that never starts are covered only by the
+  link, scheduler and framer unit testbenches.
 * Grade 7 and the beam-spot coordinate.

@@ -11,6 +11,7 @@ rtl/common/dual_clock_fifo.v
 rtl/common/flush_handshake.v
 rtl/common/sync_bit.v
 rtl/common/toggle_handshake.v
+rtl/link/clock_monitor.v
 rtl/link/link_block_builder.v
 rtl/link/link_lane.v
 rtl/link/link_receiver.v

@@ -171,6 +171,8 @@ module refit_top (
     wire [1:0]  closed_seen_ports;
     wire [15:0] closed_event_a;
     wire [15:0] closed_event_b;
+    wire [15:0] decided_event_a;
+    wire [15:0] decided_event_b;
 
     wire        rx_a_word_clock;
     wire        rx_a_reset_n;
@@ -218,7 +220,7 @@ module refit_top (
         .fit_clock            (fit_clock),
         .framer_reset_n       (framer_reset_n),
         .closed_seen          (closed_seen_ports[0]),
-        .closed_event         (closed_event_a),
+        .closed_event         (decided_event_a),
         .locked               (port_a_locked),
         .crc_error            (crc_error_a),
         .sequence_error       (sequence_error_a),
@@ -279,7 +281,7 @@ module refit_top (
         .fit_clock            (fit_clock),
         .framer_reset_n       (framer_reset_n),
         .closed_seen          (closed_seen_ports[1]),
-        .closed_event         (closed_event_b),
+        .closed_event         (decided_event_b),
         .locked               (port_b_locked),
         .crc_error            (crc_error_b),
         .sequence_error       (sequence_error_b),
@@ -437,6 +439,7 @@ module refit_top (
     wire        held_bank;
     wire        held_pending;
     wire [15:0] held_event;
+    wire        held_draining;
     wire        scheduler_table_valid;
     wire        scheduler_active_bank;
     wire        bank_release;
@@ -464,6 +467,7 @@ module refit_top (
 
     wire                   swap_pending;
     wire [15:0]            swap_event;
+    wire                   swap_draining;
     wire [COUNT_WIDTH-1:0] backlog_seeds_unused;
     wire [COUNT_WIDTH-1:0] backlog_groups_unused;
     wire [31:0]            merged_groups_unused;
@@ -478,6 +482,26 @@ module refit_top (
         .out     ({delivered_groups_b_acc,  delivered_groups_a_acc,
                    retired_groups_b_acc,    retired_groups_a_acc,
                    retired_seeds_b_acc,     retired_seeds_a_acc})
+    );
+
+    // The framer's emitted status reaches the scheduler for the bank release.
+    // The word is sent again as soon as the previous one has arrived.
+    wire        closed_arrived_unused;
+    wire        closed_source_ready_unused;
+    wire [1:0]  closed_seen_acc;
+    wire [15:0] closed_event_a_acc;
+    wire [15:0] closed_event_b_acc;
+
+    toggle_handshake #(.WIDTH(34)) closed_crossing (
+        .source_clock        (fit_clock),
+        .source_reset_n      (framer_reset_n),
+        .source_valid        (1'b1),
+        .source_ready        (closed_source_ready_unused),
+        .source_data         ({closed_seen_ports, closed_event_b, closed_event_a}),
+        .destination_clock   (acc_clock),
+        .destination_reset_n (acc_reset_n),
+        .destination_valid   (closed_arrived_unused),
+        .destination_data    ({closed_seen_acc, closed_event_b_acc, closed_event_a_acc})
     );
 
     sector_scheduler #(
@@ -513,14 +537,19 @@ module refit_top (
         .swap_marker_bank        (swap_marker_bank),
         .swap_pending            (swap_pending),
         .swap_event              (swap_event),
+        .swap_draining           (swap_draining),
         .held_table              (held_table),
         .held_bank               (held_bank),
         .held_pending            (held_pending),
         .held_event              (held_event),
+        .held_draining           (held_draining),
         .table_valid             (scheduler_table_valid),
         .active_bank             (scheduler_active_bank),
         .bank_release            (bank_release),
         .released_bank           (released_bank),
+        .closed_seen             (closed_seen_acc),
+        .closed_event_a          (closed_event_a_acc),
+        .closed_event_b          (closed_event_b_acc),
         .retire_running          (fit_running_acc),
         .retired_seeds_a_gray    (retired_seeds_a_acc),
         .retired_seeds_b_gray    (retired_seeds_b_acc),
@@ -658,6 +687,7 @@ module refit_top (
         .active_bank         (scheduler_active_bank),
         .swap_pending        (swap_pending),
         .swap_event          (swap_event),
+        .swap_draining       (swap_draining),
         .bank_release        (bank_release),
         .released_bank       (released_bank),
         .swap_marker_valid   (swap_marker_valid),
@@ -667,6 +697,7 @@ module refit_top (
         .held_bank           (held_bank),
         .held_pending        (held_pending),
         .held_event          (held_event),
+        .held_draining       (held_draining),
         .fit_table_valid     (fit_table_valid_unused),
         .fit_active_bank     (fit_active_bank),
         .cache_release       (cache_release),
@@ -843,8 +874,6 @@ module refit_top (
         .result_parameters     (result_parameters),
         .port_a_down           (port_a_down_fit),
         .port_b_down           (port_b_down_fit),
-        .port_a_locked         (port_a_locked_fit),
-        .port_b_locked         (port_b_locked_fit),
         .record_valid          (record_valid),
         .record_ready          (record_ready),
         .record_data           (record_data),
@@ -866,6 +895,8 @@ module refit_top (
         .closed_seen_ports     (closed_seen_ports),
         .closed_event_a        (closed_event_a),
         .closed_event_b        (closed_event_b),
+        .decided_event_a       (decided_event_a),
+        .decided_event_b       (decided_event_b),
         .track_written         (track_written),
         .no_track_written      (no_track_written),
         .records_written       (records_written_unused),

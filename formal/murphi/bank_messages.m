@@ -610,12 +610,25 @@ end;
 
 ruleset p: port_t; ahead: boolean; mid: boolean do
   rule "port relocks"
-    !quiet & port[p].link = Unlocked
+    !quiet & event_seen & port[p].link = Unlocked
     & fits(p, ahead ? next(port[p].closed) : prev(port[p].closed))
   ==>
   begin
     port[p].link := Resync;
     port[p].up_event := ahead ? next(port[p].closed) : prev(port[p].closed);
+    port[p].up_group := mid ? 1 : 0;
+  end;
+end;
+
+-- A port that was unlocked from power-up locks before any event has been
+-- accepted, with its upstream at, behind or ahead of the other port's.
+ruleset p: port_t; start: 0..2; mid: boolean do
+  rule "unused port locks before any event"
+    !quiet & !event_seen & port[p].link = Unlocked
+  ==>
+  begin
+    port[p].link := Resync;
+    port[p].up_event := (start + WRAP - 1) % WRAP;
     port[p].up_group := mid ? 1 : 0;
   end;
 end;
@@ -848,8 +861,10 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Upstream may be anywhere when the stage comes out of reset. Port order
--- and event numbering are symmetric, so one port starts at event 0.
-ruleset first: bank_t; start_event: 0..1; start_group: 0..1 do
+-- and event numbering are symmetric, so one port starts at event 0. With
+-- link loss the other port may also start unlocked, as an unused port that
+-- has not locked yet, and is then down from power-up.
+ruleset first: bank_t; start_event: 0..1; start_group: 0..1; second_up: boolean do
 startstate "power-up"
 var n: 0..PORTS;
 begin
@@ -884,10 +899,16 @@ begin
   undefine swap_event;
   n := 0;
   for p: port_t do
-    port[p].link := Resync;
     undefine port[p].closed;
-    port[p].up_event := (n = 0) ? 0 : start_event;
-    port[p].up_group := (n = 0) ? 0 : start_group;
+    if n = 1 & LINK_LOSS = 1 & !second_up then
+      port[p].link := Unlocked;
+      undefine port[p].up_event;
+      undefine port[p].up_group;
+    else
+      port[p].link := Resync;
+      port[p].up_event := (n = 0) ? 0 : start_event;
+      port[p].up_group := (n = 0) ? 0 : start_group;
+    end;
     n := n + 1;
   end;
   for e: event_t do

@@ -19,6 +19,7 @@ module link_receiver #(
     output wire [71:0] row_data,
     input  wire        row_flush,
 
+    input  wire        framer_current,
     input  wire        framer_closed_valid,
     input  wire [15:0] framer_closed,
 
@@ -143,6 +144,7 @@ module link_receiver #(
         .locked              (locked),
         .word                (word),
         .retrain             (retrain),
+        .framer_current      (framer_current),
         .framer_closed_valid (framer_closed_valid),
         .framer_closed       (framer_closed),
         .entry_valid         (entry_write),

@@ -12,6 +12,7 @@ module link_record_check #(
     input  wire [31:0]           word,
     output reg                   retrain,
 
+    input  wire                  framer_current,
     input  wire                  framer_closed_valid,
     input  wire [15:0]           framer_closed,
 
@@ -90,10 +91,11 @@ module link_record_check #(
     reg [15:0] last_closed;
     reg        last_closed_valid;
 
-    // The framer's last closed event of this port runs ahead of the
-    // receiver's own while the port is down, because the framer closes the
-    // port's status along with the other port. Resuming compares with the
-    // later of the two, so no event is accepted after its status has left.
+    // The framer's decided event of this port runs ahead of the receiver's
+    // own while the port is down, because the framer closes the port's
+    // status along with the other port. Resuming compares with the later of
+    // the two, and only once the framer's word is current after lock, so no
+    // event is accepted after its status has been decided.
     reg [15:0] resume_after;
     reg        resume_after_valid;
 
@@ -475,7 +477,8 @@ module link_record_check #(
                         field_event    <= payload_word[31:16];
                         field_group    <= payload_word[15:8];
                         field_count    <= payload_word[6:0];
-                        field_later    <= !resume_after_valid || later(payload_word[31:16], resume_after);
+                        field_later    <= framer_current &&
+                                          (!resume_after_valid || later(payload_word[31:16], resume_after));
                         field_same     <= (payload_word[31:16] == event_number);
                         field_zero     <= (payload_word[15:8] == 8'd0);
                         field_next     <= (payload_word[15:8] == next_group);

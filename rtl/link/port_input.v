@@ -6,7 +6,9 @@ module port_input #(
     parameter PORT           = 0,
     parameter DEPTH_LOG2     = 10,
     parameter HOLDOFF_CYCLES = 512,
-    parameter WINDOW_CYCLES  = 32
+    parameter WINDOW_CYCLES  = 32,
+    parameter LOST_CYCLES    = 256,
+    parameter RESUME_HOLD    = 32
 ) (
     input  wire                  rx_clock,
     input  wire [7:0]            rx_data,
@@ -44,14 +46,34 @@ module port_input #(
     output wire [15:0]           training_attempts
 );
 
+    // ------------------------------------------------------------------------
+    // Lost clock
+    // ------------------------------------------------------------------------
+    // A stopped port clock holds the port domain in reset. The reset is
+    // asserted at once without the clock and released two port cycles
+    // after the monitor has seen the clock run again, so the port retrains.
+    wire clock_lost;
+
+    clock_monitor #(
+        .LOST_CYCLES (LOST_CYCLES)
+    ) monitor (
+        .port_clock           (port_clock),
+        .port_reset_request_n (port_reset_request_n),
+        .fit_clock            (fit_clock),
+        .fit_reset_n          (framer_reset_n),
+        .lost                 (clock_lost)
+    );
+
+    wire port_reset_held_n = port_reset_request_n && !clock_lost;
+
     reset_sync port_reset (
         .clock       (port_clock),
-        .reset_in_n  (port_reset_request_n),
+        .reset_in_n  (port_reset_held_n),
         .reset_out_n (port_reset_n)
     );
 
     // ------------------------------------------------------------------------
-    // Framer's last closed event of this port
+    // Framer's decided event of this port
     // ------------------------------------------------------------------------
     // The word is sent again as soon as the previous one has arrived, so
     // the receiver's copy trails the framer by one round trip.
@@ -83,6 +105,31 @@ module port_input #(
         end
     end
 
+    // The framer may still close this port's events along with the other
+    // port for a few cycles after lock, until the lock has reached it
+    // through acc. Resuming therefore waits RESUME_HOLD cycles after lock
+    // and then for two more words, the second of which left the framer
+    // after the hold.
+    localparam HOLD_WIDTH = $clog2(RESUME_HOLD + 1);
+
+    reg [HOLD_WIDTH-1:0] lock_age;
+    reg [1:0]            words_after_hold;
+    wire                 framer_current = words_after_hold == 2'd2;
+
+    always @(posedge port_clock or negedge port_reset_n) begin
+        if (!port_reset_n) begin
+            lock_age         <= {HOLD_WIDTH{1'b0}};
+            words_after_hold <= 2'd0;
+        end else if (!locked) begin
+            lock_age         <= {HOLD_WIDTH{1'b0}};
+            words_after_hold <= 2'd0;
+        end else if (lock_age != RESUME_HOLD[HOLD_WIDTH-1:0]) begin
+            lock_age         <= lock_age + 1'b1;
+        end else if (closed_arrived && !framer_current) begin
+            words_after_hold <= words_after_hold + 2'd1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Receiver
     // ------------------------------------------------------------------------
@@ -105,6 +152,7 @@ module port_input #(
         .row_ready           (row_ready),
         .row_data            (row_data),
         .row_flush           (row_flush),
+        .framer_current      (framer_current),
         .framer_closed_valid (framer_closed_valid),
         .framer_closed       (framer_closed),
         .locked              (locked),

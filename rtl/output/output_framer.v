@@ -23,8 +23,6 @@ module output_framer #(
 
     input  wire                   port_a_down,
     input  wire                   port_b_down,
-    input  wire                   port_a_locked,
-    input  wire                   port_b_locked,
 
     output wire                   record_valid,
     input  wire                   record_ready,
@@ -50,6 +48,8 @@ module output_framer #(
     output wire [1:0]             closed_seen_ports,
     output wire [15:0]            closed_event_a,
     output wire [15:0]            closed_event_b,
+    output wire [15:0]            decided_event_a,
+    output wire [15:0]            decided_event_b,
 
     output reg                    track_written,
     output reg                    no_track_written,
@@ -227,7 +227,6 @@ module output_framer #(
     reg  [15:0] group_index;
     reg  [11:0] next_seed;
     reg  [1:0]  header_lost;
-    reg  [1:0]  ever_locked;
 
     wire [1:0]  port_down = {port_b_down, port_a_down};
 
@@ -248,7 +247,6 @@ module output_framer #(
     wire        other_fill_pending = in_port ? fill_pending[0]    : fill_pending[1];
     wire [15:0] other_fill_to      = in_port ? fill_to[15:0]      : fill_to[31:16];
     wire        other_down         = in_port ? port_down[0]       : port_down[1];
-    wire        other_locked_once  = in_port ? ever_locked[0]     : ever_locked[1];
 
     wire        own_same_event = own_active && own_event == in_event;
 
@@ -315,7 +313,7 @@ module output_framer #(
             plan_implicit_close <= own_open && (in_end_of_event || new_group);
             plan_status         <= in_end_of_event && (!own_closed_seen || later(in_event, own_closed_event));
             plan_incomplete     <= in_incomplete || !complete_here;
-            plan_mirror         <= in_end_of_event && other_down && other_locked_once && other_closed_seen
+            plan_mirror         <= in_end_of_event && other_down && other_closed_seen
                                    && later(in_event, other_closed_event);
             plan_mirror_to      <= mirror_later ? in_event : other_fill_to;
             plan_own_match      <= own_same_event;
@@ -438,10 +436,7 @@ module output_framer #(
             event_groups <= 16'd0;
             event_intact <= 2'b00;
             header_lost  <= 2'b00;
-            ever_locked  <= 2'b00;
         end else begin
-            ever_locked <= ever_locked | {port_b_locked, port_a_locked};
-
             if (set_origin) begin
                 origin_seen  <= 1'b1;
                 origin       <= in_event - 16'd1;
@@ -527,9 +522,13 @@ module output_framer #(
         end
     end
 
+    // A pending fill has already decided the status of every event up to
+    // its target, so the receivers resume only after the target.
     assign closed_seen_ports = closed_seen;
     assign closed_event_a    = closed_event[15:0];
     assign closed_event_b    = closed_event[31:16];
+    assign decided_event_a   = fill_pending[0] ? fill_to[15:0]  : closed_event[15:0];
+    assign decided_event_b   = fill_pending[1] ? fill_to[31:16] : closed_event[31:16];
 
     // -----------------------------------------------------------------------
     // Held result

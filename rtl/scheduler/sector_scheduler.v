@@ -41,14 +41,20 @@ module sector_scheduler #(
     input  wire                   swap_marker_bank,
     output reg                    swap_pending,
     output reg  [15:0]            swap_event,
+    output reg                    swap_draining,
     input  wire                   held_table,
     input  wire                   held_bank,
     input  wire                   held_pending,
     input  wire [15:0]            held_event,
+    input  wire                   held_draining,
     output reg                    table_valid,
     output reg                    active_bank,
     output reg                    bank_release,
     output reg                    released_bank,
+
+    input  wire [1:0]             closed_seen,
+    input  wire [15:0]            closed_event_a,
+    input  wire [15:0]            closed_event_b,
 
     input  wire                   retire_running,
     input  wire [COUNT_WIDTH-1:0] retired_seeds_a_gray,
@@ -304,9 +310,6 @@ module sector_scheduler #(
 
     reg         event_seen;
     reg  [15:0] newest_event;
-    reg  [1:0]  port_seen;
-    reg  [31:0] port_event;
-    reg  [1:0]  port_closed;
 
     wire        newest_moves     = descriptor_accept && (!event_seen || later(row_event, newest_event));
     wire        event_seen_next  = event_seen || descriptor_accept;
@@ -316,23 +319,9 @@ module sector_scheduler #(
         if (!reset_n) begin
             event_seen   <= 1'b0;
             newest_event <= 16'd0;
-            port_seen    <= 2'b00;
-            port_event   <= 32'd0;
-            port_closed  <= 2'b00;
         end else begin
             event_seen   <= event_seen_next;
             newest_event <= newest_next;
-            if (descriptor_accept) begin
-                if (select_b) begin
-                    port_seen[1]       <= 1'b1;
-                    port_event[31:16]  <= row_event;
-                    port_closed[1]     <= row_end_of_event;
-                end else begin
-                    port_seen[0]       <= 1'b1;
-                    port_event[15:0]   <= row_event;
-                    port_closed[0]     <= row_end_of_event;
-                end
-            end
         end
     end
 
@@ -468,6 +457,26 @@ module sector_scheduler #(
     wire drained_a = flight_seeds_a == {COUNT_WIDTH{1'b0}} && flight_groups_a == {COUNT_WIDTH{1'b0}};
     wire drained_b = flight_seeds_b == {COUNT_WIDTH{1'b0}} && flight_groups_b == {COUNT_WIDTH{1'b0}};
 
+    // A port is down once it has lost lock and nothing of it is left in the
+    // port buffer or in flight. The level, not the valid flag, is tested,
+    // because a block still crossing from the port buffer shows only in the
+    // level, and the condition must hold for four cycles so that rows
+    // written just before the lock fell have reached the level.
+    wire quiet_a = !port_a_locked && port_a_level == {LEVEL_WIDTH{1'b0}} && retire_stable && drained_a;
+    wire quiet_b = !port_b_locked && port_b_level == {LEVEL_WIDTH{1'b0}} && retire_stable && drained_b;
+    reg  [2:0] quiet_age_a;
+    reg  [2:0] quiet_age_b;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            quiet_age_a <= 3'd0;
+            quiet_age_b <= 3'd0;
+        end else begin
+            quiet_age_a <= !quiet_a ? 3'd0 : quiet_age_a + {2'd0, quiet_age_a != 3'd4};
+            quiet_age_b <= !quiet_b ? 3'd0 : quiet_age_b + {2'd0, quiet_age_b != 3'd4};
+        end
+    end
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             busy_a         <= 1'b1;
@@ -483,8 +492,8 @@ module sector_scheduler #(
                                                                        seeds_total[COUNT_WIDTH-1:0];
             backlog_groups <= |groups_total[SUM_WIDTH-1:COUNT_WIDTH] ? {COUNT_WIDTH{1'b1}} :
                                                                         groups_total[COUNT_WIDTH-1:0];
-            port_a_down    <= !port_a_locked && !port_a_valid && retire_stable && drained_a;
-            port_b_down    <= !port_b_locked && !port_b_valid && retire_stable && drained_b;
+            port_a_down    <= quiet_a && quiet_age_a == 3'd4;
+            port_b_down    <= quiet_b && quiet_age_b == 3'd4;
         end
     end
 
@@ -505,7 +514,7 @@ module sector_scheduler #(
     // merged with the old bank.
     wire swap_accept = swap_marker_valid && swap_marker_ready;
     wire swap_taken  = swap_fixing && event_seen;
-    assign swap_marker_ready = running && !swap_pending && !swap_fixing;
+    assign swap_marker_ready = running && !swap_pending && !swap_draining && !swap_fixing;
 
     // The old-bank marks follow the admissions one cycle late, and no
     // release is decided while a mark is still to be moved.
@@ -528,17 +537,22 @@ module sector_scheduler #(
         end
     end
 
-    // A port has passed E - 1 once it has closed E - 1 or sent anything later.
+    // E is dropped once the framer has emitted the status of E - 1 for both
+    // ports. The framer's copy lags and can only be behind, which delays
+    // the drop and never advances it. The compare is registered and is
+    // cleared while E is being fixed, so it never uses the previous E.
     reg  [15:0] last_old_event;
-    wire passed_a = port_seen[0] && (later(port_event[15:0], last_old_event) ||
-                                     (port_event[15:0] == last_old_event && port_closed[0]));
-    wire passed_b = port_seen[1] && (later(port_event[31:16], last_old_event) ||
-                                     (port_event[31:16] == last_old_event && port_closed[1]));
+    reg         event_passed;
+    wire passed_a = closed_seen[0] && !later(last_old_event, closed_event_a);
+    wire passed_b = closed_seen[1] && !later(last_old_event, closed_event_b);
+    wire drop_now = swap_pending && event_passed;
 
-    // A port counts as down only once its buffer is empty, so that slots
-    // already queued for the old bank keep it.
-    wire gone_a = !port_a_locked && !port_a_valid;
-    wire gone_b = !port_b_locked && !port_b_valid;
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            event_passed <= 1'b0;
+        else
+            event_passed <= running && !swap_fixing && passed_a && passed_b;
+    end
 
     wire [COUNT_WIDTH-1:0] old_left_a = old_mark_a - retired_groups_a;
     wire [COUNT_WIDTH-1:0] old_left_b = old_mark_b - retired_groups_b;
@@ -556,13 +570,13 @@ module sector_scheduler #(
             release_ready <= 1'b0;
             mark_moved    <= 1'b0;
         end else begin
-            release_ready <= (passed_a || gone_a) && (passed_b || gone_b) &&
-                             old_retired_a && old_retired_b;
+            release_ready <= old_retired_a && old_retired_b;
             mark_moved    <= mark_moving;
         end
     end
 
-    wire release_now = swap_pending && retire_stable && release_ready && !mark_moving && !mark_moved;
+    wire release_now = swap_draining && !swap_pending && retire_stable && release_ready
+                       && !mark_moving && !mark_moved;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -588,6 +602,7 @@ module sector_scheduler #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             swap_pending   <= 1'b0;
+            swap_draining  <= 1'b0;
             swap_event     <= 16'd0;
             last_old_event <= 16'd0;
             table_valid    <= 1'b0;
@@ -602,6 +617,7 @@ module sector_scheduler #(
                 table_valid    <= held_table;
                 active_bank    <= held_bank;
                 swap_pending   <= held_pending;
+                swap_draining  <= held_draining;
                 swap_event     <= held_event;
                 last_old_event <= held_event - 16'd1;
             end else if (swap_fixing && !event_seen) begin
@@ -613,12 +629,17 @@ module sector_scheduler #(
                 table_valid    <= 1'b1;
                 active_bank    <= swap_bank;
                 swap_pending   <= 1'b1;
+                swap_draining  <= 1'b1;
                 swap_event     <= newest_event + 16'd1;
                 last_old_event <= newest_event;
-            end else if (release_now) begin
-                swap_pending   <= 1'b0;
-                bank_release   <= 1'b1;
-                released_bank  <= !active_bank;
+            end else begin
+                if (drop_now)
+                    swap_pending  <= 1'b0;
+                if (release_now) begin
+                    swap_draining <= 1'b0;
+                    bank_release  <= 1'b1;
+                    released_bank <= !active_bank;
+                end
             end
         end
     end

@@ -17,6 +17,7 @@ module bank_state (
     input  wire        active_bank,
     input  wire        swap_pending,
     input  wire [15:0] swap_event,
+    input  wire        swap_draining,
     input  wire        bank_release,
     input  wire        released_bank,
     output wire        swap_marker_valid,
@@ -26,6 +27,7 @@ module bank_state (
     output wire        held_bank,
     output wire        held_pending,
     output wire [15:0] held_event,
+    output wire        held_draining,
 
     output reg         fit_table_valid,
     output reg         fit_active_bank,
@@ -50,12 +52,12 @@ module bank_state (
     end
 
     wire        running_seen;
-    wire [18:0] state_seen;
+    wire [19:0] state_seen;
 
-    sync_bit #(.WIDTH(20)) scheduler_sync (
+    sync_bit #(.WIDTH(21)) scheduler_sync (
         .clock   (fit_clock),
         .reset_n (bank_reset_n),
-        .in      ({acc_running, table_valid, active_bank, swap_pending, swap_event}),
+        .in      ({acc_running, table_valid, active_bank, swap_draining, swap_pending, swap_event}),
         .out     ({running_seen, state_seen})
     );
 
@@ -63,8 +65,9 @@ module bank_state (
     // once, and the synchronizers can split them by a cycle. The state is
     // therefore used two cycles late and only after four running cycles.
     // The swap event is a word, so it is taken only when two samples agree.
-    reg  [18:0] state_delayed [0:1];
+    reg  [19:0] state_delayed [0:1];
     reg  [2:0]  running_age;
+    reg         fit_swap_draining;
     reg         fit_swap_pending;
     reg  [15:0] fit_swap_event;
     wire        copy_enable = running_seen && running_age == 3'd4
@@ -72,32 +75,34 @@ module bank_state (
 
     always @(posedge fit_clock or negedge bank_reset_n) begin
         if (!bank_reset_n) begin
-            state_delayed[0] <= 19'd0;
-            state_delayed[1] <= 19'd0;
-            running_age      <= 3'd0;
-            fit_table_valid  <= 1'b0;
-            fit_active_bank  <= 1'b0;
-            fit_swap_pending <= 1'b0;
-            fit_swap_event   <= 16'd0;
+            state_delayed[0]  <= 20'd0;
+            state_delayed[1]  <= 20'd0;
+            running_age       <= 3'd0;
+            fit_table_valid   <= 1'b0;
+            fit_active_bank   <= 1'b0;
+            fit_swap_draining <= 1'b0;
+            fit_swap_pending  <= 1'b0;
+            fit_swap_event    <= 16'd0;
         end else begin
-            state_delayed[0] <= state_seen;
-            state_delayed[1] <= state_delayed[0];
+            state_delayed[0]  <= state_seen;
+            state_delayed[1]  <= state_delayed[0];
             if (!running_seen)
                 running_age <= 3'd0;
             else if (running_age != 3'd4)
                 running_age <= running_age + 3'd1;
             if (copy_enable)
-                {fit_table_valid, fit_active_bank, fit_swap_pending, fit_swap_event} <= state_delayed[1];
+                {fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event}
+                    <= state_delayed[1];
         end
     end
 
     // The scheduler loads the held state in the first cycle after its reset,
     // so this synchronizer has no reset and is filled while acc is held.
-    sync_bit #(.WIDTH(19)) held_sync (
+    sync_bit #(.WIDTH(20)) held_sync (
         .clock   (acc_clock),
         .reset_n (1'b1),
-        .in      ({fit_table_valid, fit_active_bank, fit_swap_pending, fit_swap_event}),
-        .out     ({held_table, held_bank, held_pending, held_event})
+        .in      ({fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event}),
+        .out     ({held_table, held_bank, held_draining, held_pending, held_event})
     );
 
     // ------------------------------------------------------------------------

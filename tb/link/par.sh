@@ -18,7 +18,7 @@ common="$root/rtl/common/sync_bit.v $root/rtl/common/flush_handshake.v \
 case $unit in
     receiver)
         top=receiver_pins_top
-        sources="$root/tb/link/receiver_pins_top.v $root/rtl/link/port_input.v \
+        sources="$root/tb/link/receiver_pins_top.v $root/rtl/link/port_input.v $root/rtl/link/clock_monitor.v \
  $root/rtl/link/link_receiver.v $root/rtl/link/link_lane.v $root/rtl/link/link_training.v \
  $root/rtl/link/link_record_check.v $root/rtl/link/link_staging.v \
  $root/rtl/link/link_block_builder.v $root/rtl/common/crc32_word.v \

@@ -5,7 +5,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${OUT:-$root/build/link/tests}
+out=${OUT:-${BUILD_ROOT:-$root/build}/link/tests}
 mkdir -p "$out"
 cd "$out" || exit 1
 
@@ -49,7 +49,7 @@ throttle() {
 rtl="$root/rtl"
 tb="$root/tb"
 common="$rtl/common/dual_clock_fifo.v $rtl/common/flush_handshake.v $rtl/common/sync_bit.v"
-receiver="$rtl/link/port_input.v $rtl/link/link_receiver.v $rtl/link/link_lane.v \
+receiver="$rtl/link/port_input.v $rtl/link/clock_monitor.v $rtl/link/link_receiver.v $rtl/link/link_lane.v \
  $rtl/link/link_training.v $rtl/link/link_record_check.v $rtl/link/link_staging.v \
  $rtl/link/link_block_builder.v $rtl/common/crc32_word.v $rtl/clocking/reset_sync.v \
  $rtl/common/toggle_handshake.v $common"
@@ -142,12 +142,40 @@ check_fails receiver_framer_closed_kept vvp -n receiver.vvp +words="$cases/long/
     +rows="$cases/long/expected.rows" +framer_closed=2 +keep_closed &
 wait
 
+# The framer closes the two events 150 ns after lock, and the upstream
+# reacts to busy at once, so the first group 0 arrives before that and the
+# receiver must wait for a word sent later. framer_current_early takes the
+# framer's word as current at lock, in a copy of port_input, and must fail.
+iverilog -g2012 -s tb_link_receiver -P tb_link_receiver.BUSY_REACTION_PS=0 \
+    -o receiver_fast.vvp $receiver_sources || exit 1
+check receiver_framer_late vvp -n receiver_fast.vvp +words="$cases/long/port.words32" \
+    +rows="$cases/long/expected.rows" +framer_closed=2 +framer_late_ns=150 &
+check_fails receiver_framer_late_kept vvp -n receiver_fast.vvp +words="$cases/long/port.words32" \
+    +rows="$cases/long/expected.rows" +framer_closed=2 +framer_late_ns=150 +keep_closed &
+planted_input=$out/plant_framer_current_early.v
+sed 's/^    wire                 framer_current = words_after_hold == 2.d2;/    wire                 framer_current = 1'"'"'b1;/' \
+    "$rtl/link/port_input.v" > "$planted_input"
+if cmp -s "$rtl/link/port_input.v" "$planted_input"; then
+    echo fail > "$out/plant_framer_current_early.result"
+    echo "FAIL  plant_framer_current_early: the substitution does not change port_input.v"
+else
+    iverilog -g2012 -s tb_link_receiver -P tb_link_receiver.BUSY_REACTION_PS=0 -o receiver_early.vvp \
+        $(echo $receiver_sources | sed "s#$rtl/link/port_input.v#$planted_input#") || exit 1
+    check_fails plant_framer_current_early vvp -n receiver_early.vvp \
+        +words="$cases/long/port.words32" +rows="$cases/long/expected.rows" \
+        +framer_closed=2 +framer_late_ns=150 &
+fi
+wait
+
 # Resets of either side, a stopped forwarded clock, and an overflow while
 # the upstream ignores busy
 check receiver_acc_reset directed basic expected.rows +acc_reset_row=60 &
 check receiver_port_reset directed basic expected.rows +port_reset_word=7100 &
 check receiver_clock_stop directed basic expected.rows +stop_clock_word=7100 &
 wait
+# A stop of 2 us is shorter than the lost-clock bound, so the check that a
+# stop is seen must fail.
+check_fails receiver_clock_stop_short directed basic expected.rows +stop_clock_word=7100 +stop_us=2 &
 check receiver_overflow vvp -n receiver.vvp +words="$cases/long/port.words32" \
     +rows="$cases/long/expected.rows" +stall_rows=8 &
 check receiver_port_b vvp -n receiver_b.vvp +words="$cases/port_b/port.words32" \

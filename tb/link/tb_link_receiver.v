@@ -16,6 +16,8 @@ module tb_link_receiver;
     parameter integer TIMEOUT_US     = 2000;
     parameter integer PORT           = 0;
     parameter integer STALL_US       = 20;
+    parameter integer LOST_CYCLES    = 256;
+    parameter integer BUSY_REACTION_PS = 500000;
 
     // Files: +words= (records, one 32-bit word a line, "# relock" waits for
     // the receiver to relock), +rows= (seed blocks of either port, only the
@@ -53,13 +55,31 @@ module tb_link_receiver;
     reg [15:0] closed_event = 16'd0;
     integer    closed_events = 0;
 
+    // +framer_late_ns=T makes the framer close those events only T ns after
+    // the first lock, as when it closes a relocked port's events with the
+    // other port's until the lock has reached it. The receiver must still
+    // discard them.
+    integer    framer_late_ns = 0;
+
+    initial begin
+        #1;
+        if (framer_late_ns > 0) begin
+            wait (locked === 1'b1);
+            #(framer_late_ns * 1000);
+            closed_seen = 1'b1;
+            $display("%0t framer closed event %0d, %0d ns after lock", $time, closed_event,
+                     framer_late_ns);
+        end
+    end
+
     always #5000 fit_clock = ~fit_clock;
 
     lvds_lane_source #(
-        .LANE_SKEW_PS   (LANE_SKEW_PS),
-        .CLOCK_DELAY_PS (CLOCK_DELAY_PS),
-        .JITTER_PS      (JITTER_PS),
-        .SEED           (SEED)
+        .LANE_SKEW_PS     (LANE_SKEW_PS),
+        .CLOCK_DELAY_PS   (CLOCK_DELAY_PS),
+        .JITTER_PS        (JITTER_PS),
+        .BUSY_REACTION_PS (BUSY_REACTION_PS),
+        .SEED             (SEED)
     ) source (
         .data  (rx_data),
         .clock (rx_clock),
@@ -67,8 +87,9 @@ module tb_link_receiver;
     );
 
     port_input #(
-        .PORT       (PORT),
-        .DEPTH_LOG2 (10)
+        .PORT        (PORT),
+        .DEPTH_LOG2  (10),
+        .LOST_CYCLES (LOST_CYCLES)
     ) dut (
         .rx_clock             (rx_clock),
         .rx_data              (rx_data),
@@ -121,6 +142,11 @@ module tb_link_receiver;
     // must be.
     integer    reset_row = 0;
     integer    stop_word = 0;
+    integer    stop_us = 20;
+    integer    lost_rises = 0;
+    time       stop_time = 0;
+    time       lost_time = 0;
+    reg        lost_before = 1'b0;
     reg        reset_port = 1'b0;
     reg [71:0] held [0:7];
     integer    held_rows = 0;
@@ -329,7 +355,7 @@ module tb_link_receiver;
 
         if ($value$plusargs("framer_closed=%d", closed_events) && closed_events > 0) begin
             closed_event = expected[7][15:0] + closed_events[15:0] - 16'd1;
-            closed_seen  = 1'b1;
+            closed_seen  = !$value$plusargs("framer_late_ns=%d", framer_late_ns);
             if (!$test$plusargs("keep_closed")) begin
                 kept           = 0;
                 expected_seeds = 0;
@@ -413,18 +439,23 @@ module tb_link_receiver;
             errors = errors + 1;
             $display("ERROR no reset was made");
         end
-        // A stopped clock loses bits of the skewed lanes, which the checks
-        // must catch, so only the recovery is required then
+        // A short stop loses bits of the skewed lanes, which the checks
+        // must catch, and a long one resets the port, so only the recovery
+        // is required then
         if ((stall_rows == 0 && overflows != 0) || (stall_rows != 0 && overflows == 0)
             || (stop_word == 0
             && (crc_errors != expected_crc || sequence_errors != expected_sequence
                 || (reset_row == 0 && stall_rows == 0 && seeds_received != expected_seeds)
                 || framing_errors != 0))
-            || (stop_word != 0 && crc_errors + framing_errors + sequence_errors == 0)) begin
+            || (stop_word != 0 && lost_time == 0 && crc_errors + framing_errors + sequence_errors == 0)) begin
             errors = errors + 1;
             $display("ERROR counters: CRC %0d (%0d), sequence %0d (%0d), seeds %0d (%0d), framing %0d, overflow %0d",
                      crc_errors, expected_crc, sequence_errors, expected_sequence,
                      seeds_received, expected_seeds, framing_errors, overflows);
+        end
+        if (stop_word == 0 && lost_rises != 0) begin
+            errors = errors + 1;
+            $display("ERROR running clock seen lost %0d times", lost_rises);
         end
         errors = errors + mismatches;
         $display("tb_link_receiver: %0d words sent, %0d rows, %0d mismatches, %0d blocks skipped after resets, CRC %0d, sequence %0d, framing %0d, attempts %0d, ppm %f",
@@ -463,14 +494,54 @@ module tb_link_receiver;
         end
     end
 
+    // +stop_us=N sets the length of the stop. The clock monitor must see
+    // a running clock never as lost, and a stopped one within its bound
+    // of LOST_CYCLES fit cycles plus the synchronizer and the toggle
+    // period. While the clock is lost the port domain is held in reset,
+    // so the lock falls and busy is raised without the clock, and the
+    // reset ends once the clock runs again.
+
+    initial if ($value$plusargs("stop_us=%d", stop_us)) ;
+
+    always @(posedge locked)
+        $display("%0t port locked", $time);
+
+    always @(posedge fit_clock) begin
+        if (dut.clock_lost === 1'b1 && !lost_before) begin
+            lost_rises = lost_rises + 1;
+            if (lost_time == 0) lost_time = $time;
+            $display("%0t port clock seen lost", $time);
+        end
+        lost_before = dut.clock_lost === 1'b1;
+    end
+
     initial begin
         if ($value$plusargs("stop_clock_word=%d", stop_word)) begin
             wait (source.words_sent >= stop_word);
             source.set_running(1'b0);
+            stop_time = $time;
             lenient = 1'b1;
-            #(20000000);
+            #(stop_us * 1000000 - 1000000);
+            if (lost_time == 0 || lost_time - stop_time > (LOST_CYCLES + 8) * 10000) begin
+                errors = errors + 1;
+                $display("ERROR clock stopped at %0t not seen lost within %0d fit cycles", stop_time,
+                         LOST_CYCLES + 8);
+            end else if (port_reset_n !== 1'b0 || locked !== 1'b0 || locked_acc !== 1'b0
+                         || rx_busy !== 1'b1) begin
+                errors = errors + 1;
+                $display("ERROR clock lost: port reset %b, locked %b/%b, busy %b", port_reset_n,
+                         locked, locked_acc, rx_busy);
+            end
+            #(1000000);
             source.set_running(1'b1);
-            $display("%0t forwarded clock stopped for 20 us", $time);
+            $display("%0t forwarded clock stopped for %0d us, seen lost after %0d ns", $time,
+                     stop_us, (lost_time - stop_time) / 1000);
+            #(1000000);
+            if (dut.clock_lost !== 1'b0 || port_reset_n !== 1'b1) begin
+                errors = errors + 1;
+                $display("ERROR 1 us after the clock returned: lost %b, port reset %b",
+                         dut.clock_lost, port_reset_n);
+            end
         end
     end
 

@@ -344,10 +344,30 @@ def scenario(generator):
     return stream
 
 
+def never_locked(generator):
+    """Port B is down from power-up, so its status follows port A's from
+    the first event, until it locks and joins at group 0 of event 15."""
+    stream = []
+    for event in range(10, 15):
+        stream += seeds(generator, 0, event, 0, 20 + event, 2, down=(0, 1))
+        stream += seeds(generator, 0, event, 1, 40 + event, 1, down=(0, 1))
+        stream += [end_of_event(0, event, 2, down=(0, 1))]
+    for event in (15, 16):
+        a = seeds(generator, 0, event, 0, 60 + event, 2)
+        b = seeds(generator, 1, event, 0, 80 + event, 3)
+        stream += interleave(generator, a, b)
+        stream += [end_of_event(0, event, 1), end_of_event(1, event, 1)]
+    return stream
+
+
+SCENARIOS = {"directed": scenario, "never_locked": never_locked}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("directory")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scenario", choices=sorted(SCENARIOS), default="directed")
     arguments = parser.parse_args()
 
     # the word CRC must agree with the byte-wise CRC of the same bits
@@ -355,7 +375,7 @@ def main():
     assert crc16(check) == binascii.crc_hqx(bytes.fromhex("3132333435363738b1c0"), 0xFFFF)
 
     generator = random.Random(arguments.seed)
-    stream = scenario(generator)
+    stream = SCENARIOS[arguments.scenario](generator)
     framer = Framer()
     for result in stream:
         framer.take(result)

@@ -57,6 +57,7 @@ module output_framer_tb;
     wire [9:0] seeds_a_gray, seeds_b_gray, groups_a_gray, groups_b_gray;
     wire [1:0] closed_seen_ports;
     wire [15:0] closed_event_a, closed_event_b;
+    wire [15:0] decided_event_a, decided_event_b;
     wire [31:0] records_written, records_cut;
     wire        track_written, no_track_written;
     reg         sent_update   = 1'b0;
@@ -84,8 +85,6 @@ module output_framer_tb;
         .result_parameters     (result_line[161:72]),
         .port_a_down           (down[0]),
         .port_b_down           (down[1]),
-        .port_a_locked         (1'b1),
-        .port_b_locked         (1'b1),
         .record_valid          (record_valid),
         .record_ready          (record_ready),
         .record_data           (record_data),
@@ -107,11 +106,53 @@ module output_framer_tb;
         .closed_seen_ports     (closed_seen_ports),
         .closed_event_a        (closed_event_a),
         .closed_event_b        (closed_event_b),
+        .decided_event_a       (decided_event_a),
+        .decided_event_b       (decided_event_b),
         .track_written         (track_written),
         .no_track_written      (no_track_written),
         .records_written       (records_written),
         .records_cut           (records_cut)
     );
+
+    // -----------------------------------------------------------------------
+    // Decided events
+    // -----------------------------------------------------------------------
+
+    // The event up to which a port's status is decided goes to the
+    // receivers. It never moves back, a rewind after a flush included, and
+    // it is never behind the last status written.
+    function automatic later(input [15:0] a, input [15:0] b);
+        reg [15:0] difference;
+        begin
+            difference = a - b;
+            later = (difference != 16'd0) && !difference[15];
+        end
+    endfunction
+
+    reg [15:0] decided_before [0:1];
+    reg [1:0]  decided_known = 2'b00;
+    integer    decided_moves = 0;
+
+    always @(posedge clock) begin : decided_check
+        integer port;
+        reg [15:0] decided, closed;
+        for (port = 0; port < 2; port = port + 1) begin
+            decided = port ? decided_event_b : decided_event_a;
+            closed  = port ? closed_event_b : closed_event_a;
+            if (reset_n && closed_seen_ports[port]) begin
+                if (later(closed, decided))
+                    fail($sformatf("port %0d decided event %0d behind closed event %0d", port,
+                                   decided, closed));
+                if (decided_known[port] && later(decided_before[port], decided))
+                    fail($sformatf("port %0d decided event moved back from %0d to %0d", port,
+                                   decided_before[port], decided));
+                if (decided_known[port] && decided != decided_before[port])
+                    decided_moves = decided_moves + 1;
+                decided_before[port] = decided;
+                decided_known[port]  = 1'b1;
+            end
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Vectors

@@ -5,7 +5,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/output
+work=${BUILD_ROOT:-$root/build}/output
 mkdir -p "$work"
 cd "$root"
 
@@ -38,6 +38,15 @@ for seed in 1 2 3; do
         failures=$((failures + 1))
     fi
 done
+
+# port B down from power-up, never locked, until it joins at event 15
+python3 tb/output/framer_vectors.py "$work/vectors_never_locked" --scenario never_locked
+if run never_locked +vectors="$work/vectors_never_locked"; then
+    echo "pass  port B never locked: $(grep -m1 'results,' "$work/never_locked.log")"
+else
+    echo "FAIL  never_locked (see $work/never_locked.log)"
+    failures=$((failures + 1))
+fi
 
 for flush in 20 120 300; do
     if run "flush_$flush" +vectors="$work/vectors_1" +flush="$flush"; then
@@ -107,6 +116,41 @@ if python3 tb/output/model_case.py compare "$planted" "$work/model_smoke/words.d
 else
     echo "pass  planted fault 'model' caught: $(grep -m1 '^FAIL' "$work/fault_model.log")"
 fi
+
+# Design faults in a copy of the framer: never_locked_open does not close
+# a down port with the other port, the rule for a port that had never
+# locked, and closed_export gives the receivers the last status written
+# instead of the decided one, which moves back in a flush.
+plant() {
+    local name=$1 pattern=$2
+    shift 2
+    local copy=$work/plant_$name.v
+    sed "$pattern" rtl/output/output_framer.v > "$copy"
+    if cmp -s rtl/output/output_framer.v "$copy"; then
+        echo "FAIL  planted design fault '$name' does not change the framer"
+        failures=$((failures + 1))
+        return
+    fi
+    if ! iverilog -g2012 -o "$work/plant_$name.vvp" tb/output/output_framer_tb.sv "$copy" \
+            rtl/common/crc16_word.v > "$work/plant_$name.build.log" 2>&1; then
+        echo "FAIL  planted design fault '$name' does not build"
+        failures=$((failures + 1))
+        return
+    fi
+    if vvp -n "$work/plant_$name.vvp" "$@" > "$work/plant_$name.log" 2>&1 \
+            && grep -q '^PASS$' "$work/plant_$name.log"; then
+        echo "FAIL  planted design fault '$name' was not caught"
+        failures=$((failures + 1))
+    else
+        echo "pass  planted design fault '$name' caught: $(grep -m1 '^FAIL' "$work/plant_$name.log" || echo 'no message')"
+    fi
+}
+plant never_locked_open \
+    's/in_end_of_event \&\& other_down \&\& other_closed_seen/in_end_of_event \&\& other_down \&\& 1'"'"'b0 \&\& other_closed_seen/' \
+    +vectors="$work/vectors_never_locked"
+plant closed_export \
+    's/^    assign decided_event_a   = .*/    assign decided_event_a   = closed_event[15:0];/' \
+    +vectors="$work/vectors_1" +flush=120
 
 if [ "$failures" -ne 0 ]; then
     echo "output framer: $failures failures"

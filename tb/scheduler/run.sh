@@ -5,7 +5,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/scheduler
+work=${BUILD_ROOT:-$root/build}/scheduler
 mkdir -p "$work"
 cd "$root"
 
@@ -27,7 +27,7 @@ run() {
     vvp -n "$work/scheduler_tb.vvp" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS$' "$work/$name.log"
 }
 
-for test in overlap port_limits lag_swap reset_swap early_swap small_groups rate down pause; do
+for test in overlap port_limits lag_swap reset_swap early_swap small_groups rate down resync pause; do
     for seed in 1 2 3; do
         if run "${test}_$seed" +test="$test" +seed="$seed"; then
             echo "pass  $test seed $seed: $(grep -m1 "^$test:" "$work/${test}_$seed.log")"
@@ -73,7 +73,7 @@ fi
 # ---------------------------------------------------------------------------
 
 for pair in overlap:row overlap:order overlap:bank overlap:request overlap:record overlap:status \
-            lag_swap:release lag_swap:retire_early lag_swap:swap_event reset_swap:held \
+            lag_swap:release lag_swap:swap_event reset_swap:held \
             small_groups:busy overlap:busy_low \
             early_swap:table port_limits:port_limits down:unlocked rate:rate pause:pause; do
     test=${pair%%:*}
@@ -85,6 +85,55 @@ for pair in overlap:row overlap:order overlap:bank overlap:request overlap:recor
         echo "pass  planted fault '$fault' in $test caught: $(grep -m1 '^FAIL' "$work/fault_$fault.log" || echo 'no message')"
     fi
 done
+
+# ---------------------------------------------------------------------------
+# Planted design faults, each must be caught
+# ---------------------------------------------------------------------------
+
+# Each fault is a substitution in a copy of one design file, which must
+# change the copy. resync_passed counts a locked port with an empty buffer
+# as past E - 1, the shortcut of a port still waiting for its group 0.
+# never_locked_open keeps the framer from closing a port that is down with
+# the other port, as it did for a port that had never locked. E - 1 closed
+# on both ports implies that every old-bank group has retired, so the
+# release check on the retire counts is shown by early_release, which drops
+# E at once and ignores the retire counts.
+plant() {
+    local name=$1 file=$2 pattern=$3 test=$4
+    shift 4
+    local copy=$work/plant_$name.v
+    sed "$pattern" "$file" > "$copy"
+    if cmp -s "$file" "$copy"; then
+        echo "FAIL  planted design fault '$name' does not change $file"
+        failures=$((failures + 1))
+        return
+    fi
+    local scheduler=rtl/scheduler/sector_scheduler.v framer=rtl/output/output_framer.v
+    case $file in
+        *sector_scheduler.v) scheduler=$copy ;;
+        *) framer=$copy ;;
+    esac
+    if ! iverilog -g2012 -o "$work/plant_$name.vvp" tb/scheduler/sector_scheduler_tb.sv \
+            "$scheduler" "$framer" rtl/common/crc16_word.v > "$work/plant_$name.build.log" 2>&1; then
+        echo "FAIL  planted design fault '$name' does not build"
+        failures=$((failures + 1))
+        return
+    fi
+    if vvp -n "$work/plant_$name.vvp" +test="$test" "$@" > "$work/plant_$name.log" 2>&1 \
+            && grep -q '^PASS$' "$work/plant_$name.log"; then
+        echo "FAIL  planted design fault '$name' in $test was not caught"
+        failures=$((failures + 1))
+    else
+        echo "pass  planted design fault '$name' in $test caught: $(grep -m1 '^FAIL' "$work/plant_$name.log" || echo 'no message')"
+    fi
+}
+plant resync_passed rtl/scheduler/sector_scheduler.v \
+    's/^    wire passed_b = closed_seen\[1\] \&\& /    wire passed_b = (port_b_locked \&\& port_b_level == 0) || closed_seen[1] \&\& /' resync
+plant never_locked_open rtl/output/output_framer.v \
+    's/in_end_of_event \&\& other_down \&\& other_closed_seen/in_end_of_event \&\& other_down \&\& 1'"'"'b0 \&\& other_closed_seen/' down
+plant early_release rtl/scheduler/sector_scheduler.v \
+    's/^    wire drop_now = swap_pending \&\& event_passed;/    wire drop_now = swap_pending;/
+     s/^            release_ready <= old_retired_a \&\& old_retired_b;/            release_ready <= 1'"'"'b1;/' lag_swap
 
 if [ "$failures" -ne 0 ]; then
     echo "sector scheduler: $failures failures"

@@ -68,15 +68,6 @@ module sector_scheduler_tb;
         to_gray = value ^ (value >> 1);
     endfunction
 
-    function automatic [COUNT_WIDTH-1:0] from_gray(input [COUNT_WIDTH-1:0] gray);
-        integer i;
-        begin
-            from_gray[COUNT_WIDTH-1] = gray[COUNT_WIDTH-1];
-            for (i = COUNT_WIDTH - 2; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i+1] ^ gray[i];
-        end
-    endfunction
-
     // -----------------------------------------------------------------------
     // Devices under test
     // -----------------------------------------------------------------------
@@ -108,9 +99,13 @@ module sector_scheduler_tb;
     wire        held_bank_in;
     wire        held_pending_in;
     wire [15:0] held_event_in;
+    wire        held_draining_in;
     wire        table_valid;
     wire        swap_pending;
     wire [15:0] swap_event;
+    wire        swap_draining;
+    reg  [1:0]  closed_seen_acc = 2'b00;
+    reg  [15:0] closed_event_a_acc = 16'd0, closed_event_b_acc = 16'd0;
     wire        active_bank;
     wire        bank_release;
     wire        released_bank;
@@ -160,14 +155,19 @@ module sector_scheduler_tb;
         .swap_marker_bank      (swap_marker_bank),
         .swap_pending          (swap_pending),
         .swap_event            (swap_event),
+        .swap_draining         (swap_draining),
         .held_table            (held_table_in),
         .held_bank             (held_bank_in),
         .held_pending          (held_pending_in),
         .held_event            (held_event_in),
+        .held_draining         (held_draining_in),
         .table_valid           (table_valid),
         .active_bank           (active_bank),
         .bank_release          (bank_release),
         .released_bank         (released_bank),
+        .closed_seen           (closed_seen_acc),
+        .closed_event_a        (closed_event_a_acc),
+        .closed_event_b        (closed_event_b_acc),
         .retire_running        (retire_running),
         .retired_seeds_a_gray  (seeds_a_sync),
         .retired_seeds_b_gray  (seeds_b_sync),
@@ -209,8 +209,6 @@ module sector_scheduler_tb;
     wire [15:0] closed_event_a, closed_event_b;
     wire [31:0] records_written, records_cut;
 
-    // Both ports count as locked once before the test, so the framer closes
-    // the status of a port that is down along with the other port.
     output_framer #(
         .LEVEL_WIDTH (11),
         .COUNT_WIDTH (COUNT_WIDTH)
@@ -228,8 +226,6 @@ module sector_scheduler_tb;
         .result_parameters     (result_parameters),
         .port_a_down           (down_fit[0]),
         .port_b_down           (down_fit[1]),
-        .port_a_locked         (1'b1),
-        .port_b_locked         (1'b1),
         .record_valid          (record_valid),
         .record_ready          (1'b1),
         .record_data           (record_data),
@@ -251,6 +247,8 @@ module sector_scheduler_tb;
         .closed_seen_ports     (closed_seen_ports),
         .closed_event_a        (closed_event_a),
         .closed_event_b        (closed_event_b),
+        .decided_event_a       (),
+        .decided_event_b       (),
         .track_written         (),
         .no_track_written      (),
         .records_written       (records_written),
@@ -265,21 +263,13 @@ module sector_scheduler_tb;
     reg [COUNT_WIDTH-1:0] seeds_a_meta, seeds_b_meta, groups_a_meta, groups_b_meta;
     reg [COUNT_WIDTH-1:0] delivered_a_meta, delivered_b_meta;
     reg [COUNT_WIDTH-1:0] delivered_a_gray = 0, delivered_b_gray = 0;
-    reg [COUNT_WIDTH-1:0] groups_b_planted;
     reg                   swap_taken = 1'b0;
-
-    // a planted fault reports port B groups retired early once the swap is in
-    always @(*) begin
-        groups_b_planted = groups_b_gray;
-        if (inject == "retire_early" && swap_taken)
-            groups_b_planted = to_gray(from_gray(groups_b_gray) + 10'd8);
-    end
 
     always @(posedge acc_clock) begin
         seeds_a_meta   <= seeds_a_gray;    seeds_a_sync   <= seeds_a_meta;
         seeds_b_meta   <= seeds_b_gray;    seeds_b_sync   <= seeds_b_meta;
         groups_a_meta  <= groups_a_gray;   groups_a_sync  <= groups_a_meta;
-        groups_b_meta  <= groups_b_planted; groups_b_sync <= groups_b_meta;
+        groups_b_meta  <= groups_b_gray;   groups_b_sync  <= groups_b_meta;
         delivered_a_meta <= delivered_a_gray; delivered_a_sync <= delivered_a_meta;
         delivered_b_meta <= delivered_b_gray; delivered_b_sync <= delivered_b_meta;
     end
@@ -287,6 +277,15 @@ module sector_scheduler_tb;
     always @(posedge fit_clock) begin
         down_fit_meta <= {port_b_down, port_a_down};
         down_fit      <= down_fit_meta;
+    end
+
+    // The framer's status word reaches acc some cycles late, as through the
+    // toggle handshake of the top level.
+    reg [33:0] closed_word_meta = 34'd0, closed_word_held = 34'd0;
+    always @(posedge acc_clock) begin
+        closed_word_meta <= {closed_seen_ports, closed_event_b, closed_event_a};
+        closed_word_held <= closed_word_meta;
+        {closed_seen_acc, closed_event_b_acc, closed_event_a_acc} <= acc_reset_n ? closed_word_held : 34'd0;
     end
 
     // -----------------------------------------------------------------------
@@ -468,6 +467,16 @@ module sector_scheduler_tb;
                 add_event(0, event_number, 2, 6, 6, 0);
                 add_event(1, event_number, 2, 6, 6, 0);
             end
+        end else if (test == "resync") begin
+            // port B is locked but sends nothing until port A has finished,
+            // as a port waiting for its first group 0
+            cursor_a = 20;
+            for (event_number = 1; event_number <= 6; event_number = event_number + 1)
+                add_event(0, event_number, 2, 1, 6, 10);
+            cursor_b = 900;
+            for (event_number = 1; event_number <= 6; event_number = event_number + 1)
+                add_event(1, event_number, 2, 1, 6, 10);
+            swap_cycle = 150;
         end else if (test == "down") begin
             cursor_a = 20;
             for (event_number = 1; event_number <= 6; event_number = event_number + 1)
@@ -578,7 +587,17 @@ module sector_scheduler_tb;
     integer    old_groups = 0;
     integer    old_groups_retired = 0;
     reg        acc_was_reset = 1'b0;
+    reg        acc_was_reset_now = 1'b0;
     integer    reset_cycle = -1;
+
+    // the framer has emitted the status of E - 1 for the port
+    function automatic status_passed(input integer port);
+        reg [15:0] closed;
+        begin
+            closed = port ? closed_event_b : closed_event_a;
+            status_passed = closed_seen_ports[port] && !later(expected_swap_event - 16'd1, closed);
+        end
+    endfunction
 
     // The port models above run first in this time step, so the newest
     // event already includes a descriptor taken in the same cycle.
@@ -613,14 +632,10 @@ module sector_scheduler_tb;
             end else if (swap_at_once) begin
                 if (acc_cycle > swap_taken_cycle + 2) fail("swap before any event released late");
             end else begin
-                if (!((port_seen[0] && (later(last_event[0], expected_swap_event - 16'd1) ||
-                                        (last_event[0] == expected_swap_event - 16'd1 && last_closed[0])))
-                      || (!port_a_locked && buffer_a.size() == 0)))
-                    fail("bank released before port A passed the swap event");
-                if (!((port_seen[1] && (later(last_event[1], expected_swap_event - 16'd1) ||
-                                        (last_event[1] == expected_swap_event - 16'd1 && last_closed[1])))
-                      || (!port_b_locked && buffer_b.size() == 0)))
-                    fail("bank released before port B passed the swap event");
+                if (!status_passed(0))
+                    fail("bank released before the framer closed E - 1 for port A");
+                if (!status_passed(1))
+                    fail("bank released before the framer closed E - 1 for port B");
                 // Groups admitted before an acc reset are not counted by the
                 // scheduler again, and the engines hold their sets.
                 if (old_groups_retired != old_groups && !acc_was_reset)
@@ -628,6 +643,21 @@ module sector_scheduler_tb;
                                    old_groups_retired, old_groups));
             end
         end
+    end
+
+    // E may be dropped only once the framer has closed E - 1 for both ports,
+    // whatever the ports' lock state.
+    reg pending_before = 1'b0;
+    integer drops = 0;
+    always @(posedge acc_clock) begin
+        #0;
+        if (pending_before && !swap_pending && acc_reset_n && !acc_was_reset_now) begin
+            drops = drops + 1;
+            if (!status_passed(0) || !status_passed(1))
+                fail($sformatf("swap event %0d dropped with the framer at events %0d and %0d",
+                               expected_swap_event, closed_event_a, closed_event_b));
+        end
+        pending_before = swap_pending;
     end
 
     // -----------------------------------------------------------------------
@@ -641,10 +671,12 @@ module sector_scheduler_tb;
     reg        copy_table = 1'b1;
     reg        copy_bank = 1'b0;
     reg        copy_pending = 1'b0;
+    reg        copy_draining = 1'b0;
     reg [15:0] copy_event = 16'd0;
     integer    copy_age = 0;
     reg        use_copy = 1'b0;
     reg        drop_pending = 1'b0;
+    reg        pending_held = 1'b0;
 
     initial begin
         #1;
@@ -654,16 +686,18 @@ module sector_scheduler_tb;
 
     assign held_table_in   = use_copy ? copy_table : held_table;
     assign held_bank_in    = use_copy ? copy_bank : 1'b0;
-    assign held_pending_in = use_copy ? copy_pending && !drop_pending : 1'b0;
-    assign held_event_in   = use_copy ? copy_event : 16'd0;
+    assign held_pending_in  = use_copy ? copy_pending && !drop_pending : 1'b0;
+    assign held_draining_in = use_copy ? copy_draining && !drop_pending : 1'b0;
+    assign held_event_in    = use_copy ? copy_event : 16'd0;
 
     always @(posedge acc_clock) begin
         copy_age = acc_reset_n ? copy_age + 1 : 0;
         if (copy_age > 4) begin
             copy_table   <= table_valid;
             copy_bank    <= active_bank;
-            copy_pending <= swap_pending;
-            copy_event   <= swap_event;
+            copy_pending  <= swap_pending;
+            copy_draining <= swap_draining;
+            copy_event    <= swap_event;
         end
     end
 
@@ -683,15 +717,24 @@ module sector_scheduler_tb;
             end
             acc_reset_n   = 1'b0;
             acc_was_reset = 1'b1;
+            acc_was_reset_now = 1'b1;
             reset_cycle   = acc_cycle;
+            pending_held  = copy_pending;
+            if (!copy_draining)
+                fail("the acc reset does not fall while the old bank drains");
             repeat (5) @(posedge acc_clock);
             #1;
             acc_reset_n = 1'b1;
             hold_ports  = 1'b0;
-            repeat (8) @(posedge acc_clock);
-            if (swap_pending !== 1'b1 || swap_event !== expected_swap_event)
-                fail($sformatf("after the acc reset swap pending %b, swap event %0d, expected %0d",
-                               swap_pending, swap_event, expected_swap_event));
+            repeat (2) @(posedge acc_clock);
+            #1;
+            acc_was_reset_now = 1'b0;
+            repeat (6) @(posedge acc_clock);
+            if (swap_draining !== 1'b1 && releases == 0)
+                fail("after the acc reset the old bank no longer drains");
+            if (pending_held && swap_event !== expected_swap_event)
+                fail($sformatf("after the acc reset swap event %0d, expected %0d",
+                               swap_event, expected_swap_event));
         end
     end
 
