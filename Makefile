@@ -11,7 +11,7 @@ export PYTHONPATH := $(CURDIR)/model
 UNIT_BENCHES := accumulator fit link control sdram scheduler output constants
 
 .PHONY: test test-sim lint model-test check-constraints synth pack mutants \
-        model ooc pnr release table clean
+        model ooc pnr probe release table clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -98,6 +98,15 @@ pnr: synth
 	done; wait; status=0; for seed in $(SEEDS); do \
 	    tail -n 20 $(BUILD_ROOT)/pnr-seed$$seed.out; \
 	done
+
+probe: synth
+	mkdir -p $(BUILD_ROOT)/probe
+	cd $(BUILD_ROOT)/probe && nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	    --json $(abspath $(BUILD_ROOT))/synth/refit_top.json --lpf $(CURDIR)/constraints/refit_top.lpf \
+	    --placer static --seed $(SEED) --timing-allow-fail \
+	    --pre-route $(CURDIR)/flow/placement_probe.py --log nextpnr.log --quiet
+	test -s $(BUILD_ROOT)/probe/units.tsv
+	$(PYTHON) flow/placement_picture.py --cells $(BUILD_ROOT)/probe/cells.tsv $(BUILD_ROOT)/probe/placement.png
 
 release: test model ooc pnr
 	flow/release.sh $(BUILD_ROOT)

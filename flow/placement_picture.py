@@ -3,12 +3,16 @@
 # placement_picture.py  Tile occupancy picture from a routed config
 # ============================================================================
 """placement_picture.py CONFIG PNG [--scale N]
+placement_picture.py --cells CELLS.tsv PNG [--scale N]
 
 Reads nextpnr-ecp5's --textcfg output and draws one cell per tile: logic
 tiles in grey by the amount of configuration they carry, multiplier tiles
 red, block RAM tiles blue, I/O tiles green and clock tiles yellow. Routing
-arcs are not counted, and tiles with no other configuration stay white. The picture shows where the design sits,
-not which unit a cell belongs to.
+arcs are not counted, and tiles with no other configuration stay white.
+
+With --cells it reads the cells.tsv of flow/placement_probe.py instead and
+colours each tile by the unit that owns most of its cells, so it works on a
+placement that has not been routed. The colours are listed in UNIT_COLOURS.
 """
 
 import argparse
@@ -41,6 +45,43 @@ def read_config(path):
     return tiles.values()
 
 
+UNIT_COLOURS = [
+    (r"fitters\.fitter\[0\]", (200, 30, 30)),
+    (r"fitters\.fitter\[1\]", (230, 110, 20)),
+    (r"fitters\.fitter\[2\]", (200, 170, 0)),
+    (r"fitters\.fitter\[3\]", (150, 60, 30)),
+    (r"fitters\.fitter\[4\]", (240, 120, 150)),
+    (r"fitters\.fill", (160, 40, 200)),
+    (r"fitters\.parameters", (90, 40, 120)),
+    (r"fitters", (255, 0, 255)),
+    (r"accumulators\.engine\[0\]", (20, 60, 200)),
+    (r"accumulators\.engine\[1\]", (30, 150, 230)),
+    (r"accumulators\.engine\[2\]", (0, 190, 190)),
+    (r"accumulators\.engine\[3\]", (80, 100, 160)),
+    (r"accumulators|scheduler", (0, 0, 110)),
+    (r"port_a|port_b|blocks_", (40, 160, 60)),
+    (r"cache", (120, 200, 40)),
+    (r"table_store", (110, 80, 40)),
+]
+
+
+def read_cells(path):
+    patterns = [(re.compile(pattern), rgb) for pattern, rgb in UNIT_COLOURS]
+    votes = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                raise ValueError("%s:%d: expected 5 fields" % (path, number))
+            x, y, name = int(fields[1]), int(fields[2]), fields[4]
+            rgb = next((rgb for pattern, rgb in patterns if pattern.match(name)), (150, 150, 150))
+            tile = votes.setdefault((y, x), {})
+            tile[rgb] = tile.get(rgb, 0) + 1
+    if not votes:
+        raise ValueError("no cells in %s" % path)
+    return {key: max(tile, key=tile.get) for key, tile in votes.items()}
+
+
 def colour(kind, amount, most):
     if "MIB_DSP" in kind or "MULT" in kind or "DSP" in kind:
         return (200, 40, 40)
@@ -68,12 +109,36 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def draw_cells(path, png, scale):
+    try:
+        tiles = read_cells(path)
+    except (OSError, ValueError) as error:
+        print("placement_picture: %s" % error)
+        return 2
+    rows = max(row for row, _ in tiles) + 1
+    columns = max(column for _, column in tiles) + 1
+    pixels = [[255] * (columns * scale * 3) for _ in range(rows * scale)]
+    for (row, column), rgb in tiles.items():
+        for y in range(row * scale, row * scale + scale - 1):
+            pixels[y][3 * column * scale:3 * (column * scale + scale - 1)] = list(rgb) * (scale - 1)
+    write_png(png, columns * scale, rows * scale, pixels)
+    print("placement_picture: %d occupied tiles, %d x %d grid" % (len(tiles), columns, rows))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("config")
+    parser.add_argument("config", nargs="?")
     parser.add_argument("png")
+    parser.add_argument("--cells")
     parser.add_argument("--scale", type=int, default=4)
     arguments = parser.parse_args()
+    if arguments.cells:
+        if arguments.config:
+            parser.error("give a config or --cells, not both")
+        return draw_cells(arguments.cells, arguments.png, arguments.scale)
+    if not arguments.config:
+        parser.error("a config or --cells is needed")
     try:
         tiles = list(read_config(arguments.config))
     except (OSError, ValueError) as error:

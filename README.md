@@ -44,6 +44,7 @@ Runs outside CI:
 | `make table` | one constant table bank for all 4,096 sectors |
 | `make ooc` | out-of-context timing of each unit |
 | `make pnr SEEDS="1 2 3 4"` | full place and route on grade 8, four seeds side by side |
+| `make probe` | placement only, with the wiring demand per unit, the longest nets and a placement picture in `build/probe` |
 | `make release` | everything above plus the full-length runs |
 
 `build/` is a work folder and is not committed. Every stage reruns when the
