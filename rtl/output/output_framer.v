@@ -420,6 +420,8 @@ module output_framer #(
 
     wire [15:0] rewind_a = sent_seen[0] ? sent_event_a : origin;
     wire [15:0] rewind_b = sent_seen[1] ? sent_event_b : origin;
+    wire [1:0]  last_record_lost;
+    wire [1:0]  last_header_lost;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -507,7 +509,9 @@ module output_framer #(
             end
 
             // Status records lost in the flush are written again as
-            // incomplete, and an open event has lost records.
+            // incomplete. An open event is incomplete only when the flush
+            // took its last record, and its group header is written again
+            // only when that was taken too.
             if (rewind_apply) begin
                 if (closed_seen[0] && later(closed_event[15:0], rewind_a)) begin
                     closed_event[15:0] <= rewind_a;
@@ -521,8 +525,8 @@ module output_framer #(
                     if (!fill_pending[1] || later(closed_event[31:16], fill_to[31:16]))
                         fill_to[31:16] <= closed_event[31:16];
                 end
-                event_intact <= event_intact & ~event_active;
-                header_lost  <= event_active;
+                event_intact <= event_intact & ~(event_active & last_record_lost);
+                header_lost  <= event_active & last_header_lost;
             end
         end
     end
@@ -704,6 +708,71 @@ module output_framer #(
             end
         end
     end
+
+    // -----------------------------------------------------------------------
+    // Records not yet sent
+    // -----------------------------------------------------------------------
+
+    // Each port's last header or seed record and its last group header stay
+    // marked until the transmitter reports a record at or after them, so the
+    // marks left at a rewind are the records that the flush took. The report
+    // arrives within a few cycles, far fewer than the 64 records that would
+    // make the 6-bit sequence ambiguous.
+    function sent_since;
+        input [5:0] sent;
+        input [5:0] record;
+        input [5:0] next;
+        reg   [5:0] sent_offset;
+        reg   [5:0] next_offset;
+        begin
+            sent_offset = sent - record;
+            next_offset = next - record;
+            sent_since  = sent_offset < next_offset;
+        end
+    endfunction
+
+    reg [11:0] record_sequence;
+    reg [11:0] header_sequence;
+    reg [1:0]  record_unsent;
+    reg [1:0]  header_unsent;
+
+    wire [1:0] record_sent = {2{sent_any}} &
+        {sent_since(sent_sequence, record_sequence[11:6], sequence_number),
+         sent_since(sent_sequence, record_sequence[5:0],  sequence_number)};
+    wire [1:0] header_sent = {2{sent_any}} &
+        {sent_since(sent_sequence, header_sequence[11:6], sequence_number),
+         sent_since(sent_sequence, header_sequence[5:0],  sequence_number)};
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            record_sequence <= 12'd0;
+            header_sequence <= 12'd0;
+            record_unsent   <= 2'b00;
+            header_unsent   <= 2'b00;
+        end else begin
+            if (rewind_apply) begin
+                record_unsent <= 2'b00;
+                header_unsent <= 2'b00;
+            end else if (sent_update) begin
+                record_unsent <= record_unsent & ~record_sent;
+                header_unsent <= header_unsent & ~header_sent;
+            end
+
+            if (record_end && kind != RECORD_STATUS) begin
+                record_unsent[port_field] <= 1'b1;
+                if (port_field) record_sequence[11:6] <= sequence_number;
+                else            record_sequence[5:0]  <= sequence_number;
+                if (kind == RECORD_HEADER) begin
+                    header_unsent[port_field] <= 1'b1;
+                    if (port_field) header_sequence[11:6] <= sequence_number;
+                    else            header_sequence[5:0]  <= sequence_number;
+                end
+            end
+        end
+    end
+
+    assign last_record_lost = record_unsent;
+    assign last_header_lost = header_unsent;
 
     // -----------------------------------------------------------------------
     // Retire

@@ -21,6 +21,8 @@ module output_framer_tb;
     integer dump = 0;
     string  inject;
     integer flush_record;
+    integer flush_drained;
+    reg     flush_wanted;
     integer random_seed;
 
     initial begin
@@ -28,6 +30,8 @@ module output_framer_tb;
         if (!$value$plusargs("inject=%s", inject)) inject = "";
         if ($value$plusargs("dump=%s", dump_path)) dump = $fopen(dump_path, "w");
         if (!$value$plusargs("flush=%d", flush_record)) flush_record = -1;
+        if (!$value$plusargs("flush_drained=%d", flush_drained)) flush_drained = -1;
+        flush_wanted = flush_record >= 0 || flush_drained >= 0;
         if (!$value$plusargs("seed=%d", random_seed)) random_seed = 1;
         void'($urandom(random_seed));
     end
@@ -194,18 +198,54 @@ module output_framer_tb;
     reg     resync = 1'b0;
     integer i;
 
+    // Records of each port written and not yet drained, whether each port's
+    // last written group has seeds to come, and the ports that lost records
+    // in the flush
+    integer    undrained [0:1];
+    reg [15:0] written_head [0:2];
+    reg        head_complete;
+    reg        head_port;
+    reg [6:0]  header_count [0:1];
+    reg [1:0]  group_pending = 2'b00;
+    reg [1:0]  ports_lost    = 2'b00;
+
+    task note_written;
+        begin
+            head_port = (written_head[0][11:10] == 2'd3) ? written_head[2][0] : written_head[1][0];
+            undrained[head_port] = undrained[head_port] + 1;
+            case (written_head[0][11:10])
+                2'd0: begin
+                    header_count[head_port]  = written_head[1][15:9];
+                    group_pending[head_port] = written_head[1][15:9] != 7'd0;
+                end
+                2'd3: group_pending[head_port] = 1'b0;
+                default: group_pending[head_port] = written_head[1][15:9] + 7'd1 < header_count[head_port];
+            endcase
+        end
+    endtask
+
     initial begin
         model_depth   = (inject == "overflow") ? DEPTH - 8 : DEPTH;
-        drain_percent = 35;
+        if (!$value$plusargs("drain=%d", drain_percent)) drain_percent = 35;
+        undrained[0] = 0;
+        undrained[1] = 0;
         for (i = 0; i <= LEVEL_LAG; i = i + 1) level_history[i] = 0;
     end
 
     always @(posedge clock) begin
+        head_complete = 1'b0;
         if (record_valid && record_ready) begin
             if (fifo.size() >= model_depth)
                 fail($sformatf("record FIFO overflow at %0d words", fifo.size()));
             else
                 fifo.push_back(record_data);
+            if (words_of_record < 3) begin
+                written_head[words_of_record] = record_data;
+                if (words_of_record == 2) begin
+                    note_written;
+                    head_complete = 1'b1;
+                end
+            end
             if (words_of_record == 0) begin
                 length_of_record = record_data[9:6];
                 records_started  = records_started + 1;
@@ -217,18 +257,29 @@ module output_framer_tb;
             end
         end
 
-        // flush inside record number flush_record, after its third word
+        // Flush inside record number flush_record, after its third word, or
+        // inside the first record from number flush_drained on that is
+        // alone in the FIFO while the other port's group has seeds to come.
         if (flush_countdown > 0) begin
             flush_countdown = flush_countdown - 1;
             if (flush_countdown == 0) record_ready <= 1'b1;
-        end else if (flush_record >= 0 && records_started == flush_record + 1 &&
-                     words_of_record == 3) begin
+        end else if ((flush_record >= 0 && records_started == flush_record + 1 &&
+                      words_of_record == 3) ||
+                     (flush_drained >= 0 && records_started > flush_drained && head_complete &&
+                      fifo.size() <= 3 && group_pending[!head_port])) begin
             record_ready    <= 1'b0;
             flush_countdown = 3;
+            ports_lost      = {undrained[1] != 0, undrained[0] != 0};
+            undrained[0]    = 0;
+            undrained[1]    = 0;
+            if (flush_drained >= 0)
+                $display("flush in record %0d of port %0d, ports losing records %b",
+                         records_started - 1, head_port, ports_lost);
             fifo.delete();
             words_of_record = 0;
             resync          = 1'b1;
             flush_record    = -1;
+            flush_drained   = -1;
             flushes         = flushes + 1;
         end
 
@@ -256,16 +307,37 @@ module output_framer_tb;
         for (index = 0; index < 65536; index = index + 1) event_count[index] = 1'b0;
     end
 
+    // A port that lost no record in the flush keeps the model's status, and
+    // no group header is written twice in a row on one port.
+    reg [31:0] model_status [0:131071];
+    reg        model_known  [0:131071];
+    reg [23:0] last_header  [0:1];
+    reg [1:0]  header_seen = 2'b00;
+
     task note_record;
         integer key;
+        reg     port;
         begin
             case (record_buffer[0][11:10])
-                2'd0: event_count[record_buffer[2]] = 1'b1;
+                2'd0: begin
+                    event_count[record_buffer[2]] = 1'b1;
+                    port = record_buffer[1][0];
+                    if (header_seen[port] && last_header[port] == {record_buffer[2], record_buffer[1][8:1]})
+                        fail($sformatf("port %0d group header of event %04x group %0d written twice",
+                                       port, record_buffer[2], record_buffer[1][8:1]));
+                    header_seen[port] = 1'b1;
+                    last_header[port] = {record_buffer[2], record_buffer[1][8:1]};
+                end
                 2'd1: tracks_parsed = tracks_parsed + 1;
                 2'd2: no_tracks_parsed = no_tracks_parsed + 1;
                 2'd3: begin
                     status_records = status_records + 1;
                     key = record_buffer[1] * 2 + record_buffer[2][0];
+                    if (!ports_lost[record_buffer[2][0]] && model_known[key] &&
+                        {record_buffer[3], record_buffer[2]} !== model_status[key])
+                        fail($sformatf("event %04x port %0d status %04x %04x, model %04x %04x",
+                                       record_buffer[1], record_buffer[2][0], record_buffer[2],
+                                       record_buffer[3], model_status[key][15:0], model_status[key][31:16]));
                     if (!(inject == "status" && status_records == 5)) begin
                         event_count[record_buffer[1]] = 1'b1;
                         status_count[key] = status_count[key] + 1;
@@ -303,9 +375,16 @@ module output_framer_tb;
         #1;
         for (position = 0; position < MAX_WORDS; position = position + 1)
             record_start[position] = 1'b0;
+        for (position = 0; position < 131072; position = position + 1)
+            model_known[position] = 1'b0;
         position = 0;
         while (position < word_count) begin
             record_start[position] = 1'b1;
+            if (expected[position][11:10] == 2'd3) begin
+                model_known[expected[position + 1] * 2 + expected[position + 2][0]]  = 1'b1;
+                model_status[expected[position + 1] * 2 + expected[position + 2][0]] =
+                    {expected[position + 3], expected[position + 2]};
+            end
             position = position + expected[position][9:6] + 2;
         end
     end
@@ -359,6 +438,10 @@ module output_framer_tb;
                 last_sequence = record_buffer[0][5:0];
                 note_record;
                 note_sent;
+                if (record_buffer[0][11:10] == 2'd3)
+                    undrained[record_buffer[2][0]] = undrained[record_buffer[2][0]] - 1;
+                else
+                    undrained[record_buffer[1][0]] = undrained[record_buffer[1][0]] - 1;
                 record_words = 0;
             end
         end
@@ -469,6 +552,8 @@ module output_framer_tb;
         if (flushes == 0 && (tracks_pulsed != tracks_parsed || no_tracks_pulsed != no_tracks_parsed))
             fail($sformatf("%0d/%0d track and no-track pulses for %0d/%0d records", tracks_pulsed,
                            no_tracks_pulsed, tracks_parsed, no_tracks_parsed));
+        if (flush_wanted && flushes == 0)
+            fail("no flush was placed");
         if (records_cut != flushes + (inject == "flush" ? 1 : 0))
             fail($sformatf("%0d records cut after %0d flushes", records_cut, flushes));
 

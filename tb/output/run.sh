@@ -48,6 +48,17 @@ for flush in 20 120 300; do
     fi
 done
 
+# A flush that takes only records of one port, while the other port's
+# group has seeds to come, with a transmitter that keeps up
+for drained in 40 120 300; do
+    if run "flush_drained_$drained" +vectors="$work/vectors_1" +flush_drained="$drained" +drain=100; then
+        echo "pass  flush of one port from record $drained: $(grep -m1 'results,' "$work/flush_drained_$drained.log")"
+    else
+        echo "FAIL  flush_drained_$drained (see $work/flush_drained_$drained.log)"
+        failures=$((failures + 1))
+    fi
+done
+
 # ---------------------------------------------------------------------------
 # Model cases
 # ---------------------------------------------------------------------------
