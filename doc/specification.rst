@@ -441,8 +441,9 @@ tx       The transmitter restarts with idle words. The record FIFO is
          of the last status record sent for each port are kept through the
          reset. The framer continues the sequence from there and writes the
          status records lost in the flush again, marked incomplete. An event
-         that was open is reported incomplete, and the header of its open
-         group is written again before the group's next seed.
+         that was open is reported incomplete when the flush took any of its
+         records, and the header of its open group is written again before
+         the group's next seed when the flush took that header.
 qspi     The front end is held in reset while CS_N is high. A reset clears
          only the bit counter and the command decoder. A command that was
          complete has already been handed over and is kept.
@@ -496,8 +497,9 @@ event, this port down    incomplete.
 Gap above 256 events     Not filled. It is taken as a jump of the upstream
                          numbering, and only the open event is closed.
 Record FIFO flushed      The status records after the last one sent are
-                         written again as incomplete, and the open event is
-                         reported incomplete.
+                         written again as incomplete. The open event is
+                         reported incomplete when the flush took any of its
+                         records.
 =======================  ==================================================
 
 A slot lost in any domain therefore ends in an incomplete status, whatever
