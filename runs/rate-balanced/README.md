@@ -1,8 +1,9 @@
 # Full-rate run: balanced ports
 
-Commit: working tree on b01cea9, with the constant cache keeping two set
-reads outstanding (section 3). The earlier figures are from 0975c98 (RTL of
-3eb9b93) and, before the transmitter fix, from 780d11e.
+Commit: 99f023f, with the constant cache keeping two set reads
+outstanding (section 3). A rerun on 304f6e2, which adds the framer's
+event status rules, gave the same figures. The earlier figures are from
+0975c98 (RTL of 3eb9b93) and, before the transmitter fix, from 780d11e.
 
 Command:
 

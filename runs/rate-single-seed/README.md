@@ -1,6 +1,7 @@
 # Full-rate run: 1-seed groups
 
-Commit: working tree on b01cea9. The figures before the change are from
+Commit: 99f023f. A rerun on 304f6e2, which adds the framer's event status
+rules, gave the same figures. The figures before the change are from
 0975c98 (RTL of 3eb9b93), and those before the transmitter fix from
 780d11e.
 
