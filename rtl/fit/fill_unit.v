@@ -19,11 +19,8 @@ module fill_unit #(
     input      [215:0] const_data,
 
     input              request_valid,
-    output             request_ready,
-    input      [279:0] request_residuals,
-    input      [1:0]   request_slot,
-    input      [1:0]   request_layer,
-    input      [6:0]   request_tag,
+    input      [2:0]   request_source,
+    input      [119:0] request_beat,
 
     output reg         return_valid,
     output reg [6:0]   return_tag,
@@ -54,38 +51,99 @@ module fill_unit #(
     // Every fill enters on phase 0 and each multiplier serves one product
     // group per phase: projection on 1, correction on 0, squares on 2.
     reg  [1:0] phase;
+    wire [1:0] phase_next = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
             phase <= PHASE_OFFSET;
         else
-            phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+            phase <= phase_next;
 
-    assign request_ready = (phase == 2'd0);
+    // The phase drives more than 1,400 enables and operand selects, so it
+    // is decoded into kept one-hot copies: 0 for control, 1 to 4 for the
+    // residual stages, 5 for the request beats, 6 to 12 for the lanes and
+    // 13 and 14 for the tag and xhat stages.
+    localparam PHASE_COPIES = 15;
+    localparam [2:0] PHASE_RESET = 3'b001 << PHASE_OFFSET;
 
-    wire request_fire = request_valid && request_ready;
-    wire frame_step   = (phase == 2'd0);
+    reg  [2:0] phase_copy [0:PHASE_COPIES-1];
+
+    generate
+        for (k = 0; k < PHASE_COPIES; k = k + 1) begin : phase_decode
+            (* keep *)
+            always @(posedge clock or negedge reset_n)
+                if (!reset_n)
+                    phase_copy[k] <= PHASE_RESET;
+                else
+                    phase_copy[k] <= 3'b001 << phase_next;
+        end
+    endgenerate
+
+    wire frame_step   = phase_copy[0][0];
+    wire request_fire = request_valid && frame_step;
+
+    // ------------------------------------------------------------------------
+    // Request beats
+    // ------------------------------------------------------------------------
+
+    // Beats of three residual rows arrive on phases 1, 2 and 0, and the
+    // last one, with the tag above its row, enters the frame together with
+    // request_valid.
+    reg  [119:0] beat_low;
+    reg  [119:0] beat_middle;
+    wire [287:0] request_word      = {request_beat[47:0], beat_middle, beat_low};
+    wire [279:0] request_residuals = request_word[279:0];
+    wire [3:0]   request_tag       = request_word[283:280];
+    wire [1:0]   request_slot      = request_word[285:284];
+    wire [1:0]   request_layer     = request_word[287:286];
+
+    always @(posedge clock) begin
+        if (phase_copy[5][1])
+            beat_low <= request_beat;
+        if (phase_copy[5][2])
+            beat_middle <= request_beat;
+    end
 
     // ------------------------------------------------------------------------
     // Outer-column constants, one LUT RAM per row, entry {slot, layer}
     // ------------------------------------------------------------------------
 
     // Column words of a beat go to four entries, so three are written from
-    // a staging register in the cycles after the beat.
+    // a staging register in the cycles after the beat. The beat decode and
+    // the words are registered first, so the broadcast ends at this unit.
+    // Both fill units hold identical copies, which are kept apart to stop
+    // synthesis from merging them into one register for both.
     wire [3:0] column_address_read;
     wire       unused_words = ^const_data[143:72];
     wire [17:0] column_word [0:7];
+    reg  [1:0]  column_slot;
+    reg  [71:0] column_low;
+    reg  [71:0] column_high;
+
+    (* keep *)
+    always @(posedge clock) begin
+        column_slot <= const_slot;
+        column_low  <= const_data[71:0];
+        column_high <= const_data[215:144];
+    end
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : column
             localparam [3:0] BEAT  = (k == 7) ? 4'd13 : k;
-            localparam       FIRST = (k == 7) ? 0 : 8;
+            wire [71:0] words = (k == 7) ? column_low : column_high;
 
             reg  [17:0] memory [0:15];
             reg  [53:0] staging;
             reg  [1:0]  staging_slot;
             reg  [1:0]  staging_layer;
-            wire        beat_hit = const_valid && const_beat == BEAT;
+            reg         beat_hit;
+
+            (* keep *)
+            always @(posedge clock or negedge reset_n)
+                if (!reset_n)
+                    beat_hit <= 1'b0;
+                else
+                    beat_hit <= const_valid && const_beat == BEAT;
 
             always @(posedge clock or negedge reset_n)
                 if (!reset_n)
@@ -97,12 +155,12 @@ module fill_unit #(
 
             always @(posedge clock) begin
                 if (beat_hit) begin
-                    staging      <= const_data[18*(FIRST+1) +: 54];
-                    staging_slot <= const_slot;
+                    staging      <= words[71:18];
+                    staging_slot <= column_slot;
                 end else
                     staging      <= {18'd0, staging[53:18]};
                 if (beat_hit)
-                    memory[{const_slot, 2'd0}] <= const_data[18*FIRST +: 18];
+                    memory[{column_slot, 2'd0}] <= words[17:0];
                 else if (staging_layer != 2'd0)
                     memory[{staging_slot, staging_layer}] <= staging[17:0];
             end
@@ -128,29 +186,41 @@ module fill_unit #(
         else if (frame_step)
             stage_valid <= {stage_valid[5:0], request_fire};
 
-    always @(posedge clock)
-        if (frame_step) begin
+    always @(posedge clock) begin
+        if (phase_copy[1][0])
             stage0_residuals <= request_residuals;
+        if (phase_copy[2][0])
             stage1_residuals <= stage0_residuals;
+        if (phase_copy[3][0])
             stage2_residuals <= stage1_residuals;
+        if (phase_copy[4][0])
             stage3_residuals <= stage2_residuals;
+    end
+
+    always @(posedge clock) begin
+        if (frame_step) begin
             stage_address[0] <= {request_slot, request_layer};
             stage_address[1] <= stage_address[0];
             stage_address[2] <= stage_address[1];
-            stage_tag[0]     <= request_tag;
+            stage1_rc        <= stage0_rc;
+        end
+        if (phase_copy[13][0]) begin
+            stage_tag[0] <= {request_source, request_tag};
             for (i = 1; i < 7; i = i + 1)
                 stage_tag[i] <= stage_tag[i-1];
-            stage1_rc        <= stage0_rc;
-            stage_xhat[4]    <= stage_xhat[3];
-            stage_xhat[5]    <= stage_xhat[4];
-            stage_xhat[6]    <= stage_xhat[5];
         end
+        if (phase_copy[14][0]) begin
+            stage_xhat[4] <= stage_xhat[3];
+            stage_xhat[5] <= stage_xhat[4];
+            stage_xhat[6] <= stage_xhat[5];
+        end
+    end
 
     // projection reads on phase 1, correction reads on phase 0
-    assign column_address_read = (phase == 2'd1) ? stage_address[0] : stage_address[2];
+    assign column_address_read = phase_copy[0][1] ? stage_address[0] : stage_address[2];
 
     always @(posedge clock)
-        if (phase == 2'd1)
+        if (phase_copy[0][1])
             stage0_rc <= column_word[7];
 
     // ------------------------------------------------------------------------
@@ -170,25 +240,23 @@ module fill_unit #(
             wire signed [ACC_WIDTH-1:0] stage0_value = stage0_residuals[ACC_WIDTH*k +: ACC_WIDTH];
             wire signed [ACC_WIDTH-1:0] stage3_value = stage3_residuals[ACC_WIDTH*k +: ACC_WIDTH];
 
+            wire [2:0] lane_phase = phase_copy[6+k];
+
             always @(posedge clock) begin
-                case (phase)
-                    2'd1: begin
-                        operand_a[k] <= column_word[k];
-                        operand_b[k] <= saturate18(stage0_value >>> R_SHIFT);
-                    end
-                    2'd0: begin
-                        operand_a[k] <= column_word[k];
-                        operand_b[k] <= xhat;
-                    end
-                    default: begin
-                        operand_a[k] <= residual[k];
-                        operand_b[k] <= residual[k];
-                    end
-                endcase
+                if (lane_phase[1]) begin
+                    operand_a[k] <= column_word[k];
+                    operand_b[k] <= saturate18(stage0_value >>> R_SHIFT);
+                end else if (lane_phase[0]) begin
+                    operand_a[k] <= column_word[k];
+                    operand_b[k] <= xhat;
+                end else begin
+                    operand_a[k] <= residual[k];
+                    operand_b[k] <= residual[k];
+                end
                 product[k] <= operand_a[k] * operand_b[k];
-                if (phase == 2'd2)
+                if (lane_phase[2])
                     corrected[k] <= stage3_value + $signed({{4{product[k][35]}}, product[k]});
-                if (phase == 2'd0)
+                if (lane_phase[0])
                     residual[k] <= saturate18(corrected[k] >>> R_SHIFT);
             end
         end
@@ -213,12 +281,12 @@ module fill_unit #(
         projection_level2[1] <= projection_level1[2] + projection_level1[3];
         projection_sum       <= $signed({{2{projection_level2[0][37]}}, projection_level2[0]}) +
                                 $signed({{2{projection_level2[1][37]}}, projection_level2[1]});
-        if (phase == 2'd0) begin
+        if (phase_copy[0][0]) begin
             fill_t  <= saturate18(projection_sum >>> T_SHIFT);
             fill_rc <= stage1_rc;
         end
         fill_product <= fill_t * fill_rc;
-        if (phase == 2'd2)
+        if (phase_copy[0][2])
             xhat <= saturate18((($signed({{(ACC_WIDTH-1){1'b0}}, 1'b1}) <<< (F_SHIFT - 1)) -
                                 $signed({{(ACC_WIDTH-36){fill_product[35]}}, fill_product})) >>> F_SHIFT);
         if (frame_step)
@@ -247,10 +315,10 @@ module fill_unit #(
         if (!reset_n)
             return_valid <= 1'b0;
         else
-            return_valid <= (phase == 2'd1) && stage_valid[6];
+            return_valid <= phase_copy[0][1] && stage_valid[6];
 
     always @(posedge clock)
-        if (phase == 2'd1) begin
+        if (phase_copy[0][1]) begin
             return_tag  <= stage_tag[6];
             return_xhat <= stage_xhat[6];
             return_chi2 <= square_sum;

@@ -23,11 +23,10 @@ module fitter_engine #(
     input      [31:0]  chi2_cut,
 
     output             fill_request_valid,
-    input              fill_request_ready,
-    output     [279:0] fill_request_residuals,
-    output     [1:0]   fill_request_slot,
-    output     [1:0]   fill_request_layer,
-    output     [3:0]   fill_request_tag,
+    input              fill_grant0,
+    input              fill_grant1,
+    output reg [119:0] fill_beat0,
+    output reg [119:0] fill_beat1,
 
     input              fill_return0_valid,
     input      [3:0]   fill_return0_tag,
@@ -38,15 +37,9 @@ module fitter_engine #(
     input      [17:0]  fill_return1_xhat,
     input      [36:0]  fill_return1_chi2,
 
-    output reg         result_valid,
-    input              result_ready,
-    output reg [71:0]  result_descriptor,
-    output reg         result_track,
-    output reg [2:0]   result_set_index,
-    output reg [19:0]  result_hits,
-    output reg [23:0]  result_chi2,
-    output reg [3:0]   result_set_count,
-    output reg [215:0] result_coordinates
+    output             result_valid,
+    input              result_grant,
+    output reg [84:0]  result_beat
 );
 
     localparam ACC_WIDTH = 40;
@@ -370,7 +363,6 @@ module fitter_engine #(
     reg  [2:0]   issue_row;
     reg  [1:0]   issue_slot;
     reg  [1:0]   fill_pending;
-    wire         fill_accept = fill_request_valid && fill_request_ready;
     wire         issue_free = !issue_valid || issue_row == 3'd6;
     wire         issue_start = issue_free && next_valid &&
                                (!next_three || fill_pending != 2'd3);
@@ -388,7 +380,7 @@ module fitter_engine #(
                 issue_row <= issue_row + 3'd1;
             else
                 issue_valid <= 1'b0;
-            case ({issue_start && next_three, fill_accept})
+            case ({issue_start && next_three, fill_grant0 || fill_grant1})
                 2'b10:   fill_pending <= fill_pending + 2'd1;
                 2'b01:   fill_pending <= fill_pending - 2'd1;
                 default: ;
@@ -398,6 +390,25 @@ module fitter_engine #(
     always @(posedge clock)
         if (issue_start)
             issue_slot <= next_slot;
+
+    // The offset LUT RAM reads with its own copy of the row and slot, since
+    // its address decode alone loads the row counter with about 50 LUTs.
+    reg  [2:0]   offset_row;
+    reg  [1:0]   offset_slot;
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            offset_row <= 3'd0;
+        else if (issue_start)
+            offset_row <= 3'd0;
+        else if (issue_valid && offset_row != 3'd6)
+            offset_row <= offset_row + 3'd1;
+
+    (* keep *)
+    always @(posedge clock)
+        if (issue_start)
+            offset_slot <= next_slot;
 
     // set tag follows the rows: missing layer, three-layer flag, set, context
     localparam TAG_WIDTH = 7;
@@ -429,7 +440,6 @@ module fitter_engine #(
     end
 
     wire [1:0] tag_layer_7  = token_tag[7][6:5];
-    wire       tag_three_7  = token_tag[7][4];
     wire       tag_three_10 = token_tag[10][4];
 
     // ------------------------------------------------------------------------
@@ -443,20 +453,36 @@ module fitter_engine #(
     reg  signed [ACC_WIDTH-1:0] h_term;
     reg  signed [ACC_WIDTH-1:0] h_term_delayed;
 
-    assign next_release = token_valid[1] && token_row[1] == 4'd0;
+    // x changes with the first row of a set, one stage before its products.
+    // The load enable is registered, one copy per 72 bits.
+    reg  [2:0] x_load;
+
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : x_load_copy
+            (* keep *)
+            always @(posedge clock or negedge reset_n)
+                if (!reset_n)
+                    x_load[j] <= 1'b0;
+                else
+                    x_load[j] <= issue_valid && issue_row == 3'd0;
+
+            always @(posedge clock)
+                if (x_load[j])
+                    x_operand[72*j +: 72] <= next_coordinates[72*j +: 72];
+        end
+    endgenerate
+
+    assign next_release = x_load[0];
 
     always @(posedge clock) begin
         s_row_data <= s_store[{issue_slot, issue_row}];
-        h_value    <= h_store[{issue_slot, issue_row}];
+        h_value    <= h_store[{offset_slot, offset_row}];
     end
 
-    // x changes with the first row of a set, one stage before its products.
     // The rounding half rides with the offset, so every residual sum, also
     // the ones handed to a fill unit, is rounded by a plain shift.
     always @(posedge clock) begin
         s_operand <= s_row_data;
-        if (next_release)
-            x_operand <= next_coordinates;
         h_term         <= ($signed({{(ACC_WIDTH-18){h_value[17]}}, h_value}) <<< R_SHIFT) +
                           ($signed({{(ACC_WIDTH-1){1'b0}}, 1'b1}) <<< (R_SHIFT - 1));
         h_term_delayed <= h_term;
@@ -511,25 +537,13 @@ module fitter_engine #(
     // Three-layer sets: collect residuals for a fill unit
     // ------------------------------------------------------------------------
 
-    reg  [279:0] collect_residuals;
-    reg          collect_full;
-    reg  [3:0]   collect_tag;
-    reg  [1:0]   collect_slot;
-    reg  [1:0]   collect_layer;
+    // The residual rows of a set are written straight into one of four
+    // request slots in LUT RAM, three rows to a 120-bit beat, and a request
+    // is sent from there. A set is issued only while fewer than three wait
+    // for a grant, and at most one more is being sent, so the slot being
+    // collected is always free and no buffer is ever copied.
     reg  [1:0]   token_slot [1:7];
     integer      slot_stage;
-
-    reg  [279:0] middle_residuals;
-    reg          middle_valid;
-    reg  [3:0]   middle_tag;
-    reg  [1:0]   middle_slot;
-    reg  [1:0]   middle_layer;
-
-    reg  [279:0] request_residuals;
-    reg          request_valid;
-    reg  [3:0]   request_tag;
-    reg  [1:0]   request_slot;
-    reg  [1:0]   request_layer;
 
     always @(posedge clock) begin
         token_slot[1] <= issue_slot;
@@ -537,60 +551,110 @@ module fitter_engine #(
             token_slot[slot_stage] <= token_slot[slot_stage-1];
     end
 
-    // Three buffers, each loaded only from the one before it. A set is
-    // issued only while fewer than three wait, so collection never finds
-    // the first buffer occupied.
-    wire collect_shift = token_valid[7] && tag_three_7;
-    wire collect_done  = collect_shift && token_row[7] == 4'd6;
-    wire request_move  = middle_valid && (!request_valid || fill_accept);
-    wire middle_move   = collect_full && (!middle_valid || request_move);
+    // row 3b+g of a set goes to column group g of beat b
+    reg  [2:0]   write_group;
+    reg  [1:0]   write_beat;
+    reg          collect_done;
+    reg  [1:0]   collect_pointer;
+    reg  [1:0]   send_pointer;
+    reg  [1:0]   waiting;
+    reg  [7:0]   request_info [0:3];
+    reg  [39:0]  request_memory0 [0:15];
+    reg  [39:0]  request_memory1 [0:15];
+    reg  [39:0]  request_memory2 [0:15];
 
-    always @(posedge clock) begin
-        if (collect_shift) begin
-            collect_residuals <= {residual_sum, collect_residuals[279:ACC_WIDTH]};
-            collect_tag       <= token_tag[7][3:0];
-            collect_slot      <= token_slot[7];
-            collect_layer     <= tag_layer_7;
-        end
-        if (middle_move) begin
-            middle_residuals <= collect_residuals;
-            middle_tag       <= collect_tag;
-            middle_slot      <= collect_slot;
-            middle_layer     <= collect_layer;
-        end
-        if (request_move) begin
-            request_residuals <= middle_residuals;
-            request_tag       <= middle_tag;
-            request_slot      <= middle_slot;
-            request_layer     <= middle_layer;
-        end
-    end
+    wire         collect_next = token_valid[6] && token_tag[6][4];
+    reg  [2:0]   group_next;
+    reg  [1:0]   beat_next;
+
+    always @(*)
+        case (token_row[6][2:0])
+            3'd0:    {beat_next, group_next} = {2'd0, 3'b001};
+            3'd1:    {beat_next, group_next} = {2'd0, 3'b010};
+            3'd2:    {beat_next, group_next} = {2'd0, 3'b100};
+            3'd3:    {beat_next, group_next} = {2'd1, 3'b001};
+            3'd4:    {beat_next, group_next} = {2'd1, 3'b010};
+            3'd5:    {beat_next, group_next} = {2'd1, 3'b100};
+            default: {beat_next, group_next} = {2'd2, 3'b001};
+        endcase
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
-            collect_full  <= 1'b0;
-            middle_valid  <= 1'b0;
-            request_valid <= 1'b0;
+            write_group  <= 3'd0;
+            collect_done <= 1'b0;
         end else begin
-            if (collect_done)
-                collect_full <= 1'b1;
-            else if (middle_move)
-                collect_full <= 1'b0;
-            if (middle_move)
-                middle_valid <= 1'b1;
-            else if (request_move)
-                middle_valid <= 1'b0;
-            if (request_move)
-                request_valid <= 1'b1;
-            else if (fill_accept)
-                request_valid <= 1'b0;
+            write_group  <= collect_next ? group_next : 3'd0;
+            collect_done <= collect_next && token_row[6] == 4'd6;
         end
 
-    assign fill_request_valid     = request_valid;
-    assign fill_request_residuals = request_residuals;
-    assign fill_request_slot      = request_slot;
-    assign fill_request_layer     = request_layer;
-    assign fill_request_tag       = request_tag;
+    always @(posedge clock)
+        write_beat <= beat_next;
+
+    always @(posedge clock) begin
+        if (write_group[0])
+            request_memory0[{collect_pointer, write_beat}] <= residual_sum;
+        if (write_group[1])
+            request_memory1[{collect_pointer, write_beat}] <= residual_sum;
+        if (write_group[2])
+            request_memory2[{collect_pointer, write_beat}] <= residual_sum;
+        if (collect_done)
+            request_info[collect_pointer] <= {tag_layer_7, token_slot[7], token_tag[7][3:0]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Fill request in three beats
+    // ------------------------------------------------------------------------
+
+    // A grant starts three beats, low rows first, towards the granted unit.
+    // A beat register is zero while it does not send, so the cluster only
+    // ORs the fitters' beats together.
+    reg          send_to0;
+    reg          send_to1;
+    reg  [1:0]   send_beat;
+    wire         sending = send_to0 || send_to1;
+    wire         granted = fill_grant0 || fill_grant1;
+    wire [3:0]   read_address = {send_pointer, send_beat};
+    wire [119:0] read_beat = {request_memory2[read_address], request_memory1[read_address],
+                              request_memory0[read_address]};
+    wire [119:0] send_word = (send_beat == 2'd2) ?
+                             {72'd0, request_info[send_pointer], read_beat[39:0]} : read_beat;
+
+    assign fill_request_valid = waiting != 2'd0 && !sending;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            send_to0        <= 1'b0;
+            send_to1        <= 1'b0;
+            send_beat       <= 2'd0;
+            send_pointer    <= 2'd0;
+            collect_pointer <= 2'd0;
+            waiting         <= 2'd0;
+        end else begin
+            if (granted) begin
+                send_to0  <= fill_grant0;
+                send_to1  <= fill_grant1;
+                send_beat <= 2'd0;
+            end else if (sending) begin
+                send_beat <= send_beat + 2'd1;
+                if (send_beat == 2'd2) begin
+                    send_to0     <= 1'b0;
+                    send_to1     <= 1'b0;
+                    send_pointer <= send_pointer + 2'd1;
+                end
+            end
+            if (collect_done)
+                collect_pointer <= collect_pointer + 2'd1;
+            case ({collect_done, granted})
+                2'b10:   waiting <= waiting + 2'd1;
+                2'b01:   waiting <= waiting - 2'd1;
+                default: ;
+            endcase
+        end
+
+    always @(posedge clock) begin
+        fill_beat0 <= send_to0 ? send_word : 120'd0;
+        fill_beat1 <= send_to1 ? send_word : 120'd0;
+    end
 
     // ------------------------------------------------------------------------
     // Set completions: own sums and both fill units
@@ -732,8 +796,13 @@ module fitter_engine #(
         end
     endgenerate
 
+    reg          result_full;
+    reg          result_sending;
+    reg  [1:0]   result_count;
+    wire         result_done = result_sending && result_count == 2'd3;
+
     assign output_complete = context_complete[output_context];
-    assign output_load = output_complete && (!result_valid || result_ready);
+    assign output_load = output_complete && (!result_full || result_done);
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
@@ -770,24 +839,72 @@ module fitter_engine #(
                 best_outer[18*layer +: 18] = best_xhat[output_context];
     end
 
+    // ------------------------------------------------------------------------
+    // Result in four beats
+    // ------------------------------------------------------------------------
+
+    // The collector's grant starts four beats of 85 bits, low bits first.
+    // As with the fill beats, the beat register is zero while idle.
+    reg  [339:0] result_word;
+    reg  [3:0]   result_step;
+
+    genvar e;
+
+    assign result_valid = result_full && !result_sending;
+
     always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            result_valid <= 1'b0;
-        else if (output_load)
-            result_valid <= 1'b1;
-        else if (result_ready)
-            result_valid <= 1'b0;
+        if (!reset_n) begin
+            result_full    <= 1'b0;
+            result_sending <= 1'b0;
+            result_count   <= 2'd0;
+        end else begin
+            if (output_load)
+                result_full <= 1'b1;
+            else if (result_done)
+                result_full <= 1'b0;
+            if (result_grant) begin
+                result_sending <= 1'b1;
+                result_count   <= 2'd0;
+            end else if (result_sending) begin
+                result_count <= result_count + 2'd1;
+                if (result_count == 2'd3)
+                    result_sending <= 1'b0;
+            end
+        end
+
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : result_step_copy
+            (* keep *)
+            always @(posedge clock or negedge reset_n)
+                if (!reset_n)
+                    result_step[e] <= 1'b0;
+                else
+                    result_step[e] <= result_grant || (result_sending && result_count != 2'd3);
+        end
+    endgenerate
+
+    wire [339:0] result_load_word = {
+        context_descriptor[output_context],
+        track,
+        track ? output_set : 3'd0,
+        track ? best_info[91:72] : 20'd0,
+        !track ? 24'd0 : (output_chi2[36:24] != 13'd0) ? 24'hffffff : output_chi2[23:0],
+        context_set_count[output_context],
+        track ? {best_outer, context_inner[output_context]} : 216'd0
+    };
+    wire [339:0] result_shifted = {85'd0, result_word[339:85]};
+
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : result_slice
+            always @(posedge clock)
+                if (output_load)
+                    result_word[85*e +: 85] <= result_load_word[85*e +: 85];
+                else if (result_step[e])
+                    result_word[85*e +: 85] <= result_shifted[85*e +: 85];
+        end
+    endgenerate
 
     always @(posedge clock)
-        if (output_load) begin
-            result_descriptor  <= context_descriptor[output_context];
-            result_set_count   <= context_set_count[output_context];
-            result_track       <= track;
-            result_set_index   <= track ? output_set : 3'd0;
-            result_hits        <= track ? best_info[91:72] : 20'd0;
-            result_chi2        <= !track ? 24'd0 :
-                                  (output_chi2[36:24] != 13'd0) ? 24'hffffff : output_chi2[23:0];
-            result_coordinates <= track ? {best_outer, context_inner[output_context]} : 216'd0;
-        end
+        result_beat <= result_sending ? result_word[84:0] : 85'd0;
 
 endmodule

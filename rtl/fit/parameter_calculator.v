@@ -184,27 +184,41 @@ module parameter_calculator #(
     reg  signed [37:0] group_sum;
     reg  signed [ACC_WIDTH-1:0] accumulator;
 
-    always @(posedge clock)
-        if (token_valid[1] && token_group[1] == 2'd0)
-            row_data <= read_data;
+    // The row load and the operand selects are registered from the stage
+    // before, in kept copies of about 70 loads each.
+    reg  [2:0] row_load;
+    reg  [2:0] lane_group [0:3];
 
     generate
+        for (n = 0; n < 3; n = n + 1) begin : row_load_copy
+            (* keep *)
+            always @(posedge clock or negedge reset_n)
+                if (!reset_n)
+                    row_load[n] <= 1'b0;
+                else
+                    row_load[n] <= step_product && step_group == 2'd0;
+
+            always @(posedge clock)
+                if (row_load[n])
+                    row_data[72*n +: 72] <= read_data[72*n +: 72];
+        end
+
         for (n = 0; n < 4; n = n + 1) begin : multiplier
+            (* keep *)
+            always @(posedge clock)
+                lane_group[n] <= 3'b001 << token_group[1];
+
             always @(posedge clock) begin
-                case (token_group[2])
-                    2'd0: begin
-                        operand_b[n] <= row_data[18*n +: 18];
-                        operand_x[n] <= coordinates[18*n +: 18];
-                    end
-                    2'd1: begin
-                        operand_b[n] <= row_data[18*(n+4) +: 18];
-                        operand_x[n] <= coordinates[18*(n+4) +: 18];
-                    end
-                    default: begin
-                        operand_b[n] <= row_data[18*(n+8) +: 18];
-                        operand_x[n] <= coordinates[18*(n+8) +: 18];
-                    end
-                endcase
+                if (lane_group[n][0]) begin
+                    operand_b[n] <= row_data[18*n +: 18];
+                    operand_x[n] <= coordinates[18*n +: 18];
+                end else if (lane_group[n][1]) begin
+                    operand_b[n] <= row_data[18*(n+4) +: 18];
+                    operand_x[n] <= coordinates[18*(n+4) +: 18];
+                end else begin
+                    operand_b[n] <= row_data[18*(n+8) +: 18];
+                    operand_x[n] <= coordinates[18*(n+8) +: 18];
+                end
                 product[n] <= operand_b[n] * operand_x[n];
             end
         end

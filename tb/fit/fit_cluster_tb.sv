@@ -311,15 +311,18 @@ module fit_cluster_tb;
                      dut.fitter[2].engine.issue_valid + dut.fitter[3].engine.issue_valid +
                      dut.fitter[4].engine.issue_valid;
 
-    // internal invariants: a collection never lands on a full buffer and a
-    // holding register is never overwritten before it is read
+    // internal invariants: a collection never lands on a slot that waits or
+    // is being sent, and a holding register is never overwritten before it
+    // is read
     genvar f;
     generate
         for (f = 0; f < 5; f = f + 1) begin : watch
             always @(posedge clock)
                 if (reset_n) begin
-                    if (dut.fitter[f].engine.collect_shift && dut.fitter[f].engine.collect_full &&
-                        !dut.fitter[f].engine.middle_move) begin
+                    if ((dut.fitter[f].engine.write_group != 3'd0 && dut.fitter[f].engine.waiting == 2'd3 &&
+                         dut.fitter[f].engine.sending) ||
+                        (dut.fitter[f].engine.collect_done && dut.fitter[f].engine.waiting == 2'd3 &&
+                         !dut.fitter[f].engine.granted)) begin
                         hazards = hazards + 1;
                         $display("HAZARD fitter %0d: collection into a full buffer", f);
                     end
@@ -336,18 +339,63 @@ module fit_cluster_tb;
         end
     endgenerate
 
-    // fill requests taken against the units' accept phases
+    // the registered views of the parameter units must never hand a job to a
+    // busy unit or pop an empty one
+    always @(posedge clock)
+        if (reset_n && ((dut.parameters_unit0.job_valid && !dut.parameters_unit0.job_ready) ||
+                        (dut.parameters_unit1.job_valid && !dut.parameters_unit1.job_ready) ||
+                        (dut.parameters_ready[0] && !dut.parameters_valid[0]) ||
+                        (dut.parameters_ready[1] && !dut.parameters_valid[1]))) begin
+            hazards = hazards + 1;
+            $display("HAZARD parameter unit hand-off without ready or valid");
+        end
+
+    // Beats: a grant only to a waiting request, one sender per bus, every
+    // request on its unit's phase 0 and no result beat into a full register
+    function automatic integer senders(input [4:0] flags);
+        integer index;
+        begin
+            senders = 0;
+            for (index = 0; index < 5; index = index + 1)
+                senders = senders + flags[index];
+        end
+    endfunction
+
+    wire [4:0] sending0 = {dut.fitter[4].engine.send_to0, dut.fitter[3].engine.send_to0,
+                           dut.fitter[2].engine.send_to0, dut.fitter[1].engine.send_to0,
+                           dut.fitter[0].engine.send_to0};
+    wire [4:0] sending1 = {dut.fitter[4].engine.send_to1, dut.fitter[3].engine.send_to1,
+                           dut.fitter[2].engine.send_to1, dut.fitter[1].engine.send_to1,
+                           dut.fitter[0].engine.send_to1};
+    wire [4:0] sending_result = {dut.fitter[4].engine.result_sending, dut.fitter[3].engine.result_sending,
+                                 dut.fitter[2].engine.result_sending, dut.fitter[1].engine.result_sending,
+                                 dut.fitter[0].engine.result_sending};
+
     integer fill_taken = 0;
     integer fill_offered = 0;
     always @(posedge clock)
-        if (reset_n && (dut.fill0_ready || dut.fill1_ready)) begin
-            if (dut.grant_valid && !(dut.grant_unit ? dut.fill1_ready : dut.fill0_ready)) begin
+        if (reset_n) begin
+            if (((dut.grant0 | dut.grant1) & ~dut.request_valid) != 5'd0 || (dut.grant0 & dut.grant1) != 5'd0) begin
                 hazards = hazards + 1;
-                $display("HAZARD fill grant on a unit that is not ready");
+                $display("HAZARD fill grant without a waiting request");
             end
-            fill_offered = fill_offered + 1;
-            if (dut.grant_valid)
-                fill_taken = fill_taken + 1;
+            if (senders(sending0) > 1 || senders(sending1) > 1 || senders(sending_result) > 1) begin
+                hazards = hazards + 1;
+                $display("HAZARD two fitters send beats on one bus");
+            end
+            if ((dut.fill0_line[4] && dut.fill0.phase != 2'd0) || (dut.fill1_line[4] && dut.fill1.phase != 2'd0)) begin
+                hazards = hazards + 1;
+                $display("HAZARD fill request off the unit's accept phase");
+            end
+            if (dut.held_step != 4'd0 && dut.held_valid) begin
+                hazards = hazards + 1;
+                $display("HAZARD result beat into a full held register");
+            end
+            if (dut.fill0.phase == 2'd0)
+                fill_offered = fill_offered + 1;
+            if (dut.fill1.phase == 2'd0)
+                fill_offered = fill_offered + 1;
+            fill_taken = fill_taken + dut.fill0_line[4] + dut.fill1_line[4];
         end
 
     initial begin : finish

@@ -183,7 +183,115 @@ fitter gets one half-row band, the two fill units share the right half of
 the middle band, and each parameter calculator shares a band with a
 fitter.
 
-## 5. Rerunning
+## 5. Narrow hand-offs
+
+The whole design placed at about 71 % of the LUTs and then did not route,
+with router2 stalled near 46,000 overused wires. In its congestion map the
+cluster's worst nets were the collector's and the fill arbiter's select
+nets (234 to 333 overused wires each), the fill units' ready, the selected
+fill request and the load enables of the fitters' 290-bit request buffers.
+The longest nets after placement were the same enables (fanout 290, 7.4
+to 9.1 ns), the frame step of a fill unit (fanout 1,459, 7.9 ns) and the
+fit reset (fanout 4,113, 8.25 ns).
+
+Every wide hand-off now moves in beats behind a one-hot, registered grant,
+and every wide register is loaded from a registered enable. The changes
+are listed in the following table.
+
+| Hand-off               | Committed design                                                   | Now |
+|------------------------|--------------------------------------------------------------------|-----|
+| Fill request           | five 290-bit requests selected by a binary grant into both units, ready back to the fitters | one-hot grant per fitter and unit, three 120-bit beats, ORed and registered once per unit |
+| Fitter request buffers | three 288-bit register stages moved by combinational enables       | four request slots in LUT RAM, written row by row, moved by pointers only |
+| Result                 | five 340-bit results selected by a binary index, acknowledged back | one-hot grant, four 85-bit beats, ORed, registered and shifted into the held register |
+| Wide enables           | x operand load (217), fill frame step (1,459), parameter row load   | registered, in kept copies of 70 to 280 loads |
+| Reset                  | one net to every flip-flop of the cluster                          | twelve kept reset registers, one per unit |
+| Fill-unit constants    | beat decode and words taken from the broadcast                     | registered in the unit first |
+| Parameter units        | ready and valid used in the cycle they change                      | one-cycle-old views |
+
+A fill request now enters its unit five cycles after the grant instead of
+one, and a result reaches the held register eight cycles after the take.
+The fitter counts a request as gone when it is granted, so the extra
+latency does not cost throughput. The fit testbench, with every case
+passing, gives the following cycles from the first row to the last result
+without stalls. The model cases take 8 to 13 cycles longer for every
+point at which the stimulus waits for results (54 cycles in top_events,
+which waits 17 times), which is the added latency.
+
+| Case            | Committed     | Now           | Change  |
+|-----------------|---------------|---------------|---------|
+| directed-fill   | 5,071 (11.99) | 5,036 (11.91) | -0.7 %  |
+| directed-random | 4,334 (10.25) | 4,352 (10.29) | +0.4 %  |
+| directed-rate   | 4,717 (11.15) | 4,726 (11.17) | +0.2 %  |
+
+The placement runs used seed 1 and the static placer. The harness runs
+were placed without the floorplan at 133 MHz, since with
+`runs/ooc-fit/floorplan.py` both the committed and the new cluster stayed
+in strict legalisation for 25 minutes and were stopped. The first version
+kept the request buffers in flip-flops and loaded them by shifting. It
+raised the harness estimate, but in the whole design it added 2,866
+flip-flops and 1,583 LUTs, and the half-perimeter wire length after
+legalisation grew from 0.81 to 1.15 million. The request slots were then
+moved to LUT RAM. The estimates after placement are given in the
+following table.
+
+| Run                               | fit (MHz) | acc (MHz) | sdram (MHz) | rx_a (MHz) | rx_b (MHz) | TRELLIS_COMB    | TRELLIS_FF      |
+|-----------------------------------|-----------|-----------|-------------|------------|------------|-----------------|-----------------|
+| harness, committed                | 72.43     |           |             |            |            | 20,660          | 29,249          |
+| harness, request buffers in FFs   | 88.76     |           |             |            |            | 22,229          | 32,071          |
+| harness, request slots in LUT RAM | 83.70     |           |             |            |            | 22,728          | 28,095          |
+| whole design, committed           | 54.34     | 64.34     | 77.58       | 112.17     | 131.15     | 59,888 (71 %)   | 55,395 (66 %)   |
+| whole design, request buffers in FFs | 51.24  | 62.39     | 93.66       | 152.88     | 64.33      | 61,471 (73 %)   | 58,261 (69 %)   |
+| whole design, request slots in LUT RAM | 57.85 | 53.63   | 86.98       | 97.33      | 127.10     | 61,937 (74 %)   | 54,285 (65 %)   |
+| whole design, final               | 62.32     | 73.35     | 76.65       | 107.74     | 109.94     | 61,942 (74 %)   | 54,435 (65 %)   |
+
+The cluster in its harness now routes. With the request slots in LUT RAM
+router1 finished in 36 minutes at 118.60 MHz, where the committed cluster
+had not converged with either router. Its worst path is a multiplier of a
+fitter whose product register was placed 40 columns away:
+
+```
+clk-to-q  0.40   0.40  fitter[0].engine.s_operand_TRELLIS_FF_Q_91.Q
+routing   1.66   2.05  -> ..._MULT18X18D_P9.A8
+logic     3.07   5.12  MULT18X18D A8 -> P17
+routing   3.32   8.43  -> fitter[0].engine.product[1]_TRELLIS_FF_Q_5.M
+```
+
+In the whole design the request slots in LUT RAM took the flip-flops
+below the committed count, while the LUTs rose by about 2,000, most of
+them in the fitters, whose result register now also shifts, and in the
+LUT RAM of the request slots. The long-net listing
+of that placement showed that synthesis had merged the constant-column
+registers of the two fill units into one set, which again spanned both
+units (fanout 22, 7.6 to 8.6 ns). Those registers are now kept apart, and
+the frame step of a fill unit (fanout 195, 8.1 ns) has two more copies.
+With these the fit estimate of the whole design is 62.32 MHz against
+54.34 MHz for the committed design, still far from 100 MHz, and the
+cluster takes 960 fewer flip-flops and 2,054 more LUTs than before.
+
+```
+Info: Max frequency for clock                 '$glbnet$fit_clock': 62.32 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock                 '$glbnet$acc_clock': 73.35 MHz (FAIL at 75.00 MHz)
+Info: Max frequency for clock          '$glbnet$sdram_core_clock': 76.65 MHz (FAIL at 100.00 MHz)
+Info:          TRELLIS_COMB:   61942/  83640    74%
+```
+
+The following was not done or not checked. The whole design was not
+routed. A router1 run of the version with the request slots in LUT RAM
+was stopped after 25 minutes of routing with 230,577 overused wires at
+iteration 165,000, close to the committed design's 226,853 at iteration
+161,000, so it shows no gain yet. Placement without routing reports no
+path, so the path that sets each estimate is not known. Every figure comes from one seed, and the
+estimates of untouched domains moved by up to a factor of two between
+runs (rx_b 131.15 and 64.33 MHz, tx 160.80 and 107.24 MHz), so a
+difference of a few MHz says little. The routed harness run used the
+version before the last two changes, which only keep registers apart and
+add two enable copies. The unit figures of sections 1 and 2 predate this change and were
+not rerun. The constant broadcast still leaves one register per bit for
+nine units, and its nets were the longest of the cluster in the harness
+(6.6 to 7.4 ns). The config_copy handshake enable in `rtl/top` (fanout
+209, 9.9 ns) is outside the cluster and unchanged.
+
+## 6. Rerunning
 
 From the repository root, `runs/ooc-fit/ooc.sh TOP 1 2` synthesizes TOP
 from `rtl/fit/` and places it on seeds 1 and 2 side by side, with products
