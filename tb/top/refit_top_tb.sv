@@ -38,6 +38,51 @@
 `define TRANSMIT_LOCKED dut.transmit.locked
 `endif
 
+// Constant cache and dispatch, seen by the bank protocol cases where the
+// pins cannot show them
+`ifndef FIT_CLOCK
+`define FIT_CLOCK       dut.fit_clock
+`endif
+`ifndef DISPATCH_VALID
+`define DISPATCH_VALID  dut.dispatch_valid
+`endif
+`ifndef DISPATCH_READY
+`define DISPATCH_READY  dut.dispatch_ready
+`endif
+`ifndef DISPATCH_DATA
+`define DISPATCH_DATA   dut.dispatch_data
+`endif
+`ifndef DISPATCH_LAST
+`define DISPATCH_LAST   dut.dispatch_last
+`endif
+`ifndef BROADCAST_VALID
+`define BROADCAST_VALID dut.const_valid
+`endif
+`ifndef BROADCAST_SLOT
+`define BROADCAST_SLOT  dut.const_slot
+`endif
+`ifndef BROADCAST_BEAT
+`define BROADCAST_BEAT  dut.const_beat
+`endif
+`ifndef SLOT_FILL_START
+`define SLOT_FILL_START (dut.cache.action_hit || dut.cache.action_miss || dut.cache.action_attach)
+`endif
+`ifndef SLOT_FILL_SLOT
+`define SLOT_FILL_SLOT  dut.cache.action_slot
+`endif
+`ifndef BANK_RELEASE
+`define BANK_RELEASE    dut.cache.bank_release
+`endif
+`ifndef RELEASED_BANK
+`define RELEASED_BANK   dut.cache.released_bank
+`endif
+`ifndef SLOT_BANK
+`define SLOT_BANK(k)    dut.cache.slot_bank[k]
+`endif
+`ifndef LOADER_LEVEL
+`define LOADER_LEVEL    dut.table_store.item_level
+`endif
+
 module refit_top_tb #(
     // Lane i at [16i+15:16i], at most one word (8,333 ps)
     parameter [127:0] LANE_SKEW_A_PS   = {16'd7900, 16'd2600, 16'd5400, 16'd300,
@@ -55,7 +100,8 @@ module refit_top_tb #(
     localparam real    WORD_PS     = 1.0e6 / 120.0;
     localparam integer MAX_WORDS   = 16384;
     localparam integer MAX_RECORDS = 2048;
-    localparam integer MAX_SETS    = 64;
+    localparam integer MAX_SETS    = 128;
+    localparam integer MAX_LOADS   = 3;
     localparam integer SET_WORDS   = 160;
     localparam integer SDRAM_WORDS = 90;
     localparam integer SINK_WORDS  = 1 << 18;
@@ -75,10 +121,13 @@ module refit_top_tb #(
     localparam [15:0] REGISTER_MIN_LAYERS_THREE = 16'h004C;
     localparam [15:0] REGISTER_BUSY_SEEDS       = 16'h0050;
     localparam [15:0] REGISTER_BUSY_GROUPS      = 16'h0054;
+    localparam [15:0] REGISTER_BUSY_PORT_SEEDS  = 16'h0058;
+    localparam [15:0] REGISTER_BUSY_PORT_GROUPS = 16'h005C;
     localparam [15:0] REGISTER_COUNTERS         = 16'h0080;
 
-    localparam [31:0] CONTROL_SWAP           = 32'h1;
-    localparam [31:0] CONTROL_CLEAR_COUNTERS = 32'h4;
+    localparam [31:0] CONTROL_SWAP             = 32'h1;
+    localparam [31:0] CONTROL_CLEAR_LOAD_ERROR = 32'h2;
+    localparam [31:0] CONTROL_CLEAR_COUNTERS   = 32'h4;
 
     localparam integer STATUS_WRITABLE    = 0;
     localparam integer STATUS_ACTIVE_BANK = 1;
@@ -99,6 +148,11 @@ module refit_top_tb #(
     localparam integer COUNTER_SEQ_B     = 7;
     localparam integer COUNTER_FRAME_A   = 8;
     localparam integer COUNTER_FRAME_B   = 9;
+    localparam integer COUNTER_REFUSED_WRITES = 10;
+    localparam integer COUNTER_LOADER_WORDS   = 11;
+    localparam integer COUNTER_CACHE_HITS     = 13;
+    localparam integer COUNTER_CACHE_MISSES   = 14;
+    localparam integer COUNTER_REFUSED_SWAPS  = 15;
 
     // ------------------------------------------------------------------------
     // Board
@@ -244,6 +298,9 @@ module refit_top_tb #(
     integer random_seed;
     integer sources_at_start;
     integer dump_records;
+    bit     bank_case = 1'b0;
+    string  plant;
+    integer saturation_margin;
     real    ppm_a, ppm_b, drift_a, drift_b;
 
     task automatic read_options;
@@ -327,6 +384,16 @@ module refit_top_tb #(
     integer     config_count;
 
     bit         vectors_ok = 1'b1;
+    string      source_directory;
+
+    // A bank case has one vector set per load, in swap order, each a
+    // constant generation written into one bank over the same events.
+    integer     load_count = 0;
+    reg         load_bank         [0:MAX_LOADS-1];
+    integer     load_set_first    [0:MAX_LOADS-1];
+    integer     load_set_last     [0:MAX_LOADS-1];
+    reg [175:0] load_record       [0:MAX_LOADS*2*MAX_RECORDS-1];
+    integer     load_record_count [0:2*MAX_LOADS-1];
 
     task automatic vector_error(input string message);
         vectors_ok = 1'b0;
@@ -343,7 +410,7 @@ module refit_top_tb #(
         reg [31:0] value;
         string path;
         path  = port ? "/port_b.words32" : "/port_a.words32";
-        file  = $fopen({vectors, path}, "r");
+        file  = $fopen({source_directory, path}, "r");
         count = 0;
         if (file == 0) begin
             vector_error("cannot open the input words");
@@ -401,7 +468,7 @@ module refit_top_tb #(
         reg [175:0] record;
         string path;
         path  = port ? "/output_records_b.txt" : "/output_records_a.txt";
-        file  = $fopen({vectors, path}, "r");
+        file  = $fopen({source_directory, path}, "r");
         count = 0;
         if (file == 0) begin
             vector_error("cannot open the expected records");
@@ -435,41 +502,43 @@ module refit_top_tb #(
             vector_error($sformatf("no expected records for port %0d", port));
     endtask
 
-    task automatic read_constant_sets;
-        integer file, n, sector, bank, count;
+    // Appends the sets of one vector set to the set table
+    task automatic read_constant_sets(output reg bank);
+        integer file, n, sector, bank_number, count, first;
         string  line;
         reg [17:0] value;
-        file = $fopen({vectors, "/constants.sets"}, "r");
-        set_count = 0;
-        count     = 0;
+        file  = $fopen({source_directory, "/constants.sets"}, "r");
+        first = set_count;
+        count = 0;
+        bank  = 1'b0;
         if (file == 0) begin
             vector_error("cannot open the constant sets");
             return;
         end
         while ($fgets(line, file) > 0) begin
-            if ($sscanf(line, "# sector %d bank %d", sector, bank) == 2) begin
-                if (set_count > 0 && count != SET_WORDS)
+            if ($sscanf(line, "# sector %d bank %d", sector, bank_number) == 2) begin
+                if (set_count > first && count != SET_WORDS)
                     vector_error($sformatf("set %0d has %0d words", set_count - 1, count));
                 if (set_count == MAX_SETS) begin
                     vector_error("too many constant sets");
                     break;
                 end
                 set_sector[set_count] = sector;
-                set_bank[set_count]   = bank;
+                set_bank[set_count]   = bank_number;
                 set_count = set_count + 1;
                 count     = 0;
-            end else if (data_line(line) && set_count > 0 && $sscanf(line, "%h", value) == 1) begin
+            end else if (data_line(line) && set_count > first && $sscanf(line, "%h", value) == 1) begin
                 if (count < SET_WORDS)
                     set_word[(set_count - 1)*SET_WORDS + count] = value;
                 count = count + 1;
             end
         end
         $fclose(file);
-        if (set_count == 0 || count != SET_WORDS)
+        if (set_count == first || count != SET_WORDS)
             vector_error("constant sets missing or cut short");
-        vector_bank = set_count ? set_bank[0] : 1'b0;
-        for (n = 1; n < set_count; n = n + 1)
-            if (set_bank[n] != vector_bank)
+        bank = set_count > first ? set_bank[first] : 1'b0;
+        for (n = first + 1; n < set_count; n = n + 1)
+            if (set_bank[n] != bank)
                 vector_error("constant sets of both banks in one vector set");
     endtask
 
@@ -504,7 +573,7 @@ module refit_top_tb #(
         integer file;
         string  line, name;
         reg [31:0] value;
-        file = $fopen({vectors, "/registers.txt"}, "r");
+        file = $fopen({source_directory, "/registers.txt"}, "r");
         config_count = 0;
         if (file == 0) begin
             vector_error("cannot open registers.txt");
@@ -549,18 +618,62 @@ module refit_top_tb #(
     endtask
 
     task automatic read_vectors;
+        integer load, port, k, tracks, no_tracks;
+        reg     bank;
+        string  banks;
         expected_tracks    = 0;
         expected_no_tracks = 0;
+        set_count          = 0;
+        source_directory   = vectors;
+        if (load_count)
+            source_directory = {vectors, "/load0"};
         read_input_words(0);
         read_input_words(1);
-        read_expected(0);
-        read_expected(1);
-        read_constant_sets;
         read_registers_file;
         check_event_coverage;
-        $display("vectors %0s: port A %0d words %0d records, port B %0d words %0d records, %0d + %0d expected records, %0d sets in bank %0d",
+        for (load = load_count - 1; load >= 0; load = load - 1) begin
+            // Load 0 is read last, so its records stay the expected ones
+            source_directory = $sformatf("%0s/load%0d", vectors, load);
+            tracks    = expected_tracks;
+            no_tracks = expected_no_tracks;
+            read_expected(0);
+            read_expected(1);
+            if (load != 0) begin
+                expected_tracks    = tracks;
+                expected_no_tracks = no_tracks;
+            end
+            for (port = 0; port < 2; port = port + 1) begin
+                load_record_count[2*load + port] = expected_count[port];
+                for (k = 0; k < expected_count[port]; k = k + 1)
+                    load_record[(2*load + port)*MAX_RECORDS + k] = expected_record[port*MAX_RECORDS + k];
+                if (expected_count[port] != load_record_count[2*(load_count - 1) + port])
+                    vector_error($sformatf("load %0d has %0d records on port %0d, load %0d has %0d", load,
+                                           expected_count[port], port, load_count - 1,
+                                           load_record_count[2*(load_count - 1) + port]));
+            end
+        end
+        for (load = 0; load < load_count; load = load + 1) begin
+            source_directory = $sformatf("%0s/load%0d", vectors, load);
+            load_set_first[load] = set_count;
+            read_constant_sets(bank);
+            load_bank[load]     = bank;
+            load_set_last[load] = set_count;
+        end
+        if (load_count == 0) begin
+            read_expected(0);
+            read_expected(1);
+            read_constant_sets(vector_bank);
+        end else begin
+            vector_bank = load_bank[0];
+        end
+        banks = " -";
+        if (load_count)
+            banks = "";
+        for (load = 0; load < load_count; load = load + 1)
+            banks = {banks, $sformatf(" %0d", load_bank[load])};
+        $display("vectors %0s: port A %0d words %0d records, port B %0d words %0d records, %0d + %0d expected records, %0d sets, %0d loads in banks%0s",
                  vectors, input_count[0], record_count[0], input_count[1], record_count[1],
-                 expected_count[0], expected_count[1], set_count, vector_bank);
+                 expected_count[0], expected_count[1], set_count, load_count, banks);
     endtask
 
     // ------------------------------------------------------------------------
@@ -952,16 +1065,18 @@ module refit_top_tb #(
         end
     endtask
 
-    task automatic check_table(input reg bank, output bit ok, output string detail);
+    // Set (bank, sector) starts at word bank * 2^19 + sector * 128
+    task automatic check_sets(input reg bank, input integer first, input integer last,
+                              output bit ok, output string detail);
         integer s, n, wrong;
         reg [2879:0] stream;
         reg [31:0] value;
         wrong = 0;
-        for (s = 0; s < set_count; s = s + 1) begin
+        for (s = first; s < last; s = s + 1) begin
             for (n = 0; n < SET_WORDS; n = n + 1)
                 stream[18*n +: 18] = set_word[s*SET_WORDS + n];
             for (n = 0; n < SDRAM_WORDS; n = n + 1) begin
-                value = sdram.peek({bank, 21'd0} + {10'd0, set_sector[s]} * 22'd128 + n);
+                value = sdram.peek({2'd0, bank, 19'd0} + {10'd0, set_sector[s]} * 22'd128 + n);
                 if (value !== stream[32*n +: 32]) begin
                     if (wrong < 3)
                         $display("ERROR SDRAM bank %0d sector %0d word %0d: %h, expected %h",
@@ -971,7 +1086,11 @@ module refit_top_tb #(
             end
         end
         ok     = wrong == 0;
-        detail = $sformatf("%0d sets of bank %0d, %0d words differ", set_count, bank, wrong);
+        detail = $sformatf("%0d sets of bank %0d, %0d words differ", last - first, bank, wrong);
+    endtask
+
+    task automatic check_table(input reg bank, output bit ok, output string detail);
+        check_sets(bank, 0, set_count, ok, detail);
     endtask
 
     reg active_bank;
@@ -1015,6 +1134,10 @@ module refit_top_tb #(
     integer  sent_records [0:1];
     bit      feeder_done  [0:1];
     bit      feeder_hold  [0:1];
+    integer  feed_limit   [0:1];
+    integer  feed_jump    [0:1];
+    integer  current_event [0:1];
+    bit      feeder_waiting [0:1];
     integer  newest_sent_event = -1;
     integer  random_state;
     realtime busy_high_time [0:1];
@@ -1039,9 +1162,19 @@ module refit_top_tb #(
             #(start_b_ns * NS);
         if (port == 0) hold_a = 1'b0;
         else           hold_b = 1'b0;
-        for (r = 0; r < record_count[port]; r = r + 1) begin
-            while (feeder_hold[port])
+        r = 0;
+        while (r < record_count[port]) begin
+            // A bank case moves a port on or holds it before a later event
+            if (feed_jump[port] >= 0) begin
+                r = feed_jump[port];
+                feed_jump[port] = -1;
+            end
+            while (feeder_hold[port] || record_event[port*MAX_WORDS + r] > feed_limit[port]) begin
+                feeder_waiting[port] = 1'b1;
                 #(100.0 * NS);
+            end
+            feeder_waiting[port] = 1'b0;
+            current_event[port] = record_event[port*MAX_WORDS + r];
             first  = record_first[port*MAX_WORDS + r];
             length = input_word[port*MAX_WORDS + first][21:16] + 2;
             for (k = 0; k < length; k = k + 1) begin
@@ -1064,6 +1197,7 @@ module refit_top_tb #(
                 pause = 200 + {$random(random_state)} % pause_max_ns;
                 #(pause * NS);
             end
+            r = r + 1;
         end
         feeder_done[port] = 1'b1;
     endtask
@@ -1551,6 +1685,10 @@ module refit_top_tb #(
                     if (k % MAX_RECORDS < received_count[k / MAX_RECORDS])
                         $display("record port %0s %0d at %0.3f us: %0s", k / MAX_RECORDS ? "B" : "A",
                                  k % MAX_RECORDS, received_time[k] / US, record_text(received_record[k]));
+            if (load_count > 0) begin
+                choose_loads(0);
+                choose_loads(1);
+            end
             compare_port(0, tolerant_a, ok_a, detail_a);
             compare_port(1, tolerant_b, ok_b, detail_b);
             result(ok_a, "port A records against the model", detail_a);
@@ -1611,6 +1749,9 @@ module refit_top_tb #(
             result(ok, "swap in traffic: one bank per event, switch at the swap event", detail);
         end
 
+        if (bank_case && !loopback)
+            finish_bank_case;
+
         $display("refit_top_tb %0s %0s: %0d passed, %0d failed%0s%0s", test_case, vectors, passed, failed,
                  failed ? "; missed: " : "", missed);
         $display("%0d passed, %0d failed", passed, failed);
@@ -1637,6 +1778,1099 @@ module refit_top_tb #(
     end
 
     // ------------------------------------------------------------------------
+    // Bank protocol cases
+    // ------------------------------------------------------------------------
+    integer  event_load   [0:2*65536-1];
+    integer  status_count [0:2*65536-1];
+    integer  switch_low   [0:MAX_LOADS-1];
+    integer  switch_high  [0:MAX_LOADS-1];
+    integer  first_event_number;
+    integer  last_event_number;
+
+    function automatic bit is_bank_case(input string name);
+        is_bank_case = name == "bank-swap-bypass" || name == "bank-no-invalidate" || name == "bank-swap-event"
+                       || name == "bank-relock-replay" || name == "bank-no-first-swap-rule"
+                       || name == "bank-reset-no-error" || name == "bank-no-reopen"
+                       || name == "bank-keep-swap-event" || name == "bank-release-resyncing"
+                       || name == "bank-direct-clear" || name == "pipe-no-slot-invalidate"
+                       || name == "pipe-no-lookup-stall" || name == "pipe-dispatch-early"
+                       || name == "pipe-slot-not-recycled";
+    endfunction
+
+    // Picks for each event of a port the load whose records it matches
+    // exactly, and puts those records in the expected stream. An event that
+    // matches none is compared with the load of the event before it.
+    integer received_event_of [0:MAX_RECORDS-1];
+
+    task automatic choose_loads(input integer port);
+        integer e_first, e_count, e_number, r, k, load, chosen, fallback, total, count, first_received, current;
+        bit same;
+        total   = received_count[port] < MAX_RECORDS ? received_count[port] : MAX_RECORDS;
+        current = -1;
+        for (r = 0; r < total; r = r + 1) begin
+            current = received_event(port, r, current);
+            received_event_of[r] = current;
+        end
+        fallback = 0;
+        e_first = 0;
+        while (e_first < expected_count[port]) begin
+            e_count = 0;
+            while (e_first + e_count < expected_count[port]
+                   && load_record[port*MAX_RECORDS + e_first + e_count][11:10] != 2'd3)
+                e_count = e_count + 1;
+            e_count  = e_count + 1;
+            e_number = load_record[port*MAX_RECORDS + e_first + e_count - 1][31:16];
+
+            first_received = -1;
+            for (r = 0; r < total && first_received < 0; r = r + 1)
+                if (received_event_of[r] == e_number)
+                    first_received = r;
+            count = 0;
+            if (first_received >= 0)
+                while (first_received + count < total && received_event_of[first_received + count] == e_number) begin
+                    count = count + 1;
+                    if (received_record[port*MAX_RECORDS + first_received + count - 1][11:10] == 2'd3)
+                        break;
+                end
+
+            chosen = -1;
+            for (load = 0; load < load_count && chosen < 0; load = load + 1)
+                if (count == e_count) begin
+                    same = 1'b1;
+                    for (k = 0; k < e_count && same; k = k + 1)
+                        if (!same_record(received_record[port*MAX_RECORDS + first_received + k],
+                                         load_record[(2*load + port)*MAX_RECORDS + e_first + k]))
+                            same = 1'b0;
+                    if (same)
+                        chosen = load;
+                end
+            event_load[port*65536 + e_number] = chosen;
+            if (chosen >= 0)
+                fallback = chosen;
+            for (k = 0; k < e_count; k = k + 1)
+                expected_record[port*MAX_RECORDS + e_first + k] = load_record[(2*fallback + port)*MAX_RECORDS + e_first + k];
+            e_first = e_first + e_count;
+        end
+    endtask
+
+    // Every event must use one load on both ports, the loads must follow
+    // the swaps in order, and load k must start inside its allowed range.
+    // An event reported incomplete on both ports has no load.
+    task automatic check_loads(output bit ok, output string detail);
+        integer e, la, lb, l, highest, errors, k, port, first_of [0:MAX_LOADS-1], first;
+        reg [175:0] r;
+        errors  = 0;
+        highest = 0;
+        detail  = "";
+        for (k = 0; k < MAX_LOADS; k = k + 1)
+            first_of[k] = -1;
+        for (e = first_event_number; e <= last_event_number; e = e + 1)
+            seen_of[e] = 1'b0;
+        for (port = 0; port < 2; port = port + 1)
+            for (k = 0; k < received_count[port] && k < MAX_RECORDS; k = k + 1) begin
+                r = received_record[port*MAX_RECORDS + k];
+                if (r[11:10] != 2'd0)
+                    continue;
+                e = r[47:32];
+                if (seen_of[e] && bank_of[e] != r[60]) begin
+                    if (errors < 3)
+                        $display("ERROR event %0d has group headers of both banks", e);
+                    errors = errors + 1;
+                end
+                seen_of[e] = 1'b1;
+                bank_of[e] = r[60];
+            end
+        for (e = first_event_number; e <= last_event_number; e = e + 1) begin
+            la = event_load[e];
+            lb = event_load[65536 + e];
+            if (la >= 0 && lb >= 0 && la != lb) begin
+                if (errors < 3)
+                    $display("ERROR event %0d uses load %0d on port A and load %0d on port B", e, la, lb);
+                errors = errors + 1;
+            end
+            l = la >= 0 ? la : lb;
+            if (l < 0)
+                continue;
+            if (l < highest) begin
+                if (errors < 3)
+                    $display("ERROR event %0d uses load %0d after an earlier event used load %0d", e, l, highest);
+                errors = errors + 1;
+            end else begin
+                highest = l;
+            end
+            for (k = 1; k <= l; k = k + 1)
+                if (first_of[k] < 0)
+                    first_of[k] = e;
+        end
+        for (k = 1; k < load_count; k = k + 1) begin
+            first = first_of[k] < 0 ? last_event_number + 1 : first_of[k];
+            if (switch_low[k] >= 0 && (first < switch_low[k] || first > switch_high[k])) begin
+                $display("ERROR load %0d starts at event %0d, allowed %0d ... %0d", k, first,
+                         switch_low[k], switch_high[k]);
+                errors = errors + 1;
+            end
+            detail = {detail, $sformatf("%0sload %0d from event %0d (allowed %0d ... %0d)", k > 1 ? ", " : "",
+                                        k, first, switch_low[k], switch_high[k])};
+        end
+        if (load_count < 2)
+            detail = "one load";
+        ok = errors == 0;
+        detail = {detail, $sformatf(", %0d faults", errors)};
+    endtask
+
+    function automatic bit status_seen(input integer port, input integer event_number);
+        integer k;
+        status_seen = 1'b0;
+        for (k = 0; k < received_count[port] && k < MAX_RECORDS && !status_seen; k = k + 1)
+            if (received_record[port*MAX_RECORDS + k][11:10] == 2'd3
+                && received_record[port*MAX_RECORDS + k][31:16] == event_number)
+                status_seen = 1'b1;
+    endfunction
+
+    function automatic bit status_incomplete(input integer port, input integer event_number);
+        integer k;
+        status_incomplete = 1'b0;
+        for (k = 0; k < received_count[port] && k < MAX_RECORDS; k = k + 1)
+            if (received_record[port*MAX_RECORDS + k][11:10] == 2'd3
+                && received_record[port*MAX_RECORDS + k][31:16] == event_number)
+                status_incomplete = received_record[port*MAX_RECORDS + k][33];
+    endfunction
+
+    // Newest event with a status record on either port
+    function automatic integer newest_status_event;
+        integer port, k;
+        reg [175:0] r;
+        newest_status_event = -1;
+        for (port = 0; port < 2; port = port + 1)
+            for (k = 0; k < received_count[port] && k < MAX_RECORDS; k = k + 1) begin
+                r = received_record[port*MAX_RECORDS + k];
+                if (r[11:10] == 2'd3 && r[31:16] > newest_status_event)
+                    newest_status_event = r[31:16];
+            end
+    endfunction
+
+    // Records of an event already sent, or still to send
+    function automatic integer event_records(input integer port, input integer event_number, input bit left);
+        integer r;
+        event_records = 0;
+        for (r = 0; r < record_count[port]; r = r + 1)
+            if (record_event[port*MAX_WORDS + r] == event_number && (r >= sent_records[port]) == left)
+                event_records = event_records + 1;
+    endfunction
+
+    function automatic integer first_record_of(input integer port, input integer event_number);
+        integer r;
+        first_record_of = -1;
+        for (r = 0; r < record_count[port] && first_record_of < 0; r = r + 1)
+            if (record_event[port*MAX_WORDS + r] == event_number)
+                first_record_of = r;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Dispatch monitor
+    // ------------------------------------------------------------------------
+    // A slot counts as filled once the last broadcast beat of its newest
+    // set has been sent. Each seed's first row must leave the cache in a
+    // later cycle than that beat.
+    localparam integer MAX_DISPATCHES = 4096;
+
+    integer  dispatch_row     = 0;
+    integer  dispatch_count   = 0;
+    integer  early_dispatches = 0;
+    bit      slot_filled        [0:3];
+    bit      filled_at_first_row [0:3];
+    realtime last_beat_time     [0:3];
+    realtime first_row_time;
+    integer  dispatch_event  [0:MAX_DISPATCHES-1];
+    reg [7:0] dispatch_group [0:MAX_DISPATCHES-1];
+    reg      dispatch_port   [0:MAX_DISPATCHES-1];
+    reg [11:0] dispatch_sector [0:MAX_DISPATCHES-1];
+    reg      dispatch_bank   [0:MAX_DISPATCHES-1];
+    reg [1:0] dispatch_slot  [0:MAX_DISPATCHES-1];
+    realtime dispatch_gap    [0:MAX_DISPATCHES-1];
+
+    initial begin : dispatch_setup
+        integer k;
+        for (k = 0; k < 4; k = k + 1) begin
+            slot_filled[k]    = 1'b0;
+            last_beat_time[k] = -1.0;
+        end
+    end
+
+    always @(posedge `FIT_CLOCK) begin : dispatch_monitor
+        integer k;
+        reg [71:0] d;
+        if (`DISPATCH_VALID === 1'b1 && `DISPATCH_READY === 1'b1) begin
+            if (dispatch_row == 0) begin
+                for (k = 0; k < 4; k = k + 1)
+                    filled_at_first_row[k] = slot_filled[k];
+                first_row_time = $realtime;
+            end
+            if (`DISPATCH_LAST === 1'b1) begin
+                d = `DISPATCH_DATA;
+                if (d[54:53] == 2'd0 && dispatch_count < MAX_DISPATCHES) begin
+                    dispatch_event[dispatch_count]  = d[15:0];
+                    dispatch_group[dispatch_count]  = d[23:16];
+                    dispatch_sector[dispatch_count] = d[35:24];
+                    dispatch_port[dispatch_count]   = d[36];
+                    dispatch_bank[dispatch_count]   = d[37];
+                    dispatch_slot[dispatch_count]   = d[69:68];
+                    dispatch_gap[dispatch_count]    = first_row_time - last_beat_time[d[69:68]];
+                    if (!filled_at_first_row[d[69:68]]) begin
+                        if (early_dispatches < 3)
+                            $display("ERROR %0s: seed %0d of port %0s event %0d group %0d left for the fitters before slot %0d was filled",
+                                     now_us(), d[45:40], d[36] ? "B" : "A", d[15:0], d[23:16], d[69:68]);
+                        early_dispatches = early_dispatches + 1;
+                    end
+                    dispatch_count = dispatch_count + 1;
+                end
+                dispatch_row = 0;
+            end else begin
+                dispatch_row = dispatch_row + 1;
+            end
+        end
+        if (`SLOT_FILL_START === 1'b1)
+            slot_filled[`SLOT_FILL_SLOT] = 1'b0;
+        if (`BANK_RELEASE === 1'b1)
+            for (k = 0; k < 4; k = k + 1)
+                if (`SLOT_BANK(k) === `RELEASED_BANK)
+                    slot_filled[k] = 1'b0;
+        if (`BROADCAST_VALID === 1'b1 && `BROADCAST_BEAT == 4'd13) begin
+            slot_filled[`BROADCAST_SLOT]    = 1'b1;
+            last_beat_time[`BROADCAST_SLOT] = $realtime;
+        end
+    end
+
+    function automatic integer slot_of_group(input integer port, input integer event_number, input integer group);
+        integer k;
+        slot_of_group = -1;
+        for (k = 0; k < dispatch_count && slot_of_group < 0; k = k + 1)
+            if (dispatch_port[k] == port && dispatch_event[k] == event_number && dispatch_group[k] == group)
+                slot_of_group = dispatch_slot[k];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Bank case steps
+    // ------------------------------------------------------------------------
+    localparam [31:0] SWAP_DONE_MASK = 32'h1 << STATUS_ACTIVE_BANK | 32'h1 << STATUS_PENDING
+                                       | 32'h1 << STATUS_WRITABLE;
+
+    function automatic [31:0] swap_done_value(input reg bank);
+        swap_done_value = {31'd0, bank} << STATUS_ACTIVE_BANK | 32'h1 << STATUS_WRITABLE;
+    endfunction
+
+    task automatic wait_swap_done(input reg bank, input real limit_us, output bit ok, output [31:0] status);
+        wait_status(SWAP_DONE_MASK, swap_done_value(bank), limit_us, ok, status);
+        if (ok)
+            active_bank = bank;
+    endtask
+
+    task automatic install_first_load(output bit ok);
+        string detail;
+        bit    swapped;
+        prepare_bank(load_bank[0], load_set_first[0], load_set_last[0], ok);
+        swap_to(load_bank[0], 200.0, swapped);
+        check_sets(load_bank[0], load_set_first[0], load_set_last[0], ok, detail);
+        ok = ok && swapped;
+        result(ok, "constant sets loaded and bank swapped in",
+               $sformatf("%0s, active bank %0d at %0s", detail, active_bank, now_us()));
+    endtask
+
+    // Loads sets and reports the highest loader FIFO level seen meanwhile
+    task automatic load_sets_watched(input integer first, input integer last, output integer peak);
+        bit done;
+        done = 1'b0;
+        peak = 0;
+        fork
+            begin
+                load_sets(first, last);
+                done = 1'b1;
+            end
+            while (!done) begin
+                if (`LOADER_LEVEL > peak)
+                    peak = `LOADER_LEVEL;
+                #(50.0 * NS);
+            end
+        join
+    endtask
+
+    task automatic load_standby(input integer load, input real limit_us, output bit ok);
+        reg [31:0] status;
+        wait_status(32'h1 << STATUS_WRITABLE, 32'h1 << STATUS_WRITABLE, limit_us, ok, status);
+        if (!ok)
+            $display("ERROR %0s: standby bank not writable before load %0d, status %h", now_us(), load, status);
+        load_sets(load_set_first[load], load_set_last[load]);
+    endtask
+
+    task automatic lock_ports(input bit port_a, input bit port_b, output bit ok);
+        reg [31:0] value, mask;
+        phase = "waiting for the ports to lock";
+        if (port_a) source_a.set_running(1'b1);
+        if (port_b) source_b.set_running(1'b1);
+        mask = {31'd0, port_a} << STATUS_LOCKED_A | {31'd0, port_b} << STATUS_LOCKED_B;
+        wait_status(mask, mask, 400.0, ok, value);
+        result(ok, $sformatf("input port%0s locked", port_a && port_b ? "s A and B" : port_a ? " A" : " B"),
+               $sformatf("status %h at %0s", value, now_us()));
+        register_write(REGISTER_CONTROL, CONTROL_CLEAR_COUNTERS);
+    endtask
+
+    task automatic start_feeding(input bit port_a, input bit port_b);
+        phase = "streaming";
+        if (streaming_start < 0.0)
+            streaming_start = $realtime;
+        last_progress = $realtime;
+        if (port_a)
+            fork feed_port(0); join_none
+        if (port_b)
+            fork feed_port(1); join_none
+    endtask
+
+    task automatic wait_event_closed(input integer event_number, input real limit_us, output bit ok);
+        realtime deadline;
+        deadline = $realtime + limit_us * US;
+        while (!(status_seen(0, event_number) && status_seen(1, event_number)) && $realtime < deadline)
+            #(1.0 * US);
+        ok = status_seen(0, event_number) && status_seen(1, event_number);
+        if (!ok)
+            $display("ERROR %0s: event %0d not closed on both ports within %0.0f us", now_us(), event_number, limit_us);
+    endtask
+
+    // Requests a swap in traffic and bounds the first event of the new load:
+    // it is later than every event with a status record before the request
+    // and not later than the newest event sent once the new bank is active.
+    task automatic swap_in_traffic_to(input integer load, output bit ok);
+        reg [31:0] status;
+        switch_low[load] = newest_status_event() + 1;
+        $display("%0s: swap to load %0d requested, newest event with a status %0d, events sent %0d/%0d",
+                 now_us(), load, switch_low[load] - 1, current_event[0], current_event[1]);
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_status(32'h1 << STATUS_ACTIVE_BANK, {31'd0, load_bank[load]} << STATUS_ACTIVE_BANK, 300.0, ok, status);
+        switch_high[load] = newest_sent_event + 1;
+        $display("%0s: bank %0d %0s, newest event sent %0d", now_us(), load_bank[load],
+                 ok ? "active" : "not active", newest_sent_event);
+    endtask
+
+    task automatic sdram_reset_pulse;
+        $display("%0s: SDRAM domain reset for %0d ns", now_us(), reset_length_ns);
+        force_reset("sdram", 1'b1);
+        #(reset_length_ns * NS);
+        force_reset("sdram", 1'b0);
+    endtask
+
+    task automatic finish_traffic;
+        while (!(feeder_done[0] && feeder_done[1]))
+            #(100.0 * NS);
+        phase = "waiting for the last records";
+        $display("%0s: all input records sent", now_us());
+        while (!(last_status_received(0) && last_status_received(1)))
+            #(1.0 * US);
+        phase = "draining";
+        #(30.0 * US);
+        last_progress = $realtime;
+        finish_run("all records received");
+    endtask
+
+    task automatic read_counters_now(output [31:0] refused_writes, output [31:0] loader_words,
+                                     output [31:0] refused_swaps, output bit ok);
+        bit v0, v1, v2;
+        // The counters lag the SDRAM domain by up to 19 fit cycles
+        #(1.0 * US);
+        read_counter(COUNTER_REFUSED_WRITES, refused_writes, v0);
+        read_counter(COUNTER_LOADER_WORDS, loader_words, v1);
+        read_counter(COUNTER_REFUSED_SWAPS, refused_swaps, v2);
+        ok = v0 && v1 && v2;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Bank cases
+    // ------------------------------------------------------------------------
+    bit      slow_fitters_done = 1'b0;
+    integer  request_event_a   = -1;
+    integer  request_event_b   = -1;
+
+    task automatic case_swap_bypass;
+        bit ok, valid, kept;
+        string detail;
+        reg [31:0] status, refused0, words0, swaps0, refused1, words1, swaps1, refused_last, words_last;
+        realtime settle_time;
+        integer level, idle_level, last_set, misses;
+        install_first_load(ok);
+
+        // Every set but the last, with the SDRAM idle
+        phase = "loading the new bank";
+        last_set = load_set_last[1] - 1;
+        wait_status(32'h1 << STATUS_WRITABLE, 32'h1 << STATUS_WRITABLE, 200.0, ok, status);
+        load_sets_watched(load_set_first[1], last_set, idle_level);
+        lock_ports(1'b1, 1'b1, ok);
+        start_feeding(1'b1, 1'b1);
+        while (sent_records[0] < record_count[0] / 4)
+            #(100.0 * NS);
+
+        read_counters_now(refused0, words0, swaps0, valid);
+        phase = "last set, swap and new load in traffic";
+        switch_low[1] = newest_status_event() + 1;
+        load_sets_watched(last_set, last_set + 1, level);
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+
+        // A new load at once: the first set of the old load again
+        load_sets(load_set_first[0], load_set_first[0] + 1);
+        swap_in_traffic_bounds(1, ok);
+        wait_swap_done(load_bank[1], 300.0, ok, status);
+
+        // Words accepted after the release are written at the loader's
+        // share of a busy SDRAM, so the counts are read once they stay put
+        read_counters_now(refused1, words1, swaps1, valid);
+        settle_time = $realtime + 100.0 * US;
+        do begin
+            refused_last = refused1;
+            words_last   = words1;
+            #(5.0 * US);
+            read_counters_now(refused1, words1, swaps1, valid);
+        end while ((refused1 != refused_last || words1 != words_last) && $realtime < settle_time);
+        read_counter(COUNTER_CACHE_MISSES, misses, valid);
+        check_sets(load_bank[1], load_set_first[1], load_set_last[1], kept, detail);
+        result(kept, "active bank keeps the swapped-in words", detail);
+        result(level >= idle_level + saturation_margin, "stimulus: SDRAM saturated by set reads",
+               $sformatf("loader FIFO held up to %0d words while the last set was written in traffic and %0d with the SDRAM idle (hierarchical), %0d set reads",
+                         level, idle_level, misses));
+        result(ok && status[STATUS_LOAD_ERROR] && refused1 - refused0 >= 1
+               && (refused1 - refused0) + (words1 - words0 - SDRAM_WORDS) == SDRAM_WORDS,
+               "new load after the swap refused and counted",
+               $sformatf("swap %0s, status %h, %0d words written (%0d of the last set), %0d refused, load error %b",
+                         ok ? "completed" : "not completed", status, words1 - words0, SDRAM_WORDS,
+                         refused1 - refused0, status[STATUS_LOAD_ERROR]));
+        finish_traffic;
+    endtask
+
+    // Bounds of a swap requested by a case that already wrote the SWAP
+    task automatic swap_in_traffic_bounds(input integer load, output bit ok);
+        reg [31:0] status;
+        wait_status(32'h1 << STATUS_ACTIVE_BANK, {31'd0, load_bank[load]} << STATUS_ACTIVE_BANK, 300.0, ok, status);
+        switch_high[load] = newest_sent_event + 1;
+        $display("%0s: bank %0d %0s, newest event sent %0d", now_us(), load_bank[load],
+                 ok ? "active" : "not active", newest_sent_event);
+    endtask
+
+    task automatic case_phased_reload;
+        bit ok, ok_swap;
+        reg [31:0] status;
+        integer k, slot, slots_used, phase_three_slot;
+        install_first_load(ok);
+        load_standby(1, 200.0, ok);
+        lock_ports(1'b1, 1'b1, ok);
+        feed_limit[0] = 2;
+        feed_limit[1] = 2;
+        start_feeding(1'b1, 1'b1);
+        wait_event_closed(2, 300.0, ok);
+
+        phase = "swap to the second load";
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_swap_done(load_bank[1], 100.0, ok_swap, status);
+        result(ok && ok_swap, "swap to bank 1 after events 1 and 2",
+               $sformatf("events closed %b, status %h at %0s", ok, status, now_us()));
+        load_standby(2, 100.0, ok);
+        feed_limit[0] = 4;
+        feed_limit[1] = 4;
+        wait_event_closed(4, 300.0, ok);
+
+        phase = "swap to the reloaded bank";
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_swap_done(load_bank[2], 100.0, ok_swap, status);
+        result(ok && ok_swap, "swap back to the reloaded bank 0 after events 3 and 4",
+               $sformatf("events closed %b, status %h at %0s", ok, status, now_us()));
+        feed_limit[0] = 1 << 30;
+        feed_limit[1] = 1 << 30;
+        switch_low[1]  = 3;
+        switch_high[1] = 3;
+        switch_low[2]  = 5;
+        switch_high[2] = 5;
+        finish_traffic;
+    endtask
+
+    task automatic case_swap_event;
+        bit ok;
+        realtime deadline;
+        install_first_load(ok);
+        load_standby(1, 200.0, ok);
+        lock_ports(1'b1, 1'b1, ok);
+        start_feeding(1'b1, 1'b1);
+        while (sent_records[0] < record_count[0] / 3)
+            #(100.0 * NS);
+
+        // Port A one event ahead of port B. Port A has sent a seed of its
+        // new event, so the scheduler has seen that event, and port B has
+        // most of its event still to send, so it stays behind until the
+        // swap marker has arrived, about 3 us after the request.
+        deadline = $realtime + 300.0 * US;
+        while (!(current_event[0] == current_event[1] + 1 && source_a.record_left > 0 && source_b.record_left > 0
+                 && event_records(0, current_event[0], 1'b0) >= 2 && event_records(1, current_event[1], 1'b1) >= 6)
+               && $realtime < deadline)
+            #(20.0 * NS);
+        request_event_a = current_event[0];
+        request_event_b = current_event[1];
+        result(request_event_a == request_event_b + 1, "stimulus: port A one event ahead at the swap request",
+               $sformatf("port A in event %0d, port B in event %0d at %0s, port B started %0d ns later",
+                         request_event_a, request_event_b, now_us(), start_b_ns));
+        swap_in_traffic_to(1, ok);
+        finish_traffic;
+    endtask
+
+    task automatic case_relock_replay;
+        bit ok, ok_swap;
+        reg [31:0] status;
+        integer record;
+        tolerance = "a";
+        install_first_load(ok);
+        load_standby(1, 200.0, ok);
+        feed_limit[1] = 200;
+        lock_ports(1'b1, 1'b1, ok);
+        start_feeding(1'b1, 1'b1);
+
+        record = seed_record_of(0, 100, 0);
+        wait_inside_record(0, record);
+        fault_event = 100;
+        fault_time  = $realtime;
+        phase = "port A clock stopped";
+        $display("%0s: port A clock stopped inside record %0d of event 100", now_us(), record);
+        source_a.set_running(1'b0);
+
+        wait_event_closed(200, 500.0, ok);
+        result(ok, "port A closed along with port B up to event 200 while down",
+               $sformatf("at %0s", now_us()));
+        phase = "swap and reload during the outage";
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_swap_done(load_bank[1], 100.0, ok_swap, status);
+        result(ok_swap, "swap to bank 1 and release of bank 0 while port A is down",
+               $sformatf("status %h at %0s", status, now_us()));
+        load_standby(2, 100.0, ok);
+
+        // The upstream of port A resumes at event 101
+        phase = "port A relocking";
+        feed_jump[0] = first_record_of(0, 101);
+        source_a.head = source_a.tail;
+        source_a.record_left = 0;
+        source_a.set_running(1'b1);
+        $display("%0s: port A clock restored, its upstream resumes at event 101", now_us());
+        wait_status(32'h1 << STATUS_LOCKED_A, 32'h1 << STATUS_LOCKED_A, 1200.0, ok, status);
+        result(ok, "port A relocked", $sformatf("status %h at %0s", status, now_us()));
+        while (current_event[0] < 201)
+            #(1.0 * US);
+        feed_limit[1] = 1 << 30;
+        switch_low[1]  = 201;
+        switch_high[1] = 201;
+        switch_low[2]  = last_event_number + 1;
+        switch_high[2] = last_event_number + 1;
+        finish_traffic;
+    endtask
+
+    task automatic case_no_first_swap_rule;
+        bit ok, valid, busy_ok;
+        reg [31:0] status, refused0, words0, swaps0, refused1, words1, swaps1;
+        realtime stop_time;
+        string detail;
+        register_read(REGISTER_STATUS, status, valid);
+        result(valid && status[STATUS_WRITABLE] && !status[STATUS_PENDING], "standby bank writable after reset",
+               $sformatf("status %h", status));
+
+        lock_ports(1'b1, 1'b1, ok);
+        busy_ok = 1'b1;
+        stop_time = $realtime + 5.0 * US;
+        while ($realtime < stop_time) begin
+            if (rx_a_busy !== 1'b1 || rx_b_busy !== 1'b1)
+                busy_ok = 1'b0;
+            #(50.0 * NS);
+        end
+        result(busy_ok, "busy raised on both locked ports before the first swap",
+               $sformatf("sampled every 50 ns for 5 us, busy A %b B %b at %0s", rx_a_busy, rx_b_busy, now_us()));
+
+        // After reset the loader is open on bank 1
+        phase = "first swap";
+        load_sets(load_set_first[1], load_set_last[1]);
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_swap_done(1'b1, 50.0, ok, status);
+        result(ok, "first swap before any event completes, bank 0 writable",
+               $sformatf("status %h at %0s", status, now_us()));
+
+        read_counters_now(refused0, words0, swaps0, valid);
+        load_sets(load_set_first[0], load_set_first[0] + 1);
+        read_counters_now(refused1, words1, swaps1, valid);
+        check_sets(1'b0, load_set_first[0], load_set_first[0] + 1, ok, detail);
+        result(ok && valid && words1 - words0 == SDRAM_WORDS && refused1 == refused0,
+               "bank 0 takes table words after the first swap",
+               $sformatf("%0d words written, %0d refused, %0s", words1 - words0, refused1 - refused0, detail));
+
+        switch_low[1]  = first_event_number;
+        switch_high[1] = first_event_number;
+        switch_low[2]  = last_event_number + 1;
+        switch_high[2] = last_event_number + 1;
+        start_feeding(1'b1, 1'b1);
+        finish_traffic;
+    endtask
+
+    // Two SDRAM resets: the first holds the loader FIFO behind the
+    // initialization, so the second finds words queued. A status read after
+    // the first reset completes the loader FIFO's flush, which needs SCK,
+    // before the table words are written.
+    task automatic queue_behind_reset(input integer words, input bit swap, output integer level);
+        reg [31:0] status;
+        bit valid, ready_ok;
+        integer k;
+        if (plant != "skip-first-reset")
+            sdram_reset_pulse;
+        register_read(REGISTER_STATUS, status, valid);
+        ready_ok = valid && !status[STATUS_SDRAM_READY] && !status[STATUS_LOAD_ERROR];
+        qspi_acquire;
+        for (k = 0; k < words; k = k + 1)
+            master.buffer[k] = 32'hDEAD0000 + k;
+        master.write_table({12'd0, set_sector[load_set_first[1]]} * 24'd128, 0, words);
+        qspi_release;
+        if (swap)
+            register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        register_read(REGISTER_STATUS, status, valid);
+        level = `LOADER_LEVEL;
+        result(ready_ok && valid && !status[STATUS_SDRAM_READY] && !status[STATUS_LOAD_ERROR] && level > 0,
+               "stimulus: table words queued behind the SDRAM initialization",
+               $sformatf("status %h, loader FIFO holds %0d items (hierarchical)", status, level));
+        sdram_reset_pulse;
+    endtask
+
+    task automatic case_reset_no_error;
+        bit ok, valid;
+        reg [31:0] status, refused0, words0, swaps0, refused1, words1, swaps1;
+        integer level;
+        string detail;
+        install_first_load(ok);
+        phase = "SDRAM resets with table words queued";
+        queue_behind_reset(2 * SDRAM_WORDS, 1'b0, level);
+        wait_status(32'h1 << STATUS_SDRAM_READY, 32'h1 << STATUS_SDRAM_READY, 400.0, ok, status);
+        read_counters_now(refused0, words0, swaps0, valid);
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        #(10.0 * US);
+        wait_status(32'h1 << STATUS_PENDING, 32'h0, 100.0, ok, status);
+        read_counters_now(refused1, words1, swaps1, valid);
+        result(ok && valid && status[STATUS_LOAD_ERROR] && status[STATUS_ACTIVE_BANK] == load_bank[0]
+               && swaps1 - swaps0 == 1, "load error set and swap refused",
+               $sformatf("status %h, %0d swaps refused, active bank %0d", status, swaps1 - swaps0,
+                         status[STATUS_ACTIVE_BANK]));
+        check_sets(load_bank[0], load_set_first[0], load_set_last[0], ok, detail);
+        result(ok, "active bank kept through both resets", detail);
+        lock_ports(1'b1, 1'b1, ok);
+        switch_low[1]  = last_event_number + 1;
+        switch_high[1] = last_event_number + 1;
+        switch_low[2]  = last_event_number + 1;
+        switch_high[2] = last_event_number + 1;
+        start_feeding(1'b1, 1'b1);
+        finish_traffic;
+    endtask
+
+    task automatic case_direct_clear;
+        bit ok, ok_swap, valid;
+        reg [31:0] status;
+        integer level;
+        string detail;
+        install_first_load(ok);
+        phase = "two words and a swap queued, SDRAM reset";
+        queue_behind_reset(2, 1'b1, level);
+        wait_status(32'h1 << STATUS_SDRAM_READY, 32'h1 << STATUS_SDRAM_READY, 400.0, ok, status);
+        #(10.0 * US);
+        register_read(REGISTER_STATUS, status, valid);
+        result(valid && status[STATUS_LOAD_ERROR] && status[STATUS_ACTIVE_BANK] == load_bank[0],
+               "first swap refused, load error set", $sformatf("status %h", status));
+
+        phase = "error clear, reload and swap";
+        register_write(REGISTER_CONTROL, CONTROL_CLEAR_LOAD_ERROR);
+        load_standby(1, 100.0, ok);
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_swap_done(load_bank[1], 100.0, ok_swap, status);
+        check_sets(load_bank[1], load_set_first[1], load_set_last[1], ok, detail);
+        result(ok && ok_swap && !status[STATUS_LOAD_ERROR], "second swap completes with the reloaded words",
+               $sformatf("status %h at %0s, %0s", status, now_us(), detail));
+        lock_ports(1'b1, 1'b1, ok);
+        switch_low[1]  = first_event_number;
+        switch_high[1] = first_event_number;
+        switch_low[2]  = last_event_number + 1;
+        switch_high[2] = last_event_number + 1;
+        start_feeding(1'b1, 1'b1);
+        finish_traffic;
+    endtask
+
+    task automatic case_no_reopen;
+        bit ok;
+        reg [31:0] status;
+        integer limit;
+        realtime stopped;
+        install_first_load(ok);
+        load_standby(1, 200.0, ok);
+        lock_ports(1'b1, 1'b1, ok);
+        start_feeding(1'b1, 1'b1);
+        while (sent_records[0] < record_count[0] / 3)
+            #(100.0 * NS);
+
+        // Both ports finish the events already seen and then stop
+        limit = current_event[0] > current_event[1] ? current_event[0] : current_event[1];
+        feed_limit[0] = limit;
+        feed_limit[1] = limit;
+        swap_in_traffic_to(1, ok);
+        while (!(feeder_waiting[0] && feeder_waiting[1] && source_a.pending(0) == 0 && source_b.pending(0) == 0
+                 && source_a.record_left == 0 && source_b.record_left == 0))
+            #(100.0 * NS);
+        stopped = $realtime;
+        phase = "all traffic stopped after the swap";
+        $display("%0s: all traffic stopped after event %0d", now_us(), limit);
+        wait_swap_done(load_bank[1], 100.0, ok, status);
+        result(ok, "standby bank writable again with all traffic stopped",
+               $sformatf("status %h, %0.1f us after the traffic stopped", status, ($realtime - stopped) / US));
+        switch_high[1] = limit + 1;
+        feed_limit[0] = 1 << 30;
+        feed_limit[1] = 1 << 30;
+        finish_traffic;
+    endtask
+
+    task automatic case_keep_swap_event;
+        bit ok, passed;
+        reg [31:0] status;
+        realtime stop_time;
+        bit kept;
+        install_first_load(ok);
+
+        // Busy at its highest thresholds, so that both ports run on while
+        // the fitters are held
+        register_write(REGISTER_BUSY_SEEDS, 32'd1023);
+        register_write(REGISTER_BUSY_GROUPS, 32'd1023);
+        register_write(REGISTER_BUSY_PORT_SEEDS, 32'd1023);
+        register_write(REGISTER_BUSY_PORT_GROUPS, 32'd1023);
+        load_standby(1, 200.0, ok);
+        lock_ports(1'b1, 1'b1, ok);
+        start_feeding(1'b1, 1'b1);
+        while (sent_records[0] < record_count[0] / 4)
+            #(100.0 * NS);
+
+        phase = "fitters stalled";
+        $display("%0s: fitter dispatch stalled (hierarchical)", now_us());
+        force `DISPATCH_READY = 1'b0;
+        #(3.0 * US);
+        swap_in_traffic_to(1, ok);
+
+        // Both ports run on while the old bank's last group waits
+        kept   = 1'b1;
+        passed = 1'b0;
+        stop_time = $realtime + 40.0 * US;
+        while ($realtime < stop_time) begin
+            register_read(REGISTER_STATUS, status, ok);
+            if (!ok || !status[STATUS_PENDING] || status[STATUS_WRITABLE])
+                kept = 1'b0;
+            #(2.0 * US);
+        end
+        passed = current_event[0] >= switch_high[1] && current_event[1] >= switch_high[1];
+        result(passed, "stimulus: both ports passed the event before the swap event during the stall",
+               $sformatf("both upstream sources in event %0d or later, swap event at most %0d",
+                         current_event[0] < current_event[1] ? current_event[0] : current_event[1],
+                         switch_high[1]));
+        result(kept, "old bank kept while its last group is queued",
+               $sformatf("status %h after 40 us of stall, ports sent up to events %0d/%0d",
+                         status, current_event[0], current_event[1]));
+        release `DISPATCH_READY;
+        $display("%0s: fitter dispatch released", now_us());
+        wait_swap_done(load_bank[1], 200.0, ok, status);
+        result(ok, "old bank released once the group drains", $sformatf("status %h at %0s", status, now_us()));
+        result(switch_high[1] <= last_event_number, "stimulus: events left after the swap",
+               $sformatf("bank %0d active while events up to %0d were sent, last event %0d",
+                         load_bank[1], switch_high[1] - 1, last_event_number));
+        finish_traffic;
+    endtask
+
+    task automatic case_release_resyncing;
+        bit ok, released;
+        reg [31:0] status;
+        tolerance = "b";
+        install_first_load(ok);
+        load_standby(1, 200.0, ok);
+        lock_ports(1'b1, 1'b0, ok);
+        feed_limit[0] = 10;
+        feed_limit[1] = 10;
+        start_feeding(1'b1, 1'b0);
+        while (current_event[0] < 5)
+            #(100.0 * NS);
+
+        phase = "swap with port B in resync";
+        swap_in_traffic_to(1, ok);
+        wait_swap_done(load_bank[1], 60.0, released, status);
+        result(!released, "old bank kept while port B resyncs",
+               $sformatf("status %h at %0s, port B has no status record yet", status, now_us()));
+        if (released) begin
+            // The order of the counterexample: reload and swap again before B resumes
+            load_standby(2, 100.0, ok);
+            swap_in_traffic_to(2, ok);
+            wait_swap_done(load_bank[2], 100.0, ok, status);
+            phase = "port B resuming";
+            lock_ports(1'b0, 1'b1, ok);
+            start_feeding(1'b0, 1'b1);
+        end else begin
+            phase = "port B resuming";
+            lock_ports(1'b0, 1'b1, ok);
+            start_feeding(1'b0, 1'b1);
+            wait_swap_done(load_bank[1], 1500.0, ok, status);
+            result(ok, "old bank released once port B has passed the swap event",
+                   $sformatf("status %h at %0s", status, now_us()));
+            load_standby(2, 100.0, ok);
+            swap_in_traffic_to(2, ok);
+            wait_swap_done(load_bank[2], 100.0, ok, status);
+        end
+        feed_limit[0] = 1 << 30;
+        feed_limit[1] = 1 << 30;
+        finish_traffic;
+    endtask
+
+    task automatic case_lookup;
+        bit ok, valid;
+        reg [31:0] misses0, misses1, hits0, hits1;
+        integer reads0, reads1;
+        install_first_load(ok);
+        lock_ports(1'b1, 1'b1, ok);
+        feed_limit[0] = 1;
+        feed_limit[1] = 1;
+        start_feeding(1'b1, 1'b1);
+        wait_event_closed(1, 300.0, ok);
+        #(1.0 * US);
+        read_counter(COUNTER_CACHE_MISSES, misses0, valid);
+        read_counter(COUNTER_CACHE_HITS, hits0, valid);
+        reads0 = sdram.reads;
+        feed_limit[0] = 1 << 30;
+        feed_limit[1] = 1 << 30;
+        wait_event_closed(2, 300.0, ok);
+        #(1.0 * US);
+        read_counter(COUNTER_CACHE_MISSES, misses1, valid);
+        read_counter(COUNTER_CACHE_HITS, hits1, valid);
+        reads1 = sdram.reads;
+        if (test_case == "pipe-no-lookup-stall") begin
+            result(valid && misses1 - misses0 == 1 && reads1 - reads0 == SDRAM_WORDS,
+                   "one set read for two groups of a new sector",
+                   $sformatf("event 2: %0d cache misses, %0d hits, %0d SDRAM column reads", misses1 - misses0,
+                             hits1 - hits0, reads1 - reads0));
+            result(slot_of_group(0, 2, 0) >= 0 && slot_of_group(0, 2, 0) == slot_of_group(0, 2, 1),
+                   "both groups use one slot",
+                   $sformatf("port A event 2 groups 0 and 1 dispatched with slots %0d and %0d (hierarchical)",
+                             slot_of_group(0, 2, 0), slot_of_group(0, 2, 1)));
+        end
+        finish_traffic;
+    endtask
+
+    task automatic case_slot_not_recycled;
+        bit ok, busy_ok;
+        reg [31:0] status;
+        realtime stop_time;
+        install_first_load(ok);
+        lock_ports(1'b1, 1'b1, ok);
+        fork
+            begin : slow_fitters
+                while (!slow_fitters_done) begin
+                    force `DISPATCH_READY = 1'b0;
+                    #(3.0 * US);
+                    release `DISPATCH_READY;
+                    #(1.0 * US);
+                end
+            end
+        join_none
+        switch_low[1]  = last_event_number + 1;
+        switch_high[1] = last_event_number + 1;
+        switch_low[2]  = last_event_number + 1;
+        switch_high[2] = last_event_number + 1;
+        start_feeding(1'b1, 1'b1);
+        stop_time = $realtime + 800.0 * US;
+        while (!(feeder_done[0] && feeder_done[1] && last_status_received(0) && last_status_received(1))
+               && $realtime < stop_time)
+            #(1.0 * US);
+        slow_fitters_done = 1'b1;
+        busy_ok = 1'b0;
+        stop_time = $realtime + 20.0 * US;
+        while ($realtime < stop_time && !busy_ok) begin
+            #(100.0 * NS);
+            busy_ok = rx_a_busy === 1'b0 && rx_b_busy === 1'b0;
+        end
+        result(busy_ok, "busy clears after the last group",
+               $sformatf("busy A %b B %b at %0s", rx_a_busy, rx_b_busy, now_us()));
+        finish_traffic;
+    endtask
+
+    task automatic run_bank_case;
+        bit ok;
+        first_event_number = nth_event(0, 0);
+        last_event_number  = nth_event(0, event_count(0) - 1);
+        begin : clear_loads
+            integer k;
+            for (k = 0; k < 2*65536; k = k + 1)
+                event_load[k] = -1;
+            // A load that a case does not swap in is never used
+            for (k = 0; k < MAX_LOADS; k = k + 1) begin
+                switch_low[k]  = last_event_number + 1;
+                switch_high[k] = last_event_number + 1;
+            end
+        end
+        if (load_count == 0) begin
+            result(1'b0, "vector set", "a bank case needs +loads");
+            finish_run("bad vectors");
+        end
+        if (test_case == "bank-swap-bypass")
+            case_swap_bypass;
+        else if (test_case == "bank-no-invalidate" || test_case == "pipe-no-slot-invalidate")
+            case_phased_reload;
+        else if (test_case == "bank-swap-event")
+            case_swap_event;
+        else if (test_case == "bank-relock-replay")
+            case_relock_replay;
+        else if (test_case == "bank-no-first-swap-rule")
+            case_no_first_swap_rule;
+        else if (test_case == "bank-reset-no-error")
+            case_reset_no_error;
+        else if (test_case == "bank-direct-clear")
+            case_direct_clear;
+        else if (test_case == "bank-no-reopen")
+            case_no_reopen;
+        else if (test_case == "bank-keep-swap-event")
+            case_keep_swap_event;
+        else if (test_case == "bank-release-resyncing")
+            case_release_resyncing;
+        else if (test_case == "pipe-no-lookup-stall" || test_case == "pipe-dispatch-early")
+            case_lookup;
+        else
+            case_slot_not_recycled;
+    endtask
+
+    // Load matched by the received records of one port from index first up
+    // to the status record of that event
+    task automatic run_load(input integer port, input integer first, output integer load, output bit incomplete);
+        integer k, count, e_first, e_number, l;
+        bit same;
+        reg [175:0] r;
+        load       = -1;
+        incomplete = 1'b0;
+        if (first < 0)
+            return;
+        e_number = received_record[port*MAX_RECORDS + first][47:32];
+        count = 0;
+        while (first + count < received_count[port] && first + count < MAX_RECORDS) begin
+            count = count + 1;
+            r = received_record[port*MAX_RECORDS + first + count - 1];
+            if (r[11:10] == 2'd3)
+                break;
+        end
+        incomplete = r[11:10] == 2'd3 && r[33];
+        e_first = -1;
+        for (k = 0; k < load_record_count[port] && e_first < 0; k = k + 1)
+            if (load_record[port*MAX_RECORDS + k][11:10] == 2'd0 && load_record[port*MAX_RECORDS + k][47:32] == e_number)
+                e_first = k;
+        if (e_first < 0)
+            return;
+        for (l = 0; l < load_count && load < 0; l = l + 1) begin
+            same = 1'b1;
+            for (k = 0; k < count && same; k = k + 1)
+                if (e_first + k >= load_record_count[2*l + port]
+                    || !same_record(received_record[port*MAX_RECORDS + first + k],
+                                    load_record[(2*l + port)*MAX_RECORDS + e_first + k]))
+                    same = 1'b0;
+            if (same && load_record[(2*l + port)*MAX_RECORDS + e_first + count - 1][11:10] == 2'd3)
+                load = l;
+        end
+    endtask
+
+    // Checks made once every record is in
+    task automatic finish_bank_case;
+        bit ok, incomplete;
+        string detail;
+        integer e, port, k, first_complete, extra, missing, slot, first, load;
+        reg [175:0] r;
+        check_loads(ok, detail);
+        result(ok, "one load per event on both ports, switching at the swaps", detail);
+
+        if (test_case == "bank-relock-replay") begin
+            for (k = 0; k < 2*65536; k = k + 1)
+                status_count[k] = 0;
+            extra   = 0;
+            missing = 0;
+            for (port = 0; port < 2; port = port + 1)
+                for (k = 0; k < received_count[port] && k < MAX_RECORDS; k = k + 1) begin
+                    r = received_record[port*MAX_RECORDS + k];
+                    if (r[11:10] == 2'd3)
+                        status_count[port*65536 + r[31:16]] = status_count[port*65536 + r[31:16]] + 1;
+                end
+            for (port = 0; port < 2; port = port + 1)
+                for (e = 0; e < 65536; e = e + 1)
+                    if (status_count[port*65536 + e] > 1 || (status_count[port*65536 + e] == 1
+                        && (e < first_event_number || e > last_event_number))) begin
+                        if (extra < 3)
+                            $display("ERROR port %0s event %0d has %0d status records", port ? "B" : "A", e,
+                                     status_count[port*65536 + e]);
+                        extra = extra + 1;
+                    end else if (status_count[port*65536 + e] == 0 && e >= first_event_number
+                                 && e <= last_event_number) begin
+                        missing = missing + 1;
+                    end
+            result(extra == 0 && missing == 0, "one status record per event and port",
+                   $sformatf("%0d events with a second or stray status record, %0d without one", extra, missing));
+            first_complete = -1;
+            ok = 1'b1;
+            for (e = 101; e <= last_event_number && first_complete < 0; e = e + 1)
+                if (status_seen(0, e) && !status_incomplete(0, e))
+                    first_complete = e;
+            for (e = 100; e <= 200; e = e + 1)
+                if (!status_seen(0, e) || !status_incomplete(0, e))
+                    ok = 1'b0;
+            result(ok && first_complete == 201, "port A resumes at event 201",
+                   $sformatf("events 100 ... 200 of port A %0s, first complete event after them %0d",
+                             ok ? "all incomplete" : "not all incomplete", first_complete));
+        end
+
+        if (test_case == "bank-release-resyncing") begin
+            // The records of port B from its first group header to the
+            // status record of that event
+            first = -1;
+            for (k = 0; k < received_count[1] && k < MAX_RECORDS && first < 0; k = k + 1)
+                if (received_record[MAX_RECORDS + k][11:10] == 2'd0)
+                    first = k;
+            e = first >= 0 ? received_record[MAX_RECORDS + first][47:32] : -1;
+            run_load(1, first, load, incomplete);
+            ok = first >= 0 && (incomplete || (load >= 0 && load == event_load[e]));
+            result(ok, "port B's first event uses the load of port A or is incomplete",
+                   $sformatf("first group header of port B in event %0d, %0s, load %0d on port A and %0d on port B",
+                             e, incomplete ? "reported incomplete" : "complete", e >= 0 ? event_load[e] : -1, load));
+        end
+
+        if (test_case == "pipe-dispatch-early") begin
+            result(dispatch_count > 0 && early_dispatches == 0, "first seed dispatched after the last broadcast beat",
+                   $sformatf("%0d seeds dispatched, %0d before their slot was filled, first seed %0.0f ns after the last beat of slot %0d (hierarchical)",
+                             dispatch_count, early_dispatches, dispatch_count ? dispatch_gap[0] / NS : -1.0,
+                             dispatch_count ? dispatch_slot[0] : -1));
+        end
+
+        if (test_case == "pipe-no-slot-invalidate") begin
+            slot = -1;
+            ok   = 1'b1;
+            for (k = 0; k < dispatch_count; k = k + 1)
+                if (dispatch_event[k] <= 2) begin
+                    if (slot < 0)
+                        slot = dispatch_slot[k];
+                    else if (dispatch_slot[k] != slot)
+                        ok = 1'b0;
+                end
+            result(ok && slot >= 0, "stimulus: groups of sector S in events 1 and 2 kept in one slot",
+                   $sformatf("slot %0d (hierarchical)", slot));
+        end
+
+        if (test_case == "pipe-slot-not-recycled") begin
+            for (e = 0; e < 65536; e = e + 1)
+                seen_of[e] = 1'b0;
+            slot = 0;
+            for (k = 0; k < dispatch_count; k = k + 1)
+                if (!seen_of[dispatch_sector[k]]) begin
+                    seen_of[dispatch_sector[k]] = 1'b1;
+                    slot = slot + 1;
+                end
+            result(slot > 4, "stimulus: more distinct sets than slots",
+                   $sformatf("%0d sets in 4 slots, dispatch held 3 us in every 4 us (hierarchical)", slot));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
     function automatic bit last_status_received(input integer port);
@@ -1657,6 +2891,19 @@ module refit_top_tb #(
         integer    e;
 
         read_options;
+        bank_case = is_bank_case(test_case);
+        if (!$value$plusargs("loads=%d", load_count))
+            load_count = 0;
+        if (!$value$plusargs("plant=%s", plant))
+            plant = "";
+        if (!$value$plusargs("saturation_margin=%d", saturation_margin))
+            saturation_margin = 3;
+        if (bank_case) begin
+            if (!$value$plusargs("progress_timeout_us=%d", progress_timeout_us))
+                progress_timeout_us = 1200;
+            if (!$value$plusargs("max_time_us=%d", max_time_us))
+                max_time_us = 6000;
+        end
         random_state = random_seed;
         busy_high_time[0] = -1.0;
         busy_high_time[1] = -1.0;
@@ -1672,6 +2919,12 @@ module refit_top_tb #(
         feeder_done[1] = 1'b0;
         feeder_hold[0] = 1'b0;
         feeder_hold[1] = 1'b0;
+        feed_limit[0] = 1 << 30;
+        feed_limit[1] = 1 << 30;
+        feed_jump[0] = -1;
+        feed_jump[1] = -1;
+        current_event[0] = -1;
+        current_event[1] = -1;
         if (BUSY_REACTION_PS + 17 * WORD_PS > 1.0 * US)
             $fatal(1, "busy reaction of %0d ps plus one record exceeds 1 us", BUSY_REACTION_PS);
         if (test_case == "crc_error" || test_case == "lost_clock" || test_case == "reset" || test_case == "swap")
@@ -1730,6 +2983,10 @@ module refit_top_tb #(
         phase = "waiting for the SDRAM";
         wait_status(32'h1 << STATUS_SDRAM_READY, 32'h1 << STATUS_SDRAM_READY, 400.0, ok, value);
         result(ok, "SDRAM initialized", $sformatf("status %h at %0s", value, now_us()));
+        if (bank_case) begin
+            run_bank_case;
+            finish_run("bank case ended early");
+        end
 
         phase = "loading the constant sets";
         prepare_bank(vector_bank, 0, set_count, ok);

@@ -16,6 +16,10 @@ usage() {
     echo "cases: ci all faults smoke stalls missing_layer phase crc_error lost_clock swap"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
     echo "       xcheck loopback directed"
+    echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
+    echo "       bank-no-first-swap-rule bank-reset-no-error bank-no-reopen bank-keep-swap-event"
+    echo "       bank-release-resyncing bank-direct-clear pipe-no-slot-invalidate pipe-no-lookup-stall"
+    echo "       pipe-dispatch-early pipe-slot-not-recycled"
     echo "TOP_SOURCE=FILE replaces the design's refit_top.v, FILE_LIST=FILE its file list,"
     echo "EXTRA_SOURCES adds simulation sources"
 }
@@ -213,6 +217,36 @@ collect() {
 }
 
 events=+vectors=tests/cases/top_events
+bank_cases="bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay bank-no-first-swap-rule
+            bank-reset-no-error bank-no-reopen bank-keep-swap-event bank-release-resyncing bank-direct-clear
+            pipe-no-slot-invalidate pipe-no-lookup-stall pipe-dispatch-early pipe-slot-not-recycled"
+
+bank_options() {
+    case $1 in
+        bank-swap-bypass)        echo "+vectors=tests/cases/top_bank_saturate +loads=2" ;;
+        bank-no-invalidate)      echo "+vectors=tests/cases/top_bank_reload +loads=3" ;;
+        pipe-no-slot-invalidate) echo "+vectors=tests/cases/top_bank_one_slot +loads=3" ;;
+        bank-swap-event)         echo "+vectors=tests/cases/top_bank_traffic +loads=3 +start_b_ns=5000 +gap_words=48" ;;
+        bank-relock-replay)      echo "+vectors=tests/cases/top_bank_relock +loads=3" ;;
+        pipe-no-lookup-stall)    echo "+vectors=tests/cases/top_bank_lookup +loads=1" ;;
+        pipe-dispatch-early)     echo "+vectors=tests/cases/top_bank_saturate +loads=2" ;;
+        *)                       echo "+vectors=tests/cases/top_bank_traffic +loads=3" ;;
+    esac
+}
+
+# Planted faults of tb/top/bank_plants.sh: case, plusarg, check that must fail
+bank_plants="bank-swap-bypass        plant_swap_bypass         new load after the swap refused and counted
+bank-no-invalidate      plant_no_invalidate       one load per event on both ports, switching at the swaps
+pipe-no-slot-invalidate plant_no_slot_invalidate  one load per event on both ports, switching at the swaps
+bank-swap-event         plant_swap_event          one load per event on both ports, switching at the swaps
+bank-no-first-swap-rule plant_no_first_swap_rule  first swap before any event completes, bank 0 writable
+bank-reset-no-error     plant_reset_no_error      load error set and swap refused
+bank-no-reopen          plant_no_reopen           standby bank writable again with all traffic stopped
+bank-keep-swap-event    plant_keep_swap_event     old bank kept while its last group is queued
+bank-direct-clear       plant_reset_no_error      first swap refused, load error set
+pipe-no-lookup-stall    plant_no_lookup_stall     one set read for two groups of a new sector
+pipe-dispatch-early     plant_dispatch_early      first seed dispatched after the last broadcast beat
+pipe-slot-not-recycled  plant_slot_not_recycled   busy clears after the last group"
 
 run_named() {
     case $1 in
@@ -260,12 +294,29 @@ run_named() {
             for directory in tests/cases/accumulator_* tests/cases/fit_*; do
                 run_case "directed_$(basename "$directory")" +vectors="$directory" +case=normal
             done ;;
+        bank-plants)
+            while read -r name plusarg check; do
+                # shellcheck disable=SC2046
+                run_must_fail "$name-$plusarg" "$check" +case="$name" $(bank_options "$name") +"$plusarg"
+            done <<< "$bank_plants" ;;
+        bank-*|pipe-*)
+            # shellcheck disable=SC2086
+            case " $(echo $bank_cases) " in
+                *" $1 "*) ;;
+                *) usage; exit 2 ;;
+            esac
+            # shellcheck disable=SC2046
+            run_case "$1" +case="$1" $(bank_options "$1") ;;
+        bank)
+            for name in $bank_cases; do
+                run_named "$name"
+            done ;;
         ci)
             run_named loopback
             run_named smoke
             run_named stalls ;;
         all)
-            for name in loopback smoke stalls missing_layer phase crc_error lost_clock swap resets directed; do
+            for name in loopback smoke stalls missing_layer phase crc_error lost_clock swap resets directed bank; do
                 run_named "$name"
             done ;;
         *)
