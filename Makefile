@@ -19,6 +19,7 @@ UNIT_BENCHES := accumulator fit link control sdram scheduler output constants
 # Every check writes a pass mark under $(BUILD_ROOT)/ci, which .ci/run counts.
 
 CHECKS := lint model-test $(addprefix bench-,$(UNIT_BENCHES)) top-smoke top-stalls \
+          top-errors top-resets top-phase \
           check-constraints synth pack mutants
 PASSED  = mkdir -p $(BUILD_ROOT)/ci && touch $(BUILD_ROOT)/ci/$@.passed
 
@@ -28,7 +29,7 @@ test: $(CHECKS)
 print-checks:
 	@echo $(CHECKS)
 
-test-sim: $(addprefix bench-,$(UNIT_BENCHES)) top-smoke top-stalls
+test-sim: $(addprefix bench-,$(UNIT_BENCHES)) top-smoke top-stalls top-errors top-resets top-phase
 
 lint:
 	rm -f $(BUILD_ROOT)/ci/$@.passed

@@ -65,13 +65,20 @@ tb/constants           set fill against the model, slot reuse after retire, two 
                        stale line after a swap and reload, a release between two
                        outstanding reads, SDRAM, fit and acc resets
 tb/top smoke, stalls   both ports through the whole design at the pins, bit for bit
+tb/top errors          a CRC error and a port clock stopped for 5 us inside a port A
+                       record
+tb/top resets          each of the seven domain resets alone for 2 us in mid-traffic,
+                       with an access in the first cycle after the release
+tb/top phase           port B started 0, 1.234 and 5 us after port A with different
+                       ppm offsets and drift
 =====================  ==================================================================
 
 3. Top-level cases
 ==================
 
-The cases of the top-level testbench outside CI and their results on the
-design as committed are listed in the following table. A failing case
+The cases of the top-level testbench and their results on the design as
+committed are listed in the following table. errors, resets and phase also
+run in CI. A failing case
 stays in and is a listed miss.
 
 =================  ======  ===========================================================
@@ -87,8 +94,7 @@ reset_rx_b         pass    none / 2 and 3
 reset_acc          pass    3 and 4 / 2
 reset_fit          pass    2, 3 and 4 / 1 and 2
 reset_sdram        pass
-reset_tx           fail    2 / 1, port A's repeated group header after the flush
-                           is not accepted
+reset_tx           pass    2 / 1
 reset_qspi         pass
 xcheck (Icarus)    pass    four-state run, no unknown control output after reset
 =================  ======  ===========================================================

@@ -13,7 +13,7 @@ jobs=${JOBS:-3}
 
 usage() {
     echo "usage: tb/top/run.sh CASE [verilator|icarus]"
-    echo "cases: ci all faults smoke stalls missing_layer phase crc_error lost_clock swap"
+    echo "cases: ci all faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
     echo "       xcheck loopback directed"
     echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
@@ -171,6 +171,9 @@ launch() {
     local kind=$1 name=$2 check=$3
     shift 3
     names+=("$name")
+    # Only this run's own result is cleared, since CI runs several groups
+    # side by side in one log folder.
+    rm -f "$logs/$name-$simulator.result"
     (
         start=$SECONDS
         simulate "$name" "$@"
@@ -276,6 +279,9 @@ run_named() {
             for name in crc_error lost_clock reset_rx_a reset_rx_b; do
                 run_named "$name"
             done ;;
+        errors)
+            run_named crc_error
+            run_named lost_clock ;;
         crc_error)
             run_case crc_error $events +case=crc_error ;;
         lost_clock)
@@ -336,7 +342,6 @@ flock 9
 build_design || fail_setup "build failed"
 flock -u 9
 start=$SECONDS
-rm -f "$logs"/*-"$simulator".result
 run_named "$case_name"
 collect
 echo "top-level testbench, $case_name on $simulator: $((SECONDS - start)) s of simulation"

@@ -32,7 +32,9 @@ make test
 
 runs, in order: Verilator lint of the whole design, the model and flow unit
 tests (pytest), every unit testbench, the top-level testbench (smoke and
-stall cases), the pin and constraint check, synthesis of the whole design
+stall cases, CRC errors, a stopped port clock, a reset of each clock domain
+alone in mid-traffic, and drifting port clocks at three phase offsets), the
+pin and constraint check, synthesis of the whole design
 with `synth_ecp5`, nextpnr packing for the device, and the planted-fault
 check. `.ci/run` installs what is missing and calls it.
 
