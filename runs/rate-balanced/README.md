@@ -110,3 +110,10 @@ reset or lost clock. The source clocks started at +100 and -100 ppm and
 drifted by 20 ppm/us within 150 ppm. Every group missed the cache. The run
 is RTL in Verilator with two-state logic, at the clock frequencies of the
 grade-8 design.
+
+## Rerun on cd4e948
+
+The same command on cd4e948, which sends the fit cluster's fill requests
+and results in beats, gave a sustained rate of 6.030 M seeds/s, a busy duty
+of 0.00 %, and a latency of 4.784 us at most and 4.642 us at the 99.9th
+percentile. The beats add a few fit cycles to each seed's path.

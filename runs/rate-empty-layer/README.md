@@ -67,3 +67,10 @@ The generator gives 3.60 filled sets per seed, not eight, so the fill units
 ran at 21.7 M of the 48 M fills/s that the fill budget is sized for. A
 stimulus with eight three-layer sets in every seed would be needed to load
 them fully. The other gaps are those of `runs/rate-balanced`, section 5.
+
+## Rerun on cd4e948
+
+The same command on cd4e948, which sends the fit cluster's fill requests
+and results in beats, gave a sustained rate of 6.030 M seeds/s, a busy duty
+of 0.00 %, and a latency of 4.683 us at most and 4.592 us at the 99.9th
+percentile. The beats add a few fit cycles to each seed's path.

@@ -112,3 +112,10 @@ quad-SPI port streaming a bank, the set reads lose one 21-cycle burst in
 256 cycles, the SDRAM delivers 0.97 M sets/s (`tb/sdram`), and 6-seed groups
 that all miss the cache raise busy. The other gaps are those of
 `runs/rate-balanced`, section 5.
+
+## Rerun on cd4e948
+
+The same command on cd4e948, which sends the fit cluster's fill requests
+and results in beats, gave a sustained rate of 6.029 M seeds/s, a busy duty
+of 0.00 %, and a latency of 4.825 us at most and 4.724 us at the 99.9th
+percentile. The beats add a few fit cycles to each seed's path.

@@ -68,3 +68,10 @@ As in `runs/rate-balanced`: preloaded table with the loader idle, no swap,
 error, reset or lost clock, every group a cache miss, RTL only at the
 grade-8 clocks. Port B carried no record, so the merge of two busy ports is
 covered by the balanced run only.
+
+## Rerun on cd4e948
+
+The same command on cd4e948, which sends the fit cluster's fill requests
+and results in beats, gave a sustained rate of 6.030 M seeds/s, a busy duty
+of 0.00 %, and a latency of 4.142 us at most and 4.051 us at the 99.9th
+percentile. The beats add a few fit cycles to each seed's path.

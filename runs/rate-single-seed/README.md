@@ -90,3 +90,10 @@ The loader was idle. With a table load running, the set reads lose their
 share to the loader and every latency grows by about a tenth, which the
 bound of the specification covers but no full-rate run has shown. The
 other gaps are those of `runs/rate-balanced`, section 5.
+
+## Rerun on cd4e948
+
+The same command on cd4e948, which sends the fit cluster's fill requests
+and results in beats, gave a sustained rate of 1.054 M seeds/s, a busy duty
+of 90.60 %, and a latency of 20.975 us at most and 20.934 us at the 99.9th
+percentile. The beats add a few fit cycles to each seed's path.
