@@ -87,12 +87,23 @@ build_design() {
     echo "building with $simulator in $build"
     local start=$SECONDS
     if [ "$simulator" = verilator ]; then
+        # Verilator inlines every task of the testbench's main initial block
+        # into one coroutine of about 240,000 lines, which gcc takes over 25
+        # minutes to compile at -Os and under 2 minutes at -O0. Files that
+        # large are compiled at -O0 and without the precompiled header, the
+        # rest of the model at the default -Os.
         # shellcheck disable=SC2086
-        verilator --binary --timing -j "$jobs" --timescale 1ns/1ps \
+        verilator --cc --exe --main --timing --timescale 1ns/1ps \
             -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
             --top-module refit_top_tb -Irtl/include ${TB_DEFINES:-} ${TB_PARAMETERS:-} \
             --Mdir "$build/obj" -o "$build/refit_top_tb" \
-            "${sources[@]}" > "$log" 2>&1
+            "${sources[@]}" > "$log" 2>&1 &&
+        find "$build/obj" -name '*.cpp' -size +4M -printf '%f\n' | sed 's/\.cpp$/.o/' |
+            while read -r object; do
+                echo "$object: OPT_FAST = -O0"
+                echo "$object: VK_PCH_I_FAST ="
+            done > "$build/obj/large_files.mk" &&
+        make -C "$build/obj" -f Vrefit_top_tb.mk -f large_files.mk -j "$jobs" >> "$log" 2>&1
     else
         # shellcheck disable=SC2086
         iverilog -g2012 -Wno-timescale -Wno-portbind -s refit_top_tb -I rtl/include \
