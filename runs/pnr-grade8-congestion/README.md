@@ -15,7 +15,7 @@ following table.
 
 | Run | Placer | Router | Placement (s) | Overused wires by router2 iteration | End |
 |---|---|---|---|---|---|
-| r1 | static | router1 | 1,063 | (router1: 301,195 arcs, 156,266 left after 6,854 s) | still running when recorded |
+| r1 | static | router1 | 1,063 | (router1: 301,195 arcs, 156,266 left after 6,854 s and 137,927 after 11,128 s) | stopped |
 | r2 | heap, `--placer-heap-beta 0.7` | router2 | 919 | 106,975, 75,462, 60,879, 54,754, 53,724, 54,435, 56,867 | stopped, rising |
 | r3 | static | router2 | 959 | 104,299, 70,412, 54,097, 45,795, 42,622, 41,936, 42,462 | stopped, flat |
 | r7 | static, `--no-tmdriv` | router2 | 526 | 97,614, 61,347, 43,397, 35,320, 31,720, 31,087, 30,993, 32,071 | stopped, flat |
@@ -78,17 +78,40 @@ with only `opt_clean`) keeps a copy per instance, at 2,389 more LUTs and
 3,591 more flip-flops. At 74 % of the logic cells the static placer did not
 finish strict legalisation of it in 50 minutes (r6).
 
+## Later runs
+
+The fit cluster was then reworked (c39225b): fill requests and results in
+beats, request buffers in LUT RAM slots, registered and kept enable copies
+and one reset register per unit. Alone in its harness the cluster now
+routes (118.6 MHz with router1, runs/ooc-fit section 5), which it never did
+before. The whole design of cd4e948 (r13, static placer, router2, seed 1)
+did not gain: it takes 63,651 TRELLIS_COMB (76 %) against 59,888, the
+estimates after placement were acc 64.86, fit 56.02, sdram 79.25, rx_a
+106.32, rx_b 103.46 and tx 130.91 MHz, and router2 started higher, at
+115,452, 83,966, 70,507 and 65,842 overused wires in its first four
+iterations.
+
+Region constraints (flow/floorplan.py, a band of the multiplier rows per
+fitter and per engine) did not give a placement. With the static placer
+the strict legaliser ran for more than 25 minutes in each of three runs
+(r8, r11, r12), also after the fill units shared one region. The heap
+placer stopped with "Unable to find legal placement" for a fitter LUT
+(r11) and, after cells that share a slice were given one region (12
+cells), for an accumulator LUT (r12). The region runs were stopped.
+
 ## What the next run must fix
 
-Router2 stalls at 2 to 4 % overuse, so the wiring of the fit cluster must
-fall before a routed report can be had. In order of the evidence: keep each
-fitter in one region (the fitters are the same module, so a region per
-instance is possible), feed the wide stage registers from registered,
-replicated enables, send the fill requests and results in beats instead of
-290- and 340-bit buses, give each unit its own reset register, and keep
-instance copies of the registers that synthesis merges across units. Then
-route the placement to completion before changing anything else, and read
-its worst paths per clock.
+Router2 stalls at 2 to 4 % overuse. The cluster-level rework cut the
+glue wiring but raised the logic cells by 2,054 and did not lower the
+overuse of the whole design, so the wire demand inside the fitters
+themselves must fall: each fitter carries 13 products of 36 bits into a
+fabric adder tree, and summing product pairs in the DSP blocks (MULT18X18D
+with ALU54B) would halve those wires. The placement also needs locality
+that the static placer does not give unaided, either through regions that
+its legaliser can meet (looser bands, checked at lower fill first) or
+through fewer, larger units. The logic cells must come down towards the
+estimate as well, since every change so far added to them. Then route to
+completion and read the worst paths per clock.
 
 Not run: a routed timing report, the crossing check on routed delays, hold
 analysis, the picture of a routed configuration, and seeds other than 1.
