@@ -12,8 +12,7 @@ Extension-and-Refit Stage: Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it and recomputing its budgets. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test
-or run that covers it. A test named as planned has not been written or run
-yet.
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +72,12 @@ yet.
      - serious
      - Every FIFO has a flush handshake. Neither side is ready until both
        have acknowledged.
-     - Planned: per-domain reset tests with the FIFOs half full, a port
-       clock stopped mid-seed, and an access in the first cycle after each
-       reset.
+     - Top-level cases in CI: each of the seven domain resets alone in
+       mid-traffic with an access in the first cycle after the release
+       (resets), a port clock stopped for 5 us inside a record
+       (lost_clock). Dual-clock FIFO unit test with 500 random one-sided
+       resets. The FIFO levels at the reset are those of the traffic and
+       are not forced to half full.
    * - 7
      - A synchronous quad-SPI reset releases only inside the next
        transfer, so its opcode is misdecoded, and a read during a
@@ -92,8 +94,8 @@ yet.
      - The swap travels through the loader FIFO as a marker. Writes after
        it are refused until the old bank is released.
      - Bank protocol model (planted swap bypassing the FIFO is caught).
-       Planned: last set, swap and new load back to back with the SDRAM
-       saturated.
+       Top-level case bank-swap-bypass: last set, swap and new load back
+       to back with the SDRAM busy with set reads.
    * - 9
      - A cache line (S, bank 0) survives a swap to bank 1, bank 0 is
        reloaded and swapped back, and S hits the old constants. The
@@ -102,7 +104,7 @@ yet.
      - A bank's lines and slots are invalidated when it becomes standby,
        before its first loader write.
      - Bank protocol model (planted missing invalidation is caught).
-       Planned: that sequence in the top-level testbench.
+       Top-level cases bank-no-invalidate and pipe-no-slot-invalidate.
    * - 10
      - With port B 5 us behind port A, a swap at A's boundary gives B's
        remaining groups of the same event the new bank.
@@ -116,8 +118,10 @@ yet.
      - moderate
      - Resume only at group index 0. An unlocked port's status is closed as
        incomplete when the other port closes the event.
-     - Planned: clock lost between events and mid-event, outage longer
-       than the event-number wrap.
+     - Top-level cases lost_clock (clock stopped inside a record) and
+       bank-relock-replay (port A down from event 100 to 200). Link unit
+       test with a clock stopped for good. Not run: an outage longer than
+       the event-number wrap.
    * - 12
      - At the minimum refresh rate any SDRAM reset pushes some row past its
        64 ms deadline.
@@ -134,15 +138,15 @@ yet.
        Any fitter may use either unit.
      - Fit cluster unit test with every set filled. Full-rate run with one
        outer layer empty in every seed: 6.03 M seeds/s, latency at most
-       4.78 us (runs/rate-empty-layer).
+       4.68 us (runs/rate-empty-layer, cd4e948).
    * - 14
      - Copying each set to nine consumers separately costs 164 % of the fit
        clock at the rated load.
      - moderate
      - One broadcast write of 12 words a cycle, 14 beats per set.
      - Full-rate run with 6-seed groups and a new sector in every group:
-       the SDRAM is the limit and the broadcast is busy 12 %. The run
-       reaches 5.09 M seeds/s and is a listed miss (runs/rate-new-sector).
+       6.03 M seeds/s with the broadcast busy 14.1 % (runs/rate-new-sector,
+       cd4e948).
    * - 15
      - An 8-word output record leaves 6 bits after control, parameters and
        CRC, too few for the hit set and chi-square.
@@ -155,8 +159,9 @@ yet.
      - moderate
      - Each crossing's bound is derived in the specification and checked
        against the routed design's detailed timing report.
-     - Planned: crossing check with a planted 8 ns crossing, which must
-       fail.
+     - Crossing check self-test in CI, which must catch a planted 8 ns
+       crossing. Not run: the check against a routed report of the whole
+       design, which does not exist yet.
 
 2. Second review
 ================
@@ -182,8 +187,8 @@ specification.
        than the last one closed for that port. Discarded events are
        reported incomplete once. The old bank is released only after the
        status records of E - 1 have left for both ports.
-     - Bank protocol model (planted relock replay is caught). Planned:
-       directed top-level test.
+     - Bank protocol model (planted relock replay is caught). Top-level
+       case bank-relock-replay.
    * - 18
      - CS_N rising half a period after the last clock edge resets a request
        toggle, so the fit domain misses the command or sees it twice.
