@@ -30,9 +30,9 @@ or run that covers it.
      - serious
      - Port-buffer read side, scheduler and collector are 72 bits wide (8
        and 10 rows per slot, 64 % and 80 % load).
-     - Full-rate Verilator runs at the pins, 24,000 seeds each: balanced
+     - Full-rate Verilator runs at the pins, 60,000 seeds each: balanced
        and all on one port, 6.03 M seeds/s with busy 0 % (runs/rate-balanced,
-       runs/rate-one-port).
+       runs/rate-one-port, cd4e948).
    * - 2
      - Seeds from the two ports finishing within one acc cycle are ordered
        by clock phase, so a whole-stream comparison fails from run to run.
