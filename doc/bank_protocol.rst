@@ -45,8 +45,8 @@ Released     No group refers to it. The cache invalidates its lines and slots
 ===========  ================================================================
 
 After power-up the loader is open on one bank and no bank is active. Both
-ports keep busy raised until the first swap has completed, so no group is
-ever fitted from a bank that was never loaded.
+ports keep busy raised until the scheduler has applied the first swap, so no
+group is ever fitted from a bank that was never loaded.
 
 2. Loader
 =========
@@ -82,15 +82,17 @@ Error clear      load error cleared         load error cleared       load error 
 The loader opens again only when the cache reports that the released bank
 has been invalidated (section 3.3). The host reads open as the standby
 writable status bit, the load error as a sticky status bit, and the numbers
-of refused entries and of reopened banks as counters.
+of refused entries as counters.
 
 2.3 Host sequence
 -----------------
 
 The host waits until the standby bank is writable, writes every sector of
-it and requests the swap. The swap has completed when the count of
-reopened banks has gone up by one. The writable bit alone does not show it,
-because it stays set until the request reaches the head of the FIFO. If the load error is set, the host queues an error clear,
+it and requests the swap. The swap has completed when the status shows the
+new active bank, no swap pending and the standby bank writable. The open
+flag alone does not show it, because it stays set until the request
+reaches the head of the FIFO, so the register file counts the request as
+pending from the moment it is written. If the load error is set, the host queues an error clear,
 reloads the whole standby bank and requests the swap again. Because the
 clear travels through the loader FIFO, a swap request that was queued
 before it is still refused, and the words written before the clear are
@@ -294,7 +296,8 @@ An SDRAM-domain reset flushes the loader FIFO. If any entry was queued,
 including a word whose write was interrupted, the load error is set and
 swaps are refused until the host clears it and reloads the bank. A swap
 request that had already passed the loader is kept by the swap crossing,
-and one still queued is lost with the bank left open and standby. Set reads
+and one still queued is lost with the bank left open and standby. The lost
+request is never applied and is no longer shown as pending. Set reads
 in flight are repeated by the cache in their order, once no set word has
 arrived for 512 fit cycles, so that no word of a lost read is taken for a
 repeated one. A reset longer than the refresh slack marks the table invalid
@@ -536,23 +539,29 @@ bank-no-reopen             Swap with both ports running and then stop all traffi
 bank-keep-swap-event       Stall the fitters so that the old bank's last group stays
                            queued, swap, and run both ports on. New groups get the new
                            bank and the old bank is released once the group drains.
-bank-release-resyncing     Hold port B in resync after reset while port A runs, swap,
-                           reload, swap again, then let B resume. B's first event uses
-                           the bank that A used for it, or is reported incomplete
-                           (scheduler testbench, resync case, with the fault planted
-                           as resync_passed).
+bank-release-resyncing     Keep port B's clock stopped from reset while port A runs to
+                           event 10, swap, reload, swap again, then lock port B with its
+                           upstream starting at the first event. B is down, so its events
+                           up to 10 close as incomplete with A's and the old bank is
+                           released. B resumes after its last closed event, and its first
+                           event uses the bank that A used for it, or is reported
+                           incomplete. A locked port that waits for its first group 0
+                           is covered by the scheduler testbench, resync case, with the
+                           fault planted as resync_passed.
 bank-down-not-closed       Leave port B unlocked from power-up, run port A and swap.
                            Every event gets a status record for B and the old bank is
                            released (scheduler testbench, down case, and framer
                            testbench, never_locked case).
 bank-direct-clear          Queue two table words and a swap, reset the SDRAM domain, then
-                           clear the load error, reload and swap. The first swap is
-                           refused and the second completes with the reloaded words.
+                           clear the load error, reload and swap. The first swap is lost
+                           in the reset and never applied, and the second completes with
+                           the reloaded words.
 pipe-no-slot-invalidate    As bank-no-invalidate, with the groups of S kept in one slot.
 pipe-no-lookup-stall       Send two groups of one new sector back to back. One set read
                            is issued and both groups use one slot.
-pipe-dispatch-early        Send a group of a new sector with the fitters idle. The first
-                           seed reaches a fitter only after the last broadcast beat.
+pipe-dispatch-early        Send groups on new sets while the SDRAM is busy with set reads.
+                           The first seed reaches a fitter only after the last broadcast
+                           beat.
 pipe-slot-not-recycled     Send groups of more distinct sets than there are slots, with
                            slow fitters. Every group is fitted and busy clears.
 pipe-victim-fetching       Hold the SDRAM and send groups of two new sectors. Both reads

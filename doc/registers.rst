@@ -261,7 +261,10 @@ reaches the loader behind the last word and passes on once every earlier
 word is in the SDRAM. SWAP_PENDING stays set until the scheduler has moved
 every new event to the new bank and the old bank has been released and
 invalidated. The old bank is then the standby bank and STANDBY_WRITABLE is
-set again.
+set again. A swap has therefore completed when STATUS shows the new bank in
+ACTIVE_BANK with SWAP_PENDING low and STANDBY_WRITABLE high. The loader
+keeps the standby bank writable until the marker reaches the head of its
+FIFO, so the register file holds SWAP_PENDING from the SWAP write on.
 
 The loader takes SDRAM slots in bursts of up to 16 words in one row. It is
 given a burst of priority over the set reads once in every 256 cycles when
@@ -291,6 +294,13 @@ reset.
 
 After a load error the host clears it with CLEAR_LOAD_ERROR, reloads the
 standby bank and swaps again. Swaps are refused while the error is set.
+
+A swap marker still in the loader FIFO at an SDRAM-domain reset is flushed
+with it and never applied. While that domain is in reset, the register file
+drops every swap that the loader has not yet passed or refused from its
+count of pending swaps. SWAP_PENDING therefore falls and STANDBY_WRITABLE
+is set again within three fit cycles of the reset, unless a swap had
+already passed the loader, and LOAD_ERROR reports the loss.
 
 8. Refresh and the table-lost threshold
 =======================================

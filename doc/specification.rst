@@ -174,7 +174,8 @@ ports together: admitted seeds that have not yet left the output framer
 (BUSY_SEEDS), and admitted groups whose constant set has not yet been
 delivered to the fitters (BUSY_GROUPS). Both busy outputs are raised while
 either backlog is at or above its threshold, and a port's own busy is also
-raised while that port is not locked.
+raised while that port is not locked. Both are raised until the first swap
+after reset has been applied (section 13).
 
 The upstream boards stop sending within a reaction time R that is assumed
 to be at most 1 us (an assumed figure). A group is counted only when the
@@ -620,9 +621,11 @@ FIFO would also be lost in a fit-domain reset. The cache then invalidates
 the bank's lines and engine slots and reopens the bank to the loader by a
 toggle handshake. Only then does the bank accept loader writes. Writes
 that arrive earlier are refused and counted and set the sticky load error.
-A status bit tells the host when the standby bank is writable, and a count
-of reopened banks tells it that a swap has completed, because the writable
-bit stays set until the swap request reaches the head of the loader FIFO.
+A status bit tells the host when the standby bank is writable. A swap has
+completed when the status shows the new active bank, no swap pending and
+the standby bank writable. The loader keeps the bank writable until the
+swap request reaches the head of the loader FIFO, so the register file
+shows the swap as pending from the request on.
 
 The loader is the single place where each table word, swap request and
 error clear is accepted or refused, in FIFO order. The error clear travels

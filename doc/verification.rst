@@ -50,7 +50,8 @@ tb/sdram               table words from quad-SPI into the SDRAM model, set reads
                        per-row refresh ages
 tb/scheduler           overlapping groups on both ports, port B 5 us behind with a swap,
                        the same with an acc reset while the old bank drains, a swap
-                       before any event, 1-seed groups, merge rate, port B never
+                       before any event with busy raised on both ports until it is
+                       applied, 1-seed groups, merge rate, port B never
                        locked through a swap, port B locked and silent through a swap
                        (resynchronizing), E dropped and the bank released only after
                        the framer has emitted E - 1 for both ports
@@ -145,6 +146,9 @@ closed_export         tb/output     the receivers get the last status written in
 framer_current_early  tb/link       the framer's word taken as current at lock, caught
                                     as events accepted that the framer closed after
                                     lock
+busy_before_table     tb/scheduler  busy left to the lock and the backlogs before the
+                                    first swap, caught as busy low before the first
+                                    swap
 ====================  ============  ===================================================
 
 The planted retire_early fault of tb/scheduler, which reported port B's

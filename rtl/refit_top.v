@@ -1118,6 +1118,7 @@ module refit_top (
         .loader_table_lost       (table_lost),
         .loader_standby_writable (standby_writable),
         .sdram_ready             (sdram_ready),
+        .sdram_running           (sdram_running_fit),
         .words_written_gray      (words_written_gray),
         .writes_refused_gray     (writes_refused_gray),
         .swaps_passed_gray       (swaps_passed_gray),

@@ -28,6 +28,7 @@ module register_file #(
     input  wire                  loader_table_lost,
     input  wire                  loader_standby_writable,
     input  wire                  sdram_ready,
+    input  wire                  sdram_running,
     input  wire [7:0]            words_written_gray,
     input  wire [7:0]            writes_refused_gray,
     input  wire [7:0]            swaps_passed_gray,
@@ -244,7 +245,9 @@ module register_file #(
     wire clear_counters = control_write && bus_write_data[2];
     wire clear_reset    = control_write && bus_write_data[3];
 
-    // Swaps that the loader has not yet passed or refused
+    // Swaps that the loader has not yet passed or refused. An SDRAM-domain
+    // reset flushes the loader FIFO, so every swap still queued is lost and
+    // the count restarts from zero while that domain is in reset.
     reg  [7:0] swaps_outstanding;
     reg        reset_seen;
     wire [8:0] settled_swaps = delta_swaps_passed + delta_swaps_refused;
@@ -255,8 +258,11 @@ module register_file #(
             swaps_outstanding <= 8'd0;
             reset_seen        <= 1'b1;
         end else begin
-            swaps_outstanding <= outstanding_next > settled_swaps
-                                 ? outstanding_next[7:0] - settled_swaps[7:0] : 8'd0;
+            if (!sdram_running)
+                swaps_outstanding <= 8'd0;
+            else
+                swaps_outstanding <= outstanding_next > settled_swaps
+                                     ? outstanding_next[7:0] - settled_swaps[7:0] : 8'd0;
             if (clear_reset)
                 reset_seen <= 1'b0;
         end

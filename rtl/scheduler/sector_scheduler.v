@@ -486,8 +486,8 @@ module sector_scheduler #(
             port_a_down    <= 1'b0;
             port_b_down    <= 1'b0;
         end else begin
-            busy_a         <= !port_a_locked || total_busy || busy_own_a;
-            busy_b         <= !port_b_locked || total_busy || busy_own_b;
+            busy_a         <= !port_a_locked || !table_valid || total_busy || busy_own_a;
+            busy_b         <= !port_b_locked || !table_valid || total_busy || busy_own_b;
             backlog_seeds  <= |seeds_total[SUM_WIDTH-1:COUNT_WIDTH] ? {COUNT_WIDTH{1'b1}} :
                                                                        seeds_total[COUNT_WIDTH-1:0];
             backlog_groups <= |groups_total[SUM_WIDTH-1:COUNT_WIDTH] ? {COUNT_WIDTH{1'b1}} :

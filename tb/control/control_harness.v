@@ -52,6 +52,24 @@ module control_harness #(
         .reset_out_n (sdram_reset_n)
     );
 
+    // SDRAM running flag, as the top level passes it to the register file
+    reg  sdram_running = 1'b0;
+    wire sdram_running_fit;
+
+    always @(posedge sdram_clock or negedge sdram_reset_n) begin
+        if (!sdram_reset_n)
+            sdram_running <= 1'b0;
+        else
+            sdram_running <= 1'b1;
+    end
+
+    sync_bit running_sync (
+        .clock   (fit_clock),
+        .reset_n (fit_reset_n),
+        .in      (sdram_running),
+        .out     (sdram_running_fit)
+    );
+
     // ------------------------------------------------------------------------
     // Board models
     // ------------------------------------------------------------------------
@@ -222,6 +240,7 @@ module control_harness #(
         .loader_table_lost       (table_lost),
         .loader_standby_writable (standby_writable),
         .sdram_ready             (sdram_ready),
+        .sdram_running           (sdram_running_fit),
         .words_written_gray      (words_written_gray),
         .writes_refused_gray     (writes_refused_gray),
         .swaps_passed_gray       (swaps_passed_gray),

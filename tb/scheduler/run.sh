@@ -97,7 +97,8 @@ done
 # the other port, as it did for a port that had never locked. E - 1 closed
 # on both ports implies that every old-bank group has retired, so the
 # release check on the retire counts is shown by early_release, which drops
-# E at once and ignores the retire counts.
+# E at once and ignores the retire counts. busy_before_table lets busy fall
+# on a locked port before the first swap has been applied.
 plant() {
     local name=$1 file=$2 pattern=$3 test=$4
     shift 4
@@ -134,6 +135,8 @@ plant never_locked_open rtl/output/output_framer.v \
 plant early_release rtl/scheduler/sector_scheduler.v \
     's/^    wire drop_now = swap_pending \&\& event_passed;/    wire drop_now = swap_pending;/
      s/^            release_ready <= old_retired_a \&\& old_retired_b;/            release_ready <= 1'"'"'b1;/' lag_swap
+plant busy_before_table rtl/scheduler/sector_scheduler.v \
+    's/ || !table_valid || total_busy/ || total_busy/' early_swap
 
 if [ "$failures" -ne 0 ]; then
     echo "sector scheduler: $failures failures"

@@ -1064,6 +1064,8 @@ module sector_scheduler_tb;
                 if (high_run[port] > 8 && !busy_port)
                     fail($sformatf("busy %0d low at backlog %0d/%0d seeds, %0d/%0d groups", port,
                                    seed_backlog[port], seeds_all, group_backlog[port], groups_all));
+                if (!table_valid)
+                    low_run[port] = 0;
                 if (low_run[port] > 8 && busy_port && (port ? port_b_locked : port_a_locked))
                     fail($sformatf("busy %0d high at backlog %0d/%0d seeds, %0d/%0d groups", port,
                                    seed_backlog[port], seeds_all, group_backlog[port], groups_all));
@@ -1071,6 +1073,8 @@ module sector_scheduler_tb;
             if ((!port_a_locked && !busy_a) ||
                 (!port_b_locked && !(busy_b && !(inject == "unlocked" && acc_cycle == 500))))
                 fail("busy low on an unlocked port");
+            if (!table_valid && (!busy_a || !busy_b))
+                fail("busy low before the first swap");
         end
     end
 

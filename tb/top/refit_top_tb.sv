@@ -1445,11 +1445,12 @@ module refit_top_tb #(
     reg bank_of [0:65535];
     bit seen_of [0:65535];
 
-    task automatic check_swap(output bit ok, output string detail);
-        integer port, k, e, switch_event, errors;
+    // Bank of each event from the group headers of both ports, counting
+    // the events whose headers carry both banks
+    task automatic collect_event_banks(output integer errors);
+        integer port, k, e;
         reg [175:0] r;
         errors = 0;
-        switch_event = -1;
         for (e = 0; e < 65536; e = e + 1)
             seen_of[e] = 1'b0;
         for (port = 0; port < 2; port = port + 1)
@@ -1460,12 +1461,18 @@ module refit_top_tb #(
                 e = r[47:32];
                 if (seen_of[e] && bank_of[e] != r[60]) begin
                     if (errors < 3)
-                        $display("ERROR event %0d uses both banks", e);
+                        $display("ERROR event %0d has group headers of both banks", e);
                     errors = errors + 1;
                 end
                 seen_of[e] = 1'b1;
                 bank_of[e] = r[60];
             end
+    endtask
+
+    task automatic check_swap(output bit ok, output string detail);
+        integer e, switch_event, errors;
+        switch_event = -1;
+        collect_event_banks(errors);
         for (e = 0; e < 65536; e = e + 1)
             if (seen_of[e]) begin
                 if (bank_of[e] == bank_before && switch_event >= 0) begin
@@ -1857,29 +1864,12 @@ module refit_top_tb #(
     // the swaps in order, and load k must start inside its allowed range.
     // An event reported incomplete on both ports has no load.
     task automatic check_loads(output bit ok, output string detail);
-        integer e, la, lb, l, highest, errors, k, port, first_of [0:MAX_LOADS-1], first;
-        reg [175:0] r;
-        errors  = 0;
+        integer e, la, lb, l, highest, errors, k, first_of [0:MAX_LOADS-1], first;
         highest = 0;
         detail  = "";
         for (k = 0; k < MAX_LOADS; k = k + 1)
             first_of[k] = -1;
-        for (e = first_event_number; e <= last_event_number; e = e + 1)
-            seen_of[e] = 1'b0;
-        for (port = 0; port < 2; port = port + 1)
-            for (k = 0; k < received_count[port] && k < MAX_RECORDS; k = k + 1) begin
-                r = received_record[port*MAX_RECORDS + k];
-                if (r[11:10] != 2'd0)
-                    continue;
-                e = r[47:32];
-                if (seen_of[e] && bank_of[e] != r[60]) begin
-                    if (errors < 3)
-                        $display("ERROR event %0d has group headers of both banks", e);
-                    errors = errors + 1;
-                end
-                seen_of[e] = 1'b1;
-                bank_of[e] = r[60];
-            end
+        collect_event_banks(errors);
         for (e = first_event_number; e <= last_event_number; e = e + 1) begin
             la = event_load[e];
             lb = event_load[65536 + e];
@@ -2475,7 +2465,9 @@ module refit_top_tb #(
         #(10.0 * US);
         register_read(REGISTER_STATUS, status, valid);
         result(valid && status[STATUS_LOAD_ERROR] && status[STATUS_ACTIVE_BANK] == load_bank[0],
-               "first swap refused, load error set", $sformatf("status %h", status));
+               "first swap lost in the reset, load error set", $sformatf("status %h", status));
+        result(valid && !status[STATUS_PENDING] && status[STATUS_WRITABLE],
+               "lost swap not pending, standby bank writable", $sformatf("status %h", status));
 
         phase = "error clear, reload and swap";
         register_write(REGISTER_CONTROL, CONTROL_CLEAR_LOAD_ERROR);
@@ -2592,32 +2584,25 @@ module refit_top_tb #(
         while (current_event[0] < 5)
             #(100.0 * NS);
 
-        phase = "swap with port B in resync";
+        // Port B has never locked, so it is down and closes with port A
+        phase = "swap with port B down";
         swap_in_traffic_to(1, ok);
-        wait_swap_done(load_bank[1], 60.0, released, status);
-        result(!released, "old bank kept while port B resyncs",
-               $sformatf("status %h at %0s, port B has no status record yet", status, now_us()));
-        if (released) begin
-            // The order of the counterexample: reload and swap again before B resumes
-            load_standby(2, 100.0, ok);
-            swap_in_traffic_to(2, ok);
-            wait_swap_done(load_bank[2], 100.0, ok, status);
-            phase = "port B resuming";
-            lock_ports(1'b0, 1'b1, ok);
-            start_feeding(1'b0, 1'b1);
-        end else begin
-            phase = "port B resuming";
-            lock_ports(1'b0, 1'b1, ok);
-            start_feeding(1'b0, 1'b1);
-            wait_swap_done(load_bank[1], 1500.0, ok, status);
-            result(ok, "old bank released once port B has passed the swap event",
-                   $sformatf("status %h at %0s", status, now_us()));
-            load_standby(2, 100.0, ok);
-            swap_in_traffic_to(2, ok);
-            wait_swap_done(load_bank[2], 100.0, ok, status);
-        end
+        wait_swap_done(load_bank[1], 300.0, released, status);
+        result(released, "old bank released while port B is down",
+               $sformatf("status %h at %0s, port A held after event 10", status, now_us()));
+
+        // The order of the counterexample: reload and swap again before B resumes
+        load_standby(2, 100.0, ok);
+        swap_in_traffic_to(2, ok);
+        wait_swap_done(load_bank[2], 100.0, ok, status);
+        result(ok, "second swap completes before port B locks", $sformatf("status %h at %0s", status, now_us()));
+
+        // Port A stays after event 10 until port B has locked
+        phase = "port B resuming";
+        lock_ports(1'b0, 1'b1, ok);
         feed_limit[0] = 1 << 30;
         feed_limit[1] = 1 << 30;
+        start_feeding(1'b0, 1'b1);
         finish_traffic;
     endtask
 
@@ -2777,7 +2762,7 @@ module refit_top_tb #(
     task automatic finish_bank_case;
         bit ok, incomplete;
         string detail;
-        integer e, port, k, first_complete, extra, missing, slot, first, load;
+        integer e, port, k, first_complete, extra, missing, slot, first, load, closed;
         reg [175:0] r;
         check_loads(ok, detail);
         result(ok, "one load per event on both ports, switching at the swaps", detail);
@@ -2833,6 +2818,35 @@ module refit_top_tb #(
             result(ok, "port B's first event uses the load of port A or is incomplete",
                    $sformatf("first group header of port B in event %0d, %0s, load %0d on port A and %0d on port B",
                              e, incomplete ? "reported incomplete" : "complete", e >= 0 ? event_load[e] : -1, load));
+
+            // Port B closed with port A while down, and resumes after that
+            closed = -1;
+            for (k = 0; k < first && k < MAX_RECORDS; k = k + 1) begin
+                r = received_record[MAX_RECORDS + k];
+                if (r[11:10] == 2'd3 && (closed < 0 || r[31:16] > closed))
+                    closed = r[31:16];
+            end
+            ok = closed >= 10;
+            for (k = first_event_number; k <= closed; k = k + 1)
+                if (!status_seen(1, k) || !status_incomplete(1, k))
+                    ok = 1'b0;
+            result(ok, "port B closed as incomplete along with port A while down",
+                   $sformatf("port B's newest status before its first group header %0d, events %0d ... %0d %0s",
+                             closed, first_event_number, closed, ok ? "incomplete" : "not all incomplete"));
+            extra = 0;
+            for (k = 0; k < 65536; k = k + 1)
+                status_count[k] = 0;
+            for (k = 0; k < received_count[1] && k < MAX_RECORDS; k = k + 1) begin
+                r = received_record[MAX_RECORDS + k];
+                if (r[11:10] == 2'd3) begin
+                    status_count[r[31:16]] = status_count[r[31:16]] + 1;
+                    if (status_count[r[31:16]] == 2)
+                        extra = extra + 1;
+                end
+            end
+            result(first >= 0 && e > closed && extra == 0, "port B resumes after its last closed event",
+                   $sformatf("first group header in event %0d, newest status before it %0d, %0d events with a second status record",
+                             e, closed, extra));
         end
 
         if (test_case == "pipe-dispatch-early") begin

@@ -243,7 +243,7 @@ bank-no-first-swap-rule plant_no_first_swap_rule  first swap before any event co
 bank-reset-no-error     plant_reset_no_error      load error set and swap refused
 bank-no-reopen          plant_no_reopen           standby bank writable again with all traffic stopped
 bank-keep-swap-event    plant_keep_swap_event     old bank kept while its last group is queued
-bank-direct-clear       plant_reset_no_error      first swap refused, load error set
+bank-direct-clear       plant_reset_no_error      first swap lost in the reset, load error set
 pipe-no-lookup-stall    plant_no_lookup_stall     one set read for two groups of a new sector
 pipe-dispatch-early     plant_dispatch_early      first seed dispatched after the last broadcast beat
 pipe-slot-not-recycled  plant_slot_not_recycled   busy clears after the last group"
