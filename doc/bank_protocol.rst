@@ -511,8 +511,11 @@ without a slot in the cycle in which that read left the queue, so the slot
 never became ready (pipe-attach-leaving). The lookup now waits in that
 cycle.
 
-Every counterexample, planted or found, becomes a directed test of the
-top-level testbench. The scenarios are listed in the following table.
+Every counterexample, planted or found, becomes a directed test. The
+scenarios are listed in the following table. Each is a case of the same
+name in the top-level testbench, except bank-down-not-closed,
+pipe-victim-fetching and pipe-attach-leaving, which are checked only in the
+unit testbenches named in their rows.
 
 =========================  ===================================================================
 Counterexample             Directed test and expected result
