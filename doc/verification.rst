@@ -79,8 +79,7 @@ tb/top phase           port B started 0, 1.234 and 5 us after port A with differ
 
 The cases of the top-level testbench and their results on the design as
 committed are listed in the following table. errors, resets and phase also
-run in CI. A failing case
-stays in and is a listed miss.
+run in CI. A failing case stays in and is a listed miss.
 
 =================  ======  ===========================================================
 Case               Result  Incomplete events reported (port A / port B)
@@ -104,6 +103,11 @@ The status records come from the output framer, which closes every event
 that a slot loss left open or skipped (specification, section 12.1). The
 incomplete events listed are those of the runs recorded here, and which
 events are hit depends on where the fault falls in the traffic.
+
+The fourteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
+section 5) all pass on ff8f5e9, with 180 checks in about 10 minutes of
+wall time. missing_layer was last run on cd4e948 and xcheck (Icarus) on
+f3148e6, the other cases of the table on ff8f5e9 or in CI.
 
 4. Planted faults
 =================

@@ -63,72 +63,90 @@ sources it ran on. Targets are the customer's and are not eased.
 | Fixed-point parameters within a tenth of resolution of the double fit | at least 99 % | 100 % for each of the five parameters (worst 0.056 of resolution) | yes | runs/model-parameters, 4bde0d4 |
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
-| RTL bit-exact against the model at the pins | every record | smoke and stall cases pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on 3eb9b93; runs/rate-* |
+| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on ff8f5e9; runs/rate-* |
+| Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, ff8f5e9 |
 | Accumulator engine alone, out of context | 100 MHz | 117.9 and 109.6 MHz (two seeds) | yes | runs/ooc-accumulator, 6c6aeb1 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
-| Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 155.3, 167.0 and 163.2 MHz (worst seed) | yes | runs/ooc-fit, 780d11e |
+| Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 155.3, 167.0 and 163.2 MHz (worst seed), before the fit cluster rework; not rerun since | yes, on 780d11e | runs/ooc-fit, 780d11e |
+| Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL | no | runs/ooc-fit section 5, c39225b |
+| Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
-| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routing not finished; after placement acc 55.8, fit 56.8, sdram 60.3, tx 160.8, rx_a 127.1, rx_b 109.8 MHz | no | runs/pnr-grade8-seed1, 780d11e |
-| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 5.32 us, 60,000 seeds at the pins | yes | runs/rate-balanced, 0975c98 |
-| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.10 us, 60,000 seeds | yes | runs/rate-one-port, 0975c98 |
-| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.78 us, 50,000 seeds (3.6 filled sets a seed, not a full fill load) | yes | runs/rate-empty-layer, 0975c98 |
-| 6-seed groups, new sector in every group | SDRAM the limit, not the copy | 5.15 M/s, busy 60 %, limited by set reads at 113 SDRAM cycles each, broadcast busy 12 % | rate not reached | runs/rate-new-sector, 0975c98 |
-| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 92 %, latency max 25.04 us (20 of 6,000 seeds above 25 us); 23.94 us with BUSY_GROUPS set to 3 | no, at the default threshold | runs/rate-single-seed, 0975c98 |
-| Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.37 to 5.4 M states, at most 101 s), 14 planted faults caught | yes | make model, 361fdaa |
-| Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on 3eb9b93 |
-| Multipliers | 156 on the device | 97 | yes | make pack, 780d11e |
-| LUTs | customer's estimate 52,400 | 59,944 logic cells after packing (72 % of the device) | over the estimate | make pack, 780d11e |
-
+| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routing does not converge (router2 stalls at 31,000 to 57,000 overused wires); after placement acc 64.86, fit 56.02, sdram 79.25, rx_a 106.32, rx_b 103.46, tx 130.91 MHz (cd4e948, seed 1) | no | runs/pnr-grade8-congestion, cd4e948 |
+| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.78 us, 99.9th percentile 4.64 us, 60,000 seeds at the pins | yes | runs/rate-balanced, cd4e948 |
+| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.14 us, 60,000 seeds | yes | runs/rate-one-port, cd4e948 |
+| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
+| 6-seed groups, new sector in every group | 6 M/s while no table load runs | 6.03 M/s, busy 0 %, latency max 4.83 us, 40,000 seeds (two set reads outstanding, 94 SDRAM cycles a set) | yes | runs/rate-new-sector, cd4e948 |
+| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 91 %, 1.05 M seeds/s, latency max 20.98 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, cd4e948 |
+| Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 5.6 M states, at most 78 s), 17 planted faults caught | yes | make model, f3148e6 |
+| Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
+| Multipliers | 156 on the device | 97 | yes | make pack, ff8f5e9 |
+| LUTs | customer's estimate 52,400 | 63,688 logic cells after packing (76 % of the device) | over the estimate | make pack, ff8f5e9 |
+| CI time | about 20 minutes | 816 s (13.6 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, ff8f5e9 |
 
 ## Known issues
 
 Each open item has its reason. None of the targets has been eased.
 
-1. The whole design does not meet timing on grade 8 yet, and no full
-   place and route has finished: placement takes about 23 minutes and
-   router2 about 5 to 7 minutes an iteration at 71 % fill
-   (runs/pnr-grade8-seed1; router1 was slower, runs/pnr-grade8-router1).
-   The post-placement estimates are 56 to 60 MHz for acc, fit and sdram.
-   The units meet their out-of-context targets alone, so the loss is in
-   the full-device placement. No placement picture has been made yet,
-   because the picture script reads the routed configuration.
-2. With the default BUSY_GROUPS of 4, 1-seed groups leave 20 of 6,000
-   seeds above 25 us (worst 25.04 us). A threshold of 3 gave 23.94 us. The
-   default and its derivation in the specification (section 5.1) must be
-   corrected.
-3. 6-seed groups with a new sector in every group reach 5.15 M seeds/s.
-   The constant cache keeps one set read outstanding, so each read takes
-   113 SDRAM cycles instead of 98. Overlapping the next request would give
-   about 1.02 M sets/s, which is within 2 % of what this case needs.
-4. Seven fault and reset cases of the top-level testbench fail and stay in
-   as listed misses (doc/verification.rst, section 3). Events skipped after
-   a CRC error, a lost clock or an rx reset get no status record. Events
-   lost in an acc, fit or tx reset are not reported incomplete, and a fit
-   reset restarts the output sequence number.
-5. The relock rule of the specification (section 12) is not wired: the
-   framer's last closed event per port does not reach the receivers.
-6. An acc-domain reset loses a pending swap in the scheduler, so the old
-   bank is not released until the next swap.
-7. The counterexamples of the bank protocol models are listed as directed
-   top-level tests (doc/bank_protocol.rst, section 9) but are not written
-   yet.
-8. The design takes 59,944 logic cells after packing against the
-   customer's estimate of 52,400 LUTs. The accumulator engine is 5,363
-   LUTs against 3,200 and each link receiver about 3,990 against 2,200.
-9. Synthesis of the whole design takes about 22 minutes, 46 % of it in
-   yosys memory_libmap, so CI took 1,262 s (21 minutes) on a clean clone
-   of 3eb9b93 with an empty HOME, against the aim of 20 minutes.
-10. Release checks not run: line coverage, the smoke test on the netlist,
-    four seeds of place and route, and the crossing check against a routed
-    report of the whole design.
-11. Grade 7 and the beam-spot coordinate are not started. The beam-spot
-    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
-    specification, section 7.1.
-12. The quad-SPI port needs a fit clock of at least 90 MHz, which limits
+1. The whole design has not been routed on grade 8, so timing is not met
+   and there is no routed report, no worst-path list and no placement
+   picture of a routed configuration. router2 stalls between 31,000 and
+   57,000 overused wires on every placement tried (static and heap
+   placers, without timing weights), and router1 had 137,927 of 301,195
+   arcs left after three hours (runs/pnr-grade8-congestion). The five
+   fitters held 39 % of the wire length and were spread and interleaved
+   over the die. The fit cluster now sends fill requests and results in
+   beats and drives its wide enables from kept registers, which let the
+   cluster route alone in its harness. On the whole design it did not
+   lower the overuse, because it added 2,054 logic cells (76 % of the
+   device). Region constraints (flow/floorplan.py) kept the static placer
+   in strict legalisation for more than 25 minutes and made the heap
+   placer fail, so no floorplanned placement exists yet.
+2. The design takes 63,688 logic cells after packing against the
+   customer's estimate of 52,400 LUTs. The accumulator engine is about
+   5,340 LUTs against 3,200 and each link receiver about 3,670 against
+   2,200. The fit cluster rework added about 2,050 LUTs.
+3. The fit cluster in its harness routes at 118.6 MHz against the 133 MHz
+   that leaves a third in hand, and the output framer alone reaches 122.7
+   MHz after the event status rules (one seed each). The single-unit
+   out-of-context figures of the fit units were not rerun after the
+   rework.
+4. The fourteen bank protocol cases (tb/top bank, about 10 minutes) run
+   outside CI to keep it near 20 minutes. A swap request written in the
+   few SCK cycles before the loader FIFO sees an SDRAM-reset flush could
+   be counted after the reset and stay shown as pending. No case
+   exercises that window.
+5. The last changes of the bank protocol (two outstanding set reads with a
+   slot claimed later, the lost-clock monitor, the release after both
+   ports' status, the rule that an unlocked port is down and busy until the
+   first swap) were checked
+   in Murphi and by unit and top-level tests, but have not been through an
+   independent design review, and doc/design_review.rst has no rows for
+   them.
+6. Three planted faults added to the Murphi models later
+   (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed) are
+   covered by the unit testbenches of the cache, scheduler and framer but
+   have no directed top-level case.
+7. Weaknesses found and not fixed: the status record of an event reached by
+   an upstream numbering jump of more than 256 is not written again when a
+   transmitter reset flushes it; a release can be lost or sent twice if an
+   acc reset falls within a few cycles of it; the swap-event comparison
+   assumes the two ports stay within 2^15 events of each other; a group 0
+   that arrives within about 0.4 us of relock is discarded and its event
+   reported incomplete; a stopped port clock is seen after at most 2.64 us.
+8. Release checks not run: line coverage, the smoke test on the netlist,
+   four seeds of place and route, hold analysis and the crossing check
+   against a routed report of the whole design.
+9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
+   arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
+   specification, section 7.1.
+10. The quad-SPI port needs a fit clock of at least 90 MHz, which limits
     any change of the fit clock for grade 7.
-13. nextpnr does not time the path from DELAYF to IDDRX2F against the edge
+11. nextpnr does not time the path from DELAYF to IDDRX2F against the edge
     clock. The receiver relies on its per-lane training for that path.
-14. The SDRAM interface's timing budget is derived with assumed device
+12. The SDRAM interface's timing budget is derived with assumed device
     figures (doc/registers.rst) and has not been checked against routed
     delays.
-
+13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
+    table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
+    is raised (specification, section 3.2). No full-rate run streams a
+    table load at the same time.
