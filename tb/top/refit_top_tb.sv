@@ -1934,7 +1934,7 @@ module refit_top_tb #(
         for (port = 0; port < 2; port = port + 1)
             for (k = 0; k < received_count[port] && k < MAX_RECORDS; k = k + 1) begin
                 r = received_record[port*MAX_RECORDS + k];
-                if (r[11:10] == 2'd3 && r[31:16] > newest_status_event)
+                if (r[11:10] == 2'd3 && (newest_status_event < 0 || r[31:16] > newest_status_event))
                     newest_status_event = r[31:16];
             end
     endfunction
