@@ -105,7 +105,7 @@ incomplete events listed are those of the runs recorded here, and which
 events are hit depends on where the fault falls in the traffic.
 
 The fourteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
-section 5) all pass on ff8f5e9, with 180 checks in about 10 minutes of
+section 5) all pass on 11b80d5, with 180 checks in about 10 minutes of
 wall time. missing_layer was last run on cd4e948 and xcheck (Icarus) on
 f3148e6, the other cases of the table on ff8f5e9 or in CI.
 

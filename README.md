@@ -64,7 +64,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
 | RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on ff8f5e9; runs/rate-* |
-| Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, ff8f5e9 |
+| Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
 | Accumulator engine alone, out of context | 100 MHz | 117.9 and 109.6 MHz (two seeds) | yes | runs/ooc-accumulator, 6c6aeb1 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 155.3, 167.0 and 163.2 MHz (worst seed), before the fit cluster rework; not rerun since | yes, on 780d11e | runs/ooc-fit, 780d11e |
