@@ -75,7 +75,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.78 us, 99.9th percentile 4.64 us, 60,000 seeds at the pins | yes | runs/rate-balanced, cd4e948 |
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.14 us, 60,000 seeds | yes | runs/rate-one-port, cd4e948 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
-| 6-seed groups, new sector in every group | 6 M/s while no table load runs | 6.03 M/s, busy 0 %, latency max 4.83 us, 40,000 seeds (two set reads outstanding, 94 SDRAM cycles a set) | yes | runs/rate-new-sector, cd4e948 |
+| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.03 M/s, busy 0 %, latency max 4.83 us, 40,000 seeds (two set reads outstanding, 94 SDRAM cycles a set) | yes | runs/rate-new-sector, cd4e948 |
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 91 %, 1.05 M seeds/s, latency max 20.98 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, cd4e948 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 5.6 M states, at most 78 s), 17 planted faults caught | yes | make model, f3148e6 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
