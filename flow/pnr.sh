@@ -19,8 +19,16 @@ lpf=${LPF:-constraints/refit_top.lpf}
 mkdir -p "$output"
 
 # Skip when no input changed
-stamp=$( (cat "$netlist" "$lpf" doc/pins.rst flow/pnr.sh flow/floorplan.py flow/check_pins.py flow/timing_summary.py
-          echo "seed $seed"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
+options=${PNR_OPTIONS:-}
+router=${PNR_ROUTER:-router2}
+case $router in
+    router2) options="--router2-alt-weights $options" ;;
+    router1) ;;
+    *) echo "pnr.sh: unknown router $router" >&2; exit 2 ;;
+esac
+stamp=$( (cat "$netlist" "$lpf" doc/pins.rst flow/pnr.sh flow/floorplan.py flow/write_cells.py \
+              flow/check_pins.py flow/timing_summary.py
+          echo "seed $seed router $router options $options"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
 if [ -f "$output/refit_top.bit" ] && [ "$(cat "$output/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr.sh: $output is up to date"
     exit 0
@@ -51,14 +59,18 @@ json.dump(netlist, open(sys.argv[2], "w"))
 # Place and route
 # Placement runs without timing weights, which raised router2's overuse,
 # and with the multiplier and block RAM sites of flow/floorplan.py.
-# nextpnr stops with an error on any missed clock or hold path. Its report
-# is still summarized before the script fails.
+# nextpnr runs with --timing-allow-fail, because it writes no report and
+# no configuration when it stops on a missed clock; timing_summary.py below
+# fails the script on any missed clock or hold path instead. PNR_OPTIONS
+# adds options and PNR_ROUTER=router1 swaps the router for a trial run
+# (both recorded in the stamp). The placed cells
+# are written before routing for the placement picture.
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$output/netlist.json" --lpf "$lpf" \
-    --placer static --no-tmdriv --seed "$seed" \
-    --pre-place flow/floorplan.py \
-    --router router2 --router2-alt-weights \
+    --placer static --no-tmdriv --seed "$seed" --timing-allow-fail \
+    --pre-place flow/floorplan.py --pre-route flow/write_cells.py \
+    --router "$router" $options \
     --textcfg "$output/refit_top.config" \
     --report "$output/report.json" --detailed-timing-report \
     --log "$output/nextpnr.log" --quiet || status=$?
