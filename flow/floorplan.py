@@ -15,42 +15,94 @@
 # their wiring does not pile up in one place.
 
 import collections
+import os
 import re
 
 
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
-# unit prefix, cell type, row y, first block of four sites in the row
+# unit prefix, cell type, row y, first block of four sites in the row, and
+# optionally the first and the number of the unit's cells of that type that
+# go there (all of them when left out).
 # Four multiplier sites form one DSP block, whose registers share four
 # clock enables, so every unit starts on a block, and a fitter's
 # multipliers fill its blocks in order, four per x-load enable.
-PLAN = [
-    ("fitters.fitter[0].",          "MULT18X18D", 10,  0),
-    ("fitters.fitter[1].",          "MULT18X18D", 10,  5),
-    ("fitters.parameters_unit0.",   "MULT18X18D", 10, 12),
-    ("fitters.fitter[2].",          "MULT18X18D", 34,  0),
-    ("fitters.fill0.",              "MULT18X18D", 34,  5),
-    ("fitters.fitter[3].",          "MULT18X18D", 34,  9),
-    ("accumulators.engine[0].",     "MULT18X18D", 58,  0),
-    ("accumulators.engine[1].",     "MULT18X18D", 58,  1),
-    ("accumulators.engine[2].",     "MULT18X18D", 58,  2),
-    ("accumulators.engine[3].",     "MULT18X18D", 58,  3),
-    ("fitters.fill1.",              "MULT18X18D", 58,  5),
-    ("fitters.parameters_unit1.",   "MULT18X18D", 58,  7),
-    ("fitters.fitter[4].",          "MULT18X18D", 58,  9),
-    ("fitters.fitter[0].",          "DP16KD",     22,  0),
-    ("fitters.fitter[1].",          "DP16KD",     22,  5),
-    ("fitters.parameters_unit0.",   "DP16KD",     22, 11),
-    ("fitters.fitter[2].",          "DP16KD",     46,  0),
-    ("fitters.fitter[3].",          "DP16KD",     46,  9),
-    ("accumulators.engine[0].",     "DP16KD",     70,  0),
-    ("accumulators.engine[1].",     "DP16KD",     70,  1),
-    ("accumulators.engine[2].",     "DP16KD",     70,  2),
-    ("accumulators.engine[3].",     "DP16KD",     70,  3),
-    ("fitters.parameters_unit1.",   "DP16KD",     70,  6),
-    ("fitters.fitter[4].",          "DP16KD",     70,  9),
-]
+#
+# FLOORPLAN_PLAN selects the plan. "rows" (the default) gives each fitter a
+# run of one multiplier row. "stacked" splits each fitter's multipliers
+# over the two upper rows, eight above and five below in the same columns,
+# with its block RAMs in the row between, so that a fitter takes a block
+# about as tall as it is wide; the fill units and parameter calculators
+# sit in the middle columns of the same two rows and the accumulator
+# engines keep the lower rows. It answers the router2 congestion maps of
+# the "rows" plan, where horizontal wires were 4 to 6 % overused and
+# vertical ones under 1 %. It routed worse than "rows" (32,453 against
+# 25,566 overused wires after five router2 iterations, seed 1, recorded in
+# runs/pnr-grade8-route) and is kept so that the run can be rebuilt.
+PLANS = {
+    "rows": [
+        ("fitters.fitter[0].",          "MULT18X18D", 10,  0),
+        ("fitters.fitter[1].",          "MULT18X18D", 10,  5),
+        ("fitters.parameters_unit0.",   "MULT18X18D", 10, 12),
+        ("fitters.fitter[2].",          "MULT18X18D", 34,  0),
+        ("fitters.fill0.",              "MULT18X18D", 34,  5),
+        ("fitters.fitter[3].",          "MULT18X18D", 34,  9),
+        ("accumulators.engine[0].",     "MULT18X18D", 58,  0),
+        ("accumulators.engine[1].",     "MULT18X18D", 58,  1),
+        ("accumulators.engine[2].",     "MULT18X18D", 58,  2),
+        ("accumulators.engine[3].",     "MULT18X18D", 58,  3),
+        ("fitters.fill1.",              "MULT18X18D", 58,  5),
+        ("fitters.parameters_unit1.",   "MULT18X18D", 58,  7),
+        ("fitters.fitter[4].",          "MULT18X18D", 58,  9),
+        ("fitters.fitter[0].",          "DP16KD",     22,  0),
+        ("fitters.fitter[1].",          "DP16KD",     22,  5),
+        ("fitters.parameters_unit0.",   "DP16KD",     22, 11),
+        ("fitters.fitter[2].",          "DP16KD",     46,  0),
+        ("fitters.fitter[3].",          "DP16KD",     46,  9),
+        ("accumulators.engine[0].",     "DP16KD",     70,  0),
+        ("accumulators.engine[1].",     "DP16KD",     70,  1),
+        ("accumulators.engine[2].",     "DP16KD",     70,  2),
+        ("accumulators.engine[3].",     "DP16KD",     70,  3),
+        ("fitters.parameters_unit1.",   "DP16KD",     70,  6),
+        ("fitters.fitter[4].",          "DP16KD",     70,  9),
+    ],
+    "stacked": [
+        ("fitters.fitter[0].",          "MULT18X18D", 10,  0, 0, 8),
+        ("fitters.fitter[0].",          "MULT18X18D", 34,  0, 8, 5),
+        ("fitters.fitter[1].",          "MULT18X18D", 10,  2, 0, 8),
+        ("fitters.fitter[1].",          "MULT18X18D", 34,  2, 8, 5),
+        ("fitters.fill0.",              "MULT18X18D", 10,  4),
+        ("fitters.parameters_unit0.",   "MULT18X18D", 10,  6),
+        ("fitters.fill1.",              "MULT18X18D", 34,  4),
+        ("fitters.parameters_unit1.",   "MULT18X18D", 34,  6),
+        ("fitters.fitter[2].",          "MULT18X18D", 10,  7, 0, 8),
+        ("fitters.fitter[2].",          "MULT18X18D", 34,  7, 8, 5),
+        ("fitters.fitter[3].",          "MULT18X18D", 10,  9, 0, 8),
+        ("fitters.fitter[3].",          "MULT18X18D", 34,  9, 8, 5),
+        ("fitters.fitter[4].",          "MULT18X18D", 10, 11, 0, 8),
+        ("fitters.fitter[4].",          "MULT18X18D", 34, 11, 8, 5),
+        ("accumulators.engine[0].",     "MULT18X18D", 58,  0),
+        ("accumulators.engine[1].",     "MULT18X18D", 58,  3),
+        ("accumulators.engine[2].",     "MULT18X18D", 58,  6),
+        ("accumulators.engine[3].",     "MULT18X18D", 58,  9),
+        ("fitters.fitter[0].",          "DP16KD",     22,  0),
+        ("fitters.fitter[1].",          "DP16KD",     22,  2),
+        ("fitters.parameters_unit0.",   "DP16KD",     22,  5),
+        ("fitters.fitter[2].",          "DP16KD",     22,  7),
+        ("fitters.fitter[3].",          "DP16KD",     22,  9),
+        ("fitters.fitter[4].",          "DP16KD",     22, 11),
+        ("fitters.parameters_unit1.",   "DP16KD",     46,  5),
+        ("accumulators.engine[0].",     "DP16KD",     70,  0),
+        ("accumulators.engine[1].",     "DP16KD",     70,  3),
+        ("accumulators.engine[2].",     "DP16KD",     70,  6),
+        ("accumulators.engine[3].",     "DP16KD",     70,  9),
+    ],
+}
+PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
+if PLAN_NAME not in PLANS:
+    raise RuntimeError("floorplan: unknown plan %s" % PLAN_NAME)
+PLAN = [entry if len(entry) == 6 else entry + (0, None) for entry in PLANS[PLAN_NAME]]
 
 # ----------------------------------------------------------------------------
 # Sites
@@ -72,7 +124,7 @@ for name, cell in ctx.cells:
     kind = str(cell.type)
     if kind not in ("MULT18X18D", "DP16KD"):
         continue
-    for prefix, planned_kind, _, _ in PLAN:
+    for prefix, planned_kind, _, _, _, _ in PLAN:
         if planned_kind == kind and name.startswith(prefix):
             members[(prefix, kind)].append(name)
             break
@@ -81,10 +133,16 @@ for name, cell in ctx.cells:
 # Locks
 # ----------------------------------------------------------------------------
 taken = set()
-for prefix, kind, row, first in PLAN:
+placed = collections.Counter()
+for prefix, kind, row, first, start, count in PLAN:
     cells = sorted(members[(prefix, kind)], key=natural)
     if not cells:
         raise RuntimeError("floorplan: no %s in %s" % (kind, prefix))
+    cells = cells[start:] if count is None else cells[start:start + count]
+    if not cells or (count is not None and len(cells) != count):
+        raise RuntimeError("floorplan: %s has no %s number %d to %d"
+                           % (prefix, kind, start, start + (count or 1) - 1))
+    placed[(prefix, kind)] += len(cells)
     sites = rows[(kind, row)][4 * first:4 * first + len(cells)]
     if len(sites) < len(cells):
         raise RuntimeError("floorplan: %s needs %d %s sites from block %d of row %d"
@@ -96,3 +154,9 @@ for prefix, kind, row, first in PLAN:
         ctx.cells[name].setAttr("BEL", site)
     print("floorplan: %-28s %2d %-10s row %2d, x %3d to %3d"
           % (prefix, len(cells), kind, row, sites[0][0], sites[-1][0]))
+
+for key, names in members.items():
+    if placed[key] != len(names):
+        raise RuntimeError("floorplan: %d of the %d %s of %s placed"
+                           % (placed[key], len(names), key[1], key[0]))
+print("floorplan: plan %s" % PLAN_NAME)

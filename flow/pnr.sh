@@ -28,7 +28,7 @@ case $router in
 esac
 stamp=$( (cat "$netlist" "$lpf" doc/pins.rst flow/pnr.sh flow/floorplan.py flow/write_cells.py \
               flow/check_pins.py flow/timing_summary.py
-          echo "seed $seed router $router options $options"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
+          echo "seed $seed router $router options $options plan ${FLOORPLAN_PLAN:-rows}"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
 if [ -f "$output/refit_top.bit" ] && [ "$(cat "$output/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr.sh: $output is up to date"
     exit 0
@@ -61,10 +61,11 @@ json.dump(netlist, open(sys.argv[2], "w"))
 # and with the multiplier and block RAM sites of flow/floorplan.py.
 # nextpnr runs with --timing-allow-fail, because it writes no report and
 # no configuration when it stops on a missed clock; timing_summary.py below
-# fails the script on any missed clock or hold path instead. PNR_OPTIONS
-# adds options and PNR_ROUTER=router1 swaps the router for a trial run
-# (both recorded in the stamp). The placed cells
-# are written before routing for the placement picture.
+# fails the script on any missed clock or hold path instead. For a trial
+# run, PNR_OPTIONS adds options, PNR_ROUTER=router1 swaps the router and
+# FLOORPLAN_PLAN picks a plan of flow/floorplan.py (all three enter the
+# stamp). The placed cells are written before routing for the placement
+# picture.
 status=0
 CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$output/netlist.json" --lpf "$lpf" \

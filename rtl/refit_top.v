@@ -119,7 +119,11 @@ module refit_top (
         .reset_out_n (acc_reset_n)
     );
 
-    reset_sync fit_reset (
+    // The fit reset reaches about 2,800 flip-flops (cache, registers,
+    // FIFOs), so it runs on a global line as well.
+    reset_sync #(
+        .GLOBAL (1)
+    ) fit_reset (
         .clock       (fit_clock),
         .reset_in_n  (fit_reset_request_n),
         .reset_out_n (fit_reset_n)
