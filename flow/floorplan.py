@@ -36,8 +36,9 @@ def natural(name):
 # about as tall as it is wide; the fill units and parameter calculators
 # sit in the middle columns of the same two rows and the accumulator
 # engines keep the lower rows. It answers the router2 congestion maps of
-# the "rows" plan, where horizontal wires were 4 to 6 % overused and
-# vertical ones under 1 %. It routed worse than "rows" (32,453 against
+# the "rows" plan, where after three iterations 5.1 % of the six-tile
+# horizontal wires (H06) were overused against 0.6 % of the vertical ones
+# (V06); the short wires were overused in both directions. It routed worse than "rows" (32,453 against
 # 25,566 overused wires after five router2 iterations, seed 1, recorded in
 # runs/pnr-grade8-route) and is kept so that the run can be rebuilt.
 PLANS = {
@@ -99,6 +100,17 @@ PLANS = {
         ("accumulators.engine[3].",     "DP16KD",     70,  9),
     ],
 }
+# "open" is "rows" with fitter 1 moved from the middle of the top row to
+# its right half, beside parameter calculator 0, so that the space above
+# fill unit 0 stays free. In the congestion map of "rows" after 20 router2
+# iterations (seed 1), 30 % of the overuse lay in x 40 to 80, y 10 to 40,
+# whose logic cells were 62 % fill unit 0 and 19 % fitter 1. It routed
+# better than "rows" on the same seed but not better than the best seeds
+# of "rows" (runs/pnr-grade8-route).
+PLANS["open"] = [entry for entry in PLANS["rows"] if not entry[0].startswith("fitters.fitter[1].")] + [
+    ("fitters.fitter[1].",          "MULT18X18D", 10,  8),
+    ("fitters.fitter[1].",          "DP16KD",     22,  8),
+]
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
 if PLAN_NAME not in PLANS:
     raise RuntimeError("floorplan: unknown plan %s" % PLAN_NAME)

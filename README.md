@@ -63,15 +63,15 @@ sources it ran on. Targets are the customer's and are not eased.
 | Fixed-point parameters within a tenth of resolution of the double fit | at least 99 % | 100 % for each of the five parameters (worst 0.056 of resolution) | yes | runs/model-parameters, 4bde0d4 |
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
-| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on ff8f5e9; runs/rate-* |
+| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on 34e35e3; runs/rate-* |
 | Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
-| Accumulator engine alone, out of context | 100 MHz | 117.9 and 109.6 MHz (two seeds) | yes | runs/ooc-accumulator, 6c6aeb1 |
+| Accumulator engine alone, out of context | 100 MHz | 124.56 and 105.64 MHz (two seeds, make ooc) | yes | make ooc, f92a230 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
-| Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 155.3, 167.0 and 163.2 MHz (worst seed), before the fit cluster rework; not rerun since | yes, on 780d11e | runs/ooc-fit, 780d11e |
-| Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL | no | runs/ooc-fit section 5, c39225b |
+| Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 137.27, 163.27 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, f92a230 |
+| Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
 | Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
-| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routing does not converge (router2 stalls at 31,000 to 57,000 overused wires); after placement acc 64.86, fit 56.02, sdram 79.25, rx_a 106.32, rx_b 103.46, tx 130.91 MHz (cd4e948, seed 1) | no | runs/pnr-grade8-congestion, cd4e948 |
+| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | not routed: after about four hours router2 was at 11,712 overused wires (seed 3, iteration 47, falling under 1 % an iteration) and router1 had 64,993 of about 302,700 arcs left (open plan, 3,894 s) and was slowing; after placement without timing weights acc 30.36, fit 43.25, sdram 51.36, rx_a 117.83, rx_b 106.62, tx 100.49 MHz (seed 1) | no | runs/pnr-grade8-route, 92d8e71 and 34e35e3 |
 | 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.78 us, 99.9th percentile 4.64 us, 60,000 seeds at the pins | yes | runs/rate-balanced, cd4e948 |
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.14 us, 60,000 seeds | yes | runs/rate-one-port, cd4e948 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
@@ -80,36 +80,44 @@ sources it ran on. Targets are the customer's and are not eased.
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 5.6 M states, at most 78 s), 17 planted faults caught | yes | make model, f3148e6 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | make pack, ff8f5e9 |
-| LUTs | customer's estimate 52,400 | 63,688 logic cells after packing (76 % of the device) | over the estimate | make pack, ff8f5e9 |
-| CI time | about 20 minutes | 816 s (13.6 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, ff8f5e9 |
+| LUTs | customer's estimate 52,400 | 63,563 logic cells and 49,103 flip-flops after packing (76 % and 58 % of the device) | over the estimate | runs/pnr-grade8-route, 34e35e3 |
+| CI time | about 20 minutes | 765 s (12.8 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, 34e35e3 |
 
 ## Known issues
 
 Each open item has its reason. None of the targets has been eased.
 
 1. The whole design has not been routed on grade 8, so timing is not met
-   and there is no routed report, no worst-path list and no placement
-   picture of a routed configuration. router2 stalls between 31,000 and
-   57,000 overused wires on every placement tried (static and heap
-   placers, without timing weights), and router1 had 137,927 of 301,195
-   arcs left after three hours (runs/pnr-grade8-congestion). The five
-   fitters held 39 % of the wire length and were spread and interleaved
-   over the die. The fit cluster now sends fill requests and results in
-   beats and drives its wide enables from kept registers, which let the
-   cluster route alone in its harness. On the whole design it did not
-   lower the overuse, because it added 2,054 logic cells (76 % of the
-   device). Region constraints (flow/floorplan.py) kept the static placer
-   in strict legalisation for more than 25 minutes and made the heap
-   placer fail, so no floorplanned placement exists yet.
-2. The design takes 63,688 logic cells after packing against the
+   and there is no routed report, no worst-path list, no hold result, no
+   routed crossing check and no bitstream. Three kinds of attempt have
+   missed. The placement and router changes of runs/pnr-grade8-floorplan
+   (multiplier registers inside the DSP blocks, every unit's multipliers
+   and block RAMs locked to sites of its own, the large resets on global
+   lines, router2 searching 20 tiles round each net) lowered router2's
+   overuse from 31,000 to 57,000 wires to 11,712 after 47 iterations
+   (seed 3), where it falls by less than 1 % an iteration. router1 on the
+   same placements slows as it goes and had 64,993 of about 302,700 arcs
+   left after 3,894 s on the best one. Two further floorplans and the fit
+   reset on a global line did not lower the overuse below the best seeds
+   (runs/pnr-grade8-route). What limits it is the fill units: router2's
+   congestion maps put 30 % of the overuse in a tenth of the die round
+   fill unit 0, and the nets the two fill units drive hold 30 % of it.
+   Fill unit 0's 3,291 flip-flops include a four-stage residual delay
+   line of 1,120 bits and a column chain of 504. The next
+   attempt must take those registers out of the fabric in the RTL.
+   Placement runs without timing weights, because with them the overuse
+   rose (70,084 against 59,091 in the first iteration); the estimates
+   after placement are then 30 to 43 MHz for acc and fit, and timing
+   closure will need the weights back.
+2. The design takes 63,563 logic cells after packing against the
    customer's estimate of 52,400 LUTs. The accumulator engine is about
    5,340 LUTs against 3,200 and each link receiver about 3,670 against
    2,200. The fit cluster rework added about 2,050 LUTs.
 3. The fit cluster in its harness routes at 118.6 MHz against the 133 MHz
    that leaves a third in hand, and the output framer alone reaches 122.7
-   MHz after the event status rules (one seed each). The single-unit
-   out-of-context figures of the fit units were not rerun after the
-   rework.
+   MHz after the event status rules (one seed each). Neither was rerun
+   after the multiplier registers moved into the DSP blocks; the fitter,
+   fill unit and parameter calculator alone meet 133 MHz (make ooc).
 4. The fourteen bank protocol cases (tb/top bank, about 10 minutes) run
    outside CI to keep it near 20 minutes. A swap request written in the
    few SCK cycles before the loader FIFO sees an SDRAM-reset flush could
@@ -134,7 +142,8 @@ Each open item has its reason. None of the targets has been eased.
    that arrives within about 0.4 us of relock is discarded and its event
    reported incomplete; a stopped port clock is seen after at most 2.64 us.
 8. Release checks not run: line coverage, the smoke test on the netlist,
-   four seeds of place and route, hold analysis and the crossing check
+   a complete place and route (four seeds were started and none
+   finished), hold analysis and the crossing check
    against a routed report of the whole design.
 9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
@@ -150,3 +159,10 @@ Each open item has its reason. None of the targets has been eased.
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). No full-rate run streams a
     table load at the same time.
+14. The MULT18X18D simulation model (tb/primitives) follows the
+    primitive's parameter list and the sysDSP documents of earlier
+    families, because the ECP5 sysDSP usage guide was not at hand. Its
+    test checks latency, signed products, held operands and the value
+    after configuration. How the sign controls and the resets behave with
+    the input registers is not confirmed, and the design ties them to
+    constants.
