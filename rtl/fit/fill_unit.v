@@ -61,8 +61,8 @@ module fill_unit #(
 
     // The phase drives more than 1,400 enables and operand selects, so it
     // is decoded into kept one-hot copies: 0 for control, 1 to 4 for the
-    // residual stages, 5 for the request beats, 6 to 12 for the lanes and
-    // 13 and 14 for the tag and xhat stages.
+    // residual stage and its delay memory, 5 for the request beats, 6 to 12
+    // for the lanes and 13 and 14 for the tag and xhat stages.
     localparam PHASE_COPIES = 15;
     localparam [2:0] PHASE_RESET = 3'b001 << PHASE_OFFSET;
 
@@ -217,7 +217,7 @@ module fill_unit #(
     // Frame stages
     // ------------------------------------------------------------------------
 
-    reg  [279:0] stage0_residuals, stage1_residuals, stage2_residuals, stage3_residuals;
+    reg  [279:0] stage0_residuals, stage3_residuals;
     reg  [3:0]   stage_address [0:2];
     reg  [6:0]   stage_tag [0:6];
     reg  [6:0]   stage_valid;
@@ -230,16 +230,33 @@ module fill_unit #(
         else if (frame_step)
             stage_valid <= {stage_valid[5:0], request_fire};
 
-    always @(posedge clock) begin
+    always @(posedge clock)
         if (phase_copy[1][0])
             stage0_residuals <= request_residuals;
-        if (phase_copy[2][0])
-            stage1_residuals <= stage0_residuals;
+
+    // The residuals of frame n are needed again three frames later. They
+    // wait in a ring of four frames in block RAM instead of three 280-bit
+    // register stages: each frame step writes the new residuals at the
+    // pointer and reads the entry one ahead, written three frame steps
+    // before, so stage3_residuals changes on the same clock edge as the
+    // register stage did. The two addresses always differ.
+    (* ram_style = "block" *)
+    reg  [279:0] residual_delay [0:3];
+    reg  [1:0]   delay_pointer;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            delay_pointer <= 2'd0;
+        else if (phase_copy[2][0])
+            delay_pointer <= delay_pointer + 2'd1;
+
+    always @(posedge clock)
         if (phase_copy[3][0])
-            stage2_residuals <= stage1_residuals;
+            residual_delay[delay_pointer] <= request_residuals;
+
+    always @(posedge clock)
         if (phase_copy[4][0])
-            stage3_residuals <= stage2_residuals;
-    end
+            stage3_residuals <= residual_delay[delay_pointer + 2'd1];
 
     always @(posedge clock) begin
         if (frame_step) begin
