@@ -63,7 +63,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Fixed-point parameters within a tenth of resolution of the double fit | at least 99 % | 100 % for each of the five parameters (worst 0.056 of resolution) | yes | runs/model-parameters, 4bde0d4 |
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
-| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on 34e35e3; runs/rate-* |
+| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on aae5828; runs/rate-* |
 | Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
 | Accumulator engine alone, out of context | 100 MHz | 124.56 and 105.64 MHz (two seeds, make ooc) | yes | make ooc, f92a230 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
@@ -79,9 +79,9 @@ sources it ran on. Targets are the customer's and are not eased.
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 91 %, 1.05 M seeds/s, latency max 20.98 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, cd4e948 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 5.6 M states, at most 78 s), 17 planted faults caught | yes | make model, f3148e6 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
-| Multipliers | 156 on the device | 97 | yes | make pack, ff8f5e9 |
+| Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-route, 34e35e3 |
 | LUTs | customer's estimate 52,400 | 63,563 logic cells and 49,103 flip-flops after packing (76 % and 58 % of the device) | over the estimate | runs/pnr-grade8-route, 34e35e3 |
-| CI time | about 20 minutes | 765 s (12.8 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, 34e35e3 |
+| CI time | about 20 minutes | 884 s (14.7 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, aae5828 |
 
 ## Known issues
 
@@ -103,8 +103,12 @@ Each open item has its reason. None of the targets has been eased.
    congestion maps put 30 % of the overuse in a tenth of the die round
    fill unit 0, and the nets the two fill units drive hold 30 % of it.
    Fill unit 0's 3,291 flip-flops include a four-stage residual delay
-   line of 1,120 bits and a column chain of 504. The next
-   attempt must take those registers out of the fabric in the RTL.
+   line of 1,120 bits and a column chain of 504. Since aae5828 three of
+   the four residual stages wait in block RAM (47,286 flip-flops after
+   synthesis instead of 49,186, 96 DP16KD instead of 80). Its first
+   router2 iteration (56,702 and 56,968 overused wires, seeds 1 and 3) is
+   no lower than before; later iterations were not reached, and the
+   column chain is still in registers.
    Placement runs without timing weights, because with them the overuse
    rose (70,084 against 59,091 in the first iteration); the estimates
    after placement are then 30 to 43 MHz for acc and fit, and timing

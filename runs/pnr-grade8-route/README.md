@@ -169,7 +169,13 @@ the accumulator engines blue and cyan, the ports green.
    delay would take out of the fabric (128 DP16KD are free). The five
    fitters' 780 distributed RAM blocks (TRELLIS_RAMW) are candidates for
    block RAM too. Both change the cycle timing and need the unit and
-   top-level testbenches again.
+   top-level testbenches again. The residual delay line went into block
+   RAM after these runs (aae5828, with the fit cluster bench passing:
+   47,203 flip-flops and 96 DP16KD after packing). Two runs of it (rows
+   plan, seeds 1 and 3) gave 56,702 and 56,968 overused wires after the
+   first router2 iteration, no lower than netlist B; they ended there,
+   so later iterations are unknown. The column chain has not been
+   changed.
 2. Let router1 run to its end on the placement with the fewest arcs left
    (fr-open-router1-seed1) and record its timing.
 3. Once routing converges, place with timing weights again: without them
