@@ -40,7 +40,10 @@ def natural(name):
 # horizontal wires (H06) were overused against 0.6 % of the vertical ones
 # (V06); the short wires were overused in both directions. It routed worse than "rows" (32,453 against
 # 25,566 overused wires after five router2 iterations, seed 1, recorded in
-# runs/pnr-grade8-route) and is kept so that the run can be rebuilt.
+# runs/pnr-grade8-route) and is kept so that the run can be rebuilt. It
+# leaves room for six block RAMs per fitter, the count before the seed,
+# request and set memories moved into block RAM, so it places only the
+# netlists of that time.
 PLANS = {
     "rows": [
         ("fitters.fitter[0].",          "MULT18X18D", 10,  0),
@@ -109,7 +112,7 @@ PLANS = {
 # of "rows" (runs/pnr-grade8-route).
 PLANS["open"] = [entry for entry in PLANS["rows"] if not entry[0].startswith("fitters.fitter[1].")] + [
     ("fitters.fitter[1].",          "MULT18X18D", 10,  8),
-    ("fitters.fitter[1].",          "DP16KD",     22,  8),
+    ("fitters.fitter[1].",          "DP16KD",     22,  7),
 ]
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
 if PLAN_NAME not in PLANS:

@@ -61,6 +61,7 @@ module fitter_engine #(
     // Seed store, two banks of ten rows
     // ------------------------------------------------------------------------
 
+    (* ram_style = "block", no_rw_check *)
     reg  [71:0] seed_store [0:31];
     reg  [3:0]  write_row;
     reg         write_bank;
@@ -73,6 +74,19 @@ module fitter_engine #(
     always @(posedge clock)
         if (slot_fire)
             seed_store[{write_bank, write_address}] <= slot_data;
+
+    // The row bits of the set words in rows 6 to 8 are also kept in LUT RAM,
+    // indexed by the low two bits of the row, which differ for the three.
+    // The first candidate's address is formed in the cycle that its set word
+    // leaves the block RAM, and the block RAM output is too late for that.
+    reg  [5:0]  set_word_rows [0:7];
+    wire        set_row_fire = slot_fire && (write_address == 4'd6 || write_address == 4'd7 ||
+                                             write_address == 4'd8);
+
+    always @(posedge clock)
+        if (set_row_fire)
+            set_word_rows[{write_bank, write_address[1:0]}] <=
+                {slot_data[43:42], slot_data[23:22], slot_data[3:2]};
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
@@ -87,11 +101,14 @@ module fitter_engine #(
         end
 
     // ------------------------------------------------------------------------
-    // Constant store: S rows in block RAM, offsets in LUT RAM
+    // Constant store: S rows and offsets in block RAM
     // ------------------------------------------------------------------------
 
-    (* ram_style = "block" *)
+    // A slot is rewritten only after every set that uses it has retired, so
+    // a set never reads a row while it is being written.
+    (* ram_style = "block", no_rw_check *)
     reg  [215:0] s_store [0:31];
+    (* ram_style = "block", no_rw_check *)
     reg  [17:0]  h_store [0:31];
     reg  [125:0] h_staging;
     reg  [1:0]   h_staging_slot;
@@ -136,6 +153,7 @@ module fitter_engine #(
     reg  [143:0] context_inner [0:1];
 
     // per-set outer coordinates, hit set and missing layer
+    (* ram_style = "block", no_rw_check *)
     reg  [93:0]  set_info [0:15];
 
     // ------------------------------------------------------------------------
@@ -179,11 +197,12 @@ module fitter_engine #(
     reg          read_hit;
     reg          read_hit_next;
     reg  [1:0]   set_lane;
-
-    wire [71:0]  read_data = seed_store[{gather_bank, read_row}];
+    reg  [71:0]  read_data;
     reg  [17:0]  candidate_word;
     reg  [19:0]  set_word;
+    reg  [1:0]   first_row;
     reg  [4:0]   next_field;
+    wire [5:0]   row_fields = set_word_rows[{gather_bank, read_row[1:0]}];
 
     always @(*) begin
         case (read_lane)
@@ -193,9 +212,9 @@ module fitter_engine #(
             default: candidate_word = read_data[71:54];
         endcase
         case (set_lane)
-            2'd0:    set_word = read_data[19:0];
-            2'd1:    set_word = read_data[39:20];
-            default: set_word = read_data[59:40];
+            2'd0:    {first_row, set_word} = {row_fields[1:0], read_data[19:0]};
+            2'd1:    {first_row, set_word} = {row_fields[3:2], read_data[39:20]};
+            default: {first_row, set_word} = {row_fields[5:4], read_data[59:40]};
         endcase
     end
 
@@ -248,7 +267,7 @@ module fitter_engine #(
             end
             GATHER_SET: begin
                 gather_next    = GATHER_CAND;
-                read_row_next  = {2'b00, set_word[3:2]} + 4'd2;
+                read_row_next  = {2'b00, first_row} + 4'd2;
                 read_lane_next = set_word[1:0];
                 read_hit_next  = set_word[4];
             end
@@ -269,6 +288,14 @@ module fitter_engine #(
                 gather_next = GATHER_IDLE;
         endcase
     end
+
+    // The row is read at the address that read_row and gather_bank take on
+    // this edge. The writer fills only a bank that is not full and gather
+    // uses rows only from a full one, so no row it uses is read while written.
+    wire         read_bank_next = bank_release ? ~gather_bank : gather_bank;
+
+    always @(posedge clock)
+        read_data <= seed_store[{read_bank_next, read_row_next}];
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
@@ -391,8 +418,7 @@ module fitter_engine #(
         if (issue_start)
             issue_slot <= next_slot;
 
-    // The offset LUT RAM reads with its own copy of the row and slot, since
-    // its address decode alone loads the row counter with about 50 LUTs.
+    // offset read address, a copy of the issue row and slot
     reg  [2:0]   offset_row;
     reg  [1:0]   offset_slot;
 
@@ -550,7 +576,7 @@ module fitter_engine #(
     // ------------------------------------------------------------------------
 
     // The residual rows of a set are written straight into one of four
-    // request slots in LUT RAM, three rows to a 120-bit beat, and a request
+    // request slots in block RAM, three rows to a 120-bit beat, and a request
     // is sent from there. A set is issued only while fewer than three wait
     // for a grant, and at most one more is being sent, so the slot being
     // collected is always free and no buffer is ever copied.
@@ -570,10 +596,12 @@ module fitter_engine #(
     reg  [1:0]   collect_pointer;
     reg  [1:0]   send_pointer;
     reg  [1:0]   waiting;
-    reg  [7:0]   request_info [0:3];
-    reg  [39:0]  request_memory0 [0:15];
-    reg  [39:0]  request_memory1 [0:15];
-    reg  [39:0]  request_memory2 [0:15];
+    wire [7:0]   request_tag = {tag_layer_7, token_slot[7], token_tag[7][3:0]};
+
+    // The request tag sits beside group 0 and is written with each of its
+    // rows. Only the copy written with row 6, as the set completes, is sent.
+    (* ram_style = "block", no_rw_check *)
+    reg  [127:0] request_memory [0:15];
 
     wire         collect_next = token_valid[6] && token_tag[6][4];
     reg  [2:0]   group_next;
@@ -604,13 +632,11 @@ module fitter_engine #(
 
     always @(posedge clock) begin
         if (write_group[0])
-            request_memory0[{collect_pointer, write_beat}] <= residual_sum;
+            request_memory[{collect_pointer, write_beat}][47:0]   <= {request_tag, residual_sum};
         if (write_group[1])
-            request_memory1[{collect_pointer, write_beat}] <= residual_sum;
+            request_memory[{collect_pointer, write_beat}][87:48]  <= residual_sum;
         if (write_group[2])
-            request_memory2[{collect_pointer, write_beat}] <= residual_sum;
-        if (collect_done)
-            request_info[collect_pointer] <= {tag_layer_7, token_slot[7], token_tag[7][3:0]};
+            request_memory[{collect_pointer, write_beat}][127:88] <= residual_sum;
     end
 
     // ------------------------------------------------------------------------
@@ -625,11 +651,20 @@ module fitter_engine #(
     reg  [1:0]   send_beat;
     wire         sending = send_to0 || send_to1;
     wire         granted = fill_grant0 || fill_grant1;
-    wire [3:0]   read_address = {send_pointer, send_beat};
-    wire [119:0] read_beat = {request_memory2[read_address], request_memory1[read_address],
-                              request_memory0[read_address]};
+    wire         send_end = !granted && sending && send_beat == 2'd2;
+    wire [1:0]   send_beat_next = granted ? 2'd0 : sending ? send_beat + 2'd1 : send_beat;
+    wire [1:0]   send_pointer_next = send_end ? send_pointer + 2'd1 : send_pointer;
+    reg  [127:0] request_word;
+
+    // The beat is read at the pointer and beat of the next cycle. A grant
+    // needs a waiting request, so the slot being sent is never the slot being
+    // collected and no beat that is sent is read while written.
+    always @(posedge clock)
+        request_word <= request_memory[{send_pointer_next, send_beat_next}];
+
+    wire [119:0] read_beat = {request_word[127:48], request_word[39:0]};
     wire [119:0] send_word = (send_beat == 2'd2) ?
-                             {72'd0, request_info[send_pointer], read_beat[39:0]} : read_beat;
+                             {72'd0, request_word[47:40], read_beat[39:0]} : read_beat;
 
     assign fill_request_valid = waiting != 2'd0 && !sending;
 
@@ -642,17 +677,14 @@ module fitter_engine #(
             collect_pointer <= 2'd0;
             waiting         <= 2'd0;
         end else begin
+            send_beat    <= send_beat_next;
+            send_pointer <= send_pointer_next;
             if (granted) begin
-                send_to0  <= fill_grant0;
-                send_to1  <= fill_grant1;
-                send_beat <= 2'd0;
-            end else if (sending) begin
-                send_beat <= send_beat + 2'd1;
-                if (send_beat == 2'd2) begin
-                    send_to0     <= 1'b0;
-                    send_to1     <= 1'b0;
-                    send_pointer <= send_pointer + 2'd1;
-                end
+                send_to0 <= fill_grant0;
+                send_to1 <= fill_grant1;
+            end else if (send_end) begin
+                send_to0 <= 1'b0;
+                send_to1 <= 1'b0;
             end
             if (collect_done)
                 collect_pointer <= collect_pointer + 2'd1;
@@ -837,7 +869,14 @@ module fitter_engine #(
     wire        output_four = !output_key[40];
     wire [36:0] output_chi2 = output_key[39:3];
     wire [2:0]  output_set  = output_key[2:0];
-    wire [93:0] best_info = set_info[{output_context, output_set}];
+    reg  [93:0] best_info;
+
+    // The best set's record is read a cycle late from the current address.
+    // Key and context are settled at least a cycle before output_load, the
+    // only cycle the record is used, and the context has no set left to write.
+    always @(posedge clock)
+        best_info <= set_info[{output_context, output_set}];
+
     wire [1:0]  best_layer = best_info[93:92];
     wire        track = best_valid[output_context];
     reg  [71:0] best_outer;
