@@ -62,8 +62,9 @@ module fill_unit #(
     // The phase drives more than 1,400 enables and operand selects, so it
     // is decoded into kept one-hot copies: 0 for control, 1 to 4 for the
     // residual stage and its delay memory, 5 for the request beats, 6 to 12
-    // for the lanes and 13 and 14 for the tag and xhat stages.
-    localparam PHASE_COPIES = 15;
+    // for the lanes, 13 and 14 for the tag and xhat stages and 15 for the
+    // sum rounding.
+    localparam PHASE_COPIES = 16;
     localparam [2:0] PHASE_RESET = 3'b001 << PHASE_OFFSET;
 
     reg  [2:0] phase_copy [0:PHASE_COPIES-1];
@@ -217,7 +218,8 @@ module fill_unit #(
     // Frame stages
     // ------------------------------------------------------------------------
 
-    reg  [279:0] stage0_residuals, stage3_residuals;
+    reg  [39:0]  stage0_last_residuals;
+    reg  [279:0] stage3_residuals;
     reg  [3:0]   stage_address [0:2];
     reg  [6:0]   stage_tag [0:6];
     reg  [6:0]   stage_valid;
@@ -230,9 +232,14 @@ module fill_unit #(
         else if (frame_step)
             stage_valid <= {stage_valid[5:0], request_fire};
 
+    // Only the last beat is staged. beat_low and beat_middle are next written
+    // at the end of phases 1 and 2, so they still hold this frame's beats
+    // when the projection operands read them on phase 1.
     always @(posedge clock)
         if (phase_copy[1][0])
-            stage0_residuals <= request_residuals;
+            stage0_last_residuals <= request_residuals[279:240];
+
+    wire [279:0] stage0_residuals = {stage0_last_residuals, beat_middle, beat_low};
 
     // The residuals of frame n are needed again three frames later. They
     // wait in a ring of four frames in block RAM instead of three 280-bit
@@ -292,7 +299,7 @@ module fill_unit #(
     reg  signed [17:0] residual  [0:6];
     reg  signed [ACC_WIDTH-1:0] corrected [0:6];
     reg  [17:0]  xhat;
-    reg  signed [ACC_WIDTH-1:0] projection_sum;
+    reg  signed [ACC_WIDTH-1:0] product_sum;
 
     generate
         for (k = 0; k < 7; k = k + 1) begin : shared_multiplier
@@ -338,11 +345,16 @@ module fill_unit #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Projection sum, filled coordinate
+    // Product sum, filled coordinate and chi-square
     // ------------------------------------------------------------------------
 
-    reg  signed [36:0] projection_level1 [0:3];
-    reg  signed [37:0] projection_level2 [0:1];
+    // Products reach the tree two clocks after their operands, projections
+    // on phase 0 and squares on phase 1, and leave it summed three clocks
+    // later. The rounding of fill_t is added on phase 0 only, so the sum of
+    // the squares stays exact.
+    reg  signed [36:0] sum_level1 [0:3];
+    reg  signed [37:0] sum_level2 [0:1];
+    wire signed [36:0] fill_rounding = phase_copy[15][0] ? ($signed(37'd1) <<< (T_SHIFT - 1)) : 37'sd0;
     wire signed [35:0] fill_product;
 
     // fill_t and the reciprocal are registered inside the DSP block on
@@ -354,20 +366,20 @@ module fill_unit #(
         .clock    (clock),
         .enable_a (phase_copy[0][0]),
         .enable_b (phase_copy[0][0]),
-        .a        (saturate18(projection_sum >>> T_SHIFT)),
+        .a        (saturate18(product_sum >>> T_SHIFT)),
         .b        (stage1_rc),
         .p        (fill_product)
     );
 
     always @(posedge clock) begin
-        projection_level1[0] <= product[0] + product[1];
-        projection_level1[1] <= product[2] + product[3];
-        projection_level1[2] <= product[4] + product[5];
-        projection_level1[3] <= product[6] + ($signed(37'd1) <<< (T_SHIFT - 1));
-        projection_level2[0] <= projection_level1[0] + projection_level1[1];
-        projection_level2[1] <= projection_level1[2] + projection_level1[3];
-        projection_sum       <= $signed({{2{projection_level2[0][37]}}, projection_level2[0]}) +
-                                $signed({{2{projection_level2[1][37]}}, projection_level2[1]});
+        sum_level1[0] <= product[0] + product[1];
+        sum_level1[1] <= product[2] + product[3];
+        sum_level1[2] <= product[4] + product[5];
+        sum_level1[3] <= product[6] + fill_rounding;
+        sum_level2[0] <= sum_level1[0] + sum_level1[1];
+        sum_level2[1] <= sum_level1[2] + sum_level1[3];
+        product_sum   <= $signed({{2{sum_level2[0][37]}}, sum_level2[0]}) +
+                         $signed({{2{sum_level2[1][37]}}, sum_level2[1]});
         if (phase_copy[0][2])
             xhat <= saturate18((($signed({{(ACC_WIDTH-1){1'b0}}, 1'b1}) <<< (F_SHIFT - 1)) -
                                 $signed({{(ACC_WIDTH-36){fill_product[35]}}, fill_product})) >>> F_SHIFT);
@@ -375,35 +387,20 @@ module fill_unit #(
             stage_xhat[3] <= xhat;
     end
 
-    // ------------------------------------------------------------------------
-    // Chi-square of the corrected residuals
-    // ------------------------------------------------------------------------
-
-    reg  [35:0] square_level1 [0:3];
-    reg  [36:0] square_level2 [0:1];
-    reg  [36:0] square_sum;
-
-    always @(posedge clock) begin
-        square_level1[0] <= product[0] + product[1];
-        square_level1[1] <= product[2] + product[3];
-        square_level1[2] <= product[4] + product[5];
-        square_level1[3] <= product[6];
-        square_level2[0] <= square_level1[0] + square_level1[1];
-        square_level2[1] <= square_level1[2] + square_level1[3];
-        square_sum       <= square_level2[0] + square_level2[1];
-    end
-
+    // Return
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
             return_valid <= 1'b0;
         else
             return_valid <= phase_copy[0][1] && stage_valid[6];
 
+    // Every square is non-negative and seven of them stay below 2^37, so the
+    // low 37 bits of the signed sum are the chi-square.
     always @(posedge clock)
         if (phase_copy[0][1]) begin
             return_tag  <= stage_tag[6];
             return_xhat <= stage_xhat[6];
-            return_chi2 <= square_sum;
+            return_chi2 <= product_sum[36:0];
         end
 
 endmodule
