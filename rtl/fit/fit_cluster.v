@@ -115,8 +115,7 @@ module fit_cluster #(
     wire [FITTERS-1:0]     request_valid;
     reg  [FITTERS-1:0]     grant0;
     reg  [FITTERS-1:0]     grant1;
-    wire [119:0]           fitter_beat0 [0:FITTERS-1];
-    wire [119:0]           fitter_beat1 [0:FITTERS-1];
+    wire [119:0]           fitter_beat [0:FITTERS-1];
     wire [FITTERS-1:0]     fitter_result_valid;
     reg  [FITTERS-1:0]     result_grant;
     wire [84:0]            fitter_result_beat [0:FITTERS-1];
@@ -143,8 +142,7 @@ module fit_cluster #(
                 .fill_request_valid (request_valid[f]),
                 .fill_grant0        (grant0[f]),
                 .fill_grant1        (grant1[f]),
-                .fill_beat0         (fitter_beat0[f]),
-                .fill_beat1         (fitter_beat1[f]),
+                .fill_beat          (fitter_beat[f]),
                 .fill_return0_valid (fill0_valid && fill0_tag[6:4] == f),
                 .fill_return0_tag   (fill0_tag[3:0]),
                 .fill_return0_xhat  (fill0_xhat),
@@ -304,8 +302,31 @@ module fit_cluster #(
         end
     end
 
-    // Idle beats are zero, so the request buses are plain ORs, registered
-    // once on the way to the units.
+    // beat selects, two to four cycles after the grant
+    reg  [3*FITTERS-1:0] grant0_history, grant1_history;
+    reg  [FITTERS-1:0]   beat_select0, beat_select1;
+
+    always @(posedge clock or negedge arbiter_reset_n)
+        if (!arbiter_reset_n) begin
+            grant0_history <= {3*FITTERS{1'b0}};
+            grant1_history <= {3*FITTERS{1'b0}};
+        end else begin
+            grant0_history <= {grant0_history[2*FITTERS-1:0], grant0};
+            grant1_history <= {grant1_history[2*FITTERS-1:0], grant1};
+        end
+
+    // The selects are left out of the reset so that beats already in the
+    // fitters' registers when a reset arrives still reach the buses.
+    always @(posedge clock) begin
+        beat_select0 <= grant0_history[0 +: FITTERS] | grant0_history[FITTERS +: FITTERS] |
+                        grant0_history[2*FITTERS +: FITTERS];
+        beat_select1 <= grant1_history[0 +: FITTERS] | grant1_history[FITTERS +: FITTERS] |
+                        grant1_history[2*FITTERS +: FITTERS];
+    end
+
+    // Each fitter has one beat register for both units, so its beat is
+    // steered by the select of the unit it was granted. Idle beats are zero
+    // and the buses are registered once on the way to the units.
     reg  [119:0] fill0_beats, fill1_beats;
     reg  [119:0] fill0_bus, fill1_bus;
 
@@ -313,8 +334,8 @@ module fit_cluster #(
         fill0_beats = 120'd0;
         fill1_beats = 120'd0;
         for (source = 0; source < FITTERS; source = source + 1) begin
-            fill0_beats = fill0_beats | fitter_beat0[source];
-            fill1_beats = fill1_beats | fitter_beat1[source];
+            fill0_beats = fill0_beats | (fitter_beat[source] & {120{beat_select0[source]}});
+            fill1_beats = fill1_beats | (fitter_beat[source] & {120{beat_select1[source]}});
         end
     end
 

@@ -25,8 +25,7 @@ module fitter_engine #(
     output             fill_request_valid,
     input              fill_grant0,
     input              fill_grant1,
-    output reg [119:0] fill_beat0,
-    output reg [119:0] fill_beat1,
+    output reg [119:0] fill_beat,
 
     input              fill_return0_valid,
     input      [3:0]   fill_return0_tag,
@@ -644,8 +643,8 @@ module fitter_engine #(
     // ------------------------------------------------------------------------
 
     // A grant starts three beats, low rows first, towards the granted unit.
-    // A beat register is zero while it does not send, so the cluster only
-    // ORs the fitters' beats together.
+    // Both units share the one beat register, which is zero while it does not
+    // send. The cluster steers it with its own copy of the grants.
     reg          send_to0;
     reg          send_to1;
     reg  [1:0]   send_beat;
@@ -695,10 +694,8 @@ module fitter_engine #(
             endcase
         end
 
-    always @(posedge clock) begin
-        fill_beat0 <= send_to0 ? send_word : 120'd0;
-        fill_beat1 <= send_to1 ? send_word : 120'd0;
-    end
+    always @(posedge clock)
+        fill_beat <= sending ? send_word : 120'd0;
 
     // ------------------------------------------------------------------------
     // Set completions: own sums and both fill units
