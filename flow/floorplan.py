@@ -22,8 +22,7 @@ import re
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
-# unit prefix, cell type, row y, first block of four sites in the row (block
-# RAMs may start half a block in), and
+# unit prefix, cell type, row y, first block of four sites in the row, and
 # optionally the first and the number of the unit's cells of that type that
 # go there (all of them when left out).
 # Four multiplier sites form one DSP block, whose registers share four
@@ -61,16 +60,16 @@ PLANS = {
         ("fitters.parameters_unit1.",   "MULT18X18D", 58,  7),
         ("fitters.fitter[4].",          "MULT18X18D", 58,  9),
         ("fitters.fitter[0].",          "DP16KD",     22,  0),
-        ("fitters.fitter[1].",          "DP16KD",     22,  6),
-        ("fitters.parameters_unit0.",   "DP16KD",     22, 11.5),
+        ("fitters.fitter[1].",          "DP16KD",     22,  5),
+        ("fitters.parameters_unit0.",   "DP16KD",     22, 11),
         ("fitters.fitter[2].",          "DP16KD",     46,  0),
-        ("fitters.fitter[3].",          "DP16KD",     46,  7.5),
+        ("fitters.fitter[3].",          "DP16KD",     46,  9),
         ("accumulators.engine[0].",     "DP16KD",     70,  0),
         ("accumulators.engine[1].",     "DP16KD",     70,  1),
         ("accumulators.engine[2].",     "DP16KD",     70,  2),
         ("accumulators.engine[3].",     "DP16KD",     70,  3),
         ("fitters.parameters_unit1.",   "DP16KD",     70,  6),
-        ("fitters.fitter[4].",          "DP16KD",     70,  7.5),
+        ("fitters.fitter[4].",          "DP16KD",     70,  9),
     ],
     "stacked": [
         ("fitters.fitter[0].",          "MULT18X18D", 10,  0, 0, 8),
@@ -113,7 +112,7 @@ PLANS = {
 # of "rows" (runs/pnr-grade8-route).
 PLANS["open"] = [entry for entry in PLANS["rows"] if not entry[0].startswith("fitters.fitter[1].")] + [
     ("fitters.fitter[1].",          "MULT18X18D", 10,  8),
-    ("fitters.fitter[1].",          "DP16KD",     22,  5.5),
+    ("fitters.fitter[1].",          "DP16KD",     22,  7),
 ]
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
 if PLAN_NAME not in PLANS:
@@ -159,9 +158,9 @@ for prefix, kind, row, first, start, count in PLAN:
         raise RuntimeError("floorplan: %s has no %s number %d to %d"
                            % (prefix, kind, start, start + (count or 1) - 1))
     placed[(prefix, kind)] += len(cells)
-    sites = rows[(kind, row)][int(4 * first):int(4 * first) + len(cells)]
+    sites = rows[(kind, row)][4 * first:4 * first + len(cells)]
     if len(sites) < len(cells):
-        raise RuntimeError("floorplan: %s needs %d %s sites from block %g of row %d"
+        raise RuntimeError("floorplan: %s needs %d %s sites from block %d of row %d"
                            % (prefix, len(cells), kind, first, row))
     for name, (_, _, site) in zip(cells, sites):
         if site in taken:

@@ -148,10 +148,8 @@ module fitter_engine #(
     // ------------------------------------------------------------------------
 
     reg  [1:0]   context_active;
-
-    // descriptor above inner coordinates
-    (* ram_style = "block", no_rw_check *)
-    reg  [215:0] context_store [0:1];
+    reg  [71:0]  context_descriptor [0:1];
+    reg  [143:0] context_inner [0:1];
 
     // per-set outer coordinates, hit set and missing layer
     (* ram_style = "block", no_rw_check *)
@@ -368,8 +366,10 @@ module fitter_engine #(
     end
 
     always @(posedge clock)
-        if (context_allocate)
-            context_store[gather_context] <= {gather_descriptor, read_data, gather_inner_low};
+        if (context_allocate) begin
+            context_descriptor[gather_context] <= gather_descriptor;
+            context_inner[gather_context]      <= {read_data, gather_inner_low};
+        end
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
@@ -867,19 +867,12 @@ module fitter_engine #(
     wire [36:0] output_chi2 = output_key[39:3];
     wire [2:0]  output_set  = output_key[2:0];
     reg  [93:0] best_info;
-    reg  [215:0] output_record;
 
-    // The best set's record and the context's descriptor and inner
-    // coordinates are read a cycle late from the current address. Key and
-    // context are settled at least a cycle before output_load, the only cycle
-    // they are used, since the result stays full until a grant has sent it
-    // and output_load never comes twice in a row. A context is written only
-    // on allocation, while inactive, and is loaded two cycles later at the
-    // earliest, so its read follows the write.
-    always @(posedge clock) begin
-        best_info     <= set_info[{output_context, output_set}];
-        output_record <= context_store[output_context];
-    end
+    // The best set's record is read a cycle late from the current address.
+    // Key and context are settled at least a cycle before output_load, the
+    // only cycle the record is used, and the context has no set left to write.
+    always @(posedge clock)
+        best_info <= set_info[{output_context, output_set}];
 
     wire [1:0]  best_layer = best_info[93:92];
     wire        track = best_valid[output_context];
@@ -939,13 +932,13 @@ module fitter_engine #(
     endgenerate
 
     wire [339:0] result_load_word = {
-        output_record[215:144],
+        context_descriptor[output_context],
         track,
         track ? output_set : 3'd0,
         track ? best_info[91:72] : 20'd0,
         !track ? 24'd0 : (output_chi2[36:24] != 13'd0) ? 24'hffffff : output_chi2[23:0],
         context_set_count[output_context],
-        track ? {best_outer, output_record[143:0]} : 216'd0
+        track ? {best_outer, context_inner[output_context]} : 216'd0
     };
     wire [339:0] result_shifted = {85'd0, result_word[339:85]};
 
