@@ -20,7 +20,12 @@ mkdir -p "$output"
 
 # Skip when no input changed
 options=${PNR_OPTIONS:-}
-router=${PNR_ROUTER:-router2}
+router=${PNR_ROUTER:-router1}
+placer=${PNR_PLACER:-static}
+case $placer in
+    static|sa|heap) ;;
+    *) echo "pnr.sh: unknown placer $placer" >&2; exit 2 ;;
+esac
 case $router in
     router2) options="--router2-alt-weights $options" ;;
     router1) ;;
@@ -28,7 +33,7 @@ case $router in
 esac
 stamp=$( (cat "$netlist" "$lpf" doc/pins.rst flow/pnr.sh flow/floorplan.py flow/write_cells.py \
               flow/check_pins.py flow/timing_summary.py
-          echo "seed $seed router $router options $options plan ${FLOORPLAN_PLAN:-rows}"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
+          echo "seed $seed placer $placer router $router options $options plan ${FLOORPLAN_PLAN:-rows}"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
 if [ -f "$output/refit_top.bit" ] && [ "$(cat "$output/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr.sh: $output is up to date"
     exit 0
@@ -39,11 +44,11 @@ rm -f "$output/inputs.sha256" "$output/refit_top.bit"
 python3 flow/check_pins.py --netlist "$netlist" --lpf "$lpf"
 
 # Router settings
-# router2 searches each net within its bounding box plus a margin of 3
-# tiles and flattened out on this design with a third of the wires unused,
-# so the margin is widened. Higher congestion weights sped up the first
-# iterations but flattened out earlier, so they stay at their defaults.
-# nextpnr takes these only from the netlist's settings.
+# router1 is the router. router2 flattened out between 8,000 and 15,000
+# overused wires on every netlist and seed tried, while router1 finished
+# (runs/pnr-grade8-fitdomain). For router2 trials, its search margin
+# round each net's bounding box is widened from 3 to 20 tiles, which
+# nextpnr takes only from the netlist's settings.
 python3 -c '
 import json, sys
 netlist = json.load(open(sys.argv[1]))
@@ -57,19 +62,20 @@ json.dump(netlist, open(sys.argv[2], "w"))
 ' "$netlist" "$output/netlist.json"
 
 # Place and route
-# Placement runs without timing weights, which raised router2's overuse,
+# Placement runs without timing weights, which raised the overuse,
 # and with the multiplier and block RAM sites of flow/floorplan.py.
 # nextpnr runs with --timing-allow-fail, because it writes no report and
 # no configuration when it stops on a missed clock; timing_summary.py below
 # fails the script on any missed clock or hold path instead. For a trial
-# run, PNR_OPTIONS adds options, PNR_ROUTER=router1 swaps the router and
-# FLOORPLAN_PLAN picks a plan of flow/floorplan.py (all three enter the
+# run, PNR_OPTIONS adds options, PNR_ROUTER=router2 swaps the router,
+# PNR_PLACER=sa or heap swaps the placer and
+# FLOORPLAN_PLAN picks a plan of flow/floorplan.py (all four enter the
 # stamp). The placed cells are written before routing for the placement
 # picture.
 status=0
 CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$output/netlist.json" --lpf "$lpf" \
-    --placer static --no-tmdriv --seed "$seed" --timing-allow-fail \
+    --placer "$placer" --no-tmdriv --seed "$seed" --timing-allow-fail \
     --pre-place flow/floorplan.py --pre-route flow/write_cells.py \
     --router "$router" $options \
     --textcfg "$output/refit_top.config" \

@@ -67,11 +67,13 @@ sources it ran on. Targets are the customer's and are not eased.
 | Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
 | Accumulator engine alone, out of context | 100 MHz | 124.56 and 105.64 MHz (two seeds, make ooc) | yes | make ooc, f92a230 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
-| Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 137.27, 163.27 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, f92a230 |
+| Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
 | Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
-| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | not routed: after about four hours router2 was at 11,712 overused wires (seed 3, iteration 47, falling under 1 % an iteration) and router1 had 64,993 of about 302,700 arcs left (open plan, 3,894 s) and was slowing; after placement without timing weights acc 30.36, fit 43.25, sdram 51.36, rx_a 117.83, rx_b 106.62, tx 100.49 MHz (seed 1) | no | runs/pnr-grade8-route, 92d8e71 and 34e35e3 |
+| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routed (router1, seed 1, 4,566 s of routing); acc 51.12, fit 48.57, sdram 77.66, rx_a 131.79, rx_b 99.57, tx 115.21, qspi 92.89 MHz, placed without timing weights | no | runs/pnr-grade8-fitdomain, 6c173a2 |
+| Hold, whole design routed | every clock | met on all eight clocks | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
+| Clock crossings on routed delays | each synchronized and within half the shorter period | 78 failures: 75 capture flops not seen as synchronizer stages (tx into fit, fit into acc), 3 crossings over the bound (4.36 to 5.29 ns against 4.17 ns) | no | runs/pnr-grade8-fitdomain, 6c173a2 |
 | 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.78 us, 99.9th percentile 4.64 us, 60,000 seeds at the pins | yes | runs/rate-balanced, cd4e948 |
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.14 us, 60,000 seeds | yes | runs/rate-one-port, cd4e948 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
@@ -79,44 +81,36 @@ sources it ran on. Targets are the customer's and are not eased.
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 91 %, 1.05 M seeds/s, latency max 20.98 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, cd4e948 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 5.6 M states, at most 78 s), 17 planted faults caught | yes | make model, f3148e6 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
-| Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-route, 34e35e3 |
-| LUTs | customer's estimate 52,400 | 63,563 logic cells and 49,103 flip-flops after packing (76 % and 58 % of the device) | over the estimate | runs/pnr-grade8-route, 34e35e3 |
+| Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
+| Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-fitdomain, 6c173a2 |
+| LUTs | customer's estimate 52,400 | 58,481 logic cells and 45,806 flip-flops after packing (70 % and 55 % of the device) | over the estimate | runs/pnr-grade8-fitdomain, 6c173a2 |
 | CI time | about 20 minutes | 884 s (14.7 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, aae5828 |
 
 ## Known issues
 
 Each open item has its reason. None of the targets has been eased.
 
-1. The whole design has not been routed on grade 8, so timing is not met
-   and there is no routed report, no worst-path list, no hold result, no
-   routed crossing check and no bitstream. Three kinds of attempt have
-   missed. The placement and router changes of runs/pnr-grade8-floorplan
-   (multiplier registers inside the DSP blocks, every unit's multipliers
-   and block RAMs locked to sites of its own, the large resets on global
-   lines, router2 searching 20 tiles round each net) lowered router2's
-   overuse from 31,000 to 57,000 wires to 11,712 after 47 iterations
-   (seed 3), where it falls by less than 1 % an iteration. router1 on the
-   same placements slows as it goes and had 64,993 of about 302,700 arcs
-   left after 3,894 s on the best one. Two further floorplans and the fit
-   reset on a global line did not lower the overuse below the best seeds
-   (runs/pnr-grade8-route). What limits it is the fill units: router2's
-   congestion maps put 30 % of the overuse in a tenth of the die round
-   fill unit 0, and the nets the two fill units drive hold 30 % of it.
-   Fill unit 0's 3,291 flip-flops include a four-stage residual delay
-   line of 1,120 bits and a column chain of 504. Since aae5828 three of
-   the four residual stages wait in block RAM (47,286 flip-flops after
-   synthesis instead of 49,186, 96 DP16KD instead of 80). Its first
-   router2 iteration (56,702 and 56,968 overused wires, seeds 1 and 3) is
-   no lower than before; later iterations were not reached, and the
-   column chain is still in registers.
-   Placement runs without timing weights, because with them the overuse
-   rose (70,084 against 59,091 in the first iteration); the estimates
-   after placement are then 30 to 43 MHz for acc and fit, and timing
-   closure will need the weights back.
-2. The design takes 63,563 logic cells after packing against the
-   customer's estimate of 52,400 LUTs. The accumulator engine is about
-   5,340 LUTs against 3,200 and each link receiver about 3,670 against
-   2,200. The fit cluster rework added about 2,050 LUTs.
+1. The whole design routes on grade 8 but misses timing. The run of
+   runs/pnr-grade8-fitdomain (6c173a2, router1, seed 1) finished routing
+   after 4,566 s, with hold met on every clock, and reached acc 51.12,
+   fit 48.57, sdram 77.66, rx_b 99.57 and tx 115.21 MHz against 75, 100,
+   100, 120 and 120 MHz, so `flow/pnr.sh` stops before packing. Routing
+   takes 74 to 89 % of each failing path, because placement still runs
+   without timing weights, which were turned off while the design did not
+   route. What made it route was halving the fill request buses between
+   the five fitters and the fill units (30a76ac); moving 4,500 logic
+   cells of fitter memories into block RAM before that had not lowered
+   the overuse. router2 still flattens out (7,617 overused wires after
+   57 iterations), so router1 is now the flow's router. Seeds 2 and 3 and
+   the open floorplan were still routing when the figures were written.
+   No seed has met every clock, which the release needs on the committed
+   seed and one of three others.
+2. The design takes 58,481 logic cells and 146 block RAMs after packing
+   against the customer's estimates of 52,400 LUTs and 114 RAMs. The
+   accumulator engine is about 5,300 logic cells against 3,200 and each
+   link receiver about 3,270 against 2,200. The fitters' seed, request,
+   offset and set memories sit in block RAM (16 DP16KD a fitter instead
+   of 6), which freed logic cells but not routing.
 3. The fit cluster in its harness routes at 118.6 MHz against the 133 MHz
    that leaves a third in hand, and the output framer alone reaches 122.7
    MHz after the event status rules (one seed each). Neither was rerun
@@ -145,10 +139,15 @@ Each open item has its reason. None of the targets has been eased.
    assumes the two ports stay within 2^15 events of each other; a group 0
    that arrives within about 0.4 us of relock is discarded and its event
    reported incomplete; a stopped port clock is seen after at most 2.64 us.
-8. Release checks not run: line coverage, the smoke test on the netlist,
-   a complete place and route (four seeds were started and none
-   finished), hold analysis and the crossing check
-   against a routed report of the whole design.
+8. Release checks not run: line coverage and the smoke test on the
+   netlist. The crossing check against the routed report of the whole
+   design ran and fails: 75 capture flops in the output framer, port B's
+   closed flag and the scheduler's swap accept are not recognized as
+   synchronizer stages, because their outputs drive logic, and three
+   crossings exceed half the shorter period (fit into rx_a 4.36 ns, rx_a
+   and rx_b into acc 4.51 and 5.29 ns, against 4.17 ns). Whether the
+   flagged flops are handshake data registers that are stable when
+   sampled or missing synchronizers has not been read from the RTL.
 9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
    specification, section 7.1.

@@ -68,7 +68,7 @@ rips up and reroutes; the count falls fast at first and then slows.
 | fr-router1-seed1 | 166,474 | 135,548 | 109,230 | | 84,263 (6,682 s), unfinished |
 | fr-router1-seed2 | 157,638 | 107,420 | 74,608 | | 73,108 (4,157 s), unfinished |
 | fr-router1-seed3 | 152,251 | 108,763 | 76,573 | | 73,025 (4,214 s), unfinished |
-| fr-open-router1-seed1 | 124,881 | 90,872 | | | 64,993 (3,894 s), unfinished, the lowest |
+| fr-open-router1-seed1 | 124,881 | 90,872 | 63,869 | 33,674 | 22,679 (10,064 s), unfinished, the lowest |
 
 ## 4. Where the overuse is
 
@@ -128,7 +128,8 @@ report, no worst-path list, no hold result, no routed crossing check and
 no bitstream. When this record was written the lowest router2 overuse was
 11,712 wires (seed3, iteration 47, 0.84 % of the 1.39 M wires in use) and
 the lowest router1 count 64,993 of about 302,700 arcs (fr-open-router1-seed1,
-after 3,894 s of routing). Netlist B's router1 runs moved faster than
+after 3,894 s of routing; the run went on until the machine stopped, at
+22,679 arcs left after 10,064 s, as its log showed afterwards). Netlist B's router1 runs moved faster than
 netlist A's (seed 1: 109,230 against 127,032 arcs left after 4,000 s), but
 each slows as it goes: fr-open-router1-seed1 cleared 44 arcs a second at
 1,200 s, 26 at 2,000 s and 12 at 3,900 s. The runs of netlist A had run
