@@ -63,7 +63,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Fixed-point parameters within a tenth of resolution of the double fit | at least 99 % | 100 % for each of the five parameters (worst 0.056 of resolution) | yes | runs/model-parameters, 4bde0d4 |
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
-| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on aae5828; runs/rate-* |
+| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on af31022; runs/rate-* |
 | Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
 | Accumulator engine alone, out of context | 100 MHz | 124.56 and 105.64 MHz (two seeds, make ooc) | yes | make ooc, f92a230 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
@@ -84,7 +84,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-fitdomain, 6c173a2 |
 | LUTs | customer's estimate 52,400 | 58,481 logic cells and 45,806 flip-flops after packing (70 % and 55 % of the device) | over the estimate | runs/pnr-grade8-fitdomain, 6c173a2 |
-| CI time | about 20 minutes | 884 s (14.7 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, aae5828 |
+| CI time | about 20 minutes | 904 s (15.1 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, af31022 |
 
 ## Known issues
 
@@ -100,8 +100,8 @@ Each open item has its reason. None of the targets has been eased.
    route. What made it route was halving the fill request buses between
    the five fitters and the fill units (30a76ac); moving 4,500 logic
    cells of fitter memories into block RAM before that had not lowered
-   the overuse. router2 still flattens out (7,617 overused wires after
-   57 iterations), so router1 is now the flow's router. Seeds 2 and 3 and
+   the overuse. router2 still flattens out (7,324 overused wires after
+   62 iterations), so router1 is now the flow's router. Seeds 2 and 3 and
    the open floorplan were still routing when the figures were written.
    No seed has met every clock, which the release needs on the committed
    seed and one of three others.

@@ -45,8 +45,8 @@ named).
 | d-open-seed1 | D, open plan | 1 | 55,008 | 41,493 | 34,936 | 27,955 | 23,642 | | | | 23,208 (9), stopped |
 | e-seed1 | E | 1 | 57,603 | 44,571 | 38,014 | 32,001 | 27,937 | | | | 27,937 (8), stopped |
 | e-seed3 | E | 3 | 57,437 | 44,512 | 37,994 | 31,820 | 27,494 | | | | 27,494 (8), stopped |
-| g-seed1 | G | 1 | 50,891 | 35,181 | 27,542 | 20,488 | 16,163 | 14,627 | 12,107 | 10,890 | 7,617 (57), unfinished |
-| g-seed3 | G | 3 | 53,012 | 37,911 | 30,452 | 23,642 | 19,101 | 17,283 | 15,264 | 13,884 | 12,184 (33), unfinished |
+| g-seed1 | G | 1 | 50,891 | 35,181 | 27,542 | 20,488 | 16,163 | 14,627 | 12,107 | 10,890 | 7,324 (62), stopped |
+| g-seed3 | G | 3 | 53,012 | 37,911 | 30,452 | 23,642 | 19,101 | 17,283 | 15,264 | 13,884 | 11,715 (37), stopped |
 | probe4-seed1 | probe | 1 | 49,831 | 35,092 | 27,239 | 20,200 | 15,625 | 14,064 | 11,674 | 10,759 | 10,274 (23), stopped |
 | probe4-seed3 | probe | 3 | 49,845 | 35,032 | 27,265 | 20,246 | 15,156 | 13,836 | 11,479 | 10,655 | 10,212 (23), stopped |
 
@@ -130,7 +130,7 @@ rather than in one box.
    overuse after eight iterations fell to 16,163 (seed 1, against 19,682
    for D), close to the probe, and router1 on seed 1 finished: 67,351
    arcs left after 1,000 s against 120,000 to 132,000 for every earlier
-   netlist. router2 still flattens out (7,617 overused wires after 57
+   netlist. router2 still flattens out (7,324 overused wires after 62
    iterations), so router1 becomes the router of `flow/pnr.sh`.
 
 ## 7. Result
