@@ -102,7 +102,8 @@ Each open item has its reason. None of the targets has been eased.
    cells of fitter memories into block RAM before that had not lowered
    the overuse. router2 still flattens out (7,324 overused wires after
    62 iterations), so router1 is now the flow's router. Seeds 2 and 3 and
-   the open floorplan were still routing when the figures were written.
+   the open floorplan were still routing when the figures were written
+   (seed 3 with 335 arcs left after 8,399 s).
    No seed has met every clock, which the release needs on the committed
    seed and one of three others.
 2. The design takes 58,481 logic cells and 146 block RAMs after packing

@@ -59,15 +59,15 @@ following table. router1 routes about 301,000 arcs on netlist B and
 | Run | Netlist, plan | 1,000 s | 2,000 s | 4,000 s | 8,000 s | Last |
 |---|---|---|---|---|---|---|
 | fr-open-router1-seed1 (previous record) | B, open | 124,881 | 90,872 | 63,869 | 33,674 | 22,679 (10,064 s), ended by the machine stop |
-| s2-fr-open-router1-seed1 | B, open | 131,850 | 101,510 | 71,131 | 41,147 | 18,058 (13,755 s), unfinished |
+| s2-fr-open-router1-seed1 | B, open | 131,850 | 101,510 | 71,131 | 41,147 | 4,259 (18,281 s), unfinished |
 | s2-bd-open-router1-seed2 | bd, open | 174,283 | 147,766 | 113,900 | | 106,624 (4,476 s), stopped |
 | c-router1-seed1 | C, rows | 120,736 | 99,374 | 71,643 | | 61,914 (4,877 s), stopped |
 | d-router1-seed3 | D, rows | 126,471 | 95,381 | 64,430 | | 61,077 (4,267 s), stopped |
 | e-router1-seed1 | E, rows | | | | | 135,469 (929 s), stopped |
-| g-open-router1-seed1 | G, open | 105,502 | 76,284 | 54,157 | | 41,395 (5,055 s), unfinished |
+| g-open-router1-seed1 | G, open | 105,502 | 76,284 | 54,157 | 22,471 | 16,719 (9,602 s), unfinished |
 | g-router1-seed1 | G, rows | 67,351 | 37,282 | 7,560 | | 0 (4,566 s), routed |
-| g-router1-seed2 | G, rows | 99,458 | 69,191 | | | 46,421 (3,851 s), unfinished |
-| g-router1-seed3 | G, rows | 94,987 | 69,050 | | | 32,786 (3,873 s), unfinished |
+| g-router1-seed2 | G, rows | 99,458 | 69,191 | 43,943 | 17,727 | 15,018 (8,408 s), unfinished |
+| g-router1-seed3 | G, rows | 94,987 | 69,050 | 30,790 | 424 | 335 (8,399 s), unfinished |
 
 The first run on netlist B had gone on after the previous record was
 written and reached 22,679 arcs left after 10,064 s, when the machine
@@ -213,4 +213,5 @@ purple, the accumulator engines blue and cyan, the ports green.
    registers, and fix the three slow crossings.
 4. The committed seed and at least one of three others must meet every
    clock: seeds 2 and 3 of netlist G (router1) were still routing when
-   this record was written.
+   this record was written, seed 3 with 335 arcs left after 8,399 s but
+   slowing to a few arcs a minute.
