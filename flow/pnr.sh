@@ -22,6 +22,16 @@ mkdir -p "$output"
 options=${PNR_OPTIONS:-}
 router=${PNR_ROUTER:-router1}
 placer=${PNR_PLACER:-static}
+case ${PNR_TIMING_DRIVEN:-1} in
+    1) ;;
+    0) options="--no-tmdriv $options" ;;
+    *) echo "pnr.sh: PNR_TIMING_DRIVEN must be 0 or 1" >&2; exit 2 ;;
+esac
+case ${PNR_ALLOW_FAIL:-0} in
+    0) ;;
+    1) options="--timing-allow-fail $options" ;;
+    *) echo "pnr.sh: PNR_ALLOW_FAIL must be 0 or 1" >&2; exit 2 ;;
+esac
 case $placer in
     static|sa|heap) ;;
     *) echo "pnr.sh: unknown placer $placer" >&2; exit 2 ;;
@@ -62,20 +72,19 @@ json.dump(netlist, open(sys.argv[2], "w"))
 ' "$netlist" "$output/netlist.json"
 
 # Place and route
-# Placement runs without timing weights, which raised the overuse,
-# and with the multiplier and block RAM sites of flow/floorplan.py.
-# nextpnr runs with --timing-allow-fail, because it writes no report and
-# no configuration when it stops on a missed clock; timing_summary.py below
-# fails the script on any missed clock or hold path instead. For a trial
-# run, PNR_OPTIONS adds options, PNR_ROUTER=router2 swaps the router,
-# PNR_PLACER=sa or heap swaps the placer and
-# FLOORPLAN_PLAN picks a plan of flow/floorplan.py (all four enter the
-# stamp). The placed cells are written before routing for the placement
-# picture.
+# Placement is timing driven, with the multiplier and block RAM sites of
+# flow/floorplan.py. nextpnr writes no report and no configuration when it
+# stops on a missed clock, so a diagnostic run sets PNR_ALLOW_FAIL=1 to get
+# them, and timing_summary.py below still fails it on any missed clock or
+# hold path. PNR_TIMING_DRIVEN=0 places without timing weights,
+# PNR_OPTIONS adds options, PNR_ROUTER=router2 swaps the router,
+# PNR_PLACER=sa or heap swaps the placer and FLOORPLAN_PLAN picks a plan of
+# flow/floorplan.py. Every one of them enters the stamp. The placed cells
+# are written before routing for the placement picture.
 status=0
 CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$output/netlist.json" --lpf "$lpf" \
-    --placer "$placer" --no-tmdriv --seed "$seed" --timing-allow-fail \
+    --placer "$placer" --seed "$seed" \
     --pre-place flow/floorplan.py --pre-route flow/write_cells.py \
     --router "$router" $options \
     --textcfg "$output/refit_top.config" \
