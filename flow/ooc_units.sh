@@ -30,7 +30,11 @@ declare -A target=([accumulator_engine]=100
                    [fill_unit]=133
                    [parameter_calculator]=133)
 
-units=${OOC_UNITS:-accumulator_engine fitter_engine fill_unit parameter_calculator}
+# Units on more than one clock take an SDC with one create_clock each, and
+# their target lists every clock's frequency
+declare -A constraints=()
+
+units=${OOC_UNITS:-$(printf '%s\n' "${!target[@]}" | sort | tr '\n' ' ')}
 seeds=${OOC_SEEDS:-1 2}
 for unit in $units; do
     if [ -z "${target[$unit]:-}" ]; then
@@ -94,8 +98,8 @@ for unit in $units; do
 
         wait_for_slot
         (
-            flow/ooc.sh "$output/$unit/$unit.json" "${target[$unit]}" "$seed" "$run" \
-                > "$run/ooc.out" 2>&1
+            flow/ooc.sh "$output/$unit/$unit.json" "${target[$unit]%%,*}" "$seed" "$run" \
+                ${constraints[$unit]:+"${constraints[$unit]}"} > "$run/ooc.out" 2>&1
             echo $? > "$run/ooc.status"
         ) &
     done
@@ -168,7 +172,7 @@ print(f"{achieved:.2f} {luts}")' "$run/report.json")
             miss*) missed=$((missed + 1)) ;;
             *) failed=$((failed + 1)) ;;
         esac
-        printf '%-22s %5s %13.2f %15s %7s  %s\n' "$unit" "$seed" "${target[$unit]}" "$achieved" \
+        printf '%-22s %5s %13s %15s %7s  %s\n' "$unit" "$seed" "${target[$unit]}" "$achieved" \
             "$luts" "$result" >> "$table"
     done
 done
