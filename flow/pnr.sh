@@ -42,7 +42,7 @@ case $router in
     *) echo "pnr.sh: unknown router $router" >&2; exit 2 ;;
 esac
 stamp=$( (cat "$netlist" "$lpf" doc/pins.rst flow/pnr.sh flow/floorplan.py flow/write_cells.py \
-              flow/check_pins.py flow/timing_summary.py
+              flow/check_pins.py flow/timing_summary.py flow/endpoint_report.py
           echo "seed $seed placer $placer router $router options $options plan ${FLOORPLAN_PLAN:-rows}"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
 if [ -f "$output/refit_top.bit" ] && [ "$(cat "$output/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr.sh: $output is up to date"
@@ -92,6 +92,12 @@ CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --log "$output/nextpnr.log" --quiet || status=$?
 
 # Timing
+# The endpoint list covers every failing register input, where the report
+# holds only the worst path of each clock pair
+if [ -s "$output/report.json" ]; then
+    python3 flow/endpoint_report.py "$output/report.json" --cells "$output/cells.tsv" \
+        > "$output/endpoints.txt" || status=1
+fi
 python3 flow/timing_summary.py "$output/report.json" --log "$output/nextpnr.log" \
     --expect 25,50,75,100,100,120,120,120 || status=1
 if [ "$status" -ne 0 ]; then

@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+# ============================================================================
+# endpoint_report.py  Failing register inputs of a nextpnr run, by family
+# ============================================================================
+
+import argparse
+import collections
+import json
+import re
+import sys
+
+CAPTURE_PORTS = {"TRELLIS_FF": {"DI", "M", "CE", "LSR"}}
+PRIMITIVE = re.compile(r"_(LUT4|TRELLIS_FF|TRELLIS_DPR16X4|TRELLIS_COMB|CCU2C|DP16KD|MULT18X18D|ALU54B)(_|\$|$)")
+
+
+class CheckError(Exception):
+    pass
+
+
+def family(cell):
+    """Register or signal family of a yosys cell name (bits and primitive suffixes dropped)."""
+    cut = PRIMITIVE.search(cell)
+    name = cell[:cut.start()] if cut else cell.split("$")[0]
+    name = re.sub(r"(\.\d+)+", "", name)
+    name = re.sub(r"_DO_\d+$", "", name)
+    return name
+
+
+def load(report_path, cells_path):
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read {report_path}: {error}")
+    for key in ("fmax", "detailed_net_timings"):
+        if key not in report:
+            raise CheckError(f"{report_path} has no {key} section (run nextpnr with --detailed-timing-report)")
+    if not report["detailed_net_timings"]:
+        raise CheckError(f"{report_path}: detailed_net_timings is empty")
+
+    types = {}
+    try:
+        with open(cells_path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 5:
+                    raise CheckError(f"{cells_path}:{number}: expected five fields, got {len(fields)}")
+                types[fields[4]] = fields[0]
+    except OSError as error:
+        raise CheckError(f"cannot read {cells_path}: {error}")
+    if not types:
+        raise CheckError(f"{cells_path} lists no cell")
+    return report, types
+
+
+def analyse(report, types):
+    # nextpnr lists the arrival at every register input, by launch event
+    arrivals = []
+    launch_events = collections.defaultdict(set)
+    for net in report["detailed_net_timings"]:
+        try:
+            launch_events[net["driver"]].add(net["event"])
+            for endpoint in net["endpoints"]:
+                arrivals.append((endpoint["cell"], endpoint["port"], endpoint["event"], endpoint["delay"][1]))
+        except (KeyError, IndexError, TypeError):
+            raise CheckError(f"net entry not understood: {str(net)[:200]}")
+
+    periods = {}
+    for clock, figures in report["fmax"].items():
+        try:
+            periods[clock] = 1000.0 / figures["constraint"]
+        except (KeyError, TypeError, ZeroDivisionError):
+            raise CheckError(f"fmax entry of {clock} not understood")
+
+    # Endpoints captured on their own launch clock
+    failing = collections.defaultdict(list)
+    worst = {}
+    for cell, port, event, arrival in arrivals:
+        kind = types.get(cell)
+        if kind is None:
+            raise CheckError(f"cell {cell} is not in the placed cells")
+        if kind in CAPTURE_PORTS and port not in CAPTURE_PORTS[kind]:
+            continue
+        clock = event.split(" ", 1)[1] if " " in event else None
+        if clock not in periods:
+            continue
+        own = launch_events.get(cell)
+        if own and event not in own:
+            continue
+        worst[clock] = max(worst.get(clock, 0.0), arrival)
+        if arrival > periods[clock]:
+            failing[clock].append((arrival, cell, port))
+    return periods, worst, failing
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List every endpoint over its clock period, by register family.")
+    parser.add_argument("report", help="JSON written by nextpnr --report with --detailed-timing-report")
+    parser.add_argument("--cells", required=True, help="placed cells (type, x, y, z, name) from flow/write_cells.py")
+    parser.add_argument("--families", type=int, default=60, help="families listed per clock")
+    args = parser.parse_args()
+
+    try:
+        report, types = load(args.report, args.cells)
+        periods, worst, failing = analyse(report, types)
+    except CheckError as error:
+        print(f"endpoint_report: FAIL: {error}", file=sys.stderr)
+        return 2
+    if not worst:
+        print("endpoint_report: FAIL: no endpoint matched a constrained clock", file=sys.stderr)
+        return 2
+
+    # Summary by clock
+    print(f"{'clock':40s} {'period':>7s} {'worst':>7s} {'failing':>8s} {'families':>9s}")
+    for clock in sorted(periods):
+        if clock not in worst:
+            continue
+        families = {family(cell) for _arrival, cell, _port in failing.get(clock, [])}
+        print(f"{clock:40s} {periods[clock]:7.2f} {worst[clock]:7.2f} {len(failing.get(clock, [])):8d} "
+              f"{len(families):9d}")
+
+    # Families
+    for clock in sorted(failing):
+        groups = collections.defaultdict(list)
+        for entry in failing[clock]:
+            groups[family(entry[1])].append(entry)
+        ranked = sorted(groups.items(), key=lambda item: -max(item[1])[0])
+        print(f"\n{clock} (period {periods[clock]:.2f} ns)")
+        print(f"  {'endpoint family':70s} {'count':>6s} {'worst':>7s}  ports")
+        for name, entries in ranked[:args.families]:
+            ports = ",".join(sorted({port for _arrival, _cell, port in entries}))
+            print(f"  {name[:70]:70s} {len(entries):6d} {max(entries)[0]:7.2f}  {ports}")
+        if len(ranked) > args.families:
+            print(f"  ... {len(ranked) - args.families} more families")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
