@@ -60,11 +60,12 @@ module link_block_builder (
     reg  [71:0] candidate_rows [0:3];
     reg  [31:0] tags;
     integer     i;
+    integer     slot;
 
     always @(posedge clock)
         if (entry_valid && entry_kind == ENTRY_LOW)
-            for (i = 0; i < 16; i = i + 1)
-                valid_mask[i] <= (i < payload[148:144]);
+            for (slot = 0; slot < 16; slot = slot + 1)
+                valid_mask[slot] <= (slot < payload[148:144]);
 
     always @* begin
         for (i = 0; i < 16; i = i + 1) begin

@@ -2,10 +2,7 @@
 // link_lane.v  One input lane: delay, 4:1 gearing, eye and slip search
 // ============================================================================
 
-module link_lane #(
-    parameter HALF_EYE_TAPS = 38,
-    parameter MIN_EYE_TAPS  = 16
-) (
+module link_lane (
     input  wire       clock,
     input  wire       edge_clock,
     input  wire       reset_n,
@@ -20,8 +17,9 @@ module link_lane #(
     input  wire       sweep,
     input  wire [1:0] phase,
     input  wire [1:0] word_delay,
+    input  wire [6:0] target_choice,
 
-    output wire       eye_found,
+    output wire       slip_any,
     output reg        centered,
     output reg        slip_found,
     output wire [3:0] position,
@@ -154,62 +152,11 @@ module link_lane #(
 
     wire [3:0] slip_good = slip_ok & slip_seen;
 
+    assign slip_any = |slip_good;
+
     // ------------------------------------------------------------------------
-    // Eye search over the sweep
+    // Centring target from the shared eye search
     // ------------------------------------------------------------------------
-    reg  [6:0] run_start;
-    reg  [7:0] run_length;
-    reg  [6:0] best_start;
-    reg  [6:0] best_end;
-    reg  [7:0] best_length;
-    reg        run_longest;
-
-    // Compared a cycle ahead, since the run changes only when a window closes
-    always @(posedge clock)
-        run_longest <= (run_length >= best_length);
-
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            run_start   <= 7'd0;
-            run_length  <= 8'd0;
-            best_start  <= 7'd0;
-            best_end    <= 7'd0;
-            best_length <= 8'd0;
-        end else if (sweep && delay_load) begin
-            run_length  <= 8'd0;
-            best_length <= 8'd0;
-        end else if (sweep && window_close) begin
-            if (|slip_good) begin
-                if (run_length == 8'd0)
-                    run_start <= tap;
-                run_length <= run_length + 1'b1;
-                if (run_longest) begin
-                    best_start  <= (run_length == 8'd0) ? tap : run_start;
-                    best_end    <= tap;
-                    best_length <= run_length + 1'b1;
-                end
-            end else begin
-                run_length <= 8'd0;
-            end
-        end
-    end
-
-    assign eye_found = (best_length >= MIN_EYE_TAPS);
-
-    // An eye cut off by either end of the range is centred from its one
-    // known edge, half an eye away. The choice is registered every cycle and
-    // taken when centring starts, two cycles after the last window.
-    reg [6:0] target_choice;
-
-    always @(posedge clock) begin
-        if (best_start == 7'd0 && best_end != 7'd127 && best_length > HALF_EYE_TAPS)
-            target_choice <= best_end - HALF_EYE_TAPS;
-        else if (best_start != 7'd0 && best_end == 7'd127 && best_length > HALF_EYE_TAPS)
-            target_choice <= best_start + HALF_EYE_TAPS;
-        else
-            target_choice <= best_start + best_length[7:1];
-    end
-
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             target <= 7'd0;

@@ -64,7 +64,8 @@ module link_receiver #(
     wire        window_clear, window_close, sweep;
     wire [1:0]  phase;
     wire [15:0] word_delays;
-    wire [7:0]  eye_found, centered, slip_found;
+    wire [7:0]  slip_any, centered, slip_found;
+    wire [55:0] target_choices;
     wire [31:0] positions;
     wire [15:0] marker_phases;
     wire [31:0] nibbles;
@@ -75,25 +76,26 @@ module link_receiver #(
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : lanes
             link_lane input_lane (
-                .clock        (port_clock),
-                .edge_clock   (edge_clock),
-                .reset_n      (port_reset_n),
-                .pin          (rx_data[lane]),
-                .delay_load   (delay_load),
-                .delay_step   (delay_step),
-                .center_start (center_start),
-                .center_step  (center_step),
-                .window_clear (window_clear),
-                .window_close (window_close),
-                .sweep        (sweep),
-                .phase        (phase),
-                .word_delay   (word_delays[2*lane +: 2]),
-                .eye_found    (eye_found[lane]),
-                .centered     (centered[lane]),
-                .slip_found   (slip_found[lane]),
-                .position     (positions[4*lane +: 4]),
-                .marker_phase (marker_phases[2*lane +: 2]),
-                .nibble       (nibbles[4*lane +: 4])
+                .clock         (port_clock),
+                .edge_clock    (edge_clock),
+                .reset_n       (port_reset_n),
+                .pin           (rx_data[lane]),
+                .delay_load    (delay_load),
+                .delay_step    (delay_step),
+                .center_start  (center_start),
+                .center_step   (center_step),
+                .window_clear  (window_clear),
+                .window_close  (window_close),
+                .sweep         (sweep),
+                .phase         (phase),
+                .word_delay    (word_delays[2*lane +: 2]),
+                .target_choice (target_choices[7*lane +: 7]),
+                .slip_any      (slip_any[lane]),
+                .centered      (centered[lane]),
+                .slip_found    (slip_found[lane]),
+                .position      (positions[4*lane +: 4]),
+                .marker_phase  (marker_phases[2*lane +: 2]),
+                .nibble        (nibbles[4*lane +: 4])
             );
         end
     endgenerate
@@ -103,27 +105,28 @@ module link_receiver #(
         .HOLDOFF_CYCLES (HOLDOFF_CYCLES),
         .WINDOW_CYCLES  (WINDOW_CYCLES)
     ) training (
-        .clock         (port_clock),
-        .reset_n       (port_reset_n),
-        .retrain       (retrain),
-        .delay_load    (delay_load),
-        .delay_step    (delay_step),
-        .center_start  (center_start),
-        .center_step   (center_step),
-        .window_clear  (window_clear),
-        .window_close  (window_close),
-        .sweep         (sweep),
-        .phase         (phase),
-        .word_delays   (word_delays),
-        .eye_found     (eye_found),
-        .centered      (centered),
-        .slip_found    (slip_found),
-        .positions     (positions),
-        .marker_phases (marker_phases),
-        .nibbles       (nibbles),
-        .word          (word),
-        .locked        (locked),
-        .attempts      (training_attempts)
+        .clock          (port_clock),
+        .reset_n        (port_reset_n),
+        .retrain        (retrain),
+        .delay_load     (delay_load),
+        .delay_step     (delay_step),
+        .center_start   (center_start),
+        .center_step    (center_step),
+        .window_clear   (window_clear),
+        .window_close   (window_close),
+        .sweep          (sweep),
+        .phase          (phase),
+        .word_delays    (word_delays),
+        .target_choices (target_choices),
+        .slip_any       (slip_any),
+        .centered       (centered),
+        .slip_found     (slip_found),
+        .positions      (positions),
+        .marker_phases  (marker_phases),
+        .nibbles        (nibbles),
+        .word           (word),
+        .locked         (locked),
+        .attempts       (training_attempts)
     );
 
     // ------------------------------------------------------------------------

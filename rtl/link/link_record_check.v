@@ -105,8 +105,6 @@ module link_record_check #(
     // The registers compared here change at least two cycles before the
     // word that they are compared with, so the early compare is exact.
     reg [31:0]  current;
-    reg [31:0]  data_term;
-    wire [31:0] data_term_next;
     reg         is_marker;
     reg         is_fill;
     reg         control_ok;
@@ -120,16 +118,9 @@ module link_record_check #(
     wire [1:0]  word_type   = word[23:22];
     wire [5:0]  word_length = word[21:16];
 
-    crc32_word crc_data (
-        .crc_in  (32'd0),
-        .data    (word),
-        .crc_out (data_term_next)
-    );
-
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             current        <= 32'd0;
-            data_term      <= 32'd0;
             is_marker      <= 1'b0;
             is_fill        <= 1'b0;
             control_ok     <= 1'b0;
@@ -137,7 +128,6 @@ module link_record_check #(
             candidates_ok  <= 1'b0;
         end else begin
             current        <= word;
-            data_term      <= data_term_next;
             is_marker      <= (word == IDLE_MARKER);
             is_fill        <= (word == IDLE_FILL);
             control_ok     <= (word[31:24] == 8'hD5) && word[15:12] == 4'd0
@@ -160,14 +150,14 @@ module link_record_check #(
     reg  [3:0]  payload_index;
     reg  [31:0] crc;
     reg         frame_halted;
-    wire [31:0] state_term;
+    wire [31:0] crc_next;
 
-    // The CRC is linear, so the data part is taken in the decode stage and
-    // only the state part is left in the loop
-    crc32_word crc_state (
-        .crc_in  ((frame == FRAME_PAYLOAD) ? crc : 32'hFFFFFFFF),
+    // The data word is as wide as the CRC, so it is folded into the state
+    // ahead of a single parity network
+    crc32_word crc_word (
+        .crc_in  (((frame == FRAME_PAYLOAD) ? crc : 32'hFFFFFFFF) ^ current),
         .data    (32'd0),
-        .crc_out (state_term)
+        .crc_out (crc_next)
     );
 
     reg         start_event;
@@ -236,7 +226,7 @@ module link_record_check #(
                             idle_phase <= idle_phase + 1'b1;
                         end else if (idle_phase == 2'd0 && control_ok && sequence_ok) begin
                             frame             <= FRAME_PAYLOAD;
-                            crc               <= state_term ^ data_term;
+                            crc               <= crc_next;
                             expected_sequence <= current[11:0] + 12'd1;
                             sequence_valid    <= 1'b1;
                             record_type       <= current[23:22];
@@ -255,7 +245,7 @@ module link_record_check #(
                     end
 
                     FRAME_PAYLOAD: begin
-                        crc           <= state_term ^ data_term;
+                        crc           <= crc_next;
                         payload_index <= payload_index + 1'b1;
                         payload_event <= 1'b1;
                         if (payload_index == last_index)

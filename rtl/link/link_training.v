@@ -7,7 +7,9 @@ module link_training #(
     parameter HOLDOFF_CYCLES = 512,
     parameter SETTLE_CYCLES  = 8,
     parameter WINDOW_CYCLES  = 32,
-    parameter VERIFY_CYCLES  = 64
+    parameter VERIFY_CYCLES  = 64,
+    parameter HALF_EYE_TAPS  = 38,
+    parameter MIN_EYE_TAPS   = 16
 ) (
     input  wire                 clock,
     input  wire                 reset_n,
@@ -22,8 +24,9 @@ module link_training #(
     output reg                  sweep,
     output reg  [1:0]           phase,
     output reg  [2*LANES-1:0]   word_delays,
+    output wire [7*LANES-1:0]   target_choices,
 
-    input  wire [LANES-1:0]     eye_found,
+    input  wire [LANES-1:0]     slip_any,
     input  wire [LANES-1:0]     centered,
     input  wire [LANES-1:0]     slip_found,
     input  wire [4*LANES-1:0]   positions,
@@ -61,6 +64,7 @@ module link_training #(
     localparam [9:0] VERIFY_WAIT_N = VERIFY_CYCLES;
     localparam [9:0] CENTER_LIMIT  = 300;
     localparam [9:0] SCAN_WAIT     = LANES;
+    localparam [9:0] EYE_WAIT      = 4 * LANES;
 
     reg [3:0]  state;
     reg [6:0]  tap;
@@ -84,6 +88,125 @@ module link_training #(
             expired <= (timer == 10'd1);
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Eye search, shared by the lanes
+    // ------------------------------------------------------------------------
+    // The run and best eye of every lane sit in a ring that turns once
+    // through one update stage after each sweep window, a lane a cycle. The
+    // last window gets a second turn at half rate without update, in which
+    // the centring target of each lane is registered from the ring head and
+    // written back with it. Both turns end before CENTER_LOAD expires. The
+    // lengths count as zero in the window at tap 0, which starts a sweep.
+    localparam [6:0] HALF_EYE       = HALF_EYE_TAPS;
+    localparam [6:0] MINUS_HALF_EYE = 7'd0 - HALF_EYE;
+
+    localparam [3:0] TURN_STEPS     = LANES;
+
+    reg  [43:0]      eyes [0:LANES-1];
+    reg  [6:0]       window_tap;
+    reg              first_window;
+    reg  [LANES-1:0] window_good;
+    reg  [3:0]       turn_steps;
+    reg              turn_update;
+    reg              final_turn;
+    reg              target_ready;
+    reg  [6:0]       target_held;
+    integer          position;
+
+    wire             step = turn_steps != 4'd0 && (turn_update || target_ready);
+
+    // Update stage
+    wire [6:0]  run_start   = eyes[0][6:0];
+    wire [7:0]  run_length  = eyes[0][14:7];
+    wire [6:0]  best_start  = eyes[0][21:15];
+    wire [6:0]  best_end    = eyes[0][28:22];
+    wire [7:0]  best_length = eyes[0][36:29];
+
+    wire        run_empty   = first_window || run_length == 8'd0;
+    wire        run_longest = first_window || run_length >= best_length;
+    wire [7:0]  run_next    = first_window ? 8'd1 : run_length + 8'd1;
+    wire [6:0]  start_next  = run_empty ? window_tap : run_start;
+
+    // An eye cut off by either end of the range is centred from its one
+    // known edge, half an eye away
+    wire        long_eye  = best_length > HALF_EYE_TAPS;
+    wire        cut_first = best_start == 7'd0 && best_end != 7'd127 && long_eye;
+    wire        cut_last  = best_start != 7'd0 && best_end == 7'd127 && long_eye;
+    wire [6:0]  eye_base  = cut_first ? best_end : best_start;
+    wire [6:0]  eye_step  = cut_first ? MINUS_HALF_EYE : cut_last ? HALF_EYE : best_length[7:1];
+
+    always @(posedge clock)
+        target_held <= eye_base + eye_step;
+
+    reg  [43:0] eye_next;
+
+    always @* begin
+        eye_next = {turn_update ? eyes[0][43:37] : target_held, eyes[0][36:0]};
+        if (turn_update) begin
+            if (first_window)
+                eye_next[36:29] = 8'd0;
+            if (window_good[0]) begin
+                eye_next[6:0]  = start_next;
+                eye_next[14:7] = run_next;
+                if (run_longest)
+                    eye_next[36:15] = {run_next, window_tap, start_next};
+            end else begin
+                eye_next[14:7] = 8'd0;
+            end
+        end
+    end
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            window_tap   <= 7'd0;
+            first_window <= 1'b0;
+            window_good  <= {LANES{1'b0}};
+            turn_steps   <= 4'd0;
+            turn_update  <= 1'b0;
+            final_turn   <= 1'b0;
+            target_ready <= 1'b0;
+            for (position = 0; position < LANES; position = position + 1)
+                eyes[position] <= 44'd0;
+        end else begin
+            if (sweep && window_clear) begin
+                window_tap   <= tap;
+                first_window <= tap == 7'd0;
+            end
+
+            if (sweep && window_close) begin
+                window_good  <= slip_any;
+                turn_steps   <= TURN_STEPS;
+                turn_update  <= 1'b1;
+                final_turn   <= window_tap == 7'd127;
+                target_ready <= 1'b0;
+            end else if (turn_steps != 4'd0) begin
+                target_ready <= !target_ready && !turn_update;
+                if (step) begin
+                    window_good <= window_good >> 1;
+                    turn_steps  <= turn_steps - 4'd1;
+                    for (position = 0; position < LANES - 1; position = position + 1)
+                        eyes[position] <= eyes[position + 1];
+                    eyes[LANES-1] <= eye_next;
+                end
+            end else if (final_turn) begin
+                turn_steps   <= TURN_STEPS;
+                turn_update  <= 1'b0;
+                final_turn   <= 1'b0;
+                target_ready <= 1'b0;
+            end
+        end
+    end
+
+    wire [LANES-1:0] eye_found;
+
+    genvar g;
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : lane_eyes
+            assign eye_found[g]             = eyes[g][36:29] >= MIN_EYE_TAPS;
+            assign target_choices[7*g +: 7] = eyes[g][43:37];
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Reference lane: the latest lane, with every other lane less than half
@@ -141,10 +264,20 @@ module link_training #(
     reg       word_is_marker;
     reg       word_is_fill;
 
+    always @(posedge clock)
+        word <= nibbles;
+
+    // Kept apart from the word sent on, which fans out to the whole record
+    // check, so the idle compares stay next to their own copy
+    reg [4*LANES-1:0] idle_word;
+
+    (* keep *)
+    always @(posedge clock)
+        idle_word <= nibbles;
+
     always @(posedge clock) begin
-        word           <= nibbles;
-        word_is_marker <= (word == IDLE_MARKER);
-        word_is_fill   <= (word == IDLE_FILL);
+        word_is_marker <= (idle_word == IDLE_MARKER);
+        word_is_fill   <= (idle_word == IDLE_FILL);
     end
 
     always @(posedge clock)
@@ -246,7 +379,7 @@ module link_training #(
                         load_timer   <= 1'b1;
                         if (tap == 7'd127) begin
                             state       <= CENTER_LOAD;
-                            timer_value <= 10'd4;
+                            timer_value <= EYE_WAIT;
                         end else begin
                             state       <= SWEEP_STEP;
                             delay_step  <= 1'b1;

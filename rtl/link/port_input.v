@@ -190,6 +190,11 @@ module port_input #(
     // ------------------------------------------------------------------------
     // Port buffer
     // ------------------------------------------------------------------------
+    wire                buffer_valid;
+    wire                buffer_ready;
+    wire [71:0]         buffer_data;
+    wire [DEPTH_LOG2:0] buffer_level;
+
     dual_clock_fifo #(
         .WIDTH      (72),
         .DEPTH_LOG2 (DEPTH_LOG2)
@@ -202,18 +207,67 @@ module port_input #(
         .write_level   (row_level),
         .read_clock    (acc_clock),
         .read_reset_n  (acc_reset_n),
-        .read_valid    (block_valid),
-        .read_ready    (block_ready),
-        .read_data     (block_data),
-        .read_level    (block_level)
+        .read_valid    (buffer_valid),
+        .read_ready    (buffer_ready),
+        .read_data     (buffer_data),
+        .read_level    (buffer_level)
     );
+
+    // ------------------------------------------------------------------------
+    // Output register and skid
+    // ------------------------------------------------------------------------
+    // The rows leave from a register, with a skid register that keeps the
+    // buffer's ready off block_ready. The level counts both, and a row that
+    // leaves is taken off at once, so the level never runs ahead of the rows
+    // that the block buffer holds.
+    reg                 output_valid;
+    reg  [71:0]         output_data;
+    reg                 skid_valid;
+    reg  [71:0]         skid_data;
+    reg  [DEPTH_LOG2:0] output_level;
+
+    wire take  = buffer_valid && buffer_ready;
+    wire leave = output_valid && block_ready;
+    wire [DEPTH_LOG2:0] staged = {{DEPTH_LOG2{1'b0}}, output_valid} + {{DEPTH_LOG2{1'b0}}, skid_valid};
+    wire [DEPTH_LOG2:0] left   = {{DEPTH_LOG2{1'b0}}, leave};
+
+    assign buffer_ready = !skid_valid;
+
+    always @(posedge acc_clock or negedge acc_reset_n) begin
+        if (!acc_reset_n) begin
+            output_valid <= 1'b0;
+            skid_valid   <= 1'b0;
+            output_level <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else begin
+            if (!output_valid || block_ready) begin
+                output_valid <= skid_valid || take;
+                skid_valid   <= 1'b0;
+            end else if (take) begin
+                skid_valid   <= 1'b1;
+            end
+            output_level <= buffer_level + staged - left;
+        end
+    end
+
+    always @(posedge acc_clock) begin
+        if (!output_valid || block_ready)
+            output_data <= skid_valid ? skid_data : buffer_data;
+        if (take)
+            skid_data <= buffer_data;
+    end
+
+    assign block_valid = output_valid;
+    assign block_data  = output_data;
+    assign block_level = output_level;
 
     // ------------------------------------------------------------------------
     // Busy and lock in the acc domain
     // ------------------------------------------------------------------------
     // Busy is retimed in acc, which keeps running when the port clock stops,
-    // and is high while acc is in reset.
+    // and is high while acc is in reset. The pin is driven from a flop after
+    // the synchronizer, preset by the reset, rather than through an inverter.
     wire not_busy;
+    reg  busy_out;
 
     sync_bit busy_sync (
         .clock   (acc_clock),
@@ -222,7 +276,14 @@ module port_input #(
         .out     (not_busy)
     );
 
-    assign rx_busy = !not_busy;
+    always @(posedge acc_clock or negedge acc_reset_n) begin
+        if (!acc_reset_n)
+            busy_out <= 1'b1;
+        else
+            busy_out <= !not_busy;
+    end
+
+    assign rx_busy = busy_out;
 
     sync_bit lock_sync (
         .clock   (acc_clock),

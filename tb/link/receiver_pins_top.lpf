@@ -14,6 +14,10 @@ LOCATE COMP "acc_clock" SITE "H2";
 IOBUF  PORT "acc_clock" IO_TYPE=LVCMOS25;
 FREQUENCY PORT "acc_clock" 100 MHZ;
 
+LOCATE COMP "fit_clock" SITE "K4";
+IOBUF  PORT "fit_clock" IO_TYPE=LVCMOS25;
+FREQUENCY PORT "fit_clock" 133 MHZ;
+
 LOCATE COMP "reset_n"         SITE "J4";
 LOCATE COMP "busy"            SITE "J5";
 LOCATE COMP "block_ready"     SITE "J3";

@@ -8,6 +8,7 @@ module receiver_pins_top (
     output wire       rx_a_busy,
 
     input  wire       acc_clock,
+    input  wire       fit_clock,
     input  wire       reset_n,
     input  wire       busy,
     input  wire       block_ready,
@@ -17,7 +18,7 @@ module receiver_pins_top (
     output reg        status_out
 );
 
-    wire        port_clock, port_reset_n, acc_reset_n;
+    wire        port_clock, port_reset_n, acc_reset_n, fit_reset_n;
     wire        block_valid;
     wire [71:0] block_data;
     wire [10:0] block_level;
@@ -30,6 +31,12 @@ module receiver_pins_top (
         .clock       (acc_clock),
         .reset_in_n  (reset_n),
         .reset_out_n (acc_reset_n)
+    );
+
+    reset_sync fit_reset (
+        .clock       (fit_clock),
+        .reset_in_n  (reset_n),
+        .reset_out_n (fit_reset_n)
     );
 
     port_input #(
@@ -50,8 +57,8 @@ module receiver_pins_top (
         .block_data           (block_data),
         .block_level          (block_level),
         .locked_acc           (locked_acc),
-        .fit_clock            (acc_clock),
-        .framer_reset_n       (acc_reset_n),
+        .fit_clock            (fit_clock),
+        .framer_reset_n       (fit_reset_n),
         .closed_seen          (1'b0),
         .closed_event         (16'd0),
         .locked               (locked),
