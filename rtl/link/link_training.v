@@ -267,13 +267,16 @@ module link_training #(
     always @(posedge clock)
         word <= nibbles;
 
-    // Kept apart from the word sent on, which fans out to the whole record
-    // check, so the idle compares stay next to their own copy
+    // The idle compares take their own copy of the word, apart from the one
+    // that fans out to the record check. The copy has a reset only because
+    // yosys merges equal flops even when they are marked keep.
     reg [4*LANES-1:0] idle_word;
 
-    (* keep *)
-    always @(posedge clock)
-        idle_word <= nibbles;
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            idle_word <= {(4*LANES){1'b0}};
+        else
+            idle_word <= nibbles;
 
     always @(posedge clock) begin
         word_is_marker <= (idle_word == IDLE_MARKER);
