@@ -109,9 +109,12 @@ Each open item has its reason. None of the targets has been eased.
 2. The design takes 58,481 logic cells and 146 block RAMs after packing
    against the customer's estimates of 52,400 LUTs and 114 RAMs. The
    accumulator engine is about 5,300 logic cells against 3,200 and each
-   link receiver about 3,270 against 2,200. The fitters' seed, request,
-   offset and set memories sit in block RAM (16 DP16KD a fitter instead
-   of 6), which freed logic cells but not routing.
+   link receiver about 3,270 against 2,200. A receiver alone now
+   synthesizes to 3,020 LUTs (9d90cbf), of which the block builder's row
+   selection takes about 490 (run record "Timing and size of one link
+   receiver"). The fitters' seed, request, offset and set memories sit in
+   block RAM (16 DP16KD a fitter instead of 6), which freed logic cells
+   but not routing.
 3. The fit cluster in its harness routes at 118.6 MHz against the 133 MHz
    that leaves a third in hand, and the output framer alone reaches 122.7
    MHz after the event status rules (one seed each). Neither was rerun
