@@ -113,8 +113,12 @@ module sector_scheduler #(
     // and bank release wait until they have been steady for four cycles.
     reg       running;
     reg [3:0] retire_history;
-    wire      retire_stable = &retire_history;
+    wire      retire_stable      = &retire_history;
+    wire      retire_stable_next = &{retire_history[2:0], retire_running};
 
+    // Yosys would merge the running flag with the identical ones of other
+    // units, so this unit keeps its own copy.
+    (* keep *)
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             running        <= 1'b0;
@@ -131,6 +135,110 @@ module sector_scheduler #(
     wire merge_enable = running && retire_stable && table_valid && !swap_fixing;
 
     // -----------------------------------------------------------------------
+    // Input registers
+    // -----------------------------------------------------------------------
+
+    // Each port has a head and a spare row register, so the port's ready
+    // comes from a flip-flop and the merge works on registered rows. The
+    // new-group compare of a descriptor is made when it enters and kept
+    // with the row. Its port's group state cannot move in between, because
+    // the previous descriptor of that port left seven rows earlier.
+    wire [1:0]   in_valid = {port_b_valid, port_a_valid};
+    wire [143:0] in_data  = {port_b_data, port_a_data};
+    wire [1:0]   in_last  = {port_b_last, port_a_last};
+
+    reg  [1:0]   in_space;
+    reg  [1:0]   head_valid;
+    reg  [143:0] head_data;
+    reg  [1:0]   head_last;
+    reg  [1:0]   head_new_group;
+    reg  [1:0]   head_end_of_event;
+    reg  [1:0]   spare_valid;
+    reg  [143:0] spare_data;
+    reg  [1:0]   spare_last;
+    reg  [1:0]   spare_new_group;
+    reg  [1:0]   spare_end_of_event;
+    wire [1:0]   head_pop;
+
+    reg  [1:0]  group_open;
+    reg  [31:0] group_event;
+    reg  [15:0] group_index;
+    reg  [1:0]  group_bank;
+
+    assign port_a_ready = in_space[0];
+    assign port_b_ready = in_space[1];
+
+    genvar port;
+    generate
+        for (port = 0; port < 2; port = port + 1) begin : inputs
+            wire [71:0] data         = in_data[port*72 +: 72];
+            wire        take         = in_valid[port] && in_space[port];
+            wire        end_of_event = data[54:53] == KIND_END_OF_EVENT;
+            wire        new_group_in = !end_of_event &&
+                                       (data[38] || !group_open[port] ||
+                                        data[15:0] != group_event[port*16 +: 16] ||
+                                        data[23:16] != group_index[port*8 +: 8]);
+            wire        head_free    = head_pop[port] || !head_valid[port];
+            wire        spare_next   = head_free ? spare_valid[port] && take
+                                                 : spare_valid[port] || take;
+
+            always @(posedge clock or negedge reset_n) begin
+                if (!reset_n) begin
+                    in_space[port]    <= 1'b0;
+                    head_valid[port]  <= 1'b0;
+                    spare_valid[port] <= 1'b0;
+                end else begin
+                    in_space[port]    <= retire_stable_next && !spare_next;
+                    spare_valid[port] <= spare_next;
+                    if (head_free)
+                        head_valid[port] <= spare_valid[port] || take;
+                end
+            end
+
+            always @(posedge clock) begin
+                if (head_free && spare_valid[port]) begin
+                    head_data[port*72 +: 72]  <= spare_data[port*72 +: 72];
+                    head_last[port]           <= spare_last[port];
+                    head_new_group[port]      <= spare_new_group[port];
+                    head_end_of_event[port]   <= spare_end_of_event[port];
+                end else if (head_free) begin
+                    head_data[port*72 +: 72]  <= data;
+                    head_last[port]           <= in_last[port];
+                    head_new_group[port]      <= new_group_in;
+                    head_end_of_event[port]   <= end_of_event;
+                end
+                if (take && !(head_free && !spare_valid[port])) begin
+                    spare_data[port*72 +: 72] <= data;
+                    spare_last[port]          <= in_last[port];
+                    spare_new_group[port]     <= new_group_in;
+                    spare_end_of_event[port]  <= end_of_event;
+                end
+            end
+        end
+    endgenerate
+
+    // Rows held here count with the block buffer's level
+    localparam TOTAL_WIDTH = LEVEL_WIDTH + 1;
+
+    reg  [TOTAL_WIDTH-1:0] level_total_a;
+    reg  [TOTAL_WIDTH-1:0] level_total_b;
+    reg  [1:0]             level_ready;
+    wire [TOTAL_WIDTH-1:0] level_sum_a = {1'b0, port_a_level} + head_valid[0] + spare_valid[0];
+    wire [TOTAL_WIDTH-1:0] level_sum_b = {1'b0, port_b_level} + head_valid[1] + spare_valid[1];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            level_total_a <= {TOTAL_WIDTH{1'b0}};
+            level_total_b <= {TOTAL_WIDTH{1'b0}};
+            level_ready   <= 2'b00;
+        end else begin
+            level_total_a <= level_sum_a;
+            level_total_b <= level_sum_b;
+            level_ready   <= {level_sum_b >= SLOT_ROWS, level_sum_a >= SLOT_ROWS};
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Slot arbitration
     // -----------------------------------------------------------------------
 
@@ -138,8 +246,8 @@ module sector_scheduler #(
     reg        current_port;
     reg        older_b;
 
-    wire slot_ready_a = port_a_valid && (port_a_last || port_a_level >= SLOT_ROWS);
-    wire slot_ready_b = port_b_valid && (port_b_last || port_b_level >= SLOT_ROWS);
+    wire slot_ready_a = head_valid[0] && (head_last[0] || level_ready[0]);
+    wire slot_ready_b = head_valid[1] && (head_last[1] || level_ready[1]);
 
     wire waiting_a = slot_ready_a && !(active && !current_port);
     wire waiting_b = slot_ready_b && !(active &&  current_port);
@@ -159,9 +267,9 @@ module sector_scheduler #(
             older_b <= 1'b0;
     end
 
-    wire        row_valid = selecting && (select_b ? port_b_valid : port_a_valid);
-    wire [71:0] row_data  = select_b ? port_b_data : port_a_data;
-    wire        row_last  = select_b ? port_b_last : port_a_last;
+    wire        row_valid = selecting && (select_b ? head_valid[1] : head_valid[0]);
+    wire [71:0] row_data  = select_b ? head_data[143:72] : head_data[71:0];
+    wire        row_last  = select_b ? head_last[1] : head_last[0];
 
     // -----------------------------------------------------------------------
     // Descriptor
@@ -171,28 +279,19 @@ module sector_scheduler #(
     wire [7:0]  row_group        = row_data[23:16];
     wire [11:0] row_sector       = row_data[35:24];
     wire        row_group_last   = row_data[39];
-    wire        row_end_of_event = (row_data[54:53] == KIND_END_OF_EVENT);
+    wire        row_end_of_event = select_b ? head_end_of_event[1] : head_end_of_event[0];
 
-    reg  [1:0]  group_open;
-    reg  [31:0] group_event;
-    reg  [15:0] group_index;
-    reg  [1:0]  group_bank;
-
-    // Both ports are compared in parallel so that the port choice stays off
-    // the compare path.
-    wire new_group_a = port_a_data[54:53] != KIND_END_OF_EVENT &&
-                       (port_a_data[38] || !group_open[0] ||
-                        port_a_data[15:0] != group_event[15:0] || port_a_data[23:16] != group_index[7:0]);
-    wire new_group_b = port_b_data[54:53] != KIND_END_OF_EVENT &&
-                       (port_b_data[38] || !group_open[1] ||
-                        port_b_data[15:0] != group_event[31:16] || port_b_data[23:16] != group_index[15:8]);
-
-    wire new_group      = select_b ? new_group_b   : new_group_a;
+    wire new_group      = select_b ? head_new_group[1] : head_new_group[0];
     wire open_bank_here = select_b ? group_bank[1] : group_bank[0];
 
-    // While the old bank drains, events before the swap event keep it.
-    wire event_bank = (swap_pending && later(swap_event, row_event)) ? !active_bank : active_bank;
-    wire row_bank   = (new_group || row_end_of_event) ? event_bank : open_bank_here;
+    // Both ports are compared with the swap event in parallel so that the
+    // port choice stays off the compare path. While the old bank drains,
+    // events before the swap event keep it.
+    wire old_event_a = later(swap_event, head_data[15:0]);
+    wire old_event_b = later(swap_event, head_data[87:72]);
+    wire old_event   = swap_pending && (select_b ? old_event_b : old_event_a);
+    wire event_bank  = old_event ? !active_bank : active_bank;
+    wire row_bank    = (new_group || row_end_of_event) ? event_bank : open_bank_here;
 
     // -----------------------------------------------------------------------
     // Output skid buffer
@@ -211,8 +310,8 @@ module sector_scheduler #(
     wire descriptor_hold = row_last && new_group && !request_free;
     wire transfer_grant  = merge_enable && selecting && output_space && !descriptor_hold;
 
-    assign port_a_ready = transfer_grant && !select_b;
-    assign port_b_ready = transfer_grant &&  select_b;
+    assign head_pop[0] = transfer_grant && !select_b && head_valid[0];
+    assign head_pop[1] = transfer_grant &&  select_b && head_valid[1];
 
     wire row_accept        = transfer_grant && row_valid;
     wire descriptor_accept = row_accept && row_last;
@@ -311,7 +410,9 @@ module sector_scheduler #(
     reg         event_seen;
     reg  [15:0] newest_event;
 
-    wire        newest_moves     = descriptor_accept && (!event_seen || later(row_event, newest_event));
+    wire        newer_a          = later(head_data[15:0], newest_event);
+    wire        newer_b          = later(head_data[87:72], newest_event);
+    wire        newest_moves     = descriptor_accept && (!event_seen || (select_b ? newer_b : newer_a));
     wire        event_seen_next  = event_seen || descriptor_accept;
     wire [15:0] newest_next      = newest_moves ? row_event : newest_event;
 
@@ -439,20 +540,38 @@ module sector_scheduler #(
     endfunction
 
     function [SUM_WIDTH-1:0] slots_in;
-        input [LEVEL_WIDTH-1:0] level;
-        slots_in = {{(SUM_WIDTH-LEVEL_WIDTH+3){1'b0}}, level[LEVEL_WIDTH-1:3]} +
+        input [TOTAL_WIDTH-1:0] level;
+        slots_in = {{(SUM_WIDTH-TOTAL_WIDTH+3){1'b0}}, level[TOTAL_WIDTH-1:3]} +
                    {{(SUM_WIDTH-1){1'b0}}, level[2:0] != 3'd0};
     endfunction
 
-    wire [SUM_WIDTH-1:0] seeds_a     = widen(flight_seeds_a) + slots_in(port_a_level);
-    wire [SUM_WIDTH-1:0] seeds_b     = widen(flight_seeds_b) + slots_in(port_b_level);
+    // Each port's sum is registered before the totals and compares
+    reg  [SUM_WIDTH-1:0] seeds_a;
+    reg  [SUM_WIDTH-1:0] seeds_b;
+    reg  [SUM_WIDTH-1:0] groups_total;
+    reg  [1:0]           groups_own_busy;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            seeds_a         <= {SUM_WIDTH{1'b0}};
+            seeds_b         <= {SUM_WIDTH{1'b0}};
+            groups_total    <= {SUM_WIDTH{1'b0}};
+            groups_own_busy <= 2'b00;
+        end else begin
+            seeds_a         <= widen(flight_seeds_a) + slots_in(level_total_a);
+            seeds_b         <= widen(flight_seeds_b) + slots_in(level_total_b);
+            groups_total    <= widen(waiting_groups_a) + widen(waiting_groups_b);
+            groups_own_busy <= {waiting_groups_b >= busy_port_groups,
+                                waiting_groups_a >= busy_port_groups};
+        end
+    end
+
     wire [SUM_WIDTH-1:0] seeds_total = seeds_a + seeds_b;
-    wire [SUM_WIDTH-1:0] groups_total = widen(waiting_groups_a) + widen(waiting_groups_b);
 
     wire total_busy = seeds_total  >= widen(busy_seeds) ||
                       groups_total >= widen(busy_groups);
-    wire busy_own_a = seeds_a >= widen(busy_port_seeds) || waiting_groups_a >= busy_port_groups;
-    wire busy_own_b = seeds_b >= widen(busy_port_seeds) || waiting_groups_b >= busy_port_groups;
+    wire busy_own_a = seeds_a >= widen(busy_port_seeds) || groups_own_busy[0];
+    wire busy_own_b = seeds_b >= widen(busy_port_seeds) || groups_own_busy[1];
 
     wire drained_a = flight_seeds_a == {COUNT_WIDTH{1'b0}} && flight_groups_a == {COUNT_WIDTH{1'b0}};
     wire drained_b = flight_seeds_b == {COUNT_WIDTH{1'b0}} && flight_groups_b == {COUNT_WIDTH{1'b0}};
@@ -462,8 +581,8 @@ module sector_scheduler #(
     // because a block still crossing from the port buffer shows only in the
     // level, and the condition must hold for four cycles so that rows
     // written just before the lock fell have reached the level.
-    wire quiet_a = !port_a_locked && port_a_level == {LEVEL_WIDTH{1'b0}} && retire_stable && drained_a;
-    wire quiet_b = !port_b_locked && port_b_level == {LEVEL_WIDTH{1'b0}} && retire_stable && drained_b;
+    wire quiet_a = !port_a_locked && level_total_a == {TOTAL_WIDTH{1'b0}} && retire_stable && drained_a;
+    wire quiet_b = !port_b_locked && level_total_b == {TOTAL_WIDTH{1'b0}} && retire_stable && drained_b;
     reg  [2:0] quiet_age_a;
     reg  [2:0] quiet_age_b;
 
@@ -514,7 +633,10 @@ module sector_scheduler #(
     // merged with the old bank.
     wire swap_accept = swap_marker_valid && swap_marker_ready;
     wire swap_taken  = swap_fixing && event_seen;
-    assign swap_marker_ready = running && !swap_pending && !swap_draining && !swap_fixing;
+
+    // The marker ready is registered and falls in the cycle after a take
+    reg marker_space;
+    assign swap_marker_ready = marker_space;
 
     // The old-bank marks follow the admissions one cycle late, and no
     // release is decided while a mark is still to be moved.
@@ -524,16 +646,18 @@ module sector_scheduler #(
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            swap_fixing <= 1'b0;
-            swap_bank   <= 1'b0;
-            old_admit_a <= 1'b0;
-            old_admit_b <= 1'b0;
+            marker_space <= 1'b0;
+            swap_fixing  <= 1'b0;
+            swap_bank    <= 1'b0;
+            old_admit_a  <= 1'b0;
+            old_admit_b  <= 1'b0;
         end else begin
-            swap_fixing <= swap_accept;
+            marker_space <= running && !swap_pending && !swap_draining && !swap_fixing && !swap_accept;
+            swap_fixing  <= swap_accept;
             if (swap_accept)
-                swap_bank <= swap_marker_bank;
-            old_admit_a <= admit_group && !select_b && swap_pending && (row_bank != active_bank);
-            old_admit_b <= admit_group &&  select_b && swap_pending && (row_bank != active_bank);
+                swap_bank    <= swap_marker_bank;
+            old_admit_a  <= admit_group && !select_b && swap_pending && (row_bank != active_bank);
+            old_admit_b  <= admit_group &&  select_b && swap_pending && (row_bank != active_bank);
         end
     end
 

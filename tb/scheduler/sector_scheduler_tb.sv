@@ -705,12 +705,12 @@ module sector_scheduler_tb;
         if (test == "reset_swap") begin
             wait (swap_pending === 1'b1);
             repeat (40) @(posedge acc_clock);
-            // No new slot starts until the scheduler is empty at a group
-            // boundary of both ports, because a group cut by the reset asks
-            // for its constants again.
+            // No new slot starts until the scheduler and its input registers
+            // are empty at a group boundary of both ports, because a group
+            // cut by the reset asks for its constants again.
             #1;
-            while (seed_valid || scheduler.active || request_valid || port_a_valid || port_b_valid
-                   || at_boundary != 2'b11) begin
+            while (seed_valid || scheduler.active || scheduler.head_valid != 2'b00 || request_valid
+                   || port_a_valid || port_b_valid || at_boundary != 2'b11) begin
                 hold_ports = at_boundary == 2'b11;
                 @(posedge acc_clock);
                 #1;
@@ -820,6 +820,7 @@ module sector_scheduler_tb;
     endtask
 
     reg [71:0] observed;
+    integer    stall_count = 0;
     always @(posedge acc_clock) begin
         if (seed_valid && seed_ready) begin
             observed = seed_data;
@@ -834,8 +835,11 @@ module sector_scheduler_tb;
                 collected_rows = 0;
             end
         end
+        // The stall count is kept here, because acc_cycle changes in another
+        // process on the same edge and its value here depends on the order.
+        stall_count = stall_count == 9 ? 0 : stall_count + 1;
         if (test == "rate")
-            seed_ready <= !(inject == "rate" && acc_cycle % 10 == 0);
+            seed_ready <= !(inject == "rate" && stall_count == 0);
         else
             seed_ready <= ($urandom % 100) < 85;
     end
