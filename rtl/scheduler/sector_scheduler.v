@@ -545,33 +545,15 @@ module sector_scheduler #(
                    {{(SUM_WIDTH-1){1'b0}}, level[2:0] != 3'd0};
     endfunction
 
-    // Each port's sum is registered before the totals and compares
-    reg  [SUM_WIDTH-1:0] seeds_a;
-    reg  [SUM_WIDTH-1:0] seeds_b;
-    reg  [SUM_WIDTH-1:0] groups_total;
-    reg  [1:0]           groups_own_busy;
-
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            seeds_a         <= {SUM_WIDTH{1'b0}};
-            seeds_b         <= {SUM_WIDTH{1'b0}};
-            groups_total    <= {SUM_WIDTH{1'b0}};
-            groups_own_busy <= 2'b00;
-        end else begin
-            seeds_a         <= widen(flight_seeds_a) + slots_in(level_total_a);
-            seeds_b         <= widen(flight_seeds_b) + slots_in(level_total_b);
-            groups_total    <= widen(waiting_groups_a) + widen(waiting_groups_b);
-            groups_own_busy <= {waiting_groups_b >= busy_port_groups,
-                                waiting_groups_a >= busy_port_groups};
-        end
-    end
-
-    wire [SUM_WIDTH-1:0] seeds_total = seeds_a + seeds_b;
+    wire [SUM_WIDTH-1:0] seeds_a      = widen(flight_seeds_a) + slots_in(level_total_a);
+    wire [SUM_WIDTH-1:0] seeds_b      = widen(flight_seeds_b) + slots_in(level_total_b);
+    wire [SUM_WIDTH-1:0] seeds_total  = seeds_a + seeds_b;
+    wire [SUM_WIDTH-1:0] groups_total = widen(waiting_groups_a) + widen(waiting_groups_b);
 
     wire total_busy = seeds_total  >= widen(busy_seeds) ||
                       groups_total >= widen(busy_groups);
-    wire busy_own_a = seeds_a >= widen(busy_port_seeds) || groups_own_busy[0];
-    wire busy_own_b = seeds_b >= widen(busy_port_seeds) || groups_own_busy[1];
+    wire busy_own_a = seeds_a >= widen(busy_port_seeds) || waiting_groups_a >= busy_port_groups;
+    wire busy_own_b = seeds_b >= widen(busy_port_seeds) || waiting_groups_b >= busy_port_groups;
 
     wire drained_a = flight_seeds_a == {COUNT_WIDTH{1'b0}} && flight_groups_a == {COUNT_WIDTH{1'b0}};
     wire drained_b = flight_seeds_b == {COUNT_WIDTH{1'b0}} && flight_groups_b == {COUNT_WIDTH{1'b0}};
