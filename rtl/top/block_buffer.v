@@ -12,14 +12,14 @@ module block_buffer #(
     input  wire                   port_reset_n,
 
     input  wire                   row_valid,
-    output wire                   row_ready,
+    output reg                    row_ready,
     input  wire [71:0]            row_data,
     input  wire [LEVEL_WIDTH-1:0] row_level,
 
-    output wire                   block_valid,
+    output reg                    block_valid,
     input  wire                   block_ready,
-    output wire [71:0]            block_data,
-    output wire                   block_last,
+    output reg  [71:0]            block_data,
+    output reg                    block_last,
     output reg  [LEVEL_WIDTH-1:0] block_level
 );
 
@@ -56,6 +56,16 @@ module block_buffer #(
         .out     (port_settled_seen)
     );
 
+    // A third register lets the ready below be a flip-flop that follows
+    // the same window as the discard.
+    reg port_settled_held;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            port_settled_held <= 1'b0;
+        else
+            port_settled_held <= port_settled_seen;
+
     // ------------------------------------------------------------------------
     // Two halves of eight rows
     // ------------------------------------------------------------------------
@@ -68,11 +78,16 @@ module block_buffer #(
     reg [2:0]  read_row;
 
     // rows that arrive while the port is unsettled are dropped
-    wire discard = !port_settled_seen;
-    assign row_ready = discard || !half_full[write_half];
+    wire discard = !port_settled_held;
 
     wire write = row_valid && row_ready && !discard;
-    wire read  = block_valid && block_ready;
+    wire fetch = half_full[read_half] && (!block_valid || block_ready);
+
+    wire       write_wrap      = write && write_row == 3'd7;
+    wire       read_wrap       = fetch && read_row == 3'd7;
+    wire [1:0] half_full_next  = (half_full | {write_wrap && write_half, write_wrap && !write_half})
+                                 & ~{read_wrap && read_half, read_wrap && !read_half};
+    wire       write_half_next = write_half ^ write_wrap;
 
     always @(posedge clock)
         if (write)
@@ -80,35 +95,48 @@ module block_buffer #(
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            row_ready  <= 1'b1;
             half_full  <= 2'b00;
             write_half <= 1'b0;
             write_row  <= 3'd0;
             read_half  <= 1'b0;
             read_row   <= 3'd0;
         end else begin
-            if (discard) begin
-                write_row <= 3'd0;
-            end else if (write) begin
-                write_row <= write_row + 3'd1;
-                if (write_row == 3'd7) begin
-                    half_full[write_half] <= 1'b1;
-                    write_half            <= !write_half;
-                end
-            end
+            row_ready  <= !port_settled_seen || !half_full_next[write_half_next];
+            half_full  <= half_full_next;
+            write_half <= write_half_next;
 
-            if (read) begin
+            if (discard)
+                write_row <= 3'd0;
+            else if (write)
+                write_row <= write_row + 3'd1;
+
+            if (fetch) begin
                 read_row <= read_row + 3'd1;
-                if (read_row == 3'd7) begin
-                    half_full[read_half] <= 1'b0;
-                    read_half            <= !read_half;
-                end
+                if (read_wrap)
+                    read_half <= !read_half;
             end
         end
     end
 
-    assign block_valid = half_full[read_half];
-    assign block_data  = rows[{read_half, read_row}];
-    assign block_last  = read_row == 3'd7;
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            block_valid <= 1'b0;
+        else if (fetch)
+            block_valid <= 1'b1;
+        else if (block_ready)
+            block_valid <= 1'b0;
+    end
+
+    always @(posedge clock)
+        if (fetch) begin
+            block_data <= rows[{read_half, read_row}];
+            block_last <= read_row == 3'd7;
+        end
 
     // ------------------------------------------------------------------------
     // Level
@@ -117,7 +145,7 @@ module block_buffer #(
     // Rows held here count with the port buffer's, for the scheduler's slot
     // start and backlog.
     wire [4:0] held_rows = {1'b0, half_full[0], 3'd0} + {1'b0, half_full[1], 3'd0}
-                           - {2'b00, read_row} + {2'b00, write_row};
+                           - {2'b00, read_row} + {2'b00, write_row} + {4'd0, block_valid};
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
