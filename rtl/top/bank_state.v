@@ -44,6 +44,8 @@ module bank_state (
 
     reg acc_running;
 
+    // kept apart from the identical flags of other units
+    (* keep *)
     always @(posedge acc_clock or negedge acc_reset_n) begin
         if (!acc_reset_n)
             acc_running <= 1'b0;

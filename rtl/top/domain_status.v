@@ -28,6 +28,8 @@ module domain_status (
     reg fit_running;
     reg sdram_running;
 
+    // kept apart from the identical flags of other units
+    (* keep *)
     always @(posedge acc_clock or negedge acc_reset_n) begin
         if (!acc_reset_n)
             acc_running <= 1'b0;
@@ -35,6 +37,7 @@ module domain_status (
             acc_running <= 1'b1;
     end
 
+    (* keep *)
     always @(posedge fit_clock or negedge fit_reset_n) begin
         if (!fit_reset_n)
             fit_running <= 1'b0;
@@ -42,6 +45,7 @@ module domain_status (
             fit_running <= 1'b1;
     end
 
+    (* keep *)
     always @(posedge sdram_clock or negedge sdram_reset_n) begin
         if (!sdram_reset_n)
             sdram_running <= 1'b0;
