@@ -545,8 +545,22 @@ module sector_scheduler #(
                    {{(SUM_WIDTH-1){1'b0}}, level[2:0] != 3'd0};
     endfunction
 
-    wire [SUM_WIDTH-1:0] seeds_a      = widen(flight_seeds_a) + slots_in(level_total_a);
-    wire [SUM_WIDTH-1:0] seeds_b      = widen(flight_seeds_b) + slots_in(level_total_b);
+    // The seed sums are registered, which delays the seed busy by one
+    // cycle. The group busy stays on the backlog registers, because its
+    // window sets the bound for 1-seed groups.
+    reg  [SUM_WIDTH-1:0] seeds_a;
+    reg  [SUM_WIDTH-1:0] seeds_b;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            seeds_a <= {SUM_WIDTH{1'b0}};
+            seeds_b <= {SUM_WIDTH{1'b0}};
+        end else begin
+            seeds_a <= widen(flight_seeds_a) + slots_in(level_total_a);
+            seeds_b <= widen(flight_seeds_b) + slots_in(level_total_b);
+        end
+    end
+
     wire [SUM_WIDTH-1:0] seeds_total  = seeds_a + seeds_b;
     wire [SUM_WIDTH-1:0] groups_total = widen(waiting_groups_a) + widen(waiting_groups_b);
 
