@@ -149,14 +149,14 @@ not exceed 25 us. The unloaded path is given in the following table.
 Step                                                 Time (us)
 ===================================================  ============
 Receiver pipeline, CRC check, seed block write       0.12
-Port buffer crossing and read (8 rows at 75 MHz)     0.15
+Port buffer crossing and read (8 rows at 75 MHz)     0.18
 Accumulator: vote, scan, extract (3 x 40 cycles)     1.60
 Collector and fit FIFO crossing (10 rows)            0.18
 Constant set fetch when it misses the cache          1.00
 Fitter with fill                                     0.85
 Parameter calculator                                 0.20
 Framer, record FIFO, transmitter (12 words, idle)    0.30
-**Total**                                            **4.40**
+**Total**                                            **4.43**
 ===================================================  ============
 
 The remaining 20.6 us is the queueing allowance, which the busy
@@ -186,16 +186,18 @@ in. The delays that open this window are given in the following table.
 ==========================================================  =======
 Delay                                                       us
 ==========================================================  =======
-Pins to admission (receiver, CRC, port buffer, scheduler)   0.30
+Pins to admission (receiver, CRC, port buffer, scheduler)   0.33
 Backlog count to the busy pin (acc register, synchronizer)  0.05
 Upstream reaction R (assumed)                               1.00
-**Window W**                                                **1.35**
+**Window W**                                                **1.38**
 ==========================================================  =======
 
 The seed backlog drains at the rate of the slowest seed stage, 7.5 M
-seeds/s. Both ports can send 2 x 120 words in each microsecond, which is
-19 seeds of 17 words in W beyond BUSY_SEEDS, so (96 + 19) / 7.5 M/s =
-15.3 us of queue plus the 4.4 us unloaded path give 19.7 us.
+seeds/s. The seed sums take one more acc register than the group count,
+so the seed window is 1.39 us. Both ports can send 2 x 120 words in each
+microsecond, which is 20 seeds of 17 words in that window beyond
+BUSY_SEEDS, so (96 + 20) / 7.5 M/s = 15.5 us of queue plus the 4.43 us
+unloaded path give 19.9 us.
 
 The group threshold matters when the groups are small and each needs its
 own set, so that the SDRAM is the slowest stage. The worst case is a burst
@@ -211,8 +213,8 @@ it as follows:
    count reaches BUSY_GROUPS only after BUSY_GROUPS / 7.5 M/s, while
    11.4 / 7.5 x BUSY_GROUPS groups arrive at the pins. The rest wait
    uncounted in the port buffers.
-2. Groups that arrive in the window W after that, 11.4 M/s x 1.35 us =
-   15.4 groups, part of them also uncounted in the port buffers.
+2. Groups that arrive in the window W after that, 11.4 M/s x 1.38 us =
+   15.7 groups, part of them also uncounted in the port buffers.
 3. Groups whose set has been delivered but whose seeds are still in the fit
    cluster, parameter calculators, framer and transmitter. That path takes
    about 1.45 us, which is 2 groups at t_set of 0.95 us or more.
@@ -225,16 +227,16 @@ in the following table, for the set read intervals of section 3.2.
 BUSY_GROUPS  N + 1                     Loader idle     Loader share    Verdict
                                        (0.95 us)       (1.03 us)
 ===========  ========================  ==============  ==============  ==========
-3            4.6 + 15.4 + 2 = 22.0     20.9 us         22.7 us         met
-4            6.1 + 15.4 + 2 = 23.5     22.3 us         24.2 us         met
-5            7.6 + 15.4 + 2 = 25.0     23.8 us         25.8 us         exceeded
+3            4.6 + 15.7 + 2 = 22.3     21.2 us         23.0 us         met
+4            6.1 + 15.7 + 2 = 23.8     22.6 us         24.5 us         met
+5            7.6 + 15.7 + 2 = 25.3     24.0 us         26.1 us         exceeded
 ===========  ========================  ==============  ==============  ==========
 
 BUSY_GROUPS and BUSY_PORT_GROUPS default to 4, the largest threshold that
 keeps 25 us with the loader running. A larger threshold would help only the
 6-seed groups of section 3.2, which keep the rate at 4. The full-rate runs
 of 1-seed groups measure 20.9 us at 4 and 21.8 us at 5 with the loader
-idle, below the 22.3 and 23.8 us of this bound. At the rated load busy stays low. Both thresholds
+idle, below the 22.6 and 24.0 us of this bound. At the rated load busy stays low. Both thresholds
 are registers, and the full-rate runs report the busy duty and the latency
 distribution.
 

@@ -69,6 +69,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
+| Sector scheduler and block buffer, out of context | 100 MHz (block buffer acc 100, port 160 MHz) | scheduler 137.53 and 133.56 MHz, block buffer 224.97 and 237.42 MHz on acc and 460.41 and 484.50 MHz on the port clock (two seeds, 1,949 LUTs for the scheduler and both block buffers) | yes | runs/ooc-scheduler, 0deaf5b |
 | Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
 | Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routed (router1, seed 1, 4,566 s of routing); acc 51.12, fit 48.57, sdram 77.66, rx_a 131.79, rx_b 99.57, tx 115.21, qspi 92.89 MHz, placed without timing weights | no | runs/pnr-grade8-fitdomain, 6c173a2 |
