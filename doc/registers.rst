@@ -60,6 +60,12 @@ therefore come straight from the board reset, not through a ``reset_sync``
 on SCK, which would release only inside a transfer. Neither CS_N nor the
 quad-SPI reset clears a command that has been handed over.
 
+A table word or a queued CONTROL write is pushed into the loader FIFO on
+the rising edge that samples its last nibble, because SCK may stop after
+it. The push cannot be registered, so the front end decodes the kind of
+item on the edge before, and only the last nibble passes through logic
+between the IO pins and the FIFO.
+
 2.2 Commands
 ------------
 
@@ -277,9 +283,12 @@ the loader FIFO at or below 22 of its 512 words in that case.
 --------------
 
 The front end counts every item it tries to push into the loader FIFO, and
-the loader counts every item it has handled. Whenever nothing has moved for
-8 SDRAM cycles, the loader compares the attempts with the items handled and
-those still in the FIFO. A shortfall means that items were dropped at a full
+the loader counts every item it has handled. The loader takes items from
+the FIFO into a two-entry head stage, so that the FIFO is popped from a
+register and the SDRAM write handshake never reaches the FIFO pointers.
+Items in that stage count as still in the FIFO. Whenever nothing has moved
+for 8 SDRAM cycles, the loader compares the attempts with the items handled
+and those still in the FIFO. A shortfall means that items were dropped at a full
 or flushing FIFO, flushed by an SDRAM-domain reset, or popped for a write
 that a reset interrupted. The loader then sets LOAD_ERROR and takes the
 shortfall as reported. A swap marker waits at the head of the FIFO for such
@@ -373,7 +382,9 @@ section 8. Every command, address and write data output leaves an I/O
 register, and read data is taken by an I/O register. DQM is held low. The
 data drivers are switched on one cycle before the first write of a burst
 and off one cycle after the last, so their enable comes from one fabric
-register without a timing concern.
+register without a timing concern. The tristate drivers of DQ are placed
+in ``refit_top``, and ``table_memory`` has separate data out, enable and in
+ports, so that it can be placed and routed out of context.
 
 The pin clock lags the controller's clock by a phase φ, and read data is
 taken by the input register three edges after the edge that sends the read

@@ -24,15 +24,22 @@ cd "$(dirname "$0")/.."
 declare -A file_list=([accumulator_engine]=rtl/accumulator/accumulator.f
                       [fitter_engine]=flow/fitter_engine.f
                       [fill_unit]=flow/fill_unit.f
-                      [parameter_calculator]=flow/parameter_calculator.f)
+                      [parameter_calculator]=flow/parameter_calculator.f
+                      [table_memory]=flow/table_memory.f
+                      [qspi_port]=flow/qspi_port.f
+                      [register_file]=flow/register_file.f)
 declare -A target=([accumulator_engine]=100
                    [fitter_engine]=133
                    [fill_unit]=133
-                   [parameter_calculator]=133)
+                   [parameter_calculator]=133
+                   [table_memory]=133,133,67
+                   [qspi_port]=67,133
+                   [register_file]=133)
 
 # Units on more than one clock take an SDC with one create_clock each, and
 # their target lists every clock's frequency
-declare -A constraints=()
+declare -A constraints=([table_memory]=flow/table_memory.sdc
+                         [qspi_port]=flow/qspi_port.sdc)
 
 units=${OOC_UNITS:-$(printf '%s\n' "${!target[@]}" | sort | tr '\n' ' ')}
 seeds=${OOC_SEEDS:-1 2}
@@ -75,9 +82,18 @@ for unit in $units; do
     rm -f "$output/$unit/synth.status"
     wait_for_slot
     (
-        TOP=$unit FILE_LIST=${file_list[$unit]} JSON=$output/$unit/$unit.json \
+        netlist=$output/$unit/$unit.json
+        TOP=$unit FILE_LIST=${file_list[$unit]} JSON=$netlist \
             yosys -q -c flow/synth.tcl -l "$output/$unit/yosys.log" > /dev/null 2>&1
-        echo $? > "$output/$unit/synth.status"
+        status=$?
+
+        # nextpnr can meet syn_useioff only at a pad, so pin registers lose it here
+        if [ "$status" -eq 0 ] && grep -q syn_useioff "$netlist"; then
+            yosys -q -p "read_json $netlist; setattr -unset syn_useioff; write_json $netlist" \
+                -l "$output/$unit/strip.log" > /dev/null 2>&1
+            status=$?
+        fi
+        echo $status > "$output/$unit/synth.status"
     ) &
 done
 wait

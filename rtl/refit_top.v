@@ -1171,6 +1171,9 @@ module refit_top (
     // Constant table store
     // ------------------------------------------------------------------------
 
+    wire [31:0] sdram_dq_out;
+    wire        sdram_dq_enable;
+
     table_memory table_store (
         .sdram_clock          (sdram_core_clock),
         .sdram_reset_n        (sdram_reset_n),
@@ -1209,7 +1212,11 @@ module refit_top (
         .sdram_ba             (sdram_ba),
         .sdram_address        (sdram_address),
         .sdram_dqm            (sdram_dqm),
-        .sdram_dq             (sdram_dq)
+        .sdram_dq_out         (sdram_dq_out),
+        .sdram_dq_enable      (sdram_dq_enable),
+        .sdram_dq_in          (sdram_dq)
     );
+
+    assign sdram_dq = sdram_dq_enable ? sdram_dq_out : 32'bz;
 
 endmodule

@@ -80,6 +80,9 @@ module qspi_port #(
     reg  [7:0]  command;
     reg  [23:0] address;
     reg  [27:0] shift;
+    reg         table_address_last;
+    reg         table_word_last;
+    reg         control_word_last;
 
     wire [7:0]  command_now   = {command[3:0], qspi_io_in};
     wire [23:0] address_now   = {address[19:0], qspi_io_in};
@@ -89,8 +92,7 @@ module qspi_port #(
     wire [2:0]  address_last  = table_command ? 3'd5 : 3'd3;
     wire        address_done  = phase == PHASE_ADDRESS && nibble == address_last;
     wire        word_done     = phase == PHASE_WRITE && nibble == 3'd7;
-    wire        control_word  = word_done && !table_command && address[15:0] == CONTROL_ADDRESS
-                                && word_now[1:0] != 2'b00;
+    wire        control_word  = control_word_last && qspi_io_in[1:0] != 2'b00;
 
     always @(posedge qspi_sck or negedge front_reset_n) begin
         if (!front_reset_n) begin
@@ -147,12 +149,27 @@ module qspi_port #(
     // ------------------------------------------------------------------------
 
     // Items are written on the edge that samples their last nibble, because
-    // there may be no further SCK edge after it.
-    assign loader_valid = (address_done && table_command) ||
-                          (word_done && table_command) || control_word;
-    assign loader_data  = word_done && table_command ? {1'b0, word_now} :
-                          control_word               ? {1'b1, 8'h02, 22'd0, word_now[1:0]} :
-                                                       {1'b1, COMMAND_TABLE, address_now};
+    // there may be no further SCK edge after it. The loader outputs therefore
+    // cannot be registered. To keep the pad to FIFO path short, the item
+    // kinds are decoded one edge early, which holds because the phase, the
+    // command and the address do not change on the nibble before the last.
+    always @(posedge qspi_sck or negedge front_reset_n) begin
+        if (!front_reset_n) begin
+            table_address_last <= 1'b0;
+            table_word_last    <= 1'b0;
+            control_word_last  <= 1'b0;
+        end else begin
+            table_address_last <= phase == PHASE_ADDRESS && nibble == 3'd4 && table_command;
+            table_word_last    <= phase == PHASE_WRITE && nibble == 3'd6 && table_command;
+            control_word_last  <= phase == PHASE_WRITE && nibble == 3'd6 && !table_command
+                                  && address[15:0] == CONTROL_ADDRESS;
+        end
+    end
+
+    assign loader_valid = table_address_last || table_word_last || control_word;
+    assign loader_data  = table_word_last ? {1'b0, word_now} :
+                          control_word    ? {1'b1, 8'h02, 22'd0, word_now[1:0]} :
+                                            {1'b1, COMMAND_TABLE, address_now};
 
     reg [COUNT_WIDTH-1:0] loader_attempts;
     reg [7:0]             loader_drops;

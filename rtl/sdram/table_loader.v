@@ -69,13 +69,16 @@ module table_loader #(
 
     // The FIFO level is decoded from a Gray pointer, so it is registered
     // before use. The urgency and the quiet check both allow the delay.
+    // Items in the head stage below count as still in the FIFO.
+    reg                    head_valid;
+    reg                    spare_valid;
     reg  [LEVEL_WIDTH-1:0] item_level;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             item_level <= {LEVEL_WIDTH{1'b0}};
         else
-            item_level <= fifo_level;
+            item_level <= fifo_level + head_valid + spare_valid;
     end
 
     wire [COUNT_WIDTH-1:0] attempts_now;
@@ -97,6 +100,48 @@ module table_loader #(
     end
 
     // ------------------------------------------------------------------------
+    // Head stage
+    // ------------------------------------------------------------------------
+
+    // Two registered entries sit between the FIFO and the head logic, so the
+    // FIFO pop is driven from a flop and the SDRAM write handshake never
+    // reaches the FIFO pointers. Entries are decoded on the way in.
+    localparam HEAD_WIDTH = 36;
+
+    wire [HEAD_WIDTH-1:0] item_decoded = {
+        !item_data[32],
+        item_data[32] && item_data[31:24] == KIND_ADDRESS,
+        item_data[32] && item_data[31:24] == KIND_CONTROL,
+        item_data
+    };
+
+    reg  [HEAD_WIDTH-1:0] head_entry;
+    reg  [HEAD_WIDTH-1:0] spare_entry;
+    wire                  head_taken;
+    wire                  item_taken = item_valid && !spare_valid;
+
+    assign item_ready = !spare_valid;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            head_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (!head_valid || head_taken) begin
+            head_valid  <= spare_valid || item_valid;
+            spare_valid <= 1'b0;
+        end else if (item_taken) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (!head_valid || head_taken)
+            head_entry <= spare_valid ? spare_entry : item_decoded;
+        if (item_taken)
+            spare_entry <= item_decoded;
+    end
+
+    // ------------------------------------------------------------------------
     // Head decode
     // ------------------------------------------------------------------------
 
@@ -106,12 +151,11 @@ module table_loader #(
     wire        quiet;
     wire        mismatch;
 
-    wire        head_control = item_data[32];
-    wire [7:0]  head_kind    = item_data[31:24];
-    wire        head_address = item_valid && head_control && head_kind == KIND_ADDRESS;
-    wire        head_command = item_valid && head_control && head_kind == KIND_CONTROL;
-    wire        head_other   = item_valid && head_control && !head_address && !head_command;
-    wire        head_data    = item_valid && !head_control;
+    wire [32:0] head_word    = head_entry[32:0];
+    wire        head_address = head_valid && head_entry[34];
+    wire        head_command = head_valid && head_entry[33];
+    wire        head_other   = head_valid && head_word[32] && !head_entry[34] && !head_entry[33];
+    wire        head_data    = head_valid && head_entry[35];
     wire        writable     = release_synced == swap_toggle;
 
     wire        data_refused = head_data && !(pointer_valid && writable);
@@ -120,8 +164,8 @@ module table_loader #(
 
     assign write_valid   = head_data && pointer_valid && writable;
     assign write_address = {2'b00, standby_bank, pointer};
-    assign write_data    = item_data[31:0];
-    assign item_ready    = item_skip || write_accept;
+    assign write_data    = head_word[31:0];
+    assign head_taken    = item_skip || write_accept;
 
     // ------------------------------------------------------------------------
     // Urgency
@@ -132,7 +176,7 @@ module table_loader #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             head_age <= 9'd0;
-        else if (!item_valid || item_ready)
+        else if (!head_valid || head_taken)
             head_age <= 9'd0;
         else if (head_age != URGENT_AGE - 1)
             head_age <= head_age + 9'd1;
@@ -152,22 +196,23 @@ module table_loader #(
     reg  [LEVEL_WIDTH-1:0] last_level;
     reg  [COUNT_WIDTH-1:0] last_handled;
     reg  [3:0]             quiet_count;
-    reg  [COUNT_WIDTH-1:0] shortfall;
+    reg                    shortfall;
 
     wire moved = attempts != last_attempts || item_level != last_level || handled != last_handled;
     assign quiet    = quiet_count == QUIET_CYCLES && !moved && !write_accept && !write_done;
-    assign mismatch = quiet && shortfall != {COUNT_WIDTH{1'b0}};
+    assign mismatch = quiet && shortfall;
 
     // The shortfall is a cycle old, which the quiet spell covers
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            shortfall     <= {COUNT_WIDTH{1'b0}};
+            shortfall     <= 1'b0;
             last_attempts <= {COUNT_WIDTH{1'b0}};
             last_level    <= {LEVEL_WIDTH{1'b0}};
             last_handled  <= {COUNT_WIDTH{1'b0}};
             quiet_count   <= 4'd0;
         end else begin
-            shortfall     <= attempts - {{(COUNT_WIDTH - LEVEL_WIDTH){1'b0}}, item_level} - handled;
+            shortfall     <= attempts - {{(COUNT_WIDTH - LEVEL_WIDTH){1'b0}}, item_level} - handled
+                             != {COUNT_WIDTH{1'b0}};
             last_attempts <= attempts;
             last_level    <= item_level;
             last_handled  <= handled;
@@ -185,7 +230,7 @@ module table_loader #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             checked <= 1'b0;
-        else if (item_ready || !quiet)
+        else if (head_taken || !quiet)
             checked <= 1'b0;
         else if (head_command && !mismatch)
             checked <= 1'b1;
@@ -202,8 +247,8 @@ module table_loader #(
         if (!reset_n) begin
             pointer       <= 19'd0;
             pointer_valid <= 1'b0;
-        end else if (head_address && item_ready) begin
-            pointer       <= item_data[18:0];
+        end else if (head_address && head_taken) begin
+            pointer       <= head_word[18:0];
             pointer_valid <= 1'b1;
         end else if (write_accept || data_refused) begin
             pointer       <= pointer + 19'd1;
@@ -227,8 +272,8 @@ module table_loader #(
     reg sample_swap_refused;
     reg sample_refresh;
 
-    wire swap_asked   = command_done && item_data[0];
-    wire clear_asked  = command_done && item_data[1];
+    wire swap_asked   = command_done && head_word[0];
+    wire clear_asked  = command_done && head_word[1];
     reg  bank_running;
     wire swap_blocked = (load_error && !clear_asked) || !writable || !bank_running;
 
@@ -283,7 +328,7 @@ module table_loader #(
             sample_skip <= 1'b1;
         if (data_refused)
             sample_refused <= 1'b1;
-        if (mismatch && !(head_command && item_data[1]))
+        if (mismatch && !(head_command && head_word[1]))
             sample_mismatch <= 1'b1;
         if (clear_asked)
             sample_clear <= 1'b1;

@@ -53,7 +53,9 @@ module table_memory #(
     output wire [1:0]             sdram_ba,
     output wire [11:0]            sdram_address,
     output wire [3:0]             sdram_dqm,
-    inout  wire [31:0]            sdram_dq
+    output wire [31:0]            sdram_dq_out,
+    output wire                   sdram_dq_enable,
+    input  wire [31:0]            sdram_dq_in
 );
 
     // ------------------------------------------------------------------------
@@ -170,8 +172,6 @@ module table_memory #(
     wire        write_accept;
     wire        write_done;
     wire        refresh_issued;
-    wire [31:0] dq_out;
-    wire        dq_enable;
 
     table_loader #(
         .COUNT_WIDTH (COUNT_WIDTH),
@@ -238,16 +238,9 @@ module table_memory #(
         .sdram_ba           (sdram_ba),
         .sdram_address      (sdram_address),
         .sdram_dqm          (sdram_dqm),
-        .sdram_dq_out       (dq_out),
-        .sdram_dq_enable    (dq_enable),
-        .sdram_dq_in        (sdram_dq)
+        .sdram_dq_out       (sdram_dq_out),
+        .sdram_dq_enable    (sdram_dq_enable),
+        .sdram_dq_in        (sdram_dq_in)
     );
-
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : data_pins
-            assign sdram_dq[bit_index] = dq_enable ? dq_out[bit_index] : 1'bz;
-        end
-    endgenerate
 
 endmodule

@@ -173,6 +173,9 @@ module control_harness #(
     wire [7:0]  swaps_refused_gray;
     wire [7:0]  refreshes_gray;
 
+    wire [31:0] sdram_dq_out;
+    wire        sdram_dq_enable;
+
     table_memory #(
         .REFRESH_INTERVAL (REFRESH_INTERVAL)
     ) store (
@@ -213,8 +216,12 @@ module control_harness #(
         .sdram_ba             (sdram_ba),
         .sdram_address        (sdram_address),
         .sdram_dqm            (sdram_dqm),
-        .sdram_dq             (sdram_dq)
+        .sdram_dq_out         (sdram_dq_out),
+        .sdram_dq_enable      (sdram_dq_enable),
+        .sdram_dq_in          (sdram_dq)
     );
+
+    assign sdram_dq = sdram_dq_enable ? sdram_dq_out : 32'bz;
 
     // A seed event can be placed in the cycle of the next register write
     reg  seed_on_write = 1'b0;

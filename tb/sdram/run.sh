@@ -63,10 +63,10 @@ runs=(
     "long_trcd|sdram_tb_long_trcd|main|none|no SDRAM timing or refresh-age error"
 )
 
-# At most three simulations at a time
+# At most two simulations at a time
 for run in "${runs[@]}"; do
     IFS='|' read -r name image test fault expected <<< "$run"
-    while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+    while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
         sleep 2
     done
     ( vvp -n "$build/$image.vvp" +test="$test" +fault="$fault" > "$build/$name.log" 2>&1
