@@ -169,6 +169,7 @@ module sdram_controller #(
     reg [1:0]  open_bank;
     reg [11:0] open_row;
     reg [7:0]  column;
+    reg        write_window;
 
     reg [3:0]  command;
     reg [1:0]  command_bank;
@@ -178,13 +179,13 @@ module sdram_controller #(
     wire write_now    = write_valid && write_urgent && loader_credit;
     wire read_now     = read_request_valid && response_room;
     wire same_row     = write_address[21:8] == {open_bank, open_row};
-    wire write_more   = write_valid && same_row && count != LOADER_BURST;
+    wire write_more   = write_window && write_valid && same_row;
     wire close_ok     = since_activate >= T_RAS - 1 && since_write >= T_WR - 1;
 
     wire [21:0] set_address = {2'b00, read_request_set, 7'd0};
     wire        open_write  = write_now || (!read_now && write_valid);
 
-    assign write_accept = state == STATE_WRITE && write_more;
+    assign write_accept = write_more;
 
     always @(*) begin
         command         = COMMAND_NOP;
@@ -254,6 +255,7 @@ module sdram_controller #(
             open_bank          <= 2'b00;
             open_row           <= 12'd0;
             column             <= 8'd0;
+            write_window       <= 1'b0;
             ready              <= 1'b0;
             read_request_ready <= 1'b0;
             write_done         <= 1'b0;
@@ -262,6 +264,11 @@ module sdram_controller #(
             read_request_ready <= 1'b0;
             write_done         <= write_accept;
             refresh_issued     <= command == COMMAND_REFRESH;
+
+            // Registered form of state == STATE_WRITE && count != LOADER_BURST,
+            // which keeps the state decode off the loader's pop path
+            write_window <= (state == STATE_OPEN && timer == 15'd0 && !reading)
+                            || (write_accept && count != LOADER_BURST - 1);
 
             if (timer != 15'd0)
                 timer <= timer - 15'd1;

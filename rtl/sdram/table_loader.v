@@ -156,7 +156,7 @@ module table_loader #(
     wire        head_command = head_valid && head_entry[33];
     wire        head_other   = head_valid && head_word[32] && !head_entry[34] && !head_entry[33];
     wire        head_data    = head_valid && head_entry[35];
-    wire        writable     = release_synced == swap_toggle;
+    reg         writable;
 
     wire        data_refused = head_data && !(pointer_valid && writable);
     wire        command_done = head_command && checked && quiet;
@@ -383,6 +383,10 @@ module table_loader #(
     // are reset with it, never by this domain alone. The passed count moves
     // two cycles after the toggle, so the host never sees a swap that is
     // neither pending nor passed.
+    //
+    // The writable flag is registered from the next toggle, so it falls in
+    // the cycle the toggle flips. It rises with the standby bank, one cycle
+    // after the release is seen.
     reg release_seen;
 
     always @(posedge clock or negedge bank_reset_n) begin
@@ -391,8 +395,10 @@ module table_loader #(
             swap_toggle      <= 1'b0;
             standby_bank     <= 1'b1;
             release_seen     <= 1'b0;
+            writable         <= 1'b1;
             standby_writable <= 1'b0;
         end else begin
+            writable     <= release_synced == (swap_toggle ^ sample_swap);
             bank_running <= 1'b1;
             if (sample_swap)
                 swap_toggle <= !swap_toggle;
