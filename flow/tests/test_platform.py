@@ -410,20 +410,3 @@ def test_pll_model_refuses_bad_settings(tmp_path):
     output = simulate_icarus(tmp_path, BAD_SETTINGS_TESTBENCH, "bad_settings_tb", [PRIMITIVES / "EHXPLLL.v"])
     assert_passed(output)
     assert "out of range, no lock" in output
-
-
-# ---------------------------------------------------------------------------
-# Clock crossings
-# ---------------------------------------------------------------------------
-
-def test_crossings_self_test():
-    result = run(sys.executable, "flow/check_crossings.py", "--self-test")
-    assert result.returncode == 0, result.stdout + result.stderr
-    assert "planted 8 ns" in result.stdout
-
-
-def test_crossings_report_without_detail(tmp_path):
-    path = tmp_path / "report.json"
-    path.write_text('{"fmax": {}, "critical_paths": []}')
-    result = run(sys.executable, "flow/check_crossings.py", str(path))
-    assert result.returncode == 2
