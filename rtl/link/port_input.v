@@ -224,10 +224,23 @@ module port_input #(
 
     assign rx_busy = !not_busy;
 
+    // The lock flag is copied into a flop of its own that drives only the
+    // acc synchronizer, so the placer can put the copy beside it. The
+    // receiver's flag also feeds the fit domain and the port logic, and its
+    // route into acc took 4.69 ns against the 4.17 ns bound.
+    (* keep *) reg locked_crossing;
+
+    always @(posedge port_clock or negedge port_reset_n) begin
+        if (!port_reset_n)
+            locked_crossing <= 1'b0;
+        else
+            locked_crossing <= locked;
+    end
+
     sync_bit lock_sync (
         .clock   (acc_clock),
         .reset_n (acc_reset_n),
-        .in      (locked),
+        .in      (locked_crossing),
         .out     (locked_acc)
     );
 
