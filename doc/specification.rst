@@ -343,55 +343,136 @@ Every crossing is asynchronous in the RTL, so any frequency can change.
 
 nextpnr-ecp5 treats the clocks as unrelated and does not time the paths
 between them. Each crossing is therefore made only through the cells of
-rtl/common (dual-clock FIFO, two-flop synchronizer, toggle handshake), and
-the routed delay of every path from the launching domain to the first
-synchronizer flop is bounded. A Gray-coded pointer must reach its
-synchronizer with less skew than one launching clock period. The bound is
-set to half the shorter of the two periods, which keeps a margin for the
-synchronizer's setup. A script checks every crossing against the detailed
-timing report of the routed design and fails when a path exceeds its bound
-or when it cannot find or parse the crossing.
+rtl/common (dual-clock FIFO, two-flop synchronizer, toggle handshake) and
+the reset synchronizer, and the routed arrival at every flop that captures
+from another clock is bounded. The arrival is counted from the launching
+clock edge, so it contains the clock-to-output time of the source flop. The
+bound is half the shorter of the two periods, 4.17 ns between a 120 MHz
+clock and any other and 5.00 ns otherwise. It keeps a Gray-coded pointer's
+skew well below one launching period, and it leaves a held word at least
+one and a half capture periods of settling before it is loaded.
 
-The crossings are listed in the following table.
+The crossings are listed in the following table. The last column gives
+what keeps a word from being caught half way.
 
-=======================  ============  ============  ======================  =========
-Crossing                 From          To            Cell                    Bound (ns)
-=======================  ============  ============  ======================  =========
-Port buffer A            rx_a          acc           dual-clock FIFO         4.1
-Port buffer B            rx_b          acc           dual-clock FIFO         4.1
-Busy A, busy B           acc           rx_a, rx_b    two-flop synchronizer   4.1
-Lock status              rx_a, rx_b    acc, fit      two-flop synchronizer   4.1
-Clock activity           rx_a, rx_b    fit           two-flop synchronizer   4.1
-Lost clock               fit           rx_a, rx_b    reset synchronizer      reset
-Fit FIFO                 acc           fit           dual-clock FIFO         5.0
-Constant request         acc           fit           dual-clock FIFO         5.0
-Retire and delivery      fit           acc           two-flop sync (Gray)    5.0
-Accumulator registers    fit           acc           toggle handshake        5.0
-Swap marker              sdram         acc           toggle handshake        5.0
-Bank release             acc           fit           toggle handshake        5.0
-Bank reopen              fit           sdram         toggle handshake        5.0
-Set read request         fit           sdram         dual-clock FIFO         5.0
-Set read data            sdram         fit           dual-clock FIFO         5.0
-Bank state copy          acc           fit           two-flop sync (word)    5.0
-Held bank state          fit           acc           two-flop synchronizer   5.0
-Decided event            fit           rx_a, rx_b    toggle handshake        4.1
-Emitted status           fit           acc           toggle handshake        5.0
-Records sent             tx            fit           toggle handshake        4.1
-Loader FIFO              qspi          sdram         dual-clock FIFO         5.0
-Register command         qspi          fit           two-flop sync (word)    5.0
-Register answer          fit           qspi          two-flop sync (word)    5.0
-Loader attempt count     qspi          sdram         two-flop sync (Gray)    5.0
-SDRAM status             sdram         fit           two-flop synchronizer   5.0
-SDRAM event counts       sdram         fit           two-flop sync (Gray)    5.0
-Record FIFO              fit           tx            dual-clock FIFO         4.1
-=======================  ============  ============  ======================  =========
+=====================  ==========  ==========  =====================  ==========  ================================
+Crossing               From        To          Cell                   Bound (ns)  Word held by
+=====================  ==========  ==========  =====================  ==========  ================================
+Port buffer A          rx_a        acc         dual-clock FIFO        4.17        Gray pointers
+Port buffer B          rx_b        acc         dual-clock FIFO        4.17        Gray pointers
+Busy A, busy B         acc         rx_a, rx_b  two-flop synchronizer  4.17        single bit
+Lock status            rx_a, rx_b  acc, fit    two-flop synchronizer  4.17        single bit
+Clock activity         rx_a, rx_b  fit         two-flop synchronizer  4.17        single bit
+Lost clock             fit         rx_a, rx_b  reset synchronizer     reset       single bit
+Fit FIFO               acc         fit         dual-clock FIFO        5.00        Gray pointers
+Constant request       acc         fit         dual-clock FIFO        5.00        Gray pointers
+Retire and delivery    fit         acc         two-flop sync (Gray)   5.00        Gray counts
+Accumulator registers  fit         acc         toggle handshake       5.00        source until acknowledge
+Swap toggle            sdram       fit         two-flop sync (word)   5.00        bank set before the toggle
+Swap marker            fit         acc         two-flop sync (word)   5.00        bank set before the level
+Bank release           acc         fit         toggle handshake       5.00        source until acknowledge
+Bank reopen            fit         sdram       two-flop synchronizer  5.00        single toggle
+Set read request       fit         sdram       dual-clock FIFO        5.00        Gray pointers
+Set read data          sdram       fit         dual-clock FIFO        5.00        Gray pointers
+Bank state copy        acc         fit         two-flop sync (word)   5.00        two equal samples (section 10.2)
+Held bank state        fit         acc         two-flop synchronizer  5.00        frozen during an acc reset
+Decided event          fit         rx_a, rx_b  toggle handshake       4.17        source until acknowledge
+Emitted status         fit         acc         toggle handshake       5.00        source until acknowledge
+Records sent           tx          fit         toggle handshake       4.17        source until acknowledge
+Loader FIFO            qspi        sdram       dual-clock FIFO        5.00        Gray pointers
+Register command       qspi        fit         two-flop sync (word)   5.00        held until acknowledge
+Register answer        fit         qspi        two-flop sync (word)   5.00        set a cycle before acknowledge
+Loader attempt count   qspi        sdram       two-flop sync (Gray)   5.00        Gray count
+SDRAM status           sdram       fit         two-flop synchronizer  5.00        single bits
+SDRAM event counts     sdram       fit         two-flop sync (Gray)   5.00        Gray counts
+Record FIFO            fit         tx          dual-clock FIFO        4.17        Gray pointers
+=====================  ==========  ==========  =====================  ==========  ================================
 
 Every FIFO has a flush handshake, so a reset on either side clears both
-pointers, and neither side is ready until both have acknowledged. The lost
-clock flag enters the port domain only at the asynchronous clear of that
-domain's reset synchronizer, whose release is synchronous to the port
-clock. The script lists it with the other reset nets and bounds it by no
-figure.
+pointers, and neither side is ready until both have acknowledged.
+
+10.1 Crossing check
+-------------------
+
+flow/check_crossings.py reads the routed report (nextpnr ``--report`` with
+``--detailed-timing-report``) and the netlist that was routed. The netlist
+is walked back from every data, enable and asynchronous reset pin of every
+flip-flop through the combinational cells to the flops, memories and
+inputs that drive it. A pin that reaches a flop or memory of another clock
+is a crossing. The report names only one launching clock per net, so a
+crossing is found in the netlist and timed from the report, and a crossing
+of the report that the netlist does not explain fails. Each crossing must
+fall into one of the classes of the following table and, except for the
+resets, stay within its bound.
+
+==========================  ===============================================================
+Class                       Structure in the netlist
+==========================  ===============================================================
+synchronizer                capture flop fed straight from a flop of the launching clock,
+                            with no enable, whose output goes only to data pins of flops
+                            of its own clock
+handshake data              capture flop fed straight from a source flop of the launching
+                            clock, whose enable comes only from flops of its own clock, one
+                            of them a synchronizer output from the launching clock, and
+                            whose source is enabled only through a synchronizer output from
+                            the capturing clock (the returning acknowledge)
+memory read                 capture flop whose only sources in the launching clock are
+                            FIFO memories written on that clock
+reset synchronizer input    asynchronous reset pin of a reset synchronizer stage (no
+                            enable, loaded with one or from the stage before it)
+gearing reset               reset of an IDDRX2F, ODDRX2F or CLKDIVF from a flop of the
+                            clock that also stops the edge clock (ECLKSYNCB STOP)
+==========================  ===============================================================
+
+Any other crossing fails, as does a crossing without a routed arrival, an
+enable fed from another clock, and an asynchronous reset of domain D that
+does not come from a reset synchronizer clocked by D. The check cannot tell
+whether the word behind a group of synchronizers is Gray-coded or held,
+nor which of the synchronizers in a handshake's enable carries the request.
+The table above records both for each crossing. ``--self-test`` plants an
+unsynchronized flag, a capture that loads without the synchronized request,
+a source that does not hold, a crossing through logic, a foreign reset, a
+missing arrival and an 8 ns delay, and fails unless each is caught.
+
+10.2 Held words
+---------------
+
+The toggle handshake (rtl/common/toggle_handshake.v) loads ``held`` and
+toggles ``request`` on the same source edge, and only while ``request``
+equals ``acknowledge_seen``, the acknowledge after its two-flop
+synchronizer and one more flop. The destination loads ``destination_data``
+from ``held`` only in the cycle in which ``request_seen`` (the request
+after its two-flop synchronizer and one more flop) differs from
+``acknowledge``, and sets ``acknowledge`` on that same edge. ``held`` has
+therefore been stable for at least two destination cycles when it is
+loaded, and it cannot change until the acknowledge has crossed back, so
+the capture never sees it move. A flush clears the request and the
+acknowledge on both sides and loads nothing. The capture registers of the
+following instances are of this kind. The flop counts are those of the
+routed run g-router1-seed1 (netlist of 6c173a2), where synthesis named
+some of them after the logic they feed.
+
+=============================  ======  ======  =====  ==========================================
+Instance                       From    To      Flops  Names in the routed netlist
+=============================  ======  ======  =====  ==========================================
+sent.report_crossing           tx      fit     41     framer.flush_start..., framer.seed_intact...,
+                                                      port_b.closed_seen...
+closed_crossing                fit     acc     34     scheduler.swap_accept...
+config_copy.handshake          fit     acc     207    config_copy.handshake.destination_data...
+port_a.closed_crossing         fit     rx_a    17     port_a.closed_crossing.destination_data...
+port_b.closed_crossing         fit     rx_b    17     port_b.closed_crossing.destination_data...
+banks.release_crossing         acc     fit     1      banks.release_crossing.destination_data
+=============================  ======  ======  =====  ==========================================
+
+The register command word of the quad-SPI port is loaded with its toggle
+and held until the acknowledge returns, and the fit side takes it one cycle
+after it sees the toggle, when every bit has passed its own synchronizer.
+The register answer is moved one fit cycle before the acknowledge. The held
+bank state is frozen while acc is in reset and is read by the scheduler in
+the first cycle after it. The bank state copy is not held. It is taken when
+two successive samples agree, which rejects a word caught during one
+change but not one caught during two changes on successive acc cycles
+whose bits arrive up to the 5.00 ns bound apart.
 
 11. Resets
 ==========
@@ -449,6 +530,36 @@ qspi     The front end is held in reset while CS_N is high. A reset clears
          only the bit counter and the command decoder. A command that was
          complete has already been handed over and is kept.
 =======  =====================================================================
+
+11.1 Reset nets between domains
+-------------------------------
+
+Every flop with an asynchronous reset takes it from the reset synchronizer
+(rtl/clocking/reset_sync.v) of its own clock, whose chain is cleared at
+once and released by two edges of that clock. A reset net of another
+domain enters only at the asynchronous clear of such a chain. The reset
+nets that cross into another domain in the routed run g-router1-seed1 are
+listed in the following table. The crossing check requires this structure
+for every asynchronous reset pin and does not bound these nets.
+
+=======================================  ======  ======  =======  ===================================================
+Net                                      From    To      Pins     Release
+=======================================  ======  ======  =======  ===================================================
+sent_reset request (transmit lock)       board   tx      2        sent_reset chain, released on tx
+port_a.port_reset request (lost clock)   fit     rx_a    2        port_a.port_reset chain, released on rx_a
+port_b.port_reset request (lost clock)   fit     rx_b    2        port_b.port_reset chain, released on rx_b
+qspi.link_reset request (fit reset)      fit     qspi    2        qspi.link_reset chain, released on qspi SCK
+loader_write_reset request (sdram)       sdram   qspi    2        table_store.loader_write_reset chain, released on
+                                                                  qspi SCK
+tx_gearing_reset                         board   tx      5        ODDRX2F and CLKDIVF, released while the edge clock
+                                                                  is stopped
+=======================================  ======  ======  =======  ===================================================
+
+The transmit gearing is reset by transmit_clocks on the board clock. Its
+reset is released eight board cycles after ECLKSYNCB has stopped the edge
+clock and eight cycles before it restarts it, so the divider and the five
+ODDRX2F cells start on the same first edge and no tx edge meets the
+release.
 
 12. Lost input
 ==============

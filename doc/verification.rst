@@ -189,9 +189,10 @@ The following checks of a release have not been run on this design.
 
 * Line coverage of the testbenches (target 90 %).
 * The smoke test on the synthesized netlist.
-* Place and route on four seeds, and the crossing check against a routed
-  report of the whole design (the check itself is exercised by its
-  self-test with a planted 8 ns crossing).
+* Place and route on four seeds. The crossing check ran on one routed
+  report of the whole design (runs/crossings-grade8-seed1) and not on a
+  run that contains the lock flag copy of e88aa8b. Its self-test plants
+  the faults listed in the specification, section 10.1.
 * The top-level fault cases hold the other port until the faulted port has
   relocked, so the other port closing the faulted port's events and the
   receiver discarding those events after relock are covered only by the

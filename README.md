@@ -73,7 +73,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
 | Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routed (router1, seed 1, 4,566 s of routing); acc 51.12, fit 48.57, sdram 77.66, rx_a 131.79, rx_b 99.57, tx 115.21, qspi 92.89 MHz, placed without timing weights | no | runs/pnr-grade8-fitdomain, 6c173a2 |
 | Hold, whole design routed | every clock | met on all eight clocks | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
-| Clock crossings on routed delays | each synchronized and within half the shorter period | 78 failures: 75 capture flops not seen as synchronizer stages (tx into fit, fit into acc), 3 crossings over the bound (4.36 to 5.29 ns against 4.17 ns) | no | runs/pnr-grade8-fitdomain, 6c173a2 |
+| Clock crossings on routed delays | each synchronized and within half the shorter period | 1 failure: rx_b into acc 4.69 ns against 4.17 ns; the 75 flops flagged before are held handshake data, 16 reset nets enter reset synchronizers and 5 are gearing resets | no | runs/crossings-grade8-seed1, check of 9fb940c on the run of 6c173a2 |
 | 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.78 us, 99.9th percentile 4.64 us, 60,000 seeds at the pins | yes | runs/rate-balanced, cd4e948 |
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.14 us, 60,000 seeds | yes | runs/rate-one-port, cd4e948 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
@@ -141,14 +141,14 @@ Each open item has its reason. None of the targets has been eased.
    that arrives within about 0.4 us of relock is discarded and its event
    reported incomplete; a stopped port clock is seen after at most 2.64 us.
 8. Release checks not run: line coverage and the smoke test on the
-   netlist. The crossing check against the routed report of the whole
-   design ran and fails: 75 capture flops in the output framer, port B's
-   closed flag and the scheduler's swap accept are not recognized as
-   synchronizer stages, because their outputs drive logic, and three
-   crossings exceed half the shorter period (fit into rx_a 4.36 ns, rx_a
-   and rx_b into acc 4.51 and 5.29 ns, against 4.17 ns). Whether the
-   flagged flops are handshake data registers that are stable when
-   sampled or missing synchronizers has not been read from the RTL.
+   netlist. The crossing check, which now reads the netlist as well, fails
+   on the routed run of 6c173a2 in one place: port B's lock flag reaches
+   its acc synchronizer in 4.69 ns against 4.17 ns. The 75 capture flops
+   flagged before are held handshake data (specification, section 10.2).
+   The lock flag has its own source flop since e88aa8b, which needs a
+   routed run to confirm (runs/crossings-grade8-seed1). The bank state
+   copy from acc into fit is a word taken on two agreeing samples, not a
+   held word.
 9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
    specification, section 7.1.
