@@ -42,57 +42,40 @@ module bank_state (
     // Scheduler state copy
     // ------------------------------------------------------------------------
 
-    reg acc_running;
+    // The state is a word, so it crosses in a handshake that holds it until
+    // the acknowledge. An acc reset flushes the handshake, and the first
+    // copy after it is sent only once the flush has completed on both
+    // sides, long after the scheduler has taken back the held state.
+    wire        state_ready_unused;
+    wire        state_arrived;
+    wire [19:0] state_copy;
 
-    always @(posedge acc_clock or negedge acc_reset_n) begin
-        if (!acc_reset_n)
-            acc_running <= 1'b0;
-        else
-            acc_running <= 1'b1;
-    end
-
-    wire        running_seen;
-    wire [19:0] state_seen;
-
-    sync_bit #(.WIDTH(21)) scheduler_sync (
-        .clock   (fit_clock),
-        .reset_n (bank_reset_n),
-        .in      ({acc_running, table_valid, active_bank, swap_draining, swap_pending, swap_event}),
-        .out     ({running_seen, state_seen})
+    toggle_handshake #(.WIDTH(20)) scheduler_copy (
+        .source_clock        (acc_clock),
+        .source_reset_n      (acc_reset_n),
+        .source_valid        (1'b1),
+        .source_ready        (state_ready_unused),
+        .source_data         ({table_valid, active_bank, swap_draining, swap_pending, swap_event}),
+        .destination_clock   (fit_clock),
+        .destination_reset_n (bank_reset_n),
+        .destination_valid   (state_arrived),
+        .destination_data    (state_copy)
     );
 
-    // An acc reset clears the scheduler's state and its running flag at
-    // once, and the synchronizers can split them by a cycle. The state is
-    // therefore used two cycles late and only after four running cycles.
-    // The swap event is a word, so it is taken only when two samples agree.
-    reg  [19:0] state_delayed [0:1];
-    reg  [2:0]  running_age;
     reg         fit_swap_draining;
     reg         fit_swap_pending;
     reg  [15:0] fit_swap_event;
-    wire        copy_enable = running_seen && running_age == 3'd4
-                              && state_delayed[0] == state_delayed[1];
 
     always @(posedge fit_clock or negedge bank_reset_n) begin
         if (!bank_reset_n) begin
-            state_delayed[0]  <= 20'd0;
-            state_delayed[1]  <= 20'd0;
-            running_age       <= 3'd0;
             fit_table_valid   <= 1'b0;
             fit_active_bank   <= 1'b0;
             fit_swap_draining <= 1'b0;
             fit_swap_pending  <= 1'b0;
             fit_swap_event    <= 16'd0;
-        end else begin
-            state_delayed[0]  <= state_seen;
-            state_delayed[1]  <= state_delayed[0];
-            if (!running_seen)
-                running_age <= 3'd0;
-            else if (running_age != 3'd4)
-                running_age <= running_age + 3'd1;
-            if (copy_enable)
-                {fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event}
-                    <= state_delayed[1];
+        end else if (state_arrived) begin
+            {fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event}
+                <= state_copy;
         end
     end
 
