@@ -374,7 +374,7 @@ Bank release           acc         fit         toggle handshake       5.00      
 Bank reopen            fit         sdram       two-flop synchronizer  5.00        single toggle
 Set read request       fit         sdram       dual-clock FIFO        5.00        Gray pointers
 Set read data          sdram       fit         dual-clock FIFO        5.00        Gray pointers
-Bank state copy        acc         fit         two-flop sync (word)   5.00        two equal samples (section 10.2)
+Bank state copy        acc         fit         toggle handshake       5.00        source until acknowledge
 Held bank state        fit         acc         two-flop synchronizer  5.00        frozen during an acc reset
 Decided event          fit         rx_a, rx_b  toggle handshake       4.17        source until acknowledge
 Emitted status         fit         acc         toggle handshake       5.00        source until acknowledge
@@ -464,15 +464,18 @@ port_b.closed_crossing         fit     rx_b    17     port_b.closed_crossing.des
 banks.release_crossing         acc     fit     1      banks.release_crossing.destination_data
 =============================  ======  ======  =====  ==========================================
 
+The bank state copy from acc into fit (banks.scheduler_copy, 20 bits) is a
+toggle handshake of the same kind and is not in that netlist. It replaced a
+two-flop synchronizer word that was taken on two agreeing samples, which
+could pass a torn word when the state changed on two successive acc cycles
+and its bits arrived up to the bound apart.
+
 The register command word of the quad-SPI port is loaded with its toggle
 and held until the acknowledge returns, and the fit side takes it one cycle
 after it sees the toggle, when every bit has passed its own synchronizer.
 The register answer is moved one fit cycle before the acknowledge. The held
 bank state is frozen while acc is in reset and is read by the scheduler in
-the first cycle after it. The bank state copy is not held. It is taken when
-two successive samples agree, which rejects a word caught during one
-change but not one caught during two changes on successive acc cycles
-whose bits arrive up to the 5.00 ns bound apart.
+the first cycle after it.
 
 11. Resets
 ==========

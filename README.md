@@ -146,9 +146,8 @@ Each open item has its reason. None of the targets has been eased.
    its acc synchronizer in 4.69 ns against 4.17 ns. The 75 capture flops
    flagged before are held handshake data (specification, section 10.2).
    The lock flag has its own source flop since e88aa8b, which needs a
-   routed run to confirm (runs/crossings-grade8-seed1). The bank state
-   copy from acc into fit is a word taken on two agreeing samples, not a
-   held word.
+   routed run to confirm (runs/crossings-grade8-seed1), as does the bank
+   state copy from acc into fit, which now crosses in a toggle handshake.
 9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
    specification, section 7.1.

@@ -67,6 +67,6 @@ The check of 9fb940c reports one failure on this run:
 The lock flag copy of e88aa8b is confirmed only by the next routed run.
 It needs the crossing check on that run's report.json and netlist.json.
 Rx_a into acc has 0.26 ns of margin and fit into rx_a 0.41 ns on this
-seed. The bank state copy from acc into fit is a word taken when two
-samples agree, which is not a hold (specification, section 10.2), and was
-not changed.
+seed. The bank state copy from acc into fit was a word taken when two
+samples agree, which is not a hold. It now crosses in a toggle handshake,
+which is not in the routed netlist either.
