@@ -26,41 +26,39 @@ module accumulator_cluster (
     // ------------------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------------------
-    // Two entries, so seed_ready is a register and no combinational path
-    // runs from the engines back to the scheduler.
+    // Two entries, so no combinational path runs from the engines back to
+    // the scheduler. seed_ready is the registered inverse of the next spare
+    // state, and its reset value holds the port not ready through reset and
+    // the first cycle after it.
 
-    reg        running;
+    reg        seed_ready_register;
     reg        head_valid;
     reg [72:0] head;
     reg        spare_valid;
     reg [72:0] spare;
     wire       deal;
 
-    assign seed_ready = running & ~spare_valid;
-
-    always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            running <= 1'b0;
-        else
-            running <= 1'b1;
+    assign seed_ready = seed_ready_register;
 
     wire push = seed_valid & seed_ready;
     wire pop  = head_valid & deal;
 
+    wire spare_next = pop ? 1'b0 : (push & head_valid) | spare_valid;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            head_valid  <= 1'b0;
-            spare_valid <= 1'b0;
-        end else if (pop) begin
-            if (spare_valid)
-                spare_valid <= 1'b0;
-            else
-                head_valid <= push;
-        end else if (push) begin
-            if (head_valid)
-                spare_valid <= 1'b1;
-            else
+            head_valid          <= 1'b0;
+            spare_valid         <= 1'b0;
+            seed_ready_register <= 1'b0;
+        end else begin
+            spare_valid         <= spare_next;
+            seed_ready_register <= ~spare_next;
+            if (pop) begin
+                if (!spare_valid)
+                    head_valid <= push;
+            end else if (push) begin
                 head_valid <= 1'b1;
+            end
         end
     end
 

@@ -275,7 +275,8 @@ module accumulator_engine (
     wire [1:0]  bin_buffer;
     wire [3:0]  bin_row;
     wire [63:0] bin_column;
-    wire [63:0] bin_layers;
+    wire [15:0] bin_present;
+    wire [31:0] bin_layer;
 
     accumulator_vote vote (
         .clock              (clock),
@@ -303,7 +304,8 @@ module accumulator_engine (
         .bin_buffer         (bin_buffer),
         .bin_row            (bin_row),
         .bin_column         (bin_column),
-        .bin_layers         (bin_layers)
+        .bin_present        (bin_present),
+        .bin_layer          (bin_layer)
     );
 
     // ------------------------------------------------------------------------
@@ -335,7 +337,8 @@ module accumulator_engine (
         .bin_buffer          (bin_buffer),
         .bin_row             (bin_row),
         .bin_column          (bin_column),
-        .bin_layers          (bin_layers),
+        .bin_present         (bin_present),
+        .bin_layer           (bin_layer),
         .bin_release         (bin_release),
         .bin_release_buffer  (bin_release_buffer),
         .result_valid        (result_valid),
@@ -359,8 +362,9 @@ module accumulator_engine (
     reg [159:0] output_sets;
 
     reg         staged_valid;
-    reg [3:0]   staged_row;
-    reg [71:0]  staged_sets;
+    reg         staged_from_store;
+    reg         staged_last;
+    reg [59:0]  staged_sets;
     reg [3:0]   staged_count;
 
     wire staged_advance = staged_valid & (~fit_valid | fit_ready);
@@ -395,7 +399,7 @@ module accumulator_engine (
 
             if (staged_advance) begin
                 fit_valid <= 1'b1;
-                if (staged_row == 4'd9)
+                if (staged_last)
                     free_pointer <= free_pointer + 4'd1;
             end else if (fit_ready) begin
                 fit_valid <= 1'b0;
@@ -410,22 +414,22 @@ module accumulator_engine (
             output_sets  <= result_sets;
         end
         if (fetch) begin
-            staged_row   <= output_row;
-            staged_count <= output_count;
+            staged_from_store <= (output_row < 4'd6) | (output_row == 4'd9);
+            staged_last       <= (output_row == 4'd9);
+            staged_count      <= output_count;
             case (output_row)
-                4'd6:    staged_sets <= {12'd0, output_sets[59:0]};
-                4'd7:    staged_sets <= {12'd0, output_sets[119:60]};
-                default: staged_sets <= {32'd0, output_sets[159:120]};
+                4'd6:    staged_sets <= output_sets[59:0];
+                4'd7:    staged_sets <= output_sets[119:60];
+                default: staged_sets <= {20'd0, output_sets[159:120]};
             endcase
         end
+
+        // Bits [71:60] of a set row are 0, and the descriptor takes the count
         if (staged_advance) begin
-            fit_last <= (staged_row == 4'd9);
-            if (staged_row < 4'd6)
-                fit_data <= output_read_data;
-            else if (staged_row == 4'd9)
-                fit_data <= {output_read_data[71:68], staged_count, output_read_data[63:0]};
-            else
-                fit_data <= staged_sets;
+            fit_last <= staged_last;
+            fit_data <= staged_from_store ? output_read_data : {12'd0, staged_sets};
+            if (staged_last)
+                fit_data[67:64] <= staged_count;
         end
     end
 

@@ -24,7 +24,8 @@ module accumulator_extract (
     output wire [1:0]   bin_buffer,
     output wire [3:0]   bin_row,
     input  wire [63:0]  bin_column,
-    input  wire [63:0]  bin_layers,
+    input  wire [15:0]  bin_present,
+    input  wire [31:0]  bin_layer,
     output reg          bin_release,
     output reg  [1:0]   bin_release_buffer,
 
@@ -120,6 +121,7 @@ module accumulator_extract (
     reg [3:0]  cell_unit;
     reg [15:0] cell_rows;
     reg [3:0]  cell_row;
+    reg [1:0]  taken_delay;
 
     wire        token_ready;
     wire        seed_ending;
@@ -144,35 +146,30 @@ module accumulator_extract (
     reg         remaining_empty;
     wire        finder_idle = ~cell_valid & ~column_valid & ~unit_valid & remaining_empty;
     wire        send_end    = finder_active & (abort | (finder_idle & token_ready));
-    wire        start       = (~finder_active | send_end) & seed_available & ~seed_taken;
+    wire        start       = (~finder_active | send_end) & seed_available & ~seed_taken &
+                              ~|taken_delay;
     wire [31:0] unit_flags  = finder_buffer ? flags_one : flags_zero;
 
-    // First unit of each flag buffer, kept ready for the start. The summary
-    // is registered once more first, so the priority encoder starts at a
-    // local register. The flag buffer is reported full two cycles after its
-    // last write to let both stages settle.
-    reg  [31:0] summary_zero;
-    reg  [31:0] summary_one;
-    reg  [4:0]  first_unit_zero;
-    reg  [4:0]  first_unit_one;
-    reg         any_unit_zero;
-    reg         any_unit_one;
-    reg  [31:0] later_units_zero;
-    reg  [31:0] later_units_one;
-    reg         no_later_zero;
-    reg         no_later_one;
+    // First unit of the flag buffer that starts next, kept ready for the
+    // start. The summary is registered once more first, so the priority
+    // encoder starts at a local register. The flag buffer is reported full
+    // two cycles after its last write to let both stages settle, and after
+    // a start the buffer select takes three cycles to reach the first unit,
+    // so no seed starts in that time.
+    reg  [31:0] summary;
+    reg  [4:0]  first_unit;
+    reg         any_unit;
+    reg  [31:0] later_units;
+    reg         no_later;
 
     always @(posedge clock) begin
-        summary_zero     <= {summary_three_zero & {16{min_layers_three}}, summary_four_zero};
-        summary_one      <= {summary_three_one & {16{min_layers_three}}, summary_four_one};
-        first_unit_zero  <= lowest32(summary_zero);
-        first_unit_one   <= lowest32(summary_one);
-        any_unit_zero    <= |summary_zero;
-        any_unit_one     <= |summary_one;
-        later_units_zero <= summary_zero & (summary_zero - 32'd1);
-        later_units_one  <= summary_one & (summary_one - 32'd1);
-        no_later_zero    <= ~|(summary_zero & (summary_zero - 32'd1));
-        no_later_one     <= ~|(summary_one & (summary_one - 32'd1));
+        summary     <= seed_flag_buffer
+                       ? {summary_three_one & {16{min_layers_three}}, summary_four_one}
+                       : {summary_three_zero & {16{min_layers_three}}, summary_four_zero};
+        first_unit  <= lowest32(summary);
+        any_unit    <= |summary;
+        later_units <= summary & (summary - 32'd1);
+        no_later    <= ~|(summary & (summary - 32'd1));
     end
 
     always @(posedge clock or negedge reset_n) begin
@@ -181,6 +178,7 @@ module accumulator_extract (
             finder_sequence <= 2'd0;
             ending          <= 1'b0;
             seed_taken      <= 1'b0;
+            taken_delay     <= 2'b00;
             flag_release    <= 1'b0;
             remaining       <= 32'd0;
             remaining_empty <= 1'b1;
@@ -189,6 +187,7 @@ module accumulator_extract (
             cell_valid      <= 1'b0;
         end else begin
             seed_taken   <= start;
+            taken_delay  <= {taken_delay[0], seed_taken};
             flag_release <= send_end;
             ending       <= seed_ending & same_seed;
 
@@ -217,9 +216,9 @@ module accumulator_extract (
 
             if (start) begin
                 finder_active   <= 1'b1;
-                unit_valid      <= seed_flag_buffer ? any_unit_one : any_unit_zero;
-                remaining       <= seed_flag_buffer ? later_units_one : later_units_zero;
-                remaining_empty <= seed_flag_buffer ? no_later_one : no_later_zero;
+                unit_valid      <= any_unit;
+                remaining       <= later_units;
+                remaining_empty <= no_later;
             end
         end
     end
@@ -234,7 +233,7 @@ module accumulator_extract (
             flag_release_buffer <= finder_buffer;
 
         if (start)
-            unit <= seed_flag_buffer ? first_unit_one : first_unit_zero;
+            unit <= first_unit;
         else if (unit_take)
             unit <= lowest32(remaining);
         if (column_take) begin
@@ -302,17 +301,18 @@ module accumulator_extract (
     assign bin_buffer = head[4:3];
     assign bin_row    = head[12:9];
 
-    wire [3:0]  head_column = head[8:5] ^ 4'h8;
+    wire [3:0]  head_column = head[8:5];
     wire [63:0] head_lists;
 
     genvar j;
     generate
         for (j = 0; j < 16; j = j + 1) begin : candidate
-            wire match = (bin_column[4*j +: 4] == head_column);
-            assign head_lists[j]      = match & bin_layers[4*j];
-            assign head_lists[16 + j] = match & bin_layers[4*j + 1];
-            assign head_lists[32 + j] = match & bin_layers[4*j + 2];
-            assign head_lists[48 + j] = match & bin_layers[4*j + 3];
+            wire       match = bin_present[j] & (bin_column[4*j +: 4] == head_column);
+            wire [1:0] layer = bin_layer[2*j +: 2];
+            assign head_lists[j]      = match & (layer == 2'd0);
+            assign head_lists[16 + j] = match & (layer == 2'd1);
+            assign head_lists[32 + j] = match & (layer == 2'd2);
+            assign head_lists[48 + j] = match & (layer == 2'd3);
         end
     endgenerate
 
@@ -363,12 +363,13 @@ module accumulator_extract (
     reg [19:0] emit_set;
     reg [2:0]  emit_slot;
     reg [3:0]  count;
+    reg        count_full;
     wire [159:0] sets;
 
     wire emit_hold  = emit_valid & emit_end & ~result_ready;
     wire emit_ready = ~emit_hold;
 
-    wire stop_seed = search_done | ((count == 4'd8) & ~(emit_valid & emit_end));
+    wire stop_seed = search_done | (count_full & ~(emit_valid & emit_end));
 
     wire [3:0] remain_empty;
     wire       step_now    = search_cell & ~stop_seed & emit_ready;
@@ -395,9 +396,13 @@ module accumulator_extract (
             reg        empty;
             reg        restart_empty;
 
-            wire [15:0] list_entry = list_lists[16*l +: 16];
-            wire [15:0] rest       = list_entry & (list_entry - 16'd1);
-            wire [15:0] following  = remain & (remain - 16'd1);
+            // A layer that steps on is never empty, and a new cell is loaded
+            // only when every layer is empty, so one encoder serves both.
+            wire [15:0] list_entry  = list_lists[16*l +: 16];
+            wire [15:0] source      = (search_cell & ~empty) ? remain : list_entry;
+            wire [15:0] source_rest = source & (source - 16'd1);
+            wire [3:0]  source_low  = lowest16(source);
+            wire        source_last = ~|source_rest;
 
             assign remain_empty[l]    = empty;
             assign step_set[5*l +: 5] = {present, choice};
@@ -408,9 +413,9 @@ module accumulator_extract (
             always @(posedge clock) begin
                 if (step_now && carry[l]) begin
                     if (!empty) begin
-                        choice <= lowest16(remain);
-                        remain <= following;
-                        empty  <= ~|following;
+                        choice <= source_low;
+                        remain <= source_rest;
+                        empty  <= source_last;
                     end else begin
                         choice <= first;
                         remain <= restart;
@@ -419,12 +424,12 @@ module accumulator_extract (
                 end
                 if (load) begin
                     present       <= |list_entry;
-                    first         <= lowest16(list_entry);
-                    choice        <= lowest16(list_entry);
-                    restart       <= rest;
-                    remain        <= rest;
-                    restart_empty <= ~|rest;
-                    empty         <= ~|rest;
+                    first         <= source_low;
+                    choice        <= source_low;
+                    restart       <= source_rest;
+                    remain        <= source_rest;
+                    restart_empty <= source_last;
+                    empty         <= source_last;
                 end
             end
         end
@@ -482,7 +487,7 @@ module accumulator_extract (
         end
     endgenerate
 
-    assign store = emit_valid & ~emit_end & (count < 4'd8) & ~|duplicate;
+    assign store = emit_valid & ~emit_end & ~count_full & ~|duplicate;
 
     // Registered terms only: a cell in hand at step 31 always takes its
     // 32nd step in this cycle, since the emitter never holds an end token
@@ -494,15 +499,20 @@ module accumulator_extract (
             emit_valid <= 1'b0;
             emit_end   <= 1'b0;
             count      <= 4'd0;
+            count_full <= 1'b0;
         end else begin
             if (emit_ready) begin
                 emit_valid <= step_now | take_end;
                 emit_end   <= take_end;
             end
-            if (store)
-                count <= count + 4'd1;
-            if (handoff)
-                count <= 4'd0;
+            if (store) begin
+                count      <= count + 4'd1;
+                count_full <= (count == 4'd7);
+            end
+            if (handoff) begin
+                count      <= 4'd0;
+                count_full <= 1'b0;
+            end
         end
     end
 

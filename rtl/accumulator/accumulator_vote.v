@@ -32,7 +32,8 @@ module accumulator_vote (
     input  wire [1:0]  bin_buffer,
     input  wire [3:0]  bin_row,
     output wire [63:0] bin_column,
-    output wire [63:0] bin_layers
+    output wire [15:0] bin_present,
+    output wire [31:0] bin_layer
 );
 
     // ------------------------------------------------------------------------
@@ -114,16 +115,20 @@ module accumulator_vote (
     // Reference angle
     // ------------------------------------------------------------------------
 
+    // The reference is lowered by 8 bins, so every angle carries the +8 of
+    // the column and the range test becomes a test for zero.
     reg signed [17:0] reference_coordinate;
     reg signed [35:0] reference_product;
-    reg signed [19:0] phi_ref;
+    reg        [18:0] column_offset;
+    reg signed [20:0] phi_ref;
 
     always @(posedge clock) begin
         if (phase == 4'd8)
             reference_coordinate <= store_read_data[53:36];
         reference_product <= reference_coordinate * $signed(inv_r_ref);
+        column_offset     <= 19'd8 << angle_shift;
         if (phase == 4'd11)
-            phi_ref <= reference_product[35:16];
+            phi_ref <= {reference_product[35], reference_product[35:16]} - {2'b00, column_offset};
     end
 
     // ------------------------------------------------------------------------
@@ -214,7 +219,7 @@ module accumulator_vote (
         endcase
 
         product        <= feed_coordinate * feed_scale;
-        product_offset <= {{3{phi_ref[19]}}, phi_ref}
+        product_offset <= {{2{phi_ref[20]}}, phi_ref}
                           + {feed_step[17], feed_step, 4'd0}
                           - {{5{feed_step[17]}}, feed_step};
         product_slope  <= {feed_step, 1'b0};
@@ -251,15 +256,14 @@ module accumulator_vote (
     // ------------------------------------------------------------------------
     // Row c holds candidate i in the cycle with phase i + c. Its angle is
     // pre-shifted left by 15 - ANGLE_SHIFT, so the column sits at bits
-    // [18:15] and the row needs no shifter. The bank is addressed with the
-    // two's-complement column (a xor 8). A vote reads the mask
+    // [18:15] and the row needs no shifter. A vote reads the mask
     // asynchronously and writes it back on the same edge, so the next
     // candidate already sees it.
 
     wire [79:0] rotate_input;
     wire [15:0] cell_four;
     wire [15:0] cell_three;
-    wire [3:0]  scan_address = scan_column ^ 4'h8;
+    wire [3:0]  scan_address = scan_column;
 
     genvar c;
     generate
@@ -302,7 +306,7 @@ module accumulator_vote (
             // out of the read-modify-write path of the bank.
             always @(posedge clock) begin
                 row_angle    <= angle_next;
-                row_in_range <= (&angle_next[38:18]) | ~(|angle_next[38:18]);
+                row_in_range <= ~|angle_next[38:19];
             end
 
             if (c == 15) begin : tail
@@ -375,7 +379,8 @@ module accumulator_vote (
     // Bin store
     // ------------------------------------------------------------------------
     // Lane j writes rows 0 to 15 of its candidate on phases j + 2 onwards and
-    // takes the frame's buffer, layer and valid bit one cycle before.
+    // takes the frame's buffer, layer and valid bit one cycle before. A word
+    // is the column, the layer and a present bit (valid and in range).
 
     reg        lane_frame_active;
     reg [1:0]  lane_frame_buffer;
@@ -403,7 +408,8 @@ module accumulator_vote (
 
             reg       lane_active;
             reg [1:0] lane_buffer;
-            reg [3:0] lane_layers;
+            reg       lane_valid;
+            reg [1:0] lane_layer;
 
             always @(posedge clock or negedge reset_n)
                 if (!reset_n)
@@ -414,18 +420,19 @@ module accumulator_vote (
             always @(posedge clock)
                 if (phase == LOAD_PHASE[3:0]) begin
                     lane_buffer <= lane_frame_buffer;
-                    lane_layers <= lane_frame_valid[j] ? (4'd1 << lane_frame_tags[2*j +: 2]) : 4'd0;
+                    lane_valid  <= lane_frame_valid[j];
+                    lane_layer  <= lane_frame_tags[2*j +: 2];
                 end
 
             wire [4:0] bin          = rotate_second[5*j +: 5];
             wire [3:0] lane_address = phase - WRITE_DELAY[3:0];
-            wire [7:0] lane_data    = {bin[4] ? lane_layers : 4'd0, bin[3:0]};
+            wire [6:0] lane_data    = {bin[4] & lane_valid, lane_layer, bin[3:0]};
 
-            wire [7:0] read_zero;
-            wire [7:0] read_one;
-            wire [7:0] read_two;
+            wire [6:0] read_zero;
+            wire [6:0] read_one;
+            wire [6:0] read_two;
 
-            accumulator_lutram #(.WIDTH(8)) buffer_zero (
+            accumulator_lutram #(.WIDTH(7)) buffer_zero (
                 .clock         (clock),
                 .write_enable  (lane_active && lane_buffer == 2'd0),
                 .write_address (lane_address),
@@ -433,7 +440,7 @@ module accumulator_vote (
                 .read_address  (bin_row),
                 .read_data     (read_zero)
             );
-            accumulator_lutram #(.WIDTH(8)) buffer_one (
+            accumulator_lutram #(.WIDTH(7)) buffer_one (
                 .clock         (clock),
                 .write_enable  (lane_active && lane_buffer == 2'd1),
                 .write_address (lane_address),
@@ -441,7 +448,7 @@ module accumulator_vote (
                 .read_address  (bin_row),
                 .read_data     (read_one)
             );
-            accumulator_lutram #(.WIDTH(8)) buffer_two (
+            accumulator_lutram #(.WIDTH(7)) buffer_two (
                 .clock         (clock),
                 .write_enable  (lane_active && lane_buffer == 2'd2),
                 .write_address (lane_address),
@@ -450,10 +457,11 @@ module accumulator_vote (
                 .read_data     (read_two)
             );
 
-            wire [7:0] bin_read = (bin_buffer == 2'd0) ? read_zero :
+            wire [6:0] bin_read = (bin_buffer == 2'd0) ? read_zero :
                                   (bin_buffer == 2'd1) ? read_one  : read_two;
             assign bin_column[4*j +: 4] = bin_read[3:0];
-            assign bin_layers[4*j +: 4] = bin_read[7:4];
+            assign bin_layer[2*j +: 2]  = bin_read[5:4];
+            assign bin_present[j]       = bin_read[6];
         end
     endgenerate
 

@@ -158,8 +158,7 @@ module tb_same_cell;
     // ------------------------------------------------------------------------
     // Masks
     // ------------------------------------------------------------------------
-    // Read both banks when the vote of a seed is complete. Column 8 is held
-    // at address 0.
+    // Read both banks when the vote of a seed is complete.
 
     reg [3:0] mask;
     integer   bank_index;
@@ -173,9 +172,9 @@ module tb_same_cell;
                 for (address = 0; address < 16; address = address + 1) begin
                     mask = bank_index ? bank_one_masks[4*(16*c + address) +: 4]
                                       : bank_zero_masks[4*(16*c + address) +: 4];
-                    if (mask !== ((address == 0) ? 4'hf : 4'h0)) begin
+                    if (mask !== ((address == 8) ? 4'hf : 4'h0)) begin
                         errors = errors + 1;
-                        $display("bank %0d row %0d column %0d: mask %b", bank_index, c, address ^ 8, mask);
+                        $display("bank %0d row %0d column %0d: mask %b", bank_index, c, address, mask);
                     end
                 end
             checked = checked + 1;
