@@ -119,7 +119,7 @@ module accumulator_extract (
     reg [15:0] column_rows;
     reg        cell_valid;
     reg [3:0]  cell_unit;
-    reg [15:0] cell_rows;
+    reg [15:0] cell_rest;
     reg [3:0]  cell_row;
     reg [1:0]  taken_delay;
 
@@ -134,12 +134,13 @@ module accumulator_extract (
     // goes straight in, and a new seed may start in the same cycle. This
     // keeps a seed that is cut short at 32 steps within 39 cycles. The stop
     // is registered because the search state is too far from the finder.
+    // The finder can only have left the seed by an end token in the cycle
+    // before, so the stop is taken unless that token was sent.
     wire        same_seed   = finder_active & (finder_sequence == search_sequence);
     reg         ending;
-    wire        abort       = ending & same_seed;
+    wire        abort       = ending & ~flag_release;
     wire        send_cell   = cell_valid & token_ready;
     reg         cell_single;
-    wire [15:0] cell_rest   = cell_rows & (cell_rows - 16'd1);
     wire        cell_take   = ~cell_valid | (send_cell & cell_single);
     wire        column_take = ~column_valid | cell_take;
     wire        unit_take   = finder_active & (~unit_valid | column_take);
@@ -149,6 +150,11 @@ module accumulator_extract (
     wire        start       = (~finder_active | send_end) & seed_available & ~seed_taken &
                               ~|taken_delay;
     wire [31:0] unit_flags  = finder_buffer ? flags_one : flags_zero;
+
+    // The next cell comes from the column in hand when the current cell is
+    // its last, and from the rows left over otherwise
+    wire [15:0] cell_source      = (~cell_valid | cell_single) ? column_rows : cell_rest;
+    wire [15:0] cell_source_rest = cell_source & (cell_source - 16'd1);
 
     // First unit of the flag buffer that starts next, kept ready for the
     // start. The summary is registered once more first, so the priority
@@ -240,15 +246,12 @@ module accumulator_extract (
             column_unit <= unit[3:0];
             column_rows <= unit[4] ? unit_flags[31:16] : unit_flags[15:0];
         end
-        if (cell_take) begin
-            cell_unit   <= column_unit;
-            cell_rows   <= column_rows;
-            cell_row    <= lowest16(column_rows);
-            cell_single <= ~|(column_rows & (column_rows - 16'd1));
-        end else if (send_cell) begin
-            cell_rows   <= cell_rest;
-            cell_row    <= lowest16(cell_rest);
-            cell_single <= ~|(cell_rest & (cell_rest - 16'd1));
+        if (cell_take)
+            cell_unit <= column_unit;
+        if (cell_take || send_cell) begin
+            cell_rest   <= cell_source_rest;
+            cell_row    <= lowest16(cell_source);
+            cell_single <= ~|cell_source_rest;
         end
     end
 
@@ -521,6 +524,16 @@ module accumulator_extract (
             emit_set  <= step_set;
             emit_slot <= list_slot;
         end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Stop check
+    // ------------------------------------------------------------------------
+
+    always @(posedge clock)
+        if (reset_n && abort != (ending & same_seed))
+            $fatal(1, "%m: finder stop %b differs from the sequence compare at %0t", abort, $time);
+`endif
 
     assign result_valid = emit_valid & emit_end;
     assign result_slot  = emit_slot;

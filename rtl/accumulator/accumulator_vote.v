@@ -379,54 +379,63 @@ module accumulator_vote (
     // Bin store
     // ------------------------------------------------------------------------
     // Lane j writes rows 0 to 15 of its candidate on phases j + 2 onwards and
-    // takes the frame's buffer, layer and valid bit one cycle before. A word
-    // is the column, the layer and a present bit (valid and in range).
+    // takes the frame's layer and valid bit one cycle before. A word is the
+    // column, the layer and a present bit (valid and in range). Lane j runs
+    // one cycle behind lane j - 1, so the write address and the buffer
+    // enables pass down the lanes through plain registers.
 
-    reg        lane_frame_active;
-    reg [1:0]  lane_frame_buffer;
+    reg [2:0]  lane_frame_enable;
     reg [31:0] lane_frame_tags;
     reg [15:0] lane_frame_valid;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
-            lane_frame_active <= 1'b0;
+            lane_frame_enable <= 3'b000;
         else if (phase == 4'd0)
-            lane_frame_active <= current_active;
+            lane_frame_enable <= current_active ? (3'b001 << current_buffer) : 3'b000;
 
     always @(posedge clock)
         if (phase == 4'd0) begin
-            lane_frame_buffer <= current_buffer;
-            lane_frame_tags   <= tag_hold;
-            lane_frame_valid  <= valid_hold;
+            lane_frame_tags  <= tag_hold;
+            lane_frame_valid <= valid_hold;
         end
 
     genvar j;
     generate
         for (j = 0; j < 16; j = j + 1) begin : lane
-            localparam [31:0] LOAD_PHASE  = (j + 1) % 16;
-            localparam [31:0] WRITE_DELAY = (j + 2) % 16;
+            localparam [31:0] LOAD_PHASE = (j + 1) % 16;
 
-            reg       lane_active;
-            reg [1:0] lane_buffer;
+            reg [2:0] lane_enable;
+            reg [3:0] lane_address;
             reg       lane_valid;
             reg [1:0] lane_layer;
 
-            always @(posedge clock or negedge reset_n)
-                if (!reset_n)
-                    lane_active <= 1'b0;
-                else if (phase == LOAD_PHASE[3:0])
-                    lane_active <= lane_frame_active;
+            if (j == 0) begin : first
+                always @(posedge clock or negedge reset_n)
+                    if (!reset_n)
+                        lane_enable <= 3'b000;
+                    else
+                        lane_enable <= lane_frame_enable;
+                always @(posedge clock)
+                    lane_address <= phase - 4'd1;
+            end else begin : next
+                always @(posedge clock or negedge reset_n)
+                    if (!reset_n)
+                        lane_enable <= 3'b000;
+                    else
+                        lane_enable <= lane[j-1].lane_enable;
+                always @(posedge clock)
+                    lane_address <= lane[j-1].lane_address;
+            end
 
             always @(posedge clock)
                 if (phase == LOAD_PHASE[3:0]) begin
-                    lane_buffer <= lane_frame_buffer;
-                    lane_valid  <= lane_frame_valid[j];
-                    lane_layer  <= lane_frame_tags[2*j +: 2];
+                    lane_valid <= lane_frame_valid[j];
+                    lane_layer <= lane_frame_tags[2*j +: 2];
                 end
 
-            wire [4:0] bin          = rotate_second[5*j +: 5];
-            wire [3:0] lane_address = phase - WRITE_DELAY[3:0];
-            wire [6:0] lane_data    = {bin[4] & lane_valid, lane_layer, bin[3:0]};
+            wire [4:0] bin       = rotate_second[5*j +: 5];
+            wire [6:0] lane_data = {bin[4] & lane_valid, lane_layer, bin[3:0]};
 
             wire [6:0] read_zero;
             wire [6:0] read_one;
@@ -434,7 +443,7 @@ module accumulator_vote (
 
             accumulator_lutram #(.WIDTH(7)) buffer_zero (
                 .clock         (clock),
-                .write_enable  (lane_active && lane_buffer == 2'd0),
+                .write_enable  (lane_enable[0]),
                 .write_address (lane_address),
                 .write_data    (lane_data),
                 .read_address  (bin_row),
@@ -442,7 +451,7 @@ module accumulator_vote (
             );
             accumulator_lutram #(.WIDTH(7)) buffer_one (
                 .clock         (clock),
-                .write_enable  (lane_active && lane_buffer == 2'd1),
+                .write_enable  (lane_enable[1]),
                 .write_address (lane_address),
                 .write_data    (lane_data),
                 .read_address  (bin_row),
@@ -450,7 +459,7 @@ module accumulator_vote (
             );
             accumulator_lutram #(.WIDTH(7)) buffer_two (
                 .clock         (clock),
-                .write_enable  (lane_active && lane_buffer == 2'd2),
+                .write_enable  (lane_enable[2]),
                 .write_address (lane_address),
                 .write_data    (lane_data),
                 .read_address  (bin_row),
