@@ -152,7 +152,7 @@ module accumulator_extract (
     wire [31:0] unit_flags  = finder_buffer ? flags_one : flags_zero;
 
     // The next cell comes from the column in hand when the current cell is
-    // its last, and from the rows left over otherwise
+    // its last, and from the rows left over otherwise.
     wire [15:0] cell_source      = (~cell_valid | cell_single) ? column_rows : cell_rest;
     wire [15:0] cell_source_rest = cell_source & (cell_source - 16'd1);
 

@@ -263,7 +263,6 @@ module accumulator_vote (
     wire [79:0] rotate_input;
     wire [15:0] cell_four;
     wire [15:0] cell_three;
-    wire [3:0]  scan_address = scan_column;
 
     genvar c;
     generate
@@ -320,7 +319,7 @@ module accumulator_vote (
 
             assign rotate_input[5*((16-c)%16) +: 5] = {in_range, column};
 
-            wire [3:0] zero_address = scan_enable[0] ? scan_address : column;
+            wire [3:0] zero_address = scan_enable[0] ? scan_column : column;
             wire [3:0] zero_mask;
             accumulator_lutram #(.WIDTH(4)) bank_zero (
                 .clock         (clock),
@@ -331,7 +330,7 @@ module accumulator_vote (
                 .read_data     (zero_mask)
             );
 
-            wire [3:0] one_address = scan_enable[1] ? scan_address : column;
+            wire [3:0] one_address = scan_enable[1] ? scan_column : column;
             wire [3:0] one_mask;
             accumulator_lutram #(.WIDTH(4)) bank_one (
                 .clock         (clock),
