@@ -30,7 +30,8 @@ Testbench              Checks
 =====================  ==================================================================
 tb/accumulator         14 model cases and 5 stress cases through one engine and the
                        cluster with input gaps and output stalls, 16 back-to-back votes
-                       into one cell, a reset in mid-traffic
+                       into one cell, a reset in mid-traffic, the finder stop held to
+                       the sequence compare in every cycle
 tb/fit                 model fit slots and constant sets through the fit cluster with
                        stalls, every set filled, chi-square ties, no passing set
 tb/link                dual-clock FIFO with 500 random one-sided resets at five clock

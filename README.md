@@ -44,7 +44,7 @@ Runs outside CI:
 |---|---|
 | `make model` | the two Murphi models of the constant bank protocol (rumur) |
 | `make table` | one constant table bank for all 4,096 sectors |
-| `make ooc` | out-of-context timing of the accumulator engine, fitter engine, fill unit and parameter calculator, two seeds each |
+| `make ooc` | out-of-context timing of the accumulator engine and cluster, fitter engine, fill unit and parameter calculator, two seeds each |
 | `make pnr SEEDS="1 2 3 4"` | full place and route on grade 8, four seeds side by side |
 | `make probe` | placement only, with the wiring demand per unit, the longest nets and a placement picture in `build/probe` |
 | `make release` | `make test`, `make model`, `make ooc` and `make pnr`, then the five full-length rate runs, summarized in `build/release/summary.txt` |
@@ -65,8 +65,8 @@ sources it ran on. Targets are the customer's and are not eased.
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
 | RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on af31022; runs/rate-* |
 | Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
-| Accumulator engine alone, out of context | 100 MHz | 124.56 and 105.64 MHz (two seeds, make ooc) | yes | make ooc, f92a230 |
-| Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
+| Accumulator engine alone, out of context | 100 MHz | 121.94 and 124.25 MHz (two seeds), 4,922 logic cells | yes | runs/ooc-accumulator-size, fa30d8e |
+| Accumulator cluster, out of context | 100 MHz | 117.65 and 111.16 MHz (two seeds, make ooc), 19,955 logic cells | yes | runs/ooc-accumulator-size, 8880651 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
 | Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
@@ -108,7 +108,9 @@ Each open item has its reason. None of the targets has been eased.
    seed and one of three others.
 2. The design takes 58,481 logic cells and 146 block RAMs after packing
    against the customer's estimates of 52,400 LUTs and 114 RAMs. The
-   accumulator engine is about 5,300 logic cells against 3,200 and each
+   accumulator engine packs to 4,922 logic cells out of context against
+   3,200 (5,471 before its extraction and bin store were trimmed, see
+   runs/ooc-accumulator-size, not yet in a whole-design run), and each
    link receiver about 3,270 against 2,200. The fitters' seed, request,
    offset and set memories sit in block RAM (16 DP16KD a fitter instead
    of 6), which freed logic cells but not routing.
