@@ -530,7 +530,7 @@ module accumulator_extract (
     // Stop check
     // ------------------------------------------------------------------------
 
-    always @(posedge clock)
+    always @(posedge clock or negedge reset_n)
         if (reset_n && abort != (ending & same_seed))
             $fatal(1, "%m: finder stop %b differs from the sequence compare at %0t", abort, $time);
 `endif
