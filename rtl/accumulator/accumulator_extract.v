@@ -24,7 +24,8 @@ module accumulator_extract (
     output wire [1:0]   bin_buffer,
     output wire [3:0]   bin_row,
     input  wire [63:0]  bin_column,
-    input  wire [63:0]  bin_layers,
+    input  wire [15:0]  bin_present,
+    input  wire [31:0]  bin_layer,
     output reg          bin_release,
     output reg  [1:0]   bin_release_buffer,
 
@@ -118,8 +119,9 @@ module accumulator_extract (
     reg [15:0] column_rows;
     reg        cell_valid;
     reg [3:0]  cell_unit;
-    reg [15:0] cell_rows;
+    reg [15:0] cell_rest;
     reg [3:0]  cell_row;
+    reg [1:0]  taken_delay;
 
     wire        token_ready;
     wire        seed_ending;
@@ -132,47 +134,48 @@ module accumulator_extract (
     // goes straight in, and a new seed may start in the same cycle. This
     // keeps a seed that is cut short at 32 steps within 39 cycles. The stop
     // is registered because the search state is too far from the finder.
+    // The finder can only have left the seed by an end token in the cycle
+    // before, so the stop is taken unless that token was sent.
     wire        same_seed   = finder_active & (finder_sequence == search_sequence);
     reg         ending;
-    wire        abort       = ending & same_seed;
+    wire        abort       = ending & ~flag_release;
     wire        send_cell   = cell_valid & token_ready;
     reg         cell_single;
-    wire [15:0] cell_rest   = cell_rows & (cell_rows - 16'd1);
     wire        cell_take   = ~cell_valid | (send_cell & cell_single);
     wire        column_take = ~column_valid | cell_take;
     wire        unit_take   = finder_active & (~unit_valid | column_take);
     reg         remaining_empty;
     wire        finder_idle = ~cell_valid & ~column_valid & ~unit_valid & remaining_empty;
     wire        send_end    = finder_active & (abort | (finder_idle & token_ready));
-    wire        start       = (~finder_active | send_end) & seed_available & ~seed_taken;
+    wire        start       = (~finder_active | send_end) & seed_available & ~seed_taken &
+                              ~|taken_delay;
     wire [31:0] unit_flags  = finder_buffer ? flags_one : flags_zero;
 
-    // First unit of each flag buffer, kept ready for the start. The summary
-    // is registered once more first, so the priority encoder starts at a
-    // local register. The flag buffer is reported full two cycles after its
-    // last write to let both stages settle.
-    reg  [31:0] summary_zero;
-    reg  [31:0] summary_one;
-    reg  [4:0]  first_unit_zero;
-    reg  [4:0]  first_unit_one;
-    reg         any_unit_zero;
-    reg         any_unit_one;
-    reg  [31:0] later_units_zero;
-    reg  [31:0] later_units_one;
-    reg         no_later_zero;
-    reg         no_later_one;
+    // The next cell comes from the column in hand when the current cell is
+    // its last, and from the rows left over otherwise.
+    wire [15:0] cell_source      = (~cell_valid | cell_single) ? column_rows : cell_rest;
+    wire [15:0] cell_source_rest = cell_source & (cell_source - 16'd1);
+
+    // First unit of the flag buffer that starts next, kept ready for the
+    // start. The summary is registered once more first, so the priority
+    // encoder starts at a local register. The flag buffer is reported full
+    // two cycles after its last write to let both stages settle, and after
+    // a start the buffer select takes three cycles to reach the first unit,
+    // so no seed starts in that time.
+    reg  [31:0] summary;
+    reg  [4:0]  first_unit;
+    reg         any_unit;
+    reg  [31:0] later_units;
+    reg         no_later;
 
     always @(posedge clock) begin
-        summary_zero     <= {summary_three_zero & {16{min_layers_three}}, summary_four_zero};
-        summary_one      <= {summary_three_one & {16{min_layers_three}}, summary_four_one};
-        first_unit_zero  <= lowest32(summary_zero);
-        first_unit_one   <= lowest32(summary_one);
-        any_unit_zero    <= |summary_zero;
-        any_unit_one     <= |summary_one;
-        later_units_zero <= summary_zero & (summary_zero - 32'd1);
-        later_units_one  <= summary_one & (summary_one - 32'd1);
-        no_later_zero    <= ~|(summary_zero & (summary_zero - 32'd1));
-        no_later_one     <= ~|(summary_one & (summary_one - 32'd1));
+        summary     <= seed_flag_buffer
+                       ? {summary_three_one & {16{min_layers_three}}, summary_four_one}
+                       : {summary_three_zero & {16{min_layers_three}}, summary_four_zero};
+        first_unit  <= lowest32(summary);
+        any_unit    <= |summary;
+        later_units <= summary & (summary - 32'd1);
+        no_later    <= ~|(summary & (summary - 32'd1));
     end
 
     always @(posedge clock or negedge reset_n) begin
@@ -181,6 +184,7 @@ module accumulator_extract (
             finder_sequence <= 2'd0;
             ending          <= 1'b0;
             seed_taken      <= 1'b0;
+            taken_delay     <= 2'b00;
             flag_release    <= 1'b0;
             remaining       <= 32'd0;
             remaining_empty <= 1'b1;
@@ -189,6 +193,7 @@ module accumulator_extract (
             cell_valid      <= 1'b0;
         end else begin
             seed_taken   <= start;
+            taken_delay  <= {taken_delay[0], seed_taken};
             flag_release <= send_end;
             ending       <= seed_ending & same_seed;
 
@@ -217,9 +222,9 @@ module accumulator_extract (
 
             if (start) begin
                 finder_active   <= 1'b1;
-                unit_valid      <= seed_flag_buffer ? any_unit_one : any_unit_zero;
-                remaining       <= seed_flag_buffer ? later_units_one : later_units_zero;
-                remaining_empty <= seed_flag_buffer ? no_later_one : no_later_zero;
+                unit_valid      <= any_unit;
+                remaining       <= later_units;
+                remaining_empty <= no_later;
             end
         end
     end
@@ -234,22 +239,19 @@ module accumulator_extract (
             flag_release_buffer <= finder_buffer;
 
         if (start)
-            unit <= seed_flag_buffer ? first_unit_one : first_unit_zero;
+            unit <= first_unit;
         else if (unit_take)
             unit <= lowest32(remaining);
         if (column_take) begin
             column_unit <= unit[3:0];
             column_rows <= unit[4] ? unit_flags[31:16] : unit_flags[15:0];
         end
-        if (cell_take) begin
-            cell_unit   <= column_unit;
-            cell_rows   <= column_rows;
-            cell_row    <= lowest16(column_rows);
-            cell_single <= ~|(column_rows & (column_rows - 16'd1));
-        end else if (send_cell) begin
-            cell_rows   <= cell_rest;
-            cell_row    <= lowest16(cell_rest);
-            cell_single <= ~|(cell_rest & (cell_rest - 16'd1));
+        if (cell_take)
+            cell_unit <= column_unit;
+        if (cell_take || send_cell) begin
+            cell_rest   <= cell_source_rest;
+            cell_row    <= lowest16(cell_source);
+            cell_single <= ~|cell_source_rest;
         end
     end
 
@@ -302,17 +304,18 @@ module accumulator_extract (
     assign bin_buffer = head[4:3];
     assign bin_row    = head[12:9];
 
-    wire [3:0]  head_column = head[8:5] ^ 4'h8;
+    wire [3:0]  head_column = head[8:5];
     wire [63:0] head_lists;
 
     genvar j;
     generate
         for (j = 0; j < 16; j = j + 1) begin : candidate
-            wire match = (bin_column[4*j +: 4] == head_column);
-            assign head_lists[j]      = match & bin_layers[4*j];
-            assign head_lists[16 + j] = match & bin_layers[4*j + 1];
-            assign head_lists[32 + j] = match & bin_layers[4*j + 2];
-            assign head_lists[48 + j] = match & bin_layers[4*j + 3];
+            wire       match = bin_present[j] & (bin_column[4*j +: 4] == head_column);
+            wire [1:0] layer = bin_layer[2*j +: 2];
+            assign head_lists[j]      = match & (layer == 2'd0);
+            assign head_lists[16 + j] = match & (layer == 2'd1);
+            assign head_lists[32 + j] = match & (layer == 2'd2);
+            assign head_lists[48 + j] = match & (layer == 2'd3);
         end
     endgenerate
 
@@ -363,12 +366,13 @@ module accumulator_extract (
     reg [19:0] emit_set;
     reg [2:0]  emit_slot;
     reg [3:0]  count;
+    reg        count_full;
     wire [159:0] sets;
 
     wire emit_hold  = emit_valid & emit_end & ~result_ready;
     wire emit_ready = ~emit_hold;
 
-    wire stop_seed = search_done | ((count == 4'd8) & ~(emit_valid & emit_end));
+    wire stop_seed = search_done | (count_full & ~(emit_valid & emit_end));
 
     wire [3:0] remain_empty;
     wire       step_now    = search_cell & ~stop_seed & emit_ready;
@@ -395,9 +399,13 @@ module accumulator_extract (
             reg        empty;
             reg        restart_empty;
 
-            wire [15:0] list_entry = list_lists[16*l +: 16];
-            wire [15:0] rest       = list_entry & (list_entry - 16'd1);
-            wire [15:0] following  = remain & (remain - 16'd1);
+            // A layer that steps on is never empty, and a new cell is loaded
+            // only when every layer is empty, so one encoder serves both.
+            wire [15:0] list_entry  = list_lists[16*l +: 16];
+            wire [15:0] source      = (search_cell & ~empty) ? remain : list_entry;
+            wire [15:0] source_rest = source & (source - 16'd1);
+            wire [3:0]  source_low  = lowest16(source);
+            wire        source_last = ~|source_rest;
 
             assign remain_empty[l]    = empty;
             assign step_set[5*l +: 5] = {present, choice};
@@ -408,9 +416,9 @@ module accumulator_extract (
             always @(posedge clock) begin
                 if (step_now && carry[l]) begin
                     if (!empty) begin
-                        choice <= lowest16(remain);
-                        remain <= following;
-                        empty  <= ~|following;
+                        choice <= source_low;
+                        remain <= source_rest;
+                        empty  <= source_last;
                     end else begin
                         choice <= first;
                         remain <= restart;
@@ -419,12 +427,12 @@ module accumulator_extract (
                 end
                 if (load) begin
                     present       <= |list_entry;
-                    first         <= lowest16(list_entry);
-                    choice        <= lowest16(list_entry);
-                    restart       <= rest;
-                    remain        <= rest;
-                    restart_empty <= ~|rest;
-                    empty         <= ~|rest;
+                    first         <= source_low;
+                    choice        <= source_low;
+                    restart       <= source_rest;
+                    remain        <= source_rest;
+                    restart_empty <= source_last;
+                    empty         <= source_last;
                 end
             end
         end
@@ -482,7 +490,7 @@ module accumulator_extract (
         end
     endgenerate
 
-    assign store = emit_valid & ~emit_end & (count < 4'd8) & ~|duplicate;
+    assign store = emit_valid & ~emit_end & ~count_full & ~|duplicate;
 
     // Registered terms only: a cell in hand at step 31 always takes its
     // 32nd step in this cycle, since the emitter never holds an end token
@@ -494,15 +502,20 @@ module accumulator_extract (
             emit_valid <= 1'b0;
             emit_end   <= 1'b0;
             count      <= 4'd0;
+            count_full <= 1'b0;
         end else begin
             if (emit_ready) begin
                 emit_valid <= step_now | take_end;
                 emit_end   <= take_end;
             end
-            if (store)
-                count <= count + 4'd1;
-            if (handoff)
-                count <= 4'd0;
+            if (store) begin
+                count      <= count + 4'd1;
+                count_full <= (count == 4'd7);
+            end
+            if (handoff) begin
+                count      <= 4'd0;
+                count_full <= 1'b0;
+            end
         end
     end
 
@@ -511,6 +524,16 @@ module accumulator_extract (
             emit_set  <= step_set;
             emit_slot <= list_slot;
         end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Stop check
+    // ------------------------------------------------------------------------
+
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && abort != (ending & same_seed))
+            $fatal(1, "%m: finder stop %b differs from the sequence compare at %0t", abort, $time);
+`endif
 
     assign result_valid = emit_valid & emit_end;
     assign result_slot  = emit_slot;
