@@ -14,7 +14,7 @@ module constant_cache #(
     input  wire                   memory_running,
 
     input  wire                   request_valid,
-    output wire                   request_ready,
+    output reg                    request_ready,
     input  wire [11:0]            request_sector,
     input  wire                   request_bank,
     input  wire                   request_port,
@@ -25,10 +25,10 @@ module constant_cache #(
     input  wire [71:0]            slot_in_data,
     input  wire                   slot_in_last,
 
-    output wire                   slot_out_valid,
+    output reg                    slot_out_valid,
     input  wire                   slot_out_ready,
-    output wire [71:0]            slot_out_data,
-    output wire                   slot_out_last,
+    output reg  [71:0]            slot_out_data,
+    output reg                    slot_out_last,
 
     output reg                    read_request_valid,
     input  wire                   read_request_ready,
@@ -78,7 +78,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, w, g, t, e;
+    integer s, n, v, w, g, t, e;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -88,6 +88,59 @@ module constant_cache #(
             running <= 1'b0;
         else
             running <= 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Request input
+    // ------------------------------------------------------------------------
+
+    // request_ready is a flip-flop, so a request taken while the held one
+    // waits goes to the skid register.
+    reg         held_valid;
+    reg  [21:0] held_request;
+    reg         skid_valid;
+    reg  [21:0] skid_request;
+    wire        held_pop;
+    wire        held_stays;
+    wire        skid_next;
+
+    wire [21:0] request_in   = {request_group, request_port, request_bank, request_sector};
+    wire        request_take = request_valid && request_ready;
+    wire [11:0] held_sector  = held_request[11:0];
+    wire        held_bank    = held_request[12];
+    wire        held_port    = held_request[13];
+    wire [7:0]  held_group   = held_request[21:14];
+
+    assign held_stays = held_valid && !held_pop;
+    assign skid_next  = held_stays ? skid_valid || request_take : skid_valid && request_take;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            held_valid    <= 1'b0;
+            held_request  <= 22'd0;
+            skid_valid    <= 1'b0;
+            skid_request  <= 22'd0;
+            request_ready <= 1'b0;
+        end else if (!upstream_running) begin
+            // requests of an acc-domain reset are taken and dropped
+            held_valid    <= 1'b0;
+            skid_valid    <= 1'b0;
+            request_ready <= running;
+        end else begin
+            if (held_stays) begin
+                if (request_take)
+                    skid_request <= request_in;
+            end else if (skid_valid) begin
+                held_valid   <= 1'b1;
+                held_request <= skid_request;
+                skid_request <= request_in;
+            end else begin
+                held_valid   <= request_take;
+                held_request <= request_in;
+            end
+            skid_valid    <= skid_next;
+            request_ready <= running && !skid_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Tables
@@ -107,18 +160,20 @@ module constant_cache #(
 
     reg [SLOTS-1:0]     slot_broadcast;
     reg [SLOTS-1:0]     slot_free;
-    reg [2:0]           free_count;
+    reg [SLOTS-1:0]     group_taken;
 
     // A slot stays taken while a broadcast into it is under way, even after
     // an invalidation, so that the broadcast never lands in a new owner.
-    always @(*) begin
-        free_count = 3'd0;
-        for (s = 0; s < SLOTS; s = s + 1) begin
+    // A reference taken in the last cycle is still on its way to the count.
+    always @(*)
+        for (s = 0; s < SLOTS; s = s + 1)
             slot_free[s] = group_refs[s] == {REF_WIDTH{1'b0}} && seed_refs[s] == {REF_WIDTH{1'b0}} &&
-                           slot_state[s] != SLOT_FILLING && !slot_broadcast[s];
-            free_count   = free_count + slot_free[s];
-        end
-    end
+                           slot_state[s] != SLOT_FILLING && !slot_broadcast[s] &&
+                           !group_taken[s];
+
+    wire two_free = (slot_free[0] && (slot_free[1] || slot_free[2] || slot_free[3])) ||
+                    (slot_free[1] && (slot_free[2] || slot_free[3])) ||
+                    (slot_free[2] && slot_free[3]);
 
     // ------------------------------------------------------------------------
     // Read and broadcast state
@@ -192,10 +247,9 @@ module constant_cache #(
     reg                 resolver_waiting;
 
     wire        lookup_from_orphan = orphan_valid;
-    wire        lookup_valid  = running && upstream_running && !action_valid && !read_pop &&
-                                (orphan_valid || (request_valid && queue_count < QUEUE_DEPTH));
-    wire [11:0] lookup_sector = lookup_from_orphan ? orphan_sector : request_sector;
-    wire        lookup_bank   = lookup_from_orphan ? orphan_bank   : request_bank;
+    wire        lookup_present     = orphan_valid || held_valid;
+    wire [11:0] lookup_sector      = lookup_from_orphan ? orphan_sector : held_sector;
+    wire        lookup_bank        = lookup_from_orphan ? orphan_bank   : held_bank;
 
     reg                 slot_found;
     reg [1:0]           found_slot;
@@ -210,7 +264,55 @@ module constant_cache #(
     reg [1:0]           slot_pointer;
     reg [LINE_BITS-1:0] line_pointer;
     reg [1:0]           rotated_slot;
-    reg [LINE_BITS-1:0] rotated_line;
+
+    // Line states for the victim choice, one cycle old. A probe is dropped
+    // after any write that could make a line unusable in that cycle.
+    reg  [LINES-1:0]   line_usable;
+    reg  [LINES-1:0]   line_empty;
+    reg                table_written;
+    wire [2*LINES-1:0] usable_twice  = {line_usable, line_usable} >> line_pointer;
+    wire [3:0]         usable_window = usable_twice[3:0];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            line_usable   <= {LINES{1'b0}};
+            line_empty    <= {LINES{1'b0}};
+            table_written <= 1'b1;
+        end else begin
+            for (v = 0; v < LINES; v = v + 1) begin
+                line_usable[v] <= line_state[v] != LINE_FETCHING &&
+                                  !(bus_active && bus_line == v[LINE_BITS-1:0]);
+                line_empty[v]  <= line_state[v] == LINE_INVALID;
+            end
+            table_written <= action_valid || read_pop || bank_release;
+        end
+    end
+
+    // Lowest set bit of a line vector as a tree of two-way choices, found
+    // flag on top. A loop of ifs maps to a chain of 32 multiplexers.
+    function [LINE_BITS:0] lowest_line;
+        input [LINES-1:0] vector;
+        reg   [LINES-1:0]           found;
+        reg   [LINES*LINE_BITS-1:0] index;
+        integer level, k;
+        begin
+            found = vector;
+            index = {(LINES * LINE_BITS){1'b0}};
+            for (level = 0; level < LINE_BITS; level = level + 1) begin
+                for (k = 0; k < (LINES >> (level + 1)); k = k + 1) begin
+                    if (found[2*k])
+                        index[k*LINE_BITS +: LINE_BITS] = index[2*k*LINE_BITS +: LINE_BITS];
+                    else
+                        index[k*LINE_BITS +: LINE_BITS] = index[(2*k+1)*LINE_BITS +: LINE_BITS] |
+                                                          (1 << level);
+                    found[k] = found[2*k] || found[2*k+1];
+                end
+            end
+            lowest_line = {found[0], index[LINE_BITS-1:0]};
+        end
+    endfunction
+
+    reg [LINES-1:0] line_match;
 
     always @(*) begin
         slot_found = 1'b0;
@@ -238,14 +340,10 @@ module constant_cache #(
                 free_slot_pick = n[1:0];
             end
 
-        line_hit = 1'b0;
-        hit_line = {LINE_BITS{1'b0}};
-        for (n = LINES - 1; n >= 0; n = n - 1)
-            if (line_state[n] == LINE_VALID && line_sector[n] == lookup_sector &&
-                line_bank[n] == lookup_bank) begin
-                line_hit = 1'b1;
-                hit_line = n[LINE_BITS-1:0];
-            end
+        for (n = 0; n < LINES; n = n + 1)
+            line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == lookup_sector &&
+                            line_bank[n] == lookup_bank;
+        {line_hit, hit_line} = lowest_line(line_match);
 
         // a prefetched read of the set that no slot has claimed
         attach_found = 1'b0;
@@ -259,44 +357,103 @@ module constant_cache #(
 
         // A victim is neither being filled nor being broadcast from. An
         // invalid line is taken first, else the first usable line from the
-        // round-robin pointer; at most three lines are unusable at a time.
+        // round-robin pointer. At most three lines are unusable at a time.
         victim_found = 1'b0;
         victim_line  = {LINE_BITS{1'b0}};
-        for (n = 3; n >= 0; n = n - 1) begin
-            rotated_line = line_pointer + n[LINE_BITS-1:0];
-            if (line_state[rotated_line] != LINE_FETCHING &&
-                !(bus_active && bus_line == rotated_line)) begin
+        for (n = 3; n >= 0; n = n - 1)
+            if (usable_window[n]) begin
                 victim_found = 1'b1;
-                victim_line  = rotated_line;
+                victim_line  = line_pointer + n[LINE_BITS-1:0];
             end
+        if (|line_empty) begin
+            victim_found = 1'b1;
+            victim_line  = lowest_line(line_empty);
         end
-        for (n = LINES - 1; n >= 0; n = n - 1)
-            if (line_state[n] == LINE_INVALID) begin
-                victim_found = 1'b1;
-                victim_line  = n[LINE_BITS-1:0];
-            end
     end
+
+    // ------------------------------------------------------------------------
+    // Probe register
+    // ------------------------------------------------------------------------
+
+    // The compares are registered and decided on in the next cycle. A probe
+    // is dropped when the action stage, a read leaving the read queue or an
+    // invalidation wrote the tables in its cycle. Other writes in that cycle
+    // can only free a slot or a line, so the decision stays safe.
+    reg                 probe_valid;
+    reg                 probe_from_orphan;
+    reg                 probe_slot_found;
+    reg [1:0]           probe_found_slot;
+    reg                 probe_free_found;
+    reg [1:0]           probe_free_slot;
+    reg                 probe_two_free;
+    reg                 probe_line_hit;
+    reg [LINE_BITS-1:0] probe_hit_line;
+    reg                 probe_attach_found;
+    reg                 probe_attach_entry;
+    reg                 probe_victim_found;
+    reg [LINE_BITS-1:0] probe_victim_line;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            probe_valid        <= 1'b0;
+            probe_from_orphan  <= 1'b0;
+            probe_slot_found   <= 1'b0;
+            probe_found_slot   <= 2'd0;
+            probe_free_found   <= 1'b0;
+            probe_free_slot    <= 2'd0;
+            probe_two_free     <= 1'b0;
+            probe_line_hit     <= 1'b0;
+            probe_hit_line     <= {LINE_BITS{1'b0}};
+            probe_attach_found <= 1'b0;
+            probe_attach_entry <= 1'b0;
+            probe_victim_found <= 1'b0;
+            probe_victim_line  <= {LINE_BITS{1'b0}};
+        end else begin
+            probe_valid        <= running && upstream_running && lookup_present && !action_valid &&
+                                  !read_pop && !bank_release && !table_written;
+            probe_from_orphan  <= lookup_from_orphan;
+            probe_slot_found   <= slot_found;
+            probe_found_slot   <= found_slot;
+            probe_free_found   <= free_found;
+            probe_free_slot    <= free_slot_pick;
+            probe_two_free     <= two_free;
+            probe_line_hit     <= line_hit;
+            probe_hit_line     <= hit_line;
+            probe_attach_found <= attach_found;
+            probe_attach_entry <= attach_entry;
+            probe_victim_found <= victim_found;
+            probe_victim_line  <= victim_line;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Decision
+    // ------------------------------------------------------------------------
+
+    wire lookup_valid = probe_valid && probe_from_orphan == lookup_from_orphan && running &&
+                        upstream_running && !action_valid && !read_pop &&
+                        (orphan_valid || (held_valid && queue_count < QUEUE_DEPTH));
 
     // While groups without a request may still arrive, a queued request
     // leaves one slot free for them, unless the dispatch waits for it.
-    wire slot_allowed = free_found &&
-                        (!recovering || lookup_from_orphan || free_count >= 3'd2 ||
+    wire slot_allowed = probe_free_found &&
+                        (!recovering || lookup_from_orphan || probe_two_free ||
                          (resolver_waiting && queue_count == 0));
 
     // A request that finds no free slot still starts its set read into a
     // line, so that the SDRAM does not wait for the fitters to free a slot.
-    wire lookup_join     = slot_found;
-    wire lookup_hit      = !slot_found && slot_allowed && line_hit;
-    wire lookup_attach   = !slot_found && slot_allowed && !line_hit && attach_found;
-    wire lookup_miss     = !slot_found && slot_allowed && !line_hit && !attach_found &&
-                           read_count != READS && victim_found;
-    wire lookup_prefetch = !lookup_from_orphan && !slot_found && !slot_allowed && !line_hit &&
-                           !attach_found && read_count != READS && victim_found;
+    wire lookup_join     = probe_slot_found;
+    wire lookup_hit      = !probe_slot_found && slot_allowed && probe_line_hit;
+    wire lookup_attach   = !probe_slot_found && slot_allowed && !probe_line_hit && probe_attach_found;
+    wire lookup_miss     = !probe_slot_found && slot_allowed && !probe_line_hit && !probe_attach_found &&
+                           read_count != READS && probe_victim_found;
+    wire lookup_prefetch = !lookup_from_orphan && !probe_slot_found && !slot_allowed &&
+                           !probe_line_hit && !probe_attach_found && read_count != READS &&
+                           probe_victim_found;
     wire lookup_go       = lookup_valid && (lookup_join || lookup_hit || lookup_attach || lookup_miss);
     wire prefetch_go     = lookup_valid && lookup_prefetch;
 
-    assign request_ready = (lookup_go && !lookup_from_orphan) ||
-                           (running && !upstream_running && request_valid);
+    assign held_pop = lookup_go && !lookup_from_orphan;
 
     // ------------------------------------------------------------------------
     // Action
@@ -391,20 +548,30 @@ module constant_cache #(
     // the next group the queue expects, wherever it is
     wire        next_in_queue  = queue_count != 0;
     wire        next_in_action = !next_in_queue && action_valid && !action_orphan;
-    wire        next_in_fifo   = !next_in_queue && !action_valid && request_valid;
+    wire        next_in_fifo   = !next_in_queue && !action_valid && held_valid;
     wire [21:0] next_group     = next_in_queue  ? queue_front[21:0] :
                                  next_in_action ? {action_port, action_group, action_bank,
                                                    action_sector} :
-                                                  {request_port, request_group, request_bank,
-                                                   request_sector};
+                                                  {held_port, held_group, held_bank, held_sector};
     wire        next_exists    = next_in_queue || next_in_action || next_in_fifo;
     wire        next_matches   = next_group == {d_port, d_group, d_bank, d_sector};
 
     wire assign_from_queue  = resolve_state == RESOLVE_ASSIGN && next_in_queue && next_matches;
     wire assign_from_orphan = resolve_state == RESOLVE_ASSIGN && orphan_assigned;
-    wire assign_orphan      = resolve_state == RESOLVE_ASSIGN && !orphan_valid && !orphan_assigned &&
+    wire orphan_due         = resolve_state == RESOLVE_ASSIGN && !orphan_valid && !orphan_assigned &&
                               !(action_valid && action_orphan) &&
                               (!next_exists || !next_matches);
+
+    // A request on the input in this cycle is seen in the held register
+    // only in the next, so an orphan is declared after two cycles.
+    reg  orphan_armed;
+    wire assign_orphan      = orphan_due && orphan_armed;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            orphan_armed <= 1'b0;
+        else
+            orphan_armed <= orphan_due && upstream_running;
     assign queue_pop = assign_from_queue;
 
     wire resolve_wait_done = resolve_state == RESOLVE_WAIT && slot_state[resolve_slot] == SLOT_READY;
@@ -414,17 +581,43 @@ module constant_cache #(
     // Sender
     // ------------------------------------------------------------------------
 
+    // The rows leave through an output register with a skid register
+    // behind it, so slot_out_ready reaches no further than their enables.
+    reg         out_skid_valid;
+    reg  [72:0] out_skid;
+
     wire [71:0] send_entry  = rows[{send_half, send_row}];
     wire        send_active = half_committed[send_half];
-    wire        send_fire   = send_active && slot_out_ready;
+    wire        send_fire   = send_active && !out_skid_valid;
     wire        send_done   = send_fire && send_row == 4'd9;
     wire [1:0]  upstream_slot_unused = send_entry[69:68];
+    wire        out_moves   = !slot_out_valid || slot_out_ready;
 
-    assign slot_out_valid = send_active;
-    assign slot_out_last  = send_row == 4'd9;
-    assign slot_out_data  = send_row == 4'd9 ?
-                            {send_entry[71:70], half_slot[send_half], send_entry[67:0]} :
-                            send_entry;
+    wire [72:0] send_word = send_row == 4'd9 ?
+                            {1'b1, send_entry[71:70], half_slot[send_half], send_entry[67:0]} :
+                            {1'b0, send_entry};
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            slot_out_valid <= 1'b0;
+            slot_out_last  <= 1'b0;
+            slot_out_data  <= 72'd0;
+            out_skid_valid <= 1'b0;
+            out_skid       <= 73'd0;
+        end else if (out_moves) begin
+            if (out_skid_valid) begin
+                slot_out_valid                 <= 1'b1;
+                {slot_out_last, slot_out_data} <= out_skid;
+                out_skid_valid                 <= 1'b0;
+            end else begin
+                slot_out_valid                 <= send_fire;
+                {slot_out_last, slot_out_data} <= send_word;
+            end
+        end else if (send_fire) begin
+            out_skid_valid <= 1'b1;
+            out_skid       <= send_word;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Slot buffer and dispatch state
@@ -957,18 +1150,18 @@ module constant_cache #(
                                    lookup_hit      ? DECIDE_HIT :
                                    lookup_attach   ? DECIDE_ATTACH :
                                    lookup_miss     ? DECIDE_MISS : DECIDE_PREFETCH;
-                action_entry    <= attach_entry;
-                action_slot     <= lookup_join ? found_slot : free_slot_pick;
-                action_line     <= lookup_hit ? hit_line : victim_line;
+                action_entry    <= probe_attach_entry;
+                action_slot     <= lookup_join ? probe_found_slot : probe_free_slot;
+                action_line     <= lookup_hit ? probe_hit_line : probe_victim_line;
                 action_sector   <= lookup_sector;
                 action_bank     <= lookup_bank;
-                action_port     <= lookup_from_orphan ? orphan_port  : request_port;
-                action_group    <= lookup_from_orphan ? orphan_group : request_group;
+                action_port     <= lookup_from_orphan ? orphan_port  : held_port;
+                action_group    <= lookup_from_orphan ? orphan_group : held_group;
                 action_orphan   <= lookup_from_orphan;
                 if (lookup_go && !lookup_join)
-                    slot_pointer <= free_slot_pick + 2'd1;
+                    slot_pointer <= probe_free_slot + 2'd1;
                 if (lookup_miss || lookup_prefetch)
-                    line_pointer <= victim_line + 1'b1;
+                    line_pointer <= probe_victim_line + 1'b1;
             end
 
             if (action_done && action_orphan) begin
@@ -1005,25 +1198,38 @@ module constant_cache #(
 
     // Group references are taken by the action and dropped when the group
     // closes in the dispatch. Seed references are taken when a seed is
-    // committed and dropped when it retires.
+    // committed and dropped when it retires. The counts move one cycle
+    // after their events, and slot_free masks a reference still on its way.
     wire [1:0] closing_slot = port_slot[d_port];
     wire       close_open   = resolve_state == RESOLVE_DECODE && resolve_ready &&
                               (d_eoe || d_new_group) && port_open[d_port];
     wire       close_last   = seed_commit && d_last;
 
-    reg [SLOTS-1:0] group_taken;
+    reg [SLOTS-1:0] slot_allocated;
     reg [SLOTS-1:0] group_closed_open;
     reg [SLOTS-1:0] group_closed_last;
     reg [SLOTS-1:0] seed_taken;
     reg [SLOTS-1:0] seed_retired;
 
-    always @(*) begin
-        for (t = 0; t < SLOTS; t = t + 1) begin
-            group_taken[t]       = action_done && action_slot == t[1:0];
-            group_closed_open[t] = close_open && closing_slot == t[1:0];
-            group_closed_last[t] = close_last && resolve_slot == t[1:0];
-            seed_taken[t]        = seed_commit && upstream_running && resolve_slot == t[1:0];
-            seed_retired[t]      = retire_valid && retire_slot == t[1:0];
+    always @(*)
+        for (t = 0; t < SLOTS; t = t + 1)
+            slot_allocated[t] = action_done && action_slot == t[1:0];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            group_taken       <= {SLOTS{1'b0}};
+            group_closed_open <= {SLOTS{1'b0}};
+            group_closed_last <= {SLOTS{1'b0}};
+            seed_taken        <= {SLOTS{1'b0}};
+            seed_retired      <= {SLOTS{1'b0}};
+        end else begin
+            for (t = 0; t < SLOTS; t = t + 1) begin
+                group_taken[t]       <= slot_allocated[t] && upstream_running;
+                group_closed_open[t] <= close_open && upstream_running && closing_slot == t[1:0];
+                group_closed_last[t] <= close_last && upstream_running && resolve_slot == t[1:0];
+                seed_taken[t]        <= seed_commit && upstream_running && resolve_slot == t[1:0];
+                seed_retired[t]      <= retire_valid && retire_slot == t[1:0];
+            end
         end
     end
 
@@ -1058,7 +1264,7 @@ module constant_cache #(
                 // same cycle keeps its new set.
                 if (bank_release && slot_state[e] != SLOT_EMPTY && slot_bank[e] == released_bank)
                     slot_state[e] <= SLOT_EMPTY;
-                if (group_taken[e]) begin
+                if (slot_allocated[e]) begin
                     slot_sector[e] <= action_sector;
                     slot_bank[e]   <= action_bank;
                     if (!action_join)
@@ -1072,7 +1278,7 @@ module constant_cache #(
                 if (bus_finished && bus_finished_slot == e[1:0]) begin
                     waiting_a[e] <= 5'd0;
                     waiting_b[e] <= 5'd0;
-                end else if (group_taken[e] && !action_orphan && !join_delivers) begin
+                end else if (slot_allocated[e] && !action_orphan && !join_delivers) begin
                     if (action_port)
                         waiting_b[e] <= waiting_b[e] + 5'd1;
                     else

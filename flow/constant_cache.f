@@ -1,0 +1,4 @@
+# ============================================================================
+# constant_cache.f  Sources of the sector constant cache
+# ============================================================================
+rtl/constants/constant_cache.v
