@@ -22,10 +22,12 @@ cd "$(dirname "$0")/.."
 # Every target is the unit's clock plus a third, which the placement of the
 # whole device takes back.
 declare -A file_list=([accumulator_engine]=rtl/accumulator/accumulator.f
+                      [constant_cache]=flow/constant_cache.f
                       [fitter_engine]=flow/fitter_engine.f
                       [fill_unit]=flow/fill_unit.f
                       [parameter_calculator]=flow/parameter_calculator.f)
 declare -A target=([accumulator_engine]=100
+                   [constant_cache]=133
                    [fitter_engine]=133
                    [fill_unit]=133
                    [parameter_calculator]=133)

@@ -14,7 +14,7 @@ module constant_cache #(
     input  wire                   memory_running,
 
     input  wire                   request_valid,
-    output reg                    request_ready,
+    output wire                   request_ready,
     input  wire [11:0]            request_sector,
     input  wire                   request_bank,
     input  wire                   request_port,
@@ -25,10 +25,10 @@ module constant_cache #(
     input  wire [71:0]            slot_in_data,
     input  wire                   slot_in_last,
 
-    output reg                    slot_out_valid,
+    output wire                   slot_out_valid,
     input  wire                   slot_out_ready,
-    output reg  [71:0]            slot_out_data,
-    output reg                    slot_out_last,
+    output wire [71:0]            slot_out_data,
+    output wire                   slot_out_last,
 
     output reg                    read_request_valid,
     input  wire                   read_request_ready,
@@ -93,54 +93,29 @@ module constant_cache #(
     // Request input
     // ------------------------------------------------------------------------
 
-    // request_ready is a flip-flop, so a request taken while the held one
-    // waits goes to the skid register.
-    reg         held_valid;
-    reg  [21:0] held_request;
-    reg         skid_valid;
-    reg  [21:0] skid_request;
+    wire        held_valid;
+    wire [21:0] held_request;
     wire        held_pop;
-    wire        held_stays;
-    wire        skid_next;
 
-    wire [21:0] request_in   = {request_group, request_port, request_bank, request_sector};
-    wire        request_take = request_valid && request_ready;
-    wire [11:0] held_sector  = held_request[11:0];
-    wire        held_bank    = held_request[12];
-    wire        held_port    = held_request[13];
-    wire [7:0]  held_group   = held_request[21:14];
+    constant_cache_skid #(
+        .WIDTH (22)
+    ) request_input (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .enable    (running),
+        .flush     (!upstream_running),
+        .in_valid  (request_valid),
+        .in_ready  (request_ready),
+        .in_data   ({request_group, request_port, request_bank, request_sector}),
+        .out_valid (held_valid),
+        .out_ready (held_pop),
+        .out_data  (held_request)
+    );
 
-    assign held_stays = held_valid && !held_pop;
-    assign skid_next  = held_stays ? skid_valid || request_take : skid_valid && request_take;
-
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            held_valid    <= 1'b0;
-            held_request  <= 22'd0;
-            skid_valid    <= 1'b0;
-            skid_request  <= 22'd0;
-            request_ready <= 1'b0;
-        end else if (!upstream_running) begin
-            // requests of an acc-domain reset are taken and dropped
-            held_valid    <= 1'b0;
-            skid_valid    <= 1'b0;
-            request_ready <= running;
-        end else begin
-            if (held_stays) begin
-                if (request_take)
-                    skid_request <= request_in;
-            end else if (skid_valid) begin
-                held_valid   <= 1'b1;
-                held_request <= skid_request;
-                skid_request <= request_in;
-            end else begin
-                held_valid   <= request_take;
-                held_request <= request_in;
-            end
-            skid_valid    <= skid_next;
-            request_ready <= running && !skid_next;
-        end
-    end
+    wire [11:0] held_sector = held_request[11:0];
+    wire        held_bank   = held_request[12];
+    wire        held_port   = held_request[13];
+    wire [7:0]  held_group  = held_request[21:14];
 
     // ------------------------------------------------------------------------
     // Tables
@@ -256,7 +231,6 @@ module constant_cache #(
     reg                 free_found;
     reg [1:0]           free_slot_pick;
     reg                 line_hit;
-    reg [LINE_BITS-1:0] hit_line;
     reg                 attach_found;
     reg                 attach_entry;
     reg                 victim_found;
@@ -343,7 +317,7 @@ module constant_cache #(
         for (n = 0; n < LINES; n = n + 1)
             line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == lookup_sector &&
                             line_bank[n] == lookup_bank;
-        {line_hit, hit_line} = lowest_line(line_match);
+        line_hit = |line_match;
 
         // a prefetched read of the set that no slot has claimed
         attach_found = 1'b0;
@@ -387,7 +361,7 @@ module constant_cache #(
     reg [1:0]           probe_free_slot;
     reg                 probe_two_free;
     reg                 probe_line_hit;
-    reg [LINE_BITS-1:0] probe_hit_line;
+    reg [LINES-1:0]     probe_line_match;
     reg                 probe_attach_found;
     reg                 probe_attach_entry;
     reg                 probe_victim_found;
@@ -403,7 +377,7 @@ module constant_cache #(
             probe_free_slot    <= 2'd0;
             probe_two_free     <= 1'b0;
             probe_line_hit     <= 1'b0;
-            probe_hit_line     <= {LINE_BITS{1'b0}};
+            probe_line_match   <= {LINES{1'b0}};
             probe_attach_found <= 1'b0;
             probe_attach_entry <= 1'b0;
             probe_victim_found <= 1'b0;
@@ -418,7 +392,7 @@ module constant_cache #(
             probe_free_slot    <= free_slot_pick;
             probe_two_free     <= two_free;
             probe_line_hit     <= line_hit;
-            probe_hit_line     <= hit_line;
+            probe_line_match   <= line_match;
             probe_attach_found <= attach_found;
             probe_attach_entry <= attach_entry;
             probe_victim_found <= victim_found;
@@ -433,6 +407,10 @@ module constant_cache #(
     wire lookup_valid = probe_valid && probe_from_orphan == lookup_from_orphan && running &&
                         upstream_running && !action_valid && !read_pop &&
                         (orphan_valid || (held_valid && queue_count < QUEUE_DEPTH));
+
+    // the hit line is encoded here, after the compares
+    wire [LINE_BITS:0]   hit_encoded    = lowest_line(probe_line_match);
+    wire [LINE_BITS-1:0] probe_hit_line = hit_encoded[LINE_BITS-1:0];
 
     // While groups without a request may still arrive, a queued request
     // leaves one slot free for them, unless the dispatch waits for it.
@@ -503,12 +481,30 @@ module constant_cache #(
     reg [3:0]  fill_count;
     reg        fill_skip;
 
-    wire row_accept = slot_in_valid && slot_in_ready;
-    assign slot_in_ready = running && (!upstream_running || !half_full[fill_half]);
+    wire        row_valid;
+    wire        row_ready = running && (!upstream_running || !half_full[fill_half]);
+    wire [71:0] row_data;
+    wire        row_last;
+    wire        row_accept = row_valid && row_ready;
+
+    constant_cache_skid #(
+        .WIDTH (73)
+    ) slot_input (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .enable    (running),
+        .flush     (!upstream_running),
+        .in_valid  (slot_in_valid),
+        .in_ready  (slot_in_ready),
+        .in_data   ({slot_in_last, slot_in_data}),
+        .out_valid (row_valid),
+        .out_ready (row_ready),
+        .out_data  ({row_last, row_data})
+    );
 
     always @(posedge clock)
         if (row_accept && upstream_running)
-            rows[{fill_half, fill_count}] <= slot_in_data;
+            rows[{fill_half, fill_count}] <= row_data;
 
     // ------------------------------------------------------------------------
     // Resolver
@@ -556,22 +552,33 @@ module constant_cache #(
     wire        next_exists    = next_in_queue || next_in_action || next_in_fifo;
     wire        next_matches   = next_group == {d_port, d_group, d_bank, d_sector};
 
-    wire assign_from_queue  = resolve_state == RESOLVE_ASSIGN && next_in_queue && next_matches;
+    // The match against the next group is registered and acted on in the
+    // next cycle. The queue head changes only by this pop, so a match taken
+    // in the cycle of a pop is dropped. An orphan is declared after two
+    // cycles without a match, because a request on the input is seen in the
+    // held register only one cycle later.
+    reg assign_match;
+    reg orphan_seen;
+    reg orphan_confirmed;
+
+    wire assign_from_queue  = resolve_state == RESOLVE_ASSIGN && assign_match;
     wire assign_from_orphan = resolve_state == RESOLVE_ASSIGN && orphan_assigned;
-    wire orphan_due         = resolve_state == RESOLVE_ASSIGN && !orphan_valid && !orphan_assigned &&
-                              !(action_valid && action_orphan) &&
-                              (!next_exists || !next_matches);
+    wire assign_orphan      = resolve_state == RESOLVE_ASSIGN && orphan_confirmed && !orphan_valid &&
+                              !orphan_assigned && !(action_valid && action_orphan);
+    wire no_match           = resolve_state == RESOLVE_ASSIGN && (!next_exists || !next_matches);
 
-    // A request on the input in this cycle is seen in the held register
-    // only in the next, so an orphan is declared after two cycles.
-    reg  orphan_armed;
-    wire assign_orphan      = orphan_due && orphan_armed;
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            assign_match     <= 1'b0;
+            orphan_seen      <= 1'b0;
+            orphan_confirmed <= 1'b0;
+        end else begin
+            assign_match     <= next_in_queue && next_matches && !queue_pop && upstream_running;
+            orphan_seen      <= no_match && !assign_orphan && upstream_running;
+            orphan_confirmed <= no_match && orphan_seen && !assign_orphan && upstream_running;
+        end
+    end
 
-    always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            orphan_armed <= 1'b0;
-        else
-            orphan_armed <= orphan_due && upstream_running;
     assign queue_pop = assign_from_queue;
 
     wire resolve_wait_done = resolve_state == RESOLVE_WAIT && slot_state[resolve_slot] == SLOT_READY;
@@ -581,43 +588,31 @@ module constant_cache #(
     // Sender
     // ------------------------------------------------------------------------
 
-    // The rows leave through an output register with a skid register
-    // behind it, so slot_out_ready reaches no further than their enables.
-    reg         out_skid_valid;
-    reg  [72:0] out_skid;
-
+    wire        send_ready;
     wire [71:0] send_entry  = rows[{send_half, send_row}];
     wire        send_active = half_committed[send_half];
-    wire        send_fire   = send_active && !out_skid_valid;
+    wire        send_fire   = send_active && send_ready;
     wire        send_done   = send_fire && send_row == 4'd9;
     wire [1:0]  upstream_slot_unused = send_entry[69:68];
-    wire        out_moves   = !slot_out_valid || slot_out_ready;
 
     wire [72:0] send_word = send_row == 4'd9 ?
                             {1'b1, send_entry[71:70], half_slot[send_half], send_entry[67:0]} :
                             {1'b0, send_entry};
 
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            slot_out_valid <= 1'b0;
-            slot_out_last  <= 1'b0;
-            slot_out_data  <= 72'd0;
-            out_skid_valid <= 1'b0;
-            out_skid       <= 73'd0;
-        end else if (out_moves) begin
-            if (out_skid_valid) begin
-                slot_out_valid                 <= 1'b1;
-                {slot_out_last, slot_out_data} <= out_skid;
-                out_skid_valid                 <= 1'b0;
-            end else begin
-                slot_out_valid                 <= send_fire;
-                {slot_out_last, slot_out_data} <= send_word;
-            end
-        end else if (send_fire) begin
-            out_skid_valid <= 1'b1;
-            out_skid       <= send_word;
-        end
-    end
+    constant_cache_skid #(
+        .WIDTH (73)
+    ) slot_output (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .enable    (1'b1),
+        .flush     (1'b0),
+        .in_valid  (send_active),
+        .in_ready  (send_ready),
+        .in_data   (send_word),
+        .out_valid (slot_out_valid),
+        .out_ready (slot_out_ready),
+        .out_data  ({slot_out_last, slot_out_data})
+    );
 
     // ------------------------------------------------------------------------
     // Slot buffer and dispatch state
@@ -676,12 +671,12 @@ module constant_cache #(
             end else begin
                 // Fill: a slot of exactly ten rows is kept, anything else dropped
                 if (row_accept) begin
-                    if (slot_in_last) begin
+                    if (row_last) begin
                         fill_count <= 4'd0;
                         fill_skip  <= 1'b0;
                         if (!fill_skip && fill_count == 4'd9) begin
                             half_full[fill_half]       <= 1'b1;
-                            half_descriptor[fill_half] <= {slot_in_data[54:53], slot_in_data[39:0]};
+                            half_descriptor[fill_half] <= {row_data[54:53], row_data[39:0]};
                             fill_half                  <= !fill_half;
                         end
                     end else if (fill_count == 4'd15) begin
@@ -783,9 +778,29 @@ module constant_cache #(
     localparam [2:0] SEGMENT_Q = 3'd3;
     localparam [2:0] SEGMENT_R = 3'd4;
 
-    wire        fill_word  = read_data_valid && running && head_valid && !head_returned &&
+    wire        word_valid;
+    wire        word_ready;
+    wire [31:0] word;
+    wire        word_last;
+
+    constant_cache_skid #(
+        .WIDTH (33)
+    ) word_input (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .enable    (running),
+        .flush     (1'b0),
+        .in_valid  (read_data_valid),
+        .in_ready  (read_data_ready),
+        .in_data   ({read_data_last, read_data}),
+        .out_valid (word_valid),
+        .out_ready (word_ready),
+        .out_data  ({word_last, word})
+    );
+
+    wire        fill_word  = word_valid && running && head_valid && !head_returned &&
                              entry_issued[read_head] && memory_running;
-    wire [47:0] gear_in    = ({16'd0, read_data} << gear_count) | {32'd0, gear_bits};
+    wire [47:0] gear_in    = ({16'd0, word} << gear_count) | {32'd0, gear_bits};
     wire [5:0]  gear_total = {1'b0, gear_count} + 6'd32;
     wire        gear_two   = gear_total >= 6'd36;
     wire [17:0] word0      = gear_in[17:0];
@@ -793,8 +808,8 @@ module constant_cache #(
 
     // Words of the next set wait in the read FIFO while the head waits for
     // the bus. Words with no issued read are dropped.
-    assign read_data_ready = running && !head_done;
-    wire   word_dropped    = read_data_valid && read_data_ready && !fill_word;
+    assign word_ready   = running && !head_done;
+    wire   word_dropped = word_valid && word_ready && !fill_word;
 
     // Place of a set word: segment (S, h, B, q, RC), beat and position
     function [13:0] place_next;
@@ -896,19 +911,27 @@ module constant_cache #(
         end
     endfunction
 
+    // A beat reaches the line store one cycle after it closes. The
+    // broadcast of the line starts after that, because it waits for the
+    // head to be marked returned.
     reg                 line_write;
     reg [LINE_BITS+3:0] line_write_address;
     reg [215:0]         line_write_data;
 
-    always @(*) begin
-        line_write         = fill_word && (closes0 || closes1);
-        line_write_address = {head_line, closes0 ? place_beat : place0[7:4]};
-        line_write_data    = closes0 ? beat_data(place_segment, merged0, h_hold) :
-                                       beat_data(place0[10:8], merged1, h_hold);
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            line_write <= 1'b0;
+        else
+            line_write <= fill_word && (closes0 || closes1);
+
+    always @(posedge clock) begin
+        line_write_address <= {head_line, closes0 ? place_beat : place0[7:4]};
+        line_write_data    <= closes0 ? beat_data(place_segment, merged0, h_hold) :
+                                        beat_data(place0[10:8], merged1, h_hold);
     end
 
     wire set_complete = fill_word && (complete0 || complete1);
-    wire frame_error  = fill_word && (read_data_last != (sdram_word == SDRAM_WORDS - 1));
+    wire frame_error  = fill_word && (word_last != (sdram_word == SDRAM_WORDS - 1));
 
     // ------------------------------------------------------------------------
     // Line store
@@ -1352,6 +1375,61 @@ module constant_cache #(
                 delivered_b             <= delivered_b_next;
                 delivered_groups_b_gray <= delivered_b_next ^ (delivered_b_next >> 1);
             end
+        end
+    end
+
+endmodule
+
+// ============================================================================
+// Register stage with a skid register for a valid/ready hand-off
+// ============================================================================
+
+module constant_cache_skid #(
+    parameter WIDTH = 8
+) (
+    input  wire             clock,
+    input  wire             reset_n,
+    input  wire             enable,
+    input  wire             flush,
+
+    input  wire             in_valid,
+    output reg              in_ready,
+    input  wire [WIDTH-1:0] in_data,
+
+    output reg              out_valid,
+    input  wire             out_ready,
+    output reg  [WIDTH-1:0] out_data
+);
+
+    reg             skid_valid;
+    reg [WIDTH-1:0] skid_data;
+
+    wire in_take   = in_valid && in_ready;
+    wire out_stays = out_valid && !out_ready;
+    wire skid_next = out_stays ? skid_valid || in_take : skid_valid && in_take;
+
+    // A flush takes and drops every transfer, and in_ready follows enable
+    // one cycle late.
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            in_ready   <= 1'b0;
+            out_valid  <= 1'b0;
+            out_data   <= {WIDTH{1'b0}};
+            skid_valid <= 1'b0;
+            skid_data  <= {WIDTH{1'b0}};
+        end else if (flush) begin
+            in_ready   <= enable;
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (!out_stays) begin
+                out_valid <= skid_valid || in_take;
+                out_data  <= skid_valid ? skid_data : in_data;
+            end
+            if (in_take)
+                skid_data <= in_data;
+            skid_valid <= skid_next;
+            in_ready   <= enable && !skid_next;
         end
     end
 
