@@ -46,3 +46,4 @@ rtl/top/domain_status.v
 rtl/top/event_crossing.v
 rtl/top/register_snapshot.v
 rtl/constants/constant_cache.v
+rtl/constants/constant_cache_skid.v

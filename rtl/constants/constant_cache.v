@@ -78,7 +78,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, v, w, g, t, e;
+    integer s, n, u, v, w, g, t, e;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -244,8 +244,11 @@ module constant_cache #(
     reg  [LINES-1:0]   line_usable;
     reg  [LINES-1:0]   line_empty;
     reg                table_written;
-    wire [2*LINES-1:0] usable_twice  = {line_usable, line_usable} >> line_pointer;
-    wire [3:0]         usable_window = usable_twice[3:0];
+    reg  [3:0]         usable_window;
+
+    always @(*)
+        for (u = 0; u < 4; u = u + 1)
+            usable_window[u] = line_usable[line_pointer + u[LINE_BITS-1:0]];
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -262,9 +265,9 @@ module constant_cache #(
         end
     end
 
-    // Lowest set bit of a line vector as a tree of two-way choices, found
-    // flag on top. A loop of ifs maps to a chain of 32 multiplexers.
-    function [LINE_BITS:0] lowest_line;
+    // Lowest set bit of a line vector as a tree of two-way choices. A loop
+    // of ifs maps to a chain of 32 multiplexers.
+    function [LINE_BITS-1:0] lowest_line;
         input [LINES-1:0] vector;
         reg   [LINES-1:0]           found;
         reg   [LINES*LINE_BITS-1:0] index;
@@ -282,7 +285,7 @@ module constant_cache #(
                     found[k] = found[2*k] || found[2*k+1];
                 end
             end
-            lowest_line = {found[0], index[LINE_BITS-1:0]};
+            lowest_line = index[LINE_BITS-1:0];
         end
     endfunction
 
@@ -409,8 +412,7 @@ module constant_cache #(
                         (orphan_valid || (held_valid && queue_count < QUEUE_DEPTH));
 
     // the hit line is encoded here, after the compares
-    wire [LINE_BITS:0]   hit_encoded    = lowest_line(probe_line_match);
-    wire [LINE_BITS-1:0] probe_hit_line = hit_encoded[LINE_BITS-1:0];
+    wire [LINE_BITS-1:0] probe_hit_line = lowest_line(probe_line_match);
 
     // While groups without a request may still arrive, a queued request
     // leaves one slot free for them, unless the dispatch waits for it.
@@ -770,6 +772,20 @@ module constant_cache #(
     reg [6:0]   sdram_word;
     reg [17:0]  gather [0:11];
     reg [125:0] h_hold;
+    reg         set_taken;
+    reg         pair_valid;
+    reg         pair_two;
+    reg [17:0]  pair_word0;
+    reg [17:0]  pair_word1;
+    reg [3:0]   pair_position0;
+    reg [3:0]   pair_position1;
+    reg         pair_closes0;
+    reg         pair_closes1;
+    reg         pair_hold0;
+    reg         pair_hold1;
+    reg         pair_complete;
+    reg [2:0]   pair_segment;
+    reg [3:0]   pair_beat;
     reg [9:0]   quiet_count;
 
     localparam [2:0] SEGMENT_S = 3'd0;
@@ -798,7 +814,10 @@ module constant_cache #(
         .out_data  ({word_last, word})
     );
 
-    wire        fill_word  = word_valid && running && head_valid && !head_returned &&
+    // The gear cuts one SDRAM word into set words and finds their places in
+    // one cycle, and the words are merged into the beats in the next. It stops after the last word of a set until the set
+    // has left the read queue.
+    wire        fill_word  = word_valid && running && head_valid && !head_returned && !set_taken &&
                              entry_issued[read_head] && memory_running;
     wire [47:0] gear_in    = ({16'd0, word} << gear_count) | {32'd0, gear_bits};
     wire [5:0]  gear_total = {1'b0, gear_count} + 6'd32;
@@ -808,7 +827,7 @@ module constant_cache #(
 
     // Words of the next set wait in the read FIFO while the head waits for
     // the bus. Words with no issued read are dropped.
-    assign word_ready   = running && !head_done;
+    assign word_ready   = running && !head_done && !set_taken;
     wire   word_dropped = word_valid && word_ready && !fill_word;
 
     // Place of a set word: segment (S, h, B, q, RC), beat and position
@@ -889,11 +908,11 @@ module constant_cache #(
 
     always @(*) begin
         for (w = 0; w < 12; w = w + 1)
-            merged0[18*w +: 18] = (position0 == w[3:0]) ? word0 : gather[w];
+            merged0[18*w +: 18] = (pair_position0 == w[3:0]) ? pair_word0 : gather[w];
         merged1 = merged0;
         for (w = 0; w < 12; w = w + 1)
-            if (gear_two && position1 == w[3:0])
-                merged1[18*w +: 18] = word1;
+            if (pair_two && pair_position1 == w[3:0])
+                merged1[18*w +: 18] = pair_word1;
     end
 
     // beat 7 takes h from its register, beat 13 carries four words
@@ -922,15 +941,14 @@ module constant_cache #(
         if (!reset_n)
             line_write <= 1'b0;
         else
-            line_write <= fill_word && (closes0 || closes1);
+            line_write <= pair_valid && (pair_closes0 || pair_closes1);
 
     always @(posedge clock) begin
-        line_write_address <= {head_line, closes0 ? place_beat : place0[7:4]};
-        line_write_data    <= closes0 ? beat_data(place_segment, merged0, h_hold) :
-                                        beat_data(place0[10:8], merged1, h_hold);
+        line_write_address <= {head_line, pair_beat};
+        line_write_data    <= beat_data(pair_segment, pair_closes0 ? merged0 : merged1, h_hold);
     end
 
-    wire set_complete = fill_word && (complete0 || complete1);
+    wire set_complete = pair_valid && pair_complete;
     wire frame_error  = fill_word && (word_last != (sdram_word == SDRAM_WORDS - 1));
 
     // ------------------------------------------------------------------------
@@ -1049,6 +1067,20 @@ module constant_cache #(
             place_position     <= 4'd0;
             sdram_word         <= 7'd0;
             h_hold             <= 126'd0;
+            set_taken          <= 1'b0;
+            pair_valid         <= 1'b0;
+            pair_two           <= 1'b0;
+            pair_word0         <= 18'd0;
+            pair_word1         <= 18'd0;
+            pair_position0     <= 4'd0;
+            pair_position1     <= 4'd0;
+            pair_closes0       <= 1'b0;
+            pair_closes1       <= 1'b0;
+            pair_hold0         <= 1'b0;
+            pair_hold1         <= 1'b0;
+            pair_complete      <= 1'b0;
+            pair_segment       <= SEGMENT_S;
+            pair_beat          <= 4'd0;
             quiet_count        <= 10'd0;
             for (g = 0; g < 12; g = g + 1)
                 gather[g] <= 18'd0;
@@ -1081,31 +1113,54 @@ module constant_cache #(
                 end
             end
 
-            // Fill
+            // Gear and place
             if (read_restart || read_pop) begin
                 gear_bits      <= 16'd0;
                 gear_count     <= 5'd0;
+                sdram_word     <= 7'd0;
+                set_taken      <= 1'b0;
+                pair_valid     <= 1'b0;
                 place_segment  <= SEGMENT_S;
                 place_beat     <= 4'd0;
                 place_position <= 4'd0;
-                sdram_word     <= 7'd0;
-            end else if (fill_word) begin
-                sdram_word     <= sdram_word + 7'd1;
-                gear_bits      <= gear_two ? {4'd0, gear_in[47:36]} : gear_in[33:18];
-                gear_count     <= gear_two ? gear_total[4:0] - 5'd4 : gear_total[4:0] + 5'd14;
-                place_segment  <= gear_two ? place1[10:8] : place0[10:8];
-                place_beat     <= gear_two ? place1[7:4]  : place0[7:4];
-                place_position <= gear_two ? place1[3:0]  : place0[3:0];
+            end else begin
+                pair_valid <= fill_word;
+                if (fill_word) begin
+                    sdram_word     <= sdram_word + 7'd1;
+                    gear_bits      <= gear_two ? {4'd0, gear_in[47:36]} : gear_in[33:18];
+                    gear_count     <= gear_two ? gear_total[4:0] - 5'd4 : gear_total[4:0] + 5'd14;
+                    place_segment  <= gear_two ? place1[10:8] : place0[10:8];
+                    place_beat     <= gear_two ? place1[7:4]  : place0[7:4];
+                    place_position <= gear_two ? place1[3:0]  : place0[3:0];
+                    pair_two       <= gear_two;
+                    pair_word0     <= word0;
+                    pair_word1     <= word1;
+                    pair_position0 <= position0;
+                    pair_position1 <= position1;
+                    pair_closes0   <= closes0;
+                    pair_closes1   <= closes1;
+                    pair_hold0     <= hold0;
+                    pair_hold1     <= hold1;
+                    pair_complete  <= complete0 || complete1;
+                    pair_segment   <= closes0 ? place_segment : place0[10:8];
+                    pair_beat      <= closes0 ? place_beat : place0[7:4];
+                    if (sdram_word == SDRAM_WORDS - 1) begin
+                        sdram_word <= 7'd0;
+                        set_taken  <= 1'b1;
+                    end
+                end
+            end
+
+            // Merge
+            if (!(read_restart || read_pop) && pair_valid) begin
                 for (g = 0; g < 12; g = g + 1)
                     gather[g] <= merged1[18*g +: 18];
-                if (hold0)
+                if (pair_hold0)
                     h_hold <= merged0[125:0];
-                else if (hold1)
+                else if (pair_hold1)
                     h_hold <= merged1[125:0];
-                if (set_complete) begin
+                if (set_complete)
                     head_returned <= 1'b1;
-                    sdram_word    <= 7'd0;
-                end
             end
 
             // Invalidation of queued reads, written before a new entry
@@ -1375,61 +1430,6 @@ module constant_cache #(
                 delivered_b             <= delivered_b_next;
                 delivered_groups_b_gray <= delivered_b_next ^ (delivered_b_next >> 1);
             end
-        end
-    end
-
-endmodule
-
-// ============================================================================
-// Register stage with a skid register for a valid/ready hand-off
-// ============================================================================
-
-module constant_cache_skid #(
-    parameter WIDTH = 8
-) (
-    input  wire             clock,
-    input  wire             reset_n,
-    input  wire             enable,
-    input  wire             flush,
-
-    input  wire             in_valid,
-    output reg              in_ready,
-    input  wire [WIDTH-1:0] in_data,
-
-    output reg              out_valid,
-    input  wire             out_ready,
-    output reg  [WIDTH-1:0] out_data
-);
-
-    reg             skid_valid;
-    reg [WIDTH-1:0] skid_data;
-
-    wire in_take   = in_valid && in_ready;
-    wire out_stays = out_valid && !out_ready;
-    wire skid_next = out_stays ? skid_valid || in_take : skid_valid && in_take;
-
-    // A flush takes and drops every transfer, and in_ready follows enable
-    // one cycle late.
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            in_ready   <= 1'b0;
-            out_valid  <= 1'b0;
-            out_data   <= {WIDTH{1'b0}};
-            skid_valid <= 1'b0;
-            skid_data  <= {WIDTH{1'b0}};
-        end else if (flush) begin
-            in_ready   <= enable;
-            out_valid  <= 1'b0;
-            skid_valid <= 1'b0;
-        end else begin
-            if (!out_stays) begin
-                out_valid <= skid_valid || in_take;
-                out_data  <= skid_valid ? skid_data : in_data;
-            end
-            if (in_take)
-                skid_data <= in_data;
-            skid_valid <= skid_next;
-            in_ready   <= enable && !skid_next;
         end
     end
 

@@ -15,7 +15,7 @@ sets=tests/cases/smoke/constants.sets
 [ -f "$sets" ] || { echo "FAIL $sets is missing"; exit 1; }
 
 iverilog -g2012 -Irtl/include -o "$out/constant_cache_tb.vvp" -s constant_cache_tb \
-    tb/constants/constant_cache_tb.sv rtl/constants/constant_cache.v \
+    tb/constants/constant_cache_tb.sv rtl/constants/constant_cache.v rtl/constants/constant_cache_skid.v \
     > "$out/build.log" 2>&1 || { cat "$out/build.log"; echo "FAIL build"; exit 1; }
 
 status=0
