@@ -540,6 +540,30 @@ module constant_cache_tb;
         end
     end
 
+    // A decision is taken on compares registered one cycle earlier. At the
+    // decision the hit, join and attach results must still hold, and the
+    // slot and line it takes must still be usable.
+    integer probe_checks = 0;
+
+    always @(posedge clock) begin
+        if (reset_n && (dut.lookup_go || dut.prefetch_go)) begin
+            probe_checks <= probe_checks + 1;
+            check(dut.probe_slot_found == dut.slot_found, "probe join differs from the tables");
+            check(dut.probe_line_hit == dut.line_hit &&
+                  (!dut.line_hit || dut.probe_line_match == dut.line_match),
+                  "probe line hit differs from the tables");
+            check(dut.probe_attach_found == dut.attach_found &&
+                  (!dut.attach_found || dut.probe_attach_entry == dut.attach_entry),
+                  "probe attach differs from the tables");
+            if (!dut.lookup_join && !dut.lookup_prefetch)
+                check(dut.slot_free[dut.probe_free_slot], "decision takes a slot that is not free");
+            if (dut.lookup_miss || dut.lookup_prefetch)
+                check(dut.line_state[dut.probe_victim_line] != 2'd1 &&
+                      !(dut.bus_active && dut.bus_line == dut.probe_victim_line),
+                      "decision takes a line that is being filled or broadcast");
+        end
+    end
+
     function automatic integer gray_value(input [9:0] gray);
         integer i;
         reg [9:0] value;
@@ -681,8 +705,10 @@ module constant_cache_tb;
               $sformatf("port B deliveries %0d, groups %0d", gray_value(delivered_groups_b_gray), groups_b));
         check(hits + misses == groups_a + groups_b,
               $sformatf("hits %0d and misses %0d for %0d groups", hits, misses, groups_a + groups_b));
-        $display("constant_cache_tb: %0d seeds, %0d groups, %0d reads, %0d broadcasts, %0d hits, %0d misses, %0d prefetches, %0d claimed",
-                 seeds_total, groups_a + groups_b, reads_served, broadcasts, hits, misses, prefetches, claims);
+        $display("constant_cache_tb: %0d seeds, %0d groups, %0d reads, %0d broadcasts, %0d hits, %0d misses, %0d prefetches, %0d claimed, %0d decisions checked",
+                 seeds_total, groups_a + groups_b, reads_served, broadcasts, hits, misses, prefetches, claims,
+                 probe_checks);
+        check(probe_checks >= groups_a + groups_b, "fewer checked decisions than groups");
 
         // ---- 5: fit-domain reset with seeds in flight ----------------------
         // The requests of the groups in flight are lost with the reset, so
