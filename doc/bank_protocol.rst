@@ -214,14 +214,19 @@ when it still holds a ready set.
 5.2 Stages
 ----------
 
-In the lookup stage the oldest queued group reads the slot, tag and read
-tables. If a slot holds its (sector, bank), the group joins it. Otherwise
-the group takes a free slot and, on a tag hit, requests a broadcast from
-the line. If a read of its set is outstanding without a slot, the group
-attaches its slot to that read. On a miss it takes a line that is not
-being fetched and issues a set read. In the next cycle the action stage
-writes the slot (filling, user count 1), the tag (fetching on a miss), the
-read queue entry, or starts the broadcast.
+The lookup takes two cycles. In the probe cycle the oldest queued group is
+compared with the slot, tag and read tables, and the results are
+registered. In the decision cycle the group's choice is made from them. If
+a slot holds its (sector, bank), the group joins it. Otherwise the group
+takes a free slot and, on a tag hit, requests a broadcast from the line.
+If a read of its set is outstanding without a slot, the group attaches its
+slot to that read. On a miss it takes a line that is not being fetched and
+issues a set read. In the next cycle the action stage writes the slot
+(filling, user count 1), the tag (fetching on a miss), the read queue
+entry, or starts the broadcast. User counts move one cycle after their
+events, and a slot taken by the action stage is not free while its count
+is still on the way. A tag leaves the fetching state one cycle after its
+read leaves the read queue.
 
 A group that finds no free slot still issues its set read on a miss, into a
 line and with no slot (a prefetch), and stays queued. It attaches a slot
@@ -248,7 +253,9 @@ The pipeline has only the stalls in the following table.
 ====  ============================================================================
 No.   Stall
 ====  ============================================================================
-S1    Lookup waits while a group is in the action stage.
+S1    Lookup waits while a group is in the action stage. A probe is dropped
+      when the action stage, a read leaving the read queue or an invalidation
+      wrote the tables in its cycle or in the cycle before.
 S2    Lookup waits when no slot holds the set and no slot is free.
 S3    Lookup waits on a miss while two set reads are outstanding, and in a
       cycle in which a read leaves the read queue.
@@ -261,9 +268,13 @@ S6    Dispatch waits until the head group's slot is ready. Groups are
 S7    The scheduler's request waits while the group queue is full.
 ====  ============================================================================
 
-S1 makes every lookup see the tables after the previous group's writes. A
-lookup every second cycle is far above the rate of one group per 200 fit
-cycles. The second part of S3 keeps a lookup from attaching a slot to a
+S1 makes every decision see the tables after the previous group's writes.
+The only writes that can fall between a probe and its decision free a slot
+or make a line usable, so a decision can miss a chance but never takes a
+slot or line that is in use. The unit testbench checks at every decision
+that the join, tag hit and attach results still hold and that the chosen
+slot and line are still usable. A lookup every fourth cycle is far above
+the rate of one group per 200 fit cycles. The second part of S3 keeps a lookup from attaching a slot to a
 read that leaves the queue without a slot in the same cycle, which the
 cycle model found (section 9).
 
@@ -453,6 +464,12 @@ testbench instead. It
 has two slots instead of the four planned, so that all slots are in use
 with a queue of three. Deadlock freedom rests on the grant order and not on
 the number of slots.
+
+The cycle model still has a lookup of one cycle. The probe register of
+section 5.2, the late user counts and the late end of the fetching state
+are not modelled, and the model has not been rerun against them. They are
+covered by the decision check of the constant cache testbench, which
+fails when the probe is kept after a table write.
 
 8.5 Planted bugs
 ----------------

@@ -230,7 +230,6 @@ module constant_cache #(
     reg [1:0]           found_slot;
     reg                 free_found;
     reg [1:0]           free_slot_pick;
-    reg                 line_hit;
     reg                 attach_found;
     reg                 attach_entry;
     reg                 victim_found;
@@ -239,28 +238,32 @@ module constant_cache #(
     reg [LINE_BITS-1:0] line_pointer;
     reg [1:0]           rotated_slot;
 
-    // Line states for the victim choice, one cycle old. A probe is dropped
-    // after any write that could make a line unusable in that cycle.
-    reg  [LINES-1:0]   line_usable;
-    reg  [LINES-1:0]   line_empty;
-    reg                table_written;
-    reg  [3:0]         usable_window;
+    // Victim candidates, one cycle old. A probe is dropped after any write
+    // that could make a line unusable in that cycle.
+    reg [LINES-1:0]         line_usable_now;
+    reg [LINES-1:0]         line_empty;
+    reg [3:0]               usable_window;
+    reg [4*LINE_BITS-1:0]   window_lines;
+    reg                     table_written;
 
     always @(*)
-        for (u = 0; u < 4; u = u + 1)
-            usable_window[u] = line_usable[line_pointer + u[LINE_BITS-1:0]];
+        for (v = 0; v < LINES; v = v + 1)
+            line_usable_now[v] = line_state[v] != LINE_FETCHING &&
+                                 !(bus_active && bus_line == v[LINE_BITS-1:0]);
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            line_usable   <= {LINES{1'b0}};
             line_empty    <= {LINES{1'b0}};
+            usable_window <= 4'd0;
+            window_lines  <= {(4 * LINE_BITS){1'b0}};
             table_written <= 1'b1;
         end else begin
-            for (v = 0; v < LINES; v = v + 1) begin
-                line_usable[v] <= line_state[v] != LINE_FETCHING &&
-                                  !(bus_active && bus_line == v[LINE_BITS-1:0]);
-                line_empty[v]  <= line_state[v] == LINE_INVALID;
+            for (u = 0; u < 4; u = u + 1) begin
+                window_lines[u*LINE_BITS +: LINE_BITS] <= line_pointer + u[LINE_BITS-1:0];
+                usable_window[u] <= line_usable_now[line_pointer + u[LINE_BITS-1:0]];
             end
+            for (u = 0; u < LINES; u = u + 1)
+                line_empty[u] <= line_state[u] == LINE_INVALID;
             table_written <= action_valid || read_pop || bank_release;
         end
     end
@@ -320,7 +323,6 @@ module constant_cache #(
         for (n = 0; n < LINES; n = n + 1)
             line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == lookup_sector &&
                             line_bank[n] == lookup_bank;
-        line_hit = |line_match;
 
         // a prefetched read of the set that no slot has claimed
         attach_found = 1'b0;
@@ -340,7 +342,7 @@ module constant_cache #(
         for (n = 3; n >= 0; n = n - 1)
             if (usable_window[n]) begin
                 victim_found = 1'b1;
-                victim_line  = line_pointer + n[LINE_BITS-1:0];
+                victim_line  = window_lines[n*LINE_BITS +: LINE_BITS];
             end
         if (|line_empty) begin
             victim_found = 1'b1;
@@ -363,7 +365,7 @@ module constant_cache #(
     reg                 probe_free_found;
     reg [1:0]           probe_free_slot;
     reg                 probe_two_free;
-    reg                 probe_line_hit;
+    reg [LINES/8-1:0]   probe_line_groups;
     reg [LINES-1:0]     probe_line_match;
     reg                 probe_attach_found;
     reg                 probe_attach_entry;
@@ -379,7 +381,7 @@ module constant_cache #(
             probe_free_found   <= 1'b0;
             probe_free_slot    <= 2'd0;
             probe_two_free     <= 1'b0;
-            probe_line_hit     <= 1'b0;
+            probe_line_groups  <= {(LINES / 8){1'b0}};
             probe_line_match   <= {LINES{1'b0}};
             probe_attach_found <= 1'b0;
             probe_attach_entry <= 1'b0;
@@ -394,7 +396,8 @@ module constant_cache #(
             probe_free_found   <= free_found;
             probe_free_slot    <= free_slot_pick;
             probe_two_free     <= two_free;
-            probe_line_hit     <= line_hit;
+            for (n = 0; n < LINES / 8; n = n + 1)
+                probe_line_groups[n] <= |line_match[8*n +: 8];
             probe_line_match   <= line_match;
             probe_attach_found <= attach_found;
             probe_attach_entry <= attach_entry;
@@ -412,6 +415,7 @@ module constant_cache #(
                         (orphan_valid || (held_valid && queue_count < QUEUE_DEPTH));
 
     // the hit line is encoded here, after the compares
+    wire                 probe_line_hit = |probe_line_groups;
     wire [LINE_BITS-1:0] probe_hit_line = lowest_line(probe_line_match);
 
     // While groups without a request may still arrive, a queued request
@@ -459,6 +463,9 @@ module constant_cache #(
     wire               queue_push = action_done && !action_orphan;
     wire               queue_pop;
     wire [23:0]        queue_front = queue[queue_head[QUEUE_BITS-1:0]];
+    wire [QUEUE_BITS:0] queue_tail_next  = queue_tail + 1'b1;
+    wire [QUEUE_BITS:0] queue_count_up   = queue_count + 1'b1;
+    wire [QUEUE_BITS:0] queue_count_down = queue_count - 1'b1;
 
     always @(posedge clock)
         if (queue_push)
@@ -1249,17 +1256,22 @@ module constant_cache #(
             if (assign_from_orphan)
                 orphan_assigned <= 1'b0;
 
+            // Push and pop select precomputed sums, so that they stay off
+            // the carry chains.
             if (queue_push)
-                queue_tail <= queue_tail + 1'b1;
+                queue_tail <= queue_tail_next;
             if (queue_pop)
                 queue_head <= queue_head + 1'b1;
-            queue_count <= queue_count + queue_push - queue_pop;
+            if (queue_push && !queue_pop)
+                queue_count <= queue_count_up;
+            else if (queue_pop && !queue_push)
+                queue_count <= queue_count_down;
 
             if (!upstream_running) begin
                 action_valid    <= 1'b0;
                 orphan_assigned <= 1'b0;
-                queue_head      <= queue_tail + queue_push;
-                queue_tail      <= queue_tail + queue_push;
+                queue_head      <= queue_push ? queue_tail_next : queue_tail;
+                queue_tail      <= queue_push ? queue_tail_next : queue_tail;
                 queue_count     <= {(QUEUE_BITS + 1){1'b0}};
             end
         end
@@ -1284,6 +1296,25 @@ module constant_cache #(
     wire       close_last   = seed_commit && d_last;
 
     reg [SLOTS-1:0] slot_allocated;
+
+    // A line leaves the fetching state one cycle after its read leaves the
+    // read queue. The probe is dropped for two cycles after a pop, so no
+    // decision sees the late state, and a release in the cycle between
+    // still keeps the line from becoming valid.
+    reg                 line_filled;
+    reg                 line_dropped;
+    reg [LINE_BITS-1:0] filled_line;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            line_filled  <= 1'b0;
+            line_dropped <= 1'b0;
+            filled_line  <= {LINE_BITS{1'b0}};
+        end else begin
+            line_filled  <= fill_start || fill_park;
+            line_dropped <= fill_drop;
+            filled_line  <= head_line;
+        end
     reg [SLOTS-1:0] group_closed_open;
     reg [SLOTS-1:0] group_closed_last;
     reg [SLOTS-1:0] seed_taken;
@@ -1372,9 +1403,10 @@ module constant_cache #(
                     line_sector[e] <= action_sector;
                     line_bank[e]   <= action_bank;
                 end
-                if ((fill_start || fill_park) && head_line == e[LINE_BITS-1:0])
+                if (line_filled && filled_line == e[LINE_BITS-1:0] &&
+                    !(bank_release && line_bank[e] == released_bank))
                     line_state[e] <= LINE_VALID;
-                if (fill_drop && head_line == e[LINE_BITS-1:0])
+                if (line_dropped && filled_line == e[LINE_BITS-1:0])
                     line_state[e] <= LINE_INVALID;
             end
         end

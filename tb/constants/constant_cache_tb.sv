@@ -549,8 +549,8 @@ module constant_cache_tb;
         if (reset_n && (dut.lookup_go || dut.prefetch_go)) begin
             probe_checks <= probe_checks + 1;
             check(dut.probe_slot_found == dut.slot_found, "probe join differs from the tables");
-            check(dut.probe_line_hit == dut.line_hit &&
-                  (!dut.line_hit || dut.probe_line_match == dut.line_match),
+            check(dut.probe_line_hit == |dut.line_match &&
+                  (!dut.probe_line_hit || dut.probe_line_match == dut.line_match),
                   "probe line hit differs from the tables");
             check(dut.probe_attach_found == dut.attach_found &&
                   (!dut.attach_found || dut.probe_attach_entry == dut.attach_entry),
