@@ -193,7 +193,9 @@ module constant_cache #(
     wire fill_park   = head_done && !head_stale && !entry_owned[read_head] && !head_claim;
     wire fill_drop   = head_done && head_stale && !head_claim;
     wire read_pop    = fill_start || fill_park || fill_drop;
-    wire read_room   = read_count != READS || read_pop;
+    // A read that leaves the queue makes room for a new one only in the
+    // next cycle, which keeps the pop off the line table writes.
+    wire read_room   = read_count != READS;
     wire [0:0] push_index = read_head ^ read_count[0];
 
     // ------------------------------------------------------------------------
@@ -1159,7 +1161,10 @@ module constant_cache #(
             end
 
             // Merge
-            if (!(read_restart || read_pop) && pair_valid) begin
+            // A pair still merges in the cycle of a restart. Its beat lands
+            // only in a line that is still fetching, and it completes the
+            // set only if the last word had been taken before the restart.
+            if (pair_valid) begin
                 for (g = 0; g < 12; g = g + 1)
                     gather[g] <= merged1[18*g +: 18];
                 if (pair_hold0)
@@ -1229,25 +1234,28 @@ module constant_cache #(
 
             if (action_done || action_prefetch)
                 action_valid <= 1'b0;
-            if (lookup_go || prefetch_go) begin
-                action_valid    <= 1'b1;
+            // The action fields are loaded whenever the stage is empty, so
+            // only action_valid waits for the decision.
+            if (lookup_go || prefetch_go)
+                action_valid <= 1'b1;
+            if (!action_valid) begin
                 action_decision <= lookup_join     ? DECIDE_JOIN :
                                    lookup_hit      ? DECIDE_HIT :
                                    lookup_attach   ? DECIDE_ATTACH :
                                    lookup_miss     ? DECIDE_MISS : DECIDE_PREFETCH;
                 action_entry    <= probe_attach_entry;
-                action_slot     <= lookup_join ? probe_found_slot : probe_free_slot;
-                action_line     <= lookup_hit ? probe_hit_line : probe_victim_line;
+                action_slot     <= probe_slot_found ? probe_found_slot : probe_free_slot;
+                action_line     <= probe_line_hit ? probe_hit_line : probe_victim_line;
                 action_sector   <= lookup_sector;
                 action_bank     <= lookup_bank;
                 action_port     <= lookup_from_orphan ? orphan_port  : held_port;
                 action_group    <= lookup_from_orphan ? orphan_group : held_group;
                 action_orphan   <= lookup_from_orphan;
-                if (lookup_go && !lookup_join)
-                    slot_pointer <= probe_free_slot + 2'd1;
-                if (lookup_miss || lookup_prefetch)
-                    line_pointer <= probe_victim_line + 1'b1;
             end
+            if (action_done && !action_join)
+                slot_pointer <= action_slot + 2'd1;
+            if (action_read)
+                line_pointer <= action_line + 1'b1;
 
             if (action_done && action_orphan) begin
                 orphan_assigned <= 1'b1;
