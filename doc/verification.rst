@@ -64,7 +64,8 @@ tb/output              framer records against the model for every committed case
 tb/constants           set fill against the model, slot reuse after retire, two set reads
                        outstanding, reads started without a slot and claimed later, the
                        stale line after a swap and reload, a release between two
-                       outstanding reads, SDRAM, fit and acc resets
+                       outstanding reads, SDRAM, fit and acc resets, every lookup
+                       decision against the tables of its own cycle
 tb/top smoke, stalls   both ports through the whole design at the pins, bit for bit
 tb/top errors          a CRC error and a port clock stopped for 5 us inside a port A
                        record

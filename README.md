@@ -68,6 +68,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Accumulator engine alone, out of context | 100 MHz | 124.56 and 105.64 MHz (two seeds, make ooc) | yes | make ooc, f92a230 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
+| Constant cache, out of context | 133 MHz | 143.55 and 137.80 MHz (two seeds), 4,314 logic cells | yes | runs/ooc-cache, a483fe3 |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
 | Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
@@ -109,7 +110,8 @@ Each open item has its reason. None of the targets has been eased.
 2. The design takes 58,481 logic cells and 146 block RAMs after packing
    against the customer's estimates of 52,400 LUTs and 114 RAMs. The
    accumulator engine is about 5,300 logic cells against 3,200 and each
-   link receiver about 3,270 against 2,200. The fitters' seed, request,
+   link receiver about 3,270 against 2,200. The constant cache takes 4,314
+   logic cells out of context against 2,500 (runs/ooc-cache). The fitters' seed, request,
    offset and set memories sit in block RAM (16 DP16KD a fitter instead
    of 6), which freed logic cells but not routing.
 3. The fit cluster in its harness routes at 118.6 MHz against the 133 MHz
@@ -128,7 +130,9 @@ Each open item has its reason. None of the targets has been eased.
    first swap) were checked
    in Murphi and by unit and top-level tests, but have not been through an
    independent design review, and doc/design_review.rst has no rows for
-   them.
+   them. The same holds for the two-cycle lookup of the constant cache
+   (bank protocol, section 5.2), which the Murphi cycle model does not
+   contain and which is checked only by the unit testbench.
 6. Three planted faults added to the Murphi models later
    (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed) are
    covered by the unit testbenches of the cache, scheduler and framer but
