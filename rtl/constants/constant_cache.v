@@ -358,8 +358,8 @@ module constant_cache #(
 
     // The compares are registered and decided on in the next cycle. A probe
     // is dropped when the action stage, a read leaving the read queue or an
-    // invalidation wrote the tables in its cycle. Other writes in that cycle
-    // can only free a slot or a line, so the decision stays safe.
+    // invalidation wrote the tables in its cycle or the cycle before. Other
+    // writes can only free a slot or a line, so the decision stays safe.
     reg                 probe_valid;
     reg                 probe_from_orphan;
     reg                 probe_slot_found;
@@ -416,7 +416,7 @@ module constant_cache #(
                         upstream_running && !action_valid && !read_pop &&
                         (orphan_valid || (held_valid && queue_count < QUEUE_DEPTH));
 
-    // the hit line is encoded here, after the compares
+    // hit line after the probe register
     wire                 probe_line_hit = |probe_line_groups;
     wire [LINE_BITS-1:0] probe_hit_line = lowest_line(probe_line_match);
 
