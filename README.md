@@ -167,6 +167,12 @@ Each open item has its reason. None of the targets has been eased.
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). No full-rate run streams a
     table load at the same time.
+    With the pipelined constant cache (a780d88) the run of 6-seed groups on
+    new sectors still sustains 6.03 M seeds/s with every record equal to
+    the model's, but busy rises to 16.7 % of the time and the latency
+    maximum to 6.70 us (runs/ooc-cache, section 5). The cause is not yet
+    analysed, and the other full-rate cases were not rerun.
+
 14. The MULT18X18D simulation model (tb/primitives) follows the
     primitive's parameter list and the sysDSP documents of earlier
     families, because the ECP5 sysDSP usage guide was not at hand. Its

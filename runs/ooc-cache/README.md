@@ -107,7 +107,32 @@ takes one SDRAM word a cycle and pauses two cycles between sets, so a set
 of 90 words takes 92 fit cycles against the 94 SDRAM cycles of a set read.
 This figure is derived and not measured.
 
-## 5. Not run or not met
+## 5. Full-rate run
+
+`tb/performance/run.sh new_sector` was run on a780d88, whose RTL differs
+from a483fe3 only in a comment (source digest `2b3df24c1648223c`, 729 s
+of wall time). Its figures are compared in the following table with those
+of runs/rate-new-sector (two set reads, digest `2f53a90c27e20f83`).
+
+| Figure                          | Before    | a780d88   | Target  |
+|---------------------------------|-----------|-----------|---------|
+| sustained rate (M seeds/s)      | 6.029     | 6.028     | 6.0 min |
+| accepted rate at the input pins | 6.030     | 6.030     |         |
+| busy duty, port A / port B      | 0 % / 0 % | 16.68 % / 16.68 % |  |
+| latency max (us)                | 4.684     | 6.701     | 25 max  |
+| latency mean (us)               | 4.266     | 5.424     |         |
+| records differing from the model | 0        | 0         | 0       |
+| set read interval min / median  |           | 940 / 940 ns |      |
+
+The rate and the latency limit are still met and every record equals the
+model's, but busy is now raised on a sixth of the time and the mean latency
+grew by 1.16 us, far more than the cycles of section 4. The cause was not
+analysed. The likely one is the fill, which now needs about 92 fit cycles a
+set against 94 SDRAM cycles, so it has almost no slack behind the SDRAM.
+The other full-rate cases (balanced, one port, empty layer, single seed)
+were not rerun.
+
+## 6. Not run or not met
 
 The Murphi cycle model still has a one-cycle lookup and was not extended to
 the probe register or rerun. The change of the lookup pipeline has not been
