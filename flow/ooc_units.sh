@@ -23,6 +23,7 @@ cd "$(dirname "$0")/.."
 # whole device takes back.
 declare -A file_list=([accumulator_engine]=rtl/accumulator/accumulator.f
                       [accumulator_cluster]=rtl/accumulator/accumulator.f
+                      [constant_cache]=flow/constant_cache.f
                       [fitter_engine]=flow/fitter_engine.f
                       [fill_unit]=flow/fill_unit.f
                       [parameter_calculator]=flow/parameter_calculator.f
@@ -33,6 +34,7 @@ declare -A file_list=([accumulator_engine]=rtl/accumulator/accumulator.f
                       [register_file]=flow/register_file.f)
 declare -A target=([accumulator_engine]=100
                    [accumulator_cluster]=100
+                   [constant_cache]=133
                    [fitter_engine]=133
                    [fill_unit]=133
                    [parameter_calculator]=133

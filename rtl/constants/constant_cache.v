@@ -78,7 +78,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, w, g, t, e;
+    integer s, n, u, v, w, g, t, e;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -88,6 +88,34 @@ module constant_cache #(
             running <= 1'b0;
         else
             running <= 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Request input
+    // ------------------------------------------------------------------------
+
+    wire        held_valid;
+    wire [21:0] held_request;
+    wire        held_pop;
+
+    constant_cache_skid #(
+        .WIDTH (22)
+    ) request_input (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .enable    (running),
+        .flush     (!upstream_running),
+        .in_valid  (request_valid),
+        .in_ready  (request_ready),
+        .in_data   ({request_group, request_port, request_bank, request_sector}),
+        .out_valid (held_valid),
+        .out_ready (held_pop),
+        .out_data  (held_request)
+    );
+
+    wire [11:0] held_sector = held_request[11:0];
+    wire        held_bank   = held_request[12];
+    wire        held_port   = held_request[13];
+    wire [7:0]  held_group  = held_request[21:14];
 
     // ------------------------------------------------------------------------
     // Tables
@@ -107,18 +135,20 @@ module constant_cache #(
 
     reg [SLOTS-1:0]     slot_broadcast;
     reg [SLOTS-1:0]     slot_free;
-    reg [2:0]           free_count;
+    reg [SLOTS-1:0]     group_taken;
 
     // A slot stays taken while a broadcast into it is under way, even after
     // an invalidation, so that the broadcast never lands in a new owner.
-    always @(*) begin
-        free_count = 3'd0;
-        for (s = 0; s < SLOTS; s = s + 1) begin
+    // A reference taken in the last cycle is still on its way to the count.
+    always @(*)
+        for (s = 0; s < SLOTS; s = s + 1)
             slot_free[s] = group_refs[s] == {REF_WIDTH{1'b0}} && seed_refs[s] == {REF_WIDTH{1'b0}} &&
-                           slot_state[s] != SLOT_FILLING && !slot_broadcast[s];
-            free_count   = free_count + slot_free[s];
-        end
-    end
+                           slot_state[s] != SLOT_FILLING && !slot_broadcast[s] &&
+                           !group_taken[s];
+
+    wire two_free = (slot_free[0] && (slot_free[1] || slot_free[2] || slot_free[3])) ||
+                    (slot_free[1] && (slot_free[2] || slot_free[3])) ||
+                    (slot_free[2] && slot_free[3]);
 
     // ------------------------------------------------------------------------
     // Read and broadcast state
@@ -163,7 +193,9 @@ module constant_cache #(
     wire fill_park   = head_done && !head_stale && !entry_owned[read_head] && !head_claim;
     wire fill_drop   = head_done && head_stale && !head_claim;
     wire read_pop    = fill_start || fill_park || fill_drop;
-    wire read_room   = read_count != READS || read_pop;
+    // A read that leaves the queue makes room for a new one only in the
+    // next cycle, which keeps the pop off the line table writes.
+    wire read_room   = read_count != READS;
     wire [0:0] push_index = read_head ^ read_count[0];
 
     // ------------------------------------------------------------------------
@@ -192,17 +224,14 @@ module constant_cache #(
     reg                 resolver_waiting;
 
     wire        lookup_from_orphan = orphan_valid;
-    wire        lookup_valid  = running && upstream_running && !action_valid && !read_pop &&
-                                (orphan_valid || (request_valid && queue_count < QUEUE_DEPTH));
-    wire [11:0] lookup_sector = lookup_from_orphan ? orphan_sector : request_sector;
-    wire        lookup_bank   = lookup_from_orphan ? orphan_bank   : request_bank;
+    wire        lookup_present     = orphan_valid || held_valid;
+    wire [11:0] lookup_sector      = lookup_from_orphan ? orphan_sector : held_sector;
+    wire        lookup_bank        = lookup_from_orphan ? orphan_bank   : held_bank;
 
     reg                 slot_found;
     reg [1:0]           found_slot;
     reg                 free_found;
     reg [1:0]           free_slot_pick;
-    reg                 line_hit;
-    reg [LINE_BITS-1:0] hit_line;
     reg                 attach_found;
     reg                 attach_entry;
     reg                 victim_found;
@@ -210,7 +239,62 @@ module constant_cache #(
     reg [1:0]           slot_pointer;
     reg [LINE_BITS-1:0] line_pointer;
     reg [1:0]           rotated_slot;
-    reg [LINE_BITS-1:0] rotated_line;
+
+    // Victim candidates, one cycle old. A probe is dropped after any write
+    // that could make a line unusable in that cycle.
+    reg [LINES-1:0]         line_usable_now;
+    reg [LINES-1:0]         line_empty;
+    reg [3:0]               usable_window;
+    reg [4*LINE_BITS-1:0]   window_lines;
+    reg                     table_written;
+
+    always @(*)
+        for (v = 0; v < LINES; v = v + 1)
+            line_usable_now[v] = line_state[v] != LINE_FETCHING &&
+                                 !(bus_active && bus_line == v[LINE_BITS-1:0]);
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            line_empty    <= {LINES{1'b0}};
+            usable_window <= 4'd0;
+            window_lines  <= {(4 * LINE_BITS){1'b0}};
+            table_written <= 1'b1;
+        end else begin
+            for (u = 0; u < 4; u = u + 1) begin
+                window_lines[u*LINE_BITS +: LINE_BITS] <= line_pointer + u[LINE_BITS-1:0];
+                usable_window[u] <= line_usable_now[line_pointer + u[LINE_BITS-1:0]];
+            end
+            for (u = 0; u < LINES; u = u + 1)
+                line_empty[u] <= line_state[u] == LINE_INVALID;
+            table_written <= action_valid || read_pop || bank_release;
+        end
+    end
+
+    // Lowest set bit of a line vector as a tree of two-way choices. A loop
+    // of ifs maps to a chain of 32 multiplexers.
+    function [LINE_BITS-1:0] lowest_line;
+        input [LINES-1:0] vector;
+        reg   [LINES-1:0]           found;
+        reg   [LINES*LINE_BITS-1:0] index;
+        integer level, k;
+        begin
+            found = vector;
+            index = {(LINES * LINE_BITS){1'b0}};
+            for (level = 0; level < LINE_BITS; level = level + 1) begin
+                for (k = 0; k < (LINES >> (level + 1)); k = k + 1) begin
+                    if (found[2*k])
+                        index[k*LINE_BITS +: LINE_BITS] = index[2*k*LINE_BITS +: LINE_BITS];
+                    else
+                        index[k*LINE_BITS +: LINE_BITS] = index[(2*k+1)*LINE_BITS +: LINE_BITS] |
+                                                          (1 << level);
+                    found[k] = found[2*k] || found[2*k+1];
+                end
+            end
+            lowest_line = index[LINE_BITS-1:0];
+        end
+    endfunction
+
+    reg [LINES-1:0] line_match;
 
     always @(*) begin
         slot_found = 1'b0;
@@ -238,14 +322,9 @@ module constant_cache #(
                 free_slot_pick = n[1:0];
             end
 
-        line_hit = 1'b0;
-        hit_line = {LINE_BITS{1'b0}};
-        for (n = LINES - 1; n >= 0; n = n - 1)
-            if (line_state[n] == LINE_VALID && line_sector[n] == lookup_sector &&
-                line_bank[n] == lookup_bank) begin
-                line_hit = 1'b1;
-                hit_line = n[LINE_BITS-1:0];
-            end
+        for (n = 0; n < LINES; n = n + 1)
+            line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == lookup_sector &&
+                            line_bank[n] == lookup_bank;
 
         // a prefetched read of the set that no slot has claimed
         attach_found = 1'b0;
@@ -259,44 +338,108 @@ module constant_cache #(
 
         // A victim is neither being filled nor being broadcast from. An
         // invalid line is taken first, else the first usable line from the
-        // round-robin pointer; at most three lines are unusable at a time.
+        // round-robin pointer. At most three lines are unusable at a time.
         victim_found = 1'b0;
         victim_line  = {LINE_BITS{1'b0}};
-        for (n = 3; n >= 0; n = n - 1) begin
-            rotated_line = line_pointer + n[LINE_BITS-1:0];
-            if (line_state[rotated_line] != LINE_FETCHING &&
-                !(bus_active && bus_line == rotated_line)) begin
+        for (n = 3; n >= 0; n = n - 1)
+            if (usable_window[n]) begin
                 victim_found = 1'b1;
-                victim_line  = rotated_line;
+                victim_line  = window_lines[n*LINE_BITS +: LINE_BITS];
             end
+        if (|line_empty) begin
+            victim_found = 1'b1;
+            victim_line  = lowest_line(line_empty);
         end
-        for (n = LINES - 1; n >= 0; n = n - 1)
-            if (line_state[n] == LINE_INVALID) begin
-                victim_found = 1'b1;
-                victim_line  = n[LINE_BITS-1:0];
-            end
     end
+
+    // ------------------------------------------------------------------------
+    // Probe register
+    // ------------------------------------------------------------------------
+
+    // The compares are registered and decided on in the next cycle. A probe
+    // is dropped when the action stage, a read leaving the read queue or an
+    // invalidation wrote the tables in its cycle or the cycle before. Other
+    // writes can only free a slot or a line, so the decision stays safe.
+    reg                 probe_valid;
+    reg                 probe_from_orphan;
+    reg                 probe_slot_found;
+    reg [1:0]           probe_found_slot;
+    reg                 probe_free_found;
+    reg [1:0]           probe_free_slot;
+    reg                 probe_two_free;
+    reg [LINES/8-1:0]   probe_line_groups;
+    reg [LINES-1:0]     probe_line_match;
+    reg                 probe_attach_found;
+    reg                 probe_attach_entry;
+    reg                 probe_victim_found;
+    reg [LINE_BITS-1:0] probe_victim_line;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            probe_valid        <= 1'b0;
+            probe_from_orphan  <= 1'b0;
+            probe_slot_found   <= 1'b0;
+            probe_found_slot   <= 2'd0;
+            probe_free_found   <= 1'b0;
+            probe_free_slot    <= 2'd0;
+            probe_two_free     <= 1'b0;
+            probe_line_groups  <= {(LINES / 8){1'b0}};
+            probe_line_match   <= {LINES{1'b0}};
+            probe_attach_found <= 1'b0;
+            probe_attach_entry <= 1'b0;
+            probe_victim_found <= 1'b0;
+            probe_victim_line  <= {LINE_BITS{1'b0}};
+        end else begin
+            probe_valid        <= running && upstream_running && lookup_present && !action_valid &&
+                                  !read_pop && !bank_release && !table_written;
+            probe_from_orphan  <= lookup_from_orphan;
+            probe_slot_found   <= slot_found;
+            probe_found_slot   <= found_slot;
+            probe_free_found   <= free_found;
+            probe_free_slot    <= free_slot_pick;
+            probe_two_free     <= two_free;
+            for (n = 0; n < LINES / 8; n = n + 1)
+                probe_line_groups[n] <= |line_match[8*n +: 8];
+            probe_line_match   <= line_match;
+            probe_attach_found <= attach_found;
+            probe_attach_entry <= attach_entry;
+            probe_victim_found <= victim_found;
+            probe_victim_line  <= victim_line;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Decision
+    // ------------------------------------------------------------------------
+
+    wire lookup_valid = probe_valid && probe_from_orphan == lookup_from_orphan && running &&
+                        upstream_running && !action_valid && !read_pop &&
+                        (orphan_valid || (held_valid && queue_count < QUEUE_DEPTH));
+
+    // hit line after the probe register
+    wire                 probe_line_hit = |probe_line_groups;
+    wire [LINE_BITS-1:0] probe_hit_line = lowest_line(probe_line_match);
 
     // While groups without a request may still arrive, a queued request
     // leaves one slot free for them, unless the dispatch waits for it.
-    wire slot_allowed = free_found &&
-                        (!recovering || lookup_from_orphan || free_count >= 3'd2 ||
+    wire slot_allowed = probe_free_found &&
+                        (!recovering || lookup_from_orphan || probe_two_free ||
                          (resolver_waiting && queue_count == 0));
 
     // A request that finds no free slot still starts its set read into a
     // line, so that the SDRAM does not wait for the fitters to free a slot.
-    wire lookup_join     = slot_found;
-    wire lookup_hit      = !slot_found && slot_allowed && line_hit;
-    wire lookup_attach   = !slot_found && slot_allowed && !line_hit && attach_found;
-    wire lookup_miss     = !slot_found && slot_allowed && !line_hit && !attach_found &&
-                           read_count != READS && victim_found;
-    wire lookup_prefetch = !lookup_from_orphan && !slot_found && !slot_allowed && !line_hit &&
-                           !attach_found && read_count != READS && victim_found;
+    wire lookup_join     = probe_slot_found;
+    wire lookup_hit      = !probe_slot_found && slot_allowed && probe_line_hit;
+    wire lookup_attach   = !probe_slot_found && slot_allowed && !probe_line_hit && probe_attach_found;
+    wire lookup_miss     = !probe_slot_found && slot_allowed && !probe_line_hit && !probe_attach_found &&
+                           read_count != READS && probe_victim_found;
+    wire lookup_prefetch = !lookup_from_orphan && !probe_slot_found && !slot_allowed &&
+                           !probe_line_hit && !probe_attach_found && read_count != READS &&
+                           probe_victim_found;
     wire lookup_go       = lookup_valid && (lookup_join || lookup_hit || lookup_attach || lookup_miss);
     wire prefetch_go     = lookup_valid && lookup_prefetch;
 
-    assign request_ready = (lookup_go && !lookup_from_orphan) ||
-                           (running && !upstream_running && request_valid);
+    assign held_pop = lookup_go && !lookup_from_orphan;
 
     // ------------------------------------------------------------------------
     // Action
@@ -322,6 +465,9 @@ module constant_cache #(
     wire               queue_push = action_done && !action_orphan;
     wire               queue_pop;
     wire [23:0]        queue_front = queue[queue_head[QUEUE_BITS-1:0]];
+    wire [QUEUE_BITS:0] queue_tail_next  = queue_tail + 1'b1;
+    wire [QUEUE_BITS:0] queue_count_up   = queue_count + 1'b1;
+    wire [QUEUE_BITS:0] queue_count_down = queue_count - 1'b1;
 
     always @(posedge clock)
         if (queue_push)
@@ -346,12 +492,30 @@ module constant_cache #(
     reg [3:0]  fill_count;
     reg        fill_skip;
 
-    wire row_accept = slot_in_valid && slot_in_ready;
-    assign slot_in_ready = running && (!upstream_running || !half_full[fill_half]);
+    wire        row_valid;
+    wire        row_ready = running && (!upstream_running || !half_full[fill_half]);
+    wire [71:0] row_data;
+    wire        row_last;
+    wire        row_accept = row_valid && row_ready;
+
+    constant_cache_skid #(
+        .WIDTH (73)
+    ) slot_input (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .enable    (running),
+        .flush     (!upstream_running),
+        .in_valid  (slot_in_valid),
+        .in_ready  (slot_in_ready),
+        .in_data   ({slot_in_last, slot_in_data}),
+        .out_valid (row_valid),
+        .out_ready (row_ready),
+        .out_data  ({row_last, row_data})
+    );
 
     always @(posedge clock)
         if (row_accept && upstream_running)
-            rows[{fill_half, fill_count}] <= slot_in_data;
+            rows[{fill_half, fill_count}] <= row_data;
 
     // ------------------------------------------------------------------------
     // Resolver
@@ -391,20 +555,41 @@ module constant_cache #(
     // the next group the queue expects, wherever it is
     wire        next_in_queue  = queue_count != 0;
     wire        next_in_action = !next_in_queue && action_valid && !action_orphan;
-    wire        next_in_fifo   = !next_in_queue && !action_valid && request_valid;
+    wire        next_in_fifo   = !next_in_queue && !action_valid && held_valid;
     wire [21:0] next_group     = next_in_queue  ? queue_front[21:0] :
                                  next_in_action ? {action_port, action_group, action_bank,
                                                    action_sector} :
-                                                  {request_port, request_group, request_bank,
-                                                   request_sector};
+                                                  {held_port, held_group, held_bank, held_sector};
     wire        next_exists    = next_in_queue || next_in_action || next_in_fifo;
     wire        next_matches   = next_group == {d_port, d_group, d_bank, d_sector};
 
-    wire assign_from_queue  = resolve_state == RESOLVE_ASSIGN && next_in_queue && next_matches;
+    // The match against the next group is registered and acted on in the
+    // next cycle. The queue head changes only by this pop, so a match taken
+    // in the cycle of a pop is dropped. An orphan is declared after two
+    // cycles without a match, because a request on the input is seen in the
+    // held register only one cycle later.
+    reg assign_match;
+    reg orphan_seen;
+    reg orphan_confirmed;
+
+    wire assign_from_queue  = resolve_state == RESOLVE_ASSIGN && assign_match;
     wire assign_from_orphan = resolve_state == RESOLVE_ASSIGN && orphan_assigned;
-    wire assign_orphan      = resolve_state == RESOLVE_ASSIGN && !orphan_valid && !orphan_assigned &&
-                              !(action_valid && action_orphan) &&
-                              (!next_exists || !next_matches);
+    wire assign_orphan      = resolve_state == RESOLVE_ASSIGN && orphan_confirmed && !orphan_valid &&
+                              !orphan_assigned && !(action_valid && action_orphan);
+    wire no_match           = resolve_state == RESOLVE_ASSIGN && (!next_exists || !next_matches);
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            assign_match     <= 1'b0;
+            orphan_seen      <= 1'b0;
+            orphan_confirmed <= 1'b0;
+        end else begin
+            assign_match     <= next_in_queue && next_matches && !queue_pop && upstream_running;
+            orphan_seen      <= no_match && !assign_orphan && upstream_running;
+            orphan_confirmed <= no_match && orphan_seen && !assign_orphan && upstream_running;
+        end
+    end
+
     assign queue_pop = assign_from_queue;
 
     wire resolve_wait_done = resolve_state == RESOLVE_WAIT && slot_state[resolve_slot] == SLOT_READY;
@@ -414,17 +599,31 @@ module constant_cache #(
     // Sender
     // ------------------------------------------------------------------------
 
+    wire        send_ready;
     wire [71:0] send_entry  = rows[{send_half, send_row}];
     wire        send_active = half_committed[send_half];
-    wire        send_fire   = send_active && slot_out_ready;
+    wire        send_fire   = send_active && send_ready;
     wire        send_done   = send_fire && send_row == 4'd9;
     wire [1:0]  upstream_slot_unused = send_entry[69:68];
 
-    assign slot_out_valid = send_active;
-    assign slot_out_last  = send_row == 4'd9;
-    assign slot_out_data  = send_row == 4'd9 ?
-                            {send_entry[71:70], half_slot[send_half], send_entry[67:0]} :
-                            send_entry;
+    wire [72:0] send_word = send_row == 4'd9 ?
+                            {1'b1, send_entry[71:70], half_slot[send_half], send_entry[67:0]} :
+                            {1'b0, send_entry};
+
+    constant_cache_skid #(
+        .WIDTH (73)
+    ) slot_output (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .enable    (1'b1),
+        .flush     (1'b0),
+        .in_valid  (send_active),
+        .in_ready  (send_ready),
+        .in_data   (send_word),
+        .out_valid (slot_out_valid),
+        .out_ready (slot_out_ready),
+        .out_data  ({slot_out_last, slot_out_data})
+    );
 
     // ------------------------------------------------------------------------
     // Slot buffer and dispatch state
@@ -483,12 +682,12 @@ module constant_cache #(
             end else begin
                 // Fill: a slot of exactly ten rows is kept, anything else dropped
                 if (row_accept) begin
-                    if (slot_in_last) begin
+                    if (row_last) begin
                         fill_count <= 4'd0;
                         fill_skip  <= 1'b0;
                         if (!fill_skip && fill_count == 4'd9) begin
                             half_full[fill_half]       <= 1'b1;
-                            half_descriptor[fill_half] <= {slot_in_data[54:53], slot_in_data[39:0]};
+                            half_descriptor[fill_half] <= {row_data[54:53], row_data[39:0]};
                             fill_half                  <= !fill_half;
                         end
                     end else if (fill_count == 4'd15) begin
@@ -582,6 +781,20 @@ module constant_cache #(
     reg [6:0]   sdram_word;
     reg [17:0]  gather [0:11];
     reg [125:0] h_hold;
+    reg         set_taken;
+    reg         pair_valid;
+    reg         pair_two;
+    reg [17:0]  pair_word0;
+    reg [17:0]  pair_word1;
+    reg [3:0]   pair_position0;
+    reg [3:0]   pair_position1;
+    reg         pair_closes0;
+    reg         pair_closes1;
+    reg         pair_hold0;
+    reg         pair_hold1;
+    reg         pair_complete;
+    reg [2:0]   pair_segment;
+    reg [3:0]   pair_beat;
     reg [9:0]   quiet_count;
 
     localparam [2:0] SEGMENT_S = 3'd0;
@@ -590,9 +803,32 @@ module constant_cache #(
     localparam [2:0] SEGMENT_Q = 3'd3;
     localparam [2:0] SEGMENT_R = 3'd4;
 
-    wire        fill_word  = read_data_valid && running && head_valid && !head_returned &&
+    wire        word_valid;
+    wire        word_ready;
+    wire [31:0] word;
+    wire        word_last;
+
+    constant_cache_skid #(
+        .WIDTH (33)
+    ) word_input (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .enable    (running),
+        .flush     (1'b0),
+        .in_valid  (read_data_valid),
+        .in_ready  (read_data_ready),
+        .in_data   ({read_data_last, read_data}),
+        .out_valid (word_valid),
+        .out_ready (word_ready),
+        .out_data  ({word_last, word})
+    );
+
+    // The gear cuts one SDRAM word into set words and finds their places in
+    // one cycle, and the words are merged into the beats in the next. It stops after the last word of a set until the set
+    // has left the read queue.
+    wire        fill_word  = word_valid && running && head_valid && !head_returned && !set_taken &&
                              entry_issued[read_head] && memory_running;
-    wire [47:0] gear_in    = ({16'd0, read_data} << gear_count) | {32'd0, gear_bits};
+    wire [47:0] gear_in    = ({16'd0, word} << gear_count) | {32'd0, gear_bits};
     wire [5:0]  gear_total = {1'b0, gear_count} + 6'd32;
     wire        gear_two   = gear_total >= 6'd36;
     wire [17:0] word0      = gear_in[17:0];
@@ -600,8 +836,8 @@ module constant_cache #(
 
     // Words of the next set wait in the read FIFO while the head waits for
     // the bus. Words with no issued read are dropped.
-    assign read_data_ready = running && !head_done;
-    wire   word_dropped    = read_data_valid && read_data_ready && !fill_word;
+    assign word_ready   = running && !head_done && !set_taken;
+    wire   word_dropped = word_valid && word_ready && !fill_word;
 
     // Place of a set word: segment (S, h, B, q, RC), beat and position
     function [13:0] place_next;
@@ -681,11 +917,11 @@ module constant_cache #(
 
     always @(*) begin
         for (w = 0; w < 12; w = w + 1)
-            merged0[18*w +: 18] = (position0 == w[3:0]) ? word0 : gather[w];
+            merged0[18*w +: 18] = (pair_position0 == w[3:0]) ? pair_word0 : gather[w];
         merged1 = merged0;
         for (w = 0; w < 12; w = w + 1)
-            if (gear_two && position1 == w[3:0])
-                merged1[18*w +: 18] = word1;
+            if (pair_two && pair_position1 == w[3:0])
+                merged1[18*w +: 18] = pair_word1;
     end
 
     // beat 7 takes h from its register, beat 13 carries four words
@@ -703,19 +939,26 @@ module constant_cache #(
         end
     endfunction
 
+    // A beat reaches the line store one cycle after it closes. The
+    // broadcast of the line starts after that, because it waits for the
+    // head to be marked returned.
     reg                 line_write;
     reg [LINE_BITS+3:0] line_write_address;
     reg [215:0]         line_write_data;
 
-    always @(*) begin
-        line_write         = fill_word && (closes0 || closes1);
-        line_write_address = {head_line, closes0 ? place_beat : place0[7:4]};
-        line_write_data    = closes0 ? beat_data(place_segment, merged0, h_hold) :
-                                       beat_data(place0[10:8], merged1, h_hold);
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            line_write <= 1'b0;
+        else
+            line_write <= pair_valid && (pair_closes0 || pair_closes1);
+
+    always @(posedge clock) begin
+        line_write_address <= {head_line, pair_beat};
+        line_write_data    <= beat_data(pair_segment, pair_closes0 ? merged0 : merged1, h_hold);
     end
 
-    wire set_complete = fill_word && (complete0 || complete1);
-    wire frame_error  = fill_word && (read_data_last != (sdram_word == SDRAM_WORDS - 1));
+    wire set_complete = pair_valid && pair_complete;
+    wire frame_error  = fill_word && (word_last != (sdram_word == SDRAM_WORDS - 1));
 
     // ------------------------------------------------------------------------
     // Line store
@@ -833,6 +1076,20 @@ module constant_cache #(
             place_position     <= 4'd0;
             sdram_word         <= 7'd0;
             h_hold             <= 126'd0;
+            set_taken          <= 1'b0;
+            pair_valid         <= 1'b0;
+            pair_two           <= 1'b0;
+            pair_word0         <= 18'd0;
+            pair_word1         <= 18'd0;
+            pair_position0     <= 4'd0;
+            pair_position1     <= 4'd0;
+            pair_closes0       <= 1'b0;
+            pair_closes1       <= 1'b0;
+            pair_hold0         <= 1'b0;
+            pair_hold1         <= 1'b0;
+            pair_complete      <= 1'b0;
+            pair_segment       <= SEGMENT_S;
+            pair_beat          <= 4'd0;
             quiet_count        <= 10'd0;
             for (g = 0; g < 12; g = g + 1)
                 gather[g] <= 18'd0;
@@ -865,31 +1122,57 @@ module constant_cache #(
                 end
             end
 
-            // Fill
+            // Gear and place
             if (read_restart || read_pop) begin
                 gear_bits      <= 16'd0;
                 gear_count     <= 5'd0;
+                sdram_word     <= 7'd0;
+                set_taken      <= 1'b0;
+                pair_valid     <= 1'b0;
                 place_segment  <= SEGMENT_S;
                 place_beat     <= 4'd0;
                 place_position <= 4'd0;
-                sdram_word     <= 7'd0;
-            end else if (fill_word) begin
-                sdram_word     <= sdram_word + 7'd1;
-                gear_bits      <= gear_two ? {4'd0, gear_in[47:36]} : gear_in[33:18];
-                gear_count     <= gear_two ? gear_total[4:0] - 5'd4 : gear_total[4:0] + 5'd14;
-                place_segment  <= gear_two ? place1[10:8] : place0[10:8];
-                place_beat     <= gear_two ? place1[7:4]  : place0[7:4];
-                place_position <= gear_two ? place1[3:0]  : place0[3:0];
+            end else begin
+                pair_valid <= fill_word;
+                if (fill_word) begin
+                    sdram_word     <= sdram_word + 7'd1;
+                    gear_bits      <= gear_two ? {4'd0, gear_in[47:36]} : gear_in[33:18];
+                    gear_count     <= gear_two ? gear_total[4:0] - 5'd4 : gear_total[4:0] + 5'd14;
+                    place_segment  <= gear_two ? place1[10:8] : place0[10:8];
+                    place_beat     <= gear_two ? place1[7:4]  : place0[7:4];
+                    place_position <= gear_two ? place1[3:0]  : place0[3:0];
+                    pair_two       <= gear_two;
+                    pair_word0     <= word0;
+                    pair_word1     <= word1;
+                    pair_position0 <= position0;
+                    pair_position1 <= position1;
+                    pair_closes0   <= closes0;
+                    pair_closes1   <= closes1;
+                    pair_hold0     <= hold0;
+                    pair_hold1     <= hold1;
+                    pair_complete  <= complete0 || complete1;
+                    pair_segment   <= closes0 ? place_segment : place0[10:8];
+                    pair_beat      <= closes0 ? place_beat : place0[7:4];
+                    if (sdram_word == SDRAM_WORDS - 1) begin
+                        sdram_word <= 7'd0;
+                        set_taken  <= 1'b1;
+                    end
+                end
+            end
+
+            // Merge
+            // A pair still merges in the cycle of a restart. Its beat lands
+            // only in a line that is still fetching, and it completes the
+            // set only if the last word had been taken before the restart.
+            if (pair_valid) begin
                 for (g = 0; g < 12; g = g + 1)
                     gather[g] <= merged1[18*g +: 18];
-                if (hold0)
+                if (pair_hold0)
                     h_hold <= merged0[125:0];
-                else if (hold1)
+                else if (pair_hold1)
                     h_hold <= merged1[125:0];
-                if (set_complete) begin
+                if (set_complete)
                     head_returned <= 1'b1;
-                    sdram_word    <= 7'd0;
-                end
             end
 
             // Invalidation of queued reads, written before a new entry
@@ -951,25 +1234,28 @@ module constant_cache #(
 
             if (action_done || action_prefetch)
                 action_valid <= 1'b0;
-            if (lookup_go || prefetch_go) begin
-                action_valid    <= 1'b1;
+            // The action fields are loaded whenever the stage is empty, so
+            // only action_valid waits for the decision.
+            if (lookup_go || prefetch_go)
+                action_valid <= 1'b1;
+            if (!action_valid) begin
                 action_decision <= lookup_join     ? DECIDE_JOIN :
                                    lookup_hit      ? DECIDE_HIT :
                                    lookup_attach   ? DECIDE_ATTACH :
                                    lookup_miss     ? DECIDE_MISS : DECIDE_PREFETCH;
-                action_entry    <= attach_entry;
-                action_slot     <= lookup_join ? found_slot : free_slot_pick;
-                action_line     <= lookup_hit ? hit_line : victim_line;
+                action_entry    <= probe_attach_entry;
+                action_slot     <= probe_slot_found ? probe_found_slot : probe_free_slot;
+                action_line     <= probe_line_hit ? probe_hit_line : probe_victim_line;
                 action_sector   <= lookup_sector;
                 action_bank     <= lookup_bank;
-                action_port     <= lookup_from_orphan ? orphan_port  : request_port;
-                action_group    <= lookup_from_orphan ? orphan_group : request_group;
+                action_port     <= lookup_from_orphan ? orphan_port  : held_port;
+                action_group    <= lookup_from_orphan ? orphan_group : held_group;
                 action_orphan   <= lookup_from_orphan;
-                if (lookup_go && !lookup_join)
-                    slot_pointer <= free_slot_pick + 2'd1;
-                if (lookup_miss || lookup_prefetch)
-                    line_pointer <= victim_line + 1'b1;
             end
+            if (action_done && !action_join)
+                slot_pointer <= action_slot + 2'd1;
+            if (action_read)
+                line_pointer <= action_line + 1'b1;
 
             if (action_done && action_orphan) begin
                 orphan_assigned <= 1'b1;
@@ -978,17 +1264,22 @@ module constant_cache #(
             if (assign_from_orphan)
                 orphan_assigned <= 1'b0;
 
+            // Push and pop select precomputed sums, so that they stay off
+            // the carry chains.
             if (queue_push)
-                queue_tail <= queue_tail + 1'b1;
+                queue_tail <= queue_tail_next;
             if (queue_pop)
                 queue_head <= queue_head + 1'b1;
-            queue_count <= queue_count + queue_push - queue_pop;
+            if (queue_push && !queue_pop)
+                queue_count <= queue_count_up;
+            else if (queue_pop && !queue_push)
+                queue_count <= queue_count_down;
 
             if (!upstream_running) begin
                 action_valid    <= 1'b0;
                 orphan_assigned <= 1'b0;
-                queue_head      <= queue_tail + queue_push;
-                queue_tail      <= queue_tail + queue_push;
+                queue_head      <= queue_push ? queue_tail_next : queue_tail;
+                queue_tail      <= queue_push ? queue_tail_next : queue_tail;
                 queue_count     <= {(QUEUE_BITS + 1){1'b0}};
             end
         end
@@ -1005,25 +1296,57 @@ module constant_cache #(
 
     // Group references are taken by the action and dropped when the group
     // closes in the dispatch. Seed references are taken when a seed is
-    // committed and dropped when it retires.
+    // committed and dropped when it retires. The counts move one cycle
+    // after their events, and slot_free masks a reference still on its way.
     wire [1:0] closing_slot = port_slot[d_port];
     wire       close_open   = resolve_state == RESOLVE_DECODE && resolve_ready &&
                               (d_eoe || d_new_group) && port_open[d_port];
     wire       close_last   = seed_commit && d_last;
 
-    reg [SLOTS-1:0] group_taken;
+    reg [SLOTS-1:0] slot_allocated;
+
+    // A line leaves the fetching state one cycle after its read leaves the
+    // read queue. The probe is dropped for two cycles after a pop, so no
+    // decision sees the late state, and a release in the cycle between
+    // still keeps the line from becoming valid.
+    reg                 line_filled;
+    reg                 line_dropped;
+    reg [LINE_BITS-1:0] filled_line;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            line_filled  <= 1'b0;
+            line_dropped <= 1'b0;
+            filled_line  <= {LINE_BITS{1'b0}};
+        end else begin
+            line_filled  <= fill_start || fill_park;
+            line_dropped <= fill_drop;
+            filled_line  <= head_line;
+        end
     reg [SLOTS-1:0] group_closed_open;
     reg [SLOTS-1:0] group_closed_last;
     reg [SLOTS-1:0] seed_taken;
     reg [SLOTS-1:0] seed_retired;
 
-    always @(*) begin
-        for (t = 0; t < SLOTS; t = t + 1) begin
-            group_taken[t]       = action_done && action_slot == t[1:0];
-            group_closed_open[t] = close_open && closing_slot == t[1:0];
-            group_closed_last[t] = close_last && resolve_slot == t[1:0];
-            seed_taken[t]        = seed_commit && upstream_running && resolve_slot == t[1:0];
-            seed_retired[t]      = retire_valid && retire_slot == t[1:0];
+    always @(*)
+        for (t = 0; t < SLOTS; t = t + 1)
+            slot_allocated[t] = action_done && action_slot == t[1:0];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            group_taken       <= {SLOTS{1'b0}};
+            group_closed_open <= {SLOTS{1'b0}};
+            group_closed_last <= {SLOTS{1'b0}};
+            seed_taken        <= {SLOTS{1'b0}};
+            seed_retired      <= {SLOTS{1'b0}};
+        end else begin
+            for (t = 0; t < SLOTS; t = t + 1) begin
+                group_taken[t]       <= slot_allocated[t] && upstream_running;
+                group_closed_open[t] <= close_open && upstream_running && closing_slot == t[1:0];
+                group_closed_last[t] <= close_last && upstream_running && resolve_slot == t[1:0];
+                seed_taken[t]        <= seed_commit && upstream_running && resolve_slot == t[1:0];
+                seed_retired[t]      <= retire_valid && retire_slot == t[1:0];
+            end
         end
     end
 
@@ -1058,7 +1381,7 @@ module constant_cache #(
                 // same cycle keeps its new set.
                 if (bank_release && slot_state[e] != SLOT_EMPTY && slot_bank[e] == released_bank)
                     slot_state[e] <= SLOT_EMPTY;
-                if (group_taken[e]) begin
+                if (slot_allocated[e]) begin
                     slot_sector[e] <= action_sector;
                     slot_bank[e]   <= action_bank;
                     if (!action_join)
@@ -1072,7 +1395,7 @@ module constant_cache #(
                 if (bus_finished && bus_finished_slot == e[1:0]) begin
                     waiting_a[e] <= 5'd0;
                     waiting_b[e] <= 5'd0;
-                end else if (group_taken[e] && !action_orphan && !join_delivers) begin
+                end else if (slot_allocated[e] && !action_orphan && !join_delivers) begin
                     if (action_port)
                         waiting_b[e] <= waiting_b[e] + 5'd1;
                     else
@@ -1088,9 +1411,10 @@ module constant_cache #(
                     line_sector[e] <= action_sector;
                     line_bank[e]   <= action_bank;
                 end
-                if ((fill_start || fill_park) && head_line == e[LINE_BITS-1:0])
+                if (line_filled && filled_line == e[LINE_BITS-1:0] &&
+                    !(bank_release && line_bank[e] == released_bank))
                     line_state[e] <= LINE_VALID;
-                if (fill_drop && head_line == e[LINE_BITS-1:0])
+                if (line_dropped && filled_line == e[LINE_BITS-1:0])
                     line_state[e] <= LINE_INVALID;
             end
         end

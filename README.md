@@ -68,6 +68,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Accumulator engine alone, out of context | 100 MHz | 121.94 and 124.25 MHz (two seeds), 4,922 logic cells | yes | runs/ooc-accumulator-size, fa30d8e |
 | Accumulator cluster, out of context | 100 MHz | 117.65 and 111.16 MHz (two seeds, make ooc), 19,955 logic cells | yes | runs/ooc-accumulator-size, 8880651 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
+| Constant cache, out of context | 133 MHz | 143.55 and 137.80 MHz (two seeds), 4,314 logic cells | yes | runs/ooc-cache, a483fe3 |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
 | Sector scheduler and block buffer, out of context | 100 MHz (block buffer acc 100, port 160 MHz) | scheduler 137.53 and 133.56 MHz, block buffer 224.97 and 237.42 MHz on acc and 460.41 and 484.50 MHz on the port clock (two seeds, 1,949 LUTs for the scheduler and both block buffers) | yes | runs/ooc-scheduler, 0deaf5b |
 | Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
@@ -115,9 +116,10 @@ Each open item has its reason. None of the targets has been eased.
    link receiver about 3,270 against 2,200. A receiver alone now
    synthesizes to 3,020 LUTs (9d90cbf), of which the block builder's row
    selection takes about 490 (run record "Timing and size of one link
-   receiver"). The fitters' seed, request, offset and set memories sit in
-   block RAM (16 DP16KD a fitter instead of 6), which freed logic cells
-   but not routing.
+   receiver"). The constant cache takes 4,314 logic cells out of context
+   against 2,500 (runs/ooc-cache). The fitters' seed, request, offset and
+   set memories sit in block RAM (16 DP16KD a fitter instead of 6), which
+   freed logic cells but not routing.
 3. The fit cluster in its harness routes at 118.6 MHz against the 133 MHz
    that leaves a third in hand, and the output framer alone reaches 122.7
    MHz after the event status rules (one seed each). Neither was rerun
@@ -134,7 +136,9 @@ Each open item has its reason. None of the targets has been eased.
    first swap) were checked
    in Murphi and by unit and top-level tests, but have not been through an
    independent design review, and doc/design_review.rst has no rows for
-   them.
+   them. The same holds for the two-cycle lookup of the constant cache
+   (bank protocol, section 5.2), which the Murphi cycle model does not
+   contain and which is checked only by the unit testbench.
 6. Three planted faults added to the Murphi models later
    (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed) are
    covered by the unit testbenches of the cache, scheduler and framer but
@@ -168,6 +172,12 @@ Each open item has its reason. None of the targets has been eased.
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). No full-rate run streams a
     table load at the same time.
+    With the pipelined constant cache (a780d88) the run of 6-seed groups on
+    new sectors still sustains 6.03 M seeds/s with every record equal to
+    the model's, but busy rises to 16.7 % of the time and the latency
+    maximum to 6.70 us (runs/ooc-cache, section 5). The cause is not yet
+    analysed, and the other full-rate cases were not rerun.
+
 14. The MULT18X18D simulation model (tb/primitives) follows the
     primitive's parameter list and the sysDSP documents of earlier
     families, because the ECP5 sysDSP usage guide was not at hand. Its
