@@ -57,8 +57,8 @@ module fit_cluster #(
     // same cycle, which keeps the fill units' phases in step with the
     // arbiter. Copies 0 to 4 go to the fitters, 5 and 6 to the fill units,
     // 7 and 8 to the parameter calculators, 9 to the dealer, 10 to the fill
-    // arbiter and 11 to the collector.
-    localparam RESET_COPIES = 12;
+    // arbiter, 11 to the collector and 12 to 14 to the broadcast groups.
+    localparam RESET_COPIES = 15;
 
     reg  [RESET_COPIES-1:0] unit_reset_n;
 
@@ -78,11 +78,17 @@ module fit_cluster #(
     wire collector_reset_n = unit_reset_n[11];
 
     // ------------------------------------------------------------------------
-    // Registered broadcast and cut
+    // Broadcast tree
     // ------------------------------------------------------------------------
 
-    // Constants and the cut reach nine units spread over the die, so they
-    // are registered once here.
+    // Constants and the cut are registered at the input, then once for each
+    // band of units placed together, then once more at every fitter and
+    // parameter calculator. Group 0 serves fitters 0 and 1 and parameter
+    // calculator 0, group 1 fitter 2 and both fill units, group 2 fitters 3
+    // and 4 and parameter calculator 1. The fill units register their words
+    // and beat decode themselves, so they take the group copy.
+    localparam GROUPS = 3;
+
     reg          broadcast_valid;
     reg  [1:0]   broadcast_slot;
     reg  [3:0]   broadcast_beat;
@@ -102,6 +108,31 @@ module fit_cluster #(
         cut            <= chi2_cut;
     end
 
+    reg  [GROUPS-1:0]     group_valid;
+    reg  [2*GROUPS-1:0]   group_slot;
+    reg  [4*GROUPS-1:0]   group_beat;
+    reg  [216*GROUPS-1:0] group_data;
+    reg  [32*GROUPS-1:0]  group_cut;
+
+    generate
+        for (f = 0; f < GROUPS; f = f + 1) begin : broadcast_group
+            (* keep *)
+            always @(posedge clock or negedge unit_reset_n[12+f])
+                if (!unit_reset_n[12+f])
+                    group_valid[f] <= 1'b0;
+                else
+                    group_valid[f] <= broadcast_valid;
+
+            (* keep *)
+            always @(posedge clock) begin
+                group_slot[2*f +: 2]     <= broadcast_slot;
+                group_beat[4*f +: 4]     <= broadcast_beat;
+                group_data[216*f +: 216] <= broadcast_data;
+                group_cut[32*f +: 32]    <= cut;
+            end
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // Fitters
     // ------------------------------------------------------------------------
@@ -113,6 +144,7 @@ module fit_cluster #(
     wire [FITTERS-1:0]     fitter_slot_valid;
     wire [FITTERS-1:0]     fitter_slot_ready;
     wire [FITTERS-1:0]     request_valid;
+    wire [2*FITTERS-1:0]   request_waiting;
     reg  [FITTERS-1:0]     grant0;
     reg  [FITTERS-1:0]     grant1;
     wire [119:0]           fitter_beat [0:FITTERS-1];
@@ -125,34 +157,94 @@ module fit_cluster #(
     wire [17:0] fill0_xhat, fill1_xhat;
     wire [36:0] fill0_chi2, fill1_chi2;
 
+    // Copies at each fitter: the group's broadcast, its own row, its grants
+    // and both fill returns, decoded by source. Each fitter's ready and
+    // result valid are registered on the way out.
+    reg  [FITTERS-1:0]      fitter_const_valid;
+    reg  [2*FITTERS-1:0]    fitter_const_slot;
+    reg  [4*FITTERS-1:0]    fitter_const_beat;
+    reg  [216*FITTERS-1:0]  fitter_const_data;
+    reg  [32*FITTERS-1:0]   fitter_cut;
+    reg  [FITTERS-1:0]      fitter_row_valid;
+    reg  [72*FITTERS-1:0]   fitter_row_data;
+    reg  [FITTERS-1:0]      fitter_row_last;
+    reg  [FITTERS-1:0]      fitter_grant0;
+    reg  [FITTERS-1:0]      fitter_grant1;
+    reg  [FITTERS-1:0]      fitter_result_grant;
+    reg  [FITTERS-1:0]      fitter_return0_valid;
+    reg  [FITTERS-1:0]      fitter_return1_valid;
+    reg  [59*FITTERS-1:0]   fitter_return0;
+    reg  [59*FITTERS-1:0]   fitter_return1;
+    reg  [FITTERS-1:0]      ready_source;
+    reg  [FITTERS-1:0]      result_valid_source;
+
     generate
         for (f = 0; f < FITTERS; f = f + 1) begin : fitter
+            localparam GROUP = (f < 2) ? 0 : (f == 2) ? 1 : 2;
+
+            (* keep *)
+            always @(posedge clock or negedge unit_reset_n[f])
+                if (!unit_reset_n[f]) begin
+                    fitter_const_valid[f]   <= 1'b0;
+                    fitter_row_valid[f]     <= 1'b0;
+                    fitter_grant0[f]        <= 1'b0;
+                    fitter_grant1[f]        <= 1'b0;
+                    fitter_result_grant[f]  <= 1'b0;
+                    fitter_return0_valid[f] <= 1'b0;
+                    fitter_return1_valid[f] <= 1'b0;
+                    ready_source[f]         <= 1'b0;
+                    result_valid_source[f]  <= 1'b0;
+                end else begin
+                    fitter_const_valid[f]   <= group_valid[GROUP];
+                    fitter_row_valid[f]     <= fitter_slot_valid[f];
+                    fitter_grant0[f]        <= grant0[f];
+                    fitter_grant1[f]        <= grant1[f];
+                    fitter_result_grant[f]  <= result_grant[f];
+                    fitter_return0_valid[f] <= fill0_valid && fill0_tag[6:4] == f;
+                    fitter_return1_valid[f] <= fill1_valid && fill1_tag[6:4] == f;
+                    ready_source[f]         <= fitter_slot_ready[f];
+                    result_valid_source[f]  <= fitter_result_valid[f];
+                end
+
+            (* keep *)
+            always @(posedge clock) begin
+                fitter_const_slot[2*f +: 2]     <= group_slot[2*GROUP +: 2];
+                fitter_const_beat[4*f +: 4]     <= group_beat[4*GROUP +: 4];
+                fitter_const_data[216*f +: 216] <= group_data[216*GROUP +: 216];
+                fitter_cut[32*f +: 32]          <= group_cut[32*GROUP +: 32];
+                fitter_row_data[72*f +: 72]     <= row_data;
+                fitter_row_last[f]              <= row_last;
+                fitter_return0[59*f +: 59]      <= {fill0_tag[3:0], fill0_xhat, fill0_chi2};
+                fitter_return1[59*f +: 59]      <= {fill1_tag[3:0], fill1_xhat, fill1_chi2};
+            end
+
             fitter_engine #(.R_SHIFT(R_SHIFT)) engine (
                 .clock              (clock),
                 .reset_n            (unit_reset_n[f]),
-                .slot_valid         (fitter_slot_valid[f]),
+                .slot_valid         (fitter_row_valid[f]),
                 .slot_ready         (fitter_slot_ready[f]),
-                .slot_data          (row_data),
-                .slot_last          (row_last),
-                .const_valid        (broadcast_valid),
-                .const_slot         (broadcast_slot),
-                .const_beat         (broadcast_beat),
-                .const_data         (broadcast_data),
-                .chi2_cut           (cut),
+                .slot_data          (fitter_row_data[72*f +: 72]),
+                .slot_last          (fitter_row_last[f]),
+                .const_valid        (fitter_const_valid[f]),
+                .const_slot         (fitter_const_slot[2*f +: 2]),
+                .const_beat         (fitter_const_beat[4*f +: 4]),
+                .const_data         (fitter_const_data[216*f +: 216]),
+                .chi2_cut           (fitter_cut[32*f +: 32]),
                 .fill_request_valid (request_valid[f]),
-                .fill_grant0        (grant0[f]),
-                .fill_grant1        (grant1[f]),
+                .fill_waiting       (request_waiting[2*f +: 2]),
+                .fill_grant0        (fitter_grant0[f]),
+                .fill_grant1        (fitter_grant1[f]),
                 .fill_beat          (fitter_beat[f]),
-                .fill_return0_valid (fill0_valid && fill0_tag[6:4] == f),
-                .fill_return0_tag   (fill0_tag[3:0]),
-                .fill_return0_xhat  (fill0_xhat),
-                .fill_return0_chi2  (fill0_chi2),
-                .fill_return1_valid (fill1_valid && fill1_tag[6:4] == f),
-                .fill_return1_tag   (fill1_tag[3:0]),
-                .fill_return1_xhat  (fill1_xhat),
-                .fill_return1_chi2  (fill1_chi2),
+                .fill_return0_valid (fitter_return0_valid[f]),
+                .fill_return0_tag   (fitter_return0[59*f+55 +: 4]),
+                .fill_return0_xhat  (fitter_return0[59*f+37 +: 18]),
+                .fill_return0_chi2  (fitter_return0[59*f +: 37]),
+                .fill_return1_valid (fitter_return1_valid[f]),
+                .fill_return1_tag   (fitter_return1[59*f+55 +: 4]),
+                .fill_return1_xhat  (fitter_return1[59*f+37 +: 18]),
+                .fill_return1_chi2  (fitter_return1[59*f +: 37]),
                 .result_valid       (fitter_result_valid[f]),
-                .result_grant       (result_grant[f]),
+                .result_grant       (fitter_result_grant[f]),
                 .result_beat        (fitter_result_beat[f])
             );
         end
@@ -177,12 +269,13 @@ module fit_cluster #(
             running <= 1'b1;
 
     // A fitter's ready falls only after the last row of a slot dealt to it,
-    // and the rotation has moved on by then, so a view one cycle old is safe.
+    // and the rotation has moved on by then, so a view three cycles old is
+    // safe. The dealer comes back to a fitter after four slots of ten rows.
     always @(posedge clock or negedge dealer_reset_n)
         if (!dealer_reset_n)
             ready_view <= {FITTERS{1'b0}};
         else
-            ready_view <= fitter_slot_ready;
+            ready_view <= ready_source;
 
     assign slot_ready = running && (!row_valid || row_take);
 
@@ -237,11 +330,13 @@ module fit_cluster #(
     // Fill arbiter, round robin over the fitters
     // ------------------------------------------------------------------------
 
-    // A one-hot grant starts three request beats in the fitter. They reach
-    // the unit five cycles after the grant, on its phases 1, 2 and 0, so
-    // unit 0 is chosen on phase 0 and unit 1 on phase 2 of this count. A
-    // fitter's request still looks valid while its grant is visible and is
-    // masked for that cycle.
+    // A one-hot grant reaches the fitter a cycle later and starts three
+    // request beats there. They reach the unit seven cycles after the grant,
+    // on its phases 1, 2 and 0, so unit 0 is chosen on phase 1 and unit 1 on
+    // phase 0 of this count. The arbiter sees each fitter's count of waiting
+    // requests two cycles after a grant has lowered it, and a fitter may take
+    // a new grant only after its three beats, so a fitter is not chosen in
+    // the three cycles after a choice.
     reg  [1:0]  phase;
     reg  [2:0]  fill_pointer;
     reg  [2:0]  choice;
@@ -249,9 +344,21 @@ module fit_cluster #(
     reg  [3:0]  rank;
     reg  [3:0]  candidate;
     reg  [2:0]  grant_index;
-    wire        choose0 = (phase == 2'd0);
-    wire        choose1 = (phase == 2'd2);
-    wire [FITTERS-1:0] available = request_valid & ~(grant0 | grant1);
+    reg  [2*FITTERS-1:0] waiting_view;
+    reg  [FITTERS-1:0]   request_view;
+    reg  [5*FITTERS-1:0] grant0_history, grant1_history;
+    wire        choose0 = (phase == 2'd1);
+    wire        choose1 = (phase == 2'd0);
+    wire [FITTERS-1:0] granted_recently = grant0 | grant1 |
+                                          grant0_history[0 +: FITTERS] | grant1_history[0 +: FITTERS] |
+                                          grant0_history[FITTERS +: FITTERS] |
+                                          grant1_history[FITTERS +: FITTERS];
+    wire [FITTERS-1:0] available = request_view & ~granted_recently;
+
+    always @(*)
+        for (source = 0; source < FITTERS; source = source + 1)
+            request_view[source] = |waiting_view[2*source +: 2];
+
     wire [FITTERS-1:0] choice_one_hot = {{(FITTERS-1){1'b0}}, 1'b1} << choice;
 
     always @(*) begin
@@ -268,26 +375,30 @@ module fit_cluster #(
         end
     end
 
-    // grant, then five stages to the unit's request_valid and source
-    reg  [4:0]  fill0_line, fill1_line;
-    reg  [2:0]  fill0_source [0:4];
-    reg  [2:0]  fill1_source [0:4];
+    // grant, then seven stages to the unit's request_valid and source
+    localparam REQUEST_STAGES = 7;
+
+    reg  [REQUEST_STAGES-1:0] fill0_line, fill1_line;
+    reg  [2:0]  fill0_source [0:REQUEST_STAGES-1];
+    reg  [2:0]  fill1_source [0:REQUEST_STAGES-1];
     integer     stage;
 
     always @(posedge clock or negedge arbiter_reset_n)
         if (!arbiter_reset_n) begin
             phase        <= 2'd0;
             fill_pointer <= 3'd0;
+            waiting_view <= {2*FITTERS{1'b0}};
             grant0       <= {FITTERS{1'b0}};
             grant1       <= {FITTERS{1'b0}};
-            fill0_line   <= 5'd0;
-            fill1_line   <= 5'd0;
+            fill0_line   <= {REQUEST_STAGES{1'b0}};
+            fill1_line   <= {REQUEST_STAGES{1'b0}};
         end else begin
-            phase      <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-            grant0     <= (choose0 && choice_any) ? choice_one_hot : {FITTERS{1'b0}};
-            grant1     <= (choose1 && choice_any) ? choice_one_hot : {FITTERS{1'b0}};
-            fill0_line <= {fill0_line[3:0], |grant0};
-            fill1_line <= {fill1_line[3:0], |grant1};
+            phase        <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+            waiting_view <= request_waiting;
+            grant0       <= (choose0 && choice_any) ? choice_one_hot : {FITTERS{1'b0}};
+            grant1       <= (choose1 && choice_any) ? choice_one_hot : {FITTERS{1'b0}};
+            fill0_line   <= {fill0_line[REQUEST_STAGES-2:0], |grant0};
+            fill1_line   <= {fill1_line[REQUEST_STAGES-2:0], |grant1};
             if ((choose0 || choose1) && choice_any)
                 fill_pointer <= (choice == FITTERS - 1) ? 3'd0 : choice + 3'd1;
         end
@@ -296,46 +407,56 @@ module fit_cluster #(
         grant_index     <= choice;
         fill0_source[0] <= grant_index;
         fill1_source[0] <= grant_index;
-        for (stage = 1; stage < 5; stage = stage + 1) begin
+        for (stage = 1; stage < REQUEST_STAGES; stage = stage + 1) begin
             fill0_source[stage] <= fill0_source[stage-1];
             fill1_source[stage] <= fill1_source[stage-1];
         end
     end
 
-    // beat selects, two to four cycles after the grant
-    reg  [3*FITTERS-1:0] grant0_history, grant1_history;
+    // beat selects, four to six cycles after the grant
     reg  [FITTERS-1:0]   beat_select0, beat_select1;
 
     always @(posedge clock or negedge arbiter_reset_n)
         if (!arbiter_reset_n) begin
-            grant0_history <= {3*FITTERS{1'b0}};
-            grant1_history <= {3*FITTERS{1'b0}};
+            grant0_history <= {5*FITTERS{1'b0}};
+            grant1_history <= {5*FITTERS{1'b0}};
         end else begin
-            grant0_history <= {grant0_history[2*FITTERS-1:0], grant0};
-            grant1_history <= {grant1_history[2*FITTERS-1:0], grant1};
+            grant0_history <= {grant0_history[4*FITTERS-1:0], grant0};
+            grant1_history <= {grant1_history[4*FITTERS-1:0], grant1};
         end
 
     // The selects are left out of the reset so that beats already in the
     // fitters' registers when a reset arrives still reach the buses.
     always @(posedge clock) begin
-        beat_select0 <= grant0_history[0 +: FITTERS] | grant0_history[FITTERS +: FITTERS] |
-                        grant0_history[2*FITTERS +: FITTERS];
-        beat_select1 <= grant1_history[0 +: FITTERS] | grant1_history[FITTERS +: FITTERS] |
-                        grant1_history[2*FITTERS +: FITTERS];
+        beat_select0 <= grant0_history[2*FITTERS +: FITTERS] | grant0_history[3*FITTERS +: FITTERS] |
+                        grant0_history[4*FITTERS +: FITTERS];
+        beat_select1 <= grant1_history[2*FITTERS +: FITTERS] | grant1_history[3*FITTERS +: FITTERS] |
+                        grant1_history[4*FITTERS +: FITTERS];
     end
 
-    // Each fitter has one beat register for both units, so its beat is
-    // steered by the select of the unit it was granted. Idle beats are zero
-    // and the buses are registered once on the way to the units.
+    // Each fitter has one beat register for both units, so every unit keeps
+    // its own copy of all five beats and steers them by the select of its
+    // grants. Idle beats are zero.
+    reg  [120*FITTERS-1:0] fill0_copy, fill1_copy;
     reg  [119:0] fill0_beats, fill1_beats;
     reg  [119:0] fill0_bus, fill1_bus;
+
+    generate
+        for (f = 0; f < FITTERS; f = f + 1) begin : fill_copy
+            (* keep *)
+            always @(posedge clock) begin
+                fill0_copy[120*f +: 120] <= fitter_beat[f];
+                fill1_copy[120*f +: 120] <= fitter_beat[f];
+            end
+        end
+    endgenerate
 
     always @(*) begin
         fill0_beats = 120'd0;
         fill1_beats = 120'd0;
         for (source = 0; source < FITTERS; source = source + 1) begin
-            fill0_beats = fill0_beats | (fitter_beat[source] & {120{beat_select0[source]}});
-            fill1_beats = fill1_beats | (fitter_beat[source] & {120{beat_select1[source]}});
+            fill0_beats = fill0_beats | (fill0_copy[120*source +: 120] & {120{beat_select0[source]}});
+            fill1_beats = fill1_beats | (fill1_copy[120*source +: 120] & {120{beat_select1[source]}});
         end
     end
 
@@ -347,12 +468,12 @@ module fit_cluster #(
     fill_unit #(.R_SHIFT(R_SHIFT), .T_SHIFT(T_SHIFT), .F_SHIFT(F_SHIFT), .PHASE_OFFSET(0)) fill0 (
         .clock          (clock),
         .reset_n        (unit_reset_n[5]),
-        .const_valid    (broadcast_valid),
-        .const_slot     (broadcast_slot),
-        .const_beat     (broadcast_beat),
-        .const_data     (broadcast_data),
-        .request_valid  (fill0_line[4]),
-        .request_source (fill0_source[4]),
+        .const_valid    (group_valid[1]),
+        .const_slot     (group_slot[3:2]),
+        .const_beat     (group_beat[7:4]),
+        .const_data     (group_data[431:216]),
+        .request_valid  (fill0_line[REQUEST_STAGES-1]),
+        .request_source (fill0_source[REQUEST_STAGES-1]),
         .request_beat   (fill0_bus),
         .return_valid   (fill0_valid),
         .return_tag     (fill0_tag),
@@ -363,12 +484,12 @@ module fit_cluster #(
     fill_unit #(.R_SHIFT(R_SHIFT), .T_SHIFT(T_SHIFT), .F_SHIFT(F_SHIFT), .PHASE_OFFSET(1)) fill1 (
         .clock          (clock),
         .reset_n        (unit_reset_n[6]),
-        .const_valid    (broadcast_valid),
-        .const_slot     (broadcast_slot),
-        .const_beat     (broadcast_beat),
-        .const_data     (broadcast_data),
-        .request_valid  (fill1_line[4]),
-        .request_source (fill1_source[4]),
+        .const_valid    (group_valid[1]),
+        .const_slot     (group_slot[3:2]),
+        .const_beat     (group_beat[7:4]),
+        .const_data     (group_data[431:216]),
+        .request_valid  (fill1_line[REQUEST_STAGES-1]),
+        .request_source (fill1_source[REQUEST_STAGES-1]),
         .request_beat   (fill1_bus),
         .return_valid   (fill1_valid),
         .return_tag     (fill1_tag),
@@ -382,20 +503,26 @@ module fit_cluster #(
 
     localparam ENTRY_WIDTH = 72 + 1 + 3 + 20 + 24 + 4;
 
-    // A take grants the fitter in turn, whose four result beats shift into
-    // the held register, which holds the whole result eight cycles after
-    // the take. A take waits until the held register is free and no result
-    // is on its way.
-    reg  [FITTERS-1:0] collect_select;
-    reg  [6:0]         collect_timer;
-    reg  [84:0]        result_beats;
-    reg  [84:0]        result_bus;
-    reg  [3:0]         held_step;
-    reg  [339:0]       held_word;
-    reg                held_valid;
-    reg                dispatch_unit;
-    wire [1:0]         job_ready;
-    reg  [1:0]         job_ready_view;
+    // A take grants the fitter in turn a cycle later and the fitter sees
+    // the grant a cycle after that. Its four result beats are copied here,
+    // ORed onto the bus and shifted into the held register, which holds the
+    // whole result ten cycles after the take. A take waits until the held
+    // register is free and no result is on its way. The valid view is two
+    // cycles old, which is safe because the rotation has moved on.
+    localparam TIMER_WIDTH = 9;
+
+    reg  [FITTERS-1:0]     collect_select;
+    reg  [TIMER_WIDTH-1:0] collect_timer;
+    reg  [FITTERS-1:0]     result_valid_view;
+    reg  [85*FITTERS-1:0]  result_copy;
+    reg  [84:0]            result_beats;
+    reg  [84:0]            result_bus;
+    reg  [3:0]             held_step;
+    reg  [339:0]           held_word;
+    reg                    held_valid;
+    reg                    dispatch_unit;
+    wire [1:0]             job_ready;
+    reg  [1:0]             job_ready_view;
 
     wire [ENTRY_WIDTH-1:0] held_entry       = held_word[339:216];
     wire [215:0]           held_coordinates = held_word[215:0];
@@ -408,16 +535,24 @@ module fit_cluster #(
     wire        queue_full = queue_count[3];
 
     // A parameter unit's ready falls only after a job dispatched to it, and
-    // the next track goes to the other unit, so a one-cycle-old view is safe.
+    // the next track goes to the other unit, so a view up to three cycles
+    // old is safe.
     wire        held_drain = held_valid && !queue_full && (!held_track || job_ready_view[dispatch_unit]);
-    wire        collect_take = |(fitter_result_valid & collect_select) && collect_timer == 7'd0 &&
+    wire        collect_take = |(result_valid_view & collect_select) && collect_timer == {TIMER_WIDTH{1'b0}} &&
                                (!held_valid || held_drain);
     wire        queue_pop;
+
+    generate
+        for (f = 0; f < FITTERS; f = f + 1) begin : result_input
+            always @(posedge clock)
+                result_copy[85*f +: 85] <= fitter_result_beat[f];
+        end
+    endgenerate
 
     always @(*) begin
         result_beats = 85'd0;
         for (source = 0; source < FITTERS; source = source + 1)
-            result_beats = result_beats | fitter_result_beat[source];
+            result_beats = result_beats | result_copy[85*source +: 85];
     end
 
     always @(posedge clock)
@@ -432,7 +567,7 @@ module fit_cluster #(
                 if (!collector_reset_n)
                     held_step[f] <= 1'b0;
                 else
-                    held_step[f] <= |collect_timer[5:2];
+                    held_step[f] <= |collect_timer[7:4];
 
             always @(posedge clock)
                 if (held_step[f])
@@ -446,22 +581,24 @@ module fit_cluster #(
 
     always @(posedge clock or negedge collector_reset_n)
         if (!collector_reset_n) begin
-            collect_select <= {{(FITTERS-1){1'b0}}, 1'b1};
-            collect_timer  <= 7'd0;
-            result_grant   <= {FITTERS{1'b0}};
-            job_ready_view <= 2'b00;
-            held_valid     <= 1'b0;
-            dispatch_unit  <= 1'b0;
-            queue_head     <= 3'd0;
-            queue_tail     <= 3'd0;
-            queue_count    <= 4'd0;
+            collect_select    <= {{(FITTERS-1){1'b0}}, 1'b1};
+            collect_timer     <= {TIMER_WIDTH{1'b0}};
+            result_valid_view <= {FITTERS{1'b0}};
+            result_grant      <= {FITTERS{1'b0}};
+            job_ready_view    <= 2'b00;
+            held_valid        <= 1'b0;
+            dispatch_unit     <= 1'b0;
+            queue_head        <= 3'd0;
+            queue_tail        <= 3'd0;
+            queue_count       <= 4'd0;
         end else begin
-            collect_timer  <= {collect_timer[5:0], collect_take};
-            result_grant   <= collect_take ? collect_select : {FITTERS{1'b0}};
-            job_ready_view <= job_ready;
+            collect_timer     <= {collect_timer[TIMER_WIDTH-2:0], collect_take};
+            result_valid_view <= result_valid_source;
+            result_grant      <= collect_take ? collect_select : {FITTERS{1'b0}};
+            job_ready_view    <= job_ready;
             if (collect_take)
                 collect_select <= {collect_select[FITTERS-2:0], collect_select[FITTERS-1]};
-            if (collect_timer[6])
+            if (collect_timer[TIMER_WIDTH-1])
                 held_valid <= 1'b1;
             else if (held_drain)
                 held_valid <= 1'b0;
@@ -479,9 +616,53 @@ module fit_cluster #(
             endcase
         end
 
+    // ------------------------------------------------------------------------
+    // Parameter calculators
+    // ------------------------------------------------------------------------
+
+    // Each calculator has its own copy of its group's broadcast and of the
+    // job, and the collector keeps a copy of each calculator's result and
+    // acknowledges it a cycle late.
     wire [1:0]  parameters_valid;
-    wire [1:0]  parameters_ready;
+    reg  [1:0]  parameters_ready;
     wire [89:0] parameters0, parameters1;
+
+    reg  [1:0]   unit_const_valid;
+    reg  [3:0]   unit_const_slot;
+    reg  [7:0]   unit_const_beat;
+    reg  [431:0] unit_const_data;
+    reg  [1:0]   unit_job_valid;
+    reg  [3:0]   unit_job_slot;
+    reg  [431:0] unit_job_coordinates;
+    reg  [179:0] parameters_copy;
+
+    generate
+        for (f = 0; f < 2; f = f + 1) begin : parameter_input
+            localparam GROUP = 2 * f;
+
+            (* keep *)
+            always @(posedge clock or negedge unit_reset_n[7+f])
+                if (!unit_reset_n[7+f]) begin
+                    unit_const_valid[f] <= 1'b0;
+                    unit_job_valid[f]   <= 1'b0;
+                end else begin
+                    unit_const_valid[f] <= group_valid[GROUP];
+                    unit_job_valid[f]   <= held_drain && held_track && dispatch_unit == f;
+                end
+
+            (* keep *)
+            always @(posedge clock) begin
+                unit_const_slot[2*f +: 2]        <= group_slot[2*GROUP +: 2];
+                unit_const_beat[4*f +: 4]        <= group_beat[4*GROUP +: 4];
+                unit_const_data[216*f +: 216]    <= group_data[216*GROUP +: 216];
+                unit_job_slot[2*f +: 2]          <= held_slot;
+                unit_job_coordinates[216*f +: 216] <= held_coordinates;
+            end
+
+            always @(posedge clock)
+                parameters_copy[90*f +: 90] <= f ? parameters1 : parameters0;
+        end
+    endgenerate
 
     parameter_calculator #(
         .P_SHIFT0(P_SHIFT0), .P_SHIFT1(P_SHIFT1), .P_SHIFT2(P_SHIFT2),
@@ -489,14 +670,14 @@ module fit_cluster #(
     ) parameters_unit0 (
         .clock             (clock),
         .reset_n           (unit_reset_n[7]),
-        .const_valid       (broadcast_valid),
-        .const_slot        (broadcast_slot),
-        .const_beat        (broadcast_beat),
-        .const_data        (broadcast_data),
-        .job_valid         (held_drain && held_track && !dispatch_unit),
+        .const_valid       (unit_const_valid[0]),
+        .const_slot        (unit_const_slot[1:0]),
+        .const_beat        (unit_const_beat[3:0]),
+        .const_data        (unit_const_data[215:0]),
+        .job_valid         (unit_job_valid[0]),
         .job_ready         (job_ready[0]),
-        .job_slot          (held_slot),
-        .job_coordinates   (held_coordinates),
+        .job_slot          (unit_job_slot[1:0]),
+        .job_coordinates   (unit_job_coordinates[215:0]),
         .result_valid      (parameters_valid[0]),
         .result_ready      (parameters_ready[0]),
         .result_parameters (parameters0)
@@ -508,14 +689,14 @@ module fit_cluster #(
     ) parameters_unit1 (
         .clock             (clock),
         .reset_n           (unit_reset_n[8]),
-        .const_valid       (broadcast_valid),
-        .const_slot        (broadcast_slot),
-        .const_beat        (broadcast_beat),
-        .const_data        (broadcast_data),
-        .job_valid         (held_drain && held_track && dispatch_unit),
+        .const_valid       (unit_const_valid[1]),
+        .const_slot        (unit_const_slot[3:2]),
+        .const_beat        (unit_const_beat[7:4]),
+        .const_data        (unit_const_data[431:216]),
+        .job_valid         (unit_job_valid[1]),
         .job_ready         (job_ready[1]),
-        .job_slot          (held_slot),
-        .job_coordinates   (held_coordinates),
+        .job_slot          (unit_job_slot[3:2]),
+        .job_coordinates   (unit_job_coordinates[431:216]),
         .result_valid      (parameters_valid[1]),
         .result_ready      (parameters_ready[1]),
         .result_parameters (parameters1)
@@ -526,25 +707,34 @@ module fit_cluster #(
     // ------------------------------------------------------------------------
 
     // As with the jobs, a unit's valid falls only after a pop from it and
-    // the next track comes from the other unit.
+    // the next track comes from the other unit. The view and the copy show
+    // a pop two cycles late because the acknowledge is registered, so a unit
+    // is not popped again in the two cycles after its last pop.
     reg                    output_unit;
     reg  [1:0]             parameters_valid_view;
+    reg  [3:0]             pop_history;
+    wire [1:0]             popped_recently = pop_history[1:0] | pop_history[3:2];
     wire [ENTRY_WIDTH-1:0] head = entry_queue[queue_head];
     wire                   head_track = head[51];
     wire                   head_ready = queue_count != 4'd0 &&
-                                        (!head_track || parameters_valid_view[output_unit]);
+                                        (!head_track || (parameters_valid_view[output_unit] &&
+                                                         !popped_recently[output_unit]));
+    wire [1:0]             unit_pop = {queue_pop && head_track && output_unit,
+                                       queue_pop && head_track && !output_unit};
 
     assign queue_pop = head_ready && (!result_valid || result_ready);
-    assign parameters_ready[0] = queue_pop && head_track && !output_unit;
-    assign parameters_ready[1] = queue_pop && head_track && output_unit;
 
     always @(posedge clock or negedge collector_reset_n)
         if (!collector_reset_n) begin
             result_valid          <= 1'b0;
             output_unit           <= 1'b0;
             parameters_valid_view <= 2'b00;
+            parameters_ready      <= 2'b00;
+            pop_history           <= 4'd0;
         end else begin
             parameters_valid_view <= parameters_valid;
+            parameters_ready      <= unit_pop;
+            pop_history           <= {pop_history[1:0], unit_pop};
             if (queue_pop)
                 result_valid <= 1'b1;
             else if (result_ready)
@@ -557,7 +747,8 @@ module fit_cluster #(
         if (queue_pop) begin
             {result_descriptor, result_track, result_set_index, result_hits,
              result_chi2, result_set_count} <= head;
-            result_parameters <= !head_track ? 90'd0 : output_unit ? parameters1 : parameters0;
+            result_parameters <= !head_track ? 90'd0 :
+                                 output_unit ? parameters_copy[179:90] : parameters_copy[89:0];
         end
 
 endmodule

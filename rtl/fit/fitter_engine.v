@@ -23,6 +23,7 @@ module fitter_engine #(
     input      [31:0]  chi2_cut,
 
     output             fill_request_valid,
+    output     [1:0]   fill_waiting,
     input              fill_grant0,
     input              fill_grant1,
     output reg [119:0] fill_beat,
@@ -666,6 +667,7 @@ module fitter_engine #(
                              {72'd0, request_word[47:40], read_beat[39:0]} : read_beat;
 
     assign fill_request_valid = waiting != 2'd0 && !sending;
+    assign fill_waiting       = waiting;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin

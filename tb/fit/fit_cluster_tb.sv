@@ -375,7 +375,8 @@ module fit_cluster_tb;
     integer fill_offered = 0;
     always @(posedge clock)
         if (reset_n) begin
-            if (((dut.grant0 | dut.grant1) & ~dut.request_valid) != 5'd0 || (dut.grant0 & dut.grant1) != 5'd0) begin
+            if (((dut.fitter_grant0 | dut.fitter_grant1) & ~dut.request_valid) != 5'd0 ||
+                (dut.fitter_grant0 & dut.fitter_grant1) != 5'd0) begin
                 hazards = hazards + 1;
                 $display("HAZARD fill grant without a waiting request");
             end
@@ -383,7 +384,8 @@ module fit_cluster_tb;
                 hazards = hazards + 1;
                 $display("HAZARD two fitters send beats on one bus");
             end
-            if ((dut.fill0_line[4] && dut.fill0.phase != 2'd0) || (dut.fill1_line[4] && dut.fill1.phase != 2'd0)) begin
+            if ((dut.fill0.request_valid && dut.fill0.phase != 2'd0) ||
+                (dut.fill1.request_valid && dut.fill1.phase != 2'd0)) begin
                 hazards = hazards + 1;
                 $display("HAZARD fill request off the unit's accept phase");
             end
@@ -395,7 +397,7 @@ module fit_cluster_tb;
                 fill_offered = fill_offered + 1;
             if (dut.fill1.phase == 2'd0)
                 fill_offered = fill_offered + 1;
-            fill_taken = fill_taken + dut.fill0_line[4] + dut.fill1_line[4];
+            fill_taken = fill_taken + dut.fill0.request_valid + dut.fill1.request_valid;
         end
 
     initial begin : finish
