@@ -5,8 +5,7 @@
 #
 # runs/ooc-fit/harness.sh [SEED...]    (run from the repository root)
 # The cluster is placed in the normal flow so that its clock is promoted to
-# a global network, with the regions of floorplan.py. Products go to
-# build/fit/harness/.
+# a global network. Products go to build/fit/harness/.
 
 set -e
 
@@ -26,8 +25,8 @@ yosys -q -l "$out/synth.log" -p "
 pids=""
 for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static \
-        --pre-place runs/ooc-fit/floorplan.py --freq 133 --seed "$seed" \
-        --json "$out/harness.json" --report "$out/report-$seed.json" \
+        --freq 133 --seed "$seed" \
+        --json "$out/harness.json" --report "$out/report-$seed.json" --detailed-timing-report \
         --log "$out/pnr-$seed.log" --quiet &
     pids="$pids $!"
 done

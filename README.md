@@ -116,7 +116,9 @@ Each open item has its reason. None of the targets has been eased.
    that leaves a third in hand, and the output framer alone reaches 122.7
    MHz after the event status rules (one seed each). Neither was rerun
    after the multiplier registers moved into the DSP blocks; the fitter,
-   fill unit and parameter calculator alone meet 133 MHz (make ooc).
+   fill unit and parameter calculator alone meet 133 MHz (make ooc). Every
+   bus between the cluster's units is now registered at both ends, and
+   that cluster has not yet been routed in its harness.
 4. The fourteen bank protocol cases (tb/top bank, about 10 minutes) run
    outside CI to keep it near 20 minutes. A swap request written in the
    few SCK cycles before the loader FIFO sees an SDRAM-reset flush could

@@ -291,10 +291,107 @@ nine units, and its nets were the longest of the cluster in the harness
 (6.6 to 7.4 ns). The config_copy handshake enable in `rtl/top` (fanout
 209, 9.9 ns) is outside the cluster and unchanged.
 
-## 6. Rerunning
+## 6. Buses registered at both ends
+
+The routed whole design of netlist G still had the cluster's buses among
+its most congested nets (the broadcast 4.7 % of all overuse, the result
+beats and held register 2.8 %, then the fill products and returns). Every
+bus between units is therefore now registered at its source and again at
+each consumer, with the consumer copies marked `(* keep *)` so that yosys
+does not merge them. No combinational path runs from one unit into
+another. The registers that were added are listed in the following table.
+
+| Bus                         | Source register                  | Consumer copies                                              |
+|-----------------------------|----------------------------------|--------------------------------------------------------------|
+| Constant broadcast and cut  | input register                   | one per band of units (3), then one per fitter and parameter calculator; the fill units register the band copy themselves |
+| Rows                        | dealer row register              | one per fitter                                               |
+| Fitter ready                | one per fitter                   | dealer view                                                  |
+| Fill grants                 | arbiter grant                    | one per fitter                                               |
+| Fill request count          | fitter `waiting` (new port `fill_waiting`) | arbiter view                                       |
+| Fill request beats          | fitter beat register             | all five beats copied at each fill unit, then ORed and registered |
+| Fill returns                | fill unit return register        | one per fitter, valid decoded by source                      |
+| Result grant                | collector grant                  | one per fitter                                               |
+| Result valid                | one per fitter                   | collector view                                               |
+| Result beats                | fitter beat register             | all five copied at the collector, then ORed and registered   |
+| Parameter jobs              | held register                    | one per parameter calculator                                 |
+| Parameter results and ready | calculator queue                 | collector copy; the acknowledge is registered                |
+
+The cycle alignments change as given in the following table. Each is
+checked by the fit testbench, which compares every result with the model
+and counts a hazard for a fill request off its unit's accept phase, a
+grant to a fitter without a waiting request, two senders on one bus, a
+result beat into a full held register and a parameter hand-off without
+ready or valid.
+
+| Alignment                                   | Before              | After               |
+|---------------------------------------------|---------------------|---------------------|
+| Grant to the fill unit's request_valid      | 5 cycles            | 7 cycles            |
+| Arbiter phase that chooses unit 0, unit 1   | 0, 2                | 1, 0                |
+| Beat selects after the grant                | 2 to 4 cycles       | 4 to 6 cycles       |
+| Fitter left out after a choice              | 1 cycle, then its own request valid | 3 cycles, then its waiting count two cycles old |
+| Take to whole result in the held register   | 8 cycles            | 10 cycles           |
+| Age of the ready and valid views            | 1 cycle             | 2 to 3 cycles       |
+| Pops of one parameter calculator            | any cycle           | at least 3 cycles apart |
+
+The arbiter no longer reads the fitters' request valids, which fall while
+a fitter sends and would be three cycles stale. It reads the registered
+count of waiting requests instead, and a fitter is left out for the three
+cycles after a choice, which covers both the count's age and the three
+beats that must leave before a fitter can take its next grant. With the
+stale valid instead of the count, directed-fill took 14.60 cycles a slot.
+
+The fit testbench (`tb/fit/run.sh`) passes every case with stalls of 0
+and 30 % and with a reset in mid-traffic. Cycles from the first row to the
+last result without stalls are given in the following table. The model
+cases take 6 to 11 cycles longer for every point at which the stimulus
+waits for results (51 cycles in top_events), which is the added latency.
+
+| Case            | Before (54be312) | After (1791f39) | Change  |
+|-----------------|------------------|-----------------|---------|
+| directed-fill   | 5,036 (11.91)    | 5,085 (12.02)   | +1.0 %  |
+| directed-random | 4,352 (10.29)    | 4,495 (10.63)   | +3.3 %  |
+| directed-rate   | 4,726 (11.17)    | 4,733 (11.19)   | +0.1 %  |
+| top_events      | 1,002            | 1,053           | +5.1 %  |
+
+The harness was synthesized with `runs/ooc-fit/harness.sh` and the cell
+counts of nextpnr's packing are given in the following table.
+
+| Netlist          | TRELLIS_COMB | TRELLIS_FF | LUT4  | DP16KD | MULT18X18D |
+|------------------|--------------|------------|-------|--------|------------|
+| before (54be312) | 17,593       | 18,829     | 9,921 | 108    | 89         |
+| after (1791f39)  | 17,641       | 25,380     | 9,969 | 108    | 89         |
+
+The harness of 1791f39 was placed with timing weights and routed with
+router1 at 133 MHz, without the floorplan, which had kept the placement of
+54be312 in strict legalisation for more than 15 minutes before it was
+stopped. The placement estimates were 102.87 MHz (seed 1) and 98.69 MHz
+(seed 2), against 83.70 MHz for the estimate of the run that later routed
+at 118.60 MHz. Routing was still under way when this record was written:
+
+```
+seed 1  Info:     294000 |   120329     171337 |  627   372 |      7172|      19.87    3547.83|
+seed 2  Info:     125000 |    44072      80176 |  286   657 |     54729|       7.23    1704.21|
+```
+
+Seed 2 was stopped after 28 minutes of routing to free a core for the
+top-level tests.
+No routed figure of the new cluster exists yet, so whether it meets
+133 MHz, and which paths limit it, is not known. The harness of 54be312
+was not routed either. The planted faults below were each seen to
+fail the fit testbench on directed-fill with 30 % stalls and then
+removed.
+
+| Planted fault                                 | Result                                                        |
+|-----------------------------------------------|---------------------------------------------------------------|
+| unit 0 chosen on arbiter phase 0              | 3,200 requests off the accept phase, 3,200 grants without a waiting request, FAIL |
+| fitter left out for one cycle after a choice  | 116,943 grants without a waiting request, full request buffers, mismatches, FAIL |
+
+## 7. Rerunning
 
 From the repository root, `runs/ooc-fit/ooc.sh TOP 1 2` synthesizes TOP
 from `rtl/fit/` and places it on seeds 1 and 2 side by side, with products
-in `build/fit/ooc/TOP/`. `runs/ooc-fit/critical_path.py REPORT.json`
+in `build/fit/ooc/TOP/`. `runs/ooc-fit/harness.sh 1 2` places the cluster
+in its harness on seeds 1 and 2, with products in `build/fit/harness/`.
+`runs/ooc-fit/critical_path.py REPORT.json`
 prints the worst path of one report with its carry chains folded into one
 line.
