@@ -377,14 +377,14 @@ Seed 2 was stopped after 28 minutes of routing to free a core for the
 top-level tests.
 No routed figure of the new cluster exists yet, so whether it meets
 133 MHz, and which paths limit it, is not known. The harness of 54be312
-was not routed either. The planted faults below were each seen to
-fail the fit testbench on directed-fill with 30 % stalls and then
-removed.
+was not routed either. The planted faults below were run on directed-fill with 30 % stalls and
+then removed.
 
 | Planted fault                                 | Result                                                        |
 |-----------------------------------------------|---------------------------------------------------------------|
 | unit 0 chosen on arbiter phase 0              | 3,200 requests off the accept phase, 3,200 grants without a waiting request, FAIL |
 | fitter left out for one cycle after a choice  | 116,943 grants without a waiting request, full request buffers, mismatches, FAIL |
+| parameter calculator popped again two cycles after its last pop | PASS on directed-fill and directed-random, because no case backs up three tracks in the entry queue; this guard is not covered |
 
 ## 7. Rerunning
 
