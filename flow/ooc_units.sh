@@ -24,15 +24,19 @@ cd "$(dirname "$0")/.."
 declare -A file_list=([accumulator_engine]=rtl/accumulator/accumulator.f
                       [fitter_engine]=flow/fitter_engine.f
                       [fill_unit]=flow/fill_unit.f
-                      [parameter_calculator]=flow/parameter_calculator.f)
+                      [parameter_calculator]=flow/parameter_calculator.f
+                      [output_framer]=flow/output_framer.f
+                      [record_fifo]=flow/record_fifo.f)
 declare -A target=([accumulator_engine]=100
                    [fitter_engine]=133
                    [fill_unit]=133
-                   [parameter_calculator]=133)
+                   [parameter_calculator]=133
+                   [output_framer]=133
+                   [record_fifo]=133,160)
 
 # Units on more than one clock take an SDC with one create_clock each, and
 # their target lists every clock's frequency
-declare -A constraints=()
+declare -A constraints=([record_fifo]=flow/record_fifo.sdc)
 
 units=${OOC_UNITS:-$(printf '%s\n' "${!target[@]}" | sort | tr '\n' ' ')}
 seeds=${OOC_SEEDS:-1 2}

@@ -63,11 +63,15 @@ module dual_clock_fifo #(
     // Write side
     // ------------------------------------------------------------------------
     reg  [DEPTH_LOG2:0] write_pointer;
+    reg  [DEPTH_LOG2:0] write_pointer_plus;
     reg  [DEPTH_LOG2:0] read_pointer_seen;
     wire [DEPTH_LOG2:0] read_gray_synced;
     wire [DEPTH_LOG2:0] write_used;
-    reg                 write_room;
-    reg                 write_open;
+    wire [DEPTH_LOG2:0] write_left;
+    wire [DEPTH_LOG2:0] write_left_after;
+    wire [DEPTH_LOG2:0] read_pointer_next;
+    reg                 write_ready_q;
+    reg  [DEPTH_LOG2:0] write_level_q;
     wire                write_enable;
 
     // The pointer copy takes one stage more than the flush request, so a
@@ -83,35 +87,50 @@ module dual_clock_fifo #(
     // Room is registered from the count after this cycle's write, so it can
     // only be low one cycle too long, never high too early. The flush state
     // is registered too: a word written in the cycle a flush arrives is
-    // flushed with the others.
-    assign write_used   = write_pointer - read_pointer_seen;
-    assign write_ready  = write_open && write_room;
-    assign write_enable = write_valid && write_ready;
-    assign write_level  = write_open ? write_used : {(DEPTH_LOG2 + 1){1'b0}};
+    // flushed with the others. The memory holds at most DEPTH - 1 words,
+    // because the read side keeps three words ahead of the reader, and the
+    // total stays at DEPTH + 2.
+    assign write_used        = write_pointer - read_pointer_seen;
+    assign write_enable      = write_valid && write_ready_q;
+    assign read_pointer_next = gray_to_binary(read_gray_synced);
+    assign write_left        = write_pointer - read_pointer_next;
+    assign write_left_after  = write_pointer_plus - read_pointer_next;
 
     always @(posedge write_clock or negedge write_reset_n) begin
         if (!write_reset_n) begin
             write_pointer     <= {(DEPTH_LOG2 + 1){1'b0}};
+            write_pointer_plus <= {{DEPTH_LOG2{1'b0}}, 1'b1};
             write_gray        <= {(DEPTH_LOG2 + 1){1'b0}};
             read_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
-            write_room        <= 1'b0;
-            write_open        <= 1'b0;
+            write_ready_q     <= 1'b0;
+            write_level_q     <= {(DEPTH_LOG2 + 1){1'b0}};
         end else if (write_clear) begin
             write_pointer     <= {(DEPTH_LOG2 + 1){1'b0}};
+            write_pointer_plus <= {{DEPTH_LOG2{1'b0}}, 1'b1};
             write_gray        <= {(DEPTH_LOG2 + 1){1'b0}};
             read_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
-            write_room        <= 1'b0;
-            write_open        <= 1'b0;
+            write_ready_q     <= 1'b0;
+            write_level_q     <= {(DEPTH_LOG2 + 1){1'b0}};
         end else begin
-            write_open        <= write_side_ready;
-            read_pointer_seen <= gray_to_binary(read_gray_synced);
-            write_room        <= (write_used + {{DEPTH_LOG2{1'b0}}, write_enable}) < DEPTH;
+            read_pointer_seen <= read_pointer_next;
+            write_ready_q     <= write_side_ready
+                                 && (write_enable ? write_used < DEPTH - 2 : write_used < DEPTH - 1);
+            if (!write_side_ready)
+                write_level_q <= {(DEPTH_LOG2 + 1){1'b0}};
+            else if (write_enable)
+                write_level_q <= write_left_after;
+            else
+                write_level_q <= write_left;
             if (write_enable) begin
-                write_pointer <= write_pointer + 1'b1;
-                write_gray    <= binary_to_gray(write_pointer + 1'b1);
+                write_pointer      <= write_pointer_plus;
+                write_pointer_plus <= write_pointer_plus + 1'b1;
+                write_gray         <= binary_to_gray(write_pointer_plus);
             end
         end
     end
+
+    assign write_ready = write_ready_q;
+    assign write_level = write_level_q;
 
     always @(posedge write_clock) begin
         if (write_enable)
@@ -121,18 +140,29 @@ module dual_clock_fifo #(
     // ------------------------------------------------------------------------
     // Read side, first word fall through
     // ------------------------------------------------------------------------
-    // The memory output feeds only a fabric register, so the long clock to
-    // output time of the block RAM stays off the reader's logic.
+    // The memory output feeds only fabric registers, so the long clock to
+    // output time of the block RAM stays off the reader's logic. The fetch
+    // is decided from registers alone and the two output words give it a
+    // cycle of slack, so the reader's ready never reaches the block RAM.
     reg  [DEPTH_LOG2:0] read_pointer;
+    reg  [DEPTH_LOG2:0] taken_pointer;
     reg  [DEPTH_LOG2:0] write_pointer_seen;
     wire [DEPTH_LOG2:0] write_gray_synced;
+    wire [DEPTH_LOG2:0] write_pointer_next;
+    wire [DEPTH_LOG2:0] read_left;
+    wire [DEPTH_LOG2:0] read_left_after;
     reg                 memory_valid;
     reg  [WIDTH-1:0]    memory_data;
-    reg                 output_valid;
+    reg  [1:0]          held;
     reg  [WIDTH-1:0]    output_data;
+    reg  [WIDTH-1:0]    spare_data;
+    reg                 read_valid_q;
+    reg  [DEPTH_LOG2:0] read_level_q;
     reg                 read_open;
-    wire                advance;
+    wire                pop;
+    wire                load;
     wire                fetch;
+    wire [1:0]          held_next;
 
     sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) write_gray_sync (
         .clock   (read_clock),
@@ -141,58 +171,79 @@ module dual_clock_fifo #(
         .out     (write_gray_synced)
     );
 
-    assign advance = memory_valid && (!output_valid || read_ready);
-    assign fetch   = read_open && (read_pointer != write_pointer_seen)
-                     && (!memory_valid || advance);
+    assign pop   = read_valid_q && read_ready;
+    assign load  = memory_valid && (!held[1] || pop);
+    assign fetch = read_open && (read_pointer != write_pointer_seen)
+                   && !(memory_valid && held[1]);
+
+    assign held_next          = held - {1'b0, pop} + {1'b0, load};
+    assign write_pointer_next = gray_to_binary(write_gray_synced);
+    // Both levels are registered from the pointers before this cycle's
+    // transfer, and the transfer only selects between two sums, so the
+    // handshake never runs into a carry chain.
+    assign read_left          = write_pointer_next - taken_pointer;
+    assign read_left_after    = write_pointer_next + ~taken_pointer;
 
     always @(posedge read_clock or negedge read_reset_n) begin
         if (!read_reset_n) begin
-            read_pointer    <= {(DEPTH_LOG2 + 1){1'b0}};
-            read_gray       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_pointer       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_gray          <= {(DEPTH_LOG2 + 1){1'b0}};
+            taken_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
             write_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
-            memory_valid    <= 1'b0;
-            output_valid    <= 1'b0;
-            read_open       <= 1'b0;
+            memory_valid       <= 1'b0;
+            held               <= 2'd0;
+            read_valid_q       <= 1'b0;
+            read_level_q       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_open          <= 1'b0;
         end else if (read_clear) begin
-            read_pointer    <= {(DEPTH_LOG2 + 1){1'b0}};
-            read_gray       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_pointer       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_gray          <= {(DEPTH_LOG2 + 1){1'b0}};
+            taken_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
             write_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
-            memory_valid    <= 1'b0;
-            output_valid    <= 1'b0;
-            read_open       <= 1'b0;
+            memory_valid       <= 1'b0;
+            held               <= 2'd0;
+            read_valid_q       <= 1'b0;
+            read_level_q       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_open          <= 1'b0;
         end else if (read_side_ready) begin
             read_open          <= 1'b1;
-            write_pointer_seen <= gray_to_binary(write_gray_synced);
+            write_pointer_seen <= write_pointer_next;
+            held               <= held_next;
+            read_valid_q       <= held_next != 2'd0;
+            if (pop) begin
+                taken_pointer <= taken_pointer + 1'b1;
+                read_level_q  <= read_left_after;
+            end else begin
+                read_level_q  <= read_left;
+            end
             if (fetch) begin
                 read_pointer <= read_pointer + 1'b1;
                 read_gray    <= binary_to_gray(read_pointer + 1'b1);
             end
             if (fetch)
                 memory_valid <= 1'b1;
-            else if (advance)
+            else if (load)
                 memory_valid <= 1'b0;
-            if (advance)
-                output_valid <= 1'b1;
-            else if (read_ready)
-                output_valid <= 1'b0;
         end else begin
             read_open          <= 1'b0;
-            write_pointer_seen <= gray_to_binary(write_gray_synced);
+            write_pointer_seen <= write_pointer_next;
+            read_valid_q       <= 1'b0;
+            read_level_q       <= {(DEPTH_LOG2 + 1){1'b0}};
         end
     end
 
+    // Output words in order: output_data, then spare_data
     always @(posedge read_clock) begin
         if (fetch)
             memory_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
-        if (advance)
-            output_data <= memory_data;
+        if (held == 2'd0 || pop)
+            output_data <= held[1] ? spare_data : memory_data;
+        if (load && (held_next == 2'd2))
+            spare_data <= memory_data;
     end
 
-    assign read_valid = output_valid && read_open;
+    assign read_valid = read_valid_q;
     assign read_data  = output_data;
-    assign read_level = read_open
-                        ? write_pointer_seen - read_pointer
-                          + {{DEPTH_LOG2{1'b0}}, memory_valid} + {{DEPTH_LOG2{1'b0}}, output_valid}
-                        : {(DEPTH_LOG2 + 1){1'b0}};
+    assign read_level = read_level_q;
 
 endmodule
