@@ -45,11 +45,11 @@ module output_framer #(
     output reg  [COUNT_WIDTH-1:0] retired_groups_a_gray,
     output reg  [COUNT_WIDTH-1:0] retired_groups_b_gray,
 
-    output wire [1:0]             closed_seen_ports,
-    output wire [15:0]            closed_event_a,
-    output wire [15:0]            closed_event_b,
-    output wire [15:0]            decided_event_a,
-    output wire [15:0]            decided_event_b,
+    output reg  [1:0]             closed_seen_ports,
+    output reg  [15:0]            closed_event_a,
+    output reg  [15:0]            closed_event_b,
+    output reg  [15:0]            decided_event_a,
+    output reg  [15:0]            decided_event_b,
 
     output reg                    track_written,
     output reg                    no_track_written,
@@ -67,18 +67,19 @@ module output_framer #(
     // largest result: group header and track record
     localparam MOST_WORDS  = 17;
     localparam FIFO_DEPTH  = 1 << (LEVEL_WIDTH - 1);
-    localparam LEVEL_LIMIT = FIFO_DEPTH - MOST_WORDS - LEVEL_LAG;
+    localparam LEVEL_LIMIT = FIFO_DEPTH - MOST_WORDS - LEVEL_LAG - 1;
 
     localparam [15:0] FILL_SPAN = FILL_LIMIT;
+
+    function ahead;
+        input [15:0] difference;
+        ahead = (difference != 16'd0) && !difference[15];
+    endfunction
 
     function later;
         input [15:0] a;
         input [15:0] b;
-        reg   [15:0] difference;
-        begin
-            difference = a - b;
-            later = (difference != 16'd0) && !difference[15];
-        end
+        later = ahead(a - b);
     endfunction
 
     function [3:0] record_length;
@@ -147,8 +148,19 @@ module output_framer #(
     end
 
     // A result is taken only when all records it can produce fit in the
-    // record FIFO, so a record is never written in part.
-    wire space = record_ready && !rewind_wait && (record_level <= LEVEL_LIMIT);
+    // record FIFO, so a record is never written in part. The level check is
+    // registered one word short, since the level rises by at most one word
+    // a cycle.
+    reg level_room;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            level_room <= 1'b0;
+        else
+            level_room <= record_level < LEVEL_LIMIT;
+    end
+
+    wire space = record_ready && !rewind_wait && level_room;
 
     // -----------------------------------------------------------------------
     // Input register
@@ -164,9 +176,21 @@ module output_framer #(
     reg [3:0]  input_set_count;
     reg [89:0] input_parameters;
 
-    assign result_ready = running && !input_valid && space;
+    // Ready is registered, so it is computed for the next cycle. The level
+    // can rise by one word in that cycle, hence the strict comparison.
+    reg result_ready_q;
+
+    assign result_ready = result_ready_q;
 
     wire capture = result_valid && result_ready;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            result_ready_q <= 1'b0;
+        else
+            result_ready_q <= running && !input_valid && !capture && record_ready && !rewind_wait
+                              && (record_level < LEVEL_LIMIT);
+    end
 
     // set count and constant slot of the fit slot are not recorded
     wire unused_descriptor = ^result_descriptor[71:64];
@@ -229,42 +253,114 @@ module output_framer #(
     reg  [1:0]  header_lost;
 
     wire [1:0]  port_down = {port_b_down, port_a_down};
+    wire        state_change;
 
-    wire        own_closed_seen  = in_port ? closed_seen[1]      : closed_seen[0];
-    wire [15:0] own_closed_event = in_port ? closed_event[31:16] : closed_event[15:0];
-    wire        own_open         = in_port ? group_open[1]       : group_open[0];
-    wire [15:0] own_group_event  = in_port ? group_event[31:16]  : group_event[15:0];
-    wire [7:0]  own_group_index  = in_port ? group_index[15:8]   : group_index[7:0];
-    wire [5:0]  own_next_seed    = in_port ? next_seed[11:6]     : next_seed[5:0];
-    wire        own_active       = in_port ? event_active[1]     : event_active[0];
-    wire [15:0] own_event        = in_port ? event_number[31:16] : event_number[15:0];
-    wire [7:0]  own_groups       = in_port ? event_groups[15:8]  : event_groups[7:0];
-    wire        own_intact       = in_port ? event_intact[1]     : event_intact[0];
-    wire        own_header_lost  = in_port ? header_lost[1]      : header_lost[0];
+    wire        port_closed_seen  = in_port ? closed_seen[1]      : closed_seen[0];
+    wire [15:0] port_closed_event = in_port ? closed_event[31:16] : closed_event[15:0];
+    wire        port_open         = in_port ? group_open[1]       : group_open[0];
+    wire [15:0] port_group_event  = in_port ? group_event[31:16]  : group_event[15:0];
+    wire [7:0]  port_group_index  = in_port ? group_index[15:8]   : group_index[7:0];
+    wire [5:0]  port_next_seed    = in_port ? next_seed[11:6]     : next_seed[5:0];
+    wire        port_active       = in_port ? event_active[1]     : event_active[0];
+    wire [15:0] port_event        = in_port ? event_number[31:16] : event_number[15:0];
+    wire [7:0]  port_groups       = in_port ? event_groups[15:8]  : event_groups[7:0];
+    wire        port_intact       = in_port ? event_intact[1]     : event_intact[0];
+    wire        port_header_lost  = in_port ? header_lost[1]      : header_lost[0];
 
-    wire        other_closed_seen  = in_port ? closed_seen[0]     : closed_seen[1];
-    wire [15:0] other_closed_event = in_port ? closed_event[15:0] : closed_event[31:16];
-    wire        other_fill_pending = in_port ? fill_pending[0]    : fill_pending[1];
-    wire [15:0] other_fill_to      = in_port ? fill_to[15:0]      : fill_to[31:16];
-    wire        other_down         = in_port ? port_down[0]       : port_down[1];
+    wire        port_other_closed_seen  = in_port ? closed_seen[0]     : closed_seen[1];
+    wire [15:0] port_other_closed_event = in_port ? closed_event[15:0] : closed_event[31:16];
+    wire        port_other_fill_pending = in_port ? fill_pending[0]    : fill_pending[1];
+    wire [15:0] port_other_fill_to      = in_port ? fill_to[15:0]      : fill_to[31:16];
+    wire        other_down              = in_port ? port_down[0]       : port_down[1];
 
-    wire        own_same_event = own_active && own_event == in_event;
+    wire        port_same_event = port_active && port_event == in_event;
 
-    wire new_group = !in_end_of_event &&
-                     (in_first || !own_open ||
-                      in_event != own_group_event || in_group != own_group_index);
-    wire new_event = !own_active || in_event != own_event;
+    // -----------------------------------------------------------------------
+    // View of the held result
+    // -----------------------------------------------------------------------
 
-    // The base is the event before the next one this port may close.
-    wire        own_base_valid = own_closed_seen || own_active;
-    wire [15:0] own_base       = own_closed_seen ? own_closed_event : own_event - 16'd1;
+    // The port state of the held result and its event distances, registered
+    // ahead of the plan so that no path runs through the port select, a
+    // subtraction and a comparison at once. The view is valid one cycle
+    // after the last change of the result or of the port state.
+    reg         view_fresh;
+    reg         own_closed_seen;
+    reg         own_open;
+    reg         own_intact;
+    reg         own_header_lost;
+    reg         own_same_event;
+    reg  [7:0]  own_groups;
+    reg         own_base_valid;
+    reg         new_group;
+    reg         new_event;
+    reg         group_follows;
+    reg         seed_follows;
+    reg         complete_here;
+    reg         other_closed_seen;
+    reg         other_fill_pending;
+    reg  [15:0] other_fill_to;
+    reg  [15:0] gap_distance;
+    reg  [15:0] status_distance;
+    reg  [15:0] mirror_distance;
+    reg  [15:0] fill_distance;
+
+    // The base is the event before the next one this port may close, and
+    // the gap distance is measured from the event after the base.
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            view_fresh         <= 1'b0;
+            own_closed_seen    <= 1'b0;
+            own_open           <= 1'b0;
+            own_intact         <= 1'b0;
+            own_header_lost    <= 1'b0;
+            own_same_event     <= 1'b0;
+            own_groups         <= 8'd0;
+            own_base_valid     <= 1'b0;
+            new_group          <= 1'b0;
+            new_event          <= 1'b0;
+            group_follows      <= 1'b0;
+            seed_follows       <= 1'b0;
+            complete_here      <= 1'b0;
+            other_closed_seen  <= 1'b0;
+            other_fill_pending <= 1'b0;
+            other_fill_to      <= 16'd0;
+            gap_distance       <= 16'd0;
+            status_distance    <= 16'd0;
+            mirror_distance    <= 16'd0;
+            fill_distance      <= 16'd0;
+        end else begin
+            view_fresh         <= input_valid && !state_change;
+            own_closed_seen    <= port_closed_seen;
+            own_open           <= port_open;
+            own_intact         <= port_intact;
+            own_header_lost    <= port_header_lost;
+            own_same_event     <= port_same_event;
+            own_groups         <= port_groups;
+            own_base_valid     <= port_closed_seen || port_active;
+            new_group          <= !in_end_of_event &&
+                                  (in_first || !port_open ||
+                                   in_event != port_group_event || in_group != port_group_index);
+            new_event          <= !port_active || in_event != port_event;
+            group_follows      <= in_group == port_group_index + 8'd1;
+            seed_follows       <= in_seed == port_next_seed;
+            complete_here      <= port_same_event ? (port_intact && !port_open && port_groups == in_group_count)
+                                                  : (in_group_count == 8'd0);
+            other_closed_seen  <= port_other_closed_seen;
+            other_fill_pending <= port_other_fill_pending;
+            other_fill_to      <= port_other_fill_to;
+            gap_distance       <= port_closed_seen ? in_event + ~port_closed_event : in_event - port_event;
+            status_distance    <= in_event - port_closed_event;
+            mirror_distance    <= in_event - port_other_closed_event;
+            fill_distance      <= in_event - port_other_fill_to;
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Plan of the held result
     // -----------------------------------------------------------------------
 
-    // The plan is registered and is valid one cycle after the last change
-    // of the result or of the port state.
+    // The plan is valid two cycles after the last change of the result or
+    // of the port state.
     reg        plan_fresh;
     reg        plan_origin;
     reg        plan_gap;
@@ -278,17 +374,12 @@ module output_framer #(
     reg        plan_intact;
     reg [7:0]  plan_groups_next;
     reg [7:0]  plan_received;
-    wire       state_change;
-
-    wire complete_here = own_same_event ? (own_intact && !own_open && own_groups == in_group_count)
-                                        : (in_group_count == 8'd0);
 
     wire seed_intact = new_event ? (in_group == 8'd0 && in_seed == 6'd0) :
-                       new_group ? (own_intact && !own_open && in_group == own_group_index + 8'd1
-                                    && in_seed == 6'd0) :
-                                   (own_intact && in_seed == own_next_seed);
+                       new_group ? (own_intact && !own_open && group_follows && in_seed == 6'd0) :
+                                   (own_intact && seed_follows);
 
-    wire mirror_later = !other_fill_pending || later(in_event, other_fill_to);
+    wire mirror_later = !other_fill_pending || ahead(fill_distance);
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -306,15 +397,15 @@ module output_framer #(
             plan_groups_next    <= 8'd0;
             plan_received       <= 8'd0;
         end else begin
-            plan_fresh          <= input_valid && !state_change;
+            plan_fresh          <= view_fresh && !state_change;
             plan_origin         <= !origin_seen;
-            plan_gap            <= own_base_valid && later(in_event, own_base + 16'd1);
+            plan_gap            <= own_base_valid && ahead(gap_distance);
             plan_header         <= new_group || own_header_lost;
             plan_implicit_close <= own_open && (in_end_of_event || new_group);
-            plan_status         <= in_end_of_event && (!own_closed_seen || later(in_event, own_closed_event));
+            plan_status         <= in_end_of_event && (!own_closed_seen || ahead(status_distance));
             plan_incomplete     <= in_incomplete || !complete_here;
             plan_mirror         <= in_end_of_event && other_down && other_closed_seen
-                                   && later(in_event, other_closed_event);
+                                   && ahead(mirror_distance);
             plan_mirror_to      <= mirror_later ? in_event : other_fill_to;
             plan_own_match      <= own_same_event;
             plan_intact         <= seed_intact;
@@ -343,19 +434,59 @@ module output_framer #(
     reg         fill_group_close;
     reg  [7:0]  fill_received;
 
-    wire        fill_select     = !fill_pending[0];
-    wire [15:0] select_closed   = fill_select ? closed_event[31:16] : closed_event[15:0];
-    wire [15:0] select_to       = fill_select ? fill_to[31:16]      : fill_to[15:0];
-    wire        select_active   = fill_select ? event_active[1]     : event_active[0];
-    wire [15:0] select_event    = fill_select ? event_number[31:16] : event_number[15:0];
-    wire [7:0]  select_groups   = fill_select ? event_groups[15:8]  : event_groups[7:0];
-    wire        select_open     = fill_select ? group_open[1]       : group_open[0];
-    wire        select_seen     = fill_select ? closed_seen[1]      : closed_seen[0];
-    wire [15:0] select_span     = select_to - select_closed;
-    wire        select_far      = select_span > FILL_SPAN;
-    wire [15:0] select_next     = select_closed + 16'd1;
-    wire        select_open_in  = select_active && later(select_event, select_closed)
-                                  && !later(select_event, select_to);
+    reg         fill_view_fresh;
+    reg         select_port;
+    reg  [15:0] select_event;
+    reg  [15:0] select_to;
+    reg  [15:0] select_next;
+    reg  [15:0] select_span;
+    reg  [15:0] select_after;
+    reg  [15:0] select_beyond;
+    reg         select_active;
+    reg         select_open;
+    reg         select_seen;
+    reg  [7:0]  select_groups;
+
+    // Port view, with the distances of its event from the closed event and
+    // from the fill target
+    wire        fill_select   = !fill_pending[0];
+    wire [15:0] port_closed   = fill_select ? closed_event[31:16] : closed_event[15:0];
+    wire [15:0] port_to       = fill_select ? fill_to[31:16]      : fill_to[15:0];
+    wire [15:0] port_number   = fill_select ? event_number[31:16] : event_number[15:0];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            fill_view_fresh <= 1'b0;
+            select_port     <= 1'b0;
+            select_event    <= 16'd0;
+            select_to       <= 16'd0;
+            select_next     <= 16'd0;
+            select_span     <= 16'd0;
+            select_after    <= 16'd0;
+            select_beyond   <= 16'd0;
+            select_active   <= 1'b0;
+            select_open     <= 1'b0;
+            select_seen     <= 1'b0;
+            select_groups   <= 8'd0;
+        end else begin
+            fill_view_fresh <= (|fill_pending) && !state_change;
+            select_port     <= fill_select;
+            select_event    <= port_number;
+            select_to       <= port_to;
+            select_next     <= port_closed + 16'd1;
+            select_span     <= port_to - port_closed;
+            select_after    <= port_number - port_closed;
+            select_beyond   <= port_number - port_to;
+            select_active   <= fill_select ? event_active[1] : event_active[0];
+            select_open     <= fill_select ? group_open[1]   : group_open[0];
+            select_seen     <= fill_select ? closed_seen[1]  : closed_seen[0];
+            select_groups   <= fill_select ? event_groups[15:8] : event_groups[7:0];
+        end
+    end
+
+    wire select_far     = select_span > FILL_SPAN;
+    wire select_open_in = select_active && ahead(select_after) && !ahead(select_beyond);
+    wire select_follows = select_active && select_after == 16'd1;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -370,9 +501,9 @@ module output_framer #(
             fill_group_close <= 1'b0;
             fill_received    <= 8'd0;
         end else begin
-            fill_fresh  <= (|fill_pending) && !state_change;
-            fill_port   <= fill_select;
-            fill_done   <= !select_seen || !later(select_to, select_closed);
+            fill_fresh  <= fill_view_fresh && !state_change;
+            fill_port   <= select_port;
+            fill_done   <= !select_seen || !ahead(select_span);
             if (select_far) begin
                 fill_record      <= select_open_in;
                 fill_event       <= select_event;
@@ -385,10 +516,10 @@ module output_framer #(
                 fill_record      <= 1'b1;
                 fill_event       <= select_next;
                 fill_closed      <= select_next;
-                fill_clear       <= select_next == select_to;
-                fill_close_open  <= select_active && select_event == select_next;
-                fill_group_close <= select_active && select_event == select_next && select_open;
-                fill_received    <= (select_active && select_event == select_next) ? select_groups : 8'd0;
+                fill_clear       <= select_span == 16'd1;
+                fill_close_open  <= select_follows;
+                fill_group_close <= select_follows && select_open;
+                fill_received    <= select_follows ? select_groups : 8'd0;
             end
         end
     end
@@ -527,12 +658,23 @@ module output_framer #(
     end
 
     // A pending fill has already decided the status of every event up to
-    // its target, so the receivers resume only after the target.
-    assign closed_seen_ports = closed_seen;
-    assign closed_event_a    = closed_event[15:0];
-    assign closed_event_b    = closed_event[31:16];
-    assign decided_event_a   = fill_pending[0] ? fill_to[15:0]  : closed_event[15:0];
-    assign decided_event_b   = fill_pending[1] ? fill_to[31:16] : closed_event[31:16];
+    // its target, so the receivers resume only after the target. The
+    // closed and decided events leave through one register stage together.
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            closed_seen_ports <= 2'b00;
+            closed_event_a    <= 16'd0;
+            closed_event_b    <= 16'd0;
+            decided_event_a   <= 16'd0;
+            decided_event_b   <= 16'd0;
+        end else begin
+            closed_seen_ports <= closed_seen;
+            closed_event_a    <= closed_event[15:0];
+            closed_event_b    <= closed_event[31:16];
+            decided_event_a <= fill_pending[0] ? fill_to[15:0]  : closed_event[15:0];
+            decided_event_b <= fill_pending[1] ? fill_to[31:16] : closed_event[31:16];
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Held result
@@ -629,21 +771,39 @@ module output_framer #(
     wire [15:0]  control    = {4'hB, record_type(kind), length, sequence_number};
     wire         crc_word   = (word_index == length + 4'd1);
 
+    wire [15:0] word_data;
     wire [15:0] crc_next;
 
     crc16_word record_crc (
         .crc_in  ((word_index == 4'd0) ? 16'hFFFF : crc),
-        .data    (record_data),
+        .data    (word_data),
         .crc_out (crc_next)
     );
 
     // Records that are being emitted while the FIFO is flushed run on into
-    // nothing, so their seeds are still retired.
-    assign record_valid = emitting && !rewind_wait;
-    assign record_data  = (word_index == 4'd0) ? control :
-                          crc_word             ? crc     : payload[15:0];
+    // nothing, so their seeds are still retired. A word reaches the FIFO
+    // from the output register one cycle after it was written, and one
+    // that meets the start of a flush there is lost with the flushed ones.
+    reg        output_valid;
+    reg [15:0] output_data;
+
+    assign word_data = (word_index == 4'd0) ? control :
+                       crc_word             ? crc     : payload[15:0];
 
     wire write      = emitting && (rewind_wait ? 1'b1 : record_ready);
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            output_valid <= 1'b0;
+            output_data  <= 16'd0;
+        end else begin
+            output_valid <= write && !rewind_wait;
+            output_data  <= word_data;
+        end
+    end
+
+    assign record_valid = output_valid;
+    assign record_data  = output_data;
     wire record_end = write && crc_word;
     wire cut        = flush_start && emitting && word_index != 4'd0;
 

@@ -160,7 +160,7 @@ plant never_locked_open \
     's/in_end_of_event \&\& other_down \&\& other_closed_seen/in_end_of_event \&\& other_down \&\& 1'"'"'b0 \&\& other_closed_seen/' \
     +vectors="$work/vectors_never_locked"
 plant closed_export \
-    's/^    assign decided_event_a   = .*/    assign decided_event_a   = closed_event[15:0];/' \
+    's/^\(            decided_event_a <= \).*/\1closed_event[15:0];/' \
     +vectors="$work/vectors_1" +flush=120
 
 if [ "$failures" -ne 0 ]; then
