@@ -145,8 +145,9 @@ module dual_clock_fifo #(
     // is decided from registers alone and the two output words give it a
     // cycle of slack, so the reader's ready never reaches the block RAM.
     reg  [DEPTH_LOG2:0] read_pointer;
+    reg  [DEPTH_LOG2:0] read_pointer_plus;
+    reg                 read_pending;
     reg  [DEPTH_LOG2:0] taken_pointer;
-    reg  [DEPTH_LOG2:0] write_pointer_seen;
     wire [DEPTH_LOG2:0] write_gray_synced;
     wire [DEPTH_LOG2:0] write_pointer_next;
     wire [DEPTH_LOG2:0] read_left;
@@ -173,8 +174,7 @@ module dual_clock_fifo #(
 
     assign pop   = read_valid_q && read_ready;
     assign load  = memory_valid && (!held[1] || pop);
-    assign fetch = read_open && (read_pointer != write_pointer_seen)
-                   && !(memory_valid && held[1]);
+    assign fetch = read_open && read_pending && !(memory_valid && held[1]);
 
     assign held_next          = held - {1'b0, pop} + {1'b0, load};
     assign write_pointer_next = gray_to_binary(write_gray_synced);
@@ -187,9 +187,10 @@ module dual_clock_fifo #(
     always @(posedge read_clock or negedge read_reset_n) begin
         if (!read_reset_n) begin
             read_pointer       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_pointer_plus  <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+            read_pending       <= 1'b0;
             read_gray          <= {(DEPTH_LOG2 + 1){1'b0}};
             taken_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
-            write_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
             memory_valid       <= 1'b0;
             held               <= 2'd0;
             read_valid_q       <= 1'b0;
@@ -197,9 +198,10 @@ module dual_clock_fifo #(
             read_open          <= 1'b0;
         end else if (read_clear) begin
             read_pointer       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_pointer_plus  <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+            read_pending       <= 1'b0;
             read_gray          <= {(DEPTH_LOG2 + 1){1'b0}};
             taken_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
-            write_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
             memory_valid       <= 1'b0;
             held               <= 2'd0;
             read_valid_q       <= 1'b0;
@@ -207,7 +209,6 @@ module dual_clock_fifo #(
             read_open          <= 1'b0;
         end else if (read_side_ready) begin
             read_open          <= 1'b1;
-            write_pointer_seen <= write_pointer_next;
             held               <= held_next;
             read_valid_q       <= held_next != 2'd0;
             if (pop) begin
@@ -217,8 +218,12 @@ module dual_clock_fifo #(
                 read_level_q  <= read_left;
             end
             if (fetch) begin
-                read_pointer <= read_pointer + 1'b1;
-                read_gray    <= binary_to_gray(read_pointer + 1'b1);
+                read_pointer      <= read_pointer_plus;
+                read_pointer_plus <= read_pointer_plus + 1'b1;
+                read_gray         <= binary_to_gray(read_pointer_plus);
+                read_pending      <= read_pointer_plus != write_pointer_next;
+            end else begin
+                read_pending      <= read_pointer != write_pointer_next;
             end
             if (fetch)
                 memory_valid <= 1'b1;
@@ -226,7 +231,7 @@ module dual_clock_fifo #(
                 memory_valid <= 1'b0;
         end else begin
             read_open          <= 1'b0;
-            write_pointer_seen <= write_pointer_next;
+            read_pending       <= read_pointer != write_pointer_next;
             read_valid_q       <= 1'b0;
             read_level_q       <= {(DEPTH_LOG2 + 1){1'b0}};
         end

@@ -69,7 +69,9 @@ sources it ran on. Targets are the customer's and are not eased.
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
-| Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
+| Output framer, out of context | 133 MHz | 141.44 and 141.92 MHz (seeds 1 and 2, flow/ooc_units.sh), up from 122.31 and 122.09 MHz | yes | runs/ooc-output, 5828e26 |
+| Record FIFO, out of context | write 133, read 160 MHz | write 190.26 and 168.15, read 183.42 and 177.37 MHz (seeds 1 and 2, flow/ooc_units.sh) | yes | runs/ooc-output |
+| Transmitter and record FIFO on pins | tx word 160, fit 133 MHz | tx word 166.67 and 179.31, fit 156.79 and 167.22 MHz (seeds 1 and 2, tb/link/par.sh transmitter) | yes | runs/ooc-output |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
 | Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routed (router1, seed 1, 4,566 s of routing); acc 51.12, fit 48.57, sdram 77.66, rx_a 131.79, rx_b 99.57, tx 115.21, qspi 92.89 MHz, placed without timing weights | no | runs/pnr-grade8-fitdomain, 6c173a2 |
 | Hold, whole design routed | every clock | met on all eight clocks | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
@@ -113,10 +115,9 @@ Each open item has its reason. None of the targets has been eased.
    offset and set memories sit in block RAM (16 DP16KD a fitter instead
    of 6), which freed logic cells but not routing.
 3. The fit cluster in its harness routes at 118.6 MHz against the 133 MHz
-   that leaves a third in hand, and the output framer alone reaches 122.7
-   MHz after the event status rules (one seed each). Neither was rerun
-   after the multiplier registers moved into the DSP blocks; the fitter,
-   fill unit and parameter calculator alone meet 133 MHz (make ooc).
+   that leaves a third in hand (one seed). It was not rerun after the
+   multiplier registers moved into the DSP blocks. The fitter, fill unit,
+   parameter calculator and output framer alone meet 133 MHz (make ooc).
 4. The fourteen bank protocol cases (tb/top bank, about 10 minutes) run
    outside CI to keep it near 20 minutes. A swap request written in the
    few SCK cycles before the loader FIFO sees an SDRAM-reset flush could
