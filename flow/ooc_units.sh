@@ -31,7 +31,9 @@ declare -A file_list=([accumulator_engine]=rtl/accumulator/accumulator.f
                       [block_buffer]=flow/block_buffer.f
                       [table_memory]=flow/table_memory.f
                       [qspi_port]=flow/qspi_port.f
-                      [register_file]=flow/register_file.f)
+                      [register_file]=flow/register_file.f
+                      [output_framer]=flow/output_framer.f
+                      [record_fifo]=flow/record_fifo.f)
 declare -A target=([accumulator_engine]=100
                    [accumulator_cluster]=100
                    [constant_cache]=133
@@ -42,13 +44,16 @@ declare -A target=([accumulator_engine]=100
                    [block_buffer]=100,160
                    [table_memory]=133,133,67
                    [qspi_port]=67,133
-                   [register_file]=133)
+                   [register_file]=133
+                   [output_framer]=133
+                   [record_fifo]=133,160)
 
 # Units on more than one clock take an SDC with one create_clock each, and
 # their target lists every clock's frequency
 declare -A constraints=([block_buffer]=flow/block_buffer.sdc
                         [table_memory]=flow/table_memory.sdc
-                        [qspi_port]=flow/qspi_port.sdc)
+                        [qspi_port]=flow/qspi_port.sdc
+                        [record_fifo]=flow/record_fifo.sdc)
 
 units=${OOC_UNITS:-$(printf '%s\n' "${!target[@]}" | sort | tr '\n' ' ')}
 seeds=${OOC_SEEDS:-1 2}
