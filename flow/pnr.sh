@@ -42,7 +42,8 @@ case $router in
     *) echo "pnr.sh: unknown router $router" >&2; exit 2 ;;
 esac
 stamp=$( (cat "$netlist" "$lpf" doc/pins.rst flow/pnr.sh flow/floorplan.py flow/write_cells.py \
-              flow/check_pins.py flow/timing_summary.py flow/endpoint_report.py
+              flow/check_pins.py flow/timing_summary.py flow/endpoint_report.py \
+              flow/check_crossings.py
           echo "seed $seed placer $placer router $router options $options plan ${FLOORPLAN_PLAN:-rows}"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
 if [ -f "$output/refit_top.bit" ] && [ "$(cat "$output/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr.sh: $output is up to date"
@@ -98,6 +99,14 @@ if [ -s "$output/report.json" ]; then
     python3 flow/endpoint_report.py "$output/report.json" --cells "$output/cells.tsv" \
         > "$output/endpoints.txt" || status=1
 fi
+
+# Clock crossings
+# Every crossing is checked against the routed delays; a missing report
+# fails here too
+python3 flow/check_crossings.py "$output/report.json" --netlist "$output/netlist.json" \
+    > "$output/crossings.txt" 2>&1 || status=1
+
+# Setup and hold of every clock
 python3 flow/timing_summary.py "$output/report.json" --log "$output/nextpnr.log" \
     --expect 25,50,75,100,100,120,120,120 || status=1
 if [ "$status" -ne 0 ]; then
