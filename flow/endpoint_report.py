@@ -54,14 +54,14 @@ def load(report_path, cells_path):
 
 
 def analyse(report, types):
-    # nextpnr lists the arrival at every register input, by launch event
+    # nextpnr lists the arrival at every register input, with the launch
+    # event on the net and the capture event on the input
     arrivals = []
-    launch_events = collections.defaultdict(set)
     for net in report["detailed_net_timings"]:
         try:
-            launch_events[net["driver"]].add(net["event"])
             for endpoint in net["endpoints"]:
-                arrivals.append((endpoint["cell"], endpoint["port"], endpoint["event"], endpoint["delay"][1]))
+                if endpoint["event"] == net["event"]:
+                    arrivals.append((endpoint["cell"], endpoint["port"], endpoint["event"], endpoint["delay"][1]))
         except (KeyError, IndexError, TypeError):
             raise CheckError(f"net entry not understood: {str(net)[:200]}")
 
@@ -72,7 +72,7 @@ def analyse(report, types):
         except (KeyError, TypeError, ZeroDivisionError):
             raise CheckError(f"fmax entry of {clock} not understood")
 
-    # Endpoints captured on their own launch clock
+    # Inputs captured on the clock that launched them
     failing = collections.defaultdict(list)
     worst = {}
     for cell, port, event, arrival in arrivals:
@@ -83,9 +83,6 @@ def analyse(report, types):
             continue
         clock = event.split(" ", 1)[1] if " " in event else None
         if clock not in periods:
-            continue
-        own = launch_events.get(cell)
-        if own and event not in own:
             continue
         worst[clock] = max(worst.get(clock, 0.0), arrival)
         if arrival > periods[clock]:

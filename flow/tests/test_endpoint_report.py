@@ -35,7 +35,7 @@ def report(**changes):
                            endpoint("cache.bus_active_TRELLIS_FF_Q_1", "CE", fit, 10.2),
                            endpoint("cache.queue.0.5_DO_3_TRELLIS_FF_Q", "DI", fit, 9.1)]},
             {"driver": "cache.bus_active_TRELLIS_FF_Q", "port": "Q", "event": fit, "net": "n2",
-             "endpoints": [endpoint("port_a.sync.meta_TRELLIS_FF_Q", "DI", fit, 11.0)]},
+             "endpoints": [endpoint("port_a.sync.meta_TRELLIS_FF_Q", "DI", tx, 11.0)]},
             {"driver": "port_a.sync.meta_TRELLIS_FF_Q", "port": "Q", "event": tx, "net": "n3",
              "endpoints": []},
         ],
