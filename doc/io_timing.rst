@@ -1,0 +1,479 @@
+.. ===========================================================================
+.. io_timing.rst  Timing budgets of the external interfaces
+.. ===========================================================================
+
+=====================================
+Extension-and-Refit Stage: I/O Timing
+=====================================
+
+1. Design
+=========
+
+The stage has four external interfaces. The SDRAM runs on the core PLL,
+and its pin clock is a phase-shifted copy of the controller clock. The two
+input ports and the output link are source synchronous, each with a
+forwarded clock on an edge clock. The quad-SPI port runs on the host's SCK,
+which enters through a general-purpose pin and the fabric. The interfaces
+are listed in the following table, and their pins, banks and clocks are
+given in the pin specification, sections 2 and 3.
+
+============  ========  =====================================  ===================================
+Interface     Rate      Timing reference                       Capture
+============  ========  =====================================  ===================================
+SDRAM         100 MHz   core PLL CLKOS2, pin clock CLKOS3      read data three edges after READ
+Input ports   480 Mb/s  forwarded 240 MHz clock, ECLKSYNCB     DELAYF and IDDRX2F, trained per lane
+Output link   480 Mb/s  transmit PLL, ECLKSYNCB of bank 2      at the receiving board
+Quad-SPI      50 MHz    host SCK through the fabric            rising SCK, read data on falling SCK
+============  ========  =====================================  ===================================
+
+Every figure in the budgets is marked as one of three kinds. An assumed
+figure is device or board data that the project does not have. No data
+sheet of the FPGA, the SDRAM, the host controller or the board is on hand,
+so each assumed figure must be replaced by the data sheet value before
+sign-off. A derived figure is arithmetic of this document. A routed figure
+is read from the nextpnr report of the release run. That run has not been
+made, so the routed figures are left out and each is named by the report
+line that will give it (section 7).
+
+2. Sources of the figures
+=========================
+
+2.1 The routed report
+---------------------
+
+nextpnr 0.11.1 times the register-to-register paths of each clock, which
+include the paths into and out of the I/O registers and gearing cells on
+their fabric side. A path between a pad and a fabric register is listed
+as an ``<async>`` path with its maximum delay only. That delay is the
+clock-to-output time and the routing, without the input or output buffer
+and without a constraint. The insertion delays of the clock networks are
+not in the report, and a clock net whose only load is a pad is neither
+timed nor listed. These properties were read from the report and log of a
+small design with pad registers on the same device and package. Which
+figures of the budgets the report gives is listed in the following table.
+
+=================================================  ====================  ===========
+Figure                                             Interfaces            In report
+=================================================  ====================  ===========
+register-to-register paths of each clock           all                   yes
+pad to fabric register, maximum                    SDRAM, quad-SPI       yes
+fabric register to pad, maximum                    SDRAM, quad-SPI       yes
+minimum delay of any pad path                      SDRAM, quad-SPI       no
+input and output buffers                           all                   no
+insertion delay of a global or edge clock          all                   no
+PLL output to a pad in general routing             SDRAM pin clock       no
+DELAYF to IDDRX2F against the edge clock           input ports           no
+ODDRX2F to pad                                     output link           no
+=================================================  ====================  ===========
+
+2.2 Assumed FPGA figures
+------------------------
+
+The budgets use the FPGA figures of the following table for speed grade 8.
+They are assumed, and the data sheet figures must replace them. Ranges run
+from the fast to the slow corner.
+
+=========  ========================================================  ============
+Symbol     Figure                                                    ns
+=========  ========================================================  ============
+t_IBUF     LVCMOS33 input buffer, ball to fabric                     0.5 to 1.2
+t_OBUF     LVCMOS33 output buffer, 8 mA, fast slew, to the ball      1.5 to 3.0
+t_IOCO     I/O register clock to output buffer                       0.3 to 0.6
+t_SU       register setup                                            0.2
+t_H        register hold                                             0.3
+t_GSKEW    skew of a global clock between any two loads              0.3
+t_SCK      qspi_sck ball to the loads of its global network          2.0 to 5.0
+t_CS       qspi_cs_n ball to the reset pins of the front end         1.5 to 6.0
+b          board trace of one signal                                 0.1 to 0.4
+=========  ========================================================  ============
+
+3. SDRAM interface
+==================
+
+3.1 Clocking and registers
+--------------------------
+
+Every command, address and write data output leaves an I/O register
+clocked by CLKOS2 (``sdram_core_clock``). The pin clock ``sdram_clock`` is
+CLKOS3, which lags CLKOS2 by φ = 270 degrees (7.5 ns, pin specification,
+section 2.2). The device therefore takes each command 7.5 ns after it
+leaves and 2.5 ns before the next one. Read data is taken on the third
+edge after the edge that sends the READ, at CAS latency 2 (register
+specification, section 11, which also gives the device's assumed tAC and
+tOH).
+
+Packing the netlist of 9dede46 (``make pack``, nextpnr 0.11.1) shows two
+things that the budget must carry. The 51 output registers of the
+commands, address and DQ are placed in I/O cells, but the 32 capture
+registers (``dq_capture``) stay in the fabric although they carry
+``syn_useioff``, and nextpnr gives no message. The read path therefore
+contains a fabric route r_in from each DQ pad. The pin clock is not
+promoted to a global network, because its only load is the pad, and the
+core PLL is placed at the lower-right site (``X124/Y94/EHXPLL_LR``). The
+pin clock therefore crosses the die in general routing to ball C11 at the
+top. That route is neither constrained nor reported.
+
+3.2 Terms
+---------
+
+Times are counted from a rising edge n of CLKOS2 at the PLL. The budget
+uses the following terms.
+
+* Δ is the delay of the pin clock from the PLL to the device pin, less the
+  delay of a command from CLKOS2 at the PLL to the device pin. It is taken
+  per command, address and data pin, so it contains the skew of the
+  global network along the top edge and the trace mismatch.
+* K = t_IOCO + t_OBUF + 2b + t_IBUF is the rest of the read round trip,
+  2.5 ns at least and 5.6 ns at most (derived from section 2.2).
+* r_in is the routing from a DQ pad to its capture register.
+
+The device figures that are not in the register specification are given
+in the following table.
+
+========  ============================================  =====  ========
+Symbol    Figure                                        ns     Kind
+========  ============================================  =====  ========
+tIS       command, address and data input setup         1.5    assumed
+tIH       command, address and data input hold          0.8    assumed
+========  ============================================  =====  ========
+
+3.3 Commands, address and write data
+------------------------------------
+
+A command launched on edge n reaches the device pin and is sampled by the
+pin clock edge φ + Δ later. The next command follows one period after the
+first. The arithmetic is given in the following table, with T = 10 ns.
+
+================  ==============================  ===================  ========
+Check             Expression                      Margin (ns)          Kind
+================  ==============================  ===================  ========
+setup at device   φ + Δmin - tIS                  6.0 + Δmin           derived
+hold at device    T - φ - Δmax - tIH              1.7 - Δmax           derived
+================  ==============================  ===================  ========
+
+Write data and the byte masks follow the same arithmetic, since they leave
+I/O registers on the same clock. DQM is held low.
+
+3.4 Read capture
+----------------
+
+The device drives a word from tAC after the pin clock edge that ends the
+CAS latency until tOH after the next edge. The word reaches the capture
+register after K + r_in, and the register takes it on edge n + 3. The
+arithmetic is given in the following table.
+
+=====================  ================================================  ========================  ========
+Quantity               Expression                                        Value (ns)                Kind
+=====================  ================================================  ========================  ========
+data valid from        φ + T + tAC + Δ + K + r_in                        22.9 + Δ + K + r_in       derived
+data valid until       φ + 2T + tOH + Δ + K + r_in                       30.2 + Δ + K + r_in       derived
+capture edge           3T                                                30.0                      derived
+setup at capture       3T - t_SU - t_GSKEW - (valid from)max             1.0 - Δmax - r_in,max     derived
+hold at capture        (valid until)min - 3T - t_H - t_GSKEW             2.1 + Δmin + r_in,min     derived
+=====================  ================================================  ========================  ========
+
+r_in,max is a routed figure, the ``<async> -> posedge sdram_core_clock``
+path of the release run. Its minimum is not reported and is taken as 0.
+
+3.5 Window for the pin clock
+----------------------------
+
+Sections 3.3 and 3.4 together hold at 270 degrees when Δ lies within the
+window of the following table. The read capture sets both ends.
+
+=======================  ==================================  ========
+Bound                    Value (ns)                          Kind
+=======================  ==================================  ========
+Δmin at least            -2.1                                derived
+Δmax at most             1.0 - r_in,max                      derived
+=======================  ==================================  ========
+
+With the present route, Δ is the general routing from the lower-right PLL
+to C11, less the insertion delay of the global network and t_IOCO. No
+report gives that routing, so Δ and every margin of this interface are
+open. The route spans 94 rows and 59 columns of the die, while the
+window lets the pin clock trail a command by 1.0 ns at most, so the budget
+is not expected to close on it. Two changes would close it. The pin clock
+can leave an ODDRX1F in the I/O cell of C11, clocked by CLKOS3 on a global
+network, so that Δ is reduced to t_GSKEW and the output buffer mismatch.
+The capture registers can be placed in the I/O cells, so that r_in is 0.
+With Δ within ±0.5 ns and r_in = 0, the margins would be 5.5 ns (command
+setup), 1.2 ns (command hold), 0.5 ns (read setup) and 1.6 ns (read
+hold). Neither change is made here.
+
+The phase moves the whole read window in steps of 7.5 degrees (208 ps).
+Note that the SDRAM testbench models no pad, board or route delay (Δ, K and
+r_in are 0, and so are t_SU, t_H and t_GSKEW). By the arithmetic of
+section 3.4 it reads correctly only from 263 degrees up, which is 270
+degrees in the PLL's steps, so a smaller phase chosen for the board needs
+those delays in the testbench first.
+
+3.6 Data bus turnaround
+-----------------------
+
+The DQ drivers are enabled by one fabric register (``sdram_dq_enable``), a
+cycle before the first write of a burst and a cycle after the last. Its
+path to the 32 pads is the ``posedge sdram_core_clock -> <async>`` path of
+the report (routed, release run) and must stay below T - t_OBUF,max =
+7.0 ns (derived). Because a row is closed between a read and a write, the
+enable turns on four edges after the last READ. At the FPGA balls that is
+40 - 30.2 - Δmax - 2bmax = 9.0 - Δmax ns after the device has stopped
+driving, taking the enable and command paths as equal (derived).
+
+4. Input ports
+==============
+
+4.1 Clocking and gearing
+------------------------
+
+Each port's forwarded clock enters a PCLK pin and drives the bank's edge
+clock through ECLKSYNCB at 240 MHz, and CLKDIVF divides it by 2 onto a
+global network as the 120 MHz port clock. Port B reaches its ECLKSYNCB
+through the left ECLKBRIDGECS (pin specification, section 2.3). Every
+lane passes a DELAYF of 128 taps and an IDDRX2F, which samples on both
+edge clock edges and hands four bits (Q0 earliest) to the fabric on the
+port clock. The slip and word alignment are made in the fabric, so the
+ALIGNWD input and the gearing resets are tied low.
+
+The figures of the lane are given in the following table. The unit
+interval (UI) is 2.083 ns.
+
+==============================================  ==========  ========
+Figure                                          Value       Kind
+==============================================  ==========  ========
+DELAYF tap                                      25 ps       assumed
+tap range, 127 steps                            3.18 ns     derived
+IDDRX2F sampling window (setup plus hold)       120 ps      assumed
+smallest eye accepted, 16 taps                  400 ps      derived
+half eye used for an eye cut off by the range   950 ps      derived
+==============================================  ==========  ========
+
+The tap and window are those of the testbench's DELAYF and IDDRX2F models.
+
+4.2 What the training absorbs
+-----------------------------
+
+The training sweeps each lane over the whole tap range against the idle
+pattern (interface specification, section 1.2), centres the tap in the
+longest passing run, and then aligns the lanes by bit slip and word
+delay. Any static offset between the forwarded clock and a lane is
+absorbed, because the tap range exceeds one UI. The lanes are aligned to
+the latest lane, and each other lane must sit less than 8 bit positions
+ahead of it after its tap. The taps differ between lanes by at most 3.18 ns, so the
+lanes may arrive at the balls up to 7 UI - 3.18 ns = 11.4 ns apart
+(derived). The top-level testbench runs lanes up to 8.3 ns apart.
+
+The clock insertion of ECLKSYNCB, the bridge of port B, the package and
+the board enter only as such static offsets. What the training cannot
+absorb is the part that moves after it, which must fit in the eye as given
+in the following table.
+
+=====================================================  =========  ========
+Item                                                   ps         Kind
+=====================================================  =========  ========
+unit interval                                          2,083.3    derived
+jitter and inter-symbol closure at the balls           350.0      assumed
+IDDRX2F sampling window                                120.0      assumed
+eye at the sampler                                     1,613.3    derived
+half eye                                               806.7      derived
+tap quantization, half a tap                           12.5       derived
+drift of taps and clock path after training            100.0      assumed
+margin each side of the centred sample                 694.2      derived
+offset of a cut-off eye's sample (950 - 806.7)         143.3      derived
+margin toward the far edge of a cut-off eye            550.8      derived
+=====================================================  =========  ========
+
+A lane is not retrained while it runs, so the drift after training must
+stay within the margin until the next loss of lock.
+
+4.3 What the report gives
+-------------------------
+
+nextpnr does not time the path from DELAYF through IDDRX2F against the
+edge clock. The derived 240 MHz constraints of the edge clocks appear in
+the log but reach no timed path, so the sampling margin of section 4.2
+rests on the training alone. The report times the port clocks (rx_a and
+rx_b), which includes the IDDRX2F outputs into their capture registers.
+Those are routed figures of the release run.
+
+5. Output link
+==============
+
+5.1 Clocking
+------------
+
+The transmit PLL's 240 MHz output drives the bank 2 edge clock through
+ECLKSYNCB, and CLKDIVF divides it onto a global network as the 120 MHz tx
+clock. Four data lanes and the forwarded clock leave ODDRX2F cells on that
+edge clock. The clock lane sends 1, 0, 1, 0, so its edges fall on the bit
+boundaries and the clock is edge aligned with the data. The start-up
+sequence releases the divider and the ODDRX2F cells while the edge clock is
+stopped (pin specification, section 2.3), so all five lanes start on one
+edge.
+
+5.2 Skew between pairs
+----------------------
+
+The skew of a data lane against the forwarded clock is given in the
+following table. All items vary between pairs and are counted as bounds.
+
+=========================================================  =========  ========
+Item                                                       ps         Kind
+=========================================================  =========  ========
+edge clock skew across the five I/O cells of bank 2        ±50        assumed
+LVDS output buffer mismatch                                ±50        assumed
+package trace mismatch between the five pairs              ±50        assumed
+lane to clock at the balls                                 ±150       derived
+board trace mismatch between pairs                         ±100       assumed
+lane to clock at the receiving board                       ±250       derived
+jitter of data against the forwarded clock                 100        assumed
+eye at the receiving board (2,083 - 2 x 250 - 100)         1,483      derived
+=========================================================  =========  ========
+
+5.3 Receiving board
+-------------------
+
+The receiving board must tolerate what is listed in the following table.
+
+===================================================  ===================================
+Condition                                            Requirement
+===================================================  ===================================
+clock edge aligned with data                         sample about half a UI (1.04 ns)
+                                                     after each clock edge, or train
+                                                     each lane as section 4.2 does
+lane to clock offset                                 ±250 ps plus its own skew
+eye at its pins                                      1,483 ps for its sampling window
+                                                     and its drift
+word boundary                                        found from the idle pattern
+                                                     (interface specification,
+                                                     section 3.1)
+forwarded clock stopped at start-up or relock        up to 16 board clock cycles
+                                                     (640 ns), then idle words
+===================================================  ===================================
+
+The report times the tx clock into the ODDRX2F data inputs (routed, release
+run). Nothing after the ODDRX2F cells is timed.
+
+6. Quad-SPI port
+================
+
+6.1 Clocking
+------------
+
+``qspi_sck`` enters on ball T2, which is not clock capable, and reaches a
+global network through the fabric, so its insertion delay t_SCK sits in
+every budget of the port. The front end samples IO on the rising edge and
+drives read data on the falling edge (register specification, section
+2.1). A table word is pushed on the rising edge that samples its last
+nibble, through logic from the pad to the loader FIFO. CS_N high holds the
+front end in reset asynchronously and switches the IO drivers off. The
+host figures of the register specification, section 2.1 are used with the
+assumed host figures of the following table.
+
+==========  ==================================================  =====  ========
+Symbol      Figure                                              ns     Kind
+==========  ==================================================  =====  ========
+H           SCK half period at 50 MHz, 45 to 55 % duty          9.0    assumed
+t_HV        host IO valid after its falling SCK edge            4.0    assumed
+t_HO        host IO held after its falling SCK edge             1.0    assumed
+t_HSU       host input setup                                    2.0    assumed
+t_HH        host input hold                                     1.0    assumed
+t_OE        IO enable register, reset to the pads               1.6    assumed
+==========  ==================================================  =====  ========
+
+6.2 Commands, addresses and write data
+--------------------------------------
+
+The host launches IO on a falling edge and the front end takes it on the
+next rising edge, H later. r_q is the routing and logic from an IO pad to
+a register or to the loader FIFO, the ``<async> -> posedge qspi_sck`` path
+of the report (routed, release run). The arithmetic is given in the
+following table.
+
+========================  =============================================  ==================  ========
+Check                     Expression                                     Margin (ns)         Kind
+========================  =============================================  ==================  ========
+setup at the front end    H - t_HV - bmax + bmin + t_SCK,min             5.3 - r_q,max       derived
+                          - t_IBUF,max - r_q,max - t_SU
+hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.9 + r_q,min       derived
+                          + t_IBUF,min + r_q,min - t_H
+========================  =============================================  ==================  ========
+
+6.3 Read data
+-------------
+
+The SCK to data-out path runs from a falling edge at ball T2 through
+t_SCK, the output register and its route to the pad, r_o (the ``negedge
+qspi_sck -> <async>`` path of the report, routed, release run), and
+t_OBUF. At the host's pins the data is valid 0.4 + 5.0 + r_o + 3.0 + 0.4 =
+8.8 + r_o ns after the host's falling edge at most, and it changes no
+earlier than T + 3.7 + r_o,min with T = 20 ns (derived). The arithmetic
+for the two points at which the host can sample is given in the following
+table.
+
+=====================================  ==================  ==================  ========
+Host samples read data on              Setup margin (ns)   Hold margin (ns)    Kind
+=====================================  ==================  ==================  ========
+the next rising edge (mode 0)          -1.8 - r_o,max      11.7 + r_o,min      derived
+the next falling edge (half a cycle    9.2 - r_o,max       2.7 + r_o,min       derived
+late)
+=====================================  ==================  ==================  ========
+
+With the assumed figures a host that samples on the rising edge has no
+setup margin at 50 MHz, because the SCK insertion delay and the output
+buffer take up most of the half period. A 50 MHz read therefore needs a
+host that samples half a cycle late, or FPGA delays well below the
+assumed ones. At 50 % duty, a host that samples on the rising edge can
+read at up to 1 / (2 x (10.8 + r_o)) (derived), which is below 50 MHz for
+any r_o. Writes are not affected.
+
+6.4 Select and turnaround
+-------------------------
+
+CS_N acts on the front end through t_CS. The report gives at most the
+maximum of its routing, and the second check below needs its minimum, so
+t_CS is assumed throughout. The checks are given in the following table.
+
+==========================================  ==================================================  ===========  ========
+Check                                       Expression                                          Margin (ns)  Kind
+==========================================  ==================================================  ===========  ========
+reset released before the first rising SCK  10 + t_SCK,min - t_CS,max - (bmax - bmin) - t_SU    5.5          derived
+last rising SCK before the reset arrives    5 + t_CS,min - t_SCK,max - (bmax - bmin) - t_H      0.9          derived
+IO drivers off before the next transfer     20 - (2 bmax + t_CS,max + t_OE + t_OBUF,max)        8.6          derived
+==========================================  ==================================================  ===========  ========
+
+The first two use the host's 10 ns and 5 ns of the register
+specification, section 2.1, and the third its 20 ns of CS_N high. The
+second check guards the table word pushed on the last edge, whose write
+enable is cleared by the reset. The front end drives IO from the falling edge after the eighth
+dummy cycle, so the host has seven and a half SCK periods to release IO
+after the address. The dummy cycles also cover the answer from the fit
+domain (register specification, section 2.2).
+
+7. Results
+==========
+
+The margins at the assumed figures are given in the following table.
+Routed terms stay symbolic until the release run is made. Every routed
+term is the maximum of the report line named in its section.
+
+============  ============================  ========================  ==================================
+Interface     Check                         Margin (ns)               Status
+============  ============================  ========================  ==================================
+SDRAM         command setup and hold        6.0 + Δmin, 1.7 - Δmax    open, Δ not reported
+SDRAM         read setup and hold           1.0 - Δmax - r_in,max,    open, Δ not reported
+                                            2.1 + Δmin
+SDRAM         enable to pads                7.0 - r_oe                routed term from the release run
+Input ports   sample each side              0.69 (0.55 cut off eye)   rests on training, not timed
+Output link   eye at the receiving board    1.483 ns wide             receiving board to meet 5.3
+Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        routed term from the release run
+Quad-SPI      read, rising-edge sampling    -1.8 - r_o,max            not met
+Quad-SPI      read, half a cycle late       9.2 - r_o,max, 2.7        routed term from the release run
+Quad-SPI      CS_N recovery and removal     5.5, 0.9                  assumed delays only
+Quad-SPI      drivers off after CS_N        8.6                       assumed delays only
+============  ============================  ========================  ==================================
+
+The figures of the release run must be entered for r_in, r_oe, r_q and
+r_o, together with the frequencies of the sdram, rx_a, rx_b, tx and qspi
+clocks from the same report. Δ needs the routed delay of the pin clock
+net, which the report does not contain, or the change of section 3.5.
