@@ -141,6 +141,43 @@ asserts asynchronously and releases after two flops of that domain
 ``transmit_clocks`` belong to no domain of their users, so they enter
 ``reset_sync`` as part of ``reset_in_n`` together with ``reset_n``.
 
+The reset plan is given in the following table. Each synchronizer drives
+its output low as soon as its request is low and releases it on the
+second edge of its clock after the request has risen. A reset on a global
+line goes through a DCCA. The effect of a reset of each domain alone is
+given in the specification, section 11, and the reset nets that cross
+between domains in section 11.1.
+
+===============================  =====  ===================================  ==================================  ========
+Reset                            Clock  Synchronizer                         Request low while                   Network
+===============================  =====  ===================================  ==================================  ========
+``acc_reset_n``                  acc    ``acc_reset``                        ``reset_n`` low or core PLL         global
+                                                                             unlocked
+``fit_reset_n``                  fit    ``fit_reset``                        as acc                              global
+``bank_reset_n``                 fit    ``bank_reset``                       as acc, whole device only           global
+``framer_reset_n``               fit    ``framer_reset``                     as ``bank_reset_n``                 global
+``sdram_reset_n``                sdram  ``sdram_reset``                      as acc                              local
+bank state, SDRAM side           sdram  ``table_store.bank_reset``           as ``bank_reset_n``                 local
+``rx_a_reset_n``                 rx_a   ``port_a.port_reset``                ``reset_n`` low or port A clock     global
+                                                                             lost
+``rx_b_reset_n``                 rx_b   ``port_b.port_reset``                ``reset_n`` low or port B clock     global
+                                                                             lost
+clock monitor toggle             rx_a,  ``port_a.monitor.activity_reset``,   ``reset_n`` low                     local
+                                 rx_b   ``port_b.monitor.activity_reset``
+``tx_reset_n``                   tx     ``tx_reset``                         ``reset_n`` low or transmit PLL     local
+                                                                             unlocked
+``sent_reset_n``                 tx     ``sent_reset``                       as ``tx_reset_n``                   local
+quad-SPI front end               qspi   none, armed by the falling CS_N      ``reset_n`` low or CS_N high        local
+quad-SPI handshake side          qspi   ``qspi.link_reset``                  ``fit_reset_n`` low                 local
+loader FIFO write side           qspi   ``table_store.loader_write_reset``   ``sdram_reset_n`` low               local
+transmit start-up sequence       board  ``transmit.lock_sync``               transmit PLL unlocked               local
+===============================  =====  ===================================  ==================================  ========
+
+The SDRAM pin registers have no reset and follow a synchronized copy of
+``sdram_reset_n`` (register specification, section 11). The transmit
+gearing reset (``gearing_reset``) comes from the start-up sequence of
+section 2.3, and the input gearing and dividers have none.
+
 3. Pins
 =======
 
