@@ -748,3 +748,64 @@ error clear is accepted or refused, in FIFO order. The error clear travels
 through the loader FIFO too, because a direct clear lets a swap queued
 before it pass with an incomplete bank. The protocol and its model checks
 are given in the bank protocol specification.
+
+14. Floorplan
+=============
+
+14.1 Banks and data flow
+------------------------
+
+The data flow follows the banks that the board fixes (pin specification,
+section 1). The die is addressed as nextpnr's grid of 127 columns (x) and
+96 rows (y), with y 0 at the top edge. The input ports enter on the left
+edge (port A at y 20 to 44, port B at y 47 to 83), the SDRAM along the top
+edge (x 4 to 119), the output link on the right edge (y 29 to 44) and the
+quad-SPI port, reset and interrupt at the bottom left (x 4 to 18). The
+transmit PLL is fixed at the upper right beside bank 2, and nextpnr places
+the core PLL at the lower right (``X124/Y94``). These places are those of
+the pack of 9dede46.
+
+Seeds therefore travel from the port buffers on the left into the
+accumulator engines, whose sites sit in the lower left, and up through the
+fit FIFO into the fitters, whose sites take the upper two multiplier rows
+and the right half of the third. The constant sets come down from the
+SDRAM at the top, and the records leave on the right edge. Only the sites
+of section 14.2 are fixed. The logic of each unit, and the port buffers,
+scheduler, constant cache, framer and register file, are placed by
+nextpnr.
+
+14.2 Multiplier and block RAM sites
+-----------------------------------
+
+``flow/floorplan.py`` locks the multipliers and block RAMs of the
+fitters, fill units, parameter calculators and accumulator engines to runs
+of sites of their own, and leaves their logic free to gather round them.
+Its default plan ("rows") is given in the following table. The multiplier
+rows are at y 10, 34 and 58, the block RAM rows at y 22, 46, 70 and 82.
+Each run of multipliers starts on a DSP block of four sites, because the
+sites of a block share their clock enables.
+
+========================  ===========  =================  ===========  =================
+Unit                      Multipliers  Row, x             Block RAMs   Row, x
+========================  ===========  =================  ===========  =================
+Fitter 0                  13           10, 4 to 31        16           22, 4 to 37
+Fitter 1                  13           10, 49 to 78       16           22, 49 to 84
+Parameter calculator 0    4            10, 114 to 119     6            22, 105 to 116
+Fitter 2                  13           34, 4 to 31        16           46, 4 to 37
+Fill unit 0               8            34, 49 to 63       8            not locked
+Fitter 3                  13           34, 87 to 114      16           46, 87 to 120
+Accumulator engine 0      2            58, 4 to 5         4            70, 4 to 10
+Accumulator engine 1      2            58, 13 to 14       4            70, 13 to 19
+Accumulator engine 2      2            58, 22 to 23       4            70, 22 to 28
+Accumulator engine 3      2            58, 31 to 32       4            70, 31 to 37
+Fill unit 1               8            58, 49 to 63       8            not locked
+Parameter calculator 1    4            58, 69 to 74       6            70, 58 to 71
+Fitter 4                  13           58, 87 to 114      16           70, 87 to 120
+========================  ===========  =================  ===========  =================
+
+The two fill units, which every fitter feeds, sit in different rows so
+that their wiring does not meet in one place. The block RAMs of the port
+buffers (5 per port), the constant cache (6), the fit FIFO (3), the record
+FIFO (1), the table store (2) and the fill units are placed by nextpnr.
+The counts are those of the netlist of 9dede46. The placement picture of
+the release run is added to this section when that run is made.
