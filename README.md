@@ -14,15 +14,25 @@ The documents are in `doc/`:
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | design, rates, latency, busy thresholds, buffers, clocks, crossings, resets |
+| `doc/specification.rst` | design, rates, latency, busy thresholds, buffers, clocks, crossings, resets, floorplan |
 | `doc/interface.rst` | links, records, internal streams, constant table, quad-SPI commands |
 | `doc/arithmetic.rst` | bit-exact arithmetic of vote, extraction, fit, fill and parameters |
 | `doc/registers.rst` | register map and SDRAM timing derivations |
-| `doc/pins.rst` | pin, bank and clock plan |
+| `doc/pins.rst` | pin, bank, clock and reset plan |
+| `doc/io_timing.rst` | timing budgets of the SDRAM, input, output and quad-SPI interfaces |
 | `doc/bank_protocol.rst` | constant bank protocol and its Murphi models |
 | `doc/model.rst` | toy geometry, generator, constants by regression, vector formats |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/verification.rst` | testbenches, planted faults, what was run and what was not |
+
+The hand-off is found as follows.
+
+| Item | Place |
+|---|---|
+| Pin and bank plan | `doc/pins.rst`, sections 1 and 3 |
+| Clock and reset plan | `doc/pins.rst`, section 2 |
+| Floorplan | `doc/specification.rst`, section 14 |
+| Timing budget of each external interface | `doc/io_timing.rst` |
 
 ## Test command
 
@@ -165,9 +175,13 @@ Each open item has its reason. None of the targets has been eased.
     any change of the fit clock for grade 7.
 11. nextpnr does not time the path from DELAYF to IDDRX2F against the edge
     clock. The receiver relies on its per-lane training for that path.
-12. The SDRAM interface's timing budget is derived with assumed device
-    figures (doc/registers.rst) and has not been checked against routed
-    delays.
+12. The I/O timing budgets (doc/io_timing.rst) rest on assumed device
+    figures, and their routed terms wait for the release run. The SDRAM
+    window cannot be closed as built, because the pin clock runs in
+    general routing from the lower-right PLL to its pad, a delay that no
+    report gives, and the 32 read capture registers stay in the fabric
+    (pack of 9dede46). A quad-SPI host that samples read data on the rising edge
+    has no setup margin at 50 MHz with the assumed delays.
 13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). No full-rate run streams a
