@@ -111,7 +111,8 @@ contains a fabric route r_in from each DQ pad. The pin clock is not
 promoted to a global network, because its only load is the pad, and the
 core PLL is placed at the lower-right site (``X124/Y94/EHXPLL_LR``). The
 pin clock therefore crosses the die in general routing to ball C11 at the
-top. That route is neither constrained nor reported.
+top. The log derives a 100 MHz constraint for that net, but the route is
+neither timed nor reported.
 
 3.2 Terms
 ---------
@@ -151,8 +152,8 @@ setup at device   φ + Δmin - tIS                  6.0 + Δmin           derive
 hold at device    T - φ - Δmax - tIH              1.7 - Δmax           derived
 ================  ==============================  ===================  ========
 
-Write data and the byte masks follow the same arithmetic, since they leave
-I/O registers on the same clock. DQM is held low.
+Write data follows the same arithmetic, since it leaves I/O registers on
+the same clock. DQM is held low, so the byte masks carry no timing.
 
 3.4 Read capture
 ----------------
@@ -205,8 +206,11 @@ The phase moves the whole read window in steps of 7.5 degrees (208 ps).
 Note that the SDRAM testbench models no pad, board or route delay (Δ, K and
 r_in are 0, and so are t_SU, t_H and t_GSKEW). By the arithmetic of
 section 3.4 it reads correctly only from 263 degrees up, which is 270
-degrees in the PLL's steps, so a smaller phase chosen for the board needs
-those delays in the testbench first.
+degrees in the PLL's steps. Its main test on the RTL of 9dede46, with the
+harness's pin clock delay set to 7.29 ns (262.5 degrees), read unknown
+words and failed two checks, and at 7.5 ns it passed all 17. A smaller
+phase chosen for the board therefore needs those delays in the testbench
+first.
 
 3.6 Data bus turnaround
 -----------------------
@@ -473,7 +477,18 @@ Quad-SPI      CS_N recovery and removal     5.5, 0.9                  assumed de
 Quad-SPI      drivers off after CS_N        8.6                       assumed delays only
 ============  ============================  ========================  ==================================
 
-The figures of the release run must be entered for r_in, r_oe, r_q and
-r_o, together with the frequencies of the sdram, rx_a, rx_b, tx and qspi
-clocks from the same report. Δ needs the routed delay of the pin clock
-net, which the report does not contain, or the change of section 3.5.
+The routed figures that the release run must supply are listed in the
+following table, each with the report line that gives it. Δ is not among
+them, because the report does not contain the pin clock net, so it needs
+the change of section 3.5 or a routed delay read from nextpnr by other
+means.
+
+==========================================  ===========================================  =========
+Term                                        Report line                                  Section
+==========================================  ===========================================  =========
+r_in,max                                    ``<async> -> posedge sdram_core_clock``      3.4
+r_oe                                        ``posedge sdram_core_clock -> <async>``      3.6
+r_q,max                                     ``<async> -> posedge qspi_sck``              6.2
+r_o,max                                     ``negedge qspi_sck -> <async>``              6.3
+sdram, rx_a, rx_b, tx and qspi frequencies  maximum frequency of each clock              3, 4, 5, 6
+==========================================  ===========================================  =========
