@@ -194,13 +194,14 @@ to C11, less the insertion delay of the global network and t_IOCO. No
 report gives that routing, so Δ and every margin of this interface are
 open. The route spans 94 rows and 59 columns of the die, while the
 window lets the pin clock trail a command by 1.0 ns at most, so the budget
-is not expected to close on it. Two changes would close it. The pin clock
-can leave an ODDRX1F in the I/O cell of C11, clocked by CLKOS3 on a global
-network, so that Δ is reduced to t_GSKEW and the output buffer mismatch.
-The capture registers can be placed in the I/O cells, so that r_in is 0.
-With Δ within ±0.5 ns and r_in = 0, the margins would be 5.5 ns (command
+is not expected to close on it. With the assumed figures two changes
+would close it. The pin clock can leave a DDR output register (ODDRX1F) in
+the I/O cell of C11, clocked by CLKOS3 on a global network, so that Δ is
+reduced to t_GSKEW and an assumed 0.2 ns of output buffer mismatch. The
+capture registers can be placed in the I/O cells, so that r_in is 0. With
+Δ within ±0.5 ns and r_in = 0, the margins would be 5.5 ns (command
 setup), 1.2 ns (command hold), 0.5 ns (read setup) and 1.6 ns (read
-hold). Neither change is made here.
+hold). Neither change is in the RTL of 9dede46.
 
 The phase moves the whole read window in steps of 7.5 degrees (208 ps).
 Note that the SDRAM testbench models no pad, board or route delay (Δ, K and
@@ -450,8 +451,9 @@ The first two use the host's 10 ns and 5 ns of the register
 specification, section 2.1, and the third its 20 ns of CS_N high. The
 second check guards the table word pushed on the last edge, whose write
 enable is cleared by the reset. The front end drives IO from the falling edge after the eighth
-dummy cycle, so the host has seven and a half SCK periods to release IO
-after the address. The dummy cycles also cover the answer from the fit
+dummy cycle, eight and a half SCK periods (170 ns) after the rising edge
+that takes the last address nibble, and the host must have released IO by
+then. The dummy cycles also cover the answer from the fit
 domain (register specification, section 2.2).
 
 7. Results
