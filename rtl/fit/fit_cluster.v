@@ -143,7 +143,7 @@ module fit_cluster #(
 
     wire [FITTERS-1:0]     fitter_slot_valid;
     wire [FITTERS-1:0]     fitter_slot_ready;
-    wire [FITTERS-1:0]     request_valid;
+    wire [FITTERS-1:0]     request_valid_unused;
     wire [2*FITTERS-1:0]   request_waiting;
     reg  [FITTERS-1:0]     grant0;
     reg  [FITTERS-1:0]     grant1;
@@ -175,12 +175,18 @@ module fit_cluster #(
     reg  [FITTERS-1:0]      fitter_return1_valid;
     reg  [59*FITTERS-1:0]   fitter_return0;
     reg  [59*FITTERS-1:0]   fitter_return1;
-    reg  [FITTERS-1:0]      ready_source;
-    reg  [FITTERS-1:0]      result_valid_source;
+    wire [FITTERS-1:0]      ready_source;
+    wire [FITTERS-1:0]      result_valid_source;
 
     generate
         for (f = 0; f < FITTERS; f = f + 1) begin : fitter
             localparam GROUP = (f < 2) ? 0 : (f == 2) ? 1 : 2;
+
+            reg ready_out;
+            reg result_valid_out;
+
+            assign ready_source[f]        = ready_out;
+            assign result_valid_source[f] = result_valid_out;
 
             (* keep *)
             always @(posedge clock or negedge unit_reset_n[f])
@@ -192,8 +198,8 @@ module fit_cluster #(
                     fitter_result_grant[f]  <= 1'b0;
                     fitter_return0_valid[f] <= 1'b0;
                     fitter_return1_valid[f] <= 1'b0;
-                    ready_source[f]         <= 1'b0;
-                    result_valid_source[f]  <= 1'b0;
+                    ready_out               <= 1'b0;
+                    result_valid_out        <= 1'b0;
                 end else begin
                     fitter_const_valid[f]   <= group_valid[GROUP];
                     fitter_row_valid[f]     <= fitter_slot_valid[f];
@@ -202,8 +208,8 @@ module fit_cluster #(
                     fitter_result_grant[f]  <= result_grant[f];
                     fitter_return0_valid[f] <= fill0_valid && fill0_tag[6:4] == f;
                     fitter_return1_valid[f] <= fill1_valid && fill1_tag[6:4] == f;
-                    ready_source[f]         <= fitter_slot_ready[f];
-                    result_valid_source[f]  <= fitter_result_valid[f];
+                    ready_out               <= fitter_slot_ready[f];
+                    result_valid_out        <= fitter_result_valid[f];
                 end
 
             (* keep *)
@@ -230,7 +236,7 @@ module fit_cluster #(
                 .const_beat         (fitter_const_beat[4*f +: 4]),
                 .const_data         (fitter_const_data[216*f +: 216]),
                 .chi2_cut           (fitter_cut[32*f +: 32]),
-                .fill_request_valid (request_valid[f]),
+                .fill_request_valid (request_valid_unused[f]),
                 .fill_waiting       (request_waiting[2*f +: 2]),
                 .fill_grant0        (fitter_grant0[f]),
                 .fill_grant1        (fitter_grant1[f]),

@@ -375,7 +375,7 @@ module fit_cluster_tb;
     integer fill_offered = 0;
     always @(posedge clock)
         if (reset_n) begin
-            if (((dut.fitter_grant0 | dut.fitter_grant1) & ~dut.request_valid) != 5'd0 ||
+            if (((dut.fitter_grant0 | dut.fitter_grant1) & ~dut.request_valid_unused) != 5'd0 ||
                 (dut.fitter_grant0 & dut.fitter_grant1) != 5'd0) begin
                 hazards = hazards + 1;
                 $display("HAZARD fill grant without a waiting request");
