@@ -11,7 +11,7 @@ export PYTHONPATH := $(CURDIR)/model
 UNIT_BENCHES := accumulator fit link control sdram scheduler output constants
 
 .PHONY: test test-sim lint model-test check-constraints synth pack mutants \
-        model ooc pnr probe release table clean
+        model ooc pnr probe coverage release table clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -109,6 +109,19 @@ probe: synth
 	    --pre-route $(CURDIR)/flow/placement_probe.py --log nextpnr.log --quiet
 	test -s $(BUILD_ROOT)/probe/units.tsv
 	$(PYTHON) flow/placement_picture.py --cells $(BUILD_ROOT)/probe/cells.tsv $(BUILD_ROOT)/probe/placement.png
+
+# Line coverage of the RTL by the top-level testbench, per unit and file
+COVERAGE_DIR = $(abspath $(BUILD_ROOT))/coverage
+
+coverage:
+	rm -rf $(COVERAGE_DIR)/top/logs $(COVERAGE_DIR)/merged.dat
+	mkdir -p $(COVERAGE_DIR)
+	COVERAGE=1 JOBS=2 BUILD_ROOT=$(COVERAGE_DIR) tb/top/run.sh coverage > $(COVERAGE_DIR).log 2>&1 \
+	    || { tail -n 40 $(COVERAGE_DIR).log; echo "coverage: a case failed, see $(COVERAGE_DIR).log"; exit 1; }
+	@tail -n 2 $(COVERAGE_DIR).log
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/top/logs/*.dat
+	$(PYTHON) flow/coverage_report.py $(COVERAGE_DIR)/merged.dat --file-list flow/refit_top.f \
+	    --table $(COVERAGE_DIR)/units.txt --uncovered $(COVERAGE_DIR)/uncovered.txt
 
 release: test model ooc pnr
 	flow/release.sh $(BUILD_ROOT)

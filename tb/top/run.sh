@@ -13,7 +13,7 @@ jobs=${JOBS:-3}
 
 usage() {
     echo "usage: tb/top/run.sh CASE [verilator|icarus]"
-    echo "cases: ci all faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
+    echo "cases: ci all coverage faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
     echo "       xcheck loopback directed"
     echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
@@ -21,7 +21,8 @@ usage() {
     echo "       bank-release-resyncing bank-direct-clear pipe-no-slot-invalidate pipe-no-lookup-stall"
     echo "       pipe-dispatch-early pipe-slot-not-recycled"
     echo "TOP_SOURCE=FILE replaces the design's refit_top.v, FILE_LIST=FILE its file list,"
-    echo "EXTRA_SOURCES adds simulation sources"
+    echo "EXTRA_SOURCES adds simulation sources, COVERAGE=1 builds with line coverage"
+    echo "and writes one coverage file per run next to its log"
 }
 
 if [ -z "$case_name" ]; then
@@ -72,8 +73,14 @@ done
 
 # The build is redone when the content of a source or an option changes
 build_root=${BUILD_ROOT:-$root/build}/top
-options="$simulator ${TB_DEFINES:-} ${TB_PARAMETERS:-}"
-digest=$( (echo "$options"; verilator --version; iverilog -V 2>&1 | head -1; cat "${sources[@]}" tb/top/run.sh) \
+coverage=${COVERAGE:-0}
+if [ "$coverage" = 1 ] && [ "$simulator" != verilator ]; then
+    fail_setup "line coverage needs verilator"
+fi
+options="$simulator ${TB_DEFINES:-} ${TB_PARAMETERS:-} coverage=$coverage"
+build_inputs=("${sources[@]}" tb/top/run.sh)
+[ "$coverage" = 1 ] && build_inputs+=(tb/top/coverage_main.cpp)
+digest=$( (echo "$options"; verilator --version; iverilog -V 2>&1 | head -1; cat "${build_inputs[@]}") \
           | sha256sum | cut -c1-16)
 build=$build_root/$simulator-$digest
 logs=$build_root/logs
@@ -92,8 +99,10 @@ build_design() {
         # minutes to compile at -Os and under 2 minutes at -O0. Files that
         # large are compiled at -O0 and without the precompiled header, the
         # rest of the model at the default -Os.
+        local main_options="--main"
+        [ "$coverage" = 1 ] && main_options="--coverage-line $root/tb/top/coverage_main.cpp"
         # shellcheck disable=SC2086
-        verilator --cc --exe --main --timing --timescale 1ns/1ps \
+        verilator --cc --exe $main_options --timing --timescale 1ns/1ps \
             -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
             --top-module refit_top_tb -Irtl/include ${TB_DEFINES:-} ${TB_PARAMETERS:-} \
             --Mdir "$build/obj" -o "$build/refit_top_tb" \
@@ -131,7 +140,10 @@ simulate() {
     local name=$1
     shift
     local log=$logs/$name-$simulator.log
-    if [ "$simulator" = verilator ]; then
+    if [ "$coverage" = 1 ]; then
+        rm -f "$logs/$name.dat"
+        "$build/refit_top_tb" "$@" "+verilator+coverage+file+$logs/$name.dat" > "$log" 2>&1
+    elif [ "$simulator" = verilator ]; then
         "$build/refit_top_tb" "$@" > "$log" 2>&1
     else
         vvp -n "$build/refit_top_tb.vvp" "$@" > "$log" 2>&1
@@ -151,6 +163,11 @@ evaluate_case() {
         echo "0 1"
         echo "FAIL  $name: no summary (exit $status, $wall s), see $log"
         tail -5 "$log"
+        return
+    fi
+    if [ "$coverage" = 1 ] && [ ! -s "$logs/$name.dat" ]; then
+        echo "0 1"
+        echo "FAIL  $name: $summary, but no coverage file $logs/$name.dat"
         return
     fi
     passed=$(echo "$summary" | cut -d' ' -f1)
@@ -326,6 +343,10 @@ run_named() {
             run_case "$1" +case="$1" $(bank_options "$1") ;;
         bank)
             for name in $bank_cases; do
+                run_named "$name"
+            done ;;
+        coverage)
+            for name in smoke stalls errors resets phase; do
                 run_named "$name"
             done ;;
         ci)
