@@ -121,6 +121,7 @@ coverage:
 	@tail -n 2 $(COVERAGE_DIR).log
 	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/top/logs/*.dat
 	$(PYTHON) flow/coverage_report.py $(COVERAGE_DIR)/merged.dat --file-list flow/refit_top.f \
+	    --exclusions tb/top/coverage_exclusions.tsv \
 	    --table $(COVERAGE_DIR)/units.txt --uncovered $(COVERAGE_DIR)/uncovered.txt
 
 release: test model ooc pnr

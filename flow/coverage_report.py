@@ -100,6 +100,38 @@ def read_points(path):
     return points
 
 
+def read_exclusions(path, files):
+    """Rows of excluded lines as (row, file, lines, reason).
+
+    A row names a file, the text of a line (without its indentation), the
+    number of lines from that line on, and the reason. The text must occur
+    exactly once in the file, so a row follows its lines when they move.
+    """
+    try:
+        rows = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CoverageError(f"{path}: cannot read: {error.strerror}")
+    excluded = []
+    for number, row in enumerate(rows, 1):
+        if not row.strip() or row.startswith("#"):
+            continue
+        fields = row.split("\t")
+        if len(fields) != 4 or not fields[2].isdigit() or int(fields[2]) < 1 or not fields[3].strip():
+            raise CoverageError(f"{path}:{number}: expected file, line text, line count and reason")
+        name, anchor, count, reason = fields[0], fields[1].strip(), int(fields[2]), fields[3]
+        if name not in files:
+            raise CoverageError(f"{path}:{number}: {name} is not in the file list")
+        try:
+            source = pathlib.Path(name).read_text().splitlines()
+        except OSError as error:
+            raise CoverageError(f"{path}:{number}: {name}: cannot read: {error.strerror}")
+        found = [index + 1 for index, text in enumerate(source) if text.strip() == anchor]
+        if len(found) != 1:
+            raise CoverageError(f"{path}:{number}: '{anchor}' occurs {len(found)} times in {name}, not once")
+        excluded.append((f"{path}:{number}", name, range(found[0], found[0] + count), reason))
+    return excluded
+
+
 def unit_of(hierarchy, scope):
     """Unit of a design point, or None when the point lies outside the design."""
     if hierarchy == scope:
@@ -180,6 +212,7 @@ def main():
     parser.add_argument("--minimum", type=float, default=90.0, help="percent a unit needs")
     parser.add_argument("--table", help="write the tables to this file as well")
     parser.add_argument("--uncovered", help="write the uncovered lines with their source here")
+    parser.add_argument("--exclusions", help="lines that cannot execute by construction, with reasons")
     args = parser.parse_args()
 
     try:
@@ -188,6 +221,7 @@ def main():
         for path in args.data:
             points.extend(read_points(path))
         by_unit, by_file = collect(points, files, args.scope)
+        rows = read_exclusions(args.exclusions, files) if args.exclusions else []
         no_data = [name for name in files if name not in by_file and not structural(name)]
         empty = [name for name in files if name not in by_file and name not in no_data]
     except CoverageError as error:
@@ -197,28 +231,48 @@ def main():
     report = []
     failures = []
 
+    # An excluded line that ran disproves its reason. A row that matches no
+    # coverable line is stale.
+    all_lines = line_table({point: count for counts in by_file.values() for point, count in counts.items()})
+    excluded = {}
+    for row, name, lines, reason in rows:
+        keys = [(name, line) for line in lines if (name, line) in all_lines]
+        if not keys:
+            failures.append(f"{row}: exclusion '{reason}' matches no coverable line")
+        for key in keys:
+            excluded[key] = reason
+            if any(count > 0 for _, count in all_lines[key]):
+                failures.append(f"{name}:{key[1]}: excluded line executed ({reason})")
+
+    def without_excluded(lines):
+        kept = {key: entries for key, entries in lines.items() if key not in excluded}
+        return kept, len(lines) - len(kept)
+
     # Per unit
-    unit_lines = {unit: line_table(counts) for unit, counts in by_unit.items()}
-    report.append(f"{'Unit':<16}{'Covered':>9}{'Coverable':>11}{'Percent':>9}")
+    unit_lines = {}
+    unit_excluded = {}
+    for unit, counts in by_unit.items():
+        unit_lines[unit], unit_excluded[unit] = without_excluded(line_table(counts))
+    report.append(f"{'Unit':<16}{'Covered':>9}{'Coverable':>11}{'Percent':>9}{'Excluded':>10}")
     for unit in [name for name, _ in UNITS] + [TOP_GLUE]:
         covered, coverable = summary(unit_lines.get(unit, {}))
         value = percent(covered, coverable)
-        mark = ""
+        mark = f"{unit_excluded.get(unit, 0):>10}"
         if coverable == 0:
-            mark = "  no data"
+            mark += "  no data"
             failures.append(f"{unit}: no coverage data")
         elif value < args.minimum:
-            mark = "  below"
+            mark += "  below"
             failures.append(f"{unit}: {value:.1f} % below {args.minimum:g} %")
         report.append(f"{unit:<16}{covered:>9}{coverable:>11}{value:>8.1f}%{mark}")
-    all_lines = line_table({point: count for counts in by_file.values() for point, count in counts.items()})
-    covered, coverable = summary(all_lines)
-    report.append(f"{'all':<16}{covered:>9}{coverable:>11}{percent(covered, coverable):>8.1f}%")
+    kept, dropped = without_excluded(all_lines)
+    covered, coverable = summary(kept)
+    report.append(f"{'all':<16}{covered:>9}{coverable:>11}{percent(covered, coverable):>8.1f}%{dropped:>10}")
     report.append("")
 
     # Per file
     width = max(len(name) for name in files) + 2
-    report.append(f"{'File':<{width}}{'Covered':>9}{'Coverable':>11}{'Percent':>9}")
+    report.append(f"{'File':<{width}}{'Covered':>9}{'Coverable':>11}{'Percent':>9}{'Excluded':>10}")
     for name in files:
         if name in no_data:
             report.append(f"{name:<{width}}{'':>9}{'':>11}{'':>9}  no coverage data")
@@ -227,8 +281,13 @@ def main():
         if name in empty:
             report.append(f"{name:<{width}}{0:>9}{0:>11}{'':>9}  instances only, no line to count")
             continue
-        covered, coverable = summary(line_table(by_file[name]))
-        report.append(f"{name:<{width}}{covered:>9}{coverable:>11}{percent(covered, coverable):>8.1f}%")
+        kept, dropped = without_excluded(line_table(by_file[name]))
+        covered, coverable = summary(kept)
+        if coverable == 0:
+            report.append(f"{name:<{width}}{0:>9}{0:>11}{'':>9}{dropped:>10}  every line excluded")
+            continue
+        report.append(f"{name:<{width}}{covered:>9}{coverable:>11}{percent(covered, coverable):>8.1f}%"
+                      f"{dropped:>10}")
 
     text = "\n".join(report) + "\n"
     print(text, end="")

@@ -55,20 +55,27 @@ def every_unit(**counts):
     points = []
     for instance in INSTANCES:
         points += counter_points(f"refit_top_tb.dut.{instance}.inner", **counts)
-    return points + counter_points("refit_top_tb.dut.status")
+    return points + counter_points("refit_top_tb.dut.status", **counts)
 
 
-def run(tmp_path, *data, minimum="90"):
+def run(tmp_path, *data, minimum="90", exclusions=None):
     arguments = [sys.executable, str(SCRIPT), "--file-list", "files.f", "--minimum", minimum,
                  "--uncovered", "uncovered.txt", "--table", "table.txt"]
+    if exclusions is not None:
+        (tmp_path / "exclusions.tsv").write_text(exclusions)
+        arguments += ["--exclusions", "exclusions.tsv"]
     arguments += list(data) or ["coverage.dat"]
     return subprocess.run(arguments, cwd=tmp_path, capture_output=True, text=True)
 
 
 def row(output, name):
+    """Covered, coverable, percent, excluded and any mark of a unit or file."""
     for line in output.splitlines():
         if line.startswith(name + " "):
-            return line.split()
+            fields = line[len(name):].split()
+            while fields and not fields[0][0].isdigit():
+                fields.pop(0)
+            return fields
     raise AssertionError(f"no row for {name} in\n{output}")
 
 
@@ -77,9 +84,9 @@ def test_every_unit_covered(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
     for unit in UNITS:
-        assert row(result.stdout, unit)[-3:] == ["5", "5", "100.0%"]
-    assert row(result.stdout, "top")[-3:] == ["5", "5", "100.0%"]
-    assert row(result.stdout, "rtl/counter.v")[1:] == ["5", "5", "100.0%"]
+        assert row(result.stdout, unit) == ["5", "5", "100.0%", "0"]
+    assert row(result.stdout, "top glue") == ["5", "5", "100.0%", "0"]
+    assert row(result.stdout, "rtl/counter.v") == ["5", "5", "100.0%", "0"]
     assert "instances only" in " ".join(row(result.stdout, "rtl/wrapper.v"))
     assert (tmp_path / "table.txt").read_text() == result.stdout
 
@@ -90,7 +97,7 @@ def test_missed_branch_fails_its_unit(tmp_path):
     setup(tmp_path, points)
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout
-    assert row(result.stdout, "cache")[-3:] == ["5", "5", "100.0%"]
+    assert row(result.stdout, "cache") == ["5", "5", "100.0%", "0"]
 
     # A miss in every instance of the unit leaves lines 5 and 6 uncovered
     points = [p for p in every_unit() if "dut.fitters" not in p]
@@ -99,7 +106,7 @@ def test_missed_branch_fails_its_unit(tmp_path):
     setup_again(tmp_path, points)
     result = run(tmp_path)
     assert result.returncode == 1
-    assert row(result.stdout, "fit")[-4:] == ["3", "5", "60.0%", "below"]
+    assert row(result.stdout, "fit cluster") == ["3", "5", "60.0%", "0", "below"]
     assert "FAIL fit cluster: 60.0 % below 90 %" in result.stdout
     listing = (tmp_path / "uncovered.txt").read_text()
     assert "rtl/counter.v:5     else      " in listing
@@ -116,7 +123,7 @@ def test_points_outside_the_design_are_ignored(tmp_path):
     setup(tmp_path, points)
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout
-    assert row(result.stdout, "all")[-3:] == ["5", "5", "100.0%"]
+    assert row(result.stdout, "all") == ["5", "5", "100.0%", "0"]
 
 
 def test_unit_without_data_fails(tmp_path):
@@ -165,3 +172,46 @@ def test_empty_or_foreign_file_fails(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 2
     assert "not a Verilator coverage file" in result.stderr
+
+
+def missed_else():
+    points = [p for p in every_unit() if "dut.fitters" not in p]
+    return points + counter_points("refit_top_tb.dut.fitters.inner", else_count=0)
+
+
+def test_exclusion_removes_its_lines(tmp_path):
+    setup(tmp_path, every_unit(else_count=0))
+    result = run(tmp_path, exclusions="# file\tline\tcount\treason\n"
+                                      "rtl/counter.v\telse\t2\tnever disabled\n")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert row(result.stdout, "fit cluster") == ["3", "3", "100.0%", "2"]
+    assert row(result.stdout, "rtl/counter.v") == ["3", "3", "100.0%", "2"]
+
+
+def test_executed_exclusion_fails(tmp_path):
+    setup(tmp_path, every_unit())
+    result = run(tmp_path, exclusions="rtl/counter.v\telse\t2\tnever disabled\n")
+    assert result.returncode == 1
+    assert "FAIL rtl/counter.v:5: excluded line executed (never disabled)" in result.stdout
+
+
+def test_stale_exclusion_fails(tmp_path):
+    setup(tmp_path, missed_else())
+    result = run(tmp_path, exclusions="rtl/counter.v\tendmodule\t1\tnothing there\n")
+    assert result.returncode == 1
+    assert "exclusion 'nothing there' matches no coverable line" in result.stdout
+
+
+def test_ambiguous_or_missing_anchor_fails(tmp_path):
+    setup(tmp_path, missed_else(), counter=COUNTER.replace("value <= 0;", "value <= value + 1;"))
+    result = run(tmp_path, exclusions="rtl/counter.v\tvalue <= value + 1;\t1\ttwo such lines\n")
+    assert result.returncode == 2
+    assert "occurs 2 times" in result.stderr
+
+    result = run(tmp_path, exclusions="rtl/counter.v\tvalue <= 2;\t1\tno such line\n")
+    assert result.returncode == 2
+    assert "occurs 0 times" in result.stderr
+
+    result = run(tmp_path, exclusions="rtl/counter.v\telse\ttwo\tbad count\n")
+    assert result.returncode == 2
+    assert "expected file, line text, line count and reason" in result.stderr

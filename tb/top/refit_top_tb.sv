@@ -112,6 +112,8 @@ module refit_top_tb #(
     localparam [15:0] REGISTER_ID               = 16'h0000;
     localparam [15:0] REGISTER_CONTROL          = 16'h0004;
     localparam [15:0] REGISTER_STATUS           = 16'h0008;
+    localparam [15:0] REGISTER_IRQ_ENABLE       = 16'h000C;
+    localparam [15:0] REGISTER_IRQ_PENDING      = 16'h0010;
     localparam [15:0] REGISTER_SCRATCH          = 16'h0014;
     localparam [15:0] REGISTER_CHI2_CUT         = 16'h0020;
     localparam [15:0] REGISTER_INV_R_REF        = 16'h0024;
@@ -128,6 +130,7 @@ module refit_top_tb #(
     localparam [31:0] CONTROL_SWAP             = 32'h1;
     localparam [31:0] CONTROL_CLEAR_LOAD_ERROR = 32'h2;
     localparam [31:0] CONTROL_CLEAR_COUNTERS   = 32'h4;
+    localparam [31:0] CONTROL_CLEAR_RESET_SEEN = 32'h8;
 
     localparam integer STATUS_WRITABLE    = 0;
     localparam integer STATUS_ACTIVE_BANK = 1;
@@ -137,6 +140,7 @@ module refit_top_tb #(
     localparam integer STATUS_LOCKED_A    = 5;
     localparam integer STATUS_LOCKED_B    = 6;
     localparam integer STATUS_SDRAM_READY = 7;
+    localparam integer STATUS_RESET_SEEN  = 8;
 
     localparam integer COUNTER_SEEDS_A   = 0;
     localparam integer COUNTER_SEEDS_B   = 1;
@@ -295,6 +299,8 @@ module refit_top_tb #(
     integer corrupt_expected;
     integer loopback_cut;
     string  tolerance;
+    string  frame_fault;
+    integer register_checks;
     integer random_seed;
     integer sources_at_start;
     integer dump_records;
@@ -321,6 +327,8 @@ module refit_top_tb #(
         if (!$value$plusargs("corrupt_expected=%d", corrupt_expected)) corrupt_expected = -1;
         if (!$value$plusargs("loopback_cut=%d", loopback_cut))   loopback_cut = -1;
         if (!$value$plusargs("tolerance=%s", tolerance))         tolerance = "";
+        if (!$value$plusargs("frame_fault=%s", frame_fault))     frame_fault = "crc";
+        if (!$value$plusargs("register_checks=%d", register_checks)) register_checks = 0;
         if (!$value$plusargs("seed=%d", random_seed))            random_seed = 1;
         if (!$value$plusargs("sources_at_start=%d", sources_at_start)) sources_at_start = 0;
         if (!$value$plusargs("dump_records=%d", dump_records))   dump_records = 0;
@@ -1043,6 +1051,64 @@ module refit_top_tb #(
         end
     endtask
 
+    // Registers and commands that the configuration does not reach. Every
+    // value written is written back unchanged or restored, so the traffic
+    // that follows runs as in the normal case.
+    task automatic check_registers;
+        reg [31:0] status, pending, enable, scratch, seeds, groups, seeds_back, groups_back;
+        reg [31:0] outside, high, unaligned;
+        bit        v0, v1, v2, v3, ok, irq_set, irq_clear;
+
+        // Sticky reset flag and its interrupt
+        register_write(REGISTER_CONTROL, CONTROL_CLEAR_RESET_SEEN);
+        register_read(REGISTER_STATUS, status, v0);
+        register_write(REGISTER_IRQ_ENABLE, 32'h1 << STATUS_RESET_SEEN);
+        register_read(REGISTER_IRQ_ENABLE, enable, v1);
+        register_read(REGISTER_IRQ_PENDING, pending, v2);
+        #(100.0 * NS);
+        irq_set = irq;
+        register_write(REGISTER_IRQ_PENDING, 32'h1 << STATUS_RESET_SEEN);
+        register_read(REGISTER_IRQ_PENDING, status, v3);
+        #(100.0 * NS);
+        irq_clear = !irq;
+        register_write(REGISTER_IRQ_ENABLE, 32'h0);
+        ok = v0 && v1 && v2 && v3 && enable == (32'h1 << STATUS_RESET_SEEN) && pending[STATUS_RESET_SEEN]
+             && !status[STATUS_RESET_SEEN] && irq_set && irq_clear;
+        result(ok, "reset seen cleared, its interrupt raised and cleared",
+               $sformatf("enable %h, pending %h then %h, irq %b then %b", enable, pending, status,
+                         irq_set, !irq_clear));
+
+        // Per-port busy thresholds written back with their own values
+        register_read(REGISTER_BUSY_PORT_SEEDS, seeds, v0);
+        register_read(REGISTER_BUSY_PORT_GROUPS, groups, v1);
+        register_write(REGISTER_BUSY_PORT_SEEDS, seeds);
+        register_write(REGISTER_BUSY_PORT_GROUPS, groups);
+        register_read(REGISTER_BUSY_PORT_SEEDS, seeds_back, v2);
+        register_read(REGISTER_BUSY_PORT_GROUPS, groups_back, v3);
+        result(v0 && v1 && v2 && v3 && seeds_back == seeds && groups_back == groups,
+               "per-port busy thresholds read back", $sformatf("seeds %0d, groups %0d", seeds_back, groups_back));
+
+        // Outside the map, and a command the port does not know, which
+        // carries the address and data of a SCRATCH write
+        register_write(REGISTER_SCRATCH, 32'h5EED_0001);
+        register_write(16'h0060, 32'hFFFF_FFFF);
+        register_read(16'h0060, outside, v0);
+        register_read(16'h1000, high, v2);
+        register_read(REGISTER_SCRATCH + 16'd2, unaligned, v3);
+        qspi_acquire;
+        master.select;
+        master.send_bits(32'h9F, 2, 1'b0);
+        master.send_bits({16'd0, REGISTER_SCRATCH}, 4, 1'b0);
+        master.send_bits(32'hBAD0_0002, 8, 1'b1);
+        qspi_release;
+        register_read(REGISTER_SCRATCH, scratch, v1);
+        result(v0 && v1 && v2 && v3 && outside == 32'd0 && high == 32'd0 && unaligned == 32'd0
+               && scratch == 32'h5EED_0001,
+               "addresses outside the map read 0, unknown command ignored",
+               $sformatf("0x060, 0x1000 and 0x016 read %h, %h and %h, SCRATCH %h", outside, high, unaligned,
+                         scratch));
+    endtask
+
     // ------------------------------------------------------------------------
     // Constant table
     // ------------------------------------------------------------------------
@@ -1153,9 +1219,35 @@ module refit_top_tb #(
         else           wait (source_b.head == source_b.tail && source_b.record_left == 0);
     endtask
 
+    function automatic [31:0] crc32_next(input [31:0] crc, input [31:0] word);
+        integer k;
+        crc32_next = crc;
+        for (k = 31; k >= 0; k = k - 1)
+            crc32_next = {crc32_next[30:0], 1'b0} ^ ((crc32_next[31] ^ word[k]) ? 32'h04C11DB7 : 32'h0);
+    endfunction
+
+    // Apart from the crc fault the CRC word is recomputed, so that only the
+    // check aimed at fires
+    task automatic corrupt_word(input integer k, input integer length, input [31:0] crc, inout [31:0] word);
+        if (k == length - 1) begin
+            if (frame_fault == "crc")
+                word[0] = ~word[0];
+            else
+                word = crc;
+        end else if (k == 0 && frame_fault == "sequence") begin
+            word[11:0] = word[11:0] + 12'd5;
+        end else if (k == 0 && frame_fault == "reserved") begin
+            word[15:12] = 4'hA;
+        end else if (k == 5 && frame_fault == "candidates") begin
+            word[20:16] = 5'd17;
+        end else if (k == 1 && frame_fault == "event") begin
+            word[31:16] = word[31:16] + 16'd1;
+        end
+    endtask
+
     task automatic feed_port(input integer port);
         integer r, k, first, length, pause;
-        reg [31:0] word;
+        reg [31:0] word, crc;
         sent_records[port] = 0;
         feeder_done[port]  = 1'b0;
         if (port == 1 && start_b_ns > 0)
@@ -1177,13 +1269,16 @@ module refit_top_tb #(
             current_event[port] = record_event[port*MAX_WORDS + r];
             first  = record_first[port*MAX_WORDS + r];
             length = input_word[port*MAX_WORDS + first][21:16] + 2;
+            crc = 32'hFFFFFFFF;
             for (k = 0; k < length; k = k + 1) begin
                 word = input_word[port*MAX_WORDS + first + k];
-                if (port == corrupt_port && r == corrupt_record && k == length - 1) begin
-                    word[0] = ~word[0];
-                    $display("%0s: port %0s record %0d (event %0d) sent with a wrong CRC", now_us(),
-                             port ? "B" : "A", r, record_event[port*MAX_WORDS + r]);
+                if (port == corrupt_port && r == corrupt_record) begin
+                    corrupt_word(k, length, crc, word);
+                    if (k == length - 1)
+                        $display("%0s: port %0s record %0d (event %0d) sent with a %0s fault", now_us(),
+                                 port ? "B" : "A", r, record_event[port*MAX_WORDS + r], frame_fault);
                 end
+                crc = crc32_next(crc, word);
                 push_word(port, word);
             end
             wait_sent(port);
@@ -1218,6 +1313,14 @@ module refit_top_tb #(
                     seed_record_of = r;
                 seen = seen + 1;
             end
+    endfunction
+
+    function automatic integer end_record_of(input integer port, input integer event_number);
+        integer r;
+        end_record_of = -1;
+        for (r = 0; r < record_count[port] && end_record_of < 0; r = r + 1)
+            if (record_event[port*MAX_WORDS + r] == event_number && record_type[port*MAX_WORDS + r] == 2'd2)
+                end_record_of = r;
     endfunction
 
     // Second seed of the middle event of port A, or its first when alone
@@ -1651,7 +1754,8 @@ module refit_top_tb #(
         ok = v0 && v1 && v2 && v3 && v4 && v5 && v6 && v7 && v8 && v9
              && crc_b == 0 && seq_b == 0 && frame_b == 0;
         if (test_case == "crc_error")
-            ok = ok && crc_a >= 1;
+            ok = ok && (frame_fault == "crc"      ? crc_a >= 1 :
+                        frame_fault == "sequence" ? seq_a >= 1 : frame_a >= 1);
         else
             ok = ok && crc_a == 0 && seq_a == 0 && frame_a == 0 && seeds_a == seed_count[0]
                  && seeds_b == seed_count[1] && tracks == expected_tracks && no_tracks == expected_no_tracks;
@@ -2953,6 +3057,12 @@ module refit_top_tb #(
             result(1'b0, "vector set", "unusable, see the errors above");
             finish_run("bad vectors");
         end
+        if (frame_fault != "crc" && frame_fault != "sequence" && frame_fault != "reserved"
+            && frame_fault != "candidates" && frame_fault != "event") begin
+            result(1'b0, "frame fault", $sformatf("%0s is none of crc, sequence, reserved, candidates, event",
+                                                   frame_fault));
+            finish_run("bad options");
+        end
         source_a.set_ppm(ppm_a, drift_a, 300.0);
         source_b.set_ppm(ppm_b, drift_b, 300.0);
 
@@ -2993,6 +3103,10 @@ module refit_top_tb #(
         phase = "writing the configuration";
         write_configuration(ok);
         result(ok, "configuration written and read back", $sformatf("%0d registers", config_count));
+        if (register_checks) begin
+            phase = "checking the registers";
+            check_registers;
+        end
 
         phase = "waiting for the SDRAM";
         wait_status(32'h1 << STATUS_SDRAM_READY, 32'h1 << STATUS_SDRAM_READY, 400.0, ok, value);
@@ -3028,7 +3142,8 @@ module refit_top_tb #(
         last_progress   = $realtime;
         if (test_case == "crc_error") begin
             corrupt_port   = 0;
-            corrupt_record = fault_record(0);
+            corrupt_record = frame_fault == "event" ? end_record_of(0, nth_event(0, event_count(0) / 2))
+                                                    : fault_record(0);
             fault_event    = record_event[corrupt_record];
             fault_time     = $realtime;
             fault_done     = 1'b1;

@@ -14,6 +14,7 @@ jobs=${JOBS:-3}
 usage() {
     echo "usage: tb/top/run.sh CASE [verilator|icarus]"
     echo "cases: ci all coverage faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
+    echo "       frame_errors registers"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
     echo "       xcheck loopback directed"
     echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
@@ -312,6 +313,12 @@ run_named() {
             run_named lost_clock ;;
         crc_error)
             run_case crc_error $events +case=crc_error ;;
+        frame_errors)
+            for kind in sequence reserved candidates event; do
+                run_case "frame_$kind" $events +case=crc_error +frame_fault="$kind"
+            done ;;
+        registers)
+            run_case registers +vectors=tests/cases/smoke +case=normal +register_checks=1 ;;
         lost_clock)
             run_case lost_clock $events +case=lost_clock ;;
         swap)
@@ -346,15 +353,18 @@ run_named() {
                 run_named "$name"
             done ;;
         coverage)
-            for name in smoke stalls errors resets phase; do
+            for name in smoke stalls errors resets phase swap frame_errors registers \
+                        bank-reset-no-error bank-direct-clear; do
                 run_named "$name"
-            done ;;
+            done
+            run_case directed_accumulator_step_cap +vectors=tests/cases/accumulator_step_cap +case=normal ;;
         ci)
             run_named loopback
             run_named smoke
             run_named stalls ;;
         all)
-            for name in loopback smoke stalls missing_layer phase crc_error lost_clock swap resets directed bank; do
+            for name in loopback smoke stalls missing_layer phase crc_error lost_clock swap frame_errors \
+                        registers resets directed bank; do
                 run_named "$name"
             done ;;
         *)
