@@ -5,16 +5,15 @@
 
 import argparse
 import collections
-import fnmatch
 import pathlib
 import re
 import sys
 
-# Instances below the design scope, by unit. Whatever matches no pattern
-# belongs to the top glue, so a new top-level instance is never dropped.
+# Instances below the design scope, by unit. Any other instance belongs to
+# the top glue, so a new top-level instance is never dropped.
 UNITS = [
-    ("link receiver", ["port_a", "port_b", "port_*"]),
-    ("scheduler",     ["scheduler", "blocks_a", "blocks_b", "blocks_*"]),
+    ("link receiver", ["port_a", "port_b"]),
+    ("scheduler",     ["scheduler", "blocks_a", "blocks_b"]),
     ("accumulator",   ["accumulators"]),
     ("cache",         ["cache"]),
     ("fit cluster",   ["fitters"]),
@@ -139,8 +138,8 @@ def unit_of(hierarchy, scope):
     if not hierarchy.startswith(scope + "."):
         return None
     instance = hierarchy[len(scope) + 1:].split(".")[0]
-    for unit, patterns in UNITS:
-        if any(fnmatch.fnmatchcase(instance, pattern) for pattern in patterns):
+    for unit, instances in UNITS:
+        if instance in instances:
             return unit
     return TOP_GLUE
 

@@ -1242,6 +1242,10 @@ module refit_top_tb #(
             word[20:16] = 5'd17;
         end else if (k == 1 && frame_fault == "event") begin
             word[31:16] = word[31:16] + 16'd1;
+        end else if (k == 1 && frame_fault == "count") begin
+            word[6:0] = 7'd0;
+        end else if (k == 1 && (frame_fault == "group" || frame_fault == "first")) begin
+            word[15:8] = word[15:8] + 8'd1;
         end
     endtask
 
@@ -1321,6 +1325,18 @@ module refit_top_tb #(
         for (r = 0; r < record_count[port] && end_record_of < 0; r = r + 1)
             if (record_event[port*MAX_WORDS + r] == event_number && record_type[port*MAX_WORDS + r] == 2'd2)
                 end_record_of = r;
+    endfunction
+
+    function automatic integer header_record_of(input integer port, input integer event_number,
+                                                input integer group_index);
+        integer r, first;
+        header_record_of = -1;
+        for (r = 0; r < record_count[port] && header_record_of < 0; r = r + 1) begin
+            first = record_first[port*MAX_WORDS + r];
+            if (record_event[port*MAX_WORDS + r] == event_number && record_type[port*MAX_WORDS + r] == 2'd0
+                && input_word[port*MAX_WORDS + first + 1][15:8] == group_index)
+                header_record_of = r;
+        end
     endfunction
 
     // Second seed of the middle event of port A, or its first when alone
@@ -3058,8 +3074,9 @@ module refit_top_tb #(
             finish_run("bad vectors");
         end
         if (frame_fault != "crc" && frame_fault != "sequence" && frame_fault != "reserved"
-            && frame_fault != "candidates" && frame_fault != "event") begin
-            result(1'b0, "frame fault", $sformatf("%0s is none of crc, sequence, reserved, candidates, event",
+            && frame_fault != "candidates" && frame_fault != "event" && frame_fault != "count"
+            && frame_fault != "group" && frame_fault != "first") begin
+            result(1'b0, "frame fault", $sformatf("%0s is none of crc, sequence, reserved, candidates, event, count, group, first",
                                                    frame_fault));
             finish_run("bad options");
         end
@@ -3142,8 +3159,19 @@ module refit_top_tb #(
         last_progress   = $realtime;
         if (test_case == "crc_error") begin
             corrupt_port   = 0;
-            corrupt_record = frame_fault == "event" ? end_record_of(0, nth_event(0, event_count(0) / 2))
-                                                    : fault_record(0);
+            e = nth_event(0, event_count(0) / 2);
+            if (frame_fault == "event")
+                corrupt_record = end_record_of(0, e);
+            else if (frame_fault == "group")
+                corrupt_record = header_record_of(0, e, 1);
+            else if (frame_fault == "count" || frame_fault == "first")
+                corrupt_record = header_record_of(0, e, 0);
+            else
+                corrupt_record = fault_record(0);
+            if (corrupt_record < 0) begin
+                result(1'b0, "frame fault", $sformatf("event %0d has no record for a %0s fault", e, frame_fault));
+                finish_run("bad vectors");
+            end
             fault_event    = record_event[corrupt_record];
             fault_time     = $realtime;
             fault_done     = 1'b1;

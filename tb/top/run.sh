@@ -314,7 +314,7 @@ run_named() {
         crc_error)
             run_case crc_error $events +case=crc_error ;;
         frame_errors)
-            for kind in sequence reserved candidates event; do
+            for kind in sequence reserved candidates event count group first; do
                 run_case "frame_$kind" $events +case=crc_error +frame_fault="$kind"
             done ;;
         registers)
