@@ -92,6 +92,14 @@ missing_layer      pass
 phase (3 offsets)  pass
 swap               pass
 crc_error          pass    4, 5 and 6 / none
+frame_sequence     pass    4 and 5 / none
+frame_reserved     pass    4 and 5 / none
+frame_candidates   pass    4, 5 and 6 / none
+frame_event        pass    4, 5 and 6 / none
+frame_count        pass    4 / none
+frame_group        pass    4 and 5 / none
+frame_first        pass    4 / none
+registers          pass
 lost_clock         pass    4 / none
 reset_rx_a         pass    4 and 5 / none
 reset_rx_b         pass    none / 2 and 3
@@ -111,7 +119,15 @@ events are hit depends on where the fault falls in the traffic.
 The fourteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
 section 5) all pass on 11b80d5, with 180 checks in about 10 minutes of
 wall time. missing_layer was last run on cd4e948 and xcheck (Icarus) on
-f3148e6, the other cases of the table on ff8f5e9 or in CI.
+f3148e6, the other cases of the table on ff8f5e9 or in CI. The frame and
+register cases ran on eb63fb2 in the coverage build of section 6, and
+there they passed in the ordinary build too, together with smoke, stalls,
+errors, resets and phase (22 runs). Their checks were seen
+to fail once on eb63fb2 with faults planted in copies of the RTL:
+registers failed on its interrupt check with IRQ_ENABLE writes dropped in
+``register_file.v``, and frame_sequence failed on its counters with a
+sequence error counted as a framing error in ``link_record_check.v``,
+while the other six frame cases passed.
 
 4. Planted faults
 =================
@@ -182,13 +198,211 @@ ports, one port, every set filled, 6-seed groups with a new sector each,
 outside CI because each takes about 20 minutes. The quad-SPI table load,
 swaps, errors and resets are not part of these runs.
 
-6. Not run
+6. Line coverage
+================
+
+6.1 Measurement
+---------------
+
+``make coverage`` builds the top-level testbench with Verilator line
+coverage (``--coverage-line``, toggle coverage off) under
+``build/coverage``, runs the ``coverage`` group of ``tb/top/run.sh`` two
+runs at a time, merges the data of the runs with ``verilator_coverage
+--write`` and passes it to ``flow/coverage_report.py``. The script writes
+the figures per unit and per file of ``flow/refit_top.f`` to
+``build/coverage/units.txt`` and every uncovered line with its source text
+to ``build/coverage/uncovered.txt``. It fails when a unit is below 90 %,
+when a file with procedural code has no coverage data, when a data file
+is missing or cannot be parsed, and when an excluded line has run. A run
+without its coverage file fails in ``run.sh``. The tests of the script
+(``flow/tests/test_coverage_report.py``) feed it a missing, an empty, a
+foreign and an unparsable data file, a unit and a source without data, and
+stale, ambiguous and executed exclusions, each of which must fail. They
+were seen to fail with the script changed to skip an unreadable file. The
+runs of the group are listed in the following table.
+
+===========================  ====  ==========================================
+Group                        Runs  Cases
+===========================  ====  ==========================================
+smoke, stalls                2     the CI cases of the same name
+errors                       2     crc_error, lost_clock
+resets                       7     each domain reset alone in mid-traffic
+phase                        3     the three port B offsets
+swap                         1     swap in traffic
+frame_errors                 7     sequence number, reserved bits, candidate
+                                   count, end-of-event number, seed count
+                                   and group indices of one record
+registers                    1     register and command checks, then smoke
+bank-reset-no-error,         2     the bank protocol cases of the same name
+bank-direct-clear
+accumulator_step_cap         1     the model's directed step-cap case
+===========================  ====  ==========================================
+
+Verilator places a coverage point on each block, on each branch of an if
+or case statement and on each arm of a conditional operator, and gives
+each point the source lines that it covers. A line counts as covered only
+when every point on it was hit. The coverage build keeps one point per
+instance (``tb/top/coverage_main.cpp``), because Verilator otherwise merges
+the instances of a module across units. The counts of a point are summed
+over the instances of one unit, so a line of a module with several
+instances in that unit is covered when any of them runs it. Continuous
+assignments without a conditional operator and port maps carry no point,
+so ``core_clocks.v`` and ``dsp_multiply.v``, which hold only instances,
+have no line to count. Points outside ``refit_top`` are not counted.
+
+Each point belongs to the unit of the top-level instance that holds it, as
+given in the following table.
+
+=============  =============================================================
+Unit           Instances of refit_top
+=============  =============================================================
+link receiver  port_a, port_b
+scheduler      scheduler, blocks_a, blocks_b
+accumulator    accumulators
+cache          cache
+fit cluster    fitters
+framer         framer, sent
+transmitter    transmitter
+SDRAM          table_store
+control        qspi, registers
+top glue       every other instance and the lines of refit_top itself
+=============  =============================================================
+
+6.2 Results
+-----------
+
+The figures of the following table come from ``make coverage`` on
+eb63fb2, whose RTL is that of 177cb1e. All 26 runs passed (287 checks).
+The make target took 17.7 minutes on two cores of a loaded machine, of
+which 7.3 minutes were the build and 10.4 minutes the runs.
+
+=============  =======  =========  =======  ========
+Unit           Covered  Coverable  Percent  Excluded
+=============  =======  =========  =======  ========
+link receiver  941      970        97.0     19
+scheduler      283      295        95.9     0
+accumulator    542      554        97.8     13
+cache          514      529        97.2     0
+fit cluster    836      843        99.2     2
+framer         485      504        96.2     0
+transmitter    26       26         100.0    0
+SDRAM          454      463        98.1     2
+control        286      289        99.0     0
+top glue       263      263        100.0    0
+all            4311     4417       97.6     36
+=============  =======  =========  =======  ========
+
+The CI cases alone (smoke, stalls, errors, resets and phase, 14 runs) gave
+95.0 % over all lines on 8da5c4f, before any exclusion, with the scheduler
+lowest at 90.2 %. The swap case raised the scheduler to 95.9 %, the frame
+cases the link receiver by 29 lines, the register case control by 13 lines
+and the two bank cases SDRAM by 14 lines. missing_layer, the other seven
+accumulator cases of ``directed``, pipe-no-lookup-stall, bank-no-invalidate
+and bank-swap-bypass were also measured and add at most three lines each,
+so they are left out. The fit cases of ``directed``, the other bank cases
+and xcheck were not measured.
+
+6.3 Excluded lines
+------------------
+
+Lines that cannot run by construction are listed in
+``tb/top/coverage_exclusions.tsv``, each found by its text, so that a row
+follows its lines when they move. They are given in the following table.
+
+=====================  ===========================  =====  ==============================================
+File                   Lines                        Count  Reason
+=====================  ===========================  =====  ==============================================
+crc32_word.v           functions step and feeding   14     constant functions, evaluated only at
+                                                           elaboration for the localparam masks
+accumulator_cluster.v  error branches of the order  13     simulation-only check, runs only on a faulty
+                       check                               design
+link_record_check.v    default of the end-of-       1      the record type is never 3, because control_ok
+                       record case                         refuses the reserved type
+link_training.v        default of the state case    4      state only takes the 14 listed encodings
+fitter_engine.v        default of the gather case   2      gather_state only takes the 7 listed encodings
+sdram_controller.v     default of the state case    2      state only takes the 12 listed encodings
+=====================  ===========================  =====  ==============================================
+
+6.4 Uncovered lines
+-------------------
+
+The 106 lines that stay uncovered, and what would reach them, are given in
+the following table. Lines are named by their code because their numbers
+move.
+
+=============  ========================================  ===================================================
+Unit           Lines                                     Reason
+=============  ========================================  ===================================================
+link receiver  link_training.v: the four returns to      a lane without an eye, a centering time-out, no
+               HOLDOFF on a failed step (14)             deskew or slip found, or a failed verify; the
+                                                         board model's lanes always train
+link receiver  link_lane.v: default of the slip case     no single slip matching in a window, which needs a
+               (1)                                       lane with a bad eye
+link receiver  link_record_check.v: overflow when a      an upstream that keeps sending while busy is
+               record or an event start finds no room    raised; the board model stops within 1 us
+               (6)
+link receiver  link_record_check.v: a record out of      a header or end of event before the group's last
+               order (3)                                 seed, a seed after it, or an end of event between
+                                                         events; the frame cases change fields, not the
+                                                         order of records
+link receiver  link_record_check.v: a word that is       an upstream that sends a record before the first
+               neither idle nor marker before sync (3)   idle marker after lock
+link receiver  link_block_builder.v: a row flush with    a port flush in the cycles where a block's end
+               the block's end slot pending (2)          slot is pending
+scheduler      output skid register (7)                  the accumulator cluster refusing a row while the
+                                                         output register is full, which the short vector
+                                                         sets never cause
+scheduler      backlog saturation (4)                    backlog counts above 1023, far beyond the 110
+                                                         seeds that the busy thresholds allow
+                                                         (specification, section 12.1)
+scheduler      old bank for a row before the swap        a group of an event before E arriving after the
+               event (1)                                 swap is fixed, which bank-swap-bypass makes
+accumulator    accumulator_cluster.v: spare input        two seeds queued while all four engines are busy
+               register (8)
+accumulator    accumulator_engine.v: crossed arms of     scan_bank and scan_flag_buffer are reset and
+               the flag selection (4)                    toggled together, so these arms cannot be taken;
+                                                         the lines run, so they are not excluded
+cache          acc reset with a committed half (6)       an acc reset while a committed slot waits to be
+                                                         sent
+cache          slot of more than 15 rows (3)             a slot that runs past 15 rows, which no case made
+cache          second hold register of the merge (2)     hold1 without hold0, which no case made
+cache          release of a queued read (2)              a bank release while a set read of that bank is
+                                                         queued
+cache          fill dropped (2)                          a set fill dropped before it completes
+fit cluster    saturation of 18-bit results in the       a result out of the 18-bit range, which the
+               fitter, fill unit and parameter           model's constants and tracks never give
+               calculator (3)
+fit cluster    rotation stall counters (4)               a slot that waits for the fitter in turn, which
+                                                         needs a higher slot rate than the vector sets
+framer         port closed along with the other port     a port down while the other port closes events;
+               (5)                                       the fault cases hold the other port until relock
+framer         rewind of closed events after a           a transmitter reset that flushes status records
+               transmitter reset (10)                    not yet sent
+framer         sequence number with nothing sent (1)     a transmitter reset before the first record has
+                                                         left
+framer         fill stop and fill of an open event (3)   a fill that ends in the cycle it is ready, and a
+                                                         fill that closes the open event
+SDRAM          precharge straight from a write (5)       with T_WR = 2 the cycle after a write never meets
+                                                         close_ok, and a row opened without a write is
+                                                         short of T_RAS, so the row always closes through
+                                                         STATE_CLOSE
+SDRAM          table words refused (2)                   table words written while the standby bank is
+                                                         closed, which bank-swap-bypass makes
+SDRAM          table lost (2)                            refresh stopped longer than the slack, which takes
+                                                         an SDRAM reset of 40 ms as in tb/sdram
+control        loader drops (3)                          a table write into a full loader FIFO, which needs
+                                                         the SDRAM or a closed bank to hold the loader
+                                                         longer than the FIFO lasts at the quad-SPI rate
+=============  ========================================  ===================================================
+
+7. Not run
 ==========
 
 The following checks of a release have not been run on this design.
 
-* Line coverage of the testbenches (target 90 %).
 * The smoke test on the synthesized netlist.
+* Line coverage of the unit testbenches, and of any RTL later than
+  177cb1e (section 6 counts the top-level testbench on 177cb1e only).
 * Place and route on four seeds, and the crossing check against a routed
   report of the whole design (the check itself is exercised by its
   self-test with a planted 8 ns crossing).

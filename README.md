@@ -47,6 +47,7 @@ Runs outside CI:
 | `make ooc` | out-of-context timing of the accumulator engine, fitter engine, fill unit and parameter calculator, two seeds each |
 | `make pnr SEEDS="1 2 3 4"` | full place and route on grade 8, four seeds side by side |
 | `make probe` | placement only, with the wiring demand per unit, the longest nets and a placement picture in `build/probe` |
+| `make coverage` | line coverage of the RTL by 26 top-level runs, per unit and per file, in `build/coverage` (about 18 minutes on two cores) |
 | `make release` | `make test`, `make model`, `make ooc` and `make pnr`, then the five full-length rate runs, summarized in `build/release/summary.txt` |
 
 `build/` is a work folder and is not committed. Every stage reruns when the
@@ -64,6 +65,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
 | RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on af31022; runs/rate-* |
+| Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 95.9 % or more, 97.6 % of 4,417 lines, 36 lines excluded as unreachable | yes | make coverage, eb63fb2 |
 | Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
 | Accumulator engine alone, out of context | 100 MHz | 124.56 and 105.64 MHz (two seeds, make ooc) | yes | make ooc, f92a230 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
@@ -143,7 +145,7 @@ Each open item has its reason. None of the targets has been eased.
    assumes the two ports stay within 2^15 events of each other; a group 0
    that arrives within about 0.4 us of relock is discarded and its event
    reported incomplete; a stopped port clock is seen after at most 2.64 us.
-8. Release checks not run: line coverage and the smoke test on the
+8. Release check not run: the smoke test on the synthesized
    netlist. The crossing check against the routed report of the whole
    design ran and fails: 75 capture flops in the output framer, port B's
    closed flag and the scheduler's swap accept are not recognized as
