@@ -74,7 +74,17 @@ module refit_top (
         .locked        (transmit_locked)
     );
 
-    assign sdram_clock = sdram_pin_clock;
+    // The pin clock leaves an output register in the I/O cell of its ball,
+    // so that it shares the global network and output path of the commands.
+    // Fed straight to the pad, the PLL output would cross the die in general
+    // routing that nextpnr neither promotes nor times.
+    ODDRX1F sdram_clock_register (
+        .SCLK (sdram_pin_clock),
+        .RST  (1'b0),
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .Q    (sdram_clock)
+    );
 
     // Port B's edge clock enters through the left bridge, so that nextpnr
     // gives it edge clock 1 and CLKDIV1 while port A takes CLKDIV0.
