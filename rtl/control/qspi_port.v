@@ -9,6 +9,7 @@ module qspi_port #(
     input  wire                   qspi_sck,
     input  wire                   qspi_cs_n,
     input  wire [3:0]             qspi_io_in,
+    (* syn_useioff = 1 *)
     output reg  [3:0]             qspi_io_out,
     output reg                    qspi_io_enable,
     input  wire                   qspi_reset_n,
@@ -207,7 +208,6 @@ module qspi_port #(
     reg  [49:0] held;
     reg         answer_void;
     reg         read_issued;
-    reg         reading;
     wire        acknowledge_synced;
     wire [31:0] answer_synced;
     reg         acknowledge;
@@ -231,8 +231,7 @@ module qspi_port #(
     // as soon as the word before it has been taken for output.
     wire idle          = acknowledge_synced == request_toggle;
     wire first_read    = address_done && read_command;
-    wire next_read     = (phase == PHASE_STATUS && nibble == 3'd0) ||
-                         (phase == PHASE_READ && nibble == 3'd0 && reading);
+    wire next_read     = (phase == PHASE_DUMMY || phase == PHASE_READ) && nibble == 3'd7;
     wire read_request  = first_read || next_read;
     wire write_request = word_done && command == COMMAND_WRITE;
     wire issue         = idle && (read_request || write_request);
@@ -260,15 +259,10 @@ module qspi_port #(
     end
 
     always @(posedge qspi_sck or negedge front_reset_n) begin
-        if (!front_reset_n) begin
+        if (!front_reset_n)
             read_issued <= 1'b0;
-            reading     <= 1'b0;
-        end else begin
-            if (read_request)
-                read_issued <= issue;
-            if (phase == PHASE_READ)
-                reading <= 1'b1;
-        end
+        else if (read_request)
+            read_issued <= issue;
     end
 
     wire answer_ready = read_issued && !answer_void && idle;
@@ -277,14 +271,17 @@ module qspi_port #(
     // Read output
     // ------------------------------------------------------------------------
 
-    // The first word is latched with the status byte, so the two agree even
-    // if the fit domain is reset in between.
+    // Read data leaves on the rising edge that ends the host's previous
+    // nibble, because SCK comes through the fabric and a falling-edge launch
+    // would leave the host no setup at 50 MHz. Every decode below is
+    // therefore one nibble ahead. The first word is latched with the status
+    // byte, so the two agree even if the fit domain is reset in between.
     reg        status_ok;
     reg [31:0] out_word;
 
     wire [31:0] next_word = answer_ready ? answer_synced : NOT_READY_WORD;
 
-    always @(negedge qspi_sck or negedge front_reset_n) begin
+    always @(posedge qspi_sck or negedge front_reset_n) begin
         if (!front_reset_n) begin
             qspi_io_enable <= 1'b0;
             qspi_io_out    <= 4'h0;
@@ -292,19 +289,26 @@ module qspi_port #(
             out_word       <= 32'd0;
         end else begin
             case (phase)
-                PHASE_STATUS: begin
-                    qspi_io_enable <= 1'b1;
-                    if (nibble == 3'd0) begin
+                PHASE_DUMMY: begin
+                    qspi_io_enable <= nibble == 3'd7;
+                    if (nibble == 3'd7) begin
                         status_ok   <= answer_ready;
                         out_word    <= next_word;
                         qspi_io_out <= answer_ready ? 4'hA : 4'h5;
-                    end else begin
+                    end
+                end
+                PHASE_STATUS: begin
+                    qspi_io_enable <= 1'b1;
+                    if (nibble == 3'd0) begin
                         qspi_io_out <= status_ok ? 4'h5 : 4'hA;
+                    end else begin
+                        qspi_io_out <= out_word[31:28];
+                        out_word    <= {out_word[27:0], 4'h0};
                     end
                 end
                 PHASE_READ: begin
                     qspi_io_enable <= 1'b1;
-                    if (nibble == 3'd0 && reading) begin
+                    if (nibble == 3'd7) begin
                         qspi_io_out <= next_word[31:28];
                         out_word    <= {next_word[27:0], 4'h0};
                     end else begin
