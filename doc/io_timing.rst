@@ -23,7 +23,7 @@ Interface     Rate      Timing reference                       Capture
 SDRAM         100 MHz   core PLL CLKOS2, pin clock CLKOS3      read data three edges after READ
 Input ports   480 Mb/s  forwarded 240 MHz clock, ECLKSYNCB     DELAYF and IDDRX2F, trained per lane
 Output link   480 Mb/s  transmit PLL, ECLKSYNCB of bank 2      at the receiving board
-Quad-SPI      50 MHz    host SCK through the fabric            rising SCK, read data on falling SCK
+Quad-SPI      50 MHz    host SCK through the fabric            rising SCK, read data one edge ahead
 ============  ========  =====================================  ===================================
 
 Every figure in the budgets is marked as one of three kinds. An assumed
@@ -32,8 +32,9 @@ sheet of the FPGA, the SDRAM, the host controller or the board is on hand,
 so each assumed figure must be replaced by the data sheet value before
 sign-off. A derived figure is arithmetic of this document. A routed figure
 is read from the nextpnr report of the release run. That run has not been
-made, so the routed figures are left out and each is named by the report
-line that will give it (section 7).
+made, so each routed figure is named by the report line that will give it
+(section 7), and where the pin harness of section 3.1 gives it, that
+figure is quoted with its run.
 
 2. Sources of the figures
 =========================
@@ -56,12 +57,12 @@ figures of the budgets the report gives is listed in the following table.
 Figure                                             Interfaces            In report
 =================================================  ====================  ===========
 register-to-register paths of each clock           all                   yes
-pad to fabric register, maximum                    SDRAM, quad-SPI       yes
+pad to fabric register, maximum                    quad-SPI              yes
 fabric register to pad, maximum                    SDRAM, quad-SPI       yes
 minimum delay of any pad path                      SDRAM, quad-SPI       no
+pad to I/O register, I/O register to pad           SDRAM, quad-SPI       no
 input and output buffers                           all                   no
 insertion delay of a global or edge clock          all                   no
-PLL output to a pad in general routing             SDRAM pin clock       no
 DELAYF to IDDRX2F against the edge clock           input ports           no
 ODDRX2F to pad                                     output link           no
 =================================================  ====================  ===========
@@ -94,25 +95,49 @@ b          board trace of one signal                                 0.1 to 0.4
 --------------------------
 
 Every command, address and write data output leaves an I/O register
-clocked by CLKOS2 (``sdram_core_clock``). The pin clock ``sdram_clock`` is
-CLKOS3, which lags CLKOS2 by φ = 270 degrees (7.5 ns, pin specification,
-section 2.2). The device therefore takes each command 7.5 ns after it
-leaves and 2.5 ns before the next one. Read data is taken on the third
-edge after the edge that sends the READ, at CAS latency 2 (register
-specification, section 11, which also gives the device's assumed tAC and
-tOH).
+clocked by CLKOS2 (``sdram_core_clock``), and read data is taken by the
+input register of each DQ pad on the same clock. The pin clock
+``sdram_clock`` leaves an ODDRX1F in the I/O cell of ball C11 with D0 = 1
+and D1 = 0, clocked by CLKOS3 (``sdram_pin_clock``) on a global network.
+CLKOS3 lags CLKOS2 by φ = 270 degrees, which is 7.5 ns (pin specification,
+section 2.2), so the pin clock takes the same kind of network, register and
+output buffer as the commands, shifted by φ. The device therefore takes each
+command 7.5 ns after it leaves and 2.5 ns before the next one. Read data is
+taken on the third edge after the edge that sends the READ, at CAS latency
+2 (register specification, section 11, which also gives the device's
+assumed tAC and tOH).
 
-Packing the netlist of 9dede46 (``make pack``, nextpnr 0.11.1) shows two
-things that the budget must carry. The 51 output registers of the
-commands, address and DQ are placed in I/O cells, but the 32 capture
-registers (``dq_capture``) stay in the fabric although they carry
-``syn_useioff``, and nextpnr gives no message. The read path therefore
-contains a fabric route r_in from each DQ pad. The pin clock is not
-promoted to a global network, because its only load is the pad, and the
-core PLL is placed at the lower-right site (``X124/Y94/EHXPLL_LR``). The
-pin clock therefore crosses the die in general routing to ball C11 at the
-top. The log derives a 100 MHz constraint for that net, but the route is
-neither timed nor reported.
+The registers were found in the I/O cells of the two runs of the following
+table. ``tb/sdram/io_registers.py`` lists the mode and registers of every
+I/O logic cell from inside nextpnr, and ``tb/sdram/check_io_registers.py``
+compares the list with the pads and checks that nextpnr promotes
+``sdram_pin_clock`` to a global network.
+
+============  =======  ===================================================
+Run           Commit   What was run
+============  =======  ===================================================
+whole design  146ef62  ``make pack`` netlist, nextpnr 0.11.1 to placement
+pin harness   146ef62  ``tb/sdram/par.sh``, seed 1, placed and routed
+============  =======  ===================================================
+
+Both runs placed the pads as given in the following table. Every cell is
+an SIOLOGIC, in bank 0 or 1 for the SDRAM and in bank 8 for the quad-SPI
+port.
+
+====================  =====  =============  ===================================
+Pads                  Count  Mode           Registers
+====================  =====  =============  ===================================
+sdram_clock (C11)     1      IDDRX1_ODDRX1  ODDRX1F on ``sdram_pin_clock``
+command and address   19     IREG_OREG      output register
+sdram_dq              32     IREG_OREG      output and input register
+sdram_dqm             4      none           tied low
+qspi_io               4      IREG_OREG      output register
+====================  =====  =============  ===================================
+
+Note that the utilization table of ``make pack`` counts one SIOLOGIC per
+pad, whatever registers it holds, so only the listing shows whether the
+capture registers are packed. They already were in aa70153, before the pin
+clock change.
 
 3.2 Terms
 ---------
@@ -122,11 +147,22 @@ uses the following terms.
 
 * Δ is the delay of the pin clock from the PLL to the device pin, less the
   delay of a command from CLKOS2 at the PLL to the device pin. It is taken
-  per command, address and data pin, so it contains the skew of the
-  global network along the top edge and the trace mismatch.
+  per command, address and data pin.
 * K = t_IOCO + t_OBUF + 2b + t_IBUF is the rest of the read round trip,
   2.5 ns at least and 5.6 ns at most (derived from section 2.2).
-* r_in is the routing from a DQ pad to its capture register.
+
+The input register takes the output of the pad's buffer directly, so no
+fabric route enters the read path. Because the pin clock and the commands
+leave alike, Δ is made of the mismatches of the following table.
+
+==================================================  =====  ========
+Item                                                ns     Kind
+==================================================  =====  ========
+CLKOS3 against CLKOS2 at the I/O cells (t_GSKEW)    ±0.3   assumed
+ODDRX1F against an output register, with buffers    ±0.1   assumed
+board trace of the clock against a command          ±0.1   assumed
+Δ                                                   ±0.5   derived
+==================================================  =====  ========
 
 The device figures that are not in the register specification are given
 in the following table.
@@ -145,12 +181,12 @@ A command launched on edge n reaches the device pin and is sampled by the
 pin clock edge φ + Δ later. The next command follows one period after the
 first. The arithmetic is given in the following table, with T = 10 ns.
 
-================  ==============================  ===================  ========
-Check             Expression                      Margin (ns)          Kind
-================  ==============================  ===================  ========
-setup at device   φ + Δmin - tIS                  6.0 + Δmin           derived
-hold at device    T - φ - Δmax - tIH              1.7 - Δmax           derived
-================  ==============================  ===================  ========
+================  ==============================  ===========  ===========  ========
+Check             Expression                      Margin (ns)  Δ = ±0.5 ns  Kind
+================  ==============================  ===========  ===========  ========
+setup at device   φ + Δmin - tIS                  6.0 + Δmin   5.5          derived
+hold at device    T - φ - Δmax - tIH              1.7 - Δmax   1.2          derived
+================  ==============================  ===========  ===========  ========
 
 Write data follows the same arithmetic, since it leaves I/O registers on
 the same clock. DQM is held low, so the byte masks carry no timing.
@@ -159,59 +195,37 @@ the same clock. DQM is held low, so the byte masks carry no timing.
 ----------------
 
 The device drives a word from tAC after the pin clock edge that ends the
-CAS latency until tOH after the next edge. The word reaches the capture
-register after K + r_in, and the register takes it on edge n + 3. The
-arithmetic is given in the following table.
+CAS latency until tOH after the next edge. The word reaches the input
+register after K, and the register takes it on edge n + 3. The arithmetic
+is given in the following table.
 
-=====================  ================================================  ========================  ========
-Quantity               Expression                                        Value (ns)                Kind
-=====================  ================================================  ========================  ========
-data valid from        φ + T + tAC + Δ + K + r_in                        22.9 + Δ + K + r_in       derived
-data valid until       φ + 2T + tOH + Δ + K + r_in                       30.2 + Δ + K + r_in       derived
-capture edge           3T                                                30.0                      derived
-setup at capture       3T - t_SU - t_GSKEW - (valid from)max             1.0 - Δmax - r_in,max     derived
-hold at capture        (valid until)min - 3T - t_H - t_GSKEW             2.1 + Δmin + r_in,min     derived
-=====================  ================================================  ========================  ========
-
-r_in,max is a routed figure, the ``<async> -> posedge sdram_core_clock``
-path of the release run. Its minimum is not reported and is taken as 0.
+=====================  ===========================================  ===============  ===========  ========
+Quantity               Expression                                   Value (ns)       Δ = ±0.5 ns  Kind
+=====================  ===========================================  ===============  ===========  ========
+data valid from        φ + T + tAC + Δ + K                          22.9 + Δ + K                  derived
+data valid until       φ + 2T + tOH + Δ + K                         30.2 + Δ + K                  derived
+capture edge           3T                                           30.0                          derived
+setup at capture       3T - t_SU - t_GSKEW - (valid from)max        1.0 - Δmax       0.5          derived
+hold at capture        (valid until)min - 3T - t_H - t_GSKEW        2.1 + Δmin       1.6          derived
+=====================  ===========================================  ===============  ===========  ========
 
 3.5 Window for the pin clock
 ----------------------------
 
-Sections 3.3 and 3.4 together hold at 270 degrees when Δ lies within the
-window of the following table. The read capture sets both ends.
-
-=======================  ==================================  ========
-Bound                    Value (ns)                          Kind
-=======================  ==================================  ========
-Δmin at least            -2.1                                derived
-Δmax at most             1.0 - r_in,max                      derived
-=======================  ==================================  ========
-
-With the present route, Δ is the general routing from the lower-right PLL
-to C11, less the insertion delay of the global network and t_IOCO. No
-report gives that routing, so Δ and every margin of this interface are
-open. The route spans 94 rows and 59 columns of the die, while the
-window lets the pin clock trail a command by 1.0 ns at most, so the budget
-is not expected to close on it. With the assumed figures two changes
-would close it. The pin clock can leave a DDR output register (ODDRX1F) in
-the I/O cell of C11, clocked by CLKOS3 on a global network, so that Δ is
-reduced to t_GSKEW and an assumed 0.2 ns of output buffer mismatch. The
-capture registers can be placed in the I/O cells, so that r_in is 0. With
-Δ within ±0.5 ns and r_in = 0, the margins would be 5.5 ns (command
-setup), 1.2 ns (command hold), 0.5 ns (read setup) and 1.6 ns (read
-hold). Neither change is in the RTL of 9dede46.
+Sections 3.3 and 3.4 together hold at 270 degrees when Δ lies between
+-2.1 ns and 1.0 ns, and the read capture sets both ends. The structure of
+section 3.1 keeps Δ within ±0.5 ns, so every SDRAM margin is positive at
+the assumed figures, and the smallest is the read setup of 0.5 ns.
 
 The phase moves the whole read window in steps of 7.5 degrees (208 ps).
-Note that the SDRAM testbench models no pad, board or route delay (Δ, K and
-r_in are 0, and so are t_SU, t_H and t_GSKEW). By the arithmetic of
-section 3.4 it reads correctly only from 263 degrees up, which is 270
-degrees in the PLL's steps. Its main test on the RTL of 9dede46, with the
-harness's pin clock delay set to 7.29 ns (262.5 degrees), read unknown
-words and failed two checks, and at 7.5 ns it passed all 17. A smaller
-phase chosen for the board therefore needs those delays in the testbench
-first.
+Read setup and hold would balance at 250 degrees (φ = 6.95 ns), with
+about 1.0 ns each. The phase stays at 270 degrees because the SDRAM and
+top-level testbenches model no pad or board delay (K and Δ are 0, and so
+are t_SU, t_H and t_GSKEW). By section 3.4 they read correctly only from
+263 degrees up, which is 270 degrees in the PLL's steps. The main SDRAM
+test on 9dede46 with the pin clock 7.29 ns late (262.5 degrees) read
+unknown words and failed two checks, and at 7.5 ns it passed all 17. A
+smaller phase therefore needs K in both testbenches first.
 
 3.6 Data bus turnaround
 -----------------------
@@ -219,11 +233,13 @@ first.
 The DQ drivers are enabled by one fabric register (``sdram_dq_enable``), a
 cycle before the first write of a burst and a cycle after the last. Its
 path to the 32 pads is the ``posedge sdram_core_clock -> <async>`` path of
-the report (routed, release run) and must stay below T - t_OBUF,max =
-7.0 ns (derived). Because a row is closed between a read and a write, the
-enable turns on four edges after the last READ. At the FPGA balls that is
-40 - 30.2 - Δmax - 2bmax = 9.0 - Δmax ns after the device has stopped
-driving, taking the enable and command paths as equal (derived).
+the report and must stay below T - t_OBUF,max = 7.0 ns (derived). The pin
+harness of section 3.1 routes it in 4.70 ns (routed, seed 1), from the
+register through the buffer's enable inverter to ``sdram_dq[29]``. Because
+a row is closed between a read and a write, the enable turns on four
+edges after the last READ. At the FPGA balls that is 40 - 30.2 - Δmax -
+2bmax = 9.0 - Δmax ns after the device has stopped driving, taking the
+enable and command paths as equal (derived).
 
 4. Input ports
 ==============
@@ -368,8 +384,8 @@ run). Nothing after the ODDRX2F cells is timed.
 ``qspi_sck`` enters on ball T2, which is not clock capable, and reaches a
 global network through the fabric, so its insertion delay t_SCK sits in
 every budget of the port. The front end samples IO on the rising edge and
-drives read data on the falling edge (register specification, section
-2.1). A table word is pushed on the rising edge that samples its last
+drives read data from I/O registers on the rising edge as well, one
+nibble ahead (register specification, section 2.1). A table word is pushed on the rising edge that samples its last
 nibble, through logic from the pad to the loader FIFO. CS_N high holds the
 front end in reset asynchronously and switches the IO drivers off. The
 host figures of the register specification, section 2.1 are used with the
@@ -404,33 +420,38 @@ hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.9 + r
                           + t_IBUF,min + r_q,min - t_H
 ========================  =============================================  ==================  ========
 
+The pin harness of section 3.1 routes r_q,max = 8.48 ns (routed, seed 1),
+from ``qspi_io[0]`` through the loader item decode to the enable of the
+drop counter, with 5.09 ns in the first route from the pad. That leaves
+-3.2 ns of setup. The harness places the front end freely, far from bank
+8, so the figure does not stand for the whole design, but a release run
+that places the front end as loosely will not meet a 50 MHz write.
+
 6.3 Read data
 -------------
 
-The SCK to data-out path runs from a falling edge at ball T2 through
-t_SCK, the output register and its route to the pad, r_o (the ``negedge
-qspi_sck -> <async>`` path of the report, routed, release run), and
-t_OBUF. At the host's pins the data is valid 0.4 + 5.0 + r_o + 3.0 + 0.4 =
-8.8 + r_o ns after the host's falling edge at most, and it changes no
-earlier than T + 3.7 + r_o,min with T = 20 ns (derived). The arithmetic
-for the two points at which the host can sample is given in the following
-table.
+Read data leaves an output register in the I/O cell of each IO pad
+(section 3.1 lists them) on the rising SCK edge at which the host takes
+the nibble before. The path runs from the host's rising edge over the
+board to ball T2, through t_SCK, t_IOCO and t_OBUF, and back over the
+board. At the host's pins the data is valid 0.4 + 5.0 + 0.6 + 3.0 + 0.4 =
+9.4 ns after the host's rising edge at most, and it changes no earlier
+than 0.1 + 2.0 + 0.3 + 1.5 + 0.1 = 4.0 ns after it (derived). The host
+samples it one SCK period T later, so the duty cycle does not enter. The
+arithmetic is given in the following table, with T = 20 ns.
 
-=====================================  ==================  ==================  ========
-Host samples read data on              Setup margin (ns)   Hold margin (ns)    Kind
-=====================================  ==================  ==================  ========
-the next rising edge (mode 0)          -1.8 - r_o,max      11.7 + r_o,min      derived
-the next falling edge (half a cycle    9.2 - r_o,max       2.7 + r_o,min       derived
-late)
-=====================================  ==================  ==================  ========
+==================  ========================  ===========  ========
+Check               Expression                Margin (ns)  Kind
+==================  ========================  ===========  ========
+setup at the host   T - 9.4 - t_HSU           8.6          derived
+hold at the host    4.0 - t_HH                3.0          derived
+==================  ========================  ===========  ========
 
-With the assumed figures a host that samples on the rising edge has no
-setup margin at 50 MHz, because the SCK insertion delay and the output
-buffer take up most of the half period. A 50 MHz read therefore needs a
-host that samples half a cycle late, or FPGA delays well below the
-assumed ones. At 50 % duty, a host that samples on the rising edge can
-read at up to 1 / (2 x (10.8 + r_o)) (derived), which is below 50 MHz for
-any r_o. Writes are not affected.
+Launched on the falling edge, the same path left -1.8 ns of setup at
+50 MHz, because it does not fit in half a period. A host that samples read
+data half a cycle late now takes the next nibble and is not supported. At
+the assumed figures a host that samples on the rising edge can read at up
+to 1 / (9.4 + 2.0 ns) = 87 MHz (derived). Writes are not affected.
 
 6.4 Select and turnaround
 -------------------------
@@ -450,10 +471,10 @@ IO drivers off before the next transfer     20 - (2 bmax + t_CS,max + t_OE + t_O
 The first two use the host's 10 ns and 5 ns of the register
 specification, section 2.1, and the third its 20 ns of CS_N high. The
 second check guards the table word pushed on the last edge, whose write
-enable is cleared by the reset. The front end drives IO from the falling edge after the eighth
-dummy cycle, eight and a half SCK periods (170 ns) after the rising edge
-that takes the last address nibble, and the host must have released IO by
-then. The dummy cycles also cover the answer from the fit
+enable is cleared by the reset. The front end drives IO from the rising
+edge of the eighth dummy cycle, eight SCK periods (160 ns) after the
+rising edge that takes the last address nibble, and the host must have
+released IO by then. The dummy cycles also cover the answer from the fit
 domain (register specification, section 2.2).
 
 7. Results
@@ -461,36 +482,33 @@ domain (register specification, section 2.2).
 
 The margins at the assumed figures are given in the following table.
 Routed terms stay symbolic until the release run is made. Every routed
-term is the maximum of the report line named in its section.
+term is the maximum of the report line named in its section, and the
+pin harness figure of section 3.1 is given where there is one.
 
-============  ============================  ========================  ==================================
+============  ============================  ========================  ==========================================
 Interface     Check                         Margin (ns)               Status
-============  ============================  ========================  ==================================
-SDRAM         command setup and hold        6.0 + Δmin, 1.7 - Δmax    open, Δ not reported
-SDRAM         read setup and hold           1.0 - Δmax - r_in,max,    open, Δ not reported
-                                            2.1 + Δmin
-SDRAM         enable to pads                7.0 - r_oe                routed term from the release run
+============  ============================  ========================  ==========================================
+SDRAM         command setup and hold        5.5, 1.2                  met at the assumed figures
+SDRAM         read setup and hold           0.5, 1.6                  met at the assumed figures
+SDRAM         enable to pads                7.0 - r_oe                2.3 in the pin harness, release run open
 Input ports   sample each side              0.69 (0.55 cut off eye)   rests on training, not timed
 Output link   eye at the receiving board    1.483 ns wide             receiving board to meet 5.3
-Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        routed term from the release run
-Quad-SPI      read, rising-edge sampling    -1.8 - r_o,max            not met
-Quad-SPI      read, half a cycle late       9.2 - r_o,max, 2.7        routed term from the release run
+Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        -3.2 in the pin harness, release run open
+Quad-SPI      read, rising-edge sampling    8.6, 3.0                  met at the assumed figures
 Quad-SPI      CS_N recovery and removal     5.5, 0.9                  assumed delays only
 Quad-SPI      drivers off after CS_N        8.6                       assumed delays only
-============  ============================  ========================  ==================================
+============  ============================  ========================  ==========================================
 
 The routed figures that the release run must supply are listed in the
-following table, each with the report line that gives it. Δ is not among
-them, because the report does not contain the pin clock net, so it needs
-the change of section 3.5 or a routed delay read from nextpnr by other
-means.
+following table, each with the report line that gives it. The SDRAM pin
+clock and the read data of both interfaces pass only through I/O
+registers, whose pad paths are not in the report, so they add no routed
+term.
 
 ==========================================  ===========================================  =========
 Term                                        Report line                                  Section
 ==========================================  ===========================================  =========
-r_in,max                                    ``<async> -> posedge sdram_core_clock``      3.4
 r_oe                                        ``posedge sdram_core_clock -> <async>``      3.6
 r_q,max                                     ``<async> -> posedge qspi_sck``              6.2
-r_o,max                                     ``negedge qspi_sck -> <async>``              6.3
 sdram, rx_a, rx_b, tx and qspi frequencies  maximum frequency of each clock              3, 4, 5, 6
 ==========================================  ===========================================  =========

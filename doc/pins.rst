@@ -104,6 +104,16 @@ default of 270 degrees with a capture latency of three cycles is the one
 that can capture read data at CAS latency 2 with the assumed access time
 (derivation in the register specification, section 11).
 
+The shifted clock has one load, the ODDRX1F in the I/O cell of
+``sdram_clock`` (ball C11), which sends it with D0 = 1 and D1 = 0. That
+load makes nextpnr promote the clock to a global network, so it reaches
+the pad the way CLKOS2 reaches the command registers. Driven straight to
+the pad, it would stay in general routing, which nextpnr neither promotes
+nor times. In the packed netlist of 146ef62, nextpnr promotes 15 nets to
+the 16 global networks of the device: nine clocks (board, acc, fit, sdram,
+shifted sdram, rx_a, rx_b, tx and qspi) and six resets. One global network
+is left.
+
 Both PLLs take the board clock. The transmit PLL is fixed on the upper-right
 site, whose GPLL input is ball A19 and whose CLKOP reaches the bank 2 edge
 clock on dedicated routing. The core PLL is placed by nextpnr on a free

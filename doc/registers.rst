@@ -40,17 +40,28 @@ Unit                   Domain             Function
 
 Transfers use SPI mode 0. SCK idles low, the host changes IO after a
 falling edge, and both sides sample on the rising edge. Commands, addresses
-and data are sent most significant nibble first. The host must meet the
-following figures.
+and data are sent most significant nibble first. The front end sends each
+read nibble on the rising edge at which the host takes the nibble before,
+half a period ahead of the falling edge, because SCK reaches the front end
+through the fabric. The host must sample read data on the rising edge, and
+a host that delays its sample point by half a cycle takes the following
+nibble. The host must meet the following figures.
 
-=================================================  ===========
-Figure                                             Value
-=================================================  ===========
-SCK frequency                                      50 MHz max
-CS_N low to the first rising SCK edge              10 ns min
-Last rising SCK edge to CS_N high                  5 ns min
-CS_N high between transfers                        20 ns min
-=================================================  ===========
+===================================================  ============
+Figure                                               Value
+===================================================  ============
+SCK frequency                                        50 MHz max
+CS_N low to the first rising SCK edge                10 ns min
+Last rising SCK edge to CS_N high                    5 ns min
+CS_N high between transfers                          20 ns min
+IO released after the last address nibble's edge     160 ns max
+Read data setup at the host, at 50 MHz               10.6 ns max
+Read data hold at the host                           4.0 ns max
+===================================================  ============
+
+The read data figures follow from the assumed FPGA and board delays of the
+I/O timing specification, section 6.3, where read data changes at the
+host's pins between 4.0 ns and 9.4 ns after each rising edge.
 
 The front end is held in reset while CS_N is high, and it is armed by the
 falling edge of CS_N. A quad-SPI reset (``qspi_reset_n``) disarms it at
@@ -90,12 +101,13 @@ bank that is when the loader reaches them.
 The crossings are two-flop synchronizers. The fit domain takes a command
 one cycle after it sees the request toggle, and it moves an answer one
 cycle before its acknowledge, so neither word is caught while it changes.
-An answer takes at most 8 fit cycles and 3 SCK periods, 140 ns at 100 MHz
-and 50 MHz. That fits the 170 ns between the address and the status byte,
-and the 150 ns in which a further word of a burst is fetched. The port
-therefore needs a fit clock of at least 90 MHz at an SCK of 50 MHz. A
-register write that finds the previous command not yet acknowledged is
-lost.
+The acknowledge changes at most 7 fit cycles after the SCK edge that
+issues the request. The status byte and every further word of a burst
+leave 8 SCK periods after their request, and the acknowledge must reach
+the first synchronizer flop 2 periods before that, within 120 ns at 50
+MHz. The port therefore needs a fit clock of at least 58.3 MHz at an SCK
+of 50 MHz. A register write that finds the previous command not yet
+acknowledged is lost.
 
 3. Register map
 ===============
@@ -379,7 +391,10 @@ burst length 1 and CAS latency 2, reads a set with one activate and 90
 back-to-back column reads, and writes a loader burst of up to 16 words in
 one row. The timing figures of the device are those of the specification,
 section 8. Every command, address and write data output leaves an I/O
-register, and read data is taken by an I/O register. DQM is held low. The
+register, and read data is taken by the input register of each DQ pad.
+The pin clock leaves an ODDRX1F in the I/O cell of its ball, clocked by
+the shifted clock on a global network, so it reaches the device through
+the same kind of path as the commands. DQM is held low. The
 data drivers are switched on one cycle before the first write of a burst
 and off one cycle after the last, so their enable comes from one fabric
 register without a timing concern. The tristate drivers of DQ are placed
@@ -392,13 +407,15 @@ taken by the input register three edges after the edge that sends the read
 before the CAS latency ends until tOH after its last edge, so at the pins
 the data is valid from n + φ + 1 + tAC to n + φ + 2 + tOH clock periods
 after the sending edge n. With the assumed tAC = 5.4 ns and tOH = 2.7 ns
-and φ = 270 degrees, that is 2.29 ... 3.02 periods, and edge n + 3 takes the
-data 7.1 ns after it is valid and 0.2 ns before it goes, plus the input
-delay of pad and routing. At 180 degrees the window is 2.04 ... 2.77
-periods and holds no clock edge unless the input delay exceeds 2.3 ns, and
-the testbench reads unknown data there. The pin clock must therefore lag by
-270 degrees, and the full budget with the routed delays belongs to the
-SDRAM interface timing.
+and φ = 270 degrees, that is 2.29 ... 3.02 periods. The round trip from the
+output registers over the board to the input register (2.5 to 5.6 ns)
+moves the window later, and edge n + 3 then takes the data 1.5 to 4.6 ns
+after it is valid and 2.7 to 5.8 ns before it goes. At 180 degrees the same
+edge comes 0.2 ns before the data goes at the fast corner, which is less
+than the hold time and clock skew of the input register, and a testbench
+without board delay reads unknown data there. The pin clock must therefore
+lag by 270 degrees. The full budget is given in the I/O timing
+specification, section 3.
 
 The controller's pin registers have no reset. They follow a synchronized
 copy of the SDRAM-domain reset, so a reset in mid-operation sends no

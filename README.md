@@ -84,6 +84,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Output framer, out of context | 133 MHz | 141.44 and 141.92 MHz (seeds 1 and 2, flow/ooc_units.sh), up from 122.31 and 122.09 MHz | yes | runs/ooc-output, 5828e26 |
 | Record FIFO, out of context | write 133, read 160 MHz | write 190.26 and 168.15, read 183.42 and 177.37 MHz (seeds 1 and 2, flow/ooc_units.sh) | yes | runs/ooc-output |
 | Transmitter and record FIFO on pins | tx word 160, fit 133 MHz | tx word 166.67 and 179.31, fit 156.79 and 167.22 MHz (seeds 1 and 2, tb/link/par.sh transmitter) | yes | runs/ooc-output |
+| SDRAM and quad-SPI pin registers | every SDRAM and quad-SPI data register in its I/O cell, SDRAM pin clock on a global network | ODDRX1F on sdram_clock, 19 output and 32 input and output SDRAM pads, 4 quad-SPI output pads, pin clock promoted, in the packed whole design and the routed pin harness | yes | runs/sdram-io-registers, 146ef62 |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
 | Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routed (router1, seed 1, 4,566 s of routing); acc 51.12, fit 48.57, sdram 77.66, rx_a 131.79, rx_b 99.57, tx 115.21, qspi 92.89 MHz, placed without timing weights | no | runs/pnr-grade8-fitdomain, 6c173a2 |
 | Hold, whole design routed | every clock | met on all eight clocks | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
@@ -174,17 +175,22 @@ Each open item has its reason. None of the targets has been eased.
 9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
    specification, section 7.1.
-10. The quad-SPI port needs a fit clock of at least 90 MHz, which limits
-    any change of the fit clock for grade 7.
+10. The quad-SPI port needs a fit clock of at least 58.3 MHz at an SCK of
+    50 MHz (register specification, section 2.2), which bounds any change
+    of the fit clock for grade 7.
 11. nextpnr does not time the path from DELAYF to IDDRX2F against the edge
     clock. The receiver relies on its per-lane training for that path.
 12. The I/O timing budgets (doc/io_timing.rst) rest on assumed device
     figures, and their routed terms wait for the release run. The SDRAM
-    window cannot be closed as built, because the pin clock runs in
-    general routing from the lower-right PLL to its pad, a delay that no
-    report gives, and the 32 read capture registers stay in the fabric
-    (pack of 9dede46). A quad-SPI host that samples read data on the rising edge
-    has no setup margin at 50 MHz with the assumed delays.
+    pin clock leaves an ODDRX1F on a global network, and every SDRAM and
+    quad-SPI data register sits in its pad's I/O cell, which leaves the
+    SDRAM 0.5 ns of read setup and the quad-SPI read 8.6 ns at those
+    figures. The quad-SPI host must sample read data on the rising edge,
+    because read data now leaves on that edge (register specification,
+    section 2.1). The quad-SPI write path from the IO pads to the loader
+    routes 8.48 ns in the pin harness (tb/sdram/par.sh, seed 1, 146ef62),
+    3.2 ns more than its budget allows, so the release run must place the
+    front end near bank 8 and report that path.
 13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). No full-rate run streams a
