@@ -10,7 +10,10 @@ module control_harness #(
     parameter real SDRAM_PHASE      = 7.5,
     parameter real RELEASE_TIME     = 2000.0,
     parameter      REFRESH_INTERVAL = 780,
-    parameter real T_RCD            = 20.0
+    parameter real T_RCD            = 20.0,
+    parameter real QSPI_READ_DELAY  = 9.4,
+    parameter real HOST_SETUP       = 2.0,
+    parameter real HOST_HOLD        = 1.0
 );
 
     // ------------------------------------------------------------------------
@@ -80,13 +83,40 @@ module control_harness #(
     wire [3:0] qspi_io_out;
     wire       qspi_io_enable;
 
-    assign qspi_io = qspi_io_enable ? qspi_io_out : 4'bzzzz;
+    // Read data reaches the host a whole SCK-to-pin path after the front
+    // end's clock edge (transport delay, SCK insertion and output buffer)
+    real      read_delay = QSPI_READ_DELAY;
+    reg [3:0] read_drive = 4'bzzzz;
+
+    always @(qspi_io_enable or qspi_io_out)
+        read_drive <= #(read_delay) qspi_io_enable ? qspi_io_out : 4'bzzzz;
+
+    assign qspi_io = read_drive;
 
     qspi_master master (
         .sck  (qspi_sck),
         .cs_n (qspi_cs_n),
         .io   (qspi_io)
     );
+
+    // Host setup and hold on read data
+    realtime  read_changed       = 0.0;
+    realtime  sck_rose           = 0.0;
+    reg [3:0] read_previous      = 4'bzzzz;
+    integer   read_timing_errors = 0;
+
+    always @(posedge qspi_sck) begin
+        if (read_drive !== 4'bzzzz && $realtime - read_changed < HOST_SETUP)
+            read_timing_errors = read_timing_errors + 1;
+        sck_rose = $realtime;
+    end
+
+    always @(read_drive) begin
+        if (read_previous !== 4'bzzzz && $realtime - sck_rose < HOST_HOLD)
+            read_timing_errors = read_timing_errors + 1;
+        read_previous = read_drive;
+        read_changed  = $realtime;
+    end
 
     wire        sdram_cke;
     wire        sdram_cs_n;

@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module control_tb;
+module control_tb #(
+    parameter real QSPI_READ_DELAY = 9.4
+);
 
     localparam [15:0] ID          = 16'h0000;
     localparam [15:0] CONTROL     = 16'h0004;
@@ -22,7 +24,9 @@ module control_tb;
     localparam [31:0] STATUS_SWAP_PENDING = 32'h004;
     localparam [31:0] STATUS_RESET_SEEN   = 32'h100;
 
-    control_harness h ();
+    control_harness #(
+        .QSPI_READ_DELAY (QSPI_READ_DELAY)
+    ) h ();
 
     integer passed = 0;
     integer failed = 0;
@@ -82,6 +86,8 @@ module control_tb;
             force h.registers.increments[7:0] = 8'd0;
         if (fault == "interrupt")
             force h.registers.irq_enable = 9'd0;
+        if (fault == "read_late")
+            h.read_delay = QSPI_READ_DELAY + 10.0;
 
         #50  h.qspi_reset_n = 1'b1;
         #50  h.fit_reset_raw_n = 1'b1;
@@ -222,6 +228,8 @@ module control_tb;
         #100;
         h.master.read_register(SEEDS_IN_A, status, value);
         check(status == 8'hA5 && value == 32'd1, "clear and increment in one cycle leave 1");
+
+        check(h.read_timing_errors == 0, "read data meets the host's setup and hold");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -34,25 +34,36 @@ for source in "${sources[@]}"; do
     fi
 done
 
-if ! iverilog -g2012 -Wall -Wno-timescale -I rtl/include -s control_tb \
-        -o "$build/control_tb.vvp" "${sources[@]}" > "$build/compile.log" 2>&1; then
-    cat "$build/compile.log"
-    echo "0 passed, 1 failed"
-    exit 1
-fi
+# Builds: read data at the host after the slowest and the fastest
+# SCK-to-pin path of the assumed delays
+compile() {
+    local name=$1
+    shift
+    if ! iverilog -g2012 -Wall -Wno-timescale -I rtl/include -s control_tb "$@" \
+            -o "$build/$name.vvp" "${sources[@]}" > "$build/$name.compile.log" 2>&1; then
+        cat "$build/$name.compile.log"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+}
+compile control_tb
+compile control_tb_fast -Pcontrol_tb.QSPI_READ_DELAY=4.0
 
 passed=0
 failed=0
 
-# Clean run: every check must pass
-if vvp -n "$build/control_tb.vvp" > "$build/clean.log" 2>&1 &&
-        grep -q "^[0-9]* passed, 0 failed$" "$build/clean.log"; then
-    passed=$((passed + 1))
-    grep "^[0-9]* passed" "$build/clean.log" | sed 's/^/clean: /'
-else
-    failed=$((failed + 1))
-    grep -E "^(FAIL|ERROR)|failed" "$build/clean.log" | sed 's/^/clean: /'
-fi
+# Clean runs: every check must pass
+for image in control_tb control_tb_fast; do
+    log=$build/clean_$image.log
+    if vvp -n "$build/$image.vvp" > "$log" 2>&1 &&
+            grep -q "^[0-9]* passed, 0 failed$" "$log"; then
+        passed=$((passed + 1))
+        grep "^[0-9]* passed" "$log" | sed "s/^/clean $image: /"
+    else
+        failed=$((failed + 1))
+        grep -E "^(FAIL|ERROR)|failed" "$log" | sed "s/^/clean $image: /"
+    fi
+done
 
 # Each planted fault must make the named check fail
 declare -A expected=(
@@ -63,9 +74,10 @@ declare -A expected=(
     [qspi_cut]="transfer cut by a quad-SPI reset ignored"
     [interrupt]="interrupt on the bank change"
     [lost_event]="clear and increment in one cycle leave 1"
+    [read_late]="read data meets the host's setup and hold"
 )
 
-for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event; do
+for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late; do
     log=$build/fault_$fault.log
     if vvp -n "$build/control_tb.vvp" +fault="$fault" > "$log" 2>&1; then
         status=0
