@@ -453,6 +453,12 @@ data half a cycle late now takes the next nibble and is not supported. At
 the assumed figures a host that samples on the rising edge can read at up
 to 1 / (9.4 + 2.0 ns) = 87 MHz (derived). Writes are not affected.
 
+The board model of the control testbench delays read data by 4.0 ns and,
+in a second build, by 9.4 ns, and counts every nibble that changes within
+t_HSU before or t_HH after a rising edge at the host. Both builds pass on
+7aacc05. The falling-edge launch of aa70153 fails the same check at
+9.4 ns.
+
 6.4 Select and turnaround
 -------------------------
 

@@ -45,7 +45,8 @@ tb/link                dual-clock FIFO with 500 random one-sided resets at five 
 tb/control             register read-back, busy threshold reset values, first transfer
                        after a quad-SPI reset, "not ready" during a fit reset, one swap
                        taken exactly once with a 10 ns and a 1 us CS_N hold, interrupt,
-                       clear against increment
+                       clear against increment, read data within the host's setup and
+                       hold with 4.0 ns and 9.4 ns from SCK to the host's pins
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages

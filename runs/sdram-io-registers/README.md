@@ -76,6 +76,17 @@ decode to the drop counter's enable in 8.48 ns, 5.09 ns of it in the first
 route from the pad. The harness places the front end freely, so this
 figure is not the whole design's, but the write capture is not closed.
 
+The control testbench of 7aacc05 delays read data from the front end's
+clock edge to the host's pins by 9.4 ns, and by 4.0 ns in a second build,
+and checks the host's 2.0 ns setup and 1.0 ns hold on every read nibble.
+The results are given in the following table.
+
+| RTL | 9.4 ns | 4.0 ns |
+|---|---|---|
+| rising-edge launch, 7aacc05 | 20 passed | 20 passed |
+| falling-edge launch, qspi_port.v of aa70153 | setup and hold check fails | 20 passed |
+| planted fault read_late, data 10 ns later | check fails, caught | not run |
+
 ## 3. Fit clock of the quad-SPI answer
 
 Launching read data half a period earlier takes 20 ns from the status
