@@ -11,6 +11,8 @@ module control_harness #(
     parameter real RELEASE_TIME     = 2000.0,
     parameter      REFRESH_INTERVAL = 780,
     parameter real T_RCD            = 20.0,
+    parameter real SDRAM_OUT_DELAY  = 0.0,
+    parameter real SDRAM_IN_DELAY   = 0.0,
     parameter real QSPI_READ_DELAY  = 9.4,
     parameter real HOST_SETUP       = 2.0,
     parameter real HOST_HOLD        = 1.0
@@ -126,21 +128,47 @@ module control_harness #(
     wire [1:0]  sdram_ba;
     wire [11:0] sdram_address;
     wire [3:0]  sdram_dqm;
-    wire [31:0] sdram_dq;
+    wire [31:0] sdram_dq_out;
+    wire        sdram_dq_enable;
+
+    // The clock and every command and data output take the same path to
+    // the device (register, buffer and trace), and read data comes back
+    // over the trace and the input buffer (transport delays)
+    reg         device_clock   = 1'b0;
+    reg  [22:0] device_command = 23'd0;
+    reg  [31:0] device_drive   = 32'bz;
+    reg  [31:0] sdram_dq_in    = 32'bz;
+    wire [31:0] device_dq;
+
+    always @(sdram_pin_clock)
+        device_clock <= #(SDRAM_OUT_DELAY) sdram_pin_clock;
+
+    always @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or
+             sdram_ba or sdram_address or sdram_dqm)
+        device_command <= #(SDRAM_OUT_DELAY) {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                                              sdram_we_n, sdram_ba, sdram_address, sdram_dqm};
+
+    always @(sdram_dq_enable or sdram_dq_out)
+        device_drive <= #(SDRAM_OUT_DELAY) sdram_dq_enable ? sdram_dq_out : 32'bz;
+
+    assign device_dq = device_drive;
+
+    always @(device_dq)
+        sdram_dq_in <= #(SDRAM_IN_DELAY) device_dq;
 
     sdram_model #(
         .T_RCD (T_RCD)
     ) memory (
-        .clock   (sdram_pin_clock),
-        .cke     (sdram_cke),
-        .cs_n    (sdram_cs_n),
-        .ras_n   (sdram_ras_n),
-        .cas_n   (sdram_cas_n),
-        .we_n    (sdram_we_n),
-        .ba      (sdram_ba),
-        .address (sdram_address),
-        .dqm     (sdram_dqm),
-        .dq      (sdram_dq)
+        .clock   (device_clock),
+        .cke     (device_command[22]),
+        .cs_n    (device_command[21]),
+        .ras_n   (device_command[20]),
+        .cas_n   (device_command[19]),
+        .we_n    (device_command[18]),
+        .ba      (device_command[17:16]),
+        .address (device_command[15:4]),
+        .dqm     (device_command[3:0]),
+        .dq      (device_dq)
     );
 
     // ------------------------------------------------------------------------
@@ -203,9 +231,6 @@ module control_harness #(
     wire [7:0]  swaps_refused_gray;
     wire [7:0]  refreshes_gray;
 
-    wire [31:0] sdram_dq_out;
-    wire        sdram_dq_enable;
-
     table_memory #(
         .REFRESH_INTERVAL (REFRESH_INTERVAL)
     ) store (
@@ -248,10 +273,8 @@ module control_harness #(
         .sdram_dqm            (sdram_dqm),
         .sdram_dq_out         (sdram_dq_out),
         .sdram_dq_enable      (sdram_dq_enable),
-        .sdram_dq_in          (sdram_dq)
+        .sdram_dq_in          (sdram_dq_in)
     );
-
-    assign sdram_dq = sdram_dq_enable ? sdram_dq_out : 32'bz;
 
     // A seed event can be placed in the cycle of the next register write
     reg  seed_on_write = 1'b0;

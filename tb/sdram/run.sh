@@ -34,8 +34,9 @@ for source in "${sources[@]}"; do
     fi
 done
 
-# Builds: as designed, refresh at the minimum rate, and a device with a
-# longer tRCD than the controller allows for
+# Builds: as designed, refresh at the minimum rate, a device with a longer
+# tRCD than the controller allows for, and the fastest and slowest board
+# round trip of the assumed delays (2.5 and 5.6 ns)
 compile() {
     local name=$1
     shift
@@ -49,6 +50,8 @@ compile() {
 compile sdram_tb
 compile sdram_tb_slow_refresh -Psdram_tb.REFRESH_INTERVAL=1560
 compile sdram_tb_long_trcd -Psdram_tb.T_RCD=30.0
+compile sdram_tb_board_fast -Psdram_tb.SDRAM_OUT_DELAY=1.9 -Psdram_tb.SDRAM_IN_DELAY=0.6
+compile sdram_tb_board_slow -Psdram_tb.SDRAM_OUT_DELAY=4.0 -Psdram_tb.SDRAM_IN_DELAY=1.6
 
 # Runs: name, build, test, fault, check that must fail (empty for a clean run)
 runs=(
@@ -61,6 +64,8 @@ runs=(
     "refusal|sdram_tb|main|refusal|load right after a swap refused and counted"
     "slow_refresh|sdram_tb_slow_refresh|main|none|1 ms reset keeps every row within 64 ms"
     "long_trcd|sdram_tb_long_trcd|main|none|no SDRAM timing or refresh-age error"
+    "board_fast|sdram_tb_board_fast|main|none|"
+    "board_slow|sdram_tb_board_slow|main|none|"
 )
 
 # At most two simulations at a time

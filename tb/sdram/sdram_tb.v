@@ -6,7 +6,9 @@
 
 module sdram_tb #(
     parameter      REFRESH_INTERVAL = 780,
-    parameter real T_RCD            = 20.0
+    parameter real T_RCD            = 20.0,
+    parameter real SDRAM_OUT_DELAY  = 0.0,
+    parameter real SDRAM_IN_DELAY   = 0.0
 );
 
     localparam [15:0] CONTROL         = 16'h0004;
@@ -26,7 +28,9 @@ module sdram_tb #(
 
     control_harness #(
         .REFRESH_INTERVAL (REFRESH_INTERVAL),
-        .T_RCD            (T_RCD)
+        .T_RCD            (T_RCD),
+        .SDRAM_OUT_DELAY  (SDRAM_OUT_DELAY),
+        .SDRAM_IN_DELAY   (SDRAM_IN_DELAY)
     ) h ();
 
     integer passed = 0;
