@@ -219,13 +219,17 @@ the assumed figures, and the smallest is the read setup of 0.5 ns.
 
 The phase moves the whole read window in steps of 7.5 degrees (208 ps).
 Read setup and hold would balance at 250 degrees (φ = 6.95 ns), with
-about 1.0 ns each. The phase stays at 270 degrees because the SDRAM and
-top-level testbenches model no pad or board delay (K and Δ are 0, and so
-are t_SU, t_H and t_GSKEW). By section 3.4 they read correctly only from
-263 degrees up, which is 270 degrees in the PLL's steps. The main SDRAM
-test on 9dede46 with the pin clock 7.29 ns late (262.5 degrees) read
-unknown words and failed two checks, and at 7.5 ns it passed all 17. A
-smaller phase therefore needs K in both testbenches first.
+about 1.0 ns each. The board model of the SDRAM testbench gives the pin
+clock, the commands and the written data one output delay and the read
+data one input delay, so Δ = 0 (and t_SU, t_H and t_GSKEW are 0). Its main
+test is run with K = 0, 2.5 and 5.6 ns, and all three pass at 270 degrees
+on a2c7dcd. With K = 10 ns, outside the window, the set reads fail. The
+top-level testbench models no board delay, and with K = 0 section 3.4
+holds a capture edge only from 263 degrees up, which is 270 degrees in the
+PLL's steps. The main SDRAM test on 9dede46 with the pin clock 7.29 ns
+late (262.5 degrees) read unknown words and failed two checks. The phase
+therefore stays at 270 degrees until the top-level testbench has the
+board delay as well.
 
 3.6 Data bus turnaround
 -----------------------

@@ -49,7 +49,8 @@ tb/control             register read-back, busy threshold reset values, first tr
                        hold with 4.0 ns and 9.4 ns from SCK to the host's pins
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
-                       per-row refresh ages
+                       per-row refresh ages, set reads with a board round trip of 0, 2.5
+                       and 5.6 ns
 tb/scheduler           overlapping groups on both ports, port B 5 us behind with a swap,
                        the same with an acc reset while the old bank drains, a swap
                        before any event with busy raised on both ports until it is

@@ -122,10 +122,23 @@ qspi path was a half period before and is a full period after.
 `table_memory`, which this change does not touch, reached 126.28 MHz on
 the sdram clock against 133 MHz on seed 1 of aaa2143.
 
-## 5. Not checked
+## 5. Board round trip in the SDRAM testbench
+
+The SDRAM testbench of a2c7dcd delays the pin clock, the commands and the
+written data by one output delay and the read data by one input delay.
+Its main test was run at 270 degrees with the following round trips.
+
+| Output (ns) | Input (ns) | K (ns) | Main test |
+|---|---|---|---|
+| 0 | 0 | 0 | 17 passed |
+| 1.9 | 0.6 | 2.5 | 17 passed |
+| 4.0 | 1.6 | 5.6 | 17 passed |
+| 8.0 | 2.0 | 10.0 | 2 failed (set reads during a load and after a 1 ms reset), run by hand |
+
+## 6. Not checked
 
 No release run was made, so the enable path and the quad-SPI capture path
 of the whole design are not routed. Δ, K and every pad, buffer and
 insertion delay are assumed, since nextpnr reports none of them. The
-SDRAM and top-level testbenches model no board delay, so they check the
-read window only at K = 0.
+SDRAM testbench takes Δ, setup, hold and clock skew as 0, and the
+top-level testbench models no board delay at all.
