@@ -135,7 +135,7 @@ module control_harness #(
     // the device (register, buffer and trace), and read data comes back
     // over the trace and the input buffer (transport delays)
     reg         device_clock   = 1'b0;
-    reg  [22:0] device_command = 23'd0;
+    reg  [22:0] device_command = {1'b0, 4'b1111, 18'd0};
     reg  [31:0] device_drive   = 32'bz;
     reg  [31:0] sdram_dq_in    = 32'bz;
     wire [31:0] device_dq;
