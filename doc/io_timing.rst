@@ -427,9 +427,9 @@ hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.9 + r
 The pin harness of section 3.1 routes r_q,max = 8.48 ns (routed, seed 1),
 from ``qspi_io[0]`` through the loader item decode to the enable of the
 drop counter, with 5.09 ns in the first route from the pad. That leaves
--3.2 ns of setup. The harness places the front end freely, far from bank
-8, so the figure does not stand for the whole design, but a release run
-that places the front end as loosely will not meet a 50 MHz write.
+-3.2 ns of setup. The harness has no floorplan, so the figure does not
+stand for the whole design, but a release run that places the front end as
+far from its pads will not meet a 50 MHz write.
 
 6.3 Read data
 -------------

@@ -73,7 +73,7 @@ and after are given in the following table.
 
 The pin harness routes the path from `qspi_io[0]` through the loader item
 decode to the drop counter's enable in 8.48 ns, 5.09 ns of it in the first
-route from the pad. The harness places the front end freely, so this
+route from the pad. The harness has no floorplan, so this
 figure is not the whole design's, but the write capture is not closed.
 
 The control testbench of 7aacc05 delays read data from the front end's
