@@ -48,9 +48,12 @@ bench-%:
 	@tail -n 3 $(BUILD_ROOT)/$@.log
 	$(PASSED)
 
+# The four-state case runs under Icarus, every other case under Verilator
+TOP_SIMULATOR_xcheck := icarus
+
 top-%:
 	rm -f $(BUILD_ROOT)/ci/$@.passed
-	BUILD_ROOT=$(abspath $(BUILD_ROOT)) tb/top/run.sh $* > $(BUILD_ROOT)/$@.log 2>&1 \
+	BUILD_ROOT=$(abspath $(BUILD_ROOT)) tb/top/run.sh $* $(TOP_SIMULATOR_$*) > $(BUILD_ROOT)/$@.log 2>&1 \
 	    || { tail -n 40 $(BUILD_ROOT)/$@.log; echo "$@: failed, see $(BUILD_ROOT)/$@.log"; exit 1; }
 	@tail -n 3 $(BUILD_ROOT)/$@.log
 	$(PASSED)
@@ -110,7 +113,7 @@ probe: synth
 	test -s $(BUILD_ROOT)/probe/units.tsv
 	$(PYTHON) flow/placement_picture.py --cells $(BUILD_ROOT)/probe/cells.tsv $(BUILD_ROOT)/probe/placement.png
 
-release: test model ooc pnr
+release: test model ooc pnr top-xcheck
 	flow/release.sh $(BUILD_ROOT)
 
 clean:

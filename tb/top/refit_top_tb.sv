@@ -1574,28 +1574,32 @@ module refit_top_tb #(
                                    sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
                                    sdram_ba, sdram_address, sdram_dqm};
 
-    // qspi_io is pulled up, so it is unknown only when the design drives an
-    // unknown value or fights the master.
-    wire qspi_io_unknown = !master.driving && ((^qspi_io) === 1'bx);
+    // qspi_io is pulled up and sdram_dq pulled down, so either is unknown
+    // only when the design drives an unknown value, leaves its enable unknown
+    // or fights the master or the SDRAM. Both are left out while the other
+    // side drives, because the SDRAM model drives X before its data is valid.
+    wire qspi_io_unknown  = !master.driving && ((^qspi_io) === 1'bx);
+    wire sdram_dq_unknown = !sdram.drive_enable && ((^sdram_dq) === 1'bx);
 
     task automatic xcheck_sample;
-        if (xcheck_active && ((^control_outputs) === 1'bx || qspi_io_unknown)) begin
+        if (xcheck_active && ((^control_outputs) === 1'bx || qspi_io_unknown || sdram_dq_unknown)) begin
             if (xcheck_hits == 0)
-                xcheck_first = $sformatf("at %0s busy %b%b irq %b tx %b/%b sdram clock %b cke %b command %b%b%b%b ba %b address %b dqm %b qspi_io %b",
+                xcheck_first = $sformatf("at %0s busy %b%b irq %b tx %b/%b sdram clock %b cke %b command %b%b%b%b ba %b address %b dqm %b dq %h qspi_io %b",
                                          now_us(), rx_a_busy, rx_b_busy, irq, tx_data, tx_clock, sdram_clock,
                                          sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                                         sdram_ba, sdram_address, sdram_dqm, qspi_io);
+                                         sdram_ba, sdram_address, sdram_dqm, sdram_dq, qspi_io);
             xcheck_hits = xcheck_hits + 1;
         end
     endtask
 
-    always @(control_outputs or qspi_io_unknown) xcheck_sample;
+    always @(control_outputs or qspi_io_unknown or sdram_dq_unknown) xcheck_sample;
     always @(posedge board_clock) xcheck_sample;
 
     task automatic run_xcheck;
         realtime deadline;
         reg [31:0] value;
         bit valid;
+        integer k;
         deadline = $realtime + 200.0 * US;
         while (!((`CORE_LOCKED === 1'b1 && `TRANSMIT_LOCKED === 1'b1) || $realtime > deadline))
             #(100.0 * NS);
@@ -1615,14 +1619,24 @@ module refit_top_tb #(
                 register_write(REGISTER_SCRATCH, 32'h0123ABCD);
                 register_read(REGISTER_SCRATCH, value, valid);
                 register_read(REGISTER_STATUS, value, valid);
+
+                // One set of table words waits in the loader until the SDRAM
+                // is ready, so that its writes switch the DQ drivers on and off
+                for (k = 0; k < SDRAM_WORDS; k = k + 1)
+                    master.buffer[k] = {16'(k), ~16'(k)};
+                qspi_acquire;
+                master.write_table(24'd0, 0, SDRAM_WORDS);
+                qspi_release;
             end
         join
         xcheck_active = 1'b0;
         if (xcheck_hits == 0)
-            xcheck_first = $sformatf("%0d us checked, qspi_io included while driven", xcheck_us);
+            xcheck_first = $sformatf("%0d us checked, qspi_io and sdram_dq included while driven", xcheck_us);
         else
             xcheck_first = $sformatf("%0d unknown samples, first %0s", xcheck_hits, xcheck_first);
         result(xcheck_hits == 0, "no unknown control output after reset and lock", xcheck_first);
+        result(sdram.writes == SDRAM_WORDS && sdram.errors == 0, "DQ drivers switched by SDRAM writes",
+               $sformatf("%0d of %0d table words written, %0d SDRAM errors", sdram.writes, SDRAM_WORDS, sdram.errors));
     endtask
 
     // ------------------------------------------------------------------------

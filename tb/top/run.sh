@@ -15,7 +15,7 @@ usage() {
     echo "usage: tb/top/run.sh CASE [verilator|icarus]"
     echo "cases: ci all faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
-    echo "       xcheck loopback directed"
+    echo "       xcheck xcheck_only loopback directed"
     echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
     echo "       bank-no-first-swap-rule bank-reset-no-error bank-no-reopen bank-keep-swap-event"
     echo "       bank-release-resyncing bank-direct-clear pipe-no-slot-invalidate pipe-no-lookup-stall"
@@ -187,7 +187,11 @@ launch() {
     rm -f "$logs/$name-$simulator.result"
     (
         start=$SECONDS
-        simulate "$name" "$@"
+        if [ "$kind" = plant ]; then
+            simulate_plant "$name"
+        else
+            simulate "$name" "$@"
+        fi
         status=$?
         if [ "$kind" = case ]; then
             evaluate_case "$name" "$status" $((SECONDS - start))
@@ -211,6 +215,40 @@ run_must_fail() {
     local name=$1 check=$2
     shift 2
     launch must_fail "$name" "$check" "$@"
+}
+
+# Four-state plant
+# The reset of the transmitter's idle counter is taken out of a copy of
+# link_transmitter.v, which replaces the original through the file list. The
+# counter then stays unknown and so do the output lanes. The copy is built on
+# its own and must fail the four-state check.
+simulate_plant() {
+    local name=$1
+    local log=$logs/$name-$simulator.log
+    local original=rtl/link/link_transmitter.v
+    local plant=$build_root/plant
+    local copy=$plant/link_transmitter.v
+    mkdir -p "$plant"
+
+    awk '/if \(!reset_n\)/ { in_reset = 1 }
+         in_reset && !done && /idle_phase *<=/ { done = 1; next }
+         /end else begin/ { in_reset = 0 }
+         { print }' "$original" > "$copy"
+    if [ "$(diff "$original" "$copy" | grep -c '^<')" -ne 1 ]; then
+        echo "plant not applied: no reset of idle_phase found in $original" > "$log"
+        return 1
+    fi
+    sed "s|^$original\$|$copy|" "$file_list" > "$plant/refit_top.f"
+    if [ "$(grep -cx "$copy" "$plant/refit_top.f")" -ne 1 ]; then
+        echo "plant not applied: $original is not in $file_list" > "$log"
+        return 1
+    fi
+
+    TOP_SOURCE=$top_source FILE_LIST=$plant/refit_top.f BUILD_ROOT=$plant JOBS=1 \
+        tb/top/run.sh xcheck_only icarus > "$log" 2>&1
+    local status=$?
+    cat "$plant/top/logs/xcheck-icarus.log" >> "$log" 2> /dev/null
+    return $status
 }
 
 collect() {
@@ -306,6 +344,9 @@ run_named() {
                 run_named "reset_$domain"
             done ;;
         xcheck)
+            run_case xcheck +case=xcheck
+            launch plant xcheck_no_reset "no unknown control output after reset and lock" ;;
+        xcheck_only)
             run_case xcheck +case=xcheck ;;
         directed)
             for directory in tests/cases/accumulator_* tests/cases/fit_*; do
@@ -342,7 +383,7 @@ run_named() {
     esac
 }
 
-if [ "$case_name" = xcheck ] && [ "$simulator" != icarus ]; then
+if { [ "$case_name" = xcheck ] || [ "$case_name" = xcheck_only ]; } && [ "$simulator" != icarus ]; then
     echo "xcheck is a four-state run and needs icarus"
     exit 2
 fi
