@@ -113,7 +113,10 @@ probe: synth
 	test -s $(BUILD_ROOT)/probe/units.tsv
 	$(PYTHON) flow/placement_picture.py --cells $(BUILD_ROOT)/probe/cells.tsv $(BUILD_ROOT)/probe/placement.png
 
-release: test model ooc pnr top-xcheck
+# Smoke case on the synthesized netlist, outside CI for its build time
+top-netlist: synth
+
+release: test model ooc pnr top-xcheck top-netlist
 	flow/release.sh $(BUILD_ROOT)
 
 clean:

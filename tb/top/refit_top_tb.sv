@@ -7,6 +7,34 @@
 // ----------------------------------------------------------------------------
 // Paths into refit_top
 // ----------------------------------------------------------------------------
+// The synthesized netlist keeps none of these paths. Its run points them at
+// idle testbench signals, so only cases that need no path can run on it.
+`ifdef NETLIST
+`define RESET_RX_A      netlist_probe
+`define RESET_RX_B      netlist_probe
+`define RESET_ACC       netlist_probe
+`define RESET_FIT       netlist_probe
+`define RESET_SDRAM     netlist_probe
+`define RESET_TX        netlist_probe
+`define RESET_QSPI      netlist_probe
+`define CORE_LOCKED     netlist_probe
+`define TRANSMIT_LOCKED netlist_probe
+`define FIT_CLOCK       netlist_probe
+`define DISPATCH_VALID  netlist_probe
+`define DISPATCH_READY  netlist_probe
+`define DISPATCH_DATA   netlist_probe_word
+`define DISPATCH_LAST   netlist_probe
+`define BROADCAST_VALID netlist_probe
+`define BROADCAST_SLOT  netlist_probe
+`define BROADCAST_BEAT  netlist_probe_word
+`define SLOT_FILL_START netlist_probe
+`define SLOT_FILL_SLOT  netlist_probe
+`define BANK_RELEASE    netlist_probe
+`define RELEASED_BANK   netlist_probe
+`define SLOT_BANK(k)    netlist_probe
+`define LOADER_LEVEL    netlist_probe_word
+`endif
+
 // Only reset_n and qspi_cs_n reach a domain reset from the pins. The other
 // domain resets are forced at the input of the domain's reset_sync, so that
 // the release still passes its two flops.
@@ -94,6 +122,11 @@ module refit_top_tb #(
     parameter integer JITTER_PS        = 20,
     parameter integer BUSY_REACTION_PS = 500000
 );
+
+`ifdef NETLIST
+    logic        netlist_probe      = 1'b0;
+    logic [71:0] netlist_probe_word = 72'd0;
+`endif
 
     localparam real    NS          = 1000.0;
     localparam real    US          = 1.0e6;

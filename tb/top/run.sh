@@ -15,13 +15,13 @@ usage() {
     echo "usage: tb/top/run.sh CASE [verilator|icarus]"
     echo "cases: ci all faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
-    echo "       xcheck xcheck_only loopback directed"
+    echo "       xcheck xcheck_only loopback directed netlist"
     echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
     echo "       bank-no-first-swap-rule bank-reset-no-error bank-no-reopen bank-keep-swap-event"
     echo "       bank-release-resyncing bank-direct-clear pipe-no-slot-invalidate pipe-no-lookup-stall"
     echo "       pipe-dispatch-early pipe-slot-not-recycled"
     echo "TOP_SOURCE=FILE replaces the design's refit_top.v, FILE_LIST=FILE its file list,"
-    echo "EXTRA_SOURCES adds simulation sources"
+    echo "EXTRA_SOURCES adds simulation sources, NETLIST_JSON names the netlist of the netlist case"
 }
 
 if [ -z "$case_name" ]; then
@@ -42,6 +42,44 @@ fail_setup() {
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
+# The netlist case swaps the design for the synthesized netlist, with the
+# installed ECP5 cell models and the generic cells for its tristate buffers.
+# cells_sim.v itself is not read, because its empty DP16KD would clash with
+# the block RAM model of tb/primitives.
+if [ "$case_name" = netlist ]; then
+    if [ "$simulator" != verilator ]; then
+        echo "netlist runs on verilator only"
+        exit 2
+    fi
+    netlist_json=${NETLIST_JSON:-${BUILD_ROOT:-$root/build}/synth/refit_top.json}
+    [ -s "$netlist_json" ] || fail_setup "$netlist_json is missing, run make synth first"
+    cell_library=$(yosys-config --datdir)
+    cell_models="$cell_library/ecp5/common_sim.vh $cell_library/ecp5/ccu2c_sim.vh $cell_library/simcells.v"
+    for file in $cell_models; do
+        [ -f "$file" ] || fail_setup "no cell model $file"
+    done
+
+    netlist_dir=${BUILD_ROOT:-$root/build}/netlist
+    mkdir -p "$netlist_dir"
+    if [ ! -s "$netlist_dir/refit_top.v" ] || [ "$netlist_json" -nt "$netlist_dir/refit_top.v" ]; then
+        rm -f "$netlist_dir/refit_top.v"
+        yosys -q -l "$netlist_dir/write.log" \
+            -p "read_json $netlist_json; write_verilog -noattr $netlist_dir/refit_top.v" > /dev/null ||
+            fail_setup "yosys could not write the netlist, see $netlist_dir/write.log"
+    fi
+    : > "$netlist_dir/empty.f"
+
+    TOP_SOURCE=$netlist_dir/refit_top.v
+    FILE_LIST=$netlist_dir/empty.f
+    EXTRA_SOURCES="${EXTRA_SOURCES:-} $cell_models"
+    TB_DEFINES="${TB_DEFINES:-} -DNETLIST -DNO_INCLUDES"
+
+    # Verilator emits the flat netlist as functions of about 20,000
+    # statements, which gcc compiles at about a minute each. They are split
+    # into functions of at most 1,000 statements instead.
+    verilator_options="--output-split-cfuncs 1000"
+fi
+
 top_source=${TOP_SOURCE:-}
 if [ -z "$top_source" ]; then
     top_source=$(find rtl -name refit_top.v | head -1)
@@ -72,10 +110,13 @@ done
 
 # The build is redone when the content of a source or an option changes
 build_root=${BUILD_ROOT:-$root/build}/top
-options="$simulator ${TB_DEFINES:-} ${TB_PARAMETERS:-}"
+options="$simulator ${TB_DEFINES:-} ${TB_PARAMETERS:-} ${verilator_options:-}"
 digest=$( (echo "$options"; verilator --version; iverilog -V 2>&1 | head -1; cat "${sources[@]}" tb/top/run.sh) \
           | sha256sum | cut -c1-16)
-build=$build_root/$simulator-$digest
+# The netlist keeps its build apart, so that neither build removes the other
+images=$build_root
+[ "$case_name" = netlist ] && images=$build_root/netlist
+build=$images/$simulator-$digest
 logs=$build_root/logs
 mkdir -p "$build" "$logs"
 
@@ -95,7 +136,7 @@ build_design() {
         # shellcheck disable=SC2086
         verilator --cc --exe --main --timing --timescale 1ns/1ps \
             -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-            --top-module refit_top_tb -Irtl/include ${TB_DEFINES:-} ${TB_PARAMETERS:-} \
+            --top-module refit_top_tb -Irtl/include ${TB_DEFINES:-} ${TB_PARAMETERS:-} ${verilator_options:-} \
             --Mdir "$build/obj" -o "$build/refit_top_tb" \
             "${sources[@]}" > "$log" 2>&1 &&
         find "$build/obj" -name '*.cpp' -size +4M -printf '%f\n' | sed 's/\.cpp$/.o/' |
@@ -118,7 +159,7 @@ build_design() {
     fi
     echo "built in $((SECONDS - start)) s"
     touch "$build/done"
-    find "$build_root" -maxdepth 1 -name "$simulator-*" ! -path "$build" -exec rm -rf {} +
+    find "$images" -maxdepth 1 -name "$simulator-*" ! -path "$build" -exec rm -rf {} +
 }
 
 # ----------------------------------------------------------------------------
@@ -348,6 +389,8 @@ run_named() {
             launch plant xcheck_no_reset "no unknown control output after reset and lock" ;;
         xcheck_only)
             run_case xcheck +case=xcheck ;;
+        netlist)
+            run_case netlist_smoke +vectors=tests/cases/smoke +case=normal ;;
         directed)
             for directory in tests/cases/accumulator_* tests/cases/fit_*; do
                 run_case "directed_$(basename "$directory")" +vectors="$directory" +case=normal
@@ -389,7 +432,7 @@ if { [ "$case_name" = xcheck ] || [ "$case_name" = xcheck_only ]; } && [ "$simul
 fi
 
 # Runs started side by side share one build
-exec 9> "$build_root/.lock-$simulator"
+exec 9> "$images/.lock-$simulator"
 flock 9
 build_design || fail_setup "build failed"
 flock -u 9
