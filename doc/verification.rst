@@ -75,7 +75,10 @@ tb/top phase           port B started 0, 1.234 and 5 us after port A with differ
 tb/primitives          dsp_multiply with each operand enable setting under Icarus and
                        Verilator: zero after configuration, two-clock latency, held
                        operands, signed extremes, 4,000 random pairs; the multiplier
-                       model stopping on every setting it does not model
+                       model stopping on every setting it does not model; the block RAM
+                       model in its 36-bit and 18-bit read-before-write modes against a
+                       reference array for 4,000 random cycles, with three faults
+                       planted in a copy of the model
 =====================  ==================================================================
 
 3. Top-level cases
@@ -100,7 +103,8 @@ reset_fit          pass    2, 3 and 4 / 1 and 2
 reset_sdram        pass
 reset_tx           pass    2 / 1
 reset_qspi         pass
-xcheck (Icarus)    pass    four-state run, no unknown control output after reset
+xcheck (Icarus)    pass    four-state run, section 3.1
+netlist_smoke      pass    smoke case on the synthesized netlist, section 3.2
 =================  ======  ===========================================================
 
 The status records come from the output framer, which closes every event
@@ -110,8 +114,156 @@ events are hit depends on where the fault falls in the traffic.
 
 The fourteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
 section 5) all pass on 11b80d5, with 180 checks in about 10 minutes of
-wall time. missing_layer was last run on cd4e948 and xcheck (Icarus) on
-f3148e6, the other cases of the table on ff8f5e9 or in CI.
+wall time. missing_layer was last run on cd4e948, xcheck and netlist_smoke
+on the commits given in sections 3.1 and 3.2, the other cases of the table
+on ff8f5e9 or in CI.
+
+3.1 Four-state run
+------------------
+
+The xcheck case runs the whole design under Icarus, where every register
+without a reset or an initial value starts unknown. Once both PLLs are
+locked and 200 ns have passed for the reset synchronizers, the outputs of
+the following table are sampled at every change and every board clock edge
+for 240 us. Register reads and writes run in that window. One set of 90
+table words is also written at its start, which waits in the loader until
+the SDRAM is ready at about 210 us and is then written, so the DQ drivers
+are switched on and off inside the window. The case fails on any unknown
+sample, and unless all 90 words reach the SDRAM model without a command or
+timing error.
+
+==========================================  ============================================
+Output                                      Sampled
+==========================================  ============================================
+rx_a_busy, rx_b_busy                        always
+tx_data[3:0], tx_clock                      always
+sdram_clock                                 always
+sdram_cke, sdram_cs_n, sdram_ras_n,         always
+sdram_cas_n, sdram_we_n
+sdram_ba[1:0], sdram_address[11:0]          always
+sdram_dqm[3:0]                              always
+sdram_dq[31:0]                              while the SDRAM model does not drive it
+qspi_io[3:0]                                while the quad-SPI master does not drive it
+irq                                         always
+==========================================  ============================================
+
+sdram_dq is pulled down and qspi_io pulled up on the board model, so a
+released pin reads as a known level. Either one is unknown only when the
+design drives an unknown value, leaves its output enable unknown or drives
+against the other side. Both are left out while the other side drives,
+because the SDRAM model drives X until its read data is valid. No set is
+read from the SDRAM in the window, so DQ is seen released only when idle
+and between writes.
+
+The case keeps its own planted fault, which must be caught every time it
+runs. ``tb/top/run.sh xcheck`` copies ``rtl/link/link_transmitter.v`` into
+``build/top/plant`` with the reset of the idle counter (``idle_phase``)
+removed, puts the copy in the file list in place of the original, builds
+it apart and runs the same check on it as ``xcheck_no_reset``. The counter
+then stays unknown, and so do the output lanes. The copy is made from the
+current file at every run, and the run fails if the reset line is not found.
+The results are listed in the following table. The two runs of b2cea69
+followed each other (``JOBS=1``) while a Verilator build took the other
+core.
+
+===============  ========  ======================================================  =========
+Run              Commit    Result                                                  Wall time
+===============  ========  ======================================================  =========
+xcheck           6ba5f91   pass, before DQ was sampled and table words written     284 s
+xcheck           b2cea69   pass, 3 checks, 90 of 90 words written, 0 SDRAM errors  271 s
+xcheck_no_reset  b2cea69   caught, 40,830 unknown samples from 11.803 us on, the   332 s
+                           first with tx_data xxxx
+===============  ========  ======================================================  =========
+
+``make top-xcheck`` runs both, side by side unless ``JOBS`` is 1, and took
+606 s with ``JOBS=1`` on b2cea69. It is part of ``make release`` and not
+of CI.
+
+3.2 Smoke test on the netlist
+-----------------------------
+
+``tb/top/run.sh netlist`` runs the smoke case on the netlist of ``make
+synth``. The JSON netlist (``build/synth/refit_top.json``) is written out
+with ``write_verilog -noattr`` and simulated in Verilator with the same
+vectors and checks as the RTL smoke case, so it must match the model bit
+for bit on both ports. The cells of the netlist are simulated with the
+models listed in the following table. The yosys models are read from the
+installed data folder (``yosys-config --datdir``).
+
+==============================================  =========  ===============================================
+Cells                                           Count      Model
+==============================================  =========  ===============================================
+LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4        90,597     yosys, ``ecp5/common_sim.vh`` and
+                                                           ``ecp5/ccu2c_sim.vh``
+$_TBUF_ (sdram_dq, qspi_io)                     36         yosys, ``simcells.v``
+DP16KD                                          146        ``tb/primitives/DP16KD.v``
+MULT18X18D                                      97         ``tb/primitives/MULT18X18D.v``
+EHXPLLL, IDDRX2F, ODDRX2F, DELAYF, CLKDIVF,     52         ``tb/primitives``, as in the RTL run
+ECLKSYNCB, ECLKBRIDGECS, DCCA
+==============================================  =========  ===============================================
+
+``ecp5/cells_sim.v`` itself is not read, because its DP16KD is an empty
+black box that would clash with the project's model. The netlist's block
+RAMs use two modes of DP16KD.v: 132 have a 36-bit write port and a 36-bit
+read port, and 14 have two 18-bit ports that read before write. Only these
+two are covered by its testbench. The model also takes narrower widths and
+the other write modes, and stops on an output register, a chip select
+decode or mixed port widths below 9 bits. The netlist is flat, so the
+testbench's paths into the design (resets, PLL lock, dispatch and cache
+probes) point at idle testbench signals under the define ``NETLIST``, and
+only the pin-level smoke case can run on it.
+
+On b2cea69 the netlist passed the smoke case with all 10 checks, both
+ports record for record against the model:
+
+.. code-block:: text
+
+   PASS port A records against the model: 11 of 11 records, 0 events incomplete, 0 faults
+   PASS port B records against the model: 18 of 18 records, 0 events incomplete, 0 faults
+   PASS output link CRC, sequence and framing: 29 records, CRC 0, sequence 0, length 0, ...
+   PASS SDRAM commands and timing: 0 violations, 450 reads, 450 writes
+   - Verilator: $finish at 398us; walltime 105.713 s; speed 3.768 us/s
+
+The run is zero-delay, so it checks the mapping and the cell models, not
+timing. Every TRELLIS_FF starts at its set or reset value, as after
+configuration. No cell model needed a fix.
+
+The steps and their wall times are listed in the following table.
+
+=============================================  ==========  =========
+Step                                           Commit      Wall time
+=============================================  ==========  =========
+make synth                                     6ba5f91     457 s
+write_verilog -noattr of the JSON              6ba5f91     13 s
+Verilator, netlist to C++                      b2cea69     964 s
+gcc, 363 files on two cores                    b2cea69     about 1,035 s
+Simulation of the smoke case                   b2cea69     106 s
+make top-netlist with synthesis up to date     b2cea69     2,106 s
+=============================================  ==========  =========
+
+The design sources of b2cea69 are those of 6ba5f91. Without
+``--output-split-cfuncs``, Verilator wrote the netlist as 202 files of one
+function each (about 1 MB of C++ a file), and gcc took about a minute a
+file. Only 34 objects were built after 15 minutes on two cores, so that
+build was stopped. Split into functions of at most 1,000 statements, the
+363 files compiled in about 17 minutes.
+
+To show that the netlist run can fail, the LUT4 ``framer.crc_next_LUT4_Z_9``,
+which feeds a flop of the output framer's CRC, was inverted in a copy of
+the JSON, and that copy was run the same way (``NETLIST_JSON`` and its own
+``BUILD_ROOT``). On b2cea69 it failed 4 of the 10 checks after a build of
+1,860 s and 120 s of simulation:
+
+.. code-block:: text
+
+   FAIL progress: timeout, nothing sent or received for 100 us while waiting for the last records
+   FAIL port A records against the model: 0 of 11 records, 0 events incomplete, 2 faults, ...
+   FAIL port B records against the model: 0 of 18 records, 0 events incomplete, 2 faults, ...
+   FAIL output link CRC, sequence and framing: 0 records, CRC 29, sequence 0, length 0, ...
+
+The case is not part of CI. Its build alone takes 33 minutes on two
+cores, more than the whole CI budget of about 20 minutes, of which CI uses
+about 15 now. It runs in ``make release`` through ``make top-netlist``.
 
 4. Planted faults
 =================
@@ -188,7 +340,14 @@ swaps, errors and resets are not part of these runs.
 The following checks of a release have not been run on this design.
 
 * Line coverage of the testbenches (target 90 %).
-* The smoke test on the synthesized netlist.
+* The netlist runs only the smoke case, because the other cases force or
+  watch signals inside the design that the flat netlist does not keep. It
+  runs without delays, so it shows nothing about timing.
+* The four-state run starts from reset_n alone and reads no constant set
+  from the SDRAM, so DQ is not sampled around a read and no domain reset
+  other than reset_n is run in four states.
+* The netlist plant of section 3.2 was run once by hand and is not kept
+  as a case.
 * Place and route on four seeds, and the crossing check against a routed
   report of the whole design (the check itself is exercised by its
   self-test with a planted 8 ns crossing).

@@ -47,7 +47,9 @@ Runs outside CI:
 | `make ooc` | out-of-context timing of the accumulator engine, fitter engine, fill unit and parameter calculator, two seeds each |
 | `make pnr SEEDS="1 2 3 4"` | full place and route on grade 8, four seeds side by side |
 | `make probe` | placement only, with the wiring demand per unit, the longest nets and a placement picture in `build/probe` |
-| `make release` | `make test`, `make model`, `make ooc` and `make pnr`, then the five full-length rate runs, summarized in `build/release/summary.txt` |
+| `make top-xcheck` | the four-state run of the whole design under Icarus, and the same run on a planted copy that must fail |
+| `make top-netlist` | the top-level smoke case on the synthesized netlist in Verilator |
+| `make release` | `make test`, `make model`, `make ooc`, `make pnr`, `make top-xcheck` and `make top-netlist`, then the five full-length rate runs, summarized in `build/release/summary.txt` |
 
 `build/` is a work folder and is not committed. Every stage reruns when the
 content of its inputs changes.
@@ -64,6 +66,8 @@ sources it ran on. Targets are the customer's and are not eased.
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
 | RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on af31022; runs/rate-* |
+| Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | tb/top netlist, b2cea69 |
+| Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught | yes | tb/top xcheck, b2cea69 |
 | Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
 | Accumulator engine alone, out of context | 100 MHz | 124.56 and 105.64 MHz (two seeds, make ooc) | yes | make ooc, f92a230 |
 | Accumulator cluster, out of context | 100 MHz | 108.9 and 109.1 MHz | yes | runs/ooc-accumulator, 6c6aeb1 |
@@ -144,15 +148,14 @@ Each open item has its reason. None of the targets has been eased.
    assumes the two ports stay within 2^15 events of each other; a group 0
    that arrives within about 0.4 us of relock is discarded and its event
    reported incomplete; a stopped port clock is seen after at most 2.64 us.
-8. Release checks not run: line coverage and the smoke test on the
-   netlist. The crossing check against the routed report of the whole
-   design ran and fails: 75 capture flops in the output framer, port B's
-   closed flag and the scheduler's swap accept are not recognized as
-   synchronizer stages, because their outputs drive logic, and three
-   crossings exceed half the shorter period (fit into rx_a 4.36 ns, rx_a
-   and rx_b into acc 4.51 and 5.29 ns, against 4.17 ns). Whether the
-   flagged flops are handshake data registers that are stable when
-   sampled or missing synchronizers has not been read from the RTL.
+8. Release checks not run: line coverage. The crossing check against the
+   routed report of the whole design ran and fails: 75 capture flops in the
+   output framer, port B's closed flag and the scheduler's swap accept are
+   not recognized as synchronizer stages, because their outputs drive
+   logic, and three crossings exceed half the shorter period (fit into rx_a
+   4.36 ns, rx_a and rx_b into acc 4.51 and 5.29 ns, against 4.17 ns).
+   Whether the flagged flops are handshake data registers that are stable
+   when sampled or missing synchronizers has not been read from the RTL.
 9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
    specification, section 7.1.
