@@ -224,8 +224,9 @@ ports record for record against the model:
    PASS SDRAM commands and timing: 0 violations, 450 reads, 450 writes
    - Verilator: $finish at 398us; walltime 105.713 s; speed 3.768 us/s
 
-The run is zero-delay, so it checks the mapping and the cell models, not
-timing. Every TRELLIS_FF starts at its set or reset value, as after
+The RTL smoke case took 22 s of simulation on 0890f1b, so the netlist
+runs about five times slower. The run is zero-delay, so it checks the
+mapping and the cell models, not timing. Every TRELLIS_FF starts at its set or reset value, as after
 configuration. No cell model needed a fix.
 
 The steps and their wall times are listed in the following table.
