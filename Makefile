@@ -48,9 +48,12 @@ bench-%:
 	@tail -n 3 $(BUILD_ROOT)/$@.log
 	$(PASSED)
 
+# The four-state case runs under Icarus, every other case under Verilator
+TOP_SIMULATOR_xcheck := icarus
+
 top-%:
 	rm -f $(BUILD_ROOT)/ci/$@.passed
-	BUILD_ROOT=$(abspath $(BUILD_ROOT)) tb/top/run.sh $* > $(BUILD_ROOT)/$@.log 2>&1 \
+	BUILD_ROOT=$(abspath $(BUILD_ROOT)) tb/top/run.sh $* $(TOP_SIMULATOR_$*) > $(BUILD_ROOT)/$@.log 2>&1 \
 	    || { tail -n 40 $(BUILD_ROOT)/$@.log; echo "$@: failed, see $(BUILD_ROOT)/$@.log"; exit 1; }
 	@tail -n 3 $(BUILD_ROOT)/$@.log
 	$(PASSED)
@@ -124,7 +127,10 @@ coverage:
 	    --exclusions tb/top/coverage_exclusions.tsv \
 	    --table $(COVERAGE_DIR)/units.txt --uncovered $(COVERAGE_DIR)/uncovered.txt
 
-release: test model ooc pnr
+# Smoke case on the synthesized netlist, outside CI for its build time
+top-netlist: synth
+
+release: test model ooc pnr top-xcheck top-netlist
 	flow/release.sh $(BUILD_ROOT)
 
 clean:
