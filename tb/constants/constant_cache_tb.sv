@@ -9,7 +9,7 @@ module constant_cache_tb;
     localparam SET_WORDS   = 160;
     localparam SDRAM_WORDS = 90;
     localparam SLOTS       = 4;
-    localparam MAX_SETS    = 64;
+    localparam MAX_SETS    = 96;
     localparam MAX_ROWS    = 65536;
     localparam MAX_GROUPS  = 4096;
     localparam MAX_FLIGHT  = 256;
@@ -21,10 +21,12 @@ module constant_cache_tb;
     // +skip_release       never release a bank (the stale-line check must fail)
     // +corrupt_word=N     flip bit 0 of SDRAM word N of every set read
     // +seed=N             random seed
+    // +drain_cycles=N     shorter drain limit, for runs that must fail
     string  sets_file;
     integer seed;
     integer skip_release;
     integer corrupt_word;
+    integer drain_cycles;
 
     // ------------------------------------------------------------------------
     // Clock and reset
@@ -228,6 +230,9 @@ module constant_cache_tb;
     integer      reads_done = 0;
     integer      most_outstanding = 0;
     reg          sdram_hold = 1'b0;
+    integer      init_cycles = 0;
+    integer      init_left = 0;
+    reg          memory_was_running = 1'b1;
 
     task automatic pack_set(input integer c);
         reg [2879:0] stream;
@@ -256,13 +261,21 @@ module constant_cache_tb;
         if (read_tail - reads_done > most_outstanding)
             most_outstanding = read_tail - reads_done;
 
+        // After a reset the SDRAM takes requests but answers only once it
+        // has been initialized again.
+        memory_was_running <= memory_running;
+        if (memory_running && !memory_was_running)
+            init_left = init_cycles;
+        else if (init_left > 0)
+            init_left = init_left - 1;
+
         if (!memory_running) begin
             read_head  = read_tail;
             reads_done = read_tail;
             word_index = SDRAM_WORDS;
             read_data_valid <= 1'b0;
         end else begin
-            if (word_index >= SDRAM_WORDS && read_head != read_tail && !sdram_hold) begin
+            if (word_index >= SDRAM_WORDS && read_head != read_tail && !sdram_hold && init_left == 0) begin
                 check(table_map[read_queue[read_head % 64]] >= 0, "read of a set that the table does not hold");
                 pack_set(table_map[read_queue[read_head % 64]] < 0 ? 0 : table_map[read_queue[read_head % 64]]);
                 read_head    = read_head + 1;
@@ -451,6 +464,7 @@ module constant_cache_tb;
     end
 
     integer resync_active = 0;
+    reg     fitters_hold = 1'b0;
     integer resync_to = 0;
     integer out_row = 0;
 
@@ -508,7 +522,7 @@ module constant_cache_tb;
 
         retire_valid <= 1'b0;
         for (f = 0; f < flight_count; f = f + 1) begin
-            if (flight_due[f] <= cycle) begin
+            if (flight_due[f] <= cycle && !fitters_hold) begin
                 retire_valid <= 1'b1;
                 retire_slot  <= flight_slot[f];
                 users[flight_slot[f]] = users[flight_slot[f]] - 1;
@@ -564,6 +578,49 @@ module constant_cache_tb;
         end
     end
 
+    // A slot that an outstanding read will fill is never given to another
+    // set, even when no group refers to it any more.
+    integer slot_reuse_errors = 0;
+
+    always @(posedge clock) begin : slot_reuse
+        integer g;
+        if (reset_n && dut.action_done && !dut.action_join)
+            for (g = 0; g < 2; g = g + 1)
+                if ((g == dut.read_head ? dut.head_valid : dut.second_valid) && dut.entry_owned[g] &&
+                    !dut.entry_stale[g] && !(dut.bank_release && dut.released_bank == dut.entry_set[g][12]) &&
+                    dut.entry_slot[g] == dut.action_slot) begin
+                    slot_reuse_errors = slot_reuse_errors + 1;
+                    check(1'b0, $sformatf("slot %0d given to sector %0d while a read of sector %0d will fill it",
+                                          dut.action_slot, dut.action_sector, dut.entry_set[g][11:0]));
+                end
+    end
+
+    // acc-domain reset as the scheduler and fit FIFO see it: requests and
+    // rows not yet taken are flushed
+    task automatic acc_reset_pulse();
+        @(posedge clock);
+        upstream_running <= 1'b0;
+        repeat (2) @(posedge clock);
+        request_head  = request_tail;
+        row_head      = row_tail;
+        resync_to     = row_tail;
+        resync_active = 1;
+        repeat (4) @(posedge clock);
+        upstream_running <= 1'b1;
+    endtask
+
+    // One-seed groups on new sectors, kept in the fitters until released
+    task automatic hold_groups(input integer event_number, input integer first_sector, input integer count);
+        integer k;
+        fitters_hold = 1'b1;
+        for (k = 0; k < count; k = k + 1)
+            push_group(event_number, k, first_sector + k, k % 2, 0, 1);
+        for (k = 0; k < 40000 && flight_count != count; k = k + 1)
+            @(posedge clock);
+        check(flight_count == count, $sformatf("%0d of %0d one-seed groups held in the fitters at once",
+                                               flight_count, count));
+    endtask
+
     function automatic integer gray_value(input [9:0] gray);
         integer i;
         reg [9:0] value;
@@ -579,6 +636,8 @@ module constant_cache_tb;
     task automatic wait_drained(input integer limit);
         integer waited;
         waited = 0;
+        if (drain_cycles > 0 && limit > drain_cycles)
+            limit = drain_cycles;
         while ((row_out < row_tail || flight_count != 0 || request_head < request_tail)
                && waited < limit) begin
             @(posedge clock);
@@ -615,6 +674,8 @@ module constant_cache_tb;
         skip_release = $test$plusargs("skip_release");
         if (!$value$plusargs("corrupt_word=%d", corrupt_word))
             corrupt_word = -1;
+        if (!$value$plusargs("drain_cycles=%d", drain_cycles))
+            drain_cycles = 0;
         bank_in_flight[0] = 0;
         bank_in_flight[1] = 0;
 
@@ -729,15 +790,7 @@ module constant_cache_tb;
         for (i = 0; i < 12; i = i + 1)
             push_group(event_number, i, 100 + 37 * ((i * 3) % 16), i % 2, 0, 4);
         wait (row_out >= row_tail - 250);
-        @(posedge clock);
-        upstream_running <= 1'b0;
-        repeat (2) @(posedge clock);
-        request_head  = request_tail;
-        row_head      = row_tail;
-        resync_to     = row_tail;
-        resync_active = 1;
-        repeat (4) @(posedge clock);
-        upstream_running <= 1'b1;
+        acc_reset_pulse();
         event_number = event_number + 1;
         for (i = 0; i < 6; i = i + 1)
             push_group(event_number, i, 100 + 37 * i, i % 2, 0, 2);
@@ -757,16 +810,8 @@ module constant_cache_tb;
         reads_before = read_tail;
         push_group(event_number, 0, 3201, 0, 0, 2);
         wait (read_tail == reads_before + 1);
-        @(posedge clock);
-        upstream_running <= 1'b0;
-        repeat (2) @(posedge clock);
-        request_head  = request_tail;
-        row_head      = row_tail;
-        resync_to     = row_tail;
-        resync_active = 1;
+        acc_reset_pulse();
         bank_in_flight[0] = bank_in_flight[0] - 2;
-        repeat (4) @(posedge clock);
-        upstream_running <= 1'b1;
         event_number = event_number + 1;
         push_group(event_number, 0, 3202, 1, 1, 3);
         for (i = 0; i < 2000 && read_tail != reads_before + 2; i = i + 1)
@@ -791,6 +836,86 @@ module constant_cache_tb;
         check(misses == misses_before + 1,
               $sformatf("%0d misses for a released set and a cached one, 1 expected", misses - misses_before));
         event_number = event_number + 2;
+
+        // ---- 8: acc-domain reset with a read outstanding into a slot -----
+        // Three slots are held by seeds in the fitters. A group of new
+        // sector A takes the fourth slot, and its read waits in the SDRAM.
+        // An acc-domain reset ends the group, and a group of new sector B
+        // follows. B must not get that slot before A's set has filled it.
+        for (s = 0; s < 5; s = s + 1)
+            table_map[set_key(0, 3301 + s)] = derived_content(s % file_count, 7);
+        hold_groups(event_number, 3301, 3);
+        sdram_hold = 1'b1;
+        reads_before = read_tail;
+        push_group(event_number, 3, 3304, 1, 0, 2);
+        for (i = 0; i < 2000 && read_tail != reads_before + 1; i = i + 1)
+            @(posedge clock);
+        check(read_tail == reads_before + 1 && dut.slot_state[dut.entry_slot[dut.read_head]] == 2'd1,
+              "read of the dropped group outstanding into its slot");
+        acc_reset_pulse();
+        bank_in_flight[0] = bank_in_flight[0] - 2;
+        event_number = event_number + 1;
+        push_group(event_number, 0, 3305, 0, 0, 2);
+        repeat (600) @(posedge clock);
+        sdram_hold = 1'b0;
+        for (i = 0; i < 20000 && read_tail - reads_done != 0; i = i + 1)
+            @(posedge clock);
+        fitters_hold = 1'b0;
+        wait_drained(200000);
+        check(resync_active == 0, "no new slot after the acc-domain reset");
+        check(reads_done == reads_before + 2 && slot_reuse_errors == 0,
+              $sformatf("%0d set reads for the dropped group and the next one, 2 expected", reads_done - reads_before));
+        event_number = event_number + 1;
+
+        // ---- 9: acc-domain reset inside a dispatched group ----------------
+        // Half of a 12-seed group has reached the fitters when the reset
+        // flushes the rest. Its slot must be freed once those seeds retire.
+        for (s = 0; s < 6; s = s + 1)
+            table_map[set_key(0, 3311 + s)] = derived_content(s % file_count, 8);
+        i = seeds_out;
+        push_group(event_number, 0, 3311, 0, 0, 12);
+        for (s = 0; s < 20000 && seeds_out < i + 6; s = s + 1)
+            @(posedge clock);
+        check(seeds_out >= i + 6 && seeds_out < i + 12,
+              $sformatf("%0d seeds of the group dispatched at the reset", seeds_out - i));
+        acc_reset_pulse();
+        event_number = event_number + 1;
+        push_group(event_number, 0, 3312, 1, 0, 1);
+        event_number = event_number + 1;
+        wait_drained(200000);
+        repeat (20) @(posedge clock);
+        check(dut.slot_free == 4'hF, $sformatf("every slot free after an acc reset cut a dispatched group (free %b)",
+                                              dut.slot_free));
+        hold_groups(event_number, 3313, 4);
+        fitters_hold = 1'b0;
+        wait_drained(200000);
+        event_number = event_number + 1;
+
+        // ---- 10: SDRAM reset held for 30 us, then a long initialization ----
+        // Each read lost in the reset is issued again once, however long
+        // the SDRAM stays silent afterwards.
+        table_map[set_key(0, 3321)] = derived_content(0, 9);
+        table_map[set_key(0, 3322)] = derived_content(1, 9);
+        push_group(event_number, 0, 3321, 0, 0, 2);
+        push_group(event_number, 1, 3322, 1, 0, 2);
+        for (i = 0; i < 20000 && !(dut.read_data_valid && dut.read_data_ready); i = i + 1)
+            @(posedge clock);
+        repeat (20) @(posedge clock);
+        check(read_tail - reads_done == 2, $sformatf("%0d set reads in flight at the SDRAM reset, 2 expected",
+                                                     read_tail - reads_done));
+        memory_running <= 1'b0;
+        repeat (3000) @(posedge clock);
+        init_cycles  = 20000;
+        reads_before = read_tail;
+        memory_running <= 1'b1;
+        repeat (10) @(posedge clock);
+        check(init_left > 0, "SDRAM initializing after the reset");
+        wait_drained(400000);
+        init_cycles = 0;
+        check(read_tail == reads_before + 2,
+              $sformatf("each lost set read repeated once: %0d requests after the reset, 2 expected",
+                        read_tail - reads_before));
+        event_number = event_number + 1;
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -39,10 +39,47 @@ run() {
     fi
 }
 
+# A copy of the cache with one rule taken out must fail on the named check
+plant() {
+    name=$1
+    check=$2
+    script=$3
+    copy="$out/$name/constant_cache.v"
+    log="$out/$name.log"
+    mkdir -p "$out/$name"
+    sed "$script" rtl/constants/constant_cache.v > "$copy"
+    if cmp -s rtl/constants/constant_cache.v "$copy"; then
+        echo "FAIL $name: the fault did not change the source"
+        status=1
+        return
+    fi
+    if ! iverilog -g2012 -Irtl/include -o "$out/$name/constant_cache_tb.vvp" -s constant_cache_tb \
+            tb/constants/constant_cache_tb.sv "$copy" rtl/constants/constant_cache_skid.v > "$log" 2>&1; then
+        echo "FAIL $name: build, see $log"
+        status=1
+        return
+    fi
+    vvp -n "$out/$name/constant_cache_tb.vvp" +sets="$sets" +seed=1 +drain_cycles=30000 >> "$log" 2>&1
+    result=$?
+    if [ "$result" -ne 0 ] && grep -q "^FAIL .*$check" "$log"; then
+        echo "PASS $name (fails as it must): $check"
+    else
+        echo "FAIL $name: '$check' did not fail, exit $result, see $log"
+        status=1
+    fi
+}
+
 run pass seed1          +seed=1
 run pass seed2          +seed=2
 run pass seed3          +seed=3
 run fail no_release     +seed=1 +skip_release
 run fail corrupt_word   +seed=1 +corrupt_word=47
+
+plant filling_slot_free "given to sector" \
+    's/slot_state\[s\] != SLOT_FILLING \&\& //'
+plant group_kept_in_reset "every slot free after an acc reset" \
+    's/group_refs\[e\] <= {REF_WIDTH{1.b0}};/group_refs[e] <= group_refs[e];/'
+plant repeat_each_quiet "each lost set read repeated once" \
+    's/if (read_restart || word_dropped)/if (read_restart || word_dropped || fill_word || issue_go)/; s/wire read_restart = !memory_running || frame_error;/wire read_restart = !memory_running || frame_error || (quiet_count == QUIET_CYCLES[9:0] \&\& head_valid \&\& !head_returned \&\& entry_issued[read_head]);/'
 
 exit $status
