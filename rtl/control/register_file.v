@@ -248,7 +248,16 @@ module register_file #(
     // Swaps that the loader has not yet passed or refused. An SDRAM-domain
     // reset flushes the loader FIFO, so every swap still queued is lost and
     // the count restarts from zero while that domain is in reset.
+    //
+    // The count stays at zero for SWAP_SETTLE cycles after the reset. A swap
+    // whose marker was pushed just before the flush reaches this count up to
+    // 6 cycles after the push, which can be after the reset has ended. A
+    // marker pushed after the reset waits for the loader FIFO's flush
+    // handshake, at least 9 SCK edges, so it is never dropped.
+    localparam SWAP_SETTLE = 8;
+
     reg  [7:0] swaps_outstanding;
+    reg  [3:0] swap_settle;
     reg        reset_seen;
     wire [8:0] settled_swaps = delta_swaps_passed + delta_swaps_refused;
     wire [8:0] outstanding_next = swaps_outstanding + swap_request;
@@ -256,9 +265,15 @@ module register_file #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             swaps_outstanding <= 8'd0;
+            swap_settle       <= SWAP_SETTLE[3:0];
             reset_seen        <= 1'b1;
         end else begin
             if (!sdram_running)
+                swap_settle <= SWAP_SETTLE[3:0];
+            else if (swap_settle != 4'd0)
+                swap_settle <= swap_settle - 4'd1;
+
+            if (!sdram_running || swap_settle != 4'd0)
                 swaps_outstanding <= 8'd0;
             else
                 swaps_outstanding <= outstanding_next > settled_swaps

@@ -20,6 +20,7 @@ module control_tb;
 
     localparam [31:0] STATUS_ACTIVE_BANK  = 32'h002;
     localparam [31:0] STATUS_SWAP_PENDING = 32'h004;
+    localparam [31:0] STATUS_LOAD_ERROR   = 32'h008;
     localparam [31:0] STATUS_RESET_SEEN   = 32'h100;
 
     control_harness h ();
@@ -70,6 +71,9 @@ module control_tb;
     reg [7:0]  status;
     reg [31:0] value;
     integer    count_before;
+    integer    delay;
+    integer    stuck;
+    integer    markers_before;
 
     initial begin
         if (!$value$plusargs("fault=%s", fault))
@@ -82,6 +86,8 @@ module control_tb;
             force h.registers.increments[7:0] = 8'd0;
         if (fault == "interrupt")
             force h.registers.irq_enable = 9'd0;
+        if (fault == "swap_flushed")
+            force h.registers.swap_settle = 4'd0;
 
         #50  h.qspi_reset_n = 1'b1;
         #50  h.fit_reset_raw_n = 1'b1;
@@ -213,6 +219,36 @@ module control_tb;
         check(control_writes - count_before == 1 && h.markers_seen == 2,
               "swap taken once, CS_N hold of 1 us");
         h.master.hold = 10.0;
+
+        // Swap written in the last SCK cycles before an SDRAM-domain reset.
+        // The reset flushes the marker from the loader FIFO while the
+        // command is still crossing into the fit domain. The reset is
+        // placed at several delays after the marker is pushed.
+        stuck = 0;
+        markers_before = h.markers_seen;
+        for (delay = 0; delay <= 24; delay = delay + 1) begin
+            fork
+                h.master.write_register(CONTROL, 32'h1);
+                begin
+                    wait (h.port.control_word && h.loader_ready);
+                    @(posedge h.qspi_sck);
+                    #(delay + 1);
+                    h.sdram_reset_raw_n = 1'b0;
+                    #1 h.sdram_reset_raw_n = 1'b1;
+                end
+            join
+            #10000;
+            h.master.read_register(STATUS, status, value);
+            if (status != 8'hA5 || (value & STATUS_SWAP_PENDING) != 0 || (value & STATUS_LOAD_ERROR) == 0) begin
+                stuck = stuck + 1;
+                $display("reset %0d ns after the marker: status %h", delay + 1, value);
+            end
+            h.master.write_register(CONTROL, 32'h2);
+            #5000;
+        end
+        h.master.read_register(STATUS, status, value);
+        check(stuck == 0 && h.markers_seen == markers_before && (value & STATUS_LOAD_ERROR) == 0,
+              "swap flushed by an SDRAM reset not left pending");
 
         // A counter clear and an increment in the same cycle
         h.master.write_register(CONTROL, 32'h4);

@@ -63,9 +63,10 @@ declare -A expected=(
     [qspi_cut]="transfer cut by a quad-SPI reset ignored"
     [interrupt]="interrupt on the bank change"
     [lost_event]="clear and increment in one cycle leave 1"
+    [swap_flushed]="swap flushed by an SDRAM reset not left pending"
 )
 
-for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event; do
+for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event swap_flushed; do
     log=$build/fault_$fault.log
     if vvp -n "$build/control_tb.vvp" +fault="$fault" > "$log" 2>&1; then
         status=0
