@@ -82,6 +82,13 @@
 `ifndef LOADER_LEVEL
 `define LOADER_LEVEL    dut.table_store.item_level
 `endif
+`ifndef READS_IN_FLIGHT
+`define READS_IN_FLIGHT (dut.cache.read_count == 2'd2 && dut.table_store.controller.state == 4'd9 && \
+                         dut.table_store.controller.count < 7'd20)
+`endif
+`ifndef WORD_DROPPED
+`define WORD_DROPPED    dut.cache.word_dropped
+`endif
 
 module refit_top_tb #(
     // Lane i at [16i+15:16i], at most one word (8,333 ps)
@@ -301,6 +308,7 @@ module refit_top_tb #(
     bit     bank_case = 1'b0;
     string  plant;
     integer saturation_margin;
+    integer reset_at_reads;
     real    ppm_a, ppm_b, drift_a, drift_b;
 
     task automatic read_options;
@@ -324,6 +332,7 @@ module refit_top_tb #(
         if (!$value$plusargs("seed=%d", random_seed))            random_seed = 1;
         if (!$value$plusargs("sources_at_start=%d", sources_at_start)) sources_at_start = 0;
         if (!$value$plusargs("dump_records=%d", dump_records))   dump_records = 0;
+        if (!$value$plusargs("reset_at_reads=%d", reset_at_reads)) reset_at_reads = 0;
         if (!$value$plusargs("ppm_a=%f", ppm_a))                 ppm_a = 150.0;
         if (!$value$plusargs("ppm_b=%f", ppm_b))                 ppm_b = -150.0;
         if (!$value$plusargs("drift_a=%f", drift_a))             drift_a = 20.0;
@@ -1311,12 +1320,33 @@ module refit_top_tb #(
     bit      first_access_ok = 1'b1;
     string   first_access_detail = "not made";
 
+    // Set words of the reads in flight at a fit reset that still arrive
+    // after it, and whether the reset met two reads with one being read
+    integer  words_after_reset = 0;
+    bit      reads_met = 1'b0;
+    bit      reads_watch = 1'b0;
+
+    always @(posedge `FIT_CLOCK)
+        if (reads_watch && `WORD_DROPPED)
+            words_after_reset = words_after_reset + 1;
+
     task automatic reset_in_traffic;
         integer record;
+        realtime deadline;
         reg [31:0] value;
         bit valid;
         record = fault_record(0);
-        wait_inside_record(0, record);
+        if (reset_at_reads != 0) begin
+            // The reset falls while the SDRAM reads the older of two set
+            // reads and the younger one waits for it.
+            deadline = $realtime + 400.0 * US;
+            while (!`READS_IN_FLIGHT && $realtime < deadline)
+                @(posedge `FIT_CLOCK);
+            reads_met = `READS_IN_FLIGHT;
+            record = sent_records[0] < record_count[0] ? sent_records[0] : record_count[0] - 1;
+        end else begin
+            wait_inside_record(0, record);
+        end
         fault_event = record_event[record];
         fault_time  = $realtime;
         if (reset_domain == "tx") begin
@@ -1351,6 +1381,7 @@ module refit_top_tb #(
                                             value, valid ? "valid" : "not ready");
         end else if (reset_domain == "fit") begin
             force_reset("fit", 1'b1);
+            reads_watch = reset_at_reads != 0;
             #(reset_length_ns * NS);
             // The write ends about one fit cycle after the reset input is
             // released, so its command meets the end of the reset.
@@ -1726,7 +1757,7 @@ module refit_top_tb #(
             if (test_case != "reset" || reset_domain == "rx_a") begin
                 ok = ok && first_incomplete[0] == fault_event;
                 detail = {detail, $sformatf(", port A events %0d ... %0d incomplete", first_incomplete[0], last_incomplete[0])};
-            end else if (reset_domain == "acc" || reset_domain == "fit") begin
+            end else if ((reset_domain == "acc" || reset_domain == "fit") && reset_at_reads == 0) begin
                 ok = ok && fault_event >= 0 && incomplete_event[fault_event];
                 detail = {detail, $sformatf(", port A events %0d ... %0d incomplete, %0d of them",
                                             first_incomplete[0], last_incomplete[0], incomplete_events[0])};
@@ -1740,7 +1771,11 @@ module refit_top_tb #(
                 detail = {detail, ", last event complete on both ports"};
             else
                 detail = {detail, ", not recovered by the last event"};
-            if (test_case == "reset")
+            // A reset timed on the set reads may meet no slot in the fit
+            // domain, and then no event needs to be incomplete.
+            if (test_case == "reset" && reset_at_reads != 0)
+                name = $sformatf("%0s reset: traffic resumed", reset_domain);
+            else if (test_case == "reset")
                 name = $sformatf("%0s reset: open events reported, traffic resumed", reset_domain);
             else
                 name = $sformatf("%0s: event reported incomplete, port resumed", test_case);
@@ -1750,6 +1785,12 @@ module refit_top_tb #(
         if (test_case == "reset")
             result(first_access_ok, $sformatf("%0s reset: access right after the release", reset_domain),
                    first_access_detail);
+
+        if (test_case == "reset" && reset_at_reads != 0)
+            result(reads_met && words_after_reset > 0, "stimulus: fit reset with two set reads in flight",
+                   $sformatf("%0s at the reset, %0d set words of those reads dropped after it",
+                             reads_met ? "two reads, the older one being read" : "never two reads",
+                             words_after_reset));
 
         if (test_case == "swap") begin
             check_swap(ok, detail);

@@ -15,6 +15,7 @@ usage() {
     echo "usage: tb/top/run.sh CASE [verilator|icarus]"
     echo "cases: ci all faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
+    echo "       reset_fit_reads"
     echo "       xcheck loopback directed"
     echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
     echo "       bank-no-first-swap-rule bank-reset-no-error bank-no-reopen bank-keep-swap-event"
@@ -301,10 +302,13 @@ run_named() {
             run_case swap $events +case=swap +gap_words=48 ;;
         reset_rx_a|reset_rx_b|reset_acc|reset_fit|reset_sdram|reset_tx|reset_qspi)
             run_case "$1" $events +case=reset +reset_domain="${1#reset_}" ;;
+        reset_fit_reads)
+            run_case reset_fit_reads $events +case=reset +reset_domain=fit +reset_at_reads=1 +reset_length_ns=20 ;;
         resets)
             for domain in rx_a rx_b acc fit sdram tx qspi; do
                 run_named "reset_$domain"
-            done ;;
+            done
+            run_named reset_fit_reads ;;
         xcheck)
             run_case xcheck +case=xcheck ;;
         directed)
