@@ -207,9 +207,13 @@ Read queue        sector, bank, target line, owning slot (or none) and
 Broadcast bus     target slot, beats left
 ================  ============================================================
 
-A slot's user count is the number of slotted groups in the queue and
-in-flight groups that refer to it. A slot with user count 0 is free, even
-when it still holds a ready set.
+A slot's user count has two parts. Each slotted group in the queue or in
+dispatch holds one group reference until its last seed is dispatched, and
+each seed dispatched to the fitters holds one seed reference until it
+retires. A slot is free when both counts are 0, it is not filling and no
+broadcast into it is under way, even when it still holds a ready set. A
+slot that a read will fill therefore stays in use until the read's
+broadcast into it has ended, whether or not a group still refers to it.
 
 5.2 Stages
 ----------
@@ -242,8 +246,9 @@ broadcast into it in one pass of 14 beats, and the slot becomes ready after
 the last beat. A read without a slot only makes its line valid, and its
 group later finds a tag hit. Words of the next set wait in the SDRAM read
 data FIFO until the oldest read has left the queue. The head group of the
-queue is dispatched to the fitters when its slot is ready. A fitter that
-finishes a group decrements the slot's user count.
+queue is dispatched to the fitters when its slot is ready. Each seed that
+a fitter retires drops its seed reference, and the group reference is
+dropped when the group's last seed is dispatched.
 
 5.3 Stalls
 ----------
@@ -256,7 +261,9 @@ No.   Stall
 S1    Lookup waits while a group is in the action stage. A probe is dropped
       when the action stage, a read leaving the read queue or an invalidation
       wrote the tables in its cycle or in the cycle before.
-S2    Lookup waits when no slot holds the set and no slot is free.
+S2    Lookup waits when no slot holds the set, no slot is free and the set
+      is in a valid line or a read of it is outstanding. A group whose set
+      is in neither issues a prefetch read (section 5.2), subject to S3.
 S3    Lookup waits on a miss while two set reads are outstanding, and in a
       cycle in which a read leaves the read queue.
 S4    A broadcast from a tag hit waits while the bus is busy or a fill takes it
@@ -308,19 +315,46 @@ including a word whose write was interrupted, the load error is set and
 swaps are refused until the host clears it and reloads the bank. A swap
 request that had already passed the loader is kept by the swap crossing,
 and one still queued is lost with the bank left open and standby. The lost
-request is never applied and is no longer shown as pending. Set reads
-in flight are repeated by the cache in their order, once no set word has
-arrived for 512 fit cycles, so that no word of a lost read is taken for a
-repeated one. A reset longer than the refresh slack marks the table invalid
-(specification, section 8) and is outside this protocol.
+request is never applied and is no longer shown as pending. A swap whose
+command was still on its way to the register file when the marker was
+flushed is dropped from the pending count too (specification, section 11).
+
+While the SDRAM domain is in reset, the cache marks every read that has not
+returned as not issued and holds its quiet count at zero. Once the domain
+runs and no set word has arrived for 512 fit cycles, it issues those reads
+again in their order. A read is marked for reissue only by a new
+SDRAM-domain reset or by a set of the wrong length, and never because its
+words are late, so each lost read is repeated exactly once however long the
+SDRAM takes to initialize (200.3 us, specification, section 8). The
+repeated requests wait in the set read request FIFO meanwhile. A reset
+longer than the refresh slack marks the table invalid (specification,
+section 8) and is outside this protocol.
+
+A fit-domain reset empties the read queue and flushes both set read FIFOs,
+but the SDRAM domain runs on. The controller takes a request from its FIFO
+only when it starts the read, so the tail of the set being read, and at
+most one whole set taken in the cycles before the flush reached the SDRAM
+side, can still arrive. The cache drops every word that arrives while no
+read is issued, and it issues its first read only after 512 fit cycles
+without a word, so no word of a read from before the reset is taken for a
+later one. The late words follow each other with gaps of a few cycles, far
+below 512.
 
 An acc-domain reset drops the groups that have not reached the fitters but
-not their set reads. A release can then arrive while a read of the
+not their set reads. It clears every group reference, so a group whose
+last seeds were flushed frees its slot as soon as the seeds it had
+dispatched retire, and its event is reported incomplete by the framer
+(specification, section 12.1). A slot that an outstanding read will fill
+is not free (section 5.1), so the first group after the reset cannot take
+it. The read fills it as usual, and the slot becomes free and ready with
+the set it was read for. A release can then arrive while a read of the
 released bank is still outstanding. That read is marked stale. Its words
-are still taken in order, but its line is left invalid, its set is not
-broadcast, and its slot, already emptied by the release, is not marked
-ready. A slot also stays unusable while a broadcast into it is under way,
-so that a broadcast never lands in a slot given to another set.
+are still taken in order, but its set is not broadcast, its slot, already
+emptied by the release, is not marked ready, and its line is made invalid
+one cycle after the read leaves the queue. The line stays fetching until
+then, so no newer read can have taken it. A slot also stays unusable while
+a broadcast into it is under way, so that a broadcast never lands in a slot
+given to another set.
 
 7. Messages
 ===========
@@ -334,14 +368,23 @@ Message        From, to            Not expected when
 =============  ==================  ===========================================
 Swap           loader, scheduler   a swap is in flight or the old bank is still
                                    draining, or the bank is already active
-Release        scheduler, cache    a group or a set read still refers to the
-                                   bank, or a reopen is in flight
+Release        scheduler, cache    a group admitted since the last acc-domain
+                                   reset still refers to the bank, or a
+                                   reopen is in flight
 Reopen         cache, loader       the loader is open
 Set read       cache, SDRAM        two reads are outstanding
-Set data       SDRAM, cache        no slot is filling for that set, or its
-                                   line has been reused, or an older read
-                                   has not returned
+Set data       SDRAM, cache        its read is not the oldest outstanding
+                                   one, or its line has been given to
+                                   another set
 =============  ==================  ===========================================
+
+Three cases of these messages are expected. A release after an acc-domain
+reset can meet a read of the bank that is still outstanding, which becomes
+stale (section 6), and seeds of the bank that are still in the fitters,
+which keep their own copy of the set. Set data of a prefetch read has no
+slot and only makes its line valid, and set data of a stale read is taken
+and discarded. Set data that arrives with no read issued is expected only
+after a fit-domain or SDRAM-domain reset and is dropped (section 6).
 
 8. Model checks
 ===============
@@ -388,8 +431,10 @@ The properties checked are given in the following table.
 Property       Check
 =============  ==============================================================
 Ownership      The loader writes only an open bank. It does not write the
-               active bank or a bank that a group, line, slot or read
-               refers to.
+               active bank or a bank that a queued group, a valid or
+               fetching line, a slot or a read that is not stale refers
+               to. A stale read of the bank may still be in flight,
+               because none of its words is kept.
 Data           A swap makes a bank active only when every sector was
                written since it was opened or since the last clear. Every
                group is fitted with words of its own sector and bank from
@@ -444,9 +489,13 @@ so it is not part of make.
 
 The message model leaves out the resets of the acc and fit domains, SDRAM
 resets longer than the refresh slack, the counters, and the rates and
-latencies. Each port sends one group per event, so two groups of one event
-come from the two ports. While a port is locked, upstream sends every event
-in order. A set is one loader word. The host writes each sector once per
+latencies. The acc-domain reset with a read outstanding into a slot, the
+acc-domain reset inside a dispatched group and the SDRAM-domain reset held
+for 30 us are cases 8 to 10 of the constant cache testbench, and the
+fit-domain reset with two reads in flight is the top-level case
+reset_fit_reads. Each port sends one group per event, so two groups of one
+event come from the two ports. While a port is locked, upstream sends every
+event in order. A set is one loader word. The host writes each sector once per
 load and follows the host sequence, except that the loads configuration
 lets it write and request swaps while the bank is not open. Link loss is
 combined with load faults only with one group in flight. Progress is shown

@@ -250,3 +250,110 @@ specification.
      - serious
      - The clear travels through the loader FIFO in order.
      - Bank protocol model, found while writing it.
+
+3. Review of the bank protocol changes
+======================================
+
+A later review worked concrete cases through the specification of the
+last bank protocol changes (two outstanding set reads with a slot claimed
+later, the release after both ports' status, an unlocked port counted as
+down and busy until the first swap). The cases on the constant cache, the
+SDRAM side and the register port are listed below. Where the RTL already
+handled a case, the fix is in the specification and a directed test shows
+the behaviour, and the same test with the rule planted out fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - An acc-domain reset ends the only group on a slot whose set read is
+       still outstanding. The slot counts as free, a group of another
+       sector takes it, and the late read fills it with the wrong set.
+     - serious
+     - None needed in the RTL, which never counts a filling slot as free,
+       so the slot stays in use until its read has filled it. The
+       specification now states it.
+     - Constant cache testbench, case 8: three slots held in the fitters,
+       the fourth slot's read held in the SDRAM across an acc reset, then
+       a new sector. Passes on 9dede46, and fails with the filling slot
+       counted as free.
+   * - 27
+     - After a fit-domain reset the SDRAM still returns the rest of the
+       set it was reading, and a read issued after the reset takes those
+       words.
+     - serious
+     - None needed in the RTL. The cache drops words while no read is
+       issued and issues its first read only after 512 fit cycles without
+       a word. The controller takes a request only when it starts the
+       read. The specification now states both.
+     - Top-level case reset_fit_reads: a 290 ns fit reset while the SDRAM
+       reads the older of two set reads. The late words are dropped and
+       every record equals the model's.
+   * - 31
+     - An acc-domain reset flushes the last seeds of a group whose first
+       seeds are in the fitters. The group never ends, so its slot is
+       never freed, and four such resets stop every lookup.
+     - serious
+     - None needed in the RTL. A queued group holds a group reference,
+       which the reset clears, and each dispatched seed holds a seed
+       reference until it retires. The framer reports the event
+       incomplete.
+     - Constant cache testbench, case 9: reset after 6 of 12 seeds, then
+       every slot free and four new sectors in the fitters at once. Fails
+       with the group references kept through the reset. Top-level case
+       reset_acc for the incomplete event.
+   * - 32
+     - An SDRAM-domain reset held for 30 us, followed by the 200 us
+       initialization, repeats each lost read after every quiet spell of
+       512 cycles, and a repeated set is taken for the next read.
+     - serious
+     - None needed in the RTL, which marks a read for reissue only on an
+       SDRAM-domain reset or a set of the wrong length, so each lost read
+       is repeated once. The rule and the initialization time are now
+       stated.
+     - Constant cache testbench, case 10: exactly two requests after the
+       reset, with the SDRAM silent for 200 us. Fails with a repeat after
+       every quiet spell.
+   * - 34
+     - Stall S2 as written stops the prefetch read of a group that finds
+       no free slot, on which the SDRAM budget of 6-seed groups relies.
+     - minor
+     - S2 applies only when the set is in a valid line or its read is
+       outstanding, as built.
+     - Constant cache testbench, case 1, which counts the reads started
+       without a slot and claimed later.
+   * - 35
+     - The message table and the ownership property call the prefetch
+       read, the stale read and the release after an acc reset errors.
+     - minor
+     - The table and the property state these cases as expected and give
+       the conditions that remain errors.
+     - Constant cache testbench, case 7. The Murphi models have no acc or
+       fit reset and are unchanged.
+   * - 37
+     - Four figures did not follow from their inputs: the broadcast budget
+       per seed, the read time of a 105-word set, the loader FIFO time,
+       and a BUSY_PORT_GROUPS that the busy rules did not define.
+     - minor
+     - 16.7 beats a seed. 109 cycles a set, 1.10 us, 55 % and group
+       sizes of 6.6 and 7.2 seeds at the SDRAM limit for the beam-spot
+       table. 82 us. The per-port thresholds are now part of the busy
+       rules.
+     - Arithmetic in the specification, sections 3.1, 5.1, 6 and 7.1.
+   * - 38
+     - A swap written in the last SCK cycles before an SDRAM-domain reset
+       is flushed from the loader FIFO, but its command reaches the
+       register file after the reset, so it stays shown as pending.
+     - moderate
+     - The pending count stays at zero for 8 fit cycles after the reset.
+       The flushed command arrives at most 6 cycles after its marker, and
+       a marker written after the reset waits at least 9 SCK edges.
+     - Register-port testbench: reset placed 1 to 25 ns after the marker.
+       Stuck pending at 2 and 3 ns before the fix and never after. Fails
+       with the hold forced to zero.

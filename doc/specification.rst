@@ -96,7 +96,7 @@ Collector into the fit FIFO       75 M rows/s             12.5 cycles           
 Fitter, 5 engines                 500 M cycles/s          83 cycles per engine   56 cycles             67 %
 Fill, 2 units                     66.7 M fills/s          48 M fills/s           3 cycles per fill     72 %
 Parameter calculator, 2 units     10.5 M tracks/s         6 M tracks/s           19 cycles             57 %
-Constant broadcast                100 M beats/s           28 beats per seed      14 beats per group    7 %
+Constant broadcast                100 M beats/s           16.7 beats per seed    14 beats per group    7 %
 SDRAM (set reads)                 1.05 M sets/s           0.5 M groups/s         94 cycles per set     48 %
 Output link                       120 M words/s           20 words               12.4 words            62 %
 ================================  ======================  =====================  ====================  =====
@@ -106,7 +106,9 @@ group header shared by 12 seeds. The fitter figure is eight sets of seven
 rows. The next seed's slot is loaded while the current seed is fitted, so
 the load adds no cycles. The fill figure assumes every set of
 every seed is a three-layer set. The output link figure counts a 12-word
-track record and a 5-word group header per 12 seeds.
+track record and a 5-word group header per 12 seeds. The broadcast figure
+is 14 beats for a 12-seed group, or 1.17 beats a seed against the 16.7 that
+100 M beats/s leave for each of 6 M seeds/s.
 
 3.2 Small groups
 ----------------
@@ -173,9 +175,13 @@ latency limit holds at any group size. Two backlogs are counted over both
 ports together: admitted seeds that have not yet left the output framer
 (BUSY_SEEDS), and admitted groups whose constant set has not yet been
 delivered to the fitters (BUSY_GROUPS). Both busy outputs are raised while
-either backlog is at or above its threshold, and a port's own busy is also
-raised while that port is not locked. Both are raised until the first swap
-after reset has been applied (section 13).
+either backlog is at or above its threshold. A port's own busy is also
+raised while that port is not locked, and while its own share of either
+backlog is at or above BUSY_PORT_SEEDS or BUSY_PORT_GROUPS. A port's share
+never exceeds the sum, so at the default values, which equal those of the
+sums, the port thresholds raise busy no earlier than the sums do, and the
+bounds below hold for them too. Both are raised until the first swap after
+reset has been applied (section 13).
 
 The upstream boards stop sending within a reaction time R that is assumed
 to be at most 1 us (an assumed figure). A group is counted only when the
@@ -258,7 +264,7 @@ Receiver staging    34      512     a seed's rows, written one row a cycle     1
 Fit FIFO            72      512     51 fit slots                               2
 Constant request    22      16      16 group requests                          LUT
 SDRAM read data     33      512     5 constant sets                            1
-Loader FIFO         33      512     20 us of a 25 MB/s stream                  1
+Loader FIFO         33      512     82 us of a 25 MB/s stream                  1
 Record FIFO         16      1,024   85 track records                           1
 ==================  ======  ======  =========================================  =====
 
@@ -286,8 +292,23 @@ get a chi-square of zero. The beam-spot table is therefore planned with an
 which is 105 SDRAM words, within the 128-word stride. The customer's
 figure of 387 bytes per set corresponds to 172 words (one column added to
 the seven rows) and is too small for a correct fit. The external figure of
-the SDRAM budget is kept: at 105 words a set read takes about 113 cycles,
-so 0.5 M groups/s use 57 % of the SDRAM. A fill then takes
+the SDRAM budget is kept. With two reads outstanding, back-to-back reads of
+105 words take 2 + 105 + 2 = 109 cycles (activate and tRCD, the column
+reads, tRP), as 2 + 90 + 2 = 94 do for the 90-word set (section 3.2). The rates that
+follow are given in the following table.
+
+==========================================  =================  ========  ==================
+Load on the SDRAM, 105-word sets            Set read interval  Sets/s    Group size at the
+                                                                         SDRAM limit
+==========================================  =================  ========  ==================
+Set reads and refresh                       1.10 us            0.91 M    6.6 seeds
+Set reads, refresh and the loader's share   1.20 us            0.83 M    7.2 seeds
+==========================================  =================  ========  ==================
+
+The interval is 1.09 us / 0.99 with refresh, and 1.10 us x 256 / 235 with
+the loader's 21 cycles in every 256. At 0.5 M groups/s of 12 seeds the set
+reads use 55 % of the SDRAM, and groups of 6 seeds that all miss the cache
+no longer keep 6 M seeds/s. A fill then takes
 8 + 1 + 8 + 8 = 25 products, so each fill unit needs nine multipliers to
 keep three cycles per fill, and each fitter needs eight row cycles per set
 (64 cycles for eight sets).
@@ -312,13 +333,17 @@ tREFI       7,800    780 (twice the minimum rate)
 ==========  =======  =======
 
 A set read is one activate, 90 back-to-back column reads, the CAS latency
-and a precharge, about 98 cycles alone. The cache keeps two reads
-outstanding, so the CAS latency of one read overlaps the activate of the
-next and back-to-back reads take 94 cycles (section 3.2). Refresh at twice the minimum rate costs
-about 1 % of the cycles and leaves 32 ms of slack, so an SDRAM-domain reset
-shorter than 32 ms keeps the table. A longer reset marks the table invalid
-and raises the load-error status. The loader has a guaranteed share of one
-write burst of 16 words in every 256 cycles (6.25 M words/s, the full
+and a precharge, about 98 cycles alone (90 reads and 8 cycles of
+overhead). The cache keeps two reads outstanding, so the CAS latency of
+one read overlaps the activate of the next and back-to-back reads take 94
+cycles (section 3.2). Refresh at twice the minimum rate costs about 1 % of
+the cycles and leaves 32 ms of slack, so an SDRAM-domain reset shorter
+than 32 ms keeps the table. A longer reset marks the table invalid and
+raises the load-error status. After power-up and after every SDRAM-domain
+reset the controller waits 20,000 cycles (200 us) and then precharges,
+refreshes twice and writes the mode register, so no set word arrives for
+about 200.3 us after the reset ends. The loader has a guaranteed share of
+one write burst of 16 words in every 256 cycles (6.25 M words/s, the full
 25 MB/s of the quad-SPI port) even while the reads saturate the SDRAM.
 
 9. Clocks
@@ -515,14 +540,22 @@ fit      The fit cluster, the constant cache and the register file return to
          device, so every record already written leaves, the sequence number
          runs on and a stopped port clock stays detected. Every event with
          slots lost in the fit domain is reported incomplete (section 12).
-sdram    The SDRAM is re-initialized. Reads in flight are repeated by the
-         cache. Loader words or a swap marker discarded by the reset, or an
-         interrupted write, set the sticky load-error status, and swaps are
-         refused until the host clears it and reloads the bank. The
-         loader's open flag, standby bank and load error and the swap
-         handshake are kept through the reset. The loader FIFO's write side
-         runs on the quad-SPI clock, which stops between transfers, so its
-         flush completes during the next transfer.
+         Set words of reads issued before the reset are dropped when they
+         arrive (bank protocol specification, section 6).
+sdram    The SDRAM is re-initialized. Reads in flight are repeated once by
+         the cache (bank protocol specification, section 6). Loader words
+         or a swap marker discarded by the reset, or an interrupted write,
+         set the sticky load-error status, and swaps are refused until the
+         host clears it and reloads the bank. The loader's open flag,
+         standby bank and load error and the swap handshake are kept through
+         the reset. The loader FIFO's write side runs on the quad-SPI clock,
+         which stops between transfers, so its flush completes during the
+         next transfer. The register file drops every swap still queued
+         from its pending count, and keeps the count at zero for 8 fit
+         cycles after the reset, so a swap whose marker the reset flushed
+         while its command was still crossing is not left pending. A marker
+         written after the reset waits for the loader FIFO's flush, at
+         least 9 SCK edges (180 ns), so it is always counted.
 tx       The transmitter restarts with idle words. The record FIFO is
          flushed. The sequence number of the last record sent and the event
          of the last status record sent for each port are kept through the

@@ -45,7 +45,8 @@ tb/link                dual-clock FIFO with 500 random one-sided resets at five 
 tb/control             register read-back, busy threshold reset values, first transfer
                        after a quad-SPI reset, "not ready" during a fit reset, one swap
                        taken exactly once with a 10 ns and a 1 us CS_N hold, interrupt,
-                       clear against increment
+                       clear against increment, a swap whose marker an SDRAM reset
+                       flushes 1 to 25 ns after it was written, never left pending
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages
@@ -65,13 +66,17 @@ tb/output              framer records against the model for every committed case
 tb/constants           set fill against the model, slot reuse after retire, two set reads
                        outstanding, reads started without a slot and claimed later, the
                        stale line after a swap and reload, a release between two
-                       outstanding reads, SDRAM, fit and acc resets, every lookup
-                       decision against the tables of its own cycle
+                       outstanding reads, SDRAM, fit and acc resets, an acc reset with
+                       a read outstanding into the only free slot, an acc reset inside
+                       a dispatched group, an SDRAM reset of 30 us with a 200 us
+                       initialization, every lookup decision against the tables of its
+                       own cycle, and three copies with a rule planted out
 tb/top smoke, stalls   both ports through the whole design at the pins, bit for bit
 tb/top errors          a CRC error and a port clock stopped for 5 us inside a port A
                        record
 tb/top resets          each of the seven domain resets alone for 2 us in mid-traffic,
-                       with an access in the first cycle after the release
+                       with an access in the first cycle after the release, and a
+                       290 ns fit reset while two set reads are in flight
 tb/top phase           port B started 0, 1.234 and 5 us after port A with different
                        ppm offsets and drift
 tb/primitives          dsp_multiply with each operand enable setting under Icarus and
@@ -102,6 +107,7 @@ reset_fit          pass    2, 3 and 4 / 1 and 2
 reset_sdram        pass
 reset_tx           pass    2 / 1
 reset_qspi         pass
+reset_fit_reads    pass    none (no slot was in the fit domain at the reset)
 xcheck (Icarus)    pass    four-state run, no unknown control output after reset
 =================  ======  ===========================================================
 

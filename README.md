@@ -126,10 +126,7 @@ Each open item has its reason. None of the targets has been eased.
    after the multiplier registers moved into the DSP blocks; the fitter,
    fill unit and parameter calculator alone meet 133 MHz (make ooc).
 4. The fourteen bank protocol cases (tb/top bank, about 10 minutes) run
-   outside CI to keep it near 20 minutes. A swap request written in the
-   few SCK cycles before the loader FIFO sees an SDRAM-reset flush could
-   be counted after the reset and stay shown as pending. No case
-   exercises that window.
+   outside CI to keep it near 20 minutes.
 5. The last changes of the bank protocol (two outstanding set reads with a
    slot claimed later, the lost-clock monitor, the release after both
    ports' status, the rule that an unlocked port is down and busy until the
