@@ -117,8 +117,9 @@ incomplete events listed are those of the runs recorded here, and which
 events are hit depends on where the fault falls in the traffic.
 
 The fourteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
-section 5) all pass on 11b80d5, with 180 checks in about 10 minutes of
-wall time. missing_layer was last run on cd4e948 and xcheck (Icarus) on
+section 5) all pass on 11b80d5 and again on 59db813, with 180 checks. The
+run on 59db813 took 327 s at two runs side by side. The resets group with
+reset_fit_reads passed on 59db813 as well (90 checks). missing_layer was last run on cd4e948 and xcheck (Icarus) on
 f3148e6, the other cases of the table on ff8f5e9 or in CI.
 
 4. Planted faults

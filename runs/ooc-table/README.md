@@ -104,3 +104,21 @@ pipelined. The FIFO-driven ports of `table_memory` (`loader_ready`,
 `dual_clock_fifo` rather than one flop. `loader_valid` and `loader_data`
 of the quad-SPI port stay combinational for the reason above. None of the
 units was placed and routed in the whole design.
+
+## 5. Register file with the swap settle count
+
+The register file gained a 4-bit count that holds the pending swap count at
+zero for 8 fit cycles after an SDRAM-domain reset. It was run again with
+`OOC_UNITS=register_file OOC_SEEDS="1 2" flow/ooc_units.sh`, and the file
+of 9dede46 with `flow/ooc.sh` on the same seeds for the figures before.
+The results are given in the following table (target 133 MHz).
+
+| Commit  | LUTs  | Seed 1 (MHz) | Seed 2 (MHz) | Met |
+|---------|-------|--------------|--------------|-----|
+| 9dede46 | 1,210 | 198.89       | 183.32       | yes |
+| d405964 | 1,217 | 211.51       | 208.07       | yes |
+
+Both targets are still met. The worst path of every run starts at a flop
+that synthesis named after the event counter inputs (sequence_error_a
+before, cache_miss after). Why the runs after the change are faster was
+not analysed.
