@@ -294,7 +294,8 @@ the behaviour, and the same test with the rule planted out fails.
        read. The specification now states both.
      - Top-level case reset_fit_reads: a 290 ns fit reset while the SDRAM
        reads the older of two set reads. The late words are dropped and
-       every record equals the model's.
+       every record equals the model's. Fails with the first read issued
+       at once after the reset (plant_no_quiet_wait).
    * - 31
      - An acc-domain reset flushes the last seeds of a group whose first
        seeds are in the fitters. The group never ends, so its slot is

@@ -319,7 +319,9 @@ run_named() {
             while read -r name plusarg check; do
                 # shellcheck disable=SC2046
                 run_must_fail "$name-$plusarg" "$check" +case="$name" $(bank_options "$name") +"$plusarg"
-            done <<< "$bank_plants" ;;
+            done <<< "$bank_plants"
+            run_must_fail reset_fit_reads-plant_no_quiet_wait "port A records against the model" \
+                $events +case=reset +reset_domain=fit +reset_at_reads=1 +reset_length_ns=20 +plant_no_quiet_wait ;;
         bank-*|pipe-*)
             # shellcheck disable=SC2086
             case " $(echo $bank_cases) " in
