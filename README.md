@@ -182,3 +182,9 @@ Each open item has its reason. None of the targets has been eased.
     after configuration. How the sign controls and the resets behave with
     the input registers is not confirmed, and the design ties them to
     constants.
+
+15. `tb/top/bank_plants.sh` catches 12 of its 13 planted faults. The
+    scheduler fault plant_keep_swap_event (the old bank released with its
+    last group still queued) no longer makes bank-keep-swap-event fail:
+    every check of that case passes with the fault switched on, on 9dede46
+    and on 6e55673 alike. The cause was not analysed.
