@@ -46,7 +46,9 @@ tb/control             register read-back, busy threshold reset values, first tr
                        after a quad-SPI reset, "not ready" during a fit reset, one swap
                        taken exactly once with a 10 ns and a 1 us CS_N hold, interrupt,
                        clear against increment, read data within the host's setup and
-                       hold with 4.0 ns and 9.4 ns from SCK to the host's pins
+                       hold with 4.0 ns and 9.4 ns from SCK to the host's pins,
+                       a swap whose marker an SDRAM reset
+                       flushes 1 to 25 ns after it was written, never left pending
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
@@ -67,13 +69,17 @@ tb/output              framer records against the model for every committed case
 tb/constants           set fill against the model, slot reuse after retire, two set reads
                        outstanding, reads started without a slot and claimed later, the
                        stale line after a swap and reload, a release between two
-                       outstanding reads, SDRAM, fit and acc resets, every lookup
-                       decision against the tables of its own cycle
+                       outstanding reads, SDRAM, fit and acc resets, an acc reset with
+                       a read outstanding into the only free slot, an acc reset inside
+                       a dispatched group, an SDRAM reset of 30 us with a 200 us
+                       initialization, every lookup decision against the tables of its
+                       own cycle, and three copies with a rule planted out
 tb/top smoke, stalls   both ports through the whole design at the pins, bit for bit
 tb/top errors          a CRC error and a port clock stopped for 5 us inside a port A
                        record
 tb/top resets          each of the seven domain resets alone for 2 us in mid-traffic,
-                       with an access in the first cycle after the release
+                       with an access in the first cycle after the release, and a
+                       290 ns fit reset while two set reads are in flight
 tb/top phase           port B started 0, 1.234 and 5 us after port A with different
                        ppm offsets and drift
 tb/primitives          dsp_multiply with each operand enable setting under Icarus and
@@ -115,6 +121,7 @@ reset_fit          pass    2, 3 and 4 / 1 and 2
 reset_sdram        pass
 reset_tx           pass    2 / 1
 reset_qspi         pass
+reset_fit_reads    pass    none (no slot was in the fit domain at the reset)
 xcheck (Icarus)    pass    four-state run, section 3.1
 netlist_smoke      pass    smoke case on the synthesized netlist, section 3.2
 =================  ======  ===========================================================
@@ -125,8 +132,10 @@ incomplete events listed are those of the runs recorded here, and which
 events are hit depends on where the fault falls in the traffic.
 
 The fourteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
-section 5) all pass on 11b80d5, with 180 checks in about 10 minutes of
-wall time. missing_layer was last run on cd4e948, xcheck and netlist_smoke
+section 5) all pass on 11b80d5 and again on 59db813, with 180 checks. The
+run on 59db813 took 327 s at two runs side by side. The resets group with
+reset_fit_reads passed on 59db813 as well (90 checks). missing_layer was
+last run on cd4e948, xcheck and netlist_smoke
 on the commits given in sections 3.1 and 3.2, the other cases of the table
 on ff8f5e9 or in CI. The frame and
 register cases ran on eb63fb2 in the coverage build of section 6, and

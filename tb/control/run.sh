@@ -75,9 +75,10 @@ declare -A expected=(
     [interrupt]="interrupt on the bank change"
     [lost_event]="clear and increment in one cycle leave 1"
     [read_late]="read data meets the host's setup and hold"
+    [swap_flushed]="swap flushed by an SDRAM reset not left pending"
 )
 
-for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late; do
+for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late swap_flushed; do
     log=$build/fault_$fault.log
     if vvp -n "$build/control_tb.vvp" +fault="$fault" > "$log" 2>&1; then
         status=0

@@ -16,6 +16,7 @@ usage() {
     echo "cases: ci all coverage faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
     echo "       frame_errors registers"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
+    echo "       reset_fit_reads"
     echo "       xcheck xcheck_only loopback directed netlist"
     echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
     echo "       bank-no-first-swap-rule bank-reset-no-error bank-no-reopen bank-keep-swap-event"
@@ -405,10 +406,13 @@ run_named() {
             run_case swap $events +case=swap +gap_words=48 ;;
         reset_rx_a|reset_rx_b|reset_acc|reset_fit|reset_sdram|reset_tx|reset_qspi)
             run_case "$1" $events +case=reset +reset_domain="${1#reset_}" ;;
+        reset_fit_reads)
+            run_case reset_fit_reads $events +case=reset +reset_domain=fit +reset_at_reads=1 +reset_length_ns=20 ;;
         resets)
             for domain in rx_a rx_b acc fit sdram tx qspi; do
                 run_named "reset_$domain"
-            done ;;
+            done
+            run_named reset_fit_reads ;;
         xcheck)
             run_case xcheck +case=xcheck
             launch plant xcheck_no_reset "no unknown control output after reset and lock" ;;
@@ -424,7 +428,9 @@ run_named() {
             while read -r name plusarg check; do
                 # shellcheck disable=SC2046
                 run_must_fail "$name-$plusarg" "$check" +case="$name" $(bank_options "$name") +"$plusarg"
-            done <<< "$bank_plants" ;;
+            done <<< "$bank_plants"
+            run_must_fail reset_fit_reads-plant_no_quiet_wait "port A records against the model" \
+                $events +case=reset +reset_domain=fit +reset_at_reads=1 +reset_length_ns=20 +plant_no_quiet_wait ;;
         bank-*|pipe-*)
             # shellcheck disable=SC2086
             case " $(echo $bank_cases) " in

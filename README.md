@@ -80,7 +80,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 95.9 % or more, 97.6 % of 4,417 lines, 36 lines excluded as unreachable | yes | make coverage, eb63fb2 |
 | Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | tb/top netlist, b2cea69 |
 | Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught | yes | tb/top xcheck, b2cea69 |
-| Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
+| Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 and 59db813 |
 | Accumulator engine alone, out of context | 100 MHz | 121.94 and 124.25 MHz (two seeds), 4,922 logic cells | yes | runs/ooc-accumulator-size, fa30d8e |
 | Accumulator cluster, out of context | 100 MHz | 117.65 and 111.16 MHz (two seeds, make ooc), 19,955 logic cells | yes | runs/ooc-accumulator-size, 8880651 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
@@ -146,10 +146,7 @@ Each open item has its reason. None of the targets has been eased.
    Every bus between the cluster's units is now registered at both ends,
    and that cluster has not yet been routed in its harness.
 4. The fourteen bank protocol cases (tb/top bank, about 10 minutes) run
-   outside CI to keep it near 20 minutes. A swap request written in the
-   few SCK cycles before the loader FIFO sees an SDRAM-reset flush could
-   be counted after the reset and stay shown as pending. No case
-   exercises that window.
+   outside CI to keep it near 20 minutes.
 5. The last changes of the bank protocol (two outstanding set reads with a
    slot claimed later, the lost-clock monitor, the release after both
    ports' status, the rule that an unlocked port is down and busy until the
@@ -213,3 +210,9 @@ Each open item has its reason. None of the targets has been eased.
     after configuration. How the sign controls and the resets behave with
     the input registers is not confirmed, and the design ties them to
     constants.
+
+15. `tb/top/bank_plants.sh` catches 12 of its 13 planted faults. The
+    scheduler fault plant_keep_swap_event (the old bank released with its
+    last group still queued) no longer makes bank-keep-swap-event fail:
+    every check of that case passes with the fault switched on, on 9dede46
+    and on 6e55673 alike. The cause was not analysed.
