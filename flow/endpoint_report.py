@@ -26,6 +26,29 @@ def family(cell):
     return name
 
 
+def source_lines(netlist_path):
+    """RTL source of every cell of a yosys netlist, the first design file of its src attribute."""
+    try:
+        with open(netlist_path) as handle:
+            netlist = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read {netlist_path}: {error}")
+    tops = [module for module in netlist.get("modules", {}).values()
+            if module.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        raise CheckError(f"{netlist_path} has no single top module")
+    sources = {}
+    for name, cell in tops[0].get("cells", {}).items():
+        src = cell.get("attributes", {}).get("src", "")
+        design = [part for part in src.split("|") if part.startswith("rtl/")]
+        line = re.match(r"(rtl/[^:]+:\d+)", design[0]) if design else None
+        if line:
+            sources[name] = line.group(1)
+    if not sources:
+        raise CheckError(f"{netlist_path}: no cell carries an rtl/ source")
+    return sources
+
+
 def load(report_path, cells_path):
     try:
         with open(report_path) as handle:
@@ -95,11 +118,13 @@ def main():
     parser.add_argument("report", help="JSON written by nextpnr --report with --detailed-timing-report")
     parser.add_argument("--cells", required=True, help="placed cells (type, x, y, z, name) from flow/write_cells.py")
     parser.add_argument("--families", type=int, default=60, help="families listed per clock")
+    parser.add_argument("--netlist", help="netlist JSON given to nextpnr, to name each family by its RTL line")
     args = parser.parse_args()
 
     try:
         report, types = load(args.report, args.cells)
         periods, worst, failing = analyse(report, types)
+        sources = source_lines(args.netlist) if args.netlist else {}
     except CheckError as error:
         print(f"endpoint_report: FAIL: {error}", file=sys.stderr)
         return 2
@@ -120,7 +145,10 @@ def main():
     for clock in sorted(failing):
         groups = collections.defaultdict(list)
         for entry in failing[clock]:
-            groups[family(entry[1])].append(entry)
+            name = family(entry[1])
+            if sources:
+                name = sources.get(entry[1], "no source") + "  " + name
+            groups[name].append(entry)
         ranked = sorted(groups.items(), key=lambda item: -max(item[1])[0])
         print(f"\n{clock} (period {periods[clock]:.2f} ns)")
         print(f"  {'endpoint family':70s} {'count':>6s} {'worst':>7s}  ports")

@@ -97,6 +97,7 @@ CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
 # holds only the worst path of each clock pair
 if [ -s "$output/report.json" ]; then
     python3 flow/endpoint_report.py "$output/report.json" --cells "$output/cells.tsv" \
+        --netlist "$output/netlist.json" \
         > "$output/endpoints.txt" || status=1
 fi
 
