@@ -98,31 +98,28 @@ def netlist(cells):
                                       "cells": cells}}}
 
 
-def test_families_named_by_source_line(tmp_path):
+def run_with_netlist(tmp_path, content):
     path = tmp_path / "netlist.json"
-    path.write_text(json.dumps(netlist({
-        "cache.bus_active_TRELLIS_FF_Q": {"attributes": {"src": "rtl/constants/constant_cache.v:377.5-390.8|cells_map_trellis.v:63.1-63.2"}},
-        "cache.bus_active_TRELLIS_FF_Q_1": {"attributes": {"src": "rtl/constants/constant_cache.v:1454.5-1470.8"}},
-    })))
+    path.write_text(json.dumps(content))
     report_path = tmp_path / "report.json"
     report_path.write_text(json.dumps(report()))
     listing = tmp_path / "cells.tsv"
     listing.write_text("".join(f"{kind}\t1\t2\t0\t{name}\n" for kind, name in CELLS))
-    result = subprocess.run([sys.executable, str(SCRIPT), str(report_path), "--cells", str(listing),
-                             "--netlist", str(path)], capture_output=True, text=True)
+    return subprocess.run([sys.executable, str(SCRIPT), str(report_path), "--cells", str(listing),
+                           "--netlist", str(path)], capture_output=True, text=True)
+
+
+def test_families_named_by_source_line(tmp_path):
+    result = run_with_netlist(tmp_path, netlist({
+        "cache.bus_active_TRELLIS_FF_Q": {"attributes": {"src": "rtl/constants/constant_cache.v:377.5-390.8|cells_map_trellis.v:63.1-63.2"}},
+        "cache.bus_active_TRELLIS_FF_Q_1": {"attributes": {"src": "rtl/constants/constant_cache.v:1454.5-1470.8"}},
+    }))
     assert result.returncode == 0, result.stderr
     assert "rtl/constants/constant_cache.v:377  cache.bus_active" in result.stdout
     assert "rtl/constants/constant_cache.v:1454  cache.bus_active" in result.stdout
 
 
 def test_netlist_without_top_fails(tmp_path):
-    path = tmp_path / "netlist.json"
-    path.write_text(json.dumps({"modules": {"refit_top": {"cells": {}}}}))
-    report_path = tmp_path / "report.json"
-    report_path.write_text(json.dumps(report()))
-    listing = tmp_path / "cells.tsv"
-    listing.write_text("".join(f"{kind}\t1\t2\t0\t{name}\n" for kind, name in CELLS))
-    result = subprocess.run([sys.executable, str(SCRIPT), str(report_path), "--cells", str(listing),
-                             "--netlist", str(path)], capture_output=True, text=True)
+    result = run_with_netlist(tmp_path, {"modules": {"refit_top": {"cells": {}}}})
     assert result.returncode == 2
     assert "no single top module" in result.stderr
