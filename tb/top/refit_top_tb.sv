@@ -83,6 +83,26 @@
 `define LOADER_LEVEL    dut.table_store.item_level
 `endif
 
+// Bank state handshakes, seen by the cases that reset one side of them
+`ifndef ACC_CLOCK
+`define ACC_CLOCK       dut.acc_clock
+`endif
+`ifndef SWAP_DRAINING
+`define SWAP_DRAINING   dut.scheduler.swap_draining
+`endif
+`ifndef SWAP_TOGGLE
+`define SWAP_TOGGLE     dut.swap_toggle
+`endif
+`ifndef SWAP_OPEN
+`define SWAP_OPEN       dut.banks.swap_open
+`endif
+`ifndef REOPEN_TOGGLE
+`define REOPEN_TOGGLE   dut.release_toggle
+`endif
+`ifndef STANDBY_BANK
+`define STANDBY_BANK    dut.standby_bank
+`endif
+
 module refit_top_tb #(
     // Lane i at [16i+15:16i], at most one word (8,333 ps)
     parameter [127:0] LANE_SKEW_A_PS   = {16'd7900, 16'd2600, 16'd5400, 16'd300,
@@ -1801,7 +1821,9 @@ module refit_top_tb #(
                        || name == "bank-keep-swap-event" || name == "bank-release-resyncing"
                        || name == "bank-direct-clear" || name == "pipe-no-slot-invalidate"
                        || name == "pipe-no-lookup-stall" || name == "pipe-dispatch-early"
-                       || name == "pipe-slot-not-recycled";
+                       || name == "pipe-slot-not-recycled" || name == "bank-release-acc-reset"
+                       || name == "bank-swap-after-acc-reset" || name == "bank-handshake-resets"
+                       || name == "bank-stalled-port";
     endfunction
 
     // Picks for each event of a port the load whose records it matches
@@ -1810,7 +1832,7 @@ module refit_top_tb #(
     integer received_event_of [0:MAX_RECORDS-1];
 
     task automatic choose_loads(input integer port);
-        integer e_first, e_count, e_number, r, k, load, chosen, fallback, total, count, first_received, current;
+        integer e_first, e_count, e_number, r, k, load, chosen, fallback, here, total, count, first_received, current;
         bit same;
         total   = received_count[port] < MAX_RECORDS ? received_count[port] : MAX_RECORDS;
         current = -1;
@@ -1854,8 +1876,19 @@ module refit_top_tb #(
             event_load[port*65536 + e_number] = chosen;
             if (chosen >= 0)
                 fallback = chosen;
+
+            // An event cut short is compared with the load that holds its
+            // first received record, because it can be the first event of a
+            // new load.
+            here = fallback;
+            if (chosen < 0 && first_received >= 0)
+                for (load = load_count - 1; load >= 0; load = load - 1)
+                    for (k = 0; k < e_count; k = k + 1)
+                        if (same_record(received_record[port*MAX_RECORDS + first_received],
+                                        load_record[(2*load + port)*MAX_RECORDS + e_first + k]))
+                            here = load;
             for (k = 0; k < e_count; k = k + 1)
-                expected_record[port*MAX_RECORDS + e_first + k] = load_record[(2*fallback + port)*MAX_RECORDS + e_first + k];
+                expected_record[port*MAX_RECORDS + e_first + k] = load_record[(2*here + port)*MAX_RECORDS + e_first + k];
             e_first = e_first + e_count;
         end
     endtask
@@ -2277,7 +2310,11 @@ module refit_top_tb #(
         finish_traffic;
     endtask
 
-    task automatic case_swap_event;
+    // Port A one event ahead of port B. Port A has sent a seed of its new
+    // event, so the scheduler has seen that event, and port B has most of
+    // its event still to send, so it stays behind until the swap marker has
+    // arrived, about 3 us after the request.
+    task automatic start_with_port_a_ahead;
         bit ok;
         realtime deadline;
         install_first_load(ok);
@@ -2286,11 +2323,6 @@ module refit_top_tb #(
         start_feeding(1'b1, 1'b1);
         while (sent_records[0] < record_count[0] / 3)
             #(100.0 * NS);
-
-        // Port A one event ahead of port B. Port A has sent a seed of its
-        // new event, so the scheduler has seen that event, and port B has
-        // most of its event still to send, so it stays behind until the
-        // swap marker has arrived, about 3 us after the request.
         deadline = $realtime + 300.0 * US;
         while (!(current_event[0] == current_event[1] + 1 && source_a.record_left > 0 && source_b.record_left > 0
                  && event_records(0, current_event[0], 1'b0) >= 2 && event_records(1, current_event[1], 1'b1) >= 6)
@@ -2301,6 +2333,11 @@ module refit_top_tb #(
         result(request_event_a == request_event_b + 1, "stimulus: port A one event ahead at the swap request",
                $sformatf("port A in event %0d, port B in event %0d at %0s, port B started %0d ns later",
                          request_event_a, request_event_b, now_us(), start_b_ns));
+    endtask
+
+    task automatic case_swap_event;
+        bit ok;
+        start_with_port_a_ahead;
         swap_in_traffic_to(1, ok);
         finish_traffic;
     endtask
@@ -2677,6 +2714,251 @@ module refit_top_tb #(
         finish_traffic;
     endtask
 
+
+    // ------------------------------------------------------------------------
+    // Resets of one side of the bank handshakes
+    // ------------------------------------------------------------------------
+    integer reopen_count = 0;
+
+    always @(`REOPEN_TOGGLE) if (reset_n) reopen_count = reopen_count + 1;
+
+    // Acc reset a given number of acc cycles after the scheduler ends the
+    // drain, which is when it decides the release
+    task automatic case_release_acc_reset;
+        bit ok, ok_swap, kept, reset_done;
+        reg [31:0] status;
+        integer reopens, offset;
+        reg old_bank;
+        string detail;
+        tolerance = "ab";
+        if (!$value$plusargs("release_offset=%d", offset))
+            offset = 0;
+        install_first_load(ok);
+        load_standby(1, 200.0, ok);
+        lock_ports(1'b1, 1'b1, ok);
+        start_feeding(1'b1, 1'b1);
+        while (sent_records[0] < record_count[0] / 4)
+            #(100.0 * NS);
+
+        reopens    = reopen_count;
+        old_bank   = load_bank[0];
+        reset_done = 1'b0;
+        fork
+            begin
+                @(negedge `SWAP_DRAINING);
+                repeat (offset) @(posedge `ACC_CLOCK);
+                $display("%0s: acc domain reset %0d acc cycles after the drain ended", now_us(), offset);
+                force_reset("acc", 1'b1);
+                #(reset_length_ns * NS);
+                force_reset("acc", 1'b0);
+                reset_done = 1'b1;
+            end
+        join_none
+        swap_in_traffic_to(1, ok);
+        wait_swap_done(load_bank[1], 300.0, ok_swap, status);
+        #(20.0 * US);
+        result(reset_done, "stimulus: acc reset after the end of the drain",
+               $sformatf("%0d acc cycles after the drain ended, %0d ns long", offset, reset_length_ns));
+        result(ok_swap && reopen_count - reopens == 1 && `STANDBY_BANK === old_bank,
+               "one release and one reopen for the swap",
+               $sformatf("swap %0s, status %h, %0d reopens, loader standby bank %0d (hierarchical), old bank %0d",
+                         ok_swap ? "completed" : "not completed", status, reopen_count - reopens,
+                         `STANDBY_BANK, old_bank));
+
+        phase = "reload of the old bank and swap back";
+        load_standby(2, 100.0, ok);
+        check_sets(load_bank[1], load_set_first[1], load_set_last[1], kept, detail);
+        result(kept, "active bank kept while the old bank is reloaded", detail);
+        swap_in_traffic_to(2, ok);
+        wait_swap_done(load_bank[2], 300.0, ok_swap, status);
+        result(ok_swap, "swap back to the reloaded bank completes", $sformatf("status %h at %0s", status, now_us()));
+        finish_traffic;
+    endtask
+
+    // The swap marker reaches fit and is held there through an acc reset,
+    // so the scheduler takes it in the first cycles after the reset while
+    // port A is one event ahead of port B.
+    task automatic case_swap_after_acc_reset;
+        bit ok, marker_held;
+        reg [31:0] status;
+        tolerance = "ab";
+        start_with_port_a_ahead;
+        switch_low[1] = newest_status_event() + 1;
+        marker_held = 1'b0;
+        fork
+            begin
+                @(posedge `SWAP_OPEN);
+                force_reset("acc", 1'b1);
+                marker_held = `SWAP_DRAINING === 1'b0;
+                $display("%0s: swap marker in fit, acc domain reset for %0d ns", now_us(), reset_length_ns);
+                #(reset_length_ns * NS);
+                force_reset("acc", 1'b0);
+            end
+        join_none
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_status(32'h1 << STATUS_ACTIVE_BANK, {31'd0, load_bank[1]} << STATUS_ACTIVE_BANK, 300.0, ok, status);
+        switch_high[1] = newest_sent_event + 1;
+        result(marker_held, "stimulus: swap marker held through the acc reset",
+               "marker in fit and not yet taken when the reset started (hierarchical)");
+        wait_swap_done(load_bank[1], 300.0, ok, status);
+        result(ok, "swap completes after the acc reset", $sformatf("status %h at %0s", status, now_us()));
+        finish_traffic;
+    endtask
+
+    // Snapshot of the handshake levels and the status bits they drive
+    task automatic handshake_state(output reg [31:0] status, output reg swap_level, output reg standby,
+                                   output integer reopens);
+        bit valid;
+        register_read(REGISTER_STATUS, status, valid);
+        status = valid ? status & 32'h1F : 32'hFFFF_FFFF;
+        swap_level = `SWAP_TOGGLE;
+        standby    = `STANDBY_BANK;
+        reopens    = reopen_count;
+    endtask
+
+    task automatic reset_alone(input string domain);
+        bit ok;
+        reg [31:0] value;
+        $display("%0s: %0s domain reset for %0d ns", now_us(), domain, reset_length_ns);
+        force_reset(domain, 1'b1);
+        #(reset_length_ns * NS);
+        force_reset(domain, 1'b0);
+        if (domain == "fit") begin
+            #(2.0 * US);
+            write_configuration(ok);
+        end
+        if (domain == "sdram")
+            wait_status(32'h1 << STATUS_SDRAM_READY, 32'h1 << STATUS_SDRAM_READY, 400.0, ok, value);
+        #(20.0 * US);
+    endtask
+
+    // After the first swap every handshake of the bank protocol has made one
+    // transfer. A reset of acc, fit or sdram alone must then neither invent
+    // nor lose a message, and a swap must survive a reset of each side while
+    // its messages are under way.
+    task automatic case_handshake_resets;
+        bit ok, ok_swap;
+        reg [31:0] status0, status1, status;
+        reg swap0, swap1, standby0, standby1, old_bank;
+        integer reopens0, reopens1, k;
+        string domain;
+        tolerance = "ab";
+        install_first_load(ok);
+        lock_ports(1'b1, 1'b1, ok);
+        start_feeding(1'b1, 1'b1);
+        while (sent_records[0] < record_count[0] / 8)
+            #(100.0 * NS);
+
+        for (k = 0; k < 3; k = k + 1) begin
+            domain = k == 0 ? "acc" : k == 1 ? "fit" : "sdram";
+            phase = {domain, " reset after an odd number of transfers"};
+            handshake_state(status0, swap0, standby0, reopens0);
+            reset_alone(domain);
+            handshake_state(status1, swap1, standby1, reopens1);
+            result(status1 == status0 && swap1 == swap0 && standby1 == standby0 && reopens1 == reopens0,
+                   $sformatf("%0s reset after the first swap invents and loses no message", domain),
+                   $sformatf("status %h before and %h after, swap level %b/%b, standby bank %b/%b, %0d reopens (hierarchical)",
+                             status0, status1, swap0, swap1, standby0, standby1, reopens1 - reopens0));
+        end
+
+        // Swap marker held in fit through an acc reset
+        phase = "swap with an acc reset behind the marker";
+        load_standby(1, 100.0, ok);
+        reopens0 = reopen_count;
+        old_bank = load_bank[0];
+        switch_low[1] = newest_status_event() + 1;
+        fork
+            begin
+                @(posedge `SWAP_OPEN);
+                reset_alone("acc");
+            end
+        join_none
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_status(32'h1 << STATUS_ACTIVE_BANK, {31'd0, load_bank[1]} << STATUS_ACTIVE_BANK, 300.0, ok, status);
+        switch_high[1] = newest_sent_event + 1;
+        wait_swap_done(load_bank[1], 300.0, ok_swap, status);
+        #(25.0 * US);
+        result(ok_swap && reopen_count - reopens0 == 1 && `STANDBY_BANK === old_bank,
+               "swap marker held through an acc reset is applied once",
+               $sformatf("status %h, %0d reopens, standby bank %0d (hierarchical)", status,
+                         reopen_count - reopens0, `STANDBY_BANK));
+
+        // SDRAM reset right behind the marker, fit reset at the release
+        phase = "swap with sdram and fit resets behind its messages";
+        load_standby(2, 100.0, ok);
+        reopens0 = reopen_count;
+        old_bank = load_bank[1];
+        switch_low[2] = newest_status_event() + 1;
+        fork
+            begin
+                @(`SWAP_TOGGLE);
+                reset_alone("sdram");
+            end
+            begin
+                @(posedge `BANK_RELEASE);
+                $display("%0s: release at the cache, fit domain reset", now_us());
+                reset_alone("fit");
+            end
+        join_none
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        wait_status(32'h1 << STATUS_ACTIVE_BANK, {31'd0, load_bank[2]} << STATUS_ACTIVE_BANK, 300.0, ok, status);
+        switch_high[2] = newest_sent_event + 1;
+        wait_swap_done(load_bank[2], 400.0, ok_swap, status);
+        #(25.0 * US);
+        result(ok_swap && reopen_count - reopens0 == 1 && `STANDBY_BANK === old_bank && !status[STATUS_LOAD_ERROR],
+               "swap with an sdram reset behind the marker and a fit reset at the release completes once",
+               $sformatf("status %h, %0d reopens, standby bank %0d (hierarchical)", status,
+                         reopen_count - reopens0, `STANDBY_BANK));
+        finish_traffic;
+    endtask
+
+    // Port B's upstream stops inside an event and keeps its lock while port
+    // A runs on and a swap is requested. Port A waits two events later until
+    // port B has been retrained, because a port that is down closes its
+    // status only with the other port's next event.
+    task automatic case_stalled_port;
+        bit ok, ok_swap, retrained;
+        reg [31:0] status;
+        integer stop_record, stop_event;
+        realtime requested;
+        tolerance = "b";
+        install_first_load(ok);
+        load_standby(1, 200.0, ok);
+        lock_ports(1'b1, 1'b1, ok);
+        stop_event  = nth_event(1, 4);
+        stop_record = first_record_of(1, stop_event) + 2;
+        feed_limit[0] = stop_event + 2;
+        fork
+            begin
+                while (sent_records[1] < stop_record)
+                    #(2.0 * NS);
+                feeder_hold[1] = 1'b1;
+                $display("%0s: port B's upstream stops inside event %0d", now_us(), stop_event);
+            end
+        join_none
+        start_feeding(1'b1, 1'b1);
+        while (!(feeder_hold[1] && feeder_waiting[1] && current_event[0] >= stop_event + 2))
+            #(100.0 * NS);
+        swap_in_traffic_to(1, ok);
+        requested = $realtime;
+        wait_status(32'h1 << STATUS_LOCKED_B, 32'h0, 600.0, retrained, status);
+        result(retrained, "port B retrained while it holds the swap",
+               $sformatf("lock of port B lost %0.0f us after the request, status %h", ($realtime - requested) / US,
+                         status));
+        feed_limit[0] = 1 << 30;
+        wait_swap_done(load_bank[1], 400.0, ok_swap, status);
+        result(ok_swap, "swap completes while port B is stopped inside an event",
+               $sformatf("status %h, %0.0f us after the request, port B locked %b", status,
+                         ($realtime - requested) / US, status[STATUS_LOCKED_B]));
+        result(status_seen(1, stop_event) && status_incomplete(1, stop_event),
+               "port B's stopped event reported incomplete",
+               $sformatf("event %0d of port B %0s", stop_event,
+                         !status_seen(1, stop_event) ? "without a status record" :
+                         status_incomplete(1, stop_event) ? "incomplete" : "complete"));
+        feeder_hold[1] = 1'b0;
+        finish_traffic;
+    endtask
+
     task automatic run_bank_case;
         bit ok;
         first_event_number = nth_event(0, 0);
@@ -2717,6 +2999,14 @@ module refit_top_tb #(
             case_release_resyncing;
         else if (test_case == "pipe-no-lookup-stall" || test_case == "pipe-dispatch-early")
             case_lookup;
+        else if (test_case == "bank-release-acc-reset")
+            case_release_acc_reset;
+        else if (test_case == "bank-swap-after-acc-reset")
+            case_swap_after_acc_reset;
+        else if (test_case == "bank-handshake-resets")
+            case_handshake_resets;
+        else if (test_case == "bank-stalled-port")
+            case_stalled_port;
         else
             case_slot_not_recycled;
     endtask

@@ -19,7 +19,8 @@ usage() {
     echo "       bank bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay"
     echo "       bank-no-first-swap-rule bank-reset-no-error bank-no-reopen bank-keep-swap-event"
     echo "       bank-release-resyncing bank-direct-clear pipe-no-slot-invalidate pipe-no-lookup-stall"
-    echo "       pipe-dispatch-early pipe-slot-not-recycled"
+    echo "       pipe-dispatch-early pipe-slot-not-recycled bank-release-acc-reset bank-swap-after-acc-reset"
+    echo "       bank-handshake-resets bank-stalled-port"
     echo "TOP_SOURCE=FILE replaces the design's refit_top.v, FILE_LIST=FILE its file list,"
     echo "EXTRA_SOURCES adds simulation sources"
 }
@@ -233,7 +234,8 @@ collect() {
 events=+vectors=tests/cases/top_events
 bank_cases="bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay bank-no-first-swap-rule
             bank-reset-no-error bank-no-reopen bank-keep-swap-event bank-release-resyncing bank-direct-clear
-            pipe-no-slot-invalidate pipe-no-lookup-stall pipe-dispatch-early pipe-slot-not-recycled"
+            pipe-no-slot-invalidate pipe-no-lookup-stall pipe-dispatch-early pipe-slot-not-recycled
+            bank-swap-after-acc-reset bank-handshake-resets bank-stalled-port"
 
 bank_options() {
     case $1 in
@@ -242,6 +244,7 @@ bank_options() {
         pipe-no-slot-invalidate) echo "+vectors=tests/cases/top_bank_one_slot +loads=3" ;;
         bank-swap-event)         echo "+vectors=tests/cases/top_bank_traffic +loads=3 +start_b_ns=5000 +gap_words=48" ;;
         bank-relock-replay)      echo "+vectors=tests/cases/top_bank_relock +loads=3" ;;
+        bank-swap-after-acc-reset) echo "+vectors=tests/cases/top_bank_traffic +loads=3 +start_b_ns=5000 +gap_words=48" ;;
         pipe-no-lookup-stall)    echo "+vectors=tests/cases/top_bank_lookup +loads=1" ;;
         pipe-dispatch-early)     echo "+vectors=tests/cases/top_bank_saturate +loads=2" ;;
         *)                       echo "+vectors=tests/cases/top_bank_traffic +loads=3" ;;
@@ -316,6 +319,12 @@ run_named() {
                 # shellcheck disable=SC2046
                 run_must_fail "$name-$plusarg" "$check" +case="$name" $(bank_options "$name") +"$plusarg"
             done <<< "$bank_plants" ;;
+        bank-release-acc-reset)
+            # The acc reset lands at each of these acc cycles after the drain ends
+            for offset in 0 2 4 6 8 12; do
+                # shellcheck disable=SC2046
+                run_case "$1-$offset" +case="$1" $(bank_options "$1") +release_offset="$offset"
+            done ;;
         bank-*|pipe-*)
             # shellcheck disable=SC2086
             case " $(echo $bank_cases) " in
@@ -325,7 +334,7 @@ run_named() {
             # shellcheck disable=SC2046
             run_case "$1" +case="$1" $(bank_options "$1") ;;
         bank)
-            for name in $bank_cases; do
+            for name in $bank_cases bank-release-acc-reset; do
                 run_named "$name"
             done ;;
         ci)
