@@ -92,9 +92,12 @@ module refit_top (
     // ------------------------------------------------------------------------
 
     // Each domain has its own request net, so that a testbench can force one
-    // reset_sync input without touching the others.
-    wire rx_a_reset_request_n  = reset_n;
-    wire rx_b_reset_request_n  = reset_n;
+    // reset_sync input without touching the others. The scheduler retrains a
+    // port that holds a swap for too long through its port reset.
+    wire port_a_retrain;
+    wire port_b_retrain;
+    wire rx_a_reset_request_n  = reset_n && !port_a_retrain;
+    wire rx_b_reset_request_n  = reset_n && !port_b_retrain;
     wire acc_reset_request_n   = reset_n && core_locked;
     wire fit_reset_request_n   = reset_n && core_locked;
     wire sdram_reset_request_n = reset_n && core_locked;
@@ -450,10 +453,19 @@ module refit_top (
     wire        held_pending;
     wire [15:0] held_event;
     wire        held_draining;
+    wire        held_seen;
+    wire [15:0] held_newest;
+    wire [15:0] held_origin;
+    wire [1:0]  held_started;
+    wire        held_valid;
     wire        scheduler_table_valid;
     wire        scheduler_active_bank;
-    wire        bank_release;
-    wire        released_bank;
+    wire        scheduler_event_seen;
+    wire [15:0] scheduler_newest_event;
+    wire [15:0] scheduler_origin_event;
+    wire [1:0]  scheduler_port_started;
+    wire        scheduler_state_valid;
+    wire        table_lost_acc;
 
     wire [COUNT_WIDTH-1:0] retired_seeds_a_gray;
     wire [COUNT_WIDTH-1:0] retired_seeds_b_gray;
@@ -514,6 +526,16 @@ module refit_top (
         .destination_data    ({closed_seen_acc, closed_event_b_acc, closed_event_a_acc})
     );
 
+    // A table lost in an SDRAM reset stops the merge until the next swap
+    wire table_lost;
+
+    sync_bit table_lost_sync (
+        .clock   (acc_clock),
+        .reset_n (acc_reset_n),
+        .in      (table_lost),
+        .out     (table_lost_acc)
+    );
+
     sector_scheduler #(
         .LEVEL_WIDTH (11),
         .COUNT_WIDTH (COUNT_WIDTH)
@@ -553,10 +575,19 @@ module refit_top (
         .held_pending            (held_pending),
         .held_event              (held_event),
         .held_draining           (held_draining),
+        .held_seen               (held_seen),
+        .held_newest             (held_newest),
+        .held_origin             (held_origin),
+        .held_started            (held_started),
+        .held_valid              (held_valid),
+        .table_lost              (table_lost_acc),
         .table_valid             (scheduler_table_valid),
         .active_bank             (scheduler_active_bank),
-        .bank_release            (bank_release),
-        .released_bank           (released_bank),
+        .event_seen              (scheduler_event_seen),
+        .newest_event            (scheduler_newest_event),
+        .origin_event            (scheduler_origin_event),
+        .port_started            (scheduler_port_started),
+        .state_valid             (scheduler_state_valid),
         .closed_seen             (closed_seen_acc),
         .closed_event_a          (closed_event_a_acc),
         .closed_event_b          (closed_event_b_acc),
@@ -577,6 +608,8 @@ module refit_top (
         .backlog_groups          (backlog_groups_unused),
         .port_a_down             (port_a_down),
         .port_b_down             (port_b_down),
+        .retrain_a               (port_a_retrain),
+        .retrain_b               (port_b_retrain),
         .merged_seeds_a          ({merged_seeds_a_unused, merged_seed_a_bit}),
         .merged_seeds_b          ({merged_seeds_b_unused, merged_seed_b_bit}),
         .merged_groups           (merged_groups_unused),
@@ -698,8 +731,11 @@ module refit_top (
         .swap_pending        (swap_pending),
         .swap_event          (swap_event),
         .swap_draining       (swap_draining),
-        .bank_release        (bank_release),
-        .released_bank       (released_bank),
+        .event_seen          (scheduler_event_seen),
+        .newest_event        (scheduler_newest_event),
+        .origin_event        (scheduler_origin_event),
+        .port_started        (scheduler_port_started),
+        .state_valid         (scheduler_state_valid),
         .swap_marker_valid   (swap_marker_valid),
         .swap_marker_ready   (swap_marker_ready),
         .swap_marker_bank    (swap_marker_bank),
@@ -708,6 +744,11 @@ module refit_top (
         .held_pending        (held_pending),
         .held_event          (held_event),
         .held_draining       (held_draining),
+        .held_seen           (held_seen),
+        .held_newest         (held_newest),
+        .held_origin         (held_origin),
+        .held_started        (held_started),
+        .held_valid          (held_valid),
         .fit_table_valid     (fit_table_valid_unused),
         .fit_active_bank     (fit_active_bank),
         .cache_release       (cache_release),
@@ -1102,7 +1143,6 @@ module refit_top (
     );
 
     wire       load_error;
-    wire       table_lost;
     wire       standby_writable;
     wire       sdram_ready;
     wire [7:0] words_written_gray;

@@ -5,7 +5,8 @@
 module sector_scheduler #(
     parameter LEVEL_WIDTH = 11,
     parameter COUNT_WIDTH = 10,
-    parameter SLOT_ROWS   = 8
+    parameter SLOT_ROWS   = 8,
+    parameter STALL_LOG2  = 14
 ) (
     input  wire                   clock,
     input  wire                   reset_n,
@@ -47,10 +48,19 @@ module sector_scheduler #(
     input  wire                   held_pending,
     input  wire [15:0]            held_event,
     input  wire                   held_draining,
+    input  wire                   held_seen,
+    input  wire [15:0]            held_newest,
+    input  wire [15:0]            held_origin,
+    input  wire [1:0]             held_started,
+    input  wire                   held_valid,
+    input  wire                   table_lost,
     output reg                    table_valid,
     output reg                    active_bank,
-    output reg                    bank_release,
-    output reg                    released_bank,
+    output reg                    event_seen,
+    output reg  [15:0]            newest_event,
+    output reg  [15:0]            origin_event,
+    output reg  [1:0]             port_started,
+    output wire                   state_valid,
 
     input  wire [1:0]             closed_seen,
     input  wire [15:0]            closed_event_a,
@@ -74,6 +84,8 @@ module sector_scheduler #(
     output reg  [COUNT_WIDTH-1:0] backlog_groups,
     output reg                    port_a_down,
     output reg                    port_b_down,
+    output reg                    retrain_a,
+    output reg                    retrain_b,
 
     output reg  [31:0]            merged_seeds_a,
     output reg  [31:0]            merged_seeds_b,
@@ -111,6 +123,8 @@ module sector_scheduler #(
 
     // The retire counts restart whenever the fit domain is reset, so merging
     // and bank release wait until they have been steady for four cycles.
+    // After an acc reset the unit runs only once the held bank state has
+    // settled, and it takes that state back in every cycle until then.
     reg       running;
     reg [3:0] retire_history;
     wire      retire_stable      = &retire_history;
@@ -124,7 +138,7 @@ module sector_scheduler #(
             running        <= 1'b0;
             retire_history <= 4'd0;
         end else begin
-            running        <= 1'b1;
+            running        <= running || held_valid;
             retire_history <= {retire_history[2:0], retire_running};
         end
     end
@@ -133,6 +147,8 @@ module sector_scheduler #(
     // swap event is fixed.
     reg  swap_fixing;
     wire merge_enable = running && retire_stable && table_valid && !swap_fixing;
+
+    assign state_valid = running;
 
     // -----------------------------------------------------------------------
     // Input registers
@@ -291,6 +307,16 @@ module sector_scheduler #(
     wire old_event_b = later(swap_event, head_data[87:72]);
     wire old_event   = swap_pending && (select_b ? old_event_b : old_event_a);
     wire event_bank  = old_event ? !active_bank : active_bank;
+
+    // A port that was already streaming when the first event F was merged
+    // from the other port can still bring events before F. Their slots
+    // leave as end-of-event slots of closed events, which every later unit
+    // passes over, so that port starts at F.
+    wire early_a     = event_seen && !port_started[0] && later(origin_event, head_data[15:0]);
+    wire early_b     = event_seen && !port_started[1] && later(origin_event, head_data[87:72]);
+    wire row_discard = select_b ? early_b : early_a;
+    wire row_closing = row_end_of_event || row_discard;
+    wire row_opening = new_group && !row_discard;
     wire row_bank    = (new_group || row_end_of_event) ? event_bank : open_bank_here;
 
     // -----------------------------------------------------------------------
@@ -307,7 +333,7 @@ module sector_scheduler #(
 
     // A new group's descriptor waits for a free request register so that no
     // group leaves without its constant request.
-    wire descriptor_hold = row_last && new_group && !request_free;
+    wire descriptor_hold = row_last && row_opening && !request_free;
     wire transfer_grant  = merge_enable && selecting && output_space && !descriptor_hold;
 
     assign head_pop[0] = transfer_grant && !select_b && head_valid[0];
@@ -315,11 +341,13 @@ module sector_scheduler #(
 
     wire row_accept        = transfer_grant && row_valid;
     wire descriptor_accept = row_accept && row_last;
-    wire admit_seed        = descriptor_accept && !row_end_of_event;
-    wire admit_group       = descriptor_accept && new_group;
+    wire admit_seed        = descriptor_accept && !row_closing;
+    wire admit_group       = descriptor_accept && row_opening;
 
-    wire [72:0] row_out = {row_last,
-                           row_last ? {row_data[71:38], row_bank, row_data[36:0]} : row_data};
+    wire [1:0]  row_kind = row_discard ? KIND_END_OF_EVENT : row_data[54:53];
+    wire [72:0] row_out  = {row_last,
+                            row_last ? {row_data[71:55], row_kind, row_data[52:38], row_bank, row_data[36:0]}
+                                     : row_data};
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -368,12 +396,12 @@ module sector_scheduler #(
             group_bank  <= 2'b00;
         end else if (descriptor_accept) begin
             if (select_b) begin
-                group_open[1]       <= !row_end_of_event && !row_group_last;
+                group_open[1]       <= !row_closing && !row_group_last;
                 group_event[31:16]  <= row_event;
                 group_index[15:8]   <= row_group;
                 group_bank[1]       <= row_bank;
             end else begin
-                group_open[0]       <= !row_end_of_event && !row_group_last;
+                group_open[0]       <= !row_closing && !row_group_last;
                 group_event[15:0]   <= row_event;
                 group_index[7:0]    <= row_group;
                 group_bank[0]       <= row_bank;
@@ -407,22 +435,37 @@ module sector_scheduler #(
     // Events seen
     // -----------------------------------------------------------------------
 
-    reg         event_seen;
-    reg  [15:0] newest_event;
-
     wire        newer_a          = later(head_data[15:0], newest_event);
     wire        newer_b          = later(head_data[87:72], newest_event);
     wire        newest_moves     = descriptor_accept && (!event_seen || (select_b ? newer_b : newer_a));
     wire        event_seen_next  = event_seen || descriptor_accept;
     wire [15:0] newest_next      = newest_moves ? row_event : newest_event;
 
+    // The newest event is kept with the bank state through an acc reset, so
+    // a swap after the reset still lands after every event already admitted.
+    // A port counts as started from its first slot at or after F, or once
+    // it is down after F, because it then resumes only after the framer's
+    // decided event.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             event_seen   <= 1'b0;
             newest_event <= 16'd0;
+            origin_event <= 16'd0;
+            port_started <= 2'b00;
+        end else if (!running) begin
+            event_seen   <= held_seen;
+            newest_event <= held_newest;
+            origin_event <= held_origin;
+            port_started <= held_started;
         end else begin
             event_seen   <= event_seen_next;
             newest_event <= newest_next;
+            if (descriptor_accept && !event_seen)
+                origin_event <= row_event;
+            if ((descriptor_accept && !select_b && !row_discard) || (event_seen && port_a_down))
+                port_started[0] <= 1'b1;
+            if ((descriptor_accept &&  select_b && !row_discard) || (event_seen && port_b_down))
+                port_started[1] <= 1'b1;
         end
     end
 
@@ -628,7 +671,7 @@ module sector_scheduler #(
     // from the registered newest event, which then includes every slot
     // merged with the old bank.
     wire swap_accept = swap_marker_valid && swap_marker_ready;
-    wire swap_taken  = swap_fixing && event_seen;
+    wire swap_taken  = swap_fixing && event_seen && table_valid;
 
     // The marker ready is registered and falls in the cycle after a take
     reg marker_space;
@@ -672,6 +715,37 @@ module sector_scheduler #(
             event_passed <= 1'b0;
         else
             event_passed <= running && !swap_fixing && passed_a && passed_b;
+    end
+
+    // A locked port that brings nothing while the swap waits for its status
+    // of E - 1 is retrained after 2^STALL_LOG2 cycles (218 us). It is then
+    // down, its status closes with the other port's and E can drop, so E
+    // never stays long enough to leave the wrap-safe range.
+    reg  [STALL_LOG2:0] stall_age_a;
+    reg  [STALL_LOG2:0] stall_age_b;
+    reg                 starved_a;
+    reg                 starved_b;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            starved_a   <= 1'b0;
+            starved_b   <= 1'b0;
+            stall_age_a <= {(STALL_LOG2+1){1'b0}};
+            stall_age_b <= {(STALL_LOG2+1){1'b0}};
+            retrain_a   <= 1'b0;
+            retrain_b   <= 1'b0;
+        end else begin
+            starved_a   <= running && swap_pending && !passed_a && port_a_locked &&
+                           level_total_a == {TOTAL_WIDTH{1'b0}};
+            starved_b   <= running && swap_pending && !passed_b && port_b_locked &&
+                           level_total_b == {TOTAL_WIDTH{1'b0}};
+            stall_age_a <= !starved_a ? {(STALL_LOG2+1){1'b0}} :
+                           stall_age_a + {{STALL_LOG2{1'b0}}, !stall_age_a[STALL_LOG2]};
+            stall_age_b <= !starved_b ? {(STALL_LOG2+1){1'b0}} :
+                           stall_age_b + {{STALL_LOG2{1'b0}}, !stall_age_b[STALL_LOG2]};
+            retrain_a   <= starved_a && stall_age_a[STALL_LOG2];
+            retrain_b   <= starved_b && stall_age_b[STALL_LOG2];
+        end
     end
 
     wire [COUNT_WIDTH-1:0] old_left_a = old_mark_a - retired_groups_a;
@@ -727,12 +801,11 @@ module sector_scheduler #(
             last_old_event <= 16'd0;
             table_valid    <= 1'b0;
             active_bank    <= 1'b0;
-            bank_release   <= 1'b0;
-            released_bank  <= 1'b0;
         end else begin
-            bank_release   <= 1'b0;
             // The bank state survives an acc-domain reset in the fit domain
             // and is taken back from there, a swap still draining included.
+            // The fit side releases the old bank when its copy shows the
+            // drain ended, so a release is never lost or repeated here.
             if (!running) begin
                 table_valid    <= held_table;
                 active_bank    <= held_bank;
@@ -740,11 +813,16 @@ module sector_scheduler #(
                 swap_draining  <= held_draining;
                 swap_event     <= held_event;
                 last_old_event <= held_event - 16'd1;
-            end else if (swap_fixing && !event_seen) begin
+            end else if (table_lost) begin
+                // Both banks lost their contents, so merging stops, busy is
+                // raised and a drain in progress ends at once. The next swap
+                // then applies at once, as one before any event does.
+                table_valid    <= 1'b0;
+                swap_pending   <= 1'b0;
+                swap_draining  <= 1'b0;
+            end else if (swap_fixing && !swap_taken) begin
                 table_valid    <= 1'b1;
                 active_bank    <= swap_bank;
-                bank_release   <= 1'b1;
-                released_bank  <= !swap_bank;
             end else if (swap_fixing) begin
                 table_valid    <= 1'b1;
                 active_bank    <= swap_bank;
@@ -755,11 +833,8 @@ module sector_scheduler #(
             end else begin
                 if (drop_now)
                     swap_pending  <= 1'b0;
-                if (release_now) begin
+                if (release_now)
                     swap_draining <= 1'b0;
-                    bank_release  <= 1'b1;
-                    released_bank <= !active_bank;
-                end
             end
         end
     end

@@ -18,8 +18,11 @@ module bank_state (
     input  wire        swap_pending,
     input  wire [15:0] swap_event,
     input  wire        swap_draining,
-    input  wire        bank_release,
-    input  wire        released_bank,
+    input  wire        event_seen,
+    input  wire [15:0] newest_event,
+    input  wire [15:0] origin_event,
+    input  wire [1:0]  port_started,
+    input  wire        state_valid,
     output wire        swap_marker_valid,
     input  wire        swap_marker_ready,
     output wire        swap_marker_bank,
@@ -28,6 +31,11 @@ module bank_state (
     output wire        held_pending,
     output wire [15:0] held_event,
     output wire        held_draining,
+    output wire        held_seen,
+    output wire [15:0] held_newest,
+    output wire [15:0] held_origin,
+    output wire [1:0]  held_started,
+    output reg         held_valid,
 
     output reg         fit_table_valid,
     output reg         fit_active_bank,
@@ -43,28 +51,47 @@ module bank_state (
     // ------------------------------------------------------------------------
 
     // The state is a word, so it crosses in a handshake that holds it until
-    // the acknowledge. An acc reset flushes the handshake, and the first
-    // copy after it is sent only once the flush has completed on both
-    // sides, long after the scheduler has taken back the held state.
-    wire        state_ready_unused;
+    // the acknowledge. An acc reset flushes the handshake, but a word already
+    // on its way can still land in fit during the flush. The scheduler
+    // therefore takes the held state back only after the flush has
+    // completed and the synchronizer below has caught up, and nothing is
+    // sent until it has.
+    wire        state_ready;
     wire        state_arrived;
-    wire [19:0] state_copy;
+    wire [54:0] state_copy;
 
-    toggle_handshake #(.WIDTH(20)) scheduler_copy (
+    toggle_handshake #(.WIDTH(55)) scheduler_copy (
         .source_clock        (acc_clock),
         .source_reset_n      (acc_reset_n),
-        .source_valid        (1'b1),
-        .source_ready        (state_ready_unused),
-        .source_data         ({table_valid, active_bank, swap_draining, swap_pending, swap_event}),
+        .source_valid        (state_valid),
+        .source_ready        (state_ready),
+        .source_data         ({table_valid, active_bank, swap_draining, swap_pending, swap_event,
+                               event_seen, newest_event, origin_event, port_started}),
         .destination_clock   (fit_clock),
         .destination_reset_n (bank_reset_n),
         .destination_valid   (state_arrived),
         .destination_data    (state_copy)
     );
 
+    reg  [2:0] settle;
+
+    always @(posedge acc_clock or negedge acc_reset_n) begin
+        if (!acc_reset_n) begin
+            settle     <= 3'd0;
+            held_valid <= 1'b0;
+        end else begin
+            settle     <= {settle[1:0], state_ready};
+            held_valid <= &settle;
+        end
+    end
+
     reg         fit_swap_draining;
     reg         fit_swap_pending;
     reg  [15:0] fit_swap_event;
+    reg         fit_event_seen;
+    reg  [15:0] fit_newest_event;
+    reg  [15:0] fit_origin_event;
+    reg  [1:0]  fit_port_started;
 
     always @(posedge fit_clock or negedge bank_reset_n) begin
         if (!bank_reset_n) begin
@@ -73,19 +100,24 @@ module bank_state (
             fit_swap_draining <= 1'b0;
             fit_swap_pending  <= 1'b0;
             fit_swap_event    <= 16'd0;
+            fit_event_seen    <= 1'b0;
+            fit_newest_event  <= 16'd0;
+            fit_origin_event  <= 16'd0;
+            fit_port_started  <= 2'b00;
         end else if (state_arrived) begin
-            {fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event}
-                <= state_copy;
+            {fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event,
+             fit_event_seen, fit_newest_event, fit_origin_event, fit_port_started} <= state_copy;
         end
     end
 
-    // The scheduler loads the held state in the first cycle after its reset,
-    // so this synchronizer has no reset and is filled while acc is held.
-    sync_bit #(.WIDTH(20)) held_sync (
+    // No reset, so the synchronizer is filled while acc is held
+    sync_bit #(.WIDTH(55)) held_sync (
         .clock   (acc_clock),
         .reset_n (1'b1),
-        .in      ({fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event}),
-        .out     ({held_table, held_bank, held_draining, held_pending, held_event})
+        .in      ({fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event,
+                   fit_event_seen, fit_newest_event, fit_origin_event, fit_port_started}),
+        .out     ({held_table, held_bank, held_draining, held_pending, held_event,
+                   held_seen, held_newest, held_origin, held_started})
     );
 
     // ------------------------------------------------------------------------
@@ -148,47 +180,29 @@ module bank_state (
     // Bank release
     // ------------------------------------------------------------------------
 
-    reg  release_pending;
-    reg  release_bank;
-    wire release_ready;
-    wire release_arrived;
-    wire release_arrived_bank;
-
-    always @(posedge acc_clock or negedge acc_reset_n) begin
-        if (!acc_reset_n) begin
-            release_pending <= 1'b0;
-            release_bank    <= 1'b0;
-        end else if (bank_release) begin
-            release_pending <= 1'b1;
-            release_bank    <= released_bank;
-        end else if (release_ready) begin
-            release_pending <= 1'b0;
-        end
-    end
-
-    toggle_handshake #(.WIDTH(1)) release_crossing (
-        .source_clock        (acc_clock),
-        .source_reset_n      (acc_reset_n),
-        .source_valid        (release_pending),
-        .source_ready        (release_ready),
-        .source_data         (release_bank),
-        .destination_clock   (fit_clock),
-        .destination_reset_n (bank_reset_n),
-        .destination_valid   (release_arrived),
-        .destination_data    (release_arrived_bank)
-    );
+    // The old bank is owed a release from the copy that shows a swap, and it
+    // is released once a copy shows no drain. The scheduler takes back this
+    // same copy after an acc reset, so every swap releases exactly once.
+    wire copy_swapped = state_copy[54] && (!fit_table_valid || state_copy[53] != fit_active_bank);
+    reg  release_owed;
 
     // The cache drops the bank's lines and slots on the edge that ends
     // cache_release, and the loader is told on the same edge.
     always @(posedge fit_clock or negedge bank_reset_n) begin
         if (!bank_reset_n) begin
+            release_owed        <= 1'b0;
             cache_release       <= 1'b0;
             cache_released_bank <= 1'b0;
             release_toggle      <= 1'b0;
         end else begin
-            cache_release <= release_arrived;
-            if (release_arrived)
-                cache_released_bank <= release_arrived_bank;
+            cache_release <= 1'b0;
+            if (state_arrived && copy_swapped) begin
+                release_owed <= 1'b1;
+            end else if (release_owed && !fit_swap_draining) begin
+                release_owed        <= 1'b0;
+                cache_release       <= 1'b1;
+                cache_released_bank <= !fit_active_bank;
+            end
             if (cache_release)
                 release_toggle <= !release_toggle;
         end

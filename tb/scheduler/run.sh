@@ -27,7 +27,8 @@ run() {
     vvp -n "$work/scheduler_tb.vvp" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS$' "$work/$name.log"
 }
 
-for test in overlap port_limits lag_swap reset_swap early_swap small_groups rate down resync pause; do
+for test in overlap port_limits lag_swap reset_swap early_swap small_groups rate down resync pause \
+            early_port table_lost stall; do
     for seed in 1 2 3; do
         if run "${test}_$seed" +test="$test" +seed="$seed"; then
             echo "pass  $test seed $seed: $(grep -m1 "^$test:" "$work/${test}_$seed.log")"
@@ -98,7 +99,10 @@ done
 # on both ports implies that every old-bank group has retired, so the
 # release check on the retire counts is shown by early_release, which drops
 # E at once and ignores the retire counts. busy_before_table lets busy fall
-# on a locked port before the first swap has been applied.
+# on a locked port before the first swap has been applied. late_start
+# passes a port's slots of events before the first event on as seeds,
+# table_kept ignores a table lost in an SDRAM reset and never_retrained
+# leaves a locked port that holds the swap event alone.
 plant() {
     local name=$1 file=$2 pattern=$3 test=$4
     shift 4
@@ -137,6 +141,12 @@ plant early_release rtl/scheduler/sector_scheduler.v \
      s/^            release_ready <= old_retired_a \&\& old_retired_b;/            release_ready <= 1'"'"'b1;/' lag_swap
 plant busy_before_table rtl/scheduler/sector_scheduler.v \
     's/ || !table_valid || total_busy/ || total_busy/' early_swap
+plant late_start rtl/scheduler/sector_scheduler.v \
+    's/^    wire row_discard = select_b ? early_b : early_a;/    wire row_discard = 1'"'"'b0;/' early_port
+plant table_kept rtl/scheduler/sector_scheduler.v \
+    's/^            end else if (table_lost) begin/            end else if (1'"'"'b0) begin/' table_lost
+plant never_retrained rtl/scheduler/sector_scheduler.v \
+    's/^            retrain_b   <= starved_b \&\& stall_age_b\[STALL_LOG2\];/            retrain_b   <= 1'"'"'b0;/' stall
 
 if [ "$failures" -ne 0 ]; then
     echo "sector scheduler: $failures failures"

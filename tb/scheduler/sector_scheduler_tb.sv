@@ -107,8 +107,18 @@ module sector_scheduler_tb;
     reg  [1:0]  closed_seen_acc = 2'b00;
     reg  [15:0] closed_event_a_acc = 16'd0, closed_event_b_acc = 16'd0;
     wire        active_bank;
-    wire        bank_release;
-    wire        released_bank;
+    wire        event_seen_out;
+    wire [15:0] newest_out;
+    wire [15:0] origin_out;
+    wire [1:0]  started_out;
+    wire        state_valid;
+    wire        held_seen_in;
+    wire [15:0] held_newest_in;
+    wire [15:0] held_origin_in;
+    wire [1:0]  held_started_in;
+    wire        held_valid_in;
+    reg         table_lost = 1'b0;
+    wire        retrain_a, retrain_b;
 
     reg                    retire_running = 1'b1;
     reg  [COUNT_WIDTH-1:0] seeds_a_sync, seeds_b_sync, groups_a_sync, groups_b_sync;
@@ -161,10 +171,19 @@ module sector_scheduler_tb;
         .held_pending          (held_pending_in),
         .held_event            (held_event_in),
         .held_draining         (held_draining_in),
+        .held_seen             (held_seen_in),
+        .held_newest           (held_newest_in),
+        .held_origin           (held_origin_in),
+        .held_started          (held_started_in),
+        .held_valid            (held_valid_in),
+        .table_lost            (table_lost),
         .table_valid           (table_valid),
         .active_bank           (active_bank),
-        .bank_release          (bank_release),
-        .released_bank         (released_bank),
+        .event_seen            (event_seen_out),
+        .newest_event          (newest_out),
+        .origin_event          (origin_out),
+        .port_started          (started_out),
+        .state_valid           (state_valid),
         .closed_seen           (closed_seen_acc),
         .closed_event_a        (closed_event_a_acc),
         .closed_event_b        (closed_event_b_acc),
@@ -185,6 +204,8 @@ module sector_scheduler_tb;
         .backlog_groups        (backlog_groups),
         .port_a_down           (port_a_down),
         .port_b_down           (port_b_down),
+        .retrain_a             (retrain_a),
+        .retrain_b             (retrain_b),
         .merged_seeds_a        (merged_seeds_a),
         .merged_seeds_b        (merged_seeds_b),
         .merged_groups         (merged_groups),
@@ -254,6 +275,20 @@ module sector_scheduler_tb;
         .records_written       (records_written),
         .records_cut           (records_cut)
     );
+
+    // The scheduler's release decision, which the fit side acts on: the
+    // drain ends, or a swap with no table makes the new bank active at once
+    reg  draining_before = 1'b0, table_before = 1'b0, bank_before = 1'b0, running_before = 1'b0;
+    wire bank_release  = running_before && state_valid && !swap_draining && !swap_pending &&
+                         (draining_before || (table_valid && (!table_before || active_bank != bank_before)));
+    wire released_bank = !active_bank;
+
+    always @(posedge acc_clock) begin
+        draining_before <= swap_draining;
+        table_before    <= table_valid;
+        bank_before     <= active_bank;
+        running_before  <= state_valid;
+    end
 
     // -----------------------------------------------------------------------
     // Crossings of the test bench
@@ -335,11 +370,25 @@ module sector_scheduler_tb;
         end
     endtask
 
+    // Slots of port B before this event leave as end-of-event slots in the
+    // early_port test, because port A's first event is merged first.
+    reg [15:0] first_event = 16'd0;
+
+    function automatic bit early_slot(input port, input [15:0] event_number);
+        early_slot = test == "early_port" && port && later(first_event, event_number);
+    endfunction
+
     task automatic add_group(input port, input [15:0] event_number, input [7:0] group,
                              input [11:0] sector, input integer count, input integer interval);
         integer index;
         reg [63:0] entry;
         begin
+            if (early_slot(port, event_number)) begin
+                for (index = 0; index < count; index = index + 1)
+                    add_slot(port, descriptor(event_number, group, sector, port, index == 0,
+                                              index == count - 1, index, count, 1'b0, 8'd0), interval);
+                return;
+            end
             entry = {2'd0, group, 7'd0, count[6:0], event_number, sector, 12'd0};
             if (port) records_b.push_back(entry); else records_a.push_back(entry);
             for (index = 0; index < count; index = index + 1) begin
@@ -410,6 +459,9 @@ module sector_scheduler_tb;
     endtask
 
     integer swap_cycle = -1;
+    integer lost_slots_a = 0, lost_slots_b = 0;
+    integer lost_cycle = -1;
+    integer lost_merges = 0;
     integer event_number;
     integer model_slots;
     string  model_path;
@@ -477,6 +529,46 @@ module sector_scheduler_tb;
             for (event_number = 1; event_number <= 6; event_number = event_number + 1)
                 add_event(1, event_number, 2, 1, 6, 10);
             swap_cycle = 150;
+        end else if (test == "early_port") begin
+            // Port A starts at event 1000 and is merged first. Port B was
+            // already streaming and starts at event 998, so its events 998
+            // and 999 come before the first event F = 1000.
+            first_event = 16'd1000;
+            cursor_a = 20; cursor_b = 60;
+            for (event_number = 1000; event_number <= 1003; event_number = event_number + 1)
+                add_event(0, event_number, 2, 1, 6, 10);
+            for (event_number = 998; event_number <= 1003; event_number = event_number + 1)
+                add_event(1, event_number, 2, 1, 6, 10);
+        end else if (test == "stall") begin
+            // Port B's upstream stops inside event 3 and port B keeps its
+            // lock, while port A runs to event 4 and a swap is requested.
+            // Port A's events 5 and 6 come after port B has been retrained,
+            // and port B's status closes with them.
+            cursor_a = 20; cursor_b = 25;
+            for (event_number = 1; event_number <= 4; event_number = event_number + 1)
+                add_event(0, event_number, 2, 1, 6, 10);
+            cursor_a = 19000;
+            for (event_number = 5; event_number <= 6; event_number = event_number + 1)
+                add_event(0, event_number, 2, 1, 6, 10);
+            for (event_number = 1; event_number <= 2; event_number = event_number + 1)
+                add_event(1, event_number, 2, 1, 6, 10);
+            add_group(1, 16'd3, 8'd0, 12'd77, 3, 10);
+            swap_cycle = 1500;
+        end else if (test == "table_lost") begin
+            // Events 1 to 4 are merged, the table is lost, events 5 to 8
+            // wait in the port buffers and the next swap applies at once.
+            cursor_a = 20; cursor_b = 25;
+            for (event_number = 1; event_number <= 4; event_number = event_number + 1) begin
+                add_event(0, event_number, 2, 1, 6, 10);
+                add_event(1, event_number, 2, 1, 6, 10);
+            end
+            lost_slots_a = slots_a; lost_slots_b = slots_b;
+            cursor_a = 950; cursor_b = 955;
+            for (event_number = 5; event_number <= 8; event_number = event_number + 1) begin
+                add_event(0, event_number, 2, 1, 6, 10);
+                add_event(1, event_number, 2, 1, 6, 10);
+            end
+            swap_cycle = 1300;
         end else if (test == "down") begin
             cursor_a = 20;
             for (event_number = 1; event_number <= 6; event_number = event_number + 1)
@@ -523,8 +615,9 @@ module sector_scheduler_tb;
             last_event[port] = data[15:0];
             last_closed[port] = data[53];
             at_boundary[port] = data[53] || data[39];
-            if (!data[53]) admitted_seeds[port] = admitted_seeds[port] + 1;
-            if (!data[53] && data[38]) admitted_groups[port] = admitted_groups[port] + 1;
+            if (!data[53] && !early_slot(port, data[15:0])) admitted_seeds[port] = admitted_seeds[port] + 1;
+            if (!data[53] && data[38] && !early_slot(port, data[15:0]))
+                admitted_groups[port] = admitted_groups[port] + 1;
         end
     endtask
 
@@ -607,7 +700,7 @@ module sector_scheduler_tb;
             swap_marker_valid <= 1'b0;
             swap_taken        = 1'b1;
             swap_taken_cycle  = acc_cycle;
-            swap_at_once      = !events_seen;
+            swap_at_once      = !events_seen || test == "table_lost";
             old_bank          = active_bank;
             new_bank          = swap_marker_bank;
             if (test == "early_swap" && events_seen)
@@ -673,6 +766,10 @@ module sector_scheduler_tb;
     reg        copy_pending = 1'b0;
     reg        copy_draining = 1'b0;
     reg [15:0] copy_event = 16'd0;
+    reg        copy_seen = 1'b0;
+    reg [15:0] copy_newest = 16'd0;
+    reg [15:0] copy_origin = 16'd0;
+    reg [1:0]  copy_started = 2'b00;
     integer    copy_age = 0;
     reg        use_copy = 1'b0;
     reg        drop_pending = 1'b0;
@@ -689,6 +786,11 @@ module sector_scheduler_tb;
     assign held_pending_in  = use_copy ? copy_pending && !drop_pending : 1'b0;
     assign held_draining_in = use_copy ? copy_draining && !drop_pending : 1'b0;
     assign held_event_in    = use_copy ? copy_event : 16'd0;
+    assign held_seen_in     = use_copy ? copy_seen : 1'b0;
+    assign held_newest_in   = use_copy ? copy_newest : 16'd0;
+    assign held_origin_in   = use_copy ? copy_origin : 16'd0;
+    assign held_started_in  = use_copy ? copy_started : 2'b00;
+    assign held_valid_in    = copy_age > 2;
 
     always @(posedge acc_clock) begin
         copy_age = acc_reset_n ? copy_age + 1 : 0;
@@ -698,6 +800,10 @@ module sector_scheduler_tb;
             copy_pending  <= swap_pending;
             copy_draining <= swap_draining;
             copy_event    <= swap_event;
+            copy_seen     <= event_seen_out;
+            copy_newest   <= newest_out;
+            copy_origin   <= origin_out;
+            copy_started  <= started_out;
         end
     end
 
@@ -785,6 +891,7 @@ module sector_scheduler_tb;
                 for (row = 0; row < 8; row = row + 1) begin
                     want = port ? rows_b[index * 8 + row] : rows_a[index * 8 + row];
                     if (row == 7 && test != "model") want[37] = slot_descriptor[37];
+                    if (row == 7 && early_slot(port, want[15:0])) want[54:53] = 2'd1;
                     if (collected[row] !== want)
                         fail($sformatf("port %0d slot %0d row %0d is %h, expected %h",
                                        port, index, row, collected[row], want));
@@ -808,6 +915,12 @@ module sector_scheduler_tb;
                 end
             end
 
+            if (lost_cycle >= 0 && acc_cycle > lost_cycle + 8 && !(swap_taken && acc_cycle > swap_taken_cycle)) begin
+                lost_merges = lost_merges + 1;
+                if (lost_merges == 1)
+                    fail($sformatf("port %0d slot of event %0d merged with the table lost", port,
+                                   slot_descriptor[15:0]));
+            end
             if (descriptors_out == 0) first_descriptor_cycle = acc_cycle;
             last_descriptor_cycle = acc_cycle;
             if (descriptors_out > 0 && port == previous_port) same_port_runs = same_port_runs + 1;
@@ -842,6 +955,50 @@ module sector_scheduler_tb;
             seed_ready <= !(inject == "rate" && stall_count == 0);
         else
             seed_ready <= ($urandom % 100) < 85;
+    end
+
+    // -----------------------------------------------------------------------
+    // Stalled port
+    // -----------------------------------------------------------------------
+
+    // The scheduler retrains port B, which then stays down here
+    integer retrains = 0;
+    integer retrain_cycle = -1;
+
+    always @(posedge acc_clock) begin
+        if (retrain_a)
+            fail("port A retrained");
+        if (retrain_b && port_b_locked) begin
+            retrains = retrains + 1;
+            retrain_cycle = acc_cycle;
+            port_b_locked <= 1'b0;
+            if (test != "stall")
+                fail("port B retrained");
+            else if (!swap_taken || acc_cycle < swap_taken_cycle + (1 << 14))
+                fail($sformatf("port B retrained %0d cycles after the swap", acc_cycle - swap_taken_cycle));
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Table lost in an SDRAM reset
+    // -----------------------------------------------------------------------
+
+    // The lost flag stands for an SDRAM reset beyond the refresh slack and
+    // stays up until the host clears the load error.
+    always @(posedge acc_clock) begin
+        if (test == "table_lost") begin
+            if (acc_cycle == 900) begin
+                table_lost <= 1'b1;
+                lost_cycle = acc_cycle;
+                if (out_a != lost_slots_a || out_b != lost_slots_b)
+                    fail($sformatf("stimulus: %0d+%0d slots out at the loss, expected %0d+%0d",
+                                   out_a, out_b, lost_slots_a, lost_slots_b));
+            end
+            if (acc_cycle == 1100)
+                table_lost <= 1'b0;
+            if (lost_cycle >= 0 && acc_cycle == lost_cycle + 4 && table_valid)
+                fail("table still valid 4 cycles after it was lost");
+        end
     end
 
     // -----------------------------------------------------------------------
@@ -1075,7 +1232,8 @@ module sector_scheduler_tb;
                                    seed_backlog[port], seeds_all, group_backlog[port], groups_all));
             end
             if ((!port_a_locked && !busy_a) ||
-                (!port_b_locked && !(busy_b && !(inject == "unlocked" && acc_cycle == 500))))
+                (!port_b_locked && !(busy_b && !(inject == "unlocked" && acc_cycle == 500)) &&
+                 acc_cycle > retrain_cycle + 2))
                 fail("busy low on an unlocked port");
             if (!table_valid && (!busy_a || !busy_b))
                 fail("busy low before the first swap");
@@ -1145,7 +1303,7 @@ module sector_scheduler_tb;
                                 buffer_a.size() == 0 && buffer_b.size() == 0 &&
                                 out_a == slots_a && out_b == slots_b && pipe.size() == 0 &&
                                 !result_valid && records_a.size() == 0 && records_b.size() == 0 &&
-                                request_time.size() == 0)) begin
+                                request_time.size() == 0 && (test != "stall" || releases > 0))) begin
             @(posedge acc_clock);
             timeout = timeout - 1;
         end
@@ -1163,7 +1321,11 @@ module sector_scheduler_tb;
         // one bank per event, the new one from the swap event on
         for (event_index = 0; event_index < 65536; event_index = event_index + 1)
             if (bank_seen[event_index]) begin
-                if (swap_taken && swap_at_once && bank_of[event_index] != new_bank)
+                if (test == "table_lost" && event_index <= 4 && bank_of[event_index] != old_bank)
+                    fail($sformatf("event %0d merged before the table was lost has bank %0d",
+                                   event_index, bank_of[event_index]));
+                else if (swap_taken && swap_at_once && bank_of[event_index] != new_bank &&
+                         !(test == "table_lost" && event_index <= 4))
                     fail($sformatf("event %0d has bank %0d after a swap before any event to bank %0d",
                                    event_index, bank_of[event_index], new_bank));
                 if (swap_taken && !swap_at_once &&
