@@ -612,8 +612,11 @@ module sector_scheduler #(
     wire busy_own_a = seeds_a >= widen(busy_port_seeds) || waiting_groups_a >= busy_port_groups;
     wire busy_own_b = seeds_b >= widen(busy_port_seeds) || waiting_groups_b >= busy_port_groups;
 
-    wire drained_a = flight_seeds_a == {COUNT_WIDTH{1'b0}} && flight_groups_a == {COUNT_WIDTH{1'b0}};
-    wire drained_b = flight_seeds_b == {COUNT_WIDTH{1'b0}} && flight_groups_b == {COUNT_WIDTH{1'b0}};
+    // A group whose last seeds never come is closed by the framer only once
+    // its port is down, so one open group with no seed in flight counts as
+    // drained.
+    wire drained_a = flight_seeds_a == {COUNT_WIDTH{1'b0}} && flight_groups_a <= {{(COUNT_WIDTH-1){1'b0}}, 1'b1};
+    wire drained_b = flight_seeds_b == {COUNT_WIDTH{1'b0}} && flight_groups_b <= {{(COUNT_WIDTH-1){1'b0}}, 1'b1};
 
     // A port is down once it has lost lock and nothing of it is left in the
     // port buffer or in flight. The level, not the valid flag, is tested,

@@ -540,8 +540,9 @@ module sector_scheduler_tb;
             for (event_number = 998; event_number <= 1003; event_number = event_number + 1)
                 add_event(1, event_number, 2, 1, 6, 10);
         end else if (test == "stall") begin
-            // Port B's upstream stops inside event 3 and port B keeps its
-            // lock, while port A runs to event 4 and a swap is requested.
+            // Port B's upstream stops after two of four seeds of group 1 of
+            // event 3 and port B keeps its lock, while port A runs to event
+            // 4 and a swap is requested.
             // Port A's events 5 and 6 come after port B has been retrained,
             // and port B's status closes with them.
             cursor_a = 20; cursor_b = 25;
@@ -553,6 +554,13 @@ module sector_scheduler_tb;
             for (event_number = 1; event_number <= 2; event_number = event_number + 1)
                 add_event(1, event_number, 2, 1, 6, 10);
             add_group(1, 16'd3, 8'd0, 12'd77, 3, 10);
+            records_b.push_back({2'd0, 8'd1, 7'd0, 7'd4, 16'd3, 12'd78, 12'd0});
+            for (event_number = 0; event_number < 2; event_number = event_number + 1) begin
+                add_slot(1, descriptor(16'd3, 8'd1, 12'd78, 1'b1, event_number == 0, 1'b0, event_number, 7'd4,
+                                       1'b0, 8'd0), 10);
+                records_b.push_back({2'd1, 8'd1, event_number[6:0], 7'd4, 16'd3, 12'd78, 12'd0});
+                seeds_total = seeds_total + 1;
+            end
             swap_cycle = 1500;
         end else if (test == "table_lost") begin
             // Events 1 to 4 are merged, the table is lost, events 5 to 8
@@ -1120,6 +1128,10 @@ module sector_scheduler_tb;
                 port = record[2][0];
                 status_count[record[1] * 2 + port] = status_count[record[1] * 2 + port] + 1;
                 event_used[record[1]] = 1'b1;
+                // The group cut short in the stall test retires when the
+                // framer closes its event.
+                if (test == "stall" && port && record[1] == 16'd3)
+                    old_groups_retired = old_groups_retired + 1;
             end else begin
                 if (port ? records_b.size() == 0 : records_a.size() == 0) begin
                     fail($sformatf("port %0d record beyond the input", port));

@@ -48,7 +48,7 @@ plant_file rtl/constants/constant_cache.v \
 
 plant_file rtl/scheduler/sector_scheduler.v \
     "plant_no_first_swap_rule plant_swap_event plant_no_reopen plant_keep_swap_event" \
-    -e 's/end else if (swap_fixing && !event_seen) begin/end else if (swap_fixing \&\& !event_seen \&\& !plant_no_first_swap_rule) begin/' \
+    -e 's/end else if (swap_fixing && !swap_taken) begin/end else if (swap_fixing \&\& !swap_taken \&\& !plant_no_first_swap_rule) begin/' \
     -e "s/swap_event     <= newest_event + 16'd1;/swap_event     <= (plant_swap_event ? group_event[31:16] : newest_event) + 16'd1;/" \
     -e 's/last_old_event <= newest_event;/last_old_event <= plant_swap_event ? group_event[31:16] : newest_event;/' \
     -e 's/wire release_now = \(.*\)release_ready$/wire release_now = \1release_ready \&\& (!plant_no_reopen || port_a_valid || port_b_valid)/' \
