@@ -311,7 +311,8 @@ module sector_scheduler #(
     // A port that was already streaming when the first event F was merged
     // from the other port can still bring events before F. Their slots
     // leave as end-of-event slots of closed events, which every later unit
-    // passes over, so that port starts at F.
+    // passes over, so that port starts at F. The compare feeds only
+    // registers, so it stays off the merge control path.
     wire early_a     = event_seen && !port_started[0] && later(origin_event, head_data[15:0]);
     wire early_b     = event_seen && !port_started[1] && later(origin_event, head_data[87:72]);
     wire row_discard = select_b ? early_b : early_a;
@@ -333,7 +334,7 @@ module sector_scheduler #(
 
     // A new group's descriptor waits for a free request register so that no
     // group leaves without its constant request.
-    wire descriptor_hold = row_last && row_opening && !request_free;
+    wire descriptor_hold = row_last && new_group && !request_free;
     wire transfer_grant  = merge_enable && selecting && output_space && !descriptor_hold;
 
     assign head_pop[0] = transfer_grant && !select_b && head_valid[0];
