@@ -41,6 +41,7 @@ type
     closed:   event_t;
     up_event: event_t;
     up_group: 0..1;
+    stopped:  boolean;
   end;
 
   group_state_t: enum { Lookup, Waiting, Fitting };
@@ -292,6 +293,23 @@ begin
   end;
 end;
 
+procedure lose_lock(p: port_t);
+begin
+  if is_open(p) then
+    close_to(p, port[p].up_event);
+  end;
+  port[p].link := Unlocked;
+  port[p].stopped := false;
+  undefine port[p].up_event;
+  undefine port[p].up_group;
+  for q: port_t do
+    if q != p & later(port[q].closed, port[p].closed) then
+      close_to(p, port[q].closed);
+    end;
+  end;
+  rotate_events();
+end;
+
 -- ----------------------------------------------------------------------------
 -- Scheduler functions
 -- ----------------------------------------------------------------------------
@@ -537,7 +555,7 @@ end;
 
 ruleset p: port_t; s: sector_t do
   rule "locked port takes group 0"
-    port[p].link = Locked & port[p].up_group = 0 & have_table
+    port[p].link = Locked & port[p].up_group = 0 & have_table & !port[p].stopped
     & group_count < GROUPS & fits(p, port[p].up_event)
     & (!quiet | !later(port[p].up_event, newest()))
   ==>
@@ -550,7 +568,7 @@ ruleset p: port_t; s: sector_t do
   end;
 
   rule "resyncing port resumes at group 0"
-    port[p].link = Resync & port[p].up_group = 0 & have_table
+    port[p].link = Resync & port[p].up_group = 0 & have_table & !port[p].stopped
     & group_count < GROUPS
     & (!event_seen | later(port[p].up_event, port[p].closed))
   ==>
@@ -569,7 +587,7 @@ end;
 
 ruleset p: port_t do
   rule "locked port ends event"
-    is_open(p)
+    is_open(p) & !port[p].stopped
   ==>
   begin
     close_to(p, port[p].up_event);
@@ -579,7 +597,7 @@ ruleset p: port_t do
   end;
 
   rule "resyncing port discards rest of event"
-    port[p].link = Resync
+    port[p].link = Resync & !port[p].stopped
     & (port[p].up_group != 0
        | (event_seen & !later(port[p].up_event, port[p].closed)))
     & fits(p, next(port[p].up_event))
@@ -593,18 +611,28 @@ ruleset p: port_t do
     LINK_LOSS = 1 & !quiet & event_seen & port[p].link != Unlocked
   ==>
   begin
-    if is_open(p) then
-      close_to(p, port[p].up_event);
-    end;
-    port[p].link := Unlocked;
-    undefine port[p].up_event;
-    undefine port[p].up_group;
-    for q: port_t do
-      if q != p & later(port[q].closed, port[p].closed) then
-        close_to(p, port[q].closed);
-      end;
-    end;
-    rotate_events();
+    lose_lock(p);
+  end;
+
+  -- Upstream stops for good inside an event, or never sends the group 0
+  -- that a resyncing port waits for, while the port keeps its lock.
+  rule "upstream stops with the port locked"
+    LINK_LOSS = 1 & !quiet & drain = DrainEvent & port[p].link != Unlocked
+    & !port[p].stopped & !exists q: port_t do port[q].stopped end
+  ==>
+  begin
+    port[p].stopped := true;
+  end;
+
+  -- The scheduler retrains a locked port that brings nothing for 218 us
+  -- while E waits for its status of E - 1. A port that still sends brings
+  -- a slot far sooner, so only a stopped upstream lets the timer expire.
+  rule "scheduler retrains port holding the swap"
+    drain = DrainEvent & port[p].link != Unlocked & port[p].stopped
+    & later(prev(swap_event), port[p].closed)
+  ==>
+  begin
+    lose_lock(p);
   end;
 end;
 
@@ -900,6 +928,7 @@ begin
   n := 0;
   for p: port_t do
     undefine port[p].closed;
+    port[p].stopped := false;
     if n = 1 & LINK_LOSS = 1 & !second_up then
       port[p].link := Unlocked;
       undefine port[p].up_event;
@@ -964,13 +993,17 @@ invariant "filling slot has its read in flight"
 -- Progress: the environment may fall quiet at any point. From then on the
 -- host sends nothing, no reset or relock happens, upstream sends only
 -- events already seen, and every path must end in the settled state. A
+-- port whose upstream has stopped may stay where it is once no swap
+-- waits for it. A
 -- state short of it with no rule left to fire is reported as a deadlock.
 function settled(): boolean;
 begin
   return group_count = 0 & loadq_count = 0 & read_state = NoRead
     & !swap_msg & drain = NoDrain & !inval_msg & !open_msg & loader_open
     & (!event_seen | forall p: port_t do
-        port[p].link != Resync & !is_open(p) & port[p].closed = newest()
+        port[p].stopped
+        | (port[p].link != Resync & !is_open(p)
+           & (port[p].closed = newest() | exists q: port_t do port[q].stopped end))
       end);
 end;
 
