@@ -105,12 +105,15 @@ replaced by the reload.
 --------------
 
 When the scheduler takes a swap, the new bank becomes active. If no event
-has been seen since reset, the swap applies at once to every group and the
-old bank is released at once. Otherwise the swap event E is the newest
-event seen on either port plus one. The newest event is the later of the
-two ports' open events, or of their last closed events for a port with no
-open event. Event numbers are compared wrap-safe: a is later than b when
-(a - b) mod 2^16 lies in 1 ... 2^15 - 1.
+has been merged since power-up, or no table is valid after a table loss
+(section 6), the swap applies at once to every group and the old bank is
+released at once. Otherwise the swap event E is the newest event seen on
+either port plus one. The newest event is the later of the two ports' open
+events, or of their last closed events for a port with no open event. It is
+kept with the bank state through an acc-domain reset, so E never lands at
+or below an event whose groups have already reached the fitters. Event
+numbers are compared wrap-safe: a is later than b when (a - b) mod 2^16
+lies in 1 ... 2^15 - 1.
 
 3.2 Bank of each group
 ----------------------
@@ -128,16 +131,36 @@ reset.
 A port that is down has its status closed along with the other port, so it
 passes E - 1 when the other port does. A port is down whenever it is not
 locked and nothing of it is left in its buffer or in flight, so an unused
-port that never locks does not hold a swap back. A port that has locked
-and is still discarding records must emit its own status for E - 1.
+port that never locks does not hold a swap back. A group cut short by the
+loss of lock does not count once its seeds have left the framer, because
+the framer closes it only when the port is down. A port that has locked and
+is still discarding records must emit its own status for E - 1.
+
+A locked port can stop bringing slots for good, for example when its
+upstream aborts a run inside an event and keeps sending idle words, or when
+a resyncing upstream never sends a group 0 after the decided event. While E
+waits for such a port's status of E - 1 and its buffer is empty, the
+scheduler counts acc cycles, and after STALL_CYCLES = 16,384 (218 us) it
+retrains the port through the port's reset. The port is then down, its
+status closes with the other port's next event, and E is dropped. While the
+other port sends nothing either, E stays, which cannot age it. The
+scheduler merges at most one slot in 8 acc cycles and every event has at
+least its end-of-event slot, so the other port passes at most 2,048 events
+in STALL_CYCLES, far inside the wrap-safe range. The host sees the swap
+pending during that time and the port's lock bit fall.
 
 3.3 Release
 -----------
 
-The old bank is released when E has been dropped and no queued or
-in-flight group refers to it. The scheduler sends the release to the cache
-by a toggle handshake. The cache invalidates every line and every slot
-tagged with the old bank and then reopens the bank to the loader. Only
+The old bank is released when E has been dropped and no queued or in-flight
+group refers to it. The scheduler decides it by ending the drain, and the
+release reaches the cache through the copy of the bank state held in the
+fit domain. The fit side owes a release from the copy that shows a swap and
+sends it when a copy shows no drain. Because the scheduler takes back
+exactly this copy after an acc-domain reset, a release decided just before
+the reset is either in the copy, and sent, or not, and decided again, so it
+is never lost or sent twice. The cache invalidates every line and every
+slot tagged with the old bank and then reopens the bank to the loader. Only
 after that are loader writes into it accepted. A second swap cannot start
 before the reopen, because a swap request that reaches a loader that is not
 open is refused.
@@ -165,9 +188,15 @@ Resync      Locked, before the first accepted group 0. Records are discarded
 ==========  ====================================================================
 
 After power-up a port is unlocked until it locks, and in resync from then
-until its first accepted group 0. The first group 0 accepted on either port
-fixes the first event F, and both ports' status starts at F, so a port that
-is still unlocked then follows the other port from F on.
+until its first accepted group 0. No decided event exists before the first
+event, so each receiver accepts its first group 0 of any event. The first
+event F is the event of the first slot that the scheduler merges, which is
+also the first event to reach the framer, and both ports' status starts
+at F. A port that was already streaming then may still bring events before
+F. The scheduler passes their slots on as end-of-event slots of closed
+events, which no later unit fits or reports, until that port brings its
+first slot of F or later or is down. That port therefore starts at F, and
+a port that is still unlocked follows the other port from F on.
 
 A relocked port compares with the framer's decided event, which includes a
 fill still in progress, and only with one that the framer sent after it
@@ -311,8 +340,25 @@ and one still queued is lost with the bank left open and standby. The lost
 request is never applied and is no longer shown as pending. Set reads
 in flight are repeated by the cache in their order, once no set word has
 arrived for 512 fit cycles, so that no word of a lost read is taken for a
-repeated one. A reset longer than the refresh slack marks the table invalid
-(specification, section 8) and is outside this protocol.
+repeated one.
+
+A reset longer than the refresh slack marks the table lost (specification,
+section 8). Both banks have then lost their contents. The scheduler stops
+merging and raises busy, as before the first swap, and ends a drain in
+progress, which releases the old bank at once. The host clears the load
+error, reloads the standby bank and requests a swap, which applies at once.
+Groups admitted before the loss was seen can still be fitted from the lost
+bank.
+
+An acc-domain reset keeps the bank state in the fit domain, with the newest
+event, the first event F and which ports have started. The scheduler takes
+it back once the handshake that copies it has been flushed, because a copy
+already on its way can still land in the fit domain during the flush. The
+swap marker is a level that stays up until the copy shows its bank, so a
+marker taken just before the reset is taken again after it, and one that
+arrives during the reset is taken once it ends. The reopen sender and the
+SDRAM side of both handshakes are reset only with the whole device, so a
+reset of one domain alone neither invents nor loses a message.
 
 An acc-domain reset drops the groups that have not reached the fitters but
 not their set reads. A release can then arrive while a read of the
@@ -352,8 +398,12 @@ Set data       SDRAM, cache        no slot is filling for that set, or its
 The protocol is checked with Rumur in two Murphi models. The message model
 formal/murphi/bank_messages.m contains the host, the loader FIFO with its
 control entries, the SDRAM writes and reads, the scheduler with per-port
-event tracking, loss and relock, a port that is unlocked from power-up,
-the cache tags, the slots and the fitters.
+event tracking, loss and relock, a port that is unlocked from power-up, an
+upstream that stops for good while its port keeps the lock and the
+scheduler's retrain of a port that holds E, the cache tags, the slots and
+the fitters. The retrain timer is not modelled. A port that still sends
+brings a slot far sooner than the timer expires, so the retrain comes at
+any time after the upstream has stopped while E waits for the port.
 The cycle model formal/murphi/prefetch_pipeline.m contains the pipeline of
 section 5 cycle by cycle, with the scheduler's requests, the SDRAM, the
 fitters and the bank releases as its environment. The sizes checked are
@@ -417,23 +467,29 @@ The full message model, with link loss, host faults and SDRAM resets
 together and two groups in flight, had explored 12.4 million states with
 450,000 still queued when the five-minute budget ran out. It is therefore
 checked as three configurations of the same file. The runs are listed in
-the following table (Rumur 2025.02.02, three threads, compile time not
-included, one run on a shared machine).
+the following table (Rumur 2025.02.02, compile time not included, one run
+on a shared machine). make model runs them on three threads. The figures
+below come from a run with the thread counts given, because only two cores
+were free.
 
-=====================  =====================================  ==========  ===========
-Run                    Configuration                          States      Time
-=====================  =====================================  ==========  ===========
-bank_messages.links    link loss and relock, host follows     4,129,800   78 s
+=====================  =====================================  ==========  =======  ========
+Run                    Configuration                          States      Threads  Time
+=====================  =====================================  ==========  =======  ========
+bank_messages.links    link loss and relock, host follows     6,683,448   2        160 s
                        the load sequence, no SDRAM reset
-bank_messages.loads    host faults and SDRAM resets, links    4,503,828   72 s
+bank_messages.loads    host faults and SDRAM resets, links    4,503,828   1        212 s
                        never lost
-bank_messages.both     both, one group in flight, one slot    5,648,672   67 s
-prefetch_pipeline      as in section 8.1                      564,429     13 s
-=====================  =====================================  ==========  ===========
+bank_messages.both     both, one group in flight, one slot    10,173,620  2        183 s
+prefetch_pipeline      as in section 8.1                      564,429     1        41 s
+=====================  =====================================  ==========  =======  ========
 
-All four runs end with no error. A port that is unlocked from power-up
-added 56,912 states to the links run and 236,624 to the both run, and the
-loads run, which has no link loss, is unchanged.
+All four runs end with no error (model of f57e6ae). A port that
+is unlocked from power-up added 56,912 states to the links run and 236,624
+to the both run. The upstream that stops with its port locked, and the
+retrain of that port, raised the links run from 4,129,800 states and the
+both run from 5,648,672. The loads run, which has no link loss, is
+unchanged. On one thread the links run does not finish within the budget
+(6.2 million states in 290 s).
 Before the second set read was added, the cycle model was also run once by
 hand with three slots, a queue of four and otherwise the same sizes. It
 explored 4,977,481 states in 314 s with no error, which is over the budget,
@@ -443,8 +499,12 @@ so it is not part of make.
 -----------------------------
 
 The message model leaves out the resets of the acc and fit domains, SDRAM
-resets longer than the refresh slack, the counters, and the rates and
-latencies. Each port sends one group per event, so two groups of one event
+resets longer than the refresh slack (the table loss of section 6), the
+start at F of a port that was streaming before it, the counters, and the
+rates and latencies. The directed cases bank-release-acc-reset,
+bank-swap-after-acc-reset and bank-handshake-resets and the scheduler
+testbench cases early_port and table_lost cover these resets and rules
+instead. Each port sends one group per event, so two groups of one event
 come from the two ports. While a port is locked, upstream sends every event
 in order. A set is one loader word. The host writes each sector once per
 load and follows the host sequence, except that the loads configuration
@@ -494,6 +554,7 @@ bank-keep-swap-event       links                event numbers too far apart for 
 bank-release-resyncing     links                one event given two banks
 bank-direct-clear          loads                swap activates a bank whose load is incomplete
 bank-down-not-closed       links                deadlock
+bank-stalled-port          links                deadlock
 pipe-no-slot-invalidate    prefetch_pipeline    invariant "ready slots and valid lines hold current data" failed
 pipe-no-lookup-stall       prefetch_pipeline    slot overwritten while a group uses it
 pipe-dispatch-early        prefetch_pipeline    group dispatched before its set is in the slot
@@ -572,6 +633,10 @@ bank-down-not-closed       Leave port B unlocked from power-up, run port A and s
                            Every event gets a status record for B and the old bank is
                            released (scheduler testbench, down case, and framer
                            testbench, never_locked case).
+bank-stalled-port          Lock both ports, stop port B's upstream inside its fifth event
+                           with its lock kept, run port A two events on and swap. The
+                           swap completes and port B's stopped event is reported
+                           incomplete.
 bank-direct-clear          Queue two table words and a swap, reset the SDRAM domain, then
                            clear the load error, reload and swap. The first swap is lost
                            in the reset and never applied, and the second completes with

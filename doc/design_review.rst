@@ -250,3 +250,139 @@ specification.
      - serious
      - The clear travels through the loader FIFO in order.
      - Bank protocol model, found while writing it.
+
+3. Bank protocol changes
+========================
+
+The bank protocol changes (two outstanding set reads with a slot claimed
+later, the fit-domain lost-clock monitor, the release after both ports'
+status for E - 1, an unlocked port counted as down and busy until the first
+swap) were reviewed in the same way against the specification and the bank
+protocol specification. The rows below carry the numbers of that review.
+Rows 13 to 17 are weaknesses of the release and event handling that were
+already known before it. Runs named "before" used the testbench of this
+section on the design of 9dede46.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3
+     - An acc reset makes the scheduler forget the newest event. A swap
+       marker held through the reset then applies at once, and port B's rest
+       of event 6 gets the new bank while port A's event 6 used the old one.
+     - data integrity
+     - The newest event, whether any event was merged, the first event and
+       the ports' start flags travel in the bank state copy and are taken
+       back after the reset. The swap applies at once only when no event has
+       been merged since power-up or after a table loss.
+     - Top-level case bank-swap-after-acc-reset: before, "event 6 has group
+       headers of both banks"; after, 13 checks pass (5b3e60b).
+   * - 4
+     - A reset of one side of the swap, release or reopen handshake invents
+       or loses a message.
+     - deadlock, data integrity
+     - The SDRAM side of the swap and reopen handshakes and the fit side of
+       all three were already reset only with the whole device, and the swap
+       marker is a level held until the copy shows its bank. The release now
+       travels in the bank state copy, and the scheduler takes that copy
+       back only after its handshake has been flushed, because a word on its
+       way could land during the flush.
+     - Top-level case bank-handshake-resets (acc, fit and sdram resets after
+       the first swap, a marker held through an acc reset, an sdram reset
+       behind the marker and a fit reset at the release): 15 checks pass
+       before and after (9dede46, 5b3e60b). The flush race was found in the
+       RTL, not by the case.
+   * - 5
+     - A locked port whose upstream stops inside an event holds E for ever.
+       The swap never completes, and after 32,768 events of the other port
+       its groups get the old bank again.
+     - deadlock, data integrity
+     - A locked port with an empty buffer that holds E is retrained after
+       STALL_CYCLES = 16,384 acc cycles (218 us). It is then down and closes
+       with the other port's next event, so E stays within 2,048 events. A
+       port that lost lock inside a group never counted as down, because the
+       framer closes that group only once the port is down. One open group
+       with no seed in flight now counts as drained. The message model lets
+       an upstream stop for good and retrains the port, and the planted
+       bank-stalled-port is caught as a deadlock.
+     - Top-level case bank-stalled-port: before, the swap is still pending
+       1,000 us after the request with port B locked; after, port B is
+       retrained 218 us after the request and 13 checks pass (6a6051f).
+       Scheduler testbench, stall. Message model, all runs pass and
+       bank-stalled-port is caught (f57e6ae).
+   * - 8
+     - Both receivers accept their first group 0 before the first event F
+       exists. Port A's event 1000 reaches the framer first, and port B's
+       event 999 then leaves with records but no status record on either
+       port.
+     - deadlock or misleading status
+     - F is the event of the first slot that the scheduler merges. A port
+       that brings events before F afterwards has their slots passed on as
+       end-of-event slots of closed events, which no unit fits or reports,
+       until it brings F or later or is down. The specification now gives
+       this one definition.
+     - Scheduler testbench, early_port (port B at 998 and 999 while port A
+       starts at 1000): before, 578 errors, the first being port B's slot of
+       event 998 leaving as a seed; after, passes with three seeds
+       (5b3e60b). Planted late_start caught.
+   * - 11
+     - An SDRAM reset beyond the refresh slack leaves groups fitted from the
+       active bank, whose contents are lost, with complete status.
+     - misleading status
+     - A table loss stops the merge, raises busy as before the first swap,
+       ends a drain in progress and makes the next swap apply at once.
+       Groups admitted before the loss was seen can still be fitted from the
+       lost bank and are not marked incomplete.
+     - Scheduler testbench, table_lost: before, the table stays valid and
+       event 5 is merged with the table lost; after, passes with three seeds
+       (5b3e60b). Planted table_kept caught. Not run at the pins, because
+       the reset would exceed the 20 ms simulation limit.
+   * - 13
+     - An acc reset within a few cycles of the scheduler's release loses the
+       release or sends it twice. A second release flips the loader's
+       standby bank, so the next load is written into the active bank.
+     - data integrity
+     - The fit side sends the release from the bank state copy, which is the
+       state the scheduler takes back after the reset, so the release is
+       sent exactly once.
+     - Top-level case bank-release-acc-reset, acc reset 0, 2, 4, 6, 8 and 12
+       acc cycles after the drain ends: before, three reopens and a failed
+       swap back at 4 and 6 cycles; after, one reopen at every offset and 84
+       checks pass (5b3e60b).
+   * - 14
+     - A transmitter reset flushes the status record of an event reached by
+       an upstream numbering jump of more than 256, and it is not written
+       again.
+     - misleading status
+     - Not fixed. The specification bounds it to one status record per port,
+       and only for a transmitter reset within 9 us of the jump.
+     - Specification, section 12.1. No directed case.
+   * - 15
+     - The swap-event comparison gives the wrong bank to a slot 2^15 events
+       or more away from E.
+     - data integrity
+     - E is pending for at most STALL_CYCLES plus a drain (row 5), so a port
+       that sends passes at most 2,048 events. A port that keeps its lock
+       and sends nothing while the other runs 2^15 events on before a swap
+       is requested is not covered, and the specification states it.
+     - Specification, section 13. Top-level case bank-stalled-port.
+   * - 16
+     - A group 0 that arrives within about 0.4 us of relock is discarded and
+       its event reported incomplete.
+     - minor
+     - Not changed. The resume hold and two decided events end at most 0.4
+       us after lock, so at most the first event after relock is lost.
+     - Specification, section 12.3. Link testbench: events closed by the
+       framer 150 ns after lock discarded.
+   * - 17
+     - A stopped port clock is seen only after up to 2.64 us.
+     - minor
+     - Not changed. The records of that time end in a lost frame or an
+       incomplete status, so no damaged event passes as complete.
+     - Specification, section 12.2. Top-level case lost_clock.

@@ -175,7 +175,8 @@ ports together: admitted seeds that have not yet left the output framer
 delivered to the fitters (BUSY_GROUPS). Both busy outputs are raised while
 either backlog is at or above its threshold, and a port's own busy is also
 raised while that port is not locked. Both are raised until the first swap
-after reset has been applied (section 13).
+after reset has been applied, and from a table loss until the next swap
+(section 13).
 
 The upstream boards stop sending within a reaction time R that is assumed
 to be at most 1 us (an assumed figure). A group is counted only when the
@@ -316,8 +317,9 @@ and a precharge, about 98 cycles alone. The cache keeps two reads
 outstanding, so the CAS latency of one read overlaps the activate of the
 next and back-to-back reads take 94 cycles (section 3.2). Refresh at twice the minimum rate costs
 about 1 % of the cycles and leaves 32 ms of slack, so an SDRAM-domain reset
-shorter than 32 ms keeps the table. A longer reset marks the table invalid
-and raises the load-error status. The loader has a guaranteed share of one
+shorter than 32 ms keeps the table. A longer reset marks the table lost and
+raises the load-error status, and the scheduler then stops merging until the
+next swap (section 13). The loader has a guaranteed share of one
 write burst of 16 words in every 256 cycles (6.25 M words/s, the full
 25 MB/s of the quad-SPI port) even while the reads saturate the SDRAM.
 
@@ -372,8 +374,9 @@ Retire and delivery    fit         acc         two-flop sync (Gray)   5.00      
 Accumulator registers  fit         acc         toggle handshake       5.00        source until acknowledge
 Swap toggle            sdram       fit         two-flop sync (word)   5.00        bank set before the toggle
 Swap marker            fit         acc         two-flop sync (word)   5.00        bank set before the level
-Bank release           acc         fit         toggle handshake       5.00        source until acknowledge
 Bank reopen            fit         sdram       two-flop synchronizer  5.00        single toggle
+Table lost             sdram       acc         two-flop synchronizer  5.00        single bit
+Port retrain           acc         rx_a, rx_b  reset synchronizer     reset       single bit
 Set read request       fit         sdram       dual-clock FIFO        5.00        Gray pointers
 Set read data          sdram       fit         dual-clock FIFO        5.00        Gray pointers
 Bank state copy        acc         fit         toggle handshake       5.00        source until acknowledge
@@ -466,11 +469,12 @@ port_b.closed_crossing         fit     rx_b    17     port_b.closed_crossing.des
 banks.release_crossing         acc     fit     1      banks.release_crossing.destination_data
 =============================  ======  ======  =====  ==========================================
 
-The bank state copy from acc into fit (banks.scheduler_copy, 20 bits) is a
+The bank state copy from acc into fit (banks.scheduler_copy, 55 bits) is a
 toggle handshake of the same kind and is not in that netlist. It replaced a
 two-flop synchronizer word that was taken on two agreeing samples, which
 could pass a torn word when the state changed on two successive acc cycles
-and its bits arrived up to the bound apart.
+and its bits arrived up to the bound apart. The copy now also carries the
+release, so banks.release_crossing no longer exists.
 
 The register command word of the quad-SPI port is loaded with its toggle
 and held until the acknowledge returns, and the fit side takes it one cycle
@@ -499,14 +503,16 @@ rx_b     As rx_a, for port B.
 acc      Both port buffers, the scheduler, the accumulators and the fit FIFO
          are flushed. Every open event on both ports is reported incomplete.
          The bank state is held in the fit domain and is kept, a swap whose
-         old bank is still draining included. The scheduler takes back the
-         active bank, the swap event, whether E has been dropped and the
-         pending release after the reset, so the old bank is released once
-         the framer has emitted the status of E - 1 for both ports. The
-         framer's status word is sent to acc again after the reset. Groups
-         admitted before the reset no longer hold the release back, because
-         the reset ends every group that has not reached the fitters, and
-         the fitters keep their sets in their own slots.
+         old bank is still draining included. Once the handshake that copies
+         it has been flushed, the scheduler takes back the active bank, the
+         swap event, whether E has been dropped, whether the drain has ended,
+         the newest event, the first event and which ports have started, so
+         the old bank is released exactly once and a swap after the reset
+         falls after every event already admitted. The framer's status word
+         is sent to acc again after the reset. Groups admitted before the
+         reset no longer hold the release back, because the reset ends every
+         group that has not reached the fitters, and the fitters keep their
+         sets in their own slots.
 fit      The fit cluster, the constant cache and the register file return to
          their reset values. The host must rewrite the configuration. Reads
          from the quad-SPI port answer "not ready" during the reset. The table
@@ -560,6 +566,11 @@ tx_gearing_reset                         board   tx      5        ODDRX2F and CL
                                                                   is stopped
 =======================================  ======  ======  =======  ===================================================
 
+The retrain requests of the scheduler (section 13) are newer than that run.
+Each is an acc flop that joins the port's reset request and enters only the
+asynchronous clear of the port_reset chain, in the same way as the lost
+clock flag.
+
 The transmit gearing is reset by transmit_clocks on the board clock. Its
 reset is released eight board cycles after ECLKSYNCB has stopped the edge
 clock and eight cycles before it restarts it, so the divider and the five
@@ -580,13 +591,15 @@ well under 1 ms. Event numbers are compared with wrap-safe arithmetic: a is
 later than b when (a - b) mod 2^16 lies in 1 ... 2^15 - 1.
 
 A port is down while it is not locked and none of its records is left in
-its port buffer or in flight, whatever its history. An unused port that
-never locks is therefore down from power-up. The status of a port that is
-down is closed as incomplete for every event that the other port closes.
+its port buffer or in flight, whatever its history. A group cut short when
+the port lost lock does not count once its seeds have left the framer,
+because the framer closes it only when the port is down. An unused port
+that never locks is therefore down from power-up. The status of a port that
+is down is closed as incomplete for every event that the other port closes.
 A port is resynchronizing only while it is locked and waits for its first
-accepted group 0 after power-up or after relock. Its status does not
-follow the other port, so it can still resume at an event that the other
-port has already passed.
+accepted group 0 after power-up or after relock. Its status does not follow
+the other port, so it can still resume at an event that the other port has
+already passed.
 
 12.1 Event status
 -----------------
@@ -594,9 +607,15 @@ port has already passed.
 The output framer owns the status of both ports and keeps it through a
 reset of any single domain. Upstream numbers the events of each port
 consecutively, so a port's status advances one event number at a time.
-The first event that reaches the framer on either port sets the last
-closed event of both ports to the event before it. The rules are given in
-the following table.
+The first event F is the event of the first slot that the scheduler merges
+on either port. It is also the first event to reach the framer, which sets
+the last closed event of both ports to F - 1. Before F no decided event
+exists, so each receiver accepts its first group 0 of any event. The slots
+of events before F that a port brings after F has been fixed leave the
+scheduler as end-of-event slots of closed events, which no later unit fits
+or reports, until the port brings a slot of F or later or is down. Such a
+port therefore starts at F, and those earlier events have no status record
+on either port. The rules are given in the following table.
 
 =======================  ==================================================
 Case                     Status records written
@@ -625,6 +644,13 @@ arrives, or along with the other port once this port is down. The limit of
 256 is far above the events that can be lost in flight, because the busy
 thresholds hold the backlog below 110 seeds, and a port that is down
 follows the other port's status.
+
+A jump above 256 events is not written again when a transmitter reset
+flushes it. The record FIFO holds at most 85 track records, which leave in
+about 9 us, so only a transmitter reset within 9 us after such a jump can
+lose the status record of the event reached by the jump, and then only
+that one record per port. The next event's status record shows the new
+numbering.
 
 12.2 Lost clock
 ---------------
@@ -663,7 +689,11 @@ flushed (section 11), and the port goes down as soon as its records in
 flight have drained. The framer then closes the port's events with the
 other port's. When the clock returns the port retrains from reset. A clock
 that stops for less than the bound is not detected, and the records that it
-damages end in a lost frame.
+damages end in a lost frame. A stop that is detected is seen at most 2.64
+us after the last edge. The records of that time end in a lost frame or in
+the incomplete status of the port's open events, so the bound delays the
+relock but never lets a damaged event pass as complete. The lost_clock case
+of the top-level testbench stops the clock for 5 us inside a record.
 
 12.3 Resuming after relock
 --------------------------
@@ -684,18 +714,30 @@ no record for RESUME_HOLD = 32 port cycles, and then until two more decided
 events have arrived. The second of them was sent after the first had
 arrived, so after the hold, and it includes every status closed while the
 port was down. A group 0 that arrives earlier is discarded, and its event
-is reported incomplete when the port resumes.
+is reported incomplete when the port resumes. The hold of 267 ns and two
+round trips of the decided event (under 70 ns each) end at most 0.4 us
+after lock. An upstream that starts sending within 0.4 us of the relock
+therefore loses at most its first event, which is reported incomplete.
 
 13. Constant banks
 ==================
 
 The table has two banks in SDRAM. The loader writes only the standby bank.
 A swap request passes through the loader FIFO as a marker, behind every
-table word written before it. When it reaches the scheduler, the swap
-event E is fixed as the newest event number seen on either port plus one,
-and every group of event E or later gets the new bank. If no event has been
-seen since reset, the swap applies at once to every group and the old bank
-is released at once, and both ports keep busy raised until that first swap.
+table word written before it. When it reaches the scheduler, the swap event
+E is fixed as the newest event number seen on either port plus one, and
+every group of event E or later gets the new bank. The newest event is kept
+with the bank state through an acc-domain reset. If no event has been
+merged since power-up, or no table is valid after a table loss, the swap
+applies at once to every group and the old bank is released at once. Both
+ports keep busy raised until the first swap and from a table loss until the
+next one.
+
+A table loss (section 8) reaches the scheduler through a synchronizer. The
+scheduler then marks the table invalid, stops merging, raises busy and ends
+a drain in progress, which releases the old bank at once. Groups admitted
+before the loss was seen can still be fitted from the lost bank, and their
+events are not marked incomplete.
 
 E is dropped once the status records of E - 1 have been emitted for both
 ports, and from then on every group gets the new bank. Dropping E keeps it
@@ -728,16 +770,35 @@ The status of a resynchronizing port does not follow the other port, so E
 stays until the port resumes. If it resumes at an event before E, that
 event gets the old bank, which is the bank that the other port used for it.
 
-The release travels from the scheduler to the cache by a toggle handshake
-whose fit side is reset only with the whole device. It needs no ordering
+A locked port whose buffer stays empty while E waits for its status of E -
+1 is retrained after STALL_CYCLES = 16,384 acc cycles (218 us). This covers
+an upstream that stops inside an event and keeps its lock, and a
+resynchronizing port whose upstream sends no group 0 after its decided
+event. The retrained port is down, so its status closes with the other
+port's next event and E is dropped. While the other port sends nothing
+either, E stays, which cannot age it. At one slot in 8 acc cycles the other
+port passes at most 2,048 events in that time, so E stays well inside the
+wrap-safe range. The comparison with E is made only while E is pending, and
+it gives the right bank for every slot less than 2^15 events from E. A port
+must therefore not fall 2^15 events behind the other while it keeps its
+lock and sends nothing before a swap is requested, because a slot it then
+brings within the first STALL_CYCLES of the swap would take the new bank.
+
+The scheduler decides the release by ending the drain, and the release
+reaches the cache through the copy of the bank state in the fit domain,
+which is reset only with the whole device. The fit side owes a release from
+the copy that shows a swap and sends it when a copy shows no drain. The
+scheduler takes back this same copy after an acc-domain reset, and only
+once the handshake that carries it has been flushed, so a release decided
+within a few cycles of the reset is sent exactly once. It needs no ordering
 behind the constant requests, because it leaves only after every group of
-the old bank has retired from the framer, and so after every request of
-the old bank has left the constant request FIFO. A release queued in that
-FIFO would also be lost in a fit-domain reset. The cache then invalidates
-the bank's lines and engine slots and reopens the bank to the loader by a
-toggle handshake. Only then does the bank accept loader writes. Writes
-that arrive earlier are refused and counted and set the sticky load error.
-A status bit tells the host when the standby bank is writable. A swap has
+the old bank has retired from the framer, and so after every request of the
+old bank has left the constant request FIFO. A release queued in that FIFO
+would also be lost in a fit-domain reset. The cache then invalidates the
+bank's lines and engine slots and reopens the bank to the loader by a
+toggle handshake. Only then does the bank accept loader writes. Writes that
+arrive earlier are refused and counted and set the sticky load error. A
+status bit tells the host when the standby bank is writable. A swap has
 completed when the status shows the new active bank, no swap pending and
 the standby bank writable. The loader keeps the bank writable until the
 swap request reaches the head of the loader FIFO, so the register file

@@ -55,7 +55,11 @@ tb/scheduler           overlapping groups on both ports, port B 5 us behind with
                        applied, 1-seed groups, merge rate, port B never
                        locked through a swap, port B locked and silent through a swap
                        (resynchronizing), E dropped and the bank released only after
-                       the framer has emitted E - 1 for both ports
+                       the framer has emitted E - 1 for both ports, port B's events
+                       before the first event passed on as closed end-of-event slots,
+                       a table loss stopping the merge until a swap at once, port B
+                       stopped inside an event and retrained 16,384 cycles after the
+                       swap
 tb/output              framer records against the model for every committed case, port
                        down, port B down from power-up, stale end-of-event slots, wrap
                        of event numbers, skipped events, a lost end of event and a
@@ -110,9 +114,10 @@ that a slot loss left open or skipped (specification, section 12.1). The
 incomplete events listed are those of the runs recorded here, and which
 events are hit depends on where the fault falls in the traffic.
 
-The fourteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
-section 5) all pass on 11b80d5, with 180 checks in about 10 minutes of
-wall time. missing_layer was last run on cd4e948 and xcheck (Icarus) on
+The eighteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
+section 5) all pass on 9c41a11 in 23 runs, with 305 checks in 610 s of wall
+time on two jobs, and smoke and the seven domain resets pass on the same
+commit. missing_layer was last run on cd4e948 and xcheck (Icarus) on
 f3148e6, the other cases of the table on ff8f5e9 or in CI.
 
 4. Planted faults
@@ -165,6 +170,12 @@ framer_current_early  tb/link       the framer's word taken as current at lock, 
 busy_before_table     tb/scheduler  busy left to the lock and the backlogs before the
                                     first swap, caught as busy low before the first
                                     swap
+late_start            tb/scheduler  slots before the first event passed on as seeds,
+                                    caught as a wrong descriptor kind
+table_kept            tb/scheduler  a table loss ignored, caught as the table still
+                                    valid after the loss
+never_retrained       tb/scheduler  no retrain of a port that holds the swap event,
+                                    caught as a time-out with no release
 ====================  ============  ===================================================
 
 The planted retire_early fault of tb/scheduler, which reported port B's

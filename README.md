@@ -64,13 +64,13 @@ sources it ran on. Targets are the customer's and are not eased.
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
 | RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on af31022; runs/rate-* |
-| Bank protocol counterexamples as top-level cases | each one a test | all fourteen cases pass (180 checks); three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 11b80d5 |
+| Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (305 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 9c41a11 |
 | Accumulator engine alone, out of context | 100 MHz | 121.94 and 124.25 MHz (two seeds), 4,922 logic cells | yes | runs/ooc-accumulator-size, fa30d8e |
 | Accumulator cluster, out of context | 100 MHz | 117.65 and 111.16 MHz (two seeds, make ooc), 19,955 logic cells | yes | runs/ooc-accumulator-size, 8880651 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
 | Constant cache, out of context | 133 MHz | 143.55 and 137.80 MHz (two seeds), 4,314 logic cells | yes | runs/ooc-cache, a483fe3 |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
-| Sector scheduler and block buffer, out of context | 100 MHz (block buffer acc 100, port 160 MHz) | scheduler 137.53 and 133.56 MHz, block buffer 224.97 and 237.42 MHz on acc and 460.41 and 484.50 MHz on the port clock (two seeds, 1,949 LUTs for the scheduler and both block buffers) | yes | runs/ooc-scheduler, 0deaf5b |
+| Sector scheduler and block buffer, out of context | 100 MHz (block buffer acc 100, port 160 MHz) | scheduler 140.83 and 136.59 MHz (1,785 LUTs, 9c41a11), block buffer 224.97 and 237.42 MHz on acc and 460.41 and 484.50 MHz on the port clock (0deaf5b), two seeds each | yes | runs/ooc-scheduler, 9c41a11 and 0deaf5b |
 | Output framer, out of context | 133 MHz | 122.7 MHz (one seed) after the event status rules | no | 57111fc |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
 | Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routed (router1, seed 1, 4,566 s of routing); acc 51.12, fit 48.57, sdram 77.66, rx_a 131.79, rx_b 99.57, tx 115.21, qspi 92.89 MHz, placed without timing weights | no | runs/pnr-grade8-fitdomain, 6c173a2 |
@@ -81,7 +81,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
 | 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.03 M/s, busy 0 %, latency max 4.83 us, 40,000 seeds (two set reads outstanding, 94 SDRAM cycles a set) | yes | runs/rate-new-sector, cd4e948 |
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 91 %, 1.05 M seeds/s, latency max 20.98 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, cd4e948 |
-| Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 5.6 M states, at most 78 s), 17 planted faults caught | yes | make model, f3148e6 |
+| Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 212 s on one or two threads), 18 planted faults caught | yes | formal/run.sh with fewer threads, f57e6ae |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-fitdomain, 6c173a2 |
@@ -125,7 +125,7 @@ Each open item has its reason. None of the targets has been eased.
    MHz after the event status rules (one seed each). Neither was rerun
    after the multiplier registers moved into the DSP blocks; the fitter,
    fill unit and parameter calculator alone meet 133 MHz (make ooc).
-4. The fourteen bank protocol cases (tb/top bank, about 10 minutes) run
+4. The eighteen bank protocol cases (tb/top bank, about 10 minutes) run
    outside CI to keep it near 20 minutes. A swap request written in the
    few SCK cycles before the loader FIFO sees an SDRAM-reset flush could
    be counted after the reset and stay shown as pending. No case
@@ -143,13 +143,19 @@ Each open item has its reason. None of the targets has been eased.
    (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed) are
    covered by the unit testbenches of the cache, scheduler and framer but
    have no directed top-level case.
-7. Weaknesses found and not fixed: the status record of an event reached by
-   an upstream numbering jump of more than 256 is not written again when a
-   transmitter reset flushes it; a release can be lost or sent twice if an
-   acc reset falls within a few cycles of it; the swap-event comparison
-   assumes the two ports stay within 2^15 events of each other; a group 0
-   that arrives within about 0.4 us of relock is discarded and its event
-   reported incomplete; a stopped port clock is seen after at most 2.64 us.
+7. Weaknesses that are bounded but not removed (design review, section 3,
+   rows 11 and 14 to 17). A transmitter reset within 9 us of an upstream
+   numbering jump of more than 256 loses the status record of the event
+   reached by the jump, one per port. A port that keeps its lock and sends
+   nothing while the other port runs 2^15 events on before a swap is
+   requested can give a slot in the first 218 us of the swap the new bank.
+   A group 0 that arrives within 0.4 us of relock is discarded and its event
+   reported incomplete. A stopped port clock is seen after at most 2.64 us.
+   Groups admitted before a table loss is seen can still be fitted from the
+   lost bank with complete status. A port retrained for holding a swap
+   closes its status only with the other port's next event, so the swap
+   stays pending while the other port sends nothing. The release at an acc
+   reset is fixed (bank-release-acc-reset).
 8. Release checks not run: line coverage and the smoke test on the
    netlist. The crossing check, which now reads the netlist as well, fails
    on the routed run of 6c173a2 in one place: port B's lock flag reaches

@@ -84,12 +84,16 @@ Levels are the deepest register-to-register path of the unit's Yosys netlist.
 | sector_scheduler | 54be312 | 2    | 100          | 116.39          | 1,393 | 675   | 11     |
 | sector_scheduler | 0deaf5b | 1    | 100          | 137.53          | 1,603 | 1,030 | 9      |
 | sector_scheduler | 0deaf5b | 2    | 100          | 133.56          | 1,603 | 1,030 | 9      |
+| sector_scheduler | 9c41a11 | 1    | 100          | 140.83          | 1,785 | 1,080 | -      |
+| sector_scheduler | 9c41a11 | 2    | 100          | 136.59          | 1,785 | 1,080 | -      |
 | block_buffer     | 54be312 | 1    | 100, 160     | 235.63, 458.30  | 172   | 28    | 4      |
 | block_buffer     | 54be312 | 2    | 100, 160     | 225.89, 481.93  | 172   | 28    | 4      |
 | block_buffer     | 0deaf5b | 1    | 100, 160     | 224.97, 460.41  | 173   | 104   | 4      |
 | block_buffer     | 0deaf5b | 2    | 100, 160     | 237.42, 484.50  | 173   | 104   | 4      |
 
-Hold passes on every run. The deepest scheduler path left is the Gray-to-binary decode of
+Hold passes on every run. The runs of 9c41a11 add the first-event compare, the stall timer of
+each port and the wider held state, which cost 182 LUTs and 50 flip-flops. Their levels
+were not counted. The deepest scheduler path left is the Gray-to-binary decode of
 the retire counts. In the synthesized whole design (6af3187) the deepest acc path that
 touches the scheduler or a block buffer has 12 levels, from a head register through the
 port choice and the group admission into the enable of the request registers, against 16
