@@ -380,7 +380,7 @@ Port retrain           acc         rx_a, rx_b  reset synchronizer     reset     
 Set read request       fit         sdram       dual-clock FIFO        5.00        Gray pointers
 Set read data          sdram       fit         dual-clock FIFO        5.00        Gray pointers
 Bank state copy        acc         fit         toggle handshake       5.00        source until acknowledge
-Held bank state        fit         acc         two-flop synchronizer  5.00        frozen during an acc reset
+Held bank state        fit         acc         two-flop synchronizer  5.00        taken after the copy's flush
 Decided event          fit         rx_a, rx_b  toggle handshake       4.17        source until acknowledge
 Emitted status         fit         acc         toggle handshake       5.00        source until acknowledge
 Records sent           tx          fit         toggle handshake       4.17        source until acknowledge
@@ -480,8 +480,10 @@ The register command word of the quad-SPI port is loaded with its toggle
 and held until the acknowledge returns, and the fit side takes it one cycle
 after it sees the toggle, when every bit has passed its own synchronizer.
 The register answer is moved one fit cycle before the acknowledge. The held
-bank state is frozen while acc is in reset and is read by the scheduler in
-the first cycle after it.
+bank state changes during an acc reset only when a copy that was already
+on its way lands, so the scheduler takes it back in every cycle after the
+reset until the copy handshake has been flushed and three more cycles have
+passed, and it runs only then.
 
 11. Resets
 ==========
