@@ -59,7 +59,11 @@ tb/scheduler           overlapping groups on both ports, port B 5 us behind with
                        applied, 1-seed groups, merge rate, port B never
                        locked through a swap, port B locked and silent through a swap
                        (resynchronizing), E dropped and the bank released only after
-                       the framer has emitted E - 1 for both ports
+                       the framer has emitted E - 1 for both ports, port B's events
+                       before the first event passed on as closed end-of-event slots,
+                       a table loss stopping the merge until a swap at once, port B
+                       stopped inside an event and retrained 16,384 cycles after the
+                       swap
 tb/output              framer records against the model for every committed case, port
                        down, port B down from power-up, stale end-of-event slots, wrap
                        of event numbers, skipped events, a lost end of event and a
@@ -131,11 +135,11 @@ that a slot loss left open or skipped (specification, section 12.1). The
 incomplete events listed are those of the runs recorded here, and which
 events are hit depends on where the fault falls in the traffic.
 
-The fourteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
-section 5) all pass on 11b80d5 and again on 59db813, with 180 checks. The
-run on 59db813 took 327 s at two runs side by side. The resets group with
-reset_fit_reads passed on 59db813 as well (90 checks). missing_layer was
-last run on cd4e948, xcheck and netlist_smoke
+The eighteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
+section 5) all pass on 9c41a11 in 23 runs, with 305 checks in 610 s of wall
+time on two jobs, and smoke and the seven domain resets pass on the same
+commit. The resets group with reset_fit_reads passed on 59db813 (90
+checks). missing_layer was last run on cd4e948, xcheck and netlist_smoke
 on the commits given in sections 3.1 and 3.2, the other cases of the table
 on ff8f5e9 or in CI. The frame and
 register cases ran on eb63fb2 in the coverage build of section 6, and
@@ -345,6 +349,12 @@ framer_current_early  tb/link       the framer's word taken as current at lock, 
 busy_before_table     tb/scheduler  busy left to the lock and the backlogs before the
                                     first swap, caught as busy low before the first
                                     swap
+late_start            tb/scheduler  slots before the first event passed on as seeds,
+                                    caught as a wrong descriptor kind
+table_kept            tb/scheduler  a table loss ignored, caught as the table still
+                                    valid after the loss
+never_retrained       tb/scheduler  no retrain of a port that holds the swap event,
+                                    caught as a time-out with no release
 ====================  ============  ===================================================
 
 The planted retire_early fault of tb/scheduler, which reported port B's
