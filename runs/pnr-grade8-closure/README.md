@@ -48,3 +48,60 @@ stage and bus arbitration, the framer's retired group counters, the loader
 FIFO's read side into the table loader (11.31 ns), and the record FIFO's
 read pointer (8.54 ns). These are the paths that the pipelining of section
 2 takes apart. Timing weights stay on.
+
+## 2. Pipelined units and registered buses
+
+Netlist R2 is commit 08165e2, which merges the pipelining of every unit
+timed alone (scheduler and block buffers, constant cache, table loader,
+quad-SPI port, output framer, record FIFO, link receiver, accumulator
+engines) and the fit cluster with every bus between its units registered
+at both ends, each with its run record under runs/ooc-*. It packs to
+55,979 logic cells (67 %) and 54,707 flip-flops (65 %) against 58,481 and
+45,806 for netlist G, with the same 146 DP16KD and 97 multipliers. Seeds 1
+to 4 ran side by side with timing weights, beside seven other jobs.
+
+The routed results are given in the following table (MHz; hold met on
+every clock of every routed seed).
+
+| Run | acc | fit | sdram | rx_a | rx_b | tx | qspi | Placement, routing |
+|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | |
+| r2-seed2 | 85.54 | 73.37 | 114.96 | 137.55 | 137.23 | 130.82 | 114.92 | 32 min, 4,315 s |
+| r2-seed3 | 87.05 | 84.33 | 118.26 | 128.44 | 130.70 | 142.41 | 122.19 | 32 min, 4,842 s |
+
+Every clock but fit now meets on both seeds, and the crossing check
+(`flow/check_crossings.py` of 7f5cdc9, read on each run's report and
+netlist) passes on both: 873 crossing paths and 15 reset nets, with the
+worst rx_b into acc path at 1.64 and 1.23 ns (4.69 ns on netlist G). The fit
+clock's failing register inputs are listed below for r2-seed3
+(`flow/endpoint_report.py --netlist`, RTL lines of 08165e2).
+
+    rtl/control/register_file.v:256  registers.flags_sync.meta          8   11.86  DI
+    rtl/constants/constant_cache.v:1454  cache.bus_pending_last         7   11.71  DI
+    rtl/output/output_framer.v:962  framer.retired_groups_b_gray       10   11.35  DI
+    rtl/control/register_file.v:379  registers.bus_read_data           15   11.24  DI
+    rtl/constants/constant_cache.v:1454  cache.action_read              7   11.12  DI
+    rtl/constants/constant_cache_skid.v:31  cache.queue                15   10.90  CE
+    rtl/output/output_framer.v:962  framer.retired_seeds_b_gray         9   10.66  DI
+    rtl/fit/fit_cluster.v:386  fitters.grant1                           8   10.60  DI
+
+In all, 111 inputs in 15 families fail on r2-seed3 (worst 11.86 ns) and
+110 in 14 families on r2-seed2 (worst 13.63 ns). The family names are the
+nets yosys named the flip-flops after, which can lie several cells
+downstream of the register, so the RTL line is the reliable part. Four
+places remain: the constant cache's swap-count and delivery block (line
+1454) and the enables of its skid registers, the register file's swap count
+(line 256, a gray decode, two subtractions and an add into one register)
+and its read multiplexer (line 379), the framer's gray-coded retire counts
+(line 962), and the fit cluster's fill arbiter (line 386). The worst path
+of r2-seed2 starts at the bank state's release register and crosses the
+die from (96, 56) to (79, 13), then runs through eight levels of cache logic
+spread between x 45 and x 88, so the cache's input registers and its
+placement beside the fit cluster are part of the fix as well.
+
+The placement of r2-seed3 is shown below (`flow/placement_picture.py
+--cells`). The fitters are red, orange, yellow, brown and pink, the fill
+units and parameter calculators purple, the accumulator engines blue and
+cyan, the ports dark green and the constant cache light green.
+
+![placement](placement.png)
