@@ -69,6 +69,9 @@ content of its inputs changes.
 
 The figures below come from the runs named, each with the commit of the
 sources it ran on. Targets are the customer's and are not eased.
+Release 1.0 of the grade-8 image has not been made, because the fit clock
+still misses (known issue 1), and grade 7 and the beam-spot coordinate
+are not started.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
@@ -77,7 +80,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
 | RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on af31022; runs/rate-* |
-| Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 95.9 % or more, 97.6 % of 4,417 lines, 36 lines excluded as unreachable | yes | make coverage, eb63fb2 |
+| Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 96.8 % or more, 97.9 % of 4,830 lines, 36 lines excluded as unreachable | yes | make coverage, de4732f |
 | Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | tb/top netlist, b2cea69 |
 | Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught | yes | tb/top xcheck, b2cea69 |
 | Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (305 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 9c41a11 |
@@ -92,9 +95,9 @@ sources it ran on. Targets are the customer's and are not eased.
 | Transmitter and record FIFO on pins | tx word 160, fit 133 MHz | tx word 166.67 and 179.31, fit 156.79 and 167.22 MHz (seeds 1 and 2, tb/link/par.sh transmitter) | yes | runs/ooc-output |
 | SDRAM and quad-SPI pin registers | every SDRAM and quad-SPI data register in its I/O cell, SDRAM pin clock on a global network | ODDRX1F on sdram_clock, 19 output and 32 input and output SDRAM pads, 4 quad-SPI output pads, pin clock promoted, in the packed whole design and the routed pin harness | yes | runs/sdram-io-registers, 146ef62 |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
-| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routed (router1, seed 1, 4,566 s of routing); acc 51.12, fit 48.57, sdram 77.66, rx_a 131.79, rx_b 99.57, tx 115.21, qspi 92.89 MHz, placed without timing weights | no | runs/pnr-grade8-fitdomain, 6c173a2 |
-| Hold, whole design routed | every clock | met on all eight clocks | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
-| Clock crossings on routed delays | each synchronized and within half the shorter period | 1 failure: rx_b into acc 4.69 ns against 4.17 ns; the 75 flops flagged before are held handshake data, 16 reset nets enter reset synchronizers and 5 are gearing resets | no | runs/crossings-grade8-seed1, check of 9fb940c on the run of 6c173a2 |
+| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | every clock but fit met on seeds 2 and 3: acc 85.54 and 87.05, sdram 114.96 and 118.26, rx_a 137.55 and 128.44, rx_b 137.23 and 130.70, tx 130.82 and 142.41 MHz; fit 73.37 and 84.33 MHz (router1, timing-driven placement, diagnostic runs with allow-fail) | no | runs/pnr-grade8-closure section 2, 08165e2 |
+| Hold, whole design routed | every clock | met on all eight clocks of both routed seeds | yes | runs/pnr-grade8-closure section 2, 08165e2 |
+| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on both routed seeds: 873 crossing paths (synchronizers, held handshake data, memory reads) and 15 reset nets, worst 2.15 ns against 4.17 ns | yes | runs/pnr-grade8-closure section 2, check of 7f5cdc9 on the runs of 08165e2 |
 | 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.78 us, 99.9th percentile 4.64 us, 60,000 seeds at the pins | yes | runs/rate-balanced, cd4e948 |
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.14 us, 60,000 seeds | yes | runs/rate-one-port, cd4e948 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
@@ -102,60 +105,52 @@ sources it ran on. Targets are the customer's and are not eased.
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 91 %, 1.05 M seeds/s, latency max 20.98 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, cd4e948 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 212 s on one or two threads), 18 planted faults caught | yes | formal/run.sh with fewer threads, f57e6ae |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
-| Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
-| Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-fitdomain, 6c173a2 |
-| LUTs | customer's estimate 52,400 | 58,481 logic cells and 45,806 flip-flops after packing (70 % and 55 % of the device) | over the estimate | runs/pnr-grade8-fitdomain, 6c173a2 |
+| Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-closure section 2, 08165e2 |
+| Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
+| LUTs | customer's estimate 52,400 | 55,979 logic cells and 54,707 flip-flops after packing (67 % and 65 % of the device) | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
 | CI time | about 20 minutes | 904 s (15.1 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, af31022 |
 
 ## Known issues
 
 Each open item has its reason. None of the targets has been eased.
 
-1. The whole design routes on grade 8 but misses timing. The run of
-   runs/pnr-grade8-fitdomain (6c173a2, router1, seed 1) finished routing
-   after 4,566 s, with hold met on every clock, and reached acc 51.12,
-   fit 48.57, sdram 77.66, rx_b 99.57 and tx 115.21 MHz against 75, 100,
-   100, 120 and 120 MHz, so `flow/pnr.sh` stops before packing. Routing
-   takes 74 to 89 % of each failing path, because placement still runs
-   without timing weights, which were turned off while the design did not
-   route. What made it route was halving the fill request buses between
-   the five fitters and the fill units (30a76ac); moving 4,500 logic
-   cells of fitter memories into block RAM before that had not lowered
-   the overuse. router2 still flattens out (7,324 overused wires after
-   62 iterations), so router1 is now the flow's router. Seeds 2 and 3 and
-   the open floorplan were still routing when the figures were written
-   (seed 3 with 335 arcs left after 8,399 s).
-   No seed has met every clock, which the release needs on the committed
-   seed and one of three others.
-2. The design takes 58,481 logic cells and 146 block RAMs after packing
-   against the customer's estimates of 52,400 LUTs and 114 RAMs. The
-   accumulator engine packs to 4,922 logic cells out of context against
-   3,200 (5,471 before its extraction and bin store were trimmed, see
-   runs/ooc-accumulator-size, not yet in a whole-design run), and each
-   link receiver about 3,270 against 2,200. A receiver alone now
-   synthesizes to 3,020 LUTs (9d90cbf), of which the block builder's row
-   selection takes about 490 (run record "Timing and size of one link
-   receiver"). The constant cache takes 4,314 logic cells out of context
-   against 2,500 (runs/ooc-cache). The fitters' seed, request, offset and
-   set memories sit in block RAM (16 DP16KD a fitter instead of 6), which
-   freed logic cells but not routing.
-3. The fit cluster in its harness routes at 118.6 MHz against the 133 MHz
-   that leaves a third in hand (one seed). It was not rerun after the
-   multiplier registers moved into the DSP blocks. The fitter, fill unit,
-   parameter calculator and output framer alone meet 133 MHz (make ooc).
-   Every bus between the cluster's units is now registered at both ends,
-   and that cluster has not yet been routed in its harness.
+1. The fit clock misses on grade 8. On the pipelined netlist (08165e2,
+   runs/pnr-grade8-closure section 2) every other clock meets on both
+   routed seeds, with hold met and the crossing check passing, and fit
+   reaches 73.37 and 84.33 MHz against 100 MHz (seeds 2 and 3; seeds 1 and
+   4 are listed in the record). About 110 register inputs fail, all in the
+   constant cache (swap-count and delivery block, skid register enables),
+   the register file (swap count, read multiplexer), the framer's
+   gray-coded retire counts and the fit cluster's fill arbiter. The worst
+   path of seed 2 crosses the die from the bank state into cache logic
+   spread over half its width. Three attempts have run in full: placement
+   without timing weights (fit 48.57 MHz, runs/pnr-grade8-fitdomain),
+   timing weights on the same netlist (58.33 MHz) and the pipelined units
+   with registered buses (84.33 MHz). These were diagnostic runs with
+   `PNR_ALLOW_FAIL=1`, so no release run (`make pnr` without allow-fail)
+   and no bitstream exist. The next run must register the cache's inputs
+   and these four blocks and keep the cache beside the fit cluster.
+2. The design takes 55,979 logic cells and 146 block RAMs after packing
+   (08165e2) against the customer's estimates of 52,400 LUTs and 114 RAMs.
+   The accumulator engine packs to 4,922 logic cells out of context
+   against 3,200 (runs/ooc-accumulator-size), a link receiver synthesizes
+   to 3,020 LUTs against 2,200 (runs/ooc-receiver), of which the block
+   builder's row selection takes about 490, and the constant cache takes
+   4,314 logic cells against 2,500 (runs/ooc-cache). The registered buses
+   of the fit cluster added about 6,500 flip-flops.
+3. The fit cluster in its harness last routed at 118.6 MHz against the 133
+   MHz that leaves a third in hand (runs/ooc-fit section 5, c39225b). With
+   every bus between its units registered (1791f39) it was placed at an
+   estimated 102.87 MHz (seed 1), and its routing was stopped with 5,129
+   arcs left after 4,166 s, so there is no routed figure. The fitter, fill
+   unit, parameter calculator and output framer alone meet 133 MHz.
 4. The eighteen bank protocol cases (tb/top bank, about 10 minutes) run
    outside CI to keep it near 20 minutes.
-5. The last changes of the bank protocol (two outstanding set reads with a
-   slot claimed later, the lost-clock monitor, the release after both
-   ports' status, the rule that an unlocked port is down and busy until the
-   first swap) were checked
-   in Murphi and by unit and top-level tests, but have not been through an
-   independent design review, and doc/design_review.rst has no rows for
-   them. The same holds for the two-cycle lookup of the constant cache
-   (bank protocol, section 5.2), which the Murphi cycle model does not
-   contain and which is checked only by the unit testbench.
+5. The review of the bank protocol changes (doc/design_review.rst,
+   section 3) has its rows and cases. The two-cycle lookup of the
+   pipelined constant cache (bank protocol, section 5.2) had no review of
+   its own, and the Murphi cycle model does not contain it, so it is
+   checked only by the unit testbench.
 6. Three planted faults added to the Murphi models later
    (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed) are
    covered by the unit testbenches of the cache, scheduler and framer but
@@ -173,13 +168,13 @@ Each open item has its reason. None of the targets has been eased.
    closes its status only with the other port's next event, so the swap
    stays pending while the other port sends nothing. The release at an acc
    reset is fixed (bank-release-acc-reset).
-8. The crossing check, which now reads the netlist as well, fails
-   on the routed run of 6c173a2 in one place: port B's lock flag reaches
-   its acc synchronizer in 4.69 ns against 4.17 ns. The 75 capture flops
-   flagged before are held handshake data (specification, section 10.2).
-   The lock flag has its own source flop since e88aa8b, which needs a
-   routed run to confirm (runs/crossings-grade8-seed1), as does the bank
-   state copy from acc into fit, which now crosses in a toggle handshake.
+8. The crossing check passes on both routed seeds of 08165e2. It cannot
+   tell a gray-coded word from a held one behind synchronizers, nor which
+   synchronizer in a handshake's enable carries the request
+   (specification, section 10.1), so those two points rest on the crossing
+   table. The netlist smoke case runs only the smoke vectors and its
+   planted fault was run once by hand; the four-state run starts from
+   reset_n alone (doc/verification.rst, section 7).
 9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
    specification, section 7.1.
