@@ -103,7 +103,7 @@ die from (96, 56) to (79, 13), then runs through eight levels of cache logic
 spread between x 45 and x 88, so the cache's input registers and its
 placement beside the fit cluster are part of the fix as well.
 
-The placement of r2-seed3 is shown below (`flow/placement_picture.py
+The placement of r2-seed1, the committed seed, is shown below (`flow/placement_picture.py
 --cells`). The fitters are red, orange, yellow, brown and pink, the fill
 units and parameter calculators purple, the accumulator engines blue and
 cyan, the ports dark green and the constant cache light green.
