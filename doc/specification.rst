@@ -903,5 +903,13 @@ The two fill units, which every fitter feeds, sit in different rows so
 that their wiring does not meet in one place. The block RAMs of the port
 buffers (5 per port), the constant cache (6), the fit FIFO (3), the record
 FIFO (1), the table store (2) and the fill units are placed by nextpnr.
-The counts are those of the netlist of 9dede46. The placement picture of
-the release run is added to this section when that run is made.
+The counts are those of the netlist of 9dede46.
+
+The placement of the routed run on the committed seed (netlist of 08165e2,
+run record "Timing closure on grade 8", section 2) shows this plan: the
+fitters in bands across the upper half, the fill units and parameter
+calculators in the middle, the accumulator engines along the bottom and
+the ports at the left edge. The constant cache, which the plan leaves
+free, is spread over the upper half between the fitters, and its paths
+are the longest of the fit clock on that run. A release run will replace
+that picture with its own.
