@@ -126,11 +126,13 @@ of runs/rate-new-sector (two set reads, digest `2f53a90c27e20f83`).
 
 The rate and the latency limit are still met and every record equals the
 model's, but busy is now raised on a sixth of the time and the mean latency
-grew by 1.16 us, far more than the cycles of section 4. The cause was not
-analysed. The likely one is the fill, which now needs about 92 fit cycles a
-set against 94 SDRAM cycles, so it has almost no slack behind the SDRAM.
-The other full-rate cases (balanced, one port, empty layer, single seed)
-were not rerun.
+grew by 1.16 us, far more than the cycles of section 4. The fill is not
+the cause. A trace of the same case on 08165e2 shows 90 fit cycles from
+the first SDRAM word to the complete set and reads 94 SDRAM cycles apart.
+The engine slots are the limit. They are held 3.97 us per group, so four
+slots carry 1.008 M groups/s against the 1.005 M offered, and the cycles
+that section 4 adds to every slot turnaround push the case over that limit
+(runs/rate-new-sector, rerun on 08165e2).
 
 ## 6. Not run or not met
 

@@ -119,3 +119,95 @@ The same command on cd4e948, which sends the fit cluster's fill requests
 and results in beats, gave a sustained rate of 6.029 M seeds/s, a busy duty
 of 0.00 %, and a latency of 4.825 us at most and 4.724 us at the 99.9th
 percentile. The beats add a few fit cycles to each seed's path.
+
+## Rerun on 08165e2
+
+The same command was run on 08165e2, the integrated design after the
+scheduler, block buffers, constant cache, fit cluster buses, output framer,
+record FIFO, link receiver and table loader were pipelined for timing
+(source digest `6ca415f2a651eee4`, 812 s of wall time). Its figures are
+compared in the following table with those of cd4e948 and with the run of
+the pipelined cache alone on a780d88 (runs/ooc-cache, section 5).
+
+| Figure                           | cd4e948   | a780d88           | 08165e2           | Target  |
+|----------------------------------|-----------|-------------------|-------------------|---------|
+| sustained rate (M seeds/s)       | 6.029     | 6.028             | 6.020             | 6.0 min |
+| accepted rate at the input pins  |           | 6.030             | 6.025             |         |
+| busy duty, port A / port B       | 0 % / 0 % | 16.68 % / 16.68 % | 53.12 % / 53.12 % |         |
+| busy rises, each port            |           |                   | 1,843             |         |
+| latency max (us)                 | 4.825     | 6.701             | 12.850            | 25 max  |
+| latency 99.9th percentile (us)   | 4.724     |                   | 12.359            |         |
+| latency mean (us)                |           | 5.424             | 7.545             |         |
+| records differing from the model | 0         | 0                 | 0                 | 0       |
+| SDRAM set reads                  |           |                   | 6,661             |         |
+| set read interval min / median   |           | 940 / 940 ns      | 940 / 940 ns      |         |
+| verdict                          | pass      | pass              | pass              |         |
+
+The rate and the latency limit are still met and every record equals the
+model's, but busy is now raised for half of the time. Groups this small may
+raise busy (section 3.2 of the specification), but the reason given there,
+the SDRAM, is not what holds them back.
+
+### Cause
+
+Busy follows the count of admitted groups whose set has not been delivered,
+which stood at the threshold of 4 for 51 % of the time in the trace below.
+A trace of the cache was taken in a 12,000-seed run of the same case on
+08165e2, with a monitor added to a scratch copy of the testbench (busy
+51.0 %, latency max 12.85 us). Its figures are given in the following
+table.
+
+| Figure                                            | Value                |
+|---------------------------------------------------|----------------------|
+| set read interval, min / median / mean            | 940 / 940 / 1,000 ns |
+| first SDRAM word to set complete in the cache     | 900 ns, every set    |
+| broadcast                                         | 14 cycles a set      |
+| fit cycles with no free engine slot               | 96.8 %               |
+| groups that found no free slot at lookup          | 1,991 of 1,995       |
+| prefetch to slot taken, mean                      | 0.92 us              |
+| slot taken to broadcast done, mean                | 0.73 us              |
+| broadcast done to last seed committed, mean       | 1.51 us              |
+| last seed committed to slot free, mean            | 1.73 us              |
+| slot held, mean / median                          | 3.97 / 4.01 us       |
+| last retire to slot free, free to next slot taken | 2 and 3 cycles       |
+
+The SDRAM side keeps pace. A set takes 94 SDRAM cycles, the fill takes 90
+fit cycles from the first word to the complete set, and the broadcast 14.
+The limit is the four engine slots. A group holds its slot from the lookup
+until its last seed leaves a fitter, 3.97 us on average, so the four slots
+carry at most 4 / 3.97 us = 1.008 M groups/s against the 1.005 M groups/s
+of 6.03 M seeds/s in 6-seed groups. Because every slot is nearly always
+held, a group starts its set read as a prefetch and stays at the head of
+the request queue, and no later group can start a read. When a slot frees,
+the group takes it while its own read is still under way in 1,828 of the
+1,995 groups, so the set read (0.78 us of it on average) falls inside the
+slot time as well. Every cycle added anywhere between the lookup and the
+retire of a group's last seed therefore lowers the group rate, and the
+backlog of groups rises to the busy threshold.
+
+The pipelined cache adds five fit cycles to every slot turnaround inside
+the cache (two from the last retire to a free slot and three from a free
+slot to the next one taken) and two to the path of every seed (the skid
+registers of the slot rows in and out). The rest of the pipelining on
+08165e2 lengthens the seed path further. The share of each was measured
+with 12,000-seed runs of the case on 08165e2, given in the following table.
+
+| Constant cache                                      | Busy    | Sustained rate | Latency max |
+|-----------------------------------------------------|---------|----------------|-------------|
+| 99f023f, before the pipelining                      | 41.50 % | 6.001 M/s      | 12.109 us   |
+| 08165e2, pipelined                                  | 50.98 % | 6.000 M/s      | 12.850 us   |
+| trial: slot free in the cycle its last seed retires | 51.90 % | 5.996 M/s      | 12.641 us   |
+
+The cache of 99f023f on the design of 08165e2 also raises busy for 41.5 %
+of the time, so most of the rise comes from the longer seed path of the
+whole design and the rest from the cycles of the cache. The trial saved one
+of the five cycles and changed nothing beyond the run-to-run spread, and
+it was not committed. A short run ends with a tail of delivered records, so
+the rates of these runs are not a measure of the rate target.
+
+No change of a few cycles in `constant_cache.v` gives the group rate back.
+The slot time would have to drop by several hundred nanoseconds, either
+with more engine slots in the fitters or with a lookup that can start the
+reads of groups behind one that waits for a slot. Both change the fit
+cluster or the bank protocol and need their own design review, so neither
+was made.
