@@ -9,7 +9,7 @@ set -u
 
 usage() {
     echo "usage: flow/release.sh BUILD_ROOT [CASE...]" >&2
-    echo "cases: balanced one_port empty_layer new_sector single_seed" >&2
+    echo "cases: balanced one_port empty_layer new_sector single_seed table_load" >&2
     exit 2
 }
 
@@ -22,11 +22,12 @@ cd "$(dirname "$0")/.."
 # ---------------------------------------------------------------------------
 # Cases and targets
 # ---------------------------------------------------------------------------
-# The rate target holds for every case offered at the rated load. 1-seed
-# groups must raise busy instead and keep only the latency target.
-all_cases="balanced one_port empty_layer new_sector single_seed"
+# The rate target holds for every case offered at the rated load, the table
+# load under traffic included. 1-seed groups must raise busy instead and keep
+# only the latency target.
+all_cases="balanced one_port empty_layer new_sector single_seed table_load"
 declare -A rate_target=([balanced]=6.0 [one_port]=6.0 [empty_layer]=6.0
-                        [new_sector]=6.0 [single_seed]=none)
+                        [new_sector]=6.0 [single_seed]=none [table_load]=6.0)
 latency_limit=25.0
 
 cases=${*:-$all_cases}
@@ -144,6 +145,18 @@ for name in $cases; do
     printf '%-12s %7s %11s %15s %13s %12s %12s  %s\n' "$name" "$seeds" "$sustained" "$busy" \
         "$latency_max" "$latency_999" "${rate_target[$name]}" "$result" >> "$summary"
 done
+
+# Table load figures
+load_figures=$performance/table_load/figures.txt
+if [[ " $cases " == *" table_load "* ]] && [ -s "$load_figures" ]; then
+    {
+        echo
+        echo "table_load: quad-SPI load of the whole bank $(figure "$load_figures" "table load time (ms)") ms," \
+             "busy during the load $(figure "$load_figures" "busy duty during the load port A") /" \
+             "$(figure "$load_figures" "busy duty during the load port B")," \
+             "swap event / allowed / modelled $(figure "$load_figures" "swap event / allowed / modelled")"
+    } >> "$summary"
+fi
 
 {
     echo

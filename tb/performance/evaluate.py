@@ -10,6 +10,12 @@ import sys
 RATED_SEEDS_PER_SECOND = 6.0e6
 LATENCY_LIMIT_US = 25.0
 PICOSECONDS = 1.0e12
+TABLE_WORDS = 4096 * 90
+
+STATUS_ACTIVE_BANK = 1 << 1
+STATUS_PENDING = 1 << 2
+STATUS_LOAD_ERROR = 1 << 3
+STATUS_TABLE_LOST = 1 << 4
 
 
 class RunError(Exception):
@@ -165,7 +171,59 @@ def evaluate(directory, require_rate, require_busy):
                                                           f"{intervals[len(intervals) // 2] / 1e3:.0f}")
     figures["cache hits / misses"] = f"{int(number(run, 'cache_hits'))} / {int(number(run, 'cache_misses'))}"
     figures["simulated stream (us)"] = f"{window / 1e6:.1f}"
+    if "load_start_ps" in run:
+        evaluate_load(run, seeds, figures, checks)
     return figures, checks
+
+
+def evaluate_load(run, seeds, figures, checks):
+    """Table load under traffic and the swap that follows it."""
+    start = number(run, "load_start_ps")
+    end = number(run, "load_end_ps")
+    request = number(run, "swap_request_ps")
+    done = number(run, "swap_done_ps")
+    if start < 0 or end < start or request < end or done < request:
+        raise RunError("table load or swap did not run to the end")
+    figures["table load time (ms)"] = f"{(end - start) / 1e9:.3f}"
+    figures["table load rate (M words/s)"] = f"{number(run, 'table_words') / ((end - start) / PICOSECONDS) / 1e6:.3f}"
+    figures["swap request to swap done (us)"] = f"{(done - request) / 1e6:.1f}"
+    for port, name in ((0, "A"), (1, "B")):
+        figures[f"busy duty during the load port {name}"] = \
+            f"{100.0 * number(run, f'load_busy_ps_{port}') / (end - start):.2f} %"
+    during = [s for s in seeds if start <= s[3] <= end]
+    accepted = rate([s[3] for s in during])
+    delivered = rate([s[4] for s in during if s[4] >= 0])
+    figures["seeds in during the load"] = len(during)
+    figures["accepted rate during the load (M seeds/s)"] = f"{accepted / 1e6:.3f}"
+    figures["delivered rate during the load (M seeds/s)"] = f"{delivered / 1e6:.3f}"
+    latencies = sorted((s[4] - s[3]) / 1e6 for s in during if s[4] >= 0)
+    if latencies:
+        figures["latency max during the load (us)"] = f"{latencies[-1]:.3f}"
+        figures["latency 99.9th percentile during the load (us)"] = f"{percentile(latencies, 0.999):.3f}"
+    figures["SDRAM write commands"] = int(number(run, "sdram_write_commands"))
+
+    status = int(number(run, "load_status"))
+    new_bank = int(number(run, "new_bank"))
+    swap_event = int(number(run, "swap_event"))
+    low = int(number(run, "swap_low_bound"))
+    high = int(number(run, "swap_high_bound"))
+    first = int(number(run, "window_first_event"))
+    last = int(number(run, "window_last_event"))
+    figures["status after the swap"] = f"{status:03x}"
+    figures["swap event / allowed / modelled"] = f"{swap_event} / {low} ... {high} / {first} ... {last}"
+    figures["events on the old / new bank"] = (f"{int(number(run, 'events_old_bank'))} / "
+                                               f"{int(number(run, 'events_new_bank'))}")
+    wrong = int(number(run, "table_words_wrong"))
+    figures["table words wrong in the SDRAM"] = wrong
+    checks.append(("whole table bank written and equal to the table",
+                   int(number(run, "table_words")) == TABLE_WORDS and wrong == 0))
+    checks.append(("swap done without load error",
+                   bool(status & STATUS_ACTIVE_BANK) == bool(new_bank) and not status & STATUS_PENDING
+                   and not status & (STATUS_LOAD_ERROR | STATUS_TABLE_LOST)))
+    checks.append(("one bank per event, old before the swap event and new from it",
+                   int(number(run, "bank_conflicts")) == 0 and int(number(run, "bank_order_errors")) == 0
+                   and int(number(run, "events_old_bank")) > 0 and int(number(run, "events_new_bank")) > 0
+                   and low <= swap_event <= high and first <= swap_event <= last))
 
 
 def main(argv=None):

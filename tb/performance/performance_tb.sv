@@ -14,7 +14,7 @@ module performance_tb #(
     // Busy reaction plus the longest record (17 words) is 992 ns, just
     // inside the 1 us reaction that the busy thresholds assume.
     parameter integer BUSY_REACTION_PS = 850000,
-    parameter integer SINK_WORDS       = 1 << 22
+    parameter integer SINK_WORDS       = 1 << 23
 );
 
     localparam real NS      = 1000.0;
@@ -26,6 +26,7 @@ module performance_tb #(
     localparam [15:0] REGISTER_STATUS  = 16'h0008;
     localparam [15:0] REGISTER_BUSY    = 16'h0050;
 
+    localparam integer STATUS_WRITABLE    = 0;
     localparam integer STATUS_ACTIVE_BANK = 1;
     localparam integer STATUS_PENDING     = 2;
     localparam integer STATUS_LOAD_ERROR  = 3;
@@ -150,6 +151,7 @@ module performance_tb #(
     integer busy_seeds;
     integer busy_groups;
     integer max_time_us;
+    integer load_sectors;
     real    ppm_a, ppm_b, drift_a, drift_b;
 
     task automatic read_options;
@@ -159,6 +161,7 @@ module performance_tb #(
         if (!$value$plusargs("busy_seeds=%d", busy_seeds))   busy_seeds = -1;
         if (!$value$plusargs("busy_groups=%d", busy_groups)) busy_groups = -1;
         if (!$value$plusargs("max_time_us=%d", max_time_us)) max_time_us = 100000;
+        if (!$value$plusargs("load_sectors=%d", load_sectors)) load_sectors = 4096;
         if (!$value$plusargs("ppm_a=%f", ppm_a))             ppm_a = 100.0;
         if (!$value$plusargs("ppm_b=%f", ppm_b))             ppm_b = -100.0;
         if (!$value$plusargs("drift_a=%f", drift_a))         drift_a = 20.0;
@@ -191,10 +194,19 @@ module performance_tb #(
 
     bit [175:0] expected    [2][$];
     int         expected_seed [2][$];
+    int         expected_event [2][$];
     int         expected_seed_records [2];
 
     int         bank_wanted;
     int         set_total = 0;
+
+    // Table load: records of the new bank, the table and the swap window
+    int         new_bank = -1;
+    real        load_delay_us = 0.0;
+    int         window_first = -1;
+    int         window_last  = -1;
+    bit [175:0] expected_new [2][$];
+    bit [31:0]  table_word [$];
 
     // Per seed of each port
     longint     seed_release [2][$];
@@ -239,7 +251,7 @@ module performance_tb #(
     endtask
 
     task automatic read_expected(input int port, input string name);
-        int handle, k, count;
+        int handle, k, count, event_number;
         bit [15:0]  word;
         bit [175:0] record;
         handle = $fopen({stimulus, "/expected_", name, ".records"}, "r");
@@ -247,6 +259,7 @@ module performance_tb #(
             $fatal(1, "cannot open %0s/expected_%0s.records", stimulus, name);
         skip_banner(handle);
         expected_seed_records[port] = 0;
+        event_number = -1;
         forever begin
             record = '0;
             count  = 0;
@@ -260,6 +273,11 @@ module performance_tb #(
             if (count != 11)
                 $fatal(1, "expected_%0s.records: a line has %0d words", name, count);
             expected[port].push_back(record);
+            if (record[11:10] == 2'd0)
+                event_number = int'(record[47:32]);
+            else if (record[11:10] == 2'd3)
+                event_number = int'(record[31:16]);
+            expected_event[port].push_back(event_number);
             if (record[11:10] == 2'd1 || record[11:10] == 2'd2) begin
                 expected_seed[port].push_back(expected_seed_records[port]);
                 expected_seed_records[port] = expected_seed_records[port] + 1;
@@ -271,6 +289,54 @@ module performance_tb #(
         if (expected_seed_records[port] != seed_total[port])
             $fatal(1, "port %0s: %0d seeds sent, %0d seed records expected", name, seed_total[port],
                    expected_seed_records[port]);
+    endtask
+
+    // Same records as the old bank's file, so only their content is read
+    task automatic read_expected_new(input int port, input string name);
+        int handle, k, count;
+        bit [15:0]  word;
+        bit [175:0] record;
+        handle = $fopen({stimulus, "/expected_new_", name, ".records"}, "r");
+        if (handle == 0)
+            $fatal(1, "cannot open %0s/expected_new_%0s.records", stimulus, name);
+        skip_banner(handle);
+        forever begin
+            record = '0;
+            count  = 0;
+            for (k = 0; k < 11; k = k + 1)
+                if ($fscanf(handle, "%h", word) == 1) begin
+                    record[16*k +: 16] = word;
+                    count = count + 1;
+                end
+            if (count == 0)
+                break;
+            if (count != 11)
+                $fatal(1, "expected_new_%0s.records: a line has %0d words", name, count);
+            expected_new[port].push_back(record);
+        end
+        $fclose(handle);
+        if (expected_new[port].size() != expected[port].size())
+            $fatal(1, "port %0s: %0d records of the new bank, %0d of the old", name,
+                   expected_new[port].size(), expected[port].size());
+    endtask
+
+    // Sets of every sector as make table writes them, 128 words a sector
+    // of which the first 90 are the set
+    task automatic read_table;
+        int handle, k;
+        bit [31:0] word;
+        handle = $fopen({stimulus, "/table.hex"}, "r");
+        if (handle == 0)
+            $fatal(1, "cannot open %0s/table.hex", stimulus);
+        k = 0;
+        while ($fscanf(handle, "%h", word) == 1) begin
+            if (k % 128 < 90)
+                table_word.push_back(word);
+            k = k + 1;
+        end
+        $fclose(handle);
+        if (k != 4096 * 128)
+            $fatal(1, "table.hex holds %0d words, expected %0d", k, 4096 * 128);
     endtask
 
     // The constant sets are written straight into both banks of the SDRAM
@@ -306,6 +372,14 @@ module performance_tb #(
         while ($fscanf(handle, "%s %s", key, value) == 2)
             if (key == "bank")
                 bank_wanted = value.atoi();
+            else if (key == "new_bank")
+                new_bank = value.atoi();
+            else if (key == "load_delay_us")
+                load_delay_us = value.atoreal();
+            else if (key == "window_first_event")
+                window_first = value.atoi();
+            else if (key == "window_last_event")
+                window_last = value.atoi();
         $fclose(handle);
         if (bank_wanted < 0)
             $fatal(1, "summary.txt gives no bank");
@@ -384,10 +458,15 @@ module performance_tb #(
     realtime last_in = -1.0;
     realtime last_progress = 0.0;
 
+    int      newest_sent_event = -1;
+
     task automatic record_sent(input int port);
         int r;
         r = records_seen[port];
         records_seen[port] = r + 1;
+        if (r < record_kind[port].size() && record_kind[port][r] == 0
+            && int'(input_word[port][record_head[port][r] + 1][31:16]) > newest_sent_event)
+            newest_sent_event = int'(input_word[port][record_head[port][r] + 1][31:16]);
         if (r < record_seed[port].size() && record_seed[port][r] >= 0) begin
             seed_in[port][record_seed[port][r]] = $realtime + WORD_PS;
             seeds_in[port] = seeds_in[port] + 1;
@@ -433,8 +512,28 @@ module performance_tb #(
     int position [2] = '{0, 0};
     int lost     [2] = '{0, 0};
 
+    // Bank of every event as its group headers carry it (-1 until the
+    // first), and the newest event status of each port
+    int event_bank [65536];
+    int bank_conflicts = 0;
+    int newest_status [2] = '{-1, -1};
+
+    initial
+        for (int e = 0; e < 65536; e = e + 1)
+            event_bank[e] = -1;
+
+    // Expected record at an index. During a table load the model of the
+    // bank that the event used is taken.
+    function automatic [175:0] reference(input int port, input int index);
+        int number;
+        number = expected_event[port][index];
+        if (new_bank >= 0 && number >= 0 && event_bank[number] == new_bank)
+            return expected_new[port][index];
+        return expected[port][index];
+    endfunction
+
     task automatic take_record(input [175:0] record);
-        int         port, index, ahead, seed;
+        int         port, index, ahead, seed, number;
         bit [175:0] got;
         port = record[11:10] == 2'd3 ? int'(record[32]) : int'(record[16]);
         received[port] = received[port] + 1;
@@ -442,15 +541,25 @@ module performance_tb #(
         got      = record;
         got[5:0] = 6'd0;
         index    = position[port];
+        if (record[11:10] == 2'd0 && new_bank >= 0) begin
+            number = int'(record[47:32]);
+            if (event_bank[number] >= 0 && event_bank[number] != int'(record[60])) begin
+                bank_conflicts = bank_conflicts + 1;
+                error($sformatf("event %0d has group headers of both banks", number));
+            end
+            event_bank[number] = int'(record[60]);
+        end
+        if (record[11:10] == 2'd3)
+            newest_status[port] = int'(record[31:16]);
         if (index >= expected[port].size()) begin
             extra_records[port] = extra_records[port] + 1;
             error($sformatf("port %0s: record %0s beyond the %0d expected", port ? "B" : "A",
                             record_text(record), expected[port].size()));
             return;
         end
-        if (got != expected[port][index]) begin
+        if (got != reference(port, index)) begin
             for (ahead = 1; ahead <= LOOK_AHEAD && index + ahead < expected[port].size(); ahead = ahead + 1)
-                if (got == expected[port][index + ahead])
+                if (got == reference(port, index + ahead))
                     break;
             if (ahead <= LOOK_AHEAD && index + ahead < expected[port].size()) begin
                 lost[port] = lost[port] + ahead;
@@ -460,7 +569,7 @@ module performance_tb #(
             end else begin
                 mismatches[port] = mismatches[port] + 1;
                 error($sformatf("port %0s record %0d: %0s, expected %0s", port ? "B" : "A", index,
-                                record_text(record), record_text(expected[port][index])));
+                                record_text(record), record_text(reference(port, index))));
             end
         end
         position[port] = index + 1;
@@ -564,12 +673,26 @@ module performance_tb #(
                 sdram_open_cycles = sdram_open_cycles + 1;
         end
 
-    // Set reads: every activate while measuring, for the read interval
-    int activate_log = 0;
+    // Set reads: an activate that a read follows, for the read interval.
+    // Loader bursts open rows too and are counted by their writes.
+    int      activate_log = 0;
+    realtime row_opened   = -1.0;
+    longint  sdram_writes = 0;
 
     always @(posedge sdram_clock)
-        if (measuring && activate_log != 0 && !sdram_cs_n && !sdram_ras_n && sdram_cas_n && sdram_we_n)
-            $fdisplay(activate_log, "%0.0f", $realtime);
+        if (measuring && !sdram_cs_n) begin
+            if (!sdram_ras_n && sdram_cas_n && sdram_we_n)
+                row_opened = $realtime;
+            if (sdram_ras_n && !sdram_cas_n && sdram_we_n && row_opened >= 0.0) begin
+                if (activate_log != 0)
+                    $fdisplay(activate_log, "%0.0f", row_opened);
+                row_opened = -1.0;
+            end
+            if (sdram_ras_n && !sdram_cas_n && !sdram_we_n) begin
+                sdram_writes = sdram_writes + 1;
+                row_opened   = -1.0;
+            end
+        end
 
     always @(posedge dut.fit_clock)
         if (measuring) begin
@@ -629,7 +752,136 @@ module performance_tb #(
         $fdisplay(handle, "cache_hits %0d", cache_hits);
         $fdisplay(handle, "cache_misses %0d", cache_misses);
         $fdisplay(handle, "constant_sets %0d", set_total);
+        $fdisplay(handle, "sdram_write_commands %0d", sdram_writes);
+        if (new_bank >= 0)
+            write_load_report(handle);
         $fclose(handle);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Table load
+    // ------------------------------------------------------------------------
+    realtime load_start      = -1.0;
+    realtime load_end        = -1.0;
+    realtime swap_request    = -1.0;
+    realtime swap_done       = -1.0;
+    int      swap_low_bound  = -1;
+    int      swap_high_bound = -1;
+    int      load_status     = -1;
+    int      table_wrong     = -1;
+    int      event_status_of_swap = -1;
+
+    // Writes every sector of the table into the standby bank, one transfer
+    // a sector, at the full SCK rate of qspi_master
+    real     busy_at_load [2];
+
+    function automatic real busy_so_far(input int port);
+        return busy_time[port] + (busy_since[port] >= 0.0 ? $realtime - busy_since[port] : 0.0);
+    endfunction
+
+    task automatic load_table;
+        int s, k;
+        load_start = $realtime;
+        busy_at_load[0] = busy_so_far(0);
+        busy_at_load[1] = busy_so_far(1);
+        $display("%0s: table load of %0d sectors into bank %0d", now_us(), load_sectors, new_bank);
+        for (s = 0; s < table_word.size() / 90 && s < load_sectors; s = s + 1) begin
+            for (k = 0; k < 90; k = k + 1)
+                master.buffer[k] = table_word[90 * s + k];
+            master.write_table(24'(s) * 24'd128, 0, 90);
+        end
+        load_end = $realtime;
+        busy_at_load[0] = busy_so_far(0) - busy_at_load[0];
+        busy_at_load[1] = busy_so_far(1) - busy_at_load[1];
+        $display("%0s: table load done", now_us());
+    endtask
+
+    // The swap event must follow every event already closed on both ports
+    // when SWAP is written, and come no later than one past the newest
+    // event that upstream had started when the swap is seen done.
+    task automatic swap_in_stream;
+        bit [31:0] value;
+        bit        ok;
+        realtime   deadline;
+        swap_low_bound = (newest_status[0] < newest_status[1] ? newest_status[0] : newest_status[1]) + 1;
+        swap_request   = $realtime;
+        register_write(REGISTER_CONTROL, CONTROL_SWAP);
+        deadline = $realtime + 2000.0 * US;
+        forever begin
+            register_read(REGISTER_STATUS, value, ok);
+            if (ok && value[STATUS_ACTIVE_BANK] == new_bank[0] && !value[STATUS_PENDING]
+                && value[STATUS_WRITABLE])
+                break;
+            if ($realtime > deadline) begin
+                error($sformatf("swap to bank %0d not seen, status %h", new_bank, value));
+                break;
+            end
+            #(1.0 * US);
+        end
+        swap_done       = $realtime;
+        swap_high_bound = newest_sent_event + 1;
+        load_status     = int'(value);
+        $display("%0s: swap to bank %0d %0s, status %h, swap event between %0d and %0d", now_us(), new_bank,
+                 swap_high_bound >= 0 && value[STATUS_ACTIVE_BANK] == new_bank[0] ? "done" : "not done",
+                 value, swap_low_bound, swap_high_bound);
+    endtask
+
+    // Words of the loaded bank in the SDRAM against the table
+    task automatic check_table;
+        int s, k;
+        bit [31:0] value;
+        table_wrong = 0;
+        for (s = 0; s < table_word.size() / 90; s = s + 1)
+            for (k = 0; k < 90; k = k + 1) begin
+                value = sdram.peek({2'b00, new_bank[0], 12'(s), 7'd0} + 22'(k));
+                if (value != table_word[90 * s + k]) begin
+                    if (table_wrong < 5)
+                        $display("ERROR table bank %0d sector %0d word %0d: %h, expected %h", new_bank, s, k,
+                                 value, table_word[90 * s + k]);
+                    table_wrong = table_wrong + 1;
+                end
+            end
+    endtask
+
+    task automatic write_load_report(input int handle);
+        int e, switch_event, order_errors, old_events, new_events;
+        switch_event = -1;
+        order_errors = 0;
+        old_events   = 0;
+        new_events   = 0;
+        for (e = 0; e < 65536; e = e + 1) begin
+            if (event_bank[e] < 0)
+                continue;
+            if (event_bank[e] == new_bank) begin
+                new_events = new_events + 1;
+                if (switch_event < 0)
+                    switch_event = e;
+            end else begin
+                old_events = old_events + 1;
+                if (switch_event >= 0)
+                    order_errors = order_errors + 1;
+            end
+        end
+        check_table;
+        $fdisplay(handle, "load_start_ps %0.0f", load_start);
+        $fdisplay(handle, "load_end_ps %0.0f", load_end);
+        $fdisplay(handle, "swap_request_ps %0.0f", swap_request);
+        $fdisplay(handle, "swap_done_ps %0.0f", swap_done);
+        $fdisplay(handle, "new_bank %0d", new_bank);
+        $fdisplay(handle, "load_status %0d", load_status);
+        $fdisplay(handle, "load_busy_ps_0 %0.0f", busy_at_load[0]);
+        $fdisplay(handle, "load_busy_ps_1 %0.0f", busy_at_load[1]);
+        $fdisplay(handle, "table_words %0d", 90 * (load_sectors < 4096 ? load_sectors : 4096));
+        $fdisplay(handle, "table_words_wrong %0d", table_wrong);
+        $fdisplay(handle, "swap_event %0d", switch_event);
+        $fdisplay(handle, "swap_low_bound %0d", swap_low_bound);
+        $fdisplay(handle, "swap_high_bound %0d", swap_high_bound);
+        $fdisplay(handle, "window_first_event %0d", window_first);
+        $fdisplay(handle, "window_last_event %0d", window_last);
+        $fdisplay(handle, "events_old_bank %0d", old_events);
+        $fdisplay(handle, "events_new_bank %0d", new_events);
+        $fdisplay(handle, "bank_order_errors %0d", order_errors);
+        $fdisplay(handle, "bank_conflicts %0d", bank_conflicts);
     endtask
 
     bit finishing = 1'b0;
@@ -689,6 +941,11 @@ module performance_tb #(
         read_port(1, "b");
         read_expected(0, "a");
         read_expected(1, "b");
+        if (new_bank >= 0) begin
+            read_expected_new(0, "a");
+            read_expected_new(1, "b");
+            read_table;
+        end
         $display("stimulus %0s: %0d + %0d seeds, %0d + %0d expected records, bank %0d",
                  stimulus, seed_total[0], seed_total[1], expected[0].size(), expected[1].size(), bank_wanted);
 
@@ -760,6 +1017,13 @@ module performance_tb #(
             feed(0);
             feed(1);
         join_none
+
+        // Table load under traffic, then the swap
+        if (new_bank >= 0) begin
+            #(stream_start + load_delay_us * US - $realtime);
+            load_table;
+            swap_in_stream;
+        end
 
         wait (seeds_in[0] == seed_total[0] && seeds_in[1] == seed_total[1]);
         measuring   = 1'b0;

@@ -27,10 +27,21 @@ CASES = {
     "empty_layer": dict(sizes=range(6, 19), share=(0.5, 0.5), empty_layer=True),
     "new_sector":  dict(sizes=range(6, 7),  share=(0.5, 0.5), empty_layer=False),
     "single_seed": dict(sizes=range(1, 2),  share=(0.5, 0.5), empty_layer=False),
+    "table_load":  dict(sizes=range(12, 13), share=(0.5, 0.5), empty_layer=False),
 }
 
 GROUPS_PER_EVENT = range(2, 5)
 PICOSECONDS = 1.0e12
+
+# Table load over quad-SPI, one transfer per sector: select, command and
+# address (8 SCK cycles), 90 words of 8 cycles, deselect. The timing is that
+# of qspi_master at its defaults.
+SCK_PERIOD_PS = 20000.0
+TRANSFER_PS = 10000.0 + (2 + 6 + 8 * constants_module.SET_WORDS) * SCK_PERIOD_PS + 40000.0
+LOAD_DELAY_PS = 20.0e6
+# Events released within this time of the predicted swap are modelled with
+# both banks.
+SWAP_MARGIN_PS = 300.0e6
 
 
 # ----------------------------------------------------------------------------
@@ -109,21 +120,22 @@ def build_events(rng, case, seeds):
 # Model
 # ----------------------------------------------------------------------------
 
-_bank = None
+_banks = None
 _registers = None
 
 
 def _process(job):
-    sector, seed = job
+    bank, sector, seed = job
     result = fixed.process_seed(seed.inner, seed.coords, seed.tags, seed.valid,
-                                _bank.quantized(sector), _registers)
+                                _banks[bank].quantized(sector), _registers)
     return result.sets, result.fits, result.best, result.params
 
 
-def run_model(slots, bank, registers, jobs):
-    global _bank, _registers
-    _bank, _registers = bank, registers
-    work = [(slot.descriptor.sector, slot.seed) for slot in slots if slot.seed is not None]
+def run_model(slots, banks, registers, jobs):
+    """Model results of the seed slots, with the bank object of each slot's bank."""
+    global _banks, _registers
+    _banks, _registers = banks, registers
+    work = [(slot.descriptor.bank, slot.descriptor.sector, slot.seed) for slot in slots if slot.seed is not None]
     if jobs > 1:
         with multiprocessing.get_context("fork").Pool(jobs) as pool:
             results = pool.map(_process, work, chunksize=64)
@@ -134,6 +146,59 @@ def run_model(slots, bank, registers, jobs):
         if slot.seed is not None:
             sets, fits, best, params = next(answers)
             slot.result = fixed.SeedResult(sets, fits, best, params)
+
+
+# ----------------------------------------------------------------------------
+# Table load
+# ----------------------------------------------------------------------------
+
+def event_release_times(events, case, rate_total):
+    """Release time of the first seed of every event, over both ports."""
+    counts = [0, 0]
+    times = []
+    for event in events:
+        first = None
+        for port in (0, 1):
+            if not event.ports[port]:
+                continue
+            rate = rate_total * case["share"][port]
+            start_ps = 0.0 if port == 0 else 0.5 * PICOSECONDS / rate_total
+            release = start_ps + counts[port] * PICOSECONDS / rate
+            first = release if first is None else min(first, release)
+            counts[port] += sum(len(group.seeds) for group in event.ports[port])
+        times.append(first)
+    return times
+
+
+def swap_slots(events, times, swap_ps, old_bank, new_bank):
+    """Slots of the old and the new bank.
+
+    Only events released near the predicted swap get both. Earlier events
+    get the old bank in both lists and later ones the new bank, so that an
+    event on the wrong side of the window differs from the model.
+    """
+    old_slots, new_slots, unique = [], [], []
+    window = []
+    for event, release in zip(events, times):
+        before = release < swap_ps - SWAP_MARGIN_PS
+        after = release > swap_ps + SWAP_MARGIN_PS
+        for port in (0, 1):
+            if not event.ports[port]:
+                continue
+            if before or after:
+                shared = vectors.port_slots(event, port, new_bank if after else old_bank)
+                old_slots += shared
+                new_slots += shared
+                unique += shared
+            else:
+                old = vectors.port_slots(event, port, old_bank)
+                new = vectors.port_slots(event, port, new_bank)
+                old_slots += old
+                new_slots += new
+                unique += old + new
+        if not before and not after:
+            window.append(event.number)
+    return old_slots, new_slots, unique, window
 
 
 # ----------------------------------------------------------------------------
@@ -193,13 +258,26 @@ def write_case(outdir, args, command):
     bank = constants_module.load_bank(args.constants_seed)
     registers = fixed.Registers()
     events = build_events(rng, case, args.seeds)
+    rate_total = args.rate * 1.0e6
 
-    slots = vectors.all_slots(events, args.bank)
-    run_model(slots, bank, registers, args.jobs)
+    # A table load writes the new constants into the standby bank while the
+    # stream runs, and the swap follows the last table word.
+    loading = args.case == "table_load"
+    if loading:
+        new_bank = 1 - args.bank
+        loaded = constants_module.load_bank(args.new_constants_seed)
+        swap_ps = LOAD_DELAY_PS + geo.SECTORS * TRANSFER_PS
+        times = event_release_times(events, case, rate_total)
+        slots, new_slots, unique, window = swap_slots(events, times, swap_ps, args.bank, new_bank)
+        if not window:
+            raise SystemExit("no event lies near the predicted swap")
+        run_model(unique, {args.bank: bank, new_bank: loaded}, registers, args.jobs)
+    else:
+        slots = vectors.all_slots(events, args.bank)
+        run_model(slots, {args.bank: bank}, registers, args.jobs)
 
     outdir.mkdir(parents=True, exist_ok=True)
     banner = f"# generated by: {command}\n"
-    rate_total = args.rate * 1.0e6
     for port, name in ((0, "a"), (1, "b")):
         rate = rate_total * case["share"][port]
         start_ps = 0.0 if port == 0 else 0.5 * PICOSECONDS / rate_total
@@ -212,6 +290,11 @@ def write_case(outdir, args, command):
             handle.write(banner)
             for record in vectors.output_records(slots, port):
                 handle.write(record_line(record) + "\n")
+        if loading:
+            with open(outdir / f"expected_new_{name}.records", "w") as handle:
+                handle.write(banner)
+                for record in vectors.output_records(new_slots, port):
+                    handle.write(record_line(record) + "\n")
 
     sectors = sorted({group.sector for event in events for groups in event.ports for group in groups})
     with open(outdir / "constants.sdram", "w") as handle:
@@ -219,6 +302,10 @@ def write_case(outdir, args, command):
         for sector in sectors:
             packed = constants_module.pack_set(bank.quantized(sector).words())
             handle.write(f"{sector:03x} " + " ".join(f"{w:08x}" for w in packed) + "\n")
+
+    if loading:
+        # the file of make table, read back by the testbench word by word
+        constants_module.write_table(loaded, outdir / "table.hex")
 
     seeds = [slot for slot in slots if slot.seed is not None]
     groups = [group for event in events for groups in event.ports for group in groups]
@@ -241,6 +328,14 @@ def write_case(outdir, args, command):
         "filled_sets": f"{filled / max(1, sum(set_counts)):.3f}",
         "tracks": tracks,
     }
+    if loading:
+        summary.update({
+            "new_bank": new_bank,
+            "load_delay_us": f"{LOAD_DELAY_PS / 1e6:.0f}",
+            "predicted_swap_us": f"{swap_ps / 1e6:.1f}",
+            "window_first_event": window[0],
+            "window_last_event": window[-1],
+        })
     with open(outdir / "summary.txt", "w") as handle:
         handle.write(banner)
         for key, value in summary.items():
@@ -266,6 +361,8 @@ def main(argv=None):
     parser.add_argument("--rate", type=float, default=6.03, help="offered rate, M seeds/s over both ports")
     parser.add_argument("--bank", type=int, default=1, choices=(0, 1))
     parser.add_argument("--constants-seed", type=int, default=constants_module.DEFAULT_SEED)
+    parser.add_argument("--new-constants-seed", type=int, default=constants_module.DEFAULT_SEED + 1,
+                        help="constants written by the table load (table_load case)")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args(argv)
 

@@ -138,3 +138,50 @@ def test_unusable_run_fails(tmp_path, damage):
     else:
         (tmp_path / "activates.txt").unlink()
     assert evaluate.main([str(tmp_path)]) == 1
+
+
+def load_run(seeds):
+    run = clean_run(seeds)
+    start = seeds[100][3]
+    end = seeds[-200][3]
+    run.update({"sdram_write_commands": 4096 * 90, "load_start_ps": int(start), "load_end_ps": int(end),
+                "swap_request_ps": int(end), "swap_done_ps": int(end + 2.0e7), "new_bank": 0,
+                "load_status": 0x1E1, "load_busy_ps_0": 0, "load_busy_ps_1": 0, "table_words": 4096 * 90,
+                "table_words_wrong": 0, "swap_event": 40, "swap_low_bound": 38, "swap_high_bound": 42,
+                "window_first_event": 35, "window_last_event": 45, "events_old_bank": 39,
+                "events_new_bank": 5, "bank_order_errors": 0, "bank_conflicts": 0})
+    return run
+
+
+def test_clean_load_passes(tmp_path):
+    seeds, _ = write_run(tmp_path)
+    write_run(tmp_path, seeds, load_run(seeds))
+    assert failed_checks(tmp_path) == []
+
+
+@pytest.mark.parametrize("fault, check", [
+    ({"table_words_wrong": 3}, "whole table bank"),
+    ({"table_words": 4095 * 90}, "whole table bank"),
+    ({"load_status": 0x1E3}, "swap done"),
+    ({"load_status": 0x1E9}, "swap done"),
+    ({"bank_order_errors": 1}, "one bank per event"),
+    ({"bank_conflicts": 1}, "one bank per event"),
+    ({"swap_event": 43}, "one bank per event"),
+    ({"swap_event": 37}, "one bank per event"),
+    ({"events_new_bank": 0}, "one bank per event"),
+])
+def test_load_fault_fails(tmp_path, fault, check):
+    seeds, _ = write_run(tmp_path)
+    run = load_run(seeds)
+    run.update(fault)
+    write_run(tmp_path, seeds, run)
+    failed = failed_checks(tmp_path)
+    assert len(failed) == 1 and failed[0].startswith(check)
+
+
+def test_unfinished_load_fails(tmp_path):
+    seeds, _ = write_run(tmp_path)
+    run = load_run(seeds)
+    run["swap_done_ps"] = -1
+    write_run(tmp_path, seeds, run)
+    assert evaluate.main([str(tmp_path)]) == 1
