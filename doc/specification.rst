@@ -138,6 +138,18 @@ that all miss the cache therefore keep the rate only while no table load
 runs. Smaller groups, or 6-seed groups during a load, make the SDRAM the
 limit. Busy is then raised (section 5), and no seed is dropped.
 
+The four engine slots set a second limit. A group holds its slot from the
+lookup until its last seed leaves a fitter. In the 6-seed run of 08165e2
+(runs/rate-new-sector) that took 3.97 us on average, so four slots carry
+1.008 M groups/s against the 1.005 M groups/s of 6-seed groups at
+6.03 M seeds/s. That run keeps the rate but raises busy for half of the
+time, although the SDRAM still has slack. Every cycle added to the path of
+a seed from the lookup of its group to its fitter lowers this limit. The
+six further seeds of a 12-seed group arrive over another 2 us at a port's
+3 M seeds/s, so a slot is held about 6 us and four slots carry about
+0.67 M groups/s against the 0.5 M groups/s of the rated load (derived, not
+measured).
+
 4. Latency
 ==========
 

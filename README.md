@@ -78,11 +78,11 @@ sources it ran on. Targets are the customer's and are not eased.
 | Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120 MHz | routed (router1, seed 1, 4,566 s of routing); acc 51.12, fit 48.57, sdram 77.66, rx_a 131.79, rx_b 99.57, tx 115.21, qspi 92.89 MHz, placed without timing weights | no | runs/pnr-grade8-fitdomain, 6c173a2 |
 | Hold, whole design routed | every clock | met on all eight clocks | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
 | Clock crossings on routed delays | each synchronized and within half the shorter period | 1 failure: rx_b into acc 4.69 ns against 4.17 ns; the 75 flops flagged before are held handshake data, 16 reset nets enter reset synchronizers and 5 are gearing resets | no | runs/crossings-grade8-seed1, check of 9fb940c on the run of 6c173a2 |
-| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.78 us, 99.9th percentile 4.64 us, 60,000 seeds at the pins | yes | runs/rate-balanced, cd4e948 |
-| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.14 us, 60,000 seeds | yes | runs/rate-one-port, cd4e948 |
-| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
-| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.03 M/s, busy 0 %, latency max 4.83 us, 40,000 seeds (two set reads outstanding, 94 SDRAM cycles a set) | yes | runs/rate-new-sector, cd4e948 |
-| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 91 %, 1.05 M seeds/s, latency max 20.98 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, cd4e948 |
+| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/rate-balanced, 08165e2 |
+| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 60,000 seeds | yes | runs/rate-one-port, 08165e2 |
+| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 50,000 seeds | yes | runs/rate-empty-layer, 08165e2 |
+| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/rate-new-sector, 08165e2 |
+| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, 08165e2 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 5.6 M states, at most 78 s), 17 planted faults caught | yes | make model, f3148e6 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-fitdomain, 6c173a2 |
@@ -173,13 +173,18 @@ Each open item has its reason. None of the targets has been eased.
     delays.
 13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
-    is raised (specification, section 3.2). No full-rate run streams a
-    table load at the same time.
-    With the pipelined constant cache (a780d88) the run of 6-seed groups on
-    new sectors still sustains 6.03 M seeds/s with every record equal to
-    the model's, but busy rises to 16.7 % of the time and the latency
-    maximum to 6.70 us (runs/ooc-cache, section 5). The cause is not yet
-    analysed, and the other full-rate cases were not rerun.
+    is raised (specification, section 3.2). No full-rate run has streamed a
+    table load with 6-seed groups.
+    On 08165e2 the run of 6-seed groups on new sectors sustains 6.02 M
+    seeds/s with every record equal to the model's, but busy is raised for
+    53 % of the time and the latency maximum is 12.85 us, up from 0 % and
+    4.83 us on cd4e948. The four engine slots are the limit. A group holds
+    its slot 3.97 us, so they carry 1.008 M groups/s against the 1.005 M
+    offered, and every cycle that the pipelining added to the path from the
+    lookup to the fitter counts (runs/rate-new-sector, rerun on 08165e2).
+    No small change of the cache gives the rate back. More slots in the
+    fitters or reads started for groups behind one that waits for a slot
+    would, and both need a design review.
 
 14. The MULT18X18D simulation model (tb/primitives) follows the
     primitive's parameter list and the sysDSP documents of earlier

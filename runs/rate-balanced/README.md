@@ -117,3 +117,27 @@ The same command on cd4e948, which sends the fit cluster's fill requests
 and results in beats, gave a sustained rate of 6.030 M seeds/s, a busy duty
 of 0.00 %, and a latency of 4.784 us at most and 4.642 us at the 99.9th
 percentile. The beats add a few fit cycles to each seed's path.
+
+## Rerun on 08165e2
+
+The same command was run on 08165e2, the integrated design after the
+scheduler, block buffers, constant cache, fit cluster buses, output framer,
+record FIFO, link receiver and table loader were pipelined for timing
+(source digest `6ca415f2a651eee4`, 1,127 s of wall time for 10.2 ms of
+simulated time). Its figures are compared with those of cd4e948 in the
+following table.
+
+| Figure                           | cd4e948   | 08165e2        | Target  |
+|----------------------------------|-----------|----------------|---------|
+| sustained rate (M seeds/s)       | 6.030     | 6.030          | 6.0 min |
+| busy duty, port A / port B       | 0 % / 0 % | 0 % / 0 %      |         |
+| latency max (us)                 | 4.784     | 4.984          | 25 max  |
+| latency 99.9th percentile (us)   | 4.642     | 4.850          |         |
+| latency mean (us)                |           | 4.089          |         |
+| records differing from the model | 0         | 0              | 0       |
+| SDRAM set reads                  |           | 4,998          |         |
+| set read interval min / median   |           | 940 / 1,760 ns |         |
+| verdict                          | pass      | pass           |         |
+
+Every record of the 60,000 seeds equals the model's. The registers added
+by the pipelining lengthen each seed's path by about 0.2 us.

@@ -74,3 +74,26 @@ The same command on cd4e948, which sends the fit cluster's fill requests
 and results in beats, gave a sustained rate of 6.030 M seeds/s, a busy duty
 of 0.00 %, and a latency of 4.683 us at most and 4.592 us at the 99.9th
 percentile. The beats add a few fit cycles to each seed's path.
+
+## Rerun on 08165e2
+
+The same command was run on 08165e2, the integrated design after the
+scheduler, block buffers, constant cache, fit cluster buses, output framer,
+record FIFO, link receiver and table loader were pipelined for timing
+(source digest `6ca415f2a651eee4`, 930 s of wall time). Its figures are
+compared with those of cd4e948 in the following table.
+
+| Figure                           | cd4e948   | 08165e2        | Target  |
+|----------------------------------|-----------|----------------|---------|
+| sustained rate (M seeds/s)       | 6.029     | 6.030          | 6.0 min |
+| busy duty, port A / port B       | 0 % / 0 % | 0 % / 0 %      |         |
+| latency max (us)                 | 4.825     | 4.892          | 25 max  |
+| latency 99.9th percentile (us)   | 4.724     | 4.792          |         |
+| latency mean (us)                |           | 3.974          |         |
+| records differing from the model | 0         | 0              | 0       |
+| SDRAM set reads                  |           | 4,156          |         |
+| set read interval min / median   |           | 940 / 1,760 ns |         |
+| verdict                          | pass      | pass           |         |
+
+Every record of the 50,000 seeds, all of whose sets are filled, equals the
+model's.

@@ -75,3 +75,25 @@ The same command on cd4e948, which sends the fit cluster's fill requests
 and results in beats, gave a sustained rate of 6.030 M seeds/s, a busy duty
 of 0.00 %, and a latency of 4.142 us at most and 4.051 us at the 99.9th
 percentile. The beats add a few fit cycles to each seed's path.
+
+## Rerun on 08165e2
+
+The same command was run on 08165e2, the integrated design after the
+scheduler, block buffers, constant cache, fit cluster buses, output framer,
+record FIFO, link receiver and table loader were pipelined for timing
+(source digest `6ca415f2a651eee4`, 1,050 s of wall time). Its figures are
+compared with those of cd4e948 in the following table.
+
+| Figure                           | cd4e948   | 08165e2        | Target  |
+|----------------------------------|-----------|----------------|---------|
+| sustained rate (M seeds/s)       | 6.030     | 6.030          | 6.0 min |
+| busy duty, port A / port B       | 0 % / 0 % | 0 % / 0 %      |         |
+| latency max (us)                 | 4.142     | 4.275          | 25 max  |
+| latency 99.9th percentile (us)   | 4.051     | 4.218          |         |
+| latency mean (us)                |           | 3.999          |         |
+| records differing from the model | 0         | 0              | 0       |
+| SDRAM set reads                  |           | 4,997          |         |
+| set read interval min / median   |           | 940 / 2,000 ns |         |
+| verdict                          | pass      | pass           |         |
+
+Every record of the 60,000 seeds equals the model's.
