@@ -250,15 +250,20 @@ module performance_tb #(
         $fclose(handle);
     endtask
 
-    task automatic read_expected(input int port, input string name);
-        int handle, k, count, event_number;
+    // The records of the new bank (file expected_new_X) line up with those
+    // of the old bank, so only their content is kept.
+    task automatic read_expected(input int port, input string name, input bit new_bank_file);
+        int    handle, k, count, event_number;
+        string file;
         bit [15:0]  word;
         bit [175:0] record;
-        handle = $fopen({stimulus, "/expected_", name, ".records"}, "r");
+        file   = {"expected_", new_bank_file ? "new_" : "", name, ".records"};
+        handle = $fopen({stimulus, "/", file}, "r");
         if (handle == 0)
-            $fatal(1, "cannot open %0s/expected_%0s.records", stimulus, name);
+            $fatal(1, "cannot open %0s/%0s", stimulus, file);
         skip_banner(handle);
-        expected_seed_records[port] = 0;
+        if (!new_bank_file)
+            expected_seed_records[port] = 0;
         event_number = -1;
         forever begin
             record = '0;
@@ -271,7 +276,11 @@ module performance_tb #(
             if (count == 0)
                 break;
             if (count != 11)
-                $fatal(1, "expected_%0s.records: a line has %0d words", name, count);
+                $fatal(1, "%0s: a line has %0d words", file, count);
+            if (new_bank_file) begin
+                expected_new[port].push_back(record);
+                continue;
+            end
             expected[port].push_back(record);
             if (record[11:10] == 2'd0)
                 event_number = int'(record[47:32]);
@@ -286,38 +295,12 @@ module performance_tb #(
             end
         end
         $fclose(handle);
-        if (expected_seed_records[port] != seed_total[port])
-            $fatal(1, "port %0s: %0d seeds sent, %0d seed records expected", name, seed_total[port],
-                   expected_seed_records[port]);
-    endtask
-
-    // Same records as the old bank's file, so only their content is read
-    task automatic read_expected_new(input int port, input string name);
-        int handle, k, count;
-        bit [15:0]  word;
-        bit [175:0] record;
-        handle = $fopen({stimulus, "/expected_new_", name, ".records"}, "r");
-        if (handle == 0)
-            $fatal(1, "cannot open %0s/expected_new_%0s.records", stimulus, name);
-        skip_banner(handle);
-        forever begin
-            record = '0;
-            count  = 0;
-            for (k = 0; k < 11; k = k + 1)
-                if ($fscanf(handle, "%h", word) == 1) begin
-                    record[16*k +: 16] = word;
-                    count = count + 1;
-                end
-            if (count == 0)
-                break;
-            if (count != 11)
-                $fatal(1, "expected_new_%0s.records: a line has %0d words", name, count);
-            expected_new[port].push_back(record);
-        end
-        $fclose(handle);
-        if (expected_new[port].size() != expected[port].size())
+        if (new_bank_file && expected_new[port].size() != expected[port].size())
             $fatal(1, "port %0s: %0d records of the new bank, %0d of the old", name,
                    expected_new[port].size(), expected[port].size());
+        if (!new_bank_file && expected_seed_records[port] != seed_total[port])
+            $fatal(1, "port %0s: %0d seeds sent, %0d seed records expected", name, seed_total[port],
+                   expected_seed_records[port]);
     endtask
 
     // Sets of every sector as make table writes them, 128 words a sector
@@ -939,11 +922,11 @@ module performance_tb #(
         read_summary;
         read_port(0, "a");
         read_port(1, "b");
-        read_expected(0, "a");
-        read_expected(1, "b");
+        read_expected(0, "a", 1'b0);
+        read_expected(1, "b", 1'b0);
         if (new_bank >= 0) begin
-            read_expected_new(0, "a");
-            read_expected_new(1, "b");
+            read_expected(0, "a", 1'b1);
+            read_expected(1, "b", 1'b1);
             read_table;
         end
         $display("stimulus %0s: %0d + %0d seeds, %0d + %0d expected records, bank %0d",
