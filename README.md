@@ -82,6 +82,7 @@ sources it ran on. Targets are the customer's and are not eased.
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 60,000 seeds | yes | runs/rate-one-port, 08165e2 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 50,000 seeds | yes | runs/rate-empty-layer, 08165e2 |
 | 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/rate-new-sector, 08165e2 |
+| Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/rate-table-load, 27a6594 |
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, 08165e2 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 5.6 M states, at most 78 s), 17 planted faults caught | yes | make model, f3148e6 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
@@ -173,8 +174,8 @@ Each open item has its reason. None of the targets has been eased.
     delays.
 13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
-    is raised (specification, section 3.2). No full-rate run has streamed a
-    table load with 6-seed groups.
+    is raised (specification, section 3.2). The load has been streamed
+    under traffic with 12-seed groups only (runs/rate-table-load).
     On 08165e2 the run of 6-seed groups on new sectors sustains 6.02 M
     seeds/s with every record equal to the model's, but busy is raised for
     53 % of the time and the latency maximum is 12.85 us, up from 0 % and
