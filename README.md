@@ -98,11 +98,12 @@ are not started.
 | Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | every clock but fit met on seeds 1 to 3: acc 92.00, 85.54 and 87.05, sdram 123.47, 114.96 and 118.26, rx_a 141.44, 137.55 and 128.44, rx_b 136.65, 137.23 and 130.70, tx 131.68, 130.82 and 142.41 MHz; fit 85.54, 73.37 and 84.33 MHz (router1, timing-driven placement, diagnostic runs with allow-fail) | no | runs/pnr-grade8-closure section 2, 08165e2 |
 | Hold, whole design routed | every clock | met on all eight clocks of every routed seed | yes | runs/pnr-grade8-closure section 2, 08165e2 |
 | Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every routed seed: 873 crossing paths (synchronizers, held handshake data, memory reads) and 15 reset nets, worst 2.15 ns against 4.17 ns | yes | runs/pnr-grade8-closure section 2, check of 7f5cdc9 on the runs of 08165e2 |
-| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.78 us, 99.9th percentile 4.64 us, 60,000 seeds at the pins | yes | runs/rate-balanced, cd4e948 |
-| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.14 us, 60,000 seeds | yes | runs/rate-one-port, cd4e948 |
-| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.68 us, 50,000 seeds | yes | runs/rate-empty-layer, cd4e948 |
-| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.03 M/s, busy 0 %, latency max 4.83 us, 40,000 seeds (two set reads outstanding, 94 SDRAM cycles a set) | yes | runs/rate-new-sector, cd4e948 |
-| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 91 %, 1.05 M seeds/s, latency max 20.98 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, cd4e948 |
+| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/rate-balanced, 08165e2 |
+| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 60,000 seeds | yes | runs/rate-one-port, 08165e2 |
+| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 50,000 seeds | yes | runs/rate-empty-layer, 08165e2 |
+| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/rate-new-sector, 08165e2 |
+| Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/rate-table-load, 27a6594 |
+| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, 08165e2 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 212 s on one or two threads), 18 planted faults caught | yes | formal/run.sh with fewer threads, f57e6ae |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-closure section 2, 08165e2 |
@@ -196,13 +197,18 @@ Each open item has its reason. None of the targets has been eased.
     front end near bank 8 and report that path.
 13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
-    is raised (specification, section 3.2). No full-rate run streams a
-    table load at the same time.
-    With the pipelined constant cache (a780d88) the run of 6-seed groups on
-    new sectors still sustains 6.03 M seeds/s with every record equal to
-    the model's, but busy rises to 16.7 % of the time and the latency
-    maximum to 6.70 us (runs/ooc-cache, section 5). The cause is not yet
-    analysed, and the other full-rate cases were not rerun.
+    is raised (specification, section 3.2). The load has been streamed
+    under traffic with 12-seed groups only (runs/rate-table-load).
+    On 08165e2 the run of 6-seed groups on new sectors sustains 6.02 M
+    seeds/s with every record equal to the model's, but busy is raised for
+    53 % of the time and the latency maximum is 12.85 us, up from 0 % and
+    4.83 us on cd4e948. The four engine slots are the limit. A group holds
+    its slot 3.97 us, so they carry 1.008 M groups/s against the 1.005 M
+    offered, and every cycle that the pipelining added to the path from the
+    lookup to the fitter counts (runs/rate-new-sector, rerun on 08165e2).
+    No small change of the cache gives the rate back. More slots in the
+    fitters or reads started for groups behind one that waits for a slot
+    would, and both need a design review.
 
 14. The MULT18X18D simulation model (tb/primitives) follows the
     primitive's parameter list and the sysDSP documents of earlier
