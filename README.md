@@ -54,7 +54,7 @@ Runs outside CI:
 |---|---|
 | `make model` | the two Murphi models of the constant bank protocol (rumur) |
 | `make table` | one constant table bank for all 4,096 sectors |
-| `make ooc` | out-of-context timing of the accumulator engine and cluster, fitter engine, fill unit and parameter calculator, two seeds each |
+| `make ooc` | out-of-context timing of the thirteen units of `flow/ooc_units.sh` (accumulator engine and cluster, constant cache, fitter engine, fill unit, parameter calculator, scheduler, block buffer, table store, quad-SPI port, register file, output framer, record FIFO), two seeds each; the link receiver and transmitter are timed on their pins with `tb/link/par.sh` |
 | `make pnr SEEDS="1 2 3 4"` | full place and route on grade 8, four seeds side by side |
 | `make probe` | placement only, with the wiring demand per unit, the longest nets and a placement picture in `build/probe` |
 | `make coverage` | line coverage of the RTL by 26 top-level runs, per unit and per file, in `build/coverage` (about 18 minutes on two cores) |
