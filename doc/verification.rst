@@ -578,10 +578,14 @@ The following checks of a release have not been run on this design.
 
 * Line coverage of the unit testbenches, and of any RTL later than
   177cb1e (section 6 counts the top-level testbench on 177cb1e only).
-* Place and route on four seeds. The crossing check ran on one routed
-  report of the whole design (runs/crossings-grade8-seed1) and not on a
-  run that contains the lock flag copy of e88aa8b. Its self-test plants
-  the faults listed in the specification, section 10.1.
+* A release run (``make pnr`` without allow-fail) on four seeds, because
+  the fit clock still misses. The crossing check passes on the three
+  routed diagnostic runs of 08165e2 (run record "Timing closure on grade
+  8", section 2), and its self-test plants the faults listed in the
+  specification, section 10.1. The RTL changes merged after 08165e2 (the
+  review fixes in the bank state, scheduler and register file, and the
+  SDRAM pin clock and quad-SPI I/O registers) have not been placed and
+  routed with the whole design.
 * The netlist runs only the smoke case, because the other cases force or
   watch signals inside the design that the flat netlist does not keep. It
   runs without delays, so it shows nothing about timing.
