@@ -310,3 +310,26 @@ the word address within a bank, sector * 128 + word.
 
 The register map, the quad-SPI commands and the status bits are given in
 Extension-and-Refit Stage: Registers and Tables, sections 2 to 4.
+
+6. Requests that meet
+=====================
+
+Where two requests can meet on one port, register or resource, the outcome
+is given once, in the place listed in the following table.
+
+=========================================  ==================================================
+Requests                                   Outcome given in
+=========================================  ==================================================
+Records of the two input ports on the      section 3.3: each port's records leave in that
+output link                                port's input order, and the interleave is free
+Register writes, counter clears, swaps     Extension-and-Refit Stage: Registers and Tables,
+and table words against events, resets     section 6
+and each other
+A swap against the traffic of both         Extension-and-Refit Stage: Bank Protocol,
+ports, the release of the old bank and     sections 3, 4 and 6, with the event boundary at
+a reset of one domain                      which the swap applies
+Set reads of the cache, loader writes and  Extension-and-Refit Stage: Registers and Tables,
+refresh on the SDRAM                       section 10, and the specification, section 8
+Lost input on one port while the other     section 1.5 and the specification, section 12
+runs
+=========================================  ==================================================
