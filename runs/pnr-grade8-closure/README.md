@@ -109,3 +109,25 @@ units and parameter calculators purple, the accumulator engines blue and
 cyan, the ports dark green and the constant cache light green.
 
 ![placement](placement.png)
+
+## 3. What the next run must fix, and what went unchecked
+
+1. The four places of section 2, which hold every failing input of the fit
+   clock on all routed seeds: register the constant cache's inputs from the
+   bank state, split its delivery block (line 1454 of 08165e2) and the
+   enables of its skid registers, register the register file's swap-count
+   deltas and split its read multiplexer, register the framer's retire
+   counts ahead of their gray coding, and take one level out of the fill
+   arbiter. The cache should be placed beside the fit cluster, either by
+   its own block RAM sites in `flow/floorplan.py` or by shorter paths from
+   the bank state.
+2. The RTL merged after 08165e2 (the review fixes in the bank state,
+   scheduler and register file, the SDRAM pin clock from an ODDRX1F and the
+   quad-SPI I/O registers) has not been placed and routed with the whole
+   design, so these figures do not cover it.
+3. Every run here was a diagnostic run with `PNR_ALLOW_FAIL=1`. No run of
+   `make pnr` without allow-fail, and so no bitstream, has been made.
+4. The pipelined design keeps every full-rate case but one (runs/rate-*,
+   rerun on 08165e2). 6-seed groups on new sectors keep 6.02 M seeds/s
+   within 25 us with none dropped, but raise busy for 53 % of the time,
+   because the four engine slots, not the SDRAM, now set the rate.
