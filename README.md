@@ -95,7 +95,7 @@ are not started.
 | Transmitter and record FIFO on pins | tx word 160, fit 133 MHz | tx word 166.67 and 179.31, fit 156.79 and 167.22 MHz (seeds 1 and 2, tb/link/par.sh transmitter) | yes | runs/ooc-output |
 | SDRAM and quad-SPI pin registers | every SDRAM and quad-SPI data register in its I/O cell, SDRAM pin clock on a global network | ODDRX1F on sdram_clock, 19 output and 32 input and output SDRAM pads, 4 quad-SPI output pads, pin clock promoted, in the packed whole design and the routed pin harness | yes | runs/sdram-io-registers, 146ef62 |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
-| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | every clock but fit met on seeds 1 to 3: acc 92.00, 85.54 and 87.05, sdram 123.47, 114.96 and 118.26, rx_a 141.44, 137.55 and 128.44, rx_b 136.65, 137.23 and 130.70, tx 131.68, 130.82 and 142.41 MHz; fit 85.54, 73.37 and 84.33 MHz (router1, timing-driven placement, diagnostic runs with allow-fail) | no | runs/pnr-grade8-closure section 2, 08165e2 |
+| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | every clock but fit met on all four seeds: acc 92.00, 85.54, 87.05 and 99.53, sdram 123.47, 114.96, 118.26 and 129.00, rx_a 141.44, 137.55, 128.44 and 124.13, rx_b 136.65, 137.23, 130.70 and 133.01, tx 131.68, 130.82, 142.41 and 128.40 MHz; fit 85.54, 73.37, 84.33 and 75.07 MHz (seeds 1 to 4, router1, timing-driven placement, diagnostic runs with allow-fail) | no | runs/pnr-grade8-closure section 2, 08165e2 |
 | Hold, whole design routed | every clock | met on all eight clocks of every routed seed | yes | runs/pnr-grade8-closure section 2, 08165e2 |
 | Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every routed seed: 873 crossing paths (synchronizers, held handshake data, memory reads) and 15 reset nets, worst 2.15 ns against 4.17 ns | yes | runs/pnr-grade8-closure section 2, check of 7f5cdc9 on the runs of 08165e2 |
 | 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/rate-balanced, 08165e2 |
@@ -118,8 +118,8 @@ Each open item has its reason. None of the targets has been eased.
 1. The fit clock misses on grade 8. On the pipelined netlist (08165e2,
    runs/pnr-grade8-closure section 2) every other clock meets on both
    routed seeds, with hold met and the crossing check passing, and fit
-   reaches 85.54, 73.37 and 84.33 MHz against 100 MHz (seeds 1 to 3). 83
-   to 111 register inputs fail, all in the
+   reaches 85.54, 73.37, 84.33 and 75.07 MHz against 100 MHz (seeds 1 to
+   4). 83 to 143 register inputs fail, all in the
    constant cache (swap-count and delivery block, skid register enables),
    the register file (swap count, read multiplexer), the framer's
    gray-coded retire counts and the fit cluster's fill arbiter. The worst

@@ -69,14 +69,17 @@ every clock of every routed seed).
 | r2-seed1 | 92.00 | 85.54 | 123.47 | 141.44 | 136.65 | 131.68 | 117.73 | 42 min, 5,856 s |
 | r2-seed2 | 85.54 | 73.37 | 114.96 | 137.55 | 137.23 | 130.82 | 114.92 | 32 min, 4,315 s |
 | r2-seed3 | 87.05 | 84.33 | 118.26 | 128.44 | 130.70 | 142.41 | 122.19 | 32 min, 4,842 s |
+| r2-seed4 | 99.53 | 75.07 | 129.00 | 124.13 | 133.01 | 128.40 | 116.31 | 37 min, 8,147 s |
 
 Every clock but fit now meets on every routed seed, and the crossing check
 (`flow/check_crossings.py` of 7f5cdc9, read on each run's report and
 netlist) passes on each: 873 crossing paths and 15 reset nets, with the
-worst rx_b into acc path at 1.37, 1.64 and 1.23 ns on seeds 1 to 3 (4.69 ns
-on netlist G). The committed seed 1 gives the best fit figure, 85.54 MHz,
+worst rx_b into acc path at 1.37, 1.64, 1.23 and 1.15 ns on seeds 1 to 4
+(4.69 ns on netlist G). The committed seed 1 gives the best fit figure, 85.54 MHz,
 with 83 failing inputs in 11 families (worst 11.69 ns), all in the same
-four places as below. The fit
+four places as below. Seed 4 fails 143 inputs in 21 families (worst 13.32
+ns), again led by the cache's delivery block, the register file's read
+multiplexer and the fill arbiter. The fit
 clock's failing register inputs are listed below for r2-seed3
 (`flow/endpoint_report.py --netlist`, RTL lines of 08165e2).
 
