@@ -97,7 +97,7 @@ are not started.
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
 | Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | every clock but fit met on all four seeds: acc 92.00, 85.54, 87.05 and 99.53, sdram 123.47, 114.96, 118.26 and 129.00, rx_a 141.44, 137.55, 128.44 and 124.13, rx_b 136.65, 137.23, 130.70 and 133.01, tx 131.68, 130.82, 142.41 and 128.40 MHz; fit 85.54, 73.37, 84.33 and 75.07 MHz (seeds 1 to 4, router1, timing-driven placement, diagnostic runs with allow-fail) | no | runs/pnr-grade8-closure section 2, 08165e2 |
 | Hold, whole design routed | every clock | met on all eight clocks of every routed seed | yes | runs/pnr-grade8-closure section 2, 08165e2 |
-| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every routed seed: 873 crossing paths (synchronizers, held handshake data, memory reads) and 15 reset nets, worst 2.15 ns against 4.17 ns | yes | runs/pnr-grade8-closure section 2, check of 7f5cdc9 on the runs of 08165e2 |
+| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every routed seed: 873 crossing paths (synchronizers, held handshake data, memory reads) and 15 reset nets, worst 3.13 ns against 4.17 ns (rx_a into fit, seed 4) | yes | runs/pnr-grade8-closure section 2, check of 7f5cdc9 on the runs of 08165e2 |
 | 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/rate-balanced, 08165e2 |
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 60,000 seeds | yes | runs/rate-one-port, 08165e2 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 50,000 seeds | yes | runs/rate-empty-layer, 08165e2 |
