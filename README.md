@@ -79,7 +79,7 @@ are not started.
 | Fixed-point parameters within a tenth of resolution of the double fit | at least 99 % | 100 % for each of the five parameters (worst 0.056 of resolution) | yes | runs/model-parameters, 4bde0d4 |
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
-| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on 6b02ec7; runs/rate-*, 08165e2 |
+| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on 911d0dd; runs/rate-*, 08165e2 |
 | Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 96.8 % or more, 97.9 % of 4,830 lines, 36 lines excluded as unreachable | yes | make coverage, de4732f |
 | Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | tb/top netlist, b2cea69 |
 | Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught | yes | tb/top xcheck, b2cea69 |
@@ -109,7 +109,7 @@ are not started.
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-closure section 2, 08165e2 |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
 | LUTs | customer's estimate 52,400 | 55,979 logic cells and 54,707 flip-flops after packing (67 % and 65 % of the device) | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
-| CI time | about 20 minutes | 904 s (15.1 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, af31022 |
+| CI time | about 20 minutes | 1,542 s (25.7 minutes), 19 checks passed on a clean clone with an empty HOME, beside one place-and-route run; the planted-fault check and the longer constant cache bench take most of the growth | over the aim | .ci/run, 911d0dd |
 
 ## Known issues
 
