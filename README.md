@@ -109,7 +109,7 @@ are not started.
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-closure section 2, 08165e2 |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
 | LUTs | customer's estimate 52,400 | 55,979 logic cells and 54,707 flip-flops after packing (67 % and 65 % of the device) | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
-| CI time | about 20 minutes | 1,542 s (25.7 minutes), 19 checks passed on a clean clone with an empty HOME, beside one place-and-route run; the planted-fault check and the longer constant cache bench take most of the growth | over the aim | .ci/run, 911d0dd |
+| CI time | about 20 minutes | 1,542 s (25.7 minutes), 19 checks passed on a clean clone with an empty HOME, beside one place-and-route run for its first 12 minutes; the planted-fault check ends 8 minutes after every other check (M05, 592 s) | over the aim | .ci/run, 911d0dd |
 
 ## Known issues
 
