@@ -223,3 +223,8 @@ Each open item has its reason. None of the targets has been eased.
     last group still queued) no longer makes bank-keep-swap-event fail:
     every check of that case passes with the fault switched on, on 9dede46
     and on 6e55673 alike. The cause was not analysed.
+
+16. CI took 1,542 s on 911d0dd against the aim of about 20 minutes. The
+    planted-fault check is the tail: its scheduler fault (M05) takes 592 s
+    and ends 8 minutes after every other check. The run shared the machine
+    with one place-and-route run for its first 12 minutes.
