@@ -309,6 +309,9 @@ table ``tests/cases/mutants.tsv`` was committed before its first run, and
 rows are only added. Each fault is located by the text of its line, so a
 moved line keeps its fault. Every check is first run on the unfaulted tree,
 so a check that fails without a fault cannot count as a caught fault.
+On a faulted tree the unit scripts of tb/scheduler and tb/output stop at
+their first failing test (``STOP_AT_FAILURE``), because one failure is
+enough to catch the fault, while the unfaulted runs go through every test.
 
 ==========  ================================  ==========  =====================================
 Fault       File                              Operator    Result

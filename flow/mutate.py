@@ -286,9 +286,12 @@ def run(arguments):
         copy_tree(tree)
         line = plant(row, tree)
         log = open(os.path.join(base, row["id"] + ".log"), "w")
+        # A faulted tree is caught at its first failing test, so the unit
+        # scripts are told to stop there
         process = subprocess.Popen(row["check"], shell=True, cwd=tree, stdout=log,
                                    stderr=subprocess.STDOUT,
-                                   env=dict(os.environ, BUILD_ROOT=os.path.join(tree, "build")))
+                                   env=dict(os.environ, BUILD_ROOT=os.path.join(tree, "build"),
+                                            STOP_AT_FAILURE="1"))
         started.append((row, line, process, time.time(), log))
     failed_baseline = []
     for check, process, log in baseline:

@@ -24,6 +24,15 @@ iverilog -g2012 -o "$work/framer_tb.vvp" tb/output/output_framer_tb.sv rtl/outpu
 # ---------------------------------------------------------------------------
 
 failures=0
+
+# A planted-fault run of flow/mutate.py needs only the first failure
+failed() {
+    failures=$((failures + 1))
+    if [ -n "${STOP_AT_FAILURE:-}" ]; then
+        echo "stopping at the first failure"
+        exit 1
+    fi
+}
 run() {
     local name=$1; shift
     vvp -n "$work/framer_tb.vvp" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS$' "$work/$name.log"
@@ -35,7 +44,7 @@ for seed in 1 2 3; do
         echo "pass  directed seed $seed: $(grep -m1 'results,' "$work/directed_$seed.log")"
     else
         echo "FAIL  directed_$seed (see $work/directed_$seed.log)"
-        failures=$((failures + 1))
+        failed
     fi
 done
 
@@ -45,7 +54,7 @@ if run never_locked +vectors="$work/vectors_never_locked"; then
     echo "pass  port B never locked: $(grep -m1 'results,' "$work/never_locked.log")"
 else
     echo "FAIL  never_locked (see $work/never_locked.log)"
-    failures=$((failures + 1))
+    failed
 fi
 
 for flush in 20 120 300; do
@@ -53,7 +62,7 @@ for flush in 20 120 300; do
         echo "pass  flush in record $flush: $(grep -m1 'results,' "$work/flush_$flush.log")"
     else
         echo "FAIL  flush_$flush (see $work/flush_$flush.log)"
-        failures=$((failures + 1))
+        failed
     fi
 done
 
@@ -64,7 +73,7 @@ for drained in 40 120 300; do
         echo "pass  flush of one port from record $drained: $(grep -m1 'results,' "$work/flush_drained_$drained.log")"
     else
         echo "FAIL  flush_drained_$drained (see $work/flush_drained_$drained.log)"
-        failures=$((failures + 1))
+        failed
     fi
 done
 
@@ -83,12 +92,12 @@ for case in tests/cases/*/; do
         echo "pass  model case $name: $(tail -1 "$work/model_$name.log")"
     else
         echo "FAIL  model case $name (see $work/model_$name.log)"
-        failures=$((failures + 1))
+        failed
     fi
 done
 if [ "$cases" -eq 0 ]; then
     echo "FAIL  no model case with output records under tests/cases"
-    failures=$((failures + 1))
+    failed
 fi
 
 # ---------------------------------------------------------------------------
@@ -98,7 +107,7 @@ fi
 for fault in word retire overflow crc gray reset flush status pulse; do
     if run "fault_$fault" +vectors="$work/vectors_1" +inject="$fault" > /dev/null; then
         echo "FAIL  planted fault '$fault' was not caught"
-        failures=$((failures + 1))
+        failed
     else
         echo "pass  planted fault '$fault' caught: $(grep -m1 '^FAIL' "$work/fault_$fault.log" || echo 'no message')"
     fi
@@ -109,7 +118,7 @@ done
 for fault in report sent_late; do
     if run "fault_$fault" +vectors="$work/vectors_1" +flush=120 +inject="$fault" > /dev/null; then
         echo "FAIL  planted fault '$fault' was not caught"
-        failures=$((failures + 1))
+        failed
     else
         echo "pass  planted fault '$fault' caught: $(grep -m1 '^FAIL' "$work/fault_$fault.log" || echo 'no message')"
     fi
@@ -123,7 +132,7 @@ awk '!/^#/ && !done { $3 = "ffff"; done = 1 } { print }' tests/cases/smoke/outpu
     > "$planted/output_records_b.txt"
 if python3 tb/output/model_case.py compare "$planted" "$work/model_smoke/words.dump" > "$work/fault_model.log" 2>&1; then
     echo "FAIL  planted fault 'model' was not caught"
-    failures=$((failures + 1))
+    failed
 else
     echo "pass  planted fault 'model' caught: $(grep -m1 '^FAIL' "$work/fault_model.log")"
 fi
@@ -139,19 +148,19 @@ plant() {
     sed "$pattern" rtl/output/output_framer.v > "$copy"
     if cmp -s rtl/output/output_framer.v "$copy"; then
         echo "FAIL  planted design fault '$name' does not change the framer"
-        failures=$((failures + 1))
+        failed
         return
     fi
     if ! iverilog -g2012 -o "$work/plant_$name.vvp" tb/output/output_framer_tb.sv "$copy" \
             rtl/common/crc16_word.v > "$work/plant_$name.build.log" 2>&1; then
         echo "FAIL  planted design fault '$name' does not build"
-        failures=$((failures + 1))
+        failed
         return
     fi
     if vvp -n "$work/plant_$name.vvp" "$@" > "$work/plant_$name.log" 2>&1 \
             && grep -q '^PASS$' "$work/plant_$name.log"; then
         echo "FAIL  planted design fault '$name' was not caught"
-        failures=$((failures + 1))
+        failed
     else
         echo "pass  planted design fault '$name' caught: $(grep -m1 '^FAIL' "$work/plant_$name.log" || echo 'no message')"
     fi

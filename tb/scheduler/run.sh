@@ -22,6 +22,15 @@ iverilog -g2012 -o "$work/scheduler_tb.vvp" tb/scheduler/sector_scheduler_tb.sv 
 # ---------------------------------------------------------------------------
 
 failures=0
+
+# A planted-fault run of flow/mutate.py needs only the first failure
+failed() {
+    failures=$((failures + 1))
+    if [ -n "${STOP_AT_FAILURE:-}" ]; then
+        echo "stopping at the first failure"
+        exit 1
+    fi
+}
 run() {
     local name=$1; shift
     vvp -n "$work/scheduler_tb.vvp" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS$' "$work/$name.log"
@@ -34,7 +43,7 @@ for test in overlap port_limits lag_swap reset_swap early_swap small_groups rate
             echo "pass  $test seed $seed: $(grep -m1 "^$test:" "$work/${test}_$seed.log")"
         else
             echo "FAIL  $test seed $seed (see $work/${test}_$seed.log)"
-            failures=$((failures + 1))
+            failed
         fi
     done
 done
@@ -54,19 +63,19 @@ for case in tests/cases/*/; do
     rows=$(wc -l < "$work/model_$name.rows")
     if [ $((rows % 8)) -ne 0 ]; then
         echo "FAIL  model case $name: $rows rows is not whole slots"
-        failures=$((failures + 1))
+        failed
         continue
     fi
     if run "model_$name" +test=model +rows="$work/model_$name.rows" +slots=$((rows / 8)); then
         echo "pass  model case $name: $(grep -m1 '^model:' "$work/model_$name.log")"
     else
         echo "FAIL  model case $name (see $work/model_$name.log)"
-        failures=$((failures + 1))
+        failed
     fi
 done
 if [ "$cases" -eq 0 ]; then
     echo "FAIL  no model case with seed blocks under tests/cases"
-    failures=$((failures + 1))
+    failed
 fi
 
 # ---------------------------------------------------------------------------
@@ -81,7 +90,7 @@ for pair in overlap:row overlap:order overlap:bank overlap:request overlap:recor
     fault=${pair##*:}
     if run "fault_$fault" +test="$test" +inject="$fault"; then
         echo "FAIL  planted fault '$fault' in $test was not caught"
-        failures=$((failures + 1))
+        failed
     else
         echo "pass  planted fault '$fault' in $test caught: $(grep -m1 '^FAIL' "$work/fault_$fault.log" || echo 'no message')"
     fi
@@ -110,7 +119,7 @@ plant() {
     sed "$pattern" "$file" > "$copy"
     if cmp -s "$file" "$copy"; then
         echo "FAIL  planted design fault '$name' does not change $file"
-        failures=$((failures + 1))
+        failed
         return
     fi
     local scheduler=rtl/scheduler/sector_scheduler.v framer=rtl/output/output_framer.v
@@ -121,13 +130,13 @@ plant() {
     if ! iverilog -g2012 -o "$work/plant_$name.vvp" tb/scheduler/sector_scheduler_tb.sv \
             "$scheduler" "$framer" rtl/common/crc16_word.v > "$work/plant_$name.build.log" 2>&1; then
         echo "FAIL  planted design fault '$name' does not build"
-        failures=$((failures + 1))
+        failed
         return
     fi
     if vvp -n "$work/plant_$name.vvp" +test="$test" "$@" > "$work/plant_$name.log" 2>&1 \
             && grep -q '^PASS$' "$work/plant_$name.log"; then
         echo "FAIL  planted design fault '$name' in $test was not caught"
-        failures=$((failures + 1))
+        failed
     else
         echo "pass  planted design fault '$name' in $test caught: $(grep -m1 '^FAIL' "$work/plant_$name.log" || echo 'no message')"
     fi
