@@ -48,7 +48,9 @@ if {[info exists ::env(SYNTH_OPTIONS)]} {
 }
 
 # Skip when no input changed
-set stamp [exec sh -c {cat "$@" | sha256sum} sh $file_list {*}$sources [info script]]
+# The include files enter the stamp as well as the listed sources
+set headers [lsort [glob -nocomplain rtl/include/*.vh]]
+set stamp [exec sh -c {cat "$@" | sha256sum} sh $file_list {*}$sources {*}$headers [info script]]
 append stamp " top $top options $options [exec yosys -V]"
 if {[file exists $json] && [file exists $json.sha256]} {
     set handle [open $json.sha256 r]
