@@ -114,6 +114,11 @@ PLANS["open"] = [entry for entry in PLANS["rows"] if not entry[0].startswith("fi
     ("fitters.fitter[1].",          "MULT18X18D", 10,  8),
     ("fitters.fitter[1].",          "DP16KD",     22,  7),
 ]
+# The constant cache's line memory sits in one run of row 22, between
+# fitter 1 and parameter calculator 0 and beside the bank state. Left free,
+# the placer split its six blocks between x 40 and x 96, and the cache
+# logic spread between them (runs/pnr-grade8-closure, section 2).
+PLANS["rows"].append(("cache.",                "DP16KD",     22,  9))
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
 if PLAN_NAME not in PLANS:
     raise RuntimeError("floorplan: unknown plan %s" % PLAN_NAME)
