@@ -130,7 +130,7 @@ coverage:
 # Smoke case on the synthesized netlist, outside CI for its build time
 top-netlist: synth
 
-release: test model ooc pnr top-xcheck top-netlist
+release:
 	flow/release.sh $(BUILD_ROOT)
 
 clean:

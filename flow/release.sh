@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# release.sh  Full-length rate runs and their release summary
+# release.sh  Release stages of refit_top and their summary
 # ===========================================================================
 #
-# flow/release.sh BUILD_ROOT [CASE...]. Every case runs when none is named.
+# flow/release.sh BUILD_ROOT [CASE...]. Every rate case runs when none is named.
 
 set -u
 
@@ -15,7 +15,8 @@ usage() {
 
 [ $# -ge 1 ] || usage
 mkdir -p "$1/release" || exit 2
-release=$(cd "$1/release" && pwd)
+build_root=$(cd "$1" && pwd)
+release=$build_root/release
 shift
 cd "$(dirname "$0")/.."
 
@@ -54,9 +55,37 @@ for name in $cases; do
     rm -f "$performance/$name/figures.txt" "$performance/$name/verdict"
 done
 
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+# One netlist is synthesized first, and every later make finds it up to
+# date. The four place and route seeds and the rate runs take hours, so they
+# run beside the checks, which run one after another. A failed stage does
+# not stop the others, and each one's status is kept for the summary.
+stages="synth pnr test model ooc top-xcheck top-netlist"
+rm -f "$release"/*.status
+stage() {
+    local name=$1
+    shift
+    make BUILD_ROOT="$build_root" "$@" > "$release/$name.log" 2>&1
+    echo $? > "$release/$name.status"
+}
+
+stage synth synth
+stage pnr pnr &
+pnr_job=$!
+(
+    stage test -j4 test
+    for name in model ooc top-xcheck top-netlist; do
+        stage "$name" "$name"
+    done
+) &
+checks_job=$!
+
 # shellcheck disable=SC2086
-tb/performance/run.sh $cases 2>&1 | tee "$release/performance.log"
-run_status=${PIPESTATUS[0]}
+tb/performance/run.sh $cases > "$release/performance.log" 2>&1
+run_status=$?
+wait "$pnr_job" "$checks_job"
 
 # ---------------------------------------------------------------------------
 # Summary
@@ -83,17 +112,63 @@ commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
     commit="$commit, with uncommitted changes"
 fi
+# Stage results
+failed=0
 {
-    echo "Full-length rate runs of refit_top, commit $commit"
+    echo "Release stages of refit_top, commit $commit"
+    echo
+    printf '%-12s %-8s %s\n' stage result log
+    printf '%-12s %-8s %s\n' ------------ -------- ---
+    for name in $stages; do
+        code=$(cat "$release/$name.status" 2>/dev/null || echo none)
+        if [ "$code" = 0 ]; then
+            result=pass
+        else
+            result=FAIL
+            failed=$((failed + 1))
+        fi
+        printf '%-12s %-8s %s\n' "$name" "$result" "release/$name.log"
+    done
+} > "$summary"
+
+# Place and route, seed by seed
+# A seed that missed a clock has no report, because nextpnr ran without
+# allow-fail, so its figures are the post-route lines of its log.
+for seed_dir in "$build_root"/pnr/seed*; do
+    [ -d "$seed_dir" ] || continue
+    {
+        echo
+        echo "Place and route $(basename "$seed_dir")"
+        if [ -s "$seed_dir/report.json" ]; then
+            python3 flow/timing_summary.py "$seed_dir/report.json" --log "$seed_dir/nextpnr.log" 2>&1
+        elif [ -s "$seed_dir/nextpnr.log" ]; then
+            echo "no report, post-route lines of nextpnr.log:"
+            awk '/Info: Routing complete/ { routed = 1 } routed && /Max frequency for clock/' \
+                "$seed_dir/nextpnr.log"
+            grep -E "ERROR" "$seed_dir/nextpnr.log" | tail -n 3
+        else
+            echo "no report and no log"
+        fi
+        tail -n 1 "$seed_dir/crossings.txt" 2>/dev/null || echo "no crossing check"
+        if [ -s "$seed_dir/refit_top.bit" ]; then
+            echo "bitstream packed: $(wc -c < "$seed_dir/refit_top.bit") bytes"
+        else
+            echo "bitstream: not packed"
+        fi
+    } >> "$summary"
+done
+
+{
+    echo
+    echo "Full-length rate runs"
     verilator --version 2>&1 | head -1
     echo
     printf '%-12s %7s %11s %15s %13s %12s %12s  %s\n' case seeds "rate (M/s)" "busy A / B (%)" \
         "latency (us)" "99.9th (us)" "rate target" result
     printf '%-12s %7s %11s %15s %13s %12s %12s  %s\n' ------------ ------- ----------- \
         --------------- ------------- ------------ ------------ ------
-} > "$summary"
+} >> "$summary"
 
-failed=0
 for name in $cases; do
     figures=$performance/$name/figures.txt
     verdict=$(cat "$performance/$name/verdict" 2>/dev/null || echo "FAIL no verdict")
@@ -167,9 +242,9 @@ fi
         failed=1
     fi
     if [ "$failed" -eq 0 ]; then
-        echo "release: every case run met its targets"
+        echo "release: every stage passed and every case run met its targets"
     else
-        echo "release: FAIL, $failed case(s) missed a target or did not run"
+        echo "release: FAIL, $failed stage(s) or case(s) failed, missed a target or did not run"
     fi
 } >> "$summary"
 

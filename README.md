@@ -60,7 +60,7 @@ Runs outside CI:
 | `make coverage` | line coverage of the RTL by 26 top-level runs, per unit and per file, in `build/coverage` (about 18 minutes on two cores) |
 | `make top-xcheck` | the four-state run of the whole design under Icarus, and the same run on a planted copy that must fail |
 | `make top-netlist` | the top-level smoke case on the synthesized netlist in Verilator |
-| `make release` | `make test`, `make model`, `make ooc`, `make pnr`, `make top-xcheck` and `make top-netlist`, then the five full-length rate runs, summarized in `build/release/summary.txt` |
+| `make release` | synthesis, then `make pnr` and the six full-length rate runs beside `make test`, `make model`, `make ooc`, `make top-xcheck` and `make top-netlist`; every stage runs when another fails, and each one's result, each seed's clocks, crossing check and bitstream, and the rate figures go into `build/release/summary.txt` (about 2.5 hours) |
 
 `build/` is a work folder and is not committed. Every stage reruns when the
 content of its inputs changes.
