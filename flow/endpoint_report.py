@@ -76,7 +76,7 @@ def load(report_path, cells_path):
     return report, types
 
 
-def analyse(report, types):
+def analyse(report, types, margin=0.0):
     # nextpnr lists the arrival at every register input, with the launch
     # event on the net and the capture event on the input
     arrivals = []
@@ -108,7 +108,7 @@ def analyse(report, types):
         if clock not in periods:
             continue
         worst[clock] = max(worst.get(clock, 0.0), arrival)
-        if arrival > periods[clock]:
+        if arrival > periods[clock] - margin:
             failing[clock].append((arrival, cell, port))
     return periods, worst, failing
 
@@ -119,11 +119,15 @@ def main():
     parser.add_argument("--cells", required=True, help="placed cells (type, x, y, z, name) from flow/write_cells.py")
     parser.add_argument("--families", type=int, default=60, help="families listed per clock")
     parser.add_argument("--netlist", help="netlist JSON given to nextpnr, to name each family by its RTL line")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="also list the inputs within this many ns of their period")
     args = parser.parse_args()
+    if args.margin < 0:
+        parser.error("--margin must not be negative")
 
     try:
         report, types = load(args.report, args.cells)
-        periods, worst, failing = analyse(report, types)
+        periods, worst, failing = analyse(report, types, args.margin)
         sources = source_lines(args.netlist) if args.netlist else {}
     except CheckError as error:
         print(f"endpoint_report: FAIL: {error}", file=sys.stderr)
@@ -137,8 +141,9 @@ def main():
     for clock in sorted(periods):
         if clock not in worst:
             continue
-        families = {family(cell) for _arrival, cell, _port in failing.get(clock, [])}
-        print(f"{clock:40s} {periods[clock]:7.2f} {worst[clock]:7.2f} {len(failing.get(clock, [])):8d} "
+        over = [entry for entry in failing.get(clock, []) if entry[0] > periods[clock]]
+        families = {family(cell) for _arrival, cell, _port in over}
+        print(f"{clock:40s} {periods[clock]:7.2f} {worst[clock]:7.2f} {len(over):8d} "
               f"{len(families):9d}")
 
     # Families
@@ -150,7 +155,10 @@ def main():
                 name = sources.get(entry[1], "no source") + "  " + name
             groups[name].append(entry)
         ranked = sorted(groups.items(), key=lambda item: -max(item[1])[0])
-        print(f"\n{clock} (period {periods[clock]:.2f} ns)")
+        heading = f"period {periods[clock]:.2f} ns"
+        if args.margin:
+            heading += f", inputs over {periods[clock] - args.margin:.2f} ns"
+        print(f"\n{clock} ({heading})")
         print(f"  {'endpoint family':70s} {'count':>6s} {'worst':>7s}  ports")
         for name, entries in ranked[:args.families]:
             ports = ",".join(sorted({port for _arrival, _cell, port in entries}))

@@ -93,11 +93,11 @@ CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --log "$output/nextpnr.log" --quiet || status=$?
 
 # Timing
-# The endpoint list covers every failing register input, where the report
-# holds only the worst path of each clock pair
+# The endpoint list covers every register input within 1 ns of its period,
+# where the report holds only the worst path of each clock pair
 if [ -s "$output/report.json" ]; then
     python3 flow/endpoint_report.py "$output/report.json" --cells "$output/cells.tsv" \
-        --netlist "$output/netlist.json" \
+        --netlist "$output/netlist.json" --margin 1.0 \
         > "$output/endpoints.txt" || status=1
 fi
 

@@ -123,3 +123,19 @@ def test_netlist_without_top_fails(tmp_path):
     result = run_with_netlist(tmp_path, {"modules": {"refit_top": {"cells": {}}}})
     assert result.returncode == 2
     assert "no single top module" in result.stderr
+
+
+def test_margin_lists_near_inputs_but_counts_only_failures(tmp_path):
+    path = tmp_path / "report.json"
+    path.write_text(json.dumps(report()))
+    listing = tmp_path / "cells.tsv"
+    listing.write_text("".join(f"{kind}\t1\t2\t0\t{name}\n" for kind, name in CELLS))
+    result = subprocess.run([sys.executable, str(SCRIPT), str(path), "--cells", str(listing),
+                             "--margin", "1.0"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    lines = result.stdout.splitlines()
+    fit = next(line for line in lines if line.startswith("$glbnet$fit_clock "))
+    assert fit.split()[1:] == ["10.00", "12.50", "2", "1"]
+    assert "inputs over 9.00 ns" in result.stdout
+    near = next(line for line in lines if line.strip().startswith("cache.queue"))
+    assert near.split()[1:] == ["1", "9.10", "DI"]
