@@ -909,13 +909,17 @@ Accumulator engine 3      2            58, 31 to 32       4            70, 31 to
 Fill unit 1               8            58, 49 to 63       8            not locked
 Parameter calculator 1    4            58, 69 to 74       6            70, 58 to 71
 Fitter 4                  13           58, 87 to 114      16           70, 87 to 120
+Constant cache            0                               6            22, 87 to 98
 ========================  ===========  =================  ===========  =================
 
 The two fill units, which every fitter feeds, sit in different rows so
-that their wiring does not meet in one place. The block RAMs of the port
-buffers (5 per port), the constant cache (6), the fit FIFO (3), the record
+that their wiring does not meet in one place. The constant cache's line
+memory sits beside the bank state between fitter 1 and parameter
+calculator 0, because the placer had split it between x 40 and x 96 with
+the cache logic spread between (runs/pnr-grade8-closure, section 2). The
+block RAMs of the port buffers (5 per port), the fit FIFO (3), the record
 FIFO (1), the table store (2) and the fill units are placed by nextpnr.
-The counts are those of the netlist of 9dede46.
+The counts are those of the netlist of 9dede46, and the cache's of 08165e2.
 
 The placement of the routed run on the committed seed (netlist of 08165e2,
 run record "Timing closure on grade 8", section 2) shows this plan: the
