@@ -375,6 +375,18 @@ error, reloads the standby bank and requests a swap, which applies at once.
 Groups admitted before the loss was seen can still be fitted from the lost
 bank.
 
+A swap marker that the scheduler takes while it still sees the table lost
+is dropped, because the loss takes priority over fixing the swap. The
+marker level stays up and blocked, so the loader stays closed and every
+later swap and table word is refused. Only an acc-domain reset after the
+error has been cleared lets the scheduler take the marker again. This
+happens when SWAP and CLEAR_LOAD_ERROR are written together in the
+initialization after an SDRAM-domain reset that lost the table, because the
+clear cannot act before refresh resumes while the swap still passes. It
+also happens when a swap passes the loader in that initialization in the
+few cycles before the loss is flagged. A host that waits for SDRAM_READY
+before it writes the table or a swap never meets either case.
+
 An acc-domain reset keeps the bank state in the fit domain, with the newest
 event, the first event F and which ports have started. The scheduler takes
 it back once the handshake that copies it has been flushed, because a copy

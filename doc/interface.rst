@@ -315,21 +315,32 @@ Extension-and-Refit Stage: Registers and Tables, sections 2 to 4.
 =====================
 
 Where two requests can meet on one port, register or resource, the outcome
-is given once, in the place listed in the following table.
+is given once, in the following table or in the place that it names.
 
 =========================================  ==================================================
-Requests                                   Outcome given in
+Requests                                   Outcome
 =========================================  ==================================================
-Records of the two input ports on the      section 3.3: each port's records leave in that
-output link                                port's input order, and the interleave is free
-Register writes, counter clears, swaps     Extension-and-Refit Stage: Registers and Tables,
-and table words against events, resets     section 6
-and each other
-A swap against the traffic of both         Extension-and-Refit Stage: Bank Protocol,
-ports, the release of the old bank and     sections 3, 4 and 6, with the event boundary at
-a reset of one domain                      which the swap applies
-Set reads of the cache, loader writes and  Extension-and-Refit Stage: Registers and Tables,
-refresh on the SDRAM                       section 10, and the specification, section 8
+Slots of both input ports ready for the    The slot that has waited longer is merged first,
+scheduler in one acc cycle                 port A on a tie. A slot is merged whole, so the
+                                           rows of two slots never interleave.
+Groups of one event number on both ports   Both get the bank of that event, because both are
+                                           compared with the one swap event (Extension-and-Refit
+                                           Stage: Bank Protocol, section 3.2).
+Groups of one sector and bank, on one      Bank Protocol, sections 5.2 and 5.4
+port or both
+Records of the two input ports on the      section 3.3
+output link
+Register accesses, counter and interrupt   Extension-and-Refit Stage: Registers and Tables,
+clears, configuration writes, swaps and    section 6
+table words against events, resets and
+each other
+Set reads of the cache, loader writes and  Registers and Tables, section 11
+refresh on the SDRAM
+A swap against the traffic of both ports,  Bank Protocol, sections 3, 4 and 6, with the event
+the release of the old bank, a table loss  boundary at which the swap applies
+and a reset of one domain
+Loss of lock of one port while a swap      Bank Protocol, section 3.2
+waits for its status
 Lost input on one port while the other     section 1.5 and the specification, section 12
 runs
 =========================================  ==================================================

@@ -106,8 +106,7 @@ issues the request. The status byte and every further word of a burst
 leave 8 SCK periods after their request, and the acknowledge must reach
 the first synchronizer flop 2 periods before that, within 120 ns at 50
 MHz. The port therefore needs a fit clock of at least 58.3 MHz at an SCK
-of 50 MHz. A register write that finds the previous command not yet
-acknowledged is lost.
+of 50 MHz.
 
 3. Register map
 ===============
@@ -225,7 +224,7 @@ Address    Name                Counts
 0x09C      SEQUENCE_ERRORS_B   sequence-number errors on port B
 0x0A0      FRAMING_ERRORS_A    framing errors on port A
 0x0A4      FRAMING_ERRORS_B    framing errors on port B
-0x0A8      REFUSED_WRITES      table words refused by the loader or dropped at a full FIFO
+0x0A8      REFUSED_WRITES      table words refused by the loader, items dropped at the FIFO
 0x0AC      LOADER_WORDS        table words written into the SDRAM
 0x0B0      SDRAM_REFRESHES     auto-refresh commands, those of the initialization included
 0x0B4      CACHE_HITS          constant set requests served by the cache
@@ -247,24 +246,58 @@ in the following table.
 ==============================================  ====================================================
 Case                                            Outcome
 ==============================================  ====================================================
-CLEAR_COUNTERS and a counted event in one       the event is counted after the clear (reads 1);
-cycle                                           events of up to 15 cycles before the clear may also
-                                                be counted after it, and none is lost or counted twice
-Host write to a counter address                 ignored
-Write 1 to IRQ_PENDING and a STATUS change of   the bit stays set
+CLEAR_COUNTERS and a counted event in one       The event is counted after the clear (reads 1).
+cycle                                           Events of up to 15 cycles before the clear may also
+                                                be counted after it. None is lost or counted twice.
+Host write to a counter address                 Ignored.
+Read in the cycle that the register changes     The value before the change is returned. STATUS and
+(STATUS, IRQ_PENDING, a counter)                the counters lag their events as given in sections
+                                                4.2 and 5.
+Read of an address written by the previous      The read is fetched only after the write has been
+transfer                                        acknowledged, so it returns the written value. A
+                                                read that finds the write unacknowledged answers
+                                                0x5A.
+Register write that finds the previous          The write is lost. A SWAP or CLEAR_LOAD_ERROR in it
+command not yet acknowledged (fit clock below   still enters the loader FIFO and acts there, and
+the bound of section 2.2)                       such a swap is not counted as pending.
+Write 1 to IRQ_PENDING and a STATUS change of   The bit stays set.
 that bit in one cycle
-CLEAR_RESET_SEEN during a fit-domain reset      lost with the reset; RESET_SEEN stays 1
-Register write while the fit domain is in       discarded; RESET_SEEN shows the reset
-reset
-Table word while the loader FIFO is full or     dropped, counted in REFUSED_WRITES, sets LOAD_ERROR
-flushing
-Table word while the standby bank is not        refused, counted in REFUSED_WRITES, sets LOAD_ERROR,
-writable                                        because the bank it was meant for stays incomplete
-SWAP while LOAD_ERROR or TABLE_LOST is set,     refused, counted in REFUSED_SWAPS, sets LOAD_ERROR
-while an earlier swap awaits its release, or
-while the fit domain is in reset
-Two SWAP writes back to back                    the first passes, the second is refused unless the
-                                                first has been released in between
+CLEAR_RESET_SEEN during a fit-domain reset      Lost with the reset. RESET_SEEN stays 1.
+Register write while the fit domain is in       Discarded, and RESET_SEEN shows the reset. SWAP and
+reset                                           CLEAR_LOAD_ERROR still enter the loader FIFO and act
+                                                there. The loader judges the swap as usual, but the
+                                                register file does not count it, so SWAP_PENDING
+                                                shows it only once the loader has passed it.
+Configuration register written while seeds are  The accumulator registers and the busy thresholds
+in flight                                       reach the acc domain together with the next copy of
+                                                the configuration word, and CHI2_CUT reaches the
+                                                fitters a few fit cycles after the write. Neither
+                                                waits for a seed boundary, so a seed in flight can
+                                                use old and new values and then differs from the
+                                                model. The host writes them while no seed is in
+                                                flight, for example before the first swap.
+Busy threshold written while busy is raised     Busy follows the backlog against the new threshold
+                                                from the next copy of the configuration word. No
+                                                admitted group is dropped.
+Table word, table address or CONTROL item       Dropped, counted in REFUSED_WRITES, and LOAD_ERROR
+while the loader FIFO is full or flushing       is set. A dropped SWAP is neither applied nor counted
+                                                as pending, and a dropped CLEAR_LOAD_ERROR does not
+                                                act. Words after a dropped table address are written
+                                                from the running address of the previous transfer.
+Table word while the standby bank is not        Refused, counted in REFUSED_WRITES, and LOAD_ERROR is
+writable, from the passing of a swap marker     set, because the bank it was meant for stays
+until its release                               incomplete.
+Two table words to one address                  The later one in command order is kept.
+SWAP while LOAD_ERROR or TABLE_LOST is set, or  Refused, counted in REFUSED_SWAPS, and LOAD_ERROR is
+while an earlier swap awaits its release        set.
+Two SWAP writes back to back                    The first passes. The second is refused unless the
+                                                first has been released in between.
+SWAP or table words still queued at an          Flushed and reported as given in section 7.2.
+SDRAM-domain reset
+CLEAR_LOAD_ERROR in the initialization after    LOAD_ERROR and TABLE_LOST stay set, because refresh
+an SDRAM-domain reset that lost the table       has not resumed. A SWAP in the same write still
+                                                passes the loader and is dropped by the scheduler
+                                                (bank protocol specification, section 6).
 ==============================================  ====================================================
 
 7. Table loading
@@ -282,13 +315,13 @@ invalidated. The old bank is then the standby bank and STANDBY_WRITABLE is
 set again. A swap has therefore completed when STATUS shows the new bank in
 ACTIVE_BANK with SWAP_PENDING low and STANDBY_WRITABLE high. The loader
 keeps the standby bank writable until the marker reaches the head of its
-FIFO, so the register file holds SWAP_PENDING from the SWAP write on.
+FIFO, so the register file holds SWAP_PENDING from the SWAP write on. A
+SWAP written during a fit-domain reset is the exception (section 6).
 
-The loader takes SDRAM slots in bursts of up to 16 words in one row. It is
-given a burst of priority over the set reads once in every 256 cycles when
-16 words are waiting or its oldest word has waited 256 cycles, and it uses
-any slot the reads leave free. That is 6.25 M words/s, the full 25 MB/s of
-the quad-SPI port, even while reads saturate the SDRAM. The testbench keeps
+The loader takes SDRAM slots in bursts of up to 16 words in one row, in
+the order of section 11. Its burst of priority once in every 256 cycles
+gives 6.25 M words/s, the full 25 MB/s of the quad-SPI port, even while
+reads saturate the SDRAM. The testbench keeps
 the loader FIFO at or below 22 of its 512 words in that case.
 
 7.2 Load check
@@ -354,7 +387,7 @@ qspi     Clears the bit counter and the command decoder only. A command already
          handed over is kept.
 fit      Registers, counters and interrupt return to their reset values and
          RESET_SEEN is set. Reads answer 0x5A until the reset has ended. Table
-         words go on into the loader, and swaps are refused while it lasts.
+         words, SWAP and CLEAR_LOAD_ERROR go on into the loader (section 6).
 sdram    The SDRAM is initialized again. The loader FIFO, the set requests and
          the set data are flushed. Lost loader work sets LOAD_ERROR. The table
          is kept unless TABLE_LOST is set.
@@ -389,7 +422,29 @@ toggles and the standby bank are reset with the bank logic's domain only.
 The controller keeps every row closed between operations. It programs
 burst length 1 and CAS latency 2, reads a set with one activate and 90
 back-to-back column reads, and writes a loader burst of up to 16 words in
-one row. The timing figures of the device are those of the specification,
+one row. An operation once started runs to its precharge, so a set read,
+a loader burst and a refresh never share an open row or overlap. In the
+idle state the next operation is chosen in the order of the following
+table.
+
+=====  ===============  ===================================================================
+Order  Operation        Taken when
+=====  ===============  ===================================================================
+1      Refresh          a refresh is owed. One that an operation delays stays owed (up to
+                        15) and is made up before the next read or write.
+2      Loader burst     16 words are waiting or the oldest has waited 256 cycles, and the
+                        loader holds its credit, which is given once in every 256 cycles
+                        and not saved up
+3      Set read         a request is queued and the response FIFO has room for two sets
+4      Loader burst     a word is waiting
+=====  ===============  ===================================================================
+
+The loader writes only the standby bank while it is open, and no group,
+cache line or engine slot refers to that bank then, so a set read and a
+loader write never meet on one set. The exceptions are a stale read of a
+released bank, whose words the cache drops (bank protocol specification,
+section 6), and the reads of old-bank groups admitted before a table loss,
+which releases that bank to the loader at once. The timing figures of the device are those of the specification,
 section 8. Every command, address and write data output leaves an I/O
 register, and read data is taken by the input register of each DQ pad.
 The pin clock leaves an ODDRX1F in the I/O cell of its ball, clocked by

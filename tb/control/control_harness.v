@@ -42,6 +42,12 @@ module control_harness #(
     reg sdram_reset_raw_n = 1'b0;
     reg qspi_reset_n      = 1'b0;
 
+    // The bank state takes the device reset only, as in the top level. A
+    // test may tie it to the fit reset instead.
+    reg  device_reset_n   = 1'b0;
+    reg  bank_follows_fit = 1'b0;
+    wire bank_reset_n     = bank_follows_fit ? fit_reset_raw_n : device_reset_n;
+
     wire fit_reset_n;
     wire sdram_reset_n;
 
@@ -238,7 +244,7 @@ module control_harness #(
         .sdram_reset_n        (sdram_reset_n),
         .fit_clock            (fit_clock),
         .fit_reset_n          (fit_reset_n),
-        .bank_reset_n         (fit_reset_n),
+        .bank_reset_n         (bank_reset_n),
         .qspi_sck             (qspi_sck),
         .loader_valid         (loader_valid),
         .loader_ready         (loader_ready),
@@ -280,6 +286,15 @@ module control_harness #(
     reg  seed_on_write = 1'b0;
     wire seed_in_a     = seed_on_write && bus_write;
 
+    // Port B's lock can be flipped so that STATUS changes in the cycle in
+    // which the next register write is applied
+    reg port_b_locked = 1'b0;
+    reg lock_on_write = 1'b0;
+
+    always @(posedge fit_clock)
+        if (lock_on_write && port.stage[0] && !port.held_synced[49])
+            port_b_locked <= !port_b_locked;
+
     wire        table_lost_fit;
     wire        irq;
     wire [31:0] chi2_cut;
@@ -295,7 +310,7 @@ module control_harness #(
         .bus_read_data           (bus_read_data),
         .active_bank             (!standby_bank),
         .port_a_locked           (1'b1),
-        .port_b_locked           (1'b0),
+        .port_b_locked           (port_b_locked),
         .loader_load_error       (load_error),
         .loader_table_lost       (table_lost),
         .loader_standby_writable (standby_writable),
@@ -350,7 +365,7 @@ module control_harness #(
     reg     swap_seen      = 1'b0;
 
     always @(swap_toggle) begin
-        if (swap_toggle !== swap_seen && fit_reset_n) begin
+        if (swap_toggle !== swap_seen && bank_reset_n) begin
             swap_seen    = swap_toggle;
             markers_seen = markers_seen + 1;
             if (!hold_release)
@@ -358,7 +373,7 @@ module control_harness #(
         end
     end
 
-    always @(negedge fit_reset_n) begin
+    always @(negedge bank_reset_n) begin
         release_toggle = 1'b0;
         swap_seen      = 1'b0;
     end

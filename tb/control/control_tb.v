@@ -23,6 +23,7 @@ module control_tb #(
     localparam [31:0] STATUS_ACTIVE_BANK  = 32'h002;
     localparam [31:0] STATUS_SWAP_PENDING = 32'h004;
     localparam [31:0] STATUS_LOAD_ERROR   = 32'h008;
+    localparam [31:0] STATUS_PORT_B       = 32'h040;
     localparam [31:0] STATUS_RESET_SEEN   = 32'h100;
 
     control_harness #(
@@ -78,6 +79,7 @@ module control_tb #(
     integer    delay;
     integer    stuck;
     integer    markers_before;
+    reg [31:0] bank_before;
 
     initial begin
         if (!$value$plusargs("fault=%s", fault))
@@ -98,6 +100,7 @@ module control_tb #(
         #50  h.qspi_reset_n = 1'b1;
         #50  h.fit_reset_raw_n = 1'b1;
              h.sdram_reset_raw_n = 1'b1;
+             h.device_reset_n = 1'b1;
         #200;
 
         // Register write and read back
@@ -256,11 +259,51 @@ module control_tb #(
         check(stuck == 0 && h.markers_seen == markers_before && (value & STATUS_LOAD_ERROR) == 0,
               "swap flushed by an SDRAM reset not left pending");
 
+        // Swap written while the fit domain alone is in reset. The loader and
+        // the bank state run on, so the swap passes and is applied once. The
+        // planted fault resets the bank state with the fit domain.
+        h.master.read_register(STATUS, status, value);
+        bank_before = value & STATUS_ACTIVE_BANK;
+        markers_before = h.markers_seen;
+        if (fault == "swap_fit_reset")
+            h.bank_follows_fit = 1'b1;
+        h.fit_reset_raw_n = 1'b0;
+        #100;
+        h.master.write_register(CONTROL, 32'h1);
+        #5000;
+        h.fit_reset_raw_n = 1'b1;
+        #200;
+        h.master.read_register(STATUS, status, value);
+        check(status == 8'hA5 && h.markers_seen == markers_before + 1 &&
+              (value & STATUS_ACTIVE_BANK) != bank_before &&
+              (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) == 0,
+              "swap during a fit-domain reset applied once");
+
+        // Interrupt clear and a change of the same STATUS bit in one cycle
+        h.master.write_register(IRQ_ENABLE, STATUS_PORT_B);
+        h.lock_on_write = 1'b1;
+        h.master.write_register(SCRATCH, 32'd0);
+        #200 h.lock_on_write = 1'b0;
+        h.master.write_register(IRQ_PENDING, 32'h1FF);
+        #200;
+        h.master.read_register(IRQ_PENDING, status, value);
+        check(status == 8'hA5 && value == 32'd0 && h.irq === 1'b0, "interrupt pending cleared");
+        if (fault == "irq_same_cycle")
+            force h.registers.last_status = h.registers.status;
+        h.lock_on_write = 1'b1;
+        h.master.write_register(IRQ_PENDING, STATUS_PORT_B);
+        #200 h.lock_on_write = 1'b0;
+        if (fault == "irq_same_cycle")
+            release h.registers.last_status;
+        h.master.read_register(IRQ_PENDING, status, value);
+        check(status == 8'hA5 && value == STATUS_PORT_B && h.irq === 1'b1,
+              "clear and change in one cycle leave the bit set");
+
         // A counter clear and an increment in the same cycle
         h.master.write_register(CONTROL, 32'h4);
         h.seed_on_write = 1'b1;
         h.master.write_register(CONTROL, 32'h4);
-        h.seed_on_write = 1'b0;
+        #200 h.seed_on_write = 1'b0;
         #100;
         h.master.read_register(SEEDS_IN_A, status, value);
         check(status == 8'hA5 && value == 32'd1, "clear and increment in one cycle leave 1");

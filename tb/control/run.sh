@@ -76,9 +76,12 @@ declare -A expected=(
     [lost_event]="clear and increment in one cycle leave 1"
     [read_late]="read data meets the host's setup and hold"
     [swap_flushed]="swap flushed by an SDRAM reset not left pending"
+    [swap_fit_reset]="swap during a fit-domain reset applied once"
+    [irq_same_cycle]="clear and change in one cycle leave the bit set"
 )
 
-for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late swap_flushed; do
+for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late swap_flushed \
+             swap_fit_reset irq_same_cycle; do
     log=$build/fault_$fault.log
     if vvp -n "$build/control_tb.vvp" +fault="$fault" > "$log" 2>&1; then
         status=0
