@@ -65,7 +65,8 @@ tb/scheduler           overlapping groups on both ports, port B 5 us behind with
                        before the first event passed on as closed end-of-event slots,
                        a table loss stopping the merge until a swap at once, port B
                        stopped inside an event and retrained 16,384 cycles after the
-                       swap
+                       swap. The same loss still raised when the swap marker comes
+                       (lost_until=1400) fails and is run by hand only
 tb/output              framer records against the model for every committed case, port
                        down, port B down from power-up, stale end-of-event slots, wrap
                        of event numbers, skipped events, a lost end of event and a

@@ -16,11 +16,14 @@ module sector_scheduler_tb;
     string  test;
     string  inject;
     integer random_seed;
+    integer lost_until;
 
+    // lost_until sets the cycle at which the table_lost case clears the loss
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "overlap";
         if (!$value$plusargs("inject=%s", inject)) inject = "";
         if (!$value$plusargs("seed=%d", random_seed)) random_seed = 1;
+        if (!$value$plusargs("lost_until=%d", lost_until)) lost_until = 1100;
         void'($urandom(random_seed));
     end
 
@@ -1002,7 +1005,7 @@ module sector_scheduler_tb;
                     fail($sformatf("stimulus: %0d+%0d slots out at the loss, expected %0d+%0d",
                                    out_a, out_b, lost_slots_a, lost_slots_b));
             end
-            if (acc_cycle == 1100)
+            if (acc_cycle == lost_until)
                 table_lost <= 1'b0;
             if (lost_cycle >= 0 && acc_cycle == lost_cycle + 4 && table_valid)
                 fail("table still valid 4 cycles after it was lost");
