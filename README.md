@@ -257,7 +257,6 @@ Each open item has its reason. None of the targets has been eased.
     testbench shows the dropped swap with `+test=table_lost +lost_until=1400`
     (marker at acc cycle 1300, loss cleared at 1400, RTL of 691fbfd): 64 of
     125 seeds are merged and the run times out, while the default of 1100
-    passes. That
-    run is left out of `tb/scheduler/run.sh`, because the planted-fault
-    check needs the script to pass on the design. The case has not been run
-    at the top level.
+    passes. That run is left out of `tb/scheduler/run.sh`, because the
+    planted-fault check needs the script to pass on the design. The case
+    has not been run at the top level.
