@@ -283,7 +283,9 @@ Table word, table address or CONTROL item       Dropped, counted in REFUSED_WRIT
 while the loader FIFO is full or flushing       is set. A dropped SWAP is neither applied nor counted
                                                 as pending, and a dropped CLEAR_LOAD_ERROR does not
                                                 act. Words after a dropped table address are written
-                                                from the running address of the previous transfer.
+                                                from the running address of the previous transfer,
+                                                or refused if there was none since an SDRAM-domain
+                                                reset.
 Table word while the standby bank is not        Refused, counted in REFUSED_WRITES, and LOAD_ERROR is
 writable, from the passing of a swap marker     set, because the bank it was meant for stays
 until its release                               incomplete.

@@ -49,8 +49,10 @@ tb/control             register read-back, busy threshold reset values, first tr
                        hold with 4.0 ns and 9.4 ns from SCK to the host's pins,
                        a swap whose marker an SDRAM reset
                        flushes 1 to 25 ns after it was written, never left pending,
-                       a swap written during a fit-domain reset applied once, an
-                       interrupt clear in the cycle of a change of the same bit
+                       a swap written during a fit-domain reset applied once, the
+                       second of two swaps refused, a swap dropped at a flushing
+                       loader FIFO and counted, an interrupt clear in the cycle of
+                       a change of the same bit
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5

@@ -19,6 +19,8 @@ module control_tb #(
     localparam [15:0] INV_R0      = 16'h0028;
     localparam [15:0] BUSY_SEEDS  = 16'h0050;
     localparam [15:0] SEEDS_IN_A  = 16'h0080;
+    localparam [15:0] REFUSED_WRITES = 16'h00A8;
+    localparam [15:0] REFUSED_SWAPS  = 16'h00BC;
 
     localparam [31:0] STATUS_ACTIVE_BANK  = 32'h002;
     localparam [31:0] STATUS_SWAP_PENDING = 32'h004;
@@ -80,6 +82,8 @@ module control_tb #(
     integer    stuck;
     integer    markers_before;
     reg [31:0] bank_before;
+    reg [31:0] refused_before;
+    reg [31:0] refused_after;
 
     initial begin
         if (!$value$plusargs("fault=%s", fault))
@@ -278,6 +282,51 @@ module control_tb #(
               (value & STATUS_ACTIVE_BANK) != bank_before &&
               (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) == 0,
               "swap during a fit-domain reset applied once");
+
+        // Two swaps back to back, the first held unreleased. The planted
+        // fault keeps the loader writable, so the second passes too.
+        h.hold_release = 1'b1;
+        markers_before = h.markers_seen;
+        h.master.read_register(REFUSED_SWAPS, status, refused_before);
+        if (fault == "second_swap")
+            force h.store.loader.writable = 1'b1;
+        h.master.write_register(CONTROL, 32'h1);
+        h.master.write_register(CONTROL, 32'h1);
+        #5000;
+        if (fault == "second_swap")
+            release h.store.loader.writable;
+        h.master.read_register(REFUSED_SWAPS, status, refused_after);
+        h.master.read_register(STATUS, status, value);
+        check(status == 8'hA5 && h.markers_seen == markers_before + 1 &&
+              refused_after == refused_before + 1 &&
+              (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) == (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR),
+              "second of two swaps refused");
+        h.hold_release = 1'b0;
+        h.release_toggle = h.swap_toggle;
+        #2000;
+        h.master.write_register(CONTROL, 32'h2);
+        #5000;
+
+        // Swap written while an SDRAM reset flushes the loader FIFO. The
+        // planted fault lets the front end see the FIFO ready.
+        markers_before = h.markers_seen;
+        h.master.read_register(REFUSED_WRITES, status, refused_before);
+        h.sdram_reset_raw_n = 1'b0;
+        #100;
+        if (fault == "drop_count")
+            force h.port.loader_ready = 1'b1;
+        h.master.write_register(CONTROL, 32'h1);
+        if (fault == "drop_count")
+            release h.port.loader_ready;
+        h.sdram_reset_raw_n = 1'b1;
+        #10000;
+        h.master.read_register(REFUSED_WRITES, status, refused_after);
+        h.master.read_register(STATUS, status, value);
+        check(status == 8'hA5 && h.markers_seen == markers_before && refused_after == refused_before + 1 &&
+              (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) == STATUS_LOAD_ERROR,
+              "swap dropped at a flushing FIFO and counted");
+        h.master.write_register(CONTROL, 32'h2);
+        #5000;
 
         // Interrupt clear and a change of the same STATUS bit in one cycle
         h.master.write_register(IRQ_ENABLE, STATUS_PORT_B);
