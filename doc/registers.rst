@@ -323,8 +323,8 @@ SWAP written during a fit-domain reset is the exception (section 6).
 The loader takes SDRAM slots in bursts of up to 16 words in one row, in
 the order of section 11. Its burst of priority once in every 256 cycles
 gives 6.25 M words/s, the full 25 MB/s of the quad-SPI port, even while
-reads saturate the SDRAM. The testbench keeps
-the loader FIFO at or below 22 of its 512 words in that case.
+reads saturate the SDRAM. The testbench keeps the loader FIFO at or below
+22 of its 512 words in that case.
 
 7.2 Load check
 --------------
@@ -424,10 +424,21 @@ toggles and the standby bank are reset with the bank logic's domain only.
 The controller keeps every row closed between operations. It programs
 burst length 1 and CAS latency 2, reads a set with one activate and 90
 back-to-back column reads, and writes a loader burst of up to 16 words in
-one row. An operation once started runs to its precharge, so a set read,
-a loader burst and a refresh never share an open row or overlap. In the
-idle state the next operation is chosen in the order of the following
-table.
+one row. The timing figures of the device are those of the specification,
+section 8. Every command, address and write data output leaves an I/O
+register, and read data is taken by the input register of each DQ pad.
+The pin clock leaves an ODDRX1F in the I/O cell of its ball, clocked by
+the shifted clock on a global network, so it reaches the device through
+the same kind of path as the commands. DQM is held low. The
+data drivers are switched on one cycle before the first write of a burst
+and off one cycle after the last, so their enable comes from one fabric
+register without a timing concern. The tristate drivers of DQ are placed
+in ``refit_top``, and ``table_memory`` has separate data out, enable and in
+ports, so that it can be placed and routed out of context.
+
+An operation once started runs to its precharge, so a set read, a loader
+burst and a refresh never share an open row or overlap. In the idle state
+the next operation is chosen in the order of the following table.
 
 =====  ===============  ===================================================================
 Order  Operation        Taken when
@@ -446,17 +457,7 @@ cache line or engine slot refers to that bank then, so a set read and a
 loader write never meet on one set. The exceptions are a stale read of a
 released bank, whose words the cache drops (bank protocol specification,
 section 6), and the reads of old-bank groups admitted before a table loss,
-which releases that bank to the loader at once. The timing figures of the device are those of the specification,
-section 8. Every command, address and write data output leaves an I/O
-register, and read data is taken by the input register of each DQ pad.
-The pin clock leaves an ODDRX1F in the I/O cell of its ball, clocked by
-the shifted clock on a global network, so it reaches the device through
-the same kind of path as the commands. DQM is held low. The
-data drivers are switched on one cycle before the first write of a burst
-and off one cycle after the last, so their enable comes from one fabric
-register without a timing concern. The tristate drivers of DQ are placed
-in ``refit_top``, and ``table_memory`` has separate data out, enable and in
-ports, so that it can be placed and routed out of context.
+which releases that bank to the loader at once.
 
 The pin clock lags the controller's clock by a phase φ, and read data is
 taken by the input register three edges after the edge that sends the read
