@@ -443,13 +443,13 @@ the next operation is chosen in the order of the following table.
 =====  ===============  ===================================================================
 Order  Operation        Taken when
 =====  ===============  ===================================================================
-1      Refresh          a refresh is owed. One that an operation delays stays owed (up to
+1      Refresh          A refresh is owed. One that an operation delays stays owed (up to
                         15) and is made up before the next read or write.
 2      Loader burst     16 words are waiting or the oldest has waited 256 cycles, and the
                         loader holds its credit, which is given once in every 256 cycles
-                        and not saved up
-3      Set read         a request is queued and the response FIFO has room for two sets
-4      Loader burst     a word is waiting
+                        and not saved up.
+3      Set read         A request is queued and the response FIFO has room for two sets.
+4      Loader burst     A word is waiting.
 =====  ===============  ===================================================================
 
 The loader writes only the standby bank while it is open, and no group,
