@@ -247,8 +247,10 @@ in the following table.
 Case                                            Outcome
 ==============================================  ====================================================
 CLEAR_COUNTERS and a counted event in one       The event is counted after the clear (reads 1).
-cycle                                           Events of up to 15 cycles before the clear may also
-                                                be counted after it. None is lost or counted twice.
+cycle                                           Events of up to 15 cycles before the clear, and
+                                                SDRAM-domain events up to three cycles earlier still
+                                                (section 5), may also be counted after it. None is
+                                                lost or counted twice.
 Host write to a counter address                 Ignored.
 Read in the cycle that the register changes     The value before the change is returned. STATUS and
 (STATUS, IRQ_PENDING, a counter)                the counters lag their events as given in sections
