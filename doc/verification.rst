@@ -48,7 +48,11 @@ tb/control             register read-back, busy threshold reset values, first tr
                        clear against increment, read data within the host's setup and
                        hold with 4.0 ns and 9.4 ns from SCK to the host's pins,
                        a swap whose marker an SDRAM reset
-                       flushes 1 to 25 ns after it was written, never left pending
+                       flushes 1 to 25 ns after it was written, never left pending,
+                       a swap written during a fit-domain reset applied once, the
+                       second of two swaps refused, a swap dropped at a flushing
+                       loader FIFO and counted, an interrupt clear in the cycle of
+                       a change of the same bit
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
@@ -63,7 +67,8 @@ tb/scheduler           overlapping groups on both ports, port B 5 us behind with
                        before the first event passed on as closed end-of-event slots,
                        a table loss stopping the merge until a swap at once, port B
                        stopped inside an event and retrained 16,384 cycles after the
-                       swap
+                       swap. The same loss still raised when the swap marker comes
+                       (lost_until=1400) fails and is run by hand only
 tb/output              framer records against the model for every committed case, port
                        down, port B down from power-up, stale end-of-event slots, wrap
                        of event numbers, skipped events, a lost end of event and a
