@@ -250,36 +250,58 @@ module register_file #(
     // the count restarts from zero while that domain is in reset.
     //
     // The count stays at zero for SWAP_SETTLE cycles after the reset. A swap
-    // whose marker was pushed just before the flush reaches this count up to
-    // 6 cycles after the push, which can be after the reset has ended. A
+    // whose marker was pushed just before the flush reaches the register file
+    // up to 6 cycles after the push, which can be after the reset has ended. A
     // marker pushed after the reset waits for the loader FIFO's flush
     // handshake, at least 9 SCK edges, so it is never dropped.
     localparam SWAP_SETTLE = 8;
 
-    reg  [7:0] swaps_outstanding;
     reg  [3:0] swap_settle;
     reg        reset_seen;
-    wire [8:0] settled_swaps = delta_swaps_passed + delta_swaps_refused;
-    wire [8:0] outstanding_next = swaps_outstanding + swap_request;
+    wire       swap_flush = !sdram_running || swap_settle != 4'd0;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            swaps_outstanding <= 8'd0;
-            swap_settle       <= SWAP_SETTLE[3:0];
-            reset_seen        <= 1'b1;
+            swap_settle <= SWAP_SETTLE[3:0];
+            reset_seen  <= 1'b1;
         end else begin
             if (!sdram_running)
                 swap_settle <= SWAP_SETTLE[3:0];
             else if (swap_settle != 4'd0)
                 swap_settle <= swap_settle - 4'd1;
 
-            if (!sdram_running || swap_settle != 4'd0)
-                swaps_outstanding <= 8'd0;
-            else
-                swaps_outstanding <= outstanding_next > settled_swaps
-                                     ? outstanding_next[7:0] - settled_swaps[7:0] : 8'd0;
             if (clear_reset)
                 reset_seen <= 1'b0;
+        end
+    end
+
+    // The requests and the settled swaps reach the count through two
+    // register stages, so that each stage holds one adder. Every stage is
+    // cleared under the flush, which drops the same swaps as a clear of the
+    // count alone would.
+    reg         swap_request_taken;
+    reg  [8:0]  settled_swaps;
+    reg  [9:0]  swap_change;
+    reg  [7:0]  swaps_outstanding;
+    wire [10:0] outstanding_left = {3'd0, swaps_outstanding} - {swap_change[9], swap_change};
+    wire [1:0]  outstanding_wrap_unused = outstanding_left[9:8];
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            swap_request_taken <= 1'b0;
+            settled_swaps      <= 9'd0;
+            swap_change        <= 10'd0;
+            swaps_outstanding  <= 8'd0;
+        end else if (swap_flush) begin
+            swap_request_taken <= 1'b0;
+            settled_swaps      <= 9'd0;
+            swap_change        <= 10'd0;
+            swaps_outstanding  <= 8'd0;
+        end else begin
+            swap_request_taken <= swap_request;
+            settled_swaps      <= delta_swaps_passed + delta_swaps_refused;
+            swap_change        <= {1'b0, settled_swaps} - swap_request_taken;
+            swaps_outstanding  <= outstanding_left[10] ? 8'd0 : outstanding_left[7:0];
         end
     end
 
