@@ -101,13 +101,30 @@ bank that is when the loader reaches them.
 The crossings are two-flop synchronizers. The fit domain takes a command
 one cycle after it sees the request toggle, and it moves an answer one
 cycle before its acknowledge, so neither word is caught while it changes.
-The acknowledge changes at most 7 fit cycles after the SCK edge that
-issues the request. The status byte and every further word of a burst
-leave 8 SCK periods after their request, and the acknowledge must reach
-the first synchronizer flop 2 periods before that, within 120 ns at 50
-MHz. The port therefore needs a fit clock of at least 58.3 MHz at an SCK
-of 50 MHz. A register write that finds the previous command not yet
-acknowledged is lost.
+The register file answers a read two cycles after its strobe, because its
+read multiplexer is split into two register stages. The acknowledge
+therefore changes at most 8 fit cycles after the SCK edge that issues the
+request, as counted in the following table.
+
+=========================================  ===========
+Step                                       Fit cycles
+=========================================  ===========
+Request toggle through its synchronizer    2
+Toggle seen                                1
+Command taken and bus strobe               1
+Register file read stages                  2
+Answer taken                               1
+Acknowledge                                1
+Total                                      8
+=========================================  ===========
+
+The status byte and every further word of a burst leave 8 SCK periods
+after their request, and the acknowledge must reach the first synchronizer
+flop 2 periods before that, within 120 ns at 50 MHz. The port therefore
+needs a fit clock of at least 8 / 120 ns = 66.7 MHz at an SCK of 50 MHz.
+At the fit clock of 100 MHz the acknowledge arrives within 80 ns, 40 ns
+inside that limit. A register write that finds the previous command not
+yet acknowledged is lost.
 
 3. Register map
 ===============
@@ -282,7 +299,13 @@ invalidated. The old bank is then the standby bank and STANDBY_WRITABLE is
 set again. A swap has therefore completed when STATUS shows the new bank in
 ACTIVE_BANK with SWAP_PENDING low and STANDBY_WRITABLE high. The loader
 keeps the standby bank writable until the marker reaches the head of its
-FIFO, so the register file holds SWAP_PENDING from the SWAP write on.
+FIFO, so the register file holds SWAP_PENDING from the SWAP write on. Its
+count of pending swaps takes a SWAP write 3 fit cycles after the write
+reaches the register file, long before the host can start its next
+transfer. A swap that the loader passes or refuses leaves the count at most
+7 fit cycles after the loader's own count changes. The lag can only hold
+SWAP_PENDING high and STANDBY_WRITABLE low for longer. It cannot pass or
+refuse a swap, because the loader alone decides that.
 
 The loader takes SDRAM slots in bursts of up to 16 words in one row. It is
 given a burst of priority over the set reads once in every 256 cycles when

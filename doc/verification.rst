@@ -48,7 +48,9 @@ tb/control             register read-back, busy threshold reset values, first tr
                        clear against increment, read data within the host's setup and
                        hold with 4.0 ns and 9.4 ns from SCK to the host's pins,
                        a swap whose marker an SDRAM reset
-                       flushes 1 to 25 ns after it was written, never left pending
+                       flushes 1 to 25 ns after it was written, never left pending,
+                       every check again at a fit clock of 67.1 MHz, and a failing
+                       first read at 64.9 MHz, below the port's minimum
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5

@@ -329,7 +329,7 @@ module qspi_port #(
     wire        request_synced;
     wire [49:0] held_synced;
     reg         seen;
-    reg  [3:0]  stage;
+    reg  [4:0]  stage;
 
     sync_bit request_sync (
         .clock   (fit_clock),
@@ -348,7 +348,7 @@ module qspi_port #(
     always @(posedge fit_clock or negedge fit_reset_n) begin
         if (!fit_reset_n) begin
             seen              <= 1'b0;
-            stage             <= 4'd0;
+            stage             <= 5'd0;
             acknowledge       <= 1'b0;
             answer            <= 32'd0;
             bus_write         <= 1'b0;
@@ -359,7 +359,7 @@ module qspi_port #(
         end else begin
             bus_write <= 1'b0;
             bus_read  <= 1'b0;
-            stage     <= {stage[2:0], request_synced != seen};
+            stage     <= {stage[3:0], request_synced != seen};
             if (request_synced != seen)
                 seen <= request_synced;
             if (stage[0]) begin
@@ -369,9 +369,10 @@ module qspi_port #(
                 bus_write_data    <= held_synced[32:1];
                 bus_marker_pushed <= held_synced[0];
             end
-            if (stage[2])
-                answer <= bus_read_data;
+            // Register file answers two cycles after the strobe
             if (stage[3])
+                answer <= bus_read_data;
+            if (stage[4])
                 acknowledge <= seen;
         end
     end

@@ -98,7 +98,6 @@ module register_file #(
     localparam [5:0] ADDRESS_BUSY_PORT_GROUPS = 6'h17;
     localparam [5:0] ADDRESS_COUNTERS         = 6'h20;
 
-    localparam COUNTERS    = 16;
     localparam STATUS_BITS = 9;
 
     wire       in_map     = bus_address[15:8] == 8'h00 && bus_address[1:0] == 2'b00;
@@ -378,46 +377,87 @@ module register_file #(
     // Read mux
     // ------------------------------------------------------------------------
 
-    reg [31:0] read_value;
+    // The first stage picks one word in each group of eight addresses and
+    // the second stage picks the group one cycle after the read strobe.
+    reg [31:0] system_word;
+    reg [31:0] scale_word;
+    reg [31:0] threshold_word;
 
     always @(*) begin
-        read_value = 32'd0;
-        if (word_index >= ADDRESS_COUNTERS && word_index < ADDRESS_COUNTERS + COUNTERS)
-            read_value = counter_value;
-        else
-            case (word_index)
-                ADDRESS_ID:               read_value = DEVICE_ID;
-                ADDRESS_STATUS:           read_value = {{(32 - STATUS_BITS){1'b0}}, status};
-                ADDRESS_IRQ_ENABLE:       read_value = {{(32 - STATUS_BITS){1'b0}}, irq_enable};
-                ADDRESS_IRQ_PENDING:      read_value = {{(32 - STATUS_BITS){1'b0}}, irq_pending};
-                ADDRESS_SCRATCH:          read_value = scratch;
-                ADDRESS_CHI2_CUT:         read_value = chi2_cut;
-                ADDRESS_INV_R_REF:        read_value = sign_extend(inv_r_ref);
-                ADDRESS_INV_R0:           read_value = sign_extend(inv_r0);
-                ADDRESS_INV_R1:           read_value = sign_extend(inv_r1);
-                ADDRESS_INV_R2:           read_value = sign_extend(inv_r2);
-                ADDRESS_INV_R3:           read_value = sign_extend(inv_r3);
-                ADDRESS_STEP0:            read_value = sign_extend(step0);
-                ADDRESS_STEP1:            read_value = sign_extend(step1);
-                ADDRESS_STEP2:            read_value = sign_extend(step2);
-                ADDRESS_STEP3:            read_value = sign_extend(step3);
-                ADDRESS_ANGLE_SHIFT:      read_value = {28'd0, angle_shift};
-                ADDRESS_MIN_LAYERS_THREE: read_value = {31'd0, min_layers_three};
-                ADDRESS_BUSY_SEEDS:       read_value = {{(32 - BUSY_WIDTH){1'b0}}, busy_seeds};
-                ADDRESS_BUSY_GROUPS:      read_value = {{(32 - BUSY_WIDTH){1'b0}}, busy_groups};
-                ADDRESS_BUSY_PORT_SEEDS:  read_value = {{(32 - BUSY_WIDTH){1'b0}}, busy_port_seeds};
-                ADDRESS_BUSY_PORT_GROUPS: read_value = {{(32 - BUSY_WIDTH){1'b0}}, busy_port_groups};
-                default:                  read_value = 32'd0;
-            endcase
-        if (!in_map)
-            read_value = 32'd0;
+        case ({3'd0, word_index[2:0]})
+            ADDRESS_ID:               system_word = DEVICE_ID;
+            ADDRESS_STATUS:           system_word = {{(32 - STATUS_BITS){1'b0}}, status};
+            ADDRESS_IRQ_ENABLE:       system_word = {{(32 - STATUS_BITS){1'b0}}, irq_enable};
+            ADDRESS_IRQ_PENDING:      system_word = {{(32 - STATUS_BITS){1'b0}}, irq_pending};
+            ADDRESS_SCRATCH:          system_word = scratch;
+            default:                  system_word = 32'd0;
+        endcase
+
+        case ({3'd1, word_index[2:0]})
+            ADDRESS_CHI2_CUT:         scale_word = chi2_cut;
+            ADDRESS_INV_R_REF:        scale_word = sign_extend(inv_r_ref);
+            ADDRESS_INV_R0:           scale_word = sign_extend(inv_r0);
+            ADDRESS_INV_R1:           scale_word = sign_extend(inv_r1);
+            ADDRESS_INV_R2:           scale_word = sign_extend(inv_r2);
+            ADDRESS_INV_R3:           scale_word = sign_extend(inv_r3);
+            ADDRESS_STEP0:            scale_word = sign_extend(step0);
+            ADDRESS_STEP1:            scale_word = sign_extend(step1);
+            default:                  scale_word = 32'd0;
+        endcase
+
+        case ({3'd2, word_index[2:0]})
+            ADDRESS_STEP2:            threshold_word = sign_extend(step2);
+            ADDRESS_STEP3:            threshold_word = sign_extend(step3);
+            ADDRESS_ANGLE_SHIFT:      threshold_word = {28'd0, angle_shift};
+            ADDRESS_MIN_LAYERS_THREE: threshold_word = {31'd0, min_layers_three};
+            ADDRESS_BUSY_SEEDS:       threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, busy_seeds};
+            ADDRESS_BUSY_GROUPS:      threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, busy_groups};
+            ADDRESS_BUSY_PORT_SEEDS:  threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, busy_port_seeds};
+            ADDRESS_BUSY_PORT_GROUPS: threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, busy_port_groups};
+            default:                  threshold_word = 32'd0;
+        endcase
+    end
+
+    wire [3:0] group_now = {
+        in_map && word_index[5:4] == ADDRESS_COUNTERS[5:4],
+        in_map && word_index[5:3] == 3'd2,
+        in_map && word_index[5:3] == 3'd1,
+        in_map && word_index[5:3] == 3'd0
+    };
+
+    reg [31:0] system_read;
+    reg [31:0] scale_read;
+    reg [31:0] threshold_read;
+    reg [31:0] counter_read;
+    reg [3:0]  group_read;
+    reg        read_taken;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            system_read    <= 32'd0;
+            scale_read     <= 32'd0;
+            threshold_read <= 32'd0;
+            counter_read   <= 32'd0;
+            group_read     <= 4'd0;
+            read_taken     <= 1'b0;
+        end else begin
+            system_read    <= system_word;
+            scale_read     <= scale_word;
+            threshold_read <= threshold_word;
+            counter_read   <= counter_value;
+            group_read     <= group_now;
+            read_taken     <= bus_read;
+        end
     end
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             bus_read_data <= 32'd0;
-        else if (bus_read)
-            bus_read_data <= read_value;
+        else if (read_taken)
+            bus_read_data <= ({32{group_read[0]}} & system_read)
+                           | ({32{group_read[1]}} & scale_read)
+                           | ({32{group_read[2]}} & threshold_read)
+                           | ({32{group_read[3]}} & counter_read);
     end
 
 endmodule

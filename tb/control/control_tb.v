@@ -5,6 +5,7 @@
 `timescale 1ns / 1ps
 
 module control_tb #(
+    parameter real FIT_PERIOD      = 10.13,
     parameter real QSPI_READ_DELAY = 9.4
 );
 
@@ -26,6 +27,7 @@ module control_tb #(
     localparam [31:0] STATUS_RESET_SEEN   = 32'h100;
 
     control_harness #(
+        .FIT_PERIOD      (FIT_PERIOD),
         .QSPI_READ_DELAY (QSPI_READ_DELAY)
     ) h ();
 
@@ -257,11 +259,16 @@ module control_tb #(
               "swap flushed by an SDRAM reset not left pending");
 
         // A counter clear and an increment in the same cycle
+        // Each write reaches the fit domain after the transfer has ended
+        count_before = control_writes;
         h.master.write_register(CONTROL, 32'h4);
+        wait (control_writes == count_before + 1);
         h.seed_on_write = 1'b1;
         h.master.write_register(CONTROL, 32'h4);
+        wait (control_writes == count_before + 2);
         h.seed_on_write = 1'b0;
-        #100;
+        // Longer than a counter's update round at the slowest fit clock
+        #400;
         h.master.read_register(SEEDS_IN_A, status, value);
         check(status == 8'hA5 && value == 32'd1, "clear and increment in one cycle leave 1");
 

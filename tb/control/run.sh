@@ -49,11 +49,15 @@ compile() {
 compile control_tb
 compile control_tb_fast -Pcontrol_tb.QSPI_READ_DELAY=4.0
 
+# Fit clocks just above and below the register port's minimum of 66.7 MHz
+compile control_tb_fit_slow -Pcontrol_tb.FIT_PERIOD=14.9
+compile control_tb_fit_low -Pcontrol_tb.FIT_PERIOD=15.4
+
 passed=0
 failed=0
 
 # Clean runs: every check must pass
-for image in control_tb control_tb_fast; do
+for image in control_tb control_tb_fast control_tb_fit_slow; do
     log=$build/clean_$image.log
     if vvp -n "$build/$image.vvp" > "$log" 2>&1 &&
             grep -q "^[0-9]* passed, 0 failed$" "$log"; then
@@ -64,6 +68,17 @@ for image in control_tb control_tb_fast; do
         grep -E "^(FAIL|ERROR)|failed" "$log" | sed "s/^/clean $image: /"
     fi
 done
+
+# Below the minimum fit clock the first read of a transfer must fail
+log=$build/fit_low.log
+if ! vvp -n "$build/control_tb_fit_low.vvp" > "$log" 2>&1 &&
+        grep -q "^FAIL scratch write and read back" "$log"; then
+    passed=$((passed + 1))
+    echo "fit clock below the minimum: caught by 'scratch write and read back'"
+else
+    failed=$((failed + 1))
+    echo "fit clock below the minimum: not caught"
+fi
 
 # Each planted fault must make the named check fail
 declare -A expected=(

@@ -179,7 +179,7 @@ Each open item has its reason. None of the targets has been eased.
 9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
    specification, section 7.1.
-10. The quad-SPI port needs a fit clock of at least 58.3 MHz at an SCK of
+10. The quad-SPI port needs a fit clock of at least 66.7 MHz at an SCK of
     50 MHz (register specification, section 2.2), which bounds any change
     of the fit clock for grade 7.
 11. nextpnr does not time the path from DELAYF to IDDRX2F against the edge
