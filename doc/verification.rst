@@ -52,7 +52,9 @@ tb/control             register read-back, busy threshold reset values, first tr
                        a swap written during a fit-domain reset applied once, the
                        second of two swaps refused, a swap dropped at a flushing
                        loader FIFO and counted, an interrupt clear in the cycle of
-                       a change of the same bit
+                       a change of the same bit, every check again at a fit clock
+                       of 67.1 MHz, and a failing first read at 64.9 MHz, below the
+                       port's minimum
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
