@@ -952,13 +952,10 @@ module output_framer #(
     reg  [COUNT_WIDTH-1:0] groups_a;
     reg  [COUNT_WIDTH-1:0] groups_b;
 
-    wire [COUNT_WIDTH-1:0] seeds_a_next  = seeds_a  + seed_now_a;
-    wire [COUNT_WIDTH-1:0] seeds_b_next  = seeds_b  + seed_now_b;
-    wire [COUNT_WIDTH-1:0] groups_a_next = groups_a + group_now_a;
-    wire [COUNT_WIDTH-1:0] groups_b_next = groups_b + group_now_b;
-
-    // The gray counts cross to the acc domain through two-flop synchronizers
-    // and change by at most one step per cycle.
+    // The retire events are registered, then counted, and the registered
+    // counts are Gray coded, so a count leaves two cycles after its event.
+    // The counts cross to the acc domain through two-flop synchronizers and
+    // change by at most one step per cycle.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             retire_seed_a         <= 1'b0;
@@ -978,14 +975,14 @@ module output_framer #(
             retire_seed_b         <= seed_now_b;
             retire_group_a        <= group_now_a;
             retire_group_b        <= group_now_b;
-            seeds_a               <= seeds_a_next;
-            seeds_b               <= seeds_b_next;
-            groups_a              <= groups_a_next;
-            groups_b              <= groups_b_next;
-            retired_seeds_a_gray  <= seeds_a_next  ^ (seeds_a_next  >> 1);
-            retired_seeds_b_gray  <= seeds_b_next  ^ (seeds_b_next  >> 1);
-            retired_groups_a_gray <= groups_a_next ^ (groups_a_next >> 1);
-            retired_groups_b_gray <= groups_b_next ^ (groups_b_next >> 1);
+            seeds_a               <= seeds_a  + retire_seed_a;
+            seeds_b               <= seeds_b  + retire_seed_b;
+            groups_a              <= groups_a + retire_group_a;
+            groups_b              <= groups_b + retire_group_b;
+            retired_seeds_a_gray  <= seeds_a  ^ (seeds_a  >> 1);
+            retired_seeds_b_gray  <= seeds_b  ^ (seeds_b  >> 1);
+            retired_groups_a_gray <= groups_a ^ (groups_a >> 1);
+            retired_groups_b_gray <= groups_b ^ (groups_b >> 1);
         end
     end
 

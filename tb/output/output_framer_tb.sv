@@ -535,6 +535,16 @@ module output_framer_tb;
         gray = value[9:0] ^ (value[9:0] >> 1);
     endfunction
 
+    // A Gray count shows the retire pulses up to two cycles before
+    integer counted_last [0:3];
+    integer counted [0:3];
+
+    initial
+        for (int count = 0; count < 4; count++) begin
+            counted_last[count] = 0;
+            counted[count]      = 0;
+        end
+
     always @(posedge clock) begin
         if (reset_n) begin
             tracks_pulsed    = tracks_pulsed + track_written;
@@ -543,10 +553,16 @@ module output_framer_tb;
             seeds_b  = seeds_b  + retire_seed_b;
             groups_a = groups_a + retire_group_a;
             groups_b = groups_b + retire_group_b;
-            if ((inject == "gray" ? seeds_a_gray ^ 10'd4 : seeds_a_gray) !== gray(seeds_a) ||
-                seeds_b_gray !== gray(seeds_b) ||
-                groups_a_gray !== gray(groups_a) || groups_b_gray !== gray(groups_b))
+            if ((inject == "gray" ? seeds_a_gray ^ 10'd4 : seeds_a_gray) !== gray(counted[0]) ||
+                seeds_b_gray !== gray(counted[1]) ||
+                groups_a_gray !== gray(counted[2]) || groups_b_gray !== gray(counted[3]))
                 fail("retire gray count differs from the retire pulses");
+            for (int count = 0; count < 4; count++)
+                counted[count] = counted_last[count];
+            counted_last[0] = seeds_a;
+            counted_last[1] = seeds_b;
+            counted_last[2] = groups_a;
+            counted_last[3] = groups_b;
         end
         if (result_ready && record_level > DEPTH - 17 - LEVEL_LAG)
             fail($sformatf("result taken at record FIFO level %0d", record_level));
