@@ -343,43 +343,50 @@ module fit_cluster #(
     // requests two cycles after a grant has lowered it, and a fitter may take
     // a new grant only after its three beats, so a fitter is not chosen in
     // the three cycles after a choice.
+    //
+    // The view of waiting fitters is registered with the grants of the two
+    // cycles before already masked. The grant of the cycle before is masked
+    // at the new grant instead. That fitter was the last choice and comes
+    // last in turn, so it is picked only when no other fitter waits, and the
+    // grant is then dropped and the turn stays where it was.
     reg  [1:0]  phase;
-    reg  [2:0]  fill_pointer;
-    reg  [2:0]  choice;
-    reg         choice_any;
-    reg  [3:0]  rank;
-    reg  [3:0]  candidate;
-    reg  [2:0]  grant_index;
-    reg  [2*FITTERS-1:0] waiting_view;
-    reg  [FITTERS-1:0]   request_view;
+    wire [FITTERS-1:0]   waiting;
+    reg  [FITTERS-1:0]   available;
+    reg  [FITTERS-1:0]   after_last;
+    wire [FITTERS-1:0]   choice_one_hot;
+    wire [FITTERS-1:0]   after_choice;
     reg  [5*FITTERS-1:0] grant0_history, grant1_history;
     wire        choose0 = (phase == 2'd1);
     wire        choose1 = (phase == 2'd0);
-    wire [FITTERS-1:0] granted_recently = grant0 | grant1 |
-                                          grant0_history[0 +: FITTERS] | grant1_history[0 +: FITTERS] |
-                                          grant0_history[FITTERS +: FITTERS] |
-                                          grant1_history[FITTERS +: FITTERS];
-    wire [FITTERS-1:0] available = request_view & ~granted_recently;
+    wire [FITTERS-1:0] ahead = available & after_last;
 
-    always @(*)
-        for (source = 0; source < FITTERS; source = source + 1)
-            request_view[source] = |waiting_view[2*source +: 2];
+    // The turn starts after the last choice. A waiting fitter below this one
+    // comes first unless the turn starts between them, and one above it
+    // comes first only when the turn starts between them.
+    generate
+        for (f = 0; f < FITTERS; f = f + 1) begin : fill_turn
+            localparam [FITTERS-1:0] BELOW = (1 << f) - 1;
+            localparam [FITTERS-1:0] ABOVE = ~BELOW & ~(1 << f);
 
-    wire [FITTERS-1:0] choice_one_hot = {{(FITTERS-1){1'b0}}, 1'b1} << choice;
+            wire passed = after_last[f] ? |(ahead & BELOW)
+                                        : |(available & BELOW) || |(ahead & ABOVE);
 
-    always @(*) begin
-        choice_any = 1'b0;
-        choice     = 3'd0;
-        for (rank = 4'd0; rank < FITTERS; rank = rank + 4'd1) begin
-            candidate = {1'b0, fill_pointer} + rank;
-            if (candidate >= FITTERS)
-                candidate = candidate - FITTERS;
-            if (!choice_any && available[candidate[2:0]]) begin
-                choice_any = 1'b1;
-                choice     = candidate[2:0];
-            end
+            assign waiting[f]        = |request_waiting[2*f +: 2];
+            assign choice_one_hot[f] = available[f] && !passed;
+            assign after_choice[f]   = (|ahead) ? |(ahead & BELOW) : |(available & BELOW);
         end
-    end
+    endgenerate
+
+    function [2:0] grant_source;
+        input [FITTERS-1:0] grant;
+        integer index;
+        begin
+            grant_source = 3'd0;
+            for (index = 0; index < FITTERS; index = index + 1)
+                if (grant[index])
+                    grant_source = grant_source | index[2:0];
+        end
+    endfunction
 
     // grant, then seven stages to the unit's request_valid and source
     localparam REQUEST_STAGES = 7;
@@ -391,28 +398,29 @@ module fit_cluster #(
 
     always @(posedge clock or negedge arbiter_reset_n)
         if (!arbiter_reset_n) begin
-            phase        <= 2'd0;
-            fill_pointer <= 3'd0;
-            waiting_view <= {2*FITTERS{1'b0}};
-            grant0       <= {FITTERS{1'b0}};
-            grant1       <= {FITTERS{1'b0}};
-            fill0_line   <= {REQUEST_STAGES{1'b0}};
-            fill1_line   <= {REQUEST_STAGES{1'b0}};
+            phase      <= 2'd0;
+            available  <= {FITTERS{1'b0}};
+            after_last <= {FITTERS{1'b0}};
+            grant0     <= {FITTERS{1'b0}};
+            grant1     <= {FITTERS{1'b0}};
+            fill0_line <= {REQUEST_STAGES{1'b0}};
+            fill1_line <= {REQUEST_STAGES{1'b0}};
         end else begin
-            phase        <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-            waiting_view <= request_waiting;
-            grant0       <= (choose0 && choice_any) ? choice_one_hot : {FITTERS{1'b0}};
-            grant1       <= (choose1 && choice_any) ? choice_one_hot : {FITTERS{1'b0}};
-            fill0_line   <= {fill0_line[REQUEST_STAGES-2:0], |grant0};
-            fill1_line   <= {fill1_line[REQUEST_STAGES-2:0], |grant1};
-            if ((choose0 || choose1) && choice_any)
-                fill_pointer <= (choice == FITTERS - 1) ? 3'd0 : choice + 3'd1;
+            phase      <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+            available  <= waiting & ~(grant0 | grant1 | grant0_history[0 +: FITTERS] |
+                                      grant1_history[0 +: FITTERS]);
+            grant0     <= choose0 ? choice_one_hot & ~grant1 : {FITTERS{1'b0}};
+            grant1     <= choose1 ? choice_one_hot : {FITTERS{1'b0}};
+            fill0_line <= {fill0_line[REQUEST_STAGES-2:0], |grant0};
+            fill1_line <= {fill1_line[REQUEST_STAGES-2:0], |grant1};
+            if ((choose0 || choose1) && |available)
+                after_last <= after_choice;
         end
 
+    // The two units are never granted in the same cycle.
     always @(posedge clock) begin
-        grant_index     <= choice;
-        fill0_source[0] <= grant_index;
-        fill1_source[0] <= grant_index;
+        fill0_source[0] <= grant_source(grant0 | grant1);
+        fill1_source[0] <= grant_source(grant0 | grant1);
         for (stage = 1; stage < REQUEST_STAGES; stage = stage + 1) begin
             fill0_source[stage] <= fill0_source[stage-1];
             fill1_source[stage] <= fill1_source[stage-1];
