@@ -937,25 +937,60 @@ module output_framer #(
     // Retire
     // -----------------------------------------------------------------------
 
-    wire seed_retire  = record_end && (kind == RECORD_TRACK || kind == RECORD_NO_TRACK);
-    wire group_retire = seed_retire && group_last;
-    wire close_retire = (take && plan_implicit_close) || (fill_step && fill_group_close);
-    wire close_port   = take ? in_port : fill_port;
+    // The parts of each event are registered before they are combined and
+    // counted, so that the counts do not sit behind the take and record
+    // logic. A take and a fill step never meet, and neither meets the end of
+    // a record. A count leaves two cycles after its event, crosses to the acc
+    // domain through two-flop synchronizers and moves by at most one step
+    // per cycle.
+    wire seed_retire = record_end && (kind == RECORD_TRACK || kind == RECORD_NO_TRACK);
 
-    wire seed_now_a  = seed_retire && !port_field;
-    wire seed_now_b  = seed_retire &&  port_field;
-    wire group_now_a = (group_retire && !port_field) || (close_retire && !close_port);
-    wire group_now_b = (group_retire &&  port_field) || (close_retire &&  close_port);
+    reg seed_ended;
+    reg seed_port;
+    reg seed_group_last;
+    reg taken;
+    reg taken_close;
+    reg taken_port;
+    reg stepped;
+    reg stepped_close;
+    reg stepped_port;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            seed_ended      <= 1'b0;
+            seed_port       <= 1'b0;
+            seed_group_last <= 1'b0;
+            taken           <= 1'b0;
+            taken_close     <= 1'b0;
+            taken_port      <= 1'b0;
+            stepped         <= 1'b0;
+            stepped_close   <= 1'b0;
+            stepped_port    <= 1'b0;
+        end else begin
+            seed_ended      <= seed_retire;
+            seed_port       <= port_field;
+            seed_group_last <= group_last;
+            taken           <= take;
+            taken_close     <= plan_implicit_close;
+            taken_port      <= in_port;
+            stepped         <= fill_step;
+            stepped_close   <= fill_group_close;
+            stepped_port    <= fill_port;
+        end
+    end
+
+    wire seed_now_a  = seed_ended && !seed_port;
+    wire seed_now_b  = seed_ended &&  seed_port;
+    wire group_now_a = (seed_ended && seed_group_last && !seed_port) ||
+                       (taken && taken_close && !taken_port) || (stepped && stepped_close && !stepped_port);
+    wire group_now_b = (seed_ended && seed_group_last &&  seed_port) ||
+                       (taken && taken_close &&  taken_port) || (stepped && stepped_close &&  stepped_port);
 
     reg  [COUNT_WIDTH-1:0] seeds_a;
     reg  [COUNT_WIDTH-1:0] seeds_b;
     reg  [COUNT_WIDTH-1:0] groups_a;
     reg  [COUNT_WIDTH-1:0] groups_b;
 
-    // The retire events are registered, then counted, and the registered
-    // counts are Gray coded, so a count leaves two cycles after its event.
-    // The counts cross to the acc domain through two-flop synchronizers and
-    // change by at most one step per cycle.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             retire_seed_a         <= 1'b0;
@@ -975,10 +1010,10 @@ module output_framer #(
             retire_seed_b         <= seed_now_b;
             retire_group_a        <= group_now_a;
             retire_group_b        <= group_now_b;
-            seeds_a               <= seeds_a  + retire_seed_a;
-            seeds_b               <= seeds_b  + retire_seed_b;
-            groups_a              <= groups_a + retire_group_a;
-            groups_b              <= groups_b + retire_group_b;
+            seeds_a               <= seeds_a  + seed_now_a;
+            seeds_b               <= seeds_b  + seed_now_b;
+            groups_a              <= groups_a + group_now_a;
+            groups_b              <= groups_b + group_now_b;
             retired_seeds_a_gray  <= seeds_a  ^ (seeds_a  >> 1);
             retired_seeds_b_gray  <= seeds_b  ^ (seeds_b  >> 1);
             retired_groups_a_gray <= groups_a ^ (groups_a >> 1);

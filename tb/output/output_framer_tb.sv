@@ -535,15 +535,12 @@ module output_framer_tb;
         gray = value[9:0] ^ (value[9:0] >> 1);
     endfunction
 
-    // A Gray count shows the retire pulses up to two cycles before
-    integer counted_last [0:3];
+    // A Gray count shows the retire pulses up to the cycle before
     integer counted [0:3];
 
     initial
-        for (int count = 0; count < 4; count++) begin
-            counted_last[count] = 0;
-            counted[count]      = 0;
-        end
+        for (int count = 0; count < 4; count++)
+            counted[count] = 0;
 
     always @(posedge clock) begin
         if (reset_n) begin
@@ -557,12 +554,10 @@ module output_framer_tb;
                 seeds_b_gray !== gray(counted[1]) ||
                 groups_a_gray !== gray(counted[2]) || groups_b_gray !== gray(counted[3]))
                 fail("retire gray count differs from the retire pulses");
-            for (int count = 0; count < 4; count++)
-                counted[count] = counted_last[count];
-            counted_last[0] = seeds_a;
-            counted_last[1] = seeds_b;
-            counted_last[2] = groups_a;
-            counted_last[3] = groups_b;
+            counted[0] = seeds_a;
+            counted[1] = seeds_b;
+            counted[2] = groups_a;
+            counted[3] = groups_b;
         end
         if (result_ready && record_level > DEPTH - 17 - LEVEL_LAG)
             fail($sformatf("result taken at record FIFO level %0d", record_level));
