@@ -395,3 +395,49 @@ in its harness on seeds 1 and 2, with products in `build/fit/harness/`.
 `runs/ooc-fit/critical_path.py REPORT.json`
 prints the worst path of one report with its carry chains folded into one
 line.
+
+## 8. Fill arbiter
+
+In the routed whole design of 08165e2 the fill arbiter's grants failed the
+fit clock on seeds 3 and 4, worst 11.70 ns on seed 4 (grant1, 8 register
+inputs), with grant_index at 10.72 ns. The rotating choice ran from the
+waiting view through the recent-grant mask, a modulo candidate loop over
+the pointer and the one-hot decode into the grants.
+
+The arbiter now registers each fitter's waiting flag with the grants of
+the two cycles before already masked, and it keeps the turn as a
+thermometer of the fitters after the last choice. Each grant is the
+fitter that waits with no waiting fitter before it in turn, and the grant
+of the cycle before is masked at the new grant. That fitter was the last
+choice and comes last in turn, so the mask drops a grant only when that
+fitter alone waits. The units' request sources are encoded from the grant
+registers, so grant_index is gone.
+
+The LUT levels were taken from fit_cluster synthesized with
+`synth_ecp5 -nowidelut`, with the fitter, fill unit and parameter
+calculator read as black boxes. The grant figures are those of `ltp -noff`
+over the logic cone of the grant registers with the flip-flops removed,
+and the others were counted on the same netlist by a script that was not
+committed. They are given in the following table.
+
+| Registers                              | Before (691fbfd) | After (f608291) |
+|----------------------------------------|------------------|-----------------|
+| grant0, grant1                         | 8                | 5               |
+| turn (fill_pointer, after_last)        | 8                | 4               |
+| grant_index                            | 7                | removed         |
+| request source, stage 0                | 0                | 1               |
+| waiting view (from the fitter's count) | 0                | 1               |
+
+The black-boxed cluster has 1,170 LUT4 and 7,195 flip-flops before and
+1,131 LUT4 and 7,188 flip-flops after (yosys `stat`). No out-of-context
+place and route of the cluster was run.
+
+Grants, request lines and, after a grant, request sources are the same in
+every cycle as before. Both arbiters were cut out of the two versions of
+`rtl/fit/fit_cluster.v`, and a yosys `sat -tempinduct` miter proved them
+equal from reset at induction length 26. The same pair ran 2,000,000
+random cycles with a reset every 250,000 cycles and 1,083,915 grants
+without a difference. With the mask of the cycle before left out, the
+proof failed at step 5 and the random run gave 7,420 differences. The
+harness was not committed. The fit testbench passes all 57 runs, and each
+of them reports the same cycles, fills and stalls with both arbiters.

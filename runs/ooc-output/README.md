@@ -69,7 +69,53 @@ the tx word clock, and seed 1 missed 160 MHz on a path from the read
 pointer through the empty comparison and the fetch into the read pointer's
 gray code.
 
-## 4. Not checked
+## 4. Retire counts
+
+In the routed whole design of 08165e2 the framer's Gray-coded retire
+counts failed the fit clock on all four seeds, worst 11.35 ns on seed 3
+(retired_groups_b_gray, 10 register inputs). The retire events were decoded
+from the record end, the take and the fill step, added into the counts and
+Gray coded in the same cycle, which made 6 LUT levels and a carry chain.
+
+The parts of every event (record end with its port and group flags, take
+and fill step with their close flag and port) are now registered first.
+The events are combined and counted from these registers, and the Gray
+codes are taken from the registered counts. On the yosys netlist of
+0e06fff, with a carry chain counted as one level, the deepest retire path
+is 4 LUT levels (the take and record end themselves), the counts are at most 4
+levels behind the registered parts and the Gray registers 1 level behind
+the counts. An intermediate step (183b894) registered only the combined
+events, which left 6 levels into the event registers.
+
+The figures are given in the following table, from `flow/ooc_units.sh`
+(seeds 1 and 2) and `flow/ooc.sh` (seeds 3 and 4) at 133 MHz. LUTs are
+nextpnr's TRELLIS_COMB count.
+
+| Commit             | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) | LUTs  |
+|--------------------|--------------|--------------|--------------|--------------|-------|
+| 691fbfd (before)   | 141.44       | 141.92       | 150.56       | 146.65       | 1,786 |
+| 183b894            | 147.02       | 130.75       | 159.77       | 151.63       | 1,785 |
+| 0e06fff            | 153.82       | 157.65       | 154.66       | 157.08       | 1,775 |
+
+Seed 2 of 183b894 missed by 0.129 ns on a path of 7 LUTs from the record
+sequence through the take into the plan registers.
+
+The cycles at the framer's outputs change as given in the following
+table, counted from the cycle in which the record end, take or fill step
+is asserted.
+
+| Output                                          | Before | After |
+|-------------------------------------------------|--------|-------|
+| retire_seed_a/b, retire_group_a/b               | 1      | 2     |
+| retired_seeds_a/b_gray, retired_groups_a/b_gray | 1      | 3     |
+
+The scheduler differentiates the counts, so a later count only delays a
+step of a backlog or of the bank release and never repeats one. Each
+count still moves by at most one step per fit cycle. The framer testbench
+compares every Gray count with the retire pulses up to the cycle before,
+and it fails on the framers of 691fbfd and 183b894.
+
+## 5. Not checked
 
 The transmitter's record ready is still decoded from the head word in the
 same cycle. It ends only in fabric registers of the FIFO and of the
