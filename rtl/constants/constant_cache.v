@@ -89,6 +89,21 @@ module constant_cache #(
         else
             running <= 1'b1;
 
+    // The release comes from the bank state across the die, so it is
+    // registered here and only the copy is used. bank_state tells the loader
+    // on the edge that ends this copy.
+    reg invalidate;
+    reg invalidated_bank;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            invalidate       <= 1'b0;
+            invalidated_bank <= 1'b0;
+        end else begin
+            invalidate       <= bank_release;
+            invalidated_bank <= released_bank;
+        end
+
     // ------------------------------------------------------------------------
     // Request input
     // ------------------------------------------------------------------------
@@ -187,7 +202,7 @@ module constant_cache #(
     // is being attached to it.
     wire head_claim  = action_valid && action_decision == DECIDE_ATTACH && action_entry == read_head;
     wire head_stale  = entry_stale[read_head] ||
-                       (bank_release && released_bank == entry_set[read_head][12]);
+                       (invalidate && invalidated_bank == entry_set[read_head][12]);
     wire head_done   = head_valid && head_returned;
     wire fill_start  = bus_free && head_done && !head_stale && entry_owned[read_head];
     wire fill_park   = head_done && !head_stale && !entry_owned[read_head] && !head_claim;
@@ -266,7 +281,7 @@ module constant_cache #(
             end
             for (u = 0; u < LINES; u = u + 1)
                 line_empty[u] <= line_state[u] == LINE_INVALID;
-            table_written <= action_valid || read_pop || bank_release;
+            table_written <= action_valid || read_pop || invalidate;
         end
     end
 
@@ -391,7 +406,7 @@ module constant_cache #(
             probe_victim_line  <= {LINE_BITS{1'b0}};
         end else begin
             probe_valid        <= running && upstream_running && lookup_present && !action_valid &&
-                                  !read_pop && !bank_release && !table_written;
+                                  !read_pop && !invalidate && !table_written;
             probe_from_orphan  <= lookup_from_orphan;
             probe_slot_found   <= slot_found;
             probe_found_slot   <= found_slot;
@@ -1176,10 +1191,10 @@ module constant_cache #(
             end
 
             // Invalidation of queued reads, written before a new entry
-            if (bank_release)
+            if (invalidate)
                 for (g = 0; g < 2; g = g + 1)
                     if ((g[0] == read_head ? head_valid : second_valid) &&
-                        entry_set[g][12] == released_bank)
+                        entry_set[g][12] == invalidated_bank)
                         entry_stale[g] <= 1'b1;
 
             // Queue
@@ -1379,7 +1394,7 @@ module constant_cache #(
 
                 // An invalidation is written first, so an allocation in the
                 // same cycle keeps its new set.
-                if (bank_release && slot_state[e] != SLOT_EMPTY && slot_bank[e] == released_bank)
+                if (invalidate && slot_state[e] != SLOT_EMPTY && slot_bank[e] == invalidated_bank)
                     slot_state[e] <= SLOT_EMPTY;
                 if (slot_allocated[e]) begin
                     slot_sector[e] <= action_sector;
@@ -1388,7 +1403,7 @@ module constant_cache #(
                         slot_state[e] <= SLOT_FILLING;
                 end
                 if (bus_finished && bus_finished_slot == e[1:0] && slot_state[e] == SLOT_FILLING &&
-                    !(bank_release && slot_bank[e] == released_bank))
+                    !(invalidate && slot_bank[e] == invalidated_bank))
                     slot_state[e] <= SLOT_READY;
 
                 // deliveries waiting for a broadcast
@@ -1404,7 +1419,7 @@ module constant_cache #(
             end
 
             for (e = 0; e < LINES; e = e + 1) begin
-                if (bank_release && line_state[e] == LINE_VALID && line_bank[e] == released_bank)
+                if (invalidate && line_state[e] == LINE_VALID && line_bank[e] == invalidated_bank)
                     line_state[e] <= LINE_INVALID;
                 if (action_read && action_line == e[LINE_BITS-1:0]) begin
                     line_state[e]  <= LINE_FETCHING;
@@ -1412,7 +1427,7 @@ module constant_cache #(
                     line_bank[e]   <= action_bank;
                 end
                 if (line_filled && filled_line == e[LINE_BITS-1:0] &&
-                    !(bank_release && line_bank[e] == released_bank))
+                    !(invalidate && line_bank[e] == invalidated_bank))
                     line_state[e] <= LINE_VALID;
                 if (line_dropped && filled_line == e[LINE_BITS-1:0])
                     line_state[e] <= LINE_INVALID;

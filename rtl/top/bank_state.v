@@ -186,16 +186,21 @@ module bank_state (
     wire copy_swapped = state_copy[54] && (!fit_table_valid || state_copy[53] != fit_active_bank);
     reg  release_owed;
 
-    // The cache drops the bank's lines and slots on the edge that ends
-    // cache_release, and the loader is told on the same edge.
+    // The cache registers cache_release and drops the bank's lines and
+    // slots one cycle after it, so the loader is told one cycle late too and
+    // never sees the bank open while the cache still holds it.
+    reg release_sent;
+
     always @(posedge fit_clock or negedge bank_reset_n) begin
         if (!bank_reset_n) begin
             release_owed        <= 1'b0;
             cache_release       <= 1'b0;
             cache_released_bank <= 1'b0;
+            release_sent        <= 1'b0;
             release_toggle      <= 1'b0;
         end else begin
             cache_release <= 1'b0;
+            release_sent  <= cache_release;
             if (state_arrived && copy_swapped) begin
                 release_owed <= 1'b1;
             end else if (release_owed && !fit_swap_draining) begin
@@ -203,7 +208,7 @@ module bank_state (
                 cache_release       <= 1'b1;
                 cache_released_bank <= !fit_active_bank;
             end
-            if (cache_release)
+            if (release_sent)
                 release_toggle <= !release_toggle;
         end
     end

@@ -587,7 +587,7 @@ module constant_cache_tb;
         if (reset_n && dut.action_done && !dut.action_join)
             for (g = 0; g < 2; g = g + 1)
                 if ((g == dut.read_head ? dut.head_valid : dut.second_valid) && dut.entry_owned[g] &&
-                    !dut.entry_stale[g] && !(dut.bank_release && dut.released_bank == dut.entry_set[g][12]) &&
+                    !dut.entry_stale[g] && !(dut.invalidate && dut.invalidated_bank == dut.entry_set[g][12]) &&
                     dut.entry_slot[g] == dut.action_slot) begin
                     slot_reuse_errors = slot_reuse_errors + 1;
                     check(1'b0, $sformatf("slot %0d given to sector %0d while a read of sector %0d will fill it",

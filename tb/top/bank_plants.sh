@@ -41,8 +41,8 @@ plant_file() {
 plant_file rtl/constants/constant_cache.v \
     "plant_no_invalidate plant_no_slot_invalidate plant_no_lookup_stall plant_dispatch_early plant_slot_not_recycled plant_no_quiet_wait" \
     -e 's/wire issue_go     = !read_restart && !read_request_valid && quiet_count == QUIET_CYCLES\[9:0\] &&/wire issue_go     = !read_restart \&\& !read_request_valid \&\& (quiet_count == QUIET_CYCLES[9:0] || plant_no_quiet_wait) \&\&/' \
-    -e 's/if (bank_release && slot_state\[e\] != SLOT_EMPTY && slot_bank\[e\] == released_bank)/if (bank_release \&\& slot_state[e] != SLOT_EMPTY \&\& slot_bank[e] == released_bank \&\& !plant_no_slot_invalidate)/' \
-    -e 's/if (bank_release && line_state\[e\] == LINE_VALID && line_bank\[e\] == released_bank)/if (bank_release \&\& line_state[e] == LINE_VALID \&\& line_bank[e] == released_bank \&\& !plant_no_invalidate)/' \
+    -e 's/if (invalidate && slot_state\[e\] != SLOT_EMPTY && slot_bank\[e\] == invalidated_bank)/if (invalidate \&\& slot_state[e] != SLOT_EMPTY \&\& slot_bank[e] == invalidated_bank \&\& !plant_no_slot_invalidate)/' \
+    -e 's/if (invalidate && line_state\[e\] == LINE_VALID && line_bank\[e\] == invalidated_bank)/if (invalidate \&\& line_state[e] == LINE_VALID \&\& line_bank[e] == invalidated_bank \&\& !plant_no_invalidate)/' \
     -e 's/if (slot_state\[n\] != SLOT_EMPTY && slot_sector\[n\] == lookup_sector &&/if ((plant_no_lookup_stall ? slot_state[n] == SLOT_READY : slot_state[n] != SLOT_EMPTY) \&\& slot_sector[n] == lookup_sector \&\&/' \
     -e 's/slot_state\[resolve_slot\] == SLOT_READY;/(slot_state[resolve_slot] == SLOT_READY || (plant_dispatch_early \&\& slot_state[resolve_slot] == SLOT_FILLING));/' \
     -e 's/- group_closed_open\[e\] - group_closed_last\[e\];/- (plant_slot_not_recycled ? 1'"'"'b0 : group_closed_open[e]) - (plant_slot_not_recycled ? 1'"'"'b0 : group_closed_last[e]);/'

@@ -99,10 +99,10 @@
 `define SLOT_FILL_SLOT  dut.cache.action_slot
 `endif
 `ifndef BANK_RELEASE
-`define BANK_RELEASE    dut.cache.bank_release
+`define BANK_RELEASE    dut.cache.invalidate
 `endif
 `ifndef RELEASED_BANK
-`define RELEASED_BANK   dut.cache.released_bank
+`define RELEASED_BANK   dut.cache.invalidated_bank
 `endif
 `ifndef SLOT_BANK
 `define SLOT_BANK(k)    dut.cache.slot_bank[k]
