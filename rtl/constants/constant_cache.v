@@ -70,11 +70,12 @@ module constant_cache #(
     localparam [1:0] LINE_FETCHING = 2'd1;
     localparam [1:0] LINE_VALID    = 2'd2;
 
-    localparam [2:0] DECIDE_JOIN     = 3'd0;
-    localparam [2:0] DECIDE_HIT      = 3'd1;
-    localparam [2:0] DECIDE_MISS     = 3'd2;
-    localparam [2:0] DECIDE_ATTACH   = 3'd3;
-    localparam [2:0] DECIDE_PREFETCH = 3'd4;
+    // one-hot decision bits
+    localparam DECIDE_JOIN     = 0;
+    localparam DECIDE_HIT      = 1;
+    localparam DECIDE_MISS     = 2;
+    localparam DECIDE_ATTACH   = 3;
+    localparam DECIDE_PREFETCH = 4;
 
     localparam [1:0] READS = 2'd2;
 
@@ -170,7 +171,7 @@ module constant_cache #(
     // ------------------------------------------------------------------------
 
     reg                 action_valid;
-    reg [2:0]           action_decision;
+    reg [4:0]           action_decision;
     reg                 action_entry;
 
     // Set reads are kept in issue order, and the SDRAM returns them in that
@@ -200,13 +201,20 @@ module constant_cache #(
     // its set is neither kept nor broadcast. A prefetched set that no slot
     // has claimed yet is only kept in its line. The head stays while a slot
     // is being attached to it.
-    wire head_claim  = action_valid && action_decision == DECIDE_ATTACH && action_entry == read_head;
-    wire head_stale  = entry_stale[read_head] ||
-                       (invalidate && invalidated_bank == entry_set[read_head][12]);
+    //
+    // The head flags (fill, park, drop) are registered one cycle ahead, so
+    // no read queue lookup lies in front of the bus and the action stage. A
+    // pop waits out the cycle of an invalidation, which marks the head stale
+    // for the next cycle.
+    reg  head_fill;
+    reg  head_park;
+    reg  head_drop;
+
+    wire head_claim  = action_valid && action_decision[DECIDE_ATTACH] && action_entry == read_head;
     wire head_done   = head_valid && head_returned;
-    wire fill_start  = bus_free && head_done && !head_stale && entry_owned[read_head];
-    wire fill_park   = head_done && !head_stale && !entry_owned[read_head] && !head_claim;
-    wire fill_drop   = head_done && head_stale && !head_claim;
+    wire fill_start  = bus_free && head_fill && !invalidate;
+    wire fill_park   = head_park && !invalidate && !head_claim;
+    wire fill_drop   = head_drop && !invalidate && !head_claim;
     wire read_pop    = fill_start || fill_park || fill_drop;
     // A read that leaves the queue makes room for a new one only in the
     // next cycle, which keeps the pop off the line table writes.
@@ -460,11 +468,11 @@ module constant_cache #(
     // Action
     // ------------------------------------------------------------------------
 
-    wire action_join     = action_valid && action_decision == DECIDE_JOIN;
-    wire action_hit      = action_valid && action_decision == DECIDE_HIT && bus_free && !fill_start;
-    wire action_attach   = action_valid && action_decision == DECIDE_ATTACH;
-    wire action_miss     = action_valid && action_decision == DECIDE_MISS && read_room;
-    wire action_prefetch = action_valid && action_decision == DECIDE_PREFETCH && read_room;
+    wire action_join     = action_valid && action_decision[DECIDE_JOIN];
+    wire action_hit      = action_valid && action_decision[DECIDE_HIT] && bus_free && !fill_start;
+    wire action_attach   = action_valid && action_decision[DECIDE_ATTACH];
+    wire action_miss     = action_valid && action_decision[DECIDE_MISS] && read_room;
+    wire action_prefetch = action_valid && action_decision[DECIDE_PREFETCH] && read_room;
     wire action_done     = action_join || action_hit || action_attach || action_miss;
     wire action_read     = action_miss || action_prefetch;
 
@@ -1218,6 +1226,23 @@ module constant_cache #(
         end
     end
 
+    // head flags for the next cycle
+    wire next_returned = !read_pop && (head_returned || set_complete);
+    wire next_owned    = entry_owned[read_head] || (action_attach && action_entry == read_head);
+    wire next_stale    = entry_stale[read_head] ||
+                         (invalidate && entry_set[read_head][12] == invalidated_bank);
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            head_fill <= 1'b0;
+            head_park <= 1'b0;
+            head_drop <= 1'b0;
+        end else begin
+            head_fill <= next_returned && next_owned && !next_stale;
+            head_park <= next_returned && !next_owned && !next_stale;
+            head_drop <= next_returned && next_stale;
+        end
+
     // ------------------------------------------------------------------------
     // Lookup and action registers
     // ------------------------------------------------------------------------
@@ -1225,7 +1250,7 @@ module constant_cache #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             action_valid    <= 1'b0;
-            action_decision <= DECIDE_JOIN;
+            action_decision <= 5'd0;
             action_entry    <= 1'b0;
             action_slot     <= 2'd0;
             action_line     <= {LINE_BITS{1'b0}};
@@ -1254,10 +1279,12 @@ module constant_cache #(
             if (lookup_go || prefetch_go)
                 action_valid <= 1'b1;
             if (!action_valid) begin
-                action_decision <= lookup_join     ? DECIDE_JOIN :
-                                   lookup_hit      ? DECIDE_HIT :
-                                   lookup_attach   ? DECIDE_ATTACH :
-                                   lookup_miss     ? DECIDE_MISS : DECIDE_PREFETCH;
+                action_decision[DECIDE_JOIN]     <= lookup_join;
+                action_decision[DECIDE_HIT]      <= lookup_hit;
+                action_decision[DECIDE_ATTACH]   <= lookup_attach;
+                action_decision[DECIDE_MISS]     <= lookup_miss;
+                action_decision[DECIDE_PREFETCH] <= !(lookup_join || lookup_hit || lookup_attach ||
+                                                      lookup_miss);
                 action_entry    <= probe_attach_entry;
                 action_slot     <= probe_slot_found ? probe_found_slot : probe_free_slot;
                 action_line     <= probe_line_hit ? probe_hit_line : probe_victim_line;

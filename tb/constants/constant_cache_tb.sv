@@ -578,6 +578,27 @@ module constant_cache_tb;
         end
     end
 
+    // The registered head flags must match the read queue in every cycle
+    integer head_checks = 0;
+    integer head_errors = 0;
+
+    always @(posedge clock) begin : head_flags
+        reg done, stale, owned;
+        if (reset_n) begin
+            done  = dut.head_valid && dut.head_returned;
+            stale = dut.entry_stale[dut.read_head];
+            owned = dut.entry_owned[dut.read_head];
+            head_checks = head_checks + 1;
+            if (dut.head_fill != (done && !stale && owned) || dut.head_park != (done && !stale && !owned) ||
+                dut.head_drop != (done && stale)) begin
+                head_errors = head_errors + 1;
+                if (head_errors <= 5)
+                    check(1'b0, $sformatf("head flags %b%b%b differ from the read queue (done %b stale %b owned %b)",
+                                          dut.head_fill, dut.head_park, dut.head_drop, done, stale, owned));
+            end
+        end
+    end
+
     // A slot that an outstanding read will fill is never given to another
     // set, even when no group refers to it any more.
     integer slot_reuse_errors = 0;
@@ -770,6 +791,8 @@ module constant_cache_tb;
                  seeds_total, groups_a + groups_b, reads_served, broadcasts, hits, misses, prefetches, claims,
                  probe_checks);
         check(probe_checks >= groups_a + groups_b, "fewer checked decisions than groups");
+        check(head_checks > 0 && head_errors == 0,
+              $sformatf("head flags matched the read queue in %0d cycles, %0d errors", head_checks, head_errors));
 
         // ---- 5: fit-domain reset with seeds in flight ----------------------
         // The requests of the groups in flight are lost with the reset, so

@@ -81,5 +81,7 @@ plant group_kept_in_reset "every slot free after an acc reset" \
     's/group_refs\[e\] <= {REF_WIDTH{1.b0}};/group_refs[e] <= group_refs[e];/'
 plant repeat_each_quiet "each lost set read repeated once" \
     's/if (read_restart || word_dropped)/if (read_restart || word_dropped || fill_word || issue_go)/; s/wire read_restart = !memory_running || frame_error;/wire read_restart = !memory_running || frame_error || (quiet_count == QUIET_CYCLES[9:0] \&\& head_valid \&\& !head_returned \&\& entry_issued[read_head]);/'
+plant head_flags_late "head flags matched the read queue" \
+    's/wire next_returned = !read_pop \&\& (head_returned || set_complete);/wire next_returned = !read_pop \&\& head_returned;/'
 
 exit $status
