@@ -462,7 +462,23 @@ module constant_cache #(
     wire lookup_go       = lookup_valid && (lookup_join || lookup_hit || lookup_attach || lookup_miss);
     wire prefetch_go     = lookup_valid && lookup_prefetch;
 
-    assign held_pop = lookup_go && !lookup_from_orphan;
+    // The request taken by a decision leaves the held register and the
+    // orphan register one cycle later, which keeps the decision off their
+    // enables. The action stage is full in that cycle, so no lookup reads
+    // the old entry.
+    reg held_taken;
+    reg orphan_taken;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            held_taken   <= 1'b0;
+            orphan_taken <= 1'b0;
+        end else begin
+            held_taken   <= lookup_go && !lookup_from_orphan;
+            orphan_taken <= lookup_go && lookup_from_orphan;
+        end
+
+    assign held_pop = held_taken;
 
     // ------------------------------------------------------------------------
     // Action
@@ -768,7 +784,7 @@ module constant_cache #(
                         end
                 endcase
 
-                if (orphan_valid && lookup_go && lookup_from_orphan)
+                if (orphan_taken)
                     orphan_valid <= 1'b0;
             end
 
