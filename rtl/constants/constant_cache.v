@@ -79,7 +79,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, u, v, w, g, t, e;
+    integer s, n, u, v, w, g, t, e, r;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -142,6 +142,8 @@ module constant_cache #(
     reg                 slot_bank   [0:SLOTS-1];
     reg [REF_WIDTH-1:0] group_refs  [0:SLOTS-1];
     reg [REF_WIDTH-1:0] seed_refs   [0:SLOTS-1];
+    reg [SLOTS-1:0]     group_idle;
+    reg [SLOTS-1:0]     seed_idle;
     reg [4:0]           waiting_a   [0:SLOTS-1];
     reg [4:0]           waiting_b   [0:SLOTS-1];
 
@@ -158,7 +160,7 @@ module constant_cache #(
     // A reference taken in the last cycle is still on its way to the count.
     always @(*)
         for (s = 0; s < SLOTS; s = s + 1)
-            slot_free[s] = group_refs[s] == {REF_WIDTH{1'b0}} && seed_refs[s] == {REF_WIDTH{1'b0}} &&
+            slot_free[s] = group_idle[s] && seed_idle[s] &&
                            slot_state[s] != SLOT_FILLING && !slot_broadcast[s] &&
                            !group_taken[s];
 
@@ -216,6 +218,9 @@ module constant_cache #(
     wire fill_park   = head_park && !invalidate && !head_claim;
     wire fill_drop   = head_drop && !invalidate && !head_claim;
     wire read_pop    = fill_start || fill_park || fill_drop;
+
+    // read_pop while the action stage is empty, for the lookup
+    wire pop_idle    = !invalidate && ((bus_free && head_fill) || head_park || head_drop);
     // A read that leaves the queue makes room for a new one only in the
     // next cycle, which keeps the pop off the line table writes.
     wire read_room   = read_count != READS;
@@ -243,6 +248,7 @@ module constant_cache #(
     reg [7:0]           orphan_group;
 
     reg [QUEUE_BITS:0]  queue_count;
+    reg                 queue_empty;
     reg                 recovering;
     reg                 resolver_waiting;
 
@@ -396,6 +402,7 @@ module constant_cache #(
     reg                 probe_attach_entry;
     reg                 probe_victim_found;
     reg [LINE_BITS-1:0] probe_victim_line;
+    reg                 probe_read_room;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -412,9 +419,10 @@ module constant_cache #(
             probe_attach_entry <= 1'b0;
             probe_victim_found <= 1'b0;
             probe_victim_line  <= {LINE_BITS{1'b0}};
+            probe_read_room    <= 1'b0;
         end else begin
             probe_valid        <= running && upstream_running && lookup_present && !action_valid &&
-                                  !read_pop && !invalidate && !table_written;
+                                  !pop_idle && !invalidate && !table_written;
             probe_from_orphan  <= lookup_from_orphan;
             probe_slot_found   <= slot_found;
             probe_found_slot   <= found_slot;
@@ -428,6 +436,7 @@ module constant_cache #(
             probe_attach_entry <= attach_entry;
             probe_victim_found <= victim_found;
             probe_victim_line  <= victim_line;
+            probe_read_room    <= read_room;
         end
     end
 
@@ -435,9 +444,11 @@ module constant_cache #(
     // Decision
     // ------------------------------------------------------------------------
 
+    // A valid probe saw neither an action nor a pop in its cycle, so the
+    // read count it registered still holds.
     wire lookup_valid = probe_valid && probe_from_orphan == lookup_from_orphan && running &&
-                        upstream_running && !action_valid && !read_pop &&
-                        (orphan_valid || (held_valid && queue_count < QUEUE_DEPTH));
+                        upstream_running && !action_valid && !pop_idle &&
+                        (orphan_valid || (held_valid && !queue_count[QUEUE_BITS]));
 
     // hit line after the probe register
     wire                 probe_line_hit = |probe_line_groups;
@@ -447,7 +458,7 @@ module constant_cache #(
     // leaves one slot free for them, unless the dispatch waits for it.
     wire slot_allowed = probe_free_found &&
                         (!recovering || lookup_from_orphan || probe_two_free ||
-                         (resolver_waiting && queue_count == 0));
+                         (resolver_waiting && queue_empty));
 
     // A request that finds no free slot still starts its set read into a
     // line, so that the SDRAM does not wait for the fitters to free a slot.
@@ -455,9 +466,9 @@ module constant_cache #(
     wire lookup_hit      = !probe_slot_found && slot_allowed && probe_line_hit;
     wire lookup_attach   = !probe_slot_found && slot_allowed && !probe_line_hit && probe_attach_found;
     wire lookup_miss     = !probe_slot_found && slot_allowed && !probe_line_hit && !probe_attach_found &&
-                           read_count != READS && probe_victim_found;
+                           probe_read_room && probe_victim_found;
     wire lookup_prefetch = !lookup_from_orphan && !probe_slot_found && !slot_allowed &&
-                           !probe_line_hit && !probe_attach_found && read_count != READS &&
+                           !probe_line_hit && !probe_attach_found && probe_read_room &&
                            probe_victim_found;
     wire lookup_go       = lookup_valid && (lookup_join || lookup_hit || lookup_attach || lookup_miss);
     wire prefetch_go     = lookup_valid && lookup_prefetch;
@@ -592,7 +603,7 @@ module constant_cache #(
     wire resolve_ready = half_full[resolve_half] && !half_committed[resolve_half];
 
     // the next group the queue expects, wherever it is
-    wire        next_in_queue  = queue_count != 0;
+    wire        next_in_queue  = !queue_empty;
     wire        next_in_action = !next_in_queue && action_valid && !action_orphan;
     wire        next_in_fifo   = !next_in_queue && !action_valid && held_valid;
     wire [21:0] next_group     = next_in_queue  ? queue_front[21:0] :
@@ -1282,6 +1293,7 @@ module constant_cache #(
             queue_head      <= {(QUEUE_BITS + 1){1'b0}};
             queue_tail      <= {(QUEUE_BITS + 1){1'b0}};
             queue_count     <= {(QUEUE_BITS + 1){1'b0}};
+            queue_empty     <= 1'b1;
             cache_hit       <= 1'b0;
             cache_miss      <= 1'b0;
         end else begin
@@ -1328,10 +1340,13 @@ module constant_cache #(
                 queue_tail <= queue_tail_next;
             if (queue_pop)
                 queue_head <= queue_head + 1'b1;
-            if (queue_push && !queue_pop)
+            if (queue_push && !queue_pop) begin
                 queue_count <= queue_count_up;
-            else if (queue_pop && !queue_push)
+                queue_empty <= 1'b0;
+            end else if (queue_pop && !queue_push) begin
                 queue_count <= queue_count_down;
+                queue_empty <= queue_count == 1;
+            end
 
             if (!upstream_running) begin
                 action_valid    <= 1'b0;
@@ -1339,6 +1354,7 @@ module constant_cache #(
                 queue_head      <= queue_push ? queue_tail_next : queue_tail;
                 queue_tail      <= queue_push ? queue_tail_next : queue_tail;
                 queue_count     <= {(QUEUE_BITS + 1){1'b0}};
+                queue_empty     <= 1'b1;
             end
         end
     end
@@ -1408,8 +1424,27 @@ module constant_cache #(
         end
     end
 
+    // The zero flags of the counts are registered with them, so that
+    // slot_free needs no compare.
+    reg [REF_WIDTH-1:0] group_refs_next [0:SLOTS-1];
+    reg [REF_WIDTH-1:0] seed_refs_next  [0:SLOTS-1];
+
+    always @(*)
+        for (r = 0; r < SLOTS; r = r + 1) begin
+            // An acc-domain reset ends every group that has not reached
+            // the fitters.
+            if (!upstream_running)
+                group_refs_next[r] = {REF_WIDTH{1'b0}};
+            else
+                group_refs_next[r] = group_refs[r] + group_taken[r]
+                                     - group_closed_open[r] - group_closed_last[r];
+            seed_refs_next[r] = seed_refs[r] + seed_taken[r] - seed_retired[r];
+        end
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            group_idle <= {SLOTS{1'b1}};
+            seed_idle  <= {SLOTS{1'b1}};
             for (e = 0; e < SLOTS; e = e + 1) begin
                 slot_state[e]  <= SLOT_EMPTY;
                 slot_sector[e] <= 12'd0;
@@ -1426,14 +1461,10 @@ module constant_cache #(
             end
         end else begin
             for (e = 0; e < SLOTS; e = e + 1) begin
-                // An acc-domain reset ends every group that has not reached
-                // the fitters.
-                if (!upstream_running)
-                    group_refs[e] <= {REF_WIDTH{1'b0}};
-                else
-                    group_refs[e] <= group_refs[e] + group_taken[e]
-                                     - group_closed_open[e] - group_closed_last[e];
-                seed_refs[e] <= seed_refs[e] + seed_taken[e] - seed_retired[e];
+                group_refs[e] <= group_refs_next[e];
+                seed_refs[e]  <= seed_refs_next[e];
+                group_idle[e] <= group_refs_next[e] == {REF_WIDTH{1'b0}};
+                seed_idle[e]  <= seed_refs_next[e] == {REF_WIDTH{1'b0}};
 
                 // An invalidation is written first, so an allocation in the
                 // same cycle keeps its new set.

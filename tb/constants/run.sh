@@ -78,7 +78,7 @@ run fail corrupt_word   +seed=1 +corrupt_word=47
 plant filling_slot_free "given to sector" \
     's/slot_state\[s\] != SLOT_FILLING \&\& //'
 plant group_kept_in_reset "every slot free after an acc reset" \
-    's/group_refs\[e\] <= {REF_WIDTH{1.b0}};/group_refs[e] <= group_refs[e];/'
+    's/group_refs_next\[r\] = {REF_WIDTH{1.b0}};/group_refs_next[r] = group_refs[r];/'
 plant repeat_each_quiet "each lost set read repeated once" \
     's/if (read_restart || word_dropped)/if (read_restart || word_dropped || fill_word || issue_go)/; s/wire read_restart = !memory_running || frame_error;/wire read_restart = !memory_running || frame_error || (quiet_count == QUIET_CYCLES[9:0] \&\& head_valid \&\& !head_returned \&\& entry_issued[read_head]);/'
 plant head_flags_late "head flags matched the read queue" \

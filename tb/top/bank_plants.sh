@@ -45,7 +45,7 @@ plant_file rtl/constants/constant_cache.v \
     -e 's/if (invalidate && line_state\[e\] == LINE_VALID && line_bank\[e\] == invalidated_bank)/if (invalidate \&\& line_state[e] == LINE_VALID \&\& line_bank[e] == invalidated_bank \&\& !plant_no_invalidate)/' \
     -e 's/if (slot_state\[n\] != SLOT_EMPTY && slot_sector\[n\] == lookup_sector &&/if ((plant_no_lookup_stall ? slot_state[n] == SLOT_READY : slot_state[n] != SLOT_EMPTY) \&\& slot_sector[n] == lookup_sector \&\&/' \
     -e 's/slot_state\[resolve_slot\] == SLOT_READY;/(slot_state[resolve_slot] == SLOT_READY || (plant_dispatch_early \&\& slot_state[resolve_slot] == SLOT_FILLING));/' \
-    -e 's/- group_closed_open\[e\] - group_closed_last\[e\];/- (plant_slot_not_recycled ? 1'"'"'b0 : group_closed_open[e]) - (plant_slot_not_recycled ? 1'"'"'b0 : group_closed_last[e]);/'
+    -e 's/- group_closed_open\[r\] - group_closed_last\[r\];/- (plant_slot_not_recycled ? 1'"'"'b0 : group_closed_open[r]) - (plant_slot_not_recycled ? 1'"'"'b0 : group_closed_last[r]);/'
 
 plant_file rtl/scheduler/sector_scheduler.v \
     "plant_no_first_swap_rule plant_swap_event plant_no_reopen plant_keep_swap_event" \
