@@ -270,9 +270,11 @@ module constant_cache #(
     reg [1:0]           rotated_slot;
 
     // Victim candidates, one cycle old. A probe is dropped after any write
-    // that could make a line unusable in that cycle.
+    // that could make a line unusable in that cycle. The invalid lines are
+    // kept as the lowest one of each group of eight.
     reg [LINES-1:0]         line_usable_now;
-    reg [LINES-1:0]         line_empty;
+    reg [LINES/8-1:0]       empty_groups;
+    reg [3*LINES/8-1:0]     empty_offsets;
     reg [3:0]               usable_window;
     reg [4*LINE_BITS-1:0]   window_lines;
     reg                     table_written;
@@ -282,9 +284,27 @@ module constant_cache #(
             line_usable_now[v] = line_state[v] != LINE_FETCHING &&
                                  !(bus_active && bus_line == v[LINE_BITS-1:0]);
 
+    function [2:0] lowest_of_eight;
+        input [7:0] vector;
+        integer k;
+        begin
+            lowest_of_eight = 3'd0;
+            for (k = 7; k >= 0; k = k - 1)
+                if (vector[k])
+                    lowest_of_eight = k[2:0];
+        end
+    endfunction
+
+    reg [LINES-1:0] line_invalid;
+
+    always @(*)
+        for (v = 0; v < LINES; v = v + 1)
+            line_invalid[v] = line_state[v] == LINE_INVALID;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            line_empty    <= {LINES{1'b0}};
+            empty_groups  <= {(LINES / 8){1'b0}};
+            empty_offsets <= {(3 * LINES / 8){1'b0}};
             usable_window <= 4'd0;
             window_lines  <= {(4 * LINE_BITS){1'b0}};
             table_written <= 1'b1;
@@ -293,8 +313,10 @@ module constant_cache #(
                 window_lines[u*LINE_BITS +: LINE_BITS] <= line_pointer + u[LINE_BITS-1:0];
                 usable_window[u] <= line_usable_now[line_pointer + u[LINE_BITS-1:0]];
             end
-            for (u = 0; u < LINES; u = u + 1)
-                line_empty[u] <= line_state[u] == LINE_INVALID;
+            for (u = 0; u < LINES / 8; u = u + 1) begin
+                empty_groups[u]         <= |line_invalid[8*u +: 8];
+                empty_offsets[3*u +: 3] <= lowest_of_eight(line_invalid[8*u +: 8]);
+            end
             table_written <= action_valid || read_pop || invalidate;
         end
     end
@@ -375,10 +397,11 @@ module constant_cache #(
                 victim_found = 1'b1;
                 victim_line  = window_lines[n*LINE_BITS +: LINE_BITS];
             end
-        if (|line_empty) begin
-            victim_found = 1'b1;
-            victim_line  = lowest_line(line_empty);
-        end
+        for (n = LINES / 8 - 1; n >= 0; n = n - 1)
+            if (empty_groups[n]) begin
+                victim_found = 1'b1;
+                victim_line  = 8 * n + empty_offsets[3*n +: 3];
+            end
     end
 
     // ------------------------------------------------------------------------
