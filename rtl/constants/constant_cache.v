@@ -174,6 +174,7 @@ module constant_cache #(
 
     reg                 action_valid;
     reg [4:0]           action_decision;
+    reg                 action_fetch;
     reg                 action_entry;
 
     // Set reads are kept in issue order, and the SDRAM returns them in that
@@ -524,7 +525,7 @@ module constant_cache #(
     wire action_miss     = action_valid && action_decision[DECIDE_MISS] && read_room;
     wire action_prefetch = action_valid && action_decision[DECIDE_PREFETCH] && read_room;
     wire action_done     = action_join || action_hit || action_attach || action_miss;
-    wire action_read     = action_miss || action_prefetch;
+    wire action_read     = action_valid && action_fetch && read_room;
 
     wire hit_start   = action_hit;
 
@@ -1301,6 +1302,7 @@ module constant_cache #(
         if (!reset_n) begin
             action_valid    <= 1'b0;
             action_decision <= 5'd0;
+            action_fetch    <= 1'b0;
             action_entry    <= 1'b0;
             action_slot     <= 2'd0;
             action_line     <= {LINE_BITS{1'b0}};
@@ -1336,6 +1338,7 @@ module constant_cache #(
                 action_decision[DECIDE_MISS]     <= lookup_miss;
                 action_decision[DECIDE_PREFETCH] <= !(lookup_join || lookup_hit || lookup_attach ||
                                                       lookup_miss);
+                action_fetch                     <= !(lookup_join || lookup_hit || lookup_attach);
                 action_entry    <= probe_attach_entry;
                 action_slot     <= probe_slot_found ? probe_found_slot : probe_free_slot;
                 action_line     <= probe_line_hit ? probe_hit_line : probe_victim_line;
