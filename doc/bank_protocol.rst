@@ -160,10 +160,12 @@ sends it when a copy shows no drain. Because the scheduler takes back
 exactly this copy after an acc-domain reset, a release decided just before
 the reset is either in the copy, and sent, or not, and decided again, so it
 is never lost or sent twice. The cache invalidates every line and every
-slot tagged with the old bank and then reopens the bank to the loader. Only
-after that are loader writes into it accepted. A second swap cannot start
-before the reopen, because a swap request that reaches a loader that is not
-open is refused.
+slot tagged with the old bank and then reopens the bank to the loader. The
+cache registers the release at its input and invalidates one fit cycle
+after the bank state decides, and the bank state tells the loader on the
+edge that ends the invalidation. Only after that are loader writes into it
+accepted. A second swap cannot start before the reopen, because a swap
+request that reaches a loader that is not open is refused.
 
 4. Event status and relock
 ==========================
@@ -298,7 +300,8 @@ S3    Lookup waits on a miss while two set reads are outstanding, and in a
 S4    A broadcast from a tag hit waits while the bus is busy or a fill takes it
       in the same cycle.
 S5    A returned fill waits while the bus is busy, and the next set waits
-      behind it in the SDRAM read data FIFO.
+      behind it in the SDRAM read data FIFO. A read leaves the read queue in
+      no cycle of an invalidation.
 S6    Dispatch waits until the head group's slot is ready. Groups are
       dispatched in queue order.
 S7    The scheduler's request waits while the group queue is full.
@@ -577,7 +580,11 @@ The cycle model still has a lookup of one cycle. The probe register of
 section 5.2, the late user counts and the late end of the fetching state
 are not modelled, and the model has not been rerun against them. They are
 covered by the decision check of the constant cache testbench, which
-fails when the probe is kept after a table write.
+fails when the probe is kept after a table write. Nor does the model hold
+the registered timing copies of the RTL: the head flags of the read queue,
+registered one cycle ahead, the release registered at the cache input and
+the held request popped one cycle after its decision. The testbench checks
+the head flags against the read queue in every cycle.
 
 8.5 Planted bugs
 ----------------
