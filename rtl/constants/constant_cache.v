@@ -79,7 +79,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, u, v, w, g, t, e, r;
+    integer s, n, u, v, w, g, t, e, r, f;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -235,6 +235,7 @@ module constant_cache #(
     // hands its decision to the action stage. A new lookup waits until the
     // action stage is empty, so no decision is ever taken on stale tables.
     reg [1:0]           action_slot;
+    reg [SLOTS-1:0]     slot_select;
     reg [LINE_BITS-1:0] action_line;
     reg [11:0]          action_sector;
     reg                 action_bank;
@@ -1058,6 +1059,7 @@ module constant_cache #(
     reg       bus_pending_last;
     reg       bus_finished;
     reg [1:0] bus_finished_slot;
+    reg [3:0] slot_finished;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -1074,6 +1076,7 @@ module constant_cache #(
             const_beat        <= 4'd0;
             bus_finished      <= 1'b0;
             bus_finished_slot <= 2'd0;
+            slot_finished     <= 4'd0;
             slot_broadcast    <= {SLOTS{1'b0}};
         end else begin
             bus_pending      <= bus_active;
@@ -1085,6 +1088,7 @@ module constant_cache #(
             const_beat       <= bus_pending_beat;
             bus_finished      <= bus_pending_last;
             bus_finished_slot <= bus_pending_slot;
+            slot_finished     <= {4{bus_pending_last}} & (4'd1 << bus_pending_slot);
 
             if (bus_active) begin
                 bus_beat <= bus_beat + 4'd1;
@@ -1305,6 +1309,7 @@ module constant_cache #(
             action_fetch    <= 1'b0;
             action_entry    <= 1'b0;
             action_slot     <= 2'd0;
+            slot_select     <= {SLOTS{1'b0}};
             action_line     <= {LINE_BITS{1'b0}};
             action_sector   <= 12'd0;
             action_bank     <= 1'b0;
@@ -1341,6 +1346,8 @@ module constant_cache #(
                 action_fetch                     <= !(lookup_join || lookup_hit || lookup_attach);
                 action_entry    <= probe_attach_entry;
                 action_slot     <= probe_slot_found ? probe_found_slot : probe_free_slot;
+                slot_select     <= {{(SLOTS - 1){1'b0}}, 1'b1} <<
+                                   (probe_slot_found ? probe_found_slot : probe_free_slot);
                 action_line     <= probe_line_hit ? probe_hit_line : probe_victim_line;
                 action_sector   <= lookup_sector;
                 action_bank     <= lookup_bank;
@@ -1409,19 +1416,18 @@ module constant_cache #(
     // read queue. The probe is dropped for two cycles after a pop, so no
     // decision sees the late state, and a release in the cycle between
     // still keeps the line from becoming valid.
-    reg                 line_filled;
-    reg                 line_dropped;
-    reg [LINE_BITS-1:0] filled_line;
+    reg [LINES-1:0] line_filled;
+    reg [LINES-1:0] line_dropped;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
-            line_filled  <= 1'b0;
-            line_dropped <= 1'b0;
-            filled_line  <= {LINE_BITS{1'b0}};
+            line_filled  <= {LINES{1'b0}};
+            line_dropped <= {LINES{1'b0}};
         end else begin
-            line_filled  <= fill_start || fill_park;
-            line_dropped <= fill_drop;
-            filled_line  <= head_line;
+            for (f = 0; f < LINES; f = f + 1) begin
+                line_filled[f]  <= (fill_start || fill_park) && head_line == f[LINE_BITS-1:0];
+                line_dropped[f] <= fill_drop && head_line == f[LINE_BITS-1:0];
+            end
         end
     reg [SLOTS-1:0] group_closed_open;
     reg [SLOTS-1:0] group_closed_last;
@@ -1430,7 +1436,7 @@ module constant_cache #(
 
     always @(*)
         for (t = 0; t < SLOTS; t = t + 1)
-            slot_allocated[t] = action_done && action_slot == t[1:0];
+            slot_allocated[t] = action_done && slot_select[t];
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -1502,15 +1508,16 @@ module constant_cache #(
                     if (!action_join)
                         slot_state[e] <= SLOT_FILLING;
                 end
-                if (bus_finished && bus_finished_slot == e[1:0] && slot_state[e] == SLOT_FILLING &&
+                if (slot_finished[e] && slot_state[e] == SLOT_FILLING &&
                     !(invalidate && slot_bank[e] == invalidated_bank))
                     slot_state[e] <= SLOT_READY;
 
                 // deliveries waiting for a broadcast
-                if (bus_finished && bus_finished_slot == e[1:0]) begin
+                if (slot_finished[e]) begin
                     waiting_a[e] <= 5'd0;
                     waiting_b[e] <= 5'd0;
-                end else if (slot_allocated[e] && !action_orphan && !join_delivers) begin
+                end else if (slot_allocated[e] && !action_orphan &&
+                             !(action_join && slot_state[e] == SLOT_READY)) begin
                     if (action_port)
                         waiting_b[e] <= waiting_b[e] + 5'd1;
                     else
@@ -1526,10 +1533,9 @@ module constant_cache #(
                     line_sector[e] <= action_sector;
                     line_bank[e]   <= action_bank;
                 end
-                if (line_filled && filled_line == e[LINE_BITS-1:0] &&
-                    !(invalidate && line_bank[e] == invalidated_bank))
+                if (line_filled[e] && !(invalidate && line_bank[e] == invalidated_bank))
                     line_state[e] <= LINE_VALID;
-                if (line_dropped && filled_line == e[LINE_BITS-1:0])
+                if (line_dropped[e])
                     line_state[e] <= LINE_INVALID;
             end
         end
