@@ -402,7 +402,7 @@ module constant_cache #(
         for (n = LINES / 8 - 1; n >= 0; n = n - 1)
             if (empty_groups[n]) begin
                 victim_found = 1'b1;
-                victim_line  = 8 * n + empty_offsets[3*n +: 3];
+                victim_line  = {n[LINE_BITS-4:0], empty_offsets[3*n +: 3]};
             end
     end
 
@@ -1577,8 +1577,10 @@ module constant_cache #(
             finished_b <= bus_finished ? waiting_b[bus_finished_slot] : 5'd0;
             joined_a   <= join_delivers && !action_orphan && !action_port;
             joined_b   <= join_delivers && !action_orphan && action_port;
-            arrived_a  <= arrived_a + finished_a + joined_a;
-            arrived_b  <= arrived_b + finished_b + joined_b;
+            arrived_a  <= arrived_a + {{(COUNT_WIDTH - 5){1'b0}}, finished_a} +
+                          {{(COUNT_WIDTH - 1){1'b0}}, joined_a};
+            arrived_b  <= arrived_b + {{(COUNT_WIDTH - 5){1'b0}}, finished_b} +
+                          {{(COUNT_WIDTH - 1){1'b0}}, joined_b};
             if (arrived_a != delivered_a) begin
                 delivered_a             <= delivered_a_next;
                 delivered_groups_a_gray <= delivered_a_next ^ (delivered_a_next >> 1);
