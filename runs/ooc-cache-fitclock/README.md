@@ -31,6 +31,7 @@ Each change is listed in the following table with what it cuts.
 | 53f12d8 | invalid lines kept as the lowest one of each group of eight | 32-line priority encoder into the victim pick |
 | bb2fb79 | registered fetch bit for action_read | decision bits into the line table writes |
 | b8e597d | one-hot action slot, filled line and finished slot | decoders into the slot and line table writes |
+| 3ce459c | victim index and arrival sums written at their widths | none, lint only |
 
 ## 3. Results
 
@@ -46,20 +47,24 @@ level.
 | 691fbfd | 143.55 MHz | 137.80 MHz | 4,314        | 3,736 | 2,913 | 10         |
 | 2f8a90e | 150.06 MHz | 146.52 MHz | 4,311        | 3,749 | 2,948 | 8          |
 | b8e597d | 140.75 MHz | 139.65 MHz | 4,277        | 3,715 | 2,998 | 8          |
+| 3ce459c | 143.14 MHz | 147.47 MHz | 4,266        | 3,704 | 2,998 | 8          |
 
 The worst path of 691fbfd on both seeds still ended in the delivery count
-chain. On b8e597d the worst path of both seeds is the set fill, from the
-place state through the two chained place steps into the pair registers
-(7.11 ns on seed 1, 5.27 ns of it routing):
+chain. On 3ce459c the worst path of seed 1 runs from action_valid through
+the action stage into the queue head enable (6.99 ns, 5.33 ns of it
+routing, seven LUTs), and that of seed 2 is the set fill, from the place
+state through the two chained place steps (6.78 ns, eight LUTs):
 
 ```
-place_position_TRELLIS_FF_Q_1 -> closes1_LUT4_Z_B_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_DI_1
+seed 1  action_valid_TRELLIS_FF_Q -> queue_head_TRELLIS_FF_Q_CE_LUT4_C_Z_TRELLIS_FF_DI
+seed 2  place_position_TRELLIS_FF_Q_1 -> position1_LUT4_Z_1_D_LUT4_D_Z_..._LUT4_Z_B_LUT4
 ```
 
-That path lies inside the set fill and was not among the routed failures.
-The figures of 2f8a90e and b8e597d differ by about 10 MHz, although the
-changes between them did not touch the set fill, which shows the spread
-of LUT mapping and placement from one netlist to the next.
+The set fill path lies inside the set fill and was not among the routed
+failures. The figures of 2f8a90e, b8e597d and 3ce459c differ by up to
+10 MHz, although the changes between them did not touch the worst paths,
+which shows the spread of LUT mapping and placement from one netlist to
+the next.
 
 ## 4. Cycles at the ports
 
