@@ -70,15 +70,16 @@ module constant_cache #(
     localparam [1:0] LINE_FETCHING = 2'd1;
     localparam [1:0] LINE_VALID    = 2'd2;
 
-    localparam [2:0] DECIDE_JOIN     = 3'd0;
-    localparam [2:0] DECIDE_HIT      = 3'd1;
-    localparam [2:0] DECIDE_MISS     = 3'd2;
-    localparam [2:0] DECIDE_ATTACH   = 3'd3;
-    localparam [2:0] DECIDE_PREFETCH = 3'd4;
+    // one-hot decision bits
+    localparam DECIDE_JOIN     = 0;
+    localparam DECIDE_HIT      = 1;
+    localparam DECIDE_MISS     = 2;
+    localparam DECIDE_ATTACH   = 3;
+    localparam DECIDE_PREFETCH = 4;
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, u, v, w, g, t, e;
+    integer s, n, u, v, w, g, t, e, r, f;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -88,6 +89,21 @@ module constant_cache #(
             running <= 1'b0;
         else
             running <= 1'b1;
+
+    // The release comes from the bank state across the die, so it is
+    // registered here and only the copy is used. bank_state tells the loader
+    // on the edge that ends this copy.
+    reg invalidate;
+    reg invalidated_bank;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            invalidate       <= 1'b0;
+            invalidated_bank <= 1'b0;
+        end else begin
+            invalidate       <= bank_release;
+            invalidated_bank <= released_bank;
+        end
 
     // ------------------------------------------------------------------------
     // Request input
@@ -126,6 +142,8 @@ module constant_cache #(
     reg                 slot_bank   [0:SLOTS-1];
     reg [REF_WIDTH-1:0] group_refs  [0:SLOTS-1];
     reg [REF_WIDTH-1:0] seed_refs   [0:SLOTS-1];
+    reg [SLOTS-1:0]     group_idle;
+    reg [SLOTS-1:0]     seed_idle;
     reg [4:0]           waiting_a   [0:SLOTS-1];
     reg [4:0]           waiting_b   [0:SLOTS-1];
 
@@ -142,7 +160,7 @@ module constant_cache #(
     // A reference taken in the last cycle is still on its way to the count.
     always @(*)
         for (s = 0; s < SLOTS; s = s + 1)
-            slot_free[s] = group_refs[s] == {REF_WIDTH{1'b0}} && seed_refs[s] == {REF_WIDTH{1'b0}} &&
+            slot_free[s] = group_idle[s] && seed_idle[s] &&
                            slot_state[s] != SLOT_FILLING && !slot_broadcast[s] &&
                            !group_taken[s];
 
@@ -155,7 +173,8 @@ module constant_cache #(
     // ------------------------------------------------------------------------
 
     reg                 action_valid;
-    reg [2:0]           action_decision;
+    reg [4:0]           action_decision;
+    reg                 action_fetch;
     reg                 action_entry;
 
     // Set reads are kept in issue order, and the SDRAM returns them in that
@@ -185,14 +204,24 @@ module constant_cache #(
     // its set is neither kept nor broadcast. A prefetched set that no slot
     // has claimed yet is only kept in its line. The head stays while a slot
     // is being attached to it.
-    wire head_claim  = action_valid && action_decision == DECIDE_ATTACH && action_entry == read_head;
-    wire head_stale  = entry_stale[read_head] ||
-                       (bank_release && released_bank == entry_set[read_head][12]);
+    //
+    // The head flags (fill, park, drop) are registered one cycle ahead, so
+    // no read queue lookup lies in front of the bus and the action stage. A
+    // pop waits out the cycle of an invalidation, which marks the head stale
+    // for the next cycle.
+    reg  head_fill;
+    reg  head_park;
+    reg  head_drop;
+
+    wire head_claim  = action_valid && action_decision[DECIDE_ATTACH] && action_entry == read_head;
     wire head_done   = head_valid && head_returned;
-    wire fill_start  = bus_free && head_done && !head_stale && entry_owned[read_head];
-    wire fill_park   = head_done && !head_stale && !entry_owned[read_head] && !head_claim;
-    wire fill_drop   = head_done && head_stale && !head_claim;
+    wire fill_start  = bus_free && head_fill && !invalidate;
+    wire fill_park   = head_park && !invalidate && !head_claim;
+    wire fill_drop   = head_drop && !invalidate && !head_claim;
     wire read_pop    = fill_start || fill_park || fill_drop;
+
+    // read_pop while the action stage is empty, for the lookup
+    wire pop_idle    = !invalidate && ((bus_free && head_fill) || head_park || head_drop);
     // A read that leaves the queue makes room for a new one only in the
     // next cycle, which keeps the pop off the line table writes.
     wire read_room   = read_count != READS;
@@ -206,6 +235,7 @@ module constant_cache #(
     // hands its decision to the action stage. A new lookup waits until the
     // action stage is empty, so no decision is ever taken on stale tables.
     reg [1:0]           action_slot;
+    reg [SLOTS-1:0]     slot_select;
     reg [LINE_BITS-1:0] action_line;
     reg [11:0]          action_sector;
     reg                 action_bank;
@@ -220,6 +250,7 @@ module constant_cache #(
     reg [7:0]           orphan_group;
 
     reg [QUEUE_BITS:0]  queue_count;
+    reg                 queue_empty;
     reg                 recovering;
     reg                 resolver_waiting;
 
@@ -241,9 +272,11 @@ module constant_cache #(
     reg [1:0]           rotated_slot;
 
     // Victim candidates, one cycle old. A probe is dropped after any write
-    // that could make a line unusable in that cycle.
+    // that could make a line unusable in that cycle. The invalid lines are
+    // kept as the lowest one of each group of eight.
     reg [LINES-1:0]         line_usable_now;
-    reg [LINES-1:0]         line_empty;
+    reg [LINES/8-1:0]       empty_groups;
+    reg [3*LINES/8-1:0]     empty_offsets;
     reg [3:0]               usable_window;
     reg [4*LINE_BITS-1:0]   window_lines;
     reg                     table_written;
@@ -253,9 +286,27 @@ module constant_cache #(
             line_usable_now[v] = line_state[v] != LINE_FETCHING &&
                                  !(bus_active && bus_line == v[LINE_BITS-1:0]);
 
+    function [2:0] lowest_of_eight;
+        input [7:0] vector;
+        integer k;
+        begin
+            lowest_of_eight = 3'd0;
+            for (k = 7; k >= 0; k = k - 1)
+                if (vector[k])
+                    lowest_of_eight = k[2:0];
+        end
+    endfunction
+
+    reg [LINES-1:0] line_invalid;
+
+    always @(*)
+        for (v = 0; v < LINES; v = v + 1)
+            line_invalid[v] = line_state[v] == LINE_INVALID;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            line_empty    <= {LINES{1'b0}};
+            empty_groups  <= {(LINES / 8){1'b0}};
+            empty_offsets <= {(3 * LINES / 8){1'b0}};
             usable_window <= 4'd0;
             window_lines  <= {(4 * LINE_BITS){1'b0}};
             table_written <= 1'b1;
@@ -264,9 +315,11 @@ module constant_cache #(
                 window_lines[u*LINE_BITS +: LINE_BITS] <= line_pointer + u[LINE_BITS-1:0];
                 usable_window[u] <= line_usable_now[line_pointer + u[LINE_BITS-1:0]];
             end
-            for (u = 0; u < LINES; u = u + 1)
-                line_empty[u] <= line_state[u] == LINE_INVALID;
-            table_written <= action_valid || read_pop || bank_release;
+            for (u = 0; u < LINES / 8; u = u + 1) begin
+                empty_groups[u]         <= |line_invalid[8*u +: 8];
+                empty_offsets[3*u +: 3] <= lowest_of_eight(line_invalid[8*u +: 8]);
+            end
+            table_written <= action_valid || read_pop || invalidate;
         end
     end
 
@@ -346,10 +399,11 @@ module constant_cache #(
                 victim_found = 1'b1;
                 victim_line  = window_lines[n*LINE_BITS +: LINE_BITS];
             end
-        if (|line_empty) begin
-            victim_found = 1'b1;
-            victim_line  = lowest_line(line_empty);
-        end
+        for (n = LINES / 8 - 1; n >= 0; n = n - 1)
+            if (empty_groups[n]) begin
+                victim_found = 1'b1;
+                victim_line  = {n[LINE_BITS-4:0], empty_offsets[3*n +: 3]};
+            end
     end
 
     // ------------------------------------------------------------------------
@@ -373,6 +427,7 @@ module constant_cache #(
     reg                 probe_attach_entry;
     reg                 probe_victim_found;
     reg [LINE_BITS-1:0] probe_victim_line;
+    reg                 probe_read_room;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -389,9 +444,10 @@ module constant_cache #(
             probe_attach_entry <= 1'b0;
             probe_victim_found <= 1'b0;
             probe_victim_line  <= {LINE_BITS{1'b0}};
+            probe_read_room    <= 1'b0;
         end else begin
             probe_valid        <= running && upstream_running && lookup_present && !action_valid &&
-                                  !read_pop && !bank_release && !table_written;
+                                  !pop_idle && !invalidate && !table_written;
             probe_from_orphan  <= lookup_from_orphan;
             probe_slot_found   <= slot_found;
             probe_found_slot   <= found_slot;
@@ -405,6 +461,7 @@ module constant_cache #(
             probe_attach_entry <= attach_entry;
             probe_victim_found <= victim_found;
             probe_victim_line  <= victim_line;
+            probe_read_room    <= read_room;
         end
     end
 
@@ -412,9 +469,11 @@ module constant_cache #(
     // Decision
     // ------------------------------------------------------------------------
 
+    // A valid probe saw neither an action nor a pop in its cycle, so the
+    // read count it registered still holds.
     wire lookup_valid = probe_valid && probe_from_orphan == lookup_from_orphan && running &&
-                        upstream_running && !action_valid && !read_pop &&
-                        (orphan_valid || (held_valid && queue_count < QUEUE_DEPTH));
+                        upstream_running && !action_valid && !pop_idle &&
+                        (orphan_valid || (held_valid && !queue_count[QUEUE_BITS]));
 
     // hit line after the probe register
     wire                 probe_line_hit = |probe_line_groups;
@@ -424,7 +483,7 @@ module constant_cache #(
     // leaves one slot free for them, unless the dispatch waits for it.
     wire slot_allowed = probe_free_found &&
                         (!recovering || lookup_from_orphan || probe_two_free ||
-                         (resolver_waiting && queue_count == 0));
+                         (resolver_waiting && queue_empty));
 
     // A request that finds no free slot still starts its set read into a
     // line, so that the SDRAM does not wait for the fitters to free a slot.
@@ -432,26 +491,42 @@ module constant_cache #(
     wire lookup_hit      = !probe_slot_found && slot_allowed && probe_line_hit;
     wire lookup_attach   = !probe_slot_found && slot_allowed && !probe_line_hit && probe_attach_found;
     wire lookup_miss     = !probe_slot_found && slot_allowed && !probe_line_hit && !probe_attach_found &&
-                           read_count != READS && probe_victim_found;
+                           probe_read_room && probe_victim_found;
     wire lookup_prefetch = !lookup_from_orphan && !probe_slot_found && !slot_allowed &&
-                           !probe_line_hit && !probe_attach_found && read_count != READS &&
+                           !probe_line_hit && !probe_attach_found && probe_read_room &&
                            probe_victim_found;
     wire lookup_go       = lookup_valid && (lookup_join || lookup_hit || lookup_attach || lookup_miss);
     wire prefetch_go     = lookup_valid && lookup_prefetch;
 
-    assign held_pop = lookup_go && !lookup_from_orphan;
+    // The request taken by a decision leaves the held register and the
+    // orphan register one cycle later, which keeps the decision off their
+    // enables. The action stage is full in that cycle, so no lookup reads
+    // the old entry.
+    reg held_taken;
+    reg orphan_taken;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            held_taken   <= 1'b0;
+            orphan_taken <= 1'b0;
+        end else begin
+            held_taken   <= lookup_go && !lookup_from_orphan;
+            orphan_taken <= lookup_go && lookup_from_orphan;
+        end
+
+    assign held_pop = held_taken;
 
     // ------------------------------------------------------------------------
     // Action
     // ------------------------------------------------------------------------
 
-    wire action_join     = action_valid && action_decision == DECIDE_JOIN;
-    wire action_hit      = action_valid && action_decision == DECIDE_HIT && bus_free && !fill_start;
-    wire action_attach   = action_valid && action_decision == DECIDE_ATTACH;
-    wire action_miss     = action_valid && action_decision == DECIDE_MISS && read_room;
-    wire action_prefetch = action_valid && action_decision == DECIDE_PREFETCH && read_room;
+    wire action_join     = action_valid && action_decision[DECIDE_JOIN];
+    wire action_hit      = action_valid && action_decision[DECIDE_HIT] && bus_free && !fill_start;
+    wire action_attach   = action_valid && action_decision[DECIDE_ATTACH];
+    wire action_miss     = action_valid && action_decision[DECIDE_MISS] && read_room;
+    wire action_prefetch = action_valid && action_decision[DECIDE_PREFETCH] && read_room;
     wire action_done     = action_join || action_hit || action_attach || action_miss;
-    wire action_read     = action_miss || action_prefetch;
+    wire action_read     = action_valid && action_fetch && read_room;
 
     wire hit_start   = action_hit;
 
@@ -553,7 +628,7 @@ module constant_cache #(
     wire resolve_ready = half_full[resolve_half] && !half_committed[resolve_half];
 
     // the next group the queue expects, wherever it is
-    wire        next_in_queue  = queue_count != 0;
+    wire        next_in_queue  = !queue_empty;
     wire        next_in_action = !next_in_queue && action_valid && !action_orphan;
     wire        next_in_fifo   = !next_in_queue && !action_valid && held_valid;
     wire [21:0] next_group     = next_in_queue  ? queue_front[21:0] :
@@ -745,7 +820,7 @@ module constant_cache #(
                         end
                 endcase
 
-                if (orphan_valid && lookup_go && lookup_from_orphan)
+                if (orphan_taken)
                     orphan_valid <= 1'b0;
             end
 
@@ -984,6 +1059,7 @@ module constant_cache #(
     reg       bus_pending_last;
     reg       bus_finished;
     reg [1:0] bus_finished_slot;
+    reg [3:0] slot_finished;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -1000,6 +1076,7 @@ module constant_cache #(
             const_beat        <= 4'd0;
             bus_finished      <= 1'b0;
             bus_finished_slot <= 2'd0;
+            slot_finished     <= 4'd0;
             slot_broadcast    <= {SLOTS{1'b0}};
         end else begin
             bus_pending      <= bus_active;
@@ -1011,6 +1088,7 @@ module constant_cache #(
             const_beat       <= bus_pending_beat;
             bus_finished      <= bus_pending_last;
             bus_finished_slot <= bus_pending_slot;
+            slot_finished     <= {4{bus_pending_last}} & (4'd1 << bus_pending_slot);
 
             if (bus_active) begin
                 bus_beat <= bus_beat + 4'd1;
@@ -1176,10 +1254,10 @@ module constant_cache #(
             end
 
             // Invalidation of queued reads, written before a new entry
-            if (bank_release)
+            if (invalidate)
                 for (g = 0; g < 2; g = g + 1)
                     if ((g[0] == read_head ? head_valid : second_valid) &&
-                        entry_set[g][12] == released_bank)
+                        entry_set[g][12] == invalidated_bank)
                         entry_stale[g] <= 1'b1;
 
             // Queue
@@ -1203,6 +1281,23 @@ module constant_cache #(
         end
     end
 
+    // head flags for the next cycle
+    wire next_returned = !read_pop && (head_returned || set_complete);
+    wire next_owned    = entry_owned[read_head] || (action_attach && action_entry == read_head);
+    wire next_stale    = entry_stale[read_head] ||
+                         (invalidate && entry_set[read_head][12] == invalidated_bank);
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            head_fill <= 1'b0;
+            head_park <= 1'b0;
+            head_drop <= 1'b0;
+        end else begin
+            head_fill <= next_returned && next_owned && !next_stale;
+            head_park <= next_returned && !next_owned && !next_stale;
+            head_drop <= next_returned && next_stale;
+        end
+
     // ------------------------------------------------------------------------
     // Lookup and action registers
     // ------------------------------------------------------------------------
@@ -1210,9 +1305,11 @@ module constant_cache #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             action_valid    <= 1'b0;
-            action_decision <= DECIDE_JOIN;
+            action_decision <= 5'd0;
+            action_fetch    <= 1'b0;
             action_entry    <= 1'b0;
             action_slot     <= 2'd0;
+            slot_select     <= {SLOTS{1'b0}};
             action_line     <= {LINE_BITS{1'b0}};
             action_sector   <= 12'd0;
             action_bank     <= 1'b0;
@@ -1226,6 +1323,7 @@ module constant_cache #(
             queue_head      <= {(QUEUE_BITS + 1){1'b0}};
             queue_tail      <= {(QUEUE_BITS + 1){1'b0}};
             queue_count     <= {(QUEUE_BITS + 1){1'b0}};
+            queue_empty     <= 1'b1;
             cache_hit       <= 1'b0;
             cache_miss      <= 1'b0;
         end else begin
@@ -1239,12 +1337,17 @@ module constant_cache #(
             if (lookup_go || prefetch_go)
                 action_valid <= 1'b1;
             if (!action_valid) begin
-                action_decision <= lookup_join     ? DECIDE_JOIN :
-                                   lookup_hit      ? DECIDE_HIT :
-                                   lookup_attach   ? DECIDE_ATTACH :
-                                   lookup_miss     ? DECIDE_MISS : DECIDE_PREFETCH;
+                action_decision[DECIDE_JOIN]     <= lookup_join;
+                action_decision[DECIDE_HIT]      <= lookup_hit;
+                action_decision[DECIDE_ATTACH]   <= lookup_attach;
+                action_decision[DECIDE_MISS]     <= lookup_miss;
+                action_decision[DECIDE_PREFETCH] <= !(lookup_join || lookup_hit || lookup_attach ||
+                                                      lookup_miss);
+                action_fetch                     <= !(lookup_join || lookup_hit || lookup_attach);
                 action_entry    <= probe_attach_entry;
                 action_slot     <= probe_slot_found ? probe_found_slot : probe_free_slot;
+                slot_select     <= {{(SLOTS - 1){1'b0}}, 1'b1} <<
+                                   (probe_slot_found ? probe_found_slot : probe_free_slot);
                 action_line     <= probe_line_hit ? probe_hit_line : probe_victim_line;
                 action_sector   <= lookup_sector;
                 action_bank     <= lookup_bank;
@@ -1270,10 +1373,13 @@ module constant_cache #(
                 queue_tail <= queue_tail_next;
             if (queue_pop)
                 queue_head <= queue_head + 1'b1;
-            if (queue_push && !queue_pop)
+            if (queue_push && !queue_pop) begin
                 queue_count <= queue_count_up;
-            else if (queue_pop && !queue_push)
+                queue_empty <= 1'b0;
+            end else if (queue_pop && !queue_push) begin
                 queue_count <= queue_count_down;
+                queue_empty <= queue_count == 1;
+            end
 
             if (!upstream_running) begin
                 action_valid    <= 1'b0;
@@ -1281,6 +1387,7 @@ module constant_cache #(
                 queue_head      <= queue_push ? queue_tail_next : queue_tail;
                 queue_tail      <= queue_push ? queue_tail_next : queue_tail;
                 queue_count     <= {(QUEUE_BITS + 1){1'b0}};
+                queue_empty     <= 1'b1;
             end
         end
     end
@@ -1309,19 +1416,18 @@ module constant_cache #(
     // read queue. The probe is dropped for two cycles after a pop, so no
     // decision sees the late state, and a release in the cycle between
     // still keeps the line from becoming valid.
-    reg                 line_filled;
-    reg                 line_dropped;
-    reg [LINE_BITS-1:0] filled_line;
+    reg [LINES-1:0] line_filled;
+    reg [LINES-1:0] line_dropped;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
-            line_filled  <= 1'b0;
-            line_dropped <= 1'b0;
-            filled_line  <= {LINE_BITS{1'b0}};
+            line_filled  <= {LINES{1'b0}};
+            line_dropped <= {LINES{1'b0}};
         end else begin
-            line_filled  <= fill_start || fill_park;
-            line_dropped <= fill_drop;
-            filled_line  <= head_line;
+            for (f = 0; f < LINES; f = f + 1) begin
+                line_filled[f]  <= (fill_start || fill_park) && head_line == f[LINE_BITS-1:0];
+                line_dropped[f] <= fill_drop && head_line == f[LINE_BITS-1:0];
+            end
         end
     reg [SLOTS-1:0] group_closed_open;
     reg [SLOTS-1:0] group_closed_last;
@@ -1330,7 +1436,7 @@ module constant_cache #(
 
     always @(*)
         for (t = 0; t < SLOTS; t = t + 1)
-            slot_allocated[t] = action_done && action_slot == t[1:0];
+            slot_allocated[t] = action_done && slot_select[t];
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -1350,8 +1456,27 @@ module constant_cache #(
         end
     end
 
+    // The zero flags of the counts are registered with them, so that
+    // slot_free needs no compare.
+    reg [REF_WIDTH-1:0] group_refs_next [0:SLOTS-1];
+    reg [REF_WIDTH-1:0] seed_refs_next  [0:SLOTS-1];
+
+    always @(*)
+        for (r = 0; r < SLOTS; r = r + 1) begin
+            // An acc-domain reset ends every group that has not reached
+            // the fitters.
+            if (!upstream_running)
+                group_refs_next[r] = {REF_WIDTH{1'b0}};
+            else
+                group_refs_next[r] = group_refs[r] + group_taken[r]
+                                     - group_closed_open[r] - group_closed_last[r];
+            seed_refs_next[r] = seed_refs[r] + seed_taken[r] - seed_retired[r];
+        end
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            group_idle <= {SLOTS{1'b1}};
+            seed_idle  <= {SLOTS{1'b1}};
             for (e = 0; e < SLOTS; e = e + 1) begin
                 slot_state[e]  <= SLOT_EMPTY;
                 slot_sector[e] <= 12'd0;
@@ -1368,18 +1493,14 @@ module constant_cache #(
             end
         end else begin
             for (e = 0; e < SLOTS; e = e + 1) begin
-                // An acc-domain reset ends every group that has not reached
-                // the fitters.
-                if (!upstream_running)
-                    group_refs[e] <= {REF_WIDTH{1'b0}};
-                else
-                    group_refs[e] <= group_refs[e] + group_taken[e]
-                                     - group_closed_open[e] - group_closed_last[e];
-                seed_refs[e] <= seed_refs[e] + seed_taken[e] - seed_retired[e];
+                group_refs[e] <= group_refs_next[e];
+                seed_refs[e]  <= seed_refs_next[e];
+                group_idle[e] <= group_refs_next[e] == {REF_WIDTH{1'b0}};
+                seed_idle[e]  <= seed_refs_next[e] == {REF_WIDTH{1'b0}};
 
                 // An invalidation is written first, so an allocation in the
                 // same cycle keeps its new set.
-                if (bank_release && slot_state[e] != SLOT_EMPTY && slot_bank[e] == released_bank)
+                if (invalidate && slot_state[e] != SLOT_EMPTY && slot_bank[e] == invalidated_bank)
                     slot_state[e] <= SLOT_EMPTY;
                 if (slot_allocated[e]) begin
                     slot_sector[e] <= action_sector;
@@ -1387,15 +1508,16 @@ module constant_cache #(
                     if (!action_join)
                         slot_state[e] <= SLOT_FILLING;
                 end
-                if (bus_finished && bus_finished_slot == e[1:0] && slot_state[e] == SLOT_FILLING &&
-                    !(bank_release && slot_bank[e] == released_bank))
+                if (slot_finished[e] && slot_state[e] == SLOT_FILLING &&
+                    !(invalidate && slot_bank[e] == invalidated_bank))
                     slot_state[e] <= SLOT_READY;
 
                 // deliveries waiting for a broadcast
-                if (bus_finished && bus_finished_slot == e[1:0]) begin
+                if (slot_finished[e]) begin
                     waiting_a[e] <= 5'd0;
                     waiting_b[e] <= 5'd0;
-                end else if (slot_allocated[e] && !action_orphan && !join_delivers) begin
+                end else if (slot_allocated[e] && !action_orphan &&
+                             !(action_join && slot_state[e] == SLOT_READY)) begin
                     if (action_port)
                         waiting_b[e] <= waiting_b[e] + 5'd1;
                     else
@@ -1404,17 +1526,16 @@ module constant_cache #(
             end
 
             for (e = 0; e < LINES; e = e + 1) begin
-                if (bank_release && line_state[e] == LINE_VALID && line_bank[e] == released_bank)
+                if (invalidate && line_state[e] == LINE_VALID && line_bank[e] == invalidated_bank)
                     line_state[e] <= LINE_INVALID;
                 if (action_read && action_line == e[LINE_BITS-1:0]) begin
                     line_state[e]  <= LINE_FETCHING;
                     line_sector[e] <= action_sector;
                     line_bank[e]   <= action_bank;
                 end
-                if (line_filled && filled_line == e[LINE_BITS-1:0] &&
-                    !(bank_release && line_bank[e] == released_bank))
+                if (line_filled[e] && !(invalidate && line_bank[e] == invalidated_bank))
                     line_state[e] <= LINE_VALID;
-                if (line_dropped && filled_line == e[LINE_BITS-1:0])
+                if (line_dropped[e])
                     line_state[e] <= LINE_INVALID;
             end
         end
@@ -1425,48 +1546,46 @@ module constant_cache #(
     // ------------------------------------------------------------------------
 
     // The counts cross to the acc domain as Gray codes, so each moves by at
-    // most one a cycle and the rest waits in a pending count.
-    reg [6:0]             pending_a;
-    reg [6:0]             pending_b;
+    // most one a cycle. Arrivals are registered and summed into a running
+    // total, and the delivered count steps after it.
+    reg [4:0]             finished_a;
+    reg [4:0]             finished_b;
+    reg                   joined_a;
+    reg                   joined_b;
+    reg [COUNT_WIDTH-1:0] arrived_a;
+    reg [COUNT_WIDTH-1:0] arrived_b;
     reg [COUNT_WIDTH-1:0] delivered_a;
     reg [COUNT_WIDTH-1:0] delivered_b;
-    reg [5:0]             arriving_a;
-    reg [5:0]             arriving_b;
-
-    always @(*) begin
-        arriving_a = 6'd0;
-        arriving_b = 6'd0;
-        if (bus_finished) begin
-            arriving_a = {1'b0, waiting_a[bus_finished_slot]};
-            arriving_b = {1'b0, waiting_b[bus_finished_slot]};
-        end
-        if (action_done && !action_orphan && join_delivers) begin
-            if (action_port)
-                arriving_b = arriving_b + 6'd1;
-            else
-                arriving_a = arriving_a + 6'd1;
-        end
-    end
 
     wire [COUNT_WIDTH-1:0] delivered_a_next = delivered_a + 1'b1;
     wire [COUNT_WIDTH-1:0] delivered_b_next = delivered_b + 1'b1;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            pending_a               <= 7'd0;
-            pending_b               <= 7'd0;
+            finished_a              <= 5'd0;
+            finished_b              <= 5'd0;
+            joined_a                <= 1'b0;
+            joined_b                <= 1'b0;
+            arrived_a               <= {COUNT_WIDTH{1'b0}};
+            arrived_b               <= {COUNT_WIDTH{1'b0}};
             delivered_a             <= {COUNT_WIDTH{1'b0}};
             delivered_b             <= {COUNT_WIDTH{1'b0}};
             delivered_groups_a_gray <= {COUNT_WIDTH{1'b0}};
             delivered_groups_b_gray <= {COUNT_WIDTH{1'b0}};
         end else begin
-            pending_a <= pending_a + arriving_a - (pending_a != 7'd0);
-            pending_b <= pending_b + arriving_b - (pending_b != 7'd0);
-            if (pending_a != 7'd0) begin
+            finished_a <= bus_finished ? waiting_a[bus_finished_slot] : 5'd0;
+            finished_b <= bus_finished ? waiting_b[bus_finished_slot] : 5'd0;
+            joined_a   <= join_delivers && !action_orphan && !action_port;
+            joined_b   <= join_delivers && !action_orphan && action_port;
+            arrived_a  <= arrived_a + {{(COUNT_WIDTH - 5){1'b0}}, finished_a} +
+                          {{(COUNT_WIDTH - 1){1'b0}}, joined_a};
+            arrived_b  <= arrived_b + {{(COUNT_WIDTH - 5){1'b0}}, finished_b} +
+                          {{(COUNT_WIDTH - 1){1'b0}}, joined_b};
+            if (arrived_a != delivered_a) begin
                 delivered_a             <= delivered_a_next;
                 delivered_groups_a_gray <= delivered_a_next ^ (delivered_a_next >> 1);
             end
-            if (pending_b != 7'd0) begin
+            if (arrived_b != delivered_b) begin
                 delivered_b             <= delivered_b_next;
                 delivered_groups_b_gray <= delivered_b_next ^ (delivered_b_next >> 1);
             end
