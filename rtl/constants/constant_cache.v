@@ -1546,46 +1546,48 @@ module constant_cache #(
     // ------------------------------------------------------------------------
 
     // The counts cross to the acc domain as Gray codes, so each moves by at
-    // most one a cycle. Arrivals are registered and summed into a running
-    // total, and the delivered count steps after it.
-    reg [4:0]             finished_a;
-    reg [4:0]             finished_b;
-    reg                   joined_a;
-    reg                   joined_b;
-    reg [COUNT_WIDTH-1:0] arrived_a;
-    reg [COUNT_WIDTH-1:0] arrived_b;
+    // most one a cycle and the rest waits in a pending count.
+    reg [6:0]             pending_a;
+    reg [6:0]             pending_b;
     reg [COUNT_WIDTH-1:0] delivered_a;
     reg [COUNT_WIDTH-1:0] delivered_b;
+    reg [5:0]             arriving_a;
+    reg [5:0]             arriving_b;
+
+    always @(*) begin
+        arriving_a = 6'd0;
+        arriving_b = 6'd0;
+        if (bus_finished) begin
+            arriving_a = {1'b0, waiting_a[bus_finished_slot]};
+            arriving_b = {1'b0, waiting_b[bus_finished_slot]};
+        end
+        if (action_done && !action_orphan && join_delivers) begin
+            if (action_port)
+                arriving_b = arriving_b + 6'd1;
+            else
+                arriving_a = arriving_a + 6'd1;
+        end
+    end
 
     wire [COUNT_WIDTH-1:0] delivered_a_next = delivered_a + 1'b1;
     wire [COUNT_WIDTH-1:0] delivered_b_next = delivered_b + 1'b1;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            finished_a              <= 5'd0;
-            finished_b              <= 5'd0;
-            joined_a                <= 1'b0;
-            joined_b                <= 1'b0;
-            arrived_a               <= {COUNT_WIDTH{1'b0}};
-            arrived_b               <= {COUNT_WIDTH{1'b0}};
+            pending_a               <= 7'd0;
+            pending_b               <= 7'd0;
             delivered_a             <= {COUNT_WIDTH{1'b0}};
             delivered_b             <= {COUNT_WIDTH{1'b0}};
             delivered_groups_a_gray <= {COUNT_WIDTH{1'b0}};
             delivered_groups_b_gray <= {COUNT_WIDTH{1'b0}};
         end else begin
-            finished_a <= bus_finished ? waiting_a[bus_finished_slot] : 5'd0;
-            finished_b <= bus_finished ? waiting_b[bus_finished_slot] : 5'd0;
-            joined_a   <= join_delivers && !action_orphan && !action_port;
-            joined_b   <= join_delivers && !action_orphan && action_port;
-            arrived_a  <= arrived_a + {{(COUNT_WIDTH - 5){1'b0}}, finished_a} +
-                          {{(COUNT_WIDTH - 1){1'b0}}, joined_a};
-            arrived_b  <= arrived_b + {{(COUNT_WIDTH - 5){1'b0}}, finished_b} +
-                          {{(COUNT_WIDTH - 1){1'b0}}, joined_b};
-            if (arrived_a != delivered_a) begin
+            pending_a <= pending_a + arriving_a - (pending_a != 7'd0);
+            pending_b <= pending_b + arriving_b - (pending_b != 7'd0);
+            if (pending_a != 7'd0) begin
                 delivered_a             <= delivered_a_next;
                 delivered_groups_a_gray <= delivered_a_next ^ (delivered_a_next >> 1);
             end
-            if (arrived_b != delivered_b) begin
+            if (pending_b != 7'd0) begin
                 delivered_b             <= delivered_b_next;
                 delivered_groups_b_gray <= delivered_b_next ^ (delivered_b_next >> 1);
             end

@@ -32,6 +32,7 @@ Each change is listed in the following table with what it cuts.
 | bb2fb79 | registered fetch bit for action_read | decision bits into the line table writes |
 | b8e597d | one-hot action slot, filled line and finished slot | decoders into the slot and line table writes |
 | 3ce459c | victim index and arrival sums written at their widths | none, lint only |
+| (last)  | delivery counts of 3a38683 taken back | none, see section 5 |
 
 ## 3. Results
 
@@ -76,7 +77,7 @@ as given in the following table.
 
 | Port or path                       | Change |
 |------------------------------------|--------|
-| delivered_groups_a/b_gray          | same sequence, each step one fit cycle later |
+| delivered_groups_a/b_gray          | unchanged in the last commit |
 | request_ready                      | rises one cycle later after a pop while requests are queued |
 | request to first broadcast beat    | no cycle added |
 | broadcast end to slot free         | no cycle added |
@@ -84,6 +85,14 @@ as given in the following table.
 | read queue pop in the cycle of a release | waits one cycle |
 
 ## 5. Not run or not met
+
+The registered delivery counts of 3a38683 made the top-level case
+bank-release-acc-reset fail at offsets 0 to 6 (load 1 first seen at event 8,
+allowed 2 to 7), and the case passed at offset 0 with only that change
+taken back, so the last commit restores the pending counts fed straight
+from the action stage. That path into the count carry chain is open again,
+and the figures of section 3 were not rerun without it. The top-level
+smoke, stalls and resets cases ran on 3ce459c only.
 
 The full-rate new-sector case (`tb/performance/run.sh new_sector`) was not
 rerun. The resolver's group match (descriptor against the port's open
