@@ -87,7 +87,7 @@ are not started.
 | Accumulator engine alone, out of context | 100 MHz | 121.94 and 124.25 MHz (two seeds), 4,922 logic cells | yes | runs/ooc-accumulator-size, fa30d8e |
 | Accumulator cluster, out of context | 100 MHz | 117.65 and 111.16 MHz (two seeds, make ooc), 19,955 logic cells | yes | runs/ooc-accumulator-size, 8880651 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
-| Constant cache, out of context | 133 MHz | 143.14 and 147.47 MHz (two seeds), 4,266 logic cells, with the fit-clock paths of the routed design cut | yes | runs/ooc-cache-fitclock, 3ce459c |
+| Constant cache, out of context | 133 MHz | 143.14 and 147.47 MHz (two seeds), 4,266 logic cells, before the delivery counts were taken back | yes | runs/ooc-cache-fitclock, 3ce459c |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
 | Sector scheduler and block buffer, out of context | 100 MHz (block buffer acc 100, port 160 MHz) | scheduler 140.83 and 136.59 MHz (1,785 LUTs, 9c41a11), block buffer 224.97 and 237.42 MHz on acc and 460.41 and 484.50 MHz on the port clock (0deaf5b), two seeds each | yes | runs/ooc-scheduler, 9c41a11 and 0deaf5b |
 | Output framer, out of context | 133 MHz | 141.44 and 141.92 MHz (seeds 1 and 2, flow/ooc_units.sh), up from 122.31 and 122.09 MHz | yes | runs/ooc-output, 5828e26 |
