@@ -87,7 +87,7 @@ as given in the following table.
 ## 5. Not run or not met
 
 The registered delivery counts of 3a38683 made the top-level case
-bank-release-acc-reset fail at offsets 0 to 6 (load 1 first seen at event 8,
+bank-release-acc-reset fail at all six offsets, 0 to 12 (load 1 first seen at event 8,
 allowed 2 to 7), and the case passed at offset 0 with only that change
 taken back (offsets 0 to 8 passed on that source), so the last commit restores the pending counts fed straight
 from the action stage. That path into the count carry chain is open again,
