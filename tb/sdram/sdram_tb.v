@@ -264,6 +264,7 @@ module sdram_tb #(
         #50  h.qspi_reset_n = 1'b1;
         #50  h.fit_reset_raw_n = 1'b1;
              h.sdram_reset_raw_n = 1'b1;
+             h.device_reset_n = 1'b1;
         wait_ready;
         read_reg(STATUS, value);
         check((value & STATUS_SDRAM_READY) != 0 && (value & STATUS_WRITABLE) != 0,
