@@ -463,6 +463,7 @@ module refit_top (
     wire        held_pending;
     wire [15:0] held_event;
     wire        held_draining;
+    wire        held_refusal;
     wire        held_seen;
     wire [15:0] held_newest;
     wire [15:0] held_origin;
@@ -500,6 +501,7 @@ module refit_top (
     wire                   swap_pending;
     wire [15:0]            swap_event;
     wire                   swap_draining;
+    wire                   swap_refusal;
     wire [COUNT_WIDTH-1:0] backlog_seeds_unused;
     wire [COUNT_WIDTH-1:0] backlog_groups_unused;
     wire [31:0]            merged_groups_unused;
@@ -580,11 +582,13 @@ module refit_top (
         .swap_pending            (swap_pending),
         .swap_event              (swap_event),
         .swap_draining           (swap_draining),
+        .refusal_toggle          (swap_refusal),
         .held_table              (held_table),
         .held_bank               (held_bank),
         .held_pending            (held_pending),
         .held_event              (held_event),
         .held_draining           (held_draining),
+        .held_refusal            (held_refusal),
         .held_seen               (held_seen),
         .held_newest             (held_newest),
         .held_origin             (held_origin),
@@ -723,6 +727,7 @@ module refit_top (
     wire swap_toggle;
     wire standby_bank;
     wire release_toggle;
+    wire refusal_toggle;
     wire fit_table_valid_unused;
     wire fit_active_bank;
     wire cache_release;
@@ -736,11 +741,13 @@ module refit_top (
         .swap_toggle         (swap_toggle),
         .standby_bank        (standby_bank),
         .release_toggle      (release_toggle),
+        .refusal_toggle      (refusal_toggle),
         .table_valid         (scheduler_table_valid),
         .active_bank         (scheduler_active_bank),
         .swap_pending        (swap_pending),
         .swap_event          (swap_event),
         .swap_draining       (swap_draining),
+        .swap_refusal        (swap_refusal),
         .event_seen          (scheduler_event_seen),
         .newest_event        (scheduler_newest_event),
         .origin_event        (scheduler_origin_event),
@@ -754,6 +761,7 @@ module refit_top (
         .held_pending        (held_pending),
         .held_event          (held_event),
         .held_draining       (held_draining),
+        .held_refusal        (held_refusal),
         .held_seen           (held_seen),
         .held_newest         (held_newest),
         .held_origin         (held_origin),
@@ -1244,6 +1252,7 @@ module refit_top (
         .response_last        (set_word_last),
         .swap_toggle          (swap_toggle),
         .release_toggle       (release_toggle),
+        .refusal_toggle       (refusal_toggle),
         .load_error           (load_error),
         .table_lost           (table_lost),
         .standby_writable     (standby_writable),

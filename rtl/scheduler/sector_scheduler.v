@@ -43,11 +43,13 @@ module sector_scheduler #(
     output reg                    swap_pending,
     output reg  [15:0]            swap_event,
     output reg                    swap_draining,
+    output reg                    refusal_toggle,
     input  wire                   held_table,
     input  wire                   held_bank,
     input  wire                   held_pending,
     input  wire [15:0]            held_event,
     input  wire                   held_draining,
+    input  wire                   held_refusal,
     input  wire                   held_seen,
     input  wire [15:0]            held_newest,
     input  wire [15:0]            held_origin,
@@ -805,6 +807,7 @@ module sector_scheduler #(
             last_old_event <= 16'd0;
             table_valid    <= 1'b0;
             active_bank    <= 1'b0;
+            refusal_toggle <= 1'b0;
         end else begin
             // The bank state survives an acc-domain reset in the fit domain
             // and is taken back from there, a swap still draining included.
@@ -817,13 +820,18 @@ module sector_scheduler #(
                 swap_draining  <= held_draining;
                 swap_event     <= held_event;
                 last_old_event <= held_event - 16'd1;
+                refusal_toggle <= held_refusal;
             end else if (table_lost) begin
                 // Both banks lost their contents, so merging stops, busy is
                 // raised and a drain in progress ends at once. The next swap
-                // then applies at once, as one before any event does.
+                // then applies at once, as one before any event does. A
+                // marker being fixed now is refused, because its bank is lost
+                // too, and the refusal reopens the loader on the same bank.
                 table_valid    <= 1'b0;
                 swap_pending   <= 1'b0;
                 swap_draining  <= 1'b0;
+                if (swap_fixing)
+                    refusal_toggle <= !refusal_toggle;
             end else if (swap_fixing && !swap_taken) begin
                 table_valid    <= 1'b1;
                 active_bank    <= swap_bank;
@@ -857,7 +865,7 @@ module sector_scheduler #(
             merged_seeds_a <= merged_seeds_a + admit_seed_a;
             merged_seeds_b <= merged_seeds_b + admit_seed_b;
             merged_groups  <= merged_groups  + (admit_group_a || admit_group_b);
-            swaps_applied  <= swaps_applied  + swap_accept;
+            swaps_applied  <= swaps_applied  + (swap_fixing && !table_lost);
         end
     end
 

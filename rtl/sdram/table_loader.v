@@ -30,6 +30,7 @@ module table_loader #(
 
     output reg                    swap_toggle,
     input  wire                   release_toggle,
+    input  wire                   refusal_toggle,
 
     output reg                    load_error,
     output reg                    table_lost,
@@ -52,6 +53,7 @@ module table_loader #(
 
     wire [COUNT_WIDTH-1:0] attempts_synced;
     wire                   release_synced;
+    wire                   refusal_synced;
 
     sync_bit #(.WIDTH(COUNT_WIDTH)) attempts_sync (
         .clock   (clock),
@@ -65,6 +67,13 @@ module table_loader #(
         .reset_n (bank_reset_n),
         .in      (release_toggle),
         .out     (release_synced)
+    );
+
+    sync_bit refusal_sync (
+        .clock   (clock),
+        .reset_n (bank_reset_n),
+        .in      (refusal_toggle),
+        .out     (refusal_synced)
     );
 
     // The FIFO level is decoded from a Gray pointer, so it is registered
@@ -270,11 +279,14 @@ module table_loader #(
     reg sample_clear;
     reg sample_swap;
     reg sample_swap_refused;
+    reg sample_refusal;
     reg sample_refresh;
 
     wire swap_asked   = command_done && head_word[0];
     wire clear_asked  = command_done && head_word[1];
     reg  bank_running;
+    reg  refusal_seen;
+    wire refusal_arrived = refusal_synced != refusal_seen;
     wire swap_blocked = (load_error && !clear_asked) || !writable || !bank_running;
 
     reg [GAP_WIDTH-1:0]    refresh_gap;
@@ -293,6 +305,7 @@ module table_loader #(
         sample_clear        = 1'b0;
         sample_swap         = 1'b0;
         sample_swap_refused = 1'b0;
+        sample_refusal      = 1'b0;
         sample_refresh      = 1'b0;
         handled             = {COUNT_WIDTH{1'b0}};
         passed_delay        = 2'b00;
@@ -321,6 +334,7 @@ module table_loader #(
         sample_clear        <= 1'b0;
         sample_swap         <= 1'b0;
         sample_swap_refused <= 1'b0;
+        sample_refusal      <= 1'b0;
         sample_refresh      <= 1'b0;
         if (write_done)
             sample_done <= 1'b1;
@@ -336,6 +350,8 @@ module table_loader #(
             sample_swap <= 1'b1;
         if (swap_asked && swap_blocked)
             sample_swap_refused <= 1'b1;
+        if (refusal_arrived)
+            sample_refusal <= 1'b1;
         if (refresh_issued)
             sample_refresh <= 1'b1;
         passed_delay <= {passed_delay[0], sample_swap};
@@ -357,7 +373,8 @@ module table_loader #(
         else if (sample_clear)
             table_lost <= 1'b0;
 
-        if (sample_mismatch || sample_refused || sample_swap_refused || refresh_gap == GAP_LIMIT)
+        if (sample_mismatch || sample_refused || sample_swap_refused || sample_refusal ||
+            refresh_gap == GAP_LIMIT)
             load_error <= 1'b1;
         else if (sample_clear)
             load_error <= 1'b0;
@@ -365,7 +382,7 @@ module table_loader #(
         words_written  <= words_written  + sample_done;
         writes_refused <= writes_refused + sample_refused;
         swaps_passed   <= swaps_passed   + passed_delay[1];
-        swaps_refused  <= swaps_refused  + sample_swap_refused;
+        swaps_refused  <= swaps_refused  + sample_swap_refused + sample_refusal;
         refreshes      <= refreshes      + sample_refresh;
 
         words_written_gray  <= words_written  ^ (words_written  >> 1);
@@ -386,7 +403,8 @@ module table_loader #(
     //
     // The writable flag is registered from the next toggle, so it falls in
     // the cycle the toggle flips. It rises with the standby bank, one cycle
-    // after the release is seen.
+    // after the release is seen, or one cycle after a refusal, which keeps
+    // the standby bank.
     reg release_seen;
 
     always @(posedge clock or negedge bank_reset_n) begin
@@ -395,10 +413,12 @@ module table_loader #(
             swap_toggle      <= 1'b0;
             standby_bank     <= 1'b1;
             release_seen     <= 1'b0;
+            refusal_seen     <= 1'b0;
             writable         <= 1'b1;
             standby_writable <= 1'b0;
         end else begin
-            writable     <= release_synced == (swap_toggle ^ sample_swap);
+            writable     <= (release_synced ^ refusal_synced) == (swap_toggle ^ sample_swap);
+            refusal_seen <= refusal_synced;
             bank_running <= 1'b1;
             if (sample_swap)
                 swap_toggle <= !swap_toggle;

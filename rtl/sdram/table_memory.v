@@ -33,6 +33,7 @@ module table_memory #(
 
     output wire                   swap_toggle,
     input  wire                   release_toggle,
+    input  wire                   refusal_toggle,
 
     output wire                   load_error,
     output wire                   table_lost,
@@ -195,6 +196,7 @@ module table_memory #(
         .refresh_issued      (refresh_issued),
         .swap_toggle         (swap_toggle),
         .release_toggle      (release_toggle),
+        .refusal_toggle      (refusal_toggle),
         .load_error          (load_error),
         .table_lost          (table_lost),
         .standby_writable    (standby_writable),

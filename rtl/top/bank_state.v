@@ -12,12 +12,14 @@ module bank_state (
     input  wire        swap_toggle,
     input  wire        standby_bank,
     output reg         release_toggle,
+    output reg         refusal_toggle,
 
     input  wire        table_valid,
     input  wire        active_bank,
     input  wire        swap_pending,
     input  wire [15:0] swap_event,
     input  wire        swap_draining,
+    input  wire        swap_refusal,
     input  wire        event_seen,
     input  wire [15:0] newest_event,
     input  wire [15:0] origin_event,
@@ -31,6 +33,7 @@ module bank_state (
     output wire        held_pending,
     output wire [15:0] held_event,
     output wire        held_draining,
+    output wire        held_refusal,
     output wire        held_seen,
     output wire [15:0] held_newest,
     output wire [15:0] held_origin,
@@ -58,15 +61,15 @@ module bank_state (
     // sent until it has.
     wire        state_ready;
     wire        state_arrived;
-    wire [54:0] state_copy;
+    wire [55:0] state_copy;
 
-    toggle_handshake #(.WIDTH(55)) scheduler_copy (
+    toggle_handshake #(.WIDTH(56)) scheduler_copy (
         .source_clock        (acc_clock),
         .source_reset_n      (acc_reset_n),
         .source_valid        (state_valid),
         .source_ready        (state_ready),
-        .source_data         ({table_valid, active_bank, swap_draining, swap_pending, swap_event,
-                               event_seen, newest_event, origin_event, port_started}),
+        .source_data         ({swap_refusal, table_valid, active_bank, swap_draining, swap_pending,
+                               swap_event, event_seen, newest_event, origin_event, port_started}),
         .destination_clock   (fit_clock),
         .destination_reset_n (bank_reset_n),
         .destination_valid   (state_arrived),
@@ -104,20 +107,21 @@ module bank_state (
             fit_newest_event  <= 16'd0;
             fit_origin_event  <= 16'd0;
             fit_port_started  <= 2'b00;
+            refusal_toggle    <= 1'b0;
         end else if (state_arrived) begin
-            {fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event,
-             fit_event_seen, fit_newest_event, fit_origin_event, fit_port_started} <= state_copy;
+            {refusal_toggle, fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending,
+             fit_swap_event, fit_event_seen, fit_newest_event, fit_origin_event, fit_port_started} <= state_copy;
         end
     end
 
     // No reset, so the synchronizer is filled while acc is held
-    sync_bit #(.WIDTH(55)) held_sync (
+    sync_bit #(.WIDTH(56)) held_sync (
         .clock   (acc_clock),
         .reset_n (1'b1),
-        .in      ({fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending, fit_swap_event,
-                   fit_event_seen, fit_newest_event, fit_origin_event, fit_port_started}),
-        .out     ({held_table, held_bank, held_draining, held_pending, held_event,
-                   held_seen, held_newest, held_origin, held_started})
+        .in      ({refusal_toggle, fit_table_valid, fit_active_bank, fit_swap_draining, fit_swap_pending,
+                   fit_swap_event, fit_event_seen, fit_newest_event, fit_origin_event, fit_port_started}),
+        .out     ({held_refusal, held_table, held_bank, held_draining, held_pending,
+                   held_event, held_seen, held_newest, held_origin, held_started})
     );
 
     // ------------------------------------------------------------------------
@@ -135,11 +139,12 @@ module bank_state (
     );
 
     // A marker is outstanding from the toggle until the scheduler's state
-    // shows its bank. The standby bank settles long before the toggle moves,
-    // and the toggle is delayed two more cycles so the two never split.
+    // shows its bank or its refusal. The standby bank settles long before
+    // the toggle moves, and the toggle is delayed two more cycles so the two
+    // never split.
     reg [1:0] swap_delayed;
     reg       marker_level;
-    wire      swap_open = swap_delayed[1] != release_toggle;
+    wire      swap_open = swap_delayed[1] != (release_toggle ^ refusal_toggle);
 
     always @(posedge fit_clock or negedge bank_reset_n) begin
         if (!bank_reset_n) begin
@@ -182,8 +187,10 @@ module bank_state (
 
     // The old bank is owed a release from the copy that shows a swap, and it
     // is released once a copy shows no drain. The scheduler takes back this
-    // same copy after an acc reset, so every swap releases exactly once.
-    wire copy_swapped = state_copy[54] && (!fit_table_valid || state_copy[53] != fit_active_bank);
+    // same copy after an acc reset, so every swap releases exactly once. A
+    // swap is recognised by the bank alone, because a table loss in the next
+    // few cycles can clear the table flag before any copy has shown it set.
+    wire copy_swapped = state_copy[53] != fit_active_bank || (state_copy[54] && !fit_table_valid);
     reg  release_owed;
 
     // The cache drops the bank's lines and slots on the edge that ends

@@ -226,6 +226,7 @@ module control_harness #(
 
     wire        swap_toggle;
     reg         release_toggle = 1'b0;
+    reg         refusal_toggle = 1'b0;
     wire        load_error;
     wire        table_lost;
     wire        standby_writable;
@@ -259,6 +260,7 @@ module control_harness #(
         .response_last        (response_last),
         .swap_toggle          (swap_toggle),
         .release_toggle       (release_toggle),
+        .refusal_toggle       (refusal_toggle),
         .load_error           (load_error),
         .table_lost           (table_lost),
         .standby_writable     (standby_writable),
@@ -375,6 +377,7 @@ module control_harness #(
 
     always @(negedge bank_reset_n) begin
         release_toggle = 1'b0;
+        refusal_toggle = 1'b0;
         swap_seen      = 1'b0;
     end
 

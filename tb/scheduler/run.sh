@@ -48,6 +48,19 @@ for test in overlap port_limits lag_swap reset_swap early_swap small_groups rate
     done
 done
 
+# The loss ends in the cycle before the marker is fixed (1300), in that cycle
+# (1301) and 100 cycles later (1400). The testbench checks the marker's fate
+# against the loss flag that the scheduler saw, and at 1400 it must be refused.
+for until in 1300 1301 1400; do
+    if run "table_lost_until_$until" +test=table_lost +lost_until="$until" &&
+            { [ "$until" -ne 1400 ] || grep -q ' 1 refused$' "$work/table_lost_until_$until.log"; }; then
+        echo "pass  table_lost until $until: $(grep -m1 '^table_lost:' "$work/table_lost_until_$until.log")"
+    else
+        echo "FAIL  table_lost until $until (see $work/table_lost_until_$until.log)"
+        failed
+    fi
+done
+
 # ---------------------------------------------------------------------------
 # Model cases
 # ---------------------------------------------------------------------------
@@ -110,8 +123,9 @@ done
 # E at once and ignores the retire counts. busy_before_table lets busy fall
 # on a locked port before the first swap has been applied. late_start
 # passes a port's slots of events before the first event on as seeds,
-# table_kept ignores a table lost in an SDRAM reset and never_retrained
-# leaves a locked port that holds the swap event alone.
+# table_kept ignores a table lost in an SDRAM reset, refusal_dropped drops
+# a marker fixed while the table is lost without telling the loader, and
+# never_retrained leaves a locked port that holds the swap event alone.
 plant() {
     local name=$1 file=$2 pattern=$3 test=$4
     shift 4
@@ -154,6 +168,9 @@ plant late_start rtl/scheduler/sector_scheduler.v \
     's/^    wire row_discard = select_b ? early_b : early_a;/    wire row_discard = 1'"'"'b0;/' early_port
 plant table_kept rtl/scheduler/sector_scheduler.v \
     's/^            end else if (table_lost) begin/            end else if (1'"'"'b0) begin/' table_lost
+plant refusal_dropped rtl/scheduler/sector_scheduler.v \
+    's/^                    refusal_toggle <= !refusal_toggle;/                    refusal_toggle <= refusal_toggle;/' \
+    table_lost +lost_until=1400
 plant never_retrained rtl/scheduler/sector_scheduler.v \
     's/^            retrain_b   <= starved_b \&\& stall_age_b\[STALL_LOG2\];/            retrain_b   <= 1'"'"'b0;/' stall
 

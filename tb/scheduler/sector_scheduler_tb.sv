@@ -103,6 +103,8 @@ module sector_scheduler_tb;
     wire        held_pending_in;
     wire [15:0] held_event_in;
     wire        held_draining_in;
+    wire        held_refusal_in;
+    wire        refusal_toggle;
     wire        table_valid;
     wire        swap_pending;
     wire [15:0] swap_event;
@@ -169,11 +171,13 @@ module sector_scheduler_tb;
         .swap_pending          (swap_pending),
         .swap_event            (swap_event),
         .swap_draining         (swap_draining),
+        .refusal_toggle        (refusal_toggle),
         .held_table            (held_table_in),
         .held_bank             (held_bank_in),
         .held_pending          (held_pending_in),
         .held_event            (held_event_in),
         .held_draining         (held_draining_in),
+        .held_refusal          (held_refusal_in),
         .held_seen             (held_seen_in),
         .held_newest           (held_newest_in),
         .held_origin           (held_origin_in),
@@ -302,6 +306,7 @@ module sector_scheduler_tb;
     reg [COUNT_WIDTH-1:0] delivered_a_meta, delivered_b_meta;
     reg [COUNT_WIDTH-1:0] delivered_a_gray = 0, delivered_b_gray = 0;
     reg                   swap_taken = 1'b0;
+    reg                   retry_swap = 1'b0;
 
     always @(posedge acc_clock) begin
         seeds_a_meta   <= seeds_a_gray;    seeds_a_sync   <= seeds_a_meta;
@@ -718,9 +723,10 @@ module sector_scheduler_tb;
                 fail("slots merged before the first table");
             expected_swap_event = newest_event + 16'd1 + (inject == "swap_event" ? 16'd1 : 16'd0);
         end
-        if (acc_cycle == swap_cycle) begin
+        if (acc_cycle == swap_cycle || (retry_swap && !table_lost)) begin
             swap_marker_valid <= 1'b1;
             swap_marker_bank  <= (test == "early_swap") ? 1'b1 : !active_bank;
+            retry_swap        = 1'b0;
         end
 
         if (swap_taken && !swap_at_once && acc_cycle == swap_taken_cycle + 2 &&
@@ -776,6 +782,7 @@ module sector_scheduler_tb;
     reg        copy_bank = 1'b0;
     reg        copy_pending = 1'b0;
     reg        copy_draining = 1'b0;
+    reg        copy_refusal = 1'b0;
     reg [15:0] copy_event = 16'd0;
     reg        copy_seen = 1'b0;
     reg [15:0] copy_newest = 16'd0;
@@ -796,6 +803,7 @@ module sector_scheduler_tb;
     assign held_bank_in    = use_copy ? copy_bank : 1'b0;
     assign held_pending_in  = use_copy ? copy_pending && !drop_pending : 1'b0;
     assign held_draining_in = use_copy ? copy_draining && !drop_pending : 1'b0;
+    assign held_refusal_in  = use_copy ? copy_refusal : 1'b0;
     assign held_event_in    = use_copy ? copy_event : 16'd0;
     assign held_seen_in     = use_copy ? copy_seen : 1'b0;
     assign held_newest_in   = use_copy ? copy_newest : 16'd0;
@@ -810,6 +818,7 @@ module sector_scheduler_tb;
             copy_bank    <= active_bank;
             copy_pending  <= swap_pending;
             copy_draining <= swap_draining;
+            copy_refusal  <= refusal_toggle;
             copy_event    <= swap_event;
             copy_seen     <= event_seen_out;
             copy_newest   <= newest_out;
@@ -995,21 +1004,43 @@ module sector_scheduler_tb;
     // -----------------------------------------------------------------------
 
     // The lost flag stands for an SDRAM reset beyond the refresh slack and
-    // stays up until the host clears the load error.
+    // stays up until the host clears the load error. The cycle count is
+    // compared with >=, because this block can see it before or after its
+    // increment in the same time step, so a single value can be skipped.
     always @(posedge acc_clock) begin
         if (test == "table_lost") begin
-            if (acc_cycle == 900) begin
+            if (lost_cycle < 0 && acc_cycle >= 900) begin
                 table_lost <= 1'b1;
                 lost_cycle = acc_cycle;
                 if (out_a != lost_slots_a || out_b != lost_slots_b)
                     fail($sformatf("stimulus: %0d+%0d slots out at the loss, expected %0d+%0d",
                                    out_a, out_b, lost_slots_a, lost_slots_b));
-            end
-            if (acc_cycle == lost_until)
+            end else if (lost_cycle >= 0 && acc_cycle >= lost_until) begin
                 table_lost <= 1'b0;
-            if (lost_cycle >= 0 && acc_cycle == lost_cycle + 4 && table_valid)
-                fail("table still valid 4 cycles after it was lost");
+            end
+            if (lost_cycle >= 0 && acc_cycle >= lost_cycle + 4 && table_lost && table_valid)
+                fail("table valid 4 cycles after it was lost");
         end
+    end
+
+    // A marker fixed while the table is lost must be refused, with the bank
+    // state left as it was. The host then requests the swap again once the
+    // loss has been cleared.
+    integer refusals          = 0;
+    integer refusals_expected = 0;
+    reg     refusal_before    = 1'b0;
+
+    always @(posedge acc_clock) begin
+        if (acc_reset_n && scheduler.running && scheduler.swap_fixing && table_lost)
+            refusals_expected = refusals_expected + 1;
+        if (acc_reset_n && refusal_toggle !== refusal_before) begin
+            refusals = refusals + 1;
+            if (table_valid || active_bank !== old_bank)
+                fail("refused swap changed the bank state");
+            swap_taken = 1'b0;
+            retry_swap = 1'b1;
+        end
+        refusal_before <= refusal_toggle;
     end
 
     // -----------------------------------------------------------------------
@@ -1352,6 +1383,8 @@ module sector_scheduler_tb;
             fail($sformatf("%0d bank releases", releases));
         if (swap_cycle >= 0 && !acc_was_reset && swaps_applied != 1)
             fail($sformatf("%0d swaps counted", swaps_applied));
+        if (refusals != refusals_expected)
+            fail($sformatf("%0d swaps refused, %0d taken with the table lost", refusals, refusals_expected));
 
         // one status record per port for every event
         for (event_index = 0; event_index < 65536; event_index = event_index + 1)
@@ -1375,9 +1408,9 @@ module sector_scheduler_tb;
         if (test == "rate")
             $display("rate: %0d slots in %0d cycles", descriptors_out,
                      last_descriptor_cycle - first_descriptor_cycle);
-        $display("%s: %0d+%0d slots, %0d seeds, %0d groups, %0d records, busy %0d cycles, swap event %0d, %0d releases",
+        $display("%s: %0d+%0d slots, %0d seeds, %0d groups, %0d records, busy %0d cycles, swap event %0d, %0d releases, %0d refused",
                  test, slots_a, slots_b, seeds_total, merged_groups, records_written, busy_cycles,
-                 expected_swap_event, releases);
+                 expected_swap_event, releases, refusals);
         if (errors == 0) begin
             $display("PASS");
             $finish;

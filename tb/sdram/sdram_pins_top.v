@@ -157,6 +157,7 @@ module sdram_pins_top (
         .response_last        (response_last),
         .swap_toggle          (swap_toggle),
         .release_toggle       (release_toggle),
+        .refusal_toggle       (1'b0),
         .load_error           (load_error),
         .table_lost           (table_lost),
         .standby_writable     (standby_writable),

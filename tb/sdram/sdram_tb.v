@@ -20,6 +20,7 @@ module sdram_tb #(
 
     localparam [31:0] STATUS_WRITABLE    = 32'h001;
     localparam [31:0] STATUS_ACTIVE_BANK = 32'h002;
+    localparam [31:0] STATUS_PENDING     = 32'h004;
     localparam [31:0] STATUS_LOAD_ERROR  = 32'h008;
     localparam [31:0] STATUS_TABLE_LOST  = 32'h010;
     localparam [31:0] STATUS_SDRAM_READY = 32'h080;
@@ -235,6 +236,7 @@ module sdram_tb #(
     real    reads_per_us;
     reg [31:0] words_before;
     reg [31:0] swaps_refused_before;
+    reg        bank_before;
 
     initial begin
         if (!$value$plusargs("fault=%s", fault))
@@ -373,6 +375,26 @@ module sdram_tb #(
             read_reg(STATUS, value);
             check((value & STATUS_LOAD_ERROR) == 0 && (value & STATUS_WRITABLE) != 0,
                   "standby bank writable again after the release");
+
+            // A marker that the scheduler refuses reopens the same standby bank
+            read_reg(REFUSED_SWAPS, value);
+            count_a        = value;
+            bank_before    = h.standby_bank;
+            h.hold_release = 1'b1;
+            h.master.write_register(CONTROL, 32'h1);
+            #5000;
+            read_reg(STATUS, value);
+            check((value & STATUS_PENDING) != 0 && (value & STATUS_WRITABLE) == 0 && h.markers_seen == 3,
+                  "swap pending until the scheduler answers");
+            h.refusal_toggle = !h.refusal_toggle;
+            #5000;
+            read_reg(REFUSED_SWAPS, value);
+            count_b = value;
+            read_reg(STATUS, value);
+            check((value & STATUS_PENDING) == 0 && (value & STATUS_WRITABLE) != 0 &&
+                  (value & STATUS_LOAD_ERROR) != 0 && count_b == count_a + 1 && h.standby_bank == bank_before,
+                  "scheduler refusal counted, standby bank kept");
+            h.hold_release = 1'b0;
 
             h.memory.check_ages(stale);
             check(stale == 0 && h.memory.errors == 0, "no SDRAM timing or refresh-age error");
