@@ -80,7 +80,8 @@ Error clear      load error cleared         load error cleared       load error 
 ===============  =========================  =======================  =========================
 
 The loader opens again only when the cache reports that the released bank
-has been invalidated (section 3.3). The host reads open as the standby
+has been invalidated (section 3.3), or when the scheduler refuses the swap
+(section 6). The host reads open as the standby
 writable status bit, the load error as a sticky status bit, and the numbers
 of refused entries as counters.
 
@@ -156,7 +157,10 @@ The old bank is released when E has been dropped and no queued or in-flight
 group refers to it. The scheduler decides it by ending the drain, and the
 release reaches the cache through the copy of the bank state held in the
 fit domain. The fit side owes a release from the copy that shows a swap and
-sends it when a copy shows no drain. Because the scheduler takes back
+sends it when a copy shows no drain. A copy shows a swap when its active
+bank differs from the fit side's, whatever its table flag, because a table
+loss a few cycles after the swap can clear the flag before any copy has
+shown it set. Because the scheduler takes back
 exactly this copy after an acc-domain reset, a release decided just before
 the reset is either in the copy, and sent, or not, and decided again, so it
 is never lost or sent twice. The cache invalidates every line and every
@@ -375,17 +379,21 @@ error, reloads the standby bank and requests a swap, which applies at once.
 Groups admitted before the loss was seen can still be fitted from the lost
 bank.
 
-A swap marker that the scheduler takes while it still sees the table lost
-is dropped, because the loss takes priority over fixing the swap. The
-marker level stays up and blocked, so the loader stays closed and every
-later swap and table word is refused. Only an acc-domain reset after the
-error has been cleared lets the scheduler take the marker again. This
-happens when SWAP and CLEAR_LOAD_ERROR are written together in the
-initialization after an SDRAM-domain reset that lost the table, because the
-clear cannot act before refresh resumes while the swap still passes. It
-also happens when a swap passes the loader in that initialization in the
-few cycles before the loss is flagged. A host that waits for SDRAM_READY
-before it writes the table or a swap never meets either case.
+A swap marker that the scheduler fixes while it sees the table lost is
+refused, because the bank it names has lost its contents too. The bank
+state is left as it was, and the refusal travels in the bank state copy to
+the fit side, where it ends the marker, and on to the loader. The loader
+opens again on the same standby bank, counts the swap as refused and sets
+the load error, so the host sees the refusal and SWAP_PENDING falls. The
+refusal is a toggle in the copy, which the scheduler takes back after an
+acc-domain reset as it does the release, so a refusal is never lost or
+repeated. A marker meets the loss when SWAP and CLEAR_LOAD_ERROR are written
+together in the initialization after an SDRAM-domain reset that lost the
+table, because the clear cannot act before refresh resumes while the swap
+still passes. It also meets it when a swap passes the loader in that
+initialization in the few cycles before the loss is flagged. The host then
+clears the error once SDRAM_READY is set, reloads the standby bank and
+requests the swap again.
 
 An acc-domain reset keeps the bank state in the fit domain, with the newest
 event, the first event F and which ports have started. The scheduler takes
@@ -429,6 +437,7 @@ Release        scheduler, cache    a group admitted since the last acc-domain
                                    reset still refers to the bank, or a
                                    reopen is in flight
 Reopen         cache, loader       the loader is open
+Refusal        scheduler, loader   no swap is in flight
 Set read       cache, SDRAM        two reads are outstanding
 Set data       SDRAM, cache        its read is not the oldest outstanding
                                    one, or its line has been given to
@@ -555,7 +564,8 @@ so it is not part of make.
 -----------------------------
 
 The message model leaves out the resets of the acc and fit domains, SDRAM
-resets longer than the refresh slack (the table loss of section 6), the
+resets longer than the refresh slack (the table loss of section 6) and with
+them the refusal of a swap at a table loss, the
 start at F of a port that was streaming before it, the counters, and the
 rates and latencies. The acc-domain reset with a read outstanding into a slot, the
 acc-domain reset inside a dispatched group and the SDRAM-domain reset held
@@ -564,6 +574,9 @@ fit-domain reset with two reads in flight is the top-level case
 reset_fit_reads. The directed cases bank-release-acc-reset,
 bank-swap-after-acc-reset and bank-handshake-resets and the scheduler
 testbench cases early_port and table_lost cover the other resets and rules.
+The refusal is covered by the scheduler testbench, table_lost with the loss
+held past the marker, and by the table store testbench, which checks the
+loader's side.
 Each port sends one group per event, so two groups of one
 event come from the two ports. While a port is locked, upstream sends every
 event in order. A set is one loader word. The host writes each sector once per

@@ -262,8 +262,9 @@ first swap). Row numbers are 25 plus the number of the review's finding.
 Where the RTL already handled a case, the fix is in the specification, a
 directed test shows the behaviour, and the same test with the rule planted
 out fails. Rows 39 to 43 are weaknesses of the release and event handling
-that were known before the review. Runs named "before" used the testbench
-of this section on the design of 9dede46.
+that were known before the review, and row 44 was found later in the RTL
+of the table loss. Runs named "before" used the testbench of this section
+on the design of 9dede46, except in row 44.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +476,27 @@ of this section on the design of 9dede46.
      - Not changed. The records of that time end in a lost frame or an
        incomplete status, so no damaged event passes as complete.
      - Specification, section 12.2. Top-level case lost_clock.
+   * - 44
+     - An SDRAM-domain reset of 40 ms, then CONTROL = 0x3 within the 200 us
+       initialization. The clear cannot act before refresh resumes, the
+       swap passes the loader, and the scheduler drops the marker because
+       it sees the table lost. The marker stays up and blocked, so the
+       loader refuses every later swap and table word until an acc-domain
+       reset. A swap that passes just before the loss is flagged meets the
+       same fault.
+     - deadlock
+     - A marker fixed while the table is lost is refused. The refusal is a
+       toggle in the bank state copy, which ends the marker and reopens the
+       loader on the same standby bank, with the swap counted in
+       REFUSED_SWAPS and LOAD_ERROR set. The fit side takes a changed active
+       bank alone as a swap, so a swap that a loss follows before its copy
+       has crossed still releases the old bank.
+     - Scheduler testbench, table_lost with the loss ending at acc cycles
+       1300, 1301 and 1400 against a marker fixed at 1301: before (5b9ab67,
+       its own testbench), 1302 and 1400 time out with 64 of 125 seeds
+       merged; after, all three pass, 1301 and 1400 with the marker refused
+       and the swap requested again (648a0d0). Planted refusal_dropped
+       caught. Table store testbench, main: the refusal counted and the
+       standby bank kept, failing with the loader deaf to it. Not run at
+       the pins, because the reset would exceed the 20 ms simulation limit.
+       The release after a swap that a loss follows has no directed case.

@@ -300,8 +300,13 @@ SWAP or table words still queued at an          Flushed and reported as given in
 SDRAM-domain reset
 CLEAR_LOAD_ERROR in the initialization after    LOAD_ERROR and TABLE_LOST stay set, because refresh
 an SDRAM-domain reset that lost the table       has not resumed. A SWAP in the same write still
-                                                passes the loader and is dropped by the scheduler
+                                                passes the loader and is refused by the scheduler
                                                 (bank protocol specification, section 6).
+SWAP queued behind a swap that the scheduler    The later swap is not shown by SWAP_PENDING from
+refuses                                         the refusal until the loader reaches it, because
+                                                the first swap counts as passed and as refused.
+                                                STANDBY_WRITABLE is high meanwhile. The loader
+                                                then judges the later swap as usual.
 ==============================================  ====================================================
 
 7. Table loading
@@ -346,7 +351,10 @@ a check, so it never passes a loss that has not been reported.
 A table word that the loader refuses, because the standby bank is not
 writable or because its place is unknown after an SDRAM-domain reset cut a
 transfer, and a swap marker that it refuses also set LOAD_ERROR, since the
-bank they were meant for is left incomplete. The attempt and handled
+bank they were meant for is left incomplete. A marker that the scheduler
+refuses because the table was lost on its way (bank protocol specification,
+section 6) is counted in REFUSED_SWAPS and sets LOAD_ERROR in the same way,
+and the standby bank stays writable with the same number. The attempt and handled
 counts, LOAD_ERROR and TABLE_LOST have no reset and survive every domain
 reset.
 

@@ -56,7 +56,8 @@ tb/control             register read-back, busy threshold reset values, first tr
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
-                       and 5.6 ns
+                       and 5.6 ns, a swap refused by the scheduler reopening the same
+                       standby bank
 tb/scheduler           overlapping groups on both ports, port B 5 us behind with a swap,
                        the same with an acc reset while the old bank drains, a swap
                        before any event with busy raised on both ports until it is
@@ -67,8 +68,9 @@ tb/scheduler           overlapping groups on both ports, port B 5 us behind with
                        before the first event passed on as closed end-of-event slots,
                        a table loss stopping the merge until a swap at once, port B
                        stopped inside an event and retrained 16,384 cycles after the
-                       swap. The same loss still raised when the swap marker comes
-                       (lost_until=1400) fails and is run by hand only
+                       swap, and the loss ending just before, in and 100 cycles after
+                       the cycle in which the swap marker is fixed, the marker refused
+                       in the last two and requested again
 tb/output              framer records against the model for every committed case, port
                        down, port B down from power-up, stale end-of-event slots, wrap
                        of event numbers, skipped events, a lost end of event and a

@@ -233,30 +233,11 @@ Each open item has its reason. None of the targets has been eased.
     loader and applied, because the quad-SPI front end pushes the marker
     whatever the state of the fit domain (qspi_port.v line 170) and the
     loader refuses swaps only while the bank state is reset, which happens
-    with the whole device only (table_loader.v line 278, refit_top.v line
-    1232). The register file is in reset and does not count the swap
+    with the whole device only (table_loader.v line 290, refit_top.v line
+    1240). The register file is in reset and does not count the swap
     (register_file.v line 244). If table words are queued ahead of the
     marker, STATUS shows STANDBY_WRITABLE high and SWAP_PENDING low after
     the reset until the loader reaches the marker, against the rule that
     SWAP_PENDING is held from the SWAP write on (register specification,
     section 7.1). The control testbench checks that such a swap is applied
     once. The STATUS window itself is not tested.
-
-18. A swap marker that the scheduler takes while it sees the table lost is
-    dropped, because the loss branch comes before the swap
-    (sector_scheduler.v line 820). The bank state keeps the marker level
-    up and blocked (bank_state.v lines 150 and 171), so the loader stays
-    closed and every later swap and table word is refused until the error
-    is cleared and the acc domain is reset. Failing case: an SDRAM-domain
-    reset of 40 ms, then CONTROL = 0x3 (SWAP and CLEAR_LOAD_ERROR) within
-    the 200 us initialization after it. The clear cannot act while the
-    refresh gap is at its limit (table_loader.v line 355), but the swap
-    passes (line 278). A swap that passes the loader in the few cycles
-    before a loss is flagged meets the same fault. A host that waits for
-    SDRAM_READY before it writes never meets either case. The scheduler
-    testbench shows the dropped swap with `+test=table_lost +lost_until=1400`
-    (marker at acc cycle 1300, loss cleared at 1400, RTL of 691fbfd): 64 of
-    125 seeds are merged and the run times out, while the default of 1100
-    passes. That run is left out of `tb/scheduler/run.sh`, because the
-    planted-fault check needs the script to pass on the design. The case
-    has not been run at the top level.
