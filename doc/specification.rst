@@ -412,6 +412,7 @@ Accumulator registers  fit         acc         toggle handshake       5.00      
 Swap toggle            sdram       fit         two-flop sync (word)   5.00        bank set before the toggle
 Swap marker            fit         acc         two-flop sync (word)   5.00        bank set before the level
 Bank reopen            fit         sdram       two-flop synchronizer  5.00        single toggle
+Swap refusal           fit         sdram       two-flop synchronizer  5.00        single toggle
 Table lost             sdram       acc         two-flop synchronizer  5.00        single bit
 Port retrain           acc         rx_a, rx_b  reset synchronizer     reset       single bit
 Set read request       fit         sdram       dual-clock FIFO        5.00        Gray pointers
@@ -784,7 +785,9 @@ A table loss (section 8) reaches the scheduler through a synchronizer. The
 scheduler then marks the table invalid, stops merging, raises busy and ends
 a drain in progress, which releases the old bank at once. Groups admitted
 before the loss was seen can still be fitted from the lost bank, and their
-events are not marked incomplete.
+events are not marked incomplete. A swap marker fixed while the loss is
+seen is refused and the loader reopens on the same standby bank (Bank
+Protocol, section 6).
 
 E is dropped once the status records of E - 1 have been emitted for both
 ports, and from then on every group gets the new bank. Dropping E keeps it
