@@ -33,8 +33,11 @@ plant_file() {
         declarations="$declarations\n    reg $name;\n    initial $name = \$test\$plusargs(\"$name\");"
     done
     sed -e "0,/^);\$/s//);$declarations/" "$@" "$file" > "$copy"
+    # Every sed script that names a plant must have changed its own line
+    local scripts
     for name in $names; do
-        [ "$(grep -c "$name" "$copy")" -ge 3 ] || fail_setup "$name not planted in $file"
+        scripts=$(printf '%s\n' "$@" | grep -c "$name")
+        [ "$(grep -c "$name" "$copy")" -ge $((scripts + 2)) ] || fail_setup "$name not planted in $file"
     done
 }
 
@@ -48,13 +51,15 @@ plant_file rtl/constants/constant_cache.v \
     -e 's/- group_closed_open\[e\] - group_closed_last\[e\];/- (plant_slot_not_recycled ? 1'"'"'b0 : group_closed_open[e]) - (plant_slot_not_recycled ? 1'"'"'b0 : group_closed_last[e]);/'
 
 plant_file rtl/scheduler/sector_scheduler.v \
-    "plant_no_first_swap_rule plant_swap_event plant_no_reopen plant_keep_swap_event" \
+    "plant_no_first_swap_rule plant_swap_event plant_no_reopen plant_keep_swap_event plant_early_release" \
     -e 's/end else if (swap_fixing && !swap_taken) begin/end else if (swap_fixing \&\& !swap_taken \&\& !plant_no_first_swap_rule) begin/' \
     -e "s/swap_event     <= newest_event + 16'd1;/swap_event     <= (plant_swap_event ? group_event[31:16] : newest_event) + 16'd1;/" \
     -e 's/last_old_event <= newest_event;/last_old_event <= plant_swap_event ? group_event[31:16] : newest_event;/' \
     -e 's/wire release_now = \(.*\)release_ready$/wire release_now = \1release_ready \&\& (!plant_no_reopen || port_a_valid || port_b_valid)/' \
     -e 's/wire old_retired_a = (old_left_a/wire old_retired_a = plant_keep_swap_event || (old_left_a/' \
-    -e 's/wire old_retired_b = (old_left_b/wire old_retired_b = plant_keep_swap_event || (old_left_b/'
+    -e 's/wire old_retired_b = (old_left_b/wire old_retired_b = plant_keep_swap_event || (old_left_b/' \
+    -e 's/wire drop_now = swap_pending && event_passed;/wire drop_now = swap_pending \&\& (event_passed || plant_early_release);/' \
+    -e 's/release_ready <= old_retired_a && old_retired_b;/release_ready <= plant_early_release || old_retired_a \&\& old_retired_b;/'
 
 plant_file rtl/sdram/table_loader.v \
     "plant_reset_no_error plant_swap_bypass" \

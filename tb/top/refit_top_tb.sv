@@ -33,6 +33,8 @@
 `define RELEASED_BANK   netlist_probe
 `define SLOT_BANK(k)    netlist_probe
 `define LOADER_LEVEL    netlist_probe_word
+`define OLD_LEFT_A      netlist_probe_word
+`define OLD_LEFT_B      netlist_probe_word
 `endif
 
 // Only reset_n and qspi_cs_n reach a domain reset from the pins. The other
@@ -136,6 +138,12 @@
 `endif
 `ifndef STANDBY_BANK
 `define STANDBY_BANK    dut.standby_bank
+`endif
+`ifndef OLD_LEFT_A
+`define OLD_LEFT_A      dut.scheduler.old_left_a
+`endif
+`ifndef OLD_LEFT_B
+`define OLD_LEFT_B      dut.scheduler.old_left_b
 `endif
 
 module refit_top_tb #(
@@ -2767,7 +2775,8 @@ module refit_top_tb #(
         bit ok, passed;
         reg [31:0] status;
         realtime stop_time;
-        bit kept;
+        bit kept, queued;
+        integer left_a, left_b;
         install_first_load(ok);
 
         // Busy at its highest thresholds, so that both ports run on while
@@ -2806,6 +2815,13 @@ module refit_top_tb #(
         result(kept, "old bank kept while its last group is queued",
                $sformatf("status %h after 40 us of stall, ports sent up to events %0d/%0d",
                          status, current_event[0], current_event[1]));
+
+        // Old-bank groups left in the scheduler's 10-bit counts, 512 and above negative
+        left_a = `OLD_LEFT_A;
+        left_b = `OLD_LEFT_B;
+        queued = (left_a > 0 && left_a < 512) || (left_b > 0 && left_b < 512);
+        result(queued, "stimulus: old-bank groups unretired at the end of the stall",
+               $sformatf("%0d on port A and %0d on port B (hierarchical)", left_a, left_b));
         release `DISPATCH_READY;
         $display("%0s: fitter dispatch released", now_us());
         wait_swap_done(load_bank[1], 200.0, ok, status);

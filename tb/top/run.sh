@@ -350,7 +350,9 @@ bank_options() {
     esac
 }
 
-# Planted faults of tb/top/bank_plants.sh: case, plusarg, check that must fail
+# Planted faults of tb/top/bank_plants.sh: case, plusarg, check that must fail.
+# A fault shown to be equivalent stays listed with the check "equivalent",
+# and its case must then pass with it.
 bank_plants="bank-swap-bypass        plant_swap_bypass         new load after the swap refused and counted
 bank-no-invalidate      plant_no_invalidate       one load per event on both ports, switching at the swaps
 pipe-no-slot-invalidate plant_no_slot_invalidate  one load per event on both ports, switching at the swaps
@@ -358,7 +360,8 @@ bank-swap-event         plant_swap_event          one load per event on both por
 bank-no-first-swap-rule plant_no_first_swap_rule  first swap before any event completes, bank 0 writable
 bank-reset-no-error     plant_reset_no_error      load error set and swap refused
 bank-no-reopen          plant_no_reopen           standby bank writable again with all traffic stopped
-bank-keep-swap-event    plant_keep_swap_event     old bank kept while its last group is queued
+bank-keep-swap-event    plant_keep_swap_event     equivalent
+bank-keep-swap-event    plant_early_release       old bank kept while its last group is queued
 bank-direct-clear       plant_reset_no_error      first swap lost in the reset, load error set
 pipe-no-lookup-stall    plant_no_lookup_stall     one set read for two groups of a new sector
 pipe-dispatch-early     plant_dispatch_early      first seed dispatched after the last broadcast beat
@@ -429,8 +432,13 @@ run_named() {
             done ;;
         bank-plants)
             while read -r name plusarg check; do
-                # shellcheck disable=SC2046
-                run_must_fail "$name-$plusarg" "$check" +case="$name" $(bank_options "$name") +"$plusarg"
+                if [ "$check" = equivalent ]; then
+                    # shellcheck disable=SC2046
+                    run_case "$name-$plusarg-equivalent" +case="$name" $(bank_options "$name") +"$plusarg"
+                else
+                    # shellcheck disable=SC2046
+                    run_must_fail "$name-$plusarg" "$check" +case="$name" $(bank_options "$name") +"$plusarg"
+                fi
             done <<< "$bank_plants"
             run_must_fail reset_fit_reads-plant_no_quiet_wait "port A records against the model" \
                 $events +case=reset +reset_domain=fit +reset_at_reads=1 +reset_length_ns=20 +plant_no_quiet_wait ;;
