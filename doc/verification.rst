@@ -136,9 +136,9 @@ incomplete events listed are those of the runs recorded here, and which
 events are hit depends on where the fault falls in the traffic.
 
 The eighteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
-section 5) all pass on 9c41a11 in 23 runs, with 305 checks in 610 s of wall
-time on two jobs, and smoke and the seven domain resets pass on the same
-commit. The resets group with reset_fit_reads passed on 59db813 (90
+section 5) all pass on cdbc78f in 23 runs, with 306 checks in 1,160 s of
+wall time on one job. Smoke and the seven domain resets passed on 9c41a11.
+The resets group with reset_fit_reads passed on 59db813 (90
 checks). missing_layer was last run on cd4e948, xcheck and netlist_smoke
 on the commits given in sections 3.1 and 3.2, the other cases of the table
 on ff8f5e9 or in CI. The frame and
@@ -361,7 +361,10 @@ The planted retire_early fault of tb/scheduler, which reported port B's
 groups retired early, is no longer caught alone, because the release now
 also waits for the status of E - 1 on both ports, which the framer emits
 only after the groups of that event have retired. early_release takes its
-place.
+place. For the same reason the top-level bank plant plant_keep_swap_event,
+which ignores the retire counts alone, is equivalent. It stays listed, its
+case must pass with it, and plant_early_release is caught in its place
+(top testbench, section 5).
 
 5. Full-rate runs
 =================

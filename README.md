@@ -218,11 +218,20 @@ Each open item has its reason. None of the targets has been eased.
     the input registers is not confirmed, and the design ties them to
     constants.
 
-15. `tb/top/bank_plants.sh` catches 12 of its 13 planted faults. The
-    scheduler fault plant_keep_swap_event (the old bank released with its
-    last group still queued) no longer makes bank-keep-swap-event fail:
-    every check of that case passes with the fault switched on, on 9dede46
-    and on 6e55673 alike. The cause was not analysed.
+15. The retire term of the scheduler's bank release has no top-level check
+    of its own, because the fault that removes it alone
+    (plant_keep_swap_event of `tb/top/bank_plants.sh`) is equivalent. The
+    release also waits for the swap event E to be dropped, and E drops only
+    once the output framer has emitted the status of E - 1 on both ports.
+    The framer writes a port's status only after the records of every
+    earlier slot of that port, so every old-bank group has retired by then.
+    The status also leaves the framer at least one fit cycle after the last
+    retire count and passes six acc registers on its way to the release,
+    against four for the counts. The fault stays listed, and
+    bank-keep-swap-event must pass with it. plant_early_release, which also
+    drops E at once, takes its place and is caught. On cdbc78f
+    `bank_plants.sh` catches all 13 of its active faults and the case passes
+    with the equivalent one (top testbench, section 5).
 
 16. CI took 1,542 s on 911d0dd against the aim of about 20 minutes. The
     planted-fault check is the tail: its scheduler fault (M05) takes 592 s
