@@ -137,7 +137,8 @@ events are hit depends on where the fault falls in the traffic.
 
 The eighteen bank protocol cases (``tb/top/run.sh bank``, tb/top/README.rst
 section 5) all pass on cdbc78f in 23 runs, with 306 checks in 1,160 s of
-wall time on one job. Smoke and the seven domain resets passed on 9c41a11.
+wall time on one job, and on 0cf3e14 with the testbench of cdbc78f (306
+checks). Smoke and the seven domain resets passed on 9c41a11.
 The resets group with reset_fit_reads passed on 59db813 (90
 checks). missing_layer was last run on cd4e948, xcheck and netlist_smoke
 on the commits given in sections 3.1 and 3.2, the other cases of the table

@@ -225,13 +225,13 @@ Each open item has its reason. None of the targets has been eased.
     once the output framer has emitted the status of E - 1 on both ports.
     The framer writes a port's status only after the records of every
     earlier slot of that port, so every old-bank group has retired by then.
-    The status also leaves the framer at least one fit cycle after the last
-    retire count and passes six acc registers on its way to the release,
-    against four for the counts. The fault stays listed, and
-    bank-keep-swap-event must pass with it. plant_early_release, which also
-    drops E at once, takes its place and is caught. On cdbc78f
-    `bank_plants.sh` catches all 13 of its active faults and the case passes
-    with the equivalent one (top testbench, section 5).
+    The status also leaves the framer no earlier than the last retire count
+    and passes six acc registers on its way to the release, against four for
+    the counts. The fault stays listed, and bank-keep-swap-event must pass
+    with it. plant_early_release, which also drops E at once, takes its
+    place and is caught. On cdbc78f, and on 0cf3e14 with the testbench of
+    cdbc78f, `bank_plants.sh` catches all 13 of its active faults and the
+    case passes with the equivalent one (top testbench, section 5).
 
 16. CI took 1,542 s on 911d0dd against the aim of about 20 minutes. The
     planted-fault check is the tail: its scheduler fault (M05) takes 592 s
