@@ -109,7 +109,7 @@ are not started.
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-closure section 2, 08165e2 |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
 | LUTs | customer's estimate 52,400 | 55,979 logic cells and 54,707 flip-flops after packing (67 % and 65 % of the device) | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
-| CI time | about 20 minutes | 1,542 s (25.7 minutes), 19 checks passed on a clean clone with an empty HOME, beside one place-and-route run for its first 12 minutes; the planted-fault check ends 8 minutes after every other check (M05, 592 s) | over the aim | .ci/run, 911d0dd |
+| CI time | about 20 minutes | 1,042 s (17.4 minutes), 19 checks passed on a clean clone with an empty HOME, beside helper simulations and out-of-context runs on the same machine; a faulted tree now stops at its first failing test | yes | .ci/run, db6655e |
 
 ## Known issues
 
@@ -233,12 +233,7 @@ Each open item has its reason. None of the targets has been eased.
     cdbc78f, `bank_plants.sh` catches all 13 of its active faults and the
     case passes with the equivalent one (top testbench, section 5).
 
-16. CI took 1,542 s on 911d0dd against the aim of about 20 minutes. The
-    planted-fault check is the tail: its scheduler fault (M05) takes 592 s
-    and ends 8 minutes after every other check. The run shared the machine
-    with one place-and-route run for its first 12 minutes.
-
-17. A SWAP written while the fit domain alone is in reset is passed by the
+16. A SWAP written while the fit domain alone is in reset is passed by the
     loader and applied, because the quad-SPI front end pushes the marker
     whatever the state of the fit domain (qspi_port.v line 170) and the
     loader refuses swaps only while the bank state is reset, which happens
