@@ -35,6 +35,14 @@
 `define LOADER_LEVEL    netlist_probe_word
 `define OLD_LEFT_A      netlist_probe_word
 `define OLD_LEFT_B      netlist_probe_word
+`define READS_IN_FLIGHT netlist_probe
+`define WORD_DROPPED    netlist_probe
+`define ACC_CLOCK       netlist_probe
+`define SWAP_DRAINING   netlist_probe
+`define SWAP_TOGGLE     netlist_probe
+`define SWAP_OPEN       netlist_probe
+`define REOPEN_TOGGLE   netlist_probe
+`define STANDBY_BANK    netlist_probe
 `endif
 
 // Only reset_n and qspi_cs_n reach a domain reset from the pins. The other
