@@ -74,10 +74,11 @@ json.dump(netlist, open(sys.argv[2], "w"))
 
 # Place and route
 # Placement is timing driven, with the multiplier and block RAM sites of
-# flow/floorplan.py. nextpnr writes no report and no configuration when it
-# stops on a missed clock, so a diagnostic run sets PNR_ALLOW_FAIL=1 to get
-# them, and timing_summary.py below still fails it on any missed clock or
-# hold path. PNR_TIMING_DRIVEN=0 places without timing weights,
+# flow/floorplan.py. Without allow-fail nextpnr ends a run that misses a
+# clock with an error, after it has written the report and the
+# configuration, so the endpoint list and the crossing check below still
+# run and the bitstream is not packed. PNR_ALLOW_FAIL=1 only turns that
+# error into a warning, and timing_summary.py still fails the run. PNR_TIMING_DRIVEN=0 places without timing weights,
 # PNR_OPTIONS adds options, PNR_ROUTER=router2 swaps the router,
 # PNR_PLACER=sa or heap swaps the placer and FLOORPLAN_PLAN picks a plan of
 # flow/floorplan.py. Every one of them enters the stamp. The placed cells

@@ -132,8 +132,8 @@ failed=0
 } > "$summary"
 
 # Place and route, seed by seed
-# A seed that missed a clock has no report, because nextpnr ran without
-# allow-fail, so its figures are the post-route lines of its log.
+# nextpnr writes its report before it stops on a missed clock. A seed that
+# stopped earlier has only its log, whose post-route lines are given.
 for seed_dir in "$build_root"/pnr/seed*; do
     [ -d "$seed_dir" ] || continue
     {
