@@ -31,10 +31,9 @@ figure is device or board data that the project does not have. No data
 sheet of the FPGA, the SDRAM, the host controller or the board is on hand,
 so each assumed figure must be replaced by the data sheet value before
 sign-off. A derived figure is arithmetic of this document. A routed figure
-is read from the nextpnr report of the release run. That run has not been
-made, so each routed figure is named by the report line that will give it
-(section 7), and where the pin harness of section 3.1 gives it, that
-figure is quoted with its run.
+is read from the nextpnr report of the release run (release 1.0, section
+7), named by its report line, and where the pin harness of section 3.1
+gives it as well, that figure is quoted with its run.
 
 2. Sources of the figures
 =========================
@@ -239,7 +238,8 @@ cycle before the first write of a burst and a cycle after the last. Its
 path to the 32 pads is the ``posedge sdram_core_clock -> <async>`` path of
 the report and must stay below T - t_OBUF,max = 7.0 ns (derived). The pin
 harness of section 3.1 routes it in 4.70 ns (routed, seed 1), from the
-register through the buffer's enable inverter to ``sdram_dq[29]``. Because
+register through the buffer's enable inverter to ``sdram_dq[29]``, and the
+release run in 4.51 to 4.61 ns (seeds 1 to 4). Because
 a row is closed between a read and a write, the enable turns on four
 edges after the last READ. At the FPGA balls that is 40 - 30.2 - Δmax -
 2bmax = 9.0 - Δmax ns after the device has stopped driving, taking the
@@ -319,7 +319,8 @@ edge clock. The derived 240 MHz constraints of the edge clocks appear in
 the log but reach no timed path, so the sampling margin of section 4.2
 rests on the training alone. The report times the port clocks (rx_a and
 rx_b), which includes the IDDRX2F outputs into their capture registers.
-Those are routed figures of the release run.
+In the release run rx_a reached 116.31 to 134.90 MHz and rx_b 122.76 to
+131.72 MHz against 120 MHz (seeds 1 to 4), so seed 2 misses rx_a.
 
 5. Output link
 ==============
@@ -429,7 +430,11 @@ from ``qspi_io[0]`` through the loader item decode to the enable of the
 drop counter, with 5.09 ns in the first route from the pad. That leaves
 -3.2 ns of setup. The harness has no floorplan, so the figure does not
 stand for the whole design, but a release run that places the front end as
-far from its pads will not meet a 50 MHz write.
+far from its pads will not meet a 50 MHz write. The release run (netlist of
+fe7f788, seeds 1 to 4) placed the front end at y 17 to 23, far from the
+pads at y 95, and routes r_q,max = 10.35 to 10.51 ns with 6.35 to 6.83 ns
+in the first route, which leaves -5.2 ns of setup. Writes at 50 MHz
+therefore need the front end placed beside bank 8.
 
 6.3 Read data
 -------------
@@ -491,26 +496,27 @@ domain (register specification, section 2.2).
 ==========
 
 The margins at the assumed figures are given in the following table.
-Routed terms stay symbolic until the release run is made. Every routed
-term is the maximum of the report line named in its section, and the
-pin harness figure of section 3.1 is given where there is one.
+Every routed term is the maximum of the report line named in its
+section over the four seeds of the release run (release 1.0, netlist of
+fe7f788), which gave r_oe = 4.51 to 4.61 ns and r_q,max = 10.35 to
+10.51 ns.
 
 ============  ============================  ========================  ==========================================
 Interface     Check                         Margin (ns)               Status
 ============  ============================  ========================  ==========================================
 SDRAM         command setup and hold        5.5, 1.2                  met at the assumed figures
 SDRAM         read setup and hold           0.5, 1.6                  met at the assumed figures
-SDRAM         enable to pads                7.0 - r_oe                2.3 in the pin harness, release run open
+SDRAM         enable to pads                7.0 - r_oe                2.4, met in the release run
 Input ports   sample each side              0.69 (0.55 cut off eye)   rests on training, not timed
 Output link   eye at the receiving board    1.483 ns wide             receiving board to meet 5.3
-Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        -3.2 in the pin harness, release run open
+Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        -5.2 in the release run, not met
 Quad-SPI      read, rising-edge sampling    8.6, 3.0                  met at the assumed figures
 Quad-SPI      CS_N recovery and removal     5.5, 0.9                  assumed delays only
 Quad-SPI      drivers off after CS_N        8.6                       assumed delays only
 ============  ============================  ========================  ==========================================
 
-The routed figures that the release run must supply are listed in the
-following table, each with the report line that gives it. The SDRAM pin
+The routed figures are listed in the following table, each with the
+report line that gives it. The SDRAM pin
 clock and the read data of both interfaces pass only through I/O
 registers, whose pad paths are not in the report, so they add no routed
 term.
