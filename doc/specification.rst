@@ -924,11 +924,11 @@ block RAMs of the port buffers (5 per port), the fit FIFO (3), the record
 FIFO (1), the table store (2) and the fill units are placed by nextpnr.
 The counts are those of the netlist of 9dede46, and the cache's of 08165e2.
 
-The placement of the routed run on the committed seed (netlist of 08165e2,
-run record "Timing closure on grade 8", section 2) shows this plan: the
-fitters in bands across the upper half, the fill units and parameter
-calculators in the middle, the accumulator engines along the bottom and
-the ports at the left edge. The constant cache, which the plan leaves
-free, is spread over the upper half between the fitters, and its paths
-are the longest of the fit clock on that run. A release run will replace
-that picture with its own.
+The placement of the release run on the committed seed (netlist of
+fe7f788, run record "Release 1.0 of the grade-8 image", section 1) shows
+this plan: the fitters in bands across the upper half, the fill units and
+parameter calculators in the middle, the accumulator engines along the
+bottom and the ports at the left edge. The constant cache's line memory
+sits in its run of row 22, but its slot buffer and resolver sit beside the
+fitters on the left, so the cache's logic still spans x 25 to 100, and its
+paths are the longest of the fit clock on that run.

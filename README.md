@@ -95,44 +95,54 @@ are not started.
 | Transmitter and record FIFO on pins | tx word 160, fit 133 MHz | tx word 166.67 and 179.31, fit 156.79 and 167.22 MHz (seeds 1 and 2, tb/link/par.sh transmitter) | yes | runs/ooc-output |
 | SDRAM and quad-SPI pin registers | every SDRAM and quad-SPI data register in its I/O cell, SDRAM pin clock on a global network | ODDRX1F on sdram_clock, 19 output and 32 input and output SDRAM pads, 4 quad-SPI output pads, pin clock promoted, in the packed whole design and the routed pin harness | yes | runs/sdram-io-registers, 146ef62 |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
-| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | every clock but fit met on all four seeds: acc 92.00, 85.54, 87.05 and 99.53, sdram 123.47, 114.96, 118.26 and 129.00, rx_a 141.44, 137.55, 128.44 and 124.13, rx_b 136.65, 137.23, 130.70 and 133.01, tx 131.68, 130.82, 142.41 and 128.40 MHz; fit 85.54, 73.37, 84.33 and 75.07 MHz (seeds 1 to 4, router1, timing-driven placement, diagnostic runs with allow-fail) | no | runs/pnr-grade8-closure section 2, 08165e2 |
-| Hold, whole design routed | every clock | met on all eight clocks of every routed seed | yes | runs/pnr-grade8-closure section 2, 08165e2 |
-| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every routed seed: 873 crossing paths (synchronizers, held handshake data, memory reads) and 15 reset nets, worst 3.13 ns against 4.17 ns (rx_a into fit, seed 4) | yes | runs/pnr-grade8-closure section 2, check of 7f5cdc9 on the runs of 08165e2 |
-| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/rate-balanced, 08165e2 |
-| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 60,000 seeds | yes | runs/rate-one-port, 08165e2 |
-| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 50,000 seeds | yes | runs/rate-empty-layer, 08165e2 |
-| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/rate-new-sector, 08165e2 |
+| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | fit missed on every seed: 81.75, 80.67, 86.17 and 89.87 MHz; every other clock met on seeds 1, 3 and 4 (acc 75.02, 94.00, 83.47, sdram 112.36, 127.91, 121.17, rx_a 120.86, 134.90, 132.14, rx_b 122.76, 126.90, 131.72, tx 146.18, 136.95, 129.53 MHz) and on seed 2 all but rx_a at 116.31 MHz (seeds 1 to 4, make pnr without allow-fail) | no | runs/release-1.0 section 1, fe7f788 |
+| Hold, whole design routed | every clock | met on all eight clocks of every seed | yes | runs/release-1.0 section 1, fe7f788 |
+| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every seed: 939 crossing paths (synchronizers, held handshake data, memory reads) and 23 reset nets, worst 2.21 ns against 5.00 ns | yes | runs/release-1.0 section 1, fe7f788 |
+| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/release-1.0 section 2, fe7f788 |
+| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 99.9th percentile 4.22 us, 60,000 seeds | yes | runs/release-1.0 section 2, fe7f788 |
+| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 99.9th percentile 4.79 us, 50,000 seeds | yes | runs/release-1.0 section 2, fe7f788 |
+| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, 99.9th percentile 12.36 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/release-1.0 section 2, fe7f788 |
 | Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/rate-table-load, 27a6594 |
-| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/rate-single-seed, 08165e2 |
+| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/release-1.0 section 2, fe7f788 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 144 s), 18 planted faults caught | yes | make model, 6b02ec7 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
-| Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-closure section 2, 08165e2 |
-| Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
-| LUTs | customer's estimate 52,400 | 55,979 logic cells and 54,707 flip-flops after packing (67 % and 65 % of the device) | over the estimate | runs/pnr-grade8-closure section 2, 08165e2 |
+| Multipliers | 156 on the device | 97 | yes | runs/release-1.0 section 1, fe7f788 |
+| Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/release-1.0 section 1, fe7f788 |
+| LUTs | customer's estimate 52,400 | 56,357 logic cells and 55,133 flip-flops after packing (67 % and 65 % of the device) | over the estimate | runs/release-1.0 section 1, fe7f788 |
 | CI time | about 20 minutes | 1,042 s (17.4 minutes), 19 checks passed on a clean clone with an empty HOME, beside helper simulations and out-of-context runs on the same machine; a faulted tree now stops at its first failing test | yes | .ci/run, db6655e |
 
 ## Known issues
 
 Each open item has its reason. None of the targets has been eased.
 
-1. The fit clock misses on grade 8. On the pipelined netlist (08165e2,
-   runs/pnr-grade8-closure section 2) every other clock meets on both
-   routed seeds, with hold met and the crossing check passing, and fit
-   reaches 85.54, 73.37, 84.33 and 75.07 MHz against 100 MHz (seeds 1 to
-   4). 83 to 143 register inputs fail, all in the
-   constant cache (swap-count and delivery block, skid register enables),
-   the register file (swap count, read multiplexer), the framer's
-   gray-coded retire counts and the fit cluster's fill arbiter. The worst
-   path of seed 2 crosses the die from the bank state into cache logic
-   spread over half its width. Three attempts have run in full: placement
-   without timing weights (fit 48.57 MHz, runs/pnr-grade8-fitdomain),
-   timing weights on the same netlist (58.33 MHz) and the pipelined units
-   with registered buses (85.54 MHz on the committed seed). These were diagnostic runs with
-   `PNR_ALLOW_FAIL=1`, so no release run (`make pnr` without allow-fail)
-   and no bitstream exist. The next run must register the cache's inputs
-   and these four blocks and keep the cache beside the fit cluster.
-2. The design takes 55,979 logic cells and 146 block RAMs after packing
-   (08165e2) against the customer's estimates of 52,400 LUTs and 114 RAMs.
+1. The fit clock misses on grade 8. Four attempts have run in full:
+   placement without timing weights (fit 48.57 MHz,
+   runs/pnr-grade8-fitdomain), timing weights on the same netlist (58.33
+   MHz), the pipelined units with registered buses (85.54 MHz on the
+   committed seed, 08165e2, runs/pnr-grade8-closure) and the release run
+   with the cache's release input, read queue head, decision and victim
+   pick registered, the register file's swap count and read multiplexer
+   split, the framer's retire events registered, a one-hot fill arbiter
+   and the cache's line memory locked beside the bank state (81.75, 80.67,
+   86.17 and 89.87 MHz on seeds 1 to 4, fe7f788, runs/release-1.0). The
+   best figure is 89.87 MHz (seed 4). On the release run the failing
+   inputs are down to three families on every seed, worst 11.13 to 12.40
+   ns: the cache's group and seed reference events (constant_cache.v line
+   1441, fed from the slot buffer's descriptor multiplexer and the
+   resolver's port state), the enables of its slot buffer and dispatch
+   state (line 707), and the first stage of the register file's read
+   multiplexer (register_file.v line 435, 0.07 to 0.25 ns over). About
+   three quarters of the worst path is routing, because the cache's
+   logic still spans x 25 to 100. The next attempt must register the
+   descriptor and the resolver's port state ahead of the reference
+   events, take the slot buffer's enables from registers, and keep a
+   copy of each register that the read multiplexer reads beside the
+   register file. Seed 2 also misses rx_a by 0.27 ns, on an LSR input of
+   the receiver's block builder, and acc on seed 1 meets with 4 ps to
+   spare. No bitstream was packed by `make pnr`. The configuration of
+   seed 3 packs by hand (runs/release-1.0, section 1) but misses fit.
+2. The design takes 56,357 logic cells and 146 block RAMs after packing
+   (fe7f788) against the customer's estimates of 52,400 LUTs and 114 RAMs.
    The accumulator engine packs to 4,922 logic cells out of context
    against 3,200 (runs/ooc-accumulator-size), a link receiver synthesizes
    to 3,020 LUTs against 2,200 (runs/ooc-receiver), of which the block
@@ -169,7 +179,7 @@ Each open item has its reason. None of the targets has been eased.
    closes its status only with the other port's next event, so the swap
    stays pending while the other port sends nothing. The release at an acc
    reset is fixed (bank-release-acc-reset).
-8. The crossing check passes on every routed seed of 08165e2. It cannot
+8. The crossing check passes on every seed of the release run (fe7f788). It cannot
    tell a gray-coded word from a held one behind synchronizers, nor which
    synchronizer in a handshake's enable carries the request
    (specification, section 10.1), so those two points rest on the crossing
@@ -185,21 +195,23 @@ Each open item has its reason. None of the targets has been eased.
 11. nextpnr does not time the path from DELAYF to IDDRX2F against the edge
     clock. The receiver relies on its per-lane training for that path.
 12. The I/O timing budgets (doc/io_timing.rst) rest on assumed device
-    figures, and their routed terms wait for the release run. The SDRAM
-    pin clock leaves an ODDRX1F on a global network, and every SDRAM and
-    quad-SPI data register sits in its pad's I/O cell, which leaves the
-    SDRAM 0.5 ns of read setup and the quad-SPI read 8.6 ns at those
-    figures. The quad-SPI host must sample read data on the rising edge,
-    because read data now leaves on that edge (register specification,
-    section 2.1). The quad-SPI write path from the IO pads to the loader
-    routes 8.48 ns in the pin harness (tb/sdram/par.sh, seed 1, 146ef62),
-    3.2 ns more than its budget allows, so the release run must place the
-    front end near bank 8 and report that path.
+    figures. The SDRAM pin clock leaves an ODDRX1F on a global network,
+    and every SDRAM and quad-SPI data register sits in its pad's I/O
+    cell, which leaves the SDRAM 0.5 ns of read setup and the quad-SPI
+    read 8.6 ns at those figures. The quad-SPI host must sample read data
+    on the rising edge, because read data now leaves on that edge
+    (register specification, section 2.1). In the release run the DQ
+    enable path routes 4.51 to 4.61 ns against 7.0 ns, but the quad-SPI
+    write path from the IO pads to the front end routes 10.35 to 10.51
+    ns (seeds 1 to 4, fe7f788), because the front end is placed at y 17
+    to 23, far from its pads at y 95. That is 5.2 ns over the budget, so
+    quad-SPI writes do not meet 50 MHz on this placement. The front end
+    must be placed beside bank 8.
 13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). The load has been streamed
     under traffic with 12-seed groups only (runs/rate-table-load).
-    On 08165e2 the run of 6-seed groups on new sectors sustains 6.02 M
+    On 08165e2 and again on fe7f788 the run of 6-seed groups on new sectors sustains 6.02 M
     seeds/s with every record equal to the model's, but busy is raised for
     53 % of the time and the latency maximum is 12.85 us, up from 0 % and
     4.83 us on cd4e948. The four engine slots are the limit. A group holds
