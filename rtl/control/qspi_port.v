@@ -72,6 +72,29 @@ module qspi_port #(
         .reset_out_n (link_reset_n)
     );
 
+    // Fit reset state for the CONTROL decode. It crosses as a level through
+    // a two-flop synchronizer, not from link_reset_n, whose asynchronous
+    // assertion would reach the loader FIFO's write enable. The synchronizer
+    // is cleared between transfers and refills within two edges.
+    reg  fit_running;
+    wire fit_running_synced;
+
+    // kept apart from the identical flag of domain_status
+    (* keep *)
+    always @(posedge fit_clock or negedge fit_reset_n) begin
+        if (!fit_reset_n)
+            fit_running <= 1'b0;
+        else
+            fit_running <= 1'b1;
+    end
+
+    sync_bit fit_running_sync (
+        .clock   (qspi_sck),
+        .reset_n (front_reset_n),
+        .in      (fit_running),
+        .out     (fit_running_synced)
+    );
+
     // ------------------------------------------------------------------------
     // Decoder
     // ------------------------------------------------------------------------
@@ -84,6 +107,7 @@ module qspi_port #(
     reg         table_address_last;
     reg         table_word_last;
     reg         control_word_last;
+    reg         control_word_refused;
 
     wire [7:0]  command_now   = {command[3:0], qspi_io_in};
     wire [23:0] address_now   = {address[19:0], qspi_io_in};
@@ -154,16 +178,24 @@ module qspi_port #(
     // cannot be registered. To keep the pad to FIFO path short, the item
     // kinds are decoded one edge early, which holds because the phase, the
     // command and the address do not change on the nibble before the last.
+    //
+    // A CONTROL word is taken or refused whole on that edge. A refused word
+    // neither pushes its SWAP or CLEAR_LOAD_ERROR nor issues its register
+    // write, so the register file counts every swap that enters the FIFO.
+    wire control_nibble = phase == PHASE_WRITE && nibble == 3'd6 && !table_command
+                          && address[15:0] == CONTROL_ADDRESS;
+
     always @(posedge qspi_sck or negedge front_reset_n) begin
         if (!front_reset_n) begin
-            table_address_last <= 1'b0;
-            table_word_last    <= 1'b0;
-            control_word_last  <= 1'b0;
+            table_address_last   <= 1'b0;
+            table_word_last      <= 1'b0;
+            control_word_last    <= 1'b0;
+            control_word_refused <= 1'b0;
         end else begin
-            table_address_last <= phase == PHASE_ADDRESS && nibble == 3'd4 && table_command;
-            table_word_last    <= phase == PHASE_WRITE && nibble == 3'd6 && table_command;
-            control_word_last  <= phase == PHASE_WRITE && nibble == 3'd6 && !table_command
-                                  && address[15:0] == CONTROL_ADDRESS;
+            table_address_last   <= phase == PHASE_ADDRESS && nibble == 3'd4 && table_command;
+            table_word_last      <= phase == PHASE_WRITE && nibble == 3'd6 && table_command;
+            control_word_last    <= control_nibble && fit_running_synced;
+            control_word_refused <= control_nibble && !fit_running_synced;
         end
     end
 
@@ -233,7 +265,7 @@ module qspi_port #(
     wire first_read    = address_done && read_command;
     wire next_read     = (phase == PHASE_DUMMY || phase == PHASE_READ) && nibble == 3'd7;
     wire read_request  = first_read || next_read;
-    wire write_request = word_done && command == COMMAND_WRITE;
+    wire write_request = word_done && command == COMMAND_WRITE && !control_word_refused;
     wire issue         = idle && (read_request || write_request);
     wire [15:0] read_address = first_read ? address_now[15:0] : address[15:0] + 16'd4;
 

@@ -23,6 +23,7 @@ module control_tb #(
     localparam [15:0] REFUSED_WRITES = 16'h00A8;
     localparam [15:0] REFUSED_SWAPS  = 16'h00BC;
 
+    localparam [31:0] STATUS_WRITABLE     = 32'h001;
     localparam [31:0] STATUS_ACTIVE_BANK  = 32'h002;
     localparam [31:0] STATUS_SWAP_PENDING = 32'h004;
     localparam [31:0] STATUS_LOAD_ERROR   = 32'h008;
@@ -82,6 +83,8 @@ module control_tb #(
     integer    count_before;
     integer    delay;
     integer    stuck;
+    integer    split;
+    integer    taken;
     integer    markers_before;
     reg [31:0] bank_before;
     reg [31:0] refused_before;
@@ -265,14 +268,15 @@ module control_tb #(
         check(stuck == 0 && h.markers_seen == markers_before && (value & STATUS_LOAD_ERROR) == 0,
               "swap flushed by an SDRAM reset not left pending");
 
-        // Swap written while the fit domain alone is in reset. The loader and
-        // the bank state run on, so the swap passes and is applied once. The
-        // planted fault resets the bank state with the fit domain.
+        // Swap written while the fit domain alone is in reset. The front end
+        // refuses the CONTROL write, so no marker reaches the loader and the
+        // standby bank stays writable. The planted fault hides the reset from
+        // the front end.
         h.master.read_register(STATUS, status, value);
         bank_before = value & STATUS_ACTIVE_BANK;
         markers_before = h.markers_seen;
         if (fault == "swap_fit_reset")
-            h.bank_follows_fit = 1'b1;
+            force h.port.fit_running_synced = 1'b1;
         h.fit_reset_raw_n = 1'b0;
         #100;
         h.master.write_register(CONTROL, 32'h1);
@@ -280,10 +284,65 @@ module control_tb #(
         h.fit_reset_raw_n = 1'b1;
         #200;
         h.master.read_register(STATUS, status, value);
+        check(status == 8'hA5 && h.markers_seen == markers_before &&
+              (value & STATUS_ACTIVE_BANK) == bank_before &&
+              (value & (STATUS_WRITABLE | STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) == STATUS_WRITABLE,
+              "swap during a fit-domain reset refused");
+        if (fault == "swap_fit_reset")
+            release h.port.fit_running_synced;
+
+        // Swap in the first transfer after the fit-domain reset ends. The
+        // planted fault keeps the front end seeing the reset.
+        markers_before = h.markers_seen;
+        if (fault == "swap_after_fit_reset")
+            force h.port.fit_running_synced = 1'b0;
+        h.fit_reset_raw_n = 1'b0;
+        #100 h.fit_reset_raw_n = 1'b1;
+        h.master.write_register(CONTROL, 32'h1);
+        #5000;
+        if (fault == "swap_after_fit_reset")
+            release h.port.fit_running_synced;
+        h.master.read_register(STATUS, status, value);
         check(status == 8'hA5 && h.markers_seen == markers_before + 1 &&
               (value & STATUS_ACTIVE_BANK) != bank_before &&
               (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) == 0,
-              "swap during a fit-domain reset applied once");
+              "swap right after a fit-domain reset applied");
+
+        // SWAP with CLEAR_RESET_SEEN while the fit-domain reset ends, the
+        // release placed at 5 ns steps across the transfer. The write must
+        // act whole or not at all: a marker and RESET_SEEN cleared, or
+        // neither. The planted fault lets the register write through when the
+        // SWAP has been refused.
+        split = 0;
+        taken = 0;
+        if (fault == "control_split")
+            force h.port.control_word_refused = 1'b0;
+        for (delay = 0; delay <= 60; delay = delay + 1) begin
+            markers_before = h.markers_seen;
+            h.fit_reset_raw_n = 1'b0;
+            #100;
+            fork
+                h.master.write_register(CONTROL, 32'h9);
+                begin
+                    #(150.0 + 5.0 * delay);
+                    h.fit_reset_raw_n = 1'b1;
+                end
+            join
+            #5000;
+            h.master.read_register(STATUS, status, value);
+            if (status != 8'hA5 || ((value & STATUS_RESET_SEEN) == 0) != (h.markers_seen == markers_before + 1) ||
+                    h.markers_seen > markers_before + 1 || (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) != 0) begin
+                split = split + 1;
+                $display("release %0.1f ns into the write: status %h, %0d markers",
+                         150.0 + 5.0 * delay, value, h.markers_seen - markers_before);
+            end
+            if (h.markers_seen == markers_before + 1)
+                taken = taken + 1;
+        end
+        if (fault == "control_split")
+            release h.port.control_word_refused;
+        $display("CONTROL write at the end of a fit-domain reset: taken at %0d of 61 release times", taken);
+        check(split == 0 && taken > 0 && taken < 61, "control write at a fit reset release taken whole");
 
         // Two swaps back to back, the first held unreleased. The planted
         // fault keeps the loader writable, so the second passes too.

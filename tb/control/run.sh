@@ -91,14 +91,16 @@ declare -A expected=(
     [lost_event]="clear and increment in one cycle leave 1"
     [read_late]="read data meets the host's setup and hold"
     [swap_flushed]="swap flushed by an SDRAM reset not left pending"
-    [swap_fit_reset]="swap during a fit-domain reset applied once"
+    [swap_fit_reset]="swap during a fit-domain reset refused"
+    [swap_after_fit_reset]="swap right after a fit-domain reset applied"
+    [control_split]="control write at a fit reset release taken whole"
     [irq_same_cycle]="clear and change in one cycle leave the bit set"
     [second_swap]="second of two swaps refused"
     [drop_count]="swap dropped at a flushing FIFO and counted"
 )
 
 for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late swap_flushed \
-             swap_fit_reset irq_same_cycle second_swap drop_count; do
+             swap_fit_reset swap_after_fit_reset control_split irq_same_cycle second_swap drop_count; do
     log=$build/fault_$fault.log
     if vvp -n "$build/control_tb.vvp" +fault="$fault" > "$log" 2>&1; then
         status=0
