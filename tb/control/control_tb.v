@@ -85,6 +85,7 @@ module control_tb #(
     integer    stuck;
     integer    split;
     integer    taken;
+    integer    early;
     integer    markers_before;
     reg [31:0] bank_before;
     reg [31:0] refused_before;
@@ -343,6 +344,38 @@ module control_tb #(
             release h.port.control_word_refused;
         $display("CONTROL write at the end of a fit-domain reset: taken at %0d of 61 release times", taken);
         check(split == 0 && taken > 0 && taken < 61, "control write at a fit reset release taken whole");
+
+        // SWAP with a fit-domain reset asserted at 5 ns steps around its
+        // last nibble, which the master samples 280 ns after CS_N falls. A
+        // reset 3 SCK periods or more before that edge refuses the word, a
+        // later one finds it taken and lets the marker through uncounted.
+        // The planted fault hides the reset from the front end.
+        early = 0;
+        if (fault == "swap_reset_start")
+            force h.port.fit_running_synced = 1'b1;
+        for (delay = 0; delay <= 30; delay = delay + 1) begin
+            markers_before = h.markers_seen;
+            fork
+                h.master.write_register(CONTROL, 32'h1);
+                begin
+                    #(150.0 + 5.0 * delay);
+                    h.fit_reset_raw_n = 1'b0;
+                end
+            join
+            #1000 h.fit_reset_raw_n = 1'b1;
+            #5000;
+            h.master.read_register(STATUS, status, value);
+            if (status != 8'hA5 || (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) != 0 ||
+                    (150.0 + 5.0 * delay < 215.0 && h.markers_seen != markers_before) ||
+                    (150.0 + 5.0 * delay > 225.0 && h.markers_seen != markers_before + 1)) begin
+                early = early + 1;
+                $display("reset %0.1f ns into the write: status %h, %0d markers",
+                         150.0 + 5.0 * delay, value, h.markers_seen - markers_before);
+            end
+        end
+        if (fault == "swap_reset_start")
+            release h.port.fit_running_synced;
+        check(early == 0, "swap at the start of a fit-domain reset bounded");
 
         // Two swaps back to back, the first held unreleased. The planted
         // fault keeps the loader writable, so the second passes too.

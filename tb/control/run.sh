@@ -93,6 +93,7 @@ declare -A expected=(
     [swap_flushed]="swap flushed by an SDRAM reset not left pending"
     [swap_fit_reset]="swap during a fit-domain reset refused"
     [swap_after_fit_reset]="swap right after a fit-domain reset applied"
+    [swap_reset_start]="swap at the start of a fit-domain reset bounded"
     [control_split]="control write at a fit reset release taken whole"
     [irq_same_cycle]="clear and change in one cycle leave the bit set"
     [second_swap]="second of two swaps refused"
@@ -100,7 +101,8 @@ declare -A expected=(
 )
 
 for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late swap_flushed \
-             swap_fit_reset swap_after_fit_reset control_split irq_same_cycle second_swap drop_count; do
+             swap_fit_reset swap_after_fit_reset control_split swap_reset_start \
+             irq_same_cycle second_swap drop_count; do
     log=$build/fault_$fault.log
     if vvp -n "$build/control_tb.vvp" +fault="$fault" > "$log" 2>&1; then
         status=0
