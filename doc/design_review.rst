@@ -262,9 +262,9 @@ first swap). Row numbers are 25 plus the number of the review's finding.
 Where the RTL already handled a case, the fix is in the specification, a
 directed test shows the behaviour, and the same test with the rule planted
 out fails. Rows 39 to 43 are weaknesses of the release and event handling
-that were known before the review, and row 44 was found later in the RTL
-of the table loss. Runs named "before" used the testbench of this section
-on the design of 9dede46, except in row 44.
+that were known before the review, row 44 was found later in the RTL of
+the table loss and row 45 in the quad-SPI front end. Runs named "before" used the testbench of this section
+on the design of 9dede46, except in rows 44 and 45.
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +500,22 @@ on the design of 9dede46, except in row 44.
        standby bank kept, failing with the loader deaf to it. Not run at
        the pins, because the reset would exceed the 20 ms simulation limit.
        The release after a swap that a loss follows has no directed case.
+   * - 45
+     - The fit domain alone is held in reset and the host writes CONTROL =
+       0x1. The front end pushes the marker whatever the fit state, the
+       loader passes it because the bank state is reset only with the
+       device, and the swap is applied while the register file, in reset,
+       never counts it. With table words queued ahead of the marker, STATUS
+       shows STANDBY_WRITABLE high and SWAP_PENDING low after the reset
+       until the loader reaches it.
+     - serious
+     - The fit reset state crosses into SCK through a two-flop synchronizer,
+       and a CONTROL word decided while it shows the reset is refused whole,
+       with neither a marker nor a register write. A swap already queued, or
+       pushed within 3 SCK periods of the reset's start, still loses its
+       pending count, which the register specification, section 6, states.
+     - Control testbench: swap during a fit-domain reset refused, failing on
+       5bb8f38 and with the planted swap_fit_reset. Swap right after the
+       reset applied, a SWAP with CLEAR_RESET_SEEN meeting the release at
+       31 times taken or refused whole, and a reset at 31 times around the
+       last nibble bounded, each with its planted fault (0a35a5c).

@@ -283,11 +283,21 @@ the bound of section 2.2)                       such a swap is not counted as pe
 Write 1 to IRQ_PENDING and a STATUS change of   The bit stays set.
 that bit in one cycle
 CLEAR_RESET_SEEN during a fit-domain reset      Lost with the reset. RESET_SEEN stays 1.
-Register write while the fit domain is in       Discarded, and RESET_SEEN shows the reset. SWAP and
-reset                                           CLEAR_LOAD_ERROR still enter the loader FIFO and act
-                                                there. The loader judges the swap as usual, but the
-                                                register file does not count it, so SWAP_PENDING
-                                                shows it only once the loader has passed it.
+Register write while the fit domain is in       Discarded, and RESET_SEEN shows the reset. A CONTROL
+reset                                           word is refused whole, so its SWAP and
+                                                CLEAR_LOAD_ERROR never enter the loader FIFO. The
+                                                front end takes the reset state through a two-flop
+                                                synchronizer on SCK. A CONTROL word is refused when
+                                                the reset was asserted 3 SCK periods or more before
+                                                the edge of its last nibble. After the reset it is
+                                                taken when the reset ended 3 fit cycles and 3 SCK
+                                                periods or more before that edge, and refused when
+                                                it ended less than 2 fit cycles and 3 SCK periods
+                                                before it.
+SWAP in the loader FIFO when a fit-domain       The loader judges it as usual, but the reset clears
+reset starts, or pushed within 3 SCK periods    the register file's count of pending swaps, so
+after that                                      SWAP_PENDING shows the swap only once the loader has
+                                                passed it, and STANDBY_WRITABLE is high until then.
 Configuration register written while seeds are  The accumulator registers and the busy thresholds
 in flight                                       reach the acc domain together with the next copy of
                                                 the configuration word, and CHI2_CUT reaches the
@@ -343,8 +353,8 @@ set again. A swap has therefore completed when STATUS shows the new bank in
 ACTIVE_BANK with SWAP_PENDING low and STANDBY_WRITABLE high. The loader
 keeps the standby bank writable until the marker reaches the head of its
 FIFO, so the register file holds SWAP_PENDING from the SWAP write on. A
-SWAP written during a fit-domain reset is the exception (section 6). Its
-count of pending swaps takes a SWAP write 3 fit cycles after the write
+swap still queued when the fit domain is reset is the exception (section 6).
+The register file's count of pending swaps takes a SWAP write 3 fit cycles after the write
 reaches the register file, long before the host can start its next
 transfer. A swap that the loader passes or refuses leaves the count at most
 7 fit cycles after the loader's own count changes. The lag can only hold
@@ -422,8 +432,9 @@ Domain   Effect at the register port and the table store
 qspi     Clears the bit counter and the command decoder only. A command already
          handed over is kept.
 fit      Registers, counters and interrupt return to their reset values and
-         RESET_SEEN is set. Reads answer 0x5A until the reset has ended. Table
-         words, SWAP and CLEAR_LOAD_ERROR go on into the loader (section 6).
+         RESET_SEEN is set. Reads answer 0x5A and register writes, CONTROL
+         included, are discarded until the reset has ended. Table words go on
+         into the loader (section 6).
 sdram    The SDRAM is initialized again. The loader FIFO, the set requests and
          the set data are flushed. Lost loader work sets LOAD_ERROR. The table
          is kept unless TABLE_LOST is set.

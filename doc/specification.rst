@@ -425,6 +425,7 @@ Records sent           tx          fit         toggle handshake       4.17      
 Loader FIFO            qspi        sdram       dual-clock FIFO        5.00        Gray pointers
 Register command       qspi        fit         two-flop sync (word)   5.00        held until acknowledge
 Register answer        fit         qspi        two-flop sync (word)   5.00        set a cycle before acknowledge
+Fit reset state        fit         qspi        two-flop synchronizer  5.00        single bit
 Loader attempt count   qspi        sdram       two-flop sync (Gray)   5.00        Gray count
 SDRAM status           sdram       fit         two-flop synchronizer  5.00        single bits
 SDRAM event counts     sdram       fit         two-flop sync (Gray)   5.00        Gray counts
@@ -555,7 +556,9 @@ acc      Both port buffers, the scheduler, the accumulators and the fit FIFO
          sets in their own slots.
 fit      The fit cluster, the constant cache and the register file return to
          their reset values. The host must rewrite the configuration. Reads
-         from the quad-SPI port answer "not ready" during the reset. The table
+         from the quad-SPI port answer "not ready" and register writes are
+         discarded during the reset, so no SWAP or CLEAR_LOAD_ERROR enters
+         the loader FIFO then (register specification, section 6). The table
          in SDRAM is kept. The output framer, the write side of the record
          FIFO and the two clock monitors are reset only with the whole
          device, so every record already written leaves, the sequence number

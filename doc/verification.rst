@@ -49,7 +49,11 @@ tb/control             register read-back, busy threshold reset values, first tr
                        hold with 4.0 ns and 9.4 ns from SCK to the host's pins,
                        a swap whose marker an SDRAM reset
                        flushes 1 to 25 ns after it was written, never left pending,
-                       a swap written during a fit-domain reset applied once, the
+                       a swap written during a fit-domain reset refused and one in
+                       the first transfer after it applied, a SWAP with
+                       CLEAR_RESET_SEEN meeting the end of that reset at 31 times
+                       taken or refused whole, a fit reset at 31 times around a
+                       swap's last nibble refusing it from 3 SCK periods before, the
                        second of two swaps refused, a swap dropped at a flushing
                        loader FIFO and counted, an interrupt clear in the cycle of
                        a change of the same bit, every check again at a fit clock

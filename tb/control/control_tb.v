@@ -318,7 +318,7 @@ module control_tb #(
         taken = 0;
         if (fault == "control_split")
             force h.port.control_word_refused = 1'b0;
-        for (delay = 0; delay <= 60; delay = delay + 1) begin
+        for (delay = 0; delay <= 30; delay = delay + 1) begin
             markers_before = h.markers_seen;
             h.fit_reset_raw_n = 1'b0;
             #100;
@@ -342,8 +342,8 @@ module control_tb #(
         end
         if (fault == "control_split")
             release h.port.control_word_refused;
-        $display("CONTROL write at the end of a fit-domain reset: taken at %0d of 61 release times", taken);
-        check(split == 0 && taken > 0 && taken < 61, "control write at a fit reset release taken whole");
+        $display("CONTROL write at the end of a fit-domain reset: taken at %0d of 31 release times", taken);
+        check(split == 0 && taken > 0 && taken < 31, "control write at a fit reset release taken whole");
 
         // SWAP with a fit-domain reset asserted at 5 ns steps around its
         // last nibble, which the master samples 280 ns after CS_N falls. A

@@ -157,7 +157,7 @@ Each open item has its reason. None of the targets has been eased.
    covered by the unit testbenches of the cache, scheduler and framer but
    have no directed top-level case.
 7. Weaknesses that are bounded but not removed (design review, section 3,
-   rows 36 and 40 to 43). A transmitter reset within 9 us of an upstream
+   rows 36, 40 to 43 and 45). A transmitter reset within 9 us of an upstream
    numbering jump of more than 256 loses the status record of the event
    reached by the jump, one per port. A port that keeps its lock and sends
    nothing while the other port runs 2^15 events on before a swap is
@@ -167,8 +167,14 @@ Each open item has its reason. None of the targets has been eased.
    Groups admitted before a table loss is seen can still be fitted from the
    lost bank with complete status. A port retrained for holding a swap
    closes its status only with the other port's next event, so the swap
-   stays pending while the other port sends nothing. The release at an acc
-   reset is fixed (bank-release-acc-reset).
+   stays pending while the other port sends nothing. A swap already in the
+   loader FIFO when the fit domain alone is reset, or pushed within 3 SCK
+   periods after the reset starts, is applied, but the reset clears its
+   pending count, so STATUS shows STANDBY_WRITABLE high and SWAP_PENDING
+   low until the loader reaches the marker, at most a full FIFO of 512
+   words later (register specification, section 6). That STATUS window is
+   not tested. The release at an acc reset is fixed
+   (bank-release-acc-reset).
 8. The crossing check passes on every routed seed of 08165e2. It cannot
    tell a gray-coded word from a held one behind synchronizers, nor which
    synchronizer in a handshake's enable carries the request
@@ -232,16 +238,3 @@ Each open item has its reason. None of the targets has been eased.
     place and is caught. On cdbc78f, and on 0cf3e14 with the testbench of
     cdbc78f, `bank_plants.sh` catches all 13 of its active faults and the
     case passes with the equivalent one (top testbench, section 5).
-
-16. A SWAP written while the fit domain alone is in reset is passed by the
-    loader and applied, because the quad-SPI front end pushes the marker
-    whatever the state of the fit domain (qspi_port.v line 170) and the
-    loader refuses swaps only while the bank state is reset, which happens
-    with the whole device only (table_loader.v line 290, refit_top.v line
-    1240). The register file is in reset and does not count the swap
-    (register_file.v line 244). If table words are queued ahead of the
-    marker, STATUS shows STANDBY_WRITABLE high and SWAP_PENDING low after
-    the reset until the loader reaches the marker, against the rule that
-    SWAP_PENDING is held from the SWAP write on (register specification,
-    section 7.1). The control testbench checks that such a swap is applied
-    once. The STATUS window itself is not tested.
