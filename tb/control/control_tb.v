@@ -309,73 +309,81 @@ module control_tb #(
               (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) == 0,
               "swap right after a fit-domain reset applied");
 
-        // SWAP with CLEAR_RESET_SEEN while the fit-domain reset ends, the
-        // release placed at 5 ns steps across the transfer. The write must
-        // act whole or not at all: a marker and RESET_SEEN cleared, or
-        // neither. The planted fault lets the register write through when the
-        // SWAP has been refused.
-        split = 0;
-        taken = 0;
-        if (fault == "control_split")
-            force h.port.control_word_refused = 1'b0;
-        for (delay = 0; delay <= 30; delay = delay + 1) begin
-            markers_before = h.markers_seen;
-            h.fit_reset_raw_n = 1'b0;
-            #100;
-            fork
-                h.master.write_register(CONTROL, 32'h9);
-                begin
-                    #(150.0 + 5.0 * delay);
-                    h.fit_reset_raw_n = 1'b1;
+        // The two sweeps below run in the clean runs and under their own
+        // planted faults only, to keep the fault runs short
+        if (fault == "none" || fault == "control_split") begin
+            // SWAP with CLEAR_RESET_SEEN while the fit-domain reset ends, the
+            // release placed at 5 ns steps across the transfer. The write must
+            // act whole or not at all: a marker and RESET_SEEN cleared, or
+            // neither. The planted fault lets the register write through when
+            // the SWAP has been refused.
+            split = 0;
+            taken = 0;
+            if (fault == "control_split")
+                force h.port.control_word_refused = 1'b0;
+            for (delay = 0; delay <= 30; delay = delay + 1) begin
+                markers_before = h.markers_seen;
+                h.fit_reset_raw_n = 1'b0;
+                #100;
+                fork
+                    h.master.write_register(CONTROL, 32'h9);
+                    begin
+                        #(150.0 + 5.0 * delay);
+                        h.fit_reset_raw_n = 1'b1;
+                    end
+                join
+                #5000;
+                h.master.read_register(STATUS, status, value);
+                if (status != 8'hA5 || h.markers_seen > markers_before + 1 ||
+                        ((value & STATUS_RESET_SEEN) == 0) != (h.markers_seen == markers_before + 1) ||
+                        (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) != 0) begin
+                    split = split + 1;
+                    $display("release %0.1f ns into the write: status %h, %0d markers",
+                             150.0 + 5.0 * delay, value, h.markers_seen - markers_before);
                 end
-            join
-            #5000;
-            h.master.read_register(STATUS, status, value);
-            if (status != 8'hA5 || ((value & STATUS_RESET_SEEN) == 0) != (h.markers_seen == markers_before + 1) ||
-                    h.markers_seen > markers_before + 1 || (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) != 0) begin
-                split = split + 1;
-                $display("release %0.1f ns into the write: status %h, %0d markers",
-                         150.0 + 5.0 * delay, value, h.markers_seen - markers_before);
+                if (h.markers_seen == markers_before + 1)
+                    taken = taken + 1;
             end
-            if (h.markers_seen == markers_before + 1)
-                taken = taken + 1;
+            if (fault == "control_split")
+                release h.port.control_word_refused;
+            $display("CONTROL write at the end of a fit-domain reset: taken at %0d of 31 release times",
+                     taken);
+            check(split == 0 && taken > 0 && taken < 31, "control write at a fit reset release taken whole");
         end
-        if (fault == "control_split")
-            release h.port.control_word_refused;
-        $display("CONTROL write at the end of a fit-domain reset: taken at %0d of 31 release times", taken);
-        check(split == 0 && taken > 0 && taken < 31, "control write at a fit reset release taken whole");
 
-        // SWAP with a fit-domain reset asserted at 5 ns steps around its
-        // last nibble, which the master samples 280 ns after CS_N falls. A
-        // reset 3 SCK periods or more before that edge refuses the word, a
-        // later one finds it taken and lets the marker through uncounted.
-        // The planted fault hides the reset from the front end.
-        early = 0;
-        if (fault == "swap_reset_start")
-            force h.port.fit_running_synced = 1'b1;
-        for (delay = 0; delay <= 30; delay = delay + 1) begin
-            markers_before = h.markers_seen;
-            fork
-                h.master.write_register(CONTROL, 32'h1);
-                begin
-                    #(150.0 + 5.0 * delay);
-                    h.fit_reset_raw_n = 1'b0;
+        if (fault == "none" || fault == "swap_reset_start") begin
+            // SWAP with a fit-domain reset asserted at 5 ns steps around its
+            // last nibble, which the master samples 280 ns after CS_N falls. A
+            // reset 3 SCK periods or more before that edge refuses the word, a
+            // later one finds it taken and lets the marker through uncounted.
+            // The planted fault hides the reset from the front end.
+            early = 0;
+            if (fault == "swap_reset_start")
+                force h.port.fit_running_synced = 1'b1;
+            for (delay = 0; delay <= 30; delay = delay + 1) begin
+                markers_before = h.markers_seen;
+                fork
+                    h.master.write_register(CONTROL, 32'h1);
+                    begin
+                        #(150.0 + 5.0 * delay);
+                        h.fit_reset_raw_n = 1'b0;
+                    end
+                join
+                #1000 h.fit_reset_raw_n = 1'b1;
+                #5000;
+                h.master.read_register(STATUS, status, value);
+                if (status != 8'hA5 || (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) != 0 ||
+                        (150.0 + 5.0 * delay < 215.0 && h.markers_seen != markers_before) ||
+                        (150.0 + 5.0 * delay > 225.0 && h.markers_seen != markers_before + 1)) begin
+                    early = early + 1;
+                    $display("reset %0.1f ns into the write: status %h, %0d markers",
+                             150.0 + 5.0 * delay, value, h.markers_seen - markers_before);
                 end
-            join
-            #1000 h.fit_reset_raw_n = 1'b1;
-            #5000;
-            h.master.read_register(STATUS, status, value);
-            if (status != 8'hA5 || (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) != 0 ||
-                    (150.0 + 5.0 * delay < 215.0 && h.markers_seen != markers_before) ||
-                    (150.0 + 5.0 * delay > 225.0 && h.markers_seen != markers_before + 1)) begin
-                early = early + 1;
-                $display("reset %0.1f ns into the write: status %h, %0d markers",
-                         150.0 + 5.0 * delay, value, h.markers_seen - markers_before);
             end
+            if (fault == "swap_reset_start")
+                release h.port.fit_running_synced;
+            check(early == 0, "swap at the start of a fit-domain reset bounded");
         end
-        if (fault == "swap_reset_start")
-            release h.port.fit_running_synced;
-        check(early == 0, "swap at the start of a fit-domain reset bounded");
 
         // Two swaps back to back, the first held unreleased. The planted
         // fault keeps the loader writable, so the second passes too.
