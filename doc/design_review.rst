@@ -518,4 +518,4 @@ on the design of 9dede46, except in rows 44 and 45.
        5bb8f38 and with the planted swap_fit_reset. Swap right after the
        reset applied, a SWAP with CLEAR_RESET_SEEN meeting the release at
        31 times taken or refused whole, and a reset at 31 times around the
-       last nibble bounded, each with its planted fault (0a35a5c).
+       last nibble bounded, each with its planted fault (94eac65).
