@@ -2110,14 +2110,20 @@ module refit_top_tb #(
     endtask
 
     // Every event must use one load on both ports, the loads must follow
-    // the swaps in order, and load k must start inside its allowed range.
-    // An event reported incomplete on both ports has no load.
+    // the swaps in order, and the switch to load k must lie inside its
+    // allowed range. An event reported incomplete on both ports has no load,
+    // so the switch is only known to lie after the last event of an earlier
+    // load and at or before the first event of load k. A reset can cut the
+    // events on either side of it.
     task automatic check_loads(output bit ok, output string detail);
-        integer e, la, lb, l, highest, errors, k, first_of [0:MAX_LOADS-1], first;
+        integer e, la, lb, l, highest, errors, k, first_of [0:MAX_LOADS-1], last_before [0:MAX_LOADS-1];
+        integer first, last;
         highest = 0;
         detail  = "";
-        for (k = 0; k < MAX_LOADS; k = k + 1)
-            first_of[k] = -1;
+        for (k = 0; k < MAX_LOADS; k = k + 1) begin
+            first_of[k]    = -1;
+            last_before[k] = -1;
+        end
         collect_event_banks(errors);
         for (e = first_event_number; e <= last_event_number; e = e + 1) begin
             la = event_load[e];
@@ -2140,16 +2146,19 @@ module refit_top_tb #(
             for (k = 1; k <= l; k = k + 1)
                 if (first_of[k] < 0)
                     first_of[k] = e;
+            for (k = l + 1; k < MAX_LOADS; k = k + 1)
+                last_before[k] = e;
         end
         for (k = 1; k < load_count; k = k + 1) begin
             first = first_of[k] < 0 ? last_event_number + 1 : first_of[k];
-            if (switch_low[k] >= 0 && (first < switch_low[k] || first > switch_high[k])) begin
-                $display("ERROR load %0d starts at event %0d, allowed %0d ... %0d", k, first,
-                         switch_low[k], switch_high[k]);
+            last  = last_before[k] < 0 ? first_event_number - 1 : last_before[k];
+            if (switch_low[k] >= 0 && (first < switch_low[k] || last >= switch_high[k])) begin
+                $display("ERROR load %0d starts after event %0d and at or before event %0d, allowed %0d ... %0d",
+                         k, last, first, switch_low[k], switch_high[k]);
                 errors = errors + 1;
             end
-            detail = {detail, $sformatf("%0sload %0d from event %0d (allowed %0d ... %0d)", k > 1 ? ", " : "",
-                                        k, first, switch_low[k], switch_high[k])};
+            detail = {detail, $sformatf("%0sload %0d from event %0d, earlier loads to event %0d (allowed %0d ... %0d)",
+                                        k > 1 ? ", " : "", k, first, last, switch_low[k], switch_high[k])};
         end
         if (load_count < 2)
             detail = "one load";
