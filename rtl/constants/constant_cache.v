@@ -1546,28 +1546,23 @@ module constant_cache #(
     // ------------------------------------------------------------------------
 
     // The counts cross to the acc domain as Gray codes, so each moves by at
-    // most one a cycle and the rest waits in a pending count.
+    // most one a cycle. A delivering join is only registered and takes the
+    // next step while the broadcasts wait in the pending count. The sum of
+    // the two moves exactly as one pending count, and the action stage
+    // stays off the carry chain.
     reg [6:0]             pending_a;
     reg [6:0]             pending_b;
+    reg                   joined_a;
+    reg                   joined_b;
     reg [COUNT_WIDTH-1:0] delivered_a;
     reg [COUNT_WIDTH-1:0] delivered_b;
-    reg [5:0]             arriving_a;
-    reg [5:0]             arriving_b;
 
-    always @(*) begin
-        arriving_a = 6'd0;
-        arriving_b = 6'd0;
-        if (bus_finished) begin
-            arriving_a = {1'b0, waiting_a[bus_finished_slot]};
-            arriving_b = {1'b0, waiting_b[bus_finished_slot]};
-        end
-        if (action_done && !action_orphan && join_delivers) begin
-            if (action_port)
-                arriving_b = arriving_b + 6'd1;
-            else
-                arriving_a = arriving_a + 6'd1;
-        end
-    end
+    wire [4:0] arriving_a = bus_finished ? waiting_a[bus_finished_slot] : 5'd0;
+    wire [4:0] arriving_b = bus_finished ? waiting_b[bus_finished_slot] : 5'd0;
+    wire       join_a     = join_delivers && !action_orphan && !action_port;
+    wire       join_b     = join_delivers && !action_orphan && action_port;
+    wire       step_a     = joined_a || pending_a != 7'd0;
+    wire       step_b     = joined_b || pending_b != 7'd0;
 
     wire [COUNT_WIDTH-1:0] delivered_a_next = delivered_a + 1'b1;
     wire [COUNT_WIDTH-1:0] delivered_b_next = delivered_b + 1'b1;
@@ -1576,18 +1571,22 @@ module constant_cache #(
         if (!reset_n) begin
             pending_a               <= 7'd0;
             pending_b               <= 7'd0;
+            joined_a                <= 1'b0;
+            joined_b                <= 1'b0;
             delivered_a             <= {COUNT_WIDTH{1'b0}};
             delivered_b             <= {COUNT_WIDTH{1'b0}};
             delivered_groups_a_gray <= {COUNT_WIDTH{1'b0}};
             delivered_groups_b_gray <= {COUNT_WIDTH{1'b0}};
         end else begin
-            pending_a <= pending_a + arriving_a - (pending_a != 7'd0);
-            pending_b <= pending_b + arriving_b - (pending_b != 7'd0);
-            if (pending_a != 7'd0) begin
+            joined_a  <= join_a;
+            joined_b  <= join_b;
+            pending_a <= pending_a + {2'd0, arriving_a} - {6'd0, !joined_a && pending_a != 7'd0};
+            pending_b <= pending_b + {2'd0, arriving_b} - {6'd0, !joined_b && pending_b != 7'd0};
+            if (step_a) begin
                 delivered_a             <= delivered_a_next;
                 delivered_groups_a_gray <= delivered_a_next ^ (delivered_a_next >> 1);
             end
-            if (pending_b != 7'd0) begin
+            if (step_b) begin
                 delivered_b             <= delivered_b_next;
                 delivered_groups_b_gray <= delivered_b_next ^ (delivered_b_next >> 1);
             end
