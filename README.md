@@ -83,11 +83,11 @@ are not started.
 | Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 96.8 % or more, 97.9 % of 4,830 lines, 36 lines excluded as unreachable | yes | make coverage, de4732f |
 | Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | tb/top netlist, b2cea69 |
 | Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught | yes | tb/top xcheck, b2cea69 |
-| Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (305 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 9c41a11 and 6b02ec7 |
+| Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (306 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 0658021 |
 | Accumulator engine alone, out of context | 100 MHz | 121.94 and 124.25 MHz (two seeds), 4,922 logic cells | yes | runs/ooc-accumulator-size, fa30d8e |
 | Accumulator cluster, out of context | 100 MHz | 117.65 and 111.16 MHz (two seeds, make ooc), 19,955 logic cells | yes | runs/ooc-accumulator-size, 8880651 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
-| Constant cache, out of context | 133 MHz | 143.14 and 147.47 MHz (two seeds), 4,266 logic cells, before the delivery counts were taken back | yes | runs/ooc-cache-fitclock, 3ce459c |
+| Constant cache, out of context | 133 MHz | 140.79 and 140.41 MHz (two seeds), 4,302 logic cells, with the action stage off the delivery count adders | yes | runs/ooc-cache-fitclock section 6, 0658021 |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
 | Sector scheduler and block buffer, out of context | 100 MHz (block buffer acc 100, port 160 MHz) | scheduler 140.83 and 136.59 MHz (1,785 LUTs, 9c41a11), block buffer 224.97 and 237.42 MHz on acc and 460.41 and 484.50 MHz on the port clock (0deaf5b), two seeds each | yes | runs/ooc-scheduler, 9c41a11 and 0deaf5b |
 | Output framer, out of context | 133 MHz | 141.44 and 141.92 MHz (seeds 1 and 2, flow/ooc_units.sh), up from 122.31 and 122.09 MHz | yes | runs/ooc-output, 5828e26 |
@@ -137,7 +137,7 @@ Each open item has its reason. None of the targets has been eased.
    against 3,200 (runs/ooc-accumulator-size), a link receiver synthesizes
    to 3,020 LUTs against 2,200 (runs/ooc-receiver), of which the block
    builder's row selection takes about 490, and the constant cache takes
-   4,266 logic cells against 2,500 (runs/ooc-cache-fitclock). The registered buses
+   4,302 logic cells against 2,500 (runs/ooc-cache-fitclock, 0658021). The registered buses
    of the fit cluster added about 6,500 flip-flops.
 3. The fit cluster in its harness last routed at 118.6 MHz against the 133
    MHz that leaves a third in hand (runs/ooc-fit section 5, c39225b). With

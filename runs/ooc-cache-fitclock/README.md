@@ -32,7 +32,8 @@ Each change is listed in the following table with what it cuts.
 | bb2fb79 | registered fetch bit for action_read | decision bits into the line table writes |
 | b8e597d | one-hot action slot, filled line and finished slot | decoders into the slot and line table writes |
 | 3ce459c | victim index and arrival sums written at their widths | none, lint only |
-| (last)  | delivery counts of 3a38683 taken back | none, see section 5 |
+| c8319b9 | delivery counts of 3a38683 taken back | none, see section 5 |
+| 0658021 | delivering join registered, broadcast arrivals kept in the pending count | action stage into the count carry chains, see section 6 |
 
 ## 3. Results
 
@@ -49,6 +50,8 @@ level.
 | 2f8a90e | 150.06 MHz | 146.52 MHz | 4,311        | 3,749 | 2,948 | 8          |
 | b8e597d | 140.75 MHz | 139.65 MHz | 4,277        | 3,715 | 2,998 | 8          |
 | 3ce459c | 143.14 MHz | 147.47 MHz | 4,266        | 3,704 | 2,998 | 8          |
+| 5bb8f38 | 138.01 MHz | 153.52 MHz | 4,310        | 3,732 | 2,980 | not run    |
+| 0658021 | 140.79 MHz | 140.41 MHz | 4,302        | 3,744 | 2,982 | not run    |
 
 The worst path of 691fbfd on both seeds still ended in the delivery count
 chain. On 3ce459c the worst path of seed 1 runs from action_valid through
@@ -87,12 +90,11 @@ as given in the following table.
 ## 5. Not run or not met
 
 The registered delivery counts of 3a38683 made the top-level case
-bank-release-acc-reset fail at all six offsets, 0 to 12 (load 1 first seen at event 8,
-allowed 2 to 7), and the case passed at offset 0 with only that change
-taken back (offsets 0 to 8 passed on that source), so the last commit restores the pending counts fed straight
-from the action stage. That path into the count carry chain is open again,
-and the figures of section 3 were not rerun without it. The top-level
-smoke, stalls and resets cases ran on 3ce459c only.
+bank-release-acc-reset fail at all six offsets, so c8319b9 took them back.
+Section 6 gives the cause, which lies in the load check of the testbench,
+and the form of the counts in 0658021 that keeps their timing. The rows of
+5bb8f38 and 0658021 in section 3 were not measured with `ltp`. The top-level
+stalls and resets cases ran on 3ce459c only.
 
 The full-rate new-sector case (`tb/performance/run.sh new_sector`) was not
 rerun. The resolver's group match (descriptor against the port's open
@@ -100,3 +102,68 @@ group), the line state and waiting count updates, the tag compares of the
 probe and the set fill's place chain still reach 7 or 8 LUT levels in the
 synthesized netlist. The Murphi cycle model was not extended to the
 registered copies.
+
+## 6. Delivery counts and bank-release-acc-reset
+
+The case bank-release-acc-reset was run at offset 0 on the design of
+5bb8f38 and on the same design with the counts of 3a38683, with probes on
+the scheduler that were not committed. Both runs took the swap at event 6
+and ended the drain at 474.04 us, where the acc reset started. The first
+difference was the fall of the scheduler's waiting group count at
+467.92 us, one acc cycle later with the registered counts, and busy fell
+one acc cycle later with it. The upstream sources then sent the next
+groups of event 6 later, so that they met the busy raised at 468.44 us and
+waited until 471.17 us. Event 7 therefore entered the scheduler at
+473.77 us, before the reset, and the reset cut it as well as event 6.
+
+```
+5bb8f38   note: port A event 6 reported incomplete after 6 of 11 records
+3a38683   note: port A event 6 reported incomplete after 4 of 11 records
+3a38683   note: port A event 7 reported incomplete after 5 of 9 records
+3a38683   ERROR load 1 starts at event 8, allowed 2 ... 7
+```
+
+The group headers of events 6 and 7 carried bank 1, so the swap event was
+inside its range and no protocol rule was broken. The load check took the
+first complete event of a load as its switch. An event that is cut on both
+ports matches no load, so the check failed whenever a reset cut every event
+from the swap event to the newest event sent when ACTIVE_BANK showed the
+new bank. The check (d397c79) now places the switch after the last event of
+an earlier load and at or before the first event of the new load, and that
+interval must meet the range.
+
+The counts of 0658021 register a delivering join, which takes the next
+step, while the broadcast arrivals wait in the pending count, which steps
+down only when no join is registered. The pending count plus the join
+register equals the former pending count in every cycle. A temporal
+induction with `sat -tempinduct` in yosys on a miter of the two forms (not
+committed) proved the delivered counts equal under the bound of the 7-bit
+pending count, and it failed when the join term was taken out of the
+step-down. The miter leaves the arrivals and the join free. The LUT levels
+in front of the delivery count registers, from `flow/lut_depth.py` after
+the block RAMs are deleted from the synthesized netlist, are given in the
+following table.
+
+| Registers            | 5bb8f38 | 0658021 |
+|----------------------|---------|---------|
+| pending_a, pending_b | 6       | 5       |
+| joined_a, joined_b   | none    | 5       |
+| delivery steps (CE)  | 2       | 3       |
+| Whole cache, deepest | 8       | 8       |
+
+The deepest pending input of 5bb8f38 ran from action_port through the
+action stage into the carry chain. The worst path of 5bb8f38 on seed 1
+ended in that chain. On 0658021 the worst path of seed 1 runs from
+bus_active through the lookup hit, queue_push and slot_allocated into a
+slot table enable (7.10 ns, 5.45 ns of it routing), and that of seed 2 ends
+in the resolver's group close. The figures of both seeds lie within the
+spread noted in section 3.
+
+The following runs were made on 0658021. The unit testbench
+(`tb/constants/run.sh`) passed its three seeds and caught its six planted
+faults. The top-level smoke case passed 10 checks, and `tb/top/run.sh bank`
+passed all 23 runs with 306 checks, bank-release-acc-reset at offsets 0 to
+12 included. The delivered counts of 0658021 move as those of 5bb8f38, so
+these runs do not exercise the changed check on a cut swap event. The
+design with the counts of 3a38683 was not rerun with the changed check.
+
