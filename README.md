@@ -69,9 +69,16 @@ content of its inputs changes.
 
 The figures below come from the runs named, each with the commit of the
 sources it ran on. Targets are the customer's and are not eased.
-Release 1.0 of the grade-8 image has not been made, because the fit clock
-still misses (known issue 1), and grade 7 and the beam-spot coordinate
-are not started.
+Release 1.0 of the grade-8 image is the run of `make release` on a clean
+clone of fe7f788 (runs/release-1.0). It does not meet the fit clock, which
+misses on every seed after four full routed attempts (best 89.87 MHz,
+known issue 1), so `make pnr` packed no bitstream, and its quad-SPI write
+path is over budget (known issue 12). Everything else that the release
+checks passed, apart from a testbench fault of the netlist stage, fixed in
+52972fa and rerun. The RTL changed after fe7f788 by the refusal of a
+CONTROL write during a fit-domain reset and by a delivery count block
+with the same cycle timing, neither placed and routed nor run at full
+rate. Grade 7 and the beam-spot coordinate are not started.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
@@ -79,10 +86,10 @@ are not started.
 | Fixed-point parameters within a tenth of resolution of the double fit | at least 99 % | 100 % for each of the five parameters (worst 0.056 of resolution) | yes | runs/model-parameters, 4bde0d4 |
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
-| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the full-rate runs equals the model's | yes | tb/top, CI on 911d0dd; runs/rate-*, 08165e2 |
+| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the six full-rate runs equals the model's | yes | tb/top, make test in the release run of fe7f788; runs/release-1.0 section 2, fe7f788 |
 | Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 96.8 % or more, 97.9 % of 4,830 lines, 36 lines excluded as unreachable | yes | make coverage, de4732f |
-| Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | tb/top netlist, b2cea69 |
-| Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught | yes | tb/top xcheck, b2cea69 |
+| Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model, on the release netlist; the release run's own netlist stage failed to build its testbench, fixed in 52972fa | yes | runs/release-1.0 section 3, netlist of fe7f788, testbench of 52972fa |
+| Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught | yes | runs/release-1.0 section 3, fe7f788 |
 | Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (306 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 0658021 |
 | Accumulator engine alone, out of context | 100 MHz | 121.94 and 124.25 MHz (two seeds), 4,922 logic cells | yes | runs/ooc-accumulator-size, fa30d8e |
 | Accumulator cluster, out of context | 100 MHz | 117.65 and 111.16 MHz (two seeds, make ooc), 19,955 logic cells | yes | runs/ooc-accumulator-size, 8880651 |
@@ -102,9 +109,9 @@ are not started.
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 99.9th percentile 4.22 us, 60,000 seeds | yes | runs/release-1.0 section 2, fe7f788 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 99.9th percentile 4.79 us, 50,000 seeds | yes | runs/release-1.0 section 2, fe7f788 |
 | 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, 99.9th percentile 12.36 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/release-1.0 section 2, fe7f788 |
-| Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/rate-table-load, 27a6594 |
+| Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, 99.9th percentile 4.94 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/release-1.0 section 2, fe7f788 |
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/release-1.0 section 2, fe7f788 |
-| Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 144 s), 18 planted faults caught | yes | make model, 6b02ec7 |
+| Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 128 s), 18 planted faults caught | yes | make model in the release run of fe7f788 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | runs/release-1.0 section 1, fe7f788 |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/release-1.0 section 1, fe7f788 |
@@ -185,7 +192,11 @@ Each open item has its reason. None of the targets has been eased.
    words later (register specification, section 6). That STATUS window is
    not tested. The release at an acc reset is fixed
    (bank-release-acc-reset).
-8. The crossing check passes on every seed of the release run (fe7f788). It cannot
+8. `flow/endpoint_report.py` compares each register input's arrival with
+   the period without the register's setup time, which the report does not
+   give per input (0.29 ns on the rx_a path of release seed 2), so an
+   input within its setup time of the period is listed only inside the
+   margin and not counted as failing. The crossing check passes on every seed of the release run (fe7f788). It cannot
    tell a gray-coded word from a held one behind synchronizers, nor which
    synchronizer in a handshake's enable carries the request
    (specification, section 10.1), so those two points rest on the crossing
@@ -250,3 +261,10 @@ Each open item has its reason. None of the targets has been eased.
     place and is caught. On cdbc78f, and on 0cf3e14 with the testbench of
     cdbc78f, `bank_plants.sh` catches all 13 of its active faults and the
     case passes with the equivalent one (top testbench, section 5).
+
+16. The table store (table_memory: SDRAM controller, table loader and
+    loader FIFO) misses its out-of-context target of 133 MHz on its SDRAM
+    clock on one of two seeds: 117.97 and 134.83 MHz (make ooc in the
+    release run of fe7f788; 126.28 and 119.67 MHz on 5b9ab67). In the
+    whole design the SDRAM clock meets 100 MHz on every seed (112.36 to
+    127.91 MHz), so only the third in hand is short.

@@ -134,3 +134,6 @@ cyan, the ports dark green and the constant cache light green.
    rerun on 08165e2). 6-seed groups on new sectors keep 6.02 M seeds/s
    within 25 us with none dropped, but raise busy for 53 % of the time,
    because the four engine slots, not the SDRAM, now set the rate.
+
+The fixes of items 1 to 3 were made and routed in the release run of
+fe7f788 (runs/release-1.0), which is the next attempt after this record.

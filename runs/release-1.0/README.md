@@ -81,3 +81,58 @@ The placement of seed 1 is shown below (`flow/placement_picture.py
 --cells`), with the same colours as in runs/pnr-grade8-closure.
 
 ![placement](placement.png)
+
+## 2. Rate runs
+
+The six full-length runs of `tb/performance/run.sh` (Verilator 5.046) are
+given in the following table. Every record at the output pins equals the
+model's in every case, and the table load case ran 61 ms of simulated
+time in 5,858 s.
+
+| Case | Seeds | Rate (M/s) | Busy A / B | Latency max (us) | 99.9th (us) | Rate target | Result |
+|---|---|---|---|---|---|---|---|
+| balanced | 60,000 | 6.030 | 0 % / 0 % | 4.984 | 4.850 | 6.0 | pass |
+| one_port | 60,000 | 6.030 | 0 % / 0 % | 4.275 | 4.218 | 6.0 | pass |
+| empty_layer | 50,000 | 6.030 | 0 % / 0 % | 4.892 | 4.792 | 6.0 | pass |
+| new_sector | 40,000 | 6.020 | 53.12 % / 53.12 % | 12.850 | 12.359 | 6.0 | pass |
+| single_seed | 6,000 | 1.054 | 90.19 % / 90.19 % | 21.075 | 21.058 | none | pass |
+| table_load | 368,000 | 6.030 | 0 % / 0 % | 5.065 | 4.940 | 6.0 | pass |
+
+The table load took 59.843 ms over quad-SPI, busy stayed at 0 % during it,
+and the swap fell on event 5016, inside the allowed 5011 to 5021. The
+new_sector case meets its rate and latency, but busy is raised for 53 % of
+the time, the same figure as on 08165e2 (README, known issue 13), so the
+cache changes of this release added no cycle to an engine slot's hold.
+
+## 3. Other stages
+
+The stage results of the summary are given in the following table.
+
+| Stage | Result | Figures |
+|---|---|---|
+| synth | pass | 36,631 LUT4 and 55,220 flip-flops before packing |
+| test | pass | all 19 CI checks |
+| model | pass | every Murphi model and planted fault |
+| ooc | pass | 26 runs, 25 met; table_memory seed 1 reaches 117.97 MHz against 133 MHz on its SDRAM clock (seed 2 134.83 MHz) |
+| top-xcheck | pass | 4 checks, the planted reset fault caught |
+| top-netlist | FAIL | the testbench did not build |
+| pnr | FAIL | fit missed on every seed, rx_a on seed 2 (section 1) |
+
+The netlist smoke build stopped on `dut.cache`, because the bank state
+probes added to the top-level testbench after b2cea69 had no definition
+for the flat netlist. 52972fa points them at idle signals, and the netlist
+case then passed all 10 checks on the release netlist of fe7f788
+(`NETLIST_JSON` set to that netlist, outside the release run). The
+table_memory miss out of context stands beside an SDRAM clock of 112.36 to
+127.91 MHz in the whole design, so it is listed and not a release blocker.
+
+## 4. What the release does not meet
+
+The fit clock misses on all four seeds after four full routed attempts,
+with 89.87 MHz on seed 4 the best figure, and the README lists it with its
+cause (known issue 1). `make pnr` therefore packed no bitstream. The
+quad-SPI write capture path is 5.2 ns over its budget (known issue 12).
+Seed 2 also misses rx_a. The RTL merged after fe7f788 (the refusal of a
+CONTROL write during a fit-domain reset and the delivery count block
+without the action stage in its adders) has not been placed and routed or
+run at full rate.
