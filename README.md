@@ -116,7 +116,7 @@ rate. Grade 7 and the beam-spot coordinate are not started.
 | Multipliers | 156 on the device | 97 | yes | runs/release-1.0 section 1, fe7f788 |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/release-1.0 section 1, fe7f788 |
 | LUTs | customer's estimate 52,400 | 56,357 logic cells and 55,133 flip-flops after packing (67 % and 65 % of the device) | over the estimate | runs/release-1.0 section 1, fe7f788 |
-| CI time | about 20 minutes | 1,042 s (17.4 minutes), 19 checks passed on a clean clone with an empty HOME, beside helper simulations and out-of-context runs on the same machine; a faulted tree now stops at its first failing test | yes | .ci/run, db6655e |
+| CI time | about 20 minutes | 1,159 s (19.3 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, 86ed131 |
 
 ## Known issues
 
