@@ -119,6 +119,12 @@ PLANS["open"] = [entry for entry in PLANS["rows"] if not entry[0].startswith("fi
 # the placer split its six blocks between x 40 and x 96, and the cache
 # logic spread between them (runs/pnr-grade8-closure, section 2).
 PLANS["rows"].append(("cache.",                "DP16KD",     22,  9))
+# The quad-SPI loader FIFO takes each table word on the SCK edge that
+# samples its last nibble, straight from the pads, so its block RAM sits in
+# the left end of row 82, the row nearest bank 8. Left free, the placer put
+# it in row 22, and the write path from the pads routed 10.35 to 10.51 ns
+# against a budget of 5.3 ns (runs/release-1.0, section 4).
+PLANS["rows"].append(("table_store.loader_fifo.", "DP16KD",   82,  0))
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
 if PLAN_NAME not in PLANS:
     raise RuntimeError("floorplan: unknown plan %s" % PLAN_NAME)
