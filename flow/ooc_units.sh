@@ -33,7 +33,8 @@ declare -A file_list=([accumulator_engine]=rtl/accumulator/accumulator.f
                       [qspi_port]=flow/qspi_port.f
                       [register_file]=flow/register_file.f
                       [output_framer]=flow/output_framer.f
-                      [record_fifo]=flow/record_fifo.f)
+                      [record_fifo]=flow/record_fifo.f
+                      [link_block_builder]=flow/link_block_builder.f)
 declare -A target=([accumulator_engine]=100
                    [accumulator_cluster]=100
                    [constant_cache]=133
@@ -46,7 +47,8 @@ declare -A target=([accumulator_engine]=100
                    [qspi_port]=67,133
                    [register_file]=133
                    [output_framer]=133
-                   [record_fifo]=133,160)
+                   [record_fifo]=133,160
+                   [link_block_builder]=160)
 
 # Units on more than one clock take an SDC with one create_clock each, and
 # their target lists every clock's frequency

@@ -94,9 +94,10 @@ module link_block_builder (
     reg          lost;
     reg          output_valid;
 
-    wire close    = entry_valid && entry_ready && entry_kind == ENTRY_HIGH;
-    wire end_slot = (entry_data[22:21] == 2'd1);
-    wire emit     = block_full && !row_flush && (!output_valid || row_ready);
+    wire close      = entry_valid && entry_ready && entry_kind == ENTRY_HIGH;
+    wire end_slot   = (entry_data[22:21] == 2'd1);
+    wire emit       = block_full && !row_flush && (!output_valid || row_ready);
+    wire block_next = close || (block_full && !(emit && row_index == 3'd7));
 
     // A closing entry waits until the output block is empty, which keeps the
     // port buffer's ready off the load of the row bits.
@@ -121,15 +122,14 @@ module link_block_builder (
                 if (emit) begin
                     output_valid <= 1'b1;
                     row_index    <= row_index + 1'b1;
-                    if (row_index == 3'd7)
-                        block_full <= 1'b0;
                 end else if (row_ready) begin
                     output_valid <= 1'b0;
                 end
             end
 
+            block_full <= block_next;
+
             if (close) begin
-                block_full       <= 1'b1;
                 block_end_slot   <= end_slot;
                 block_descriptor <= {entry_data[31:0], descriptor_low};
                 if (end_slot) begin
@@ -140,10 +140,26 @@ module link_block_builder (
         end
     end
 
-    always @(posedge clock) begin
-        if (close)
-            block_rows <= seed_rows;
-    end
+    // The rows follow the staged record while the block is empty, so their
+    // last load is that of the closing entry and no row waits on close. Each
+    // row takes its enable from its own kept copy of the empty flag.
+    reg [6:0] rows_open;
+
+    genvar r;
+    generate
+        for (r = 0; r < 7; r = r + 1) begin : row_load
+            (* keep *)
+            always @(posedge clock or negedge reset_n)
+                if (!reset_n)
+                    rows_open[r] <= 1'b1;
+                else
+                    rows_open[r] <= !block_next;
+
+            always @(posedge clock)
+                if (rows_open[r])
+                    block_rows[72*r +: 72] <= seed_rows[72*r +: 72];
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Row selection into the output register
