@@ -136,9 +136,14 @@ module accumulator_extract (
     // is registered because the search state is too far from the finder.
     // The finder can only have left the seed by an end token in the cycle
     // before, so the stop is taken unless that token was sent.
+    //
+    // The stop and the start hold-off are kept as registers of their own,
+    // each equal to the term it replaces, so that the finder does not wait
+    // on seed_taken and flag_release, which are placed beside their loads in
+    // the engine.
     wire        same_seed   = finder_active & (finder_sequence == search_sequence);
-    reg         ending;
-    wire        abort       = ending & ~flag_release;
+    reg         abort;
+    reg         start_allowed;
     wire        send_cell   = cell_valid & token_ready;
     reg         cell_single;
     wire        cell_take   = ~cell_valid | (send_cell & cell_single);
@@ -147,8 +152,7 @@ module accumulator_extract (
     reg         remaining_empty;
     wire        finder_idle = ~cell_valid & ~column_valid & ~unit_valid & remaining_empty;
     wire        send_end    = finder_active & (abort | (finder_idle & token_ready));
-    wire        start       = (~finder_active | send_end) & seed_available & ~seed_taken &
-                              ~|taken_delay;
+    wire        start       = (~finder_active | send_end) & seed_available & start_allowed;
     wire [31:0] unit_flags  = finder_buffer ? flags_one : flags_zero;
 
     // The next cell comes from the column in hand when the current cell is
@@ -182,7 +186,8 @@ module accumulator_extract (
         if (!reset_n) begin
             finder_active   <= 1'b0;
             finder_sequence <= 2'd0;
-            ending          <= 1'b0;
+            abort           <= 1'b0;
+            start_allowed   <= 1'b1;
             seed_taken      <= 1'b0;
             taken_delay     <= 2'b00;
             flag_release    <= 1'b0;
@@ -192,10 +197,11 @@ module accumulator_extract (
             column_valid    <= 1'b0;
             cell_valid      <= 1'b0;
         end else begin
-            seed_taken   <= start;
-            taken_delay  <= {taken_delay[0], seed_taken};
-            flag_release <= send_end;
-            ending       <= seed_ending & same_seed;
+            seed_taken    <= start;
+            taken_delay   <= {taken_delay[0], seed_taken};
+            flag_release  <= send_end;
+            abort         <= seed_ending & same_seed & ~send_end;
+            start_allowed <= ~start & ~seed_taken & ~taken_delay[0];
 
             if (unit_take) begin
                 unit_valid      <= ~remaining_empty;
@@ -530,9 +536,23 @@ module accumulator_extract (
     // Stop check
     // ------------------------------------------------------------------------
 
+    reg ending;
+
     always @(posedge clock or negedge reset_n)
-        if (reset_n && abort != (ending & same_seed))
-            $fatal(1, "%m: finder stop %b differs from the sequence compare at %0t", abort, $time);
+        if (!reset_n)
+            ending <= 1'b0;
+        else
+            ending <= seed_ending & same_seed;
+
+    always @(posedge clock or negedge reset_n)
+        if (reset_n) begin
+            if (abort != (ending & same_seed))
+                $fatal(1, "%m: finder stop %b differs from the sequence compare at %0t", abort, $time);
+            if (abort != (ending & ~flag_release))
+                $fatal(1, "%m: registered stop differs from ending & ~flag_release at %0t", $time);
+            if (start_allowed != (~seed_taken & ~|taken_delay))
+                $fatal(1, "%m: registered start hold-off differs from seed_taken at %0t", $time);
+        end
 `endif
 
     assign result_valid = emit_valid & emit_end;
