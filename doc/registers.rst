@@ -126,6 +126,12 @@ At the fit clock of 100 MHz the acknowledge arrives within 80 ns, 40 ns
 inside that limit. A register write that finds the previous command not
 yet acknowledged is lost.
 
+The register file applies a write to a configuration register one cycle
+after its strobe, because the strobe is decoded into one register per
+address and the data word is registered beside it. That is still two
+cycles ahead of the acknowledge, so a later read returns the written value.
+CONTROL and the clear of IRQ_PENDING act on the strobe itself.
+
 3. Register map
 ===============
 

@@ -337,9 +337,11 @@ M04         constraints/refit_top.lpf         frequency   caught by the pin and 
 M05         rtl/scheduler/sector_scheduler.v  condition   caught by tb/scheduler
 ==========  ================================  ==========  =====================================
 
-M01 changes ``bus_write_data[17:0]`` to ``bus_write_data[18:0]`` in an
-assignment to the 18-bit register ``inv_r2``. The assignment keeps the low
-18 bits, which are the same in both, so the fault cannot change any
+M01 changes ``write_data[17:0]`` to ``write_data[18:0]`` in an
+assignment to ``inv_r2_copy``, the 18-bit copy of INV_R2 that drives the
+units (the line wrote ``inv_r2`` from ``bus_write_data`` when the row was
+drawn). The assignment keeps the low 18 bits, which are the same in both,
+so the fault cannot change any
 behaviour. M05 was drawn in its place.
 
 Apart from the drawn faults, the unit testbenches plant directed design

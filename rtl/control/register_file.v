@@ -49,22 +49,22 @@ module register_file #(
     input  wire                  cache_hit,
     input  wire                  cache_miss,
 
-    output reg  [31:0]           chi2_cut,
-    output reg  [17:0]           inv_r_ref,
-    output reg  [17:0]           inv_r0,
-    output reg  [17:0]           inv_r1,
-    output reg  [17:0]           inv_r2,
-    output reg  [17:0]           inv_r3,
-    output reg  [17:0]           step0,
-    output reg  [17:0]           step1,
-    output reg  [17:0]           step2,
-    output reg  [17:0]           step3,
-    output reg  [3:0]            angle_shift,
-    output reg                   min_layers_three,
-    output reg  [BUSY_WIDTH-1:0] busy_seeds,
-    output reg  [BUSY_WIDTH-1:0] busy_groups,
-    output reg  [BUSY_WIDTH-1:0] busy_port_seeds,
-    output reg  [BUSY_WIDTH-1:0] busy_port_groups,
+    output wire [31:0]           chi2_cut,
+    output wire [17:0]           inv_r_ref,
+    output wire [17:0]           inv_r0,
+    output wire [17:0]           inv_r1,
+    output wire [17:0]           inv_r2,
+    output wire [17:0]           inv_r3,
+    output wire [17:0]           step0,
+    output wire [17:0]           step1,
+    output wire [17:0]           step2,
+    output wire [17:0]           step3,
+    output wire [3:0]            angle_shift,
+    output wire                  min_layers_three,
+    output wire [BUSY_WIDTH-1:0] busy_seeds,
+    output wire [BUSY_WIDTH-1:0] busy_groups,
+    output wire [BUSY_WIDTH-1:0] busy_port_seeds,
+    output wire [BUSY_WIDTH-1:0] busy_port_groups,
 
     output wire                  table_lost,
     output reg                   irq
@@ -187,53 +187,121 @@ module register_file #(
     // Configuration registers
     // ------------------------------------------------------------------------
 
+    // The write is registered as one strobe per word and its data, so that
+    // every register's enable and data come from one register each. A write
+    // takes effect one cycle after its strobe.
+    localparam WRITE_WORDS = 32;
+
+    reg [WRITE_WORDS-1:0] write_select;
+    reg [31:0]            write_data;
+
+    integer word;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            write_select <= {WRITE_WORDS{1'b0}};
+        else
+            for (word = 0; word < WRITE_WORDS; word = word + 1)
+                write_select[word] <= write_here && word_index == word[5:0];
+    end
+
+    always @(posedge clock)
+        write_data <= bus_write_data;
+
     reg [STATUS_BITS-1:0] irq_enable;
     reg [31:0]            scratch;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            irq_enable       <= {STATUS_BITS{1'b0}};
-            scratch          <= 32'd0;
-            chi2_cut         <= `DEFAULT_CHI2_CUT;
-            inv_r_ref        <= `DEFAULT_INV_R_REF;
-            inv_r0           <= `DEFAULT_INV_R0;
-            inv_r1           <= `DEFAULT_INV_R1;
-            inv_r2           <= `DEFAULT_INV_R2;
-            inv_r3           <= `DEFAULT_INV_R3;
-            step0            <= `DEFAULT_STEP0;
-            step1            <= `DEFAULT_STEP1;
-            step2            <= `DEFAULT_STEP2;
-            step3            <= `DEFAULT_STEP3;
-            angle_shift      <= `DEFAULT_ANGLE_SHIFT;
-            min_layers_three <= `DEFAULT_MIN_LAYERS_THREE;
-            busy_seeds       <= DEFAULT_BUSY_SEEDS;
-            busy_groups      <= DEFAULT_BUSY_GROUPS;
-            busy_port_seeds  <= DEFAULT_BUSY_SEEDS;
-            busy_port_groups <= DEFAULT_BUSY_GROUPS;
-        end else if (write_here) begin
-            case (word_index)
-                ADDRESS_IRQ_ENABLE:       irq_enable       <= bus_write_data[STATUS_BITS-1:0];
-                ADDRESS_SCRATCH:          scratch          <= bus_write_data;
-                ADDRESS_CHI2_CUT:         chi2_cut         <= bus_write_data;
-                ADDRESS_INV_R_REF:        inv_r_ref        <= bus_write_data[17:0];
-                ADDRESS_INV_R0:           inv_r0           <= bus_write_data[17:0];
-                ADDRESS_INV_R1:           inv_r1           <= bus_write_data[17:0];
-                ADDRESS_INV_R2:           inv_r2           <= bus_write_data[17:0];
-                ADDRESS_INV_R3:           inv_r3           <= bus_write_data[17:0];
-                ADDRESS_STEP0:            step0            <= bus_write_data[17:0];
-                ADDRESS_STEP1:            step1            <= bus_write_data[17:0];
-                ADDRESS_STEP2:            step2            <= bus_write_data[17:0];
-                ADDRESS_STEP3:            step3            <= bus_write_data[17:0];
-                ADDRESS_ANGLE_SHIFT:      angle_shift      <= bus_write_data[3:0];
-                ADDRESS_MIN_LAYERS_THREE: min_layers_three <= bus_write_data[0];
-                ADDRESS_BUSY_SEEDS:       busy_seeds       <= bus_write_data[BUSY_WIDTH-1:0];
-                ADDRESS_BUSY_GROUPS:      busy_groups      <= bus_write_data[BUSY_WIDTH-1:0];
-                ADDRESS_BUSY_PORT_SEEDS:  busy_port_seeds  <= bus_write_data[BUSY_WIDTH-1:0];
-                ADDRESS_BUSY_PORT_GROUPS: busy_port_groups <= bus_write_data[BUSY_WIDTH-1:0];
-                default: ;
-            endcase
+            irq_enable <= {STATUS_BITS{1'b0}};
+            scratch    <= 32'd0;
+        end else begin
+            if (write_select[ADDRESS_IRQ_ENABLE[4:0]]) irq_enable <= write_data[STATUS_BITS-1:0];
+            if (write_select[ADDRESS_SCRATCH[4:0]])    scratch    <= write_data;
         end
     end
+
+    // Copies of the configuration
+    // Copy 0 drives the units and is placed beside them, copy 1 feeds the
+    // read multiplexer beside the register file. Both take the same writes
+    // and are kept from merging.
+    genvar copy;
+    generate
+        for (copy = 0; copy < 2; copy = copy + 1) begin : configuration
+            reg [31:0]           chi2_cut_copy;
+            reg [17:0]           inv_r_ref_copy;
+            reg [17:0]           inv_r0_copy;
+            reg [17:0]           inv_r1_copy;
+            reg [17:0]           inv_r2_copy;
+            reg [17:0]           inv_r3_copy;
+            reg [17:0]           step0_copy;
+            reg [17:0]           step1_copy;
+            reg [17:0]           step2_copy;
+            reg [17:0]           step3_copy;
+            reg [3:0]            angle_shift_copy;
+            reg                  min_layers_three_copy;
+            reg [BUSY_WIDTH-1:0] busy_seeds_copy;
+            reg [BUSY_WIDTH-1:0] busy_groups_copy;
+            reg [BUSY_WIDTH-1:0] busy_port_seeds_copy;
+            reg [BUSY_WIDTH-1:0] busy_port_groups_copy;
+
+            (* keep *)
+            always @(posedge clock or negedge reset_n) begin
+                if (!reset_n) begin
+                    chi2_cut_copy         <= `DEFAULT_CHI2_CUT;
+                    inv_r_ref_copy        <= `DEFAULT_INV_R_REF;
+                    inv_r0_copy           <= `DEFAULT_INV_R0;
+                    inv_r1_copy           <= `DEFAULT_INV_R1;
+                    inv_r2_copy           <= `DEFAULT_INV_R2;
+                    inv_r3_copy           <= `DEFAULT_INV_R3;
+                    step0_copy            <= `DEFAULT_STEP0;
+                    step1_copy            <= `DEFAULT_STEP1;
+                    step2_copy            <= `DEFAULT_STEP2;
+                    step3_copy            <= `DEFAULT_STEP3;
+                    angle_shift_copy      <= `DEFAULT_ANGLE_SHIFT;
+                    min_layers_three_copy <= `DEFAULT_MIN_LAYERS_THREE;
+                    busy_seeds_copy       <= DEFAULT_BUSY_SEEDS;
+                    busy_groups_copy      <= DEFAULT_BUSY_GROUPS;
+                    busy_port_seeds_copy  <= DEFAULT_BUSY_SEEDS;
+                    busy_port_groups_copy <= DEFAULT_BUSY_GROUPS;
+                end else begin
+                    if (write_select[ADDRESS_CHI2_CUT[4:0]])         chi2_cut_copy         <= write_data;
+                    if (write_select[ADDRESS_INV_R_REF[4:0]])        inv_r_ref_copy        <= write_data[17:0];
+                    if (write_select[ADDRESS_INV_R0[4:0]])           inv_r0_copy           <= write_data[17:0];
+                    if (write_select[ADDRESS_INV_R1[4:0]])           inv_r1_copy           <= write_data[17:0];
+                    if (write_select[ADDRESS_INV_R2[4:0]])           inv_r2_copy           <= write_data[17:0];
+                    if (write_select[ADDRESS_INV_R3[4:0]])           inv_r3_copy           <= write_data[17:0];
+                    if (write_select[ADDRESS_STEP0[4:0]])            step0_copy            <= write_data[17:0];
+                    if (write_select[ADDRESS_STEP1[4:0]])            step1_copy            <= write_data[17:0];
+                    if (write_select[ADDRESS_STEP2[4:0]])            step2_copy            <= write_data[17:0];
+                    if (write_select[ADDRESS_STEP3[4:0]])            step3_copy            <= write_data[17:0];
+                    if (write_select[ADDRESS_ANGLE_SHIFT[4:0]])      angle_shift_copy      <= write_data[3:0];
+                    if (write_select[ADDRESS_MIN_LAYERS_THREE[4:0]]) min_layers_three_copy <= write_data[0];
+                    if (write_select[ADDRESS_BUSY_SEEDS[4:0]])       busy_seeds_copy       <= write_data[BUSY_WIDTH-1:0];
+                    if (write_select[ADDRESS_BUSY_GROUPS[4:0]])      busy_groups_copy      <= write_data[BUSY_WIDTH-1:0];
+                    if (write_select[ADDRESS_BUSY_PORT_SEEDS[4:0]])  busy_port_seeds_copy  <= write_data[BUSY_WIDTH-1:0];
+                    if (write_select[ADDRESS_BUSY_PORT_GROUPS[4:0]]) busy_port_groups_copy <= write_data[BUSY_WIDTH-1:0];
+                end
+            end
+        end
+    endgenerate
+
+    assign chi2_cut         = configuration[0].chi2_cut_copy;
+    assign inv_r_ref        = configuration[0].inv_r_ref_copy;
+    assign inv_r0           = configuration[0].inv_r0_copy;
+    assign inv_r1           = configuration[0].inv_r1_copy;
+    assign inv_r2           = configuration[0].inv_r2_copy;
+    assign inv_r3           = configuration[0].inv_r3_copy;
+    assign step0            = configuration[0].step0_copy;
+    assign step1            = configuration[0].step1_copy;
+    assign step2            = configuration[0].step2_copy;
+    assign step3            = configuration[0].step3_copy;
+    assign angle_shift      = configuration[0].angle_shift_copy;
+    assign min_layers_three = configuration[0].min_layers_three_copy;
+    assign busy_seeds       = configuration[0].busy_seeds_copy;
+    assign busy_groups      = configuration[0].busy_groups_copy;
+    assign busy_port_seeds  = configuration[0].busy_port_seeds_copy;
+    assign busy_port_groups = configuration[0].busy_port_groups_copy;
 
     // ------------------------------------------------------------------------
     // Control and status
@@ -394,26 +462,26 @@ module register_file #(
         endcase
 
         case ({3'd1, word_index[2:0]})
-            ADDRESS_CHI2_CUT:         scale_word = chi2_cut;
-            ADDRESS_INV_R_REF:        scale_word = sign_extend(inv_r_ref);
-            ADDRESS_INV_R0:           scale_word = sign_extend(inv_r0);
-            ADDRESS_INV_R1:           scale_word = sign_extend(inv_r1);
-            ADDRESS_INV_R2:           scale_word = sign_extend(inv_r2);
-            ADDRESS_INV_R3:           scale_word = sign_extend(inv_r3);
-            ADDRESS_STEP0:            scale_word = sign_extend(step0);
-            ADDRESS_STEP1:            scale_word = sign_extend(step1);
+            ADDRESS_CHI2_CUT:         scale_word = configuration[1].chi2_cut_copy;
+            ADDRESS_INV_R_REF:        scale_word = sign_extend(configuration[1].inv_r_ref_copy);
+            ADDRESS_INV_R0:           scale_word = sign_extend(configuration[1].inv_r0_copy);
+            ADDRESS_INV_R1:           scale_word = sign_extend(configuration[1].inv_r1_copy);
+            ADDRESS_INV_R2:           scale_word = sign_extend(configuration[1].inv_r2_copy);
+            ADDRESS_INV_R3:           scale_word = sign_extend(configuration[1].inv_r3_copy);
+            ADDRESS_STEP0:            scale_word = sign_extend(configuration[1].step0_copy);
+            ADDRESS_STEP1:            scale_word = sign_extend(configuration[1].step1_copy);
             default:                  scale_word = 32'd0;
         endcase
 
         case ({3'd2, word_index[2:0]})
-            ADDRESS_STEP2:            threshold_word = sign_extend(step2);
-            ADDRESS_STEP3:            threshold_word = sign_extend(step3);
-            ADDRESS_ANGLE_SHIFT:      threshold_word = {28'd0, angle_shift};
-            ADDRESS_MIN_LAYERS_THREE: threshold_word = {31'd0, min_layers_three};
-            ADDRESS_BUSY_SEEDS:       threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, busy_seeds};
-            ADDRESS_BUSY_GROUPS:      threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, busy_groups};
-            ADDRESS_BUSY_PORT_SEEDS:  threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, busy_port_seeds};
-            ADDRESS_BUSY_PORT_GROUPS: threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, busy_port_groups};
+            ADDRESS_STEP2:            threshold_word = sign_extend(configuration[1].step2_copy);
+            ADDRESS_STEP3:            threshold_word = sign_extend(configuration[1].step3_copy);
+            ADDRESS_ANGLE_SHIFT:      threshold_word = {28'd0, configuration[1].angle_shift_copy};
+            ADDRESS_MIN_LAYERS_THREE: threshold_word = {31'd0, configuration[1].min_layers_three_copy};
+            ADDRESS_BUSY_SEEDS:       threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, configuration[1].busy_seeds_copy};
+            ADDRESS_BUSY_GROUPS:      threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, configuration[1].busy_groups_copy};
+            ADDRESS_BUSY_PORT_SEEDS:  threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, configuration[1].busy_port_seeds_copy};
+            ADDRESS_BUSY_PORT_GROUPS: threshold_word = {{(32 - BUSY_WIDTH){1'b0}}, configuration[1].busy_port_groups_copy};
             default:                  threshold_word = 32'd0;
         endcase
     end
