@@ -56,10 +56,18 @@ c6081e1 seed 1  emit_set -> duplicate compare -> count -> stored[1].set CE   10 
 78c04b9 seed 1  result_sets[31] -> duplicate compare -> stored set CE        10 levels
 ```
 
+The link receiver cannot be placed out of context, so it was placed on
+the port A pins with `tb/link/par.sh receiver 2` (runs/ooc-receiver), on
+seed 2 only. It meets 160 MHz on both commits, 175.81 MHz with 3,480
+TRELLIS_COMB on c6081e1 and 164.93 MHz with 3,503 on 78c04b9. The worst
+port_clock path of c6081e1 runs through the port buffer's flush request
+into `write_ready_q` (10 levels), and that of 78c04b9 from the staging
+write enable into the record check's `last_closed` (7 levels). Neither
+passes through the builder.
+
 ## 3. Not run
 
 `flow/lut_depth.py` has no level rule for DP16KD and MULT18X18D, so the
-engine has no level figures. The link receiver cannot be placed out of
-context (runs/ooc-receiver), and `tb/link/par.sh receiver` was not run,
-so the block builder stands for it. Only a place and route of the whole
-design shows whether the release paths are gone.
+engine has no level figures. The receiver was placed on seed 2 alone.
+Only a place and route of the whole design shows whether the release
+paths are gone.
