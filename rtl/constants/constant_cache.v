@@ -79,7 +79,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, u, v, w, g, t, e, r, f;
+    integer s, n, u, v, w, g, t, e, r, f, h, p, c;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -606,6 +606,7 @@ module constant_cache #(
     reg [1:0]  resolve_state;
     reg        resolve_half;
     reg [1:0]  resolve_slot;
+    reg [SLOTS-1:0] resolve_select;
 
     reg [1:0]  port_open;
     reg [15:0] port_event [0:1];
@@ -622,8 +623,13 @@ module constant_cache #(
     wire [11:0] d_sector     = descriptor[35:24];
     wire [7:0]  d_group      = descriptor[23:16];
     wire [15:0] d_event      = descriptor[15:0];
-    wire        d_new_group  = d_first || !port_open[d_port] ||
-                               d_event != port_event[d_port] || d_group != port_group[d_port];
+    // The event and group compare of each half against each port's state is
+    // kept in flags, which move with the only two writes that can change it,
+    // so the decode needs no compare.
+    reg [3:0] port_match;
+    reg       halves_same;
+
+    wire        d_new_group  = d_first || !port_open[d_port] || !port_match[{resolve_half, d_port}];
 
     wire resolve_ready = half_full[resolve_half] && !half_committed[resolve_half];
 
@@ -667,8 +673,17 @@ module constant_cache #(
 
     assign queue_pop = assign_from_queue;
 
-    wire resolve_wait_done = resolve_state == RESOLVE_WAIT && slot_state[resolve_slot] == SLOT_READY;
-    wire seed_commit       = resolve_wait_done;
+    // The resolved slot is kept one-hot too, so that the commit and the
+    // seed reference need no slot state multiplexer.
+    reg [SLOTS-1:0] slot_ready;
+
+    always @(*)
+        for (c = 0; c < SLOTS; c = c + 1)
+            slot_ready[c] = slot_state[c] == SLOT_READY;
+
+    wire [SLOTS-1:0] commit_select     = {SLOTS{resolve_state == RESOLVE_WAIT}} & resolve_select & slot_ready;
+    wire             resolve_wait_done = |commit_select;
+    wire             seed_commit       = resolve_wait_done;
 
     // ------------------------------------------------------------------------
     // Sender
@@ -720,6 +735,7 @@ module constant_cache #(
             resolve_state   <= RESOLVE_DECODE;
             resolve_half    <= 1'b0;
             resolve_slot    <= 2'd0;
+            resolve_select  <= 4'b0001;
             port_open       <= 2'b00;
             port_event[0]   <= 16'd0;
             port_event[1]   <= 16'd0;
@@ -783,8 +799,9 @@ module constant_cache #(
                                 half_committed[resolve_half] <= 1'b1;
                                 resolve_half               <= !resolve_half;
                             end else if (!d_new_group) begin
-                                resolve_slot  <= port_slot[d_port];
-                                resolve_state <= RESOLVE_WAIT;
+                                resolve_slot   <= port_slot[d_port];
+                                resolve_select <= 4'b0001 << port_slot[d_port];
+                                resolve_state  <= RESOLVE_WAIT;
                             end else begin
                                 port_open[d_port] <= 1'b0;
                                 resolve_state     <= RESOLVE_ASSIGN;
@@ -793,6 +810,8 @@ module constant_cache #(
                     RESOLVE_ASSIGN: begin
                         if (assign_from_queue || assign_from_orphan) begin
                             resolve_slot       <= assign_from_queue ? queue_front[23:22] : orphan_slot;
+                            resolve_select     <= 4'b0001 << (assign_from_queue ? queue_front[23:22] :
+                                                                              orphan_slot);
                             port_open[d_port]  <= 1'b1;
                             port_event[d_port] <= d_event;
                             port_group[d_port] <= d_group;
@@ -839,6 +858,35 @@ module constant_cache #(
 
     always @(*)
         resolver_waiting = resolve_state == RESOLVE_ASSIGN;
+
+    // Port match flags
+    // A half is written only while it is not full, and a port's event and
+    // group only by ASSIGN, whose half is full, so the two writes never meet
+    // in one half. halves_same compares the two halves' events and groups.
+    wire        half_write   = upstream_running && row_accept && row_last && !fill_skip && fill_count == 4'd9;
+    wire        port_write   = upstream_running && resolve_state == RESOLVE_ASSIGN &&
+                               (assign_from_queue || assign_from_orphan);
+    wire [23:0] row_tag      = row_data[23:0];
+    wire [41:0] other_half   = half_descriptor[!fill_half];
+    wire        row_as_other = row_tag == other_half[23:0];
+    wire [1:0]  row_as_port  = {row_tag == {port_group[1], port_event[1]},
+                                row_tag == {port_group[0], port_event[0]}};
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            port_match  <= 4'b1111;
+            halves_same <= 1'b1;
+        end else begin
+            if (half_write)
+                halves_same <= row_as_other;
+            for (h = 0; h < 2; h = h + 1)
+                for (p = 0; p < 2; p = p + 1)
+                    if (half_write && fill_half == h[0])
+                        port_match[2 * h + p] <= port_write && d_port == p[0] ? row_as_other : row_as_port[p];
+                    else if (port_write && d_port == p[0])
+                        port_match[2 * h + p] <= resolve_half == h[0] || halves_same;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Set fill
@@ -1408,7 +1456,6 @@ module constant_cache #(
     wire [1:0] closing_slot = port_slot[d_port];
     wire       close_open   = resolve_state == RESOLVE_DECODE && resolve_ready &&
                               (d_eoe || d_new_group) && port_open[d_port];
-    wire       close_last   = seed_commit && d_last;
 
     reg [SLOTS-1:0] slot_allocated;
 
@@ -1449,8 +1496,8 @@ module constant_cache #(
             for (t = 0; t < SLOTS; t = t + 1) begin
                 group_taken[t]       <= slot_allocated[t] && upstream_running;
                 group_closed_open[t] <= close_open && upstream_running && closing_slot == t[1:0];
-                group_closed_last[t] <= close_last && upstream_running && resolve_slot == t[1:0];
-                seed_taken[t]        <= seed_commit && upstream_running && resolve_slot == t[1:0];
+                group_closed_last[t] <= commit_select[t] && d_last && upstream_running;
+                seed_taken[t]        <= commit_select[t] && upstream_running;
                 seed_retired[t]      <= retire_valid && retire_slot == t[1:0];
             end
         end

@@ -616,6 +616,31 @@ module constant_cache_tb;
                 end
     end
 
+    // The port match flags and the one-hot resolved slot stand for compares
+    // and a decode that the resolver no longer makes, so they are checked
+    // against them in every cycle.
+    integer match_checks = 0;
+    integer match_errors = 0;
+
+    always @(posedge clock) begin : match_flags
+        integer h, p;
+        reg [3:0] expected;
+        if (reset_n) begin
+            for (h = 0; h < 2; h = h + 1)
+                for (p = 0; p < 2; p = p + 1)
+                    expected[2 * h + p] = dut.half_descriptor[h][23:0] == {dut.port_group[p], dut.port_event[p]};
+            match_checks = match_checks + 1;
+            if (dut.port_match != expected || dut.halves_same != (dut.half_descriptor[0][23:0] ==
+                                                                  dut.half_descriptor[1][23:0]) ||
+                dut.resolve_select != 4'b0001 << dut.resolve_slot) begin
+                match_errors = match_errors + 1;
+                check(1'b0, $sformatf("port match flags %b against %b, halves same %b, resolved slot %b against %0d",
+                                      dut.port_match, expected, dut.halves_same, dut.resolve_select,
+                                      dut.resolve_slot));
+            end
+        end
+    end
+
     // acc-domain reset as the scheduler and fit FIFO see it: requests and
     // rows not yet taken are flushed
     task automatic acc_reset_pulse();
@@ -791,6 +816,8 @@ module constant_cache_tb;
                  seeds_total, groups_a + groups_b, reads_served, broadcasts, hits, misses, prefetches, claims,
                  probe_checks);
         check(probe_checks >= groups_a + groups_b, "fewer checked decisions than groups");
+        check(match_checks > 0 && match_errors == 0,
+              $sformatf("port match flags held in %0d cycles, %0d errors", match_checks, match_errors));
         check(head_checks > 0 && head_errors == 0,
               $sformatf("head flags matched the read queue in %0d cycles, %0d errors", head_checks, head_errors));
 

@@ -81,6 +81,8 @@ plant group_kept_in_reset "every slot free after an acc reset" \
     's/group_refs_next\[r\] = {REF_WIDTH{1.b0}};/group_refs_next[r] = group_refs[r];/'
 plant repeat_each_quiet "each lost set read repeated once" \
     's/if (read_restart || word_dropped)/if (read_restart || word_dropped || fill_word || issue_go)/; s/wire read_restart = !memory_running || frame_error;/wire read_restart = !memory_running || frame_error || (quiet_count == QUIET_CYCLES[9:0] \&\& head_valid \&\& !head_returned \&\& entry_issued[read_head]);/'
+plant match_not_moved "port match flags" \
+    's/port_match\[2 \* h + p\] <= resolve_half == h\[0\] || halves_same;/port_match[2 * h + p] <= port_match[2 * h + p];/'
 plant head_flags_late "head flags matched the read queue" \
     's/wire next_returned = !read_pop \&\& (head_returned || set_complete);/wire next_returned = !read_pop \&\& head_returned;/'
 
