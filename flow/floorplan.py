@@ -186,3 +186,27 @@ for key, names in members.items():
         raise RuntimeError("floorplan: %d of the %d %s of %s placed"
                            % (placed[key], len(names), key[1], key[0]))
 print("floorplan: plan %s" % PLAN_NAME)
+
+# ----------------------------------------------------------------------------
+# Quad-SPI front end
+# ----------------------------------------------------------------------------
+# Every SCK flip-flop is kept in the corner beside bank 8. With only the
+# loader FIFO locked there, the attempt and drop counts, which count an item
+# on the edge of its last nibble straight from the pads, were pulled to y 8
+# to 20 by their synchronizers and routed 7.06 to 7.35 ns from the pads.
+QSPI_X = (2, 30)
+QSPI_Y = (66, 94)
+ctx.createRectangularRegion("qspi_front", QSPI_X[0], QSPI_Y[0], QSPI_X[1], QSPI_Y[1])
+front = []
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_FF" or "CLK" not in cell.ports:
+        continue
+    net = cell.ports["CLK"].net
+    if net is not None and "qspi_sck" in str(net.name):
+        front.append(name)
+if not front:
+    raise RuntimeError("floorplan: no flip-flop on the quad-SPI clock")
+for name in front:
+    ctx.constrainCellToRegion(name, "qspi_front")
+print("floorplan: %d quad-SPI flip-flops in x %d to %d, y %d to %d"
+      % ((len(front),) + QSPI_X + QSPI_Y))

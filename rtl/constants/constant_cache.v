@@ -683,7 +683,6 @@ module constant_cache #(
 
     wire [SLOTS-1:0] commit_select     = {SLOTS{resolve_state == RESOLVE_WAIT}} & resolve_select & slot_ready;
     wire             resolve_wait_done = |commit_select;
-    wire             seed_commit       = resolve_wait_done;
 
     // ------------------------------------------------------------------------
     // Sender
@@ -867,8 +866,8 @@ module constant_cache #(
     wire        port_write   = upstream_running && resolve_state == RESOLVE_ASSIGN &&
                                (assign_from_queue || assign_from_orphan);
     wire [23:0] row_tag      = row_data[23:0];
-    wire [41:0] other_half   = half_descriptor[!fill_half];
-    wire        row_as_other = row_tag == other_half[23:0];
+    wire [23:0] other_tag    = half_descriptor[!fill_half][23:0];
+    wire        row_as_other = row_tag == other_tag;
     wire [1:0]  row_as_port  = {row_tag == {port_group[1], port_event[1]},
                                 row_tag == {port_group[0], port_event[0]}};
 
