@@ -167,3 +167,53 @@ passed all 23 runs with 306 checks, bank-release-acc-reset at offsets 0 to
 these runs do not exercise the changed check on a cut swap event. The
 design with the counts of 3a38683 was not rerun with the changed check.
 
+
+## 7. Resolver decode, registered (trial, not merged)
+
+The worst fit path of every routed seed of fe7f788 (11.13 to 12.40 ns, 9
+LUT levels) started at a slot buffer register, selected the descriptor of
+the resolved half, selected the port state by its port, compared event and
+group, and ended in group_closed_open and the other reference events. The
+same decode drove the enables of the dispatch registers.
+
+A first trial registered the descriptor of the resolved half and its
+decode in every cycle, and let DECODE act only on a copy taken in an
+earlier DECODE cycle without action. Out of context at 133 MHz the cache
+went from 140.79 and 140.41 MHz (c6081e1, seeds 1 and 2) to 152.14 and
+147.17 MHz, and group_closed_open from 8 to 4 LUT levels. DECODE then acts
+one cycle after a half becomes ready, and the full-rate new-sector case,
+run with 10,000 seeds, showed the cost.
+
+| Cache                  | Sustained rate  | Busy, each port | Latency max | Rate check |
+|------------------------|-----------------|-----------------|-------------|------------|
+| c6081e1                | 6.007 M seeds/s | 50.47 %         | 12.850 us   | pass       |
+| registered decode      | 5.999 M seeds/s | 50.22 %         | 12.426 us   | fail       |
+
+Every record was equal to the model's in both runs. The trial was dropped
+for the form of section 8, which costs no cycle.
+
+## 8. Resolver decode from match flags (c95d58d)
+
+The event and group compare of each half against each port's state is now
+kept in four flags (port_match), with a fifth (halves_same) for the compare
+of the two halves. A half is written only while it is not full and a
+port's event and group only by ASSIGN, whose half is full, so the flags
+move with exactly these two writes, and d_new_group reads one flag instead
+of two 24-bit compares behind two multiplexers. The resolved slot is kept
+one-hot as well, so the commit, seed_taken and group_closed_last need no
+slot state multiplexer.
+
+The unit testbench checks the flags and the one-hot slot against the
+compares in every cycle, and the planted fault match_not_moved of its run
+script (flags not moved by the ASSIGN write) fails that check. With a
+per-cycle trace of every output port added to the testbench, c6081e1 and
+c95d58d gave identical traces on seeds 1 to 3 (35,140, 35,289 and 35,194
+cycles), so the change adds no cycle anywhere. The trace was a one-off
+check and is not part of the run script.
+
+`OOC_UNITS=constant_cache OOC_SEEDS=1 flow/ooc_units.sh` gave 146.20 MHz
+at the 133 MHz target with 4,320 LUT4 (c95d58d, seed 1). The deepest input
+of the cache is still 8 LUT levels (14 register inputs, `flow/lut_depth.py`
+with the block RAMs removed), in the action stage, the set fill and the
+reference count block. The full-rate runs on the merged design are given
+in runs/pnr-grade8-resolver.
