@@ -214,6 +214,7 @@ check and is not part of the run script.
 `OOC_UNITS=constant_cache OOC_SEEDS=1 flow/ooc_units.sh` gave 146.20 MHz
 at the 133 MHz target with 4,320 LUT4 (c95d58d, seed 1). The deepest input
 of the cache is still 8 LUT levels (14 register inputs, `flow/lut_depth.py`
-with the block RAMs removed), in the action stage, the set fill and the
-reference count block. The full-rate runs on the merged design are given
-in runs/pnr-grade8-resolver.
+with the block RAMs removed). They are in the queue match of ASSIGN, the
+action stage, the set fill and four of the reference event registers,
+whose input cones were not traced to tell which event they are. The
+full-rate runs on the merged design are given in runs/pnr-grade8-resolver.
