@@ -79,15 +79,14 @@ module table_loader #(
     // The FIFO level is decoded from a Gray pointer, so it is registered
     // before use. The urgency and the quiet check both allow the delay.
     // Items in the head stage below count as still in the FIFO.
-    reg                    head_valid;
-    reg                    spare_valid;
+    reg  [1:0]             entry_valid;
     reg  [LEVEL_WIDTH-1:0] item_level;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             item_level <= {LEVEL_WIDTH{1'b0}};
         else
-            item_level <= fifo_level + head_valid + spare_valid;
+            item_level <= fifo_level + entry_valid[0] + entry_valid[1];
     end
 
     wire [COUNT_WIDTH-1:0] attempts_now;
@@ -114,7 +113,9 @@ module table_loader #(
 
     // Two registered entries sit between the FIFO and the head logic, so the
     // FIFO pop is driven from a flop and the SDRAM write handshake never
-    // reaches the FIFO pointers. Entries are decoded on the way in.
+    // reaches the FIFO pointers. Entries are decoded on the way in. They are
+    // written and read through their own pointers, so the entry enables come
+    // from flops and only the read pointer waits for the write handshake.
     localparam HEAD_WIDTH = 36;
 
     wire [HEAD_WIDTH-1:0] item_decoded = {
@@ -124,30 +125,45 @@ module table_loader #(
         item_data
     };
 
-    reg  [HEAD_WIDTH-1:0] head_entry;
-    reg  [HEAD_WIDTH-1:0] spare_entry;
+    reg  [HEAD_WIDTH-1:0] entry_0;
+    reg  [HEAD_WIDTH-1:0] entry_1;
+    reg                   write_select;
+    reg                   read_select;
+    reg                   entry_room;
     wire                  head_taken;
-    wire                  item_taken = item_valid && !spare_valid;
+    wire                  item_taken = item_valid && entry_room;
+    wire                  head_valid = read_select ? entry_valid[1] : entry_valid[0];
+    wire [HEAD_WIDTH-1:0] head_entry = read_select ? entry_1 : entry_0;
 
-    assign item_ready = !spare_valid;
+    assign item_ready = entry_room;
+
+    // Entry pointers
+    wire [1:0] entry_fill = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            head_valid  <= 1'b0;
-            spare_valid <= 1'b0;
-        end else if (!head_valid || head_taken) begin
-            head_valid  <= spare_valid || item_valid;
-            spare_valid <= 1'b0;
-        end else if (item_taken) begin
-            spare_valid <= 1'b1;
+            entry_valid  <= 2'b00;
+            write_select <= 1'b0;
+            read_select  <= 1'b0;
+            entry_room   <= 1'b1;
+        end else begin
+            if (item_taken)
+                write_select <= !write_select;
+            if (head_taken)
+                read_select <= !read_select;
+            entry_valid[0] <= (entry_valid[0] && !(head_taken && !read_select)) ||
+                              (item_taken && !write_select);
+            entry_valid[1] <= (entry_valid[1] && !(head_taken &&  read_select)) ||
+                              (item_taken &&  write_select);
+            entry_room <= entry_fill + item_taken - head_taken != 2'd2;
         end
     end
 
     always @(posedge clock) begin
-        if (!head_valid || head_taken)
-            head_entry <= spare_valid ? spare_entry : item_decoded;
-        if (item_taken)
-            spare_entry <= item_decoded;
+        if (item_taken && !write_select)
+            entry_0 <= item_decoded;
+        if (item_taken && write_select)
+            entry_1 <= item_decoded;
     end
 
     // ------------------------------------------------------------------------
@@ -158,6 +174,7 @@ module table_loader #(
     reg         pointer_valid;
     reg         checked;
     wire        quiet;
+    wire        quiet_settled;
     wire        mismatch;
 
     wire [32:0] head_word    = head_entry[32:0];
@@ -168,7 +185,7 @@ module table_loader #(
     reg         writable;
 
     wire        data_refused = head_data && !(pointer_valid && writable);
-    wire        command_done = head_command && checked && quiet;
+    wire        command_done = head_command && checked && quiet_settled;
     wire        item_skip    = head_address || head_other || data_refused || command_done;
 
     assign write_valid   = head_data && pointer_valid && writable;
@@ -208,7 +225,11 @@ module table_loader #(
     reg                    shortfall;
 
     wire moved = attempts != last_attempts || item_level != last_level || handled != last_handled;
-    assign quiet    = quiet_count == QUIET_CYCLES && !moved && !write_accept && !write_done;
+    // A command at the head excludes a write accept, and a write done
+    // always follows an accept that cleared the count, so the command check
+    // leaves both out and stays off the write handshake.
+    assign quiet_settled = quiet_count == QUIET_CYCLES && !moved;
+    assign quiet         = quiet_settled && !write_accept && !write_done;
     assign mismatch = quiet && shortfall;
 
     // The shortfall is a cycle old, which the quiet spell covers
