@@ -272,9 +272,7 @@ module sector_scheduler #(
 
     // The port whose head slot has waited longer goes first, port A on a tie.
     wire pick_b    = waiting_b && (!waiting_a || older_b);
-    wire start     = !active && (waiting_a || waiting_b) && merge_enable;
     wire select_b  = active ? current_port : pick_b;
-    wire selecting = active || start;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
@@ -285,7 +283,6 @@ module sector_scheduler #(
             older_b <= 1'b0;
     end
 
-    wire        row_valid = selecting && (select_b ? head_valid[1] : head_valid[0]);
     wire [71:0] row_data  = select_b ? head_data[143:72] : head_data[71:0];
     wire        row_last  = select_b ? head_last[1] : head_last[0];
 
@@ -319,7 +316,6 @@ module sector_scheduler #(
     wire early_b     = event_seen && !port_started[1] && later(origin_event, head_data[87:72]);
     wire row_discard = select_b ? early_b : early_a;
     wire row_closing = row_end_of_event || row_discard;
-    wire row_opening = new_group && !row_discard;
     wire row_bank    = (new_group || row_end_of_event) ? event_bank : open_bank_here;
 
     // -----------------------------------------------------------------------
@@ -335,17 +331,25 @@ module sector_scheduler #(
     wire request_free = !request_valid || request_ready;
 
     // A new group's descriptor waits for a free request register so that no
-    // group leaves without its constant request.
-    wire descriptor_hold = row_last && new_group && !request_free;
-    wire transfer_grant  = merge_enable && selecting && output_space && !descriptor_hold;
+    // group leaves without its constant request. Each port's accept is
+    // formed from its own head registers and the arbitration picks one of
+    // the two at the end, so the port choice and the row checks run side by
+    // side.
+    wire [1:0] descriptor_hold = head_last & head_new_group & {2{!request_free}};
+    wire [1:0] head_accept     = {2{merge_enable && output_space}} & head_valid & ~descriptor_hold;
+    wire [1:0] head_chosen     = active ? {current_port, !current_port}
+                                        : {pick_b && slot_ready_b, !pick_b && slot_ready_a};
+    wire [1:0] head_early      = {early_b, early_a};
 
-    assign head_pop[0] = transfer_grant && !select_b && head_valid[0];
-    assign head_pop[1] = transfer_grant &&  select_b && head_valid[1];
+    assign head_pop = head_chosen & head_accept;
 
-    wire row_accept        = transfer_grant && row_valid;
-    wire descriptor_accept = row_accept && row_last;
-    wire admit_seed        = descriptor_accept && !row_closing;
-    wire admit_group       = descriptor_accept && row_opening;
+    wire [1:0] descriptor_taken = head_pop & head_last;
+    wire [1:0] seed_admitted    = descriptor_taken & ~(head_end_of_event | head_early);
+    wire [1:0] group_admitted   = descriptor_taken & head_new_group & ~head_early;
+
+    wire row_accept        = |head_pop;
+    wire descriptor_accept = |descriptor_taken;
+    wire admit_group       = |group_admitted;
 
     wire [1:0]  row_kind = row_discard ? KIND_END_OF_EVENT : row_data[54:53];
     wire [72:0] row_out  = {row_last,
@@ -423,14 +427,15 @@ module sector_scheduler #(
             request_bank   <= 1'b0;
             request_port   <= 1'b0;
             request_group  <= 8'd0;
-        end else if (admit_group) begin
-            request_valid  <= 1'b1;
+        end else if (request_free) begin
+            // The request fields follow the chosen row in every free cycle
+            // and only the valid flag waits for the admission, which keeps
+            // the merge decision off their enables.
+            request_valid  <= admit_group;
             request_sector <= row_sector;
             request_bank   <= row_bank;
             request_port   <= select_b;
             request_group  <= row_group;
-        end else if (request_ready) begin
-            request_valid  <= 1'b0;
         end
     end
 
@@ -465,9 +470,9 @@ module sector_scheduler #(
             newest_event <= newest_next;
             if (descriptor_accept && !event_seen)
                 origin_event <= row_event;
-            if ((descriptor_accept && !select_b && !row_discard) || (event_seen && port_a_down))
+            if ((descriptor_taken[0] && !early_a) || (event_seen && port_a_down))
                 port_started[0] <= 1'b1;
-            if ((descriptor_accept &&  select_b && !row_discard) || (event_seen && port_b_down))
+            if ((descriptor_taken[1] && !early_b) || (event_seen && port_b_down))
                 port_started[1] <= 1'b1;
         end
     end
@@ -524,10 +529,10 @@ module sector_scheduler #(
             admit_group_a <= 1'b0;
             admit_group_b <= 1'b0;
         end else begin
-            admit_seed_a  <= admit_seed  && !select_b;
-            admit_seed_b  <= admit_seed  &&  select_b;
-            admit_group_a <= admit_group && !select_b;
-            admit_group_b <= admit_group &&  select_b;
+            admit_seed_a  <= seed_admitted[0];
+            admit_seed_b  <= seed_admitted[1];
+            admit_group_a <= group_admitted[0];
+            admit_group_b <= group_admitted[1];
         end
     end
 
@@ -701,8 +706,8 @@ module sector_scheduler #(
             swap_fixing  <= swap_accept;
             if (swap_accept)
                 swap_bank    <= swap_marker_bank;
-            old_admit_a  <= admit_group && !select_b && swap_pending && (row_bank != active_bank);
-            old_admit_b  <= admit_group &&  select_b && swap_pending && (row_bank != active_bank);
+            old_admit_a  <= group_admitted[0] && swap_pending && (row_bank != active_bank);
+            old_admit_b  <= group_admitted[1] && swap_pending && (row_bank != active_bank);
         end
     end
 
