@@ -916,6 +916,7 @@ Fill unit 1               8            58, 49 to 63       8            not locke
 Parameter calculator 1    4            58, 69 to 74       6            70, 58 to 71
 Fitter 4                  13           58, 87 to 114      16           70, 87 to 120
 Constant cache            0                               6            22, 87 to 98
+Quad-SPI loader FIFO      0                               1            82, 4
 ========================  ===========  =================  ===========  =================
 
 The two fill units, which every fitter feeds, sit in different rows so
@@ -924,7 +925,20 @@ memory sits beside the bank state between fitter 1 and parameter
 calculator 0, because the placer had split it between x 40 and x 96 with
 the cache logic spread between (runs/pnr-grade8-closure, section 2). The
 block RAMs of the port buffers (5 per port), the fit FIFO (3), the record
-FIFO (1), the table store (2) and the fill units are placed by nextpnr.
+FIFO (1), the table store's response FIFO and the fill units are placed by
+nextpnr.
+
+The quad-SPI loader FIFO takes each table word on the SCK edge that
+samples its last nibble, straight from the pads, so its block RAM is
+locked in row 82, the row nearest bank 8, and every flip-flop on the
+quad-SPI clock (333 in the netlist of b46b19e) is kept in a region of
+x 2 to 30, y 66 to 94 beside the pads. Placed freely, the FIFO went to row
+22 and the write path from the pads routed 10.35 to 10.51 ns. With the
+FIFO alone locked, the attempt and drop counts of the port, which count an
+item on the same edge, were pulled toward their synchronizers at the top
+and the path routed 7.06 to 7.78 ns (run record "Grade 8, fifth routed
+attempt at the fit clock", section 1). The budget is 5.3 ns (I/O timing
+specification, section 6.2).
 The counts are those of the netlist of 9dede46, and the cache's of 08165e2.
 
 The placement of the release run on the committed seed (netlist of
