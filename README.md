@@ -77,8 +77,14 @@ path is over budget (known issue 12). Everything else that the release
 checks passed, apart from a testbench fault of the netlist stage, fixed in
 52972fa and rerun. The RTL changed after fe7f788 by the refusal of a
 CONTROL write during a fit-domain reset and by a delivery count block
-with the same cycle timing, neither placed and routed nor run at full
-rate. Grade 7 and the beam-spot coordinate are not started.
+with the same cycle timing. The fifth routed attempt, `make release` on
+a clean clone of b46b19e (runs/pnr-grade8-resolver, section 2), takes the
+cache's resolver decode from match flags and keeps the quad-SPI front end
+beside its pads. Its seed 3 meets fit (105.26 MHz) and the quad-SPI write
+budget, and every clock but sdram, which misses on the table loader's
+head enable (known issue 17). Seeds 1, 2 and 4 had not finished routing after 8,700 s and were stopped. On 6b733e4, which adds the table loader and scheduler changes, seed 2 meets all eight clocks, setup and hold (fit 101.34, sdram 107.30, acc 80.91 MHz), the crossing check passes and `make pnr` packed its bitstream, but the quad-SPI write path routes 5.35 ns against 5.3 and the committed seed 1 had not finished routing when it was stopped (runs/pnr-grade8-resolver, section 3). Every stage of that release run but place and route
+passed, and the rate runs on b46b19e and on 6b733e4 gave the figures of
+fe7f788 (all six on b46b19e, five on 6b733e4, whose table load run was stopped unfinished). Grade 7 and the beam-spot coordinate are not started.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
@@ -90,11 +96,11 @@ rate. Grade 7 and the beam-spot coordinate are not started.
 | Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 96.8 % or more, 97.9 % of 4,830 lines, 36 lines excluded as unreachable | yes | make coverage, de4732f |
 | Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model, on the release netlist; the release run's own netlist stage failed to build its testbench, fixed in 52972fa | yes | runs/release-1.0 section 3, netlist of fe7f788, testbench of 52972fa |
 | Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught | yes | runs/release-1.0 section 3, fe7f788 |
-| Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (306 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 0658021 |
+| Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (306 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 6b733e4 |
 | Accumulator engine alone, out of context | 100 MHz | 121.94 and 124.25 MHz (two seeds), 4,922 logic cells | yes | runs/ooc-accumulator-size, fa30d8e |
 | Accumulator cluster, out of context | 100 MHz | 117.65 and 111.16 MHz (two seeds, make ooc), 19,955 logic cells | yes | runs/ooc-accumulator-size, 8880651 |
 | Fitter engine, fill unit, parameter calculator, out of context | 133 MHz | 140.13, 139.57 and 166.67 MHz (worst of two seeds each, make ooc), with the multiplier registers inside the DSP blocks | yes | make ooc, 6c173a2 (fitter, fill unit), f92a230 (parameter calculator) |
-| Constant cache, out of context | 133 MHz | 140.79 and 140.41 MHz (two seeds), 4,302 logic cells, with the action stage off the delivery count adders | yes | runs/ooc-cache-fitclock section 6, 0658021 |
+| Constant cache, out of context | 133 MHz | 146.20 MHz (seed 1), 4,320 LUT4, with the resolver decode from match flags; 140.79 and 140.41 MHz on 0658021 | yes | runs/ooc-cache-fitclock sections 6 and 8, c95d58d |
 | Fit cluster in its harness, routed | 133 MHz | 118.6 MHz (router1, seed 1), one step before the final fit RTL; not rerun with the DSP registers | no | runs/ooc-fit section 5, c39225b |
 | Sector scheduler and block buffer, out of context | 100 MHz (block buffer acc 100, port 160 MHz) | scheduler 140.83 and 136.59 MHz (1,785 LUTs, 9c41a11), block buffer 224.97 and 237.42 MHz on acc and 460.41 and 484.50 MHz on the port clock (0deaf5b), two seeds each | yes | runs/ooc-scheduler, 9c41a11 and 0deaf5b |
 | Output framer, out of context | 133 MHz | 141.44 and 141.92 MHz (seeds 1 and 2, flow/ooc_units.sh), up from 122.31 and 122.09 MHz | yes | runs/ooc-output, 5828e26 |
@@ -102,9 +108,10 @@ rate. Grade 7 and the beam-spot coordinate are not started.
 | Transmitter and record FIFO on pins | tx word 160, fit 133 MHz | tx word 166.67 and 179.31, fit 156.79 and 167.22 MHz (seeds 1 and 2, tb/link/par.sh transmitter) | yes | runs/ooc-output |
 | SDRAM and quad-SPI pin registers | every SDRAM and quad-SPI data register in its I/O cell, SDRAM pin clock on a global network | ODDRX1F on sdram_clock, 19 output and 32 input and output SDRAM pads, 4 quad-SPI output pads, pin clock promoted, in the packed whole design and the routed pin harness | yes | runs/sdram-io-registers, 146ef62 |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
-| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | fit missed on every seed: 81.75, 80.67, 86.17 and 89.87 MHz; every other clock met on seeds 1, 3 and 4 (acc 75.02, 94.00, 83.47, sdram 112.36, 127.91, 121.17, rx_a 120.86, 134.90, 132.14, rx_b 122.76, 126.90, 131.72, tx 146.18, 136.95, 129.53 MHz) and on seed 2 all but rx_a at 116.31 MHz (seeds 1 to 4, make pnr without allow-fail) | no | runs/release-1.0 section 1, fe7f788 |
-| Hold, whole design routed | every clock | met on all eight clocks of every seed | yes | runs/release-1.0 section 1, fe7f788 |
-| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every seed: 939 crossing paths (synchronizers, held handshake data, memory reads) and 23 reset nets, worst 2.21 ns against 5.00 ns | yes | runs/release-1.0 section 1, fe7f788 |
+| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | seed 3 meets fit at 105.26 MHz and acc 91.38, rx_a 142.35, rx_b 137.67, tx 139.94, qspi 176.77 MHz, but misses sdram at 88.71 MHz; seeds 1, 2 and 4 stopped unrouted after 8,700 s; on 6b733e4 seed 2 meets every clock (acc 80.91, fit 101.34, sdram 107.30, rx_a 144.72, rx_b 132.50, tx 136.93, qspi 170.79 MHz), seed 1 stopped unrouted (make pnr without allow-fail) | no | runs/pnr-grade8-resolver section 2, b46b19e |
+| The same, release run | as above | fit missed on every seed: 81.75, 80.67, 86.17 and 89.87 MHz; every other clock met on seeds 1, 3 and 4 (acc 75.02, 94.00, 83.47, sdram 112.36, 127.91, 121.17, rx_a 120.86, 134.90, 132.14, rx_b 122.76, 126.90, 131.72, tx 146.18, 136.95, 129.53 MHz) and on seed 2 all but rx_a at 116.31 MHz (seeds 1 to 4, make pnr without allow-fail) | no | runs/release-1.0 section 1, fe7f788 |
+| Hold, whole design routed | every clock | met on all eight clocks of every seed of the release run and of seed 3 of b46b19e | yes | runs/release-1.0 section 1, fe7f788; runs/pnr-grade8-resolver section 2, b46b19e |
+| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every seed: 939 crossing paths (synchronizers, held handshake data, memory reads) and 23 reset nets, worst 2.21 ns against 5.00 ns; on seed 3 of b46b19e 940 paths and 23 reset nets, worst 2.23 ns | yes | runs/release-1.0 section 1, fe7f788; runs/pnr-grade8-resolver section 2, b46b19e |
 | 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/release-1.0 section 2, fe7f788 |
 | The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 99.9th percentile 4.22 us, 60,000 seeds | yes | runs/release-1.0 section 2, fe7f788 |
 | The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 99.9th percentile 4.79 us, 50,000 seeds | yes | runs/release-1.0 section 2, fe7f788 |
@@ -115,7 +122,7 @@ rate. Grade 7 and the beam-spot coordinate are not started.
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | runs/release-1.0 section 1, fe7f788 |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/release-1.0 section 1, fe7f788 |
-| LUTs | customer's estimate 52,400 | 56,357 logic cells and 55,133 flip-flops after packing (67 % and 65 % of the device) | over the estimate | runs/release-1.0 section 1, fe7f788 |
+| LUTs | customer's estimate 52,400 | 56,347 logic cells and 55,451 flip-flops after packing (67 % and 66 % of the device) | over the estimate | runs/pnr-grade8-resolver section 2, b46b19e |
 | CI time | about 20 minutes | 1,159 s (19.3 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, 86ed131 |
 
 ## Known issues

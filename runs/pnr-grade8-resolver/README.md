@@ -45,3 +45,79 @@ in a region beside bank 8, the cache's decode taken from match flags
 (runs/ooc-cache-fitclock, section 8), and the register file's writes and
 readback, the block builder's row load and the extractor's hold-off taken
 from registers (runs/ooc-regrx).
+
+## 2. Fifth attempt (b46b19e)
+
+`make release` ran on a clean clone of b46b19e with an empty HOME. That
+commit adds to c6081e1 the cache's match flags (runs/ooc-cache-fitclock,
+section 8), the register file, block builder and extractor changes of
+runs/ooc-regrx, and the quad-SPI region of `flow/floorplan.py`. The
+netlist packs to 56,347 logic cells, 55,451 flip-flops, 146 DP16KD, 97
+MULT18X18D and 1,116 distributed RAM cells. Placement took 610 s of
+annealing on seed 3. The machine ran four to eight nextpnr processes
+beside the checks and rate runs, and routing was slower than in the
+release run.
+
+| Seed | acc | fit | sdram | rx_a | rx_b | tx | qspi | Routing |
+|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | |
+| 3 | 91.38 | 105.26 | 88.71 | 142.35 | 137.67 | 139.94 | 176.77 | 5,822 s |
+
+Seeds 1, 2 and 4 were stopped unrouted (section 4).
+
+Seed 3 meets the fit clock, 105.26 MHz against 100, and every other clock
+but sdram. Its fit inputs within 1 ns of the period are led by the cache's
+slot buffer enables (constant_cache.v line 721, 9.50 ns), with the
+reference events at 9.32 ns, where they were 11.13 to 12.40 ns on the
+release run. The worst fit path now starts at the fit cluster's register
+copy of the row input and crosses from x 87 to x 28 (4.08 ns) into the
+half write of the slot buffer. The register file's read multiplexer no
+longer appears.
+
+sdram fails at 88.71 MHz on the table loader's head enable
+(table_loader.v line 146, 11.27 ns), the path of section 1, with the
+loader now drawn between the controller at the top (x 56, y 4) and the
+loader FIFO at the bottom left:
+
+    clk-to-q  0.40                       (14, 27)  table_loader.v:410
+    routing   3.10 command_address       -> (56, 4)
+    routing   3.10 write_accept          -> (14, 26)
+    routing   0.32 item_skip             -> (15, 26)
+    routing   1.95                       -> (15, 29)  table_loader.v:146
+
+The loader's head stage of fa4bdf2 takes that enable down from 9 LUT
+levels to 2 (runs/ooc-loader-scheduler). It is in the netlist of 6b733e4,
+whose routing is given in section 3.
+
+The quad-SPI write path from the pads routes r_q,max = 5.20 ns on seed 3,
+against the 5.3 ns of the I/O timing specification, section 6.2, so it
+meets with 0.1 ns in hand. It ends at the loader FIFO's write side at
+x 4, y 83. The crossing check passes on seed 3 (940 crossing paths, 23
+reset nets). `placement.png` is the placement of seed 3.
+
+## 3. Loader and scheduler paths (6b733e4)
+
+6b733e4 adds the table loader's two-entry head stage and the scheduler's
+per-port row accept (runs/ooc-loader-scheduler) to b46b19e. `make pnr` ran
+on a clean clone of it, started while the run of section 2 was still
+routing, so seeds 3 and 4 were stopped after placement to leave the cores
+to the others. Seed 2 routed in 5,034 s and meets every clock, setup and hold: acc
+80.91, fit 101.34, sdram 107.30, rx_a 144.72, rx_b 132.50, tx 136.93 and
+qspi 170.79 MHz. The crossing check passes (940 paths, 23 reset nets) and
+`make pnr` packed its bitstream (1,670,429 bytes). Its fit inputs within
+1 ns of the period are the cache's slot buffer enables (constant_cache.v
+line 721, 9.87 ns). The quad-SPI write path routes r_q,max = 5.35 ns,
+0.05 ns over the 5.3 ns budget. Seed 1, the committed seed, had 22,392
+arcs left after 5,597 s of routing when it was stopped, so the rule of the
+committed seed and one other is not met.
+
+On 6b733e4 the four-state run (`make top-xcheck`, 4 checks), the eighteen
+bank cases (`tb/top/run.sh bank`, 23 runs, 306 checks) and the full-rate
+runs balanced, one_port, empty_layer, new_sector and single_seed (the same figures as on fe7f788; table_load was stopped unfinished) passed.
+
+## 4. What was not done
+
+Seeds 1, 2 and 4 of section 2 were stopped unrouted after 8,700 s (17,489, 22,975 and 214 arcs left). A placement-only run of b46b19e (seed 1, `--no-route`) was
+made to read the placed paths of the sdram clock, but nextpnr wrote no
+paths without routing, so it decided nothing. The fit cluster in its
+harness was not rerun.
