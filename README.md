@@ -129,7 +129,12 @@ fe7f788 (all six on b46b19e, five on 6b733e4, whose table load run was stopped u
 
 Each open item has its reason. None of the targets has been eased.
 
-1. The fit clock misses on grade 8. Four attempts have run in full:
+1. No seed yet meets every clock together with the committed seed. The
+   fifth attempt (runs/pnr-grade8-resolver) met fit on seed 3 of b46b19e
+   (105.26 MHz, sdram missed at 88.71 MHz) and every clock on seed 2 of
+   6b733e4 (fit 101.34 MHz), while the committed seed 1 of both was
+   stopped unrouted. The figures below are those of the four earlier
+   attempts, which ran in full:
    placement without timing weights (fit 48.57 MHz,
    runs/pnr-grade8-fitdomain), timing weights on the same netlist (58.33
    MHz), the pipelined units with registered buses (85.54 MHz on the
@@ -230,7 +235,10 @@ Each open item has its reason. None of the targets has been eased.
     ns (seeds 1 to 4, fe7f788), because the front end is placed at y 17
     to 23, far from its pads at y 95. That is 5.2 ns over the budget, so
     quad-SPI writes do not meet 50 MHz on this placement. The front end
-    must be placed beside bank 8.
+    must be placed beside bank 8. With the loader FIFO locked in row 82
+    and every SCK flip-flop kept beside bank 8, the path routes 5.20 ns
+    on seed 3 of b46b19e and 5.35 ns on seed 2 of 6b733e4, against 5.3 ns
+    (runs/pnr-grade8-resolver), so it is at the budget, not within it.
 13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). The load has been streamed
