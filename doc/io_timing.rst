@@ -31,8 +31,8 @@ figure is device or board data that the project does not have. No data
 sheet of the FPGA, the SDRAM, the host controller or the board is on hand,
 so each assumed figure must be replaced by the data sheet value before
 sign-off. A derived figure is arithmetic of this document. A routed figure
-is read from the nextpnr report of the release run (release 1.0, section
-7), named by its report line, and where the pin harness of section 3.1
+is read from the nextpnr report of the run of 6b733e4 that meets every
+clock (section 7), named by its report line, and where the pin harness of section 3.1
 gives it as well, that figure is quoted with its run.
 
 2. Sources of the figures
@@ -239,7 +239,8 @@ path to the 32 pads is the ``posedge sdram_core_clock -> <async>`` path of
 the report and must stay below T - t_OBUF,max = 7.0 ns (derived). The pin
 harness of section 3.1 routes it in 4.70 ns (routed, seed 1), from the
 register through the buffer's enable inverter to ``sdram_dq[29]``, and the
-release run in 4.51 to 4.61 ns (seeds 1 to 4). Because
+run of 6b733e4 in 4.32 ns on seed 1 and 4.32 to 5.12 ns on seeds 1 to 4
+(section 7). Because
 a row is closed between a read and a write, the enable turns on four
 edges after the last READ. At the FPGA balls that is 40 - 30.2 - Δmax -
 2bmax = 9.0 - Δmax ns after the device has stopped driving, taking the
@@ -319,8 +320,8 @@ edge clock. The derived 240 MHz constraints of the edge clocks appear in
 the log but reach no timed path, so the sampling margin of section 4.2
 rests on the training alone. The report times the port clocks (rx_a and
 rx_b), which includes the IDDRX2F outputs into their capture registers.
-In the release run rx_a reached 116.31 to 134.90 MHz and rx_b 122.76 to
-131.72 MHz against 120 MHz (seeds 1 to 4), so seed 2 misses rx_a.
+In the run of 6b733e4 rx_a reached 130.40 to 145.24 MHz and rx_b 123.56
+to 139.18 MHz against 120 MHz (seeds 1 to 4, section 7).
 
 5. Output link
 ==============
@@ -377,8 +378,9 @@ forwarded clock stopped at start-up or relock        up to 16 board clock cycles
                                                      (640 ns), then idle words
 ===================================================  ===================================
 
-The report times the tx clock into the ODDRX2F data inputs (routed, release
-run). Nothing after the ODDRX2F cells is timed.
+The report times the tx clock into the ODDRX2F data inputs (routed, 133.07
+to 141.92 MHz against 120 MHz in the run of 6b733e4, section 7). Nothing
+after the ODDRX2F cells is timed.
 
 6. Quad-SPI port
 ================
@@ -413,7 +415,7 @@ t_OE        IO enable register, reset to the pads               1.6    assumed
 The host launches IO on a falling edge and the front end takes it on the
 next rising edge, H later. r_q is the routing and logic from an IO pad to
 a register or to the loader FIFO, the ``<async> -> posedge qspi_sck`` path
-of the report (routed, release run). The arithmetic is given in the
+of the report (routed, section 7). The arithmetic is given in the
 following table.
 
 ========================  =============================================  ==================  ========
@@ -426,15 +428,16 @@ hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.9 + r
 ========================  =============================================  ==================  ========
 
 The pin harness of section 3.1 routes r_q,max = 8.48 ns (routed, seed 1),
-from ``qspi_io[0]`` through the loader item decode to the enable of the
-drop counter, with 5.09 ns in the first route from the pad. That leaves
--3.2 ns of setup. The harness has no floorplan, so the figure does not
-stand for the whole design, but a release run that places the front end as
-far from its pads will not meet a 50 MHz write. The release run (netlist of
-fe7f788, seeds 1 to 4) placed the front end at y 17 to 23, far from the
-pads at y 95, and routes r_q,max = 10.35 to 10.51 ns with 6.35 to 6.83 ns
-in the first route, which leaves -5.2 ns of setup. Writes at 50 MHz
-therefore need the front end placed beside bank 8.
+and the release run of fe7f788, which placed the front end at y 17 to 23,
+far from the pads at y 95, routed 10.35 to 10.51 ns, so writes at 50 MHz
+need the front end beside bank 8 (specification, section 14.2). With the
+loader FIFO locked in row 82 and every SCK flip-flop kept in a region
+beside the pads, the run of 6b733e4 that meets every clock routes
+r_q,max = 4.77 ns on its committed seed 1, which leaves 0.5 ns of setup,
+and 5.35, 6.18 and 6.48 ns on seeds 2 to 4, which do not meet the budget.
+The worst path of those seeds runs from a pad through the CONTROL action
+decode and the push into the FIFO's write enable and Gray pointer, four
+LUT levels. Only the bitstream of seed 1 is therefore within this budget.
 
 6.3 Read data
 -------------
@@ -496,20 +499,21 @@ domain (register specification, section 2.2).
 ==========
 
 The margins at the assumed figures are given in the following table.
-Every routed term is the maximum of the report line named in its
-section over the four seeds of the release run (release 1.0, netlist of
-fe7f788), which gave r_oe = 4.51 to 4.61 ns and r_q,max = 10.35 to
-10.51 ns.
+Every routed term is taken from the report line named in its section on
+the committed seed 1 of the run of 6b733e4 that meets every clock (run
+record "Grade 8, fifth routed attempt at the fit clock", section 4),
+which gave r_oe = 4.32 ns and r_q,max = 4.77 ns. Over its four seeds r_oe
+is 4.32 to 5.12 ns and r_q,max 4.77 to 6.48 ns.
 
 ============  ============================  ========================  ==========================================
 Interface     Check                         Margin (ns)               Status
 ============  ============================  ========================  ==========================================
 SDRAM         command setup and hold        5.5, 1.2                  met at the assumed figures
 SDRAM         read setup and hold           0.5, 1.6                  met at the assumed figures
-SDRAM         enable to pads                7.0 - r_oe                2.4, met in the release run
+SDRAM         enable to pads                7.0 - r_oe                2.7, met on seed 1, at least 1.8 on each seed
 Input ports   sample each side              0.69 (0.55 cut off eye)   rests on training, not timed
 Output link   eye at the receiving board    1.483 ns wide             receiving board to meet 5.3
-Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        -5.2 in the release run, not met
+Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        0.5, met on seed 1 (-1.2 on seed 4)
 Quad-SPI      read, rising-edge sampling    8.6, 3.0                  met at the assumed figures
 Quad-SPI      CS_N recovery and removal     5.5, 0.9                  assumed delays only
 Quad-SPI      drivers off after CS_N        8.6                       assumed delays only

@@ -941,11 +941,13 @@ attempt at the fit clock", section 1). The budget is 5.3 ns (I/O timing
 specification, section 6.2).
 The counts are those of the netlist of 9dede46, and the cache's of 08165e2.
 
-The placement of the release run on the committed seed (netlist of
-fe7f788, run record "Release 1.0 of the grade-8 image", section 1) shows
-this plan: the fitters in bands across the upper half, the fill units and
-parameter calculators in the middle, the accumulator engines along the
-bottom and the ports at the left edge. The constant cache's line memory
-sits in its run of row 22, but its slot buffer and resolver sit beside the
-fitters on the left, so the cache's logic still spans x 25 to 100, and its
-paths are the longest of the fit clock on that run.
+The placement of the committed seed of the run that meets every clock
+(netlist of 6b733e4, seed 1, run record "Grade 8, fifth routed attempt at
+the fit clock", section 4, with its picture) shows this plan: the fitters
+in bands across the upper half, the fill units and parameter calculators
+in the middle, the accumulator engines along the bottom and the ports at
+the left edge. The constant cache's line memory sits in its run of row 22,
+but its slot buffer and resolver sit beside the fitters on the left, so
+the cache's logic still spans most of the die's width, and its slot
+buffer enables are the fit clock's longest paths on three of the four
+seeds of that run.

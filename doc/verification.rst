@@ -470,24 +470,22 @@ top glue       every other instance and the lines of refit_top itself
 -----------
 
 The figures of the following table come from ``make coverage`` on
-eb63fb2, whose RTL is that of 177cb1e. All 26 runs passed (287 checks).
-The make target took 17.7 minutes on two cores of a loaded machine, of
-which 7.3 minutes were the build and 10.4 minutes the runs.
+6b733e4. All 27 runs passed (299 checks).
 
 =============  =======  =========  =======  ========
 Unit           Covered  Coverable  Percent  Excluded
 =============  =======  =========  =======  ========
-link receiver  941      970        97.0     19
-scheduler      283      295        95.9     0
-accumulator    542      554        97.8     13
-cache          514      529        97.2     0
-fit cluster    836      843        99.2     2
-framer         485      504        96.2     0
+link receiver  970      999        97.1     19
+scheduler      372      391        95.1     0
+accumulator    560      568        98.6     13
+cache          721      739        97.6     0
+fit cluster    908      915        99.2     2
+framer         594      613        96.9     0
 transmitter    26       26         100.0    0
-SDRAM          454      463        98.1     2
-control        286      289        99.0     0
-top glue       263      263        100.0    0
-all            4311     4417       97.6     36
+SDRAM          505      516        97.9     2
+control        338      344        98.3     0
+top glue       282      282        100.0    0
+all            4913     5030       97.7     36
 =============  =======  =========  =======  ========
 
 The CI cases alone (smoke, stalls, errors, resets and phase, 14 runs) gave
@@ -599,15 +597,16 @@ control        loader drops (3)                          a table write into a fu
 The following checks of a release have not been run on this design.
 
 * Line coverage of the unit testbenches, and of any RTL later than
-  177cb1e (section 6 counts the top-level testbench on 177cb1e only).
-* A release run (``make pnr`` without allow-fail) on four seeds, because
-  the fit clock still misses. The crossing check passes on the three
-  routed diagnostic runs of 08165e2 (run record "Timing closure on grade
-  8", section 2), and its self-test plants the faults listed in the
-  specification, section 10.1. The RTL changes merged after 08165e2 (the
-  review fixes in the bank state, scheduler and register file, and the
-  SDRAM pin clock and quad-SPI I/O registers) have not been placed and
-  routed with the whole design.
+  6b733e4 (section 6 counts the top-level testbench only).
+* ``make pnr`` without allow-fail meets every clock on the four seeds of
+  6b733e4, and the crossing check passes on each (run record "Grade 8,
+  fifth routed attempt at the fit clock", section 4). The whole release
+  target (``make release``) was not run on that commit as one run. Its
+  stages were run one by one on clean clones of it: place and route,
+  ``make ooc``, ``make top-xcheck``, ``make top-netlist``, the bank cases
+  and the six full-rate runs, five of them in the run of section 3 of
+  that record. ``make test`` runs in CI, and ``make model`` and ``make coverage``
+  were run on 6b733e4 as well.
 * The netlist runs only the smoke case, because the other cases force or
   watch signals inside the design that the flat netlist does not keep. It
   runs without delays, so it shows nothing about timing.

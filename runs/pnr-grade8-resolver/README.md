@@ -93,7 +93,7 @@ The quad-SPI write path from the pads routes r_q,max = 5.20 ns on seed 3,
 against the 5.3 ns of the I/O timing specification, section 6.2, so it
 meets with 0.1 ns in hand. It ends at the loader FIFO's write side at
 x 4, y 83. The crossing check passes on seed 3 (940 crossing paths, 23
-reset nets). `placement.png` is the placement of seed 3.
+reset nets). The placement picture of seed 3 was replaced by that of section 4.
 
 ## 3. Loader and scheduler paths (6b733e4)
 
@@ -115,7 +115,57 @@ On 6b733e4 the four-state run (`make top-xcheck`, 4 checks), the eighteen
 bank cases (`tb/top/run.sh bank`, 23 runs, 306 checks) and the full-rate
 runs balanced, one_port, empty_layer, new_sector and single_seed (the same figures as on fe7f788; table_load was stopped unfinished) passed.
 
-## 4. What was not done
+## 4. 6b733e4 on all four seeds
+
+`make pnr` ran again on a clean clone of 6b733e4 (HEAD 5987330, whose
+later commits change only documents), seeds 1 to 4 side by side on an
+otherwise idle machine at first, and beside a second place and route run
+later. Every seed meets every clock, setup and hold, the crossing check
+passes on each (940 crossing paths, 23 reset nets), and `make pnr` packed
+all four bitstreams and ended with status 0. The netlist packs to 56,286
+logic cells, 55,454 flip-flops, 146 DP16KD and 97 MULT18X18D. Seed 2 gave
+the figures of section 3 to the last digit.
+
+| Seed | acc | fit | sdram | rx_a | rx_b | tx | qspi | Placement | Routing | r_q,max | r_oe |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | | | 5.3 | 7.0 |
+| 1 | 82.60 | 102.34 | 102.56 | 138.12 | 139.18 | 141.92 | 177.12 | 340 s | 3,201 s | 4.77 | 4.32 |
+| 2 | 80.91 | 101.34 | 107.30 | 144.72 | 132.50 | 136.93 | 170.79 | 400 s | 2,082 s | 5.35 | 4.65 |
+| 3 | 94.00 | 110.01 | 107.22 | 130.40 | 123.56 | 133.65 | 163.75 | 279 s | 1,799 s | 6.18 | 5.12 |
+| 4 | 93.64 | 102.67 | 102.06 | 145.24 | 133.76 | 133.07 | 170.94 | 324 s | 3,053 s | 6.48 | 4.81 |
+
+Frequencies are in MHz, r_q,max (`<async> -> posedge qspi_sck`) and r_oe
+(`posedge sdram_core_clock -> <async>`) in ns. Routing took 1,799 to 3,201
+s, against 5,034 s and more in sections 2 and 3, where four to eight
+nextpnr processes shared the machine with the checks and rate runs.
+
+The fit inputs within 1 ns of the period are the cache's slot buffer and
+descriptor enables on seeds 1, 2 and 4 (constant_cache.v line 721, 9.74 to
+9.87 ns), then the fill count and slot input of its skid register, the
+parameter calculator and the cache's seed references (line 1487). On seed
+3 only the framer's port_to register (output_framer.v line 555, 9.09 ns)
+is within 1 ns. The sdram inputs within 1 ns are the controller's state
+(sdram_controller.v line 247, 9.75 ns on seed 1) and, on seed 3, the
+loader's write_done and handled registers. The table loader's head
+enable, which failed in section 2, no longer appears.
+
+The quad-SPI write path meets its 5.3 ns budget only on seed 1. On the
+other seeds it runs from a pad through the loader data multiplexer's
+CONTROL decode, the push (loader_valid) and the FIFO's write enable into
+its Gray pointer, four LUT levels across x 4 to 15 and y 71 to 95 (seed 3):
+
+    source    0.00                                   (6, 95)  qspi_io[0]
+    routing   1.17 loader_data[0]                    -> (4, 92)
+    routing   1.80                                   -> (8, 71)  loader_valid
+    routing   0.82 loader_valid                      -> (8, 83)  write_enable
+    routing   0.91 write_enable                      -> (12, 87)
+    routing   0.76                                   -> (15, 88) write_gray
+
+The fix that followed, a push taken from flops alone, is recorded in
+runs/pnr-grade8-loader-push. `placement.png` is now the placement of seed
+1 of this run.
+
+## 5. What was not done
 
 Seeds 1, 2 and 4 of section 2 were stopped unrouted after 8,700 s (17,489, 22,975 and 214 arcs left). A placement-only run of b46b19e (seed 1, `--no-route`) was
 made to read the placed paths of the sdram clock, but nextpnr wrote no

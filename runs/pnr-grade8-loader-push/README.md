@@ -1,0 +1,55 @@
+# Grade 8, quad-SPI loader push from flops
+
+The run of 6b733e4 (runs/pnr-grade8-resolver, section 4) meets every clock
+on every seed, but its quad-SPI write capture path (r_q,max, I/O timing
+specification, section 6.2) routes 4.77 to 6.48 ns against 5.3 ns, so
+only seed 1 is within the budget. On the failing seeds the path runs from
+a pad through the CONTROL action decode (qspi_io[1:0] of the last nibble)
+into the push, loader_valid, and from there into the loader FIFO's write
+enable, pointers and room flag, four LUT levels. The runs below take the
+pads off the push. Neither netlist is on main, whose RTL stays at
+6b733e4.
+
+## 1. Push from flops (a233200)
+
+a233200 pushes every CONTROL word that is taken, also one with SWAP and
+CLEAR_LOAD_ERROR both clear, which the loader passes without action, so
+loader_valid comes from three flops. The attempt and drop counts still
+left a dropped action-less word out, so their enables kept the last
+nibble. A testbench check written for this change found that the first
+form of it (986a109) tagged an action-less CONTROL item as a table
+address, which moved the loader's table pointer; the layout is now chosen
+by the CONTROL flop as well. `make pnr` ran on a clean clone of a233200,
+seeds 1 to 4, beside the run of section 4 of the other record.
+
+| Seed | acc | fit | sdram | rx_a | rx_b | tx | qspi | Routing | r_q,max | r_oe |
+|---|---|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | | 5.3 | 7.0 |
+| 1 | 78.92 | 107.64 | 98.64 (miss) | 137.48 | 116.14 (miss) | 137.08 | 170.01 | 2,161 s | 5.19 | 4.40 |
+| 3 | 94.71 | 102.09 | 104.54 | 134.92 | 124.77 | 135.69 | 178.83 | 2,232 s | 4.53 | 4.62 |
+| 4 | 79.92 | 98.57 (miss) | 104.48 | 129.87 | 127.37 | 147.49 | 180.28 | 2,860 s | 4.03 | 5.05 |
+
+Seed 2 had 45,749 arcs left after 3,019 s of routing and was stopped. The
+crossing check passes on seeds 1, 3 and 4 (940 paths, 23 reset nets).
+
+The write capture path met its budget on the three routed seeds, but on
+seed 1 it now ended on the attempt count, through the drop decision of
+an action-less word (5.19 ns):
+
+    source    0.00                       (6, 95)   qspi_io[1]
+    routing   2.05                       -> (7, 85)
+    routing   1.52                       -> (16, 71)  item_counted
+    routing   1.04 item_counted          -> (20, 66)  loader_attempts_gray
+
+The three misses are on paths that were within 1 ns of the period on the
+run of 6b733e4 as well: sdram on the controller's device_initialized and
+command registers from the loader's swap state through write_accept (8
+LUT levels, 10.14 ns), rx_b on the training's verify_pass through the
+record check's framing error (9 LUT levels, 8.61 ns), and fit on the
+constant cache's slot rows and descriptor from the descriptor registers
+through the read queue (8 LUT levels across x 18 to 72, 10.15 ns). The
+change itself touches none of them. It moved the placement, and these
+paths have too little slack to survive that.
+
+The fix that followed counts every push and every drop from flops
+(section 2).
