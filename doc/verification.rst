@@ -605,7 +605,7 @@ The following checks of a release have not been run on this design.
   stages were run one by one on clean clones of it: place and route,
   ``make ooc``, ``make top-xcheck``, ``make top-netlist``, the bank cases
   and the six full-rate runs, five of them in the run of section 3 of
-  that record. ``make test`` runs in CI, and ``make model`` and ``make coverage``
+  that record and the table load in section 4. ``make test`` runs in CI, and ``make model`` and ``make coverage``
   were run on 6b733e4 as well.
 * The netlist runs only the smoke case, because the other cases force or
   watch signals inside the design that the flat netlist does not keep. It

@@ -165,6 +165,18 @@ The fix that followed, a push taken from flops alone, is recorded in
 runs/pnr-grade8-loader-push. `placement.png` is now the placement of seed
 1 of this run.
 
+The other release stages were run on clean clones of 6b733e4 beside the
+place and route. `make ooc` met all 28 of its runs (the table store at
+139.04 and 147.78 MHz), `make model` passed its four runs and caught its
+18 planted faults, `make coverage` passed 27 runs (299 checks) with 97.7
+% of 5,030 lines, and `make top-netlist` passed its 10 checks on the
+netlist that was routed. The full-rate table load run, which had been
+stopped in section 3, passed all 9 checks: 6.030 M seeds/s sustained,
+busy 0 %, latency maximum 5.065 us, 99.9th percentile 4.940 us, load
+59.843 ms, swap at event 5016, 3,660 s of wall time, the figures of
+fe7f788. The four-state run, the bank cases and the other five full-rate
+runs are those of section 3.
+
 ## 5. What was not done
 
 Seeds 1, 2 and 4 of section 2 were stopped unrouted after 8,700 s (17,489, 22,975 and 214 arcs left). A placement-only run of b46b19e (seed 1, `--no-route`) was
