@@ -441,3 +441,27 @@ without a difference. With the mask of the cycle before left out, the
 proof failed at step 5 and the random run gave 7,420 differences. The
 harness was not committed. The fit testbench passes all 57 runs, and each
 of them reports the same cycles, fills and stalls with both arbiters.
+
+## 9. Harness on 6b733e4
+
+`runs/ooc-fit/harness.sh 1 2` ran on a clean clone of 6b733e4, the commit
+whose whole design meets the fit clock on every seed, beside other place
+and route runs. The harness packs to 9,995 LUT4, 25,373 flip-flops, 108
+DP16KD and 89 MULT18X18D, and was placed without the floorplan at 133 MHz.
+
+| Seed | Placement | Routing | Fmax (MHz) | Target |
+|---|---|---|---|---|
+| 1 | 191 s | 2,830 s | 112.92 | 133 |
+| 2 | 138 s | 4,981 s | 102.90 | 133 |
+
+Both worst paths start at a fitter block RAM whose output has no register,
+4.26 ns from clock to output. On seed 1 it runs from set_info through the
+track context into the result word (8.86 ns, 3 LUT levels). On seed 2 it
+runs from s_store straight into a row multiplier placed 60 columns away
+(5.41 ns of routing), because the harness has no floorplan and the
+fitter's block RAMs and multipliers were placed apart. In the whole design
+the floorplan keeps each fitter's block RAMs and multipliers in adjacent
+rows, and these paths are not among the fit inputs within 1 ns of the
+period. The block RAM output registers (OUTREG) would take the 4.26 ns
+off these paths at one more cycle of read latency, which the fitter's
+schedule would have to absorb. That was not tried.

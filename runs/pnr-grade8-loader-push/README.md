@@ -53,3 +53,59 @@ paths have too little slack to survive that.
 
 The fix that followed counts every push and every drop from flops
 (section 2).
+
+## 2. Counts from flops (65aae0d)
+
+65aae0d counts every push and every drop from flops as well. A dropped
+CONTROL item without SWAP or CLEAR_LOAD_ERROR is now counted in
+REFUSED_WRITES and sets LOAD_ERROR like any other dropped item, which is
+the rule of the register specification's special-case table. The last
+nibble now reaches only the data multiplexer in front of the FIFO, the
+shift, command and address registers and the held handshake word. `make
+pnr` ran on a clean clone of it, seeds 1 to 4.
+
+| Seed | acc | fit | sdram | rx_a | rx_b | tx | qspi | Routing | r_q,max | r_oe |
+|---|---|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | | 5.3 | 7.0 |
+| 1 | 84.57 | 89.80 (miss) | 100.95 | 142.33 | 134.97 | 143.45 | 179.63 | 4,557 s | 3.03 | 4.81 |
+| 2 | 88.94 | 87.09 (miss) | 105.83 | 122.80 | 135.39 | 144.45 | 178.09 | 2,835 s | 3.29 | 5.06 |
+| 3 | 90.34 | 91.22 (miss) | 99.91 (miss) | 142.76 | 130.98 | 149.88 | 181.62 | 4,916 s | 2.58 | 4.56 |
+| 4 | 96.09 | 92.10 (miss) | 106.58 | 132.70 | 136.99 | 144.57 | 169.64 | 2,647 s | 3.00 | 4.70 |
+
+The write capture path is now 2.58 to 3.29 ns on every seed, 2.0 ns or
+more inside its budget, from a pad through one LUT into the FIFO's block
+RAM:
+
+    source    0.00                       (4, 95)   qspi_io[3]
+    routing   2.06                       -> (4, 83)  loader_data
+    routing   0.61 loader_data[3]        -> (4, 82)  loader_fifo.memory
+
+But fit misses on every seed, at 87.09 to 92.10 MHz. The failing inputs
+are the constant cache's seed references (constant_cache.v line 1487,
+10.88 to 11.48 ns) and its slot rows, descriptor and two_free enables
+(line 721, up to 11.14 ns), and on seed 4 a fitter's best_key (10.86 ns).
+The cache's logic spans x 13 to 102 (fifth to ninety-fifth percentile of
+its 7,294 cells), with the slot buffer at x 13 to 24 and the resolver,
+queue and references at x 64 to 100, and the worst path of seed 2 crosses
+that gap three times:
+
+    clk-to-q  0.40                       (20, 33)  descriptor, d_bank
+    routing   2.34                       -> (73, 33)  d_port
+    routing   2.15 d_port                -> (27, 33)  half_write
+    ...
+    routing   2.31                       -> (79, 32)  seed_refs_next[1]
+
+The RTL of the fit domain is that of 6b733e4, which met fit on all four
+seeds, so the misses come from the placement of the cache. The crossing
+check passes on every seed (940 paths, 23 reset nets). The full-rate
+runs passed on 65aae0d with the figures of fe7f788 (all six, the table
+load at 6.030 M seeds/s and a latency maximum of 5.065 us). The register
+port testbench passes 23 of 23 builds and faults with the checks of
+this change: an action-less CONTROL word passed without action between
+table words, dropped and counted at a flushing FIFO, table words after a
+refused table address written from the running address across such a
+word, and three planted faults (action_attempts, action_drop_count,
+action_layout), each caught.
+
+The fix that followed keeps the cache's logic in a region round its line
+memory (section 3).

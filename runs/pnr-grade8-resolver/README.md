@@ -182,4 +182,4 @@ runs are those of section 3.
 Seeds 1, 2 and 4 of section 2 were stopped unrouted after 8,700 s (17,489, 22,975 and 214 arcs left). A placement-only run of b46b19e (seed 1, `--no-route`) was
 made to read the placed paths of the sdram clock, but nextpnr wrote no
 paths without routing, so it decided nothing. The fit cluster in its
-harness was not rerun.
+harness was rerun on 6b733e4 (runs/ooc-fit, section 9).
