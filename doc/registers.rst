@@ -75,7 +75,12 @@ A table word or a queued CONTROL write is pushed into the loader FIFO on
 the rising edge that samples its last nibble, because SCK may stop after
 it. The push cannot be registered, so the front end decodes the kind of
 item on the edge before, and only the last nibble passes through logic
-between the IO pins and the FIFO.
+between the IO pins and the FIFO. The push does not depend on that nibble:
+every CONTROL word that is taken is pushed, also one with SWAP and
+CLEAR_LOAD_ERROR both clear, and the loader passes such an item without
+action. It takes a FIFO entry like any other item. When the FIFO is full
+or flushing, it is dropped without being counted in REFUSED_WRITES and
+without setting LOAD_ERROR, as if it had not been pushed.
 
 2.2 Commands
 ------------
