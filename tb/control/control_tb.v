@@ -23,11 +23,14 @@ module control_tb #(
     localparam [15:0] REFUSED_WRITES = 16'h00A8;
     localparam [15:0] REFUSED_SWAPS  = 16'h00BC;
 
+    localparam [18:0] TABLE_ADDRESS  = 19'h01A40;
+
     localparam [31:0] STATUS_WRITABLE     = 32'h001;
     localparam [31:0] STATUS_ACTIVE_BANK  = 32'h002;
     localparam [31:0] STATUS_SWAP_PENDING = 32'h004;
     localparam [31:0] STATUS_LOAD_ERROR   = 32'h008;
     localparam [31:0] STATUS_PORT_B       = 32'h040;
+    localparam [31:0] STATUS_SDRAM_READY  = 32'h080;
     localparam [31:0] STATUS_RESET_SEEN   = 32'h100;
 
     control_harness #(
@@ -61,6 +64,18 @@ module control_tb #(
         if (h.bus_write && h.bus_address == CONTROL)
             control_writes = control_writes + 1;
 
+    // Taken CONTROL items at the loader FIFO, pushed or dropped
+    integer control_items_pushed  = 0;
+    integer control_items_dropped = 0;
+
+    always @(posedge h.qspi_sck)
+        if (h.port.control_word_last && h.loader_valid) begin
+            if (h.loader_ready)
+                control_items_pushed = control_items_pushed + 1;
+            else
+                control_items_dropped = control_items_dropped + 1;
+        end
+
     // ------------------------------------------------------------------------
     // Planted faults
     // ------------------------------------------------------------------------
@@ -73,6 +88,16 @@ module control_tb #(
     always @(negedge h.qspi_cs_n)
         if (fault == "swap_once")
             release h.port.request_toggle;
+
+    // Every dropped CONTROL item counted, whatever its bits. Both flags are
+    // stable from the falling edge to the push.
+    always @(negedge h.qspi_sck)
+        if (fault == "action_drop_count") begin
+            if (h.port.control_word_last && !h.loader_ready)
+                force h.port.item_dropped = 1'b1;
+            else
+                release h.port.item_dropped;
+        end
 
     // ------------------------------------------------------------------------
     // Sequence
@@ -90,6 +115,14 @@ module control_tb #(
     reg [31:0] bank_before;
     reg [31:0] refused_before;
     reg [31:0] refused_after;
+    reg [31:0] swaps_refused_before;
+    reg [31:0] swaps_refused_after;
+    reg        standby;
+    integer    pushed_before;
+    integer    dropped_before;
+    integer    table_errors;
+    integer    guard;
+    integer    i;
 
     initial begin
         if (!$value$plusargs("fault=%s", fault))
@@ -463,6 +496,82 @@ module control_tb #(
         #400;
         h.master.read_register(SEEDS_IN_A, status, value);
         check(status == 8'hA5 && value == 32'd1, "clear and increment in one cycle leave 1");
+
+        // CONTROL word without SWAP or CLEAR_LOAD_ERROR, FIFO with room. It
+        // is pushed between two halves of a table load, and the loader must
+        // pass it without a swap, an error or a refused write. The planted
+        // fault leaves the pushed item out of the attempt count.
+        guard = 0;
+        h.master.read_register(STATUS, status, value);
+        while ((status != 8'hA5 || (value & (STATUS_SDRAM_READY | STATUS_WRITABLE)) !=
+                (STATUS_SDRAM_READY | STATUS_WRITABLE)) && guard < 100) begin
+            #5000;
+            h.master.read_register(STATUS, status, value);
+            guard = guard + 1;
+        end
+        bank_before = value & STATUS_ACTIVE_BANK;
+        standby     = bank_before == 0;
+
+        for (i = 0; i < 4; i = i + 1)
+            h.master.buffer[i] = 32'h7AB10000 | i;
+        h.master.write_table({5'd0, TABLE_ADDRESS}, 0, 4);
+
+        markers_before = h.markers_seen;
+        pushed_before  = control_items_pushed;
+        h.master.read_register(REFUSED_WRITES, status, refused_before);
+        h.master.read_register(REFUSED_SWAPS, status, swaps_refused_before);
+        if (fault == "action_attempts")
+            force h.port.item_counted = 1'b0;
+        h.master.write_register(CONTROL, 32'h8);
+        if (fault == "action_attempts")
+            release h.port.item_counted;
+        #5000;
+        h.master.read_register(REFUSED_WRITES, status, refused_after);
+        h.master.read_register(REFUSED_SWAPS, status, swaps_refused_after);
+        h.master.read_register(STATUS, status, value);
+        check(status == 8'hA5 && control_items_pushed == pushed_before + 1 &&
+              h.markers_seen == markers_before && refused_after == refused_before &&
+              swaps_refused_after == swaps_refused_before &&
+              (value & (STATUS_ACTIVE_BANK | STATUS_WRITABLE | STATUS_SWAP_PENDING |
+                        STATUS_LOAD_ERROR | STATUS_RESET_SEEN)) == (bank_before | STATUS_WRITABLE),
+              "control word without action passed");
+
+        // Second half of the load, then the swap
+        for (i = 4; i < 8; i = i + 1)
+            h.master.buffer[i] = 32'h7AB10000 | i;
+        h.master.write_table({5'd0, TABLE_ADDRESS + 19'd4}, 4, 4);
+        h.master.write_register(CONTROL, 32'h1);
+        #10000;
+        h.master.read_register(STATUS, status, value);
+        table_errors = 0;
+        for (i = 0; i < 8; i = i + 1)
+            if (h.memory.peek({2'b00, standby, TABLE_ADDRESS + i[18:0]}) !== (32'h7AB10000 | i))
+                table_errors = table_errors + 1;
+        check(status == 8'hA5 && table_errors == 0 && h.markers_seen == markers_before + 1 &&
+              (value & (STATUS_ACTIVE_BANK | STATUS_WRITABLE | STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) ==
+              ((bank_before ^ STATUS_ACTIVE_BANK) | STATUS_WRITABLE),
+              "table load and swap around it applied");
+
+        // The same word while an SDRAM reset flushes the loader FIFO. It is
+        // dropped uncounted, and its CLEAR_RESET_SEEN still acts. The planted
+        // fault counts the dropped item in REFUSED_WRITES.
+        h.fit_reset_raw_n = 1'b0;
+        #100 h.fit_reset_raw_n = 1'b1;
+        #500;
+        markers_before = h.markers_seen;
+        dropped_before = control_items_dropped;
+        h.master.read_register(REFUSED_WRITES, status, refused_before);
+        h.sdram_reset_raw_n = 1'b0;
+        #100;
+        h.master.write_register(CONTROL, 32'h8);
+        h.sdram_reset_raw_n = 1'b1;
+        #10000;
+        h.master.read_register(REFUSED_WRITES, status, refused_after);
+        h.master.read_register(STATUS, status, value);
+        check(status == 8'hA5 && control_items_dropped == dropped_before + 1 &&
+              h.markers_seen == markers_before && refused_after == refused_before &&
+              (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR | STATUS_RESET_SEEN)) == 0,
+              "control word without action dropped uncounted");
 
         check(h.read_timing_errors == 0, "read data meets the host's setup and hold");
 
