@@ -213,9 +213,9 @@ module qspi_port #(
     wire item_dropped   = !loader_ready && (table_address_last || table_word_last || control_word);
 
     assign loader_valid = table_address_last || table_word_last || control_word_last;
-    assign loader_data  = table_word_last ? {1'b0, word_now} :
-                          control_word    ? {1'b1, 8'h02, 22'd0, word_now[1:0]} :
-                                            {1'b1, COMMAND_TABLE, address_now};
+    assign loader_data  = table_word_last   ? {1'b0, word_now} :
+                          control_word_last ? {1'b1, 8'h02, 22'd0, word_now[1:0]} :
+                                              {1'b1, COMMAND_TABLE, address_now};
 
     reg [COUNT_WIDTH-1:0] loader_attempts;
     reg [7:0]             loader_drops;
