@@ -23,7 +23,8 @@ module control_tb #(
     localparam [15:0] REFUSED_WRITES = 16'h00A8;
     localparam [15:0] REFUSED_SWAPS  = 16'h00BC;
 
-    localparam [18:0] TABLE_ADDRESS  = 19'h01A40;
+    localparam [18:0] TABLE_ADDRESS   = 19'h01A40;
+    localparam [18:0] DROPPED_ADDRESS = 19'h00300;
 
     localparam [31:0] STATUS_WRITABLE     = 32'h001;
     localparam [31:0] STATUS_ACTIVE_BANK  = 32'h002;
@@ -42,7 +43,7 @@ module control_tb #(
     integer failed = 0;
     reg [8*32-1:0] fault;
 
-    task check(input condition, input [8*48-1:0] name);
+    task check(input condition, input [8*64-1:0] name);
         begin
             if (condition) begin
                 passed = passed + 1;
@@ -97,6 +98,21 @@ module control_tb #(
                 force h.port.item_dropped = 1'b1;
             else
                 release h.port.item_dropped;
+        end
+
+    // CONTROL item without action pushed in the table address layout, as
+    // by a multiplexer selected by the action bits. The value is taken 1 ns
+    // after the falling edge, once the last nibble is on the pins.
+    reg [32:0] layout_fault_data;
+
+    always @(negedge h.qspi_sck)
+        if (fault == "action_layout") begin
+            release h.port.loader_data;
+            #1;
+            if (h.port.control_word_last && !h.port.control_action) begin
+                layout_fault_data = {1'b1, 8'h32, h.port.address_now};
+                force h.port.loader_data = layout_fault_data;
+            end
         end
 
     // ------------------------------------------------------------------------
@@ -572,6 +588,52 @@ module control_tb #(
               h.markers_seen == markers_before && refused_after == refused_before &&
               (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR | STATUS_RESET_SEEN)) == 0,
               "control word without action dropped uncounted");
+
+        // Table transfer whose address item is dropped, after a CONTROL word
+        // without action. Its words must follow on from the transfer before
+        // the CONTROL word. The FIFO's write ready is held low over the
+        // address push alone, as a full FIFO would refuse it.
+        guard = 0;
+        h.master.read_register(STATUS, status, value);
+        while ((status != 8'hA5 || (value & (STATUS_SDRAM_READY | STATUS_WRITABLE)) !=
+                (STATUS_SDRAM_READY | STATUS_WRITABLE)) && guard < 100) begin
+            #5000;
+            h.master.read_register(STATUS, status, value);
+            guard = guard + 1;
+        end
+        standby = (value & STATUS_ACTIVE_BANK) == 0;
+        h.master.read_register(REFUSED_WRITES, status, refused_before);
+
+        for (i = 0; i < 8; i = i + 1)
+            h.master.buffer[i] = 32'h7AB20000 | i;
+        h.master.write_table({5'd0, TABLE_ADDRESS}, 0, 4);
+        h.master.write_register(CONTROL, 32'h8);
+        #3000;
+
+        fork
+            h.master.write_table({5'd0, DROPPED_ADDRESS}, 4, 4);
+            begin
+                wait (h.port.table_address_last);
+                @(negedge h.qspi_sck) force h.store.loader_fifo.write_ready_q = 1'b0;
+                @(negedge h.qspi_sck) release h.store.loader_fifo.write_ready_q;
+            end
+        join
+        #10000;
+
+        h.master.read_register(REFUSED_WRITES, status, refused_after);
+        h.master.read_register(STATUS, status, value);
+        table_errors = 0;
+        for (i = 0; i < 8; i = i + 1)
+            if (h.memory.peek({2'b00, standby, TABLE_ADDRESS + i[18:0]}) !== (32'h7AB20000 | i))
+                table_errors = table_errors + 1;
+        for (i = 0; i < 4; i = i + 1)
+            if (h.memory.peek({2'b00, standby, DROPPED_ADDRESS + i[18:0]}) === (32'h7AB20004 | i))
+                table_errors = table_errors + 1;
+        check(status == 8'hA5 && table_errors == 0 && refused_after == refused_before + 1 &&
+              (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR)) == STATUS_LOAD_ERROR,
+              "words after a dropped address follow an action-less control word");
+        h.master.write_register(CONTROL, 32'h2);
+        #5000;
 
         check(h.read_timing_errors == 0, "read data meets the host's setup and hold");
 

@@ -100,11 +100,12 @@ declare -A expected=(
     [drop_count]="swap dropped at a flushing FIFO and counted"
     [action_attempts]="control word without action passed"
     [action_drop_count]="control word without action dropped uncounted"
+    [action_layout]="words after a dropped address follow an action-less control word"
 )
 
 for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late swap_flushed \
              swap_fit_reset swap_after_fit_reset control_split swap_reset_start \
-             irq_same_cycle second_swap drop_count action_attempts action_drop_count; do
+             irq_same_cycle second_swap drop_count action_attempts action_drop_count action_layout; do
     log=$build/fault_$fault.log
     if vvp -n "$build/control_tb.vvp" +fault="$fault" > "$log" 2>&1; then
         status=0
