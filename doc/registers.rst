@@ -75,12 +75,11 @@ A table word or a queued CONTROL write is pushed into the loader FIFO on
 the rising edge that samples its last nibble, because SCK may stop after
 it. The push cannot be registered, so the front end decodes the kind of
 item on the edge before, and only the last nibble passes through logic
-between the IO pins and the FIFO. The push does not depend on that nibble:
-every CONTROL word that is taken is pushed, also one with SWAP and
-CLEAR_LOAD_ERROR both clear, and the loader passes such an item without
-action. It takes a FIFO entry like any other item. When the FIFO is full
-or flushing, it is dropped without being counted in REFUSED_WRITES and
-without setting LOAD_ERROR, as if it had not been pushed.
+between the IO pins and the FIFO. The push does not depend on that nibble,
+so every CONTROL word that is taken is pushed, also one with SWAP and
+CLEAR_LOAD_ERROR both clear. Such an item takes a FIFO entry like any
+other, and the loader passes it without action and leaves its table
+address unchanged.
 
 2.2 Commands
 ------------
@@ -384,11 +383,11 @@ reads saturate the SDRAM. The testbench keeps the loader FIFO at or below
 7.2 Load check
 --------------
 
-The front end counts every item it tries to push into the loader FIFO,
-except a CONTROL item without SWAP or CLEAR_LOAD_ERROR that finds the FIFO
-full or flushing, and the loader counts every item it has handled. The loader takes items from
-the FIFO into a two-entry head stage, so that the FIFO is popped from a
-register and the SDRAM write handshake never reaches the FIFO pointers.
+The front end counts every item it tries to push into the loader FIFO but
+the uncounted drops of section 6, and the loader counts every item it has
+handled. The loader takes items from the FIFO into a two-entry head stage,
+so that the FIFO is popped from a register and the SDRAM write handshake
+never reaches the FIFO pointers.
 Items in that stage count as still in the FIFO. Whenever nothing has moved
 for 8 SDRAM cycles, the loader compares the attempts with the items handled
 and those still in the FIFO. A shortfall means that items were dropped at a full

@@ -55,7 +55,11 @@ tb/control             register read-back, busy threshold reset values, first tr
                        taken or refused whole, a fit reset at 31 times around a
                        swap's last nibble refusing it from 3 SCK periods before, the
                        second of two swaps refused, a swap dropped at a flushing
-                       loader FIFO and counted, an interrupt clear in the cycle of
+                       loader FIFO and counted, a CONTROL word without SWAP or
+                       CLEAR_LOAD_ERROR passed without action between table words
+                       and dropped uncounted at a flushing FIFO, table words after a
+                       refused table address written from the running address
+                       across such a word, an interrupt clear in the cycle of
                        a change of the same bit, every check again at a fit clock
                        of 67.1 MHz, and a failing first read at 64.9 MHz, below the
                        port's minimum
