@@ -252,7 +252,7 @@ Address    Name                Counts
 0x09C      SEQUENCE_ERRORS_B   sequence-number errors on port B
 0x0A0      FRAMING_ERRORS_A    framing errors on port A
 0x0A4      FRAMING_ERRORS_B    framing errors on port B
-0x0A8      REFUSED_WRITES      table words refused by the loader, items dropped at the FIFO, section 7.2
+0x0A8      REFUSED_WRITES      table words refused by the loader, items dropped at the FIFO
 0x0AC      LOADER_WORDS        table words written into the SDRAM
 0x0B0      SDRAM_REFRESHES     auto-refresh commands, those of the initialization included
 0x0B4      CACHE_HITS          constant set requests served by the cache
@@ -325,10 +325,9 @@ while the loader FIFO is full or flushing       is set. A dropped SWAP is neithe
                                                 act. Words after a dropped table address are written
                                                 from the running address of the previous transfer,
                                                 or refused if there was none since an SDRAM-domain
-                                                reset. A CONTROL item with SWAP and
-                                                CLEAR_LOAD_ERROR both clear is dropped without being
-                                                counted and without setting LOAD_ERROR, and its
-                                                register write still acts.
+                                                reset. This holds for a CONTROL item with SWAP and
+                                                CLEAR_LOAD_ERROR both clear too, whose register
+                                                write still acts.
 Table word while the standby bank is not        Refused, counted in REFUSED_WRITES, and LOAD_ERROR is
 writable, from the passing of a swap marker     set, because the bank it was meant for stays
 until its release                               incomplete.
@@ -383,9 +382,8 @@ reads saturate the SDRAM. The testbench keeps the loader FIFO at or below
 7.2 Load check
 --------------
 
-The front end counts every item it tries to push into the loader FIFO but
-the uncounted drops of section 6, and the loader counts every item it has
-handled. The loader takes items from the FIFO into a two-entry head stage,
+The front end counts every item it tries to push into the loader FIFO, and
+the loader counts every item it has handled. The loader takes items from the FIFO into a two-entry head stage,
 so that the FIFO is popped from a register and the SDRAM write handshake
 never reaches the FIFO pointers.
 Items in that stage count as still in the FIFO. Whenever nothing has moved

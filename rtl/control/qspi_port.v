@@ -117,7 +117,7 @@ module qspi_port #(
     wire [2:0]  address_last  = table_command ? 3'd5 : 3'd3;
     wire        address_done  = phase == PHASE_ADDRESS && nibble == address_last;
     wire        word_done     = phase == PHASE_WRITE && nibble == 3'd7;
-    wire        control_word  = control_word_last && qspi_io_in[1:0] != 2'b00;  // with an action
+    wire        control_word  = control_word_last && qspi_io_in[1:0] != 2'b00;
 
     always @(posedge qspi_sck or negedge front_reset_n) begin
         if (!front_reset_n) begin
@@ -183,13 +183,11 @@ module qspi_port #(
     // neither pushes its SWAP or CLEAR_LOAD_ERROR nor issues its register
     // write, so the register file counts every swap that enters the FIFO.
     //
-    // The push itself comes from flops only: every CONTROL word that is
-    // taken is pushed, also one whose SWAP and CLEAR_LOAD_ERROR are both
+    // The push and the counts come from flops only: every CONTROL word that
+    // is taken is pushed, also one whose SWAP and CLEAR_LOAD_ERROR are both
     // clear, and the loader passes such an item without action. The pads
     // therefore reach the FIFO only through the data multiplexer, not
-    // through its write enable, pointers and room flag. The counts leave a
-    // dropped item without action out, so that it is neither a refused
-    // write nor a loss to the loader.
+    // through its write enable, pointers, room flag or the counts.
     wire control_nibble = phase == PHASE_WRITE && nibble == 3'd6 && !table_command
                           && address[15:0] == CONTROL_ADDRESS;
 
@@ -206,11 +204,6 @@ module qspi_port #(
             control_word_refused <= control_nibble && !fit_running_synced;
         end
     end
-
-    wire control_action = qspi_io_in[1:0] != 2'b00;
-    wire item_counted   = table_address_last || table_word_last
-                          || (control_word_last && (loader_ready || control_action));
-    wire item_dropped   = !loader_ready && (table_address_last || table_word_last || control_word);
 
     assign loader_valid = table_address_last || table_word_last || control_word_last;
     assign loader_data  = table_word_last   ? {1'b0, word_now} :
@@ -229,11 +222,11 @@ module qspi_port #(
     end
 
     always @(posedge qspi_sck) begin
-        if (item_counted) begin
+        if (loader_valid) begin
             loader_attempts      <= loader_attempts + 1'b1;
             loader_attempts_gray <= (loader_attempts + 1'b1) ^ ((loader_attempts + 1'b1) >> 1);
         end
-        if (item_dropped) begin
+        if (loader_valid && !loader_ready) begin
             loader_drops      <= loader_drops + 8'd1;
             loader_drops_gray <= (loader_drops + 8'd1) ^ ((loader_drops + 8'd1) >> 1);
         end
