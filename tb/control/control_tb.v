@@ -90,16 +90,6 @@ module control_tb #(
         if (fault == "swap_once")
             release h.port.request_toggle;
 
-    // Every dropped CONTROL item counted, whatever its bits. Both flags are
-    // stable from the falling edge to the push.
-    always @(negedge h.qspi_sck)
-        if (fault == "action_drop_count") begin
-            if (h.port.control_word_last && !h.loader_ready)
-                force h.port.item_dropped = 1'b1;
-            else
-                release h.port.item_dropped;
-        end
-
     // CONTROL item without action pushed in the table address layout, as
     // by a multiplexer selected by the action bits. The value is taken 1 ns
     // after the falling edge, once the last nibble is on the pins.
@@ -109,7 +99,7 @@ module control_tb #(
         if (fault == "action_layout") begin
             release h.port.loader_data;
             #1;
-            if (h.port.control_word_last && !h.port.control_action) begin
+            if (h.port.control_word_last && h.port.qspi_io_in[1:0] == 2'b00) begin
                 layout_fault_data = {1'b1, 8'h32, h.port.address_now};
                 force h.port.loader_data = layout_fault_data;
             end
@@ -134,11 +124,18 @@ module control_tb #(
     reg [31:0] swaps_refused_before;
     reg [31:0] swaps_refused_after;
     reg        standby;
+    reg [31:0] status_before;
     integer    pushed_before;
     integer    dropped_before;
     integer    table_errors;
     integer    guard;
     integer    i;
+
+    // Counts held over one push by the planted faults
+    reg [11:0] held_attempts;
+    reg [11:0] held_attempts_gray;
+    reg [7:0]  held_drops;
+    reg [7:0]  held_drops_gray;
 
     initial begin
         if (!$value$plusargs("fault=%s", fault))
@@ -516,7 +513,8 @@ module control_tb #(
         // CONTROL word without SWAP or CLEAR_LOAD_ERROR, FIFO with room. It
         // is pushed between two halves of a table load, and the loader must
         // pass it without a swap, an error or a refused write. The planted
-        // fault leaves the pushed item out of the attempt count.
+        // fault holds the attempt count over the push, so the loader finds
+        // one item more than was counted.
         guard = 0;
         h.master.read_register(STATUS, status, value);
         while ((status != 8'hA5 || (value & (STATUS_SDRAM_READY | STATUS_WRITABLE)) !=
@@ -536,11 +534,19 @@ module control_tb #(
         pushed_before  = control_items_pushed;
         h.master.read_register(REFUSED_WRITES, status, refused_before);
         h.master.read_register(REFUSED_SWAPS, status, swaps_refused_before);
-        if (fault == "action_attempts")
-            force h.port.item_counted = 1'b0;
-        h.master.write_register(CONTROL, 32'h8);
-        if (fault == "action_attempts")
-            release h.port.item_counted;
+        fork
+            h.master.write_register(CONTROL, 32'h8);
+            if (fault == "action_attempts") begin
+                wait (h.port.control_word_last);
+                held_attempts      = h.port.loader_attempts;
+                held_attempts_gray = h.port.loader_attempts_gray;
+                force h.port.loader_attempts      = held_attempts;
+                force h.port.loader_attempts_gray = held_attempts_gray;
+                @(posedge h.qspi_sck) #1;
+                release h.port.loader_attempts;
+                release h.port.loader_attempts_gray;
+            end
+        join
         #5000;
         h.master.read_register(REFUSED_WRITES, status, refused_after);
         h.master.read_register(REFUSED_SWAPS, status, swaps_refused_after);
@@ -569,25 +575,42 @@ module control_tb #(
               "table load and swap around it applied");
 
         // The same word while an SDRAM reset flushes the loader FIFO. It is
-        // dropped uncounted, and its CLEAR_RESET_SEEN still acts. The planted
-        // fault counts the dropped item in REFUSED_WRITES.
+        // dropped, counted and sets LOAD_ERROR like any other item, and its
+        // CLEAR_RESET_SEEN still acts. The planted fault holds the drop count
+        // over the push.
         h.fit_reset_raw_n = 1'b0;
         #100 h.fit_reset_raw_n = 1'b1;
         #500;
         markers_before = h.markers_seen;
         dropped_before = control_items_dropped;
+        h.master.read_register(STATUS, status, status_before);
         h.master.read_register(REFUSED_WRITES, status, refused_before);
         h.sdram_reset_raw_n = 1'b0;
         #100;
-        h.master.write_register(CONTROL, 32'h8);
+        fork
+            h.master.write_register(CONTROL, 32'h8);
+            if (fault == "action_drop_count") begin
+                wait (h.port.control_word_last);
+                held_drops      = h.port.loader_drops;
+                held_drops_gray = h.port.loader_drops_gray;
+                force h.port.loader_drops      = held_drops;
+                force h.port.loader_drops_gray = held_drops_gray;
+                @(posedge h.qspi_sck) #1;
+                release h.port.loader_drops;
+                release h.port.loader_drops_gray;
+            end
+        join
         h.sdram_reset_raw_n = 1'b1;
         #10000;
         h.master.read_register(REFUSED_WRITES, status, refused_after);
         h.master.read_register(STATUS, status, value);
-        check(status == 8'hA5 && control_items_dropped == dropped_before + 1 &&
-              h.markers_seen == markers_before && refused_after == refused_before &&
-              (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR | STATUS_RESET_SEEN)) == 0,
-              "control word without action dropped uncounted");
+        check(status == 8'hA5 && (status_before & (STATUS_LOAD_ERROR | STATUS_RESET_SEEN)) == STATUS_RESET_SEEN &&
+              control_items_dropped == dropped_before + 1 && h.markers_seen == markers_before &&
+              refused_after == refused_before + 1 &&
+              (value & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR | STATUS_RESET_SEEN)) == STATUS_LOAD_ERROR,
+              "control word without action dropped and counted");
+        h.master.write_register(CONTROL, 32'h2);
+        #5000;
 
         // Table transfer whose address item is dropped, after a CONTROL word
         // without action. Its words must follow on from the transfer before

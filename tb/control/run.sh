@@ -99,7 +99,7 @@ declare -A expected=(
     [second_swap]="second of two swaps refused"
     [drop_count]="swap dropped at a flushing FIFO and counted"
     [action_attempts]="control word without action passed"
-    [action_drop_count]="control word without action dropped uncounted"
+    [action_drop_count]="control word without action dropped and counted"
     [action_layout]="words after a dropped address follow an action-less control word"
 )
 
