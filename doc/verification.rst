@@ -57,8 +57,9 @@ tb/control             register read-back, busy threshold reset values, first tr
                        second of two swaps refused, a swap dropped at a flushing
                        loader FIFO and counted, a CONTROL word without SWAP or
                        CLEAR_LOAD_ERROR passed without action between table words
-                       and dropped uncounted at a flushing FIFO, table words after a
-                       refused table address written from the running address
+                       and dropped at a flushing FIFO, counted in REFUSED_WRITES
+                       with LOAD_ERROR set and its register write acting, table
+                       words after a refused table address written from the running address
                        across such a word, an interrupt clear in the cycle of
                        a change of the same bit, every check again at a fit clock
                        of 67.1 MHz, and a failing first read at 64.9 MHz, below the
