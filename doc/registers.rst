@@ -320,14 +320,14 @@ Busy threshold written while busy is raised     Busy follows the backlog against
                                                 from the next copy of the configuration word. No
                                                 admitted group is dropped.
 Table word, table address or CONTROL item       Dropped, counted in REFUSED_WRITES, and LOAD_ERROR
-while the loader FIFO is full or flushing       is set. A dropped SWAP is neither applied nor counted
-                                                as pending, and a dropped CLEAR_LOAD_ERROR does not
-                                                act. Words after a dropped table address are written
-                                                from the running address of the previous transfer,
-                                                or refused if there was none since an SDRAM-domain
-                                                reset. This holds for a CONTROL item with SWAP and
-                                                CLEAR_LOAD_ERROR both clear too, whose register
-                                                write still acts.
+while the loader FIFO is full or flushing       is set, also for a CONTROL item with SWAP and
+                                                CLEAR_LOAD_ERROR both clear, whose register write
+                                                still acts. A dropped SWAP is neither applied nor
+                                                counted as pending, and a dropped CLEAR_LOAD_ERROR
+                                                does not act. Words after a dropped table address
+                                                are written from the running address of the
+                                                previous transfer, or refused if there was none
+                                                since an SDRAM-domain reset.
 Table word while the standby bank is not        Refused, counted in REFUSED_WRITES, and LOAD_ERROR is
 writable, from the passing of a swap marker     set, because the bank it was meant for stays
 until its release                               incomplete.
@@ -383,9 +383,9 @@ reads saturate the SDRAM. The testbench keeps the loader FIFO at or below
 --------------
 
 The front end counts every item it tries to push into the loader FIFO, and
-the loader counts every item it has handled. The loader takes items from the FIFO into a two-entry head stage,
-so that the FIFO is popped from a register and the SDRAM write handshake
-never reaches the FIFO pointers.
+the loader counts every item it has handled. The loader takes items from
+the FIFO into a two-entry head stage, so that the FIFO is popped from a
+register and the SDRAM write handshake never reaches the FIFO pointers.
 Items in that stage count as still in the FIFO. Whenever nothing has moved
 for 8 SDRAM cycles, the loader compares the attempts with the items handled
 and those still in the FIFO. A shortfall means that items were dropped at a full
