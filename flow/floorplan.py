@@ -210,3 +210,24 @@ for name in front:
     ctx.constrainCellToRegion(name, "qspi_front")
 print("floorplan: %d quad-SPI flip-flops in x %d to %d, y %d to %d"
       % ((len(front),) + QSPI_X + QSPI_Y))
+
+# ----------------------------------------------------------------------------
+# Constant cache
+# ----------------------------------------------------------------------------
+# The cache's logic is kept round its line memory in row 22. Left free, its
+# slot buffer went to x 13 to 24 beside the fitters and its resolver and
+# queue to x 64 to 100, and the fit clock's longest paths crossed that gap
+# two or three times (runs/pnr-grade8-loader-push, section 2).
+CACHE_X = (60, 105)
+CACHE_Y = (2, 45)
+ctx.createRectangularRegion("cache_logic", CACHE_X[0], CACHE_Y[0], CACHE_X[1], CACHE_Y[1])
+cache_cells = []
+for name, cell in ctx.cells:
+    if name.startswith("cache.") and str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+        cache_cells.append(name)
+if not cache_cells:
+    raise RuntimeError("floorplan: no logic cell in cache")
+for name in cache_cells:
+    ctx.constrainCellToRegion(name, "cache_logic")
+print("floorplan: %d constant cache cells in x %d to %d, y %d to %d"
+      % ((len(cache_cells),) + CACHE_X + CACHE_Y))
