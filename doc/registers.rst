@@ -75,7 +75,11 @@ A table word or a queued CONTROL write is pushed into the loader FIFO on
 the rising edge that samples its last nibble, because SCK may stop after
 it. The push cannot be registered, so the front end decodes the kind of
 item on the edge before, and only the last nibble passes through logic
-between the IO pins and the FIFO.
+between the IO pins and the FIFO. The push does not depend on that nibble,
+so every CONTROL word that is taken is pushed, also one with SWAP and
+CLEAR_LOAD_ERROR both clear. Such an item takes a FIFO entry like any
+other, and the loader passes it without action and leaves its table
+address unchanged.
 
 2.2 Commands
 ------------
@@ -316,12 +320,14 @@ Busy threshold written while busy is raised     Busy follows the backlog against
                                                 from the next copy of the configuration word. No
                                                 admitted group is dropped.
 Table word, table address or CONTROL item       Dropped, counted in REFUSED_WRITES, and LOAD_ERROR
-while the loader FIFO is full or flushing       is set. A dropped SWAP is neither applied nor counted
-                                                as pending, and a dropped CLEAR_LOAD_ERROR does not
-                                                act. Words after a dropped table address are written
-                                                from the running address of the previous transfer,
-                                                or refused if there was none since an SDRAM-domain
-                                                reset.
+while the loader FIFO is full or flushing       is set, also for a CONTROL item with SWAP and
+                                                CLEAR_LOAD_ERROR both clear, whose register write
+                                                still acts. A dropped SWAP is neither applied nor
+                                                counted as pending, and a dropped CLEAR_LOAD_ERROR
+                                                does not act. Words after a dropped table address
+                                                are written from the running address of the
+                                                previous transfer, or refused if there was none
+                                                since an SDRAM-domain reset.
 Table word while the standby bank is not        Refused, counted in REFUSED_WRITES, and LOAD_ERROR is
 writable, from the passing of a swap marker     set, because the bank it was meant for stays
 until its release                               incomplete.

@@ -182,6 +182,12 @@ module qspi_port #(
     // A CONTROL word is taken or refused whole on that edge. A refused word
     // neither pushes its SWAP or CLEAR_LOAD_ERROR nor issues its register
     // write, so the register file counts every swap that enters the FIFO.
+    //
+    // The push and the counts come from flops only: every CONTROL word that
+    // is taken is pushed, also one whose SWAP and CLEAR_LOAD_ERROR are both
+    // clear, and the loader passes such an item without action. The pads
+    // therefore reach the FIFO only through the data multiplexer, not
+    // through its write enable, pointers, room flag or the counts.
     wire control_nibble = phase == PHASE_WRITE && nibble == 3'd6 && !table_command
                           && address[15:0] == CONTROL_ADDRESS;
 
@@ -199,10 +205,10 @@ module qspi_port #(
         end
     end
 
-    assign loader_valid = table_address_last || table_word_last || control_word;
-    assign loader_data  = table_word_last ? {1'b0, word_now} :
-                          control_word    ? {1'b1, 8'h02, 22'd0, word_now[1:0]} :
-                                            {1'b1, COMMAND_TABLE, address_now};
+    assign loader_valid = table_address_last || table_word_last || control_word_last;
+    assign loader_data  = table_word_last   ? {1'b0, word_now} :
+                          control_word_last ? {1'b1, 8'h02, 22'd0, word_now[1:0]} :
+                                              {1'b1, COMMAND_TABLE, address_now};
 
     reg [COUNT_WIDTH-1:0] loader_attempts;
     reg [7:0]             loader_drops;
