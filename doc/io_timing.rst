@@ -31,7 +31,7 @@ figure is device or board data that the project does not have. No data
 sheet of the FPGA, the SDRAM, the host controller or the board is on hand,
 so each assumed figure must be replaced by the data sheet value before
 sign-off. A derived figure is arithmetic of this document. A routed figure
-is read from the nextpnr report of the run of 6b733e4 that meets every
+is read from the nextpnr report of the run of 961d80e that meets every
 clock (section 7), named by its report line, and where the pin harness of section 3.1
 gives it as well, that figure is quoted with its run.
 
@@ -239,7 +239,7 @@ path to the 32 pads is the ``posedge sdram_core_clock -> <async>`` path of
 the report and must stay below T - t_OBUF,max = 7.0 ns (derived). The pin
 harness of section 3.1 routes it in 4.70 ns (routed, seed 1), from the
 register through the buffer's enable inverter to ``sdram_dq[29]``, and the
-run of 6b733e4 in 4.32 ns on seed 1 and 4.32 to 5.12 ns on seeds 1 to 4
+run of 961d80e in 4.73 ns on seed 1 and 4.53 to 5.27 ns on seeds 1 to 4
 (section 7). Because
 a row is closed between a read and a write, the enable turns on four
 edges after the last READ. At the FPGA balls that is 40 - 30.2 - Δmax -
@@ -320,8 +320,8 @@ edge clock. The derived 240 MHz constraints of the edge clocks appear in
 the log but reach no timed path, so the sampling margin of section 4.2
 rests on the training alone. The report times the port clocks (rx_a and
 rx_b), which includes the IDDRX2F outputs into their capture registers.
-In the run of 6b733e4 rx_a reached 130.40 to 145.24 MHz and rx_b 123.56
-to 139.18 MHz against 120 MHz (seeds 1 to 4, section 7).
+In the run of 961d80e rx_a reached 127.86 to 140.02 MHz and rx_b 121.62
+to 137.63 MHz against 120 MHz (seeds 1 to 4, section 7).
 
 5. Output link
 ==============
@@ -378,8 +378,8 @@ forwarded clock stopped at start-up or relock        up to 16 board clock cycles
                                                      (640 ns), then idle words
 ===================================================  ===================================
 
-The report times the tx clock into the ODDRX2F data inputs (routed, 133.07
-to 141.92 MHz against 120 MHz in the run of 6b733e4, section 7). Nothing
+The report times the tx clock into the ODDRX2F data inputs (routed, 131.04
+to 158.81 MHz against 120 MHz in the run of 961d80e, section 7). Nothing
 after the ODDRX2F cells is timed.
 
 6. Quad-SPI port
@@ -430,14 +430,15 @@ hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.9 + r
 The pin harness of section 3.1 routes r_q,max = 8.48 ns (routed, seed 1),
 and the release run of fe7f788, which placed the front end at y 17 to 23,
 far from the pads at y 95, routed 10.35 to 10.51 ns, so writes at 50 MHz
-need the front end beside bank 8 (specification, section 14.2). With the
-loader FIFO locked in row 82 and every SCK flip-flop kept in a region
-beside the pads, the run of 6b733e4 that meets every clock routes
-r_q,max = 4.77 ns on its committed seed 1, which leaves 0.5 ns of setup,
-and 5.35, 6.18 and 6.48 ns on seeds 2 to 4, which do not meet the budget.
-The worst path of those seeds runs from a pad through the CONTROL action
-decode and the push into the FIFO's write enable and Gray pointer, four
-LUT levels. Only the bitstream of seed 1 is therefore within this budget.
+need the front end beside bank 8 (specification, section 14.2). The push
+into the loader FIFO and the attempt and drop counts are taken from flops
+alone, so the last nibble passes through one LUT, the multiplexer in
+front of the FIFO's data input, or into the front end's own shift,
+command and address registers. The run of 961d80e routes r_q,max = 2.79
+ns on its committed seed 1 and 2.58 to 3.41 ns over the four seeds of it
+and of 65aae0d, which leaves at least 1.8 ns of setup. With the push and
+the counts decoded from the last nibble (6b733e4) the path ran through
+four LUT levels and routed 4.77 to 6.48 ns.
 
 6.3 Read data
 -------------
@@ -500,20 +501,20 @@ domain (register specification, section 2.2).
 
 The margins at the assumed figures are given in the following table.
 Every routed term is taken from the report line named in its section on
-the committed seed 1 of the run of 6b733e4 that meets every clock (run
-record "Grade 8, fifth routed attempt at the fit clock", section 4),
-which gave r_oe = 4.32 ns and r_q,max = 4.77 ns. Over its four seeds r_oe
-is 4.32 to 5.12 ns and r_q,max 4.77 to 6.48 ns.
+the committed seed 1 of the run of 961d80e that meets every clock (run
+record "Grade 8, quad-SPI loader push from flops", section 3), which gave
+r_oe = 4.73 ns and r_q,max = 2.79 ns. Over its four seeds r_oe is 4.53 to
+5.27 ns and r_q,max 2.79 to 3.41 ns.
 
 ============  ============================  ========================  ==========================================
 Interface     Check                         Margin (ns)               Status
 ============  ============================  ========================  ==========================================
 SDRAM         command setup and hold        5.5, 1.2                  met at the assumed figures
 SDRAM         read setup and hold           0.5, 1.6                  met at the assumed figures
-SDRAM         enable to pads                7.0 - r_oe                2.7, met on seed 1, at least 1.8 on each seed
+SDRAM         enable to pads                7.0 - r_oe                2.3, met on seed 1, at least 1.7 on each seed
 Input ports   sample each side              0.69 (0.55 cut off eye)   rests on training, not timed
 Output link   eye at the receiving board    1.483 ns wide             receiving board to meet 5.3
-Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        0.5, met on seed 1 (-1.2 on seed 4)
+Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        2.5, met on seed 1, at least 1.8 on each seed
 Quad-SPI      read, rising-edge sampling    8.6, 3.0                  met at the assumed figures
 Quad-SPI      CS_N recovery and removal     5.5, 0.9                  assumed delays only
 Quad-SPI      drivers off after CS_N        8.6                       assumed delays only

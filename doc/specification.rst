@@ -933,21 +933,23 @@ samples its last nibble, straight from the pads, so its block RAM is
 locked in row 82, the row nearest bank 8, and every flip-flop on the
 quad-SPI clock (333 in the netlist of b46b19e) is kept in a region of
 x 2 to 30, y 66 to 94 beside the pads. Placed freely, the FIFO went to row
-22 and the write path from the pads routed 10.35 to 10.51 ns. With the
-FIFO alone locked, the attempt and drop counts of the port, which count an
-item on the same edge, were pulled toward their synchronizers at the top
-and the path routed 7.06 to 7.78 ns (run record "Grade 8, fifth routed
-attempt at the fit clock", section 1). The budget is 5.3 ns (I/O timing
-specification, section 6.2).
-The counts are those of the netlist of 9dede46, and the cache's of 08165e2.
+22 and the write path from the pads routed 10.35 to 10.51 ns, against a
+budget of 5.3 ns (I/O timing specification, section 6.2).
+
+The constant cache's logic (7,294 cells in the netlist of 65aae0d) is
+kept in a region of x 60 to 105, y 2 to 45, round its line memory. Placed
+freely, its slot buffer went to x 13 to 24 beside the fitters and its
+resolver, queue and references to x 64 to 100, and the fit clock's worst
+paths crossed that gap two or three times, which missed fit on all four
+seeds of 65aae0d (run record "Grade 8, quad-SPI loader push from flops",
+sections 2 and 3).
+
+The block RAM and multiplier counts of the table are those of the netlist
+of 9dede46, and the cache's of 08165e2.
 
 The placement of the committed seed of the run that meets every clock
-(netlist of 6b733e4, seed 1, run record "Grade 8, fifth routed attempt at
-the fit clock", section 4, with its picture) shows this plan: the fitters
-in bands across the upper half, the fill units and parameter calculators
-in the middle, the accumulator engines along the bottom and the ports at
-the left edge. The constant cache's line memory sits in its run of row 22,
-but its slot buffer and resolver sit beside the fitters on the left, so
-the cache's logic still spans most of the die's width, and its slot
-buffer enables are the fit clock's longest paths on three of the four
-seeds of that run.
+(961d80e, seed 1, run record "Grade 8, quad-SPI loader push from flops",
+section 3, with its picture) shows this plan: the fitters in bands across
+the upper half, the fill units and parameter calculators in the middle,
+the accumulator engines along the bottom, the ports at the left edge and
+the constant cache in the upper right round its line memory.

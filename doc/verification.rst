@@ -59,9 +59,10 @@ tb/control             register read-back, busy threshold reset values, first tr
                        CLEAR_LOAD_ERROR passed without action between table words
                        and dropped at a flushing FIFO, counted in REFUSED_WRITES
                        with LOAD_ERROR set and its register write acting, table
-                       words after a refused table address written from the running address
-                       across such a word, an interrupt clear in the cycle of
-                       a change of the same bit, every check again at a fit clock
+                       words after a refused table address written from the
+                       running address across such a word, an interrupt clear
+                       in the cycle of a change of the same bit, every check
+                       again at a fit clock
                        of 67.1 MHz, and a failing first read at 64.9 MHz, below the
                        port's minimum
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
@@ -475,7 +476,8 @@ top glue       every other instance and the lines of refit_top itself
 -----------
 
 The figures of the following table come from ``make coverage`` on
-6b733e4. All 27 runs passed (299 checks).
+6b733e4, and the run on 95968b2, which has the RTL of 961d80e, gave the
+same figures. All 27 runs passed (299 checks) on both.
 
 =============  =======  =========  =======  ========
 Unit           Covered  Coverable  Percent  Excluded
@@ -604,14 +606,15 @@ The following checks of a release have not been run on this design.
 * Line coverage of the unit testbenches, and of any RTL later than
   6b733e4 (section 6 counts the top-level testbench only).
 * ``make pnr`` without allow-fail meets every clock on the four seeds of
-  6b733e4, and the crossing check passes on each (run record "Grade 8,
-  fifth routed attempt at the fit clock", section 4). The whole release
-  target (``make release``) was not run on that commit as one run. Its
-  stages were run one by one on clean clones of it: place and route,
-  ``make ooc``, ``make top-xcheck``, ``make top-netlist``, the bank cases
-  and the six full-rate runs, five of them in the run of section 3 of
-  that record and the table load in section 4. ``make test`` runs in CI, and ``make model`` and ``make coverage``
-  were run on 6b733e4 as well.
+  961d80e, and the crossing check passes on each (run record "Grade 8,
+  quad-SPI loader push from flops", section 3). The whole release target
+  (``make release``) was not run on that commit as one run. Its stages
+  were run one by one on clean clones of 961d80e and of 65aae0d and
+  95968b2, which have its RTL: place and route, the six full-rate runs,
+  ``make top-xcheck``, ``make top-netlist``, the bank cases, ``make
+  coverage`` and CI. ``make ooc`` ran in full on 6b733e4 and again for the
+  two units changed since, and ``make model`` on 6b733e4, whose Murphi
+  models are those of 961d80e.
 * The netlist runs only the smoke case, because the other cases force or
   watch signals inside the design that the flat netlist does not keep. It
   runs without delays, so it shows nothing about timing.

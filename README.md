@@ -52,7 +52,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make model` | the two Murphi models of the constant bank protocol (rumur) |
+| `make model` | the two Murphi models of the constant bank protocol (rumur, from Debian's packages) |
 | `make table` | one constant table bank for all 4,096 sectors |
 | `make ooc` | out-of-context timing of the thirteen units of `flow/ooc_units.sh` (accumulator engine and cluster, constant cache, fitter engine, fill unit, parameter calculator, scheduler, block buffer, table store, quad-SPI port, register file, output framer, record FIFO), two seeds each; the link receiver and transmitter are timed on their pins with `tb/link/par.sh` |
 | `make pnr SEEDS="1 2 3 4"` | full place and route on grade 8, four seeds side by side |
@@ -71,16 +71,18 @@ The figures below come from the runs named, each with the commit of the
 sources it ran on. Targets are the customer's and are not eased.
 
 The grade-8 image meets every clock. `make pnr` on a clean clone of
-6b733e4 meets all eight clocks, setup and hold, on the committed seed 1
+961d80e meets all eight clocks, setup and hold, on the committed seed 1
 and on seeds 2, 3 and 4, without the allow-fail or allow-unconstrained
-options. The crossing check passes on every seed, and all four bitstreams
-pack (runs/pnr-grade8-resolver, section 4). On the same commit every unit
-of `make ooc` meets its target, a third above its clock (28 of 28 runs),
-and the four-state run, the eighteen bank cases and the six full-rate runs
-pass. Seed 1 also meets the quad-SPI write capture budget (4.77 ns
-against 5.3 ns), but seeds 2 to 4 do not (known issue 12). Release 1.0
-(fe7f788, runs/release-1.0) had missed the fit clock on every seed. Grade 7
-and the beam-spot coordinate are not started.
+options. The crossing check passes on every seed, all four bitstreams
+pack, and the quad-SPI write capture path is within its budget on every
+seed (runs/pnr-grade8-loader-push, section 3). Its RTL is that of
+65aae0d, on which the six full-rate runs, the four-state run, the bank
+cases, the netlist smoke case, `make coverage` and CI pass. 6b733e4, the
+commit before the quad-SPI and cache placement changes, met every clock on
+all four seeds as well, but its quad-SPI write path only on seed 1
+(runs/pnr-grade8-resolver, section 4). Release 1.0 (fe7f788,
+runs/release-1.0) had missed the fit clock on every seed. Grade 7 and the
+beam-spot coordinate are not started.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
@@ -89,55 +91,55 @@ and the beam-spot coordinate are not started.
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
 | RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the six full-rate runs equals the model's | yes | tb/top, make test in the release run of fe7f788; runs/release-1.0 section 2, fe7f788 |
-| Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 95.1 % or more, 97.7 % of 5,030 lines, 36 lines excluded as unreachable | yes | make coverage, 6b733e4 |
-| Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | make top-netlist, netlist of 6b733e4 |
-| Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught (4 checks) | yes | make top-xcheck, 6b733e4 (runs/pnr-grade8-resolver section 3) |
-| Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (306 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 6b733e4 |
-| Every unit of `make ooc`, out of context, two seeds each | its clock plus a third (acc 100, fit 133, port 160, quad-SPI 67 MHz) | 28 of 28 met; worst of two seeds: accumulator engine 114.61 (4,930 LUT4), accumulator cluster 108.61 (19,953 LUT4), constant cache 138.10 (4,328 LUT4), fitter engine 136.52, fill unit 139.57, parameter calculator 166.67, sector scheduler 137.32, block buffer 224.97, table store 139.04, quad-SPI port 203.21, register file 209.78, output framer 153.82, record FIFO 168.15, link block builder 245.64 MHz | yes | make ooc, 6b733e4 |
+| Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 95.1 % or more, 97.7 % of 5,030 lines, 36 lines excluded as unreachable | yes | make coverage, 95968b2 (RTL of 961d80e) and 6b733e4 |
+| Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | make top-netlist, netlist of 65aae0d (that of 961d80e); also on 6b733e4 |
+| Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught (4 checks) | yes | make top-xcheck, 95968b2 (RTL of 961d80e) |
+| Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (306 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 95968b2 (RTL of 961d80e) |
+| Every unit of `make ooc`, out of context, two seeds each | its clock plus a third (acc 100, fit 133, port 160, quad-SPI 67 MHz) | 28 of 28 met; worst of two seeds: accumulator engine 114.61 (4,930 LUT4), accumulator cluster 108.61 (19,953 LUT4), constant cache 138.10 (4,328 LUT4), fitter engine 136.52, fill unit 139.57, parameter calculator 166.67, sector scheduler 137.32, block buffer 224.97, table store 139.04, quad-SPI port 203.79, register file 209.78, output framer 153.82, record FIFO 168.15, link block builder 245.64 MHz | yes | make ooc, 6b733e4; the quad-SPI port and table store, the two units changed since, again on 95968b2 (RTL of 961d80e) |
 | Fit cluster in its harness, routed | 133 MHz | 112.92 and 102.90 MHz (router1, seeds 1 and 2), both from a fitter block RAM output without register | no | runs/ooc-fit section 9, 6b733e4 |
 | Transmitter and record FIFO on pins | tx word 160, fit 133 MHz | tx word 166.67 and 179.31, fit 156.79 and 167.22 MHz (seeds 1 and 2, tb/link/par.sh transmitter) | yes | runs/ooc-output |
 | SDRAM and quad-SPI pin registers | every SDRAM and quad-SPI data register in its I/O cell, SDRAM pin clock on a global network | ODDRX1F on sdram_clock, 19 output and 32 input and output SDRAM pads, 4 quad-SPI output pads, pin clock promoted, in the packed whole design and the routed pin harness | yes | runs/sdram-io-registers, 146ef62 |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
-| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | met on all four seeds. Seed 1: acc 82.60, fit 102.34, sdram 102.56, rx_a 138.12, rx_b 139.18, tx 141.92, qspi 177.12 MHz. Over seeds 1 to 4: acc 80.91 to 94.00, fit 101.34 to 110.01, sdram 102.06 to 107.30, rx_a 130.40 to 145.24, rx_b 123.56 to 139.18, tx 133.07 to 141.92 MHz (make pnr without allow-fail, four bitstreams packed) | yes | runs/pnr-grade8-resolver section 4, 6b733e4 |
-| Hold, whole design routed | every clock | met on all eight clocks of every seed | yes | runs/pnr-grade8-resolver section 4, 6b733e4 |
-| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every seed: 940 crossing paths (synchronizers, held handshake data, memory reads) and 23 reset nets, worst 2.34 to 3.67 ns against 5.00 ns | yes | runs/pnr-grade8-resolver section 4, 6b733e4 |
-| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/release-1.0 section 2, fe7f788; the same figures on 6b733e4, runs/pnr-grade8-resolver section 3 |
-| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 99.9th percentile 4.22 us, 60,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 6b733e4, runs/pnr-grade8-resolver section 3 |
-| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 99.9th percentile 4.79 us, 50,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 6b733e4, runs/pnr-grade8-resolver section 3 |
-| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, 99.9th percentile 12.36 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/release-1.0 section 2, fe7f788; the same figures on 6b733e4, runs/pnr-grade8-resolver section 3 |
-| Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, 99.9th percentile 4.94 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 6b733e4, runs/pnr-grade8-resolver section 4 |
-| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/release-1.0 section 2, fe7f788; the same figures on 6b733e4, runs/pnr-grade8-resolver section 3 |
+| Whole design on grade 8, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz | met on all four seeds. Seed 1: acc 86.74, fit 104.81, sdram 105.67, rx_a 132.07, rx_b 137.63, tx 158.81, qspi 182.98 MHz. Over seeds 1 to 4: acc 85.05 to 95.90, fit 101.32 to 105.05, sdram 105.67 to 111.73, rx_a 127.86 to 140.02, rx_b 121.62 to 137.63, tx 131.04 to 158.81 MHz (make pnr without allow-fail, four bitstreams packed) | yes | runs/pnr-grade8-loader-push section 3, 961d80e |
+| Hold, whole design routed | every clock | met on all eight clocks of every seed | yes | runs/pnr-grade8-loader-push section 3, 961d80e |
+| Clock crossings on routed delays | each synchronized and within half the shorter period | pass on every seed: 940 crossing paths (synchronizers, held handshake data, memory reads) and 23 reset nets, worst 2.09 to 2.90 ns against 5.00 ns | yes | runs/pnr-grade8-loader-push section 3, 961d80e |
+| 6 M seeds/s within 25 us, 12-seed groups, balanced ports | 6 M/s, 25 us | 6.03 M/s sustained, busy 0 %, latency max 4.98 us, 99.9th percentile 4.85 us, 60,000 seeds at the pins | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
+| The same, all traffic on one port | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.28 us, 99.9th percentile 4.22 us, 60,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
+| The same, every set filled (one outer layer empty) | 6 M/s, 25 us | 6.03 M/s, busy 0 %, latency max 4.89 us, 99.9th percentile 4.79 us, 50,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
+| 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, 99.9th percentile 12.36 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
+| Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, 99.9th percentile 4.94 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
+| 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 89 s), 18 planted faults caught | yes | make model, 6b733e4 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
-| Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-resolver section 4, 6b733e4 |
-| Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-resolver section 4, 6b733e4 |
-| LUTs | customer's estimate 52,400 | 56,286 logic cells and 55,454 flip-flops after packing (67 % and 66 % of the device) | over the estimate | runs/pnr-grade8-resolver section 4, 6b733e4 |
+| Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-loader-push section 3, 961d80e |
+| Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-loader-push section 3, 961d80e |
+| LUTs | customer's estimate 52,400 | 56,294 logic cells and 55,454 flip-flops after packing (67 % and 66 % of the device) | over the estimate | runs/pnr-grade8-loader-push section 3, 961d80e |
 | CI time | about 20 minutes | 1,159 s (19.3 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, 86ed131 |
 
 ## Known issues
 
 Each open item has its reason. None of the targets has been eased.
 
-1. Every clock is met on every seed of 6b733e4, but with little in hand.
-   The fit clock has 0.13 to 0.91 ns of slack and sdram 0.20 to 0.68 ns.
-   On three of the four seeds the fit inputs within 1 ns of the period are
-   the constant cache's slot buffer and descriptor enables
-   (constant_cache.v line 721, 9.74 to 9.87 ns). Their paths run from the
-   descriptor registers through the resolver and the read queue into the
-   slot rows, 8 LUT levels across x 18 to 72, because the cache's slot
-   buffer sits beside the fitters on the left while its queue and line
-   memory sit on the right. The sdram inputs within 1 ns are the
-   controller's state and the loader's handled count, fed by the
-   controller's unregistered row compare of write_accept, and rx_b's are
-   the training's verify_pass, 9 LUT levels. A netlist with a small change
-   in the quad-SPI port (a233200, runs/pnr-grade8-loader-push) missed fit,
-   sdram or rx_b on two of its three routed seeds on these same paths
-   (fit 98.57, sdram 98.64 and rx_b 116.14 MHz), so a change elsewhere in
-   the design can lose the closure, and these paths must be shortened
-   before the next change is released. The attempts before it are given in
+1. Every clock is met on every seed of 961d80e, but with little in hand.
+   The fit clock has 0.13 to 0.48 ns of slack, sdram 0.54 to 1.05 ns and
+   rx_b 0.11 to 1.07 ns (runs/pnr-grade8-loader-push, section 3). The
+   closure rests on the constant cache's region: the same RTL without it
+   (65aae0d) missed fit on all four seeds (87.09 to 92.10 MHz), on the
+   cache's seed references and slot enables, whose paths crossed the gap
+   between its slot buffer at x 13 to 24 and its resolver at x 64 to 100
+   two or three times. The fit inputs within 1 ns of the period are now
+   the framer's port_to and closed_event, the fitters' best_key and
+   best_xhat, the parameter calculator and the cache's two_free. The
+   sdram inputs within 1 ns are the controller's command and state and the
+   loader's handled count, fed by the controller's unregistered row
+   compare of write_accept, and rx_b's include the training's verify_pass,
+   9 LUT levels, which failed at 116.14 MHz on one seed of a233200. A
+   change elsewhere in the design can therefore lose the closure, and
+   these paths should be shortened before the next change is released.
+   The attempts before are given in runs/pnr-grade8-resolver,
    runs/release-1.0, runs/pnr-grade8-closure and runs/pnr-grade8-fitdomain.
-2. The design takes 56,286 logic cells and 146 block RAMs after packing
-   (6b733e4) against the customer's estimates of 52,400 LUTs and 114 RAMs.
+2. The design takes 56,294 logic cells and 146 block RAMs after packing
+   (961d80e) against the customer's estimates of 52,400 LUTs and 114 RAMs.
    The accumulator engine takes 4,930 LUT4 out of context against 3,200
    (make ooc, 6b733e4), a link receiver synthesizes to 3,020 LUTs against
    2,200 (runs/ooc-receiver), of which the block builder's row selection
@@ -206,16 +208,14 @@ Each open item has its reason. None of the targets has been eased.
     cell, which leaves the SDRAM 0.5 ns of read setup and the quad-SPI
     read 8.6 ns at those figures. The quad-SPI host must sample read data
     on the rising edge, because read data now leaves on that edge
-    (register specification, section 2.1). On 6b733e4 the DQ enable path
-    routes 4.32 to 5.12 ns against 7.0 ns. The quad-SPI write path from
-    the IO pads routes 4.77 ns on the committed seed 1, within its 5.3 ns
-    budget, but 5.35, 6.18 and 6.48 ns on seeds 2 to 4, so the budget
-    holds for the released bitstream only, not for any seed
-    (runs/pnr-grade8-resolver, section 4). Its worst path runs through
-    the CONTROL action decode and the push into the loader FIFO's write
-    enable and pointers. Netlists that take the pads off the push and the
-    counts are recorded in runs/pnr-grade8-loader-push and are not on
-    main.
+    (register specification, section 2.1). On 961d80e the DQ enable path
+    routes 4.53 to 5.27 ns against 7.0 ns, and the quad-SPI write path
+    from the IO pads 2.79 to 3.41 ns against 5.3 ns, on every seed
+    (runs/pnr-grade8-loader-push, section 3). For that, every CONTROL word
+    that is taken enters the loader FIFO, also one without SWAP or
+    CLEAR_LOAD_ERROR, and such a word dropped at a full or flushing FIFO
+    is counted in REFUSED_WRITES and sets LOAD_ERROR (register
+    specification, section 6).
 13. 6-seed groups that all miss the cache keep 6 M seeds/s only while no
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). The load has been streamed

@@ -7,8 +7,8 @@ only seed 1 is within the budget. On the failing seeds the path runs from
 a pad through the CONTROL action decode (qspi_io[1:0] of the last nibble)
 into the push, loader_valid, and from there into the loader FIFO's write
 enable, pointers and room flag, four LUT levels. The runs below take the
-pads off the push. Neither netlist is on main, whose RTL stays at
-6b733e4.
+pads off the push and the counts, and section 3 gives the run that meets
+every clock with them.
 
 ## 1. Push from flops (a233200)
 
@@ -109,3 +109,47 @@ action_layout), each caught.
 
 The fix that followed keeps the cache's logic in a region round its line
 memory (section 3).
+
+## 3. Constant cache region (961d80e)
+
+961d80e keeps every logic cell of the constant cache (7,294 in the
+netlist of 65aae0d) in a region of x 60 to 105, y 2 to 45, round its line
+memory in row 22 (`flow/floorplan.py`). The RTL and the netlist are those
+of 65aae0d. `make pnr` ran on a clean clone of 961d80e, seeds 1 to 4, and
+ended with status 0: every seed meets every clock, setup and hold, the
+crossing check passes on each (940 paths, 23 reset nets, worst 2.09 to
+2.90 ns against 5.00 ns) and all four bitstreams pack. The netlist packs
+to 56,294 logic cells, 55,454 flip-flops, 146 DP16KD and 97 MULT18X18D.
+
+| Seed | acc | fit | sdram | rx_a | rx_b | tx | qspi | Placement | Routing | r_q,max | r_oe |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | | | 5.3 | 7.0 |
+| 1 | 86.74 | 104.81 | 105.67 | 132.07 | 137.63 | 158.81 | 182.98 | 443 s | 2,858 s | 2.79 | 4.73 |
+| 2 | 85.05 | 105.05 | 106.77 | 140.02 | 132.78 | 134.50 | 174.16 | 392 s | 2,555 s | 3.16 | 4.53 |
+| 3 | 87.35 | 101.63 | 107.62 | 137.19 | 121.62 | 131.04 | 179.47 | 286 s | 3,127 s | 3.32 | 4.93 |
+| 4 | 95.90 | 101.32 | 111.73 | 127.86 | 130.70 | 131.06 | 172.56 | 308 s | 3,146 s | 3.41 | 5.27 |
+
+The cache's seed references and slot enables, which failed fit on every
+seed of section 2, are no longer the worst fit inputs. Those within 1 ns
+of the period are now spread over units: the output framer's port_to and
+closed_event (output_framer.v line 555, 9.52 ns on seed 2), the fitters'
+best_key and best_xhat (fitter_engine.v line 826, 9.84 and 9.87 ns on
+seeds 3 and 4), the parameter calculator and the cache's two_free (9.31
+ns on seed 1). The sdram inputs within 1 ns are the controller's command
+and state and the loader's handled count (9.37 ns), and the SDRAM address
+pins' output registers. Fit has 0.13 to 0.48 ns of slack, sdram 0.54 to
+1.05 ns and rx_b 0.11 to 1.07 ns.
+
+The quad-SPI write capture path routes 2.79 to 3.41 ns, within its 5.3 ns
+budget on every seed, and the DQ enable path 4.53 to 5.27 ns against 7.0
+ns. `placement.png` is the placement of seed 1.
+
+The other release stages were run on clean clones of 65aae0d and 95968b2,
+whose RTL is that of 961d80e: the six full-rate runs (the figures of
+fe7f788, table load 3,689 s of wall time), CI (19 checks, 536 s), `make
+top-xcheck` (4 checks), `make top-netlist` (10 checks), the bank cases (23
+runs, 306 checks), `make ooc` for the two changed units (quad-SPI port
+224.97 and 203.79 MHz, table store 139.04 and 147.78 MHz) and `make
+coverage` (27 runs, 299 checks, 97.7 % of 5,030 lines). The other units'
+RTL is that of 6b733e4, whose `make ooc` met all 28 runs, and the Murphi
+models are unchanged since `make model` passed on 6b733e4.
