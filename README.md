@@ -90,7 +90,7 @@ beam-spot coordinate are not started.
 | Fixed-point parameters within a tenth of resolution of the double fit | at least 99 % | 100 % for each of the five parameters (worst 0.056 of resolution) | yes | runs/model-parameters, 4bde0d4 |
 | True hit set is best track, one outer layer missing | none stated | 89.23 +- 0.31 % | reported | runs/model-missing-layer, 4bde0d4 |
 | Fill equals a direct twelve-coordinate refit | zero differences | zero on every filled set | yes | model/tests, CI |
-| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the six full-rate runs equals the model's | yes | tb/top, make test in the release run of fe7f788; runs/release-1.0 section 2, fe7f788 |
+| RTL bit-exact against the model at the pins | every record | smoke, stalls, CRC error, stopped clock, each domain reset alone and three phase offsets pass on both ports; every record of the six full-rate runs equals the model's | yes | tb/top, CI on 8ff1686; runs/release-1.0 section 2, fe7f788, and the full-rate runs on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
 | Line coverage of the RTL by the top-level testbench | at least 90 % | every unit 95.1 % or more, 97.7 % of 5,030 lines, 36 lines excluded as unreachable | yes | make coverage, 95968b2 (RTL of 961d80e) and 6b733e4 |
 | Smoke test on the synthesized netlist | passes bit for bit | all 10 checks, both ports record for record against the model | yes | make top-netlist, netlist of 65aae0d (that of 961d80e); also on 6b733e4 |
 | Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught (4 checks) | yes | make top-xcheck, 95968b2 (RTL of 961d80e) |
@@ -114,7 +114,7 @@ beam-spot coordinate are not started.
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-loader-push section 3, 961d80e |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-loader-push section 3, 961d80e |
 | LUTs | customer's estimate 52,400 | 56,294 logic cells and 55,454 flip-flops after packing (67 % and 66 % of the device) | over the estimate | runs/pnr-grade8-loader-push section 3, 961d80e |
-| CI time | about 20 minutes | 1,159 s (19.3 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, 86ed131 |
+| CI time | about 20 minutes | 539 s (9.0 minutes), 19 checks passed on a clean clone with an empty HOME | yes | .ci/run, 8ff1686 |
 
 ## Known issues
 
@@ -187,7 +187,8 @@ Each open item has its reason. None of the targets has been eased.
    the period without the register's setup time, which the report does not
    give per input (0.29 ns on the rx_a path of release seed 2), so an
    input within its setup time of the period is listed only inside the
-   margin and not counted as failing. The crossing check passes on every seed of the release run (fe7f788). It cannot
+   margin and not counted as failing. The crossing check passes on every
+   seed of 961d80e. It cannot
    tell a gray-coded word from a held one behind synchronizers, nor which
    synchronizer in a handshake's enable carries the request
    (specification, section 10.1), so those two points rest on the crossing
@@ -220,7 +221,8 @@ Each open item has its reason. None of the targets has been eased.
     table load runs. During a load the SDRAM gives 0.97 M sets/s, so busy
     is raised (specification, section 3.2). The load has been streamed
     under traffic with 12-seed groups only (runs/rate-table-load).
-    On 08165e2 and again on fe7f788 the run of 6-seed groups on new sectors sustains 6.02 M
+    On 08165e2, fe7f788 and 65aae0d the run of 6-seed groups on new
+    sectors sustains 6.02 M
     seeds/s with every record equal to the model's, but busy is raised for
     53 % of the time and the latency maximum is 12.85 us, up from 0 % and
     4.83 us on cd4e948. The four engine slots are the limit. A group holds
