@@ -6,6 +6,10 @@ PYTHON      ?= /usr/bin/python3
 BUILD_ROOT  ?= build
 SEED        ?= 1
 SEEDS       ?= 1 2 3 4
+# Speed grade of every nextpnr run (flow/speed_grade.sh): 7 or 8
+SPEED_GRADE ?= 7
+export SPEED_GRADE
+PNR_DIR      = $(BUILD_ROOT)/pnr/grade$(SPEED_GRADE)
 export PYTHONPATH := $(CURDIR)/model
 
 UNIT_BENCHES := accumulator fit link control sdram scheduler output constants
@@ -96,16 +100,16 @@ ooc:
 	flow/ooc_units.sh $(BUILD_ROOT)/ooc
 
 pnr: synth
-	@pids=""; for seed in $(SEEDS); do \
-	    flow/pnr.sh $(BUILD_ROOT)/synth/refit_top.json $$seed $(BUILD_ROOT)/pnr/seed$$seed \
-	        > $(BUILD_ROOT)/pnr-seed$$seed.out 2>&1 & pids="$$pids $$!"; \
+	@mkdir -p $(PNR_DIR); pids=""; for seed in $(SEEDS); do \
+	    flow/pnr.sh $(BUILD_ROOT)/synth/refit_top.json $$seed $(PNR_DIR)/seed$$seed \
+	        > $(PNR_DIR)-seed$$seed.out 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for seed in $(SEEDS); do tail -n 20 $(BUILD_ROOT)/pnr-seed$$seed.out; done; \
+	for seed in $(SEEDS); do tail -n 20 $(PNR_DIR)-seed$$seed.out; done; \
 	exit $$status
 
 probe: synth
 	mkdir -p $(BUILD_ROOT)/probe
-	cd $(BUILD_ROOT)/probe && nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	. flow/speed_grade.sh && cd $(BUILD_ROOT)/probe && nextpnr-ecp5 --85k --package CABGA381 --speed $$speed_grade \
 	    --json $(abspath $(BUILD_ROOT))/synth/refit_top.json --lpf $(CURDIR)/constraints/refit_top.lpf \
 	    --placer static --no-tmdriv --seed $(SEED) --timing-allow-fail \
 	    --pre-place $(CURDIR)/flow/floorplan.py \

@@ -19,10 +19,11 @@ seed=$3
 output=$4
 sdc=${5:-}
 mkdir -p "$output"
+. flow/speed_grade.sh
 
 # Skip when no input changed
-stamp=$( (cat "$netlist" ${sdc:+"$sdc"} flow/ooc.sh flow/timing_summary.py
-          echo "frequency $frequency seed $seed"; nextpnr-ecp5 --version 2>&1) | sha256sum)
+stamp=$( (cat "$netlist" ${sdc:+"$sdc"} flow/ooc.sh flow/speed_grade.sh flow/timing_summary.py
+          echo "frequency $frequency seed $seed grade $speed_grade"; nextpnr-ecp5 --version 2>&1) | sha256sum)
 if [ -f "$output/report.json" ] && [ "$(cat "$output/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "ooc.sh: $output is up to date"
     exit 0
@@ -33,7 +34,7 @@ rm -f "$output/inputs.sha256" "$output/report.json" "$output/nextpnr.log"
 # The unit's ports stay unbound and no I/O buffer is inserted. Clocks are
 # not promoted to the global network, so they are routed in the fabric.
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+nextpnr-ecp5 --85k --package CABGA381 --speed "$speed_grade" --out-of-context \
     --json "$netlist" --freq "$frequency" ${sdc:+--sdc "$sdc"} \
     --placer static --seed "$seed" \
     --report "$output/report.json" --detailed-timing-report \

@@ -15,10 +15,11 @@ netlist=$1
 output=$2
 lpf=${LPF:-constraints/refit_top.lpf}
 mkdir -p "$output"
+. flow/speed_grade.sh
 
 /usr/bin/python3 flow/check_pins.py --netlist "$netlist" --lpf "$lpf"
 
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+nextpnr-ecp5 --85k --package CABGA381 --speed "$speed_grade" \
     --json "$netlist" --lpf "$lpf" --pack-only \
     --log "$output/nextpnr-pack.log" --quiet
 

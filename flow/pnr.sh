@@ -17,6 +17,7 @@ seed=$2
 output=${3:-build/platform/pnr/seed$seed}
 lpf=${LPF:-constraints/refit_top.lpf}
 mkdir -p "$output"
+. flow/speed_grade.sh
 
 # Skip when no input changed
 options=${PNR_OPTIONS:-}
@@ -43,8 +44,8 @@ case $router in
 esac
 stamp=$( (cat "$netlist" "$lpf" doc/pins.rst flow/pnr.sh flow/floorplan.py flow/write_cells.py \
               flow/check_pins.py flow/timing_summary.py flow/endpoint_report.py \
-              flow/check_crossings.py
-          echo "seed $seed placer $placer router $router options $options plan ${FLOORPLAN_PLAN:-rows}"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
+              flow/check_crossings.py flow/speed_grade.sh
+          echo "grade $speed_grade seed $seed placer $placer router $router options $options plan ${FLOORPLAN_PLAN:-rows}"; nextpnr-ecp5 --version 2>&1; ecppack --version 2>&1) | sha256sum)
 if [ -f "$output/refit_top.bit" ] && [ "$(cat "$output/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr.sh: $output is up to date"
     exit 0
@@ -84,7 +85,7 @@ json.dump(netlist, open(sys.argv[2], "w"))
 # flow/floorplan.py. Every one of them enters the stamp. The placed cells
 # are written before routing for the placement picture.
 status=0
-CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+CELLS_TSV="$output/cells.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed "$speed_grade" \
     --json "$output/netlist.json" --lpf "$lpf" \
     --placer "$placer" --seed "$seed" \
     --pre-place flow/floorplan.py --pre-route flow/write_cells.py \

@@ -134,11 +134,11 @@ failed=0
 # Place and route, seed by seed
 # nextpnr writes its report before it stops on a missed clock. A seed that
 # stopped earlier has only its log, whose post-route lines are given.
-for seed_dir in "$build_root"/pnr/seed*; do
+for seed_dir in "$build_root"/pnr/grade*/seed*; do
     [ -d "$seed_dir" ] || continue
     {
         echo
-        echo "Place and route $(basename "$seed_dir")"
+        echo "Place and route $(basename "$(dirname "$seed_dir")") $(basename "$seed_dir")"
         if [ -s "$seed_dir/report.json" ]; then
             python3 flow/timing_summary.py "$seed_dir/report.json" --log "$seed_dir/nextpnr.log" 2>&1
         elif [ -s "$seed_dir/nextpnr.log" ]; then

@@ -12,6 +12,7 @@ set -e
 seeds=${*:-1 2}
 out=build/fit/harness
 mkdir -p "$out"
+. flow/speed_grade.sh
 
 # Synthesis
 yosys -q -l "$out/synth.log" -p "
@@ -24,7 +25,7 @@ yosys -q -l "$out/synth.log" -p "
 # Place and route, one seed a process
 pids=""
 for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static \
+    nextpnr-ecp5 --85k --package CABGA381 --speed "$speed_grade" --placer static \
         --freq 133 --seed "$seed" \
         --json "$out/harness.json" --report "$out/report-$seed.json" --detailed-timing-report \
         --log "$out/pnr-$seed.log" --quiet &

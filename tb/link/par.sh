@@ -12,6 +12,7 @@ shift
 seeds=${*:-1 2 3}
 out=$root/build/link/par_$unit
 mkdir -p "$out"
+. "$root/flow/speed_grade.sh"
 
 common="$root/rtl/common/sync_bit.v $root/rtl/common/flush_handshake.v \
  $root/rtl/common/dual_clock_fifo.v $root/rtl/clocking/reset_sync.v"
@@ -53,7 +54,7 @@ fi
 # Place and route, seeds side by side
 status=0
 for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" \
+    nextpnr-ecp5 --85k --package CABGA381 --speed "$speed_grade" --json "$out/$unit.json" \
         --lpf "$out/$unit.lpf" --seed "$seed" --report "$out/report_$seed.json" \
         > "$out/pnr_$seed.log" 2>&1 &
 done

@@ -11,6 +11,7 @@ seed=${1:-1}
 out=$root/build/sdram/par
 mkdir -p "$out"
 cd "$root"
+. flow/speed_grade.sh
 
 # Synthesis
 TOP=sdram_pins_top FILE_LIST=tb/sdram/sdram_pins_top.f JSON=$out/sdram_pins_top.json \
@@ -26,7 +27,7 @@ fi
 
 # Place and route
 IO_REGISTERS=$out/io_registers.tsv \
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/sdram_pins_top.json" \
+nextpnr-ecp5 --85k --package CABGA381 --speed "$speed_grade" --json "$out/sdram_pins_top.json" \
     --lpf "$out/sdram_pins_top.lpf" --seed "$seed" --report "$out/report.json" \
     --pre-route tb/sdram/io_registers.py --log "$out/nextpnr.log" --quiet
 
