@@ -89,12 +89,14 @@ module dual_clock_fifo #(
     // is registered too: a word written in the cycle a flush arrives is
     // flushed with the others. The memory holds at most DEPTH - 1 words,
     // because the read side keeps three words ahead of the reader, and the
-    // total stays at DEPTH + 2.
+    // total stays at DEPTH + 2. The level is taken from the decoded read
+    // pointer's register, so it trails the reads by one more write cycle and
+    // the Gray decode stays off the level register.
     assign write_used        = write_pointer - read_pointer_seen;
     assign write_enable      = write_valid && write_ready_q;
     assign read_pointer_next = gray_to_binary(read_gray_synced);
-    assign write_left        = write_pointer - read_pointer_next;
-    assign write_left_after  = write_pointer_plus - read_pointer_next;
+    assign write_left        = write_pointer - read_pointer_seen;
+    assign write_left_after  = write_pointer_plus - read_pointer_seen;
 
     always @(posedge write_clock or negedge write_reset_n) begin
         if (!write_reset_n) begin

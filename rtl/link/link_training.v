@@ -64,7 +64,7 @@ module link_training #(
     localparam [9:0] VERIFY_WAIT_N = VERIFY_CYCLES;
     localparam [9:0] CENTER_LIMIT  = 300;
     localparam [9:0] SCAN_WAIT     = LANES;
-    localparam [9:0] EYE_WAIT      = 4 * LANES;
+    localparam [9:0] EYE_WAIT      = 5 * LANES;
 
     reg [3:0]  state;
     reg [6:0]  tap;
@@ -94,10 +94,11 @@ module link_training #(
     // ------------------------------------------------------------------------
     // The run and best eye of every lane sit in a ring that turns once
     // through one update stage after each sweep window, a lane a cycle. The
-    // last window gets a second turn at half rate without update, in which
-    // the centring target of each lane is registered from the ring head and
-    // written back with it. Both turns end before CENTER_LOAD expires. The
-    // lengths count as zero in the window at tap 0, which starts a sweep.
+    // last window gets a second turn at a third of the rate without update,
+    // in which the centring target of each lane is worked out from the ring
+    // head in two registered steps and written back with it. Both turns end
+    // before CENTER_LOAD expires. The lengths count as zero in the window at
+    // tap 0, which starts a sweep.
     localparam [6:0] HALF_EYE       = HALF_EYE_TAPS;
     localparam [6:0] MINUS_HALF_EYE = 7'd0 - HALF_EYE;
 
@@ -110,11 +111,13 @@ module link_training #(
     reg  [3:0]       turn_steps;
     reg              turn_update;
     reg              final_turn;
-    reg              target_ready;
+    reg  [1:0]       target_wait;
+    reg  [6:0]       target_base;
+    reg  [6:0]       target_offset;
     reg  [6:0]       target_held;
     integer          position;
 
-    wire             step = turn_steps != 4'd0 && (turn_update || target_ready);
+    wire             step = turn_steps != 4'd0 && (turn_update || target_wait == 2'd2);
 
     // Update stage
     wire [6:0]  run_start   = eyes[0][6:0];
@@ -136,8 +139,11 @@ module link_training #(
     wire [6:0]  eye_base  = cut_first ? best_end : best_start;
     wire [6:0]  eye_step  = cut_first ? MINUS_HALF_EYE : cut_last ? HALF_EYE : best_length[7:1];
 
-    always @(posedge clock)
-        target_held <= eye_base + eye_step;
+    always @(posedge clock) begin
+        target_base   <= eye_base;
+        target_offset <= eye_step;
+        target_held   <= target_base + target_offset;
+    end
 
     reg  [43:0] eye_next;
 
@@ -165,7 +171,7 @@ module link_training #(
             turn_steps   <= 4'd0;
             turn_update  <= 1'b0;
             final_turn   <= 1'b0;
-            target_ready <= 1'b0;
+            target_wait  <= 2'd0;
             for (position = 0; position < LANES; position = position + 1)
                 eyes[position] <= 44'd0;
         end else begin
@@ -179,9 +185,10 @@ module link_training #(
                 turn_steps   <= TURN_STEPS;
                 turn_update  <= 1'b1;
                 final_turn   <= window_tap == 7'd127;
-                target_ready <= 1'b0;
+                target_wait  <= 2'd0;
             end else if (turn_steps != 4'd0) begin
-                target_ready <= !target_ready && !turn_update;
+                if (!turn_update)
+                    target_wait <= (target_wait == 2'd2) ? 2'd0 : target_wait + 2'd1;
                 if (step) begin
                     window_good <= window_good >> 1;
                     turn_steps  <= turn_steps - 4'd1;
@@ -193,7 +200,7 @@ module link_training #(
                 turn_steps   <= TURN_STEPS;
                 turn_update  <= 1'b0;
                 final_turn   <= 1'b0;
-                target_ready <= 1'b0;
+                target_wait  <= 2'd0;
             end
         end
     end

@@ -54,7 +54,7 @@ receiver="$rtl/link/port_input.v $rtl/link/clock_monitor.v $rtl/link/link_receiv
  $rtl/link/link_block_builder.v $rtl/common/crc32_word.v $rtl/clocking/reset_sync.v \
  $rtl/common/toggle_handshake.v $common"
 primitives="$tb/primitives/ECLKSYNCB.v $tb/primitives/CLKDIVF.v $tb/primitives/DELAYF.v \
- $tb/primitives/IDDRX2F.v $tb/primitives/ODDRX2F.v $tb/primitives/DCCA.v"
+ $tb/primitives/IDDRX2F.v $tb/primitives/ODDRX2F.v $tb/primitives/DCCA.v $tb/primitives/DP16KD.v"
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -5,9 +5,10 @@
 `timescale 1ps/1fs
 
 // The model takes the settings that yosys gives the block RAMs it maps:
-// widths 1 to 18 per port and 36 across both ports, no output register, chip
-// selects decoded at zero, clocks of either polarity. A setting outside these
-// stops the simulation.
+// widths 1 to 18 per port and 36 across both ports, chip selects decoded at
+// zero, clocks of either polarity. It also takes the output register
+// (OUTREG), which in the 36-bit mode is set on both ports and clocked from
+// port B. A setting outside these stops the simulation.
 // verilator lint_off WIDTHEXPAND
 // verilator lint_off WIDTHTRUNC
 
@@ -83,8 +84,10 @@ module DP16KD #(
     initial begin
         if (SHIFT_A < 0 || SHIFT_B < 0)
             $fatal(1, "DP16KD model: data width %0d/%0d is not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $fatal(1, "DP16KD model: only REGMODE NOREG is modelled");
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "DP16KD model: only REGMODE NOREG and OUTREG are modelled");
+        if (WIDE && REGMODE_A != REGMODE_B)
+            $fatal(1, "DP16KD model: the 36-bit mode takes one REGMODE on both ports");
         if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
             $fatal(1, "DP16KD model: only CSDECODE 0b000 is modelled");
         if (WIDE && (DATA_WIDTH_A != 36 || DATA_WIDTH_B != 36))
@@ -229,10 +232,33 @@ module DP16KD #(
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Output registers
+    // ------------------------------------------------------------------------
+    reg [17:0] held_a = 18'd0;
+    reg [17:0] held_b = 18'd0;
+
+    wire register_clock_a = WIDE ? clock_b : clock_a;
+    wire register_enable_a = WIDE ? OCEB : OCEA;
+    wire register_reset_a  = WIDE ? RSTB : RSTA;
+    wire register_clear_a  = WIDE ? clear_b : clear_a;
+
+    always @(posedge register_clock_a or posedge register_clear_a)
+        if (register_reset_a)
+            held_a <= 18'd0;
+        else if (register_enable_a)
+            held_a <= out_a;
+
+    always @(posedge clock_b or posedge clear_b)
+        if (RSTB)
+            held_b <= 18'd0;
+        else if (OCEB)
+            held_b <= out_b;
+
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (REGMODE_A == "OUTREG") ? held_a : out_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (REGMODE_B == "OUTREG") ? held_b : out_b;
 
 endmodule
 
