@@ -86,6 +86,7 @@ module link_record_check #(
     reg [11:0] sector;
     reg [6:0]  seed_index;
     reg [6:0]  seeds_left;
+    reg        seeds_pending;
     reg [7:0]  groups_received;
     reg        event_open;
     reg [15:0] last_closed;
@@ -148,6 +149,7 @@ module link_record_check #(
     reg  [1:0]  record_type;
     reg  [3:0]  last_index;
     reg  [3:0]  payload_index;
+    reg         count_word;
     reg  [31:0] crc;
     reg         frame_halted;
     wire [31:0] crc_next;
@@ -165,8 +167,8 @@ module link_record_check #(
     reg         payload_event;
     reg  [3:0]  payload_number;
     reg  [31:0] payload_word;
-    reg         end_event;
-    reg         crc_event;
+    reg         crc_checked;
+    reg         crc_match;
     reg         framing_event;
     reg         sequence_event;
 
@@ -178,6 +180,7 @@ module link_record_check #(
             record_length     <= 4'd0;
             last_index        <= 4'd0;
             payload_index     <= 4'd0;
+            count_word        <= 1'b0;
             crc               <= 32'd0;
             expected_sequence <= 12'd0;
             sequence_valid    <= 1'b0;
@@ -187,19 +190,23 @@ module link_record_check #(
             payload_event     <= 1'b0;
             payload_number    <= 4'd0;
             payload_word      <= 32'd0;
-            end_event         <= 1'b0;
-            crc_event         <= 1'b0;
+            crc_checked       <= 1'b0;
+            crc_match         <= 1'b0;
             framing_event     <= 1'b0;
             sequence_event    <= 1'b0;
         end else begin
             start_event    <= 1'b0;
             payload_event  <= 1'b0;
-            end_event      <= 1'b0;
-            crc_event      <= 1'b0;
+            crc_checked    <= 1'b0;
+            crc_match      <= (current == crc);
             framing_event  <= 1'b0;
             sequence_event <= 1'b0;
             payload_word   <= current;
             payload_number <= payload_index;
+
+            // The candidate count of a seed is in payload word 4
+            count_word     <= frame == FRAME_PAYLOAD && record_type == TYPE_SEED
+                              && payload_index == 4'd3;
 
             // Every error and every retrain request stops the frame until
             // the lock drops
@@ -250,7 +257,7 @@ module link_record_check #(
                         payload_event <= 1'b1;
                         if (payload_index == last_index)
                             frame <= FRAME_CRC;
-                        if (record_type == TYPE_SEED && payload_index == 4'd4 && !candidates_ok) begin
+                        if (count_word && !candidates_ok) begin
                             payload_event <= 1'b0;
                             framing_event <= 1'b1;
                             frame_halted  <= 1'b1;
@@ -258,19 +265,25 @@ module link_record_check #(
                     end
 
                     FRAME_CRC: begin
-                        frame      <= FRAME_IDLE;
-                        idle_phase <= 2'd0;
-                        if (current == crc) begin
-                            end_event <= 1'b1;
-                        end else begin
-                            crc_event    <= 1'b1;
-                            frame_halted <= 1'b1;
-                        end
+                        frame       <= FRAME_IDLE;
+                        idle_phase  <= 2'd0;
+                        crc_checked <= 1'b1;
                     end
                 endcase
+
+                // A record whose CRC failed stops the frame a cycle after
+                // its CRC word. Events of that cycle reach a record stage
+                // that the CRC error has halted.
+                if (crc_checked && !crc_match)
+                    frame_halted <= 1'b1;
             end
         end
     end
+
+    // The CRC word is compared into a register, and the record ends a cycle
+    // later from that result, as it did from an event flop
+    wire end_event = crc_checked && crc_match;
+    wire crc_event = crc_checked && !crc_match;
 
     // ------------------------------------------------------------------------
     // Record stage: order, group context, seed blocks into the staging buffer
@@ -319,7 +332,7 @@ module link_record_check #(
     reg [63:0] synthetic_descriptor;
 
     wire order_ok = !accepting
-                 || (seeds_left != 7'd0 ? start_type == TYPE_SEED
+                 || (seeds_pending ? start_type == TYPE_SEED
                     : event_open ? start_type != TYPE_SEED
                     : start_type == TYPE_HEADER);
 
@@ -365,6 +378,7 @@ module link_record_check #(
             sector               <= 12'd0;
             seed_index           <= 7'd0;
             seeds_left           <= 7'd0;
+            seeds_pending        <= 1'b0;
             groups_received      <= 8'd0;
             event_open           <= 1'b0;
             last_closed          <= 16'd0;
@@ -495,6 +509,7 @@ module link_record_check #(
                                     next_group      <= field_group + 8'd1;
                                     seed_count      <= field_count;
                                     seeds_left      <= field_count;
+                                    seeds_pending   <= 1'b1;
                                     sector          <= field_sector;
                                     seed_index      <= 7'd0;
                                     groups_received <= groups_received + 8'd1;
@@ -513,6 +528,7 @@ module link_record_check #(
                                 next_group      <= 8'd1;
                                 seed_count      <= field_count;
                                 seeds_left      <= field_count;
+                                seeds_pending   <= 1'b1;
                                 sector          <= field_sector;
                                 seed_index      <= 7'd0;
                                 groups_received <= 8'd1;
@@ -528,6 +544,7 @@ module link_record_check #(
                                 descriptor       = seed_descriptor;
                                 seed_index      <= seed_index + 7'd1;
                                 seeds_left      <= seeds_left - 7'd1;
+                                seeds_pending   <= seeds_left != 7'd1;
                                 seed_accepted   <= 1'b1;
                             end
                         end

@@ -206,6 +206,7 @@ module link_training #(
     end
 
     wire [LANES-1:0] eye_found;
+    reg              eyes_found;
 
     genvar g;
     generate
@@ -214,6 +215,10 @@ module link_training #(
             assign target_choices[7*g +: 7] = eyes[g][43:37];
         end
     endgenerate
+
+    // Registered, because the ring holds still long before CENTER_LOAD ends
+    always @(posedge clock)
+        eyes_found <= &eye_found;
 
     // ------------------------------------------------------------------------
     // Reference lane: the latest lane, with every other lane less than half
@@ -412,7 +417,7 @@ module link_training #(
                     sweep <= 1'b0;
                     if (expired) begin
                         load_timer <= 1'b1;
-                        if (&eye_found) begin
+                        if (eyes_found) begin
                             state        <= CENTER_STEP;
                             delay_load   <= 1'b1;
                             center_start <= 1'b1;
