@@ -176,6 +176,15 @@ Framer, record FIFO, transmitter (12 words, idle)    0.30
 The remaining 20.6 us is the queueing allowance, which the busy
 thresholds of section 5 keep.
 
+The receiver takes as many port cycles from the pins to the port buffer on
+grade 7 as on grade 8, so its row of the table and the window W of section
+5.1 are unchanged. The staging buffer is read through the block RAM's own
+output register, which stands where the fabric register stood, and the
+record check registers its CRC compare in the place of the end-of-record
+flag. The training works out each lane's centring target in two registered
+steps during the last turn of the eye ring, which lengthens every training
+attempt by eight port cycles (67 ns) and leaves the seed path alone.
+
 5. Busy
 =======
 
