@@ -64,7 +64,14 @@ tb/control             register read-back, busy threshold reset values, first tr
                        in the cycle of a change of the same bit, every check
                        again at a fit clock
                        of 67.1 MHz, and a failing first read at 64.9 MHz, below the
-                       port's minimum
+                       port's minimum; in ``loader_queue_tb``, a table load that
+                       fills the loader FIFO behind the SDRAM initialization, its
+                       last word dropped and a SWAP with CLEAR_LOAD_ERROR written
+                       after it, at 15 offsets around the end of the
+                       initialization (section 2.1), and a SWAP queued behind the
+                       initialization through a fit-domain reset, with STATUS
+                       read in the window until the loader passes the marker and
+                       after the release
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
@@ -113,6 +120,39 @@ tb/primitives          dsp_multiply with each operand enable setting under Icaru
                        reference array for 4,000 random cycles, with three faults
                        planted in a copy of the model
 =====================  ==================================================================
+
+2.1 Full loader FIFO
+--------------------
+
+The loader FIFO, its read register and the loader's head stage hold 517
+items, so a table transfer of 515 words written while the SDRAM
+initialization holds the loader leaves room for one item. A second transfer
+of one word, followed by CONTROL with SWAP and CLEAR_LOAD_ERROR, is
+started at 15 times from 350 ns before to 350 ns after the end of the
+200 us initialization. Each run falls into one of four classes, and
+``drop_clear`` requires at least one run of each. The checks of each class
+are listed in the following table (register specification, sections 4.1,
+6 and 7.2).
+
+==========================================  ==================================================
+Class                                       Checks
+==========================================  ==================================================
+CONTROL dropped too (FIFO still full)       both items counted in REFUSED_WRITES, LOAD_ERROR
+                                            set, no marker passed, active bank unchanged
+loss reported before the CONTROL item was   the word counted in REFUSED_WRITES and LOAD_ERROR
+taken                                       raised (IRQ_PENDING), the 515 words written; the
+                                            clear then acts on the reported error, so the
+                                            swap is not checked
+loss not reported when the CONTROL item     the word counted in REFUSED_WRITES, LOAD_ERROR
+was taken                                   raised and still set, the swap refused
+                                            (REFUSED_SWAPS up by one, no marker passed, active
+                                            bank unchanged, STANDBY_WRITABLE high,
+                                            SWAP_PENDING low)
+last word taken                             516 words written, swap applied, no error
+==========================================  ==================================================
+
+The report time of the loss is taken from the loader's LOAD_ERROR output
+and compared with the SCK edge that takes the CONTROL item.
 
 3. Top-level cases
 ==================

@@ -23,10 +23,9 @@ sources=(
     tb/models/sdram_model.v
     tb/models/qspi_master.v
     tb/control/control_harness.v
-    tb/control/control_tb.v
 )
 
-for source in "${sources[@]}"; do
+for source in "${sources[@]}" tb/control/control_tb.v tb/control/loader_queue_tb.v; do
     if [ ! -f "$source" ]; then
         echo "run.sh: missing $source"
         echo "0 passed, 1 failed"
@@ -39,8 +38,14 @@ done
 compile() {
     local name=$1
     shift
-    if ! iverilog -g2012 -Wall -Wno-timescale -I rtl/include -s control_tb "$@" \
-            -o "$build/$name.vvp" "${sources[@]}" > "$build/$name.compile.log" 2>&1; then
+    compile_top control_tb "$name" "$@" "${sources[@]}" tb/control/control_tb.v
+}
+
+compile_top() {
+    local top=$1 name=$2
+    shift 2
+    if ! iverilog -g2012 -Wall -Wno-timescale -I rtl/include -s "$top" \
+            -o "$build/$name.vvp" "$@" > "$build/$name.compile.log" 2>&1; then
         cat "$build/$name.compile.log"
         echo "0 passed, 1 failed"
         exit 1
@@ -53,32 +58,57 @@ compile control_tb_fast -Pcontrol_tb.QSPI_READ_DELAY=4.0
 compile control_tb_fit_slow -Pcontrol_tb.FIT_PERIOD=14.9
 compile control_tb_fit_low -Pcontrol_tb.FIT_PERIOD=15.4
 
+# Full loader FIFO and queued swap cases
+compile_top loader_queue_tb loader_queue_tb "${sources[@]}" tb/control/loader_queue_tb.v
+
 passed=0
 failed=0
 
-# Clean runs: every check must pass
-for image in control_tb control_tb_fast control_tb_fit_slow; do
-    log=$build/clean_$image.log
-    if vvp -n "$build/$image.vvp" > "$log" 2>&1 &&
+# A run that must pass every check
+clean_run() {
+    local name=$1 image=$2
+    shift 2
+    local log=$build/$name.log
+    if vvp -n "$build/$image.vvp" "$@" > "$log" 2>&1 &&
             grep -q "^[0-9]* passed, 0 failed$" "$log"; then
         passed=$((passed + 1))
-        grep "^[0-9]* passed" "$log" | sed "s/^/clean $image: /"
+        grep "^[0-9]* passed" "$log" | sed "s/^/$name: /"
     else
         failed=$((failed + 1))
-        grep -E "^(FAIL|ERROR)|failed" "$log" | sed "s/^/clean $image: /"
+        grep -E "^(FAIL|ERROR)|failed" "$log" | sed "s/^/$name: /"
     fi
+}
+
+# A run with a planted fault, which must fail on the named check
+fault_run() {
+    local name=$1 check=$2 image=$3
+    shift 3
+    local log=$build/fault_$name.log status
+    if vvp -n "$build/$image.vvp" "$@" > "$log" 2>&1; then
+        status=0
+    else
+        status=$?
+    fi
+    if [ "$status" -ne 0 ] && grep -q "^FAIL $check" "$log"; then
+        passed=$((passed + 1))
+        echo "fault $name: caught by '$check'"
+    else
+        failed=$((failed + 1))
+        echo "fault $name: not caught"
+    fi
+}
+
+# Clean runs: every check must pass
+for image in control_tb control_tb_fast control_tb_fit_slow; do
+    clean_run "clean_$image" "$image"
+done
+
+for test in drop_clear fit_reset_window; do
+    clean_run "queue_$test" loader_queue_tb +test="$test"
 done
 
 # Below the minimum fit clock the first read of a transfer must fail
-log=$build/fit_low.log
-if ! vvp -n "$build/control_tb_fit_low.vvp" > "$log" 2>&1 &&
-        grep -q "^FAIL scratch write and read back" "$log"; then
-    passed=$((passed + 1))
-    echo "fit clock below the minimum: caught by 'scratch write and read back'"
-else
-    failed=$((failed + 1))
-    echo "fit clock below the minimum: not caught"
-fi
+fault_run fit_low "scratch write and read back" control_tb_fit_low
 
 # Each planted fault must make the named check fail
 declare -A expected=(
@@ -106,20 +136,14 @@ declare -A expected=(
 for fault in readback qspi_reset fit_reset_read swap_once qspi_cut interrupt lost_event read_late swap_flushed \
              swap_fit_reset swap_after_fit_reset control_split swap_reset_start \
              irq_same_cycle second_swap drop_count action_attempts action_drop_count action_layout; do
-    log=$build/fault_$fault.log
-    if vvp -n "$build/control_tb.vvp" +fault="$fault" > "$log" 2>&1; then
-        status=0
-    else
-        status=$?
-    fi
-    if [ "$status" -ne 0 ] && grep -q "^FAIL ${expected[$fault]}" "$log"; then
-        passed=$((passed + 1))
-        echo "fault $fault: caught by '${expected[$fault]}'"
-    else
-        failed=$((failed + 1))
-        echo "fault $fault: not caught"
-    fi
+    fault_run "$fault" "${expected[$fault]}" control_tb +fault="$fault"
 done
+
+# Planted faults of the queued swap case
+fault_run writable_stuck "swap pending once the loader passes the marker" \
+    loader_queue_tb +test=fit_reset_window +fault=writable_stuck
+fault_run count_kept "standby writable and no swap pending until the marker passes" \
+    loader_queue_tb +test=fit_reset_window +fault=count_kept
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -180,8 +180,9 @@ Each open item has its reason. None of the targets has been eased.
    periods after the reset starts, is applied, but the reset clears its
    pending count, so STATUS shows STANDBY_WRITABLE high and SWAP_PENDING
    low until the loader reaches the marker, at most a full FIFO of 512
-   words later (register specification, section 6). That STATUS window is
-   not tested. The release at an acc reset is fixed
+   words later (register specification, section 6). The register port
+   testbench checks that window and the swap after it (tb/control,
+   fit_reset_window). The release at an acc reset is fixed
    (bank-release-acc-reset).
 8. `flow/endpoint_report.py` compares each register input's arrival with
    the period without the register's setup time, which the report does not
