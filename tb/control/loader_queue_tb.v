@@ -24,8 +24,8 @@ module loader_queue_tb;
     localparam [31:0] STATUS_BANK_BITS    = STATUS_WRITABLE | STATUS_ACTIVE_BANK |
                                             STATUS_SWAP_PENDING | STATUS_LOAD_ERROR;
 
-    // Loader FIFO, head stage and its input register, as counted in a first
-    // run with the loader held: the 518th item is dropped
+    // Items that the loader FIFO and the loader's head stage take before one
+    // is dropped, counted in a run with the loader held
     localparam integer ITEMS_HELD = 517;
 
     // SDRAM initialization after the release of its reset (200 us and the
@@ -58,29 +58,23 @@ module loader_queue_tb;
     // Observation
     // ------------------------------------------------------------------------
 
-    // Items at the loader FIFO, pushed or dropped
-    integer  items_pushed    = 0;
+    // Items dropped at the loader FIFO, and the edge of the last CONTROL item
     integer  items_dropped   = 0;
-    integer  control_pushed  = 0;
     integer  control_dropped = 0;
     realtime control_time    = 0.0;
 
     always @(posedge h.qspi_sck)
         if (h.loader_valid) begin
-            if (h.loader_ready)
-                items_pushed = items_pushed + 1;
-            else
+            if (!h.loader_ready)
                 items_dropped = items_dropped + 1;
             if (h.port.control_word_last) begin
-                if (h.loader_ready)
-                    control_pushed = control_pushed + 1;
-                else
+                if (!h.loader_ready)
                     control_dropped = control_dropped + 1;
                 control_time = $realtime;
             end
         end
 
-    // First rise of the loader's load error after a mark
+    // First rise of the loader's LOAD_ERROR once armed
     realtime error_time  = 0.0;
     reg      error_armed = 1'b0;
 
