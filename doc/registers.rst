@@ -328,6 +328,14 @@ while the loader FIFO is full or flushing       is set, also for a CONTROL item 
                                                 are written from the running address of the
                                                 previous transfer, or refused if there was none
                                                 since an SDRAM-domain reset.
+Loss at the loader FIFO and a                   CLEAR_LOAD_ERROR clears only the losses that the
+CLEAR_LOAD_ERROR written after it               loader reported (section 7.2) before the CLEAR word
+                                                was taken at the port. A loss reported later, also
+                                                that of a word dropped just before the CLEAR,
+                                                leaves LOAD_ERROR set after the clear has acted,
+                                                and a SWAP in the same item is refused. A clear
+                                                therefore never clears a loss that happened after
+                                                its CLEAR word was taken.
 Table word while the standby bank is not        Refused, counted in REFUSED_WRITES, and LOAD_ERROR is
 writable, from the passing of a swap marker     set, because the bank it was meant for stays
 until its release                               incomplete.

@@ -298,17 +298,24 @@ module table_loader #(
     reg sample_refused;
     reg sample_mismatch;
     reg sample_clear;
+    reg sample_clear_error;
     reg sample_swap;
     reg sample_swap_refused;
     reg sample_refusal;
     reg sample_refresh;
 
+    // A clear keeps LOAD_ERROR when it was still queued at the last report,
+    // because that report can hold a loss from behind it in the FIFO.
+    reg  [LEVEL_WIDTH-1:0] queued_at_report;
+    wire report_queued = queued_at_report != {LEVEL_WIDTH{1'b0}};
+
     wire swap_asked   = command_done && head_word[0];
     wire clear_asked  = command_done && head_word[1];
+    wire clear_error  = clear_asked && !report_queued;
     reg  bank_running;
     reg  refusal_seen;
     wire refusal_arrived = refusal_synced != refusal_seen;
-    wire swap_blocked = (load_error && !clear_asked) || !writable || !bank_running;
+    wire swap_blocked = (load_error && !clear_error) || !writable || !bank_running;
 
     reg [GAP_WIDTH-1:0]    refresh_gap;
     reg [1:0]              passed_delay;
@@ -324,11 +331,13 @@ module table_loader #(
         sample_refused      = 1'b0;
         sample_mismatch     = 1'b0;
         sample_clear        = 1'b0;
+        sample_clear_error  = 1'b0;
         sample_swap         = 1'b0;
         sample_swap_refused = 1'b0;
         sample_refusal      = 1'b0;
         sample_refresh      = 1'b0;
         handled             = {COUNT_WIDTH{1'b0}};
+        queued_at_report    = {LEVEL_WIDTH{1'b0}};
         passed_delay        = 2'b00;
         refresh_gap         = {GAP_WIDTH{1'b0}};
         load_error          = 1'b0;
@@ -353,6 +362,7 @@ module table_loader #(
         sample_refused      <= 1'b0;
         sample_mismatch     <= 1'b0;
         sample_clear        <= 1'b0;
+        sample_clear_error  <= 1'b0;
         sample_swap         <= 1'b0;
         sample_swap_refused <= 1'b0;
         sample_refusal      <= 1'b0;
@@ -363,10 +373,12 @@ module table_loader #(
             sample_skip <= 1'b1;
         if (data_refused)
             sample_refused <= 1'b1;
-        if (mismatch && !(head_command && head_word[1]))
+        if (mismatch)
             sample_mismatch <= 1'b1;
         if (clear_asked)
             sample_clear <= 1'b1;
+        if (clear_error)
+            sample_clear_error <= 1'b1;
         if (swap_asked && !swap_blocked)
             sample_swap <= 1'b1;
         if (swap_asked && swap_blocked)
@@ -384,6 +396,13 @@ module table_loader #(
             handled <= handled + {{(COUNT_WIDTH - 1){1'b0}}, sample_done}
                                + {{(COUNT_WIDTH - 1){1'b0}}, sample_skip};
 
+        if (mismatch)
+            queued_at_report <= item_level;
+        else if (queued_at_report > {1'b0, sample_done} + {1'b0, sample_skip})
+            queued_at_report <= queued_at_report - sample_done - sample_skip;
+        else
+            queued_at_report <= {LEVEL_WIDTH{1'b0}};
+
         if (sample_refresh)
             refresh_gap <= {GAP_WIDTH{1'b0}};
         else if (refresh_gap != GAP_LIMIT)
@@ -397,7 +416,7 @@ module table_loader #(
         if (sample_mismatch || sample_refused || sample_swap_refused || sample_refusal ||
             refresh_gap == GAP_LIMIT)
             load_error <= 1'b1;
-        else if (sample_clear)
+        else if (sample_clear_error)
             load_error <= 1'b0;
 
         words_written  <= words_written  + sample_done;
