@@ -124,8 +124,8 @@ tb/primitives          dsp_multiply with each operand enable setting under Icaru
 2.1 Full loader FIFO
 --------------------
 
-The loader FIFO, its read register and the loader's head stage hold 517
-items, so a table transfer of 515 words written while the SDRAM
+The loader FIFO and the loader's head stage take 517 items before one is
+dropped, so a table transfer of 515 words written while the SDRAM
 initialization holds the loader leaves room for one item. A second transfer
 of one word, followed by CONTROL with SWAP and CLEAR_LOAD_ERROR, is
 started at 15 times from 350 ns before to 350 ns after the end of the
@@ -140,9 +140,8 @@ Class                                       Checks
 CONTROL dropped too (FIFO still full)       both items counted in REFUSED_WRITES, LOAD_ERROR
                                             set, no marker passed, active bank unchanged
 loss reported before the CONTROL item was   the word counted in REFUSED_WRITES and LOAD_ERROR
-taken                                       raised (IRQ_PENDING), the 515 words written; the
-                                            clear then acts on the reported error, so the
-                                            swap is not checked
+taken                                       raised (IRQ_PENDING), the 515 words written, then
+                                            cleared by the CLEAR, and the swap applied
 loss not reported when the CONTROL item     the word counted in REFUSED_WRITES, LOAD_ERROR
 was taken                                   raised and still set, the swap refused
                                             (REFUSED_SWAPS up by one, no marker passed, active
@@ -152,7 +151,46 @@ last word taken                             516 words written, swap applied, no 
 ==========================================  ==================================================
 
 The report time of the loss is taken from the loader's LOAD_ERROR output
-and compared with the SCK edge that takes the CONTROL item.
+and compared with the SCK edge that takes the CONTROL item. In every run
+of both RTL versions below, a loss was reported either 185 ns before that
+edge, while the loader was still held, or only once the CONTROL item had
+reached the loader's head, so no run lies near the boundary of the rule.
+
+The results of ``drop_clear`` are listed in the following table. The
+testbench of the commit that adds this table ran with the loader of
+cd56752 (a copy in place of ``rtl/sdram/table_loader.v``), with that of
+0ac697d, which keeps a loss reported while a clear is queued, and with the
+planted fault. The class counts are the same in all three: three runs with
+the CONTROL item dropped too, two reported, five not reported and five with
+the last word taken.
+
+========================  ===========================================================
+RTL                       Runs not reported when the CONTROL item was taken
+========================  ===========================================================
+cd56752                   all five fail: LOAD_ERROR never raised (IRQ_PENDING 0x087),
+                          the marker passed and the bank switched, REFUSED_WRITES up
+                          by one, REFUSED_SWAPS unchanged
+0ac697d                   all five pass: LOAD_ERROR raised and set at the end, the
+                          swap refused (REFUSED_SWAPS up by one), bank unchanged
+0ac697d, clear_queued     all five fail: LOAD_ERROR raised and cleared again
+(section 4)               (IRQ_PENDING 0x08F), the marker passed and the bank switched
+========================  ===========================================================
+
+2.2 Queued swap through a fit-domain reset
+------------------------------------------
+
+``fit_reset_window`` writes 256 table words and SWAP while the SDRAM
+initialization holds the loader, resets the fit domain alone for 2 us and
+reads STATUS every 10 us until SDRAM_READY is set (15 reads). Each read must
+show STANDBY_WRITABLE high, SWAP_PENDING low, the old bank and no load
+error (register specification, section 6). Once the loader has passed the
+marker, with the release held, STATUS must show SWAP_PENDING high and
+STANDBY_WRITABLE low. After the release the new bank must be active with
+the 256 words in it and no refused write or swap. The case passes on the
+RTL of cd56752 and of 0ac697d. Two faults forced in the testbench are
+caught: the loader's writable flag held high (``writable_stuck``, caught
+after the marker passes) and the pending count kept through the reset
+(``count_kept``, caught in the window).
 
 3. Top-level cases
 ==================
@@ -420,6 +458,9 @@ table_kept            tb/scheduler  a table loss ignored, caught as the table st
                                     valid after the loss
 never_retrained       tb/scheduler  no retrain of a port that holds the swap event,
                                     caught as a time-out with no release
+clear_queued          tb/control    a CLEAR_LOAD_ERROR also clears a loss reported
+                                    while it was queued, caught by ``drop_clear`` as
+                                    the swap passing over the bank that lost a word
 ====================  ============  ===================================================
 
 The planted retire_early fault of tb/scheduler, which reported port B's

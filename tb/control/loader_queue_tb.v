@@ -265,12 +265,14 @@ module loader_queue_tb;
                     $display("drop %0.0f ns from the end of the initialization: CONTROL dropped too, status %h",
                              offset, value);
                 end else if (error_time != 0.0 && error_time < control_time) begin
-                    // Loss reported before the CONTROL item was taken, so the
-                    // clear in it acts on the reported error
+                    // Loss reported before the CONTROL item was taken: the
+                    // clear acts on it and the swap passes
                     reported = reported + 1;
                     if (status != 8'hA5 || table_errors != 0 || items_dropped != dropped_before + 1 ||
                             words != ITEMS_HELD - 2 || words_after - words_before != words ||
-                            writes_after - writes_before != 1 || (irq_pending & STATUS_LOAD_ERROR) == 0)
+                            writes_after - writes_before != 1 || swaps_after != swaps_before ||
+                            h.markers_seen != markers_before + 1 || (irq_pending & STATUS_LOAD_ERROR) == 0 ||
+                            (value & STATUS_BANK_BITS) != ((bank_before ^ STATUS_ACTIVE_BANK) | STATUS_WRITABLE))
                         mismatch = 1'b1;
                     $display("drop %0.0f ns from the end of the initialization: reported %0.0f ns before the CONTROL item, status %h, %0d marker(s)",
                              offset, control_time - error_time, value, h.markers_seen - markers_before);

@@ -61,6 +61,19 @@ compile control_tb_fit_low -Pcontrol_tb.FIT_PERIOD=15.4
 # Full loader FIFO and queued swap cases
 compile_top loader_queue_tb loader_queue_tb "${sources[@]}" tb/control/loader_queue_tb.v
 
+# The same with a planted loader whose CLEAR_LOAD_ERROR also clears a loss
+# reported while the clear was queued
+plant=$build/plant_clear_queued.v
+sed 's/wire clear_error  = clear_asked && !report_queued;/wire clear_error  = clear_asked;/' \
+    rtl/sdram/table_loader.v > "$plant"
+if cmp -s rtl/sdram/table_loader.v "$plant"; then
+    echo "run.sh: planted fault clear_queued does not change rtl/sdram/table_loader.v"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+compile_top loader_queue_tb loader_queue_clear_queued "${sources[@]/rtl\/sdram\/table_loader.v/$plant}" \
+    tb/control/loader_queue_tb.v
+
 passed=0
 failed=0
 
@@ -144,6 +157,10 @@ fault_run writable_stuck "swap pending once the loader passes the marker" \
     loader_queue_tb +test=fit_reset_window +fault=writable_stuck
 fault_run count_kept "standby writable and no swap pending until the marker passes" \
     loader_queue_tb +test=fit_reset_window +fault=count_kept
+
+# Planted design fault of the full FIFO case
+fault_run clear_queued "word dropped at a full FIFO before SWAP and CLEAR_LOAD_ERROR" \
+    loader_queue_clear_queued +test=drop_clear
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
