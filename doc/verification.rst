@@ -157,7 +157,7 @@ edge, while the loader was still held, or only once the CONTROL item had
 reached the loader's head, so no run lies near the boundary of the rule.
 
 The results of ``drop_clear`` are listed in the following table. The
-testbench of the commit that adds this table ran with the loader of
+testbench of 9d27fd5 ran with the loader of
 cd56752 (a copy in place of ``rtl/sdram/table_loader.v``), with that of
 0ac697d, which keeps a loss reported while a clear is queued, and with the
 planted fault. The class counts are the same in all three: three runs with
@@ -191,6 +191,11 @@ RTL of cd56752 and of 0ac697d. Two faults forced in the testbench are
 caught: the loader's writable flag held high (``writable_stuck``, caught
 after the marker passes) and the pending count kept through the reset
 (``count_kept``, caught in the window).
+
+With both cases and the planted loader, ``tb/control/run.sh`` passed 28 of
+28 runs on 9d27fd5 in 5 min 39 s on one core, against 4 min 10 s for the 23
+runs before. ``drop_clear`` takes about 45 s a run and ``fit_reset_window``
+about 2 s.
 
 3. Top-level cases
 ==================
