@@ -307,6 +307,7 @@ module table_loader #(
     // A clear keeps LOAD_ERROR when it was still queued at the last report,
     // because that report can hold a loss from behind it in the FIFO.
     reg  [LEVEL_WIDTH-1:0] queued_at_report;
+    wire [LEVEL_WIDTH-1:0] items_counted = {{(LEVEL_WIDTH - 2){1'b0}}, {1'b0, sample_done} + {1'b0, sample_skip}};
     wire report_queued = queued_at_report != {LEVEL_WIDTH{1'b0}};
 
     wire swap_asked   = command_done && head_word[0];
@@ -398,8 +399,8 @@ module table_loader #(
 
         if (mismatch)
             queued_at_report <= item_level;
-        else if (queued_at_report > {1'b0, sample_done} + {1'b0, sample_skip})
-            queued_at_report <= queued_at_report - sample_done - sample_skip;
+        else if (queued_at_report > items_counted)
+            queued_at_report <= queued_at_report - items_counted;
         else
             queued_at_report <= {LEVEL_WIDTH{1'b0}};
 
