@@ -195,7 +195,8 @@ after the marker passes) and the pending count kept through the reset
 With both cases and the planted loader, ``tb/control/run.sh`` passed 28 of
 28 runs on 9d27fd5 in 5 min 39 s on one core, against 4 min 10 s for the 23
 runs before. ``drop_clear`` takes about 45 s a run and ``fit_reset_window``
-about 2 s.
+about 2 s. With the loader of dc21f25, which only widens an operand of
+0ac697d, the script passed 28 of 28 runs again on afb615c in 6 min 14 s.
 
 3. Top-level cases
 ==================
