@@ -64,7 +64,14 @@ tb/control             register read-back, busy threshold reset values, first tr
                        in the cycle of a change of the same bit, every check
                        again at a fit clock
                        of 67.1 MHz, and a failing first read at 64.9 MHz, below the
-                       port's minimum
+                       port's minimum; in ``loader_queue_tb``, a table load that
+                       fills the loader FIFO behind the SDRAM initialization, its
+                       last word dropped and a SWAP with CLEAR_LOAD_ERROR written
+                       after it, at 15 offsets around the end of the
+                       initialization (section 2.1), and a SWAP queued behind the
+                       initialization through a fit-domain reset, with STATUS
+                       read in the window until the loader passes the marker and
+                       after the release
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
@@ -113,6 +120,83 @@ tb/primitives          dsp_multiply with each operand enable setting under Icaru
                        reference array for 4,000 random cycles, with three faults
                        planted in a copy of the model
 =====================  ==================================================================
+
+2.1 Full loader FIFO
+--------------------
+
+The loader FIFO and the loader's head stage take 517 items before one is
+dropped, so a table transfer of 515 words written while the SDRAM
+initialization holds the loader leaves room for one item. A second transfer
+of one word, followed by CONTROL with SWAP and CLEAR_LOAD_ERROR, is
+started at 15 times from 350 ns before to 350 ns after the end of the
+200 us initialization. Each run falls into one of four classes, and
+``drop_clear`` requires at least one run of each. The checks of each class
+are listed in the following table (register specification, sections 4.1,
+6 and 7.2).
+
+==========================================  ==================================================
+Class                                       Checks
+==========================================  ==================================================
+CONTROL dropped too (FIFO still full)       both items counted in REFUSED_WRITES, LOAD_ERROR
+                                            set, no marker passed, active bank unchanged
+loss reported before the CONTROL item was   the word counted in REFUSED_WRITES and LOAD_ERROR
+taken                                       raised (IRQ_PENDING), the 515 words written, then
+                                            cleared by the CLEAR, and the swap applied
+loss not reported when the CONTROL item     the word counted in REFUSED_WRITES, LOAD_ERROR
+was taken                                   raised and still set, the swap refused
+                                            (REFUSED_SWAPS up by one, no marker passed, active
+                                            bank unchanged, STANDBY_WRITABLE high,
+                                            SWAP_PENDING low)
+last word taken                             516 words written, swap applied, no error
+==========================================  ==================================================
+
+The report time of the loss is taken from the loader's LOAD_ERROR output
+and compared with the SCK edge that takes the CONTROL item. In every run
+of both RTL versions below, a loss was reported either 185 ns before that
+edge, while the loader was still held, or only once the CONTROL item had
+reached the loader's head, so no run lies near the boundary of the rule.
+
+The results of ``drop_clear`` are listed in the following table. The
+testbench of 9d27fd5 ran with the loader of
+cd56752 (a copy in place of ``rtl/sdram/table_loader.v``), with that of
+0ac697d, which keeps a loss reported while a clear is queued, and with the
+planted fault. The class counts are the same in all three: three runs with
+the CONTROL item dropped too, two reported, five not reported and five with
+the last word taken.
+
+========================  ===========================================================
+RTL                       Runs not reported when the CONTROL item was taken
+========================  ===========================================================
+cd56752                   all five fail: LOAD_ERROR never raised (IRQ_PENDING 0x087),
+                          the marker passed and the bank switched, REFUSED_WRITES up
+                          by one, REFUSED_SWAPS unchanged
+0ac697d                   all five pass: LOAD_ERROR raised and set at the end, the
+                          swap refused (REFUSED_SWAPS up by one), bank unchanged
+0ac697d, clear_queued     all five fail: LOAD_ERROR raised and cleared again
+(section 4)               (IRQ_PENDING 0x08F), the marker passed and the bank switched
+========================  ===========================================================
+
+2.2 Queued swap through a fit-domain reset
+------------------------------------------
+
+``fit_reset_window`` writes 256 table words and SWAP while the SDRAM
+initialization holds the loader, resets the fit domain alone for 2 us and
+reads STATUS every 10 us until SDRAM_READY is set (15 reads). Each read must
+show STANDBY_WRITABLE high, SWAP_PENDING low, the old bank and no load
+error (register specification, section 6). Once the loader has passed the
+marker, with the release held, STATUS must show SWAP_PENDING high and
+STANDBY_WRITABLE low. After the release the new bank must be active with
+the 256 words in it and no refused write or swap. The case passes on the
+RTL of cd56752 and of 0ac697d. Two faults forced in the testbench are
+caught: the loader's writable flag held high (``writable_stuck``, caught
+after the marker passes) and the pending count kept through the reset
+(``count_kept``, caught in the window).
+
+With both cases and the planted loader, ``tb/control/run.sh`` passed 28 of
+28 runs on 9d27fd5 in 5 min 39 s on one core, against 4 min 10 s for the 23
+runs before. ``drop_clear`` takes about 45 s a run and ``fit_reset_window``
+about 2 s. With the loader of dc21f25, which only widens an operand of
+0ac697d, the script passed 28 of 28 runs again on afb615c in 6 min 14 s.
 
 3. Top-level cases
 ==================
@@ -380,6 +464,9 @@ table_kept            tb/scheduler  a table loss ignored, caught as the table st
                                     valid after the loss
 never_retrained       tb/scheduler  no retrain of a port that holds the swap event,
                                     caught as a time-out with no release
+clear_queued          tb/control    a CLEAR_LOAD_ERROR also clears a loss reported
+                                    while it was queued, caught by ``drop_clear`` as
+                                    the swap passing over the bank that lost a word
 ====================  ============  ===================================================
 
 The planted retire_early fault of tb/scheduler, which reported port B's
