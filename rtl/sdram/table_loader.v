@@ -173,7 +173,6 @@ module table_loader #(
     reg  [18:0] pointer;
     reg         pointer_valid;
     reg         checked;
-    wire        quiet;
     wire        quiet_settled;
     wire        mismatch;
 
@@ -221,35 +220,44 @@ module table_loader #(
     reg  [COUNT_WIDTH-1:0] last_attempts;
     reg  [LEVEL_WIDTH-1:0] last_level;
     reg  [COUNT_WIDTH-1:0] last_handled;
-    reg  [3:0]             quiet_count;
+    reg  [COUNT_WIDTH-1:0] balance;
     reg                    shortfall;
+    reg                    stirred;
+    reg  [3:0]             quiet_count;
+    reg                    quiet_full;
 
     wire moved = attempts != last_attempts || item_level != last_level || handled != last_handled;
-    // A command at the head excludes a write accept, and a write done
-    // always follows an accept that cleared the count, so the command check
-    // leaves both out and stays off the write handshake.
-    assign quiet_settled = quiet_count == QUIET_CYCLES && !moved;
-    assign quiet         = quiet_settled && !write_accept && !write_done;
-    assign mismatch = quiet && shortfall;
 
-    // The shortfall is a cycle old, which the quiet spell covers
+    // Activity is registered, so the check starts at flops and stays off the
+    // write handshake. The spell then ends a cycle before the check, and the
+    // balance and the shortfall lag the counts by one and two cycles, which
+    // the spell covers. A change in the cycle of the check is counted after
+    // the re-based count.
+    assign quiet_settled = quiet_full && !stirred;
+    assign mismatch      = quiet_settled && shortfall;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            balance       <= {COUNT_WIDTH{1'b0}};
             shortfall     <= 1'b0;
             last_attempts <= {COUNT_WIDTH{1'b0}};
             last_level    <= {LEVEL_WIDTH{1'b0}};
             last_handled  <= {COUNT_WIDTH{1'b0}};
+            stirred       <= 1'b1;
             quiet_count   <= 4'd0;
+            quiet_full    <= 1'b0;
         end else begin
-            shortfall     <= attempts - {{(COUNT_WIDTH - LEVEL_WIDTH){1'b0}}, item_level} - handled
-                             != {COUNT_WIDTH{1'b0}};
+            balance       <= attempts - {{(COUNT_WIDTH - LEVEL_WIDTH){1'b0}}, item_level};
+            shortfall     <= balance != handled;
             last_attempts <= attempts;
             last_level    <= item_level;
             last_handled  <= handled;
-            if (moved || write_accept || write_done)
+            stirred       <= moved || write_accept || write_done || item_skip || mismatch;
+            if (stirred)
                 quiet_count <= 4'd0;
             else if (quiet_count != QUIET_CYCLES)
                 quiet_count <= quiet_count + 4'd1;
+            quiet_full    <= !stirred && quiet_count >= QUIET_CYCLES - 1;
         end
     end
 
@@ -260,7 +268,7 @@ module table_loader #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             checked <= 1'b0;
-        else if (head_taken || !quiet)
+        else if (head_taken || !quiet_settled)
             checked <= 1'b0;
         else if (head_command && !mismatch)
             checked <= 1'b1;
@@ -390,15 +398,16 @@ module table_loader #(
             sample_refresh <= 1'b1;
         passed_delay <= {passed_delay[0], sample_swap};
 
-        // A quiet check re-bases the count, so each loss is reported once
+        // A quiet check re-bases the count, so each loss is reported once.
+        // No item is handled in the cycle of a check.
         if (mismatch)
-            handled <= attempts - {{(COUNT_WIDTH - LEVEL_WIDTH){1'b0}}, item_level};
+            handled <= balance;
         else
             handled <= handled + {{(COUNT_WIDTH - 1){1'b0}}, sample_done}
                                + {{(COUNT_WIDTH - 1){1'b0}}, sample_skip};
 
         if (mismatch)
-            queued_at_report <= item_level;
+            queued_at_report <= last_level;
         else if (queued_at_report > items_counted)
             queued_at_report <= queued_at_report - items_counted;
         else
