@@ -36,26 +36,69 @@ module accumulator_extract (
     output wire [159:0] result_sets
 );
 
+    // Encoders and single-bit tests
+    // Written as trees over 4-bit groups, which map to about half the LUT
+    // levels of a priority chain and keep the tests off the carry chains.
+    function [1:0] lowest4;
+        input [3:0] value;
+        lowest4 = value[0] ? 2'd0 : value[1] ? 2'd1 : value[2] ? 2'd2 : value[3] ? 2'd3 : 2'd0;
+    endfunction
+
+    function single4;
+        input [3:0] value;
+        single4 = (value == 4'b0000) | (value == 4'b0001) | (value == 4'b0010) |
+                  (value == 4'b0100) | (value == 4'b1000);
+    endfunction
+
     function [3:0] lowest16;
         input [15:0] value;
+        reg   [3:0]  any;
+        reg   [1:0]  group;
         integer k;
         begin
-            lowest16 = 4'd0;
-            for (k = 15; k >= 0; k = k - 1)
-                if (value[k])
-                    lowest16 = k[3:0];
+            for (k = 0; k < 4; k = k + 1)
+                any[k] = |value[4*k +: 4];
+            group    = lowest4(any);
+            lowest16 = {group, lowest4(value[4*group +: 4])};
         end
     endfunction
 
     function [4:0] lowest32;
         input [31:0] value;
+        reg   [3:0]  any;
+        reg   [1:0]  group;
+        reg   [7:0]  group_bits;
         integer k;
         begin
-            lowest32 = 5'd0;
-            for (k = 31; k >= 0; k = k - 1)
-                if (value[k])
-                    lowest32 = k[4:0];
+            for (k = 0; k < 4; k = k + 1)
+                any[k] = |value[8*k +: 8];
+            group    = lowest4(any);
+            group_bits     = value[8*group +: 8];
+            lowest32 = {group, ~|group_bits[3:0] & |group_bits[7:4],
+                        lowest4(|group_bits[3:0] ? group_bits[3:0] : group_bits[7:4])};
         end
+    endfunction
+
+    // At most one bit set
+    function single16;
+        input [15:0] value;
+        reg   [3:0]  any;
+        reg          groups_single;
+        integer k;
+        begin
+            groups_single = 1'b1;
+            for (k = 0; k < 4; k = k + 1) begin
+                any[k]        = |value[4*k +: 4];
+                groups_single = groups_single & single4(value[4*k +: 4]);
+            end
+            single16 = groups_single & single4(any);
+        end
+    endfunction
+
+    function single32;
+        input [31:0] value;
+        single32 = (single16(value[15:0]) & ~|value[31:16]) |
+                   (single16(value[31:16]) & ~|value[15:0]);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -179,7 +222,7 @@ module accumulator_extract (
         first_unit  <= lowest32(summary);
         any_unit    <= |summary;
         later_units <= summary & (summary - 32'd1);
-        no_later    <= ~|(summary & (summary - 32'd1));
+        no_later    <= single32(summary);
     end
 
     always @(posedge clock or negedge reset_n) begin
@@ -206,7 +249,7 @@ module accumulator_extract (
             if (unit_take) begin
                 unit_valid      <= ~remaining_empty;
                 remaining       <= remaining & (remaining - 32'd1);
-                remaining_empty <= ~|(remaining & (remaining - 32'd1));
+                remaining_empty <= single32(remaining);
             end
             if (column_take)
                 column_valid <= unit_valid;
@@ -257,7 +300,7 @@ module accumulator_extract (
         if (cell_take || send_cell) begin
             cell_rest   <= cell_source_rest;
             cell_row    <= lowest16(cell_source);
-            cell_single <= ~|cell_source_rest;
+            cell_single <= single16(cell_source);
         end
     end
 
@@ -411,7 +454,7 @@ module accumulator_extract (
             wire [15:0] source      = (search_cell & ~empty) ? remain : list_entry;
             wire [15:0] source_rest = source & (source - 16'd1);
             wire [3:0]  source_low  = lowest16(source);
-            wire        source_last = ~|source_rest;
+            wire        source_last = single16(source);
 
             assign remain_empty[l]    = empty;
             assign step_set[5*l +: 5] = {present, choice};
@@ -475,9 +518,13 @@ module accumulator_extract (
     // Set emission
     // ------------------------------------------------------------------------
 
-    wire [7:0] duplicate;
+    // The duplicate test of a set is made one cycle early, against the step
+    // set that becomes emit_set, and covers the set stored in that cycle.
+    wire [7:0] stored_equal;
     wire       handoff = emit_valid & emit_end & result_ready;
     wire       store;
+    reg  [7:0] filled;
+    reg        duplicate;
 
     generate
         for (j = 0; j < 8; j = j + 1) begin : stored
@@ -491,12 +538,24 @@ module accumulator_extract (
                 else if (store && count == j)
                     set <= emit_set;
 
-            assign duplicate[j]       = (j < count) && (set == emit_set);
-            assign sets[20*j +: 20]   = set;
+            assign stored_equal[j]       = filled[j] & (set == step_set);
+            assign sets[20*j +: 20] = set;
         end
     endgenerate
 
-    assign store = emit_valid & ~emit_end & ~count_full & ~|duplicate;
+    assign store = emit_valid & ~emit_end & ~count_full & ~duplicate;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            filled <= 8'd0;
+        else if (handoff)
+            filled <= 8'd0;
+        else if (store)
+            filled <= filled | (8'd1 << count[2:0]);
+
+    always @(posedge clock)
+        if (emit_ready)
+            duplicate <= ~handoff & ((stored_equal != 8'd0) | (store & (emit_set == step_set)));
 
     // Registered terms only: a cell in hand at step 31 always takes its
     // 32nd step in this cycle, since the emitter never holds an end token

@@ -64,7 +64,7 @@ run_case() {
         return 1
     fi
     echo "$(basename "$case_dir") $(basename "$image" .vvp): $(grep "^PASS" "$log")"
-    grep "^stages:" "$log" | sed 's/^/    /'
+    grep -E "^(stages|occupancy):" "$log" | sed 's/^/    /'
     return 0
 }
 
@@ -113,7 +113,8 @@ if [ $# -eq 0 ]; then
         fail "no case with seed_blocks.rows found"
     fi
     python3 tb/accumulator/stress_case.py "$stress/step_cap" step_cap 1 200 || fail "stress case step_cap"
-    set -- "$@" "$stress/step_cap"
+    python3 tb/accumulator/stress_case.py "$stress/bin_gaps" bin_gaps 3 100 || fail "stress case bin_gaps"
+    set -- "$@" "$stress/step_cap" "$stress/bin_gaps"
     for seed in 1 2 9 12; do
         python3 tb/accumulator/stress_case.py "$stress/registers_$seed" registers $seed 150 \
             || fail "stress case registers_$seed"
@@ -121,9 +122,14 @@ if [ $# -eq 0 ]; then
     done
 fi
 
+# Every seed of the step-cap case takes the longest extraction, so its
+# cycles per slot on one engine are the engine's cycles a seed at full load
+# (38.44 at cd56752), which pipeline registers must not raise.
 random_seed=1
 for case_dir in "$@"; do
-    run_case "$case_dir" "$build/engine.vvp" || fail "$case_dir: engine"
+    limit=
+    [ "$case_dir" = "$stress/step_cap" ] && limit=+slot_cycles_limit=38.44
+    run_case "$case_dir" "$build/engine.vvp" $limit || fail "$case_dir: engine"
     run_case "$case_dir" "$build/cluster.vvp" || fail "$case_dir: cluster"
     run_case "$case_dir" "$build/cluster.vvp" +gap=25 +stall=35 +random_seed=$random_seed \
         || fail "$case_dir: cluster with gaps and stalls"

@@ -12,6 +12,9 @@ extraction. STYLE is one of:
              at 32 steps, half of them just before a cell with a new set
   registers  random signed scales and steps and a random ANGLE_SHIFT, with
              candidates aimed at the accumulator window
+  bin_gaps   four angles, each voted once on every layer, in an order where
+             a cell is voted again 1, 2 or 3 candidates after its last vote
+             in every row, so a vote lost to the bank read is a lost layer
 """
 
 import os
@@ -58,6 +61,26 @@ def step_cap_seed(rng, registers):
     return inner, candidates
 
 
+# Candidate orders over angles A to D (layers follow in the order of first
+# use). Each order has every gap of 1, 2 and 3 between votes into one angle.
+GAP_ORDERS = ("AABABCABCDCDBDCD", "ABACABCADBCDBDDC", "AAABCBDBCCDADBCD")
+
+
+def bin_gaps_seed(rng, registers):
+    inner = [rng.randrange(-20000, 20000) for _ in range(8)]
+    reference = (inner[6] * registers.inv_r_ref) >> 16
+    width = 1 << registers.angle_shift
+    labels = rng.sample("ABCD", 4)
+    angles = {label: reference + (2 * rank - 3) * 2 * width + width // 2
+              for rank, label in enumerate(labels)}
+    layers = {label: rng.sample(range(4), 4) for label in labels}
+    candidates = []
+    for label in rng.choice(GAP_ORDERS):
+        layer = layers[label].pop()
+        candidates.append((coordinate_for(angles[label], registers.inv_r[layer]), layer))
+    return inner, candidates
+
+
 def window_seed(rng, registers):
     inner = [rng.randrange(-20000, 20000) for _ in range(8)]
     reference = (inner[6] * registers.inv_r_ref) >> 16
@@ -95,6 +118,9 @@ def main():
     if style == "step_cap":
         registers = fixed.Registers(step=(30, 30, 30, 30), min_layers_three=0)
         make_seed = step_cap_seed
+    elif style == "bin_gaps":
+        registers = fixed.Registers(step=(30, 30, 30, 30), min_layers_three=1)
+        make_seed = bin_gaps_seed
     elif style == "registers":
         registers = random_registers(rng)
         make_seed = window_seed

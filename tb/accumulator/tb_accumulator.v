@@ -27,6 +27,8 @@ module tb_accumulator;
     integer    stall_percent;
     integer    reset_at;
     integer    timeout_cycles;
+    real       slot_cycles;
+    real       slot_cycles_limit;
     reg [1023:0] seed_path;
     reg [1023:0] fit_path;
 
@@ -66,6 +68,8 @@ module tb_accumulator;
             stall_percent = 0;
         if (!$value$plusargs("reset_at=%d", reset_at))
             reset_at = -1;
+        if (!$value$plusargs("slot_cycles_limit=%f", slot_cycles_limit))
+            slot_cycles_limit = 0.0;
     end
 
     // ------------------------------------------------------------------------
@@ -249,6 +253,9 @@ module tb_accumulator;
     // ------------------------------------------------------------------------
     // Frames start at most every 16 cycles by construction. The scan is
     // counted while active, and the search from one end token to the next.
+    // A seed's occupancy is that search interval less the cycles in which
+    // the finder was idle with no scanned seed waiting, so it counts only
+    // the cycles that the engine itself spends on the seed.
 
     integer commits = 0;
     integer last_commit = -1;
@@ -261,6 +268,9 @@ module tb_accumulator;
     integer sum_search = 0;
     integer steps_in_seed = 0;
     integer max_steps = 0;
+    integer starved = 0;
+    integer occupancy;
+    integer max_occupancy = 0;
 
     always @(posedge clock) begin
         if (dut.commit) begin
@@ -275,12 +285,18 @@ module tb_accumulator;
             scans = scans + 1;
         if (dut.extract.step_now)
             steps_in_seed = steps_in_seed + 1;
+        if (!dut.extract.finder_active && !dut.extract.seed_available)
+            starved = starved + 1;
         if (dut.extract.take_end) begin
             if (last_end >= 0) begin
                 if (cycle - last_end > max_search)
                     max_search = cycle - last_end;
                 sum_search = sum_search + (cycle - last_end);
+                occupancy = cycle - last_end - starved;
+                if (occupancy > max_occupancy)
+                    max_occupancy = occupancy;
             end
+            starved = 0;
             if (steps_in_seed > max_steps)
                 max_steps = steps_in_seed;
             steps_in_seed = 0;
@@ -290,9 +306,12 @@ module tb_accumulator;
     end
 
     task report_stages;
-        $display("stages: vote frame gap min %0d cycles, scan %0.2f cycles a seed, search %0d max and %0.2f mean cycles from end to end (%0d steps max)",
-                 min_commit_gap, scan_cycles * 1.0 / (scans > 0 ? scans : 1),
-                 max_search, sum_search * 1.0 / (search_ends > 1 ? search_ends - 1 : 1), max_steps);
+        begin
+            $display("stages: vote frame gap min %0d cycles, scan %0.2f cycles a seed, search %0d max and %0.2f mean cycles from end to end (%0d steps max)",
+                     min_commit_gap, scan_cycles * 1.0 / (scans > 0 ? scans : 1),
+                     max_search, sum_search * 1.0 / (search_ends > 1 ? search_ends - 1 : 1), max_steps);
+            $display("occupancy: %0d cycles a seed at most", max_occupancy);
+        end
     endtask
 `endif
 
@@ -316,9 +335,14 @@ module tb_accumulator;
 `ifdef ENGINE_ONLY
         report_stages;
 `endif
+        // The engine's cycles a seed at full load, checked on the step-cap case
+        slot_cycles = (last_fit_cycle - first_fit_cycle) * 1.0 / (fit_count / 10 - 1 > 0 ? fit_count / 10 - 1 : 1);
+        if (slot_cycles_limit > 0.0 && slot_cycles > slot_cycles_limit) begin
+            $display("FAIL: %0.2f cycles per slot, limit %0.2f", slot_cycles, slot_cycles_limit);
+            $fatal(1);
+        end
         $display("PASS: %0d slots, %0d cycles from first to last fit row, %0.2f cycles per slot",
-                 fit_count / 10, last_fit_cycle - first_fit_cycle,
-                 (last_fit_cycle - first_fit_cycle) * 1.0 / (fit_count / 10 - 1 > 0 ? fit_count / 10 - 1 : 1));
+                 fit_count / 10, last_fit_cycle - first_fit_cycle, slot_cycles);
         $finish;
     end
 
