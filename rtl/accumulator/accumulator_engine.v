@@ -184,6 +184,15 @@ module accumulator_engine (
     wire flag_release;
     wire flag_release_buffer;
 
+    // The extraction's seed_available is registered from the next state of
+    // flag_full and extract_flag_buffer, so the finder's start does not wait
+    // on the buffer select.
+    reg        seed_available;
+    wire [1:0] flag_set       = flag_settled ? (settled_buffer ? 2'b10 : 2'b01) : 2'b00;
+    wire [1:0] flag_clear     = flag_release ? (flag_release_buffer ? 2'b10 : 2'b01) : 2'b00;
+    wire [1:0] flag_full_next = (flag_full | flag_set) & ~flag_clear;
+    wire       extract_flag_buffer_next = extract_flag_buffer ^ seed_taken;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             vote_pointer        <= 4'd0;
@@ -202,7 +211,10 @@ module accumulator_engine (
             flag_written        <= 1'b0;
             flag_settled        <= 1'b0;
             extract_flag_buffer <= 1'b0;
+            seed_available      <= 1'b0;
         end else begin
+            seed_available <= flag_full_next[extract_flag_buffer_next];
+
             if (commit) begin
                 vote_pointer        <= vote_pointer + 4'd1;
                 next_bank           <= ~next_bank;
@@ -272,10 +284,10 @@ module accumulator_engine (
     // Vote
     // ------------------------------------------------------------------------
 
-    wire [1:0]  bin_buffer;
+    wire [2:0]  bin_select;
     wire [3:0]  bin_row;
-    wire [63:0] bin_column;
-    wire [15:0] bin_present;
+    wire [3:0]  bin_column;
+    wire [15:0] bin_match;
     wire [31:0] bin_layer;
 
     accumulator_vote vote (
@@ -301,10 +313,10 @@ module accumulator_engine (
         .scan_column        (clearing ? clear_column : scan_count),
         .scan_four          (scan_four),
         .scan_three         (scan_three),
-        .bin_buffer         (bin_buffer),
+        .bin_select         (bin_select),
         .bin_row            (bin_row),
         .bin_column         (bin_column),
-        .bin_present        (bin_present),
+        .bin_match          (bin_match),
         .bin_layer          (bin_layer)
     );
 
@@ -327,17 +339,17 @@ module accumulator_engine (
         .flag_column         (flag_write_column),
         .flag_four           (flag_write_four),
         .flag_three          (flag_write_three),
-        .seed_available      (flag_full[extract_flag_buffer]),
+        .seed_available      (seed_available),
         .seed_flag_buffer    (extract_flag_buffer),
         .seed_bin_buffer     (extract_flag_buffer ? flag_bin_one  : flag_bin_zero),
         .seed_slot           (extract_flag_buffer ? flag_slot_one : flag_slot_zero),
         .seed_taken          (seed_taken),
         .flag_release        (flag_release),
         .flag_release_buffer (flag_release_buffer),
-        .bin_buffer          (bin_buffer),
+        .bin_select          (bin_select),
         .bin_row             (bin_row),
         .bin_column          (bin_column),
-        .bin_present         (bin_present),
+        .bin_match           (bin_match),
         .bin_layer           (bin_layer),
         .bin_release         (bin_release),
         .bin_release_buffer  (bin_release_buffer),
@@ -347,6 +359,12 @@ module accumulator_engine (
         .result_count        (result_count),
         .result_sets         (result_sets)
     );
+
+`ifndef SYNTHESIS
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && seed_available !== flag_full[extract_flag_buffer])
+            $fatal(1, "%m: registered seed_available differs from flag_full at %0t", $time);
+`endif
 
     // ------------------------------------------------------------------------
     // Fit slot output

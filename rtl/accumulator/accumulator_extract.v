@@ -21,10 +21,10 @@ module accumulator_extract (
     output reg          flag_release,
     output reg          flag_release_buffer,
 
-    output wire [1:0]   bin_buffer,
+    output reg  [2:0]   bin_select,
     output wire [3:0]   bin_row,
-    input  wire [63:0]  bin_column,
-    input  wire [15:0]  bin_present,
+    output wire [3:0]   bin_column,
+    input  wire [15:0]  bin_match,
     input  wire [31:0]  bin_layer,
     output reg          bin_release,
     output reg  [1:0]   bin_release_buffer,
@@ -339,9 +339,14 @@ module accumulator_extract (
         end
     end
 
+    // The head's bin buffer is also kept one-hot for the bin store select
+    wire [1:0] head_buffer_next = from_spare ? spare[4:3] : finder_bin;
+
     always @(posedge clock) begin
-        if (head_load)
-            head <= from_spare ? spare : push_token;
+        if (head_load) begin
+            head       <= from_spare ? spare : push_token;
+            bin_select <= 3'b001 << head_buffer_next;
+        end
         if (push && head_valid && !pop)
             spare <= push_token;
     end
@@ -350,16 +355,15 @@ module accumulator_extract (
     // Candidate lists
     // ------------------------------------------------------------------------
 
-    assign bin_buffer = head[4:3];
     assign bin_row    = head[12:9];
+    assign bin_column = head[8:5];
 
-    wire [3:0]  head_column = head[8:5];
     wire [63:0] head_lists;
 
     genvar j;
     generate
         for (j = 0; j < 16; j = j + 1) begin : candidate
-            wire       match = bin_present[j] & (bin_column[4*j +: 4] == head_column);
+            wire       match = bin_match[j];
             wire [1:0] layer = bin_layer[2*j +: 2];
             assign head_lists[j]      = match & (layer == 2'd0);
             assign head_lists[16 + j] = match & (layer == 2'd1);
@@ -519,12 +523,15 @@ module accumulator_extract (
     // ------------------------------------------------------------------------
 
     // The duplicate test of a set is made one cycle early, against the step
-    // set that becomes emit_set, and covers the set stored in that cycle.
+    // set that becomes emit_set. A set stored in that cycle is compared with
+    // emit_set instead, since its slot does not hold it yet.
     wire [7:0] stored_equal;
     wire       handoff = emit_valid & emit_end & result_ready;
     wire       store;
     reg  [7:0] filled;
-    reg        duplicate;
+    reg  [7:0] equal_stored;
+    reg        equal_last;
+    wire       duplicate = |{equal_stored, equal_last};
 
     generate
         for (j = 0; j < 8; j = j + 1) begin : stored
@@ -538,7 +545,7 @@ module accumulator_extract (
                 else if (store && count == j)
                     set <= emit_set;
 
-            assign stored_equal[j]       = filled[j] & (set == step_set);
+            assign stored_equal[j]  = set == step_set;
             assign sets[20*j +: 20] = set;
         end
     endgenerate
@@ -554,8 +561,10 @@ module accumulator_extract (
             filled <= filled | (8'd1 << count[2:0]);
 
     always @(posedge clock)
-        if (emit_ready)
-            duplicate <= ~handoff & ((stored_equal != 8'd0) | (store & (emit_set == step_set)));
+        if (emit_ready) begin
+            equal_stored <= {8{~handoff}} & filled & stored_equal;
+            equal_last   <= store & (emit_set == step_set);
+        end
 
     // Registered terms only: a cell in hand at step 31 always takes its
     // 32nd step in this cycle, since the emitter never holds an end token

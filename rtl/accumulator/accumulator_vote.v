@@ -29,10 +29,10 @@ module accumulator_vote (
     output wire [15:0] scan_four,
     output wire [15:0] scan_three,
 
-    input  wire [1:0]  bin_buffer,
+    input  wire [2:0]  bin_select,
     input  wire [3:0]  bin_row,
-    output wire [63:0] bin_column,
-    output wire [15:0] bin_present,
+    input  wire [3:0]  bin_column,
+    output wire [15:0] bin_match,
     output wire [31:0] bin_layer
 );
 
@@ -465,11 +465,16 @@ module accumulator_vote (
                 .read_data     (read_two)
             );
 
-            wire [6:0] bin_read = (bin_buffer == 2'd0) ? read_zero :
-                                  (bin_buffer == 2'd1) ? read_one  : read_two;
-            assign bin_column[4*j +: 4] = bin_read[3:0];
-            assign bin_layer[2*j +: 2]  = bin_read[5:4];
-            assign bin_present[j]       = bin_read[6];
+            // Each buffer is compared before the one-hot select, which
+            // saves a LUT level behind the distributed RAM read
+            wire match_zero = read_zero[6] & (read_zero[3:0] == bin_column);
+            wire match_one  = read_one[6]  & (read_one[3:0]  == bin_column);
+            wire match_two  = read_two[6]  & (read_two[3:0]  == bin_column);
+
+            assign bin_match[j] = |(bin_select & {match_two, match_one, match_zero});
+            assign bin_layer[2*j +: 2] = ({2{bin_select[0]}} & read_zero[5:4]) |
+                                         ({2{bin_select[1]}} & read_one[5:4])  |
+                                         ({2{bin_select[2]}} & read_two[5:4]);
         end
     endgenerate
 
