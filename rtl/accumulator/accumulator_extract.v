@@ -50,32 +50,42 @@ module accumulator_extract (
                   (value == 4'b0100) | (value == 4'b1000);
     endfunction
 
+    function [2:0] lowest8;
+        input [7:0] value;
+        lowest8 = (|value[3:0]) ? {1'b0, lowest4(value[3:0])} : {|value[7:4], lowest4(value[7:4])};
+    endfunction
+
+    // The index within every group is found beside the group's presence, so
+    // the group select is the last step
     function [3:0] lowest16;
         input [15:0] value;
         reg   [3:0]  any;
+        reg   [7:0]  local_index;
         reg   [1:0]  group;
         integer k;
         begin
-            for (k = 0; k < 4; k = k + 1)
-                any[k] = |value[4*k +: 4];
+            for (k = 0; k < 4; k = k + 1) begin
+                any[k]                = |value[4*k +: 4];
+                local_index[2*k +: 2] = lowest4(value[4*k +: 4]);
+            end
             group    = lowest4(any);
-            lowest16 = {group, lowest4(value[4*group +: 4])};
+            lowest16 = {group, local_index[2*group +: 2]};
         end
     endfunction
 
     function [4:0] lowest32;
         input [31:0] value;
         reg   [3:0]  any;
+        reg   [11:0] local_index;
         reg   [1:0]  group;
-        reg   [7:0]  group_bits;
         integer k;
         begin
-            for (k = 0; k < 4; k = k + 1)
-                any[k] = |value[8*k +: 8];
+            for (k = 0; k < 4; k = k + 1) begin
+                any[k]                = |value[8*k +: 8];
+                local_index[3*k +: 3] = lowest8(value[8*k +: 8]);
+            end
             group    = lowest4(any);
-            group_bits     = value[8*group +: 8];
-            lowest32 = {group, ~|group_bits[3:0] & |group_bits[7:4],
-                        lowest4(|group_bits[3:0] ? group_bits[3:0] : group_bits[7:4])};
+            lowest32 = {group, local_index[3*group +: 3]};
         end
     endfunction
 
@@ -93,12 +103,6 @@ module accumulator_extract (
             end
             single16 = groups_single & single4(any);
         end
-    endfunction
-
-    function single32;
-        input [31:0] value;
-        single32 = (single16(value[15:0]) & ~|value[31:16]) |
-                   (single16(value[31:16]) & ~|value[15:0]);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -222,7 +226,7 @@ module accumulator_extract (
         first_unit  <= lowest32(summary);
         any_unit    <= |summary;
         later_units <= summary & (summary - 32'd1);
-        no_later    <= single32(summary);
+        no_later    <= ~|(summary & (summary - 32'd1));
     end
 
     always @(posedge clock or negedge reset_n) begin
@@ -249,7 +253,7 @@ module accumulator_extract (
             if (unit_take) begin
                 unit_valid      <= ~remaining_empty;
                 remaining       <= remaining & (remaining - 32'd1);
-                remaining_empty <= single32(remaining);
+                remaining_empty <= ~|(remaining & (remaining - 32'd1));
             end
             if (column_take)
                 column_valid <= unit_valid;
