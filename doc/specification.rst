@@ -110,6 +110,13 @@ track record and a 5-word group header per 12 seeds. The broadcast figure
 is 14 beats for a 12-seed group, or 1.17 beats a seed against the 16.7 that
 100 M beats/s leave for each of 6 M seeds/s.
 
+The accumulator figure is the allowance. On the step-cap stress case of the
+accumulator testbench, where every seed is cut at 32 steps, one engine takes
+38.44 cycles a seed (at 3723f1d, as at the grade-8 release), and the
+testbench fails above that figure. Single seeds take up to 40 cycles on that
+case, and 41 on the bin-gap case, from the end of one extraction to the
+next, and the seeds after them take fewer.
+
 3.2 Small groups
 ----------------
 

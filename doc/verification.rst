@@ -28,9 +28,11 @@ The testbenches that ``make test`` runs are listed in the following table.
 =====================  ==================================================================
 Testbench              Checks
 =====================  ==================================================================
-tb/accumulator         14 model cases and 5 stress cases through one engine and the
+tb/accumulator         14 model cases and 6 stress cases through one engine and the
                        cluster with input gaps and output stalls, 16 back-to-back votes
-                       into one cell, a reset in mid-traffic, the finder stop held to
+                       into one cell, votes into cells voted 1, 2 and 3 cycles before
+                       with every bank mask checked, at most 38.44 cycles a slot on the
+                       step-cap case, a reset in mid-traffic, the finder stop held to
                        the sequence compare in every cycle
 tb/fit                 model fit slots and constant sets through the fit cluster with
                        stalls, every set filled, chi-square ties, no passing set

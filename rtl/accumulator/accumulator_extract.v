@@ -37,8 +37,8 @@ module accumulator_extract (
 );
 
     // Encoders and single-bit tests
-    // Written as trees over 4-bit groups, which map to about half the LUT
-    // levels of a priority chain and keep the tests off the carry chains.
+    // Trees over 4-bit groups take about half the LUT levels of a priority
+    // chain. single16 keeps the search's empty flags off the carry chain.
     function [1:0] lowest4;
         input [3:0] value;
         lowest4 = value[0] ? 2'd0 : value[1] ? 2'd1 : value[2] ? 2'd2 : value[3] ? 2'd3 : 2'd0;
