@@ -370,8 +370,10 @@ module accumulator_engine (
     // Fit slot output
     // ------------------------------------------------------------------------
     // Rows 0 to 5 and the descriptor come from the seed store, rows 6 to 8
-    // from the sets. The store holds its read data until the next read, so a
-    // stalled row is kept without a skid register.
+    // from the sets. A row read from the store waits in the pending stage
+    // and is taken into staged_word, the block RAM's output register. The
+    // store holds its read data until the next read, which is issued only
+    // when the pending row moves on, so the stages need no skid register.
 
     reg         output_busy;
     reg [3:0]   output_row;
@@ -379,14 +381,22 @@ module accumulator_engine (
     reg [3:0]   output_count;
     reg [159:0] output_sets;
 
+    reg         pending_valid;
+    reg         pending_from_store;
+    reg         pending_last;
+    reg [59:0]  pending_sets;
+    reg [3:0]   pending_count;
+
     reg         staged_valid;
     reg         staged_from_store;
     reg         staged_last;
     reg [59:0]  staged_sets;
     reg [3:0]   staged_count;
+    reg [71:0]  staged_word;
 
-    wire staged_advance = staged_valid & (~fit_valid | fit_ready);
-    wire fetch          = output_busy & (~staged_valid | staged_advance);
+    wire staged_advance  = staged_valid & (~fit_valid | fit_ready);
+    wire pending_advance = pending_valid & (~staged_valid | staged_advance);
+    wire fetch           = output_busy & (~pending_valid | pending_advance);
 
     assign result_ready        = ~output_busy;
     assign output_read_enable  = fetch;
@@ -394,11 +404,12 @@ module accumulator_engine (
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            output_busy  <= 1'b0;
-            output_row   <= 4'd0;
-            staged_valid <= 1'b0;
-            fit_valid    <= 1'b0;
-            free_pointer <= 4'd0;
+            output_busy   <= 1'b0;
+            output_row    <= 4'd0;
+            pending_valid <= 1'b0;
+            staged_valid  <= 1'b0;
+            fit_valid     <= 1'b0;
+            free_pointer  <= 4'd0;
         end else begin
             if (result_valid && result_ready) begin
                 output_busy <= 1'b1;
@@ -411,6 +422,11 @@ module accumulator_engine (
             end
 
             if (fetch)
+                pending_valid <= 1'b1;
+            else if (pending_advance)
+                pending_valid <= 1'b0;
+
+            if (pending_advance)
                 staged_valid <= 1'b1;
             else if (staged_advance)
                 staged_valid <= 1'b0;
@@ -432,20 +448,28 @@ module accumulator_engine (
             output_sets  <= result_sets;
         end
         if (fetch) begin
-            staged_from_store <= (output_row < 4'd6) | (output_row == 4'd9);
-            staged_last       <= (output_row == 4'd9);
-            staged_count      <= output_count;
+            pending_from_store <= (output_row < 4'd6) | (output_row == 4'd9);
+            pending_last       <= (output_row == 4'd9);
+            pending_count      <= output_count;
             case (output_row)
-                4'd6:    staged_sets <= output_sets[59:0];
-                4'd7:    staged_sets <= output_sets[119:60];
-                default: staged_sets <= {20'd0, output_sets[159:120]};
+                4'd6:    pending_sets <= output_sets[59:0];
+                4'd7:    pending_sets <= output_sets[119:60];
+                default: pending_sets <= {20'd0, output_sets[159:120]};
             endcase
+        end
+
+        if (pending_advance) begin
+            staged_from_store <= pending_from_store;
+            staged_last       <= pending_last;
+            staged_count      <= pending_count;
+            staged_sets       <= pending_sets;
+            staged_word       <= output_read_data;
         end
 
         // Bits [71:60] of a set row are 0, and the descriptor takes the count
         if (staged_advance) begin
             fit_last <= staged_last;
-            fit_data <= staged_from_store ? output_read_data : {12'd0, staged_sets};
+            fit_data <= staged_from_store ? staged_word : {12'd0, staged_sets};
             if (staged_last)
                 fit_data[67:64] <= staged_count;
         end

@@ -92,7 +92,12 @@ module accumulator_vote (
     end
 
     // Seed store reads
-    // Rows 1, 6 and 2 to 5 arrive on phases 8, 9, 10, 14, 2 and 6.
+    // Rows 1, 6 and 2 to 5 arrive on phases 8, 9, 10, 14, 2 and 6, through
+    // the block RAM's read register and the output register store_word.
+    // The first read is issued at phase 5, before the commit at phase 6,
+    // whose slot is the same, and its word is dropped when no frame starts.
+    reg [71:0] store_word;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             store_read_enable  <= 1'b0;
@@ -100,16 +105,19 @@ module accumulator_vote (
         end else begin
             store_read_enable <= 1'b1;
             case (phase)
-                4'd6:    store_read_address <= {frame_slot, 3'd1};
-                4'd7:    store_read_address <= {up_slot, 3'd6};
-                4'd8:    store_read_address <= {up_slot, 3'd2};
-                4'd12:   store_read_address <= {up_slot, 3'd3};
-                4'd0:    store_read_address <= {current_slot, 3'd4};
-                4'd4:    store_read_address <= {current_slot, 3'd5};
+                4'd5:    store_read_address <= {frame_slot, 3'd1};
+                4'd6:    store_read_address <= {frame_slot, 3'd6};
+                4'd7:    store_read_address <= {up_slot, 3'd2};
+                4'd11:   store_read_address <= {up_slot, 3'd3};
+                4'd15:   store_read_address <= {up_slot, 3'd4};
+                4'd3:    store_read_address <= {current_slot, 3'd5};
                 default: store_read_enable  <= 1'b0;
             endcase
         end
     end
+
+    always @(posedge clock)
+        store_word <= store_read_data;
 
     // ------------------------------------------------------------------------
     // Reference angle
@@ -124,7 +132,7 @@ module accumulator_vote (
 
     always @(posedge clock) begin
         if (phase == 4'd8)
-            reference_coordinate <= store_read_data[53:36];
+            reference_coordinate <= store_word[53:36];
         reference_product <= reference_coordinate * $signed(inv_r_ref);
         column_offset     <= 19'd8 << angle_shift;
         if (phase == 4'd11)
@@ -144,10 +152,10 @@ module accumulator_vote (
 
     always @(posedge clock) begin
         if (phase == 4'd9)
-            tag_hold <= store_read_data[31:0];
+            tag_hold <= store_word[31:0];
 
         if (phase == 4'd10 || phase == 4'd14 || phase == 4'd2 || phase == 4'd6)
-            window <= store_read_data;
+            window <= store_word;
         else
             window <= {18'd0, window[71:18]};
 
@@ -165,7 +173,7 @@ module accumulator_vote (
             valid_shift <= 16'd0;
         end else begin
             if (phase == 4'd9)
-                valid_hold <= (up_active && !up_empty) ? store_read_data[47:32] : 16'd0;
+                valid_hold <= (up_active && !up_empty) ? store_word[47:32] : 16'd0;
             if (phase == 4'd10)
                 valid_shift <= valid_hold;
             else
