@@ -183,6 +183,14 @@ Framer, record FIFO, transmitter (12 words, idle)    0.30
 The remaining 20.6 us is the queueing allowance, which the busy
 thresholds of section 5 keep.
 
+Both read ports of an accumulator engine's seed store have an output
+register. The vote issues its reads one cycle earlier and keeps its
+schedule, and the fit slot output takes one more acc cycle (13.3 ns). On
+the first seed of the eight-sets case of the accumulator testbench, which
+waits for its frame, the first fit row leaves the engine 98 cycles after
+the seed's last row was taken (97 before the register, at 34ff70f and
+abec312), against the 120 cycles of the accumulator row above.
+
 5. Busy
 =======
 

@@ -31,11 +31,12 @@ as distributed RAM. At cd56752 the RTL of the accumulator is that of the grade-8
 | e87cb0c | cluster | 102.02       | 115.81       | 20,510      | flag summary into the first-unit encoder, 9 LUT levels; search encoder |
 | 3723f1d | engine  | 129.43       | 127.68       | 5,020       | bin store read into the lists, 7.73 ns; scan read into the flag register, 7.83 ns |
 | 3723f1d | cluster | 111.73       | 101.05       | 20,319      | frame commit, 8.95 ns; finder end into the cell queue, 9.90 ns with 8.40 ns of routing |
+| 34ff70f | engine  | 118.55       | 125.61       | 5,031       | bin store read into the lists, 8.44 and 7.96 ns |
+| 34ff70f | cluster | 111.67       | 115.38       | 20,337      | bin store read into the lists, 8.96 ns; vote phase into the frame commit, 8.67 ns |
 
 (a) is 9af554b with the duplicate compare registered per set slot, the first half of
-e87cb0c, and was not committed alone. Hold passes on every run. Later commits change only
-comments and documents, and the engine netlist of the branch head is identical to that of
-3723f1d.
+e87cb0c, and was not committed alone. Hold passes on every run. The engine netlist of
+abec312, which changes a comment, is identical to that of 3723f1d.
 
 ## 3. Causes and fixes
 
@@ -60,14 +61,23 @@ instead of the carry chain of the remaining candidates. The finder's `seed_avail
 registered from the next state of `flag_full`, and the bin store compares each of its three
 buffers with the cell column before a one-hot buffer select. Two simulation checks stop the
 testbench if the registered `seed_available` ever differs from the select it replaces or if
-the finder stop differs from its sequence compare.
+the finder stop differs from its sequence compare. The first fired when the clear term was
+left out of the next state of `flag_full`.
 
 The vote's read-modify-write with the asynchronous LUT RAM read was never the worst path.
-Its write data reaches the bank 8.18 and 8.44 ns after the clock at cd56752, and 8.25 and
-8.58 ns at 3723f1d (cluster, seeds 1 and 2, from the detailed net timings), against the
-10 ns period, so the bank read was not registered and no vote is forwarded. The accumulator keeps one vote a cycle.
+Its write data reaches the bank 8.18 and 8.44 ns after the clock at cd56752, and 7.73 and
+8.21 ns at 34ff70f (cluster, seeds 1 and 2, from the detailed net timings), against the
+10 ns period, so the bank read was not registered and no vote is forwarded. The accumulator
+keeps one vote a cycle.
 
-No cycle count changed. Every case of `tb/accumulator/run.sh` gives the same rows and the
+Both seed stores of the engine (two DP16KD each) fed logic straight from the block RAM's
+read register. At 34ff70f each has a plain output register, `store_word` in the
+vote and `staged_word` in the fit slot output. The vote issues its reads one phase earlier,
+so every row arrives on its old phase, and the fit slot output gets a pending stage, which
+adds one acc cycle to a seed's path through the engine (98 instead of 97 cycles from the
+last row of the first seed of the eight-sets case to its first fit row).
+
+No other cycle count changed. Every case of `tb/accumulator/run.sh` gives the same rows and the
 same stage figures as at cd56752, and the step-cap case still takes 38.44 cycles a slot on
 one engine. The testbench now fails above that figure, and it did fail (39.16 cycles a slot)
 with the finder's restart delayed by one cycle. The same-cell testbench has a third seed that
@@ -83,18 +93,21 @@ The per-unit counts before and after are given in the following table (Yosys, fl
 |---------|---------|-------:|------:|----------------:|-----------:|------------:|
 | engine  | cd56752 | 3,130  | 413   | 144             | 3,351      | 4,930       |
 | engine  | 3723f1d | 3,220  | 413   | 144             | 3,372      | 5,020       |
+| engine  | 34ff70f | 3,231  | 413   | 144             | 3,583      | 5,031       |
 | cluster | cd56752 | 12,759 | 1,652 | 576             | 13,082     | 19,953      |
 | cluster | 3723f1d | 13,125 | 1,652 | 576             | 13,166     | 20,319      |
+| cluster | 34ff70f | 13,143 | 1,652 | 576             | 14,010     | 20,337      |
 
-The engine grew by 90 logic cells and 21 flip-flops, which are the slot compares of the
-duplicate test and the three buffer compares of the bin store (81 LUT4 in the vote). The
-submodules were counted with their hierarchy kept, as given in the next table.
+The engine grew by 101 logic cells, mostly the slot compares of the duplicate test and the
+three buffer compares of the bin store, and by 232 flip-flops, of which the two store output
+registers and the pending stage take 211. The submodules were counted with their hierarchy
+kept, as given in the next table.
 
-| Submodule                            | LUT4 at cd56752 | LUT4 at 3723f1d | Other at 3723f1d                 |
+| Submodule                            | LUT4 at cd56752 | LUT4 at 34ff70f | Other at 34ff70f                 |
 |--------------------------------------|----------------:|----------------:|----------------------------------|
-| vote                                 | 1,614           | 1,695           | 335 CCU2C, 128 DPR16X4, 2,050 FF |
+| vote                                 | 1,614           | 1,681           | 335 CCU2C, 128 DPR16X4, 2,122 FF |
 | extraction                           | 1,217           | 1,228           | 78 CCU2C, 16 DPR16X4, 730 FF     |
-| engine control and fit slot output   | 299             | 298             | 592 FF                           |
+| engine control and fit slot output   | 299             | 304             | 731 FF                           |
 
 Parts of the vote of cd56752 were removed one at a time in trial syntheses of the vote alone
 to size them: the last two rotation levels of the bin store lanes take 160 LUT4, the scan and
@@ -113,8 +126,9 @@ layer in every row takes a 34-bit multiplexer a row in place of 34 flip-flops.
 ## 5. Not done or not checked
 
 The engine and the cluster were not placed in the whole design on grade 7 here. The cluster
-margin on seed 2 is 0.10 ns, on a path with 8.40 of 9.90 ns in routing, so a placement of
-the four engines without the floorplan regions of the whole design is close to the target.
+reached between 101.05 and 115.81 MHz on the last three commits, and the low figures come
+from paths with 75 to 85 % of their delay in routing, so a placement of the four engines
+without the floorplan regions of the whole design stays close to the target.
 Single seeds of the step-cap and bin-gap cases take up to 40 and 41 cycles from one end of
 extraction to the next, as at cd56752, and only the mean of 38.44 cycles a slot is checked.
 The size goal of 3,200 LUTs an engine is not met.
