@@ -85,6 +85,9 @@ votes every cell again 1, 2 and 3 cycles after its previous vote in every row, a
 stress case does the same against the model. Both failed with a bank that forwards only the
 write of the cycle before (64 bank mask errors, and 64 row mismatches).
 
+At 34ff70f `make lint bench-accumulator` passes, and `make top-smoke top-stalls top-errors
+top-resets top-phase` passes with 10, 11, 21, 90 and 30 checks.
+
 ## 4. Size
 
 The per-unit counts before and after are given in the following table (Yosys, flat).
