@@ -41,13 +41,13 @@ abec312, which changes a comment, is identical to that of 3723f1d.
 ## 3. Causes and fixes
 
 Every failing path at cd56752 lay in the extraction, with 10 or 11 LUT levels and about
-70 % of the delay in routing. The count of stored sets fed a compare of the new set against
-eight stored sets of 20 bits, which enabled the set registers:
+three quarters of the delay in routing. The count of stored sets fed a compare of the new
+set against eight stored sets of 20 bits, which enabled the set registers:
 
 ```
 clk-to-q  0.46   0.46  engine[0].accumulator.extract.count
 routing   1.03   1.49  engine[0].accumulator.result_count[2]
-  (eight more LUT levels)
+  (nine more LUT levels)
 routing   1.15  10.56  ... extract.stored[0].set (CE)          94.73 MHz
 ```
 
