@@ -110,6 +110,13 @@ track record and a 5-word group header per 12 seeds. The broadcast figure
 is 14 beats for a 12-seed group, or 1.17 beats a seed against the 16.7 that
 100 M beats/s leave for each of 6 M seeds/s.
 
+The accumulator figure is the allowance. On the step-cap stress case of the
+accumulator testbench, where every seed is cut at 32 steps, one engine takes
+38.44 cycles a seed (at 3723f1d, as at the grade-8 release), and the
+testbench fails above that figure. Single seeds take up to 40 cycles on that
+case, and 41 on the bin-gap case, from the end of one extraction to the
+next, and the seeds after them take fewer.
+
 3.2 Small groups
 ----------------
 
@@ -184,6 +191,14 @@ record check registers its CRC compare in the place of the end-of-record
 flag. The training works out each lane's centring target in two registered
 steps during the last turn of the eye ring, which lengthens every training
 attempt by eight port cycles (67 ns) and leaves the seed path alone.
+
+Both read ports of an accumulator engine's seed store have an output
+register. The vote issues its reads one cycle earlier and keeps its
+schedule, and the fit slot output takes one more acc cycle (13.3 ns). On
+the first seed of the eight-sets case of the accumulator testbench, which
+waits for its frame, the first fit row leaves the engine 98 cycles after
+the seed's last row was taken (97 before the register, at 34ff70f and
+abec312), against the 120 cycles of the accumulator row above.
 
 5. Busy
 =======

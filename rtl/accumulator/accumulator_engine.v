@@ -184,6 +184,15 @@ module accumulator_engine (
     wire flag_release;
     wire flag_release_buffer;
 
+    // The extraction's seed_available is registered from the next state of
+    // flag_full and extract_flag_buffer, so the finder's start does not wait
+    // on the buffer select.
+    reg        seed_available;
+    wire [1:0] flag_set       = flag_settled ? (settled_buffer ? 2'b10 : 2'b01) : 2'b00;
+    wire [1:0] flag_clear     = flag_release ? (flag_release_buffer ? 2'b10 : 2'b01) : 2'b00;
+    wire [1:0] flag_full_next = (flag_full | flag_set) & ~flag_clear;
+    wire       extract_flag_buffer_next = extract_flag_buffer ^ seed_taken;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             vote_pointer        <= 4'd0;
@@ -202,7 +211,10 @@ module accumulator_engine (
             flag_written        <= 1'b0;
             flag_settled        <= 1'b0;
             extract_flag_buffer <= 1'b0;
+            seed_available      <= 1'b0;
         end else begin
+            seed_available <= flag_full_next[extract_flag_buffer_next];
+
             if (commit) begin
                 vote_pointer        <= vote_pointer + 4'd1;
                 next_bank           <= ~next_bank;
@@ -272,10 +284,10 @@ module accumulator_engine (
     // Vote
     // ------------------------------------------------------------------------
 
-    wire [1:0]  bin_buffer;
+    wire [2:0]  bin_select;
     wire [3:0]  bin_row;
-    wire [63:0] bin_column;
-    wire [15:0] bin_present;
+    wire [3:0]  bin_column;
+    wire [15:0] bin_match;
     wire [31:0] bin_layer;
 
     accumulator_vote vote (
@@ -301,10 +313,10 @@ module accumulator_engine (
         .scan_column        (clearing ? clear_column : scan_count),
         .scan_four          (scan_four),
         .scan_three         (scan_three),
-        .bin_buffer         (bin_buffer),
+        .bin_select         (bin_select),
         .bin_row            (bin_row),
         .bin_column         (bin_column),
-        .bin_present        (bin_present),
+        .bin_match          (bin_match),
         .bin_layer          (bin_layer)
     );
 
@@ -327,17 +339,17 @@ module accumulator_engine (
         .flag_column         (flag_write_column),
         .flag_four           (flag_write_four),
         .flag_three          (flag_write_three),
-        .seed_available      (flag_full[extract_flag_buffer]),
+        .seed_available      (seed_available),
         .seed_flag_buffer    (extract_flag_buffer),
         .seed_bin_buffer     (extract_flag_buffer ? flag_bin_one  : flag_bin_zero),
         .seed_slot           (extract_flag_buffer ? flag_slot_one : flag_slot_zero),
         .seed_taken          (seed_taken),
         .flag_release        (flag_release),
         .flag_release_buffer (flag_release_buffer),
-        .bin_buffer          (bin_buffer),
+        .bin_select          (bin_select),
         .bin_row             (bin_row),
         .bin_column          (bin_column),
-        .bin_present         (bin_present),
+        .bin_match           (bin_match),
         .bin_layer           (bin_layer),
         .bin_release         (bin_release),
         .bin_release_buffer  (bin_release_buffer),
@@ -348,12 +360,20 @@ module accumulator_engine (
         .result_sets         (result_sets)
     );
 
+`ifndef SYNTHESIS
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && seed_available !== flag_full[extract_flag_buffer])
+            $fatal(1, "%m: registered seed_available differs from flag_full at %0t", $time);
+`endif
+
     // ------------------------------------------------------------------------
     // Fit slot output
     // ------------------------------------------------------------------------
     // Rows 0 to 5 and the descriptor come from the seed store, rows 6 to 8
-    // from the sets. The store holds its read data until the next read, so a
-    // stalled row is kept without a skid register.
+    // from the sets. A row read from the store waits in the pending stage
+    // and is taken into staged_word, the block RAM's output register. The
+    // store holds its read data until the next read, which is issued only
+    // when the pending row moves on, so the stages need no skid register.
 
     reg         output_busy;
     reg [3:0]   output_row;
@@ -361,14 +381,22 @@ module accumulator_engine (
     reg [3:0]   output_count;
     reg [159:0] output_sets;
 
+    reg         pending_valid;
+    reg         pending_from_store;
+    reg         pending_last;
+    reg [59:0]  pending_sets;
+    reg [3:0]   pending_count;
+
     reg         staged_valid;
     reg         staged_from_store;
     reg         staged_last;
     reg [59:0]  staged_sets;
     reg [3:0]   staged_count;
+    reg [71:0]  staged_word;
 
-    wire staged_advance = staged_valid & (~fit_valid | fit_ready);
-    wire fetch          = output_busy & (~staged_valid | staged_advance);
+    wire staged_advance  = staged_valid & (~fit_valid | fit_ready);
+    wire pending_advance = pending_valid & (~staged_valid | staged_advance);
+    wire fetch           = output_busy & (~pending_valid | pending_advance);
 
     assign result_ready        = ~output_busy;
     assign output_read_enable  = fetch;
@@ -376,11 +404,12 @@ module accumulator_engine (
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            output_busy  <= 1'b0;
-            output_row   <= 4'd0;
-            staged_valid <= 1'b0;
-            fit_valid    <= 1'b0;
-            free_pointer <= 4'd0;
+            output_busy   <= 1'b0;
+            output_row    <= 4'd0;
+            pending_valid <= 1'b0;
+            staged_valid  <= 1'b0;
+            fit_valid     <= 1'b0;
+            free_pointer  <= 4'd0;
         end else begin
             if (result_valid && result_ready) begin
                 output_busy <= 1'b1;
@@ -393,6 +422,11 @@ module accumulator_engine (
             end
 
             if (fetch)
+                pending_valid <= 1'b1;
+            else if (pending_advance)
+                pending_valid <= 1'b0;
+
+            if (pending_advance)
                 staged_valid <= 1'b1;
             else if (staged_advance)
                 staged_valid <= 1'b0;
@@ -414,20 +448,28 @@ module accumulator_engine (
             output_sets  <= result_sets;
         end
         if (fetch) begin
-            staged_from_store <= (output_row < 4'd6) | (output_row == 4'd9);
-            staged_last       <= (output_row == 4'd9);
-            staged_count      <= output_count;
+            pending_from_store <= (output_row < 4'd6) | (output_row == 4'd9);
+            pending_last       <= (output_row == 4'd9);
+            pending_count      <= output_count;
             case (output_row)
-                4'd6:    staged_sets <= output_sets[59:0];
-                4'd7:    staged_sets <= output_sets[119:60];
-                default: staged_sets <= {20'd0, output_sets[159:120]};
+                4'd6:    pending_sets <= output_sets[59:0];
+                4'd7:    pending_sets <= output_sets[119:60];
+                default: pending_sets <= {20'd0, output_sets[159:120]};
             endcase
+        end
+
+        if (pending_advance) begin
+            staged_from_store <= pending_from_store;
+            staged_last       <= pending_last;
+            staged_count      <= pending_count;
+            staged_sets       <= pending_sets;
+            staged_word       <= output_read_data;
         end
 
         // Bits [71:60] of a set row are 0, and the descriptor takes the count
         if (staged_advance) begin
             fit_last <= staged_last;
-            fit_data <= staged_from_store ? output_read_data : {12'd0, staged_sets};
+            fit_data <= staged_from_store ? staged_word : {12'd0, staged_sets};
             if (staged_last)
                 fit_data[67:64] <= staged_count;
         end

@@ -21,10 +21,10 @@ module accumulator_extract (
     output reg          flag_release,
     output reg          flag_release_buffer,
 
-    output wire [1:0]   bin_buffer,
+    output reg  [2:0]   bin_select,
     output wire [3:0]   bin_row,
-    input  wire [63:0]  bin_column,
-    input  wire [15:0]  bin_present,
+    output wire [3:0]   bin_column,
+    input  wire [15:0]  bin_match,
     input  wire [31:0]  bin_layer,
     output reg          bin_release,
     output reg  [1:0]   bin_release_buffer,
@@ -36,25 +36,72 @@ module accumulator_extract (
     output wire [159:0] result_sets
 );
 
+    // Encoders and single-bit tests
+    // Trees over 4-bit groups take about half the LUT levels of a priority
+    // chain. single16 keeps the search's empty flags off the carry chain.
+    function [1:0] lowest4;
+        input [3:0] value;
+        lowest4 = value[0] ? 2'd0 : value[1] ? 2'd1 : value[2] ? 2'd2 : value[3] ? 2'd3 : 2'd0;
+    endfunction
+
+    function single4;
+        input [3:0] value;
+        single4 = (value == 4'b0000) | (value == 4'b0001) | (value == 4'b0010) |
+                  (value == 4'b0100) | (value == 4'b1000);
+    endfunction
+
+    function [2:0] lowest8;
+        input [7:0] value;
+        lowest8 = (|value[3:0]) ? {1'b0, lowest4(value[3:0])} : {|value[7:4], lowest4(value[7:4])};
+    endfunction
+
+    // The index within every group is found beside the group's presence, so
+    // the group select is the last step
     function [3:0] lowest16;
         input [15:0] value;
+        reg   [3:0]  any;
+        reg   [7:0]  local_index;
+        reg   [1:0]  group;
         integer k;
         begin
-            lowest16 = 4'd0;
-            for (k = 15; k >= 0; k = k - 1)
-                if (value[k])
-                    lowest16 = k[3:0];
+            for (k = 0; k < 4; k = k + 1) begin
+                any[k]                = |value[4*k +: 4];
+                local_index[2*k +: 2] = lowest4(value[4*k +: 4]);
+            end
+            group    = lowest4(any);
+            lowest16 = {group, local_index[2*group +: 2]};
         end
     endfunction
 
     function [4:0] lowest32;
         input [31:0] value;
+        reg   [3:0]  any;
+        reg   [11:0] local_index;
+        reg   [1:0]  group;
         integer k;
         begin
-            lowest32 = 5'd0;
-            for (k = 31; k >= 0; k = k - 1)
-                if (value[k])
-                    lowest32 = k[4:0];
+            for (k = 0; k < 4; k = k + 1) begin
+                any[k]                = |value[8*k +: 8];
+                local_index[3*k +: 3] = lowest8(value[8*k +: 8]);
+            end
+            group    = lowest4(any);
+            lowest32 = {group, local_index[3*group +: 3]};
+        end
+    endfunction
+
+    // At most one bit set
+    function single16;
+        input [15:0] value;
+        reg   [3:0]  any;
+        reg          groups_single;
+        integer k;
+        begin
+            groups_single = 1'b1;
+            for (k = 0; k < 4; k = k + 1) begin
+                any[k]        = |value[4*k +: 4];
+                groups_single = groups_single & single4(value[4*k +: 4]);
+            end
+            single16 = groups_single & single4(any);
         end
     endfunction
 
@@ -257,7 +304,7 @@ module accumulator_extract (
         if (cell_take || send_cell) begin
             cell_rest   <= cell_source_rest;
             cell_row    <= lowest16(cell_source);
-            cell_single <= ~|cell_source_rest;
+            cell_single <= single16(cell_source);
         end
     end
 
@@ -296,9 +343,14 @@ module accumulator_extract (
         end
     end
 
+    // The head's bin buffer is also kept one-hot for the bin store select
+    wire [1:0] head_buffer_next = from_spare ? spare[4:3] : finder_bin;
+
     always @(posedge clock) begin
-        if (head_load)
-            head <= from_spare ? spare : push_token;
+        if (head_load) begin
+            head       <= from_spare ? spare : push_token;
+            bin_select <= 3'b001 << head_buffer_next;
+        end
         if (push && head_valid && !pop)
             spare <= push_token;
     end
@@ -307,16 +359,15 @@ module accumulator_extract (
     // Candidate lists
     // ------------------------------------------------------------------------
 
-    assign bin_buffer = head[4:3];
     assign bin_row    = head[12:9];
+    assign bin_column = head[8:5];
 
-    wire [3:0]  head_column = head[8:5];
     wire [63:0] head_lists;
 
     genvar j;
     generate
         for (j = 0; j < 16; j = j + 1) begin : candidate
-            wire       match = bin_present[j] & (bin_column[4*j +: 4] == head_column);
+            wire       match = bin_match[j];
             wire [1:0] layer = bin_layer[2*j +: 2];
             assign head_lists[j]      = match & (layer == 2'd0);
             assign head_lists[16 + j] = match & (layer == 2'd1);
@@ -411,7 +462,7 @@ module accumulator_extract (
             wire [15:0] source      = (search_cell & ~empty) ? remain : list_entry;
             wire [15:0] source_rest = source & (source - 16'd1);
             wire [3:0]  source_low  = lowest16(source);
-            wire        source_last = ~|source_rest;
+            wire        source_last = single16(source);
 
             assign remain_empty[l]    = empty;
             assign step_set[5*l +: 5] = {present, choice};
@@ -475,9 +526,16 @@ module accumulator_extract (
     // Set emission
     // ------------------------------------------------------------------------
 
-    wire [7:0] duplicate;
+    // The duplicate test of a set is made one cycle early, against the step
+    // set that becomes emit_set. A set stored in that cycle is compared with
+    // emit_set instead, since its slot does not hold it yet.
+    wire [7:0] stored_equal;
     wire       handoff = emit_valid & emit_end & result_ready;
     wire       store;
+    reg  [7:0] filled;
+    reg  [7:0] equal_stored;
+    reg        equal_last;
+    wire       duplicate = |{equal_stored, equal_last};
 
     generate
         for (j = 0; j < 8; j = j + 1) begin : stored
@@ -491,12 +549,26 @@ module accumulator_extract (
                 else if (store && count == j)
                     set <= emit_set;
 
-            assign duplicate[j]       = (j < count) && (set == emit_set);
-            assign sets[20*j +: 20]   = set;
+            assign stored_equal[j]  = set == step_set;
+            assign sets[20*j +: 20] = set;
         end
     endgenerate
 
-    assign store = emit_valid & ~emit_end & ~count_full & ~|duplicate;
+    assign store = emit_valid & ~emit_end & ~count_full & ~duplicate;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            filled <= 8'd0;
+        else if (handoff)
+            filled <= 8'd0;
+        else if (store)
+            filled <= filled | (8'd1 << count[2:0]);
+
+    always @(posedge clock)
+        if (emit_ready) begin
+            equal_stored <= {8{~handoff}} & filled & stored_equal;
+            equal_last   <= store & (emit_set == step_set);
+        end
 
     // Registered terms only: a cell in hand at step 31 always takes its
     // 32nd step in this cycle, since the emitter never holds an end token
