@@ -891,39 +891,24 @@ module constant_cache #(
     // Set fill
     // ------------------------------------------------------------------------
 
-    // SDRAM words are cut into 18-bit set words, up to two a cycle, and the
-    // set words are gathered into the fourteen broadcast beats of the
-    // interface specification. The offsets (h, q) of beat 7 arrive apart, so
-    // h waits in its own register until q is complete.
+    // SDRAM words are cut into 18-bit set words, up to two a cycle, and each
+    // set word is written straight to its place in the fourteen broadcast
+    // beats of the interface specification. The places depend only on the
+    // number of the SDRAM word within the set, so they come from a table.
     reg [15:0]  gear_bits;
     reg [4:0]   gear_count;
-    reg [2:0]   place_segment;
-    reg [3:0]   place_beat;
-    reg [3:0]   place_position;
     reg [6:0]   sdram_word;
-    reg [17:0]  gather [0:11];
-    reg [125:0] h_hold;
     reg         set_taken;
     reg         pair_valid;
     reg         pair_two;
+    reg         pair_complete;
     reg [17:0]  pair_word0;
     reg [17:0]  pair_word1;
+    reg [3:0]   pair_beat0;
     reg [3:0]   pair_position0;
+    reg [3:0]   pair_beat1;
     reg [3:0]   pair_position1;
-    reg         pair_closes0;
-    reg         pair_closes1;
-    reg         pair_hold0;
-    reg         pair_hold1;
-    reg         pair_complete;
-    reg [2:0]   pair_segment;
-    reg [3:0]   pair_beat;
     reg [9:0]   quiet_count;
-
-    localparam [2:0] SEGMENT_S = 3'd0;
-    localparam [2:0] SEGMENT_H = 3'd1;
-    localparam [2:0] SEGMENT_B = 3'd2;
-    localparam [2:0] SEGMENT_Q = 3'd3;
-    localparam [2:0] SEGMENT_R = 3'd4;
 
     wire        word_valid;
     wire        word_ready;
@@ -945,9 +930,8 @@ module constant_cache #(
         .out_data  ({word_last, word})
     );
 
-    // The gear cuts one SDRAM word into set words and finds their places in
-    // one cycle, and the words are merged into the beats in the next. It stops after the last word of a set until the set
-    // has left the read queue.
+    // The gear stops after the last word of a set until the set has left
+    // the read queue.
     wire        fill_word  = word_valid && running && head_valid && !head_returned && !set_taken &&
                              entry_issued[read_head] && memory_running;
     wire [47:0] gear_in    = ({16'd0, word} << gear_count) | {32'd0, gear_bits};
@@ -961,123 +945,45 @@ module constant_cache #(
     assign word_ready   = running && !head_done && !set_taken;
     wire   word_dropped = word_valid && word_ready && !fill_word;
 
-    // Place of a set word: segment (S, h, B, q, RC), beat and position
-    function [13:0] place_next;
-        input [2:0] segment;
-        input [3:0] beat;
-        input [3:0] position;
-        reg         closes, hold, complete;
-        reg [2:0]   next_segment;
-        reg [3:0]   next_beat, next_position;
+    // Set layout: S in beats 0 to 6, h at the head of beat 7, B in beats 8
+    // to 12, q at the tail of beat 7 and the reciprocals in beat 13. The
+    // places are worked out in integers, of which only the low bits are kept.
+    /* verilator lint_off WIDTHTRUNC */
+    function [7:0] word_place;
+        input integer index;
+        integer beat, position;
         begin
-            closes        = 1'b0;
-            hold          = 1'b0;
-            complete      = 1'b0;
-            next_segment  = segment;
-            next_beat     = beat;
-            next_position = position + 4'd1;
-            case (segment)
-                SEGMENT_S:
-                    if (position == 4'd11) begin
-                        closes        = 1'b1;
-                        next_position = 4'd0;
-                        next_beat     = beat + 4'd1;
-                        if (beat == 4'd6)
-                            next_segment = SEGMENT_H;
-                    end
-                SEGMENT_H:
-                    if (position == 4'd6) begin
-                        hold          = 1'b1;
-                        next_segment  = SEGMENT_B;
-                        next_beat     = 4'd8;
-                        next_position = 4'd0;
-                    end
-                SEGMENT_B:
-                    if (position == 4'd11) begin
-                        closes        = 1'b1;
-                        next_position = 4'd0;
-                        next_beat     = beat + 4'd1;
-                        if (beat == 4'd12) begin
-                            next_segment  = SEGMENT_Q;
-                            next_beat     = 4'd7;
-                            next_position = 4'd7;
-                        end
-                    end
-                SEGMENT_Q:
-                    if (position == 4'd11) begin
-                        closes        = 1'b1;
-                        next_segment  = SEGMENT_R;
-                        next_beat     = 4'd13;
-                        next_position = 4'd0;
-                    end
-                default:
-                    if (position == 4'd3) begin
-                        closes        = 1'b1;
-                        complete      = 1'b1;
-                        next_segment  = SEGMENT_S;
-                        next_beat     = 4'd0;
-                        next_position = 4'd0;
-                    end
-            endcase
-            place_next = {closes, hold, complete, next_segment, next_beat, next_position};
+            if (index < 84) begin
+                beat     = index / 12;
+                position = index % 12;
+            end else if (index < 91) begin
+                beat     = 7;
+                position = index - 84;
+            end else if (index < 151) begin
+                beat     = 8 + (index - 91) / 12;
+                position = (index - 91) % 12;
+            end else if (index < 156) begin
+                beat     = 7;
+                position = index - 151 + 7;
+            end else begin
+                beat     = 13;
+                position = index - 156;
+            end
+            word_place = 16 * beat + position;
         end
     endfunction
+    /* verilator lint_on WIDTHTRUNC */
 
-    wire [13:0] place0    = place_next(place_segment, place_beat, place_position);
-    wire [13:0] place1    = place_next(place0[10:8], place0[7:4], place0[3:0]);
-    wire        closes0   = place0[13];
-    wire        hold0     = place0[12];
-    wire        complete0 = place0[11];
-    wire        closes1   = gear_two && place1[13];
-    wire        hold1     = gear_two && place1[12];
-    wire        complete1 = gear_two && place1[11];
-    wire [3:0]  position0 = place_position;
-    wire [3:0]  position1 = place0[3:0];
+    // beat and position of the first and second set word of an SDRAM word
+    (* rom_style = "logic" *)
+    reg [15:0] place_table [0:127];
+    integer    number;
 
-    reg [215:0] merged0;
-    reg [215:0] merged1;
+    initial
+        for (number = 0; number < 128; number = number + 1)
+            place_table[number] = {word_place(number * 32 / 18), word_place(number * 32 / 18 + 1)};
 
-    always @(*) begin
-        for (w = 0; w < 12; w = w + 1)
-            merged0[18*w +: 18] = (pair_position0 == w[3:0]) ? pair_word0 : gather[w];
-        merged1 = merged0;
-        for (w = 0; w < 12; w = w + 1)
-            if (pair_two && pair_position1 == w[3:0])
-                merged1[18*w +: 18] = pair_word1;
-    end
-
-    // beat 7 takes h from its register, beat 13 carries four words
-    function [215:0] beat_data;
-        input [2:0]   segment;
-        input [215:0] merged;
-        input [125:0] h_words;
-        begin
-            if (segment == SEGMENT_Q)
-                beat_data = {merged[215:126], h_words};
-            else if (segment == SEGMENT_R)
-                beat_data = {144'd0, merged[71:0]};
-            else
-                beat_data = merged;
-        end
-    endfunction
-
-    // A beat reaches the line store one cycle after it closes. The
-    // broadcast of the line starts after that, because it waits for the
-    // head to be marked returned.
-    reg                 line_write;
-    reg [LINE_BITS+3:0] line_write_address;
-    reg [215:0]         line_write_data;
-
-    always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            line_write <= 1'b0;
-        else
-            line_write <= pair_valid && (pair_closes0 || pair_closes1);
-
-    always @(posedge clock) begin
-        line_write_address <= {head_line, pair_beat};
-        line_write_data    <= beat_data(pair_segment, pair_closes0 ? merged0 : merged1, h_hold);
-    end
+    wire [15:0] place = place_table[sdram_word];
 
     wire set_complete = pair_valid && pair_complete;
     wire frame_error  = fill_word && (word_last != (sdram_word == SDRAM_WORDS - 1));
@@ -1086,15 +992,47 @@ module constant_cache #(
     // Line store
     // ------------------------------------------------------------------------
 
-    reg [215:0] line_memory [0:LINES*16-1];
-    reg [215:0] line_read_data;
+    // Each of the six block RAMs holds two positions of every beat and takes
+    // its own address, because the two words of a pair can fall into two
+    // beats. The last word of a set also clears positions 4 to 11 of beat
+    // 13. A line is never written while it is broadcast, so the read port
+    // needs no collision logic (checked by the unit testbench).
+    reg [11:0]  take0;
+    reg [11:0]  take1;
+    reg [11:0]  place_write;
+    reg [215:0] place_data;
+    wire [215:0] line_read_data;
 
-    always @(posedge clock)
-        if (line_write)
-            line_memory[line_write_address] <= line_write_data;
+    always @(*)
+        for (w = 0; w < 12; w = w + 1) begin
+            take0[w]       = pair_position0 == w[3:0];
+            take1[w]       = pair_two && pair_position1 == w[3:0];
+            place_write[w] = pair_valid && (take0[w] || take1[w] || (pair_complete && w >= 4));
+            place_data[18*w +: 18] = take0[w] ? pair_word0 : take1[w] ? pair_word1 : 18'd0;
+        end
 
-    always @(posedge clock)
-        line_read_data <= line_memory[{bus_line, bus_beat}];
+    genvar column;
+    generate
+        for (column = 0; column < 6; column = column + 1) begin : line_store
+            (* no_rw_check *)
+            reg [35:0] memory [0:LINES*16-1];
+            reg [35:0] column_data;
+
+            wire [3:0] write_beat = take0[2*column] || take0[2*column+1] ? pair_beat0 : pair_beat1;
+
+            always @(posedge clock) begin
+                if (place_write[2*column])
+                    memory[{head_line, write_beat}][17:0] <= place_data[36*column +: 18];
+                if (place_write[2*column+1])
+                    memory[{head_line, write_beat}][35:18] <= place_data[36*column+18 +: 18];
+            end
+
+            always @(posedge clock)
+                column_data <= memory[{bus_line, bus_beat}];
+
+            assign line_read_data[36*column +: 36] = column_data;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Broadcast
@@ -1163,6 +1101,7 @@ module constant_cache #(
         end
     end
 
+    // output register of the line store
     always @(posedge clock)
         const_data <= line_read_data;
 
@@ -1196,28 +1135,18 @@ module constant_cache #(
             read_request_set   <= 13'd0;
             gear_bits          <= 16'd0;
             gear_count         <= 5'd0;
-            place_segment      <= SEGMENT_S;
-            place_beat         <= 4'd0;
-            place_position     <= 4'd0;
             sdram_word         <= 7'd0;
-            h_hold             <= 126'd0;
             set_taken          <= 1'b0;
             pair_valid         <= 1'b0;
             pair_two           <= 1'b0;
+            pair_complete      <= 1'b0;
             pair_word0         <= 18'd0;
             pair_word1         <= 18'd0;
+            pair_beat0         <= 4'd0;
             pair_position0     <= 4'd0;
+            pair_beat1         <= 4'd0;
             pair_position1     <= 4'd0;
-            pair_closes0       <= 1'b0;
-            pair_closes1       <= 1'b0;
-            pair_hold0         <= 1'b0;
-            pair_hold1         <= 1'b0;
-            pair_complete      <= 1'b0;
-            pair_segment       <= SEGMENT_S;
-            pair_beat          <= 4'd0;
             quiet_count        <= 10'd0;
-            for (g = 0; g < 12; g = g + 1)
-                gather[g] <= 18'd0;
         end else begin
             // A fit-domain reset or a broken set leaves the tail of a read in
             // flight, so reads are issued only once no word has arrived for
@@ -1249,35 +1178,22 @@ module constant_cache #(
 
             // Gear and place
             if (read_restart || read_pop) begin
-                gear_bits      <= 16'd0;
-                gear_count     <= 5'd0;
-                sdram_word     <= 7'd0;
-                set_taken      <= 1'b0;
-                pair_valid     <= 1'b0;
-                place_segment  <= SEGMENT_S;
-                place_beat     <= 4'd0;
-                place_position <= 4'd0;
+                gear_bits  <= 16'd0;
+                gear_count <= 5'd0;
+                sdram_word <= 7'd0;
+                set_taken  <= 1'b0;
+                pair_valid <= 1'b0;
             end else begin
                 pair_valid <= fill_word;
                 if (fill_word) begin
                     sdram_word     <= sdram_word + 7'd1;
                     gear_bits      <= gear_two ? {4'd0, gear_in[47:36]} : gear_in[33:18];
                     gear_count     <= gear_two ? gear_total[4:0] - 5'd4 : gear_total[4:0] + 5'd14;
-                    place_segment  <= gear_two ? place1[10:8] : place0[10:8];
-                    place_beat     <= gear_two ? place1[7:4]  : place0[7:4];
-                    place_position <= gear_two ? place1[3:0]  : place0[3:0];
                     pair_two       <= gear_two;
+                    pair_complete  <= sdram_word == SDRAM_WORDS - 1;
                     pair_word0     <= word0;
                     pair_word1     <= word1;
-                    pair_position0 <= position0;
-                    pair_position1 <= position1;
-                    pair_closes0   <= closes0;
-                    pair_closes1   <= closes1;
-                    pair_hold0     <= hold0;
-                    pair_hold1     <= hold1;
-                    pair_complete  <= complete0 || complete1;
-                    pair_segment   <= closes0 ? place_segment : place0[10:8];
-                    pair_beat      <= closes0 ? place_beat : place0[7:4];
+                    {pair_beat0, pair_position0, pair_beat1, pair_position1} <= place;
                     if (sdram_word == SDRAM_WORDS - 1) begin
                         sdram_word <= 7'd0;
                         set_taken  <= 1'b1;
@@ -1285,20 +1201,11 @@ module constant_cache #(
                 end
             end
 
-            // Merge
-            // A pair still merges in the cycle of a restart. Its beat lands
-            // only in a line that is still fetching, and it completes the
-            // set only if the last word had been taken before the restart.
-            if (pair_valid) begin
-                for (g = 0; g < 12; g = g + 1)
-                    gather[g] <= merged1[18*g +: 18];
-                if (pair_hold0)
-                    h_hold <= merged0[125:0];
-                else if (pair_hold1)
-                    h_hold <= merged1[125:0];
-                if (set_complete)
-                    head_returned <= 1'b1;
-            end
+            // A pair is still written in the cycle of a restart. It lands
+            // only in a line that is still fetching, and it completes the set
+            // only if the last word had been taken before the restart.
+            if (set_complete)
+                head_returned <= 1'b1;
 
             // Invalidation of queued reads, written before a new entry
             if (invalidate)

@@ -599,6 +599,21 @@ module constant_cache_tb;
         end
     end
 
+    // The line store's read port has no collision logic, so a line that is
+    // being written must never be the one on the bus.
+    integer store_writes = 0;
+    integer store_collisions = 0;
+
+    always @(posedge clock)
+        if (reset_n && |dut.place_write) begin
+            store_writes <= store_writes + 1;
+            if (dut.bus_active && dut.bus_line == dut.head_line) begin
+                store_collisions <= store_collisions + 1;
+                if (store_collisions < 5)
+                    check(1'b0, $sformatf("line %0d written while it is broadcast", dut.head_line));
+            end
+        end
+
     // A slot that an outstanding read will fill is never given to another
     // set, even when no group refers to it any more.
     integer slot_reuse_errors = 0;
@@ -820,6 +835,8 @@ module constant_cache_tb;
               $sformatf("port match flags held in %0d cycles, %0d errors", match_checks, match_errors));
         check(head_checks > 0 && head_errors == 0,
               $sformatf("head flags matched the read queue in %0d cycles, %0d errors", head_checks, head_errors));
+        check(store_writes > 0 && store_collisions == 0,
+              $sformatf("line store written in %0d cycles, %0d while broadcast", store_writes, store_collisions));
 
         // ---- 5: fit-domain reset with seeds in flight ----------------------
         // The requests of the groups in flight are lost with the reset, so

@@ -83,6 +83,8 @@ plant repeat_each_quiet "each lost set read repeated once" \
     's/if (read_restart || word_dropped)/if (read_restart || word_dropped || fill_word || issue_go)/; s/wire read_restart = !memory_running || frame_error;/wire read_restart = !memory_running || frame_error || (quiet_count == QUIET_CYCLES[9:0] \&\& head_valid \&\& !head_returned \&\& entry_issued[read_head]);/'
 plant match_not_moved "port match flags" \
     's/port_match\[2 \* h + p\] <= resolve_half == h\[0\] || halves_same;/port_match[2 * h + p] <= port_match[2 * h + p];/'
+plant fetching_line_hit "written while it is broadcast" \
+    's/line_match\[n\] = line_state\[n\] == LINE_VALID/line_match[n] = line_state[n] != LINE_INVALID/'
 plant head_flags_late "head flags matched the read queue" \
     's/wire next_returned = !read_pop \&\& (head_returned || set_complete);/wire next_returned = !read_pop \&\& head_returned;/'
 
