@@ -174,7 +174,6 @@ module constant_cache #(
 
     reg                 action_valid;
     reg [4:0]           action_decision;
-    reg                 action_fetch;
     reg                 action_entry;
 
     // Set reads are kept in issue order, and the SDRAM returns them in that
@@ -195,8 +194,10 @@ module constant_cache #(
     reg [LINE_BITS-1:0] bus_line;
 
     wire                 bus_free      = !bus_active;
-    wire                 head_valid    = read_count != 2'd0;
-    wire                 second_valid  = read_count == READS;
+    // The count's flags are registered with it
+    reg                  head_valid;
+    reg                  second_valid;
+    reg                  read_room;
     wire [LINE_BITS-1:0] head_line     = entry_line[read_head];
     wire [1:0]           head_slot     = entry_slot[read_head];
 
@@ -213,7 +214,7 @@ module constant_cache #(
     reg  head_park;
     reg  head_drop;
 
-    wire head_claim  = action_valid && action_decision[DECIDE_ATTACH] && action_entry == read_head;
+    wire head_claim  = action_decision[DECIDE_ATTACH] && action_entry == read_head;
     wire head_done   = head_valid && head_returned;
     wire fill_start  = bus_free && head_fill && !invalidate;
     wire fill_park   = head_park && !invalidate && !head_claim;
@@ -224,7 +225,6 @@ module constant_cache #(
     wire pop_idle    = !invalidate && ((bus_free && head_fill) || head_park || head_drop);
     // A read that leaves the queue makes room for a new one only in the
     // next cycle, which keeps the pop off the line table writes.
-    wire read_room   = read_count != READS;
     wire [0:0] push_index = read_head ^ read_count[0];
 
     // ------------------------------------------------------------------------
@@ -258,6 +258,23 @@ module constant_cache #(
     wire        lookup_present     = orphan_valid || held_valid;
     wire [11:0] lookup_sector      = lookup_from_orphan ? orphan_sector : held_sector;
     wire        lookup_bank        = lookup_from_orphan ? orphan_bank   : held_bank;
+
+    // The tables are compared with a registered copy of the request, which
+    // keeps the request select off the 38 compares. A probe is only valid
+    // while the copy equals the request, so a new request is probed one
+    // cycle after it arrives.
+    reg  [11:0] key_sector;
+    reg         key_bank;
+    reg         key_orphan;
+
+    always @(posedge clock) begin
+        key_sector <= lookup_sector;
+        key_bank   <= lookup_bank;
+        key_orphan <= lookup_from_orphan;
+    end
+
+    wire key_current = key_sector == lookup_sector && key_bank == lookup_bank &&
+                       key_orphan == lookup_from_orphan;
 
     reg                 slot_found;
     reg [1:0]           found_slot;
@@ -353,8 +370,8 @@ module constant_cache #(
         slot_found = 1'b0;
         found_slot = 2'd0;
         for (n = SLOTS - 1; n >= 0; n = n - 1)
-            if (slot_state[n] != SLOT_EMPTY && slot_sector[n] == lookup_sector &&
-                slot_bank[n] == lookup_bank) begin
+            if (slot_state[n] != SLOT_EMPTY && slot_sector[n] == key_sector &&
+                slot_bank[n] == key_bank) begin
                 slot_found = 1'b1;
                 found_slot = n[1:0];
             end
@@ -376,15 +393,15 @@ module constant_cache #(
             end
 
         for (n = 0; n < LINES; n = n + 1)
-            line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == lookup_sector &&
-                            line_bank[n] == lookup_bank;
+            line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == key_sector &&
+                            line_bank[n] == key_bank;
 
         // a prefetched read of the set that no slot has claimed
         attach_found = 1'b0;
         attach_entry = 1'b0;
         for (n = 1; n >= 0; n = n - 1)
             if ((n[0] == read_head ? head_valid : second_valid) && !entry_stale[n] && !entry_owned[n] &&
-                entry_set[n] == {lookup_bank, lookup_sector}) begin
+                entry_set[n] == {key_bank, key_sector}) begin
                 attach_found = 1'b1;
                 attach_entry = n[0];
             end
@@ -446,8 +463,8 @@ module constant_cache #(
             probe_victim_line  <= {LINE_BITS{1'b0}};
             probe_read_room    <= 1'b0;
         end else begin
-            probe_valid        <= running && upstream_running && lookup_present && !action_valid &&
-                                  !pop_idle && !invalidate && !table_written;
+            probe_valid        <= running && upstream_running && lookup_present && key_current &&
+                                  !action_valid && !pop_idle && !invalidate && !table_written;
             probe_from_orphan  <= lookup_from_orphan;
             probe_slot_found   <= slot_found;
             probe_found_slot   <= found_slot;
@@ -520,13 +537,15 @@ module constant_cache #(
     // Action
     // ------------------------------------------------------------------------
 
-    wire action_join     = action_valid && action_decision[DECIDE_JOIN];
-    wire action_hit      = action_valid && action_decision[DECIDE_HIT] && bus_free && !fill_start;
-    wire action_attach   = action_valid && action_decision[DECIDE_ATTACH];
-    wire action_miss     = action_valid && action_decision[DECIDE_MISS] && read_room;
-    wire action_prefetch = action_valid && action_decision[DECIDE_PREFETCH] && read_room;
+    // A decision bit is only set while action_valid is, so it needs no
+    // gate, and action_done stays two levels deep.
+    wire action_join     = action_decision[DECIDE_JOIN];
+    wire action_hit      = action_decision[DECIDE_HIT] && bus_free && !fill_start;
+    wire action_attach   = action_decision[DECIDE_ATTACH];
+    wire action_miss     = action_decision[DECIDE_MISS] && read_room;
+    wire action_prefetch = action_decision[DECIDE_PREFETCH] && read_room;
     wire action_done     = action_join || action_hit || action_attach || action_miss;
-    wire action_read     = action_valid && action_fetch && read_room;
+    wire action_read     = (action_decision[DECIDE_MISS] || action_decision[DECIDE_PREFETCH]) && read_room;
 
     wire hit_start   = action_hit;
 
@@ -1112,6 +1131,8 @@ module constant_cache #(
     wire read_restart = !memory_running || frame_error;
 
     // the next read to hand to the SDRAM, oldest first
+    wire [1:0] read_count_next = read_count - {1'b0, read_pop} + {1'b0, action_read};
+
     wire issue_head   = head_valid && !head_returned && !entry_issued[read_head];
     wire issue_second = second_valid && !entry_issued[!read_head] &&
                         (head_returned || entry_issued[read_head]);
@@ -1121,6 +1142,9 @@ module constant_cache #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             read_count         <= 2'd0;
+            head_valid         <= 1'b0;
+            second_valid       <= 1'b0;
+            read_room          <= 1'b1;
             read_head          <= 1'b0;
             head_returned      <= 1'b0;
             for (g = 0; g < 2; g = g + 1) begin
@@ -1177,6 +1201,14 @@ module constant_cache #(
             end
 
             // Gear and place
+            // The pair is loaded in every cycle and used only with pair_valid,
+            // which keeps fill_word off its enables.
+            pair_two      <= gear_two;
+            pair_complete <= sdram_word == SDRAM_WORDS - 1;
+            pair_word0    <= word0;
+            pair_word1    <= word1;
+            {pair_beat0, pair_position0, pair_beat1, pair_position1} <= place;
+
             if (read_restart || read_pop) begin
                 gear_bits  <= 16'd0;
                 gear_count <= 5'd0;
@@ -1189,11 +1221,6 @@ module constant_cache #(
                     sdram_word     <= sdram_word + 7'd1;
                     gear_bits      <= gear_two ? {4'd0, gear_in[47:36]} : gear_in[33:18];
                     gear_count     <= gear_two ? gear_total[4:0] - 5'd4 : gear_total[4:0] + 5'd14;
-                    pair_two       <= gear_two;
-                    pair_complete  <= sdram_word == SDRAM_WORDS - 1;
-                    pair_word0     <= word0;
-                    pair_word1     <= word1;
-                    {pair_beat0, pair_position0, pair_beat1, pair_position1} <= place;
                     if (sdram_word == SDRAM_WORDS - 1) begin
                         sdram_word <= 7'd0;
                         set_taken  <= 1'b1;
@@ -1231,7 +1258,10 @@ module constant_cache #(
                 entry_slot[push_index]   <= action_slot;
                 entry_set[push_index]    <= {action_bank, action_sector};
             end
-            read_count <= read_count - read_pop + action_read;
+            read_count   <= read_count_next;
+            head_valid   <= read_count_next != 2'd0;
+            second_valid <= read_count_next == READS;
+            read_room    <= read_count_next != READS;
         end
     end
 
@@ -1260,7 +1290,6 @@ module constant_cache #(
         if (!reset_n) begin
             action_valid    <= 1'b0;
             action_decision <= 5'd0;
-            action_fetch    <= 1'b0;
             action_entry    <= 1'b0;
             action_slot     <= 2'd0;
             slot_select     <= {SLOTS{1'b0}};
@@ -1284,20 +1313,22 @@ module constant_cache #(
             cache_hit  <= action_join || action_hit;
             cache_miss <= action_attach || action_miss;
 
-            if (action_done || action_prefetch)
-                action_valid <= 1'b0;
-            // The action fields are loaded whenever the stage is empty, so
-            // only action_valid waits for the decision.
-            if (lookup_go || prefetch_go)
-                action_valid <= 1'b1;
-            if (!action_valid) begin
+            if (action_done || action_prefetch) begin
+                action_valid    <= 1'b0;
+                action_decision <= 5'd0;
+            end
+            if (lookup_go || prefetch_go) begin
+                action_valid                     <= 1'b1;
                 action_decision[DECIDE_JOIN]     <= lookup_join;
                 action_decision[DECIDE_HIT]      <= lookup_hit;
                 action_decision[DECIDE_ATTACH]   <= lookup_attach;
                 action_decision[DECIDE_MISS]     <= lookup_miss;
                 action_decision[DECIDE_PREFETCH] <= !(lookup_join || lookup_hit || lookup_attach ||
                                                       lookup_miss);
-                action_fetch                     <= !(lookup_join || lookup_hit || lookup_attach);
+            end
+            // The other action fields are loaded whenever the stage is
+            // empty, so only the decision waits for the lookup.
+            if (!action_valid) begin
                 action_entry    <= probe_attach_entry;
                 action_slot     <= probe_slot_found ? probe_found_slot : probe_free_slot;
                 slot_select     <= {{(SLOTS - 1){1'b0}}, 1'b1} <<
@@ -1337,6 +1368,7 @@ module constant_cache #(
 
             if (!upstream_running) begin
                 action_valid    <= 1'b0;
+                action_decision <= 5'd0;
                 orphan_assigned <= 1'b0;
                 queue_head      <= queue_push ? queue_tail_next : queue_tail;
                 queue_tail      <= queue_push ? queue_tail_next : queue_tail;
