@@ -277,16 +277,13 @@ module constant_cache #(
                        key_orphan == lookup_from_orphan;
 
     reg                 slot_found;
-    reg [1:0]           found_slot;
     reg                 free_found;
-    reg [1:0]           free_slot_pick;
     reg                 attach_found;
     reg                 attach_entry;
     reg                 victim_found;
     reg [LINE_BITS-1:0] victim_line;
     reg [1:0]           slot_pointer;
     reg [LINE_BITS-1:0] line_pointer;
-    reg [1:0]           rotated_slot;
 
     // Victim candidates, one cycle old. A probe is dropped after any write
     // that could make a line unusable in that cycle. The invalid lines are
@@ -364,33 +361,50 @@ module constant_cache #(
         end
     endfunction
 
+    // lowest matching slot
+    function [1:0] lowest_slot;
+        input [SLOTS-1:0] match;
+        integer k;
+        begin
+            lowest_slot = 2'd0;
+            for (k = SLOTS - 1; k >= 0; k = k - 1)
+                if (match[k])
+                    lowest_slot = k[1:0];
+        end
+    endfunction
+
+    // empty slots first, then the next free one after the last choice
+    function [1:0] free_pick;
+        input [SLOTS-1:0] free;
+        input [SLOTS-1:0] empty;
+        input [1:0]       pointer;
+        integer   k;
+        reg [1:0] rotated;
+        begin
+            free_pick = 2'd0;
+            for (k = SLOTS - 1; k >= 0; k = k - 1) begin
+                rotated = pointer + k[1:0];
+                if (free[rotated])
+                    free_pick = rotated;
+            end
+            for (k = SLOTS - 1; k >= 0; k = k - 1)
+                if (empty[k])
+                    free_pick = k[1:0];
+        end
+    endfunction
+
     reg [LINES-1:0] line_match;
+    reg [SLOTS-1:0] slot_match;
+    reg [SLOTS-1:0] slot_empty;
 
     always @(*) begin
-        slot_found = 1'b0;
-        found_slot = 2'd0;
-        for (n = SLOTS - 1; n >= 0; n = n - 1)
-            if (slot_state[n] != SLOT_EMPTY && slot_sector[n] == key_sector &&
-                slot_bank[n] == key_bank) begin
-                slot_found = 1'b1;
-                found_slot = n[1:0];
-            end
-
-        // empty slots first, then the next free one after the last choice
-        free_found     = 1'b0;
-        free_slot_pick = 2'd0;
-        for (n = SLOTS - 1; n >= 0; n = n - 1) begin
-            rotated_slot = slot_pointer + n[1:0];
-            if (slot_free[rotated_slot]) begin
-                free_found     = 1'b1;
-                free_slot_pick = rotated_slot;
-            end
+        for (n = 0; n < SLOTS; n = n + 1) begin
+            slot_match[n] = slot_state[n] != SLOT_EMPTY && slot_sector[n] == key_sector &&
+                            slot_bank[n] == key_bank;
+            slot_empty[n] = slot_free[n] && slot_state[n] == SLOT_EMPTY;
         end
-        for (n = SLOTS - 1; n >= 0; n = n - 1)
-            if (slot_free[n] && slot_state[n] == SLOT_EMPTY) begin
-                free_found     = 1'b1;
-                free_slot_pick = n[1:0];
-            end
+        slot_found     = |slot_match;
+        free_found     = |slot_free;
 
         for (n = 0; n < LINES; n = n + 1)
             line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == key_sector &&
@@ -434,9 +448,10 @@ module constant_cache #(
     reg                 probe_valid;
     reg                 probe_from_orphan;
     reg                 probe_slot_found;
-    reg [1:0]           probe_found_slot;
+    reg [SLOTS-1:0]     probe_slot_match;
     reg                 probe_free_found;
-    reg [1:0]           probe_free_slot;
+    reg [SLOTS-1:0]     probe_slot_free;
+    reg [SLOTS-1:0]     probe_slot_empty;
     reg                 probe_two_free;
     reg [LINES/8-1:0]   probe_line_groups;
     reg [LINES-1:0]     probe_line_match;
@@ -451,9 +466,10 @@ module constant_cache #(
             probe_valid        <= 1'b0;
             probe_from_orphan  <= 1'b0;
             probe_slot_found   <= 1'b0;
-            probe_found_slot   <= 2'd0;
+            probe_slot_match   <= {SLOTS{1'b0}};
             probe_free_found   <= 1'b0;
-            probe_free_slot    <= 2'd0;
+            probe_slot_free    <= {SLOTS{1'b0}};
+            probe_slot_empty   <= {SLOTS{1'b0}};
             probe_two_free     <= 1'b0;
             probe_line_groups  <= {(LINES / 8){1'b0}};
             probe_line_match   <= {LINES{1'b0}};
@@ -467,9 +483,10 @@ module constant_cache #(
                                   !action_valid && !pop_idle && !invalidate && !table_written;
             probe_from_orphan  <= lookup_from_orphan;
             probe_slot_found   <= slot_found;
-            probe_found_slot   <= found_slot;
+            probe_slot_match   <= slot_match;
             probe_free_found   <= free_found;
-            probe_free_slot    <= free_slot_pick;
+            probe_slot_free    <= slot_free;
+            probe_slot_empty   <= slot_empty;
             probe_two_free     <= two_free;
             for (n = 0; n < LINES / 8; n = n + 1)
                 probe_line_groups[n] <= |line_match[8*n +: 8];
@@ -504,6 +521,11 @@ module constant_cache #(
 
     // A request that finds no free slot still starts its set read into a
     // line, so that the SDRAM does not wait for the fitters to free a slot.
+    // The slot choices are encoded after the probe register. The slot
+    // pointer cannot move between a valid probe and its decision.
+    wire [1:0] probe_found_slot = lowest_slot(probe_slot_match);
+    wire [1:0] probe_free_slot  = free_pick(probe_slot_free, probe_slot_empty, slot_pointer);
+
     wire lookup_join     = probe_slot_found;
     wire lookup_hit      = !probe_slot_found && slot_allowed && probe_line_hit;
     wire lookup_attach   = !probe_slot_found && slot_allowed && !probe_line_hit && probe_attach_found;
