@@ -678,12 +678,15 @@ module constant_cache #(
     wire        next_in_queue  = !queue_empty;
     wire        next_in_action = !next_in_queue && action_valid && !action_orphan;
     wire        next_in_fifo   = !next_in_queue && !action_valid && held_valid;
-    wire [21:0] next_group     = next_in_queue  ? queue_front[21:0] :
-                                 next_in_action ? {action_port, action_group, action_bank,
-                                                   action_sector} :
-                                                  {held_port, held_group, held_bank, held_sector};
+    // Each candidate is compared on its own and the results selected, so
+    // the select does not lie in front of the compare.
+    wire [21:0] resolved_group = {d_port, d_group, d_bank, d_sector};
+    wire        queue_matches  = queue_front[21:0] == resolved_group;
+    wire        action_matches = {action_port, action_group, action_bank, action_sector} == resolved_group;
+    wire        held_matches   = {held_port, held_group, held_bank, held_sector} == resolved_group;
     wire        next_exists    = next_in_queue || next_in_action || next_in_fifo;
-    wire        next_matches   = next_group == {d_port, d_group, d_bank, d_sector};
+    wire        next_matches   = next_in_queue  ? queue_matches :
+                                 next_in_action ? action_matches : held_matches;
 
     // The match against the next group is registered and acted on in the
     // next cycle. The queue head changes only by this pop, so a match taken
@@ -706,7 +709,7 @@ module constant_cache #(
             orphan_seen      <= 1'b0;
             orphan_confirmed <= 1'b0;
         end else begin
-            assign_match     <= next_in_queue && next_matches && !queue_pop && upstream_running;
+            assign_match     <= next_in_queue && queue_matches && !queue_pop && upstream_running;
             orphan_seen      <= no_match && !assign_orphan && upstream_running;
             orphan_confirmed <= no_match && orphan_seen && !assign_orphan && upstream_running;
         end
@@ -1436,6 +1439,24 @@ module constant_cache #(
                 line_dropped[f] <= fill_drop && head_line == f[LINE_BITS-1:0];
             end
         end
+    // An allocation that is not delivered at once is added to its slot's
+    // waiting count one cycle after the action, which keeps action_done off
+    // the count enables. A broadcast that ends in that cycle takes the
+    // allocation with it through arriving_a and arriving_b.
+    reg [SLOTS-1:0] waiting_added;
+    reg             waiting_port;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            waiting_added <= {SLOTS{1'b0}};
+            waiting_port  <= 1'b0;
+        end else begin
+            for (t = 0; t < SLOTS; t = t + 1)
+                waiting_added[t] <= slot_allocated[t] && !action_orphan && !slot_finished[t] &&
+                                    !(action_join && slot_state[t] == SLOT_READY);
+            waiting_port <= action_port;
+        end
+
     reg [SLOTS-1:0] group_closed_open;
     reg [SLOTS-1:0] group_closed_last;
     reg [SLOTS-1:0] seed_taken;
@@ -1523,9 +1544,8 @@ module constant_cache #(
                 if (slot_finished[e]) begin
                     waiting_a[e] <= 5'd0;
                     waiting_b[e] <= 5'd0;
-                end else if (slot_allocated[e] && !action_orphan &&
-                             !(action_join && slot_state[e] == SLOT_READY)) begin
-                    if (action_port)
+                end else if (waiting_added[e]) begin
+                    if (waiting_port)
                         waiting_b[e] <= waiting_b[e] + 5'd1;
                     else
                         waiting_a[e] <= waiting_a[e] + 5'd1;
@@ -1564,8 +1584,10 @@ module constant_cache #(
     reg [COUNT_WIDTH-1:0] delivered_a;
     reg [COUNT_WIDTH-1:0] delivered_b;
 
-    wire [4:0] arriving_a = bus_finished ? waiting_a[bus_finished_slot] : 5'd0;
-    wire [4:0] arriving_b = bus_finished ? waiting_b[bus_finished_slot] : 5'd0;
+    wire       late_a     = waiting_added[bus_finished_slot] && !waiting_port;
+    wire       late_b     = waiting_added[bus_finished_slot] && waiting_port;
+    wire [4:0] arriving_a = bus_finished ? waiting_a[bus_finished_slot] + {4'd0, late_a} : 5'd0;
+    wire [4:0] arriving_b = bus_finished ? waiting_b[bus_finished_slot] + {4'd0, late_b} : 5'd0;
     wire       join_a     = join_delivers && !action_orphan && !action_port;
     wire       join_b     = join_delivers && !action_orphan && action_port;
     wire       step_a     = joined_a || pending_a != 7'd0;
