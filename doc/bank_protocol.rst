@@ -255,7 +255,9 @@ broadcast into it has ended, whether or not a group still refers to it.
 
 The lookup takes two cycles. In the probe cycle the oldest queued group is
 compared with the slot, tag and read tables, and the results are
-registered. In the decision cycle the group's choice is made from them. If
+registered. The tables are compared with a registered copy of the group's
+(sector, bank), so a group that reaches an idle cache is probed one fit
+cycle after it arrives. In the decision cycle the group's choice is made from them. If
 a slot holds its (sector, bank), the group joins it. Otherwise the group
 takes a free slot and, on a tag hit, requests a broadcast from the line.
 If a read of its set is outstanding without a slot, the group attaches its
@@ -607,9 +609,11 @@ are not modelled, and the model has not been rerun against them. They are
 covered by the decision check of the constant cache testbench, which
 fails when the probe is kept after a table write. Nor does the model hold
 the registered timing copies of the RTL: the head flags of the read queue,
-registered one cycle ahead, the release registered at the cache input and
-the held request popped one cycle after its decision. The testbench checks
-the head flags against the read queue in every cycle.
+registered one cycle ahead, the release registered at the cache input,
+the registered copy of the request that the probe compares, the read count
+flags registered with the count, and the held request popped one cycle
+after its decision. The testbench checks the head flags against the read
+queue in every cycle.
 
 8.5 Planted bugs
 ----------------

@@ -152,6 +152,15 @@ six further seeds of a 12-seed group arrive over another 2 us at a port's
 0.67 M groups/s against the 0.5 M groups/s of the rated load (derived, not
 measured).
 
+The grade-7 pipeline of the constant cache adds no cycle between the lookup
+and the fitter. Its one added cycle lies in front of the lookup, because the
+tables are compared with a registered copy of the request. A request that
+reaches an idle cache is therefore probed one fit cycle after it arrives,
+and a request that waits for a free slot is probed without delay (bank
+protocol specification, section 5.2). The line store takes each set word
+in the cycle after it is cut from the SDRAM word, and the broadcast of a
+returned set starts in the same cycle as in the grade-8 release.
+
 4. Latency
 ==========
 

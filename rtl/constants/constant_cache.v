@@ -1439,12 +1439,19 @@ module constant_cache #(
                 line_dropped[f] <= fill_drop && head_line == f[LINE_BITS-1:0];
             end
         end
-    // An allocation that is not delivered at once is added to its slot's
-    // waiting count one cycle after the action, which keeps action_done off
-    // the count enables. A broadcast that ends in that cycle takes the
-    // allocation with it through arriving_a and arriving_b.
+    // A hit, attach or miss is added to its slot's waiting count one cycle
+    // after the action, which keeps action_done off the count enables. Its
+    // slot was free or owned by a read not yet returned, so no broadcast
+    // into it can end in that cycle (checked by the unit testbench). A join
+    // never stalls and is counted at once.
     reg [SLOTS-1:0] waiting_added;
     reg             waiting_port;
+    reg [SLOTS-1:0] join_waits;
+
+    always @(*)
+        for (t = 0; t < SLOTS; t = t + 1)
+            join_waits[t] = action_join && slot_select[t] && !action_orphan &&
+                            slot_state[t] != SLOT_READY;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
@@ -1452,8 +1459,7 @@ module constant_cache #(
             waiting_port  <= 1'b0;
         end else begin
             for (t = 0; t < SLOTS; t = t + 1)
-                waiting_added[t] <= slot_allocated[t] && !action_orphan && !slot_finished[t] &&
-                                    !(action_join && slot_state[t] == SLOT_READY);
+                waiting_added[t] <= slot_allocated[t] && !action_join && !action_orphan;
             waiting_port <= action_port;
         end
 
@@ -1544,10 +1550,10 @@ module constant_cache #(
                 if (slot_finished[e]) begin
                     waiting_a[e] <= 5'd0;
                     waiting_b[e] <= 5'd0;
-                end else if (waiting_added[e]) begin
-                    if (waiting_port)
+                end else begin
+                    if ((waiting_added[e] && waiting_port) || (join_waits[e] && action_port))
                         waiting_b[e] <= waiting_b[e] + 5'd1;
-                    else
+                    if ((waiting_added[e] && !waiting_port) || (join_waits[e] && !action_port))
                         waiting_a[e] <= waiting_a[e] + 5'd1;
                 end
             end
@@ -1584,10 +1590,8 @@ module constant_cache #(
     reg [COUNT_WIDTH-1:0] delivered_a;
     reg [COUNT_WIDTH-1:0] delivered_b;
 
-    wire       late_a     = waiting_added[bus_finished_slot] && !waiting_port;
-    wire       late_b     = waiting_added[bus_finished_slot] && waiting_port;
-    wire [4:0] arriving_a = bus_finished ? waiting_a[bus_finished_slot] + {4'd0, late_a} : 5'd0;
-    wire [4:0] arriving_b = bus_finished ? waiting_b[bus_finished_slot] + {4'd0, late_b} : 5'd0;
+    wire [4:0] arriving_a = bus_finished ? waiting_a[bus_finished_slot] : 5'd0;
+    wire [4:0] arriving_b = bus_finished ? waiting_b[bus_finished_slot] : 5'd0;
     wire       join_a     = join_delivers && !action_orphan && !action_port;
     wire       join_b     = join_delivers && !action_orphan && action_port;
     wire       step_a     = joined_a || pending_a != 7'd0;

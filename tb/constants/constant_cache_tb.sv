@@ -614,6 +614,22 @@ module constant_cache_tb;
             end
         end
 
+    // A hit, attach or miss reaches its slot's waiting count one cycle
+    // late, so the broadcast into that slot must not end in that cycle.
+    integer late_adds = 0;
+    integer late_errors = 0;
+
+    always @(posedge clock)
+        if (reset_n && |dut.waiting_added) begin
+            late_adds <= late_adds + 1;
+            if (|(dut.waiting_added & dut.slot_finished)) begin
+                late_errors <= late_errors + 1;
+                if (late_errors < 5)
+                    check(1'b0, $sformatf("late waiting count of slot mask %b meets its broadcast end",
+                                          dut.waiting_added));
+            end
+        end
+
     // A slot that an outstanding read will fill is never given to another
     // set, even when no group refers to it any more.
     integer slot_reuse_errors = 0;
@@ -835,6 +851,8 @@ module constant_cache_tb;
               $sformatf("port match flags held in %0d cycles, %0d errors", match_checks, match_errors));
         check(head_checks > 0 && head_errors == 0,
               $sformatf("head flags matched the read queue in %0d cycles, %0d errors", head_checks, head_errors));
+        check(late_adds > 0 && late_errors == 0,
+              $sformatf("late waiting counts in %0d cycles, %0d at a broadcast end", late_adds, late_errors));
         check(store_writes > 0 && store_collisions == 0,
               $sformatf("line store written in %0d cycles, %0d while broadcast", store_writes, store_collisions));
 

@@ -85,6 +85,8 @@ plant match_not_moved "port match flags" \
     's/port_match\[2 \* h + p\] <= resolve_half == h\[0\] || halves_same;/port_match[2 * h + p] <= port_match[2 * h + p];/'
 plant fetching_line_hit "written while it is broadcast" \
     's/line_match\[n\] = line_state\[n\] == LINE_VALID/line_match[n] = line_state[n] != LINE_INVALID/'
+plant late_count_at_end "meets its broadcast end" \
+    's/waiting_added\[t\] <= slot_allocated\[t\] \&\& !action_join/waiting_added[t] <= (slot_allocated[t] || (bus_pending_last \&\& bus_pending_slot == t[1:0])) \&\& !action_join/'
 plant head_flags_late "head flags matched the read queue" \
     's/wire next_returned = !read_pop \&\& (head_returned || set_complete);/wire next_returned = !read_pop \&\& head_returned;/'
 
