@@ -978,7 +978,9 @@ module constant_cache #(
     // the read queue.
     wire        fill_word  = word_valid && running && head_valid && !head_returned && !set_taken &&
                              entry_issued[read_head] && memory_running;
-    wire [47:0] gear_in    = ({16'd0, word} << gear_count) | {32'd0, gear_bits};
+    // The count of bits left over is always even (32 n - 18 k), so the
+    // shifter drops its one-bit stage.
+    wire [47:0] gear_in    = ({16'd0, word} << {gear_count[4:1], 1'b0}) | {32'd0, gear_bits};
     wire [5:0]  gear_total = {1'b0, gear_count} + 6'd32;
     wire        gear_two   = gear_total >= 6'd36;
     wire [17:0] word0      = gear_in[17:0];
