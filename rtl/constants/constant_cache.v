@@ -559,8 +559,8 @@ module constant_cache #(
     // Action
     // ------------------------------------------------------------------------
 
-    // A decision bit is only set while action_valid is, so it needs no
-    // gate, and action_done stays two levels deep.
+    // A decision bit is only set while action_valid is, so action_valid
+    // is left out of the action terms.
     wire action_join     = action_decision[DECIDE_JOIN];
     wire action_hit      = action_decision[DECIDE_HIT] && bus_free && !fill_start;
     wire action_attach   = action_decision[DECIDE_ATTACH];

@@ -11,8 +11,8 @@ LFE5U-85F-7 at 133 MHz, the fit clock plus a third, on seeds 1 and 2:
 The figures of each commit are given in the following table. TRELLIS_COMB
 and FFs are nextpnr's counts, LUT4 is the count of yosys `stat`
 (`synth_ecp5 -nowidelut`). The first row is the cache of cd56752, which is
-the RTL of the grade-8 release. Every row has 6 DP16KD, 42 TRELLIS_DPR16X4
-and 94 CCU2C.
+the RTL of the grade-8 release. Every row has 6 DP16KD and 42
+TRELLIS_DPR16X4.
 
 | Commit  | Seed 1     | Seed 2     | TRELLIS_COMB | LUT4  | FFs   |
 |---------|------------|------------|--------------|-------|-------|
@@ -22,11 +22,12 @@ and 94 CCU2C.
 | 128c5de | 126.04 MHz | 131.96 MHz | 3,592        | 3,034 | 1,990 |
 | 831411f | 134.26 MHz | 129.62 MHz | 3,599        | 3,021 | 1,995 |
 | 54ce60d | 135.30 MHz | 133.33 MHz | 3,600        | 3,042 | 1,995 |
+| 0fcbcf3 | 136.35 MHz | 141.66 MHz | 3,571        | 3,013 | 1,994 |
 
-At 54ce60d both seeds meet 133 MHz, seed 2 with 0.02 ns of slack. The
-cache takes 728 logic cells (17 %) and 996 flip-flops (33 %) less than
-before. The customer's estimate of 2,500 LUTs is still exceeded, by 542
-LUT4 or 1,100 logic cells.
+At 0fcbcf3 both seeds meet 133 MHz, with 0.18 and 0.46 ns of slack. The
+cache takes 757 logic cells (17 %) and 997 flip-flops (33 %) less than
+before, and 757 LUT4 less in synthesis. The customer's estimate of 2,500
+LUTs is still exceeded, by 513 LUT4 or 1,071 logic cells.
 
 ## 2. Cause
 
@@ -72,6 +73,9 @@ them, and they make most of the remaining excess.
 4. 831411f and 54ce60d: hits, attaches and misses reach the slot waiting
    counts one cycle after the action, joins at once, and the resolver
    compares its three candidates apart before selecting.
+5. 0fcbcf3: the gear shifts by even counts only, because the bits left
+   over from an SDRAM word are always even, so its shifter has one stage
+   less.
 
 The output register of the line store is the fabric register const_data,
 which was already in place. The two distributed RAMs (slot rows, group
@@ -89,7 +93,7 @@ The 6-seed new-sector rate run (README, known issue 13) was not rerun.
 
 ## 5. Tests
 
-On 54ce60d, `make lint bench-constants top-smoke top-stalls top-errors
+On 0fcbcf3, `make lint bench-constants top-smoke top-stalls top-errors
 top-resets top-phase -j2` passed: lint clean, the three unit runs and
 every planted fault of the constant cache testbench as required, and the
 top-level cases with 10, 11, 21, 90 and 30 checks passed and none failed.
@@ -100,14 +104,24 @@ its slot's broadcast (a late count forced onto a finishing slot). The
 second plant is artificial, because the testbench traffic never brings a
 join to its slot's last broadcast cycle.
 
+The set word places are a table that yosys builds from an initial block.
+Its 128 entries, read from the netlist after `proc` and `memory_collect`,
+equal the set layout of the broadcast beats (S in beats 0 to 6, h and q
+in beat 7, B in beats 8 to 12, the reciprocals in beat 13) on every
+entry. `make synth` of the whole design
+passed on 54ce60d.
+
 ## 6. Remaining paths and what was not run
 
-The worst paths of 54ce60d run from bus_line through the line table and
-victim logic (seed 1, 7.39 ns), and from the registered release through
-action_done and queue_push into a probe register (seed 2, 7.50 ns). Each
-has six or seven LUT levels and about 5.5 ns of routing. Seed 2 has almost
-no margin, and placement moved the figures by up to 11 MHz between
-consecutive commits, so the unit must be checked again in the full design.
+The worst path of 0fcbcf3 on seed 1 runs through the word-accept logic of
+the set fill (fill_word and memory_running) into a clock enable, six LUT
+levels in 7.33 ns with 5.63 ns of routing. On seed 2 it ends in the tag
+compares, 7.06 ns.
+On 54ce60d they were the line table and victim logic from bus_line
+(7.39 ns) and the action stage from the registered release through
+action_done and queue_push (7.50 ns), six or seven LUT levels each.
+Placement moved the figures by up to 11 MHz between consecutive commits,
+so the unit must be checked again in the full design.
 
 Not run: the full-design place and route on grade 7, seeds other than 1
 and 2, the Murphi models (the request copy, the read-count flags and the
