@@ -93,10 +93,14 @@ The 6-seed new-sector rate run (README, known issue 13) was not rerun.
 
 ## 5. Tests
 
-On 0fcbcf3, `make lint bench-constants top-smoke top-stalls top-errors
-top-resets top-phase -j2` passed: lint clean, the three unit runs and
-every planted fault of the constant cache testbench as required, and the
-top-level cases with 10, 11, 21, 90 and 30 checks passed and none failed.
+On 2b0686a, which is the RTL of 0fcbcf3 with one comment reworded, the
+following command passed:
+
+    make lint bench-constants top-smoke top-stalls top-errors top-resets top-phase -j2
+
+Lint was clean, the three unit runs passed and all nine planted faults of
+the constant cache testbench failed as they must, and the top-level cases
+passed 10, 11, 21, 90 and 30 checks with none failed.
 Two checks were added to the unit testbench, each failing on a planted
 fault in `tb/constants/run.sh`: no line is written while it is broadcast
 (a tag hit on a fetching line), and no late waiting count meets the end of
