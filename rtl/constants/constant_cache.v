@@ -174,7 +174,6 @@ module constant_cache #(
 
     reg                 action_valid;
     reg [4:0]           action_decision;
-    reg                 action_fetch;
     reg                 action_entry;
 
     // Set reads are kept in issue order, and the SDRAM returns them in that
@@ -195,8 +194,10 @@ module constant_cache #(
     reg [LINE_BITS-1:0] bus_line;
 
     wire                 bus_free      = !bus_active;
-    wire                 head_valid    = read_count != 2'd0;
-    wire                 second_valid  = read_count == READS;
+    // The count's flags are registered with it
+    reg                  head_valid;
+    reg                  second_valid;
+    reg                  read_room;
     wire [LINE_BITS-1:0] head_line     = entry_line[read_head];
     wire [1:0]           head_slot     = entry_slot[read_head];
 
@@ -213,7 +214,7 @@ module constant_cache #(
     reg  head_park;
     reg  head_drop;
 
-    wire head_claim  = action_valid && action_decision[DECIDE_ATTACH] && action_entry == read_head;
+    wire head_claim  = action_decision[DECIDE_ATTACH] && action_entry == read_head;
     wire head_done   = head_valid && head_returned;
     wire fill_start  = bus_free && head_fill && !invalidate;
     wire fill_park   = head_park && !invalidate && !head_claim;
@@ -224,7 +225,6 @@ module constant_cache #(
     wire pop_idle    = !invalidate && ((bus_free && head_fill) || head_park || head_drop);
     // A read that leaves the queue makes room for a new one only in the
     // next cycle, which keeps the pop off the line table writes.
-    wire read_room   = read_count != READS;
     wire [0:0] push_index = read_head ^ read_count[0];
 
     // ------------------------------------------------------------------------
@@ -259,17 +259,31 @@ module constant_cache #(
     wire [11:0] lookup_sector      = lookup_from_orphan ? orphan_sector : held_sector;
     wire        lookup_bank        = lookup_from_orphan ? orphan_bank   : held_bank;
 
+    // The tables are compared with a registered copy of the request, which
+    // keeps the request select off the 38 compares. A probe is only valid
+    // while the copy equals the request, so a new request is probed one
+    // cycle after it arrives.
+    reg  [11:0] key_sector;
+    reg         key_bank;
+    reg         key_orphan;
+
+    always @(posedge clock) begin
+        key_sector <= lookup_sector;
+        key_bank   <= lookup_bank;
+        key_orphan <= lookup_from_orphan;
+    end
+
+    wire key_current = key_sector == lookup_sector && key_bank == lookup_bank &&
+                       key_orphan == lookup_from_orphan;
+
     reg                 slot_found;
-    reg [1:0]           found_slot;
     reg                 free_found;
-    reg [1:0]           free_slot_pick;
     reg                 attach_found;
     reg                 attach_entry;
     reg                 victim_found;
     reg [LINE_BITS-1:0] victim_line;
     reg [1:0]           slot_pointer;
     reg [LINE_BITS-1:0] line_pointer;
-    reg [1:0]           rotated_slot;
 
     // Victim candidates, one cycle old. A probe is dropped after any write
     // that could make a line unusable in that cycle. The invalid lines are
@@ -347,44 +361,61 @@ module constant_cache #(
         end
     endfunction
 
+    // lowest matching slot
+    function [1:0] lowest_slot;
+        input [SLOTS-1:0] match;
+        integer k;
+        begin
+            lowest_slot = 2'd0;
+            for (k = SLOTS - 1; k >= 0; k = k - 1)
+                if (match[k])
+                    lowest_slot = k[1:0];
+        end
+    endfunction
+
+    // empty slots first, then the next free one after the last choice
+    function [1:0] free_pick;
+        input [SLOTS-1:0] free;
+        input [SLOTS-1:0] empty;
+        input [1:0]       pointer;
+        integer   k;
+        reg [1:0] rotated;
+        begin
+            free_pick = 2'd0;
+            for (k = SLOTS - 1; k >= 0; k = k - 1) begin
+                rotated = pointer + k[1:0];
+                if (free[rotated])
+                    free_pick = rotated;
+            end
+            for (k = SLOTS - 1; k >= 0; k = k - 1)
+                if (empty[k])
+                    free_pick = k[1:0];
+        end
+    endfunction
+
     reg [LINES-1:0] line_match;
+    reg [SLOTS-1:0] slot_match;
+    reg [SLOTS-1:0] slot_empty;
 
     always @(*) begin
-        slot_found = 1'b0;
-        found_slot = 2'd0;
-        for (n = SLOTS - 1; n >= 0; n = n - 1)
-            if (slot_state[n] != SLOT_EMPTY && slot_sector[n] == lookup_sector &&
-                slot_bank[n] == lookup_bank) begin
-                slot_found = 1'b1;
-                found_slot = n[1:0];
-            end
-
-        // empty slots first, then the next free one after the last choice
-        free_found     = 1'b0;
-        free_slot_pick = 2'd0;
-        for (n = SLOTS - 1; n >= 0; n = n - 1) begin
-            rotated_slot = slot_pointer + n[1:0];
-            if (slot_free[rotated_slot]) begin
-                free_found     = 1'b1;
-                free_slot_pick = rotated_slot;
-            end
+        for (n = 0; n < SLOTS; n = n + 1) begin
+            slot_match[n] = slot_state[n] != SLOT_EMPTY && slot_sector[n] == key_sector &&
+                            slot_bank[n] == key_bank;
+            slot_empty[n] = slot_free[n] && slot_state[n] == SLOT_EMPTY;
         end
-        for (n = SLOTS - 1; n >= 0; n = n - 1)
-            if (slot_free[n] && slot_state[n] == SLOT_EMPTY) begin
-                free_found     = 1'b1;
-                free_slot_pick = n[1:0];
-            end
+        slot_found     = |slot_match;
+        free_found     = |slot_free;
 
         for (n = 0; n < LINES; n = n + 1)
-            line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == lookup_sector &&
-                            line_bank[n] == lookup_bank;
+            line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == key_sector &&
+                            line_bank[n] == key_bank;
 
         // a prefetched read of the set that no slot has claimed
         attach_found = 1'b0;
         attach_entry = 1'b0;
         for (n = 1; n >= 0; n = n - 1)
             if ((n[0] == read_head ? head_valid : second_valid) && !entry_stale[n] && !entry_owned[n] &&
-                entry_set[n] == {lookup_bank, lookup_sector}) begin
+                entry_set[n] == {key_bank, key_sector}) begin
                 attach_found = 1'b1;
                 attach_entry = n[0];
             end
@@ -417,9 +448,10 @@ module constant_cache #(
     reg                 probe_valid;
     reg                 probe_from_orphan;
     reg                 probe_slot_found;
-    reg [1:0]           probe_found_slot;
+    reg [SLOTS-1:0]     probe_slot_match;
     reg                 probe_free_found;
-    reg [1:0]           probe_free_slot;
+    reg [SLOTS-1:0]     probe_slot_free;
+    reg [SLOTS-1:0]     probe_slot_empty;
     reg                 probe_two_free;
     reg [LINES/8-1:0]   probe_line_groups;
     reg [LINES-1:0]     probe_line_match;
@@ -434,9 +466,10 @@ module constant_cache #(
             probe_valid        <= 1'b0;
             probe_from_orphan  <= 1'b0;
             probe_slot_found   <= 1'b0;
-            probe_found_slot   <= 2'd0;
+            probe_slot_match   <= {SLOTS{1'b0}};
             probe_free_found   <= 1'b0;
-            probe_free_slot    <= 2'd0;
+            probe_slot_free    <= {SLOTS{1'b0}};
+            probe_slot_empty   <= {SLOTS{1'b0}};
             probe_two_free     <= 1'b0;
             probe_line_groups  <= {(LINES / 8){1'b0}};
             probe_line_match   <= {LINES{1'b0}};
@@ -446,13 +479,14 @@ module constant_cache #(
             probe_victim_line  <= {LINE_BITS{1'b0}};
             probe_read_room    <= 1'b0;
         end else begin
-            probe_valid        <= running && upstream_running && lookup_present && !action_valid &&
-                                  !pop_idle && !invalidate && !table_written;
+            probe_valid        <= running && upstream_running && lookup_present && key_current &&
+                                  !action_valid && !pop_idle && !invalidate && !table_written;
             probe_from_orphan  <= lookup_from_orphan;
             probe_slot_found   <= slot_found;
-            probe_found_slot   <= found_slot;
+            probe_slot_match   <= slot_match;
             probe_free_found   <= free_found;
-            probe_free_slot    <= free_slot_pick;
+            probe_slot_free    <= slot_free;
+            probe_slot_empty   <= slot_empty;
             probe_two_free     <= two_free;
             for (n = 0; n < LINES / 8; n = n + 1)
                 probe_line_groups[n] <= |line_match[8*n +: 8];
@@ -487,6 +521,11 @@ module constant_cache #(
 
     // A request that finds no free slot still starts its set read into a
     // line, so that the SDRAM does not wait for the fitters to free a slot.
+    // The slot choices are encoded after the probe register. The slot
+    // pointer cannot move between a valid probe and its decision.
+    wire [1:0] probe_found_slot = lowest_slot(probe_slot_match);
+    wire [1:0] probe_free_slot  = free_pick(probe_slot_free, probe_slot_empty, slot_pointer);
+
     wire lookup_join     = probe_slot_found;
     wire lookup_hit      = !probe_slot_found && slot_allowed && probe_line_hit;
     wire lookup_attach   = !probe_slot_found && slot_allowed && !probe_line_hit && probe_attach_found;
@@ -520,13 +559,15 @@ module constant_cache #(
     // Action
     // ------------------------------------------------------------------------
 
-    wire action_join     = action_valid && action_decision[DECIDE_JOIN];
-    wire action_hit      = action_valid && action_decision[DECIDE_HIT] && bus_free && !fill_start;
-    wire action_attach   = action_valid && action_decision[DECIDE_ATTACH];
-    wire action_miss     = action_valid && action_decision[DECIDE_MISS] && read_room;
-    wire action_prefetch = action_valid && action_decision[DECIDE_PREFETCH] && read_room;
+    // A decision bit is only set while action_valid is, so action_valid
+    // is left out of the action terms.
+    wire action_join     = action_decision[DECIDE_JOIN];
+    wire action_hit      = action_decision[DECIDE_HIT] && bus_free && !fill_start;
+    wire action_attach   = action_decision[DECIDE_ATTACH];
+    wire action_miss     = action_decision[DECIDE_MISS] && read_room;
+    wire action_prefetch = action_decision[DECIDE_PREFETCH] && read_room;
     wire action_done     = action_join || action_hit || action_attach || action_miss;
-    wire action_read     = action_valid && action_fetch && read_room;
+    wire action_read     = (action_decision[DECIDE_MISS] || action_decision[DECIDE_PREFETCH]) && read_room;
 
     wire hit_start   = action_hit;
 
@@ -637,12 +678,15 @@ module constant_cache #(
     wire        next_in_queue  = !queue_empty;
     wire        next_in_action = !next_in_queue && action_valid && !action_orphan;
     wire        next_in_fifo   = !next_in_queue && !action_valid && held_valid;
-    wire [21:0] next_group     = next_in_queue  ? queue_front[21:0] :
-                                 next_in_action ? {action_port, action_group, action_bank,
-                                                   action_sector} :
-                                                  {held_port, held_group, held_bank, held_sector};
+    // Each candidate is compared on its own and the results selected, so
+    // the select does not lie in front of the compare.
+    wire [21:0] resolved_group = {d_port, d_group, d_bank, d_sector};
+    wire        queue_matches  = queue_front[21:0] == resolved_group;
+    wire        action_matches = {action_port, action_group, action_bank, action_sector} == resolved_group;
+    wire        held_matches   = {held_port, held_group, held_bank, held_sector} == resolved_group;
     wire        next_exists    = next_in_queue || next_in_action || next_in_fifo;
-    wire        next_matches   = next_group == {d_port, d_group, d_bank, d_sector};
+    wire        next_matches   = next_in_queue  ? queue_matches :
+                                 next_in_action ? action_matches : held_matches;
 
     // The match against the next group is registered and acted on in the
     // next cycle. The queue head changes only by this pop, so a match taken
@@ -665,7 +709,7 @@ module constant_cache #(
             orphan_seen      <= 1'b0;
             orphan_confirmed <= 1'b0;
         end else begin
-            assign_match     <= next_in_queue && next_matches && !queue_pop && upstream_running;
+            assign_match     <= next_in_queue && queue_matches && !queue_pop && upstream_running;
             orphan_seen      <= no_match && !assign_orphan && upstream_running;
             orphan_confirmed <= no_match && orphan_seen && !assign_orphan && upstream_running;
         end
@@ -891,39 +935,24 @@ module constant_cache #(
     // Set fill
     // ------------------------------------------------------------------------
 
-    // SDRAM words are cut into 18-bit set words, up to two a cycle, and the
-    // set words are gathered into the fourteen broadcast beats of the
-    // interface specification. The offsets (h, q) of beat 7 arrive apart, so
-    // h waits in its own register until q is complete.
+    // SDRAM words are cut into 18-bit set words, up to two a cycle, and each
+    // set word is written straight to its place in the fourteen broadcast
+    // beats of the interface specification. The places depend only on the
+    // number of the SDRAM word within the set, so they come from a table.
     reg [15:0]  gear_bits;
     reg [4:0]   gear_count;
-    reg [2:0]   place_segment;
-    reg [3:0]   place_beat;
-    reg [3:0]   place_position;
     reg [6:0]   sdram_word;
-    reg [17:0]  gather [0:11];
-    reg [125:0] h_hold;
     reg         set_taken;
     reg         pair_valid;
     reg         pair_two;
+    reg         pair_complete;
     reg [17:0]  pair_word0;
     reg [17:0]  pair_word1;
+    reg [3:0]   pair_beat0;
     reg [3:0]   pair_position0;
+    reg [3:0]   pair_beat1;
     reg [3:0]   pair_position1;
-    reg         pair_closes0;
-    reg         pair_closes1;
-    reg         pair_hold0;
-    reg         pair_hold1;
-    reg         pair_complete;
-    reg [2:0]   pair_segment;
-    reg [3:0]   pair_beat;
     reg [9:0]   quiet_count;
-
-    localparam [2:0] SEGMENT_S = 3'd0;
-    localparam [2:0] SEGMENT_H = 3'd1;
-    localparam [2:0] SEGMENT_B = 3'd2;
-    localparam [2:0] SEGMENT_Q = 3'd3;
-    localparam [2:0] SEGMENT_R = 3'd4;
 
     wire        word_valid;
     wire        word_ready;
@@ -945,12 +974,13 @@ module constant_cache #(
         .out_data  ({word_last, word})
     );
 
-    // The gear cuts one SDRAM word into set words and finds their places in
-    // one cycle, and the words are merged into the beats in the next. It stops after the last word of a set until the set
-    // has left the read queue.
+    // The gear stops after the last word of a set until the set has left
+    // the read queue.
     wire        fill_word  = word_valid && running && head_valid && !head_returned && !set_taken &&
                              entry_issued[read_head] && memory_running;
-    wire [47:0] gear_in    = ({16'd0, word} << gear_count) | {32'd0, gear_bits};
+    // The count of bits left over is always even (32 n - 18 k), so the
+    // shifter drops its one-bit stage.
+    wire [47:0] gear_in    = ({16'd0, word} << {gear_count[4:1], 1'b0}) | {32'd0, gear_bits};
     wire [5:0]  gear_total = {1'b0, gear_count} + 6'd32;
     wire        gear_two   = gear_total >= 6'd36;
     wire [17:0] word0      = gear_in[17:0];
@@ -961,123 +991,45 @@ module constant_cache #(
     assign word_ready   = running && !head_done && !set_taken;
     wire   word_dropped = word_valid && word_ready && !fill_word;
 
-    // Place of a set word: segment (S, h, B, q, RC), beat and position
-    function [13:0] place_next;
-        input [2:0] segment;
-        input [3:0] beat;
-        input [3:0] position;
-        reg         closes, hold, complete;
-        reg [2:0]   next_segment;
-        reg [3:0]   next_beat, next_position;
+    // Set layout: S in beats 0 to 6, h at the head of beat 7, B in beats 8
+    // to 12, q at the tail of beat 7 and the reciprocals in beat 13. The
+    // places are worked out in integers, of which only the low bits are kept.
+    /* verilator lint_off WIDTHTRUNC */
+    function [7:0] word_place;
+        input integer index;
+        integer beat, position;
         begin
-            closes        = 1'b0;
-            hold          = 1'b0;
-            complete      = 1'b0;
-            next_segment  = segment;
-            next_beat     = beat;
-            next_position = position + 4'd1;
-            case (segment)
-                SEGMENT_S:
-                    if (position == 4'd11) begin
-                        closes        = 1'b1;
-                        next_position = 4'd0;
-                        next_beat     = beat + 4'd1;
-                        if (beat == 4'd6)
-                            next_segment = SEGMENT_H;
-                    end
-                SEGMENT_H:
-                    if (position == 4'd6) begin
-                        hold          = 1'b1;
-                        next_segment  = SEGMENT_B;
-                        next_beat     = 4'd8;
-                        next_position = 4'd0;
-                    end
-                SEGMENT_B:
-                    if (position == 4'd11) begin
-                        closes        = 1'b1;
-                        next_position = 4'd0;
-                        next_beat     = beat + 4'd1;
-                        if (beat == 4'd12) begin
-                            next_segment  = SEGMENT_Q;
-                            next_beat     = 4'd7;
-                            next_position = 4'd7;
-                        end
-                    end
-                SEGMENT_Q:
-                    if (position == 4'd11) begin
-                        closes        = 1'b1;
-                        next_segment  = SEGMENT_R;
-                        next_beat     = 4'd13;
-                        next_position = 4'd0;
-                    end
-                default:
-                    if (position == 4'd3) begin
-                        closes        = 1'b1;
-                        complete      = 1'b1;
-                        next_segment  = SEGMENT_S;
-                        next_beat     = 4'd0;
-                        next_position = 4'd0;
-                    end
-            endcase
-            place_next = {closes, hold, complete, next_segment, next_beat, next_position};
+            if (index < 84) begin
+                beat     = index / 12;
+                position = index % 12;
+            end else if (index < 91) begin
+                beat     = 7;
+                position = index - 84;
+            end else if (index < 151) begin
+                beat     = 8 + (index - 91) / 12;
+                position = (index - 91) % 12;
+            end else if (index < 156) begin
+                beat     = 7;
+                position = index - 151 + 7;
+            end else begin
+                beat     = 13;
+                position = index - 156;
+            end
+            word_place = 16 * beat + position;
         end
     endfunction
+    /* verilator lint_on WIDTHTRUNC */
 
-    wire [13:0] place0    = place_next(place_segment, place_beat, place_position);
-    wire [13:0] place1    = place_next(place0[10:8], place0[7:4], place0[3:0]);
-    wire        closes0   = place0[13];
-    wire        hold0     = place0[12];
-    wire        complete0 = place0[11];
-    wire        closes1   = gear_two && place1[13];
-    wire        hold1     = gear_two && place1[12];
-    wire        complete1 = gear_two && place1[11];
-    wire [3:0]  position0 = place_position;
-    wire [3:0]  position1 = place0[3:0];
+    // beat and position of the first and second set word of an SDRAM word
+    (* rom_style = "logic" *)
+    reg [15:0] place_table [0:127];
+    integer    number;
 
-    reg [215:0] merged0;
-    reg [215:0] merged1;
+    initial
+        for (number = 0; number < 128; number = number + 1)
+            place_table[number] = {word_place(number * 32 / 18), word_place(number * 32 / 18 + 1)};
 
-    always @(*) begin
-        for (w = 0; w < 12; w = w + 1)
-            merged0[18*w +: 18] = (pair_position0 == w[3:0]) ? pair_word0 : gather[w];
-        merged1 = merged0;
-        for (w = 0; w < 12; w = w + 1)
-            if (pair_two && pair_position1 == w[3:0])
-                merged1[18*w +: 18] = pair_word1;
-    end
-
-    // beat 7 takes h from its register, beat 13 carries four words
-    function [215:0] beat_data;
-        input [2:0]   segment;
-        input [215:0] merged;
-        input [125:0] h_words;
-        begin
-            if (segment == SEGMENT_Q)
-                beat_data = {merged[215:126], h_words};
-            else if (segment == SEGMENT_R)
-                beat_data = {144'd0, merged[71:0]};
-            else
-                beat_data = merged;
-        end
-    endfunction
-
-    // A beat reaches the line store one cycle after it closes. The
-    // broadcast of the line starts after that, because it waits for the
-    // head to be marked returned.
-    reg                 line_write;
-    reg [LINE_BITS+3:0] line_write_address;
-    reg [215:0]         line_write_data;
-
-    always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            line_write <= 1'b0;
-        else
-            line_write <= pair_valid && (pair_closes0 || pair_closes1);
-
-    always @(posedge clock) begin
-        line_write_address <= {head_line, pair_beat};
-        line_write_data    <= beat_data(pair_segment, pair_closes0 ? merged0 : merged1, h_hold);
-    end
+    wire [15:0] place = place_table[sdram_word];
 
     wire set_complete = pair_valid && pair_complete;
     wire frame_error  = fill_word && (word_last != (sdram_word == SDRAM_WORDS - 1));
@@ -1086,15 +1038,47 @@ module constant_cache #(
     // Line store
     // ------------------------------------------------------------------------
 
-    reg [215:0] line_memory [0:LINES*16-1];
-    reg [215:0] line_read_data;
+    // Each of the six block RAMs holds two positions of every beat and takes
+    // its own address, because the two words of a pair can fall into two
+    // beats. The last word of a set also clears positions 4 to 11 of beat
+    // 13. A line is never written while it is broadcast, so the read port
+    // needs no collision logic (checked by the unit testbench).
+    reg [11:0]  take0;
+    reg [11:0]  take1;
+    reg [11:0]  place_write;
+    reg [215:0] place_data;
+    wire [215:0] line_read_data;
 
-    always @(posedge clock)
-        if (line_write)
-            line_memory[line_write_address] <= line_write_data;
+    always @(*)
+        for (w = 0; w < 12; w = w + 1) begin
+            take0[w]       = pair_position0 == w[3:0];
+            take1[w]       = pair_two && pair_position1 == w[3:0];
+            place_write[w] = pair_valid && (take0[w] || take1[w] || (pair_complete && w >= 4));
+            place_data[18*w +: 18] = take0[w] ? pair_word0 : take1[w] ? pair_word1 : 18'd0;
+        end
 
-    always @(posedge clock)
-        line_read_data <= line_memory[{bus_line, bus_beat}];
+    genvar column;
+    generate
+        for (column = 0; column < 6; column = column + 1) begin : line_store
+            (* no_rw_check *)
+            reg [35:0] memory [0:LINES*16-1];
+            reg [35:0] column_data;
+
+            wire [3:0] write_beat = take0[2*column] || take0[2*column+1] ? pair_beat0 : pair_beat1;
+
+            always @(posedge clock) begin
+                if (place_write[2*column])
+                    memory[{head_line, write_beat}][17:0] <= place_data[36*column +: 18];
+                if (place_write[2*column+1])
+                    memory[{head_line, write_beat}][35:18] <= place_data[36*column+18 +: 18];
+            end
+
+            always @(posedge clock)
+                column_data <= memory[{bus_line, bus_beat}];
+
+            assign line_read_data[36*column +: 36] = column_data;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Broadcast
@@ -1163,6 +1147,7 @@ module constant_cache #(
         end
     end
 
+    // output register of the line store
     always @(posedge clock)
         const_data <= line_read_data;
 
@@ -1173,6 +1158,8 @@ module constant_cache #(
     wire read_restart = !memory_running || frame_error;
 
     // the next read to hand to the SDRAM, oldest first
+    wire [1:0] read_count_next = read_count - {1'b0, read_pop} + {1'b0, action_read};
+
     wire issue_head   = head_valid && !head_returned && !entry_issued[read_head];
     wire issue_second = second_valid && !entry_issued[!read_head] &&
                         (head_returned || entry_issued[read_head]);
@@ -1182,6 +1169,9 @@ module constant_cache #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             read_count         <= 2'd0;
+            head_valid         <= 1'b0;
+            second_valid       <= 1'b0;
+            read_room          <= 1'b1;
             read_head          <= 1'b0;
             head_returned      <= 1'b0;
             for (g = 0; g < 2; g = g + 1) begin
@@ -1196,28 +1186,18 @@ module constant_cache #(
             read_request_set   <= 13'd0;
             gear_bits          <= 16'd0;
             gear_count         <= 5'd0;
-            place_segment      <= SEGMENT_S;
-            place_beat         <= 4'd0;
-            place_position     <= 4'd0;
             sdram_word         <= 7'd0;
-            h_hold             <= 126'd0;
             set_taken          <= 1'b0;
             pair_valid         <= 1'b0;
             pair_two           <= 1'b0;
+            pair_complete      <= 1'b0;
             pair_word0         <= 18'd0;
             pair_word1         <= 18'd0;
+            pair_beat0         <= 4'd0;
             pair_position0     <= 4'd0;
+            pair_beat1         <= 4'd0;
             pair_position1     <= 4'd0;
-            pair_closes0       <= 1'b0;
-            pair_closes1       <= 1'b0;
-            pair_hold0         <= 1'b0;
-            pair_hold1         <= 1'b0;
-            pair_complete      <= 1'b0;
-            pair_segment       <= SEGMENT_S;
-            pair_beat          <= 4'd0;
             quiet_count        <= 10'd0;
-            for (g = 0; g < 12; g = g + 1)
-                gather[g] <= 18'd0;
         end else begin
             // A fit-domain reset or a broken set leaves the tail of a read in
             // flight, so reads are issued only once no word has arrived for
@@ -1248,36 +1228,26 @@ module constant_cache #(
             end
 
             // Gear and place
+            // The pair is loaded in every cycle and used only with pair_valid,
+            // which keeps fill_word off its enables.
+            pair_two      <= gear_two;
+            pair_complete <= sdram_word == SDRAM_WORDS - 1;
+            pair_word0    <= word0;
+            pair_word1    <= word1;
+            {pair_beat0, pair_position0, pair_beat1, pair_position1} <= place;
+
             if (read_restart || read_pop) begin
-                gear_bits      <= 16'd0;
-                gear_count     <= 5'd0;
-                sdram_word     <= 7'd0;
-                set_taken      <= 1'b0;
-                pair_valid     <= 1'b0;
-                place_segment  <= SEGMENT_S;
-                place_beat     <= 4'd0;
-                place_position <= 4'd0;
+                gear_bits  <= 16'd0;
+                gear_count <= 5'd0;
+                sdram_word <= 7'd0;
+                set_taken  <= 1'b0;
+                pair_valid <= 1'b0;
             end else begin
                 pair_valid <= fill_word;
                 if (fill_word) begin
                     sdram_word     <= sdram_word + 7'd1;
                     gear_bits      <= gear_two ? {4'd0, gear_in[47:36]} : gear_in[33:18];
                     gear_count     <= gear_two ? gear_total[4:0] - 5'd4 : gear_total[4:0] + 5'd14;
-                    place_segment  <= gear_two ? place1[10:8] : place0[10:8];
-                    place_beat     <= gear_two ? place1[7:4]  : place0[7:4];
-                    place_position <= gear_two ? place1[3:0]  : place0[3:0];
-                    pair_two       <= gear_two;
-                    pair_word0     <= word0;
-                    pair_word1     <= word1;
-                    pair_position0 <= position0;
-                    pair_position1 <= position1;
-                    pair_closes0   <= closes0;
-                    pair_closes1   <= closes1;
-                    pair_hold0     <= hold0;
-                    pair_hold1     <= hold1;
-                    pair_complete  <= complete0 || complete1;
-                    pair_segment   <= closes0 ? place_segment : place0[10:8];
-                    pair_beat      <= closes0 ? place_beat : place0[7:4];
                     if (sdram_word == SDRAM_WORDS - 1) begin
                         sdram_word <= 7'd0;
                         set_taken  <= 1'b1;
@@ -1285,20 +1255,11 @@ module constant_cache #(
                 end
             end
 
-            // Merge
-            // A pair still merges in the cycle of a restart. Its beat lands
-            // only in a line that is still fetching, and it completes the
-            // set only if the last word had been taken before the restart.
-            if (pair_valid) begin
-                for (g = 0; g < 12; g = g + 1)
-                    gather[g] <= merged1[18*g +: 18];
-                if (pair_hold0)
-                    h_hold <= merged0[125:0];
-                else if (pair_hold1)
-                    h_hold <= merged1[125:0];
-                if (set_complete)
-                    head_returned <= 1'b1;
-            end
+            // A pair is still written in the cycle of a restart. It lands
+            // only in a line that is still fetching, and it completes the set
+            // only if the last word had been taken before the restart.
+            if (set_complete)
+                head_returned <= 1'b1;
 
             // Invalidation of queued reads, written before a new entry
             if (invalidate)
@@ -1324,7 +1285,10 @@ module constant_cache #(
                 entry_slot[push_index]   <= action_slot;
                 entry_set[push_index]    <= {action_bank, action_sector};
             end
-            read_count <= read_count - read_pop + action_read;
+            read_count   <= read_count_next;
+            head_valid   <= read_count_next != 2'd0;
+            second_valid <= read_count_next == READS;
+            read_room    <= read_count_next != READS;
         end
     end
 
@@ -1353,7 +1317,6 @@ module constant_cache #(
         if (!reset_n) begin
             action_valid    <= 1'b0;
             action_decision <= 5'd0;
-            action_fetch    <= 1'b0;
             action_entry    <= 1'b0;
             action_slot     <= 2'd0;
             slot_select     <= {SLOTS{1'b0}};
@@ -1377,20 +1340,22 @@ module constant_cache #(
             cache_hit  <= action_join || action_hit;
             cache_miss <= action_attach || action_miss;
 
-            if (action_done || action_prefetch)
-                action_valid <= 1'b0;
-            // The action fields are loaded whenever the stage is empty, so
-            // only action_valid waits for the decision.
-            if (lookup_go || prefetch_go)
-                action_valid <= 1'b1;
-            if (!action_valid) begin
+            if (action_done || action_prefetch) begin
+                action_valid    <= 1'b0;
+                action_decision <= 5'd0;
+            end
+            if (lookup_go || prefetch_go) begin
+                action_valid                     <= 1'b1;
                 action_decision[DECIDE_JOIN]     <= lookup_join;
                 action_decision[DECIDE_HIT]      <= lookup_hit;
                 action_decision[DECIDE_ATTACH]   <= lookup_attach;
                 action_decision[DECIDE_MISS]     <= lookup_miss;
                 action_decision[DECIDE_PREFETCH] <= !(lookup_join || lookup_hit || lookup_attach ||
                                                       lookup_miss);
-                action_fetch                     <= !(lookup_join || lookup_hit || lookup_attach);
+            end
+            // The other action fields are loaded whenever the stage is
+            // empty, so only the decision waits for the lookup.
+            if (!action_valid) begin
                 action_entry    <= probe_attach_entry;
                 action_slot     <= probe_slot_found ? probe_found_slot : probe_free_slot;
                 slot_select     <= {{(SLOTS - 1){1'b0}}, 1'b1} <<
@@ -1430,6 +1395,7 @@ module constant_cache #(
 
             if (!upstream_running) begin
                 action_valid    <= 1'b0;
+                action_decision <= 5'd0;
                 orphan_assigned <= 1'b0;
                 queue_head      <= queue_push ? queue_tail_next : queue_tail;
                 queue_tail      <= queue_push ? queue_tail_next : queue_tail;
@@ -1475,6 +1441,30 @@ module constant_cache #(
                 line_dropped[f] <= fill_drop && head_line == f[LINE_BITS-1:0];
             end
         end
+    // A hit, attach or miss is added to its slot's waiting count one cycle
+    // after the action, which keeps action_done off the count enables. Its
+    // slot was free or owned by a read not yet returned, so no broadcast
+    // into it can end in that cycle (checked by the unit testbench). A join
+    // never stalls and is counted at once.
+    reg [SLOTS-1:0] waiting_added;
+    reg             waiting_port;
+    reg [SLOTS-1:0] join_waits;
+
+    always @(*)
+        for (t = 0; t < SLOTS; t = t + 1)
+            join_waits[t] = action_join && slot_select[t] && !action_orphan &&
+                            slot_state[t] != SLOT_READY;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            waiting_added <= {SLOTS{1'b0}};
+            waiting_port  <= 1'b0;
+        end else begin
+            for (t = 0; t < SLOTS; t = t + 1)
+                waiting_added[t] <= slot_allocated[t] && !action_join && !action_orphan;
+            waiting_port <= action_port;
+        end
+
     reg [SLOTS-1:0] group_closed_open;
     reg [SLOTS-1:0] group_closed_last;
     reg [SLOTS-1:0] seed_taken;
@@ -1562,11 +1552,10 @@ module constant_cache #(
                 if (slot_finished[e]) begin
                     waiting_a[e] <= 5'd0;
                     waiting_b[e] <= 5'd0;
-                end else if (slot_allocated[e] && !action_orphan &&
-                             !(action_join && slot_state[e] == SLOT_READY)) begin
-                    if (action_port)
+                end else begin
+                    if ((waiting_added[e] && waiting_port) || (join_waits[e] && action_port))
                         waiting_b[e] <= waiting_b[e] + 5'd1;
-                    else
+                    if ((waiting_added[e] && !waiting_port) || (join_waits[e] && !action_port))
                         waiting_a[e] <= waiting_a[e] + 5'd1;
                 end
             end
