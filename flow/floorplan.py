@@ -125,6 +125,42 @@ PLANS["rows"].append(("cache.",                "DP16KD",     22,  9))
 # it in row 22, and the write path from the pads routed 10.35 to 10.51 ns
 # against a budget of 5.3 ns (runs/release-1.0, section 4).
 PLANS["rows"].append(("table_store.loader_fifo.", "DP16KD",   82,  0))
+# "regions" is "rows" with the accumulator engines' sites spread along the
+# bottom of the die, one band of columns per engine, and the logic of every
+# large unit kept in a region (section "Regions" below). In "rows" the four
+# engines' sites shared x 4 to 37, so each engine's 8,100 logic cells spread
+# over most of the die, and on grade 7 the acc clock's worst path, inside
+# one engine's extraction, was 88 % routing (runs/pnr-grade7-start). The
+# engines' block RAMs move to the free row 82, one run per band, and their
+# multipliers to row 58 blocks in or near their bands. Fitter 4's
+# multipliers move one block left to make room for engine 3, and parameter
+# calculator 1's to the free block left of fill unit 1.
+PLANS["regions"] = [entry for entry in PLANS["rows"]
+                    if not entry[0].startswith("accumulators.")
+                    and not (entry[0] in ("fitters.fitter[4].", "fitters.parameters_unit1.")
+                             and entry[1] == "MULT18X18D")] + [
+    ("accumulators.engine[0].",     "MULT18X18D", 58,  0),
+    ("accumulators.engine[1].",     "MULT18X18D", 58,  3),
+    ("fitters.parameters_unit1.",   "MULT18X18D", 58,  4),
+    ("accumulators.engine[2].",     "MULT18X18D", 58,  7),
+    ("fitters.fitter[4].",          "MULT18X18D", 58,  8),
+    ("accumulators.engine[3].",     "MULT18X18D", 58, 12),
+    ("accumulators.engine[0].",     "DP16KD",     82,  1),
+    ("accumulators.engine[1].",     "DP16KD",     82,  4),
+    ("accumulators.engine[2].",     "DP16KD",     82,  7),
+    ("accumulators.engine[3].",     "DP16KD",     82, 11),
+]
+# "sites" has the sites of "regions" without its logic regions, and
+# "engines" keeps only the accumulator engines' regions. The static placer
+# solves without regions, and its strict legaliser then searches outward
+# from each cell's solved place for a site in the cell's region. With the
+# engines' regions alone it legalised within the usual time. With every
+# region of "regions", or with the fitters' regions added to the engines',
+# it had not legalised after 10 to 14 minutes and was stopped, and the HeAP
+# placer stopped with no legal place for a fill unit cell
+# (runs/pnr-grade7-floorplan).
+PLANS["sites"] = PLANS["regions"]
+PLANS["engines"] = PLANS["regions"]
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
 if PLAN_NAME not in PLANS:
     raise RuntimeError("floorplan: unknown plan %s" % PLAN_NAME)
@@ -231,3 +267,138 @@ for name in cache_cells:
     ctx.constrainCellToRegion(name, "cache_logic")
 print("floorplan: %d constant cache cells in x %d to %d, y %d to %d"
       % ((len(cache_cells),) + CACHE_X + CACHE_Y))
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# In the "regions" plan every fitter gets a region round its multiplier and
+# block RAM sites, and every other unit of more than 3,000 logic cells one
+# round its memories or, for the input ports, round their pins. Each region
+# spans the given columns and grows from its anchor row until its logic
+# tiles, at 16 cells a tile, hold the unit's cells at the given fill, so the
+# regions follow the netlist's own cell counts. The other units, the fit
+# cluster's buses among them, stay free and fill the space that is left.
+# (unit prefix, first and last column, anchor row, direction, fill)
+REGIONS = [
+    ("fitters.fitter[0].",          2,  39, 16, "both", 0.45),
+    ("fitters.fitter[1].",         47,  86, 16, "both", 0.45),
+    ("fitters.fitter[2].",          2,  39, 40, "both", 0.45),
+    ("fitters.fitter[3].",         85, 124, 40, "both", 0.45),
+    ("fitters.fitter[4].",         76, 124, 64, "both", 0.45),
+    ("fitters.fill0.",             44,  72, 36, "both", 0.45),
+    ("fitters.fill1.",             44,  72, 58, "both", 0.45),
+    ("accumulators.engine[0].",     2,  31, 93, "up",   0.55),
+    ("accumulators.engine[1].",    32,  62, 93, "up",   0.55),
+    ("accumulators.engine[2].",    63,  93, 93, "up",   0.55),
+    ("accumulators.engine[3].",    94, 124, 93, "up",   0.55),
+    ("port_a.",                     2,  36, 32, "both", 0.45),
+    ("port_b.",                     2,  36, 65, "both", 0.45),
+]
+MEMORY_ROWS = {10, 22, 34, 46, 58, 70, 82}
+LOGIC_ROWS = (2, 93)
+LOGIC_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+
+
+def logic_rows(top, bottom, memory_rows):
+    count = 0
+    for y in range(top, bottom + 1):
+        if y not in memory_rows:
+            count += 1
+    return count
+
+
+if PLAN_NAME == "engines":
+    REGIONS = [entry for entry in REGIONS if entry[0].startswith("accumulators.")]
+if PLAN_NAME in ("regions", "engines"):
+    region_cells = collections.defaultdict(list)
+    for name, cell in ctx.cells:
+        if str(cell.type) not in LOGIC_CELLS:
+            continue
+        for prefix, _, _, _, _, _ in REGIONS:
+            if name.startswith(prefix):
+                region_cells[prefix].append(name)
+                break
+    # nextpnr packs a LUT with the flip-flop it feeds, the cells of a carry
+    # chain, and a LUT RAM's write port with its LUTs into clusters that are
+    # placed as one. A cluster whose cells belong to different units is
+    # left free, because the strict legaliser cannot place a cluster split
+    # between regions, or between a region and free logic, and does not end.
+    owner = {}
+    for prefix, names in region_cells.items():
+        for name in names:
+            owner[name] = prefix
+    for name in cache_cells:
+        owner[name] = "cache."
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            parent[name] = parent.get(parent[name], parent[name])
+            name = parent[name]
+        return name
+
+    def join(first, second):
+        first, second = root(first), root(second)
+        if first != second:
+            parent[first] = second
+
+    links = {"TRELLIS_FF": ("DI",), "TRELLIS_COMB": ("FCI", "WD", "WAD0", "WAD1", "WAD2", "WAD3")}
+    for name, cell in ctx.cells:
+        for port_name in links.get(str(cell.type), ()):
+            if port_name not in cell.ports:
+                continue
+            net = cell.ports[port_name].net
+            if net is not None and net.driver.cell is not None:
+                join(name, net.driver.cell.name)
+    # A cluster of one unit's cells and free cells (a carry chain that the
+    # packer named after itself, say) joins that unit's region whole.
+    members = collections.defaultdict(set)
+    for name in parent:
+        members[root(name)].add(owner.get(name))
+    freed = set()
+    joined = collections.defaultdict(list)
+    for name in parent:
+        units = members[root(name)] - {None}
+        if len(units) > 1:
+            if name in owner:
+                freed.add(name)
+        elif units and name not in owner:
+            unit = units.pop()
+            if unit in region_cells:
+                joined[unit].append(name)
+    for prefix in region_cells:
+        kept = joined[prefix]
+        for name in region_cells[prefix]:
+            if name not in freed:
+                kept.append(name)
+        region_cells[prefix] = kept
+    print("floorplan: %d cells in clusters that cross a unit's edge left free" % len(freed))
+
+    for prefix, first_x, last_x, anchor, direction, fill in REGIONS:
+        cells = region_cells[prefix]
+        if not cells:
+            raise RuntimeError("floorplan: no logic cell in %s" % prefix)
+        width = last_x - first_x + 1
+        needed = len(cells) / (16.0 * fill)
+        top = bottom = anchor
+        while logic_rows(top, bottom, MEMORY_ROWS) * width < needed:
+            grown = False
+            if direction in ("up", "both") and top > LOGIC_ROWS[0]:
+                top -= 1
+                grown = True
+            if logic_rows(top, bottom, MEMORY_ROWS) * width >= needed:
+                break
+            if direction in ("down", "both") and bottom < LOGIC_ROWS[1]:
+                bottom += 1
+                grown = True
+            if not grown:
+                raise RuntimeError("floorplan: %s needs %d tiles, more than columns %d to %d hold"
+                                   % (prefix, needed, first_x, last_x))
+        region = "region_" + re.sub(r"\W", "_", prefix)
+        ctx.createRectangularRegion(region, first_x, top, last_x, bottom)
+        for name in cells:
+            ctx.constrainCellToRegion(name, region)
+        print("floorplan: %-28s %5d cells in x %3d to %3d, y %2d to %2d, %3.0f %% of its tiles"
+              % (prefix, len(cells), first_x, last_x, top, bottom,
+                 100.0 * len(cells) / (16.0 * logic_rows(top, bottom, MEMORY_ROWS) * width)))
