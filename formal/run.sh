@@ -118,10 +118,12 @@ check() {
   esac
 }
 
-check bank_messages.links stuck 3 pass
-check bank_messages.loads stuck 3 pass
-check bank_messages.both stuck 3 pass
-check prefetch_pipeline stuttering 3 pass
+# MODEL_THREADS lowers the thread count on a shared machine
+threads=${MODEL_THREADS:-3}
+check bank_messages.links stuck "$threads" pass
+check bank_messages.loads stuck "$threads" pass
+check bank_messages.both stuck "$threads" pass
+check prefetch_pipeline stuttering "$threads" pass
 
 for name in "${plants[@]}"; do
   case $name in

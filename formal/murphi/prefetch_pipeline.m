@@ -77,6 +77,22 @@ type
     slot: slot_t;
   end;
 
+  -- compares of the probe cycle, decided on in the next cycle
+  probe_t: record
+    valid:        boolean;
+    found:        boolean;
+    found_slot:   slot_t;
+    free:         boolean;
+    free_slot:    slot_t;
+    hit:          boolean;
+    hit_line:     line_t;
+    pending:      boolean;
+    pending_line: line_t;
+    victim:       boolean;
+    victim_line:  line_t;
+    room:         boolean;
+  end;
+
 var
   -- group queue and tables
   queue:       array [queue_i] of group_t;
@@ -89,6 +105,15 @@ var
   bus_slot:    slot_t;
   bus_data:    data_t;
   fitter:      array [fitter_t] of fitter_rec_t;
+
+  -- probe register and the late table writes
+  probe:       probe_t;
+  written:     boolean;
+  usable:      array [line_t] of boolean;
+  taken:       array [slot_t] of boolean;
+  retired:     array [slot_t] of boolean;
+  filled:      boolean;
+  filled_line: line_t;
 
   -- banks as the scheduler and loader see them
   live:        array [bank_t] of boolean;
@@ -172,6 +197,23 @@ begin
   undefine line[l].data;
 end;
 
+-- A slot that the action stage took in the last cycle stays taken while
+-- its user count is still on the way.
+function slot_free(k: slot_t): boolean;
+begin
+  return slot[k].users = 0 & !taken[k] & slot[k].state != Filling;
+end;
+
+function line_read(l: line_t): boolean;
+begin
+  for i: read_i do
+    if i < read_count then
+      if read[i].line = l then return true; end;
+    end;
+  end;
+  return false;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Clock
 -- ----------------------------------------------------------------------------
@@ -183,92 +225,137 @@ ruleset pick_slot: slot_t; pick_line: line_t do
 rule "clock"
   true
 ==>
-var bus_free: boolean; fill_started: boolean;
+var bus_free: boolean; fill_started: boolean; popped: boolean;
     a: queue_n; q: queue_n; go: boolean;
     s: sector_t; b: bank_t; k: slot_t; l: line_t;
-    hit: boolean; free: boolean; victim: boolean;
-    found: boolean; pending: boolean; claimed: boolean; completing: boolean;
+    completing: boolean; claimed: boolean; releasing: boolean;
     kind: decision_t;
+    next: probe_t;
+    line_usable: array [line_t] of boolean;
 begin
   bus_free := bus_left = 0;
   a := first_action();
   q := first_queued();
+  releasing := inval;
+  for j: line_t do line_usable[j] := line[j].state != Fetching; end;
 
-  -- A lookup waits in a cycle in which a read completes, so that it never
-  -- attaches a slot to a read that leaves the queue in that cycle.
+  -- A read leaves the queue in this cycle. No lookup probes or decides in
+  -- such a cycle, so none attaches a slot to a read that is leaving.
   completing := false;
-  if read_count > 0 then
+  if read_count > 0 & !inval then
     if read[0].state = Returned & (!read[0].owned | bus_free) then completing := true; end;
   end;
 
-  -- lookup, from the tables as they stand at the start of the cycle
+  -- decision, from the compares registered in the probe cycle
   go := false;
-  if q < QUEUE & a = QUEUE & !completing then
+  if probe.valid & q < QUEUE & a = QUEUE & !completing then
+    if probe.found then
+      kind := Join;
+      k := probe.found_slot;
+      go := true;
+    elsif probe.free & probe.hit then
+      kind := HitFill;
+      k := probe.free_slot;
+      l := probe.hit_line;
+      go := true;
+    elsif probe.free & probe.pending then
+      kind := Attach;
+      k := probe.free_slot;
+      l := probe.pending_line;
+      go := true;
+    elsif !probe.hit & !probe.pending then
+      -- without a free slot the read still starts, into a line only
+      if probe.room & probe.victim then
+        l := probe.victim_line;
+        if probe.free then
+          kind := MissFill;
+          k := probe.free_slot;
+        else
+          kind := Prefetch;
+        end;
+        go := true;
+      end;
+    end;
+  end;
+
+  -- probe, from the tables as they stand at the start of the cycle
+  undefine next;
+  next.valid := q < QUEUE & a = QUEUE & !completing & !inval & !written;
+  if next.valid then
     s := queue[q].sector;
     b := queue[q].bank;
 
-    found := false;
+    next.found := false;
     for j: slot_t do
-      if !found & slot_holds(j, s, b) then
-        k := j;
-        found := true;
+      if !next.found & slot_holds(j, s, b) then
+        next.found_slot := j;
+        next.found := true;
       end;
     end;
 
-    if found then
-      kind := Join;
-      go := true;
-    else
-      free := slot[pick_slot].users = 0;
-      if free then
-        k := pick_slot;
+    if !next.found then
+      next.free := slot_free(pick_slot);
+      if next.free then
+        next.free_slot := pick_slot;
       else
         for j: slot_t do
-          if !free & slot[j].users = 0 then k := j; free := true; end;
+          if !next.free & slot_free(j) then next.free_slot := j; next.free := true; end;
         end;
       end;
 
-      hit := false;
+      next.hit := false;
       for j: line_t do
-        if !hit & line[j].state = Valid & line[j].sector = s & line[j].bank = b then
-          l := j;
-          hit := true;
+        if !next.hit & line[j].state = Valid & line[j].sector = s & line[j].bank = b then
+          next.hit_line := j;
+          next.hit := true;
         end;
       end;
 
       -- a read of the set that no slot has claimed yet
-      pending := false;
+      next.pending := false;
       for i: read_i do
-        if !pending & i < read_count then
+        if !next.pending & i < read_count then
           if !read[i].owned & read[i].sector = s & read[i].bank = b then
-            l := read[i].line;
-            pending := true;
+            next.pending_line := read[i].line;
+            next.pending := true;
           end;
         end;
       end;
 
-      -- without a free slot the read still starts, into a line only
-      if free & hit then
-        kind := HitFill;
-        go := true;
-      elsif free & pending then
-        kind := Attach;
-        go := true;
-      elsif !hit & !pending & read_count < READS then
-        victim := line[pick_line].state != Fetching;
-        if victim then
-          l := pick_line;
+      -- victim candidates, one cycle old
+      if !next.hit & !next.pending then
+        next.room := read_count < READS;
+        next.victim := usable[pick_line];
+        if next.victim then
+          next.victim_line := pick_line;
         else
           for j: line_t do
-            if !victim & line[j].state != Fetching then l := j; victim := true; end;
+            if !next.victim & usable[j] then next.victim_line := j; next.victim := true; end;
           end;
-        end;
-        if victim then
-          if free then kind := MissFill; else kind := Prefetch; end;
-          go := true;
         end;
       end;
     end;
+  end;
+
+  -- counts and tag states written one cycle after their events
+  for j: slot_t do
+    if taken[j] then
+      slot[j].users := slot[j].users + 1;
+      taken[j] := false;
+    end;
+    if retired[j] then
+      slot[j].users := slot[j].users - 1;
+      retired[j] := false;
+    end;
+  end;
+  -- A release in the cycle of the late write keeps the line from becoming
+  -- valid. Its state is left as the late write finds it.
+  if filled then
+    if !(releasing & line[filled_line].bank = inval_bank) then
+      line[filled_line].state := Valid;
+    end;
+    filled := false;
+    undefine filled_line;
   end;
 
   -- invalidation of a released bank
@@ -277,16 +364,19 @@ begin
       if line[j].state != Invalid then
         if line[j].bank = inval_bank then
           if line[j].state = Fetching then
-            error "invalidating a line that is being filled";
+            if line_read(j) then
+              error "invalidating a line that is being filled";
+            end;
+          else
+            clear_line(j);
           end;
-          clear_line(j);
         end;
       end;
     end;
     for j: slot_t do
       if slot[j].state != Empty then
         if slot[j].bank = inval_bank then
-          if slot[j].users != 0 then
+          if references(j) != 0 then
             error "invalidating a slot in use";
           end;
           clear_slot(j);
@@ -315,15 +405,17 @@ begin
 
   -- fill from SDRAM takes the bus first
   fill_started := false;
+  popped := false;
   -- from the oldest read, since the SDRAM answers in order. A read that no
   -- slot has claimed only fills its line, unless a slot is being attached.
+  -- No read leaves the queue in the cycle of an invalidation.
   claimed := false;
   if a < QUEUE & read_count > 0 then
     if queue[a].decision = Attach then
       if queue[a].line = read[0].line then claimed := true; end;
     end;
   end;
-  if read_count > 0 & !claimed then
+  if read_count > 0 & !claimed & !releasing then
     if read[0].state = Returned & !read[0].owned then
       alias r: read[0] do
         if line[r.line].state != Fetching
@@ -331,11 +423,13 @@ begin
            | line[r.line].bank != r.bank then
           error "fill returns to a line that was reused";
         end;
-        line[r.line].state := Valid;
         line[r.line].data.sector := r.sector;
         line[r.line].data.bank := r.bank;
         line[r.line].data.version := r.version;
+        filled := true;
+        filled_line := r.line;
       end;
+      popped := true;
       for i: read_i do
         if i + 1 < read_count then read[i] := read[i + 1]; end;
       end;
@@ -343,7 +437,7 @@ begin
       undefine read[read_count];
     end;
   end;
-  if bus_free & read_count > 0 then
+  if bus_free & read_count > 0 & !releasing then
     if read[0].state = Returned & read[0].owned then
       alias r: read[0] do
         if line[r.line].state != Fetching
@@ -351,15 +445,17 @@ begin
            | line[r.line].bank != r.bank then
           error "fill returns to a line that was reused";
         end;
-        line[r.line].state := Valid;
         line[r.line].data.sector := r.sector;
         line[r.line].data.bank := r.bank;
         line[r.line].data.version := r.version;
+        filled := true;
+        filled_line := r.line;
         bus_slot := r.slot;
         bus_data := line[r.line].data;
       end;
       bus_left := BEATS;
       fill_started := true;
+      popped := true;
       for i: read_i do
         if i + 1 < read_count then read[i] := read[i + 1]; end;
       end;
@@ -375,7 +471,7 @@ begin
         if !slot_holds(g.slot, g.sector, g.bank) then
           error "group joins a slot that no longer holds its set";
         end;
-        slot[g.slot].users := slot[g.slot].users + 1;
+        taken[g.slot] := true;
         g.stage := Slotted;
         undefine g.decision;
         undefine g.line;
@@ -392,8 +488,8 @@ begin
           slot[g.slot].state := Filling;
           slot[g.slot].sector := g.sector;
           slot[g.slot].bank := g.bank;
-          slot[g.slot].users := 1;
           undefine slot[g.slot].data;
+          taken[g.slot] := true;
           bus_slot := g.slot;
           bus_data := line[g.line].data;
           bus_left := BEATS;
@@ -425,8 +521,8 @@ begin
         slot[g.slot].state := Filling;
         slot[g.slot].sector := g.sector;
         slot[g.slot].bank := g.bank;
-        slot[g.slot].users := 1;
         undefine slot[g.slot].data;
+        taken[g.slot] := true;
         g.stage := Slotted;
         undefine g.decision;
         undefine g.line;
@@ -467,8 +563,8 @@ begin
         slot[g.slot].state := Filling;
         slot[g.slot].sector := g.sector;
         slot[g.slot].bank := g.bank;
-        slot[g.slot].users := 1;
         undefine slot[g.slot].data;
+        taken[g.slot] := true;
         line[g.line].state := Fetching;
         line[g.line].sector := g.sector;
         line[g.line].bank := g.bank;
@@ -488,7 +584,7 @@ begin
     end;
   end;
 
-  -- lookup result into the action stage
+  -- decision into the action stage
   if go then
     queue[q].stage := Action;
     queue[q].decision := kind;
@@ -503,6 +599,12 @@ begin
       queue[q].line := l;
     end;
   end;
+
+  -- The probe is dropped when the action stage, a read leaving the queue
+  -- or an invalidation wrote the tables in this cycle or the one before.
+  probe := next;
+  written := a < QUEUE | popped | releasing;
+  usable := line_usable;
 end;
 end;
 
@@ -558,11 +660,12 @@ ruleset f: fitter_t do
     undefine queue[queue_count];
   end;
 
+  -- the fitters retire one group a cycle
   rule "fitter finishes group"
-    fitter[f].busy
+    fitter[f].busy & forall k: slot_t do !retired[k] end
   ==>
   begin
-    slot[fitter[f].slot].users := slot[fitter[f].slot].users - 1;
+    retired[fitter[f].slot] := true;
     fitter[f].busy := false;
     undefine fitter[f].slot;
   end;
@@ -602,8 +705,9 @@ begin
 end;
 
 rule "settled"
-  quiet & queue_count = 0 & read_count = 0 & bus_left = 0 & !inval
+  quiet & queue_count = 0 & read_count = 0 & bus_left = 0 & !inval & !filled
   & forall f: fitter_t do !fitter[f].busy end
+  & forall k: slot_t do !taken[k] & !retired[k] end
 ==>
 begin
   tick := !tick;
@@ -631,6 +735,16 @@ begin
     fitter[f].busy := false;
     undefine fitter[f].slot;
   end;
+  undefine probe;
+  probe.valid := false;
+  written := true;
+  for l: line_t do usable[l] := false; end;
+  for k: slot_t do
+    taken[k] := false;
+    retired[k] := false;
+  end;
+  filled := false;
+  undefine filled_line;
 
   for b: bank_t do
     live[b] := true;
@@ -647,12 +761,25 @@ end;
 -- ----------------------------------------------------------------------------
 
 invariant "slot user count matches the groups"
-  forall k: slot_t do slot[k].users = references(k) end;
+  forall k: slot_t do
+    slot[k].users + (taken[k] ? 1 : 0) = references(k) + (retired[k] ? 1 : 0)
+  end;
+
+invariant "fetching lines have a read or a late write"
+  forall l: line_t do
+    line[l].state != Fetching | line_read(l) | (filled & filled_line = l)
+  end;
 
 invariant "one slot per set"
   forall j: slot_t do forall k: slot_t do
     j = k | slot[j].state = Empty | slot[k].state = Empty
     | slot[j].sector != slot[k].sector | slot[j].bank != slot[k].bank
+  end end;
+
+invariant "one line per set"
+  forall j: line_t do forall k: line_t do
+    j = k | line[j].state = Invalid | line[k].state = Invalid
+    | line[j].sector != line[k].sector | line[j].bank != line[k].bank
   end end;
 
 invariant "slot users want its set"

@@ -4,4 +4,4 @@
 # ============================================================================
 # model: prefetch_pipeline
 # expect: slot attached to a read that has gone
-s/^  if q < QUEUE & a = QUEUE & !completing then$/  if q < QUEUE \& a = QUEUE then/
+s/^  if probe\.valid & q < QUEUE & a = QUEUE & !completing then$/  if probe.valid \& q < QUEUE \& a = QUEUE then/

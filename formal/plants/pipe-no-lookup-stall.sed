@@ -4,4 +4,4 @@
 # ============================================================================
 # model: prefetch_pipeline
 # expect: slot overwritten while a group uses it
-s/^  if q < QUEUE & a = QUEUE & !completing then$/  if q < QUEUE \& !completing then/
+s/^  next\.valid := q < QUEUE & a = QUEUE & !completing & !inval & !written;$/  next.valid := q < QUEUE \& !completing \& !inval \& !written;/

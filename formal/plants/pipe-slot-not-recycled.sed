@@ -4,5 +4,4 @@
 # ============================================================================
 # model: prefetch_pipeline
 # expect: deadlock
-s/^      free := slot\[pick_slot\]\.users = 0;$/      free := slot[pick_slot].state = Empty;/
-s/^          if !free & slot\[j\]\.users = 0 then k := j; free := true; end;$/          if !free \& slot[j].state = Empty then k := j; free := true; end;/
+s/^  return slot\[k\]\.users = 0 & !taken\[k\] & slot\[k\]\.state != Filling;$/  return slot[k].state = Empty \& !taken[k];/

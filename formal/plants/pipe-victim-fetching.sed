@@ -4,4 +4,4 @@
 # ============================================================================
 # model: prefetch_pipeline
 # expect: victim line is still being filled
-s/^        victim := line\[pick_line\]\.state != Fetching;$/        victim := true;/
+s/^        next\.victim := usable\[pick_line\];$/        next.victim := true;/
