@@ -29,8 +29,20 @@ sed -e 's/^  GROUPS:   2;/  GROUPS:   1;/' -e 's/^  SLOTS:    2;/  SLOTS:    1;/
     murphi/bank_messages.m > "$out/bank_messages.both.m"
 cp murphi/prefetch_pipeline.m "$out/prefetch_pipeline.m"
 
-for name in bank_messages.links bank_messages.loads bank_messages.both; do
-  if cmp -s "$out/$name.m" murphi/bank_messages.m; then
+# The cycle model with acc-domain resets runs past the budget at the sizes
+# of the lookup, so it has a queue of two, one fitter and one set read.
+sed -e 's/^  ACC_RESETS: 0;/  ACC_RESETS: 1;/' -e 's/^  QUEUE:    3;/  QUEUE:    2;/' \
+    -e 's/^  FITTERS:  2;/  FITTERS:  1;/' -e 's/^  READS:    2;/  READS:    1;/' \
+    murphi/prefetch_pipeline.m > "$out/prefetch_pipeline.resets.m"
+if [ "$(grep -c -e '^  ACC_RESETS: 1;' -e '^  QUEUE:    2;' -e '^  FITTERS:  1;' -e '^  READS:    1;' \
+        "$out/prefetch_pipeline.resets.m")" -ne 4 ]; then
+  echo "run.sh: configuration prefetch_pipeline.resets misses a size" >&2
+  exit 1
+fi
+
+for name in bank_messages.links bank_messages.loads bank_messages.both prefetch_pipeline.resets; do
+  base=${name%%.*}
+  if cmp -s "$out/$name.m" "murphi/$base.m"; then
     echo "run.sh: configuration $name did not change the model" >&2
     exit 1
   fi
@@ -124,6 +136,7 @@ check bank_messages.links stuck "$threads" pass
 check bank_messages.loads stuck "$threads" pass
 check bank_messages.both stuck "$threads" pass
 check prefetch_pipeline stuttering "$threads" pass
+check prefetch_pipeline.resets stuttering "$threads" pass
 
 for name in "${plants[@]}"; do
   case $name in

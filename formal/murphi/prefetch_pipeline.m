@@ -14,6 +14,9 @@ const
   BEATS:    2;
   USERS:    5;
 
+  -- acc-domain resets, which drop the queued groups but not their reads
+  ACC_RESETS: 0;
+
 type
   sector_t:  scalarset(SECTORS);
   bank_t:    scalarset(BANKS);
@@ -65,6 +68,7 @@ type
   read_rec_t: record
     state:   read_state_t;
     owned:   boolean;
+    stale:   boolean;
     sector:  sector_t;
     bank:    bank_t;
     slot:    slot_t;
@@ -114,6 +118,7 @@ var
   retired:     array [slot_t] of boolean;
   filled:      boolean;
   filled_line: line_t;
+  filled_drop: boolean;
 
   -- banks as the scheduler and loader see them
   live:        array [bank_t] of boolean;
@@ -165,6 +170,16 @@ begin
   return n;
 end;
 
+function seeds(k: slot_t): 0..USERS;
+var n: 0..USERS;
+begin
+  n := 0;
+  for f: fitter_t do
+    if fitter[f].busy & fitter[f].slot = k then n := n + 1; end;
+  end;
+  return n;
+end;
+
 function slot_holds(k: slot_t; s: sector_t; b: bank_t): boolean;
 begin
   return slot[k].state != Empty & slot[k].sector = s & slot[k].bank = b;
@@ -201,7 +216,8 @@ end;
 -- its user count is still on the way.
 function slot_free(k: slot_t): boolean;
 begin
-  return slot[k].users = 0 & !taken[k] & slot[k].state != Filling;
+  return slot[k].users = 0 & !taken[k] & slot[k].state != Filling
+    & !(bus_left > 0 & bus_slot = k);
 end;
 
 function line_read(l: line_t): boolean;
@@ -209,6 +225,20 @@ begin
   for i: read_i do
     if i < read_count then
       if read[i].line = l then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- valid, or fetching for a read whose words will be kept
+function line_live(l: line_t): boolean;
+begin
+  if line[l].state = Valid then return true; end;
+  if line[l].state = Invalid then return false; end;
+  if filled & filled_line = l then return !filled_drop; end;
+  for i: read_i do
+    if i < read_count then
+      if read[i].line = l & !read[i].stale then return true; end;
     end;
   end;
   return false;
@@ -243,7 +273,9 @@ begin
   -- such a cycle, so none attaches a slot to a read that is leaving.
   completing := false;
   if read_count > 0 & !inval then
-    if read[0].state = Returned & (!read[0].owned | bus_free) then completing := true; end;
+    if read[0].state = Returned & (read[0].stale | !read[0].owned | bus_free) then
+      completing := true;
+    end;
   end;
 
   -- decision, from the compares registered in the probe cycle
@@ -315,7 +347,7 @@ begin
       next.pending := false;
       for i: read_i do
         if !next.pending & i < read_count then
-          if !read[i].owned & read[i].sector = s & read[i].bank = b then
+          if !read[i].owned & !read[i].stale & read[i].sector = s & read[i].bank = b then
             next.pending_line := read[i].line;
             next.pending := true;
           end;
@@ -348,29 +380,29 @@ begin
       retired[j] := false;
     end;
   end;
-  -- A release in the cycle of the late write keeps the line from becoming
-  -- valid. Its state is left as the late write finds it.
+  -- A release in the cycle of the late write makes the line invalid
   if filled then
-    if !(releasing & line[filled_line].bank = inval_bank) then
+    if filled_drop | (releasing & line[filled_line].bank = inval_bank) then
+      clear_line(filled_line);
+    else
       line[filled_line].state := Valid;
     end;
     filled := false;
     undefine filled_line;
+    undefine filled_drop;
   end;
 
-  -- invalidation of a released bank
+  -- invalidation of a released bank. A line that is being filled stays
+  -- fetching, and its read is marked stale.
   if inval then
     for j: line_t do
-      if line[j].state != Invalid then
-        if line[j].bank = inval_bank then
-          if line[j].state = Fetching then
-            if line_read(j) then
-              error "invalidating a line that is being filled";
-            end;
-          else
-            clear_line(j);
-          end;
-        end;
+      if line[j].state = Valid then
+        if line[j].bank = inval_bank then clear_line(j); end;
+      end;
+    end;
+    for i: read_i do
+      if i < read_count then
+        if read[i].bank = inval_bank then read[i].stale := true; end;
       end;
     end;
     for j: slot_t do
@@ -391,13 +423,16 @@ begin
   if bus_left > 0 then
     bus_left := bus_left - 1;
     if bus_left = 0 then
-      if slot[bus_slot].state != Filling
-         | slot[bus_slot].sector != bus_data.sector
-         | slot[bus_slot].bank != bus_data.bank then
-        error "broadcast lands in a slot that now wants another set";
+      -- a slot emptied by a release during the broadcast stays empty
+      if slot[bus_slot].state != Empty then
+        if slot[bus_slot].state != Filling
+           | slot[bus_slot].sector != bus_data.sector
+           | slot[bus_slot].bank != bus_data.bank then
+          error "broadcast lands in a slot that now wants another set";
+        end;
+        slot[bus_slot].state := Ready;
+        slot[bus_slot].data := bus_data;
       end;
-      slot[bus_slot].state := Ready;
-      slot[bus_slot].data := bus_data;
       undefine bus_slot;
       undefine bus_data;
     end;
@@ -415,8 +450,22 @@ begin
       if queue[a].line = read[0].line then claimed := true; end;
     end;
   end;
+  -- A stale read is taken and dropped, and its line made invalid.
   if read_count > 0 & !claimed & !releasing then
-    if read[0].state = Returned & !read[0].owned then
+    if read[0].state = Returned & read[0].stale then
+      filled := true;
+      filled_line := read[0].line;
+      filled_drop := true;
+      popped := true;
+      for i: read_i do
+        if i + 1 < read_count then read[i] := read[i + 1]; end;
+      end;
+      read_count := read_count - 1;
+      undefine read[read_count];
+    end;
+  end;
+  if read_count > 0 & !claimed & !releasing & !popped then
+    if read[0].state = Returned & !read[0].owned & !read[0].stale then
       alias r: read[0] do
         if line[r.line].state != Fetching
            | line[r.line].sector != r.sector
@@ -428,6 +477,7 @@ begin
         line[r.line].data.version := r.version;
         filled := true;
         filled_line := r.line;
+        filled_drop := false;
       end;
       popped := true;
       for i: read_i do
@@ -437,8 +487,8 @@ begin
       undefine read[read_count];
     end;
   end;
-  if bus_free & read_count > 0 & !releasing then
-    if read[0].state = Returned & read[0].owned then
+  if bus_free & read_count > 0 & !releasing & !popped then
+    if read[0].state = Returned & read[0].owned & !read[0].stale then
       alias r: read[0] do
         if line[r.line].state != Fetching
            | line[r.line].sector != r.sector
@@ -450,6 +500,7 @@ begin
         line[r.line].data.version := r.version;
         filled := true;
         filled_line := r.line;
+        filled_drop := false;
         bus_slot := r.slot;
         bus_data := line[r.line].data;
       end;
@@ -541,6 +592,7 @@ begin
         undefine read[read_count];
         read[read_count].state := Waiting;
         read[read_count].owned := false;
+        read[read_count].stale := false;
         read[read_count].sector := g.sector;
         read[read_count].bank := g.bank;
         read[read_count].line := g.line;
@@ -572,6 +624,7 @@ begin
         undefine read[read_count];
         read[read_count].state := Waiting;
         read[read_count].owned := true;
+        read[read_count].stale := false;
         read[read_count].sector := g.sector;
         read[read_count].bank := g.bank;
         read[read_count].slot := g.slot;
@@ -697,6 +750,22 @@ ruleset b: bank_t do
   end;
 end;
 
+-- The reset is one step between two cycles. It ends every group that has
+-- not reached the fitters, and their reads run on.
+rule "acc-domain reset"
+  ACC_RESETS = 1 & !quiet & queue_count > 0
+==>
+begin
+  for i: queue_i do undefine queue[i]; end;
+  queue_count := 0;
+  for k: slot_t do
+    slot[k].users := seeds(k) + (retired[k] ? 1 : 0);
+    taken[k] := false;
+  end;
+  undefine probe;
+  probe.valid := false;
+end;
+
 rule "environment falls quiet"
   !quiet
 ==>
@@ -745,6 +814,7 @@ begin
   end;
   filled := false;
   undefine filled_line;
+  undefine filled_drop;
 
   for b: bank_t do
     live[b] := true;
@@ -778,7 +848,7 @@ invariant "one slot per set"
 
 invariant "one line per set"
   forall j: line_t do forall k: line_t do
-    j = k | line[j].state = Invalid | line[k].state = Invalid
+    j = k | !line_live(j) | !line_live(k)
     | line[j].sector != line[k].sector | line[j].bank != line[k].bank
   end end;
 
