@@ -204,6 +204,15 @@ begin
   undefine slot[k].data;
 end;
 
+procedure pop_read();
+begin
+  for i: read_i do
+    if i + 1 < read_count then read[i] := read[i + 1]; end;
+  end;
+  read_count := read_count - 1;
+  undefine read[read_count];
+end;
+
 procedure clear_line(l: line_t);
 begin
   line[l].state := Invalid;
@@ -457,11 +466,7 @@ begin
       filled_line := read[0].line;
       filled_drop := true;
       popped := true;
-      for i: read_i do
-        if i + 1 < read_count then read[i] := read[i + 1]; end;
-      end;
-      read_count := read_count - 1;
-      undefine read[read_count];
+      pop_read();
     end;
   end;
   if read_count > 0 & !claimed & !releasing & !popped then
@@ -480,11 +485,7 @@ begin
         filled_drop := false;
       end;
       popped := true;
-      for i: read_i do
-        if i + 1 < read_count then read[i] := read[i + 1]; end;
-      end;
-      read_count := read_count - 1;
-      undefine read[read_count];
+      pop_read();
     end;
   end;
   if bus_free & read_count > 0 & !releasing & !popped then
@@ -507,11 +508,7 @@ begin
       bus_left := BEATS;
       fill_started := true;
       popped := true;
-      for i: read_i do
-        if i + 1 < read_count then read[i] := read[i + 1]; end;
-      end;
-      read_count := read_count - 1;
-      undefine read[read_count];
+      pop_read();
     end;
   end;
 
