@@ -4,4 +4,4 @@
 # ============================================================================
 # model: prefetch_pipeline
 # expect: deadlock
-s/^  return slot\[k\]\.users = 0 & !taken\[k\] & slot\[k\]\.state != Filling;$/  return slot[k].state = Empty \& !taken[k];/
+s/^  return slot\[k\]\.users = 0 & !taken\[k\] & slot\[k\]\.state != Filling$/  return slot[k].state = Empty \& !taken[k]/
