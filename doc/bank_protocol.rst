@@ -265,7 +265,8 @@ issues a set read. In the next cycle the action stage writes the slot
 entry, or starts the broadcast. User counts move one cycle after their
 events, and a slot taken by the action stage is not free while its count
 is still on the way. A tag leaves the fetching state one cycle after its
-read leaves the read queue.
+read leaves the read queue. A release of its bank in that cycle makes the
+tag invalid, because the set it was read for is no longer wanted.
 
 A group that finds no free slot still issues its set read on a miss, into a
 line and with no slot (a prefetch), and stays queued. It attaches a slot
@@ -472,8 +473,15 @@ brings a slot far sooner than the timer expires, so the retrain comes at
 any time after the upstream has stopped while E waits for the port.
 The cycle model formal/murphi/prefetch_pipeline.m contains the pipeline of
 section 5 cycle by cycle, with the scheduler's requests, the SDRAM, the
-fitters and the bank releases as its environment. The sizes checked are
-given in the following table.
+fitters and the bank releases as its environment. Its lookup takes the two
+cycles of section 5.2, with the probe register, victim candidates one cycle
+old, user counts that move one cycle after their events and the late end
+of the fetching state. A switch adds acc-domain resets, which end the
+queued groups while their set reads run on, so that a release can meet a
+read of its own bank and make it stale. The run with resets is cut to a
+queue of two groups, one fitter and one set read, which still lets two
+lookups, a fill and a release meet in consecutive cycles. The sizes checked
+are given in the following table.
 
 ====================  ====================================================
 Parameter             Message model / cycle model
@@ -484,9 +492,11 @@ Ports                 2 / not modelled
 Event numbers         modulo 16, live numbers within 2 of each other
                       (4 once the environment falls quiet) / none
 Groups in flight      2 (1 in the combined run) / queue of 3 and 2 fitters
+                      (2 and 1 with resets)
 Cache lines           1 / 2
 Slots                 2 (1 in the combined run) / 2
 Set reads             one step / up to 2 outstanding, answered in order
+                      (1 with resets)
 Loader FIFO depth     2 / not modelled
 Broadcast             one step / 2 beats
 ====================  ====================================================
@@ -514,7 +524,10 @@ Data           A swap makes a bank active only when every sector was
                the current generation.
 Order          Every event gets one bank on both ports. Every port emits one
                status record per event. A slot holds one set and is not
-               overwritten while a group uses it.
+               overwritten while a group uses it. No two lines hold one
+               set, unless one of them waits for a stale read, and a line
+               is fetching only while its read is queued and in the cycle
+               after.
 Messages       Every message of section 7 in an unexpected state is an
                error.
 Progress       The environment may fall quiet in any state. From then on the
@@ -536,22 +549,26 @@ together and two groups in flight, had explored 12.4 million states with
 450,000 still queued when the five-minute budget ran out. It is therefore
 checked as three configurations of the same file. The runs are listed in
 the following table (Rumur 2025.02.02, compile time not included, one run
-on a shared machine). make model runs them on three threads. The figures
-below come from a run with the thread counts given, because only two cores
-were free.
+on a shared machine). make model runs them on three threads, or on the
+number given in MODEL_THREADS. The figures below come from make model with
+MODEL_THREADS=2 on b9fe40a, because only two cores were free. The whole
+make model, planted bugs and compilation included, took 15 min 31 s.
 
-=====================  =====================================  ==========  =======  ========
-Run                    Configuration                          States      Threads  Time
-=====================  =====================================  ==========  =======  ========
-bank_messages.links    link loss and relock, host follows     6,683,448   2        160 s
-                       the load sequence, no SDRAM reset
-bank_messages.loads    host faults and SDRAM resets, links    4,503,828   1        212 s
-                       never lost
-bank_messages.both     both, one group in flight, one slot    10,173,620  2        183 s
-prefetch_pipeline      as in section 8.1                      564,429     1        41 s
-=====================  =====================================  ==========  =======  ========
+==========================  =====================================  ==========  =======  ========
+Run                         Configuration                          States      Threads  Time
+==========================  =====================================  ==========  =======  ========
+bank_messages.links         link loss and relock, host follows     6,683,448   2        124 s
+                            the load sequence, no SDRAM reset
+bank_messages.loads         host faults and SDRAM resets, links    4,503,828   2        83 s
+                            never lost
+bank_messages.both          both, one group in flight, one slot    10,173,620  2        135 s
+prefetch_pipeline           two-cycle lookup, as in section 8.1    3,652,647   2        122 s
+prefetch_pipeline.resets    acc-domain resets, queue of 2, one     2,335,785   2        66 s
+                            fitter, one set read
+==========================  =====================================  ==========  =======  ========
 
-All four runs end with no error (model of f57e6ae). A port that
+All five runs end with no error. The message model has not changed since
+f57e6ae, where the same state counts were reached. A port that
 is unlocked from power-up added 56,912 states to the links run and 236,624
 to the both run. The upstream that stops with its port locked, and the
 retrain of that port, raised the links run from 4,129,800 states and the
@@ -561,7 +578,12 @@ unchanged. On one thread the links run does not finish within the budget
 Before the second set read was added, the cycle model was also run once by
 hand with three slots, a queue of four and otherwise the same sizes. It
 explored 4,977,481 states in 314 s with no error, which is over the budget,
-so it is not part of make.
+so it is not part of make. The two-cycle lookup raised the cycle model
+from 564,429 states to 3,652,647. With acc-domain resets at the sizes of
+the lookup run it had explored 4.89 million states with 883,000 still
+queued when the budget ran out, and with a queue of two and one fitter
+4.9 million with 132,000 queued (model of 49e77e5, one thread, by hand),
+so the resets run also has a single set read.
 
 8.4 What the models leave out
 -----------------------------
@@ -593,23 +615,27 @@ lag of the framer's status on its way to the scheduler, which can only
 delay the drop of E.
 
 The cycle model leaves out the seeds themselves (a group is dispatched as a
-whole), resets, and the crossing of the requests from the acc domain.
-Because it has no acc-domain reset, a release never meets a read of its
-own bank, and the stale read of section 6 is covered by the constant cache
-testbench instead. It
-has two slots instead of the four planned, so that all slots are in use
-with a queue of three. Deadlock freedom rests on the grant order and not on
-the number of slots.
+whole), the fit-domain and SDRAM-domain resets, and the crossing of the
+requests from the acc domain. An acc-domain reset is a single step between
+two cycles that ends every queued group, the one in the action stage
+included, and it is checked only at the reduced sizes of the resets run.
+The model has two slots instead of the four planned, so that all slots are
+in use with a queue of three. Deadlock freedom rests on the grant order and
+not on the number of slots.
 
-The cycle model still has a lookup of one cycle. The probe register of
-section 5.2, the late user counts and the late end of the fetching state
-are not modelled, and the model has not been rerun against them. They are
-covered by the decision check of the constant cache testbench, which
-fails when the probe is kept after a table write. Nor does the model hold
-the registered timing copies of the RTL: the head flags of the read queue,
+The lookup leaves out the orphan requests and the slot kept free for them
+while the cache recovers from an acc-domain reset, and the round-robin
+pointers and window of four victim lines, for which the allocator may pick
+any usable slot and line. A broadcast takes its line's words when it
+starts, so the model cannot show that a line being broadcast from must not
+be a victim. The RTL excludes it, and the decision check of the constant
+cache testbench fails if it is taken. Nor does the model hold the
+registered timing copies of the RTL: the head flags of the read queue,
 registered one cycle ahead, the release registered at the cache input and
 the held request popped one cycle after its decision. The testbench checks
-the head flags against the read queue in every cycle.
+the head flags against the read queue in every cycle. The mask of a slot
+whose user count is still on the way makes no difference in the model,
+because the probe is already dropped in the cycle after every action.
 
 8.5 Planted bugs
 ----------------
@@ -620,28 +646,32 @@ the run fails unless the copy differs from the model and the checker
 reports the expected error. The planted bugs are listed in the following
 table.
 
-=========================  ===================  ===============================================================
-Planted bug                Run                  Error reported
-=========================  ===================  ===============================================================
-bank-swap-bypass           loads                swap activates a bank whose load is incomplete
-bank-no-invalidate         links                invariant "open standby bank is idle" failed
-bank-swap-event            links                one event given two banks
-bank-relock-replay         links                second status record for one event and port
-bank-no-first-swap-rule    loads                read of undefined value in port[p].closed
-bank-reset-no-error        loads                swap activates a bank whose load is incomplete
-bank-no-reopen             loads                deadlock
-bank-keep-swap-event       links                event numbers too far apart for a wrap-safe compare
-bank-release-resyncing     links                one event given two banks
-bank-direct-clear          loads                swap activates a bank whose load is incomplete
-bank-down-not-closed       links                deadlock
-bank-stalled-port          links                deadlock
-pipe-no-slot-invalidate    prefetch_pipeline    invariant "ready slots and valid lines hold current data" failed
-pipe-no-lookup-stall       prefetch_pipeline    slot overwritten while a group uses it
-pipe-dispatch-early        prefetch_pipeline    group dispatched before its set is in the slot
-pipe-slot-not-recycled     prefetch_pipeline    deadlock
-pipe-victim-fetching       prefetch_pipeline    victim line is still being filled
-pipe-attach-leaving        prefetch_pipeline    slot attached to a read that has gone
-=========================  ===================  ===============================================================
+=========================  ========================  ===============================================================
+Planted bug                Run                       Error reported
+=========================  ========================  ===============================================================
+bank-swap-bypass           loads                     swap activates a bank whose load is incomplete
+bank-no-invalidate         links                     invariant "open standby bank is idle" failed
+bank-swap-event            links                     one event given two banks
+bank-relock-replay         links                     second status record for one event and port
+bank-no-first-swap-rule    loads                     read of undefined value in port[p].closed
+bank-reset-no-error        loads                     swap activates a bank whose load is incomplete
+bank-no-reopen             loads                     deadlock
+bank-keep-swap-event       links                     event numbers too far apart for a wrap-safe compare
+bank-release-resyncing     links                     one event given two banks
+bank-direct-clear          loads                     swap activates a bank whose load is incomplete
+bank-down-not-closed       links                     deadlock
+bank-stalled-port          links                     deadlock
+pipe-no-slot-invalidate    prefetch_pipeline         invariant "ready slots and valid lines hold current data" failed
+pipe-no-lookup-stall       prefetch_pipeline         slot overwritten while a group uses it
+pipe-dispatch-early        prefetch_pipeline         group dispatched before its set is in the slot
+pipe-slot-not-recycled     prefetch_pipeline         deadlock
+pipe-victim-fetching       prefetch_pipeline         victim line is still being filled
+pipe-attach-leaving        prefetch_pipeline         slot attached to a read that has gone
+pipe-probe-after-write     prefetch_pipeline         victim line is still being filled
+pipe-probe-on-pop          prefetch_pipeline         slot attached to a read that has gone
+pipe-probe-after-pop       prefetch_pipeline         invariant "one line per set" failed
+pipe-release-late-fill     prefetch_pipeline.resets  invariant "fetching lines have a read or a late write" failed
+=========================  ========================  ===============================================================
 
 9. Counterexamples and directed tests
 =====================================
@@ -669,11 +699,26 @@ without a slot in the cycle in which that read left the queue, so the slot
 never became ready (pipe-attach-leaving). The lookup now waits in that
 cycle.
 
+A fifth was found when the two-cycle lookup and the acc-domain reset were
+added to the cycle model (pipe-release-late-fill). A group of (S, bank 0)
+misses and its read fills slot 1 and line 1. The read leaves the queue and
+the broadcast into slot 1 starts, while line 1 stays fetching for one more
+cycle. An acc-domain reset then ends the group, the scheduler releases bank
+0, and the invalidation lands in the cycle of the late tag write. The RTL
+skips the late write when a release of the line's bank meets it, so line 1
+stays fetching with no read left to end it. It is neither hit nor chosen
+as a victim again until a fit-domain reset. Four such lines in a row, with
+no invalid line, would stop every miss, because a victim is an invalid
+line or one of the four lines after the last line read into. Section 5.2 now makes the line
+invalid. The RTL does not follow that rule yet, and the directed test
+fails.
+
 Every counterexample, planted or found, becomes a directed test. The
 scenarios are listed in the following table. Each is a case of the same
-name in the top-level testbench, except bank-down-not-closed,
-pipe-victim-fetching and pipe-attach-leaving, which are checked only in the
-unit testbenches named in their rows.
+name in the top-level testbench, except bank-down-not-closed and the
+pipe-victim-fetching, pipe-attach-leaving and pipe-probe rows and
+pipe-release-late-fill, which are checked only in the unit testbenches
+named in their rows.
 
 =========================  ===================================================================
 Counterexample             Directed test and expected result
@@ -736,6 +781,17 @@ pipe-attach-leaving        Send groups of new sectors with every slot in use, so
                            reads start without a slot and are claimed later. Every group
                            is fitted with its own set (constant cache testbench, case 1,
                            which counts the reads started without a slot and claimed).
+pipe-probe-after-write     Every decision of the constant cache testbench takes a line that
+                           is neither being filled nor broadcast from (decision check).
+pipe-probe-on-pop          Every attach decision of the constant cache testbench finds the
+                           read that its probe found (decision check, with case 1).
+pipe-probe-after-pop       Every decision of the constant cache testbench sees the line hit
+                           that its probe saw (decision check).
+pipe-release-late-fill     End the group of a set read with an acc-domain reset and release
+                           its bank 1, 2 or 3 cycles after the read leaves the queue, or
+                           while it is outstanding. Every line of the bank is invalid
+                           afterwards (release fill testbench, tb/constants/release_fill.sh).
+                           Fails on the RTL at 1 cycle.
 =========================  ===================================================================
 
 10. Running the checks
@@ -749,5 +805,6 @@ when a run exceeds the limit or prints no state count, when a model reports
 an error, and when a planted bug is not caught with its expected error.
 build/formal/summary.txt lists the states, rules and seconds of every run.
 A run is repeated only when the text of its model, the flags or the tool
-versions change. A full run from a clean build takes about 10 minutes on
-three cores, about a third of it in the C compiler.
+versions change. A full run from a clean build took about 10 minutes on
+three cores before the two-cycle lookup was modelled, about a third of it
+in the C compiler, and 15 min 31 s on two cores with it (b9fe40a).

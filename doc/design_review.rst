@@ -263,7 +263,8 @@ Where the RTL already handled a case, the fix is in the specification, a
 directed test shows the behaviour, and the same test with the rule planted
 out fails. Rows 39 to 43 are weaknesses of the release and event handling
 that were known before the review, row 44 was found later in the RTL of
-the table loss and row 45 in the quad-SPI front end. Runs named "before" used the testbench of this section
+the table loss, row 45 in the quad-SPI front end and row 46 by the cycle
+model of the two-cycle lookup. Runs named "before" used the testbench of this section
 on the design of 9dede46, except in rows 44 and 45.
 
 .. list-table::
@@ -519,3 +520,19 @@ on the design of 9dede46, except in rows 44 and 45.
        reset applied, a SWAP with CLEAR_RESET_SEEN meeting the release at
        31 times taken or refused whole, and a reset at 31 times around the
        last nibble bounded, each with its planted fault (94eac65).
+   * - 46
+     - An acc-domain reset ends the only group of a set read. The read
+       leaves the queue, and the release of its bank lands one cycle later,
+       in the cycle of the late tag write. The RTL skips that write, so the
+       line stays fetching with no read to end it and is lost to the cache
+       until a fit-domain reset. Four such lines in a row, with no invalid
+       line, would stop every miss.
+     - moderate
+     - The specification makes the line invalid (bank protocol, section
+       5.2). Not yet in the RTL, which is listed as a known issue.
+     - Cycle model, prefetch_pipeline.resets: no error, and the RTL's rule
+       planted as pipe-release-late-fill caught (b9fe40a). Release fill
+       testbench: the line is left fetching with the release 1 cycle after
+       the read leaves, and the releases while it is outstanding and 2 and
+       3 cycles after pass (45fa700). A copy of the cache that makes the
+       line invalid passes all four.

@@ -109,7 +109,7 @@ beam-spot coordinate are not started.
 | 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, 99.9th percentile 12.36 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
 | Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, 99.9th percentile 4.94 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
-| Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 89 s), 18 planted faults caught | yes | make model, 6b733e4 |
+| Constant bank protocol, Murphi | no error, under 5 min a model | five runs pass (2.3 to 10.2 M states, at most 135 s on two threads), 22 planted faults caught | yes | make model with MODEL_THREADS=2, b9fe40a |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-loader-push section 3, 961d80e |
 | Block RAMs | customer's estimate 114, 208 on the device | 146 | over the estimate | runs/pnr-grade8-loader-push section 3, 961d80e |
@@ -155,11 +155,14 @@ Each open item has its reason. None of the targets has been eased.
    fill unit and parameter calculator alone meet 133 MHz (make ooc).
 4. The eighteen bank protocol cases (tb/top bank, about 10 minutes) run
    outside CI to keep it near 20 minutes.
-5. The review of the bank protocol changes (doc/design_review.rst,
-   section 3) has its rows and cases. The two-cycle lookup of the
-   pipelined constant cache (bank protocol, section 5.2) had no review of
-   its own, and the Murphi cycle model does not contain it, so it is
-   checked only by the unit testbench.
+5. The two-cycle lookup of the pipelined constant cache (bank protocol,
+   section 5.2) had no review of its own. The Murphi cycle model now
+   contains it, and acc-domain resets in a cut-down run, which found that
+   a release landing in the cycle after a set read leaves the queue, once
+   an acc-domain reset has ended the read's group, leaves the read's line
+   fetching until a fit-domain reset (design review, section 3, row 46).
+   The RTL does not yet make that line invalid, so the release fill
+   testbench (tb/constants/release_fill.sh, outside CI) fails.
 6. Three planted faults added to the Murphi models later
    (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed) are
    covered by the unit testbenches of the cache, scheduler and framer but
