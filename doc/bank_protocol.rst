@@ -636,6 +636,9 @@ the held request popped one cycle after its decision. The testbench checks
 the head flags against the read queue in every cycle. The mask of a slot
 whose user count is still on the way makes no difference in the model,
 because the probe is already dropped in the cycle after every action.
+With the mask taken out, the lookup run still ends with no error after
+the same 3,652,647 states (model of b9fe40a, one thread, by hand), so it
+is not a planted bug.
 
 8.5 Planted bugs
 ----------------
