@@ -163,8 +163,10 @@ Each open item has its reason. None of the targets has been eased.
    fetching until a fit-domain reset (design review, section 3, row 46).
    The RTL does not yet make that line invalid, so the release fill
    testbench (tb/constants/release_fill.sh, outside CI) fails.
-6. Three planted faults added to the Murphi models later
-   (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed) are
+6. Seven planted faults added to the Murphi models later
+   (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed and
+   the four of the two-cycle lookup, pipe-probe-after-write,
+   pipe-probe-on-pop, pipe-probe-after-pop and pipe-release-late-fill) are
    covered by the unit testbenches of the cache, scheduler and framer but
    have no directed top-level case.
 7. Weaknesses that are bounded but not removed (design review, section 3,
