@@ -14,6 +14,9 @@ const
   BEATS:    2;
   USERS:    5;
 
+  -- acc-domain resets, which drop the queued groups but not their reads
+  ACC_RESETS: 0;
+
 type
   sector_t:  scalarset(SECTORS);
   bank_t:    scalarset(BANKS);
@@ -65,6 +68,7 @@ type
   read_rec_t: record
     state:   read_state_t;
     owned:   boolean;
+    stale:   boolean;
     sector:  sector_t;
     bank:    bank_t;
     slot:    slot_t;
@@ -75,6 +79,22 @@ type
   fitter_rec_t: record
     busy: boolean;
     slot: slot_t;
+  end;
+
+  -- compares of the probe cycle, decided on in the next cycle
+  probe_t: record
+    valid:        boolean;
+    found:        boolean;
+    found_slot:   slot_t;
+    free:         boolean;
+    free_slot:    slot_t;
+    hit:          boolean;
+    hit_line:     line_t;
+    pending:      boolean;
+    pending_line: line_t;
+    victim:       boolean;
+    victim_line:  line_t;
+    room:         boolean;
   end;
 
 var
@@ -89,6 +109,16 @@ var
   bus_slot:    slot_t;
   bus_data:    data_t;
   fitter:      array [fitter_t] of fitter_rec_t;
+
+  -- probe register and the late table writes
+  probe:       probe_t;
+  written:     boolean;
+  usable:      array [line_t] of boolean;
+  taken:       array [slot_t] of boolean;
+  retired:     array [slot_t] of boolean;
+  filled:      boolean;
+  filled_line: line_t;
+  filled_drop: boolean;
 
   -- banks as the scheduler and loader see them
   live:        array [bank_t] of boolean;
@@ -140,6 +170,16 @@ begin
   return n;
 end;
 
+function seeds(k: slot_t): 0..USERS;
+var n: 0..USERS;
+begin
+  n := 0;
+  for f: fitter_t do
+    if fitter[f].busy & fitter[f].slot = k then n := n + 1; end;
+  end;
+  return n;
+end;
+
 function slot_holds(k: slot_t; s: sector_t; b: bank_t): boolean;
 begin
   return slot[k].state != Empty & slot[k].sector = s & slot[k].bank = b;
@@ -164,12 +204,53 @@ begin
   undefine slot[k].data;
 end;
 
+procedure pop_read();
+begin
+  for i: read_i do
+    if i + 1 < read_count then read[i] := read[i + 1]; end;
+  end;
+  read_count := read_count - 1;
+  undefine read[read_count];
+end;
+
 procedure clear_line(l: line_t);
 begin
   line[l].state := Invalid;
   undefine line[l].sector;
   undefine line[l].bank;
   undefine line[l].data;
+end;
+
+-- A slot that the action stage took in the last cycle stays taken while
+-- its user count is still on the way.
+function slot_free(k: slot_t): boolean;
+begin
+  return slot[k].users = 0 & !taken[k] & slot[k].state != Filling
+    & !(bus_left > 0 & bus_slot = k);
+end;
+
+function line_read(l: line_t): boolean;
+begin
+  for i: read_i do
+    if i < read_count then
+      if read[i].line = l then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- valid, or fetching for a read whose words will be kept
+function line_live(l: line_t): boolean;
+begin
+  if line[l].state = Valid then return true; end;
+  if line[l].state = Invalid then return false; end;
+  if filled & filled_line = l then return !filled_drop; end;
+  for i: read_i do
+    if i < read_count then
+      if read[i].line = l & !read[i].stale then return true; end;
+    end;
+  end;
+  return false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -183,110 +264,160 @@ ruleset pick_slot: slot_t; pick_line: line_t do
 rule "clock"
   true
 ==>
-var bus_free: boolean; fill_started: boolean;
+var bus_free: boolean; fill_started: boolean; popped: boolean;
     a: queue_n; q: queue_n; go: boolean;
     s: sector_t; b: bank_t; k: slot_t; l: line_t;
-    hit: boolean; free: boolean; victim: boolean;
-    found: boolean; pending: boolean; claimed: boolean; completing: boolean;
+    completing: boolean; claimed: boolean; releasing: boolean;
     kind: decision_t;
+    next: probe_t;
+    line_usable: array [line_t] of boolean;
 begin
   bus_free := bus_left = 0;
   a := first_action();
   q := first_queued();
+  releasing := inval;
+  for j: line_t do line_usable[j] := line[j].state != Fetching; end;
 
-  -- A lookup waits in a cycle in which a read completes, so that it never
-  -- attaches a slot to a read that leaves the queue in that cycle.
+  -- A read leaves the queue in this cycle. No lookup probes or decides in
+  -- such a cycle, so none attaches a slot to a read that is leaving.
   completing := false;
-  if read_count > 0 then
-    if read[0].state = Returned & (!read[0].owned | bus_free) then completing := true; end;
+  if read_count > 0 & !inval then
+    if read[0].state = Returned & (read[0].stale | !read[0].owned | bus_free) then
+      completing := true;
+    end;
   end;
 
-  -- lookup, from the tables as they stand at the start of the cycle
+  -- decision, from the compares registered in the probe cycle
   go := false;
-  if q < QUEUE & a = QUEUE & !completing then
+  if probe.valid & q < QUEUE & a = QUEUE & !completing then
+    if probe.found then
+      kind := Join;
+      k := probe.found_slot;
+      go := true;
+    elsif probe.free & probe.hit then
+      kind := HitFill;
+      k := probe.free_slot;
+      l := probe.hit_line;
+      go := true;
+    elsif probe.free & probe.pending then
+      kind := Attach;
+      k := probe.free_slot;
+      l := probe.pending_line;
+      go := true;
+    elsif !probe.hit & !probe.pending then
+      -- without a free slot the read still starts, into a line only
+      if probe.room & probe.victim then
+        l := probe.victim_line;
+        if probe.free then
+          kind := MissFill;
+          k := probe.free_slot;
+        else
+          kind := Prefetch;
+        end;
+        go := true;
+      end;
+    end;
+  end;
+
+  -- probe, from the tables as they stand at the start of the cycle
+  undefine next;
+  next.valid := q < QUEUE & a = QUEUE & !completing & !inval & !written;
+  if next.valid then
     s := queue[q].sector;
     b := queue[q].bank;
 
-    found := false;
+    next.found := false;
     for j: slot_t do
-      if !found & slot_holds(j, s, b) then
-        k := j;
-        found := true;
+      if !next.found & slot_holds(j, s, b) then
+        next.found_slot := j;
+        next.found := true;
       end;
     end;
 
-    if found then
-      kind := Join;
-      go := true;
-    else
-      free := slot[pick_slot].users = 0;
-      if free then
-        k := pick_slot;
+    if !next.found then
+      next.free := slot_free(pick_slot);
+      if next.free then
+        next.free_slot := pick_slot;
       else
         for j: slot_t do
-          if !free & slot[j].users = 0 then k := j; free := true; end;
+          if !next.free & slot_free(j) then next.free_slot := j; next.free := true; end;
         end;
       end;
 
-      hit := false;
+      next.hit := false;
       for j: line_t do
-        if !hit & line[j].state = Valid & line[j].sector = s & line[j].bank = b then
-          l := j;
-          hit := true;
+        if !next.hit & line[j].state = Valid & line[j].sector = s & line[j].bank = b then
+          next.hit_line := j;
+          next.hit := true;
         end;
       end;
 
       -- a read of the set that no slot has claimed yet
-      pending := false;
+      next.pending := false;
       for i: read_i do
-        if !pending & i < read_count then
-          if !read[i].owned & read[i].sector = s & read[i].bank = b then
-            l := read[i].line;
-            pending := true;
+        if !next.pending & i < read_count then
+          if !read[i].owned & !read[i].stale & read[i].sector = s & read[i].bank = b then
+            next.pending_line := read[i].line;
+            next.pending := true;
           end;
         end;
       end;
 
-      -- without a free slot the read still starts, into a line only
-      if free & hit then
-        kind := HitFill;
-        go := true;
-      elsif free & pending then
-        kind := Attach;
-        go := true;
-      elsif !hit & !pending & read_count < READS then
-        victim := line[pick_line].state != Fetching;
-        if victim then
-          l := pick_line;
+      -- victim candidates, one cycle old
+      if !next.hit & !next.pending then
+        next.room := read_count < READS;
+        next.victim := usable[pick_line];
+        if next.victim then
+          next.victim_line := pick_line;
         else
           for j: line_t do
-            if !victim & line[j].state != Fetching then l := j; victim := true; end;
+            if !next.victim & usable[j] then next.victim_line := j; next.victim := true; end;
           end;
-        end;
-        if victim then
-          if free then kind := MissFill; else kind := Prefetch; end;
-          go := true;
         end;
       end;
     end;
   end;
 
-  -- invalidation of a released bank
+  -- counts and tag states written one cycle after their events
+  for j: slot_t do
+    if taken[j] then
+      slot[j].users := slot[j].users + 1;
+      taken[j] := false;
+    end;
+    if retired[j] then
+      slot[j].users := slot[j].users - 1;
+      retired[j] := false;
+    end;
+  end;
+  -- A release in the cycle of the late write makes the line invalid
+  if filled then
+    if filled_drop | (releasing & line[filled_line].bank = inval_bank) then
+      clear_line(filled_line);
+    else
+      line[filled_line].state := Valid;
+    end;
+    filled := false;
+    undefine filled_line;
+    undefine filled_drop;
+  end;
+
+  -- invalidation of a released bank. A line that is being filled stays
+  -- fetching, and its read is marked stale.
   if inval then
     for j: line_t do
-      if line[j].state != Invalid then
-        if line[j].bank = inval_bank then
-          if line[j].state = Fetching then
-            error "invalidating a line that is being filled";
-          end;
-          clear_line(j);
-        end;
+      if line[j].state = Valid then
+        if line[j].bank = inval_bank then clear_line(j); end;
+      end;
+    end;
+    for i: read_i do
+      if i < read_count then
+        if read[i].bank = inval_bank then read[i].stale := true; end;
       end;
     end;
     for j: slot_t do
       if slot[j].state != Empty then
         if slot[j].bank = inval_bank then
-          if slot[j].users != 0 then
+          if references(j) != 0 then
             error "invalidating a slot in use";
           end;
           clear_slot(j);
@@ -301,13 +432,16 @@ begin
   if bus_left > 0 then
     bus_left := bus_left - 1;
     if bus_left = 0 then
-      if slot[bus_slot].state != Filling
-         | slot[bus_slot].sector != bus_data.sector
-         | slot[bus_slot].bank != bus_data.bank then
-        error "broadcast lands in a slot that now wants another set";
+      -- a slot emptied by a release during the broadcast stays empty
+      if slot[bus_slot].state != Empty then
+        if slot[bus_slot].state != Filling
+           | slot[bus_slot].sector != bus_data.sector
+           | slot[bus_slot].bank != bus_data.bank then
+          error "broadcast lands in a slot that now wants another set";
+        end;
+        slot[bus_slot].state := Ready;
+        slot[bus_slot].data := bus_data;
       end;
-      slot[bus_slot].state := Ready;
-      slot[bus_slot].data := bus_data;
       undefine bus_slot;
       undefine bus_data;
     end;
@@ -315,56 +449,66 @@ begin
 
   -- fill from SDRAM takes the bus first
   fill_started := false;
+  popped := false;
   -- from the oldest read, since the SDRAM answers in order. A read that no
   -- slot has claimed only fills its line, unless a slot is being attached.
+  -- No read leaves the queue in the cycle of an invalidation.
   claimed := false;
   if a < QUEUE & read_count > 0 then
     if queue[a].decision = Attach then
       if queue[a].line = read[0].line then claimed := true; end;
     end;
   end;
-  if read_count > 0 & !claimed then
-    if read[0].state = Returned & !read[0].owned then
-      alias r: read[0] do
-        if line[r.line].state != Fetching
-           | line[r.line].sector != r.sector
-           | line[r.line].bank != r.bank then
-          error "fill returns to a line that was reused";
-        end;
-        line[r.line].state := Valid;
-        line[r.line].data.sector := r.sector;
-        line[r.line].data.bank := r.bank;
-        line[r.line].data.version := r.version;
-      end;
-      for i: read_i do
-        if i + 1 < read_count then read[i] := read[i + 1]; end;
-      end;
-      read_count := read_count - 1;
-      undefine read[read_count];
+  -- A stale read is taken and dropped, and its line made invalid.
+  if read_count > 0 & !claimed & !releasing then
+    if read[0].state = Returned & read[0].stale then
+      filled := true;
+      filled_line := read[0].line;
+      filled_drop := true;
+      popped := true;
+      pop_read();
     end;
   end;
-  if bus_free & read_count > 0 then
-    if read[0].state = Returned & read[0].owned then
+  if read_count > 0 & !claimed & !releasing & !popped then
+    if read[0].state = Returned & !read[0].owned & !read[0].stale then
       alias r: read[0] do
         if line[r.line].state != Fetching
            | line[r.line].sector != r.sector
            | line[r.line].bank != r.bank then
           error "fill returns to a line that was reused";
         end;
-        line[r.line].state := Valid;
         line[r.line].data.sector := r.sector;
         line[r.line].data.bank := r.bank;
         line[r.line].data.version := r.version;
+        filled := true;
+        filled_line := r.line;
+        filled_drop := false;
+      end;
+      popped := true;
+      pop_read();
+    end;
+  end;
+  if bus_free & read_count > 0 & !releasing & !popped then
+    if read[0].state = Returned & read[0].owned & !read[0].stale then
+      alias r: read[0] do
+        if line[r.line].state != Fetching
+           | line[r.line].sector != r.sector
+           | line[r.line].bank != r.bank then
+          error "fill returns to a line that was reused";
+        end;
+        line[r.line].data.sector := r.sector;
+        line[r.line].data.bank := r.bank;
+        line[r.line].data.version := r.version;
+        filled := true;
+        filled_line := r.line;
+        filled_drop := false;
         bus_slot := r.slot;
         bus_data := line[r.line].data;
       end;
       bus_left := BEATS;
       fill_started := true;
-      for i: read_i do
-        if i + 1 < read_count then read[i] := read[i + 1]; end;
-      end;
-      read_count := read_count - 1;
-      undefine read[read_count];
+      popped := true;
+      pop_read();
     end;
   end;
 
@@ -375,7 +519,7 @@ begin
         if !slot_holds(g.slot, g.sector, g.bank) then
           error "group joins a slot that no longer holds its set";
         end;
-        slot[g.slot].users := slot[g.slot].users + 1;
+        taken[g.slot] := true;
         g.stage := Slotted;
         undefine g.decision;
         undefine g.line;
@@ -392,8 +536,8 @@ begin
           slot[g.slot].state := Filling;
           slot[g.slot].sector := g.sector;
           slot[g.slot].bank := g.bank;
-          slot[g.slot].users := 1;
           undefine slot[g.slot].data;
+          taken[g.slot] := true;
           bus_slot := g.slot;
           bus_data := line[g.line].data;
           bus_left := BEATS;
@@ -425,8 +569,8 @@ begin
         slot[g.slot].state := Filling;
         slot[g.slot].sector := g.sector;
         slot[g.slot].bank := g.bank;
-        slot[g.slot].users := 1;
         undefine slot[g.slot].data;
+        taken[g.slot] := true;
         g.stage := Slotted;
         undefine g.decision;
         undefine g.line;
@@ -445,6 +589,7 @@ begin
         undefine read[read_count];
         read[read_count].state := Waiting;
         read[read_count].owned := false;
+        read[read_count].stale := false;
         read[read_count].sector := g.sector;
         read[read_count].bank := g.bank;
         read[read_count].line := g.line;
@@ -467,8 +612,8 @@ begin
         slot[g.slot].state := Filling;
         slot[g.slot].sector := g.sector;
         slot[g.slot].bank := g.bank;
-        slot[g.slot].users := 1;
         undefine slot[g.slot].data;
+        taken[g.slot] := true;
         line[g.line].state := Fetching;
         line[g.line].sector := g.sector;
         line[g.line].bank := g.bank;
@@ -476,6 +621,7 @@ begin
         undefine read[read_count];
         read[read_count].state := Waiting;
         read[read_count].owned := true;
+        read[read_count].stale := false;
         read[read_count].sector := g.sector;
         read[read_count].bank := g.bank;
         read[read_count].slot := g.slot;
@@ -488,7 +634,7 @@ begin
     end;
   end;
 
-  -- lookup result into the action stage
+  -- decision into the action stage
   if go then
     queue[q].stage := Action;
     queue[q].decision := kind;
@@ -503,6 +649,12 @@ begin
       queue[q].line := l;
     end;
   end;
+
+  -- The probe is dropped when the action stage, a read leaving the queue
+  -- or an invalidation wrote the tables in this cycle or the one before.
+  probe := next;
+  written := a < QUEUE | popped | releasing;
+  usable := line_usable;
 end;
 end;
 
@@ -558,11 +710,12 @@ ruleset f: fitter_t do
     undefine queue[queue_count];
   end;
 
+  -- the fitters retire one group a cycle
   rule "fitter finishes group"
-    fitter[f].busy
+    fitter[f].busy & forall k: slot_t do !retired[k] end
   ==>
   begin
-    slot[fitter[f].slot].users := slot[fitter[f].slot].users - 1;
+    retired[fitter[f].slot] := true;
     fitter[f].busy := false;
     undefine fitter[f].slot;
   end;
@@ -594,6 +747,22 @@ ruleset b: bank_t do
   end;
 end;
 
+-- The reset is one step between two cycles. It ends every group that has
+-- not reached the fitters, and their reads run on.
+rule "acc-domain reset"
+  ACC_RESETS = 1 & !quiet & queue_count > 0
+==>
+begin
+  for i: queue_i do undefine queue[i]; end;
+  queue_count := 0;
+  for k: slot_t do
+    slot[k].users := seeds(k) + (retired[k] ? 1 : 0);
+    taken[k] := false;
+  end;
+  undefine probe;
+  probe.valid := false;
+end;
+
 rule "environment falls quiet"
   !quiet
 ==>
@@ -602,8 +771,9 @@ begin
 end;
 
 rule "settled"
-  quiet & queue_count = 0 & read_count = 0 & bus_left = 0 & !inval
+  quiet & queue_count = 0 & read_count = 0 & bus_left = 0 & !inval & !filled
   & forall f: fitter_t do !fitter[f].busy end
+  & forall k: slot_t do !taken[k] & !retired[k] end
 ==>
 begin
   tick := !tick;
@@ -631,6 +801,17 @@ begin
     fitter[f].busy := false;
     undefine fitter[f].slot;
   end;
+  undefine probe;
+  probe.valid := false;
+  written := true;
+  for l: line_t do usable[l] := false; end;
+  for k: slot_t do
+    taken[k] := false;
+    retired[k] := false;
+  end;
+  filled := false;
+  undefine filled_line;
+  undefine filled_drop;
 
   for b: bank_t do
     live[b] := true;
@@ -647,12 +828,25 @@ end;
 -- ----------------------------------------------------------------------------
 
 invariant "slot user count matches the groups"
-  forall k: slot_t do slot[k].users = references(k) end;
+  forall k: slot_t do
+    slot[k].users + (taken[k] ? 1 : 0) = references(k) + (retired[k] ? 1 : 0)
+  end;
+
+invariant "fetching lines have a read or a late write"
+  forall l: line_t do
+    line[l].state != Fetching | line_read(l) | (filled & filled_line = l)
+  end;
 
 invariant "one slot per set"
   forall j: slot_t do forall k: slot_t do
     j = k | slot[j].state = Empty | slot[k].state = Empty
     | slot[j].sector != slot[k].sector | slot[j].bank != slot[k].bank
+  end end;
+
+invariant "one line per set"
+  forall j: line_t do forall k: line_t do
+    j = k | !line_live(j) | !line_live(k)
+    | line[j].sector != line[k].sector | line[j].bank != line[k].bank
   end end;
 
 invariant "slot users want its set"
