@@ -1568,8 +1568,10 @@ module constant_cache #(
                     line_sector[e] <= action_sector;
                     line_bank[e]   <= action_bank;
                 end
-                if (line_filled[e] && !(invalidate && line_bank[e] == invalidated_bank))
-                    line_state[e] <= LINE_VALID;
+                // A release that meets the late end of a fill leaves the line
+                // invalid, because no read is left to end its fetching state
+                if (line_filled[e])
+                    line_state[e] <= invalidate && line_bank[e] == invalidated_bank ? LINE_INVALID : LINE_VALID;
                 if (line_dropped[e])
                     line_state[e] <= LINE_INVALID;
             end

@@ -4,8 +4,8 @@
 # ============================================================================
 #
 # tb/constants/release_fill.sh, run from the repository root. The cache must
-# pass, and so must a copy in which a release that meets the late write of
-# a filled line makes the line invalid. Exit status is non-zero otherwise.
+# pass, and a copy in which a release that meets the late write of a filled
+# line leaves it fetching must fail. Exit status is non-zero otherwise.
 
 set -u
 
@@ -37,17 +37,25 @@ run() {
 
 run cache rtl/constants/constant_cache.v
 
-# The copy clears the line where the cache leaves it fetching
-mkdir -p "$out/invalid_rule"
-copy="$out/invalid_rule/constant_cache.v"
-sed 's/if (line_filled\[e\] && !(invalidate && line_bank\[e\] == invalidated_bank))/if (line_filled[e] \&\& invalidate \&\& line_bank[e] == invalidated_bank)\
-                    line_state[e] <= LINE_INVALID;\
-                else if (line_filled[e])/' rtl/constants/constant_cache.v > "$copy"
+# The planted copy keeps a line fetching when a release meets its late
+# write, which the case must catch
+mkdir -p "$out/late_write_skipped"
+copy="$out/late_write_skipped/constant_cache.v"
+sed 's/line_state\[e\] <= invalidate \&\& line_bank\[e\] == invalidated_bank ? LINE_INVALID : LINE_VALID;/if (!(invalidate \&\& line_bank[e] == invalidated_bank)) line_state[e] <= LINE_VALID;/' \
+    rtl/constants/constant_cache.v > "$copy"
 if cmp -s rtl/constants/constant_cache.v "$copy"; then
-    echo "FAIL invalid_rule: the copy did not change the source"
+    echo "FAIL late_write_skipped: the copy did not change the source"
     status=1
 else
-    run invalid_rule "$copy"
+    saved=$status
+    run late_write_skipped "$copy"
+    if [ "$status" -ne 0 ] && [ "$saved" -eq 0 ]; then
+        echo "PASS late_write_skipped (fails as it must)"
+        status=0
+    else
+        echo "FAIL late_write_skipped: the planted copy passed"
+        status=1
+    fi
 fi
 
 exit $status

@@ -90,4 +90,7 @@ plant late_count_at_end "meets its broadcast end" \
 plant head_flags_late "head flags matched the read queue" \
     's/wire next_returned = !read_pop \&\& (head_returned || set_complete);/wire next_returned = !read_pop \&\& head_returned;/'
 
+# Release against the late end of a fill, with its planted copy
+sh tb/constants/release_fill.sh || status=1
+
 exit $status
