@@ -509,6 +509,16 @@ Order  Operation        Taken when
 4      Loader burst     A word is waiting.
 =====  ===============  ===================================================================
 
+A loader word is taken in the cycle before its WRITE, which then leaves
+from registers, and its row is compared one cycle before it is taken. The
+controller therefore takes a word only when the loader has shown a word in
+the cycle before as well, and a burst ends at the first cycle without one.
+A word that reaches the head of the loader while the controller is idle
+is written three cycles later. Within a burst the WRITE commands follow
+the activate by tRCD and each other by one cycle, and the precharge
+follows the last WRITE by tWR, so a burst of 16 words occupies 21 cycles
+from its activate to the next command.
+
 The loader writes only the standby bank while it is open, and no group,
 cache line or engine slot refers to that bank then, so a set read and a
 loader write never meet on one set. The exceptions are a stale read of a

@@ -118,6 +118,7 @@ module sdram_controller #(
     // ------------------------------------------------------------------------
 
     reg [9:0] refresh_timer;
+    reg       refresh_tick;
     reg [3:0] refresh_owed;
     reg       refresh_take;
     reg [8:0] window_timer;
@@ -127,21 +128,21 @@ module sdram_controller #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             refresh_timer <= 10'd0;
+            refresh_tick  <= 1'b0;
             refresh_owed  <= 4'd0;
             window_timer  <= 9'd0;
             loader_credit <= 1'b0;
         end else begin
-            if (!ready) begin
+            // The tick is high while the timer holds REFRESH_INTERVAL - 1
+            if (!ready || refresh_tick)
                 refresh_timer <= 10'd0;
-            end else if (refresh_timer == REFRESH_INTERVAL - 1) begin
-                refresh_timer <= 10'd0;
-            end else begin
+            else
                 refresh_timer <= refresh_timer + 10'd1;
-            end
+            refresh_tick <= ready && !refresh_tick && refresh_timer == REFRESH_INTERVAL - 2;
 
-            if (ready && refresh_timer == REFRESH_INTERVAL - 1 && !refresh_take)
+            if (refresh_tick && !refresh_take)
                 refresh_owed <= refresh_owed + (refresh_owed != 4'd15);
-            else if (refresh_take && !(ready && refresh_timer == REFRESH_INTERVAL - 1))
+            else if (refresh_take && !refresh_tick)
                 refresh_owed <= refresh_owed - 4'd1;
 
             if (window_timer == LOADER_WINDOW - 1)
@@ -162,30 +163,51 @@ module sdram_controller #(
 
     reg [3:0]  state;
     reg [14:0] timer;
+    reg        timer_done;
     reg [2:0]  since_activate;
     reg [1:0]  since_write;
     reg [6:0]  count;
+    reg        last_read;
     reg        reading;
     reg [1:0]  open_bank;
     reg [11:0] open_row;
     reg [7:0]  column;
-    reg        write_window;
+    reg        write_seen;
+    reg        urgent_seen;
 
     reg [3:0]  command;
     reg [1:0]  command_bank;
     reg [11:0] command_address;
 
+    // Idle choice from registered inputs
+    // A loader word seen a cycle late at worst opens a row that the burst
+    // check below then closes unused, so the choice may use old flags.
     wire refresh_due  = refresh_owed != 4'd0;
-    wire write_now    = write_valid && write_urgent && loader_credit;
+    wire write_now    = write_seen && urgent_seen && loader_credit;
     wire read_now     = read_request_valid && response_room;
-    wire same_row     = write_address[21:8] == {open_bank, open_row};
-    wire write_more   = write_window && write_valid && same_row;
+    wire open_write   = write_now || (!read_now && write_seen);
     wire close_ok     = since_activate >= T_RAS - 1 && since_write >= T_WR - 1;
 
     wire [21:0] set_address = {2'b00, read_request_set, 7'd0};
-    wire        open_write  = write_now || (!read_now && write_valid);
 
-    assign write_accept = write_more;
+    // Burst check
+    // The loader's word is accepted in the cycle before its WRITE, which
+    // then leaves from flops (write_done, issue_column, issue_data). The row
+    // of the head word is compared a cycle ahead. The compare holds while
+    // the loader shows the same word, and an accepted word is followed by
+    // the next address, which leaves the row only after column 255. A word
+    // is therefore taken only if the loader showed one in the cycle before
+    // as well. The standby bank bit is compared live, because a reset of
+    // the bank logic can change it in any cycle.
+    reg        row_match;
+    reg        write_window;
+    reg [7:0]  issue_column;
+    reg [31:0] issue_data;
+
+    wire same_row = write_address[21:8] == {open_bank, open_row};
+
+    assign write_accept = write_window && write_valid && write_seen && row_match &&
+                          write_address[19] == open_row[11];
 
     always @(*) begin
         command         = COMMAND_NOP;
@@ -195,21 +217,21 @@ module sdram_controller #(
         loader_take     = 1'b0;
         case (state)
             STATE_REOPEN, STATE_INIT_CLOSE:
-                if (timer == 15'd0) begin
+                if (timer_done) begin
                     command         = COMMAND_PRECHARGE;
                     command_address = 12'h400;
                 end
             STATE_INIT_FIRST, STATE_INIT_NEXT:
-                if (timer == 15'd0)
+                if (timer_done)
                     command = COMMAND_REFRESH;
             STATE_INIT_MODE:
-                if (timer == 15'd0) begin
+                if (timer_done) begin
                     command         = COMMAND_MODE;
                     command_bank    = 2'b00;
                     command_address = MODE_WORD;
                 end
             STATE_IDLE:
-                if (timer == 15'd0) begin
+                if (timer_done) begin
                     if (refresh_due) begin
                         command      = COMMAND_REFRESH;
                         refresh_take = 1'b1;
@@ -231,11 +253,9 @@ module sdram_controller #(
                 command_address = {4'd0, column};
             end
             STATE_WRITE:
-                if (write_more) begin
+                if (write_done) begin
                     command         = COMMAND_WRITE;
-                    command_address = {4'd0, write_address[7:0]};
-                end else if (close_ok) begin
-                    command = COMMAND_PRECHARGE;
+                    command_address = {4'd0, issue_column};
                 end
             STATE_CLOSE:
                 if (close_ok)
@@ -248,13 +268,18 @@ module sdram_controller #(
         if (!reset_n) begin
             state              <= STATE_RESET;
             timer              <= 15'd8;
+            timer_done         <= 1'b0;
             since_activate     <= T_RC - 1;
             since_write        <= T_WR - 1;
             count              <= 7'd0;
+            last_read          <= 1'b0;
             reading            <= 1'b0;
             open_bank          <= 2'b00;
             open_row           <= 12'd0;
             column             <= 8'd0;
+            write_seen         <= 1'b0;
+            urgent_seen        <= 1'b0;
+            row_match          <= 1'b0;
             write_window       <= 1'b0;
             ready              <= 1'b0;
             read_request_ready <= 1'b0;
@@ -263,15 +288,29 @@ module sdram_controller #(
         end else begin
             read_request_ready <= 1'b0;
             write_done         <= write_accept;
+            write_seen         <= write_valid;
+            if (command == COMMAND_ACTIVE)
+                row_match <= 1'b1;
+            else if (write_accept)
+                row_match <= row_match && write_address[7:0] != 8'hFF;
+            else
+                row_match <= same_row;
+
+            // Words are taken from the last cycle of tRCD on, back to back.
+            // count holds the WRITEs issued, one behind the words taken, and
+            // a burst ends at the first cycle without a word.
+            write_window <= (command == COMMAND_ACTIVE && open_write && T_RCD == 2)
+                            || (state == STATE_OPEN && !reading && timer == 15'd1)
+                            || (write_accept && (write_done ? count != LOADER_BURST - 2
+                                                            : count != LOADER_BURST - 1));
+            urgent_seen        <= write_urgent;
             refresh_issued     <= command == COMMAND_REFRESH;
 
-            // Registered form of state == STATE_WRITE && count != LOADER_BURST,
-            // which keeps the state decode off the loader's pop path
-            write_window <= (state == STATE_OPEN && timer == 15'd0 && !reading)
-                            || (write_accept && count != LOADER_BURST - 1);
-
-            if (timer != 15'd0)
-                timer <= timer - 15'd1;
+            // Every load of the timer sets timer_done with it
+            if (!timer_done) begin
+                timer      <= timer - 15'd1;
+                timer_done <= timer == 15'd1;
+            end
 
             if (command == COMMAND_ACTIVE)
                 since_activate <= 3'd0;
@@ -285,74 +324,81 @@ module sdram_controller #(
 
             case (state)
                 STATE_RESET:
-                    if (timer == 15'd0) begin
-                        state <= device_initialized ? STATE_REOPEN : STATE_POWER_UP;
-                        timer <= device_initialized ? 15'd0 : POWER_UP_CYCLES[14:0];
+                    if (timer_done) begin
+                        state      <= device_initialized ? STATE_REOPEN : STATE_POWER_UP;
+                        timer      <= device_initialized ? 15'd0 : POWER_UP_CYCLES[14:0];
+                        timer_done <= device_initialized || POWER_UP_CYCLES == 0;
                     end
                 STATE_REOPEN: begin
-                    state <= STATE_POWER_UP;
-                    timer <= POWER_UP_CYCLES[14:0];
+                    state      <= STATE_POWER_UP;
+                    timer      <= POWER_UP_CYCLES[14:0];
+                    timer_done <= POWER_UP_CYCLES == 0;
                 end
                 STATE_POWER_UP:
-                    if (timer == 15'd0)
+                    if (timer_done)
                         state <= STATE_INIT_CLOSE;
                 STATE_INIT_CLOSE:
-                    if (timer == 15'd0) begin
-                        state <= STATE_INIT_FIRST;
-                        timer <= T_RP - 1;
+                    if (timer_done) begin
+                        state      <= STATE_INIT_FIRST;
+                        timer      <= T_RP - 1;
+                        timer_done <= T_RP == 1;
                     end
                 STATE_INIT_FIRST:
-                    if (timer == 15'd0) begin
-                        state <= STATE_INIT_NEXT;
-                        timer <= T_RFC - 1;
+                    if (timer_done) begin
+                        state      <= STATE_INIT_NEXT;
+                        timer      <= T_RFC - 1;
+                        timer_done <= T_RFC == 1;
                     end
                 STATE_INIT_NEXT:
-                    if (timer == 15'd0) begin
-                        state <= STATE_INIT_MODE;
-                        timer <= T_RFC - 1;
+                    if (timer_done) begin
+                        state      <= STATE_INIT_MODE;
+                        timer      <= T_RFC - 1;
+                        timer_done <= T_RFC == 1;
                     end
                 STATE_INIT_MODE:
-                    if (timer == 15'd0) begin
-                        state <= STATE_IDLE;
-                        timer <= T_MRD - 1;
-                        ready <= 1'b1;
+                    if (timer_done) begin
+                        state      <= STATE_IDLE;
+                        timer      <= T_MRD - 1;
+                        timer_done <= T_MRD == 1;
+                        ready      <= 1'b1;
                     end
 
                 STATE_IDLE:
                     if (command == COMMAND_REFRESH) begin
-                        timer <= T_RFC - 1;
+                        timer      <= T_RFC - 1;
+                        timer_done <= T_RFC == 1;
                     end else if (command == COMMAND_ACTIVE) begin
-                        state     <= STATE_OPEN;
-                        timer     <= T_RCD - 2;
-                        open_bank <= command_bank;
-                        open_row  <= command_address;
-                        reading   <= !open_write;
-                        column    <= set_address[7:0];
-                        count     <= 7'd0;
+                        state      <= STATE_OPEN;
+                        timer      <= T_RCD - 2;
+                        timer_done <= T_RCD == 2;
+                        open_bank  <= command_bank;
+                        open_row   <= command_address;
+                        reading    <= !open_write;
+                        column     <= set_address[7:0];
+                        count      <= 7'd0;
+                        last_read  <= 1'b0;
                         read_request_ready <= !open_write;
                     end
                 STATE_OPEN:
-                    if (timer == 15'd0)
+                    if (timer_done)
                         state <= reading ? STATE_READ : STATE_WRITE;
                 STATE_READ: begin
-                    column <= column + 8'd1;
-                    count  <= count + 7'd1;
-                    if (count == SET_WORDS - 1)
+                    column    <= column + 8'd1;
+                    count     <= count + 7'd1;
+                    last_read <= count == SET_WORDS - 2;
+                    if (last_read)
                         state <= STATE_CLOSE;
                 end
-                STATE_WRITE:
-                    if (command == COMMAND_WRITE) begin
-                        count <= count + 7'd1;
-                    end else if (command == COMMAND_PRECHARGE) begin
-                        state <= STATE_IDLE;
-                        timer <= T_RP - 1;
-                    end else begin
+                STATE_WRITE: begin
+                    count <= count + {6'd0, write_done};
+                    if (!write_window && !write_done)
                         state <= STATE_CLOSE;
-                    end
+                end
                 STATE_CLOSE:
                     if (command == COMMAND_PRECHARGE) begin
-                        state <= STATE_IDLE;
-                        timer <= T_RP - 1;
+                        state      <= STATE_IDLE;
+                        timer      <= T_RP - 1;
+                        timer_done <= T_RP == 1;
                     end
                 default:
                     state <= STATE_RESET;
@@ -374,9 +420,8 @@ module sdram_controller #(
             response_valid <= 1'b0;
             response_last  <= 1'b0;
         end else begin
-            read_pipe      <= {read_pipe[CAPTURE_LATENCY-1:0], command == COMMAND_READ};
-            last_pipe      <= {last_pipe[CAPTURE_LATENCY-1:0],
-                               command == COMMAND_READ && count == SET_WORDS - 1};
+            read_pipe      <= {read_pipe[CAPTURE_LATENCY-1:0], state == STATE_READ};
+            last_pipe      <= {last_pipe[CAPTURE_LATENCY-1:0], state == STATE_READ && last_read};
             response_valid <= read_pipe[CAPTURE_LATENCY];
             response_last  <= last_pipe[CAPTURE_LATENCY];
         end
@@ -404,6 +449,8 @@ module sdram_controller #(
         sdram_address   = 12'd0;
         sdram_dq_out    = 32'd0;
         sdram_dq_enable = 1'b0;
+        issue_column    = 8'd0;
+        issue_data      = 32'd0;
         dq_capture      = 32'd0;
         response_data   = 32'd0;
     end
@@ -417,7 +464,9 @@ module sdram_controller #(
             sdram_address <= command_address;
         end
         sdram_ba        <= command_bank;
-        sdram_dq_out    <= write_data;
+        issue_column    <= write_address[7:0];
+        issue_data      <= write_data;
+        sdram_dq_out    <= issue_data;
         sdram_dq_enable <= (state == STATE_OPEN && !reading) || state == STATE_WRITE;
         dq_capture      <= sdram_dq_in;
         response_data   <= dq_capture;

@@ -62,6 +62,7 @@ runs=(
     "set_data|sdram_tb|main|set_data|set reads return their 90 words during a load"
     "refresh_count|sdram_tb|main|refresh_count|refreshes counted"
     "refusal|sdram_tb|main|refusal|load right after a swap refused and counted"
+    "row_end|sdram_tb|main|row_end|bursts across a row end write every word"
     "slow_refresh|sdram_tb_slow_refresh|main|none|1 ms reset keeps every row within 64 ms"
     "long_trcd|sdram_tb_long_trcd|main|none|no SDRAM timing or refresh-age error"
     "board_fast|sdram_tb_board_fast|main|none|"
@@ -88,7 +89,7 @@ for run in "${runs[@]}"; do
     if [ -z "$expected" ]; then
         if [ "$status" -eq 0 ] && grep -q "^[0-9]* passed, 0 failed$" "$log"; then
             passed=$((passed + 1))
-            grep -E "^[0-9]+ passed|^set reads during|^refreshes in|^rows expired" "$log" | sed "s/^/$name: /"
+            grep -E "^[0-9]+ passed|^set reads during|^bursts at a row end|^refreshes in|^rows expired" "$log" | sed "s/^/$name: /"
         else
             failed=$((failed + 1))
             grep -E "^(FAIL|ERROR)|failed|Error" "$log" | head -20 | sed "s/^/$name: /"

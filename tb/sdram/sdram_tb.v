@@ -135,6 +135,17 @@ module sdram_tb #(
         if (h.store.item_level > deepest)
             deepest = h.store.item_level;
 
+    // Words taken at column 255 with the next word already waiting, where a
+    // burst must stop and open the next row
+    integer row_ends     = 0;
+    reg     row_end_seen = 1'b0;
+
+    always @(posedge h.sdram_clock) begin
+        if (row_end_seen && h.store.controller.write_valid)
+            row_ends = row_ends + 1;
+        row_end_seen = h.store.controller.write_accept && h.store.write_address[7:0] == 8'hFF;
+    end
+
     // Every word of set 100 in bank 0 must be in the SDRAM when the marker
     // behind it is passed on
     reg     marker_watch  = 1'b0;
@@ -255,6 +266,8 @@ module sdram_tb #(
             force h.store.loader.refresh_gap = 22'd0;
         if (fault == "refusal")
             force h.store.loader.writable = 1'b1;
+        if (fault == "row_end")
+            force h.store.controller.row_match = 1'b1;
 
         // Bank 0 holds sets 0 ... 63 from before, and every row is as old as a
         // steady refresh at the controller's rate leaves it.
@@ -298,6 +311,16 @@ module sdram_tb #(
             check(drops == 0 && bank_errors(1'b1, 200 * 128, 1500) == 0,
                   "continuous 25 MB/s load not overrun while reads saturate");
             check(reads_per_us > 0.8, "set read rate above 0.8 M sets/s during a load");
+
+            // Bursts that reach the end of a row
+            issuing = 1'b1;
+            #20000;
+            load_words(240 * 128 - 8, 400, 1'b1);
+            stop_reads;
+            wait_loaded(2140);
+            $display("bursts at a row end with the next word waiting: %0d", row_ends);
+            check(row_ends > 0 && bank_errors(1'b1, 240 * 128 - 8, 400) == 0,
+                  "bursts across a row end write every word");
             read_reg(STATUS, value);
             check((value & STATUS_LOAD_ERROR) == 0, "no load error after a clean load");
 
