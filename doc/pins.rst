@@ -66,7 +66,7 @@ board_clock      25 MHz      oscillator (assumed), ball A19             global
 acc              75 MHz      core PLL CLKOP                             global
 fit              100 MHz     core PLL CLKOS                             global
 sdram            100 MHz     core PLL CLKOS2                            global
-sdram, shifted   100 MHz     core PLL CLKOS3, 270 degrees by default    global
+sdram, shifted   100 MHz     core PLL CLKOS3, 255 degrees               global
 rx_a edge        240 MHz     rx_a_clock, ECLKSYNC0 of bank 7            bank 7 ECLK0
 rx_a             120 MHz     left CLKDIV0, divide by 2                  global
 rx_b edge        240 MHz     rx_b_clock, left ECLKBRIDGECS, ECLKSYNC1   bank 6 ECLK1
@@ -98,11 +98,11 @@ steps of an eighth of a cycle (FPHASE). As ``ecppll`` sets them, CLKOP sits
 half an output period late (CPHASE 4 on the core PLL, 1 on the transmit
 PLL), and every other output counts its phase from that point. The shifted
 SDRAM clock is a parameter of ``core_clocks`` (``SDRAM_CLOCK_PHASE``, in
-degrees from 0 to 359, default 270). Its step is 7.5 degrees (208 ps at 100 MHz), and the
-default gives CPHASE 8 and FPHASE 4 on CLKOS3, 7.5 ns after CLKOS2. The
-default of 270 degrees with a capture latency of three cycles is the one
-that can capture read data at CAS latency 2 with the assumed access time
-(derivation in the register specification, section 11).
+degrees from 0 to 359, default 270). Its step is 7.5 degrees (208 ps at 100 MHz).
+``refit_top`` sets 255 degrees, which gives CPHASE 8 and FPHASE 2 on
+CLKOS3, 7.08 ns after CLKOS2. With a capture latency of three cycles it
+captures read data at CAS latency 2 with the assumed access time and the
+grade-7 delays (derivation in the register specification, section 11).
 
 The shifted clock has one load, the ODDRX1F in the I/O cell of
 ``sdram_clock`` (ball C11), which sends it with D0 = 1 and D1 = 0. That

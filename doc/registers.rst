@@ -532,15 +532,16 @@ taken by the input register three edges after the edge that sends the read
 before the CAS latency ends until tOH after its last edge, so at the pins
 the data is valid from n + φ + 1 + tAC to n + φ + 2 + tOH clock periods
 after the sending edge n. With the assumed tAC = 5.4 ns and tOH = 2.7 ns
-and φ = 270 degrees, that is 2.29 ... 3.02 periods. The round trip from the
-output registers over the board to the input register (2.5 to 5.6 ns)
-moves the window later, and edge n + 3 then takes the data 1.5 to 4.6 ns
-after it is valid and 2.7 to 5.8 ns before it goes. At 180 degrees the same
-edge comes 0.2 ns before the data goes at the fast corner, which is less
-than the hold time and clock skew of the input register, and a testbench
-without board delay reads unknown data there. The pin clock must therefore
-lag by 270 degrees. The full budget is given in the I/O timing
-specification, section 3.
+and φ = 255 degrees, that is 2.25 ... 2.98 periods. The round trip from the
+output registers over the board to the input register (2.5 to 5.4 ns on
+grade 7) moves the window later, and edge n + 3 then takes the data 2.1 to
+5.0 ns after it is valid and 2.3 to 5.2 ns before it goes. At 180 degrees
+the same edge comes 0.2 ns before the data goes at the fast corner, which
+is less than the hold time and clock skew of the input register, and a
+testbench without board delay reads unknown data below 263 degrees.
+The pin clock lags by 255 degrees, which balances the setup and hold of
+the capture at the grade-7 figures. The full budget is given in the I/O
+timing specification, section 3.
 
 The controller's pin registers have no reset. They follow a synchronized
 copy of the SDRAM-domain reset, so a reset in mid-operation sends no

@@ -52,11 +52,11 @@ module refit_top (
     wire tx_gearing_reset;
     wire transmit_locked;
 
-    // The pin clock lags the controller by 270 degrees so that the read
+    // The pin clock lags the controller by 255 degrees so that the read
     // capture edge falls inside the data window (register specification,
     // SDRAM interface).
     core_clocks #(
-        .SDRAM_CLOCK_PHASE (270)
+        .SDRAM_CLOCK_PHASE (255)
     ) clocks (
         .board_clock         (board_clock),
         .acc_clock           (acc_clock),

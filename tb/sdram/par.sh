@@ -26,11 +26,20 @@ if [ "$(grep -c "^LOCATE COMP" "$out/sdram_pins_top.lpf")" -ne 65 ]; then
 fi
 
 # Place and route
-IO_REGISTERS=$out/io_registers.tsv \
+rm -f "$out/clock_insertion.tsv"
+IO_REGISTERS=$out/io_registers.tsv CLOCK_INSERTION=$out/clock_insertion.tsv \
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed_grade" --json "$out/sdram_pins_top.json" \
     --lpf "$out/sdram_pins_top.lpf" --seed "$seed" --report "$out/report.json" \
-    --pre-route tb/sdram/io_registers.py --log "$out/nextpnr.log" --quiet
+    --detailed-timing-report --pre-route tb/sdram/io_registers.py \
+    --post-route tb/sdram/clock_insertion.py --log "$out/nextpnr.log" --quiet
 
 # Pin registers
 /usr/bin/python3 tb/sdram/check_io_registers.py "$out/io_registers.tsv" "$out/nextpnr.log"
 grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -3
+
+# Clock insertion to the I/O cells
+if [ ! -s "$out/clock_insertion.tsv" ]; then
+    echo "par.sh: no clock insertion listing, see $out/nextpnr.log" >&2
+    exit 1
+fi
+column -t "$out/clock_insertion.tsv"

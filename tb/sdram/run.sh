@@ -34,9 +34,11 @@ for source in "${sources[@]}"; do
     fi
 done
 
-# Builds: as designed, refresh at the minimum rate, a device with a longer
-# tRCD than the controller allows for, and the fastest and slowest board
-# round trip of the assumed delays (2.5 and 5.6 ns)
+# Builds: as designed with the shortest board round trip of the I/O budget
+# (2.5 ns), refresh at the minimum rate, a device with a longer tRCD than
+# the controller allows for, the longest round trip of the budget (5.4 ns),
+# and no board delay, which puts the capture edge after the data at the
+# pin clock phase of the design
 compile() {
     local name=$1
     shift
@@ -50,8 +52,8 @@ compile() {
 compile sdram_tb
 compile sdram_tb_slow_refresh -Psdram_tb.REFRESH_INTERVAL=1560
 compile sdram_tb_long_trcd -Psdram_tb.T_RCD=30.0
-compile sdram_tb_board_fast -Psdram_tb.SDRAM_OUT_DELAY=1.9 -Psdram_tb.SDRAM_IN_DELAY=0.6
-compile sdram_tb_board_slow -Psdram_tb.SDRAM_OUT_DELAY=4.0 -Psdram_tb.SDRAM_IN_DELAY=1.6
+compile sdram_tb_board_slow -Psdram_tb.SDRAM_OUT_DELAY=3.94 -Psdram_tb.SDRAM_IN_DELAY=1.46
+compile sdram_tb_board_none -Psdram_tb.SDRAM_OUT_DELAY=0.0 -Psdram_tb.SDRAM_IN_DELAY=0.0
 
 # Runs: name, build, test, fault, check that must fail (empty for a clean run)
 runs=(
@@ -65,8 +67,8 @@ runs=(
     "row_end|sdram_tb|main|row_end|bursts across a row end write every word"
     "slow_refresh|sdram_tb_slow_refresh|main|none|1 ms reset keeps every row within 64 ms"
     "long_trcd|sdram_tb_long_trcd|main|none|no SDRAM timing or refresh-age error"
-    "board_fast|sdram_tb_board_fast|main|none|"
     "board_slow|sdram_tb_board_slow|main|none|"
+    "board_none|sdram_tb_board_none|main|none|set reads return their 90 words during a load"
 )
 
 # At most two simulations at a time

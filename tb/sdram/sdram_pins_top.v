@@ -34,7 +34,7 @@ module sdram_pins_top (
     wire sdram_reset_n;
 
     core_clocks #(
-        .SDRAM_CLOCK_PHASE (270)
+        .SDRAM_CLOCK_PHASE (255)
     ) clocks (
         .board_clock         (board_clock),
         .acc_clock           (acc_clock_unused),

@@ -7,8 +7,9 @@
 module sdram_tb #(
     parameter      REFRESH_INTERVAL = 780,
     parameter real T_RCD            = 20.0,
-    parameter real SDRAM_OUT_DELAY  = 0.0,
-    parameter real SDRAM_IN_DELAY   = 0.0
+    parameter real SDRAM_PHASE      = 255.0 / 360.0 * 10.0,
+    parameter real SDRAM_OUT_DELAY  = 1.9,
+    parameter real SDRAM_IN_DELAY   = 0.6
 );
 
     localparam [15:0] CONTROL         = 16'h0004;
@@ -28,6 +29,7 @@ module sdram_tb #(
     localparam real SDRAM_PERIOD = 10.0;
 
     control_harness #(
+        .SDRAM_PHASE      (SDRAM_PHASE),
         .REFRESH_INTERVAL (REFRESH_INTERVAL),
         .T_RCD            (T_RCD),
         .SDRAM_OUT_DELAY  (SDRAM_OUT_DELAY),
