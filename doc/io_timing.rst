@@ -26,14 +26,20 @@ Output link   480 Mb/s  transmit PLL, ECLKSYNCB of bank 2      at the receiving 
 Quad-SPI      50 MHz    host SCK through the fabric            rising SCK, read data one edge ahead
 ============  ========  =====================================  ===================================
 
-Every figure in the budgets is marked as one of three kinds. An assumed
-figure is device or board data that the project does not have. No data
-sheet of the FPGA, the SDRAM, the host controller or the board is on hand,
-so each assumed figure must be replaced by the data sheet value before
-sign-off. A derived figure is arithmetic of this document. A routed figure
-is read from the nextpnr report of the run of 961d80e that meets every
-clock (section 7), named by its report line, and where the pin harness of section 3.1
-gives it as well, that figure is quoted with its run.
+The budgets are those of speed grade 7. Every figure in them is marked as
+one of four kinds. A database figure is a cell delay of the Trellis timing
+database that nextpnr 0.11.1 uses for speed grade 7 (``speed_7``). It
+holds one figure per delay, which the budgets take as the slow corner. An
+assumed figure is device or board data that the project does not have,
+the fast-corner minimum of every database delay included. No data sheet
+of the FPGA, the SDRAM, the host controller or the board is on hand, so
+each database and assumed figure must be replaced by the data sheet value
+before sign-off. A derived figure is arithmetic of this document. A routed
+figure is read from the nextpnr report of a full-design run on grade 7
+(section 7), named by its report line. Until that run exists, such a term
+is marked "to be taken from the grade-7 route", and the figure of the pin
+harness of section 3.1 on grade 7 and that of the grade-8 run of 961d80e
+are quoted with their runs.
 
 2. Sources of the figures
 =========================
@@ -66,26 +72,38 @@ DELAYF to IDDRX2F against the edge clock           input ports           no
 ODDRX2F to pad                                     output link           no
 =================================================  ====================  ===========
 
-2.2 Assumed FPGA figures
-------------------------
+2.2 FPGA figures
+----------------
 
-The budgets use the FPGA figures of the following table for speed grade 8.
-They are assumed, and the data sheet figures must replace them. Ranges run
-from the fast to the slow corner.
+The budgets use the FPGA figures of the following table. Ranges run from
+the fast to the slow corner. The slow end of a database figure is the
+largest of its entries, and its fast end is assumed at the figure assumed
+for grade 8. The database gives no drive strength or slew rate for
+LVCMOS33, and its global networks have no delay. t_SCK, t_CS and t_OE
+cross the fabric and are not cell delays, so their slow ends are the
+grade-8 assumptions raised by 14 %, the ratio of the interconnect delays
+of the two grades in the database.
 
-=========  ========================================================  ============
-Symbol     Figure                                                    ns
-=========  ========================================================  ============
-t_IBUF     LVCMOS33 input buffer, ball to fabric                     0.5 to 1.2
-t_OBUF     LVCMOS33 output buffer, 8 mA, fast slew, to the ball      1.5 to 3.0
-t_IOCO     I/O register clock to output buffer                       0.3 to 0.6
-t_SU       register setup                                            0.2
-t_H        register hold                                             0.3
-t_GSKEW    skew of a global clock between any two loads              0.3
-t_SCK      qspi_sck ball to the loads of its global network          2.0 to 5.0
-t_CS       qspi_cs_n ball to the reset pins of the front end         1.5 to 6.0
-b          board trace of one signal                                 0.1 to 0.4
-=========  ========================================================  ============
+=========  ========================================================  ============  ==================
+Symbol     Figure                                                    ns            Kind
+=========  ========================================================  ============  ==================
+t_IBUF     LVCMOS33 input buffer, ball to the I/O cell               0.5 to 1.06   assumed, database
+t_OBUF     LVCMOS33 output buffer, I/O cell to the ball              1.5 to 2.43   assumed, database
+t_OEN      LVCMOS33 buffer enable, I/O cell to the ball              2.78          database
+t_IOCO     output register (OREG) clock to output buffer             0.3 to 1.11   assumed, database
+t_DDRCO    ODDRX1F clock to output buffer                            0.86 to 0.87  database
+t_ISU      input register (IREG) setup                               0.38          database
+t_IH       input register (IREG) hold                                0.29          database
+t_SU       fabric register setup                                     0.2           assumed
+t_H        fabric register hold                                      0.3           assumed
+t_GSKEW    skew of a global clock between any two loads              0.3           assumed
+t_SCK      qspi_sck ball to the loads of its global network          2.0 to 5.7    assumed
+t_CS       qspi_cs_n ball to the reset pins of the front end         1.5 to 6.8    assumed
+b          board trace of one signal                                 0.1 to 0.4    assumed
+=========  ========================================================  ============  ==================
+
+For comparison, the grade-8 database gives t_IBUF 0.97, t_OBUF 2.19,
+t_IOCO 1.02, t_DDRCO 0.74, t_ISU 0.32 and t_IH 0.26 ns.
 
 3. SDRAM interface
 ==================
@@ -98,28 +116,30 @@ clocked by CLKOS2 (``sdram_core_clock``), and read data is taken by the
 input register of each DQ pad on the same clock. The pin clock
 ``sdram_clock`` leaves an ODDRX1F in the I/O cell of ball C11 with D0 = 1
 and D1 = 0, clocked by CLKOS3 (``sdram_pin_clock``) on a global network.
-CLKOS3 lags CLKOS2 by φ = 270 degrees, which is 7.5 ns (pin specification,
+CLKOS3 lags CLKOS2 by φ = 255 degrees, which is 7.08 ns (pin specification,
 section 2.2), so the pin clock takes the same kind of network, register and
 output buffer as the commands, shifted by φ. The device therefore takes each
-command 7.5 ns after it leaves and 2.5 ns before the next one. Read data is
+command 7.08 ns after it leaves and 2.92 ns before the next one. Read data is
 taken on the third edge after the edge that sends the READ, at CAS latency
 2 (register specification, section 11, which also gives the device's
 assumed tAC and tOH).
 
-The registers were found in the I/O cells of the two runs of the following
+The registers were found in the I/O cells of the runs of the following
 table. ``tb/sdram/io_registers.py`` lists the mode and registers of every
 I/O logic cell from inside nextpnr, and ``tb/sdram/check_io_registers.py``
 compares the list with the pads and checks that nextpnr promotes
-``sdram_pin_clock`` to a global network.
+``sdram_pin_clock`` to a global network. ``tb/sdram/clock_insertion.py``
+lists the routed delay of each SDRAM and quad-SPI clock to its loads.
 
-============  =======  ===================================================
-Run           Commit   What was run
-============  =======  ===================================================
-whole design  146ef62  ``make pack`` netlist, nextpnr 0.11.1 to placement
-pin harness   146ef62  ``tb/sdram/par.sh``, seed 1, placed and routed
-============  =======  ===================================================
+============  =======  =====  ===================================================
+Run           Commit   Grade  What was run
+============  =======  =====  ===================================================
+whole design  146ef62  8      ``make pack`` netlist, nextpnr 0.11.1 to placement
+pin harness   146ef62  8      ``tb/sdram/par.sh``, seed 1, placed and routed
+pin harness   64f2b35  7      ``tb/sdram/par.sh``, seed 1, placed and routed
+============  =======  =====  ===================================================
 
-Both runs placed the pads as given in the following table. Every cell is
+Every run placed the pads as given in the following table. Every cell is
 an SIOLOGIC, in bank 0 or 1 for the SDRAM and in bank 8 for the quad-SPI
 port.
 
@@ -138,6 +158,12 @@ pad, whatever registers it holds, so only the listing shows whether the
 capture registers are packed. They already were in aa70153, before the pin
 clock change.
 
+In the grade-7 harness run both SDRAM clocks reach their global buffers
+0.15 ns after the PLL, and nextpnr gives every load of a global network
+the same delay as the buffer output. The skew between CLKOS2 and CLKOS3 at
+the I/O cells is therefore not in the routed figures, and t_GSKEW stays
+assumed.
+
 3.2 Terms
 ---------
 
@@ -148,20 +174,23 @@ uses the following terms.
   delay of a command from CLKOS2 at the PLL to the device pin. It is taken
   per command, address and data pin.
 * K = t_IOCO + t_OBUF + 2b + t_IBUF is the rest of the read round trip,
-  2.5 ns at least and 5.6 ns at most (derived from section 2.2).
+  2.5 ns at least and 5.40 ns at most (derived from section 2.2).
 
 The input register takes the output of the pad's buffer directly, so no
 fabric route enters the read path. Because the pin clock and the commands
-leave alike, Δ is made of the mismatches of the following table.
+leave alike, Δ is made of the mismatches of the following table. The
+ODDRX1F sends the clock 0.24 to 0.25 ns earlier than an output register
+sends a command.
 
-==================================================  =====  ========
-Item                                                ns     Kind
-==================================================  =====  ========
-CLKOS3 against CLKOS2 at the I/O cells (t_GSKEW)    ±0.3   assumed
-ODDRX1F against an output register, with buffers    ±0.1   assumed
-board trace of the clock against a command          ±0.1   assumed
-Δ                                                   ±0.5   derived
-==================================================  =====  ========
+==================================================  ==============  ========
+Item                                                ns              Kind
+==================================================  ==============  ========
+CLKOS3 against CLKOS2 at the I/O cells (t_GSKEW)    ±0.3            assumed
+ODDRX1F against an output register                  -0.25 to -0.24  database
+output buffer of the clock against a command        ±0.1            assumed
+board trace of the clock against a command          ±0.1            assumed
+Δ                                                   -0.75 to +0.26  derived
+==================================================  ==============  ========
 
 The device figures that are not in the register specification are given
 in the following table.
@@ -180,12 +209,13 @@ A command launched on edge n reaches the device pin and is sampled by the
 pin clock edge φ + Δ later. The next command follows one period after the
 first. The arithmetic is given in the following table, with T = 10 ns.
 
-================  ==============================  ===========  ===========  ========
-Check             Expression                      Margin (ns)  Δ = ±0.5 ns  Kind
-================  ==============================  ===========  ===========  ========
-setup at device   φ + Δmin - tIS                  6.0 + Δmin   5.5          derived
-hold at device    T - φ - Δmax - tIH              1.7 - Δmax   1.2          derived
-================  ==============================  ===========  ===========  ========
+================  ==============================  ============  ==============  ========
+Check             Expression                      Margin (ns)   Δ from section  Kind
+                                                                3.2
+================  ==============================  ============  ==============  ========
+setup at device   φ + Δmin - tIS                  5.58 + Δmin   4.84            derived
+hold at device    T - φ - Δmax - tIH              2.12 - Δmax   1.86            derived
+================  ==============================  ============  ==============  ========
 
 Write data follows the same arithmetic, since it leaves I/O registers on
 the same clock. DQM is held low, so the byte masks carry no timing.
@@ -198,37 +228,57 @@ CAS latency until tOH after the next edge. The word reaches the input
 register after K, and the register takes it on edge n + 3. The arithmetic
 is given in the following table.
 
-=====================  ===========================================  ===============  ===========  ========
-Quantity               Expression                                   Value (ns)       Δ = ±0.5 ns  Kind
-=====================  ===========================================  ===============  ===========  ========
-data valid from        φ + T + tAC + Δ + K                          22.9 + Δ + K                  derived
-data valid until       φ + 2T + tOH + Δ + K                         30.2 + Δ + K                  derived
-capture edge           3T                                           30.0                          derived
-setup at capture       3T - t_SU - t_GSKEW - (valid from)max        1.0 - Δmax       0.5          derived
-hold at capture        (valid until)min - 3T - t_H - t_GSKEW        2.1 + Δmin       1.6          derived
-=====================  ===========================================  ===============  ===========  ========
+=====================  ===========================================  ===============  ==============  ========
+Quantity               Expression                                   Value (ns)       Δ from section  Kind
+                                                                                     3.2
+=====================  ===========================================  ===============  ==============  ========
+data valid from        φ + T + tAC + Δ + K                          22.48 + Δ + K                    derived
+data valid until       φ + 2T + tOH + Δ + K                         29.78 + Δ + K                    derived
+capture edge           3T                                           30.0                             derived
+setup at capture       3T - t_ISU - t_GSKEW - (valid from)max       1.44 - Δmax      1.19            derived
+hold at capture        (valid until)min - 3T - t_IH - t_GSKEW       1.70 + Δmin      0.95            derived
+=====================  ===========================================  ===============  ==============  ========
 
 3.5 Window for the pin clock
 ----------------------------
 
-Sections 3.3 and 3.4 together hold at 270 degrees when Δ lies between
--2.1 ns and 1.0 ns, and the read capture sets both ends. The structure of
-section 3.1 keeps Δ within ±0.5 ns, so every SDRAM margin is positive at
-the assumed figures, and the smallest is the read setup of 0.5 ns.
+Sections 3.3 and 3.4 together hold at 255 degrees when Δ lies between
+-1.70 ns and 1.44 ns, and the read capture sets both ends. The structure
+of section 3.1 keeps Δ within -0.75 to +0.26 ns, so every SDRAM margin is
+positive at the figures of section 2.2, and the smallest is the read hold
+of 0.95 ns.
 
 The phase moves the whole read window in steps of 7.5 degrees (208 ps).
-Read setup and hold would balance at 250 degrees (φ = 6.95 ns), with
-about 1.0 ns each. The board model of the SDRAM testbench gives the pin
-clock, the commands and the written data one output delay and the read
-data one input delay, so Δ = 0 (and t_SU, t_H and t_GSKEW are 0). Its main
-test is run with K = 0, 2.5 and 5.6 ns, and all three pass at 270 degrees
-on a2c7dcd. With K = 10 ns, outside the window, the set reads fail. The
-top-level testbench models no board delay, and with K = 0 section 3.4
-holds a capture edge only from 263 degrees up, which is 270 degrees in the
-PLL's steps. The main SDRAM test on 9dede46 with the pin clock 7.29 ns
-late (262.5 degrees) read unknown words and failed two checks. The phase
-therefore stays at 270 degrees until the top-level testbench has the
-board delay as well.
+The margins at the steps near the window's centre are given in the
+following table (derived).
+
+=======  ==========  ==========  =============  =============
+Phase    Read setup  Read hold   Command setup  Command hold
+=======  ==========  ==========  =============  =============
+247.5    1.39        0.74        4.63           2.07
+255.0    1.19        0.95        4.84           1.86
+262.5    0.98        1.16        5.04           1.65
+270.0    0.77        1.37        5.25           1.44
+=======  ==========  ==========  =============  =============
+
+The read setup moves with the slow-corner delays of the round trip, which
+grow with each slower speed grade and with the load on the board, while
+the read hold depends on the fast corner. The pin clock is therefore set
+to 255 degrees rather than the 270 degrees of the grade-8 release. There
+the read setup holds for K up to 6.58 ns, 1.19 ns above the slow end of
+section 3.2, and the read hold for K down to 1.55 ns.
+
+The board model of the SDRAM testbench gives the pin clock, the commands
+and the written data one output delay and the read data one input delay,
+so Δ = 0 (and t_ISU, t_IH and t_GSKEW are 0). Its main test runs at 255
+degrees with K = 2.5 ns (1.9 ns out, 0.6 ns in) and K = 5.4 ns (3.94 ns
+out, 1.46 ns in), and both pass on 64f2b35. Without board delay the
+word goes 0.22 ns before the capture edge, and the testbench runs that
+build as a planted fault, which fails the set read check. The top-level
+testbench has the same board model, with K = 2.5 ns by default
+(``SDRAM_OUT_DELAY_PS``, ``SDRAM_IN_DELAY_PS``). At 255 degrees its smoke
+case passes on 64f2b35 and fails with K = 0, where both ports' records
+differ from the model because constant words are read wrongly.
 
 3.6 Data bus turnaround
 -----------------------
@@ -236,15 +286,14 @@ board delay as well.
 The DQ drivers are enabled by one fabric register (``sdram_dq_enable``), a
 cycle before the first write of a burst and a cycle after the last. Its
 path to the 32 pads is the ``posedge sdram_core_clock -> <async>`` path of
-the report and must stay below T - t_OBUF,max = 7.0 ns (derived). The pin
-harness of section 3.1 routes it in 4.70 ns (routed, seed 1), from the
-register through the buffer's enable inverter to ``sdram_dq[29]``, and the
-run of 961d80e in 4.73 ns on seed 1 and 4.53 to 5.27 ns on seeds 1 to 4
-(section 7). Because
-a row is closed between a read and a write, the enable turns on four
-edges after the last READ. At the FPGA balls that is 40 - 30.2 - Δmax -
-2bmax = 9.0 - Δmax ns after the device has stopped driving, taking the
-enable and command paths as equal (derived).
+the report and must stay below T - t_OEN = 7.22 ns (derived). On grade 7
+r_oe is to be taken from the grade-7 route. The pin harness of section 3.1
+routes it in 5.91 ns on grade 7 (routed, seed 1, to ``sdram_dq[26]``), and
+the run of 961d80e routed it in 4.53 to 5.27 ns on grade 8 (section 7).
+Because a row is closed between a read and a write, the enable turns on
+four edges after the last READ. At the FPGA balls that is 40 - 29.78 -
+Δmax - 2bmax = 9.4 - Δmax ns after the device has stopped driving, taking
+the enable and command paths as equal (derived).
 
 4. Input ports
 ==============
@@ -269,12 +318,14 @@ Figure                                          Value       Kind
 ==============================================  ==========  ========
 DELAYF tap                                      25 ps       assumed
 tap range, 127 steps                            3.18 ns     derived
-IDDRX2F sampling window (setup plus hold)       120 ps      assumed
+IDDRX2F sampling window (setup plus hold)       420 ps      database
 smallest eye accepted, 16 taps                  400 ps      derived
 half eye used for an eye cut off by the range   950 ps      derived
 ==============================================  ==========  ========
 
-The tap and window are those of the testbench's DELAYF and IDDRX2F models.
+The tap is that of the testbench's DELAYF model. The window is the setup
+(365 ps) and hold (55 ps) of IDDRX2F against the edge clock in the
+database, while the testbench's IDDRX2F model samples in 120 ps.
 
 4.2 What the training absorbs
 -----------------------------
@@ -299,14 +350,14 @@ Item                                                   ps         Kind
 =====================================================  =========  ========
 unit interval                                          2,083.3    derived
 jitter and inter-symbol closure at the balls           350.0      assumed
-IDDRX2F sampling window                                120.0      assumed
-eye at the sampler                                     1,613.3    derived
-half eye                                               806.7      derived
+IDDRX2F sampling window                                420.0      database
+eye at the sampler                                     1,313.3    derived
+half eye                                               656.7      derived
 tap quantization, half a tap                           12.5       derived
 drift of taps and clock path after training            100.0      assumed
-margin each side of the centred sample                 694.2      derived
-offset of a cut-off eye's sample (950 - 806.7)         143.3      derived
-margin toward the far edge of a cut-off eye            550.8      derived
+margin each side of the centred sample                 544.2      derived
+offset of a cut-off eye's sample (950 - 656.7)         293.3      derived
+margin toward the far edge of a cut-off eye            250.8      derived
 =====================================================  =========  ========
 
 A lane is not retrained while it runs, so the drift after training must
@@ -320,7 +371,8 @@ edge clock. The derived 240 MHz constraints of the edge clocks appear in
 the log but reach no timed path, so the sampling margin of section 4.2
 rests on the training alone. The report times the port clocks (rx_a and
 rx_b), which includes the IDDRX2F outputs into their capture registers.
-In the run of 961d80e rx_a reached 127.86 to 140.02 MHz and rx_b 121.62
+On grade 7 these figures are to be taken from the grade-7 route. In the
+grade-8 run of 961d80e rx_a reached 127.86 to 140.02 MHz and rx_b 121.62
 to 137.63 MHz against 120 MHz (seeds 1 to 4, section 7).
 
 5. Output link
@@ -348,13 +400,14 @@ following table. All items vary between pairs and are counted as bounds.
 Item                                                       ps         Kind
 =========================================================  =========  ========
 edge clock skew across the five I/O cells of bank 2        ±50        assumed
+ODDRX2F edge clock to output (1,131 to 1,141 ps)           ±5         database
 LVDS output buffer mismatch                                ±50        assumed
 package trace mismatch between the five pairs              ±50        assumed
-lane to clock at the balls                                 ±150       derived
+lane to clock at the balls                                 ±155       derived
 board trace mismatch between pairs                         ±100       assumed
-lane to clock at the receiving board                       ±250       derived
+lane to clock at the receiving board                       ±255       derived
 jitter of data against the forwarded clock                 100        assumed
-eye at the receiving board (2,083 - 2 x 250 - 100)         1,483      derived
+eye at the receiving board (2,083 - 2 x 255 - 100)         1,473      derived
 =========================================================  =========  ========
 
 5.3 Receiving board
@@ -368,8 +421,8 @@ Condition                                            Requirement
 clock edge aligned with data                         sample about half a UI (1.04 ns)
                                                      after each clock edge, or train
                                                      each lane as section 4.2 does
-lane to clock offset                                 ±250 ps plus its own skew
-eye at its pins                                      1,483 ps for its sampling window
+lane to clock offset                                 ±255 ps plus its own skew
+eye at its pins                                      1,473 ps for its sampling window
                                                      and its drift
 word boundary                                        found from the idle pattern
                                                      (interface specification,
@@ -378,9 +431,10 @@ forwarded clock stopped at start-up or relock        up to 16 board clock cycles
                                                      (640 ns), then idle words
 ===================================================  ===================================
 
-The report times the tx clock into the ODDRX2F data inputs (routed, 131.04
-to 158.81 MHz against 120 MHz in the run of 961d80e, section 7). Nothing
-after the ODDRX2F cells is timed.
+The report times the tx clock into the ODDRX2F data inputs, with a setup
+of 0.10 ns in the database. On grade 7 the figure is to be taken from the
+grade-7 route, and the grade-8 run of 961d80e reached 131.04 to 158.81 MHz
+against 120 MHz (section 7). Nothing after the ODDRX2F cells is timed.
 
 6. Quad-SPI port
 ================
@@ -406,7 +460,7 @@ t_HV        host IO valid after its falling SCK edge            4.0    assumed
 t_HO        host IO held after its falling SCK edge             1.0    assumed
 t_HSU       host input setup                                    2.0    assumed
 t_HH        host input hold                                     1.0    assumed
-t_OE        IO enable register, reset to the pads               1.6    assumed
+t_OE        IO enable register, reset to the buffer enable      1.8    assumed
 ==========  ==================================================  =====  ========
 
 6.2 Commands, addresses and write data
@@ -421,22 +475,25 @@ following table.
 ========================  =============================================  ==================  ========
 Check                     Expression                                     Margin (ns)         Kind
 ========================  =============================================  ==================  ========
-setup at the front end    H - t_HV - bmax + bmin + t_SCK,min             5.3 - r_q,max       derived
+setup at the front end    H - t_HV - bmax + bmin + t_SCK,min             5.4 - r_q,max       derived
                           - t_IBUF,max - r_q,max - t_SU
-hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.9 + r_q,min       derived
+hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.2 + r_q,min       derived
                           + t_IBUF,min + r_q,min - t_H
 ========================  =============================================  ==================  ========
 
-The pin harness of section 3.1 routes r_q,max = 8.48 ns (routed, seed 1),
-and the release run of fe7f788, which placed the front end at y 17 to 23,
-far from the pads at y 95, routed 10.35 to 10.51 ns, so writes at 50 MHz
-need the front end beside bank 8 (specification, section 14.2). The push
-into the loader FIFO and the attempt and drop counts are taken from flops
-alone, so the last nibble passes through one LUT, the multiplexer in
-front of the FIFO's data input, or into the front end's own shift,
-command and address registers. The run of 961d80e routes r_q,max = 2.79
-ns on its committed seed 1 and 2.58 to 3.41 ns over the four seeds of it
-and of 65aae0d, which leaves at least 1.8 ns of setup. With the push and
+On grade 7, r_q,max is to be taken from the grade-7 route. The pin
+harness of section 3.1 places the front end without the floorplan and
+routes r_q,max = 7.39 ns on grade 7 and 8.48 ns on grade 8 (routed, seed
+1), and the release run of fe7f788, which placed the front end at y 17 to
+23, far from the pads at y 95, routed 10.35 to 10.51 ns, so writes at 50
+MHz need the front end beside bank 8 (specification, section 14.2). The
+push into the loader FIFO and the attempt and drop counts are taken from
+flops alone, so the last nibble passes through one LUT, the multiplexer
+in front of the FIFO's data input, or into the front end's own shift,
+command and address registers. The grade-8 run of 961d80e routes r_q,max
+= 2.79 ns on its committed seed 1 and 2.58 to 3.41 ns over the four seeds
+of it and of 65aae0d, which would leave at least 2.0 ns of setup at the
+grade-7 figures. With the push and
 the counts decoded from the last nibble (6b733e4) the path ran through
 four LUT levels and routed 4.77 to 6.48 ns.
 
@@ -447,8 +504,8 @@ Read data leaves an output register in the I/O cell of each IO pad
 (section 3.1 lists them) on the rising SCK edge at which the host takes
 the nibble before. The path runs from the host's rising edge over the
 board to ball T2, through t_SCK, t_IOCO and t_OBUF, and back over the
-board. At the host's pins the data is valid 0.4 + 5.0 + 0.6 + 3.0 + 0.4 =
-9.4 ns after the host's rising edge at most, and it changes no earlier
+board. At the host's pins the data is valid 0.4 + 5.7 + 1.11 + 2.43 + 0.4
+= 10.04 ns after the host's rising edge at most, and it changes no earlier
 than 0.1 + 2.0 + 0.3 + 1.5 + 0.1 = 4.0 ns after it (derived). The host
 samples it one SCK period T later, so the duty cycle does not enter. The
 arithmetic is given in the following table, with T = 20 ns.
@@ -456,21 +513,22 @@ arithmetic is given in the following table, with T = 20 ns.
 ==================  ========================  ===========  ========
 Check               Expression                Margin (ns)  Kind
 ==================  ========================  ===========  ========
-setup at the host   T - 9.4 - t_HSU           8.6          derived
+setup at the host   T - 10.04 - t_HSU         8.0          derived
 hold at the host    4.0 - t_HH                3.0          derived
 ==================  ========================  ===========  ========
 
 Launched on the falling edge, the same path left -1.8 ns of setup at
 50 MHz, because it does not fit in half a period. A host that samples read
 data half a cycle late now takes the next nibble and is not supported. At
-the assumed figures a host that samples on the rising edge can read at up
-to 1 / (9.4 + 2.0 ns) = 87 MHz (derived). Writes are not affected.
+the grade-7 figures a host that samples on the rising edge can read at up
+to 1 / (10.04 + 2.0 ns) = 83 MHz (derived). Writes are not affected.
 
 The board model of the control testbench delays read data by 4.0 ns and,
 in a second build, by 9.4 ns, and counts every nibble that changes within
 t_HSU before or t_HH after a rising edge at the host. Both builds pass on
 7aacc05. The falling-edge launch of aa70153 fails the same check at
-9.4 ns.
+9.4 ns. The slow build has not been moved to the grade-7 figure of
+10.04 ns.
 
 6.4 Select and turnaround
 -------------------------
@@ -482,9 +540,9 @@ t_CS is assumed throughout. The checks are given in the following table.
 ==========================================  ==================================================  ===========  ========
 Check                                       Expression                                          Margin (ns)  Kind
 ==========================================  ==================================================  ===========  ========
-reset released before the first rising SCK  10 + t_SCK,min - t_CS,max - (bmax - bmin) - t_SU    5.5          derived
-last rising SCK before the reset arrives    5 + t_CS,min - t_SCK,max - (bmax - bmin) - t_H      0.9          derived
-IO drivers off before the next transfer     20 - (2 bmax + t_CS,max + t_OE + t_OBUF,max)        8.6          derived
+reset released before the first rising SCK  10 + t_SCK,min - t_CS,max - (bmax - bmin) - t_SU    4.7          derived
+last rising SCK before the reset arrives    5 + t_CS,min - t_SCK,max - (bmax - bmin) - t_H      0.2          derived
+IO drivers off before the next transfer     20 - (2 bmax + t_CS,max + t_OE + t_OEN)             7.8          derived
 ==========================================  ==================================================  ===========  ========
 
 The first two use the host's 10 ns and 5 ns of the register
@@ -499,32 +557,35 @@ domain (register specification, section 2.2).
 7. Results
 ==========
 
-The margins at the assumed figures are given in the following table.
-Every routed term is taken from the report line named in its section on
-the committed seed 1 of the run of 961d80e that meets every clock (run
-record "Grade 8, quad-SPI loader push from flops", section 3), which gave
-r_oe = 4.73 ns and r_q,max = 2.79 ns. Over its four seeds r_oe is 4.53 to
-5.27 ns and r_q,max 2.79 to 3.41 ns.
+The margins at the database and assumed figures of speed grade 7 are given
+in the following table. Every routed term is to be taken from the report
+line named in its section on a full-design run on grade 7. Until then the
+status column quotes the pin harness on grade 7 (run of 64f2b35, seed 1),
+which gave r_oe = 5.91 ns and r_q,max = 7.39 ns, and the grade-8 run of
+961d80e (run record "Grade 8, quad-SPI loader push from flops", section
+3), which gave r_oe = 4.53 to 5.27 ns and r_q,max = 2.58 to 3.41 ns over
+four seeds.
 
 ============  ============================  ========================  ==========================================
 Interface     Check                         Margin (ns)               Status
 ============  ============================  ========================  ==========================================
-SDRAM         command setup and hold        5.5, 1.2                  met at the assumed figures
-SDRAM         read setup and hold           0.5, 1.6                  met at the assumed figures
-SDRAM         enable to pads                7.0 - r_oe                2.3, met on seed 1, at least 1.7 on each seed
-Input ports   sample each side              0.69 (0.55 cut off eye)   rests on training, not timed
-Output link   eye at the receiving board    1.483 ns wide             receiving board to meet 5.3
-Quad-SPI      capture setup and hold        5.3 - r_q,max, 4.9        2.5, met on seed 1, at least 1.8 on each seed
-Quad-SPI      read, rising-edge sampling    8.6, 3.0                  met at the assumed figures
-Quad-SPI      CS_N recovery and removal     5.5, 0.9                  assumed delays only
-Quad-SPI      drivers off after CS_N        8.6                       assumed delays only
+SDRAM         command setup and hold        4.84, 1.86                met at the database and assumed figures
+SDRAM         read setup and hold           1.19, 0.95                met at the database and assumed figures
+SDRAM         enable to pads                7.22 - r_oe               to be taken from the grade-7 route, 1.31
+                                                                      in the harness
+Input ports   sample each side              0.54 (0.25 cut off eye)   rests on training, not timed
+Output link   eye at the receiving board    1.473 ns wide             receiving board to meet 5.3
+Quad-SPI      capture setup and hold        5.4 - r_q,max, 4.2        to be taken from the grade-7 route, needs
+                                                                      the floorplan (harness -2.0)
+Quad-SPI      read, rising-edge sampling    8.0, 3.0                  met at the database and assumed figures
+Quad-SPI      CS_N recovery and removal     4.7, 0.2                  assumed delays only
+Quad-SPI      drivers off after CS_N        7.8                       assumed delays only
 ============  ============================  ========================  ==========================================
 
 The routed figures are listed in the following table, each with the
-report line that gives it. The SDRAM pin
-clock and the read data of both interfaces pass only through I/O
-registers, whose pad paths are not in the report, so they add no routed
-term.
+report line that gives it. The SDRAM pin clock and the read data of both
+interfaces pass only through I/O registers, whose pad paths are not in the
+report, so they add no routed term.
 
 ==========================================  ===========================================  =========
 Term                                        Report line                                  Section
