@@ -289,6 +289,9 @@ module sdram_controller #(
             read_request_ready <= 1'b0;
             write_done         <= write_accept;
             write_seen         <= write_valid;
+            urgent_seen        <= write_urgent;
+            refresh_issued     <= command == COMMAND_REFRESH;
+
             if (command == COMMAND_ACTIVE)
                 row_match <= 1'b1;
             else if (write_accept)
@@ -303,8 +306,6 @@ module sdram_controller #(
                             || (state == STATE_OPEN && !reading && timer == 15'd1)
                             || (write_accept && (write_done ? count != LOADER_BURST - 2
                                                             : count != LOADER_BURST - 1));
-            urgent_seen        <= write_urgent;
-            refresh_issued     <= command == COMMAND_REFRESH;
 
             // Every load of the timer sets timer_done with it
             if (!timer_done) begin
