@@ -57,7 +57,8 @@ burst count's enable.
 ## 3. Results
 
 LUT4 and FF are the yosys `synth_ecp5` counts of the unit (stat of
-`flow/synth.tcl`). The figures after the fix are those of 6506711.
+`flow/synth.tcl`). 6506711 holds the fix, and c5771ee only reorders
+three of its register assignments, which changed the LUT mapping.
 
 | Commit  | LUT4 | FF    | Seed | sdram (MHz) | fit (MHz) | qspi (MHz) | Met |
 |---------|------|-------|------|-------------|-----------|------------|-----|
@@ -65,11 +66,15 @@ LUT4 and FF are the yosys `synth_ecp5` counts of the unit (stat of
 | cd56752 | 921  | 1,093 | 2    | 123.09      | 146.11    | 185.19     | no  |
 | 6506711 | 934  | 1,139 | 1    | 144.30      | 157.16    | 178.54     | yes |
 | 6506711 | 934  | 1,139 | 2    | 152.35      | 157.16    | 153.66     | yes |
+| c5771ee | 940  | 1,139 | 1    | 152.51      | 159.54    | 152.00     | yes |
+| c5771ee | 940  | 1,139 | 2    | 141.22      | 158.18    | 160.80     | yes |
 
 The 46 added registers are the 40 bits of the issued word and column and
-six flags. After the fix no sdram input is over its period, and the
-closest (6.93 ns on seed 1) are the controller's command and the loader's
-sampling flops and urgency compare.
+six flags. After the fix no sdram input is over its period. The closest
+on c5771ee (7.08 ns on seed 2, 0.44 ns of slack) are the loader's
+sampling flops and the controller's command, whose idle choice still
+decodes the state, the timer flag, the refresh count and the registered
+requests in one cycle.
 
 ## 4. Read capture phase
 
@@ -107,6 +112,7 @@ following table.
 | `make top-smoke`, 255 degrees, K = 2.5 ns            | 10 passed, 0 failed                                    |
 | `tb/top/run.sh smoke` with K = 0 (`TB_PARAMETERS`)   | 8 passed, 2 failed: records of both ports differ       |
 | `make lint top-stalls top-phase top-resets`          | clean, 11, 30 and 90 passed, 0 failed                  |
+| `make top-errors top-xcheck` (four-state, Icarus)    | 21 and 4 passed, 0 failed                              |
 | `tb/sdram/par.sh 1` on grade 7                       | clocks and I/O registers below                         |
 
 The pin harness on grade 7, seed 1, placed every SDRAM and quad-SPI pad
