@@ -364,7 +364,16 @@ module sdram_controller #(
                         ready      <= 1'b1;
                     end
 
-                STATE_IDLE:
+                // The row registers follow the idle choice in every idle
+                // cycle and hold the opened row from the ACTIVE on, which
+                // keeps the choice off their enables
+                STATE_IDLE: begin
+                    open_bank <= open_write ? write_address[21:20] : set_address[21:20];
+                    open_row  <= open_write ? write_address[19:8] : set_address[19:8];
+                    reading   <= !open_write;
+                    column    <= set_address[7:0];
+                    count     <= 7'd0;
+                    last_read <= 1'b0;
                     if (command == COMMAND_REFRESH) begin
                         timer      <= T_RFC - 1;
                         timer_done <= T_RFC == 1;
@@ -372,14 +381,9 @@ module sdram_controller #(
                         state      <= STATE_OPEN;
                         timer      <= T_RCD - 2;
                         timer_done <= T_RCD == 2;
-                        open_bank  <= command_bank;
-                        open_row   <= command_address;
-                        reading    <= !open_write;
-                        column     <= set_address[7:0];
-                        count      <= 7'd0;
-                        last_read  <= 1'b0;
                         read_request_ready <= !open_write;
                     end
+                end
                 STATE_OPEN:
                     if (timer_done)
                         state <= reading ? STATE_READ : STATE_WRITE;
@@ -390,11 +394,11 @@ module sdram_controller #(
                     if (last_read)
                         state <= STATE_CLOSE;
                 end
-                STATE_WRITE: begin
-                    count <= count + {6'd0, write_done};
-                    if (!write_window && !write_done)
+                STATE_WRITE:
+                    if (write_done)
+                        count <= count + 7'd1;
+                    else if (!write_window)
                         state <= STATE_CLOSE;
-                end
                 STATE_CLOSE:
                     if (command == COMMAND_PRECHARGE) begin
                         state      <= STATE_IDLE;
