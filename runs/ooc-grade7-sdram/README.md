@@ -57,8 +57,12 @@ burst count's enable.
 ## 3. Results
 
 LUT4 and FF are the yosys `synth_ecp5` counts of the unit (stat of
-`flow/synth.tcl`). 6506711 holds the fix, and c5771ee only reorders
-three of its register assignments, which changed the LUT mapping.
+`flow/synth.tcl`). 6506711 holds the fix. c5771ee only reorders three
+register assignments, which changed the LUT mapping, and left seed 2 at
+141.22 MHz with the controller's idle choice nearest. 63e3483 makes the
+burst count share the read's incrementer (four CCU2C fewer, which had
+brought seed 2 down to 133.37 MHz) and loads the row registers in every
+idle cycle, so that the idle choice no longer drives their enables.
 
 | Commit  | LUT4 | FF    | Seed | sdram (MHz) | fit (MHz) | qspi (MHz) | Met |
 |---------|------|-------|------|-------------|-----------|------------|-----|
@@ -68,13 +72,18 @@ three of its register assignments, which changed the LUT mapping.
 | 6506711 | 934  | 1,139 | 2    | 152.35      | 157.16    | 153.66     | yes |
 | c5771ee | 940  | 1,139 | 1    | 152.51      | 159.54    | 152.00     | yes |
 | c5771ee | 940  | 1,139 | 2    | 141.22      | 158.18    | 160.80     | yes |
+| 63e3483 | 931  | 1,135 | 1    | 139.30      | 157.93    | 165.54     | yes |
+| 63e3483 | 931  | 1,135 | 2    | 137.27      | 156.79    | 169.66     | yes |
 
-The 46 added registers are the 40 bits of the issued word and column and
-six flags. After the fix no sdram input is over its period. The closest
-on c5771ee (7.08 ns on seed 2, 0.44 ns of slack) are the loader's
-sampling flops and the controller's command, whose idle choice still
-decodes the state, the timer flag, the refresh count and the registered
-requests in one cycle.
+The added registers are the 40 bits of the issued word and column and six
+flags, less four that synthesis merged. The ten extra LUTs compute the
+registered flags (row end, burst room, timer, refresh tick and last column)
+next to the compares that they replace. On 63e3483 no controller input is
+among the worst. The closest sdram inputs are the loader's handled-count
+adder behind `head_taken` (7.18 ns on seed 1) and the write side of the
+response FIFO (7.28 ns on seed 2), both outside the controller. The
+seed-to-seed spread of these figures is several MHz, so a margin of 3 %
+(seed 2) is thin.
 
 ## 4. Read capture phase
 
