@@ -366,7 +366,7 @@ module sdram_controller #(
 
                 // The row registers follow the idle choice in every idle
                 // cycle and hold the opened row from the ACTIVE on, which
-                // keeps the choice off their enables
+                // keeps the choice off their enables.
                 STATE_IDLE: begin
                     open_bank <= open_write ? write_address[21:20] : set_address[21:20];
                     open_row  <= open_write ? write_address[19:8] : set_address[19:8];
