@@ -134,6 +134,14 @@ between them stays an assumed figure. The DQ enable routes 5.91 ns to the
 pads (7.22 ns allowed), and the quad-SPI pad to front end path 7.39 ns
 (5.4 ns allowed), because the harness has no floorplan.
 
+On e8a02a7 (the controller of 63e3483), `make lint bench-sdram top-smoke
+top-stalls top-errors top-resets top-phase` passed (12, 10, 11, 21, 90 and
+30 passed, 0 failed), and `make synth check-constraints pack` packed the
+whole design on grade 7 into 56,362 TRELLIS_COMB and 55,498 TRELLIS_FF,
+against 56,294 and 55,454 on cd56752. In the flattened yosys netlist the
+LUT4 count rose by 68 (36,588 to 36,656), of which the table store alone
+accounts for 10, and the FF count by 42.
+
 ## 6. Not run
 
 The full design was not placed and routed on grade 7, so the routed terms
