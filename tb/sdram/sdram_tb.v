@@ -7,8 +7,9 @@
 module sdram_tb #(
     parameter      REFRESH_INTERVAL = 780,
     parameter real T_RCD            = 20.0,
-    parameter real SDRAM_OUT_DELAY  = 0.0,
-    parameter real SDRAM_IN_DELAY   = 0.0
+    parameter real SDRAM_PHASE      = 255.0 / 360.0 * 10.0,
+    parameter real SDRAM_OUT_DELAY  = 1.9,
+    parameter real SDRAM_IN_DELAY   = 0.6
 );
 
     localparam [15:0] CONTROL         = 16'h0004;
@@ -28,6 +29,7 @@ module sdram_tb #(
     localparam real SDRAM_PERIOD = 10.0;
 
     control_harness #(
+        .SDRAM_PHASE      (SDRAM_PHASE),
         .REFRESH_INTERVAL (REFRESH_INTERVAL),
         .T_RCD            (T_RCD),
         .SDRAM_OUT_DELAY  (SDRAM_OUT_DELAY),
@@ -134,6 +136,17 @@ module sdram_tb #(
     always @(posedge h.sdram_clock)
         if (h.store.item_level > deepest)
             deepest = h.store.item_level;
+
+    // Words taken at column 255 with the next word already waiting, where a
+    // burst must stop and open the next row
+    integer row_ends     = 0;
+    reg     row_end_seen = 1'b0;
+
+    always @(posedge h.sdram_clock) begin
+        if (row_end_seen && h.store.controller.write_valid)
+            row_ends = row_ends + 1;
+        row_end_seen = h.store.controller.write_accept && h.store.write_address[7:0] == 8'hFF;
+    end
 
     // Every word of set 100 in bank 0 must be in the SDRAM when the marker
     // behind it is passed on
@@ -255,6 +268,8 @@ module sdram_tb #(
             force h.store.loader.refresh_gap = 22'd0;
         if (fault == "refusal")
             force h.store.loader.writable = 1'b1;
+        if (fault == "row_end")
+            force h.store.controller.row_match = 1'b1;
 
         // Bank 0 holds sets 0 ... 63 from before, and every row is as old as a
         // steady refresh at the controller's rate leaves it.
@@ -298,6 +313,16 @@ module sdram_tb #(
             check(drops == 0 && bank_errors(1'b1, 200 * 128, 1500) == 0,
                   "continuous 25 MB/s load not overrun while reads saturate");
             check(reads_per_us > 0.8, "set read rate above 0.8 M sets/s during a load");
+
+            // Bursts that reach the end of a row
+            issuing = 1'b1;
+            #20000;
+            load_words(240 * 128 - 8, 400, 1'b1);
+            stop_reads;
+            wait_loaded(2140);
+            $display("bursts at a row end with the next word waiting: %0d", row_ends);
+            check(row_ends > 0 && bank_errors(1'b1, 240 * 128 - 8, 400) == 0,
+                  "bursts across a row end write every word");
             read_reg(STATUS, value);
             check((value & STATUS_LOAD_ERROR) == 0, "no load error after a clean load");
 
