@@ -15,7 +15,7 @@ export PYTHONPATH := $(CURDIR)/model
 UNIT_BENCHES := accumulator fit link control sdram scheduler output constants
 
 .PHONY: test test-sim lint model-test check-constraints synth pack mutants \
-        model ooc pnr probe coverage release table clean
+        model ooc fit-harness pnr probe coverage release table clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -98,6 +98,10 @@ table:
 
 ooc:
 	flow/ooc_units.sh $(BUILD_ROOT)/ooc
+
+# Fit cluster in its few-pin harness at 133 MHz, seeds 1 and 2
+fit-harness:
+	flow/fit_harness.sh $(BUILD_ROOT)/fit-harness 1 2
 
 pnr: synth
 	@mkdir -p $(PNR_DIR); pids=""; for seed in $(SEEDS); do \

@@ -146,7 +146,7 @@ Each open item has its reason. None of the targets has been eased.
    takes about 490, and the constant cache takes 4,328 LUT4 against 2,500
    (make ooc, 6b733e4). The registered buses
    of the fit cluster added about 6,500 flip-flops.
-3. The fit cluster in its harness (`runs/ooc-fit/harness.sh`, no
+3. The fit cluster in its harness (`make fit-harness`, no
    floorplan, 133 MHz) routes at 112.92 and 102.90 MHz on seeds 1 and 2
    on 6b733e4, short of the 133 MHz that leaves a third in hand
    (runs/ooc-fit, section 9). Both worst paths start at a fitter block

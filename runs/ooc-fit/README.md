@@ -158,7 +158,8 @@ gives no path, so the remaining cause of the low estimate is not known
 from these runs.
 
 The cluster is therefore also placed in the normal flow inside a few-pin
-harness (`runs/ooc-fit/fit_cluster_harness.v`, `runs/ooc-fit/harness.sh`).
+harness, which now lives in the flow as `tb/fit/fit_cluster_harness.v` and
+`flow/fit_harness.sh` (`make fit-harness`).
 Every cluster input comes from a register of a serial chain, and every
 output is folded into a pipelined XOR signature, so the harness adds no
 path longer than the cluster's own and the clock is promoted to a global.
@@ -390,8 +391,10 @@ then removed.
 
 From the repository root, `runs/ooc-fit/ooc.sh TOP 1 2` synthesizes TOP
 from `rtl/fit/` and places it on seeds 1 and 2 side by side, with products
-in `build/fit/ooc/TOP/`. `runs/ooc-fit/harness.sh 1 2` places the cluster
-in its harness on seeds 1 and 2, with products in `build/fit/harness/`.
+in `build/fit/ooc/TOP/`. `make fit-harness` places the cluster
+in its harness on seeds 1 and 2 with `flow/fit_harness.sh`, with products in
+`build/fit-harness/`. The runs recorded here used the earlier copy of that
+script in this folder.
 `runs/ooc-fit/critical_path.py REPORT.json`
 prints the worst path of one report with its carry chains folded into one
 line.
