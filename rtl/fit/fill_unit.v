@@ -218,7 +218,7 @@ module fill_unit #(
     // Frame stages
     // ------------------------------------------------------------------------
 
-    reg  [39:0]  stage0_last_residuals;
+    reg  [125:0] stage0_projection;
     reg  [279:0] stage3_residuals;
     reg  [3:0]   stage_address [0:2];
     reg  [6:0]   stage_tag [0:6];
@@ -232,23 +232,24 @@ module fill_unit #(
         else if (frame_step)
             stage_valid <= {stage_valid[5:0], request_fire};
 
-    // Only the last beat is staged. beat_low and beat_middle are next written
-    // at the end of phases 1 and 2, so they still hold this frame's beats
-    // when the projection operands read them on phase 1.
+    // The projection operands are rounded and saturated on phase 0, while
+    // the last beat is on the bus, and used on phase 1.
     always @(posedge clock)
         if (phase_copy[1][0])
-            stage0_last_residuals <= request_residuals[279:240];
-
-    wire [279:0] stage0_residuals = {stage0_last_residuals, beat_middle, beat_low};
+            for (i = 0; i < 7; i = i + 1)
+                stage0_projection[18*i +: 18] <=
+                    saturate18($signed(request_residuals[ACC_WIDTH*i +: ACC_WIDTH]) >>> R_SHIFT);
 
     // The residuals of frame n are needed again three frames later. They
     // wait in a ring of four frames in block RAM instead of three 280-bit
     // register stages: each frame step writes the new residuals at the
     // pointer and reads the entry one ahead, written three frame steps
-    // before, so stage3_residuals changes on the same clock edge as the
-    // register stage did. The two addresses always differ.
-    (* ram_style = "block" *)
+    // before. The two addresses always differ. The entry is read on phase 0
+    // and taken into stage3_residuals, the output register, on phase 1,
+    // a cycle before the correction uses it on phase 2.
+    (* ram_style = "block", no_rw_check *)
     reg  [279:0] residual_delay [0:3];
+    reg  [279:0] delay_read;
     reg  [1:0]   delay_pointer;
 
     always @(posedge clock or negedge reset_n)
@@ -261,9 +262,12 @@ module fill_unit #(
         if (phase_copy[3][0])
             residual_delay[delay_pointer] <= request_residuals;
 
-    always @(posedge clock)
+    always @(posedge clock) begin
         if (phase_copy[4][0])
-            stage3_residuals <= residual_delay[delay_pointer + 2'd1];
+            delay_read <= residual_delay[delay_pointer + 2'd1];
+        if (phase_copy[4][1])
+            stage3_residuals <= delay_read;
+    end
 
     always @(posedge clock) begin
         if (frame_step) begin
@@ -303,7 +307,6 @@ module fill_unit #(
 
     generate
         for (k = 0; k < 7; k = k + 1) begin : shared_multiplier
-            wire signed [ACC_WIDTH-1:0] stage0_value = stage0_residuals[ACC_WIDTH*k +: ACC_WIDTH];
             wire signed [ACC_WIDTH-1:0] stage3_value = stage3_residuals[ACC_WIDTH*k +: ACC_WIDTH];
 
             wire [2:0] lane_phase = phase_copy[6+k];
@@ -316,7 +319,7 @@ module fill_unit #(
             always @(*) begin
                 if (lane_phase[1]) begin
                     operand_a = column_word[k];
-                    operand_b = saturate18(stage0_value >>> R_SHIFT);
+                    operand_b = stage0_projection[18*k +: 18];
                 end else if (lane_phase[0]) begin
                     operand_a = column_word[k];
                     operand_b = xhat;

@@ -75,18 +75,17 @@ module fitter_engine #(
         if (slot_fire)
             seed_store[{write_bank, write_address}] <= slot_data;
 
-    // The row bits of the set words in rows 6 to 8 are also kept in LUT RAM,
-    // indexed by the low two bits of the row, which differ for the three.
-    // The first candidate's address is formed in the cycle that its set word
-    // leaves the block RAM, and the block RAM output is too late for that.
-    reg  [5:0]  set_word_rows [0:7];
+    // The set words of rows 6 to 8 are also kept in LUT RAM, indexed by the
+    // low two bits of the row, which differ for the three. Candidate
+    // addresses are formed from this copy, because a block RAM row is
+    // available only three cycles after its address is chosen.
+    reg  [59:0] set_words [0:7];
     wire        set_row_fire = slot_fire && (write_address == 4'd6 || write_address == 4'd7 ||
                                              write_address == 4'd8);
 
     always @(posedge clock)
         if (set_row_fire)
-            set_word_rows[{write_bank, write_address[1:0]}] <=
-                {slot_data[43:42], slot_data[23:22], slot_data[3:2]};
+            set_words[{write_bank, write_address[1:0]}] <= slot_data[59:0];
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
@@ -160,18 +159,23 @@ module fitter_engine #(
     // Gather: descriptor, inner coordinates, then each set's outer hits
     // ------------------------------------------------------------------------
 
-    localparam GATHER_IDLE   = 3'd0;
-    localparam GATHER_DESC   = 3'd1;
-    localparam GATHER_INNER0 = 3'd2;
-    localparam GATHER_INNER1 = 3'd3;
-    localparam GATHER_SET    = 3'd4;
-    localparam GATHER_CAND   = 3'd5;
-    localparam GATHER_PUSH   = 3'd6;
+    // Every read is chosen into the address register and comes back through
+    // the block RAM register and the output register three cycles later,
+    // with its kind, candidate lane and hit flag beside it.
+    localparam GATHER_IDLE  = 3'd0;
+    localparam GATHER_HEAD0 = 3'd1;
+    localparam GATHER_HEAD1 = 3'd2;
+    localparam GATHER_SET   = 3'd3;
+    localparam GATHER_CAND  = 3'd4;
+    localparam GATHER_WAIT  = 3'd5;
+    localparam GATHER_PUSH  = 3'd6;
+    localparam GATHER_EMPTY = 3'd7;
 
-    function [3:0] set_row;
-        input [2:0] set;
-        set_row = (set < 3'd3) ? 4'd6 : (set < 3'd6) ? 4'd7 : 4'd8;
-    endfunction
+    localparam KIND_NONE   = 3'd0;
+    localparam KIND_DESC   = 3'd1;
+    localparam KIND_INNER0 = 3'd2;
+    localparam KIND_INNER1 = 3'd3;
+    localparam KIND_CAND   = 3'd4;
 
     reg  [2:0]   gather_state;
     reg  [2:0]   gather_next;
@@ -189,20 +193,53 @@ module fitter_engine #(
     reg          bank_release;
     wire         gather_last_set = {1'b0, gather_set} == gather_set_count - 4'd1;
 
-    // The read address and candidate lane are registered one cycle ahead.
-    reg  [3:0]   read_row;
-    reg  [3:0]   read_row_next;
-    reg  [1:0]   read_lane;
-    reg  [1:0]   read_lane_next;
-    reg          read_hit;
-    reg          read_hit_next;
-    reg  [1:0]   set_lane;
+    // read pipeline: address, block RAM register, output register
+    reg  [4:0]   read_address;
+    reg  [2:0]   address_kind;
+    reg  [1:0]   address_lane;
+    reg          address_hit;
+    reg  [71:0]  ram_data;
+    reg  [2:0]   ram_kind;
+    reg  [1:0]   ram_lane;
+    reg          ram_hit;
     reg  [71:0]  read_data;
-    reg  [17:0]  candidate_word;
+    reg  [2:0]   read_kind;
+    reg  [1:0]   read_lane;
+    reg          read_hit;
+
+    always @(posedge clock) begin
+        ram_data  <= seed_store[read_address];
+        read_data <= ram_data;
+        ram_lane  <= address_lane;
+        ram_hit   <= address_hit;
+        read_lane <= ram_lane;
+        read_hit  <= ram_hit;
+    end
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            ram_kind  <= KIND_NONE;
+            read_kind <= KIND_NONE;
+        end else begin
+            ram_kind  <= address_kind;
+            read_kind <= ram_kind;
+        end
+
+    // next set word: row 6, 7 or 8 (low bits 2, 3, 0) and lane 0 to 2
+    reg  [1:0]   word_row;
+    reg  [1:0]   word_lane;
     reg  [19:0]  set_word;
-    reg  [1:0]   first_row;
-    reg  [4:0]   next_field;
-    wire [5:0]   row_fields = set_word_rows[{gather_bank, read_row[1:0]}];
+    wire [59:0]  word_row_data = set_words[{gather_bank, word_row}];
+
+    always @(*)
+        case (word_lane)
+            2'd0:    set_word = word_row_data[19:0];
+            2'd1:    set_word = word_row_data[39:20];
+            default: set_word = word_row_data[59:40];
+        endcase
+
+    reg  [17:0]  candidate_word;
+    reg  [4:0]   candidate_field;
 
     always @(*) begin
         case (read_lane)
@@ -211,10 +248,11 @@ module fitter_engine #(
             2'd2:    candidate_word = read_data[53:36];
             default: candidate_word = read_data[71:54];
         endcase
-        case (set_lane)
-            2'd0:    {first_row, set_word} = {row_fields[1:0], read_data[19:0]};
-            2'd1:    {first_row, set_word} = {row_fields[3:2], read_data[39:20]};
-            default: {first_row, set_word} = {row_fields[5:4], read_data[59:40]};
+        case (gather_layer)
+            2'd0:    candidate_field = gather_hits[4:0];
+            2'd1:    candidate_field = gather_hits[9:5];
+            2'd2:    candidate_field = gather_hits[14:10];
+            default: candidate_field = gather_hits[19:15];
         endcase
     end
 
@@ -237,65 +275,43 @@ module fitter_engine #(
                                  !gather_outer_valid[2] ? 3'd2 :
                                  !gather_outer_valid[3] ? 3'd3 : 3'd4;
 
+    // The last candidate arrives in the first cycle of GATHER_PUSH and is
+    // taken into the pushed set directly.
+    wire [71:0]  candidate_outer = {read_hit ? candidate_word : 18'd0, gather_outer[71:18]};
+    wire [71:0]  push_outer = (read_kind == KIND_CAND) ? candidate_outer : gather_outer;
+    // A set may be pushed in the cycle that releases the one before, since
+    // the multipliers take that one's x on the same edge.
+    wire         push = gather_state == GATHER_PUSH && (!next_valid || next_release);
+    wire         set_load = (gather_state == GATHER_SET && descriptor_sets != 4'd0) ||
+                            (push && !gather_last_set);
+
     always @(*) begin
-        gather_next    = gather_state;
-        read_row_next  = read_row;
-        read_lane_next = read_lane;
-        read_hit_next  = read_hit;
-        case (gather_layer)
-            2'd0:    next_field = gather_hits[9:5];
-            2'd1:    next_field = gather_hits[14:10];
-            default: next_field = gather_hits[19:15];
-        endcase
+        gather_next = gather_state;
         case (gather_state)
             GATHER_IDLE:
-                if (bank_full[gather_bank] && !context_active[gather_context]) begin
-                    gather_next   = GATHER_DESC;
-                    read_row_next = 4'd9;
-                end
-            GATHER_DESC: begin
-                gather_next   = GATHER_INNER0;
-                read_row_next = 4'd0;
-            end
-            GATHER_INNER0: begin
-                gather_next   = GATHER_INNER1;
-                read_row_next = 4'd1;
-            end
-            GATHER_INNER1: begin
-                gather_next   = (gather_set_count == 4'd0) ? GATHER_IDLE : GATHER_SET;
-                read_row_next = 4'd6;
-            end
-            GATHER_SET: begin
-                gather_next    = GATHER_CAND;
-                read_row_next  = {2'b00, first_row} + 4'd2;
-                read_lane_next = set_word[1:0];
-                read_hit_next  = set_word[4];
-            end
+                if (bank_full[gather_bank] && !context_active[gather_context])
+                    gather_next = GATHER_HEAD0;
+            GATHER_HEAD0:
+                gather_next = GATHER_HEAD1;
+            GATHER_HEAD1:
+                gather_next = GATHER_SET;
+            GATHER_SET:
+                gather_next = (descriptor_sets == 4'd0) ? GATHER_EMPTY : GATHER_CAND;
             GATHER_CAND:
                 if (gather_layer == 2'd3)
+                    gather_next = GATHER_WAIT;
+            GATHER_WAIT:
+                if (gather_layer == 2'd1)
                     gather_next = GATHER_PUSH;
-                else begin
-                    read_row_next  = {2'b00, next_field[3:2]} + 4'd2;
-                    read_lane_next = next_field[1:0];
-                    read_hit_next  = next_field[4];
-                end
             GATHER_PUSH:
-                if (!next_valid) begin
-                    gather_next   = gather_last_set ? GATHER_IDLE : GATHER_SET;
-                    read_row_next = set_row(gather_set + 3'd1);
-                end
+                if (push)
+                    gather_next = gather_last_set ? GATHER_IDLE : GATHER_CAND;
+            // GATHER_EMPTY
             default:
-                gather_next = GATHER_IDLE;
+                if (gather_layer == 2'd1)
+                    gather_next = GATHER_IDLE;
         endcase
     end
-
-    // The row is read at the address that read_row and gather_bank take on
-    // this edge. The writer fills only a bank that is not full and gather
-    // uses rows only from a full one, so no row it uses is read while written.
-    wire         read_bank_next = bank_release ? ~gather_bank : gather_bank;
-
-    always @(posedge clock)
-        read_data <= seed_store[{read_bank_next, read_row_next}];
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
@@ -303,67 +319,97 @@ module fitter_engine #(
             gather_bank    <= 1'b0;
             gather_context <= 1'b0;
             next_valid     <= 1'b0;
-            read_row       <= 4'd0;
-            read_lane      <= 2'd0;
-            read_hit       <= 1'b0;
+            address_kind   <= KIND_NONE;
         end else begin
             gather_state <= gather_next;
-            read_row     <= read_row_next;
-            read_lane    <= read_lane_next;
-            read_hit     <= read_hit_next;
             if (bank_release) begin
                 gather_bank    <= ~gather_bank;
                 gather_context <= ~gather_context;
             end
             if (next_release)
                 next_valid <= 1'b0;
-            if (gather_state == GATHER_PUSH && !next_valid)
+            if (push)
                 next_valid <= 1'b1;
+            case (gather_state)
+                GATHER_IDLE:  address_kind <= (gather_next == GATHER_HEAD0) ? KIND_DESC : KIND_NONE;
+                GATHER_HEAD0: address_kind <= KIND_INNER0;
+                GATHER_HEAD1: address_kind <= KIND_INNER1;
+                GATHER_CAND:  address_kind <= KIND_CAND;
+                default:      address_kind <= set_load ? KIND_CAND : KIND_NONE;
+            endcase
         end
+
+    // Read addresses
+    // The first candidate is read in the cycle that loads its set word, so
+    // a set takes six cycles and the gather stays ahead of the row issue.
+    wire [4:0]   address_field = set_load ? set_word[4:0] : candidate_field;
 
     always @(posedge clock) begin
         case (gather_state)
-            GATHER_DESC: begin
+            GATHER_IDLE:  read_address <= {gather_bank, 4'd9};
+            GATHER_HEAD0: read_address <= {gather_bank, 4'd0};
+            GATHER_HEAD1: read_address <= {gather_bank, 4'd1};
+            default:      read_address <= {gather_bank, {2'b00, address_field[3:2]} + 4'd2};
+        endcase
+        address_lane <= address_field[1:0];
+        address_hit  <= address_field[4];
+    end
+
+    // Set sequence
+    always @(posedge clock) begin
+        if (gather_state == GATHER_IDLE) begin
+            word_row  <= 2'd2;
+            word_lane <= 2'd0;
+        end else if (set_load) begin
+            word_row  <= (word_lane != 2'd2) ? word_row : word_row + 2'd1;
+            word_lane <= (word_lane == 2'd2) ? 2'd0 : word_lane + 2'd1;
+        end
+
+        if (set_load) begin
+            gather_hits  <= set_word;
+            gather_layer <= 2'd1;
+        end else if (gather_state == GATHER_SET)
+            gather_layer <= 2'd0;
+        else
+            gather_layer <= gather_layer + 2'd1;
+
+        if (push) begin
+            next_coordinates <= {push_outer, gather_inner};
+            next_context     <= gather_context;
+            next_set         <= gather_set;
+            next_three       <= (missing_first != 3'd4);
+            next_layer       <= missing_first[1:0];
+            next_slot        <= gather_descriptor[69:68];
+            gather_set       <= gather_set + 3'd1;
+        end
+    end
+
+    // Returned rows
+    always @(posedge clock) begin
+        case (read_kind)
+            KIND_DESC: begin
                 gather_descriptor <= read_data;
                 gather_set_count  <= descriptor_sets;
                 gather_set        <= 3'd0;
-                set_lane          <= 2'd0;
             end
-            GATHER_INNER0:
+            KIND_INNER0:
                 gather_inner_low <= read_data;
-            GATHER_INNER1:
+            KIND_INNER1:
                 gather_inner <= {read_data, gather_inner_low};
-            GATHER_SET: begin
-                gather_hits  <= set_word;
-                gather_layer <= 2'd0;
-            end
-            GATHER_CAND: begin
-                gather_outer <= {read_hit ? candidate_word : 18'd0, gather_outer[71:18]};
-                gather_layer <= gather_layer + 2'd1;
-            end
-            GATHER_PUSH:
-                if (!next_valid) begin
-                    next_coordinates <= {gather_outer, gather_inner};
-                    next_context     <= gather_context;
-                    next_set         <= gather_set;
-                    next_three       <= (missing_first != 3'd4);
-                    next_layer       <= missing_first[1:0];
-                    next_slot        <= gather_descriptor[69:68];
-                    gather_set       <= gather_set + 3'd1;
-                    set_lane         <= (set_lane == 2'd2) ? 2'd0 : set_lane + 2'd1;
-                end
             default: ;
         endcase
+        if (read_kind == KIND_CAND)
+            gather_outer <= candidate_outer;
     end
 
     always @(posedge clock)
-        if (gather_state == GATHER_PUSH && !next_valid)
-            set_info[{gather_context, gather_set}] <= {missing_first[1:0], gather_hits, gather_outer};
+        if (push)
+            set_info[{gather_context, gather_set}] <= {missing_first[1:0], gather_hits, push_outer};
 
     always @(*) begin
-        context_allocate = (gather_state == GATHER_INNER1);
-        bank_release = (gather_state == GATHER_INNER1 && gather_set_count == 4'd0) ||
-                       (gather_state == GATHER_PUSH && !next_valid && gather_last_set);
+        context_allocate = (read_kind == KIND_INNER1);
+        bank_release = (gather_state == GATHER_EMPTY && gather_layer == 2'd1) ||
+                       (push && gather_last_set);
     end
 
     always @(posedge clock)
@@ -444,6 +490,25 @@ module fitter_engine #(
         if (issue_start)
             set_tag <= issue_tag;
 
+    // The S row and offset pass the block RAM register and an output
+    // register, so the stage tokens start a cycle after the issue.
+    reg                   issue_valid_late;
+    reg  [2:0]            issue_row_late;
+    reg  [TAG_WIDTH-1:0]  set_tag_late;
+    reg  [1:0]            issue_slot_late;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            issue_valid_late <= 1'b0;
+        else
+            issue_valid_late <= issue_valid;
+
+    always @(posedge clock) begin
+        issue_row_late  <= issue_row;
+        set_tag_late    <= set_tag;
+        issue_slot_late <= issue_slot;
+    end
+
     // stage tokens: valid, row, set tag
     reg  [3:0]            token_row   [1:10];
     reg  [TAG_WIDTH-1:0]  token_tag   [1:10];
@@ -454,11 +519,11 @@ module fitter_engine #(
         if (!reset_n)
             token_valid <= 10'd0;
         else
-            token_valid <= {token_valid[9:1], issue_valid};
+            token_valid <= {token_valid[9:1], issue_valid_late};
 
     always @(posedge clock) begin
-        token_row[1] <= {1'b0, issue_row};
-        token_tag[1] <= set_tag;
+        token_row[1] <= {1'b0, issue_row_late};
+        token_tag[1] <= set_tag_late;
         for (stage = 2; stage <= 10; stage = stage + 1) begin
             token_row[stage] <= token_row[stage-1];
             token_tag[stage] <= token_tag[stage-1];
@@ -472,7 +537,9 @@ module fitter_engine #(
     // Row multipliers and adder tree
     // ------------------------------------------------------------------------
 
+    reg  [215:0] s_row_read;
     reg  [215:0] s_row_data;
+    reg  [17:0]  h_read;
     reg  [17:0]  h_value;
     reg  signed [ACC_WIDTH-1:0] h_term;
     reg  signed [ACC_WIDTH-1:0] h_term_delayed;
@@ -489,15 +556,17 @@ module fitter_engine #(
                 if (!reset_n)
                     x_load[j] <= 1'b0;
                 else
-                    x_load[j] <= issue_valid && issue_row == 3'd0;
+                    x_load[j] <= issue_valid_late && issue_row_late == 3'd0;
         end
     endgenerate
 
     assign next_release = x_load[0];
 
     always @(posedge clock) begin
-        s_row_data <= s_store[{issue_slot, issue_row}];
-        h_value    <= h_store[{offset_slot, offset_row}];
+        s_row_read <= s_store[{issue_slot, issue_row}];
+        h_read     <= h_store[{offset_slot, offset_row}];
+        s_row_data <= s_row_read;
+        h_value    <= h_read;
     end
 
     // The rounding half rides with the offset, so every residual sum, also
@@ -584,7 +653,7 @@ module fitter_engine #(
     integer      slot_stage;
 
     always @(posedge clock) begin
-        token_slot[1] <= issue_slot;
+        token_slot[1] <= issue_slot_late;
         for (slot_stage = 2; slot_stage <= 7; slot_stage = slot_stage + 1)
             token_slot[slot_stage] <= token_slot[slot_stage-1];
     end
@@ -654,13 +723,19 @@ module fitter_engine #(
     wire         send_end = !granted && sending && send_beat == 2'd2;
     wire [1:0]   send_beat_next = granted ? 2'd0 : sending ? send_beat + 2'd1 : send_beat;
     wire [1:0]   send_pointer_next = send_end ? send_pointer + 2'd1 : send_pointer;
+    wire [1:0]   read_beat_next = granted ? 2'd1 : (sending && send_beat == 2'd0) ? 2'd2 : 2'd0;
+    reg  [127:0] request_read;
     reg  [127:0] request_word;
 
-    // The beat is read at the pointer and beat of the next cycle. A grant
-    // needs a waiting request, so the slot being sent is never the slot being
-    // collected and no beat that is sent is read while written.
-    always @(posedge clock)
-        request_word <= request_memory[{send_pointer_next, send_beat_next}];
+    // A beat passes the block RAM register and an output register, so it is
+    // read two cycles ahead. Beat 0 of the next request is read while no
+    // grant is known, beat 1 in the cycle of the grant and beat 2 after it.
+    // A grant needs a waiting request, so the slot being sent is never the
+    // slot being collected and no beat that is sent is read while written.
+    always @(posedge clock) begin
+        request_read <= request_memory[{send_pointer_next, read_beat_next}];
+        request_word <= request_read;
+    end
 
     wire [119:0] read_beat = {request_word[127:48], request_word[39:0]};
     wire [119:0] send_word = (send_beat == 2'd2) ?
@@ -798,15 +873,50 @@ module fitter_engine #(
     reg  [3:0]   context_done [0:1];
     reg  [3:0]   context_set_count [0:1];
     reg  [1:0]   context_complete;
+    reg  [1:0]   complete_early;
     reg          output_context;
     wire         output_complete;
     wire         output_load;
 
+    // The key is compared in the cycle before the update is applied, with
+    // the best key and with the update ahead of it. When that update went
+    // to the same context and was taken, it is the best key now.
+    reg          decide_valid;
+    reg          decide_pass;
+    reg          decide_context;
+    reg  [KEY_WIDTH-1:0] decide_key;
+    reg  [17:0]  decide_xhat;
+    reg          decide_follows;
+    reg          decide_lower_previous;
+    reg  [1:0]   decide_lower_best;
+    reg  [1:0]   applied;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            decide_valid <= 1'b0;
+        else
+            decide_valid <= update_valid;
+
+    always @(posedge clock) begin
+        decide_pass           <= update_pass;
+        decide_context        <= update_context;
+        decide_key            <= update_key;
+        decide_xhat           <= update_xhat;
+        decide_follows        <= decide_valid && decide_context == update_context;
+        decide_lower_previous <= update_key < decide_key;
+    end
+
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : seed_context
-            wire mine   = update_valid && update_context == c;
-            wire better = mine && update_pass && update_key < best_key[c];
+            wire mine   = decide_valid && decide_context == c;
+            wire lower  = (decide_follows && applied[c]) ? decide_lower_previous : decide_lower_best[c];
+            wire better = mine && decide_pass && lower;
+
+            always @(posedge clock) begin
+                decide_lower_best[c] <= update_key < best_key[c];
+                applied[c]           <= better;
+            end
 
             always @(posedge clock or negedge reset_n)
                 if (!reset_n)
@@ -816,12 +926,17 @@ module fitter_engine #(
                 else if (better)
                     best_valid[c] <= 1'b1;
 
+            // Completion is seen two cycles after the last update, which
+            // leaves the best set's record time for both of its registers.
             always @(posedge clock or negedge reset_n)
-                if (!reset_n)
+                if (!reset_n) begin
+                    complete_early[c]   <= 1'b0;
                     context_complete[c] <= 1'b0;
-                else
-                    context_complete[c] <= context_active[c] && context_done[c] == context_set_count[c] &&
+                end else begin
+                    complete_early[c]   <= context_active[c] && context_done[c] == context_set_count[c] &&
                                            !(output_load && output_context == c);
+                    context_complete[c] <= complete_early[c] && !(output_load && output_context == c);
+                end
 
             always @(posedge clock)
                 if (context_allocate && gather_context == c) begin
@@ -830,8 +945,8 @@ module fitter_engine #(
                     context_set_count[c] <= gather_set_count;
                 end else begin
                     if (better) begin
-                        best_key[c]  <= update_key;
-                        best_xhat[c] <= update_xhat;
+                        best_key[c]  <= decide_key;
+                        best_xhat[c] <= decide_xhat;
                     end
                     if (mine)
                         context_done[c] <= context_done[c] + 4'd1;
@@ -868,13 +983,17 @@ module fitter_engine #(
     wire        output_four = !output_key[40];
     wire [36:0] output_chi2 = output_key[39:3];
     wire [2:0]  output_set  = output_key[2:0];
+    reg  [93:0] best_read;
     reg  [93:0] best_info;
 
-    // The best set's record is read a cycle late from the current address.
-    // Key and context are settled at least a cycle before output_load, the
+    // The best set's record is read two cycles late from the current
+    // address, through the block RAM register and an output register. Key
+    // and context are settled at least two cycles before output_load, the
     // only cycle the record is used, and the context has no set left to write.
-    always @(posedge clock)
-        best_info <= set_info[{output_context, output_set}];
+    always @(posedge clock) begin
+        best_read <= set_info[{output_context, output_set}];
+        best_info <= best_read;
+    end
 
     wire [1:0]  best_layer = best_info[93:92];
     wire        track = best_valid[output_context];

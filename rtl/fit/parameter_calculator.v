@@ -60,6 +60,7 @@ module parameter_calculator #(
 
     (* ram_style = "block" *)
     reg  [215:0] bq_store [0:31];
+    reg  [215:0] ram_data;
     reg  [215:0] read_data;
     reg  [4:0]   read_address;
 
@@ -67,8 +68,11 @@ module parameter_calculator #(
         if (const_valid && const_beat >= 4'd7 && const_beat <= 4'd12)
             bq_store[{const_slot, const_beat[2:0] + 3'd1}] <= const_data;
 
-    always @(posedge clock)
-        read_data <= bq_store[read_address];
+    // block RAM register, then the output register
+    always @(posedge clock) begin
+        ram_data  <= bq_store[read_address];
+        read_data <= ram_data;
+    end
 
     // ------------------------------------------------------------------------
     // Job sequence: q read, then five rows of three groups
@@ -95,9 +99,9 @@ module parameter_calculator #(
                 step    <= 5'd0;
             end else if (running) begin
                 step <= step + 5'd1;
-                // two idle steps keep the coordinates until the last group
+                // three idle steps keep the coordinates until the last group
                 // has left the operand stage
-                if (step == 5'd17)
+                if (step == 5'd18)
                     running <= 1'b0;
             end
             case ({job_fire, result_pop})
@@ -133,25 +137,28 @@ module parameter_calculator #(
     wire step_product = running && step >= 5'd1 && step <= 5'd15;
     wire step_offsets = running && step == 5'd0;
 
-    // token stages 1 ... 8 after the read address
-    reg  [8:1] token_valid;
-    reg  [2:0] token_row   [1:8];
-    reg  [1:0] token_group [1:8];
-    reg        offsets_ready;
+    // token stages 1 ... 10 after the read address
+    reg  [10:1] token_valid;
+    reg  [2:0]  token_row   [1:10];
+    reg  [1:0]  token_group [1:10];
+    reg         offsets_read;
+    reg         offsets_ready;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
-            token_valid   <= 8'd0;
+            token_valid   <= 10'd0;
+            offsets_read  <= 1'b0;
             offsets_ready <= 1'b0;
         end else begin
-            token_valid   <= {token_valid[7:1], step_product};
-            offsets_ready <= step_offsets;
+            token_valid   <= {token_valid[9:1], step_product};
+            offsets_read  <= step_offsets;
+            offsets_ready <= offsets_read;
         end
 
     always @(posedge clock) begin
         token_row[1]   <= step_row;
         token_group[1] <= step_group;
-        for (i = 2; i <= 8; i = i + 1) begin
+        for (i = 2; i <= 10; i = i + 1) begin
             token_row[i]   <= token_row[i-1];
             token_group[i] <= token_group[i-1];
         end
@@ -194,7 +201,7 @@ module parameter_calculator #(
                 if (!reset_n)
                     row_load[n] <= 1'b0;
                 else
-                    row_load[n] <= step_product && step_group == 2'd0;
+                    row_load[n] <= token_valid[1] && token_group[1] == 2'd0;
 
             always @(posedge clock)
                 if (row_load[n])
@@ -204,7 +211,7 @@ module parameter_calculator #(
         for (n = 0; n < 4; n = n + 1) begin : multiplier
             (* keep *)
             always @(posedge clock)
-                lane_group[n] <= 3'b001 << token_group[1];
+                lane_group[n] <= 3'b001 << token_group[2];
 
             // The operands are chosen here and registered inside the DSP
             // block, whose product register gives product[n] two clocks on.
@@ -239,8 +246,8 @@ module parameter_calculator #(
         pair_sum[0] <= product[0] + product[1];
         pair_sum[1] <= product[2] + product[3];
         group_sum   <= pair_sum[0] + pair_sum[1];
-        if (token_valid[6])
-            accumulator <= (token_group[6] == 2'd0 ? offset[token_row[6]] : accumulator) +
+        if (token_valid[7])
+            accumulator <= (token_group[7] == 2'd0 ? offset[token_row[7]] : accumulator) +
                            $signed({{2{group_sum[37]}}, group_sum});
     end
 
@@ -248,20 +255,33 @@ module parameter_calculator #(
     // Rounded parameters and result queue
     // ------------------------------------------------------------------------
 
+    // The row sum is shifted in one stage and saturated in the next
+    reg  [ACC_WIDTH-1:0] row_shifted;
     reg  [17:0] parameter_value [0:4];
-    wire        row_end = token_valid[7] && token_group[7] == 2'd2;
+    wire        row_end = token_valid[8] && token_group[8] == 2'd2;
+    wire        row_shifted_end = token_valid[9] && token_group[9] == 2'd2;
 
     always @(posedge clock)
         if (row_end)
-            case (token_row[7])
-                3'd0:    parameter_value[0] <= saturate18(accumulator >>> P_SHIFT0);
-                3'd1:    parameter_value[1] <= saturate18(accumulator >>> P_SHIFT1);
-                3'd2:    parameter_value[2] <= saturate18(accumulator >>> P_SHIFT2);
-                3'd3:    parameter_value[3] <= saturate18(accumulator >>> P_SHIFT3);
-                default: parameter_value[4] <= saturate18(accumulator >>> P_SHIFT4);
+            case (token_row[8])
+                3'd0:    row_shifted <= accumulator >>> P_SHIFT0;
+                3'd1:    row_shifted <= accumulator >>> P_SHIFT1;
+                3'd2:    row_shifted <= accumulator >>> P_SHIFT2;
+                3'd3:    row_shifted <= accumulator >>> P_SHIFT3;
+                default: row_shifted <= accumulator >>> P_SHIFT4;
             endcase
 
-    wire        push = token_valid[8] && token_group[8] == 2'd2 && token_row[8] == 3'd4;
+    always @(posedge clock)
+        if (row_shifted_end)
+            case (token_row[9])
+                3'd0:    parameter_value[0] <= saturate18(row_shifted);
+                3'd1:    parameter_value[1] <= saturate18(row_shifted);
+                3'd2:    parameter_value[2] <= saturate18(row_shifted);
+                3'd3:    parameter_value[3] <= saturate18(row_shifted);
+                default: parameter_value[4] <= saturate18(row_shifted);
+            endcase
+
+    wire        push = token_valid[10] && token_group[10] == 2'd2 && token_row[10] == 3'd4;
     reg  [89:0] queue [0:1];
     reg  [1:0]  queue_count;
     reg         queue_head;
