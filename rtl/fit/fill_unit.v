@@ -43,6 +43,7 @@ module fill_unit #(
 
     genvar k;
     integer i;
+    integer lane;
 
     // ------------------------------------------------------------------------
     // Three-cycle frame
@@ -236,9 +237,9 @@ module fill_unit #(
     // the last beat is on the bus, and used on phase 1.
     always @(posedge clock)
         if (phase_copy[1][0])
-            for (i = 0; i < 7; i = i + 1)
-                stage0_projection[18*i +: 18] <=
-                    saturate18($signed(request_residuals[ACC_WIDTH*i +: ACC_WIDTH]) >>> R_SHIFT);
+            for (lane = 0; lane < 7; lane = lane + 1)
+                stage0_projection[18*lane +: 18] <=
+                    saturate18($signed(request_residuals[ACC_WIDTH*lane +: ACC_WIDTH]) >>> R_SHIFT);
 
     // The residuals of frame n are needed again three frames later. They
     // wait in a ring of four frames in block RAM instead of three 280-bit

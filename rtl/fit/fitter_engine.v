@@ -373,6 +373,11 @@ module fitter_engine #(
         else
             gather_layer <= gather_layer + 2'd1;
 
+        if (gather_state == GATHER_IDLE)
+            gather_set <= 3'd0;
+        else if (push)
+            gather_set <= gather_set + 3'd1;
+
         if (push) begin
             next_coordinates <= {push_outer, gather_inner};
             next_context     <= gather_context;
@@ -380,7 +385,6 @@ module fitter_engine #(
             next_three       <= (missing_first != 3'd4);
             next_layer       <= missing_first[1:0];
             next_slot        <= gather_descriptor[69:68];
-            gather_set       <= gather_set + 3'd1;
         end
     end
 
@@ -390,7 +394,6 @@ module fitter_engine #(
             KIND_DESC: begin
                 gather_descriptor <= read_data;
                 gather_set_count  <= descriptor_sets;
-                gather_set        <= 3'd0;
             end
             KIND_INNER0:
                 gather_inner_low <= read_data;
