@@ -95,7 +95,7 @@ Accumulator, 4 engines            300 M cycles/s          50 cycles per engine  
 Collector into the fit FIFO       75 M rows/s             12.5 cycles            10 cycles             80 %
 Fitter, 5 engines                 500 M cycles/s          83 cycles per engine   56 cycles             67 %
 Fill, 2 units                     66.7 M fills/s          48 M fills/s           3 cycles per fill     72 %
-Parameter calculator, 2 units     10.5 M tracks/s         6 M tracks/s           19 cycles             57 %
+Parameter calculator, 2 units     10 M tracks/s           6 M tracks/s           20 cycles             60 %
 Constant broadcast                100 M beats/s           16.7 beats per seed    14 beats per group    7 %
 SDRAM (set reads)                 1.05 M sets/s           0.5 M groups/s         94 cycles per set     48 %
 Output link                       120 M words/s           20 words               12.4 words            62 %
@@ -147,6 +147,10 @@ lookup until its last seed leaves a fitter. In the 6-seed run of 08165e2
 6.03 M seeds/s. That run keeps the rate but raises busy for half of the
 time, although the SDRAM still has slack. Every cycle added to the path of
 a seed from the lookup of its group to its fitter lowers this limit. The
+fit pipeline of section 4.1 adds up to six fit cycles (60 ns) to that
+time, which gives 4 / 4.03 us = 0.993 M groups/s, just below the 6-seed
+groups' 1.005 M groups/s (derived, not measured), so those groups raise
+busy somewhat more often. The
 six further seeds of a 12-seed group arrive over another 2 us at a port's
 3 M seeds/s, so a slot is held about 6 us and four slots carry about
 0.67 M groups/s against the 0.5 M groups/s of the rated load (derived, not
@@ -167,14 +171,44 @@ Port buffer crossing and read (8 rows at 75 MHz)     0.18
 Accumulator: vote, scan, extract (3 x 40 cycles)     1.60
 Collector and fit FIFO crossing (10 rows)            0.18
 Constant set fetch when it misses the cache          1.00
-Fitter with fill                                     0.85
-Parameter calculator                                 0.20
+Fitter with fill                                     0.88
+Parameter calculator                                 0.22
 Framer, record FIFO, transmitter (12 words, idle)    0.30
-**Total**                                            **4.43**
+**Total**                                            **4.48**
 ===================================================  ============
 
-The remaining 20.6 us is the queueing allowance, which the busy
+The remaining 20.5 us is the queueing allowance, which the busy
 thresholds of section 5 keep.
+
+4.1 Fit pipeline
+----------------
+
+Every block RAM of the fit cluster whose output feeds logic is read
+through an output register, a fabric register beside the RAM, and every
+multiplier uses its operand and product registers. The steps of the fit
+path in fit cycles are given in the following table.
+
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+Fitter: seed store address to the row in the gather  3
+Fitter: gather of one set                            6
+Fitter: row issue to residual sum                    8
+Fitter: residual sum to the squarer operands         1
+Fitter: best-key compare, then update                2
+Fitter: last update of a seed to the result load     3
+Parameter calculator: job accepted to result valid   27
+Parameter calculator: occupancy of one job           20
+===================================================  ======
+
+A set still occupies its fitter for seven row cycles (eight with the
+beam-spot coordinate of section 7.1), because the gather of the next set
+overlaps the row issue. The gather forms the candidate addresses from a
+LUT RAM copy of the set words, so that the three-cycle read does not
+lengthen it. The fitter's path is three cycles longer than in the
+grade-8 release for a set with a fill and four cycles longer for a
+four-layer set, the parameter calculator's is two cycles longer, and the
+fill unit keeps its three-cycle frame and its latency.
 
 5. Busy
 =======
@@ -215,8 +249,8 @@ The seed backlog drains at the rate of the slowest seed stage, 7.5 M
 seeds/s. The seed sums take one more acc register than the group count,
 so the seed window is 1.39 us. Both ports can send 2 x 120 words in each
 microsecond, which is 20 seeds of 17 words in that window beyond
-BUSY_SEEDS, so (96 + 20) / 7.5 M/s = 15.5 us of queue plus the 4.43 us
-unloaded path give 19.9 us.
+BUSY_SEEDS, so (96 + 20) / 7.5 M/s = 15.5 us of queue plus the 4.48 us
+unloaded path give 20.0 us.
 
 The group threshold matters when the groups are small and each needs its
 own set, so that the SDRAM is the slowest stage. The worst case is a burst
@@ -236,7 +270,7 @@ it as follows:
    15.7 groups, part of them also uncounted in the port buffers.
 3. Groups whose set has been delivered but whose seeds are still in the fit
    cluster, parameter calculators, framer and transmitter. That path takes
-   about 1.45 us, which is 2 groups at t_set of 0.95 us or more.
+   about 1.50 us, which is 2 groups at t_set of 0.95 us or more.
 
 A burst that starts with an empty backlog gives the largest N, because the
 port buffers fill faster than the count. The resulting latencies are given

@@ -513,28 +513,28 @@ module fitter_engine #(
     end
 
     // stage tokens: valid, row, set tag
-    reg  [3:0]            token_row   [1:10];
-    reg  [TAG_WIDTH-1:0]  token_tag   [1:10];
-    reg  [10:1]           token_valid;
+    reg  [3:0]            token_row   [1:11];
+    reg  [TAG_WIDTH-1:0]  token_tag   [1:11];
+    reg  [11:1]           token_valid;
     integer               stage;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
-            token_valid <= 10'd0;
+            token_valid <= 11'd0;
         else
-            token_valid <= {token_valid[9:1], issue_valid_late};
+            token_valid <= {token_valid[10:1], issue_valid_late};
 
     always @(posedge clock) begin
         token_row[1] <= {1'b0, issue_row_late};
         token_tag[1] <= set_tag_late;
-        for (stage = 2; stage <= 10; stage = stage + 1) begin
+        for (stage = 2; stage <= 11; stage = stage + 1) begin
             token_row[stage] <= token_row[stage-1];
             token_tag[stage] <= token_tag[stage-1];
         end
     end
 
     wire [1:0] tag_layer_7  = token_tag[7][6:5];
-    wire       tag_three_10 = token_tag[10][4];
+    wire       tag_three_11 = token_tag[11][4];
 
     // ------------------------------------------------------------------------
     // Row multipliers and adder tree
@@ -626,10 +626,14 @@ module fitter_engine #(
     // Four-layer sets: round, square, sum
     // ------------------------------------------------------------------------
 
-    // The rounded residual is registered on both operands of the squarer.
-    wire [17:0] residual = round_saturate(residual_sum);
+    // The residual is rounded into a register of its own, so that the
+    // squarer's operand registers are loaded straight from a flip-flop.
+    reg  [17:0] residual;
     wire [35:0] square;
     reg  [36:0] chi2_sum;
+
+    always @(posedge clock)
+        residual <= round_saturate(residual_sum);
 
     dsp_multiply squarer (
         .clock    (clock),
@@ -641,7 +645,7 @@ module fitter_engine #(
     );
 
     always @(posedge clock)
-        chi2_sum <= (token_row[9] == 4'd0 ? 37'd0 : chi2_sum) + {1'b0, square};
+        chi2_sum <= (token_row[10] == 4'd0 ? 37'd0 : chi2_sum) + {1'b0, square};
 
     // ------------------------------------------------------------------------
     // Three-layer sets: collect residuals for a fill unit
@@ -783,20 +787,24 @@ module fitter_engine #(
 
     // Each fill unit returns at most once in three cycles and own sums come
     // once in seven, so one holding register per source never overflows
-    // with the fixed priority fill 0, fill 1, own.
+    // with the fixed priority fill 0, fill 1, own. The cut is compared as a
+    // result enters its holding register.
     reg          hold_own_valid;
     reg  [3:0]   hold_own_tag;
     reg  [36:0]  hold_own_chi2;
+    reg          hold_own_pass;
     reg          hold0_valid;
     reg  [3:0]   hold0_tag;
     reg  [17:0]  hold0_xhat;
     reg  [36:0]  hold0_chi2;
+    reg          hold0_pass;
     reg          hold1_valid;
     reg  [3:0]   hold1_tag;
     reg  [17:0]  hold1_xhat;
     reg  [36:0]  hold1_chi2;
+    reg          hold1_pass;
 
-    wire own_done = token_valid[10] && token_row[10] == 4'd6 && !tag_three_10;
+    wire own_done = token_valid[11] && token_row[11] == 4'd6 && !tag_three_11;
     wire pop0     = hold0_valid;
     wire pop1     = hold1_valid && !hold0_valid;
     wire pop_own  = hold_own_valid && !hold0_valid && !hold1_valid;
@@ -814,18 +822,21 @@ module fitter_engine #(
 
     always @(posedge clock) begin
         if (own_done) begin
-            hold_own_tag  <= token_tag[10][3:0];
+            hold_own_tag  <= token_tag[11][3:0];
             hold_own_chi2 <= chi2_sum;
+            hold_own_pass <= chi2_sum < {5'd0, chi2_cut};
         end
         if (fill_return0_valid) begin
             hold0_tag  <= fill_return0_tag;
             hold0_xhat <= fill_return0_xhat;
             hold0_chi2 <= fill_return0_chi2;
+            hold0_pass <= fill_return0_chi2 < {5'd0, chi2_cut};
         end
         if (fill_return1_valid) begin
             hold1_tag  <= fill_return1_tag;
             hold1_xhat <= fill_return1_xhat;
             hold1_chi2 <= fill_return1_chi2;
+            hold1_pass <= fill_return1_chi2 < {5'd0, chi2_cut};
         end
     end
 
@@ -840,17 +851,21 @@ module fitter_engine #(
     reg  [17:0]  update_xhat;
     reg  [36:0]  pop_chi2;
     reg  [3:0]   pop_tag;
+    reg          pop_pass;
 
     always @(*)
         if (pop0) begin
             pop_chi2 = hold0_chi2;
             pop_tag  = hold0_tag;
+            pop_pass = hold0_pass;
         end else if (pop1) begin
             pop_chi2 = hold1_chi2;
             pop_tag  = hold1_tag;
+            pop_pass = hold1_pass;
         end else begin
             pop_chi2 = hold_own_chi2;
             pop_tag  = hold_own_tag;
+            pop_pass = hold_own_pass;
         end
 
     always @(posedge clock or negedge reset_n)
@@ -860,7 +875,7 @@ module fitter_engine #(
             update_valid <= pop0 || pop1 || pop_own;
 
     always @(posedge clock) begin
-        update_pass    <= pop_chi2 < {5'd0, chi2_cut};
+        update_pass    <= pop_pass;
         update_context <= pop_tag[0];
         update_key     <= {!pop_own, pop_chi2, pop_tag[3:1]};
         update_xhat    <= pop0 ? hold0_xhat : hold1_xhat;
