@@ -17,6 +17,20 @@ iverilog -g2012 -Irtl/include -o "$out/fit_cluster_tb.vvp" -s fit_cluster_tb \
     rtl/fit/parameter_calculator.v rtl/fit/fit_cluster.v rtl/common/dsp_multiply.v \
     tb/primitives/MULT18X18D.v || exit 1
 
+# Best-key update with back-to-back updates of one context
+failures=0
+iverilog -g2012 -Irtl/include -o "$out/best_key_tb.vvp" -s best_key_tb \
+    tb/fit/best_key_tb.sv rtl/fit/fitter_engine.v rtl/common/dsp_multiply.v \
+    tb/primitives/MULT18X18D.v || exit 1
+vvp -n "$out/best_key_tb.vvp" > "$out/best_key.log" 2>&1
+if grep -qx PASS "$out/best_key.log"; then
+    echo "PASS best_key"
+else
+    echo "FAIL best_key (see $out/best_key.log)"
+    failures=$((failures + 1))
+fi
+grep -E "^best key" "$out/best_key.log" | sed 's/^/    /'
+
 # Model cases are converted; a folder with stimulus.txt is taken as it is
 if [ $# -eq 0 ]; then
     for case in tests/cases/*/; do
@@ -42,7 +56,6 @@ done
 
 # Each case runs without stalls, with 30 % stalls on both sides, and with a
 # reset after a fifth of its results followed by a replay
-failures=0
 for folder in $folders; do
     results=$(wc -l < "$folder/expected.hex" 2>/dev/null || echo 0)
     for run in stall0 stall30 reset; do
