@@ -96,7 +96,7 @@ beam-spot coordinate are not started.
 | Four-state run after reset (Icarus) | no unknown control output | none in 240 us on the busy lines, output lanes, SDRAM pins including DQ, quad-SPI data and irq; a planted reset fault caught (4 checks) | yes | make top-xcheck, 95968b2 (RTL of 961d80e) |
 | Bank protocol counterexamples as top-level cases | each one a test | all eighteen cases pass in 23 runs (306 checks), the four added after the review of the bank protocol changes included; three faults planted later in the Murphi models are checked in unit testbenches only | yes | tb/top bank, 95968b2 (RTL of 961d80e) |
 | Every unit of `make ooc`, out of context, two seeds each | its clock plus a third (acc 100, fit 133, port 160, quad-SPI 67 MHz) | 28 of 28 met; worst of two seeds: accumulator engine 114.61 (4,930 LUT4), accumulator cluster 108.61 (19,953 LUT4), constant cache 138.10 (4,328 LUT4), fitter engine 136.52, fill unit 139.57, parameter calculator 166.67, sector scheduler 137.32, block buffer 224.97, table store 139.04, quad-SPI port 203.79, register file 209.78, output framer 153.82, record FIFO 168.15, link block builder 245.64 MHz | yes | make ooc, 6b733e4; the quad-SPI port and table store, the two units changed since, again on 95968b2 (RTL of 961d80e) |
-| Fit cluster in its harness, routed | 133 MHz | 112.92 and 102.90 MHz (router1, seeds 1 and 2), both from a fitter block RAM output without register | no | runs/ooc-fit section 9, 6b733e4 |
+| Fit cluster in its harness, routed | 133 MHz | grade 7: not routed yet, estimates after placement 84.77 and 85.24 MHz (seeds 1 and 2, 43b5f58) against 74.40 and 75.31 MHz before; grade 8: 112.92 and 102.90 MHz routed (6b733e4), both from a fitter block RAM output without register | no | runs/ooc-grade7-fit section 3; runs/ooc-fit section 9 |
 | Transmitter and record FIFO on pins | tx word 160, fit 133 MHz | tx word 166.67 and 179.31, fit 156.79 and 167.22 MHz (seeds 1 and 2, tb/link/par.sh transmitter) | yes | runs/ooc-output |
 | SDRAM and quad-SPI pin registers | every SDRAM and quad-SPI data register in its I/O cell, SDRAM pin clock on a global network | ODDRX1F on sdram_clock, 19 output and 32 input and output SDRAM pads, 4 quad-SPI output pads, pin clock promoted, in the packed whole design and the routed pin harness | yes | runs/sdram-io-registers, 146ef62 |
 | Accumulator stage time | at most 40 cycles a seed | 38 cycles worst case | yes | tb/accumulator, 6c6aeb1 |
@@ -147,12 +147,13 @@ Each open item has its reason. None of the targets has been eased.
    (make ooc, 6b733e4). The registered buses
    of the fit cluster added about 6,500 flip-flops.
 3. The fit cluster in its harness (`make fit-harness`, no
-   floorplan, 133 MHz) routes at 112.92 and 102.90 MHz on seeds 1 and 2
-   on 6b733e4, short of the 133 MHz that leaves a third in hand
-   (runs/ooc-fit, section 9). Both worst paths start at a fitter block
-   RAM whose output has no register (4.26 ns from clock to output). In the
-   whole design the fit clock meets 100 MHz on every seed, and the fitter,
-   fill unit and parameter calculator alone meet 133 MHz (make ooc).
+   floorplan, 133 MHz) routed at 112.92 and 102.90 MHz on seeds 1 and 2
+   on grade 8 (6b733e4, runs/ooc-fit, section 9), with both worst paths
+   from a fitter block RAM output without register. Every such output now
+   has a register, and on grade 7 the fitter, fill unit and parameter
+   calculator alone meet 133 MHz on both seeds (43b5f58). The harness on
+   grade 7 has only estimates after placement, 84.77 and 85.24 MHz, since
+   its routing did not finish (runs/ooc-grade7-fit, section 3).
 4. The eighteen bank protocol cases (tb/top bank, about 10 minutes) run
    outside CI to keep it near 20 minutes.
 5. The review of the bank protocol changes (doc/design_review.rst,

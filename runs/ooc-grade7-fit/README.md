@@ -1,0 +1,164 @@
+# Grade-7 timing of the fit cluster units
+
+The fitter engine, the fill unit and the parameter calculator were timed
+out of context on the LFE5U-85F-7BG381 with
+`OOC_UNITS="fitter_engine fill_unit parameter_calculator" flow/ooc_units.sh`
+at 133 MHz, the 100 MHz fit clock plus a third, on seeds 1 and 2. The whole
+cluster was placed in its few-pin harness with `make fit-harness`
+(`flow/fit_harness.sh`, 133 MHz, seeds 1 and 2, grade 7, no floorplan).
+The starting point is the RTL of cd56752 (run from 7b4abec, which only
+moves the harness into the flow), and the end point is 43b5f58.
+
+## 1. Cause
+
+On grade 7 a DP16KD takes 5.05 ns from clock to output without its output
+register, so every block RAM output that fed logic failed. The worst paths
+of the starting RTL were:
+
+```
+fitter_engine seed 1, 115.45 MHz
+clk-to-q  5.05   5.05  set_info.0.2.DOB3
+routing   1.50   6.54  -> track_LUT4_C_Z_LUT4_Z.B
+logic     0.21   6.75
+...                    3 LUT levels through the track context
+setup     0.00   8.66  result_word_TRELLIS_FF_Q_79.DI
+
+fill_unit seed 1, 121.20 MHz
+clk-to-q  5.05   5.05  residual_delay.0.6.DOB6
+routing   1.14   6.18  -> corrected[6] CCU2C chain
+carry     1.95   8.13
+setup     0.00   8.25  corrected[6]_TRELLIS_FF_Q_23.DI
+```
+
+The other failing inputs of the fitter were all behind the seed store
+(gather_outer, gather_hits, the read lane and hit, the set count and the
+seed store's own address) and the S rows into the row multipliers (up to
+7.37 ns). The parameter calculator met 133 MHz, but its worst input was
+also a block RAM output into a register (7.23 ns).
+
+## 2. Fix
+
+Every block RAM of the cluster whose output feeds logic is now read
+through a fabric output register, and the multipliers keep their operand
+and product registers in the MULT18X18D (`rtl/common/dsp_multiply.v`,
+unchanged). The added cycles went into the control as follows.
+
+| Unit                 | Block RAM        | How the cycle is taken up |
+|----------------------|------------------|---------------------------|
+| fitter_engine        | seed store       | gather rebuilt as address, RAM and output stages; set words kept in LUT RAM, first candidate read with its set word, so a set still takes six cycles |
+| fitter_engine        | S rows, offsets  | stage tokens and the x load start one cycle later; a set may be pushed in the cycle that releases the one before |
+| fitter_engine        | request beats    | beats read two cycles ahead (beat 0 while idle, beat 1 on the grant), no added latency |
+| fitter_engine        | best set record  | completion flag delayed one cycle |
+| fill_unit            | residual delay   | read on phase 0 and registered on phase 1, a cycle before use, no added latency |
+| parameter_calculator | B and q rows     | tokens, row load and offsets one cycle later, one more idle step a job |
+
+The compares that ended the next paths were split. The fitter compares a
+key with the best key a cycle before it is applied, with a bypass for two
+updates of one context in consecutive cycles, and compares the cut as a
+result enters its holding register. Its residual is rounded into a
+register ahead of the squarer (7.24 ns on seed 2 before). The fill unit
+rounds and saturates its projection operands on phase 0, and the
+parameter calculator shifts and saturates its row sums in two stages.
+
+## 3. Results
+
+The out-of-context figures are given in the following table. TRELLIS_COMB
+is nextpnr's count, and LUT4, FF, DP16KD and MULT18X18D are those of yosys
+`stat` after `flow/synth.tcl`.
+
+| Unit                 | Commit  | Seed 1 (MHz) | Seed 2 (MHz) | TRELLIS_COMB | LUT4  | FF    | DP16KD | MULT18X18D |
+|----------------------|---------|--------------|--------------|--------------|-------|-------|--------|------------|
+| fitter_engine        | cd56752 | 115.45       | 118.76       | 1,994        | 992   | 2,408 | 16     | 13         |
+| fitter_engine        | 43b5f58 | 153.26       | 153.82       | 2,276        | 1,072 | 3,068 | 16     | 13         |
+| fill_unit            | cd56752 | 121.20       | 116.27       | 2,064        | 1,190 | 1,832 | 8      | 8          |
+| fill_unit            | 43b5f58 | 144.15       | 149.63       | 2,064        | 1,190 | 2,215 | 8      | 8          |
+| parameter_calculator | cd56752 | 138.37       | 142.05       | 1,122        | 786   | 1,282 | 6      | 4          |
+| parameter_calculator | 43b5f58 | 154.92       | 155.96       | 1,155        | 819   | 1,539 | 6      | 4          |
+
+The fill unit and parameter calculator figures of 43b5f58 were run on
+49fb80a, whose sources of those two units are the same. The worst paths
+of 43b5f58 are the fill unit's xhat (rounding carry chain and saturation
+from the fill product, 6.94 ns on seed 1), the fitter's cut flag into the
+update stage and the fabric output registers of the block RAMs (5.05 ns
+clock to output plus 1.3 to 1.6 ns of routing).
+
+The harness figures are given in the following table.
+
+| Harness | Seed 1             | Seed 2             | LUT4   | FF     | CCU2C | DP16KD | MULT18X18D |
+|---------|--------------------|--------------------|--------|--------|-------|--------|------------|
+| cd56752 | 74.40 (placement)  | 75.31 (placement)  | 10,005 | 25,373 | 2,272 | 108    | 89         |
+| 43b5f58 | 84.77 (placement)  | 85.24 (placement)  | 10,453 | 29,953 | 2,552 | 108    | 89         |
+
+No harness run routed within the time available, so the table holds
+nextpnr's estimates after placement, which give no path. Routing of
+cd56752 was stopped after 63 minutes with 90,730 (seed 1) and 66,931
+(seed 2) overused wires. Routing of 43b5f58 converged much faster but had
+not finished when this record was written:
+
+```
+seed 1  Info:     244000 |    75970     165215 |  519   480 |      1131|     111.68    1682.10|
+seed 2  Info:      38000 |    18572      19427 |  535   465 |    108409|     167.98    1680.84|
+```
+
+All runs shared two cores. On grade 8 the estimate of the harness was
+102.87 MHz for a run that routed at 112.92 MHz, so the estimate alone does
+not show whether 133 MHz is met. Whether the harness meets 133 MHz on
+grade 7, and which paths limit it, is therefore not known.
+
+## 4. Cycles
+
+The fit testbench (`make bench-fit`) passes every case on 43b5f58. Cycles
+from the first row to the last result without stalls are given in the
+following table, before on cd56752 and after on 43b5f58.
+
+| Case            | Before        | After         | Change |
+|-----------------|---------------|---------------|--------|
+| directed-rate   | 4,733 (11.19) | 4,757 (11.25) | +0.5 % |
+| directed-fill   | 5,085 (12.02) | 5,123 (12.11) | +0.7 % |
+
+A set occupies its fitter for seven row cycles before and after, and a
+seed for seven cycles a set, since the gather still takes six cycles a
+set and runs ahead of the row issue. The fill unit keeps three cycles a
+fill. The parameter calculator takes 20 cycles a job instead of 19, which
+raises its load at 6 M tracks/s from 57 % to 60 %. With the beam-spot
+coordinate the fitter needs eight row cycles a set (64 cycles for eight
+sets, 77 % of the 83-cycle budget), and the gather's six cycles still fit.
+The difference in the table is the longer path of the last seeds: the
+fitter's is three cycles longer for a filled set and four for a
+four-layer set, and the parameter calculator's two cycles longer. A first
+version with a seven-cycle gather and the push held until the release
+took 4,821 cycles on directed-rate (+1.9 %), which is why the set words
+moved to LUT RAM.
+
+## 5. Checks
+
+`make lint bench-fit top-smoke top-stalls top-errors top-resets top-phase
+-j2` ran on 43b5f58 and passed: lint clean, bench-fit 57 of 57 runs,
+top-smoke 10, top-stalls 11, top-errors 21, top-resets 90 and top-phase 30
+checks. The DSP model tests (`flow/tests/test_dsp_model.py`, 13 tests)
+pass, and `rtl/common/dsp_multiply.v` and its model are unchanged. The best-key testbench
+(`tb/fit/best_key_tb.sv`, added to `tb/fit/run.sh` in 6c25629) drives
+100,000 random updates into the fitter's update stage, 28,353 of them
+right behind an update of the same context, and compares the best key
+with a running minimum every cycle. With the bypass removed it fails with
+11,348 mismatches, while every fit case still passes, since no case makes
+two results of one seed meet in consecutive cycles. `flow/fit_harness.sh`
+stops with exit status 2 on SPEED_GRADE=9.
+
+## 6. Not done or not checked
+
+- The routed harness figure of either commit on either seed, see
+  section 3. The floorplan of `runs/ooc-fit` was not tried.
+- The before figures of the fit testbench exist for directed-rate and
+  directed-fill only.
+- The DP16KD's own output register is not used, since yosys does not map
+  it. The fabric register after each block RAM leaves the 5.05 ns clock to
+  output in the path, with 1.3 to 1.6 ns of routing to spare out of
+  context. Instantiating DP16KD with REGMODE OUTREG would need the block
+  RAM model of `tb/primitives` to support it.
+- The logic grew beside the registers: per fitter 80 LUT4, 56 CCU2C (the
+  bypass compare and the two cut compares) and 13 LUT RAM blocks (the set
+  words), per parameter calculator 33 LUT4.
+- The fill unit's xhat path (6.94 ns) is the tightest compare left in the
+  cluster. It cannot take another cycle without a fourth frame.
+- Hold time is not reported by nextpnr for these runs.
