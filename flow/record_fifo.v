@@ -19,8 +19,9 @@ module record_fifo (
 );
 
     dual_clock_fifo #(
-        .WIDTH      (16),
-        .DEPTH_LOG2 (10)
+        .WIDTH           (16),
+        .DEPTH_LOG2      (10),
+        .OUTPUT_REGISTER (1)
     ) fifo (
         .write_clock   (write_clock),
         .write_reset_n (write_reset_n),

@@ -973,8 +973,9 @@ module refit_top (
     );
 
     dual_clock_fifo #(
-        .WIDTH      (16),
-        .DEPTH_LOG2 (10)
+        .WIDTH           (16),
+        .DEPTH_LOG2      (10),
+        .OUTPUT_REGISTER (1)
     ) record_fifo (
         .write_clock   (fit_clock),
         .write_reset_n (framer_reset_n),

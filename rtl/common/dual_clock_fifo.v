@@ -3,8 +3,9 @@
 // ============================================================================
 
 module dual_clock_fifo #(
-    parameter WIDTH      = 72,
-    parameter DEPTH_LOG2 = 9
+    parameter WIDTH           = 72,
+    parameter DEPTH_LOG2      = 9,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire                  write_clock,
     input  wire                  write_reset_n,
@@ -21,7 +22,8 @@ module dual_clock_fifo #(
     output wire [DEPTH_LOG2:0]   read_level
 );
 
-    localparam DEPTH = 1 << DEPTH_LOG2;
+    localparam DEPTH        = 1 << DEPTH_LOG2;
+    localparam MEMORY_WORDS = DEPTH - 1 - OUTPUT_REGISTER;
 
     function [DEPTH_LOG2:0] binary_to_gray;
         input [DEPTH_LOG2:0] value;
@@ -87,9 +89,9 @@ module dual_clock_fifo #(
     // Room is registered from the count after this cycle's write, so it can
     // only be low one cycle too long, never high too early. The flush state
     // is registered too: a word written in the cycle a flush arrives is
-    // flushed with the others. The memory holds at most DEPTH - 1 words,
-    // because the read side keeps three words ahead of the reader, and the
-    // total stays at DEPTH + 2.
+    // flushed with the others. The read side keeps three words ahead of the
+    // reader, or four with OUTPUT_REGISTER, and the memory holds one word
+    // less for each, so the total stays at DEPTH + 2.
     assign write_used        = write_pointer - read_pointer_seen;
     assign write_enable      = write_valid && write_ready_q;
     assign read_pointer_next = gray_to_binary(read_gray_synced);
@@ -114,7 +116,7 @@ module dual_clock_fifo #(
         end else begin
             read_pointer_seen <= read_pointer_next;
             write_ready_q     <= write_side_ready
-                                 && (write_enable ? write_used < DEPTH - 2 : write_used < DEPTH - 1);
+                                 && (write_enable ? write_used < MEMORY_WORDS - 1 : write_used < MEMORY_WORDS);
             if (!write_side_ready)
                 write_level_q <= {(DEPTH_LOG2 + 1){1'b0}};
             else if (write_enable)
@@ -140,30 +142,27 @@ module dual_clock_fifo #(
     // ------------------------------------------------------------------------
     // Read side, first word fall through
     // ------------------------------------------------------------------------
-    // The memory output feeds only fabric registers, so the long clock to
-    // output time of the block RAM stays off the reader's logic. The fetch
-    // is decided from registers alone and the two output words give it a
-    // cycle of slack, so the reader's ready never reaches the block RAM.
+    // The fetch is decided from registers alone, so the reader's ready never
+    // reaches the block RAM enable.
     reg  [DEPTH_LOG2:0] read_pointer;
     reg  [DEPTH_LOG2:0] read_pointer_plus;
     reg                 read_pending;
     reg  [DEPTH_LOG2:0] taken_pointer;
     wire [DEPTH_LOG2:0] write_gray_synced;
     wire [DEPTH_LOG2:0] write_pointer_next;
+    wire [DEPTH_LOG2:0] write_pointer_counted;
     wire [DEPTH_LOG2:0] read_left;
     wire [DEPTH_LOG2:0] read_left_after;
-    reg                 memory_valid;
+    wire                pending_now;
+    wire                pending_after_fetch;
     reg  [WIDTH-1:0]    memory_data;
-    reg  [1:0]          held;
-    reg  [WIDTH-1:0]    output_data;
-    reg  [WIDTH-1:0]    spare_data;
     reg                 read_valid_q;
     reg  [DEPTH_LOG2:0] read_level_q;
     reg                 read_open;
     wire                pop;
-    wire                load;
     wire                fetch;
-    wire [1:0]          held_next;
+    wire                has_word_next;
+    wire [WIDTH-1:0]    head_data;
 
     sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) write_gray_sync (
         .clock   (read_clock),
@@ -172,17 +171,13 @@ module dual_clock_fifo #(
         .out     (write_gray_synced)
     );
 
-    assign pop   = read_valid_q && read_ready;
-    assign load  = memory_valid && (!held[1] || pop);
-    assign fetch = read_open && read_pending && !(memory_valid && held[1]);
-
-    assign held_next          = held - {1'b0, pop} + {1'b0, load};
+    assign pop                = read_valid_q && read_ready;
     assign write_pointer_next = gray_to_binary(write_gray_synced);
     // Both levels are registered from the pointers before this cycle's
     // transfer, and the transfer only selects between two sums, so the
     // handshake never runs into a carry chain.
-    assign read_left          = write_pointer_next - taken_pointer;
-    assign read_left_after    = write_pointer_next + ~taken_pointer;
+    assign read_left          = write_pointer_counted - taken_pointer;
+    assign read_left_after    = write_pointer_counted + ~taken_pointer;
 
     always @(posedge read_clock or negedge read_reset_n) begin
         if (!read_reset_n) begin
@@ -191,8 +186,6 @@ module dual_clock_fifo #(
             read_pending       <= 1'b0;
             read_gray          <= {(DEPTH_LOG2 + 1){1'b0}};
             taken_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
-            memory_valid       <= 1'b0;
-            held               <= 2'd0;
             read_valid_q       <= 1'b0;
             read_level_q       <= {(DEPTH_LOG2 + 1){1'b0}};
             read_open          <= 1'b0;
@@ -202,15 +195,12 @@ module dual_clock_fifo #(
             read_pending       <= 1'b0;
             read_gray          <= {(DEPTH_LOG2 + 1){1'b0}};
             taken_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
-            memory_valid       <= 1'b0;
-            held               <= 2'd0;
             read_valid_q       <= 1'b0;
             read_level_q       <= {(DEPTH_LOG2 + 1){1'b0}};
             read_open          <= 1'b0;
         end else if (read_side_ready) begin
             read_open          <= 1'b1;
-            held               <= held_next;
-            read_valid_q       <= held_next != 2'd0;
+            read_valid_q       <= has_word_next;
             if (pop) begin
                 taken_pointer <= taken_pointer + 1'b1;
                 read_level_q  <= read_left_after;
@@ -221,34 +211,138 @@ module dual_clock_fifo #(
                 read_pointer      <= read_pointer_plus;
                 read_pointer_plus <= read_pointer_plus + 1'b1;
                 read_gray         <= binary_to_gray(read_pointer_plus);
-                read_pending      <= read_pointer_plus != write_pointer_next;
+                read_pending      <= pending_after_fetch;
             end else begin
-                read_pending      <= read_pointer != write_pointer_next;
+                read_pending      <= pending_now;
             end
-            if (fetch)
-                memory_valid <= 1'b1;
-            else if (load)
-                memory_valid <= 1'b0;
         end else begin
             read_open          <= 1'b0;
-            read_pending       <= read_pointer != write_pointer_next;
+            read_pending       <= pending_now;
             read_valid_q       <= 1'b0;
             read_level_q       <= {(DEPTH_LOG2 + 1){1'b0}};
         end
     end
 
-    // Output words in order: output_data, then spare_data
     always @(posedge read_clock) begin
         if (fetch)
             memory_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
-        if (held == 2'd0 || pop)
-            output_data <= held[1] ? spare_data : memory_data;
-        if (load && (held_next == 2'd2))
-            spare_data <= memory_data;
     end
 
     assign read_valid = read_valid_q;
-    assign read_data  = output_data;
+    assign read_data  = head_data;
     assign read_level = read_level_q;
+
+    generate
+        if (OUTPUT_REGISTER == 0) begin : two_words
+            // The memory output feeds only fabric registers, so the long clock
+            // to output time of the block RAM stays off the reader's logic.
+            // The two output words give the fetch a cycle of slack.
+            reg         memory_valid;
+            reg  [1:0]  held;
+            reg  [WIDTH-1:0] output_data;
+            reg  [WIDTH-1:0] spare_data;
+            wire        load      = memory_valid && (!held[1] || pop);
+            wire [1:0]  held_next = held - {1'b0, pop} + {1'b0, load};
+
+            assign fetch                 = read_open && read_pending && !(memory_valid && held[1]);
+            assign has_word_next         = held_next != 2'd0;
+            assign write_pointer_counted = write_pointer_next;
+            assign pending_now           = read_pointer != write_pointer_next;
+            assign pending_after_fetch   = read_pointer_plus != write_pointer_next;
+            assign head_data             = output_data;
+
+            always @(posedge read_clock or negedge read_reset_n) begin
+                if (!read_reset_n) begin
+                    memory_valid <= 1'b0;
+                    held         <= 2'd0;
+                end else if (read_clear) begin
+                    memory_valid <= 1'b0;
+                    held         <= 2'd0;
+                end else if (read_side_ready) begin
+                    held <= held_next;
+                    if (fetch)
+                        memory_valid <= 1'b1;
+                    else if (load)
+                        memory_valid <= 1'b0;
+                end
+            end
+
+            // Output words in order: output_data, then spare_data
+            always @(posedge read_clock) begin
+                if (held == 2'd0 || pop)
+                    output_data <= held[1] ? spare_data : memory_data;
+                if (load && (held_next == 2'd2))
+                    spare_data <= memory_data;
+            end
+        end else begin : output_register
+            // Block RAM output register
+            // The word read from the block RAM goes straight into a register
+            // of its own, so its long clock to output time ends at a flop.
+            // Each fetch reaches the queue two cycles later and cannot stall
+            // there, so a fetch needs a free queue place for every word in
+            // flight. Four places keep one word a cycle flowing.
+            reg  [WIDTH-1:0]    ram_word;
+            reg                 fetched;
+            reg                 arrived;
+            reg  [2:0]          queued;
+            reg  [4*WIDTH-1:0]  queue;
+            reg  [DEPTH_LOG2:0] read_gray_plus;
+            reg  [DEPTH_LOG2:0] write_pointer_seen;
+            wire [2:0]          after_pop = queued - {2'd0, pop};
+            wire [2:0]          in_flight = {2'd0, fetched} + {2'd0, arrived};
+            wire                pointer_top_unused = read_pointer[DEPTH_LOG2];
+
+            assign fetch                 = read_open && read_pending && (queued + in_flight < 3'd4);
+            assign has_word_next         = (after_pop + {2'd0, arrived}) != 3'd0;
+            // The level takes the write pointer one cycle late, which only
+            // understates it. Emptiness is compared on the Gray codes, so no
+            // decode sits in front of the fetch.
+            assign write_pointer_counted = write_pointer_seen;
+            assign pending_now           = read_gray != write_gray_synced;
+            assign pending_after_fetch   = read_gray_plus != write_gray_synced;
+            assign head_data             = queue[WIDTH-1:0];
+
+            always @(posedge read_clock or negedge read_reset_n) begin
+                if (!read_reset_n) begin
+                    fetched            <= 1'b0;
+                    arrived            <= 1'b0;
+                    queued             <= 3'd0;
+                    read_gray_plus     <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+                    write_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
+                end else if (read_clear) begin
+                    fetched            <= 1'b0;
+                    arrived            <= 1'b0;
+                    queued             <= 3'd0;
+                    read_gray_plus     <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+                    write_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
+                end else begin
+                    write_pointer_seen <= write_pointer_next;
+                    if (read_side_ready) begin
+                        fetched <= fetch;
+                        arrived <= fetched;
+                        queued  <= after_pop + {2'd0, arrived};
+                        if (fetch)
+                            read_gray_plus <= binary_to_gray(read_pointer_plus + 1'b1);
+                    end
+                end
+            end
+
+            always @(posedge read_clock)
+                ram_word <= memory_data;
+
+            // Queue in order from the lowest place, shifted on every pop
+            integer place;
+            always @(posedge read_clock) begin
+                for (place = 0; place < 3; place = place + 1) begin
+                    if (arrived && after_pop == place[2:0])
+                        queue[place*WIDTH +: WIDTH] <= ram_word;
+                    else if (pop)
+                        queue[place*WIDTH +: WIDTH] <= queue[(place + 1)*WIDTH +: WIDTH];
+                end
+                if (arrived && after_pop == 3'd3)
+                    queue[3*WIDTH +: WIDTH] <= ram_word;
+            end
+        end
+    endgenerate
 
 endmodule

@@ -52,8 +52,9 @@ module transmitter_pins_top (
         write_ready_out <= write_ready ^ ^write_level;
 
     dual_clock_fifo #(
-        .WIDTH      (16),
-        .DEPTH_LOG2 (10)
+        .WIDTH           (16),
+        .DEPTH_LOG2      (10),
+        .OUTPUT_REGISTER (1)
     ) record_fifo (
         .write_clock   (fit_clock),
         .write_reset_n (fit_reset_n),

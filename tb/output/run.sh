@@ -18,6 +18,8 @@ verilator --lint-only -Wall --top-module sent_records rtl/output/sent_records.v 
     rtl/common/flush_handshake.v rtl/common/sync_bit.v
 iverilog -g2012 -o "$work/framer_tb.vvp" tb/output/output_framer_tb.sv rtl/output/output_framer.v \
     rtl/common/crc16_word.v
+fifo_sources="rtl/common/dual_clock_fifo.v rtl/common/flush_handshake.v rtl/common/sync_bit.v"
+verilator --lint-only -Wall --top-module record_fifo flow/record_fifo.v $fifo_sources
 
 # ---------------------------------------------------------------------------
 # Directed runs
@@ -37,6 +39,26 @@ run() {
     local name=$1; shift
     vvp -n "$work/framer_tb.vvp" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS$' "$work/$name.log"
 }
+
+# Record FIFO at the transmitter's pace, tx word clock faster and slower
+# than fit, with and without the block RAM output register
+record_fifo() {
+    local name=$1 output_register=$2 write_period=$3 read_period=$4 seed=$5; shift 5
+    iverilog -g2012 -o "$work/$name.vvp" -P record_fifo_tb.OUTPUT_REGISTER="$output_register" \
+        -P record_fifo_tb.WRITE_PERIOD="$write_period" -P record_fifo_tb.READ_PERIOD="$read_period" \
+        -P record_fifo_tb.SEED="$seed" tb/output/record_fifo_tb.sv $fifo_sources &&
+    vvp -n "$work/$name.vvp" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS$' "$work/$name.log"
+}
+for mode in "registered 1 10000 8333 1" "registered_slow_read 1 8333 10000 2" \
+            "registered_fast 1 7519 6250 3" "two_words 0 10000 8333 4"; do
+    set -- $mode
+    if record_fifo "record_fifo_$1" "${@:2}"; then
+        echo "pass  record FIFO $1: $(grep -m1 'records,' "$work/record_fifo_$1.log")"
+    else
+        echo "FAIL  record_fifo_$1 (see $work/record_fifo_$1.log)"
+        failed
+    fi
+done
 
 for seed in 1 2 3; do
     python3 tb/output/framer_vectors.py "$work/vectors_$seed" --seed "$seed"
@@ -112,6 +134,14 @@ for fault in word retire overflow crc gray reset flush status pulse; do
         echo "pass  planted fault '$fault' caught: $(grep -m1 '^FAIL' "$work/fault_$fault.log" || echo 'no message')"
     fi
 done
+
+# a fetch that waits for three free queue places, too few for full rate
+if record_fifo fault_queue 1 10000 8333 1 +fault=1 > /dev/null; then
+    echo "FAIL  planted fault 'queue' was not caught"
+    failed
+else
+    echo "pass  planted fault 'queue' caught: $(grep -m1 '^ERROR' "$work/fault_queue.log" || echo 'no message')"
+fi
 
 # a report of what was sent that never arrives, and one that claims a
 # status record too many, each with a flush
