@@ -281,6 +281,14 @@ Loader FIFO         33      512     82 us of a 25 MB/s stream                  1
 Record FIFO         16      1,024   85 track records                           1
 ==================  ======  ======  =========================================  =====
 
+The record FIFO's block RAM output goes straight into a register, and from
+there into a queue of four words in front of the transmitter. A fetch
+waits for a free queue place for each word in flight, so a record leaves
+at one word a cycle once the transmitter has started it. The memory holds
+one word less to pay for the register, and the FIFO still holds 1,026
+words in all. A record written into an empty FIFO reaches the transmitter
+one tx word cycle (8.3 ns) later than without the register.
+
 7. Arithmetic and constants
 ===========================
 

@@ -330,16 +330,23 @@ module dual_clock_fifo #(
             always @(posedge read_clock)
                 ram_word <= memory_data;
 
-            // Queue in order from the lowest place, shifted on every pop
-            integer place;
+            // Queue in order from the lowest place, shifted on every pop.
+            // Each place's load is worked out for both outcomes of the pop
+            // from registers, so the reader's ready only picks between them.
+            wire [3:0] load_held;
+            wire [3:0] load_popped;
+            integer    place;
+
+            assign load_held   = {4{arrived}} & (4'b0001 << queued);
+            assign load_popped = {4{arrived}} & (4'b0001 << (queued - 3'd1));
+
             always @(posedge read_clock) begin
                 for (place = 0; place < 3; place = place + 1) begin
-                    if (arrived && after_pop == place[2:0])
-                        queue[place*WIDTH +: WIDTH] <= ram_word;
-                    else if (pop)
-                        queue[place*WIDTH +: WIDTH] <= queue[(place + 1)*WIDTH +: WIDTH];
+                    if (pop || load_held[place])
+                        queue[place*WIDTH +: WIDTH] <= (pop && !load_popped[place])
+                                                       ? queue[(place + 1)*WIDTH +: WIDTH] : ram_word;
                 end
-                if (arrived && after_pop == 3'd3)
+                if (pop || load_held[3])
                     queue[3*WIDTH +: WIDTH] <= ram_word;
             end
         end

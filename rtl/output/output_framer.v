@@ -119,9 +119,10 @@ module output_framer #(
     reg       rewind_wait;
     reg [1:0] sent_updates;
     reg       emitting;
+    reg       rewind_fresh;
 
     wire flush_start  = fifo_open && !record_ready;
-    wire rewind_apply = rewind_wait && !emitting && record_ready && sent_updates == 2'd2;
+    wire rewind_apply = rewind_wait && rewind_fresh && !sent_update && !emitting && record_ready;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -175,6 +176,7 @@ module output_framer #(
     reg [23:0] input_chi2;
     reg [3:0]  input_set_count;
     reg [89:0] input_parameters;
+    reg [15:0] input_event_before;
 
     // Ready is registered, so it is computed for the next cycle. The level
     // can rise by one word in that cycle, hence the strict comparison.
@@ -197,25 +199,27 @@ module output_framer #(
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            input_valid      <= 1'b0;
-            input_descriptor <= 64'd0;
-            input_track      <= 1'b0;
-            input_set_index  <= 3'd0;
-            input_hits       <= 20'd0;
-            input_chi2       <= 24'd0;
-            input_set_count  <= 4'd0;
-            input_parameters <= 90'd0;
+            input_valid        <= 1'b0;
+            input_descriptor   <= 64'd0;
+            input_track        <= 1'b0;
+            input_set_index    <= 3'd0;
+            input_hits         <= 20'd0;
+            input_chi2         <= 24'd0;
+            input_set_count    <= 4'd0;
+            input_parameters   <= 90'd0;
+            input_event_before <= 16'd0;
         end else if (capture) begin
-            input_valid      <= 1'b1;
-            input_descriptor <= result_descriptor[63:0];
-            input_track      <= result_track;
-            input_set_index  <= result_set_index;
-            input_hits       <= result_hits;
-            input_chi2       <= result_chi2;
-            input_set_count  <= result_set_count;
-            input_parameters <= result_parameters;
+            input_valid        <= 1'b1;
+            input_descriptor   <= result_descriptor[63:0];
+            input_track        <= result_track;
+            input_set_index    <= result_set_index;
+            input_hits         <= result_hits;
+            input_chi2         <= result_chi2;
+            input_set_count    <= result_set_count;
+            input_parameters   <= result_parameters;
+            input_event_before <= result_descriptor[15:0] - 16'd1;
         end else if (take) begin
-            input_valid      <= 1'b0;
+            input_valid        <= 1'b0;
         end
     end
 
@@ -540,8 +544,9 @@ module output_framer #(
     always @(*) take = input_ready && !plan_origin && !plan_gap;
 
     // The plans are registered, so any change of the port state makes
-    // them stale for one cycle.
-    assign state_change = set_origin || open_gap || fill_ready || rewind_apply || take;
+    // them stale for one cycle. An input action is an origin, a gap or a
+    // take, so input_ready stands for all three.
+    assign state_change = input_ready || fill_ready || rewind_apply;
 
     // -----------------------------------------------------------------------
     // Port state updates
@@ -552,14 +557,37 @@ module output_framer #(
     wire [1:0]  last_record_lost;
     wire [1:0]  last_header_lost;
 
+    // Rewind view
+    // The rewind compares are registered from the report and the port state
+    // one cycle earlier. The port state holds still while a rewind waits,
+    // and no rewind is applied in the cycle a new report arrives, so the
+    // registered compares always belong to the report in hand.
+    reg [31:0] rewind_event;
+    reg [1:0]  rewind_later;
+    reg [1:0]  rewind_extend;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            rewind_fresh  <= 1'b0;
+            rewind_event  <= 32'd0;
+            rewind_later  <= 2'b00;
+            rewind_extend <= 2'b00;
+        end else begin
+            rewind_fresh     <= rewind_wait && sent_updates == 2'd2;
+            rewind_event     <= {rewind_b, rewind_a};
+            rewind_later[0]  <= closed_seen[0] && later(closed_event[15:0], rewind_a);
+            rewind_later[1]  <= closed_seen[1] && later(closed_event[31:16], rewind_b);
+            rewind_extend[0] <= !fill_pending[0] || later(closed_event[15:0], fill_to[15:0]);
+            rewind_extend[1] <= !fill_pending[1] || later(closed_event[31:16], fill_to[31:16]);
+        end
+    end
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             origin_seen  <= 1'b0;
             origin       <= 16'd0;
             closed_seen  <= 2'b00;
-            closed_event <= 32'd0;
             fill_pending <= 2'b00;
-            fill_to      <= 32'd0;
             group_open   <= 2'b00;
             group_event  <= 32'd0;
             group_index  <= 16'd0;
@@ -572,23 +600,17 @@ module output_framer #(
         end else begin
             if (set_origin) begin
                 origin_seen  <= 1'b1;
-                origin       <= in_event - 16'd1;
+                origin       <= input_event_before;
                 closed_seen  <= 2'b11;
-                closed_event <= {2{in_event - 16'd1}};
             end
 
-            if (open_gap) begin
+            if (open_gap)
                 fill_pending[in_port] <= 1'b1;
-                if (in_port) fill_to[31:16] <= in_event - 16'd1;
-                else         fill_to[15:0]  <= in_event - 16'd1;
-            end
 
             if (fill_stop)
                 fill_pending[fill_port] <= 1'b0;
 
             if (fill_step) begin
-                if (fill_port) closed_event[31:16] <= fill_closed;
-                else           closed_event[15:0]  <= fill_closed;
                 if (fill_clear)
                     fill_pending[fill_port] <= 1'b0;
                 if (fill_close_open)
@@ -603,16 +625,10 @@ module output_framer #(
                     header_lost[in_port] <= 1'b0;
                     if (plan_own_match)
                         event_active[in_port] <= 1'b0;
-                    if (plan_status) begin
+                    if (plan_status)
                         closed_seen[in_port] <= 1'b1;
-                        if (in_port) closed_event[31:16] <= in_event;
-                        else         closed_event[15:0]  <= in_event;
-                    end
-                    if (plan_mirror) begin
+                    if (plan_mirror)
                         fill_pending[!in_port] <= 1'b1;
-                        if (in_port) fill_to[15:0]  <= plan_mirror_to;
-                        else         fill_to[31:16] <= plan_mirror_to;
-                    end
                 end else begin
                     group_open[in_port]   <= !in_group_last;
                     event_active[in_port] <= 1'b1;
@@ -639,20 +655,63 @@ module output_framer #(
             // took its last record, and its group header is written again
             // only when that was taken too.
             if (rewind_apply) begin
-                if (closed_seen[0] && later(closed_event[15:0], rewind_a)) begin
-                    closed_event[15:0] <= rewind_a;
-                    fill_pending[0]    <= 1'b1;
-                    if (!fill_pending[0] || later(closed_event[15:0], fill_to[15:0]))
-                        fill_to[15:0] <= closed_event[15:0];
-                end
-                if (closed_seen[1] && later(closed_event[31:16], rewind_b)) begin
-                    closed_event[31:16] <= rewind_b;
-                    fill_pending[1]     <= 1'b1;
-                    if (!fill_pending[1] || later(closed_event[31:16], fill_to[31:16]))
-                        fill_to[31:16] <= closed_event[31:16];
-                end
+                if (rewind_later[0])
+                    fill_pending[0] <= 1'b1;
+                if (rewind_later[1])
+                    fill_pending[1] <= 1'b1;
                 event_intact <= event_intact & ~(event_active & last_record_lost);
                 header_lost  <= event_active & last_header_lost;
+            end
+        end
+    end
+
+    // Closed events and fill targets
+    // Input actions, fill steps and rewinds never meet, and the registers
+    // tell which of them can act next (a waiting rewind, then a fresh fill
+    // step, then the input). Each event register therefore takes
+    // its value and its enable from registers, and the action itself only
+    // gates the enable.
+    wire        input_family = !fill_fresh && !rewind_wait;
+    wire [15:0] input_closed = plan_origin ? input_event_before : in_event;
+    wire [15:0] input_fill   = plan_gap ? input_event_before : plan_mirror_to;
+    wire        input_status = !plan_origin && !plan_gap && in_end_of_event;
+    wire [1:0]  port_is      = {in_port, !in_port};
+    reg  [1:0]  closed_load;
+    reg  [1:0]  fill_load;
+    reg  [31:0] closed_next;
+    reg  [31:0] fill_next;
+    integer     side;
+
+    always @(*) begin
+        for (side = 0; side < 2; side = side + 1) begin
+            if (rewind_wait) begin
+                closed_load[side] = rewind_later[side];
+                fill_load[side]   = rewind_later[side] && rewind_extend[side];
+                closed_next[16*side +: 16] = rewind_event[16*side +: 16];
+            end else if (fill_fresh) begin
+                closed_load[side] = !fill_done && fill_port == side[0];
+                fill_load[side]   = 1'b0;
+                closed_next[16*side +: 16] = fill_closed;
+            end else begin
+                closed_load[side] = plan_origin || (input_status && plan_status && port_is[side]);
+                fill_load[side]   = !plan_origin && (plan_gap ? port_is[side]
+                                                              : in_end_of_event && plan_mirror && !port_is[side]);
+                closed_next[16*side +: 16] = input_closed;
+            end
+            fill_next[16*side +: 16] = input_family ? input_fill : closed_event[16*side +: 16];
+        end
+    end
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            closed_event <= 32'd0;
+            fill_to      <= 32'd0;
+        end else begin
+            for (side = 0; side < 2; side = side + 1) begin
+                if (state_change && closed_load[side])
+                    closed_event[16*side +: 16] <= closed_next[16*side +: 16];
+                if (state_change && fill_load[side])
+                    fill_to[16*side +: 16] <= fill_next[16*side +: 16];
             end
         end
     end
@@ -767,9 +826,10 @@ module output_framer #(
     reg  [15:0]  crc;
     reg  [5:0]   sequence_number;
 
+    reg          crc_word;
+
     wire [3:0]   length     = record_length(kind);
     wire [15:0]  control    = {4'hB, record_type(kind), length, sequence_number};
-    wire         crc_word   = (word_index == length + 4'd1);
 
     wire [15:0] word_data;
     wire [15:0] crc_next;
@@ -831,6 +891,7 @@ module output_framer #(
             next_kind       <= RECORD_HEADER;
             second          <= 1'b0;
             word_index      <= 4'd0;
+            crc_word        <= 1'b0;
             payload         <= 160'd0;
             crc             <= 16'hFFFF;
             sequence_number <= 6'd0;
@@ -840,11 +901,13 @@ module output_framer #(
             next_kind  <= last_kind;
             second     <= two_records;
             word_index <= 4'd0;
+            crc_word   <= 1'b0;
         end else if (fill_step && fill_record) begin
             emitting   <= 1'b1;
             kind       <= RECORD_STATUS;
             second     <= 1'b0;
             word_index <= 4'd0;
+            crc_word   <= 1'b0;
         end else if (rewind_apply) begin
             sequence_number <= sent_any ? sent_sequence + 6'd1 : 6'd0;
         end else if (emitting) begin
@@ -859,11 +922,13 @@ module output_framer #(
             if (record_end) begin
                 sequence_number <= sequence_number + 6'd1;
                 word_index      <= 4'd0;
+                crc_word        <= 1'b0;
                 kind            <= next_kind;
                 second          <= 1'b0;
                 emitting        <= second;
             end else if (write) begin
                 word_index <= word_index + 4'd1;
+                crc_word   <= word_index == length;
             end
         end
     end

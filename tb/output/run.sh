@@ -60,6 +60,18 @@ for mode in "registered 1 10000 8333 1" "registered_slow_read 1 8333 10000 2" \
     fi
 done
 
+# The same FIFO under random traffic, flushes and stopped clocks
+iverilog -g2012 -o "$work/record_fifo_flushes.vvp" -P tb_dual_clock_fifo.WRITE_PERIOD=10000 \
+    -P tb_dual_clock_fifo.READ_PERIOD=8333 -P tb_dual_clock_fifo.DEPTH_LOG2=5 \
+    tb/link/tb_dual_clock_fifo.v tb/output/output_register_mode.v $fifo_sources
+if vvp -n "$work/record_fifo_flushes.vvp" > "$work/record_fifo_flushes.log" 2>&1 &&
+   grep -q '^PASS$' "$work/record_fifo_flushes.log"; then
+    echo "pass  record FIFO flushes: $(grep -m1 'reads,' "$work/record_fifo_flushes.log")"
+else
+    echo "FAIL  record_fifo_flushes (see $work/record_fifo_flushes.log)"
+    failed
+fi
+
 for seed in 1 2 3; do
     python3 tb/output/framer_vectors.py "$work/vectors_$seed" --seed "$seed"
     if run "directed_$seed" +vectors="$work/vectors_$seed" +seed="$seed"; then
