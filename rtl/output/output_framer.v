@@ -366,6 +366,7 @@ module output_framer #(
     // The plan is valid two cycles after the last change of the result or
     // of the port state.
     reg        plan_fresh;
+    reg        plan_ready;
     reg        plan_origin;
     reg        plan_gap;
     reg        plan_header;
@@ -388,6 +389,7 @@ module output_framer #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             plan_fresh          <= 1'b0;
+            plan_ready          <= 1'b0;
             plan_origin         <= 1'b0;
             plan_gap            <= 1'b0;
             plan_header         <= 1'b0;
@@ -402,6 +404,8 @@ module output_framer #(
             plan_received       <= 8'd0;
         end else begin
             plan_fresh          <= view_fresh && !state_change;
+            plan_ready          <= view_fresh && !state_change && origin_seen
+                                   && !(own_base_valid && ahead(gap_distance));
             plan_origin         <= !origin_seen;
             plan_gap            <= own_base_valid && ahead(gap_distance);
             plan_header         <= new_group || own_header_lost;
@@ -541,7 +545,10 @@ module output_framer #(
     wire set_origin  = input_ready && plan_origin;
     wire open_gap    = input_ready && !plan_origin && plan_gap;
 
-    always @(*) take = input_ready && !plan_origin && !plan_gap;
+    // A fresh plan implies a held input, so the take reads only the
+    // combined plan flag and the record path state.
+    always @(*) take = plan_ready && !emitting && !rewind_wait && space
+                       && !(|fill_pending) && !fill_fresh;
 
     // The plans are registered, so any change of the port state makes
     // them stale for one cycle. An input action is an origin, a gap or a
@@ -739,6 +746,9 @@ module output_framer #(
     // Held result
     // -----------------------------------------------------------------------
 
+    // Between records the held result follows the input register, so the
+    // take needs no enable of its own here and it is loaded in time.
+
     reg [15:0] event_field;
     reg [7:0]  group_field;
     reg [11:0] sector_field;
@@ -774,7 +784,14 @@ module output_framer #(
             set_count    <= 4'd0;
             parameters   <= 90'd0;
             received     <= 8'd0;
-        end else if (take) begin
+        end else if (fill_step && fill_record) begin
+            event_field  <= fill_event;
+            port_field   <= fill_port;
+            incomplete   <= 1'b1;
+            group_count  <= 8'd0;
+            received     <= fill_received;
+            group_last   <= 1'b0;
+        end else if (!emitting) begin
             event_field  <= in_event;
             group_field  <= in_group;
             sector_field <= input_descriptor[35:24];
@@ -791,13 +808,6 @@ module output_framer #(
             set_count    <= input_set_count;
             parameters   <= input_parameters;
             received     <= plan_received;
-        end else if (fill_step && fill_record) begin
-            event_field  <= fill_event;
-            port_field   <= fill_port;
-            incomplete   <= 1'b1;
-            group_count  <= 8'd0;
-            received     <= fill_received;
-            group_last   <= 1'b0;
         end
     end
 
