@@ -797,8 +797,9 @@ pipe-probe-after-pop       Every decision of the constant cache testbench sees t
 pipe-release-late-fill     End the group of a set read with an acc-domain reset and release
                            its bank 1, 2 or 3 cycles after the read leaves the queue, or
                            while it is outstanding. Every line of the bank is invalid
-                           afterwards (release fill testbench, tb/constants/release_fill.sh).
-                           Fails on the RTL at 1 cycle.
+                           afterwards (release fill testbench, tb/constants/release_fill.sh,
+                           run by the cache bench). Failed on the RTL at 1 cycle before
+                           3750b39, which makes the line invalid.
 =========================  ===================================================================
 
 10. Running the checks

@@ -529,10 +529,11 @@ on the design of 9dede46, except in rows 44 and 45.
        line, would stop every miss.
      - moderate
      - The specification makes the line invalid (bank protocol, section
-       5.2). Not yet in the RTL, which is listed as a known issue.
+       5.2), and so does the RTL since 3750b39.
      - Cycle model, prefetch_pipeline.resets: no error, and the RTL's rule
        planted as pipe-release-late-fill caught (b9fe40a). Release fill
        testbench: the line is left fetching with the release 1 cycle after
        the read leaves, and the releases while it is outstanding and 2 and
-       3 cycles after pass (45fa700). A copy of the cache that makes the
-       line invalid passes all four.
+       3 cycles after pass (45fa700). On 3750b39 all four pass, and a copy
+       with the old rule planted back fails at 1 cycle; both run in the
+       cache bench.

@@ -105,9 +105,10 @@ tb/constants           set fill against the model, slot reuse after retire, two 
                        a read outstanding into the only free slot, an acc reset inside
                        a dispatched group, an SDRAM reset of 30 us with a 200 us
                        initialization, every lookup decision against the tables of its
-                       own cycle, and three copies with a rule planted out. Outside CI,
-                       release_fill.sh releases a bank 1, 2 or 3 cycles after a set
-                       read leaves the queue, or while it is outstanding
+                       own cycle, and three copies with a rule planted out. release_fill.sh
+                       releases a bank 1, 2 or 3 cycles after a set read leaves the
+                       queue, or while it is outstanding, and must fail on a copy
+                       that keeps the line fetching
 tb/top smoke, stalls   both ports through the whole design at the pins, bit for bit
 tb/top errors          a CRC error and a port clock stopped for 5 us inside a port A
                        record

@@ -160,10 +160,11 @@ Each open item has its reason. None of the targets has been eased.
    section 5.2) had no review of its own. The Murphi cycle model now
    contains it, and acc-domain resets in a cut-down run, which found that
    a release landing in the cycle after a set read leaves the queue, once
-   an acc-domain reset has ended the read's group, leaves the read's line
+   an acc-domain reset has ended the read's group, left the read's line
    fetching until a fit-domain reset (design review, section 3, row 46).
-   The RTL does not yet make that line invalid, so the release fill
-   testbench (tb/constants/release_fill.sh, outside CI) fails.
+   Since 3750b39 the line is made invalid, and the release fill testbench
+   (tb/constants/release_fill.sh) runs in the cache bench with a planted
+   copy of the old rule, which it catches.
 6. Seven planted faults added to the Murphi models later
    (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed and
    the four of the two-cycle lookup, pipe-probe-after-write,
