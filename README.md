@@ -264,14 +264,19 @@ Each open item has its reason. None of the targets has been eased.
     cdbc78f, `bank_plants.sh` catches all 13 of its active faults and the
     case passes with the equivalent one (top testbench, section 5).
 
-16. A loss at the loader FIFO that has not been reported when a
-    CLEAR_LOAD_ERROR item reaches the loader's head is cleared with it.
-    The loader keeps a shortfall found while a CLEAR_LOAD_ERROR waits at
-    the head from setting LOAD_ERROR (table_loader.v, the sample of
-    mismatch), and re-bases its count. A table word dropped at a full FIFO
-    and followed closely by CLEAR_LOAD_ERROR is then counted in
-    REFUSED_WRITES but never raises LOAD_ERROR, and a SWAP in the same
-    CONTROL item passes over the incomplete bank, against the register
-    specification, sections 6 and 7.2. This was found by reading the RTL
-    and has not been run. A full FIFO needs a loader stalled for 512
-    words, which no test makes.
+16. A table word dropped at a full loader FIFO and followed closely by
+    CLEAR_LOAD_ERROR was cleared with it on 961d80e, and a SWAP in the same
+    CONTROL item passed over the incomplete bank. Since 0ac697d a clear
+    clears only the losses reported before its CONTROL word was taken
+    (register specification, section 6), the loss raises LOAD_ERROR and
+    the SWAP is refused. The register port case drop_clear fills the FIFO
+    behind the SDRAM's initialization and sweeps the CONTROL word across
+    the loss in 15 runs: on 961d80e's loader the 5 runs of that class
+    failed, on 0ac697d and later all 15 pass, and the planted copy
+    clear_queued fails (tb/control). What remains is the rule itself: a
+    loss reported in the SDRAM cycles before the loader sees the CONTROL
+    word, while its transfer is still under way at the port (185 ns in two
+    runs of the sweep), is cleared by it, and the SWAP passes over a bank
+    that misses a word. The host sees that loss only in IRQ_PENDING and
+    REFUSED_WRITES, so it must read them before a CLEAR_LOAD_ERROR with a
+    SWAP.
