@@ -9,7 +9,8 @@ Extension-and-Refit Stage: Pins and Banks
 1. Bank plan
 ============
 
-The stage is placed in the LFE5U-85F-8BG381. The two input ports take the
+The stage is placed in the LFE5U-85F-7BG381, with the pins of the grade-8
+release on the LFE5U-85F-8BG381, whose package is the same. The two input ports take the
 left banks and the output link takes the upper right bank, all at 2.5 V.
 Only banks 2, 3, 6 and 7 have true LVDS drivers and the X2 gearing that the
 links use. The SDRAM and the board oscillator take the top banks at 3.3 V.

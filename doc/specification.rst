@@ -12,9 +12,10 @@ Extension-and-Refit Stage: Specification
 The stage receives seeds from two upstream link ports, finds up to eight
 hit sets per seed with a local Hough accumulator, fits every set with
 per-sector constants and sends the best track of each seed on one output
-link. It is built for the LFE5U-85F-8BG381 at speed grade 8 and is to be
-closed later on grade 7 with the same pins, seed rate, latency and table
-format.
+link. It is built for the LFE5U-85F-7BG381, speed grade 7, with the pins,
+seed rate, latency and table format of the first release, which was
+closed on the LFE5U-85F-8BG381. The flow still places and routes for
+grade 8 when asked.
 
 A seed carries eight inner coordinates (four pixel layers, r-phi and z) and
 up to 16 candidate hits on four outer strip layers (r-phi only). Each

@@ -1,7 +1,8 @@
 # Extension-and-refit stage
 
 Verilog design and Python model of the extension-and-refit stage of a
-hardware tracking processor, built for the LFE5U-85F-8BG381. Seeds arrive
+hardware tracking processor, built for the LFE5U-85F-7BG381 (speed grade 7;
+release 1.0 was closed on the LFE5U-85F-8BG381 with the same pins). Seeds arrive
 on two 8-lane LVDS ports at 480 Mb/s. Each seed's candidate hits are voted
 into a local Hough accumulator, up to eight hit sets are extracted, every
 set is fitted with per-sector chi-square constants (a missing outer
