@@ -96,8 +96,8 @@ cd56752 was stopped after 63 minutes with 90,730 (seed 1) and 66,931
 not finished when this record was written:
 
 ```
-seed 1  Info:     244000 |    75970     165215 |  519   480 |      1131|     111.68    1682.10|
-seed 2  Info:      38000 |    18572      19427 |  535   465 |    108409|     167.98    1680.84|
+seed 1  Info:     257000 |    81029     173144 |  379   621 |       299|      88.15    2645.11|
+seed 2  Info:      61000 |    26760      34239 |  348   652 |     99099|      44.76    2788.77|
 ```
 
 All runs shared two cores. On grade 8 the estimate of the harness was
