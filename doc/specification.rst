@@ -279,6 +279,16 @@ Upstream reaction R (assumed)                               1.00
 **Window W**                                                **1.38**
 ==========================================================  =======
 
+The delays are those of the grade-7 RTL. Its pipelining added no cycle
+between the pins and admission: the receiver's staging buffer reads
+through the block RAM's own output register in place of the fabric
+register, its record check registers the CRC compare in place of the
+end-of-record flag, and neither the port buffer's read side nor the
+scheduler changed. W, the group bound below and the default thresholds
+are therefore those of the grade-8 release. The registers that the
+grade-7 pipelining added behind admission lengthen the unloaded path of
+section 4, not W.
+
 The seed backlog drains at the rate of the slowest seed stage, 7.5 M
 seeds/s. The seed sums take one more acc register than the group count,
 so the seed window is 1.39 us. Both ports can send 2 x 120 words in each
