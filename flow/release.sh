@@ -9,7 +9,7 @@ set -u
 
 usage() {
     echo "usage: flow/release.sh BUILD_ROOT [CASE...]" >&2
-    echo "cases: balanced one_port empty_layer new_sector single_seed table_load" >&2
+    echo "cases: balanced one_port empty_layer new_sector single_seed table_load single_seed_load" >&2
     exit 2
 }
 
@@ -25,10 +25,11 @@ cd "$(dirname "$0")/.."
 # ---------------------------------------------------------------------------
 # The rate target holds for every case offered at the rated load, the table
 # load under traffic included. 1-seed groups must raise busy instead and keep
-# only the latency target.
-all_cases="balanced one_port empty_layer new_sector single_seed table_load"
+# only the latency target, with or without a table load.
+all_cases="balanced one_port empty_layer new_sector single_seed table_load single_seed_load"
 declare -A rate_target=([balanced]=6.0 [one_port]=6.0 [empty_layer]=6.0
-                        [new_sector]=6.0 [single_seed]=none [table_load]=6.0)
+                        [new_sector]=6.0 [single_seed]=none [table_load]=6.0
+                        [single_seed_load]=none)
 latency_limit=25.0
 
 cases=${*:-$all_cases}
@@ -163,9 +164,9 @@ done
     echo "Full-length rate runs"
     verilator --version 2>&1 | head -1
     echo
-    printf '%-12s %7s %11s %15s %13s %12s %12s  %s\n' case seeds "rate (M/s)" "busy A / B (%)" \
+    printf '%-16s %7s %11s %15s %13s %12s %12s  %s\n' case seeds "rate (M/s)" "busy A / B (%)" \
         "latency (us)" "99.9th (us)" "rate target" result
-    printf '%-12s %7s %11s %15s %13s %12s %12s  %s\n' ------------ ------- ----------- \
+    printf '%-16s %7s %11s %15s %13s %12s %12s  %s\n' ---------------- ------- ----------- \
         --------------- ------------- ------------ ------------ ------
 } >> "$summary"
 
@@ -217,21 +218,23 @@ for name in $cases; do
         result="FAIL $(IFS=';'; echo "${problems[*]}" | sed 's/;/; /g')"
         failed=$((failed + 1))
     fi
-    printf '%-12s %7s %11s %15s %13s %12s %12s  %s\n' "$name" "$seeds" "$sustained" "$busy" \
+    printf '%-16s %7s %11s %15s %13s %12s %12s  %s\n' "$name" "$seeds" "$sustained" "$busy" \
         "$latency_max" "$latency_999" "${rate_target[$name]}" "$result" >> "$summary"
 done
 
 # Table load figures
-load_figures=$performance/table_load/figures.txt
-if [[ " $cases " == *" table_load "* ]] && [ -s "$load_figures" ]; then
-    {
-        echo
-        echo "table_load: quad-SPI load of the whole bank $(figure "$load_figures" "table load time (ms)") ms," \
-             "busy during the load $(figure "$load_figures" "busy duty during the load port A") /" \
-             "$(figure "$load_figures" "busy duty during the load port B")," \
-             "swap event / allowed / modelled $(figure "$load_figures" "swap event / allowed / modelled")"
-    } >> "$summary"
-fi
+for name in table_load single_seed_load; do
+    load_figures=$performance/$name/figures.txt
+    if [[ " $cases " == *" $name "* ]] && [ -s "$load_figures" ]; then
+        {
+            echo
+            echo "$name: quad-SPI load of the whole bank $(figure "$load_figures" "table load time (ms)") ms," \
+                 "busy during the load $(figure "$load_figures" "busy duty during the load port A") /" \
+                 "$(figure "$load_figures" "busy duty during the load port B")," \
+                 "swap event / allowed / modelled $(figure "$load_figures" "swap event / allowed / modelled")"
+        } >> "$summary"
+    fi
+done
 
 {
     echo

@@ -9,7 +9,7 @@ cd "$root"
 
 usage() {
     echo "usage: tb/performance/run.sh CASE... | all"
-    echo "cases: balanced one_port empty_layer new_sector single_seed table_load"
+    echo "cases: balanced one_port empty_layer new_sector single_seed table_load single_seed_load"
     echo "SEEDS=N sets the number of seeds of every case, RATE=R the offered M seeds/s (6.03),"
     echo "JOBS=N the build threads and the runs side by side (3), TB_ARGS testbench plusargs,"
     echo "RUN_SUFFIX a suffix of the run directories under build/performance,"
@@ -27,18 +27,22 @@ fail() {
 # Seeds per case fill about 20 minutes of simulation each. The rate check
 # applies to every case offered at the rated load; 1-seed groups must raise
 # busy instead. The table load streams for 61 ms, its quad-SPI load of 60 ms
-# and 1 ms after the swap, and takes about 90 minutes.
+# and 1 ms after the swap, and takes about 90 minutes. With 1-seed groups
+# busy holds the stream near 1 M seeds/s, so 64,000 seeds last past the swap
+# at up to 1.054 M seeds/s, the rate of single_seed with the loader idle.
 declare -A case_seeds=([balanced]=60000 [one_port]=60000 [empty_layer]=50000
-                       [new_sector]=40000 [single_seed]=6000 [table_load]=368000)
+                       [new_sector]=40000 [single_seed]=6000 [table_load]=368000
+                       [single_seed_load]=64000)
 declare -A case_checks=([balanced]=--require-rate [one_port]=--require-rate
                         [empty_layer]=--require-rate [new_sector]=--require-rate
-                        [single_seed]=--require-busy [table_load]=--require-rate)
+                        [single_seed]=--require-busy [table_load]=--require-rate
+                        [single_seed_load]=--require-busy)
 
 [ $# -ge 1 ] || { usage; exit 2; }
 cases=()
 for name in "$@"; do
     if [ "$name" = all ]; then
-        cases+=(balanced one_port empty_layer new_sector single_seed table_load)
+        cases+=(balanced one_port empty_layer new_sector single_seed table_load single_seed_load)
     elif [ -n "${case_seeds[$name]:-}" ]; then
         cases+=("$name")
     else

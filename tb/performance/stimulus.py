@@ -21,13 +21,18 @@ from trackmodel import vectors
 # Cases
 # ----------------------------------------------------------------------------
 # Group sizes are drawn from SIZES, a port's share of the total rate is SHARE.
+# ACCEPTED bounds the rate in M seeds/s that busy lets in during a table load,
+# or is None where upstream keeps to its schedule.
 CASES = {
-    "balanced":    dict(sizes=range(6, 19), share=(0.5, 0.5), empty_layer=False),
-    "one_port":    dict(sizes=range(6, 19), share=(1.0, 0.0), empty_layer=False),
-    "empty_layer": dict(sizes=range(6, 19), share=(0.5, 0.5), empty_layer=True),
-    "new_sector":  dict(sizes=range(6, 7),  share=(0.5, 0.5), empty_layer=False),
-    "single_seed": dict(sizes=range(1, 2),  share=(0.5, 0.5), empty_layer=False),
-    "table_load":  dict(sizes=range(12, 13), share=(0.5, 0.5), empty_layer=False),
+    "balanced":         dict(sizes=range(6, 19),  share=(0.5, 0.5), empty_layer=False, load=False),
+    "one_port":         dict(sizes=range(6, 19),  share=(1.0, 0.0), empty_layer=False, load=False),
+    "empty_layer":      dict(sizes=range(6, 19),  share=(0.5, 0.5), empty_layer=True,  load=False),
+    "new_sector":       dict(sizes=range(6, 7),   share=(0.5, 0.5), empty_layer=False, load=False),
+    "single_seed":      dict(sizes=range(1, 2),   share=(0.5, 0.5), empty_layer=False, load=False),
+    "table_load":       dict(sizes=range(12, 13), share=(0.5, 0.5), empty_layer=False, load=True,
+                             accepted=None),
+    "single_seed_load": dict(sizes=range(1, 2),   share=(0.5, 0.5), empty_layer=False, load=True,
+                             accepted=(0.85, 1.10)),
 }
 
 GROUPS_PER_EVENT = range(2, 5)
@@ -170,18 +175,43 @@ def event_release_times(events, case, rate_total):
     return times
 
 
-def swap_slots(events, times, swap_ps, old_bank, new_bank):
+def swap_sides(events, case, rate_total, swap_ps):
+    """Side of the predicted swap on which each event starts: -1, 0 (near it) or 1.
+
+    Under busy the schedule says little about when an event enters, so an
+    event counts as near the swap if it would start within the margin at
+    any accepted rate inside the bounds of its case.
+    """
+    if case["accepted"] is None:
+        times = event_release_times(events, case, rate_total)
+        return [-1 if release < swap_ps - SWAP_MARGIN_PS else 1 if release > swap_ps + SWAP_MARGIN_PS else 0
+                for release in times]
+    low, high = (bound * 1.0e6 / PICOSECONDS for bound in case["accepted"])
+    sides = []
+    ahead = 0
+    for event in events:
+        if ahead < low * (swap_ps - SWAP_MARGIN_PS):
+            sides.append(-1)
+        elif ahead > high * (swap_ps + SWAP_MARGIN_PS):
+            sides.append(1)
+        else:
+            sides.append(0)
+        ahead += sum(len(group.seeds) for groups in event.ports for group in groups)
+    return sides
+
+
+def swap_slots(events, sides, old_bank, new_bank):
     """Slots of the old and the new bank.
 
-    Only events released near the predicted swap get both. Earlier events
-    get the old bank in both lists and later ones the new bank, so that an
-    event on the wrong side of the window differs from the model.
+    Only events near the predicted swap get both. Earlier events get the
+    old bank in both lists and later ones the new bank, so that an event on
+    the wrong side of the window differs from the model.
     """
     old_slots, new_slots, unique = [], [], []
     window = []
-    for event, release in zip(events, times):
-        before = release < swap_ps - SWAP_MARGIN_PS
-        after = release > swap_ps + SWAP_MARGIN_PS
+    for event, side in zip(events, sides):
+        before = side < 0
+        after = side > 0
         for port in (0, 1):
             if not event.ports[port]:
                 continue
@@ -262,13 +292,13 @@ def write_case(outdir, args, command):
 
     # A table load writes the new constants into the standby bank while the
     # stream runs, and the swap follows the last table word.
-    loading = args.case == "table_load"
+    loading = case["load"]
     if loading:
         new_bank = 1 - args.bank
         loaded = constants_module.load_bank(args.new_constants_seed)
         swap_ps = LOAD_DELAY_PS + geo.SECTORS * TRANSFER_PS
-        times = event_release_times(events, case, rate_total)
-        slots, new_slots, unique, window = swap_slots(events, times, swap_ps, args.bank, new_bank)
+        sides = swap_sides(events, case, rate_total, swap_ps)
+        slots, new_slots, unique, window = swap_slots(events, sides, args.bank, new_bank)
         if not window:
             raise SystemExit("no event lies near the predicted swap")
         run_model(unique, {args.bank: bank, new_bank: loaded}, registers, args.jobs)
@@ -336,6 +366,8 @@ def write_case(outdir, args, command):
             "window_first_event": window[0],
             "window_last_event": window[-1],
         })
+        if case["accepted"] is not None:
+            summary["accepted_rate_bounds"] = "{:.2f}...{:.2f}".format(*case["accepted"])
     with open(outdir / "summary.txt", "w") as handle:
         handle.write(banner)
         for key, value in summary.items():
@@ -362,7 +394,7 @@ def main(argv=None):
     parser.add_argument("--bank", type=int, default=1, choices=(0, 1))
     parser.add_argument("--constants-seed", type=int, default=constants_module.DEFAULT_SEED)
     parser.add_argument("--new-constants-seed", type=int, default=constants_module.DEFAULT_SEED + 1,
-                        help="constants written by the table load (table_load case)")
+                        help="constants written by the table load (table_load, single_seed_load)")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args(argv)
 

@@ -185,3 +185,40 @@ def test_unfinished_load_fails(tmp_path):
     run["swap_done_ps"] = -1
     write_run(tmp_path, seeds, run)
     assert evaluate.main([str(tmp_path)]) == 1
+
+
+def busy_load_run(seeds):
+    run = load_run(seeds)
+    run.update({"busy_ps_0": int(0.9 * run["measure_end_ps"]), "busy_ps_1": int(0.9 * run["measure_end_ps"]),
+                "busy_rises_0": 300, "busy_rises_1": 300,
+                "load_busy_ps_0": int(0.9 * (run["load_end_ps"] - run["load_start_ps"])),
+                "load_busy_ps_1": int(0.9 * (run["load_end_ps"] - run["load_start_ps"]))})
+    return run
+
+
+def test_busy_load_passes(tmp_path):
+    seeds, _ = write_run(tmp_path)
+    write_run(tmp_path, seeds, busy_load_run(seeds))
+    assert failed_checks(tmp_path, require_rate=False, require_busy=True) == []
+
+
+@pytest.mark.parametrize("fault, check", [
+    ("late", "every seed answered within 25 us"),
+    ("no_busy", "busy raised"),
+    ("old_bank_after_swap", "one bank per event"),
+    ("mismatch", "every record equal to the model"),
+])
+def test_busy_load_fault_fails(tmp_path, fault, check):
+    seeds, _ = write_run(tmp_path)
+    run = busy_load_run(seeds)
+    if fault == "late":
+        seeds[1500][4] = seeds[1500][3] + 25.001e6
+    elif fault == "no_busy":
+        run.update({"busy_ps_0": 0, "busy_ps_1": 0})
+    elif fault == "old_bank_after_swap":
+        run["bank_order_errors"] = 2
+    else:
+        run["mismatches_0"] = 1
+    write_run(tmp_path, seeds, run)
+    failed = failed_checks(tmp_path, require_rate=False, require_busy=True)
+    assert len(failed) == 1 and failed[0].startswith(check)
