@@ -57,6 +57,7 @@ Runs outside CI:
 | `make table` | one constant table bank for all 4,096 sectors |
 | `make ooc` | out-of-context timing of the thirteen units of `flow/ooc_units.sh` (accumulator engine and cluster, constant cache, fitter engine, fill unit, parameter calculator, scheduler, block buffer, table store, quad-SPI port, register file, output framer, record FIFO), two seeds each; the link receiver and transmitter are timed on their pins with `tb/link/par.sh` |
 | `make pnr SEEDS="1 2 3 4"` | full place and route, four seeds side by side, in `build/pnr/gradeN`; every nextpnr run is on grade 7 unless `SPEED_GRADE=8` is given |
+| `make fit-harness` | the fit cluster placed and routed in its few-pin harness at 133 MHz, seeds 1 and 2 |
 | `make probe` | placement only, with the wiring demand per unit, the longest nets and a placement picture in `build/probe` |
 | `make coverage` | line coverage of the RTL by 27 top-level runs, per unit and per file, in `build/coverage` (about 18 minutes on two cores) |
 | `make top-xcheck` | the four-state run of the whole design under Icarus, and the same run on a planted copy that must fail |
