@@ -14,6 +14,10 @@ module performance_tb #(
     // Busy reaction plus the longest record (17 words) is 992 ns, just
     // inside the 1 us reaction that the busy thresholds assume.
     parameter integer BUSY_REACTION_PS = 850000,
+    // Board round trip of the SDRAM, the shortest of the I/O timing
+    // specification, section 3.2 (K = 2.5 ns), as in the top-level testbench
+    parameter integer SDRAM_OUT_DELAY_PS = 1900,
+    parameter integer SDRAM_IN_DELAY_PS  = 600,
     parameter integer SINK_WORDS       = 1 << 23
 );
 
@@ -116,17 +120,49 @@ module performance_tb #(
         .sdram_dq      (sdram_dq)
     );
 
+    // SDRAM board delays
+    wire [23:0] board_pins = {sdram_clock, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                              sdram_we_n, sdram_ba, sdram_address, sdram_dqm};
+    wire [23:0] device_pins;
+    wire [32:0] device_written;
+    wire [32:0] board_read;
+    wire [31:0] device_dq;
+
+    for (g = 0; g < 24; g = g + 1) begin : sdram_pin_delays
+        lvds_transport_delay pin_delay (
+            .in       (board_pins[g]),
+            .delay_ps (1.0 * SDRAM_OUT_DELAY_PS),
+            .out      (device_pins[g])
+        );
+    end
+
+    for (g = 0; g < 33; g = g + 1) begin : sdram_dq_delays
+        lvds_transport_delay write_delay (
+            .in       (g == 32 ? sdram.drive_enable : sdram_dq[g % 32]),
+            .delay_ps (1.0 * SDRAM_OUT_DELAY_PS),
+            .out      (device_written[g])
+        );
+        lvds_transport_delay read_delay (
+            .in       (g == 32 ? sdram.drive_enable : device_dq[g % 32]),
+            .delay_ps (1.0 * SDRAM_IN_DELAY_PS),
+            .out      (board_read[g])
+        );
+    end
+
+    assign device_dq = device_written[32] ? 32'bz : device_written[31:0];
+    assign sdram_dq  = board_read[32] ? board_read[31:0] : 32'bz;
+
     sdram_model sdram (
-        .clock   (sdram_clock),
-        .cke     (sdram_cke),
-        .cs_n    (sdram_cs_n),
-        .ras_n   (sdram_ras_n),
-        .cas_n   (sdram_cas_n),
-        .we_n    (sdram_we_n),
-        .ba      (sdram_ba),
-        .address (sdram_address),
-        .dqm     (sdram_dqm),
-        .dq      (sdram_dq)
+        .clock   (device_pins[23]),
+        .cke     (device_pins[22]),
+        .cs_n    (device_pins[21]),
+        .ras_n   (device_pins[20]),
+        .cas_n   (device_pins[19]),
+        .we_n    (device_pins[18]),
+        .ba      (device_pins[17:16]),
+        .address (device_pins[15:4]),
+        .dqm     (device_pins[3:0]),
+        .dq      (device_dq)
     );
 
     qspi_master master (
