@@ -142,7 +142,11 @@ module refit_top (
         .reset_out_n (fit_reset_n)
     );
 
-    reset_sync sdram_reset (
+    // On grade 7 the sdram reset's local net routed 9.4 ns to the loader's
+    // synchronizers and FIFO pointers, so it takes the last global line.
+    reset_sync #(
+        .GLOBAL (1)
+    ) sdram_reset (
         .clock       (sdram_core_clock),
         .reset_in_n  (sdram_reset_request_n),
         .reset_out_n (sdram_reset_n)

@@ -432,11 +432,22 @@ module register_file #(
 
     wire [31:0] counter_value;
 
+    // The clear reaches the counter bank a cycle after the write, which keeps
+    // the bus decode off the enables of its cleared flags
+    reg clear_counters_taken;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            clear_counters_taken <= 1'b0;
+        else
+            clear_counters_taken <= clear_counters;
+    end
+
     counter_bank counters (
         .clock      (clock),
         .reset_n    (reset_n),
         .increments (increments),
-        .clear      (clear_counters),
+        .clear      (clear_counters_taken),
         .read_index (word_index[3:0]),
         .read_value (counter_value)
     );

@@ -42,12 +42,31 @@ module link_block_builder (
         end
     end
 
+    // Payload words are written a cycle after they are taken, so that the
+    // staging RAM's output and the kind decode stay off the enables of the
+    // 480 payload flip-flops. Both descriptor words follow the last payload
+    // word, so the payload is complete by the time a record closes.
+    reg          payload_write;
+    reg  [3:0]   payload_write_index;
+    reg  [31:0]  payload_write_data;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            payload_write <= 1'b0;
+        else
+            payload_write <= entry_valid && entry_kind == ENTRY_PAYLOAD;
+
+    always @(posedge clock) begin
+        payload_write_index <= payload_index;
+        payload_write_data  <= entry_data[31:0];
+    end
+
     genvar w;
     generate
         for (w = 0; w < 15; w = w + 1) begin : payload_words
             always @(posedge clock)
-                if (entry_valid && entry_kind == ENTRY_PAYLOAD && payload_index == w)
-                    payload[32*w +: 32] <= entry_data[31:0];
+                if (payload_write && payload_write_index == w)
+                    payload[32*w +: 32] <= payload_write_data;
         end
     endgenerate
 
@@ -62,10 +81,15 @@ module link_block_builder (
     integer     i;
     integer     slot;
 
+    // A record with few candidates can end its payload at word 4, whose
+    // write is then still on its way when the first descriptor word arrives
+    wire [4:0] candidate_count = payload_write && payload_write_index == 4'd4 ?
+                                 payload_write_data[20:16] : payload[148:144];
+
     always @(posedge clock)
         if (entry_valid && entry_kind == ENTRY_LOW)
             for (slot = 0; slot < 16; slot = slot + 1)
-                valid_mask[slot] <= (slot < payload[148:144]);
+                valid_mask[slot] <= (slot < candidate_count);
 
     always @* begin
         for (i = 0; i < 16; i = i + 1) begin
