@@ -132,16 +132,20 @@ PLANS["rows"].append(("table_store.loader_fifo.", "DP16KD",   82,  0))
 # over most of the die, and on grade 7 the acc clock's worst path, inside
 # one engine's extraction, was 88 % routing (runs/pnr-grade7-start). The
 # engines' block RAMs move to the free row 82, one run per band, and their
-# multipliers to row 58 blocks in or near their bands. Fitter 4's
-# multipliers move one block left to make room for engine 3, and parameter
-# calculator 1's to the free block left of fill unit 1.
+# multipliers to row 58 blocks in their bands. Fitter 4's multipliers move
+# one block left to make room for engine 3, and fill unit 1's one block
+# left, so that parameter calculator 1's sit right above its block RAMs at
+# x 58 to 64. With parameter calculator 1's multipliers at x 40 to 46 instead,
+# 18 columns from its block RAMs, its multiplier inputs were the fit
+# clock's worst paths (11.07 ns, runs/pnr-grade7-round1).
 PLANS["regions"] = [entry for entry in PLANS["rows"]
                     if not entry[0].startswith("accumulators.")
-                    and not (entry[0] in ("fitters.fitter[4].", "fitters.parameters_unit1.")
+                    and not (entry[0] in ("fitters.fitter[4].", "fitters.parameters_unit1.", "fitters.fill1.")
                              and entry[1] == "MULT18X18D")] + [
     ("accumulators.engine[0].",     "MULT18X18D", 58,  0),
     ("accumulators.engine[1].",     "MULT18X18D", 58,  3),
-    ("fitters.parameters_unit1.",   "MULT18X18D", 58,  4),
+    ("fitters.fill1.",              "MULT18X18D", 58,  4),
+    ("fitters.parameters_unit1.",   "MULT18X18D", 58,  6),
     ("accumulators.engine[2].",     "MULT18X18D", 58,  7),
     ("fitters.fitter[4].",          "MULT18X18D", 58,  8),
     ("accumulators.engine[3].",     "MULT18X18D", 58, 12),
