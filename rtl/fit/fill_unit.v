@@ -43,7 +43,6 @@ module fill_unit #(
 
     genvar k;
     integer i;
-    integer lane;
 
     // ------------------------------------------------------------------------
     // Three-cycle frame
@@ -61,10 +60,10 @@ module fill_unit #(
             phase <= phase_next;
 
     // The phase drives more than 1,400 enables and operand selects, so it
-    // is decoded into kept one-hot copies: 0 for control, 1 to 4 for the
-    // residual stage and its delay memory, 5 for the request beats, 6 to 12
-    // for the lanes, 13 and 14 for the tag and xhat stages and 15 for the
-    // sum rounding.
+    // is decoded into kept one-hot copies: 0 for control and the column
+    // address, 1 for the fill product and xhat, 2 to 4 for the residual
+    // delay memory, 5 for the request beats, 6 to 12 for the lanes, 13 and
+    // 14 for the tag and xhat stages and 15 for the sum rounding.
     localparam PHASE_COPIES = 16;
     localparam [2:0] PHASE_RESET = 3'b001 << PHASE_OFFSET;
 
@@ -120,7 +119,7 @@ module fill_unit #(
     // from merging them into one register for both.
     wire [3:0] column_address_read;
     wire       unused_words = ^const_data[143:72];
-    wire [17:0] column_word [0:7];
+    wire [17:0] column_word [0:6];
     reg  [1:0]  column_slot;
     reg  [71:0] column_low;
     reg  [71:0] column_high;
@@ -213,51 +212,47 @@ module fill_unit #(
             reciprocal_memory[{reciprocal_slot, reciprocal_layer}] <= reciprocal_staging[17:0];
     end
 
-    assign column_word[7] = reciprocal_memory[column_address_read];
-
     // ------------------------------------------------------------------------
     // Frame stages
     // ------------------------------------------------------------------------
 
-    reg  [125:0] stage0_projection;
-    reg  [279:0] stage3_residuals;
-    reg  [3:0]   stage_address [0:2];
-    reg  [6:0]   stage_tag [0:6];
-    reg  [6:0]   stage_valid;
+    reg  [279:0] stage4_residuals;
+    reg  [3:0]   stage_address [0:3];
+    reg  [6:0]   stage_tag [0:7];
+    reg  [7:0]   stage_valid;
     reg  [17:0]  stage_xhat [3:6];
-    reg  [17:0]  stage0_rc, stage1_rc;
+    wire [17:0]  projection [0:6];
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
-            stage_valid <= 7'd0;
+            stage_valid <= 8'd0;
         else if (frame_step)
-            stage_valid <= {stage_valid[5:0], request_fire};
+            stage_valid <= {stage_valid[6:0], request_fire};
 
-    // The projection operands are rounded and saturated on phase 0, while
-    // the last beat is on the bus, and used on phase 1.
-    always @(posedge clock)
-        if (phase_copy[1][0])
-            for (lane = 0; lane < 7; lane = lane + 1)
-                stage0_projection[18*lane +: 18] <=
-                    saturate18($signed(request_residuals[ACC_WIDTH*lane +: ACC_WIDTH]) >>> R_SHIFT);
+    // projection operands, rounded and saturated while the last beat is on the bus
+    generate
+        for (k = 0; k < 7; k = k + 1) begin : projection_lane
+            assign projection[k] = saturate18($signed(request_residuals[ACC_WIDTH*k +: ACC_WIDTH]) >>> R_SHIFT);
+        end
+    endgenerate
 
-    // The residuals of frame n are needed again three frames later. They
-    // wait in a ring of four frames in block RAM instead of three 280-bit
+    // The residuals of frame n are needed again four frames later. They
+    // wait in a ring of eight frames in block RAM instead of four 280-bit
     // register stages: each frame step writes the new residuals at the
-    // pointer and reads the entry one ahead, written three frame steps
+    // pointer and reads the entry four ahead, written four frame steps
     // before. The two addresses always differ. The entry is read on phase 0
-    // and taken into stage3_residuals, the output register, on phase 1,
+    // and taken into stage4_residuals, the output register, on phase 1,
     // a cycle before the correction uses it on phase 2.
     (* ram_style = "block", no_rw_check *)
-    reg  [279:0] residual_delay [0:3];
+    reg  [279:0] residual_delay [0:7];
     reg  [279:0] delay_read;
-    reg  [1:0]   delay_pointer;
+    reg  [2:0]   delay_pointer;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
-            delay_pointer <= 2'd0;
+            delay_pointer <= 3'd0;
         else if (phase_copy[2][0])
-            delay_pointer <= delay_pointer + 2'd1;
+            delay_pointer <= delay_pointer + 3'd1;
 
     always @(posedge clock)
         if (phase_copy[3][0])
@@ -265,9 +260,9 @@ module fill_unit #(
 
     always @(posedge clock) begin
         if (phase_copy[4][0])
-            delay_read <= residual_delay[delay_pointer + 2'd1];
+            delay_read <= residual_delay[delay_pointer + 3'd4];
         if (phase_copy[4][1])
-            stage3_residuals <= delay_read;
+            stage4_residuals <= delay_read;
     end
 
     always @(posedge clock) begin
@@ -275,11 +270,11 @@ module fill_unit #(
             stage_address[0] <= {request_slot, request_layer};
             stage_address[1] <= stage_address[0];
             stage_address[2] <= stage_address[1];
-            stage1_rc        <= stage0_rc;
+            stage_address[3] <= stage_address[2];
         end
         if (phase_copy[13][0]) begin
             stage_tag[0] <= {request_source, request_tag};
-            for (i = 1; i < 7; i = i + 1)
+            for (i = 1; i < 8; i = i + 1)
                 stage_tag[i] <= stage_tag[i-1];
         end
         if (phase_copy[14][0]) begin
@@ -289,12 +284,17 @@ module fill_unit #(
         end
     end
 
-    // projection reads on phase 1, correction reads on phase 0
-    assign column_address_read = phase_copy[0][1] ? stage_address[0] : stage_address[2];
+    // Columns are read for the operand registers a cycle ahead of the
+    // multipliers: projection on phase 0 from the request on the bus,
+    // correction on phase 2.
+    assign column_address_read = phase_copy[0][0] ? {request_slot, request_layer} : stage_address[3];
+
+    // reciprocal of the filled layer, held for the fill multiplier
+    reg  [17:0] fill_rc;
 
     always @(posedge clock)
-        if (phase_copy[0][1])
-            stage0_rc <= column_word[7];
+        if (phase_copy[1][2])
+            fill_rc <= reciprocal_memory[stage_address[1]];
 
     // ------------------------------------------------------------------------
     // Shared multipliers
@@ -308,27 +308,25 @@ module fill_unit #(
 
     generate
         for (k = 0; k < 7; k = k + 1) begin : shared_multiplier
-            wire signed [ACC_WIDTH-1:0] stage3_value = stage3_residuals[ACC_WIDTH*k +: ACC_WIDTH];
+            wire signed [ACC_WIDTH-1:0] stage4_value = stage4_residuals[ACC_WIDTH*k +: ACC_WIDTH];
 
             wire [2:0] lane_phase = phase_copy[6+k];
 
-            // The operands are chosen here and registered inside the DSP
-            // block, whose product register gives product[k] two clocks on.
+            // Operand registers in the fabric, loaded a cycle before the
+            // DSP block's own operand registers, so that no logic lies
+            // between a flip-flop and the multiplier. product[k] follows
+            // three clocks after an operand is loaded here.
             reg signed [17:0] operand_a;
             reg signed [17:0] operand_b;
 
-            always @(*) begin
+            always @(posedge clock)
                 if (lane_phase[1]) begin
-                    operand_a = column_word[k];
-                    operand_b = stage0_projection[18*k +: 18];
-                end else if (lane_phase[0]) begin
-                    operand_a = column_word[k];
-                    operand_b = xhat;
+                    operand_a <= residual[k];
+                    operand_b <= residual[k];
                 end else begin
-                    operand_a = residual[k];
-                    operand_b = residual[k];
+                    operand_a <= column_word[k];
+                    operand_b <= lane_phase[0] ? projection[k] : xhat;
                 end
-            end
 
             dsp_multiply multiplier (
                 .clock    (clock),
@@ -341,7 +339,7 @@ module fill_unit #(
 
             always @(posedge clock) begin
                 if (lane_phase[2])
-                    corrected[k] <= stage3_value + $signed({{4{product[k][35]}}, product[k]});
+                    corrected[k] <= stage4_value + $signed({{4{product[k][35]}}, product[k]});
                 if (lane_phase[0])
                     residual[k] <= saturate18(corrected[k] >>> R_SHIFT);
             end
@@ -352,26 +350,29 @@ module fill_unit #(
     // Product sum, filled coordinate and chi-square
     // ------------------------------------------------------------------------
 
-    // Products reach the tree two clocks after their operands, projections
-    // on phase 0 and squares on phase 1, and leave it summed three clocks
-    // later. The rounding of fill_t is added on phase 0 only, so the sum of
-    // the squares stays exact.
+    // Products reach the tree three clocks after their operand registers,
+    // projections on phase 0 and squares on phase 1, and leave it summed
+    // three clocks later. The rounding of fill_t is added on phase 0 only,
+    // so the sum of the squares stays exact.
     reg  signed [36:0] sum_level1 [0:3];
     reg  signed [37:0] sum_level2 [0:1];
     wire signed [36:0] fill_rounding = phase_copy[15][0] ? ($signed(37'd1) <<< (T_SHIFT - 1)) : 37'sd0;
     wire signed [35:0] fill_product;
+    reg  [17:0] fill_t;
+    reg  signed [ACC_WIDTH-1:0] xhat_sum;
 
-    // fill_t and the reciprocal are registered inside the DSP block on
-    // phase 0, and fill_product follows one clock later.
-    dsp_multiply #(
-        .LOAD_A (1),
-        .LOAD_B (1)
-    ) fill_multiplier (
+    // fill_t is saturated into a register on phase 0 and fill_product
+    // follows three clocks later, on phase 0 of the next frame.
+    always @(posedge clock)
+        if (phase_copy[1][0])
+            fill_t <= saturate18(product_sum >>> T_SHIFT);
+
+    dsp_multiply fill_multiplier (
         .clock    (clock),
-        .enable_a (phase_copy[0][0]),
-        .enable_b (phase_copy[0][0]),
-        .a        (saturate18(product_sum >>> T_SHIFT)),
-        .b        (stage1_rc),
+        .enable_a (1'b1),
+        .enable_b (1'b1),
+        .a        (fill_t),
+        .b        (fill_rc),
         .p        (fill_product)
     );
 
@@ -384,9 +385,11 @@ module fill_unit #(
         sum_level2[1] <= sum_level1[2] + sum_level1[3];
         product_sum   <= $signed({{2{sum_level2[0][37]}}, sum_level2[0]}) +
                          $signed({{2{sum_level2[1][37]}}, sum_level2[1]});
-        if (phase_copy[0][2])
-            xhat <= saturate18((($signed({{(ACC_WIDTH-1){1'b0}}, 1'b1}) <<< (F_SHIFT - 1)) -
-                                $signed({{(ACC_WIDTH-36){fill_product[35]}}, fill_product})) >>> F_SHIFT);
+        if (phase_copy[1][0])
+            xhat_sum <= ($signed({{(ACC_WIDTH-1){1'b0}}, 1'b1}) <<< (F_SHIFT - 1)) -
+                        $signed({{(ACC_WIDTH-36){fill_product[35]}}, fill_product});
+        if (phase_copy[1][1])
+            xhat <= saturate18(xhat_sum >>> F_SHIFT);
         if (frame_step)
             stage_xhat[3] <= xhat;
     end
@@ -396,13 +399,13 @@ module fill_unit #(
         if (!reset_n)
             return_valid <= 1'b0;
         else
-            return_valid <= phase_copy[0][1] && stage_valid[6];
+            return_valid <= phase_copy[0][1] && stage_valid[7];
 
     // Every square is non-negative and seven of them stay below 2^37, so the
     // low 37 bits of the signed sum are the chi-square.
     always @(posedge clock)
         if (phase_copy[0][1]) begin
-            return_tag  <= stage_tag[6];
+            return_tag  <= stage_tag[7];
             return_xhat <= stage_xhat[6];
             return_chi2 <= product_sum[36:0];
         end

@@ -1013,17 +1013,41 @@ module fitter_engine #(
         best_info <= best_read;
     end
 
+    // The context's own fields are registered from the output context
+    // every cycle. They are settled in the cycle before output_load too,
+    // since the key and context are, so only the set record is used in the
+    // cycle it arrives.
+    reg  [71:0]  load_descriptor;
+    reg  [3:0]   load_set_count;
+    reg  [143:0] load_inner;
+    reg          load_track;
+    reg  [2:0]   load_set;
+    reg  [23:0]  load_chi2;
+    reg          load_four;
+    reg  [17:0]  load_xhat;
+
+    always @(posedge clock) begin
+        load_descriptor <= context_descriptor[output_context];
+        load_set_count  <= context_set_count[output_context];
+        load_track      <= best_valid[output_context];
+        load_inner      <= best_valid[output_context] ? context_inner[output_context] : 144'd0;
+        load_set        <= best_valid[output_context] ? output_set : 3'd0;
+        load_chi2       <= !best_valid[output_context] ? 24'd0 :
+                           (output_chi2[36:24] != 13'd0) ? 24'hffffff : output_chi2[23:0];
+        load_four       <= output_four;
+        load_xhat       <= best_xhat[output_context];
+    end
+
     wire [1:0]  best_layer = best_info[93:92];
-    wire        track = best_valid[output_context];
     reg  [71:0] best_outer;
 
     integer layer;
 
     always @(*) begin
-        best_outer = best_info[71:0];
+        best_outer = load_track ? best_info[71:0] : 72'd0;
         for (layer = 0; layer < 4; layer = layer + 1)
-            if (!output_four && best_layer == layer[1:0])
-                best_outer[18*layer +: 18] = best_xhat[output_context];
+            if (load_track && !load_four && best_layer == layer[1:0])
+                best_outer[18*layer +: 18] = load_xhat;
     end
 
     // ------------------------------------------------------------------------
@@ -1071,13 +1095,14 @@ module fitter_engine #(
     endgenerate
 
     wire [339:0] result_load_word = {
-        context_descriptor[output_context],
-        track,
-        track ? output_set : 3'd0,
-        track ? best_info[91:72] : 20'd0,
-        !track ? 24'd0 : (output_chi2[36:24] != 13'd0) ? 24'hffffff : output_chi2[23:0],
-        context_set_count[output_context],
-        track ? {best_outer, context_inner[output_context]} : 216'd0
+        load_descriptor,
+        load_track,
+        load_set,
+        load_track ? best_info[91:72] : 20'd0,
+        load_chi2,
+        load_set_count,
+        best_outer,
+        load_inner
     };
     wire [339:0] result_shifted = {85'd0, result_word[339:85]};
 
