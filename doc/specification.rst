@@ -219,8 +219,10 @@ abec312), against the 120 cycles of the accumulator row above.
 
 Every block RAM of the fit cluster whose output feeds logic is read
 through an output register, a fabric register beside the RAM, and every
-multiplier uses its operand and product registers. The steps of the fit
-path in fit cycles are given in the following table.
+multiplier uses its operand and product registers. The fill unit's
+multipliers are also fed from fabric operand registers, loaded a cycle
+ahead, so that no LUT or LUT RAM read lies in front of a multiplier input.
+The steps of the fit path in fit cycles are given in the following table.
 
 ===================================================  ======
 Step                                                 Cycles
@@ -231,6 +233,8 @@ Fitter: row issue to residual sum                    8
 Fitter: residual sum to the squarer operands         1
 Fitter: best-key compare, then update                2
 Fitter: last update of a seed to the result load     3
+Fill unit: last request beat to result valid         23
+Fill unit: occupancy of one fill                     3
 Parameter calculator: job accepted to result valid   27
 Parameter calculator: occupancy of one job           20
 ===================================================  ======
@@ -240,9 +244,13 @@ beam-spot coordinate of section 7.1), because the gather of the next set
 overlaps the row issue. The gather forms the candidate addresses from a
 LUT RAM copy of the set words, so that the three-cycle read does not
 lengthen it. The fitter's path is three cycles longer than in the
-grade-8 release for a set with a fill and four cycles longer for a
-four-layer set, the parameter calculator's is two cycles longer, and the
-fill unit keeps its three-cycle frame and its latency.
+grade-8 release for a four-layer set, the parameter calculator's is two
+cycles longer, and the fill unit keeps its three-cycle frame. The fill
+unit's latency is three cycles longer (23 instead of 20), because the
+saturated fill_t, the rounding of xhat and the correction operands each
+take a register, and the fill loop must stay a whole number of frames
+longer. A set with a fill therefore takes six cycles more than in the
+grade-8 release, three in the fitter and three in the fill unit.
 
 5. Busy
 =======

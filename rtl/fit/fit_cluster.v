@@ -544,6 +544,7 @@ module fit_cluster #(
     wire [1:0]             held_slot        = held_entry[121:120];
 
     reg  [ENTRY_WIDTH-1:0] entry_queue [0:7];
+    reg  [7:0]  entry_track;
     reg  [2:0]  queue_head, queue_tail;
     reg  [3:0]  queue_count;
     wire        queue_full = queue_count[3];
@@ -589,9 +590,13 @@ module fit_cluster #(
         end
     endgenerate
 
+    // The track flags are also kept in flip-flops, since the pop decision
+    // reads the head's flag and should not wait for the LUT RAM.
     always @(posedge clock)
-        if (held_drain)
+        if (held_drain) begin
             entry_queue[queue_tail] <= held_entry;
+            entry_track[queue_tail] <= held_track;
+        end
 
     always @(posedge clock or negedge collector_reset_n)
         if (!collector_reset_n) begin
@@ -729,7 +734,7 @@ module fit_cluster #(
     reg  [3:0]             pop_history;
     wire [1:0]             popped_recently = pop_history[1:0] | pop_history[3:2];
     wire [ENTRY_WIDTH-1:0] head = entry_queue[queue_head];
-    wire                   head_track = head[51];
+    wire                   head_track = entry_track[queue_head];
     wire                   head_ready = queue_count != 4'd0 &&
                                         (!head_track || (parameters_valid_view[output_unit] &&
                                                          !popped_recently[output_unit]));
