@@ -155,8 +155,8 @@ lookup until its last seed leaves a fitter. In the 6-seed run of 08165e2
 6.03 M seeds/s. That run keeps the rate but raises busy for half of the
 time, although the SDRAM still has slack. Every cycle added to the path of
 a seed from the lookup of its group to its fitter lowers this limit. The
-fit pipeline of section 4.1 adds up to six fit cycles (60 ns) to that
-time, which gives 4 / 4.03 us = 0.993 M groups/s, just below the 6-seed
+fit pipeline of section 4.1 adds up to eight fit cycles (80 ns) to that
+time, which gives 4 / 4.05 us = 0.988 M groups/s, just below the 6-seed
 groups' 1.005 M groups/s (derived, not measured), so those groups raise
 busy somewhat more often. The
 six further seeds of a 12-seed group arrive over another 2 us at a port's
