@@ -315,7 +315,10 @@ module fit_cluster #(
                 deal <= (deal == FITTERS - 1) ? 3'd0 : deal + 3'd1;
         end
 
-    // a slot waiting at its first row for the fitter in turn
+    // A slot waiting at its first row for the fitter in turn. The stall is
+    // registered before it enables the 64 counter bits, so the counts lag
+    // by one cycle.
+    reg stall_seen;
     reg stall_counted;
     wire stalled = row_valid && !ready_view[deal] && !slot_started;
 
@@ -323,13 +326,15 @@ module fit_cluster #(
         if (!dealer_reset_n) begin
             rotation_stall_cycles <= 32'd0;
             rotation_stall_slots  <= 32'd0;
+            stall_seen            <= 1'b0;
             stall_counted         <= 1'b0;
         end else begin
-            if (stalled)
+            stall_seen <= stalled;
+            if (stall_seen)
                 rotation_stall_cycles <= rotation_stall_cycles + 32'd1;
-            if (stalled && !stall_counted)
+            if (stall_seen && !stall_counted)
                 rotation_stall_slots <= rotation_stall_slots + 32'd1;
-            stall_counted <= stalled;
+            stall_counted <= stall_seen;
         end
 
     // ------------------------------------------------------------------------
