@@ -315,7 +315,10 @@ module fit_cluster #(
                 deal <= (deal == FITTERS - 1) ? 3'd0 : deal + 3'd1;
         end
 
-    // a slot waiting at its first row for the fitter in turn
+    // A slot waiting at its first row for the fitter in turn. The stall is
+    // registered before it enables the 64 counter bits, so the counts lag
+    // by one cycle.
+    reg stall_seen;
     reg stall_counted;
     wire stalled = row_valid && !ready_view[deal] && !slot_started;
 
@@ -323,13 +326,15 @@ module fit_cluster #(
         if (!dealer_reset_n) begin
             rotation_stall_cycles <= 32'd0;
             rotation_stall_slots  <= 32'd0;
+            stall_seen            <= 1'b0;
             stall_counted         <= 1'b0;
         end else begin
-            if (stalled)
+            stall_seen <= stalled;
+            if (stall_seen)
                 rotation_stall_cycles <= rotation_stall_cycles + 32'd1;
-            if (stalled && !stall_counted)
+            if (stall_seen && !stall_counted)
                 rotation_stall_slots <= rotation_stall_slots + 32'd1;
-            stall_counted <= stalled;
+            stall_counted <= stall_seen;
         end
 
     // ------------------------------------------------------------------------
@@ -544,6 +549,7 @@ module fit_cluster #(
     wire [1:0]             held_slot        = held_entry[121:120];
 
     reg  [ENTRY_WIDTH-1:0] entry_queue [0:7];
+    reg  [7:0]  entry_track;
     reg  [2:0]  queue_head, queue_tail;
     reg  [3:0]  queue_count;
     wire        queue_full = queue_count[3];
@@ -589,9 +595,13 @@ module fit_cluster #(
         end
     endgenerate
 
+    // The track flags are also kept in flip-flops, since the pop decision
+    // reads the head's flag and should not wait for the LUT RAM.
     always @(posedge clock)
-        if (held_drain)
+        if (held_drain) begin
             entry_queue[queue_tail] <= held_entry;
+            entry_track[queue_tail] <= held_track;
+        end
 
     always @(posedge clock or negedge collector_reset_n)
         if (!collector_reset_n) begin
@@ -729,7 +739,7 @@ module fit_cluster #(
     reg  [3:0]             pop_history;
     wire [1:0]             popped_recently = pop_history[1:0] | pop_history[3:2];
     wire [ENTRY_WIDTH-1:0] head = entry_queue[queue_head];
-    wire                   head_track = head[51];
+    wire                   head_track = entry_track[queue_head];
     wire                   head_ready = queue_count != 4'd0 &&
                                         (!head_track || (parameters_valid_view[output_unit] &&
                                                          !popped_recently[output_unit]));
