@@ -122,8 +122,23 @@ module sdram_controller #(
     reg [3:0] refresh_owed;
     reg       refresh_take;
     reg [8:0] window_timer;
+    reg [5:0] credit_words;
     reg       loader_credit;
-    reg       loader_take;
+    reg       burst_paid;
+
+    // Credit is counted in words, so a burst cut short at a row end keeps
+    // the rest for the next one. The cap of two bursts limits what an idle
+    // loader can save up against the set reads. Words are paid for from
+    // write_done, a cycle after they are taken, to keep the sum off the
+    // write handshake.
+    localparam [6:0] CREDIT_GRANT = LOADER_BURST;
+    localparam [6:0] CREDIT_CAP   = 2 * LOADER_BURST;
+
+    wire       window_end   = window_timer == LOADER_WINDOW - 1;
+    wire       credit_spend = burst_paid && write_done;
+    wire [6:0] credit_sum   = {1'b0, credit_words} + (window_end ? CREDIT_GRANT : 7'd0)
+                              - {6'd0, credit_spend};
+    wire [5:0] credit_next  = credit_sum > CREDIT_CAP ? CREDIT_CAP[5:0] : credit_sum[5:0];
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -131,6 +146,7 @@ module sdram_controller #(
             refresh_tick  <= 1'b0;
             refresh_owed  <= 4'd0;
             window_timer  <= 9'd0;
+            credit_words  <= 6'd0;
             loader_credit <= 1'b0;
         end else begin
             // The tick is high while the timer holds REFRESH_INTERVAL - 1
@@ -145,15 +161,13 @@ module sdram_controller #(
             else if (refresh_take && !refresh_tick)
                 refresh_owed <= refresh_owed - 4'd1;
 
-            if (window_timer == LOADER_WINDOW - 1)
+            if (window_end)
                 window_timer <= 9'd0;
             else
                 window_timer <= window_timer + 9'd1;
 
-            if (window_timer == LOADER_WINDOW - 1)
-                loader_credit <= 1'b1;
-            else if (loader_take)
-                loader_credit <= 1'b0;
+            credit_words  <= credit_next;
+            loader_credit <= credit_next >= CREDIT_GRANT[5:0];
         end
     end
 
@@ -214,7 +228,6 @@ module sdram_controller #(
         command_bank    = open_bank;
         command_address = 12'd0;
         refresh_take    = 1'b0;
-        loader_take     = 1'b0;
         case (state)
             STATE_REOPEN, STATE_INIT_CLOSE:
                 if (timer_done) begin
@@ -240,7 +253,6 @@ module sdram_controller #(
                             command         = COMMAND_ACTIVE;
                             command_bank    = write_address[21:20];
                             command_address = write_address[19:8];
-                            loader_take     = write_now;
                         end else if (read_now) begin
                             command         = COMMAND_ACTIVE;
                             command_bank    = set_address[21:20];
@@ -274,6 +286,7 @@ module sdram_controller #(
             count              <= 7'd0;
             last_read          <= 1'b0;
             reading            <= 1'b0;
+            burst_paid         <= 1'b0;
             open_bank          <= 2'b00;
             open_row           <= 12'd0;
             column             <= 8'd0;
@@ -368,12 +381,13 @@ module sdram_controller #(
                 // cycle and hold the opened row from the ACTIVE on, which
                 // keeps the choice off their enables.
                 STATE_IDLE: begin
-                    open_bank <= open_write ? write_address[21:20] : set_address[21:20];
-                    open_row  <= open_write ? write_address[19:8] : set_address[19:8];
-                    reading   <= !open_write;
-                    column    <= set_address[7:0];
-                    count     <= 7'd0;
-                    last_read <= 1'b0;
+                    open_bank  <= open_write ? write_address[21:20] : set_address[21:20];
+                    open_row   <= open_write ? write_address[19:8] : set_address[19:8];
+                    reading    <= !open_write;
+                    burst_paid <= write_now;
+                    column     <= set_address[7:0];
+                    count      <= 7'd0;
+                    last_read  <= 1'b0;
                     if (command == COMMAND_REFRESH) begin
                         timer      <= T_RFC - 1;
                         timer_done <= T_RFC == 1;
