@@ -65,19 +65,19 @@ def end_rows(port, event, incomplete, group_count):
     return [0] * 7 + [descriptor]
 
 
-def build_records(rng, events, first_event):
+def build_records(rng, events, first_event, one_seed_groups=False):
     """Records as (kind, fields, payload words, rows builder)."""
     records = []
     for e in range(events):
         event = (first_event + e) & 0xFFFF
-        groups = rng.randint(1, 3)
+        groups = 2 if one_seed_groups else rng.randint(1, 3)
         for g in range(groups):
-            count = rng.choice([1, 2, 5, rng.randint(1, 12)])
+            count = 1 if one_seed_groups else rng.choice([1, 2, 5, rng.randint(1, 12)])
             sector = rng.getrandbits(12)
             records.append(("header", dict(event=event, group=g, count=count, sector=sector),
                             [(event << 16) | (g << 8) | count, sector]))
             for s in range(count):
-                candidates = rng.choice([0, 16, rng.randint(0, 16)])
+                candidates = 16 if one_seed_groups else rng.choice([0, 16, rng.randint(0, 16)])
                 words, inner, hits = seed_payload(rng, candidates)
                 records.append(("seed", dict(inner=inner, hits=hits), words))
         records.append(("end", dict(event=event, groups=groups), [(event << 16) | (groups << 8)]))
@@ -94,10 +94,12 @@ def main():
                         help="index of a record whose CRC word is corrupted")
     parser.add_argument("--sequence-error", type=int, action="append", default=[],
                         help="index of a record with a wrong sequence number")
+    parser.add_argument("--one-seed-groups", action="store_true",
+                        help="two groups an event, each one seed of 16 candidates")
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
-    records = build_records(rng, arguments.events, rng.getrandbits(16))
+    records = build_records(rng, arguments.events, rng.getrandbits(16), arguments.one_seed_groups)
     port = arguments.port
 
     lines = []

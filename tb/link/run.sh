@@ -167,6 +167,35 @@ else
 fi
 wait
 
+# Latency from the pins to the port buffer on 1-seed groups of 16
+# candidates, the groups of the busy bound. The limit holds the receiver's
+# cycle count as built, within half a port cycle, so a register added in
+# front of admission fails here. A staging commit taken a cycle late must.
+python3 "$tb/link/link_case.py" --out "$cases/one_seed" --events 30 --seed 2 \
+    --one-seed-groups > /dev/null || exit 1
+iverilog -g2012 -s tb_link_receiver -s receiver_latency -o receiver_latency.vvp \
+    $receiver_sources "$tb/link/receiver_latency.v" || exit 1
+latency_run() {
+    vvp -n "$1" +words="$cases/one_seed/port.words32" +rows="$cases/one_seed/expected.rows" \
+        +counts="$cases/one_seed/expected.counts" +receiver_limit_ps=370000
+}
+check receiver_latency latency_run receiver_latency.vvp &
+planted_staging=$out/plant_staging_commit_late.v
+sed -e 's/^            if (commit)$/            if (commit_late)/' \
+    -e 's/committed <= write_pointer + write_enable;/committed <= write_pointer;/' \
+    -e 's/^    wire write_enable = write_valid \&\& !rollback;$/&\n    reg  commit_late;\n    always @(posedge clock) commit_late <= commit;/' \
+    "$rtl/link/link_staging.v" > "$planted_staging"
+if [ "$(diff "$rtl/link/link_staging.v" "$planted_staging" | grep -c '^>')" -ne 4 ]; then
+    echo fail > "$out/plant_staging_commit_late.result"
+    echo "FAIL  plant_staging_commit_late: the substitution does not apply to link_staging.v"
+else
+    iverilog -g2012 -s tb_link_receiver -s receiver_latency -o receiver_latency_late.vvp \
+        $(echo $receiver_sources | sed "s#$rtl/link/link_staging.v#$planted_staging#") \
+        "$tb/link/receiver_latency.v" || exit 1
+    check_fails plant_staging_commit_late latency_run receiver_latency_late.vvp &
+fi
+wait
+
 # Resets of either side, a stopped forwarded clock, and an overflow while
 # the upstream ignores busy
 check receiver_acc_reset directed basic expected.rows +acc_reset_row=60 &
