@@ -43,7 +43,9 @@ tb/link                dual-clock FIFO with 500 random one-sided resets at five 
                        within 264 fit cycles with the port held in reset and
                        retrained, a running clock never seen lost, overflow, events
                        already closed by the framer discarded, events closed by the
-                       framer 150 ns after lock discarded, transmitter loopback
+                       framer 150 ns after lock discarded, at most 370 ns from a
+                       record's CRC word to its block's last row in the port buffer
+                       on 1-seed groups, transmitter loopback
 tb/control             register read-back, busy threshold reset values, first transfer
                        after a quad-SPI reset, "not ready" during a fit reset, one swap
                        taken exactly once with a 10 ns and a 1 us CS_N hold, interrupt,
@@ -78,7 +80,8 @@ tb/sdram               table words from quad-SPI into the SDRAM model, set reads
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
                        and 5.6 ns, a swap refused by the scheduler reopening the same
-                       standby bank
+                       standby bank, 200 sets loaded one transfer each while set
+                       reads saturate the SDRAM (fails, design review, row 58)
 tb/scheduler           overlapping groups on both ports, port B 5 us behind with a swap,
                        the same with an acc reset while the old bank drains, a swap
                        before any event with busy raised on both ports until it is
@@ -459,6 +462,8 @@ closed_export         tb/output     the receivers get the last status written in
 framer_current_early  tb/link       the framer's word taken as current at lock, caught
                                     as events accepted that the framer closed after
                                     lock
+staging_commit_late   tb/link       the staging commit taken a cycle late, caught as
+                                    375.08 ns from a CRC word to the port buffer
 busy_before_table     tb/scheduler  busy left to the lock and the backlogs before the
                                     first swap, caught as busy low before the first
                                     swap

@@ -60,6 +60,7 @@ runs=(
     "long|sdram_tb|long|none|"
     "long_reset|sdram_tb|long|long_reset|40 ms reset reports the table lost"
     "main|sdram_tb|main|none|"
+    "set_transfers|sdram_tb|set_transfers|none|"
     "address|sdram_tb|main|address|table words at their standby-bank addresses"
     "set_data|sdram_tb|main|set_data|set reads return their 90 words during a load"
     "refresh_count|sdram_tb|main|refresh_count|refreshes counted"

@@ -425,6 +425,25 @@ module sdram_tb #(
             check(stale == 0 && h.memory.errors == 0, "no SDRAM timing or refresh-age error");
         end
 
+        if (test == "set_transfers") begin
+            // A table load as the host writes it, one transfer of 90 words a
+            // set at 50 MHz with the shortest CS_N gaps, while set reads
+            // saturate the SDRAM. Each set ends the loader's burst, so the
+            // loader's share moves 90 words in six windows of 256 cycles.
+            issuing = 1'b1;
+            #20000;
+            for (i = 0; i < 200; i = i + 1)
+                load_words(i[18:0] * 128, 90, 1'b1);
+            stop_reads;
+            wait_loaded(200 * 90);
+            errors = 0;
+            for (i = 0; i < 200; i = i + 1)
+                errors = errors + bank_errors(1'b1, i[18:0] * 128, 90);
+            $display("set transfers under saturated reads: %0d dropped, deepest loader FIFO level %0d, %0d words wrong",
+                     drops, deepest, errors);
+            check(drops == 0 && errors == 0, "set-by-set load not overrun while reads saturate");
+        end
+
         if (test == "long") begin
             // A 40 ms SDRAM-domain reset outlives the refresh slack. The fit
             // clock is paused through the reset only to shorten the run, since

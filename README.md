@@ -162,8 +162,8 @@ Each open item has its reason. None of the targets has been eased.
    a release landing in the cycle after a set read leaves the queue, once
    an acc-domain reset has ended the read's group, leaves the read's line
    fetching until a fit-domain reset (design review, section 3, row 46).
-   The RTL does not yet make that line invalid, so the release fill
-   testbench (tb/constants/release_fill.sh, outside CI) fails.
+   3750b39 makes that line invalid, and the cache bench runs the release
+   fill testbench, which passes.
 6. Seven planted faults added to the Murphi models later
    (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed and
    the four of the two-cycle lookup, pipe-probe-after-write,
@@ -274,3 +274,15 @@ Each open item has its reason. None of the targets has been eased.
     specification, sections 6 and 7.2. This was found by reading the RTL
     and has not been run. A full FIFO needs a loader stalled for 512
     words, which no test makes.
+
+17. A table loaded one transfer a set at 50 MHz while set reads saturate
+    the SDRAM overruns the loader FIFO. Each set ends the loader's burst,
+    so its share of one burst in 256 cycles moves 90 words in six windows,
+    5.86 M words/s against the host's 6.16 M words/s. The SDRAM bench's
+    set_transfers run drops 430 of 18,000 words on b16ce73 and 495 on
+    1f8bcd7, so `make bench-sdram` fails (design review, row 58).
+18. The window W of the busy thresholds counts 0.12 us for the receiver,
+    which takes 0.32 to 0.33 us from a seed's CRC word to its block in the
+    port buffer. At BUSY_GROUPS = 4 the group bound is then 27.0 us with
+    the loader's share of the SDRAM (design review, row 54). No run covers
+    1-seed groups during a table load.
