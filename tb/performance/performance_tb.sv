@@ -14,7 +14,11 @@ module performance_tb #(
     // Busy reaction plus the longest record (17 words) is 992 ns, just
     // inside the 1 us reaction that the busy thresholds assume.
     parameter integer BUSY_REACTION_PS = 850000,
-    parameter integer SINK_WORDS       = 1 << 23
+    parameter integer SINK_WORDS       = 1 << 23,
+    // Board round trip of the SDRAM, the shortest of the I/O timing
+    // specification, section 3.2 (K = 2.5 ns)
+    parameter integer SDRAM_OUT_DELAY_PS = 1900,
+    parameter integer SDRAM_IN_DELAY_PS  = 600
 );
 
     localparam real NS      = 1000.0;
@@ -116,17 +120,36 @@ module performance_tb #(
         .sdram_dq      (sdram_dq)
     );
 
+    // SDRAM board
+    // The pin clock lags the controller by 255 degrees, which needs the
+    // board's round trip for the read capture (I/O timing specification,
+    // section 3.5).
+    wire [23:0] device_pins;
+    wire [31:0] device_dq;
+
+    sdram_board #(
+        .OUT_DELAY_PS (SDRAM_OUT_DELAY_PS),
+        .IN_DELAY_PS  (SDRAM_IN_DELAY_PS)
+    ) board (
+        .fpga_pins    ({sdram_clock, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                        sdram_we_n, sdram_ba, sdram_address, sdram_dqm}),
+        .fpga_dq      (sdram_dq),
+        .device_pins  (device_pins),
+        .device_dq    (device_dq),
+        .device_drive (sdram.drive_enable)
+    );
+
     sdram_model sdram (
-        .clock   (sdram_clock),
-        .cke     (sdram_cke),
-        .cs_n    (sdram_cs_n),
-        .ras_n   (sdram_ras_n),
-        .cas_n   (sdram_cas_n),
-        .we_n    (sdram_we_n),
-        .ba      (sdram_ba),
-        .address (sdram_address),
-        .dqm     (sdram_dqm),
-        .dq      (sdram_dq)
+        .clock   (device_pins[23]),
+        .cke     (device_pins[22]),
+        .cs_n    (device_pins[21]),
+        .ras_n   (device_pins[20]),
+        .cas_n   (device_pins[19]),
+        .we_n    (device_pins[18]),
+        .ba      (device_pins[17:16]),
+        .address (device_pins[15:4]),
+        .dqm     (device_pins[3:0]),
+        .dq      (device_dq)
     );
 
     qspi_master master (

@@ -326,41 +326,21 @@ module refit_top_tb #(
         .sdram_dq      (sdram_dq)
     );
 
-    // SDRAM board delays
-    // The pin clock, commands and written data reach the device after the
-    // output delay, and read data reaches the FPGA after the input delay.
-    // DQ turns around with the device's own driver enable, which the FPGA
-    // side sees after the input delay.
-    wire [23:0] board_pins = {sdram_clock, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
-                              sdram_we_n, sdram_ba, sdram_address, sdram_dqm};
+    // SDRAM board
     wire [23:0] device_pins;
-    wire [32:0] device_written;
-    wire [32:0] board_read;
     wire [31:0] device_dq;
 
-    for (g = 0; g < 24; g = g + 1) begin : sdram_pin_delays
-        lvds_transport_delay pin_delay (
-            .in       (board_pins[g]),
-            .delay_ps (1.0 * SDRAM_OUT_DELAY_PS),
-            .out      (device_pins[g])
-        );
-    end
-
-    for (g = 0; g < 33; g = g + 1) begin : sdram_dq_delays
-        lvds_transport_delay write_delay (
-            .in       (g == 32 ? sdram.drive_enable : sdram_dq[g % 32]),
-            .delay_ps (1.0 * SDRAM_OUT_DELAY_PS),
-            .out      (device_written[g])
-        );
-        lvds_transport_delay read_delay (
-            .in       (g == 32 ? sdram.drive_enable : device_dq[g % 32]),
-            .delay_ps (1.0 * SDRAM_IN_DELAY_PS),
-            .out      (board_read[g])
-        );
-    end
-
-    assign device_dq = device_written[32] ? 32'bz : device_written[31:0];
-    assign sdram_dq  = board_read[32] ? board_read[31:0] : 32'bz;
+    sdram_board #(
+        .OUT_DELAY_PS (SDRAM_OUT_DELAY_PS),
+        .IN_DELAY_PS  (SDRAM_IN_DELAY_PS)
+    ) board (
+        .fpga_pins    ({sdram_clock, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                        sdram_we_n, sdram_ba, sdram_address, sdram_dqm}),
+        .fpga_dq      (sdram_dq),
+        .device_pins  (device_pins),
+        .device_dq    (device_dq),
+        .device_drive (sdram.drive_enable)
+    );
 
     sdram_model sdram (
         .clock   (device_pins[23]),
