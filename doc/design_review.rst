@@ -529,10 +529,214 @@ on the design of 9dede46, except in rows 44 and 45.
        line, would stop every miss.
      - moderate
      - The specification makes the line invalid (bank protocol, section
-       5.2). Not yet in the RTL, which is listed as a known issue.
+       5.2), and so does the RTL from 3750b39 (row 56).
      - Cycle model, prefetch_pipeline.resets: no error, and the RTL's rule
        planted as pipe-release-late-fill caught (b9fe40a). Release fill
        testbench: the line is left fetching with the release 1 cycle after
        the read leaves, and the releases while it is outstanding and 2 and
        3 cycles after pass (45fa700). A copy of the cache that makes the
        line invalid passes all four.
+
+4. Review of the grade-7 plan
+=============================
+
+The grade-7 plan (clocks kept at their grade-8 frequencies, pipeline
+registers, logic regions, read capture) was reviewed against the budgets at
+grade 7 and for the beam-spot release. Its seven findings are listed below
+with the test or run that covers each on the RTL of b16ce73, the
+integration of the grade-7 changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - Beam-spot sets are read in 1.10 us (1.20 us during a load). A burst
+       of 1-seed groups that all miss the cache admits 23.8 groups at
+       BUSY_GROUPS = 4, so the last seed leaves after 26.2 us, or 28.5 us
+       during a load.
+     - serious
+     - The busy thresholds are re-derived for the beam-spot set reads, or
+       the upstream reaction time R is specified tighter.
+     - Open, because the beam-spot release is not built and the
+       specification, section 5.1, derives the thresholds for set reads of
+       0.95 and 1.03 us only. With the window of row 54, BUSY_GROUPS = 4
+       at 1.20 us needs R of 0.52 us or less (derived).
+   * - 48
+     - Each pipeline register in front of admission lengthens the window
+       W. A receiver widened to 60 MHz gives 26.1 us and four added acc
+       cycles 25.2 us at BUSY_GROUPS = 4 with the loader running.
+     - serious
+     - Any change of a clock or of the cycles in front of admission is
+       checked against the group bound, with the thresholds re-derived.
+     - No register was added. Link bench, receiver_latency: 316.62 to
+       366.75 ns from a record's CRC word to its block's last row in the
+       port buffer, on 1-seed groups of 16 candidates, the same on 1f8bcd7
+       and b16ce73, and 375.08 ns (caught) with the staging commit a cycle
+       late (3d2773d). The port buffer keeps its two-word read side and
+       the scheduler is unchanged. Full-rate 1-seed run on b16ce73 with
+       the loader idle: latency maximum 21.141 us (row 55). The burst during a table load has no
+       run here (row 54).
+   * - 49
+     - With every set filled, two fill units at three cycles a fill are
+       loaded to 90 % at a fit clock of 80 MHz and 82 % at 88 MHz.
+     - serious
+     - A lower fit clock is taken only as fit at 90 MHz or more with five
+       fitters and two fill units, or 80 MHz or more with six fitters and
+       three fill units.
+     - Not triggered, because fit stays at 100 MHz (the 600 MHz VCO
+       divided by 6) with five fitters and two fill units on b16ce73. Fit
+       bench on b16ce73, directed-fill: three cycles a fill, 5,123 cycles
+       for 400 seeds with every set filled, against the fill units' limit
+       of 12 cycles a seed, which is 72 % at 6 M seeds/s.
+   * - 50
+     - The loader's share moves 16 words in every 256 SDRAM cycles, so at
+       97 MHz the 512-word loader FIFO overruns 2.7 ms into a load, and
+       105-word sets need 98 MHz or more for the group bound.
+     - serious
+     - The SDRAM clock is fixed at 100 MHz.
+     - sdram stays at 100 MHz (divider 6) on b16ce73. SDRAM bench on
+       b16ce73: 0.970 M set reads/s while a table load streams, deepest
+       loader FIFO level 20. The full-rate table load run on the grade-7
+       RTL is not in this review, and with the testbench of b16ce73 it
+       cannot match the model (row 55).
+   * - 51
+     - At 270 degrees the grade-7 read setup is about 0.0 to -0.2 ns.
+       Input delay on DQ makes late data later, and 255 degrees fails the
+       top-level testbench, which had no board delay.
+     - moderate
+     - The pin clock moves to 255 degrees after the testbenches get a
+       board delay of at least 2.5 ns, and input delay is not used.
+     - I/O timing specification, sections 3.4 and 3.5, recomputed: read
+       setup 1.437 - Δmax and hold 1.693 + Δmin ns with φ = 7.083 ns, so
+       1.18 and 0.94 ns at 255 degrees against the 1.19 and 0.95 ns given.
+       SDRAM bench on b16ce73: K = 2.5 and 5.4 ns pass, K = 0 caught.
+       Top-level smoke case at 255 degrees: K = 2.5 ns on 64f2b35, and
+       K = 5.4 ns on b16ce73, 10 checks pass. Open: the routed read capture
+       terms, since no full-design route of the grade-7 RTL exists.
+   * - 52
+     - The image fills 67 % of the device, so regions at a fixed 80 % fill
+       would cover more than the device once the beam-spot fitters or a
+       sixth fitter are added.
+     - moderate
+     - Regions are sized from each unit's measured cells, and the grade-7
+       image grows only by pipeline registers.
+     - flow/floorplan.py (1f8bcd7) sizes each region from the unit's packed
+       logic cells at 55 % for the accumulator engines and 45 % for the
+       others. With every region the placer did not legalise, and with the
+       engines' regions alone it did (runs/pnr-grade7-floorplan). Open: the
+       cells per unit of a grade-7 image against the grade-8 release, since
+       the pipelined RTL has not been placed. Out of context a fitter grew
+       from 2,408 to 3,068 flip-flops (runs/ooc-grade7-fit).
+   * - 53
+     - The accumulator row gave 38 of 50 cycles, the measured worst case,
+       while 40 are allowed and the collector uses 10 of 12.5, so one cycle
+       more a seed takes a stage past 80 %.
+     - moderate
+     - The row gives both figures, and pipeline registers in the
+       accumulator add latency but not occupancy.
+     - Accumulator bench on b16ce73: step-cap case 7,649 cycles for 200
+       slots on one engine, 38.44 a seed and the bench's limit (77 % of 50).
+       Collector 1,999 cycles for 200 slots, 10 rows a slot (80 %). Sixteen
+       votes into one cell a row, 31 cycles from the first vote of row 0
+       to the last of row 15, no stall. The vote loop is unchanged, so no
+       forwarding was added.
+
+5. Review of the grade-7 changes
+================================
+
+The grade-7 changes (b16ce73 against 1f8bcd7) were reviewed by working
+cases through the changed pipelines, clocks, busy thresholds, read capture
+and floorplan. The unit benches of the accumulator, fit cluster, link, SDRAM
+and constant cache pass on b16ce73 (the SDRAM bench before the run of row 58
+was added), and the receiver takes the same cycles as before. The cases
+below were found. Rows 54 and 58 predate the changes and hold on 1f8bcd7
+too, row 55 is in the full-rate testbench, and rows 56 and 57 are in the
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 54
+     - A burst of 1-seed groups of 16 candidates. The receiver commits a
+       record to staging at its CRC word, and the block builder then reads
+       its 17 entries and writes eight rows, so a seed's block is in the
+       port buffer 316.6 to 333.3 ns after its CRC word (366.8 ns for an
+       end-of-event block). The latency table and the window W count 0.12 us
+       for that step. W is then 1.59 us instead of 1.38 us, the burst lets in
+       18.2 groups during W instead of 15.7, and at BUSY_GROUPS = 4 the
+       bound is 26.2 groups, 24.9 us with the loader idle and 27.0 us with
+       its share (24.7 groups and 25.5 us at 3).
+     - serious
+     - Not fixed. The receiver's figure is to be taken into W and the
+       thresholds re-derived (at BUSY_GROUPS = 2 the bound is 23.2 groups,
+       23.9 us with the loader's share), or R specified at 0.82 us or less.
+     - Link bench, receiver_latency (3d2773d), the same on 1f8bcd7 and
+       b16ce73. The full-rate 1-seed run with the loader idle measures
+       21.141 us (row 55). The burst during a table load has no run in this
+       review.
+   * - 55
+     - The full-rate testbench connects the SDRAM model to the pins without
+       a board delay. With the pin clock at 255 degrees (64f2b35) the read
+       data changes 0.22 ns before the capture edge, so constant words are
+       read wrongly, and the 1-seed run on b16ce73 gives 6,000 of 6,000
+       records differing from the model, with zero chi-square and
+       parameters. Every full-rate run of the grade-7 RTL fails alike.
+     - serious
+     - The full-rate testbench takes the board model of the top-level
+       testbench, now one module (tb/models/sdram_board.v) with K = 2.5 ns.
+     - Full-rate 1-seed run (tb/performance/run.sh single_seed) on
+       b16ce73: 6,000 records differing before. With the board, 0 of 6,000
+       differ and all 6 checks pass, latency maximum 21.141 us at
+       BUSY_GROUPS = 4 with the loader idle (20.859 us on the grade-8
+       design), busy 90.2 %, set reads every 940 ns.
+   * - 56
+     - Row 46 and the README's known issue on the two-cycle lookup stated
+       that the RTL leaves the line fetching. 3750b39 makes the line
+       invalid, and the cache bench runs the release fill testbench.
+     - minor
+     - Row 46 and the known issue state the fix.
+     - Cache bench on b16ce73: the release fill testbench passes 15
+       checks, and the old rule planted as late_write_skipped fails 2.
+   * - 57
+     - The unloaded path of the specification, section 4 (4.48 us) keeps
+       the grade-8 cycles. The grade-7 registers add about 0.09 us (one acc
+       cycle in the accumulator, three or four fitter cycles, two in the
+       parameter calculator, one fit cycle before an idle cache's lookup,
+       one tx word in the record FIFO), besides the 0.21 us of row 54. The
+       fit-to-output path of item 3 of the group bound becomes about
+       1.6 us, still two groups at set reads of 0.95 us or more.
+     - minor
+     - Not fixed. The table is to be summed again with the figures of
+       sections 4 and 4.1.
+     - Arithmetic of this row. The 1-seed run of row 55 measures 21.141 us
+       against 20.859 us on the grade-8 design.
+   * - 58
+     - A table load as a host writes it, one table write of 90 words a set
+       at 50 MHz with the shortest CS_N gaps (14.6 us a set), while set
+       reads saturate the SDRAM, as 1-seed groups that miss the cache do.
+       The end of each set ends the loader's burst, so its share of one
+       burst in every 256 cycles moves 90 words in six windows, 5.86 M
+       words/s against the host's 6.16 M words/s, and the 512-word loader
+       FIFO overruns about 1.7 ms into the load. The register
+       specification, section 7.1 gives the share as 6.25 M words/s, and
+       the SDRAM bench had checked it with one 1,500-word transfer only.
+     - serious
+     - Not fixed. The loader may take a second window while its FIFO stays
+       above the urgent level, or continue a burst across an address item,
+       or the host must spend at least 15.4 us a set (six windows).
+     - SDRAM bench, set_transfers (this review): 200 sets, 430 words
+       dropped and the FIFO full on b16ce73, 495 dropped on 1f8bcd7. The
+       same load without set reads passes (0 dropped). Listed as a known
+       issue.
