@@ -529,13 +529,14 @@ on the design of 9dede46, except in rows 44 and 45.
        line, would stop every miss.
      - moderate
      - The specification makes the line invalid (bank protocol, section
-       5.2), and so does the RTL from 3750b39 (row 56).
+       5.2), and so does the RTL since 3750b39.
      - Cycle model, prefetch_pipeline.resets: no error, and the RTL's rule
        planted as pipe-release-late-fill caught (b9fe40a). Release fill
        testbench: the line is left fetching with the release 1 cycle after
        the read leaves, and the releases while it is outstanding and 2 and
-       3 cycles after pass (45fa700). A copy of the cache that makes the
-       line invalid passes all four.
+       3 cycles after pass (45fa700). On 3750b39 all four pass, and a copy
+       with the old rule planted back fails at 1 cycle; both run in the
+       cache bench.
 
 4. Review of the grade-7 plan
 =============================
@@ -706,7 +707,7 @@ documents.
        that the RTL leaves the line fetching. 3750b39 makes the line
        invalid, and the cache bench runs the release fill testbench.
      - minor
-     - Row 46 and the known issue state the fix.
+     - Row 46 and the known issue state the fix (e89d0a5).
      - Cache bench on b16ce73: the release fill testbench passes 15
        checks, and the old rule planted as late_write_skipped fails 2.
    * - 57

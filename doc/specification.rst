@@ -12,9 +12,10 @@ Extension-and-Refit Stage: Specification
 The stage receives seeds from two upstream link ports, finds up to eight
 hit sets per seed with a local Hough accumulator, fits every set with
 per-sector constants and sends the best track of each seed on one output
-link. It is built for the LFE5U-85F-8BG381 at speed grade 8 and is to be
-closed later on grade 7 with the same pins, seed rate, latency and table
-format.
+link. It is built for the LFE5U-85F-7BG381, speed grade 7, with the pins,
+seed rate, latency and table format of the first release, which was
+closed on the LFE5U-85F-8BG381. The flow still places and routes for
+grade 8 when asked.
 
 A seed carries eight inner coordinates (four pixel layers, r-phi and z) and
 up to 16 candidate hits on four outer strip layers (r-phi only). Each
@@ -277,6 +278,16 @@ Backlog count to the busy pin (acc register, synchronizer)  0.05
 Upstream reaction R (assumed)                               1.00
 **Window W**                                                **1.38**
 ==========================================================  =======
+
+The delays are those of the grade-7 RTL. Its pipelining added no cycle
+between the pins and admission: the receiver's staging buffer reads
+through the block RAM's own output register in place of the fabric
+register, its record check registers the CRC compare in place of the
+end-of-record flag, and neither the port buffer's read side nor the
+scheduler changed. W, the group bound below and the default thresholds
+are therefore those of the grade-8 release. The registers that the
+grade-7 pipelining added behind admission lengthen the unloaded path of
+section 4, not W.
 
 The seed backlog drains at the rate of the slowest seed stage, 7.5 M
 seeds/s. The seed sums take one more acc register than the group count,

@@ -14,11 +14,11 @@ module performance_tb #(
     // Busy reaction plus the longest record (17 words) is 992 ns, just
     // inside the 1 us reaction that the busy thresholds assume.
     parameter integer BUSY_REACTION_PS = 850000,
-    parameter integer SINK_WORDS       = 1 << 23,
     // Board round trip of the SDRAM, the shortest of the I/O timing
-    // specification, section 3.2 (K = 2.5 ns)
+    // specification, section 3.2 (K = 2.5 ns), as in the top-level testbench
     parameter integer SDRAM_OUT_DELAY_PS = 1900,
-    parameter integer SDRAM_IN_DELAY_PS  = 600
+    parameter integer SDRAM_IN_DELAY_PS  = 600,
+    parameter integer SINK_WORDS       = 1 << 23
 );
 
     localparam real NS      = 1000.0;

@@ -1,7 +1,8 @@
 # Extension-and-refit stage
 
 Verilog design and Python model of the extension-and-refit stage of a
-hardware tracking processor, built for the LFE5U-85F-8BG381. Seeds arrive
+hardware tracking processor, built for the LFE5U-85F-7BG381 (speed grade 7;
+release 1.0 was closed on the LFE5U-85F-8BG381 with the same pins). Seeds arrive
 on two 8-lane LVDS ports at 480 Mb/s. Each seed's candidate hits are voted
 into a local Hough accumulator, up to eight hit sets are extracted, every
 set is fitted with per-sector chi-square constants (a missing outer
@@ -56,6 +57,7 @@ Runs outside CI:
 | `make table` | one constant table bank for all 4,096 sectors |
 | `make ooc` | out-of-context timing of the thirteen units of `flow/ooc_units.sh` (accumulator engine and cluster, constant cache, fitter engine, fill unit, parameter calculator, scheduler, block buffer, table store, quad-SPI port, register file, output framer, record FIFO), two seeds each; the link receiver and transmitter are timed on their pins with `tb/link/par.sh` |
 | `make pnr SEEDS="1 2 3 4"` | full place and route, four seeds side by side, in `build/pnr/gradeN`; every nextpnr run is on grade 7 unless `SPEED_GRADE=8` is given |
+| `make fit-harness` | the fit cluster placed and routed in its few-pin harness at 133 MHz, seeds 1 and 2 |
 | `make probe` | placement only, with the wiring demand per unit, the longest nets and a placement picture in `build/probe` |
 | `make coverage` | line coverage of the RTL by 27 top-level runs, per unit and per file, in `build/coverage` (about 18 minutes on two cores) |
 | `make top-xcheck` | the four-state run of the whole design under Icarus, and the same run on a planted copy that must fail |
@@ -160,10 +162,11 @@ Each open item has its reason. None of the targets has been eased.
    section 5.2) had no review of its own. The Murphi cycle model now
    contains it, and acc-domain resets in a cut-down run, which found that
    a release landing in the cycle after a set read leaves the queue, once
-   an acc-domain reset has ended the read's group, leaves the read's line
+   an acc-domain reset has ended the read's group, left the read's line
    fetching until a fit-domain reset (design review, section 3, row 46).
-   3750b39 makes that line invalid, and the cache bench runs the release
-   fill testbench, which passes.
+   Since 3750b39 the line is made invalid, and the release fill testbench
+   (tb/constants/release_fill.sh) runs in the cache bench with a planted
+   copy of the old rule, which it catches.
 6. Seven planted faults added to the Murphi models later
    (pipe-attach-leaving, pipe-victim-fetching, bank-down-not-closed and
    the four of the two-cycle lookup, pipe-probe-after-write,
@@ -263,17 +266,22 @@ Each open item has its reason. None of the targets has been eased.
     cdbc78f, `bank_plants.sh` catches all 13 of its active faults and the
     case passes with the equivalent one (top testbench, section 5).
 
-16. A loss at the loader FIFO that has not been reported when a
-    CLEAR_LOAD_ERROR item reaches the loader's head is cleared with it.
-    The loader keeps a shortfall found while a CLEAR_LOAD_ERROR waits at
-    the head from setting LOAD_ERROR (table_loader.v, the sample of
-    mismatch), and re-bases its count. A table word dropped at a full FIFO
-    and followed closely by CLEAR_LOAD_ERROR is then counted in
-    REFUSED_WRITES but never raises LOAD_ERROR, and a SWAP in the same
-    CONTROL item passes over the incomplete bank, against the register
-    specification, sections 6 and 7.2. This was found by reading the RTL
-    and has not been run. A full FIFO needs a loader stalled for 512
-    words, which no test makes.
+16. A table word dropped at a full loader FIFO and followed closely by
+    CLEAR_LOAD_ERROR was cleared with it on 961d80e, and a SWAP in the same
+    CONTROL item passed over the incomplete bank. Since 0ac697d a clear
+    clears only the losses reported before its CONTROL word was taken
+    (register specification, section 6), the loss raises LOAD_ERROR and
+    the SWAP is refused. The register port case drop_clear fills the FIFO
+    behind the SDRAM's initialization and sweeps the CONTROL word across
+    the loss in 15 runs: on 961d80e's loader the 5 runs of that class
+    failed, on 0ac697d and later all 15 pass, and the planted copy
+    clear_queued fails (tb/control). What remains is the rule itself: a
+    loss reported in the SDRAM cycles before the loader sees the CONTROL
+    word, while its transfer is still under way at the port (185 ns in two
+    runs of the sweep), is cleared by it, and the SWAP passes over a bank
+    that misses a word. The host sees that loss only in IRQ_PENDING and
+    REFUSED_WRITES, so it must read them before a CLEAR_LOAD_ERROR with a
+    SWAP.
 
 17. A table loaded one transfer a set at 50 MHz while set reads saturate
     the SDRAM overruns the loader FIFO. Each set ends the loader's burst,
@@ -281,6 +289,7 @@ Each open item has its reason. None of the targets has been eased.
     5.86 M words/s against the host's 6.16 M words/s. The SDRAM bench's
     set_transfers run drops 430 of 18,000 words on b16ce73 and 495 on
     1f8bcd7, so `make bench-sdram` fails (design review, row 58).
+
 18. The window W of the busy thresholds counts 0.12 us for the receiver,
     which takes 0.32 to 0.33 us from a seed's CRC word to its block in the
     port buffer. At BUSY_GROUPS = 4 the group bound is then 27.0 us with
