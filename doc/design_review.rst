@@ -697,6 +697,7 @@ documents.
      - serious
      - The full-rate testbench takes the board model of the top-level
        testbench, now one module (tb/models/sdram_board.v) with K = 2.5 ns.
+       571f56c made the same fix with a copy of the delays.
      - Full-rate 1-seed run (tb/performance/run.sh single_seed) on
        b16ce73: 6,000 records differing before. With the board, 0 of 6,000
        differ and all 6 checks pass, latency maximum 21.141 us at
