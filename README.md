@@ -283,12 +283,14 @@ Each open item has its reason. None of the targets has been eased.
     REFUSED_WRITES, so it must read them before a CLEAR_LOAD_ERROR with a
     SWAP.
 
-17. A table loaded one transfer a set at 50 MHz while set reads saturate
-    the SDRAM overruns the loader FIFO. Each set ends the loader's burst,
-    so its share of one burst in 256 cycles moves 90 words in six windows,
-    5.86 M words/s against the host's 6.16 M words/s. The SDRAM bench's
-    set_transfers run drops 430 of 18,000 words on b16ce73 and 495 on
-    1f8bcd7, so `make bench-sdram` fails (design review, row 58).
+17. A table loaded one transfer a set at 50 MHz while set reads saturated
+    the SDRAM overran the loader FIFO on every commit up to b16ce73: each
+    set ended the loader's burst, so one burst in 256 cycles moved 90
+    words in six windows, 5.86 M words/s against the host's 6.16 M words/s
+    (design review, row 58). The loader's credit is now counted in words
+    (cefc665), so a burst cut at a row or set end keeps the rest of its 16
+    words for the next one. The SDRAM bench's set_transfers run, which
+    dropped 430 of 18,000 words on b16ce73, passes on 9df017e.
 
 18. The window W of the busy thresholds counts 0.12 us for the receiver,
     which takes 0.32 to 0.33 us from a seed's CRC word to its block in the
