@@ -292,10 +292,21 @@ between the pins and admission: the receiver's staging buffer reads
 through the block RAM's own output register in place of the fabric
 register, its record check registers the CRC compare in place of the
 end-of-record flag, and neither the port buffer's read side nor the
-scheduler changed. W, the group bound below and the default thresholds
-are therefore those of the grade-8 release. The registers that the
-grade-7 pipelining added behind admission lengthen the unloaded path of
-section 4, not W.
+scheduler changed. The link testbench's receiver_latency check holds the
+receiver at the grade-8 figure (316.62 to 366.75 ns from a record's CRC
+word to its block's last row in the port buffer, against a 370 ns limit).
+The registers that the grade-7 pipelining added behind admission lengthen
+the unloaded path of section 4, not W.
+
+That measured receiver time is longer than the 0.12 us that the table
+above and section 4 count for it, on the grade-8 release as well. With it
+W is 1.59 us, and the group bound at BUSY_GROUPS = 4 becomes 24.9 us with
+the loader idle and 27.0 us with the loader's share, above 25 us (design
+review, section 5, row 54). The bound holds again with an upstream
+reaction R of at most 0.83 us at BUSY_GROUPS = 4, or 0.96 us at
+BUSY_GROUPS = 3. Neither change is made yet, because each needs the
+full-rate runs and a design review, so the defaults and the table above
+are those of the grade-8 release.
 
 The seed backlog drains at the rate of the slowest seed stage, 7.5 M
 seeds/s. The seed sums take one more acc register than the group count,
