@@ -19,7 +19,7 @@ crossing paths, 23 reset nets).
 | Plan, seed | acc | fit | sdram | rx_a | rx_b | tx | Routing |
 |---|---|---|---|---|---|---|---|
 | rows, 1 | 85.76 | 100.78 | 103.92 | 131.61 | 117.90 FAIL | 160.51 | 3,306 s |
-| rows, 2 | SEE_R2 | | | | | | |
+| rows, 2 | 90.73 | 94.27 FAIL | 104.37 | 139.47 | 127.73 | 160.05 | 4,797 s |
 | engines, 1 | 83.26 | 91.80 FAIL | 108.72 | 134.37 | 124.05 | 156.20 | 2,856 s |
 | engines, 2 | 78.97 | 89.80 FAIL | 95.65 FAIL | 146.48 | 108.31 FAIL | 166.20 | 2,567 s |
 
@@ -36,6 +36,7 @@ and rows seed 1 missed only rx_b, by 0.15 ns.
 | engines 1, 2 | fit | parameter calculator 1's multiplier B inputs | 11.07 ns | the "engines" plan had moved its multipliers to x 40 to 46, 18 columns from its block RAMs; they now sit above them |
 | engines 2 | sdram | sdram reset chain to the loader's synchronizers and FIFO pointers (LSR) | 10.45 ns, 90 % routing | sdram reset on the last global line |
 | engines 2 | rx_b | eye ring shift enable in the receiver training to 352 flip-flops | 9.23 ns, 86 % routing | none yet; met on the three other seeds |
+| rows 2 | fit | constant cache `victim_found`, parameter calculator 1's `step_group` reset (LSR) | 10.30, 10.25 ns | none yet |
 
 The fit inputs within 1 ns of the period on rows seed 1 were parameter
 calculator 1's accumulator and multiplier inputs, the cache's
