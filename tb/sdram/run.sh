@@ -26,7 +26,13 @@ sources=(
     tb/sdram/sdram_tb.v
 )
 
-for source in "${sources[@]}"; do
+share_sources=(
+    rtl/sdram/sdram_controller.v
+    tb/models/sdram_model.v
+    tb/sdram/share_tb.v
+)
+
+for source in "${sources[@]}" "${share_sources[@]}" tb/sdram/bench_helpers.vh; do
     if [ ! -f "$source" ]; then
         echo "run.sh: missing $source"
         echo "0 passed, 1 failed"
@@ -38,22 +44,32 @@ done
 # (2.5 ns), refresh at the minimum rate, a device with a longer tRCD than
 # the controller allows for, the longest round trip of the budget (5.4 ns),
 # and no board delay, which puts the capture edge after the data at the
-# pin clock phase of the design
+# pin clock phase of the design. The share testbench has the controller and
+# the device alone. Its build with a loader window of 128 cycles must break
+# the set read interval, and the one with a longer tRCD the device timing.
 compile() {
     local name=$1
-    shift
-    if ! iverilog -g2012 -Wall -Wno-timescale -I rtl/include -s sdram_tb "$@" \
-            -o "$build/$name.vvp" "${sources[@]}" > "$build/$name.compile.log" 2>&1; then
+    local top=$2
+    shift 2
+    local files=("${sources[@]}")
+    if [ "$top" = share_tb ]; then
+        files=("${share_sources[@]}")
+    fi
+    if ! iverilog -g2012 -Wall -Wno-timescale -I rtl/include -I tb/sdram -s "$top" "$@" \
+            -o "$build/$name.vvp" "${files[@]}" > "$build/$name.compile.log" 2>&1; then
         cat "$build/$name.compile.log"
         echo "0 passed, 1 failed"
         exit 1
     fi
 }
-compile sdram_tb
-compile sdram_tb_slow_refresh -Psdram_tb.REFRESH_INTERVAL=1560
-compile sdram_tb_long_trcd -Psdram_tb.T_RCD=30.0
-compile sdram_tb_board_slow -Psdram_tb.SDRAM_OUT_DELAY=3.94 -Psdram_tb.SDRAM_IN_DELAY=1.46
-compile sdram_tb_board_none -Psdram_tb.SDRAM_OUT_DELAY=0.0 -Psdram_tb.SDRAM_IN_DELAY=0.0
+compile sdram_tb sdram_tb
+compile sdram_tb_slow_refresh sdram_tb -Psdram_tb.REFRESH_INTERVAL=1560
+compile sdram_tb_long_trcd sdram_tb -Psdram_tb.T_RCD=30.0
+compile sdram_tb_board_slow sdram_tb -Psdram_tb.SDRAM_OUT_DELAY=3.94 -Psdram_tb.SDRAM_IN_DELAY=1.46
+compile sdram_tb_board_none sdram_tb -Psdram_tb.SDRAM_OUT_DELAY=0.0 -Psdram_tb.SDRAM_IN_DELAY=0.0
+compile share_tb share_tb
+compile share_tb_window share_tb -Pshare_tb.LOADER_WINDOW=128
+compile share_tb_long_trcd share_tb -Pshare_tb.T_RCD=30.0
 
 # Runs: name, build, test, fault, check that must fail (empty for a clean run)
 runs=(
@@ -69,6 +85,12 @@ runs=(
     "long_trcd|sdram_tb_long_trcd|main|none|no SDRAM timing or refresh-age error"
     "board_slow|sdram_tb_board_slow|main|none|"
     "board_none|sdram_tb_board_none|main|none|set reads return their 90 words during a load"
+    "share|share_tb|share|none|"
+    "burst_credit|share_tb|share|burst_credit|loader share covers the 6.16 M words/s quad-SPI rate"
+    "credit_cap|share_tb|share|credit_cap|saved credit capped at two bursts after an idle spell"
+    "share_column|share_tb|share|column|every word of the loaded sectors written"
+    "share_window|share_tb_window|share|none|set read interval within 1.05 us with the loader"
+    "share_long_trcd|share_tb_long_trcd|share|none|no SDRAM timing error"
 )
 
 # At most two simulations at a time
@@ -91,7 +113,7 @@ for run in "${runs[@]}"; do
     if [ -z "$expected" ]; then
         if [ "$status" -eq 0 ] && grep -q "^[0-9]* passed, 0 failed$" "$log"; then
             passed=$((passed + 1))
-            grep -E "^[0-9]+ passed|^set reads during|^bursts at a row end|^refreshes in|^rows expired" "$log" | sed "s/^/$name: /"
+            grep -E "^[0-9]+ passed|^set reads|^bursts at a row end|^refreshes in|^rows expired|^loader words|^after an idle" "$log" | sed "s/^/$name: /"
         else
             failed=$((failed + 1))
             grep -E "^(FAIL|ERROR)|failed|Error" "$log" | head -20 | sed "s/^/$name: /"
