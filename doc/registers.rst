@@ -382,10 +382,10 @@ SWAP_PENDING high and STANDBY_WRITABLE low for longer. It cannot pass or
 refuse a swap, because the loader alone decides that.
 
 The loader takes SDRAM slots in bursts of up to 16 words in one row, in
-the order of section 11. Its burst of priority once in every 256 cycles
-gives 6.25 M words/s, the full 25 MB/s of the quad-SPI port, even while
-reads saturate the SDRAM. The testbench keeps the loader FIFO at or below
-22 of its 512 words in that case.
+the order of section 11. Its priority credit of 16 words in every 256
+cycles gives 6.25 M words/s, the full 25 MB/s of the quad-SPI port, even
+while reads saturate the SDRAM. The testbench keeps the loader FIFO at or
+below 22 of its 512 words in that case.
 
 7.2 Load check
 --------------
@@ -511,11 +511,20 @@ Order  Operation        Taken when
 1      Refresh          A refresh is owed. One that an operation delays stays owed (up to
                         15) and is made up before the next read or write.
 2      Loader burst     16 words are waiting or the oldest has waited 256 cycles, and the
-                        loader holds its credit, which is given once in every 256 cycles
-                        and not saved up.
+                        loader holds a credit of at least 16 words.
 3      Set read         A request is queued and the response FIFO has room for two sets.
 4      Loader burst     A word is waiting.
 =====  ===============  ===================================================================
+
+The loader's credit is counted in words. It grows by 16 words at the end
+of every 256 cycles up to a cap of 32 words, and a burst opened on credit
+spends one word for each word that it writes. A burst that ends at a row
+end or at a sector's address with fewer than 16 words leaves the rest of
+the credit for the next burst, so the loader keeps 16 words in every 256
+cycles on average wherever the rows and sectors end. The cap limits what
+an idle loader saves up to two bursts, which can delay one set read by at
+most three bursts when a grant falls between them. A burst of order 4,
+taken while no set read waits, spends no credit.
 
 A loader word is taken in the cycle before its WRITE, which then leaves
 from registers, and its row is compared one cycle before it is taken. The

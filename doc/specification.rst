@@ -138,12 +138,16 @@ Load on the SDRAM                           Set read interval  Sets/s    Group s
                                                                          SDRAM limit
 ==========================================  =================  ========  ==================
 Set reads and refresh                       0.95 us            1.05 M    5.7 seeds
-Set reads, refresh and the loader's share   1.03 us            0.97 M    6.2 seeds
+Set reads, refresh and the loader's share   1.035 us           0.966 M   6.2 seeds
 ==========================================  =================  ========  ==================
 
-The loader's share is one 16-word burst of 21 cycles in every 256 cycles
-(section 8), and the second figure is the rate that the SDRAM testbench
-measures with a table load streaming. At 6 M seeds/s, groups of 6 seeds
+The loader's share is 16 words in every 256 cycles on average (section
+8). A loader burst ends at every row end and at the address of every
+sector, so the 90 words of a sector take five bursts of 16 words and one
+of 10. The second figure is the interval that the share testbench of the
+SDRAM controller measures over 400 windows with a set read requested in
+every cycle and the loader writing whole sectors on its credit alone
+(``make bench-sdram`` on 307417b). At 6 M seeds/s, groups of 6 seeds
 that all miss the cache therefore keep the rate only while no table load
 runs. Smaller groups, or 6-seed groups during a load, make the SDRAM the
 limit. Busy is then raised (section 5), and no seed is dropped.
@@ -322,12 +326,15 @@ in the following table, for the set read intervals of section 3.2.
 
 ===========  ========================  ==============  ==============  ==========
 BUSY_GROUPS  N + 1                     Loader idle     Loader share    Verdict
-                                       (0.95 us)       (1.03 us)
+                                       (0.95 us)       (1.035 us)
 ===========  ========================  ==============  ==============  ==========
-3            4.6 + 15.7 + 2 = 22.3     21.2 us         23.0 us         met
-4            6.1 + 15.7 + 2 = 23.8     22.6 us         24.5 us         met
-5            7.6 + 15.7 + 2 = 25.3     24.0 us         26.1 us         exceeded
+3            4.6 + 15.7 + 2 = 22.3     21.2 us         23.1 us         met
+4            6.1 + 15.7 + 2 = 23.8     22.6 us         24.6 us         met
+5            7.6 + 15.7 + 2 = 25.3     24.0 us         26.2 us         exceeded
 ===========  ========================  ==============  ==============  ==========
+
+At BUSY_GROUPS of 4 the bound keeps 25 us for set read intervals up to
+25 us / 23.8 = 1.05 us, and the share testbench fails above that figure.
 
 BUSY_GROUPS and BUSY_PORT_GROUPS default to 4, the largest threshold that
 keeps 25 us with the loader running. A larger threshold would help only the
@@ -442,9 +449,17 @@ raises the load-error status, and the scheduler then stops merging until
 the next swap (section 13). After power-up and after every SDRAM-domain
 reset the controller waits 20,000 cycles (200 us) and then precharges,
 refreshes twice and writes the mode register, so no set word arrives for
-about 200.3 us after the reset ends. The loader has a guaranteed share of
-one write burst of 16 words in every 256 cycles (6.25 M words/s, the full
-25 MB/s of the quad-SPI port) even while the reads saturate the SDRAM.
+about 200.3 us after the reset ends.
+
+The loader is guaranteed 16 words in every 256 cycles on average
+(6.25 M words/s, the full 25 MB/s of the quad-SPI port) even while the
+reads saturate the SDRAM. Its credit is counted in words and capped at two
+bursts (register specification, section 11), so a burst cut short at a row
+end or at a sector's address leaves the rest of its credit to the next
+one. The quad-SPI transfers of whole sectors deliver 6.16 M words/s, and
+the share testbench measures 6.256 M words/s for the loader with set reads
+saturating (``make bench-sdram`` on 307417b). The testbench fails below
+6.16 M words/s.
 
 9. Clocks
 =========

@@ -78,7 +78,11 @@ tb/sdram               table words from quad-SPI into the SDRAM model, set reads
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
                        and 5.6 ns, a swap refused by the scheduler reopening the same
-                       standby bank
+                       standby bank; in ``share_tb``, the controller alone with set
+                       reads requested in every cycle and 90-word sectors loaded two to
+                       a row, the loader at 6.16 M words/s or more, the set read
+                       interval at 1.05 us or less, and the credit capped after an
+                       idle spell
 tb/scheduler           overlapping groups on both ports, port B 5 us behind with a swap,
                        the same with an acc reset while the old bank drains, a swap
                        before any event with busy raised on both ports until it is
