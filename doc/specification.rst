@@ -305,9 +305,9 @@ the unloaded path of section 4, not W.
 That measured receiver time is longer than the 0.12 us that the table
 above and section 4 count for it, on the grade-8 release as well. With it
 W is 1.59 us, and the group bound at BUSY_GROUPS = 4 becomes 24.9 us with
-the loader idle and 27.0 us with the loader's share, above 25 us (design
-review, section 5, row 54). The bound holds again with an upstream
-reaction R of at most 0.83 us at BUSY_GROUPS = 4, or 0.96 us at
+the loader idle and 27.1 us with the loader's share of 1.035 us, above
+25 us (design review, section 5, row 54). The bound holds again with an
+upstream reaction R of at most 0.82 us at BUSY_GROUPS = 4, or 0.95 us at
 BUSY_GROUPS = 3. Neither change is made yet, because each needs the
 full-rate runs and a design review, so the defaults and the table above
 are those of the grade-8 release.

@@ -294,6 +294,10 @@ Each open item has its reason. None of the targets has been eased.
 
 18. The window W of the busy thresholds counts 0.12 us for the receiver,
     which takes 0.32 to 0.33 us from a seed's CRC word to its block in the
-    port buffer. At BUSY_GROUPS = 4 the group bound is then 27.0 us with
-    the loader's share of the SDRAM (design review, row 54). No run covers
-    1-seed groups during a table load.
+    port buffer. At BUSY_GROUPS = 4 the group bound is then 27.1 us with
+    the loader's share of the SDRAM (design review, row 54, and
+    specification, section 5.1, with the share of cefc665). An upstream
+    reaction of at most 0.82 us, against the 1 us assumed, or BUSY_GROUPS = 3
+    with at most 0.95 us would keep 25 us; neither is made, because each
+    needs the full-rate runs and a review. The full-rate runs' upstream
+    model reacts in 0.85 us.
