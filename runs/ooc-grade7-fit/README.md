@@ -162,3 +162,174 @@ stops with exit status 2 on SPEED_GRADE=9.
 - The fill unit's xhat path (6.94 ns) is the tightest compare left in the
   cluster. It cannot take another cycle without a fourth frame.
 - Hold time is not reported by nextpnr for these runs.
+
+## 7. Second round on the routed harness
+
+Seed 1 of the harness on 43b5f58 routed at 112.91 MHz (8.86 ns against
+7.52 ns). Its worst path ran from a phase copy through the column address
+select and a LUT RAM read into the fill unit's operand select, and then
+4.62 ns of routing to the MULT18X18D, so 87 % of it was routing:
+
+```
+clk-to-q  0.46   0.46  cluster.fill1.phase_copy[0]
+routing   1.46   1.92  -> column_address_read LUT4
+logic     0.21   2.12
+routing   1.08   3.21  -> column[6].memory DPRAM_COMB
+logic     0.21   3.41
+routing   0.56   3.97  -> shared_multiplier[6].multiplier.a LUT4
+logic     0.21   4.18
+routing   4.62   8.79  -> shared_multiplier[6] MULT18X18D A12
+setup     0.06   8.86
+```
+
+Seed 2 of that run was still routing when this section was written
+(68,969 overused wires after 7,572 s), so only seed 1 gives a list. Its
+report (`--detailed-timing-report`) gives the arrival at every register
+input. The inputs within 1.5 ns of the period (arrival of 6.02 ns or more)
+fall into the groups of the following table, which gather 138 register
+families by cause.
+
+| Group                                    | Worst (ns) | Inputs | Families | Changed here     |
+|------------------------------------------|------------|--------|----------|------------------|
+| Fill unit operand into a multiplier      | 8.79       | 209    | 18       | yes              |
+| Fill unit xhat and fill_t                | 8.20       | 51     | 3        | yes              |
+| Fitter result word (data, reset, enable) | 7.92       | 1,848  | 15       | data and reset   |
+| Fitter adder after a row product         | 7.53       | 179    | 8        | no               |
+| Collector and cluster outputs            | 7.45       | 231    | 8        | track flag       |
+| Block RAM output into its register       | 7.32       | 1,597  | 30       | no               |
+| Parameter calculator                     | 7.26       | 62     | 6        | no               |
+| Fill unit adders after a product         | 7.25       | 181    | 12       | no               |
+| Block RAM inputs                         | 7.24       | 57     | 7        | no               |
+| Fitter gather and control                | 7.20       | 60     | 26       | no               |
+| Fill unit projection and column write    | 6.62       | 27     | 3        | projection       |
+| Harness signature and reset              | 6.27       | 3      | 2        | no               |
+
+The fill unit's lane multipliers now take both operands from fabric
+registers loaded a cycle ahead, one pair a lane, with nothing between
+those registers and the MULT18X18D inputs. The column words are read a
+phase earlier for them: on phase 0 from the address of the request on the
+bus for the projection, and on phase 2 from the stage address for the
+correction. The projection operands are rounded and saturated straight
+into the operand registers, which replaces the projection register. The
+reciprocal has its own read address and register. fill_t is saturated
+into a register before the fill multiplier, and xhat is taken in two
+steps, the rounding subtraction into a register and then the shift and
+saturation. The correction therefore starts two cycles later, and because
+each lane multiplier serves the three product groups on fixed phases, the
+loop was lengthened to a whole frame: the correction operands also take a
+register, the residual ring holds eight frames and is read four ahead,
+and the tag and valid stages are one frame longer. A fill still takes
+three cycles, its latency goes from 20 to 23 cycles, and the results are
+unchanged.
+
+The fitter registers every field of its result that comes from the
+output context or its key (descriptor, set count, inner coordinates,
+track flag, set index, saturated chi-square, xhat and the four-layer
+flag) in every cycle. Key and context are settled at least two cycles
+before the result load, so the registered copies are those of the load
+cycle, and only the best set's record is used in the cycle it arrives.
+This removes the LUT RAM read of the inner coordinates and the track
+gating from the result word's data and reset inputs. The collector keeps
+the track flag of each queued entry in flip-flops beside the LUT RAM
+queue, because the pop that enables the cluster outputs read it from the
+LUT RAM.
+
+Out of context, every unit still meets 133 MHz on both seeds, as the
+following table shows (grade 7, `flow/ooc_units.sh`, LUT4 and FF from yosys
+`stat` after `flow/synth.tcl`). The figures of 3455b32 were run on the
+worktree of c6dce9c, whose unit sources are the same. The parameter
+calculator is unchanged.
+
+| Unit                 | Commit  | Seed 1 (MHz) | Seed 2 (MHz) | TRELLIS_COMB | LUT4  | FF    |
+|----------------------|---------|--------------|--------------|--------------|-------|-------|
+| fitter_engine        | 43b5f58 | 153.26       | 153.82       | 2,276        | 1,072 | 3,068 |
+| fitter_engine        | 3455b32 | 153.96       | 155.40       | 2,277        | 1,073 | 3,335 |
+| fill_unit            | 43b5f58 | 144.15       | 149.63       | 2,064        | 1,190 | 2,215 |
+| fill_unit            | 3455b32 | 155.91       | 154.08       | 2,184        | 1,310 | 2,378 |
+| parameter_calculator | 3455b32 | 154.92       | 155.96       | 1,155        | 819   | 1,539 |
+
+The worst path of every unit is now a block RAM clock to output (5.05 ns)
+and its routing into the fabric output register (fill unit 6.41 and
+6.49 ns, residual ring into stage4_residuals; fitter 6.50 and 6.44 ns,
+h and S stores). The fill unit's xhat path, 6.94 ns before, no longer
+appears among them.
+
+The harness (`make fit-harness`, pinned to two cores) gave the figures of
+the following table.
+
+| Harness | Seed 1             | Seed 2             | LUT4   | FF     | CCU2C | DP16KD | MULT18X18D |
+|---------|--------------------|--------------------|--------|--------|-------|--------|------------|
+| 43b5f58 | 112.91             | not finished       | 10,453 | 29,953 | 2,552 | 108    | 89         |
+| c6dce9c | 120.08             | 132.93             | 10,483 | 31,622 | 2,552 | 108    | 89         |
+| 4ab216d | still routing      | not run            | 10,477 | 31,623 | 2,552 | 108    | 89         |
+
+On seed 1 of c6dce9c no multiplier input, xhat or fill_t input of the
+fill units is left within 1.5 ns of the period (6.02 ns). The operand
+registers' own inputs reach 6.73 ns (projection saturation and select),
+and the fitter's result word data inputs are below 6.02 ns, with its
+reset inputs at 6.64 ns. The worst path became the enable of the rotation
+stall counters, which only the harness and the testbench read:
+
+```
+clk-to-q  0.46   0.46  cluster.fitter[1].ready_out
+routing   1.04   1.50  -> ready view select LUT4
+logic     0.21   1.71
+routing   0.71   2.42  -> row_take LUT4
+logic     0.21   2.63
+routing   0.53   3.16  -> stalled LUT4
+logic     0.21   3.37
+routing   1.39   4.76  -> stalled LUT4
+logic     0.21   4.96
+routing   2.45   7.42  -> counter enable LUT4
+logic     0.21   7.63
+routing   0.70   8.33  -> CE of a stall counter bit
+```
+
+Seed 2 of c6dce9c misses by 0.004 ns. Its worst path is a block RAM
+output of a fitter's S store into its fabric register:
+
+```
+clk-to-q  4.85   4.85  cluster.fitter[2].engine.s_store.0.2.DOA12
+routing   2.67   7.52  -> s_row_data M
+```
+
+4ab216d registers the stall flag in front of the counters, so they count
+one cycle later and reach the same totals. Its seed 1 was still routing
+when this record was written:
+
+```
+Info:     130000 |    41582      87701 |  384   597 |     53184|       5.52    1054.96|
+```
+
+The next families of seed 1 of c6dce9c, which this round leaves as they
+are, are the fitter's request memory read address behind the cluster's
+fill grant (7.43 ns, 8 inputs), the fill unit's first adder level after
+the lane products (7.30 ns) and the correction adders (7.06 ns), the
+parameter calculator's row read and accumulator (7.17 and 7.16 ns), the
+enable of the fitter's result word (output_load into 340 bits, 7.05 ns and
+7.37 ns on seed 2) and the block RAM outputs into their fabric registers
+(up to 6.80 ns, 7.52 ns on seed 2). The harness's own reset input reaches
+7.81 ns on its asynchronous path, which nextpnr does not count in the
+clock's figure.
+
+The fit testbench takes 5,195 cycles from the first row to the last
+result on directed-fill without stalls (5,123 on 43b5f58, +1.4 %) and
+4,757 on directed-rate (unchanged). The fill unit's latency, 23 cycles
+from the last request beat to the result, was measured with a one-fill
+stimulus on fill_unit alone (20 cycles on 43b5f58).
+
+`make lint bench-fit top-smoke top-stalls top-errors top-resets top-phase
+-j2` ran on 4ab216d and passed: lint clean, bench-fit 57 of 57 runs and
+the best-key testbench, top-smoke 10, top-stalls 11, top-errors 21,
+top-resets 90 and top-phase 30 checks.
+
+Not done or not checked in this round:
+
+- Seed 2 of 43b5f58, so the family list above comes from seed 1 only.
+- The families listed above as left, among them the block RAM outputs,
+  which need the DP16KD's own output register (section 6).
+- The fill unit grew by 120 LUT4 out of context besides its 163 added
+  flip-flops, while the harness grew by 30 LUT4 in all. The cause was not
+  traced. The likely one is the projection's saturation, which now shares
+  a cycle with the operand select instead of having a register of its own.
+- No harness run with the floorplan of `runs/ooc-fit`.
