@@ -261,7 +261,7 @@ the following table.
 |---------|--------------------|--------------------|--------|--------|-------|--------|------------|
 | 43b5f58 | 112.91             | not finished       | 10,453 | 29,953 | 2,552 | 108    | 89         |
 | c6dce9c | 120.08             | 132.93             | 10,483 | 31,622 | 2,552 | 108    | 89         |
-| 4ab216d | still routing      | not run            | 10,477 | 31,623 | 2,552 | 108    | 89         |
+| 4ab216d | 117.54             | not run            | 10,477 | 31,623 | 2,552 | 108    | 89         |
 
 On seed 1 of c6dce9c no multiplier input, xhat or fill_t input of the
 fill units is left within 1.5 ns of the period (6.02 ns). The operand
@@ -294,12 +294,20 @@ routing   2.67   7.52  -> s_row_data M
 ```
 
 4ab216d registers the stall flag in front of the counters, so they count
-one cycle later and reach the same totals. Its seed 1 was still routing
-when this record was written:
+one cycle later and reach the same totals. Its seed 1 no longer shows the
+counter path, but reaches only 117.54 MHz, because this placement put a
+fill unit's residual ring far from its output register, and the fitters'
+request memories behind it (8.21 ns):
 
 ```
-Info:     130000 |    41582      87701 |  384   597 |     53184|       5.52    1054.96|
+clk-to-q  4.85   4.85  cluster.fill1.residual_delay.0.5.DOA17
+routing   3.65   8.51  -> stage4_residuals M
 ```
+
+With the block RAM clock to output at 4.85 to 5.05 ns, any of the 28
+block RAM families can end a path over 7.52 ns when the placer moves its
+register away, so the harness will not hold 133 MHz on every seed until
+these RAMs use the DP16KD's own output register.
 
 The next families of seed 1 of c6dce9c, which this round leaves as they
 are, are the fitter's request memory read address behind the cluster's
