@@ -304,7 +304,7 @@ clk-to-q  4.85   4.85  cluster.fill1.residual_delay.0.5.DOA17
 routing   3.65   8.51  -> stage4_residuals M
 ```
 
-With the block RAM clock to output at 4.85 to 5.05 ns, any of the 28
+With the block RAM clock to output at 4.85 to 5.05 ns, any of the
 block RAM families can end a path over 7.52 ns when the placer moves its
 register away, so the harness will not hold 133 MHz on every seed until
 these RAMs use the DP16KD's own output register.
