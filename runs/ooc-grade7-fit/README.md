@@ -306,7 +306,7 @@ routing   3.65   8.51  -> stage4_residuals M
 
 With the block RAM clock to output at 4.85 to 5.05 ns, any of the
 block RAM families can end a path over 7.52 ns when the placer moves its
-register away, so the harness will not hold 133 MHz on every seed until
+register away, so the harness is not expected to hold 133 MHz on every seed until
 these RAMs use the DP16KD's own output register.
 
 The next families of seed 1 of c6dce9c, which this round leaves as they
