@@ -60,7 +60,7 @@ Runs outside CI:
 | `make coverage` | line coverage of the RTL by 27 top-level runs, per unit and per file, in `build/coverage` (about 18 minutes on two cores) |
 | `make top-xcheck` | the four-state run of the whole design under Icarus, and the same run on a planted copy that must fail |
 | `make top-netlist` | the top-level smoke case on the synthesized netlist in Verilator |
-| `make release` | synthesis, then `make pnr` and the six full-length rate runs beside `make test`, `make model`, `make ooc`, `make top-xcheck` and `make top-netlist`; every stage runs when another fails, and each one's result, each seed's clocks, crossing check and bitstream, and the rate figures go into `build/release/summary.txt` (about 2.5 hours) |
+| `make release` | synthesis, then `make pnr` and the seven full-length rate runs beside `make test`, `make model`, `make ooc`, `make top-xcheck` and `make top-netlist`; every stage runs when another fails, and each one's result, each seed's clocks, crossing check and bitstream, and the rate figures go into `build/release/summary.txt` (about 2.5 hours) |
 
 `build/` is a work folder and is not committed. Every stage reruns when the
 content of its inputs changes.
@@ -109,6 +109,7 @@ beam-spot coordinate are not started.
 | 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, 99.9th percentile 12.36 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
 | Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, 99.9th percentile 4.94 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
+| 1-seed groups during a whole table load, then the swap | busy raised, none dropped, 25 us, whole bank written, every event on one bank | none dropped, busy 91 %, 0.98 M seeds/s, latency max 23.20 us, 99.9th percentile 23.07 us, every record equal to the model, 64,000 seeds; but 20,530 table words lost, LOAD_ERROR set and no swap (known issue 17) | no | runs/rate-single-seed-load, 2ac179b (RTL of b2024ca) |
 | Constant bank protocol, Murphi | no error, under 5 min a model | four runs pass (0.56 to 10.2 M states, at most 89 s), 18 planted faults caught | yes | make model, 6b733e4 |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-loader-push section 3, 961d80e |
@@ -267,3 +268,12 @@ Each open item has its reason. None of the targets has been eased.
     specification, sections 6 and 7.2. This was found by reading the RTL
     and has not been run. A full FIFO needs a loader stalled for 512
     words, which no test makes.
+
+17. A whole table bank loaded over quad-SPI while 1-seed groups that all
+    miss the cache saturate the SDRAM loses 20,530 of its 368,640 words,
+    sets LOAD_ERROR and is never swapped in (runs/rate-single-seed-load).
+    A loader burst ends at an SDRAM row end, so a row of two sectors takes
+    12 credits of the 16-word share, and the share falls below the
+    6.16 M words/s of the quad-SPI transfers. The records, busy and latency
+    (23.2 us at most) of that run meet their targets. The fix changes the
+    SDRAM controller and needs a design review.
