@@ -62,7 +62,7 @@ Runs outside CI:
 | `make coverage` | line coverage of the RTL by 27 top-level runs, per unit and per file, in `build/coverage` (about 18 minutes on two cores) |
 | `make top-xcheck` | the four-state run of the whole design under Icarus, and the same run on a planted copy that must fail |
 | `make top-netlist` | the top-level smoke case on the synthesized netlist in Verilator |
-| `make release` | synthesis, then `make pnr` and the six full-length rate runs beside `make test`, `make model`, `make ooc`, `make top-xcheck` and `make top-netlist`; every stage runs when another fails, and each one's result, each seed's clocks, crossing check and bitstream, and the rate figures go into `build/release/summary.txt` (about 2.5 hours) |
+| `make release` | synthesis, then `make pnr` and the seven full-length rate runs beside `make test`, `make model`, `make ooc`, `make top-xcheck` and `make top-netlist`; every stage runs when another fails, and each one's result, each seed's clocks, crossing check and bitstream, and the rate figures go into `build/release/summary.txt` (about 2.5 hours) |
 
 `build/` is a work folder and is not committed. Every stage reruns when the
 content of its inputs changes.
@@ -111,6 +111,7 @@ beam-spot coordinate are not started.
 | 6-seed groups, new sector in every group | SDRAM the limit, not the copy; none dropped | 6.02 M/s, none dropped, latency max 12.85 us, 99.9th percentile 12.36 us, but busy 53 % with the four engine slots the limit, not the SDRAM, 40,000 seeds | no | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
 | Whole table bank loaded over quad-SPI under traffic, then swapped, 12-seed groups | 6 M/s, 25 us, every event on one bank | 6.03 M/s, busy 0 %, latency max 5.07 us, 99.9th percentile 4.94 us, load 59.8 ms, swap at event 5016, every record equal to its bank's model, 368,000 seeds | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
 | 1-seed groups | busy raised, none dropped, 25 us | none dropped, busy 90 %, 1.05 M seeds/s, latency max 21.08 us at the default BUSY_GROUPS of 4 | yes | runs/release-1.0 section 2, fe7f788; the same figures on 65aae0d (RTL of 961d80e), runs/pnr-grade8-loader-push section 3 |
+| 1-seed groups during a whole table load, then the swap | busy raised, none dropped, 25 us, whole bank written, every event on one bank | none dropped, busy 91 %, 0.98 M seeds/s, latency max 23.20 us, 99.9th percentile 23.07 us, every record equal to the model, 64,000 seeds; but 20,530 table words lost, LOAD_ERROR set and no swap (known issue 17) | no | runs/rate-single-seed-load, 2ac179b (RTL of b2024ca) |
 | Constant bank protocol, Murphi | no error, under 5 min a model | five runs pass (2.3 to 10.2 M states, at most 135 s on two threads), 22 planted faults caught | yes | make model with MODEL_THREADS=2, b9fe40a |
 | Planted faults caught by CI | every one | 4 of 4 caught, 1 shown equivalent | yes | CI on ff8f5e9 |
 | Multipliers | 156 on the device | 97 | yes | runs/pnr-grade8-loader-push section 3, 961d80e |
@@ -290,7 +291,10 @@ Each open item has its reason. None of the targets has been eased.
     (design review, row 58). The loader's credit is now counted in words
     (cefc665), so a burst cut at a row or set end keeps the rest of its 16
     words for the next one. The SDRAM bench's set_transfers run, which
-    dropped 430 of 18,000 words on b16ce73, passes on 9df017e.
+    dropped 430 of 18,000 words on b16ce73, passes on 9df017e. The
+    full-rate single_seed_load run, which loads the whole bank behind
+    1-seed groups that all miss the cache, lost 20,530 of 368,640 words on
+    b2024ca and refused the swap (runs/rate-single-seed-load).
 
 18. The window W of the busy thresholds counts 0.12 us for the receiver,
     which takes 0.32 to 0.33 us from a seed's CRC word to its block in the
