@@ -110,10 +110,12 @@ The shifted clock has one load, the ODDRX1F in the I/O cell of
 load makes nextpnr promote the clock to a global network, so it reaches
 the pad the way CLKOS2 reaches the command registers. Driven straight to
 the pad, it would stay in general routing, which nextpnr neither promotes
-nor times. In the packed netlist of 146ef62, nextpnr promotes 15 nets to
+nor times. In the packed netlist of 98b4d7d, nextpnr promotes 16 nets to
 the 16 global networks of the device: nine clocks (board, acc, fit, sdram,
-shifted sdram, rx_a, rx_b, tx and qspi) and six resets. One global network
-is left.
+shifted sdram, rx_a, rx_b, tx and qspi) and seven resets. The sdram
+reset took the last one on grade 7, where its local net routed 9.4 ns to
+the loader's synchronizers (run record "Grade 7, first round with the
+pipelined RTL"), so none is left.
 
 Both PLLs take the board clock. The transmit PLL is fixed on the upper-right
 site, whose GPLL input is ball A19 and whose CLKOP reaches the bank 2 edge

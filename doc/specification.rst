@@ -1073,3 +1073,23 @@ section 3, with its picture) shows this plan: the fitters in bands across
 the upper half, the fill units and parameter calculators in the middle,
 the accumulator engines along the bottom, the ports at the left edge and
 the constant cache in the upper right round its line memory.
+
+14.3 Grade 7
+------------
+
+The grade-7 image keeps the "rows" plan, in which grade 7 has been
+closest to its clocks (run records "Grade 7, first round with the
+pipelined RTL" and "Grade 7, second round"). ``flow/floorplan.py`` also
+holds the plan "engines", which moves each accumulator engine's block
+RAMs to row 82 and its multipliers to row 58, one band of about 31
+columns per engine, and keeps each engine's logic in a region that grows
+from the bottom row until it holds the engine's cells at 55 % fill. The
+engines' cells then stay within their bands, where in "rows" they spread
+over most of the die's width. The plan "regions" adds regions round the
+fitters, fill units and input ports, sized the same way at 45 % fill, but
+nextpnr's static placer solves without regions, and its strict legaliser
+did not finish with them (run record "Grade 7, logic regions for the
+large units"). A fitter's cells gather round its sites without a region,
+80 % of them within about 30 columns, so the fitters' regions remain
+open. The placement of rows seed 1 of the second grade-7 round is shown
+in that run record's picture.
