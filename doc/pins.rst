@@ -169,7 +169,7 @@ Reset                            Clock  Synchronizer                         Req
 ``fit_reset_n``                  fit    ``fit_reset``                        as acc                              global
 ``bank_reset_n``                 fit    ``bank_reset``                       as acc, whole device only           global
 ``framer_reset_n``               fit    ``framer_reset``                     as ``bank_reset_n``                 global
-``sdram_reset_n``                sdram  ``sdram_reset``                      as acc                              local
+``sdram_reset_n``                sdram  ``sdram_reset``                      as acc                              global
 bank state, SDRAM side           sdram  ``table_store.bank_reset``           as ``bank_reset_n``                 local
 ``rx_a_reset_n``                 rx_a   ``port_a.port_reset``                ``reset_n`` low or port A clock     global
                                                                              lost
