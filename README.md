@@ -72,19 +72,41 @@ content of its inputs changes.
 The figures below come from the runs named, each with the commit of the
 sources it ran on. Targets are the customer's and are not eased.
 
-The grade-8 image meets every clock. `make pnr` on a clean clone of
-961d80e meets all eight clocks, setup and hold, on the committed seed 1
-and on seeds 2, 3 and 4, without the allow-fail or allow-unconstrained
-options. The crossing check passes on every seed, all four bitstreams
-pack, and the quad-SPI write capture path is within its budget on every
-seed (runs/pnr-grade8-loader-push, section 3). Its RTL is that of
-65aae0d, on which the six full-rate runs, the four-state run, the bank
-cases, the netlist smoke case, `make coverage` and CI pass. 6b733e4, the
-commit before the quad-SPI and cache placement changes, met every clock on
-all four seeds as well, but its quad-SPI write path only on seed 1
-(runs/pnr-grade8-resolver, section 4). Release 1.0 (fe7f788,
-runs/release-1.0) had missed the fit clock on every seed. Grade 7 and the
-beam-spot coordinate are not started.
+The design now targets grade 7, and release 2.0 is not made. The
+grade-7 pipelining of every unit, the loader fault fix, the cache line
+fix, the loader's credit in words and the SDRAM pin clock at 255 degrees
+are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2).
+
+Release 1.0 on grade 8 (961d80e) stays as it was. `make pnr` on a clean
+clone of 961d80e met all eight clocks, setup and hold, on the committed
+seed 1 and on seeds 2, 3 and 4, without the allow-fail or
+allow-unconstrained options, with the crossing check passing and all four
+bitstreams packed (runs/pnr-grade8-loader-push, section 3). Its figures
+are in the second table. The beam-spot coordinate is not started.
+
+### Grade 7
+
+The grade-7 work has not made release 2.0 yet. Its figures are given in
+the following table, each with its run and commit.
+
+| Item | Target | Result | Met | Run, commit |
+|---|---|---|---|---|
+| Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
+| The same, first round | as above | no seed met every clock; rows seed 1 missed rx_b only (117.90 MHz), rows seed 2 fit only (94.27 MHz) | no | runs/pnr-grade7-round1, b16ce73 |
+| The grade-8 release netlist on grade 7 | as above | fit 92.95 and 83.71, sdram 92.40 and 95.18, rx_b 115.75 and 110.31 MHz (seeds 1, 2) | no | runs/pnr-grade7-start, 961d80e |
+| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 27 of 28 met; the constant cache reaches 132.28 MHz on seed 1 (136.46 on seed 2) | no | make ooc, 98b4d7d |
+| Fit cluster in its harness, grade 7 | 133 MHz | 120.08 and 132.93 MHz (seeds 1, 2) on c6dce9c, 117.54 on seed 1 of 4ab216d; limited by block RAM outputs (4.85 to 5.05 ns clock to output) into fabric registers | no | runs/ooc-grade7-fit section 7 |
+| Receiver on its pins, grade 7 | port clock 160 MHz | 164.07 and 155.59 MHz (seeds 1, 2) | no | runs/ooc-grade7-receiver, 79dbe1a |
+| Transmitter on its pins, grade 7 | tx word 160, fit 133 MHz | tx word 165.04 and 164.50, fit 150.49 and 149.81 MHz | yes | runs/ooc-grade7-output, 7df3f2e |
+| Loader share with set reads saturating the SDRAM | 6.16 M words/s or more | 6.256 M words/s, set read interval 1.035 us | yes | runs/sdram-loader-share, cefc665 |
+| A table word dropped at a full loader FIFO before CLEAR_LOAD_ERROR and SWAP | LOAD_ERROR raised, SWAP refused | all 15 runs of drop_clear pass, the planted clear_queued fails; failed on 961d80e | yes | tb/control, 0ac697d and later |
+| STATUS after a fit-domain reset with a swap queued | as the register specification, section 6 | fit_reset_window passes, two forced faults caught | yes | tb/control, d681af6 |
+| Cache two-cycle lookup in the Murphi cycle model | no error, under 5 min a run | five runs pass, 22 planted faults caught; the resets run found a line left fetching, fixed in 3750b39 with its case | yes | make model with MODEL_THREADS=2, b9fe40a |
+| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us; every record equal to the model in the three. The table load, 1-seed groups with and without a load, and 6-seed groups on new sectors had not finished | partly | tb/performance, RTL of 98b4d7d |
+| CI | about 20 minutes | 661 s (11.0 minutes), 19 checks passed on a clean clone with an empty HOME, while place and route and rate runs shared the machine | yes | .ci/run, d0d9562 |
+| Logic cells | customer's estimate 52,400 LUTs | 57,450 logic cells and 61,880 flip-flops after packing (68 % and 73 %) | over the estimate | runs/pnr-grade7-round2, 98b4d7d |
+
+### Release 1.0, grade 8
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
@@ -123,7 +145,18 @@ beam-spot coordinate are not started.
 
 Each open item has its reason. None of the targets has been eased.
 
-1. Every clock is met on every seed of 961d80e, but with little in hand.
+1. Grade 7 is not closed. In the second round (98b4d7d) each finished
+   seed misses one or two clocks: rows seed 3 acc (70.58 MHz), rows seed
+   4 rx_b (109.37 MHz), engines seed 1 fit (97.25) and rx_b (115.29), and
+   rows seeds 1 and 2 had not finished routing (runs/pnr-grade7-round2).
+   Their worst paths were not read. The first round's misses and fixes are
+   in runs/pnr-grade7-round1. The fit cluster harness is limited by block
+   RAM outputs into fabric registers (4.85 to 5.05 ns clock to output),
+   because yosys does not map the DP16KD output register and the block RAM
+   model used by the fit benches does not check it. The constant cache
+   misses 133 MHz out of context on seed 1 by 0.05 ns (make ooc on
+   98b4d7d). The grade-8 notes follow. Every clock is met on every seed of
+   961d80e, but with little in hand.
    The fit clock has 0.13 to 0.48 ns of slack, sdram 0.54 to 1.05 ns and
    rx_b 0.11 to 1.07 ns (runs/pnr-grade8-loader-push, section 3). The
    closure rests on the constant cache's region: the same RTL without it
@@ -206,7 +239,8 @@ Each open item has its reason. None of the targets has been eased.
    table. The netlist smoke case runs only the smoke vectors and its
    planted fault was run once by hand; the four-state run starts from
    reset_n alone (doc/verification.rst, section 7).
-9. Grade 7 and the beam-spot coordinate are not started. The beam-spot
+9. Grade 7 is in progress (known issue 1) and the beam-spot coordinate is
+   not started. The beam-spot
    arithmetic (an 8 x 13 matrix, 186 words a set) is recorded in the
    specification, section 7.1.
 10. The quad-SPI port needs a fit clock of at least 66.7 MHz at an SCK of
