@@ -37,5 +37,5 @@ folders of the next round's rebuild (`make pnr` on 98b4d7d).
 ## 2. What was not done
 
 - The worst paths of rows seeds 3 and 4 on acc and rx_b were not read.
-- Rows seeds 1 and 2 did not finish routing within the session's time.
+- Rows seeds 1 and 2 had not finished routing when the runs were stopped.
 - No third round was run.
