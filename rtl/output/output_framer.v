@@ -747,7 +747,10 @@ module output_framer #(
     // -----------------------------------------------------------------------
 
     // Between records the held result follows the input register, so the
-    // take needs no enable of its own here and it is loaded in time.
+    // take needs no enable of its own here and it is loaded in time. The
+    // enable and the fill select come straight from registers, so the record
+    // path stays off this wide enable. A take never meets a fresh fill, and
+    // the fields are read only while a record is emitted.
 
     reg [15:0] event_field;
     reg [7:0]  group_field;
@@ -766,48 +769,49 @@ module output_framer #(
     reg [89:0] parameters;
     reg [7:0]  received;
 
+    wire fill_held = fill_fresh && fill_record;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             event_field  <= 16'd0;
-            group_field  <= 8'd0;
-            sector_field <= 12'd0;
             port_field   <= 1'b0;
-            bank_field   <= 1'b0;
-            group_last   <= 1'b0;
-            seed_index   <= 6'd0;
-            seed_count   <= 7'd0;
             incomplete   <= 1'b0;
             group_count  <= 8'd0;
+            received     <= 8'd0;
+            group_last   <= 1'b0;
+        end else if (!emitting) begin
+            event_field  <= fill_held ? fill_event    : in_event;
+            port_field   <= fill_held ? fill_port     : in_port;
+            incomplete   <= fill_held ? 1'b1          : plan_incomplete;
+            group_count  <= fill_held ? 8'd0          : in_group_count;
+            received     <= fill_held ? fill_received : plan_received;
+            group_last   <= fill_held ? 1'b0          : in_group_last;
+        end
+    end
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            group_field  <= 8'd0;
+            sector_field <= 12'd0;
+            bank_field   <= 1'b0;
+            seed_index   <= 6'd0;
+            seed_count   <= 7'd0;
             set_index    <= 3'd0;
             hits         <= 20'd0;
             chi2         <= 24'd0;
             set_count    <= 4'd0;
             parameters   <= 90'd0;
-            received     <= 8'd0;
-        end else if (fill_step && fill_record) begin
-            event_field  <= fill_event;
-            port_field   <= fill_port;
-            incomplete   <= 1'b1;
-            group_count  <= 8'd0;
-            received     <= fill_received;
-            group_last   <= 1'b0;
         end else if (!emitting) begin
-            event_field  <= in_event;
             group_field  <= in_group;
             sector_field <= input_descriptor[35:24];
-            port_field   <= in_port;
             bank_field   <= input_descriptor[37];
-            group_last   <= in_group_last;
             seed_index   <= in_seed;
             seed_count   <= input_descriptor[52:46];
-            incomplete   <= plan_incomplete;
-            group_count  <= in_group_count;
             set_index    <= input_set_index;
             hits         <= input_hits;
             chi2         <= input_chi2;
             set_count    <= input_set_count;
             parameters   <= input_parameters;
-            received     <= plan_received;
         end
     end
 
