@@ -491,7 +491,8 @@ burst length 1 and CAS latency 2, reads a set with one activate and 90
 back-to-back column reads, and writes a loader burst of up to 16 words in
 one row. The timing figures of the device are those of the specification,
 section 8. Every command, address and write data output leaves an I/O
-register, and read data is taken by the input register of each DQ pad.
+register fed by a fabric register of the command stage with no logic
+between them, and read data is taken by the input register of each DQ pad.
 The pin clock leaves an ODDRX1F in the I/O cell of its ball, clocked by
 the shifted clock on a global network, so it reaches the device through
 the same kind of path as the commands. DQM is held low. The
@@ -531,7 +532,7 @@ from registers, and its row is compared one cycle before it is taken. The
 controller therefore takes a word only when the loader has shown a word in
 the cycle before as well, and a burst ends at the first cycle without one.
 A word that reaches the head of the loader while the controller is idle
-is written three cycles later. Within a burst the WRITE commands follow
+reaches the pins four cycles later. Within a burst the WRITE commands follow
 the activate by tRCD and each other by one cycle, and the precharge
 follows the last WRITE by tWR, so a burst of 16 words occupies 21 cycles
 from its activate to the next command.

@@ -470,6 +470,12 @@ reset the controller waits 20,000 cycles (200 us) and then precharges,
 refreshes twice and writes the mode register, so no set word arrives for
 about 200.3 us after the reset ends.
 
+The controller decides each command one cycle before a fabric register of
+its command stage takes it, and the I/O registers of the pins take it from
+there one cycle later. The command stage adds one SDRAM cycle to every
+command at the pins and to the arrival of each set word, and changes
+neither the 94-cycle set read interval nor the loader's share.
+
 The loader is guaranteed 16 words in every 256 cycles on average
 (6.25 M words/s, the full 25 MB/s of the quad-SPI port) even while the
 reads saturate the SDRAM. Its credit is counted in words and capped at two

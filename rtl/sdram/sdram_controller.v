@@ -429,20 +429,24 @@ module sdram_controller #(
     // Read data capture
     // ------------------------------------------------------------------------
 
-    reg [CAPTURE_LATENCY:0] read_pipe;
-    reg [CAPTURE_LATENCY:0] last_pipe;
+    // The command stage adds one cycle to CAPTURE_LATENCY, which counts
+    // from the edge that sends the read at the pins
+    localparam READ_DELAY = CAPTURE_LATENCY + 1;
+
+    reg [READ_DELAY:0] read_pipe;
+    reg [READ_DELAY:0] last_pipe;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            read_pipe      <= {(CAPTURE_LATENCY + 1){1'b0}};
-            last_pipe      <= {(CAPTURE_LATENCY + 1){1'b0}};
+            read_pipe      <= {(READ_DELAY + 1){1'b0}};
+            last_pipe      <= {(READ_DELAY + 1){1'b0}};
             response_valid <= 1'b0;
             response_last  <= 1'b0;
         end else begin
-            read_pipe      <= {read_pipe[CAPTURE_LATENCY-1:0], state == STATE_READ};
-            last_pipe      <= {last_pipe[CAPTURE_LATENCY-1:0], state == STATE_READ && last_read};
-            response_valid <= read_pipe[CAPTURE_LATENCY];
-            response_last  <= last_pipe[CAPTURE_LATENCY];
+            read_pipe      <= {read_pipe[READ_DELAY-1:0], state == STATE_READ};
+            last_pipe      <= {last_pipe[READ_DELAY-1:0], state == STATE_READ && last_read};
+            response_valid <= read_pipe[READ_DELAY];
+            response_last  <= last_pipe[READ_DELAY];
         end
     end
 
@@ -458,6 +462,12 @@ module sdram_controller #(
 
     (* syn_useioff = 1, keep *) reg [31:0] dq_capture;
 
+    reg [3:0]  command_out;
+    reg [1:0]  bank_out;
+    reg [11:0] address_out;
+    reg [31:0] data_out;
+    reg        drive_out;
+
     initial begin
         sdram_cke       = 1'b0;
         sdram_cs_n      = 1'b1;
@@ -470,23 +480,41 @@ module sdram_controller #(
         sdram_dq_enable = 1'b0;
         issue_column    = 8'd0;
         issue_data      = 32'd0;
+        command_out     = COMMAND_NOP;
+        bank_out        = 2'b00;
+        address_out     = 12'd0;
+        data_out        = 32'd0;
+        drive_out       = 1'b0;
         dq_capture      = 32'd0;
         response_data   = 32'd0;
     end
 
+    // Command stage
+    // Every pin register is fed straight from a fabric register of this
+    // stage, so the command decode ends in the fabric and only a route
+    // reaches the I/O cells. The whole interface is one cycle later for it.
     always @(posedge clock) begin
         if (reset_close) begin
-            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_PRECHARGE;
-            sdram_address <= 12'h400;
+            command_out <= COMMAND_PRECHARGE;
+            address_out <= 12'h400;
         end else begin
-            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
-            sdram_address <= command_address;
+            command_out <= command;
+            address_out <= command_address;
         end
-        sdram_ba        <= command_bank;
-        issue_column    <= write_address[7:0];
-        issue_data      <= write_data;
-        sdram_dq_out    <= issue_data;
-        sdram_dq_enable <= (state == STATE_OPEN && !reading) || state == STATE_WRITE;
+        bank_out     <= command_bank;
+        issue_column <= write_address[7:0];
+        issue_data   <= write_data;
+        data_out     <= issue_data;
+        drive_out    <= (state == STATE_OPEN && !reading) || state == STATE_WRITE;
+    end
+
+    // Pins
+    always @(posedge clock) begin
+        {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command_out;
+        sdram_address   <= address_out;
+        sdram_ba        <= bank_out;
+        sdram_dq_out    <= data_out;
+        sdram_dq_enable <= drive_out;
         dq_capture      <= sdram_dq_in;
         response_data   <= dq_capture;
 

@@ -196,18 +196,32 @@ module table_loader #(
     // Urgency
     // ------------------------------------------------------------------------
 
+    // The age and the check flag below see the head change through a
+    // registered copy of head_taken, so the write handshake drives one flop
+    // here instead of their enables. head_age is the age of the head before
+    // the take of the last cycle, and both read as zero after a take.
+    reg       taken_last;
     reg [8:0] head_age;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
+            taken_last <= 1'b0;
+        else
+            taken_last <= head_taken;
+    end
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
             head_age <= 9'd0;
-        else if (!head_valid || head_taken)
+        else if (!head_valid)
             head_age <= 9'd0;
+        else if (taken_last)
+            head_age <= 9'd1;
         else if (head_age != URGENT_AGE - 1)
             head_age <= head_age + 9'd1;
     end
 
-    assign write_urgent = item_level >= URGENT_LEVEL || head_age == URGENT_AGE - 1;
+    assign write_urgent = item_level >= URGENT_LEVEL || (head_age == URGENT_AGE - 1 && !taken_last);
 
     // ------------------------------------------------------------------------
     // Quiet check
@@ -265,14 +279,20 @@ module table_loader #(
     // never passes a loss that has not been reported yet. A check that finds
     // a loss re-bases the count, which ends the quiet spell, so the command
     // waits for the next one and then sees the error flag.
+    reg check_held;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
-            checked <= 1'b0;
-        else if (head_taken || !quiet_settled)
-            checked <= 1'b0;
+            check_held <= 1'b0;
+        else if (!quiet_settled)
+            check_held <= 1'b0;
         else if (head_command && !mismatch)
-            checked <= 1'b1;
+            check_held <= 1'b1;
+        else if (taken_last)
+            check_held <= 1'b0;
     end
+
+    always @(*) checked = check_held && !taken_last;
 
     // ------------------------------------------------------------------------
     // Table pointer
