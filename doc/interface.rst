@@ -86,7 +86,9 @@ frame error.
 -----------------------
 
 Busy is raised from the backlog (specification, section 5) and whenever
-the port is not locked. The cases of lost input and what the pins show are
+the port is not locked. An upstream board must stop sending within 0.5 us
+of busy rising at its pins, the record it is sending included, because the
+busy thresholds are derived for that reaction time. The cases of lost input and what the pins show are
 given in the following table.
 
 =========================  ===================================================

@@ -276,48 +276,50 @@ bounds below hold for them too. Both are raised until the first swap after
 reset has been applied, and from a table loss until the next swap
 (section 13).
 
-The upstream boards stop sending within a reaction time R that is assumed
-to be at most 1 us (an assumed figure). A group is counted only when the
-scheduler admits it, and busy reaches the pins after a further delay.
-Every group that reaches the pins before upstream has stopped is still let
-in. The delays that open this window are given in the following table.
+The upstream boards must stop sending within a reaction time R of 0.5 us
+after busy rises at their pins, the record in flight included (interface
+specification, section 1.5). A group is counted only when the scheduler
+admits it, and busy reaches the pins after a further delay. Every group
+that reaches the pins before upstream has stopped is still let in. The
+delays that open this window are given in the following table.
 
 ==========================================================  =======
 Delay                                                       us
 ==========================================================  =======
-Pins to admission (receiver, CRC, port buffer, scheduler)   0.33
+Pins to admission (receiver, CRC, port buffer, scheduler)   0.54
 Backlog count to the busy pin (acc register, synchronizer)  0.05
-Upstream reaction R (assumed)                               1.00
-**Window W**                                                **1.38**
+Upstream reaction R                                         0.50
+**Window W**                                                **1.09**
 ==========================================================  =======
 
-The delays are those of the grade-7 RTL. Its pipelining added no cycle
-between the pins and admission: the receiver's staging buffer reads
+The receiver's share of the first row is measured, not summed. The link
+testbench's receiver_latency check gives 316.62 to 366.75 ns from a
+record's CRC word to its block's last row in the port buffer (370 ns
+limit), where section 4 counts 0.12 us. The grade-7 pipelining added no
+cycle between the pins and admission: the receiver's staging buffer reads
 through the block RAM's own output register in place of the fabric
 register, its record check registers the CRC compare in place of the
 end-of-record flag, and neither the port buffer's read side nor the
-scheduler changed. The link testbench's receiver_latency check holds the
-receiver at the grade-8 figure (316.62 to 366.75 ns from a record's CRC
-word to its block's last row in the port buffer, against a 370 ns limit).
-The registers that the grade-7 pipelining added behind admission lengthen
-the unloaded path of section 4, not W.
+scheduler changed. The registers added behind admission lengthen the
+unloaded path of section 4, not W.
 
-That measured receiver time is longer than the 0.12 us that the table
-above and section 4 count for it, on the grade-8 release as well. With it
-W is 1.59 us, and the group bound at BUSY_GROUPS = 4 becomes 24.9 us with
-the loader idle and 27.1 us with the loader's share of 1.035 us, above
-25 us (design review, section 5, row 54). The bound holds again with an
-upstream reaction R of at most 0.82 us at BUSY_GROUPS = 4, or 0.95 us at
-BUSY_GROUPS = 3. Neither change is made yet, because each needs the
-full-rate runs and a design review, so the defaults and the table above
-are those of the grade-8 release.
+R was 1 us in the grade-8 release. With the measured receiver time that
+gives W = 1.59 us and a group bound of 27.1 us at BUSY_GROUPS = 4 with the
+loader's share of the SDRAM. Lower thresholds cost rate: at BUSY_GROUPS =
+2, which keeps 25 us with R = 1 us, 6-seed groups on new sectors sustain
+only 4.75 M seeds/s (design review, section 5, row 59). The upstream boards
+are the team's own, so R is specified instead. A board that samples busy
+through two registers and stops at the end of its current record (at most
+17 words, 142 ns) reacts well inside 0.5 us. The full-rate testbench's
+upstream model is slower than that, 0.85 us plus the record in flight, so
+its latencies are on the safe side.
 
 The seed backlog drains at the rate of the slowest seed stage, 7.5 M
 seeds/s. The seed sums take one more acc register than the group count,
-so the seed window is 1.39 us. Both ports can send 2 x 120 words in each
-microsecond, which is 20 seeds of 17 words in that window beyond
-BUSY_SEEDS, so (96 + 20) / 7.5 M/s = 15.5 us of queue plus the 4.48 us
-unloaded path give 20.0 us.
+so the seed window is 1.10 us. Both ports can send 2 x 120 words in each
+microsecond, which is 16 seeds of 17 words in that window beyond
+BUSY_SEEDS, so (96 + 16) / 7.5 M/s = 14.9 us of queue plus the 4.48 us
+unloaded path give 19.4 us.
 
 The group threshold matters when the groups are small and each needs its
 own set, so that the SDRAM is the slowest stage. The worst case is a burst
@@ -333,8 +335,8 @@ it as follows:
    count reaches BUSY_GROUPS only after BUSY_GROUPS / 7.5 M/s, while
    11.4 / 7.5 x BUSY_GROUPS groups arrive at the pins. The rest wait
    uncounted in the port buffers.
-2. Groups that arrive in the window W after that, 11.4 M/s x 1.38 us =
-   15.7 groups, part of them also uncounted in the port buffers.
+2. Groups that arrive in the window W after that, 11.4 M/s x 1.09 us =
+   12.4 groups, part of them also uncounted in the port buffers.
 3. Groups whose set has been delivered but whose seeds are still in the fit
    cluster, parameter calculators, framer and transmitter. That path takes
    about 1.50 us, which is 2 groups at t_set of 0.95 us or more.
@@ -347,19 +349,23 @@ in the following table, for the set read intervals of section 3.2.
 BUSY_GROUPS  N + 1                     Loader idle     Loader share    Verdict
                                        (0.95 us)       (1.035 us)
 ===========  ========================  ==============  ==============  ==========
-3            4.6 + 15.7 + 2 = 22.3     21.2 us         23.1 us         met
-4            6.1 + 15.7 + 2 = 23.8     22.6 us         24.6 us         met
-5            7.6 + 15.7 + 2 = 25.3     24.0 us         26.2 us         exceeded
+3            4.6 + 12.4 + 2 = 19.0     18.1 us         19.7 us         met
+4            6.1 + 12.4 + 2 = 20.5     19.5 us         21.2 us         met
+5            7.6 + 12.4 + 2 = 22.0     20.9 us         22.8 us         met
+6            9.1 + 12.4 + 2 = 23.5     22.3 us         24.3 us         met
 ===========  ========================  ==============  ==============  ==========
 
 At BUSY_GROUPS of 4 the bound keeps 25 us for set read intervals up to
-25 us / 23.8 = 1.05 us, and the share testbench fails above that figure.
+25 us / 20.5 = 1.22 us, which covers the beam-spot set reads of section
+7.1 (1.10 us, 1.20 us during a load). The share testbench fails above
+1.05 us, the limit of the grade-8 derivation, and is kept at that figure.
 
-BUSY_GROUPS and BUSY_PORT_GROUPS default to 4, the largest threshold that
-keeps 25 us with the loader running. A larger threshold would help only the
-6-seed groups of section 3.2, which keep the rate at 4. The full-rate runs
-of 1-seed groups measure 20.9 us at 4 and 21.8 us at 5 with the loader
-idle, below the 22.6 and 24.0 us of this bound. At the rated load busy stays low. Both thresholds
+BUSY_GROUPS and BUSY_PORT_GROUPS default to 4, which keeps 25 us with the
+loader running for both the 90-word and the beam-spot sets. A larger
+threshold would help only the 6-seed groups of section 3.2, which keep the
+rate at 4. The full-rate runs of 1-seed groups measure 21.16 us at 4 with
+the loader idle on the grade-7 RTL (e68d249), with the slower upstream
+model above. At the rated load busy stays low. Both thresholds
 are registers, and the full-rate runs report the busy duty and the latency
 distribution.
 
