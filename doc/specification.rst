@@ -239,7 +239,7 @@ Fitter: best-key compare, then update                2
 Fitter: last update of a seed to the result load     3
 Fill unit: last request beat to result valid         23
 Fill unit: occupancy of one fill                     3
-Parameter calculator: job accepted to result valid   27
+Parameter calculator: job accepted to result valid   28
 Parameter calculator: occupancy of one job           20
 ===================================================  ======
 
@@ -248,7 +248,7 @@ beam-spot coordinate of section 7.1), because the gather of the next set
 overlaps the row issue. The gather forms the candidate addresses from a
 LUT RAM copy of the set words, so that the three-cycle read does not
 lengthen it. The fitter's path is three cycles longer than in the
-grade-8 release for a four-layer set, the parameter calculator's is two
+grade-8 release for a four-layer set, the parameter calculator's is three
 cycles longer, and the fill unit keeps its three-cycle frame. The fill
 unit's latency is three cycles longer (23 instead of 20), because the
 saturated fill_t, the rounding of xhat and the correction operands each

@@ -31,17 +31,6 @@ module parameter_calculator #(
 
     localparam ACC_WIDTH = 40;
 
-    // value is already shifted; it fits when every bit above 17 equals the sign
-    function [17:0] saturate18;
-        input [ACC_WIDTH-1:0] value;
-        begin
-            if (&value[ACC_WIDTH-1:17] || ~|value[ACC_WIDTH-1:17])
-                saturate18 = value[17:0];
-            else
-                saturate18 = value[ACC_WIDTH-1] ? 18'h20000 : 18'h1ffff;
-        end
-    endfunction
-
     function signed [ACC_WIDTH-1:0] offset_term;
         input [17:0] offset;
         input integer shift;
@@ -131,26 +120,32 @@ module parameter_calculator #(
         end else
             step_group <= step_group + 2'd1;
 
-    always @(*)
-        read_address = {slot, (step == 5'd0) ? 3'd0 : step_row + 3'd1};
+    // The address is registered from the next step, so that no step decode
+    // lies in front of the block RAM.
+    always @(posedge clock)
+        if (job_fire)
+            read_address <= {job_slot, 3'd0};
+        else if (running)
+            read_address <= {slot, step == 5'd0        ? 3'd1 :
+                                   step_group == 2'd2 ? step_row + 3'd2 : step_row + 3'd1};
 
     wire step_product = running && step >= 5'd1 && step <= 5'd15;
     wire step_offsets = running && step == 5'd0;
 
-    // token stages 1 ... 10 after the read address
-    reg  [10:1] token_valid;
-    reg  [2:0]  token_row   [1:10];
-    reg  [1:0]  token_group [1:10];
+    // token stages 1 ... 11 after the read address
+    reg  [11:1] token_valid;
+    reg  [2:0]  token_row   [1:11];
+    reg  [1:0]  token_group [1:11];
     reg         offsets_read;
     reg         offsets_ready;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
-            token_valid   <= 10'd0;
+            token_valid   <= 11'd0;
             offsets_read  <= 1'b0;
             offsets_ready <= 1'b0;
         end else begin
-            token_valid   <= {token_valid[9:1], step_product};
+            token_valid   <= {token_valid[10:1], step_product};
             offsets_read  <= step_offsets;
             offsets_ready <= offsets_read;
         end
@@ -158,7 +153,7 @@ module parameter_calculator #(
     always @(posedge clock) begin
         token_row[1]   <= step_row;
         token_group[1] <= step_group;
-        for (i = 2; i <= 10; i = i + 1) begin
+        for (i = 2; i <= 11; i = i + 1) begin
             token_row[i]   <= token_row[i-1];
             token_group[i] <= token_group[i-1];
         end
@@ -184,70 +179,75 @@ module parameter_calculator #(
     // ------------------------------------------------------------------------
 
     reg  [215:0] row_data;
+    reg  [215:0] coordinate_lanes;
     wire signed [35:0] product   [0:3];
     reg  signed [36:0] pair_sum  [0:1];
     reg  signed [37:0] group_sum;
     reg  signed [ACC_WIDTH-1:0] accumulator;
+    reg  signed [ACC_WIDTH-1:0] row_offset;
+    reg                         row_first;
 
-    // The row load and the operand selects are registered from the stage
-    // before, in kept copies of about 70 loads each.
+    // A row and the coordinates are loaded on group 0 and shifted down by
+    // four lanes on groups 1 and 2, so that lanes 0 to 3 feed the multiplier
+    // operand registers straight from flip-flops. The load selects are kept
+    // copies of about 70 loads each.
     reg  [2:0] row_load;
-    reg  [2:0] lane_group [0:3];
+    reg  [2:0] lane_load;
 
     generate
         for (n = 0; n < 3; n = n + 1) begin : row_load_copy
             (* keep *)
             always @(posedge clock or negedge reset_n)
-                if (!reset_n)
-                    row_load[n] <= 1'b0;
-                else
-                    row_load[n] <= token_valid[1] && token_group[1] == 2'd0;
-
-            always @(posedge clock)
-                if (row_load[n])
-                    row_data[72*n +: 72] <= read_data[72*n +: 72];
-        end
-
-        for (n = 0; n < 4; n = n + 1) begin : multiplier
-            (* keep *)
-            always @(posedge clock)
-                lane_group[n] <= 3'b001 << token_group[2];
-
-            // The operands are chosen here and registered inside the DSP
-            // block, whose product register gives product[n] two clocks on.
-            reg signed [17:0] operand_b;
-            reg signed [17:0] operand_x;
-
-            always @(*) begin
-                if (lane_group[n][0]) begin
-                    operand_b = row_data[18*n +: 18];
-                    operand_x = coordinates[18*n +: 18];
-                end else if (lane_group[n][1]) begin
-                    operand_b = row_data[18*(n+4) +: 18];
-                    operand_x = coordinates[18*(n+4) +: 18];
+                if (!reset_n) begin
+                    row_load[n]  <= 1'b0;
+                    lane_load[n] <= 1'b0;
                 end else begin
-                    operand_b = row_data[18*(n+8) +: 18];
-                    operand_x = coordinates[18*(n+8) +: 18];
+                    row_load[n]  <= token_valid[1] && token_group[1] == 2'd0;
+                    lane_load[n] <= token_valid[1] && token_group[1] == 2'd0;
+                end
+
+            if (n < 2) begin : shift
+                always @(posedge clock) begin
+                    row_data[72*n +: 72]         <= row_load[n]  ? read_data[72*n +: 72] :
+                                                                   row_data[72*(n+1) +: 72];
+                    coordinate_lanes[72*n +: 72] <= lane_load[n] ? coordinates[72*n +: 72] :
+                                                                   coordinate_lanes[72*(n+1) +: 72];
+                end
+            end else begin : last
+                always @(posedge clock) begin
+                    row_data[72*n +: 72]         <= row_load[n]  ? read_data[72*n +: 72] : 72'd0;
+                    coordinate_lanes[72*n +: 72] <= lane_load[n] ? coordinates[72*n +: 72] : 72'd0;
                 end
             end
+        end
 
+        // product[n] follows its operands by two clocks
+        for (n = 0; n < 4; n = n + 1) begin : multiplier
             dsp_multiply multiplier (
                 .clock    (clock),
                 .enable_a (1'b1),
                 .enable_b (1'b1),
-                .a        (operand_b),
-                .b        (operand_x),
+                .a        (row_data[18*n +: 18]),
+                .b        (coordinate_lanes[18*n +: 18]),
                 .p        (product[n])
             );
         end
     endgenerate
 
+    // adder tree
     always @(posedge clock) begin
         pair_sum[0] <= product[0] + product[1];
         pair_sum[1] <= product[2] + product[3];
         group_sum   <= pair_sum[0] + pair_sum[1];
+    end
+
+    // The row's offset and first-group flag are taken a stage early, so that
+    // only a 2:1 select lies in front of the accumulator's carry chain.
+    always @(posedge clock) begin
+        row_offset <= offset[token_row[6]];
+        row_first  <= token_group[6] == 2'd0;
         if (token_valid[7])
-            accumulator <= (token_group[7] == 2'd0 ? offset[token_row[7]] : accumulator) +
+            accumulator <= (row_first ? row_offset : accumulator) +
                            $signed({{2{group_sum[37]}}, group_sum});
     end
 
@@ -255,11 +255,16 @@ module parameter_calculator #(
     // Rounded parameters and result queue
     // ------------------------------------------------------------------------
 
-    // The row sum is shifted in one stage and saturated in the next
+    // The row sum is shifted, then checked for range, then saturated, one
+    // stage each
     reg  [ACC_WIDTH-1:0] row_shifted;
+    reg  [17:0] row_low;
+    reg         row_fits;
+    reg         row_negative;
     reg  [17:0] parameter_value [0:4];
     wire        row_end = token_valid[8] && token_group[8] == 2'd2;
     wire        row_shifted_end = token_valid[9] && token_group[9] == 2'd2;
+    wire        row_checked_end = token_valid[10] && token_group[10] == 2'd2;
 
     always @(posedge clock)
         if (row_end)
@@ -271,17 +276,29 @@ module parameter_calculator #(
                 default: row_shifted <= accumulator >>> P_SHIFT4;
             endcase
 
+    // range check
     always @(posedge clock)
-        if (row_shifted_end)
-            case (token_row[9])
-                3'd0:    parameter_value[0] <= saturate18(row_shifted);
-                3'd1:    parameter_value[1] <= saturate18(row_shifted);
-                3'd2:    parameter_value[2] <= saturate18(row_shifted);
-                3'd3:    parameter_value[3] <= saturate18(row_shifted);
-                default: parameter_value[4] <= saturate18(row_shifted);
+        if (row_shifted_end) begin
+            row_low      <= row_shifted[17:0];
+            row_fits     <= &row_shifted[ACC_WIDTH-1:17] || ~|row_shifted[ACC_WIDTH-1:17];
+            row_negative <= row_shifted[ACC_WIDTH-1];
+        end
+
+    // saturation
+    wire [17:0] row_saturated = row_fits     ? row_low :
+                                row_negative ? 18'h20000 : 18'h1ffff;
+
+    always @(posedge clock)
+        if (row_checked_end)
+            case (token_row[10])
+                3'd0:    parameter_value[0] <= row_saturated;
+                3'd1:    parameter_value[1] <= row_saturated;
+                3'd2:    parameter_value[2] <= row_saturated;
+                3'd3:    parameter_value[3] <= row_saturated;
+                default: parameter_value[4] <= row_saturated;
             endcase
 
-    wire        push = token_valid[10] && token_group[10] == 2'd2 && token_row[10] == 3'd4;
+    wire        push = token_valid[11] && token_group[11] == 2'd2 && token_row[11] == 3'd4;
     reg  [89:0] queue [0:1];
     reg  [1:0]  queue_count;
     reg         queue_head;
