@@ -73,23 +73,21 @@ module link_block_builder (
     // ------------------------------------------------------------------------
     // Rows of the assembled record
     // ------------------------------------------------------------------------
-    // The candidate mask is taken when the first descriptor word arrives,
-    // after the last payload word, so that it is a register at the load
+    // The candidate mask is taken with payload word 4, straight from the
+    // staging RAM's output register. Both descriptor words follow it, so the
+    // mask is settled long before the record closes.
     reg  [15:0] valid_mask;
     reg  [71:0] candidate_rows [0:3];
     reg  [31:0] tags;
     integer     i;
     integer     slot;
 
-    // A record with few candidates can end its payload at word 4, whose
-    // write is then still on its way when the first descriptor word arrives
-    wire [4:0] candidate_count = payload_write && payload_write_index == 4'd4 ?
-                                 payload_write_data[20:16] : payload[148:144];
+    wire count_entry = entry_valid && entry_kind == ENTRY_PAYLOAD && payload_index == 4'd4;
 
     always @(posedge clock)
-        if (entry_valid && entry_kind == ENTRY_LOW)
+        if (count_entry)
             for (slot = 0; slot < 16; slot = slot + 1)
-                valid_mask[slot] <= (slot < candidate_count);
+                valid_mask[slot] <= (slot < entry_data[20:16]);
 
     always @* begin
         for (i = 0; i < 16; i = i + 1) begin

@@ -115,20 +115,52 @@ module link_training #(
     reg  [6:0]       target_base;
     reg  [6:0]       target_offset;
     reg  [6:0]       target_held;
-    integer          position;
 
     wire             step = turn_steps != 4'd0 && (turn_update || target_wait == 2'd2);
 
+    // The ring steps on a registered copy of step, one per lane, so that no
+    // decode reaches the enables of the 352 ring flip-flops. The copy is
+    // taken from the next state of the turn counters.
+    wire [3:0]       turn_steps_next  = step ? turn_steps - 4'd1 : turn_steps;
+    wire [1:0]       target_wait_next = (target_wait == 2'd2) ? 2'd0 : target_wait + 2'd1;
+    wire             step_early       = (sweep && window_close)
+                                     || (turn_steps != 4'd0 && turn_steps_next != 4'd0
+                                         && (turn_update || target_wait_next == 2'd2));
+
+    (* keep *) reg [LANES-1:0] ring_step;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            ring_step <= {LANES{1'b0}};
+        else
+            ring_step <= {LANES{step_early}};
+
+    // Head compares, taken from the lane behind the head as the ring steps,
+    // so that the carry chains stay off the update stage
+    reg         head_empty;
+    reg         head_longest;
+    reg  [7:0]  head_run_next;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            head_empty    <= 1'b1;
+            head_longest  <= 1'b1;
+            head_run_next <= 8'd1;
+        end else if (step) begin
+            head_empty    <= eyes[1][14:7] == 8'd0;
+            head_longest  <= eyes[1][14:7] >= eyes[1][36:29];
+            head_run_next <= eyes[1][14:7] + 8'd1;
+        end
+
     // Update stage
     wire [6:0]  run_start   = eyes[0][6:0];
-    wire [7:0]  run_length  = eyes[0][14:7];
     wire [6:0]  best_start  = eyes[0][21:15];
     wire [6:0]  best_end    = eyes[0][28:22];
     wire [7:0]  best_length = eyes[0][36:29];
 
-    wire        run_empty   = first_window || run_length == 8'd0;
-    wire        run_longest = first_window || run_length >= best_length;
-    wire [7:0]  run_next    = first_window ? 8'd1 : run_length + 8'd1;
+    wire        run_empty   = first_window || head_empty;
+    wire        run_longest = first_window || head_longest;
+    wire [7:0]  run_next    = first_window ? 8'd1 : head_run_next;
     wire [6:0]  start_next  = run_empty ? window_tap : run_start;
 
     // An eye cut off by either end of the range is centred from its one
@@ -172,8 +204,6 @@ module link_training #(
             turn_update  <= 1'b0;
             final_turn   <= 1'b0;
             target_wait  <= 2'd0;
-            for (position = 0; position < LANES; position = position + 1)
-                eyes[position] <= 44'd0;
         end else begin
             if (sweep && window_clear) begin
                 window_tap   <= tap;
@@ -192,9 +222,6 @@ module link_training #(
                 if (step) begin
                     window_good <= window_good >> 1;
                     turn_steps  <= turn_steps - 4'd1;
-                    for (position = 0; position < LANES - 1; position = position + 1)
-                        eyes[position] <= eyes[position + 1];
-                    eyes[LANES-1] <= eye_next;
                 end
             end else if (final_turn) begin
                 turn_steps   <= TURN_STEPS;
@@ -205,10 +232,31 @@ module link_training #(
         end
     end
 
+    // Ring
+    genvar g;
+    generate
+        if (LANES < 2) begin : too_few_lanes
+            initial $fatal(1, "link_training: the eye ring needs two lanes or more");
+        end
+
+        for (g = 0; g < LANES; g = g + 1) begin : ring
+            always @(posedge clock or negedge reset_n)
+                if (!reset_n)
+                    eyes[g] <= 44'd0;
+                else if (ring_step[g])
+                    eyes[g] <= (g == LANES - 1) ? eye_next : eyes[(g + 1) % LANES];
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && ring_step !== {LANES{step}})
+            $fatal(1, "%m: registered ring step differs from the turn decode at %0t", $time);
+`endif
+
     wire [LANES-1:0] eye_found;
     reg              eyes_found;
 
-    genvar g;
     generate
         for (g = 0; g < LANES; g = g + 1) begin : lane_eyes
             assign eye_found[g]             = eyes[g][36:29] >= MIN_EYE_TAPS;
