@@ -105,6 +105,12 @@ module accumulator_extract (
         end
     endfunction
 
+    function single32;
+        input [31:0] value;
+        single32 = single16(value[15:0]) & single16(value[31:16]) &
+                   ~(|value[15:0] & |value[31:16]);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Cell flags
     // ------------------------------------------------------------------------
@@ -197,7 +203,7 @@ module accumulator_extract (
     wire        column_take = ~column_valid | cell_take;
     wire        unit_take   = finder_active & (~unit_valid | column_take);
     reg         remaining_empty;
-    wire        finder_idle = ~cell_valid & ~column_valid & ~unit_valid & remaining_empty;
+    reg         finder_idle;
     wire        send_end    = finder_active & (abort | (finder_idle & token_ready));
     wire        start       = (~finder_active | send_end) & seed_available & start_allowed;
     wire [31:0] unit_flags  = finder_buffer ? flags_one : flags_zero;
@@ -229,6 +235,18 @@ module accumulator_extract (
         no_later    <= ~|(summary & (summary - 32'd1));
     end
 
+    // Next finder state
+    // finder_idle is registered from these, so start depends on six
+    // registers only and not on the take chain of the finder stages. The
+    // empty test after a take is an at-most-one-bit tree, off the carry chain.
+    wire [31:0] remaining_rest       = remaining & (remaining - 32'd1);
+    wire        unit_valid_next      = start ? any_unit : abort ? 1'b0 :
+                                       unit_take ? ~remaining_empty : unit_valid;
+    wire        remaining_empty_next = start ? no_later : abort ? 1'b1 :
+                                       unit_take ? single32(remaining) : remaining_empty;
+    wire        column_valid_next    = ~abort & (column_take ? unit_valid : column_valid);
+    wire        cell_valid_next      = ~abort & (cell_take ? column_valid : cell_valid);
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             finder_active   <= 1'b0;
@@ -243,6 +261,7 @@ module accumulator_extract (
             unit_valid      <= 1'b0;
             column_valid    <= 1'b0;
             cell_valid      <= 1'b0;
+            finder_idle     <= 1'b1;
         end else begin
             seed_taken    <= start;
             taken_delay   <= {taken_delay[0], seed_taken};
@@ -250,35 +269,26 @@ module accumulator_extract (
             abort         <= seed_ending & same_seed & ~send_end;
             start_allowed <= ~start & ~seed_taken & ~taken_delay[0];
 
-            if (unit_take) begin
-                unit_valid      <= ~remaining_empty;
-                remaining       <= remaining & (remaining - 32'd1);
-                remaining_empty <= ~|(remaining & (remaining - 32'd1));
-            end
-            if (column_take)
-                column_valid <= unit_valid;
-            if (cell_take)
-                cell_valid <= column_valid;
+            unit_valid      <= unit_valid_next;
+            remaining_empty <= remaining_empty_next;
+            column_valid    <= column_valid_next;
+            cell_valid      <= cell_valid_next;
+            finder_idle     <= ~cell_valid_next & ~column_valid_next &
+                               ~unit_valid_next & remaining_empty_next;
 
-            if (abort) begin
-                remaining       <= 32'd0;
-                remaining_empty <= 1'b1;
-                unit_valid      <= 1'b0;
-                column_valid    <= 1'b0;
-                cell_valid      <= 1'b0;
-            end
+            if (start)
+                remaining <= later_units;
+            else if (abort)
+                remaining <= 32'd0;
+            else if (unit_take)
+                remaining <= remaining_rest;
 
             if (send_end) begin
                 finder_active   <= 1'b0;
                 finder_sequence <= finder_sequence + 2'd1;
             end
-
-            if (start) begin
-                finder_active   <= 1'b1;
-                unit_valid      <= any_unit;
-                remaining       <= later_units;
-                remaining_empty <= no_later;
-            end
+            if (start)
+                finder_active <= 1'b1;
         end
     end
 
@@ -624,6 +634,8 @@ module accumulator_extract (
                 $fatal(1, "%m: registered stop differs from ending & ~flag_release at %0t", $time);
             if (start_allowed != (~seed_taken & ~|taken_delay))
                 $fatal(1, "%m: registered start hold-off differs from seed_taken at %0t", $time);
+            if (finder_idle != (~cell_valid & ~column_valid & ~unit_valid & remaining_empty))
+                $fatal(1, "%m: registered finder_idle differs from the stage flags at %0t", $time);
         end
 `endif
 
