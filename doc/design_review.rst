@@ -567,7 +567,8 @@ integration of the grade-7 changes.
      - Open, because the beam-spot release is not built and the
        specification, section 5.1, derives the thresholds for set reads of
        0.95 and 1.03 us only. With the window of row 54, BUSY_GROUPS = 4
-       at 1.20 us needs R of 0.52 us or less (derived).
+       at 1.20 us needs R of 0.52 us or less (derived). R is now specified
+       at 0.5 us (row 59), which gives 24.6 us at 1.20 us, derived only.
    * - 48
      - Each pipeline register in front of admission lengthens the window
        W. A receiver widened to 60 MHz gives 26.1 us and four added acc
@@ -680,9 +681,8 @@ documents.
        bound is 26.2 groups, 24.9 us with the loader idle and 27.0 us with
        its share (24.7 groups and 25.5 us at 3).
      - serious
-     - Not fixed. The receiver's figure is to be taken into W and the
-       thresholds re-derived (at BUSY_GROUPS = 2 the bound is 23.2 groups,
-       23.9 us with the loader's share), or R specified at 0.82 us or less.
+     - Fixed by row 59. The receiver's measured figure is taken into W,
+       and R is specified at 0.5 us.
      - Link bench, receiver_latency (3d2773d), the same on 1f8bcd7 and
        b16ce73. The full-rate 1-seed run with the loader idle measures
        21.141 us (row 55). The burst during a table load has no run in this
@@ -735,10 +735,29 @@ documents.
        specification, section 7.1 gives the share as 6.25 M words/s, and
        the SDRAM bench had checked it with one 1,500-word transfer only.
      - serious
-     - Not fixed. The loader may take a second window while its FIFO stays
-       above the urgent level, or continue a burst across an address item,
-       or the host must spend at least 15.4 us a set (six windows).
+     - Fixed in cefc665. The loader's credit is counted in words, so a
+       burst cut at a row or set end keeps the rest of its 16 words for
+       the next one.
      - SDRAM bench, set_transfers (this review): 200 sets, 430 words
        dropped and the FIFO full on b16ce73, 495 dropped on 1f8bcd7. The
-       same load without set reads passes (0 dropped). Listed as a known
-       issue.
+       same load without set reads passes (0 dropped). The run passes on
+       9df017e, and the loader's share is 6.256 M words/s
+       (runs/sdram-loader-share, cefc665).
+   * - 59
+     - With the receiver time of row 54 and the upstream reaction of 1 us,
+       the group bound at BUSY_GROUPS = 4 is 27.1 us with the loader's
+       share. BUSY_GROUPS = 2 keeps 25 us (23.9 us), but 6-seed groups on
+       new sectors then raise busy for 65 % of the time and sustain only
+       4.751 M seeds/s.
+     - serious
+     - The upstream reaction R is specified at 0.5 us, the record in
+       flight included (interface specification, section 1.5), and W is
+       taken with the measured receiver time, 1.09 us. BUSY_GROUPS stays
+       4, with a bound of 21.2 us with the loader's share and 24.6 us for
+       beam-spot set reads during a load (specification, section 5.1).
+     - Full-rate runs on the RTL of e68d249 with the testbench's upstream
+       model reacting in 0.85 us plus the record in flight: new_sector at
+       BUSY_GROUPS = 2 sustains 4.751 M seeds/s (fails its rate check),
+       busy 65.2 %, latency maximum 8.22 us; at 4 it sustains 6.021 M
+       seeds/s, busy 53.0 %, latency maximum 13.10 us; single_seed at 4
+       measures 21.159 us.
