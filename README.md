@@ -102,7 +102,7 @@ the following table, each with its run and commit.
 | A table word dropped at a full loader FIFO before CLEAR_LOAD_ERROR and SWAP | LOAD_ERROR raised, SWAP refused | all 15 runs of drop_clear pass, the planted clear_queued fails; failed on 961d80e | yes | tb/control, 0ac697d and later |
 | STATUS after a fit-domain reset with a swap queued | as the register specification, section 6 | fit_reset_window passes, two forced faults caught | yes | tb/control, d681af6 |
 | Cache two-cycle lookup in the Murphi cycle model | no error, under 5 min a run | five runs pass, 22 planted faults caught; the resets run found a line left fetching, fixed in 3750b39 with its case | yes | make model with MODEL_THREADS=2, b9fe40a |
-| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us; every record equal to the model in the three. The table load, 1-seed groups with and without a load, and 6-seed groups on new sectors had not finished | partly | tb/performance, RTL of 98b4d7d |
+| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). Every record equal to the model in each. The 12-seed table load had not finished | partly | tb/performance, RTL of 98b4d7d and e68d249 |
 | CI | about 20 minutes | 661 s (11.0 minutes), 19 checks passed on a clean clone with an empty HOME, while place and route and rate runs shared the machine | yes | .ci/run, d0d9562 |
 | Logic cells | customer's estimate 52,400 LUTs | 57,450 logic cells and 61,880 flip-flops after packing (68 % and 73 %) | over the estimate | runs/pnr-grade7-round2, 98b4d7d |
 
@@ -270,7 +270,9 @@ Each open item has its reason. None of the targets has been eased.
     sectors sustains 6.02 M
     seeds/s with every record equal to the model's, but busy is raised for
     53 % of the time and the latency maximum is 12.85 us, up from 0 % and
-    4.83 us on cd4e948. The four engine slots are the limit. A group holds
+    4.83 us on cd4e948. On the grade-7 RTL of e68d249 it sustains 6.021 M
+    seeds/s with busy 53.0 % and a latency maximum of 13.10 us. The four
+    engine slots are the limit. A group holds
     its slot 3.97 us, so they carry 1.008 M groups/s against the 1.005 M
     offered, and every cycle that the pipelining added to the path from the
     lookup to the fitter counts (runs/rate-new-sector, rerun on 08165e2).
@@ -330,12 +332,15 @@ Each open item has its reason. None of the targets has been eased.
     1-seed groups that all miss the cache, lost 20,530 of 368,640 words on
     b2024ca and refused the swap (runs/rate-single-seed-load).
 
-18. The window W of the busy thresholds counts 0.12 us for the receiver,
-    which takes 0.32 to 0.33 us from a seed's CRC word to its block in the
-    port buffer. At BUSY_GROUPS = 4 the group bound is then 27.1 us with
-    the loader's share of the SDRAM (design review, row 54, and
-    specification, section 5.1, with the share of cefc665). An upstream
-    reaction of at most 0.82 us, against the 1 us assumed, or BUSY_GROUPS = 3
-    with at most 0.95 us would keep 25 us; neither is made, because each
-    needs the full-rate runs and a review. The full-rate runs' upstream
-    model reacts in 0.85 us.
+18. The group bound on latency holds only if the upstream boards stop
+    within 0.5 us of busy, the record in flight included (interface
+    specification, section 1.5). With the receiver's measured 0.37 us
+    taken into the window W, the 1 us reaction assumed before gave 27.1 us
+    at BUSY_GROUPS = 4 with the loader's share, and BUSY_GROUPS = 2, which
+    keeps 25 us at 1 us, cuts 6-seed groups on new sectors to 4.751 M
+    seeds/s (design review, row 59, full-rate run on e68d249). With 0.5 us
+    the bound is 21.2 us, and 24.6 us for beam-spot set reads during a
+    load (specification, section 5.1). No upstream board exists here to
+    measure its reaction. The full-rate testbench's upstream model reacts
+    in 0.85 us plus the record in flight, slower than specified, and its
+    1-seed runs stay within 23.27 us.

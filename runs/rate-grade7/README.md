@@ -1,0 +1,36 @@
+# Full-rate runs on the grade-7 RTL
+
+The cases of `tb/performance/run.sh` ran on the RTL of e68d249 (source
+digest `ec9aa9282c80cd4b`), with the testbench's upstream model reacting
+to busy in 0.85 us plus the record in flight and the SDRAM board delays
+of the I/O timing specification. The new_sector case also ran with
+BUSY_GROUPS = 2 (`TB_ARGS=+busy_groups=2 RUN_SUFFIX=-groups2`), to see
+whether a lower group threshold could keep the latency bound with the
+1 us upstream reaction assumed before.
+
+    JOBS=3 tb/performance/run.sh new_sector single_seed_load single_seed table_load
+    JOBS=2 TB_ARGS=+busy_groups=2 RUN_SUFFIX=-groups2 tb/performance/run.sh new_sector single_seed_load
+
+The figures are given in the following table. Every record equalled the
+model's and no seed went without a record in every run shown.
+
+| Case | Seeds | Sustained (M/s) | Busy | Latency max | 99.9th | Verdict |
+|---|---|---|---|---|---|---|
+| new_sector, BUSY_GROUPS 4 | 40,000 | 6.021 | 53.0 % | 13.099 us | 12.658 us | pass |
+| new_sector, BUSY_GROUPS 2 | 40,000 | 4.751 | 65.2 % | 8.217 us | 7.975 us | FAIL, rate below 6.0 |
+| single_seed, 4 | 6,000 | 1.054 | 90.2 % | 21.159 us | 21.142 us | pass |
+| single_seed_load, 4 | 64,000 | 0.975 | 91.2 % | 23.267 us | 23.173 us | pass |
+
+In single_seed_load the whole bank (368,640 words) was loaded behind
+1-seed groups that all missed the cache, at 6.160 M words/s in 59.8 ms,
+with no word lost and the swap done 123.3 us after its request. Set reads
+ran every 940 ns in every case.
+
+BUSY_GROUPS = 2 keeps the group bound within 25 us with a 1 us upstream
+reaction, but the rate of 6-seed groups on new sectors falls to 4.751 M
+seeds/s, so it was not taken. The upstream reaction was specified at
+0.5 us instead (specification, section 5.1, design review, row 59). The
+single_seed_load run with BUSY_GROUPS = 2 was stopped unfinished once
+that was decided. The 12-seed table load (table_load) had not finished
+when this record was written. The balanced, one port and one empty layer
+cases ran on 98b4d7d (README, grade-7 table).
