@@ -75,7 +75,7 @@ sources it ran on. Targets are the customer's and are not eased.
 The design now targets grade 7, and release 2.0 is not made. The
 grade-7 pipelining of every unit, the loader fault fix, the cache line
 fix, the loader's credit in words and the SDRAM pin clock at 255 degrees
-are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2).
+are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there, and its routes had not finished at this commit (runs/pnr-grade7-round3). The upstream busy reaction is now specified at 0.5 us, which keeps the group bound within 25 us (known issue 18).
 
 Release 1.0 on grade 8 (961d80e) stays as it was. `make pnr` on a clean
 clone of 961d80e met all eight clocks, setup and hold, on the committed
@@ -91,10 +91,12 @@ the following table, each with its run and commit.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
+| Whole design on grade 7, third round | as below | five routes of b185e35 (rows seeds 1 to 4, engines seed 2) had not finished after about 4,100 s of routing; engines seed 1 did not legalise and was stopped | no | runs/pnr-grade7-round3, b185e35 |
 | Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
 | The same, first round | as above | no seed met every clock; rows seed 1 missed rx_b only (117.90 MHz), rows seed 2 fit only (94.27 MHz) | no | runs/pnr-grade7-round1, b16ce73 |
 | The grade-8 release netlist on grade 7 | as above | fit 92.95 and 83.71, sdram 92.40 and 95.18, rx_b 115.75 and 110.31 MHz (seeds 1, 2) | no | runs/pnr-grade7-start, 961d80e |
-| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 27 of 28 met; the constant cache reaches 132.28 MHz on seed 1 (136.46 on seed 2) | no | make ooc, 98b4d7d |
+| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 27 of 28 met; the constant cache reaches 132.28 MHz on seed 1 (136.46 on seed 2), the same on 98b4d7d and b185e35, whose changes leave the cache alone | no | make ooc, b185e35 |
+| Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,172 of 5,281 lines), the 109 uncovered lines listed by `make coverage` | yes | make coverage, RTL of b185e35 with the exclusion list of b062c50 |
 | Fit cluster in its harness, grade 7 | 133 MHz | 120.08 and 132.93 MHz (seeds 1, 2) on c6dce9c, 117.54 on seed 1 of 4ab216d; limited by block RAM outputs (4.85 to 5.05 ns clock to output) into fabric registers | no | runs/ooc-grade7-fit section 7 |
 | Receiver on its pins, grade 7 | port clock 160 MHz | 164.07 and 155.59 MHz (seeds 1, 2) | no | runs/ooc-grade7-receiver, 79dbe1a |
 | Transmitter on its pins, grade 7 | tx word 160, fit 133 MHz | tx word 165.04 and 164.50, fit 150.49 and 149.81 MHz | yes | runs/ooc-grade7-output, 7df3f2e |
@@ -102,7 +104,7 @@ the following table, each with its run and commit.
 | A table word dropped at a full loader FIFO before CLEAR_LOAD_ERROR and SWAP | LOAD_ERROR raised, SWAP refused | all 15 runs of drop_clear pass, the planted clear_queued fails; failed on 961d80e | yes | tb/control, 0ac697d and later |
 | STATUS after a fit-domain reset with a swap queued | as the register specification, section 6 | fit_reset_window passes, two forced faults caught | yes | tb/control, d681af6 |
 | Cache two-cycle lookup in the Murphi cycle model | no error, under 5 min a run | five runs pass, 22 planted faults caught; the resets run found a line left fetching, fixed in 3750b39 with its case | yes | make model with MODEL_THREADS=2, b9fe40a |
-| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). Every record equal to the model in each. The 12-seed table load had not finished | partly | tb/performance, RTL of 98b4d7d and e68d249 |
+| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us, and one port 6.030 M/s, 4.38 us; its other cases had not finished. Every record equal to the model in each. The 12-seed table load had not finished | partly | tb/performance, RTL of 98b4d7d, e68d249 and b185e35 |
 | CI | about 20 minutes | 661 s (11.0 minutes), 19 checks passed on a clean clone with an empty HOME, while place and route and rate runs shared the machine | yes | .ci/run, d0d9562 |
 | Logic cells | customer's estimate 52,400 LUTs | 57,450 logic cells and 61,880 flip-flops after packing (68 % and 73 %) | over the estimate | runs/pnr-grade7-round2, 98b4d7d |
 
@@ -145,7 +147,11 @@ the following table, each with its run and commit.
 
 Each open item has its reason. None of the targets has been eased.
 
-1. Grade 7 is not closed. In the second round (98b4d7d) each finished
+1. Grade 7 is not closed. The third round (b185e35) had not finished
+   routing at this commit (runs/pnr-grade7-round3), and its fixes for
+   the record check's framing_error, the framer's port_same_event compare,
+   the register file's threshold_word and the constant cache's free_found
+   were not made. In the second round (98b4d7d) each finished
    seed misses one or two clocks: rows seed 3 acc (70.58 MHz), rows seed
    4 rx_b (109.37 MHz), engines seed 1 fit (97.25) and rx_b (115.29), and
    rows seeds 1 and 2 had not finished routing (runs/pnr-grade7-round2).

@@ -34,3 +34,10 @@ single_seed_load run with BUSY_GROUPS = 2 was stopped unfinished once
 that was decided. The 12-seed table load (table_load) had not finished
 when this record was written. The balanced, one port and one empty layer
 cases ran on 98b4d7d (README, grade-7 table).
+
+On the RTL of b185e35 (the third closure round) the balanced and one port
+cases ran with `JOBS=2 tb/performance/run.sh balanced one_port empty_layer
+new_sector single_seed`: balanced 60,000 seeds at 6.030 M seeds/s, busy
+0 %, latency maximum 5.117 us, and one port 6.030 M seeds/s, busy 0 %,
+4.375 us, each with every record equal to the model's. The other three
+cases of that command had not finished when this was written.
