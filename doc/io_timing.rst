@@ -559,8 +559,11 @@ domain (register specification, section 2.2).
 
 The margins at the database and assumed figures of speed grade 7 are given
 in the following table. Every routed term is to be taken from the report
-line named in its section on a full-design run on grade 7. Until then the
-status column quotes the pin harness on grade 7 (run of 64f2b35, seed 1),
+line named in its section on a full-design run on grade 7. The status
+column gives the three routes of b185e35 that had finished when it was
+written (run record "Grade 7, third round": rows seeds 2 and 3, engines
+seed 2, of which only engines seed 2 meets every clock). Before them it
+quoted the pin harness on grade 7 (run of 64f2b35, seed 1),
 which gave r_oe = 5.91 ns and r_q,max = 7.39 ns, and the grade-8 run of
 961d80e (run record "Grade 8, quad-SPI loader push from flops", section
 3), which gave r_oe = 4.53 to 5.27 ns and r_q,max = 2.58 to 3.41 ns over
@@ -571,12 +574,12 @@ Interface     Check                         Margin (ns)               Status
 ============  ============================  ========================  ==========================================
 SDRAM         command setup and hold        4.84, 1.86                met at the database and assumed figures
 SDRAM         read setup and hold           1.19, 0.95                met at the database and assumed figures
-SDRAM         enable to pads                7.22 - r_oe               to be taken from the grade-7 route, 1.31
-                                                                      in the harness
+SDRAM         enable to pads                7.22 - r_oe               0.43 to 0.78 routed (r_oe 6.44 to
+                                                                      6.79 ns, three routes of b185e35)
 Input ports   sample each side              0.54 (0.25 cut off eye)   rests on training, not timed
 Output link   eye at the receiving board    1.473 ns wide             receiving board to meet 5.3
-Quad-SPI      capture setup and hold        5.4 - r_q,max, 4.2        to be taken from the grade-7 route, needs
-                                                                      the floorplan (harness -2.0)
+Quad-SPI      capture setup and hold        5.4 - r_q,max, 4.2        0.80 to 2.13 routed (r_q,max 3.27 to
+                                                                      4.60 ns, three routes of b185e35)
 Quad-SPI      read, rising-edge sampling    8.0, 3.0                  met at the database and assumed figures
 Quad-SPI      CS_N recovery and removal     4.7, 0.2                  assumed delays only
 Quad-SPI      drivers off after CS_N        7.8                       assumed delays only

@@ -73,6 +73,44 @@ they still had 14,200 to 64,200 overused wires, against none left at
 4,418 s on the second round's rows seed 4. No route had finished when
 this record was first written.
 
+Three routes finished between 5,925 and 6,033 s of routing. The achieved
+frequencies (MHz) are given in the following table. Hold was met on every
+clock of the three, and the crossing check passed on each (940 crossing
+paths, 23 reset nets).
+
+| Plan, seed | acc | fit | sdram | rx_a | rx_b | tx | qspi | Routing |
+|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | |
+| engines, 2 | 89.97 | 100.20 | 114.74 | 136.84 | 120.38 | 151.61 | 156.49 | 5,998 s |
+| rows, 2 | 91.14 | 114.21 | 120.67 | 125.64 | 119.23 FAIL | 159.41 | 159.44 | 6,033 s |
+| rows, 3 | 88.07 | 109.27 | 117.67 | 117.61 FAIL | 114.36 FAIL | 156.62 | 140.81 | 5,925 s |
+| rows, 1 and 4 | still routing at 6,023 and 6,123 s, with 47,606 and 12,890 overused wires | | | | | | | |
+
+Engines seed 2 is the first grade-7 route that meets every clock, setup
+and hold, and its bitstream packed (1,728,135 bytes). Its slack is thin:
+0.020 ns on fit (parameter calculator 1's step_group reset, 9.62 ns, and
+the cache's seed_refs_next, 9.59 ns) and 0.025 ns on rx_b. It is not the
+committed plan and seed, so the closure condition is not met. acc gained
+12 to 20 MHz over the second round and sdram 9 to 15 MHz. The ports now
+limit: the worst rx_b inputs on every route are the record check's
+framing_error family (31 to 48 endpoints, 8.22 to 8.74 ns, line 362),
+followed by the block builder's valid_mask and row_data, and rx_a's worst
+is the training's verify_pass (7.96 to 8.50 ns). The fit input within
+1 ns on rows seed 3 is the framer's port_to (9.13 ns).
+
+The routed I/O terms of the three are r_oe = 6.44 to 6.79 ns (SDRAM DQ
+enable to its pads, 7.22 ns allowed) and r_q,max = 3.27 to 4.60 ns (quad-SPI
+pads into the SCK domain, 5.4 ns allowed).
+
+## 4. Next
+
+The record check's fail decision is the next fix, without a cycle in
+front of admission: the framing decision is to be split so that the
+field registers of the cycle before end_event feed a registered partial
+decision. verify_pass of the training can take a cycle, since the
+training runs once a lock. The fit paths within 0.1 ns of the period
+(step_group's reset, seed_refs_next, free_found, port_to) follow.
+
 The placer's estimates after placement, which the routed figures of
 earlier rounds beat by 4 to 45 %, are given in the following table (MHz).
 
