@@ -39,5 +39,13 @@ On the RTL of b185e35 (the third closure round) the balanced and one port
 cases ran with `JOBS=2 tb/performance/run.sh balanced one_port empty_layer
 new_sector single_seed`: balanced 60,000 seeds at 6.030 M seeds/s, busy
 0 %, latency maximum 5.117 us, and one port 6.030 M seeds/s, busy 0 %,
-4.375 us, each with every record equal to the model's. The other three
-cases of that command had not finished when this was written.
+4.375 us; one outer layer empty 50,000 seeds at 6.030 M seeds/s, busy
+0 %, 5.016 us; single_seed 1.054 M seeds/s, busy 90.2 %, 21.175 us. Every
+record equalled the model's. new_sector fails its rate check on b185e35:
+40,000 seeds at 5.964 M seeds/s sustained, busy 54.1 %, latency maximum
+13.350 us, where e68d249 sustained 6.021. In that case the four engine
+slots are the limit (a group holds its slot about 3.97 us, so they carry
+about 1.008 M groups/s against 1.005 M offered), and b185e35 adds one fit
+cycle to the parameter calculator and one sdram cycle to every set read,
+which is enough to push it below the offered rate. The failure stays
+listed until either cycle is taken back or the slots are changed.
