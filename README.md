@@ -75,7 +75,7 @@ sources it ran on. Targets are the customer's and are not eased.
 The design now targets grade 7, and release 2.0 is not made. The
 grade-7 pipelining of every unit, the loader fault fix, the cache line
 fix, the loader's credit in words and the SDRAM pin clock at 255 degrees
-are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there. Its engines seed 2 is the first grade-7 route that meets every clock, with 0.02 ns of slack on fit and rx_b, but the committed rows plan still misses rx_b on seeds 2 and 3 (runs/pnr-grade7-round3). The upstream busy reaction is now specified at 0.5 us, which keeps the group bound within 25 us (known issue 18).
+are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there. Its engines seed 2 is the first grade-7 route that meets every clock, with 0.02 ns of slack on fit and rx_b, but the committed rows plan still misses rx_b on seeds 2, 3 and 4 (runs/pnr-grade7-round3). The upstream busy reaction is now specified at 0.5 us, which keeps the group bound within 25 us (known issue 18).
 
 Release 1.0 on grade 8 (961d80e) stays as it was. `make pnr` on a clean
 clone of 961d80e met all eight clocks, setup and hold, on the committed
@@ -91,7 +91,7 @@ the following table, each with its run and commit.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
-| Whole design on grade 7, third round | as below | engines seed 2 meets every clock, setup and hold (acc 89.97, fit 100.20, sdram 114.74, rx_a 136.84, rx_b 120.38, tx 151.61, qspi 156.49 MHz), crossing check passed, bitstream packed. Rows seed 2 misses rx_b only (119.23), rows seed 3 rx_a (117.61) and rx_b (114.36). Rows seeds 1 and 4 still routing after 6,000 s; engines seed 1 did not legalise and was stopped. Not the committed plan and seed, so not closed | no | runs/pnr-grade7-round3, b185e35 |
+| Whole design on grade 7, third round | as below | engines seed 2 meets every clock, setup and hold (acc 89.97, fit 100.20, sdram 114.74, rx_a 136.84, rx_b 120.38, tx 151.61, qspi 156.49 MHz), crossing check passed, bitstream packed. Rows seed 2 misses rx_b only (119.23), rows seed 3 rx_a (117.61) and rx_b (114.36), rows seed 4 rx_b only (108.53). Rows seed 1 still routing after 9,400 s; engines seed 1 did not legalise and was stopped. Not the committed plan and seed, so not closed | no | runs/pnr-grade7-round3, b185e35 |
 | Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
 | The same, first round | as above | no seed met every clock; rows seed 1 missed rx_b only (117.90 MHz), rows seed 2 fit only (94.27 MHz) | no | runs/pnr-grade7-round1, b16ce73 |
 | The grade-8 release netlist on grade 7 | as above | fit 92.95 and 83.71, sdram 92.40 and 95.18, rx_b 115.75 and 110.31 MHz (seeds 1, 2) | no | runs/pnr-grade7-start, 961d80e |
@@ -150,7 +150,8 @@ Each open item has its reason. None of the targets has been eased.
 1. Grade 7 is not closed. In the third round (b185e35) engines seed 2
    meets every clock with 0.020 ns of slack on fit and 0.025 ns on rx_b,
    rows seed 2 misses rx_b only (119.23 MHz) and rows seed 3 rx_a and rx_b
-   (117.61, 114.36 MHz); rows seeds 1 and 4 had not finished routing
+   (117.61, 114.36 MHz), rows seed 4 rx_b only (108.53 MHz); rows seed 1
+   had not finished routing
    (runs/pnr-grade7-round3). The ports now limit, on the record check's
    framing_error decision and the training's verify_pass, which were not
    changed, nor were the framer's port_same_event compare, the register

@@ -73,9 +73,9 @@ they still had 14,200 to 64,200 overused wires, against none left at
 4,418 s on the second round's rows seed 4. No route had finished when
 this record was first written.
 
-Three routes finished between 5,925 and 6,033 s of routing. The achieved
+Four routes finished, three between 5,925 and 6,033 s of routing and rows seed 4 at 9,444 s. The achieved
 frequencies (MHz) are given in the following table. Hold was met on every
-clock of the three, and the crossing check passed on each (940 crossing
+clock of the four, and the crossing check passed on each (940 crossing
 paths, 23 reset nets).
 
 | Plan, seed | acc | fit | sdram | rx_a | rx_b | tx | qspi | Routing |
@@ -84,7 +84,8 @@ paths, 23 reset nets).
 | engines, 2 | 89.97 | 100.20 | 114.74 | 136.84 | 120.38 | 151.61 | 156.49 | 5,998 s |
 | rows, 2 | 91.14 | 114.21 | 120.67 | 125.64 | 119.23 FAIL | 159.41 | 159.44 | 6,033 s |
 | rows, 3 | 88.07 | 109.27 | 117.67 | 117.61 FAIL | 114.36 FAIL | 156.62 | 140.81 | 5,925 s |
-| rows, 1 and 4 | still routing at 6,023 and 6,123 s, with 47,606 and 12,890 overused wires | | | | | | | |
+| rows, 4 | 84.65 | 109.48 | 118.67 | 129.94 | 108.53 FAIL | 158.73 | 149.77 | 9,444 s |
+| rows, 1 | still routing at 9,471 s with 26,715 overused wires; stopped unfinished | | | | | | | |
 
 Engines seed 2 is the first grade-7 route that meets every clock, setup
 and hold, and its bitstream packed (1,728,135 bytes). Its slack is thin:
