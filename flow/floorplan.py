@@ -165,6 +165,13 @@ PLANS["regions"] = [entry for entry in PLANS["rows"]
 # (runs/pnr-grade7-floorplan).
 PLANS["sites"] = PLANS["regions"]
 PLANS["engines"] = PLANS["regions"]
+# "receivers" keeps the sites of "rows" and gives only the two input ports
+# regions, beside their banks on the left edge. In "rows" the parts of
+# port B ended far apart (record check at x 27 to 42, y 25 to 31, block
+# builder at x 84 to 101, y 78 to 91, training at x 4 to 16, y 20 to 64,
+# rows seed 4 of runs/pnr-grade7-round3), and the rx_b paths between them
+# were 78 to 87 % routing.
+PLANS["receivers"] = PLANS["rows"]
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
 if PLAN_NAME not in PLANS:
     raise RuntimeError("floorplan: unknown plan %s" % PLAN_NAME)
@@ -314,7 +321,9 @@ def logic_rows(top, bottom, memory_rows):
 
 if PLAN_NAME == "engines":
     REGIONS = [entry for entry in REGIONS if entry[0].startswith("accumulators.")]
-if PLAN_NAME in ("regions", "engines"):
+if PLAN_NAME == "receivers":
+    REGIONS = [entry for entry in REGIONS if entry[0].startswith("port_")]
+if PLAN_NAME in ("regions", "engines", "receivers"):
     region_cells = collections.defaultdict(list)
     for name, cell in ctx.cells:
         if str(cell.type) not in LOGIC_CELLS:
