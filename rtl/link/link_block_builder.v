@@ -73,21 +73,19 @@ module link_block_builder (
     // ------------------------------------------------------------------------
     // Rows of the assembled record
     // ------------------------------------------------------------------------
-    // The candidate mask is taken with payload word 4, straight from the
-    // staging RAM's output register. Both descriptor words follow it, so the
-    // mask is settled long before the record closes.
+    // The candidate mask is taken from the registered write of payload word
+    // 4, together with that word. Both descriptor words follow it, so the
+    // mask is settled by the closing entry even for a seed of five words.
     reg  [15:0] valid_mask;
     reg  [71:0] candidate_rows [0:3];
     reg  [31:0] tags;
     integer     i;
     integer     slot;
 
-    wire count_entry = entry_valid && entry_kind == ENTRY_PAYLOAD && payload_index == 4'd4;
-
     always @(posedge clock)
-        if (count_entry)
+        if (payload_write && payload_write_index == 4'd4)
             for (slot = 0; slot < 16; slot = slot + 1)
-                valid_mask[slot] <= (slot < entry_data[20:16]);
+                valid_mask[slot] <= (slot < payload_write_data[20:16]);
 
     always @* begin
         for (i = 0; i < 16; i = i + 1) begin

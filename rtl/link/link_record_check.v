@@ -331,6 +331,23 @@ module link_record_check #(
     reg        synthetic_pending;
     reg [63:0] synthetic_descriptor;
 
+    // Header decisions, registered from the field flags a cycle ahead of
+    // the end event. The fields of a header are loaded from its first word
+    // and its CRC is checked two words later, so both copies agree at the
+    // end event.
+    reg header_continue;
+    reg header_opens;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            header_continue <= 1'b0;
+            header_opens    <= 1'b0;
+        end else begin
+            header_continue <= field_count_ok && field_same && field_next;
+            header_opens    <= field_count_ok && field_zero && field_later;
+        end
+    end
+
     wire order_ok = !accepting
                  || (seeds_pending ? start_type == TYPE_SEED
                     : event_open ? start_type != TYPE_SEED
@@ -396,7 +413,6 @@ module link_record_check #(
             high_pending         <= 1'b0;
             high_word            <= 32'd0;
             synthetic_pending    <= 1'b0;
-            synthetic_descriptor <= 64'd0;
             retrain              <= 1'b0;
             entry_valid          <= 1'b0;
             entry_data           <= 34'd0;
@@ -500,11 +516,8 @@ module link_record_check #(
                 if (end_event) begin
                     case (active_type)
                         TYPE_HEADER: begin
-                            if (!field_count_ok) begin
-                                fail = 1'b1;
-                                framing_error <= 1'b1;
-                            end else if (accepting && event_open) begin
-                                if (field_same && field_next) begin
+                            if (accepting && event_open) begin
+                                if (header_continue) begin
                                     group_index     <= field_group;
                                     next_group      <= field_group + 8'd1;
                                     seed_count      <= field_count;
@@ -517,10 +530,10 @@ module link_record_check #(
                                     fail = 1'b1;
                                     framing_error <= 1'b1;
                                 end
-                            end else if (field_zero && field_later && !room) begin
+                            end else if (header_opens && !room) begin
                                 // An event opens only with room for its closing slot
                                 overflow <= 1'b1;
-                            end else if (field_zero && field_later) begin
+                            end else if (header_opens) begin
                                 accepting       <= 1'b1;
                                 event_open      <= 1'b1;
                                 event_number    <= field_event;
@@ -532,7 +545,7 @@ module link_record_check #(
                                 sector          <= field_sector;
                                 seed_index      <= 7'd0;
                                 groups_received <= 8'd1;
-                            end else if (accepting) begin
+                            end else if (accepting || !field_count_ok) begin
                                 fail = 1'b1;
                                 framing_error <= 1'b1;
                             end
@@ -593,7 +606,6 @@ module link_record_check #(
                     entry_valid <= 1'b0;
                 if (accepting && event_open) begin
                     synthetic_pending    <= 1'b1;
-                    synthetic_descriptor <= end_descriptor(event_number, 1'b1, groups_received);
                     event_open           <= 1'b0;
                     last_closed          <= event_number;
                     last_closed_valid    <= 1'b1;
@@ -605,5 +617,31 @@ module link_record_check #(
             end
         end
     end
+
+    // The closing slot is taken from the context every cycle until it is
+    // pending, which keeps the error decision off its 64 enables. An error
+    // that closes an event cannot come while a closing slot is pending,
+    // because the error clears accepting.
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            synthetic_descriptor <= 64'd0;
+        else if (!synthetic_pending)
+            synthetic_descriptor <= end_descriptor(event_number, 1'b1, groups_received);
+
+`ifndef SYNTHESIS
+    // Early header decisions against their original expressions
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && !halted && end_event && active_type == TYPE_HEADER) begin
+            if (header_continue !== (field_count_ok && field_same && field_next))
+                $fatal(1, "%m: header_continue differs from its fields at %0t", $time);
+            if (header_opens !== (field_count_ok && field_zero && field_later))
+                $fatal(1, "%m: header_opens differs from its fields at %0t", $time);
+        end
+
+    // No event may close on an error while a closing slot is pending
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && synthetic_pending && accepting && event_open)
+            $fatal(1, "%m: event open while a closing slot is pending at %0t", $time);
+`endif
 
 endmodule
