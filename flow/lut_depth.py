@@ -13,7 +13,14 @@ import sys
 # because the carry path is a fraction of a LUT delay.
 ENDPOINTS = {"TRELLIS_FF": ("DI", "CE", "LSR"), "TRELLIS_DPR16X4": ("DI", "WAD", "WRE")}
 CARRY_DATA = ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1")
-KNOWN = {"LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "$scopeinfo"}
+KNOWN = {"LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D", "$scopeinfo"}
+
+# Block RAMs and multipliers end a path at every connected input and start
+# one at level 0 on every output. The block RAM read is always registered. A
+# multiplier qualifies only when a register stage lies on each of its paths,
+# so a combinational product is refused rather than counted as a register.
+BLOCKS = ("DP16KD", "MULT18X18D")
+CLOCK_PIN = re.compile(r"^CLK[AB0-9]?$")
 
 
 class NetlistError(Exception):
@@ -33,7 +40,22 @@ def load_module(path, top):
     unknown = sorted({cell["type"] for cell in module["cells"].values()} - KNOWN)
     if unknown:
         raise NetlistError(f"cell types without a level rule: {', '.join(unknown)}")
+    for name, cell in module["cells"].items():
+        if cell["type"] in BLOCKS and not cell.get("port_directions"):
+            raise NetlistError(f"{cell['type']} {name} has no port directions")
+        if cell["type"] == "MULT18X18D" and not registered_multiplier(cell):
+            raise NetlistError(f"MULT18X18D {name} has a path without a register stage")
     return module
+
+
+def registered_multiplier(cell):
+    parameters = cell.get("parameters", {})
+
+    def clocked(stage):
+        return parameters.get(f"REG_{stage}_CLK", "NONE").strip() not in ("", "NONE")
+
+    inputs = clocked("INPUTA") and clocked("INPUTB")
+    return inputs or clocked("PIPELINE") or clocked("OUTPUT")
 
 
 def levels(module):
@@ -76,6 +98,17 @@ def levels(module):
         for pin in ENDPOINTS.get(cell["type"], ()):
             for bit in cell["connections"].get(pin, []):
                 results.append((level(bit), f"{name}.{pin}"))
+
+    # Block inputs, constants and clocks left out
+    for name, cell in cells.items():
+        if cell["type"] not in BLOCKS:
+            continue
+        for pin, direction in cell["port_directions"].items():
+            if direction != "input" or CLOCK_PIN.match(pin):
+                continue
+            for bit in cell["connections"].get(pin, []):
+                if isinstance(bit, int):
+                    results.append((level(bit), f"{name}.{pin}"))
     for name, port in module["ports"].items():
         if port["direction"] == "output":
             for bit in port["bits"]:

@@ -71,3 +71,67 @@ def test_missing_module_fails(tmp_path):
     result = run(tmp_path, netlist(), "--top", "other")
     assert result.returncode == 1
     assert "no module other" in result.stderr
+
+
+# ---------------------------------------------------------------------------
+# Block RAMs and multipliers
+# ---------------------------------------------------------------------------
+RAM = {"CLKA": "input", "ADA0": "input", "DIA0": "input", "WEA": "input", "DOA0": "output"}
+MULTIPLIER = {"CLK0": "input", "A0": "input", "B0": "input", "SIGNEDA": "input", "P0": "output"}
+REGISTERED = {"REG_INPUTA_CLK": "CLK0", "REG_INPUTB_CLK": "CLK0", "REG_OUTPUT_CLK": "CLK0"}
+
+
+def block_netlist(multiplier_parameters=REGISTERED):
+    # Flop 2 reaches the RAM address through two LUTs and the multiplier
+    # through one. The RAM output feeds one LUT into flop 10, and the
+    # product goes straight into flop 11.
+    cells = {
+        "source": cell("TRELLIS_FF", FF, Q=[2]),
+        "first": cell("LUT4", LUT, A=[2], Z=[3]),
+        "second": cell("LUT4", LUT, A=[3], Z=[4]),
+        "ram": cell("DP16KD", RAM, CLKA=[2], ADA0=[4], DIA0=[2], WEA=["1"], DOA0=[5]),
+        "after_ram": cell("LUT4", LUT, A=[5], B=[2], Z=[6]),
+        "ram_sink": cell("TRELLIS_FF", FF, DI=[6], Q=[10]),
+        "multiplier": cell("MULT18X18D", MULTIPLIER, CLK0=[2], A0=[3], B0=[2], SIGNEDA=["0"], P0=[7]),
+        "product_sink": cell("TRELLIS_FF", FF, DI=[7], Q=[11]),
+    }
+    cells["multiplier"]["parameters"] = dict(multiplier_parameters)
+    return {"modules": {"unit": {"ports": {}, "cells": cells}}}
+
+
+def endpoints(result):
+    return {line.split()[1]: int(line.split()[0]) for line in result.stdout.splitlines()[1:]}
+
+
+def test_blocks_end_and_start_paths(tmp_path):
+    result = run(tmp_path, block_netlist(), "--top", "unit", "--count", "20")
+    assert result.returncode == 0, result.stderr
+    found = endpoints(result)
+    assert result.stdout.startswith("deepest 2 levels")
+    assert found["ram.ADA0"] == 2
+    assert found["ram.DIA0"] == 0
+    assert found["ram_sink.DI"] == 1
+    assert found["multiplier.A0"] == 1
+    assert found["product_sink.DI"] == 0
+    assert "ram.CLKA" not in found and "ram.WEA" not in found
+    assert "multiplier.CLK0" not in found and "multiplier.SIGNEDA" not in found
+
+
+def test_output_register_alone_qualifies(tmp_path):
+    result = run(tmp_path, block_netlist({"REG_OUTPUT_CLK": "CLK0"}), "--top", "unit")
+    assert result.returncode == 0, result.stderr
+
+
+def test_combinational_multiplier_fails(tmp_path):
+    parameters = {"REG_INPUTA_CLK": "CLK0", "REG_INPUTB_CLK": "NONE", "REG_OUTPUT_CLK": "NONE"}
+    result = run(tmp_path, block_netlist(parameters), "--top", "unit")
+    assert result.returncode == 1
+    assert "MULT18X18D multiplier has a path without a register stage" in result.stderr
+
+
+def test_block_without_directions_fails(tmp_path):
+    design = block_netlist()
+    del design["modules"]["unit"]["cells"]["ram"]["port_directions"]
+    result = run(tmp_path, design, "--top", "unit")
+    assert result.returncode == 1
+    assert "DP16KD ram has no port directions" in result.stderr
