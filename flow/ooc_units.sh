@@ -93,6 +93,10 @@ wait_for_slot() {
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
+# The table of an earlier call is removed, so a call that stops early leaves
+# nothing to read
+table=$output/summary.txt
+rm -f "$table"
 for unit in $units; do
     mkdir -p "$output/$unit"
     rm -f "$output/$unit/synth.status"
@@ -141,12 +145,13 @@ wait
 # ---------------------------------------------------------------------------
 # Table
 # ---------------------------------------------------------------------------
-# A unit below its target is a miss and is listed, and only a run that did
-# not finish or left no usable report fails the script.
+# Every row is printed before the exit status is given. A unit below its
+# target is listed as a miss, and a miss, a run that did not finish and a
+# run without a figure all fail the script.
 met=0
 missed=0
 failed=0
-table=$output/summary.txt
+number='^[0-9]+(\.[0-9]+)?$'
 {
     printf '%-22s %5s %13s %15s %7s  %s\n' unit seed "target (MHz)" "achieved (MHz)" LUT4 result
     printf '%-22s %5s %13s %15s %7s  %s\n' ---------------------- ----- ------------- \
@@ -199,6 +204,10 @@ print(f"{achieved:.2f} {luts}")' "$run/report.json")
             fi
         fi
 
+        if [[ $result == met || $result == miss* ]] && ! [[ $achieved =~ $number ]]; then
+            result="error: no frequency in $unit/seed$seed/report.json"
+        fi
+
         case $result in
             met) met=$((met + 1)) ;;
             miss*) missed=$((missed + 1)) ;;
@@ -212,4 +221,7 @@ done
 runs=$(( $(echo $units | wc -w) * $(echo $seeds | wc -w) ))
 echo "$runs runs: $met met, $missed missed, $failed failed" >> "$table"
 cat "$table"
-[ "$failed" -eq 0 ]
+if [ "$missed" -ne 0 ] || [ "$failed" -ne 0 ] || [ "$met" -ne "$runs" ]; then
+    echo "ooc_units: FAIL, $((runs - met)) of $runs runs did not meet their target" >&2
+    exit 1
+fi
