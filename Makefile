@@ -125,7 +125,8 @@ probe: synth
 COVERAGE_DIR = $(abspath $(BUILD_ROOT))/coverage
 
 coverage:
-	rm -rf $(COVERAGE_DIR)/top/logs $(COVERAGE_DIR)/merged.dat
+	rm -rf $(COVERAGE_DIR)/top/logs $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/units.txt \
+	    $(COVERAGE_DIR)/uncovered.txt
 	mkdir -p $(COVERAGE_DIR)
 	COVERAGE=1 JOBS=2 BUILD_ROOT=$(COVERAGE_DIR) tb/top/run.sh coverage > $(COVERAGE_DIR).log 2>&1 \
 	    || { tail -n 40 $(COVERAGE_DIR).log; echo "coverage: a case failed, see $(COVERAGE_DIR).log"; exit 1; }
@@ -138,8 +139,9 @@ coverage:
 # Smoke case on the synthesized netlist, outside CI for its build time
 top-netlist: synth
 
+# Grade-7 routes on SEEDS, the grade-8 reference route on SEED
 release:
-	flow/release.sh $(BUILD_ROOT)
+	SEED="$(SEED)" SEEDS="$(SEEDS)" flow/release.sh $(BUILD_ROOT)
 
 clean:
 	rm -rf $(BUILD_ROOT)/*
