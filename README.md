@@ -55,14 +55,14 @@ Runs outside CI:
 |---|---|
 | `make model` | the two Murphi models of the constant bank protocol (rumur, from Debian's packages) |
 | `make table` | one constant table bank for all 4,096 sectors |
-| `make ooc` | out-of-context timing of the thirteen units of `flow/ooc_units.sh` (accumulator engine and cluster, constant cache, fitter engine, fill unit, parameter calculator, scheduler, block buffer, table store, quad-SPI port, register file, output framer, record FIFO), two seeds each; the link receiver and transmitter are timed on their pins with `tb/link/par.sh` |
+| `make ooc` | out-of-context timing of the fourteen units of `flow/ooc_units.sh` (accumulator engine and cluster, constant cache, fitter engine, fill unit, parameter calculator, scheduler, block buffer, table store, quad-SPI port, register file, output framer, record FIFO, link block builder), two seeds each, failing on any missed target or run without a figure; the link receiver and transmitter are timed on their pins with `tb/link/par.sh` |
 | `make pnr SEEDS="1 2 3 4"` | full place and route, four seeds side by side, in `build/pnr/gradeN`; every nextpnr run is on grade 7 unless `SPEED_GRADE=8` is given |
 | `make fit-harness` | the fit cluster placed and routed in its few-pin harness at 133 MHz, seeds 1 and 2 |
 | `make probe` | placement only, with the wiring demand per unit, the longest nets and a placement picture in `build/probe` |
 | `make coverage` | line coverage of the RTL by 27 top-level runs, per unit and per file, in `build/coverage` (about 18 minutes on two cores) |
 | `make top-xcheck` | the four-state run of the whole design under Icarus, and the same run on a planted copy that must fail |
 | `make top-netlist` | the top-level smoke case on the synthesized netlist in Verilator |
-| `make release` | synthesis, then `make pnr` and the seven full-length rate runs beside `make test`, `make model`, `make ooc`, `make top-xcheck` and `make top-netlist`; every stage runs when another fails, and each one's result, each seed's clocks, crossing check and bitstream, and the rate figures go into `build/release/summary.txt` (about 2.5 hours) |
+| `make release` | synthesis, then `make pnr` on grade 7 with the four seeds, a grade-8 reference route of the same netlist on the committed seed and the seven full-length rate runs beside `make test`, `make model`, `make ooc`, `make top-xcheck`, `make top-netlist` and `make coverage`; every stage runs when another fails, and each one's result, each seed's clocks, crossing check and bitstream, the reference clocks (not a release result), the out-of-context misses, the coverage per unit and the rate figures go into `build/release/summary.txt` (flow/README.rst, section 5). A stage that did not run or gave no figure fails, and place and route passes when every seed is reported and the committed seed and one other meet every clock. The whole target has not been run with the coverage and reference stages |
 
 `build/` is a work folder and is not committed. Every stage reruns when the
 content of its inputs changes.
