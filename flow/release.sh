@@ -99,7 +99,11 @@ if [ "$summary_only" = no ]; then
     for name in $cases; do
         rm -f "$performance/$name/figures.txt" "$performance/$name/verdict"
     done
-    touch "$release/started"
+    commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+    if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+        commit="$commit, with uncommitted changes"
+    fi
+    echo "$commit" > "$release/started"
 
     stage synth synth
     stage pnr SPEED_GRADE=$release_grade SEEDS="$release_seeds" pnr &
@@ -124,10 +128,11 @@ if [ "$summary_only" = no ]; then
         [ -s "$performance/$name/verdict" ] && cp "$performance/$name/verdict" "$release/$name.verdict"
     done
 fi
-if [ ! -f "$release/started" ]; then
+if [ ! -s "$release/started" ]; then
     echo "release.sh: $release holds no release run" >&2
     exit 1
 fi
+commit=$(cat "$release/started")
 
 # ---------------------------------------------------------------------------
 # Summary
@@ -150,10 +155,6 @@ at_least() {
 
 number='^[0-9]+(\.[0-9]+)?$'
 summary=$release/summary.txt
-commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
-    commit="$commit, with uncommitted changes"
-fi
 routes=$release/routes.part
 checks=$release/checks.part
 failed=0

@@ -72,7 +72,7 @@ def release_run(tmp_path, statuses=None):
     release = build / "release"
     release.mkdir(parents=True)
     started = release / "started"
-    started.touch()
+    started.write_text("0123abc\n")
     past = time.time() - 3600
     os.utime(started, (past, past))
 
@@ -122,6 +122,7 @@ def test_committed_seed_and_one_other_pass(tmp_path):
     assert stage_row(summary, "pnr-grade8")[1:3] == ["missed", "release/pnr-grade8.log"]
     assert "Place and route grade 8 seed 1 (reference, not a release result)" in summary
     assert "release: every stage passed" in summary
+    assert summary.startswith("Release stages of refit_top, commit 0123abc\n")
 
 
 def test_ooc_miss_fails_the_release(tmp_path):
