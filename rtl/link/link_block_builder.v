@@ -184,16 +184,44 @@ module link_block_builder (
     // ------------------------------------------------------------------------
     // Row selection into the output register
     // ------------------------------------------------------------------------
+    // The row to send is chosen by a one-hot register that is loaded with the
+    // next row index and end-slot flag, so the output register sees an
+    // AND-OR of registers and not a decode of row_index. An end-of-event
+    // block sends zero rows, so none of rows 0 to 6 is selected.
+    function [7:0] row_decode;
+        input [2:0] index;
+        input       end_of_event;
+        integer     k;
+        for (k = 0; k < 8; k = k + 1)
+            row_decode[k] = (index == k[2:0]) && (k == 7 || !end_of_event);
+    endfunction
+
+    wire [2:0] row_index_next = row_flush ? 3'd0 : emit ? row_index + 1'b1 : row_index;
+    wire       end_slot_next  = close ? end_slot : block_end_slot;
+
+    reg  [7:0]  row_select;
     reg  [71:0] row_next;
+    integer     row;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            row_select <= 8'd1;
+        else
+            row_select <= row_decode(row_index_next, end_slot_next);
 
     always @* begin
-        if (row_index == 3'd7)
-            row_next = {8'd0, block_descriptor};
-        else if (block_end_slot)
-            row_next = 72'd0;
-        else
-            row_next = block_rows[72*row_index +: 72];
+        row_next = row_select[7] ? {8'd0, block_descriptor} : 72'd0;
+        for (row = 0; row < 7; row = row + 1)
+            if (row_select[row])
+                row_next = row_next | block_rows[72*row +: 72];
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (emit && row_select != row_decode(row_index, block_end_slot))
+            $fatal(1, "%m: row select %b differs from row %0d, end slot %b at %0t",
+                   row_select, row_index, block_end_slot, $time);
+`endif
 
     always @(posedge clock)
         if (emit)

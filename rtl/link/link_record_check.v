@@ -64,13 +64,17 @@ module link_record_check #(
     endfunction
 
     // Wrap-safe event order: a is later than b
+    // The inequality is taken from the operands, beside the subtraction,
+    // so that only the sign waits for the carry chain.
     function later;
         input [15:0] a;
         input [15:0] b;
+        /* verilator lint_off UNUSEDSIGNAL */
         reg   [15:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
         begin
             difference = a - b;
-            later      = (difference != 16'd0) && !difference[15];
+            later      = (a != b) && !difference[15];
         end
     endfunction
 
