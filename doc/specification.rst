@@ -153,12 +153,18 @@ runs. Smaller groups, or 6-seed groups during a load, make the SDRAM the
 limit. Busy is then raised (section 5), and no seed is dropped.
 
 The four engine slots set a second limit. A group holds its slot from the
-lookup until its last seed leaves a fitter. In the 6-seed run of 08165e2
-(runs/rate-new-sector) that took 3.97 us on average, so four slots carry
+lookup until its last seed retires. A seed retires when no unit reads its
+slot any more, which is when its result is taken from its fitter, or for a
+seed with a track, in the cycle after its parameter calculator has read the
+last row of B. The fit cluster sends the retire from there, and not when the
+seed's result leaves the cluster in seed order, which for the last seed of
+a group with a track is 10 fit cycles later when the output is not held.
+In the 6-seed run of 08165e2 (runs/rate-new-sector), where seeds retired
+at the output, a slot was held 3.97 us on average, so four slots carry
 1.008 M groups/s against the 1.005 M groups/s of 6-seed groups at
 6.03 M seeds/s. That run keeps the rate but raises busy for half of the
 time, although the SDRAM still has slack. Every cycle added to the path of
-a seed from the lookup of its group to its fitter lowers this limit. The
+a seed from the lookup of its group to its retire lowers this limit. The
 fit pipeline of section 4.1 adds up to eight fit cycles (80 ns) to that
 time, which gives 4 / 4.05 us = 0.988 M groups/s, just below the 6-seed
 groups' 1.005 M groups/s (derived, not measured), so those groups raise
@@ -239,7 +245,7 @@ Fitter: best-key compare, then update                2
 Fitter: last update of a seed to the result load     3
 Fill unit: last request beat to result valid         23
 Fill unit: occupancy of one fill                     3
-Parameter calculator: job accepted to result valid   28
+Parameter calculator: job accepted to result valid   27
 Parameter calculator: occupancy of one job           20
 ===================================================  ======
 
@@ -248,8 +254,12 @@ beam-spot coordinate of section 7.1), because the gather of the next set
 overlaps the row issue. The gather forms the candidate addresses from a
 LUT RAM copy of the set words, so that the three-cycle read does not
 lengthen it. The fitter's path is three cycles longer than in the
-grade-8 release for a four-layer set, the parameter calculator's is three
-cycles longer, and the fill unit keeps its three-cycle frame. The fill
+grade-8 release for a four-layer set, the parameter calculator's is two
+cycles longer, and the fill unit keeps its three-cycle frame. The
+calculator's last parameter goes into its result queue straight from the
+saturation stage. A calculator reports each job in the cycle after the
+job has read the last row of B, 17 cycles after the job is accepted, and
+that report retires the seed (section 3.2). The fill
 unit's latency is three cycles longer (23 instead of 20), because the
 saturated fill_t, the rounding of xhat and the correction operands each
 take a register, and the fill loop must stay a whole number of frames

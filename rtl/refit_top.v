@@ -883,14 +883,11 @@ module refit_top (
         .result_chi2           (result_chi2),
         .result_set_count      (result_set_count),
         .result_parameters     (result_parameters),
+        .retire_valid          (retire_valid),
+        .retire_slot           (retire_slot),
         .rotation_stall_cycles (rotation_stall_cycles_unused),
         .rotation_stall_slots  (rotation_stall_slots_unused)
     );
-
-    // A seed's constant slot is free again once its result has left the
-    // cluster, because the parameter calculators read the slot until then.
-    assign retire_valid = result_valid && result_ready && result_descriptor[54:53] == 2'd0;
-    assign retire_slot  = result_descriptor[69:68];
 
     // ------------------------------------------------------------------------
     // Output framer and link

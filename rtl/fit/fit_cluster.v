@@ -39,6 +39,9 @@ module fit_cluster #(
     output reg [3:0]   result_set_count,
     output reg [89:0]  result_parameters,
 
+    output reg         retire_valid,
+    output reg [1:0]   retire_slot,
+
     output reg [31:0]  rotation_stall_cycles,
     output reg [31:0]  rotation_stall_slots
 );
@@ -650,6 +653,8 @@ module fit_cluster #(
     wire [1:0]  parameters_valid;
     reg  [1:0]  parameters_ready;
     wire [89:0] parameters0, parameters1;
+    wire [1:0]  job_read_valid;
+    wire [3:0]  job_read_slot;
 
     reg  [1:0]   unit_const_valid;
     reg  [3:0]   unit_const_slot;
@@ -702,6 +707,8 @@ module fit_cluster #(
         .job_ready         (job_ready[0]),
         .job_slot          (unit_job_slot[1:0]),
         .job_coordinates   (unit_job_coordinates[215:0]),
+        .job_read_valid    (job_read_valid[0]),
+        .job_read_slot     (job_read_slot[1:0]),
         .result_valid      (parameters_valid[0]),
         .result_ready      (parameters_ready[0]),
         .result_parameters (parameters0)
@@ -721,10 +728,69 @@ module fit_cluster #(
         .job_ready         (job_ready[1]),
         .job_slot          (unit_job_slot[3:2]),
         .job_coordinates   (unit_job_coordinates[431:216]),
+        .job_read_valid    (job_read_valid[1]),
+        .job_read_slot     (job_read_slot[3:2]),
         .result_valid      (parameters_valid[1]),
         .result_ready      (parameters_ready[1]),
         .result_parameters (parameters1)
     );
+
+    // ------------------------------------------------------------------------
+    // Seed retire
+    // ------------------------------------------------------------------------
+
+    // A seed no longer reads its constant slot once its result has left the
+    // fitter and, for a track, once its calculator has read the last row.
+    // The retire is sent from there, ahead of the output, to free the slot
+    // early. Held entries drain at least ten cycles apart and each job
+    // reports once, so a seed without a track that meets a job's report
+    // waits one cycle in retire_held and meets nothing there.
+    reg                    drained_retire;
+    reg  [1:0]             drained_slot;
+    reg                    read_retire;
+    reg  [1:0]             read_slot;
+    reg                    retire_held;
+    reg  [1:0]             retire_held_slot;
+
+    always @(posedge clock or negedge collector_reset_n)
+        if (!collector_reset_n) begin
+            drained_retire <= 1'b0;
+            read_retire    <= 1'b0;
+            retire_held    <= 1'b0;
+            retire_valid   <= 1'b0;
+        end else begin
+            drained_retire <= held_drain && !held_track && held_entry[106:105] == 2'd0;
+            read_retire    <= |job_read_valid;
+            retire_held    <= drained_retire && (read_retire || retire_held);
+            retire_valid   <= drained_retire || read_retire || retire_held;
+        end
+
+    always @(posedge clock) begin
+        drained_slot     <= held_slot;
+        read_slot        <= job_read_valid[1] ? job_read_slot[3:2] : job_read_slot[1:0];
+        retire_held_slot <= drained_slot;
+        retire_slot      <= read_retire ? read_slot : retire_held ? retire_held_slot : drained_slot;
+    end
+
+`ifndef SYNTHESIS
+    // checks start with the first reset
+    reg checks_armed;
+
+    initial
+        checks_armed = 1'b0;
+
+    always @(posedge clock or negedge collector_reset_n)
+        if (!collector_reset_n)
+            checks_armed <= 1'b1;
+
+    always @(posedge clock)
+        if (checks_armed && (&job_read_valid || (retire_held && read_retire)))
+            $fatal(1, "fit_cluster: two retires left in one cycle");
+
+    always @(posedge clock)
+        if (checks_armed && held_drain && held_track && held_entry[106:105] != 2'd0)
+            $fatal(1, "fit_cluster: track on an entry that is not a seed");
+`endif
 
     // ------------------------------------------------------------------------
     // Output in seed order

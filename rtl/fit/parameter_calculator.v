@@ -24,6 +24,9 @@ module parameter_calculator #(
     input      [1:0]   job_slot,
     input      [215:0] job_coordinates,
 
+    output reg         job_read_valid,
+    output reg [1:0]   job_read_slot,
+
     output             result_valid,
     input              result_ready,
     output     [89:0]  result_parameters
@@ -54,7 +57,7 @@ module parameter_calculator #(
     reg  [4:0]   read_address;
 
     always @(posedge clock)
-        if (const_valid && const_beat >= 4'd7 && const_beat <= 4'd12)
+        if (checks_armed && const_valid && const_beat >= 4'd7 && const_beat <= 4'd12)
             bq_store[{const_slot, const_beat[2:0] + 3'd1}] <= const_data;
 
     // block RAM register, then the output register
@@ -109,9 +112,37 @@ module parameter_calculator #(
     // step 0 reads q, steps 1 ... 15 walk rows 0 ... 4 in groups of four columns
     reg  [2:0] step_row;
     reg  [1:0] step_group;
+    reg        step_first;
+
+    // step_first is high exactly while step is 0, so that the row and group
+    // counters are cleared by one register. Their value in the cycle of
+    // job_fire is not used, because step 0 reads q and issues no product.
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            step_first <= 1'b1;
+        else if (job_fire)
+            step_first <= 1'b1;
+        else if (running)
+            step_first <= 1'b0;
+
+`ifndef SYNTHESIS
+    // checks start with the first reset
+    reg checks_armed;
+
+    initial
+        checks_armed = 1'b0;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            checks_armed <= 1'b1;
 
     always @(posedge clock)
-        if (job_fire || step == 5'd0) begin
+        if (checks_armed && step_first != (step == 5'd0))
+            $fatal(1, "parameter_calculator: step_first %b at step %0d", step_first, step);
+`endif
+
+    always @(posedge clock)
+        if (step_first) begin
             step_row   <= 3'd0;
             step_group <= 2'd0;
         end else if (step_group == 2'd2) begin
@@ -129,23 +160,41 @@ module parameter_calculator #(
             read_address <= {slot, step == 5'd0        ? 3'd1 :
                                    step_group == 2'd2 ? step_row + 3'd2 : step_row + 3'd1};
 
+    // The last row is read in step 15, so the slot's lines are free of this
+    // job from the next cycle on.
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            job_read_valid <= 1'b0;
+        else
+            job_read_valid <= running && step == 5'd15;
+
+    always @(posedge clock)
+        job_read_slot <= slot;
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (checks_armed && const_valid && const_beat >= 4'd7 && const_beat <= 4'd12 &&
+            const_slot == slot && running && step <= 5'd15)
+            $fatal(1, "parameter_calculator: slot %0d written at step %0d of its job", slot, step);
+`endif
+
     wire step_product = running && step >= 5'd1 && step <= 5'd15;
     wire step_offsets = running && step == 5'd0;
 
-    // token stages 1 ... 11 after the read address
-    reg  [11:1] token_valid;
-    reg  [2:0]  token_row   [1:11];
-    reg  [1:0]  token_group [1:11];
+    // token stages 1 ... 10 after the read address
+    reg  [10:1] token_valid;
+    reg  [2:0]  token_row   [1:10];
+    reg  [1:0]  token_group [1:10];
     reg         offsets_read;
     reg         offsets_ready;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
-            token_valid   <= 11'd0;
+            token_valid   <= 10'd0;
             offsets_read  <= 1'b0;
             offsets_ready <= 1'b0;
         end else begin
-            token_valid   <= {token_valid[10:1], step_product};
+            token_valid   <= {token_valid[9:1], step_product};
             offsets_read  <= step_offsets;
             offsets_ready <= offsets_read;
         end
@@ -153,7 +202,7 @@ module parameter_calculator #(
     always @(posedge clock) begin
         token_row[1]   <= step_row;
         token_group[1] <= step_group;
-        for (i = 2; i <= 11; i = i + 1) begin
+        for (i = 2; i <= 10; i = i + 1) begin
             token_row[i]   <= token_row[i-1];
             token_group[i] <= token_group[i-1];
         end
@@ -261,7 +310,7 @@ module parameter_calculator #(
     reg  [17:0] row_low;
     reg         row_fits;
     reg         row_negative;
-    reg  [17:0] parameter_value [0:4];
+    reg  [17:0] parameter_value [0:3];
     wire        row_end = token_valid[8] && token_group[8] == 2'd2;
     wire        row_shifted_end = token_valid[9] && token_group[9] == 2'd2;
     wire        row_checked_end = token_valid[10] && token_group[10] == 2'd2;
@@ -295,10 +344,11 @@ module parameter_calculator #(
                 3'd1:    parameter_value[1] <= row_saturated;
                 3'd2:    parameter_value[2] <= row_saturated;
                 3'd3:    parameter_value[3] <= row_saturated;
-                default: parameter_value[4] <= row_saturated;
+                default: ;
             endcase
 
-    wire        push = token_valid[11] && token_group[11] == 2'd2 && token_row[11] == 3'd4;
+    // The last row goes into the queue straight from the saturation.
+    wire        push = row_checked_end && token_row[10] == 3'd4;
     reg  [89:0] queue [0:1];
     reg  [1:0]  queue_count;
     reg         queue_head;
@@ -306,7 +356,7 @@ module parameter_calculator #(
 
     always @(posedge clock)
         if (push)
-            queue[queue_tail] <= {parameter_value[4], parameter_value[3], parameter_value[2],
+            queue[queue_tail] <= {row_saturated, parameter_value[3], parameter_value[2],
                                   parameter_value[1], parameter_value[0]};
 
     always @(posedge clock or negedge reset_n)

@@ -14,7 +14,7 @@ module fit_cluster_harness (
 );
 
     localparam INPUTS  = 1 + 72 + 1 + 1 + 2 + 4 + 216 + 32 + 1;
-    localparam OUTPUTS = 1 + 1 + 72 + 1 + 3 + 20 + 24 + 4 + 90 + 32 + 32;
+    localparam OUTPUTS = 1 + 1 + 72 + 1 + 3 + 20 + 24 + 4 + 90 + 32 + 32 + 1 + 2;
 
     reg  [INPUTS-1:0] chain;
 
@@ -44,6 +44,8 @@ module fit_cluster_harness (
         .result_chi2           (observed[121:98]),
         .result_set_count      (observed[125:122]),
         .result_parameters     (observed[215:126]),
+        .retire_valid          (observed[280]),
+        .retire_slot           (observed[282:281]),
         .rotation_stall_cycles (observed[247:216]),
         .rotation_stall_slots  (observed[279:248])
     );
@@ -52,17 +54,18 @@ module fit_cluster_harness (
     // Signature, four inputs a level
     // ------------------------------------------------------------------------
 
-    reg  [69:0] level1;
+    reg  [70:0] level1;
     reg  [17:0] level2;
     reg  [4:0]  level3;
     reg         signature;
-    wire [71:0] level1_padded = {2'b00, level1};
+    wire [71:0] level1_padded = {1'b0, level1};
+    wire [283:0] observed_padded = {1'b0, observed};
     wire [19:0] level2_padded = {2'b00, level2};
     integer     i;
 
     always @(posedge clock) begin
-        for (i = 0; i < 70; i = i + 1)
-            level1[i] <= ^observed[4*i +: 4];
+        for (i = 0; i < 71; i = i + 1)
+            level1[i] <= ^observed_padded[4*i +: 4];
         for (i = 0; i < 18; i = i + 1)
             level2[i] <= ^level1_padded[4*i +: 4];
         for (i = 0; i < 5; i = i + 1)

@@ -50,6 +50,8 @@ module fit_cluster_tb;
     wire [89:0]  result_parameters;
     wire [31:0]  rotation_stall_cycles;
     wire [31:0]  rotation_stall_slots;
+    wire         retire_valid;
+    wire [1:0]   retire_slot;
 
     fit_cluster dut (
         .clock                 (clock),
@@ -72,6 +74,8 @@ module fit_cluster_tb;
         .result_chi2           (result_chi2),
         .result_set_count      (result_set_count),
         .result_parameters     (result_parameters),
+        .retire_valid          (retire_valid),
+        .retire_slot           (retire_slot),
         .rotation_stall_cycles (rotation_stall_cycles),
         .rotation_stall_slots  (rotation_stall_slots)
     );
@@ -400,6 +404,39 @@ module fit_cluster_tb;
             fill_taken = fill_taken + dut.fill0.request_valid + dut.fill1.request_valid;
         end
 
+    // Every seed result retires its slot exactly once, no later than the
+    // result leaves the cluster
+    integer retired [0:3];
+    integer seeds_out [0:3];
+    integer retire_errors = 0;
+    integer slot_index;
+
+    initial
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+            retired[slot_index]   = 0;
+            seeds_out[slot_index] = 0;
+        end
+
+    always @(posedge clock)
+        if (!reset_n) begin
+            for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+                retired[slot_index]   = 0;
+                seeds_out[slot_index] = 0;
+            end
+        end else begin
+            if (retire_valid)
+                retired[retire_slot] = retired[retire_slot] + 1;
+            if (result_valid && result_ready && result_descriptor[54:53] == 2'd0) begin
+                seeds_out[result_descriptor[69:68]] = seeds_out[result_descriptor[69:68]] + 1;
+                if (seeds_out[result_descriptor[69:68]] > retired[result_descriptor[69:68]]) begin
+                    retire_errors = retire_errors + 1;
+                    if (retire_errors <= 10)
+                        $display("RETIRE result %0d of slot %0d left before its retire",
+                                 received, result_descriptor[69:68]);
+                end
+            end
+        end
+
     initial begin : finish
         integer waited;
         waited = 0;
@@ -418,7 +455,14 @@ module fit_cluster_tb;
         $display("rotation stalls: %0d slots, %0d cycles", rotation_stall_slots, rotation_stall_cycles);
         $display("fills: %0d taken in %0d accept cycles", fill_taken, fill_offered);
         $display("hazards: %0d", hazards);
-        if (received == result_count && mismatches == 0 && hazards == 0)
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
+            if (retired[slot_index] != seeds_out[slot_index]) begin
+                retire_errors = retire_errors + 1;
+                $display("RETIRE slot %0d: %0d retires for %0d seed results", slot_index,
+                         retired[slot_index], seeds_out[slot_index]);
+            end
+        $display("retire errors: %0d", retire_errors);
+        if (received == result_count && mismatches == 0 && hazards == 0 && retire_errors == 0)
             $display("PASS");
         else
             $display("FAIL");

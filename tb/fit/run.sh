@@ -72,7 +72,7 @@ for folder in $folders; do
             echo "FAIL $folder $run (see $log)"
             failures=$((failures + 1))
         fi
-        grep -E "^(case|cycles|fitter|rotation|fills|hazards|reset)" "$log" | sed 's/^/    /'
+        grep -E "^(case|cycles|fitter|rotation|fills|hazards|retire|reset)" "$log" | sed 's/^/    /'
     done
 done
 
