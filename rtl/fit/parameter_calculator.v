@@ -57,7 +57,7 @@ module parameter_calculator #(
     reg  [4:0]   read_address;
 
     always @(posedge clock)
-        if (checks_armed && const_valid && const_beat >= 4'd7 && const_beat <= 4'd12)
+        if (const_valid && const_beat >= 4'd7 && const_beat <= 4'd12)
             bq_store[{const_slot, const_beat[2:0] + 3'd1}] <= const_data;
 
     // block RAM register, then the output register
