@@ -761,3 +761,145 @@ documents.
        busy 65.2 %, latency maximum 8.22 us; at 4 it sustains 6.021 M
        seeds/s, busy 53.0 %, latency maximum 13.10 us; single_seed at 4
        measures 21.159 us.
+
+6. Review of the closure rounds
+===============================
+
+The second and third grade-7 closure rounds (b16ce73 against 00058ad) were
+reviewed by working cases through each changed pipeline cycle by cycle. The
+following changes were found to keep the behaviour of b16ce73 in every cycle.
+
+* The SDRAM command stage delays the command, address, bank, write data and
+  driver enable by one register each, so their spacing at the pins is
+  unchanged. An ACTIVE decoded in cycle t is at the pins at edge t + 2 and
+  its READ or WRITE at edge t + 4 (tRCD of 2). tRP, tRFC, tWR, tRAS and the
+  refresh interval are counted on the decoded command, which every command
+  leaves one cycle later. A READ decoded in cycle t is at the pins at edge
+  t + 2 and its word is captured at edge t + 5, which the read pipe of
+  CAPTURE_LATENCY + 1 stages matches. The precharge after a reset still
+  reaches the pins eleven cycles or more after the last command.
+* The loader's registered taken copy gives the same urgency and check flag
+  as before. After a take in cycle t the check is masked in t + 1, and it is
+  cleared in t + 2 because the take has ended the quiet spell.
+* The extraction finder's next-state terms keep the old priorities (start,
+  then abort, then a take), and a simulation assertion compares the
+  registered finder_idle with the stage flags in every cycle.
+* The training's registered ring step equals the next cycle's step in all
+  four cases of the turn counters (window close, turn under way, final turn
+  start, idle), the head compares follow eyes[0] at every step, and a
+  simulation assertion compares the two.
+* The block builder writes a payload word a cycle after taking it, and the
+  closing descriptor word comes at least two cycles after the last payload
+  word. The mask is taken from bits 20 to 16 of payload word 4, the bits it
+  read before from the payload register.
+* The parameter calculator's registered address equals the old address in
+  every cycle of a job, the shifted lanes present groups 0, 1 and 2 of a
+  row in the three cycles after its load, and the row offset taken a stage
+  early belongs to the accumulating token. A result is valid 28 cycles
+  after the job is accepted.
+* The framer's held fields take the fill values in the cycle of a fill
+  step and the input values in the cycle of a take, and a status record
+  reads only fields of the first group.
+* The fitter's registered result fields are loaded from values that have
+  been settled since the last best-key update, which lies at least three
+  cycles before output_load.
+
+The group bound of the specification, section 5.1 was recomputed from its
+own figures: 11.4 M groups/s x 1.09 us = 12.4 groups in W, 4 x 11.4 / 7.5 =
+6.1 groups before the count reaches BUSY_GROUPS = 4, and N + 1 = 20.5, so
+19.5 us at a set read interval of 0.95 us and 21.2 us at 1.035 us. The
+busy path from the backlog register is the busy register in acc, two
+synchronizer flip-flops and the output register in the port clock, about
+0.05 us. The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 60
+     - 6-seed groups on new sectors at 6.03 M seeds/s. The constant cache
+       retires a seed's slot reference when the fit cluster's result for
+       that seed is taken, which for a seed with a track comes 28 fit cycles
+       after its parameter job is accepted, and later when the collector
+       waits. The parameter calculator reads the slot's B and q rows for
+       the last time at step 15, 16 cycles after the job is accepted, so a
+       slot is held about 12 fit cycles (0.12 us) after its last read, and
+       the range check stage of 6ab286b is one of them. The specification,
+       section 3.2 states that the hold ends when the last seed leaves a
+       fitter. The 5.964 M seeds/s of b185e35 implies a hold of 4.02 us
+       (four slots at 0.994 M groups/s). A retire at the last read would
+       give about 3.90 us and 1.025 M groups/s against the 1.005 M
+       offered (derived).
+     - moderate
+     - Not fixed here. The specification, section 3.2 should state the
+       retire point. An earlier retire changes the bank release, which
+       waits on the retire count (README, known issue 15), so it needs a
+       design review and the cycle model of the bank protocol.
+     - Open. The new_sector run on b185e35 (runs/rate-grade7) is the
+       listed miss, 5.964 M seeds/s, busy 54.1 %, latency maximum
+       13.350 us.
+   * - 61
+     - Beam-spot set reads during a table load (1.20 us). At BUSY_GROUPS =
+       4 the bound (6.1 + 11.4 x W + 2) x 1.20 us stays within 25 us only
+       for W up to 1.118 us, 28 ns above the 1.09 us of the specification,
+       section 5.1, or about two acc cycles. Of the 0.54 us from the
+       pins to admission only the receiver's 366.75 ns is measured. The
+       rest (write pointer register, two synchronizer flip-flops, eight
+       row reads and the admission and backlog registers) is summed, and a
+       sum cannot confirm a margin of two cycles.
+     - moderate
+     - Not fixed. The time from a group's first CRC word at the pins to
+       its backlog count should be measured end to end in the top-level
+       testbench, with a limit of 0.568 us, before the beam-spot
+       thresholds are fixed.
+     - Open, because no such measurement exists. The 90-word bound (21.2
+       us with the loader's share) keeps 3.8 us of margin, so it is not
+       at risk.
+   * - 62
+     - Rows 48 and 53 cite runs on b16ce73. The closure rounds changed the
+       block builder in front of admission (a9cd9a0, eace366) and the
+       extraction finder (a90e4f1).
+     - minor
+     - The rows' checks were run again on 00058ad.
+     - Link bench on 00058ad: receiver_latency 316.62 to 366.75 ns over
+       90 blocks (370 ns limit), as on b16ce73, and 375.08 ns (caught)
+       with the staging commit planted a cycle late. The port buffer and
+       the scheduler are unchanged since b16ce73. Accumulator bench on
+       00058ad: step-cap case 7,465 cycles for 200 slots, 37.51 a seed
+       (38.44 on b16ce73), all tests pass. Full-rate single_seed on
+       b185e35: 21.175 us at BUSY_GROUPS = 4 (runs/rate-grade7).
+   * - 63
+     - Rows 50 and 51 cite the SDRAM bench on b16ce73. The command stage
+       (60ab591) moves every command and the read capture by one sdram
+       cycle, and the loader credit is counted in words (cefc665).
+     - minor
+     - The SDRAM bench was run again on 00058ad, and a copy with the read
+       pipe of b16ce73 (READ_DELAY = CAPTURE_LATENCY) was planted.
+     - SDRAM bench on 00058ad: 19 passed, 0.970 M set reads/s during a
+       load with the deepest loader FIFO level 20 (K = 5.4 ns), share
+       6.256 M words/s and a set read interval of 1.0354 us, every
+       planted fault caught. The planted read pipe fails 'set reads
+       return their 90 words during a load' and 'set reads correct after
+       a 1 ms reset'. sdram stays at 100 MHz.
+   * - 64
+     - Row 47 rests on W = 1.09 us, and row 59 gives its beam-spot bound
+       as 24.6 us at 1.20 us.
+     - minor
+     - Row 61 gives the margin that this bound has left.
+     - Open, as row 61.
+   * - 65
+     - Row 49 cites the fit bench on b16ce73. The fill unit's operand
+       registers (3455b32) lengthen a fill by three cycles of latency and
+       must keep its three-cycle occupancy.
+     - minor
+     - The fit bench was run again on 00058ad.
+     - Fit bench on 00058ad, directed-fill: 423 results of 423 with 0
+       mismatches, 3,200 fills, 5,196 cycles from the first row to the
+       last result (12.28 a slot) against the fill units' limit of 12
+       cycles a seed, and the same with stalls and a reset. 58 cases
+       pass. fit stays at 100 MHz with five fitters and two fill units.
