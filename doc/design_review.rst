@@ -903,3 +903,15 @@ synchronizer flip-flops and the output register in the port clock, about
        last result (12.28 a slot) against the fill units' limit of 12
        cycles a seed, and the same with stalls and a reset. 58 cases
        pass. fit stays at 100 MHz with five fitters and two fill units.
+   * - 66
+     - Rows 51 and 52 are open because no full-design route of the grade-7
+       RTL existed. The second and third rounds have routed it.
+     - minor
+     - The routed figures that exist are cited here. The cells of each
+       unit and the routed read capture terms are still to be taken from
+       those routes.
+     - runs/pnr-grade7-round2 (98b4d7d): 57,450 logic cells, 61,880
+       flip-flops, 146 DP16KD and 97 MULT18X18D, against 56,294 logic
+       cells on the grade-8 release (961d80e), so the image grew by 1,156
+       cells. Open: the cells per unit and the routed read capture terms
+       of the grade-7 I/O budget, which neither round records.
