@@ -437,6 +437,118 @@ module fit_cluster_tb;
             end
         end
 
+    // ------------------------------------------------------------------------
+    // Slot scribble
+    // ------------------------------------------------------------------------
+
+    // With +scribble=1 every constant store entry of a slot is inverted as
+    // soon as the last seed dispatched into it retires, and put back when a
+    // seed or a constant beat for that slot arrives. A unit that still reads
+    // the slot after its retire then gives a result that differs from the
+    // model. The stores change on the falling edge, away from their reads.
+    integer scribble_enable;
+    integer in_flight [0:3];
+    integer scribbles = 0;
+    integer restores  = 0;
+    reg [3:0] scribbled = 4'd0;
+    reg [3:0] scribble_now = 4'd0;
+    reg [3:0] restore_now  = 4'd0;
+    reg       restore_all  = 1'b0;
+    reg [3:0] flip_now     = 4'd0;
+    wire [1:0] arriving_slot = slot_data[69:68];
+    wire       seed_arrives  = slot_valid && slot_ready && slot_last && slot_data[54:53] == 2'd0;
+
+    initial begin
+        if (!$value$plusargs("scribble=%d", scribble_enable)) scribble_enable = 0;
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
+            in_flight[slot_index] = 0;
+    end
+
+    always @(posedge clock) begin : scribble_decide
+        integer k;
+        scribble_now = 4'd0;
+        restore_now  = 4'd0;
+        restore_all  = !reset_n;
+        if (!reset_n) begin
+            for (k = 0; k < 4; k = k + 1)
+                in_flight[k] = 0;
+        end else if (scribble_enable != 0) begin
+            for (k = 0; k < 4; k = k + 1) begin
+                if (seed_arrives && arriving_slot == k)
+                    in_flight[k] = in_flight[k] + 1;
+                if (retire_valid && retire_slot == k) begin
+                    in_flight[k] = in_flight[k] - 1;
+                    if (in_flight[k] == 0 && !scribbled[k])
+                        scribble_now[k] = 1'b1;
+                end
+                if ((seed_arrives && arriving_slot == k) || (const_valid && const_slot == k))
+                    restore_now[k] = 1'b1;
+            end
+        end
+        for (k = 0; k < 4; k = k + 1)
+            flip_now[k] = (scribble_now[k] && !restore_now[k] && !scribbled[k]) ||
+                          ((restore_now[k] || restore_all) && scribbled[k]);
+    end
+
+    always @(negedge clock) begin : scribble_count
+        integer k;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (flip_now[k] && !scribbled[k])
+                scribbles = scribbles + 1;
+            if (flip_now[k] && scribbled[k])
+                restores = restores + 1;
+            if (flip_now[k])
+                scribbled[k] = !scribbled[k];
+        end
+    end
+
+    // Each store flips a slot's entries on a scribble and flips them back on
+    // the restore, so no copy is needed.
+    genvar scribble_unit, scribble_column;
+    generate
+        for (scribble_unit = 0; scribble_unit < 5; scribble_unit = scribble_unit + 1) begin : fitter_scribble
+            always @(negedge clock) begin : flip
+                integer k, e;
+                for (k = 0; k < 4; k = k + 1)
+                    if (flip_now[k])
+                        for (e = 0; e < 8; e = e + 1) begin
+                            dut.fitter[scribble_unit].engine.s_store[8*k + e] =
+                                ~dut.fitter[scribble_unit].engine.s_store[8*k + e];
+                            dut.fitter[scribble_unit].engine.h_store[8*k + e] =
+                                ~dut.fitter[scribble_unit].engine.h_store[8*k + e];
+                        end
+            end
+        end
+
+        for (scribble_column = 0; scribble_column < 7; scribble_column = scribble_column + 1) begin : fill_scribble
+            always @(negedge clock) begin : flip
+                integer k, e;
+                for (k = 0; k < 4; k = k + 1)
+                    if (flip_now[k])
+                        for (e = 0; e < 4; e = e + 1) begin
+                            dut.fill0.column[scribble_column].memory[4*k + e] =
+                                ~dut.fill0.column[scribble_column].memory[4*k + e];
+                            dut.fill1.column[scribble_column].memory[4*k + e] =
+                                ~dut.fill1.column[scribble_column].memory[4*k + e];
+                            if (scribble_column == 0) begin
+                                dut.fill0.reciprocal_memory[4*k + e] = ~dut.fill0.reciprocal_memory[4*k + e];
+                                dut.fill1.reciprocal_memory[4*k + e] = ~dut.fill1.reciprocal_memory[4*k + e];
+                            end
+                        end
+            end
+        end
+    endgenerate
+
+    always @(negedge clock) begin : calculator_scribble
+        integer k, e;
+        for (k = 0; k < 4; k = k + 1)
+            if (flip_now[k])
+                for (e = 0; e < 8; e = e + 1) begin
+                    dut.parameters_unit0.bq_store[8*k + e] = ~dut.parameters_unit0.bq_store[8*k + e];
+                    dut.parameters_unit1.bq_store[8*k + e] = ~dut.parameters_unit1.bq_store[8*k + e];
+                end
+    end
+
     initial begin : finish
         integer waited;
         waited = 0;
@@ -462,6 +574,8 @@ module fit_cluster_tb;
                          retired[slot_index], seeds_out[slot_index]);
             end
         $display("retire errors: %0d", retire_errors);
+        if (scribble_enable != 0)
+            $display("scribbles: %0d slots inverted, %0d put back", scribbles, restores);
         if (received == result_count && mismatches == 0 && hazards == 0 && retire_errors == 0)
             $display("PASS");
         else

@@ -55,14 +55,15 @@ for folder in "$@"; do
 done
 
 # Each case runs without stalls, with 30 % stalls on both sides, and with a
-# reset after a fifth of its results followed by a replay
+# reset after a fifth of its results followed by a replay. The stalled runs
+# also invert every slot's constants from its last retire to its next use.
 for folder in $folders; do
     results=$(wc -l < "$folder/expected.hex" 2>/dev/null || echo 0)
     for run in stall0 stall30 reset; do
         case $run in
             stall0)  options="+stall=0" ;;
-            stall30) options="+stall=30" ;;
-            reset)   options="+stall=30 +reset_after=$((results / 5 + 1))" ;;
+            stall30) options="+stall=30 +scribble=1" ;;
+            reset)   options="+stall=30 +scribble=1 +reset_after=$((results / 5 + 1))" ;;
         esac
         log="$out/$(basename "$folder")-$run.log"
         vvp -n "$out/fit_cluster_tb.vvp" +case="$folder" $options +seed=5 > "$log" 2>&1
@@ -72,7 +73,7 @@ for folder in $folders; do
             echo "FAIL $folder $run (see $log)"
             failures=$((failures + 1))
         fi
-        grep -E "^(case|cycles|fitter|rotation|fills|hazards|retire|reset)" "$log" | sed 's/^/    /'
+        grep -E "^(case|cycles|fitter|rotation|fills|hazards|retire|scribbles|reset)" "$log" | sed 's/^/    /'
     done
 done
 
