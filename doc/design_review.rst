@@ -915,3 +915,124 @@ synchronizer flip-flops and the output register in the port clock, about
        cells on the grade-8 release (961d80e), so the image grew by 1,156
        cells. Open: the cells per unit and the routed read capture terms
        of the grade-7 I/O budget, which neither round records.
+
+7. Review of the slot retire and receiver changes
+=================================================
+
+The fourth closure round (110fa1f against 00058ad) was reviewed by working
+cases through the slot retire, the parameter calculator's result path, the
+record check, the block builder and the receivers floorplan plan. The fit
+and link benches pass on 110fa1f (58 and 51 runs). The following changes
+were found to keep the behaviour that the specification gives.
+
+* A seed with a track is accepted by its calculator in cycle J. The q row
+  is read at the edge that ends step 0 (J + 1) and row 4 of B at the edge
+  that ends step 13 (J + 14), so the row register holds the last row from
+  then on. The report comes in J + 17 and the retire leaves the cluster in
+  J + 19, and the cache counts it in J + 20. A new broadcast then still
+  needs the lookup, the action stage and four registers of the cluster's
+  broadcast tree before any store is written. A seed without a track
+  retires after the collector has drained its result, and the fitter
+  loads a result only when every set is decided, fill returns included.
+  The entry queue, the result registers and the framer carry the
+  descriptor only, and seeds never read a cache line.
+* Held results drain at least ten cycles apart, since a take waits for
+  the nine-stage collect timer, so the two calculators report at least ten
+  cycles apart. A drain that meets a report waits one cycle in
+  retire_held, and nothing can meet it there.
+* The cache and the cluster share the fit-domain reset, so a retire in
+  flight is dropped together with the counts. The scheduler's bank release
+  counts the framer's retired seeds and groups (retired_seeds_a_gray and
+  the others), not the cache's retire, so 7504a39 does not move the
+  release. Both Murphi models take a retire as the end of every read of a
+  slot, at any cycle after dispatch and at most one a cycle. The RTL now
+  retires at that point, so the models still match and were not run again.
+* The calculator's result is valid 27 cycles after the job is accepted
+  (push at the end of J + 26), and step_first is high exactly in step 0,
+  which the simulation check confirmed in every fit bench run. The last
+  parameter is taken from the saturation stage in the cycle of the push,
+  and rows 0 to 3 are held until then.
+* header_continue and header_opens are registered from the field flags,
+  which are written only by payload word 0 of a record, two cycles before
+  its CRC check, and next by payload word 0 of the following record, at
+  least three cycles after its end event. A header with a bad count fails
+  in both branches, as before. A closing slot is taken from the context
+  while none is pending, and an error that closes an event can only come
+  with none pending. later() is unchanged.
+* A seed of five payload words has payload word 4 written a cycle after it
+  is taken, with its candidate mask. The low descriptor word follows, so
+  the closing word comes two cycles after payload word 4 or later, and the
+  rows load in that cycle. An error anywhere in a record rolls back its
+  staged entries, so the builder sees only committed records. A flush
+  clears the row index and blocks a close, and the one-hot select then
+  equals the decode of row 0. An end-of-event block selects only row 7.
+
+The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 67
+     - A retire sent before a unit's last read of the slot. The fit bench
+       checks only that every seed retires once and no later than its
+       result leaves the cluster, and its stimulus rewrites a slot only
+       after a count of results, so it cannot see an early retire. On
+       110fa1f with the report moved from step 15 to step 9, or with every
+       seed retired at the drain, the bench passes with 0 mismatches and
+       0 retire errors.
+     - moderate
+     - The stalled runs of the fit bench invert every constant store entry
+       of a slot (fitters, fill units, calculators) from the cycle its
+       last dispatched seed retires until a seed or a constant beat for it
+       arrives (828ff89).
+     - Fit bench on 110fa1f with the inversion: 58 runs pass. Planted
+       report at step 9: 42 mismatches on directed-random (caught). Every
+       seed retired at the drain: 58 mismatches (caught). Report at step
+       10 passes, so the calculator retires six cycles later than needed
+       even if the cache could write at once.
+   * - 68
+     - The specification, section 3.2 says a seed without a track retires
+       when its result is taken from its fitter. The RTL retires it when
+       the collector's held register drains, at least ten cycles after
+       the take, and only once the entry queue has room. While the output
+       is held with eight entries queued, no seed retires and the slots
+       stay held.
+     - minor
+     - The specification should give the drain as the retire point and
+       state that a held output still holds slots.
+     - Open, a document change.
+   * - 69
+     - Row 60 expects an earlier retire to move the bank release, and the
+       Bank Protocol, section 5.2 says that each seed a fitter retires
+       drops its reference. The release counts the framer's retires, which
+       7504a39 leaves at the output, and a seed with a track is now retired
+       by its calculator.
+     - minor
+     - Row 60's concern does not apply to 7504a39. The Bank Protocol,
+       section 5.2 should name the calculator's report.
+     - Reading of sector_scheduler.v and refit_top.v on 110fa1f. Open for
+       the document. Neither top-resets nor make model was run in this
+       review.
+   * - 70
+     - The port B region of the "receivers" plan is centred on row 65,
+       while its clock and data pairs 0 to 6 sit in rows 47 to 56 of bank
+       6 and data pair 7 in row 83. On the netlist of 110fa1f it spans
+       x 2 to 36, y 50 to 80 (7,260 cells, 45 %), so the clock pair and
+       data pairs 0 and 7 lie outside it. Port A's region (y 18 to 45,
+       6,468 cells) holds all its pins (rows 20 to 44 of bank 7). The
+       port B region also overlaps the quad-SPI region (x 2 to 30, y 66 to
+       94, 333 flip-flops) in y 66 to 80.
+     - minor
+     - Anchor each port's region on the rows of its own pins (about row
+       53 for port B). The plan keeps the board's rule: input pairs on
+       the left at 2.5 V in banks 7 and 6, no pin moved.
+     - nextpnr-ecp5 --pre-place flow/floorplan.py with FLOORPLAN_PLAN=
+       receivers on the netlist of 110fa1f, stopped after the floorplan
+       was printed. Pin rows from the Trellis I/O database. Open: the plan
+       has not been placed or routed in this review.
