@@ -967,7 +967,11 @@ were found to keep the behaviour that the specification gives.
   clears the row index and blocks a close, and the one-hot select then
   equals the decode of row 0. An end-of-event block selects only row 7.
 
-The cases below were found.
+The receiver items rest on this reading and on the link bench. A bounded
+equivalence check of the record check of 00058ad against that of 110fa1f
+(yosys miter and sat over 14 cycles from reset) ran out of its 1,500 s
+limit without an answer, so it decides nothing. The cases below were
+found.
 
 .. list-table::
    :header-rows: 1
