@@ -285,8 +285,12 @@ the last beat. A read without a slot only makes its line valid, and its
 group later finds a tag hit. Words of the next set wait in the SDRAM read
 data FIFO until the oldest read has left the queue. The head group of the
 queue is dispatched to the fitters when its slot is ready. Each seed that
-a fitter retires drops its seed reference, and the group reference is
-dropped when the group's last seed is dispatched.
+the fit cluster retires drops its seed reference, and the group reference
+is dropped when the group's last seed is dispatched. A seed without a track
+is retired when its result drains from the collector's held register, and
+a seed with a track in the cycle after its parameter calculator has read
+the last row of B (specification, section 3.2). The bank release counts
+the retires of the output framer, which are not moved by this.
 
 5.3 Stalls
 ----------

@@ -840,9 +840,14 @@ synchronizer flip-flops and the output register in the port clock, about
        retire point. An earlier retire changes the bank release, which
        waits on the retire count (README, known issue 15), so it needs a
        design review and the cycle model of the bank protocol.
-     - Open. The new_sector run on b185e35 (runs/rate-grade7) is the
-       listed miss, 5.964 M seeds/s, busy 54.1 %, latency maximum
-       13.350 us.
+     - Fixed in 7504a39, which retires a seed with a track in the cycle
+       after its calculator's last read of B and takes the range check's
+       cycle back (27 fit cycles a job). The bank release is not moved
+       (row 69). The full new_sector run passes on 7504a39 and on the RTL
+       of 110fa1f: 40,000 seeds at 6.028 M seeds/s, busy 28.5 %, latency
+       maximum 7.642 us, every record equal to the model's
+       (runs/rate-grade7). The fit bench's slot check of row 67 covers
+       the retire point.
    * - 61
      - Beam-spot set reads during a table load (1.20 us). At BUSY_GROUPS =
        4 the bound (6.1 + 11.4 x W + 2) x 1.20 us stays within 25 us only
@@ -1008,9 +1013,9 @@ found.
        is held with eight entries queued, no seed retires and the slots
        stay held.
      - minor
-     - The specification should give the drain as the retire point and
-       state that a held output still holds slots.
-     - Open, a document change.
+     - The specification, section 3.2 now gives the drain as the retire
+       point and states that a held output also holds slots.
+     - Closed by the document change.
    * - 69
      - Row 60 expects an earlier retire to move the bank release, and the
        Bank Protocol, section 5.2 says that each seed a fitter retires
@@ -1020,9 +1025,10 @@ found.
      - minor
      - Row 60's concern does not apply to 7504a39. The Bank Protocol,
        section 5.2 should name the calculator's report.
-     - Reading of sector_scheduler.v and refit_top.v on 110fa1f. Open for
-       the document. Neither top-resets nor make model was run in this
-       review.
+     - Reading of sector_scheduler.v and refit_top.v on 110fa1f. The Bank
+       Protocol, section 5.2 now names the collector's drain and the
+       calculator's report, and that the release counts the framer's
+       retires. Neither top-resets nor make model was run in this review.
    * - 70
      - The port B region of the "receivers" plan is centred on row 65,
        while its clock and data pairs 0 to 6 sit in rows 47 to 56 of bank

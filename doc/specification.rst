@@ -153,12 +153,15 @@ runs. Smaller groups, or 6-seed groups during a load, make the SDRAM the
 limit. Busy is then raised (section 5), and no seed is dropped.
 
 The four engine slots set a second limit. A group holds its slot from the
-lookup until its last seed retires. A seed retires when no unit reads its
-slot any more, which is when its result is taken from its fitter, or for a
-seed with a track, in the cycle after its parameter calculator has read the
-last row of B. The fit cluster sends the retire from there, and not when the
-seed's result leaves the cluster in seed order, which for the last seed of
-a group with a track is 10 fit cycles later when the output is not held.
+lookup until its last seed retires. A seed retires once no unit reads its
+slot any more. A seed without a track retires when its result drains from
+the collector's held register, at least ten fit cycles after the result is
+taken from its fitter and only while the collector's entry queue has room,
+so a held output also holds slots. A seed with a track retires in the cycle
+after its parameter calculator has read the last row of B. The fit cluster
+sends the retire from there, and not when the seed's result leaves the
+cluster in seed order, which for the last seed of a group with a track is
+10 fit cycles later when the output is not held.
 In the 6-seed run of 08165e2 (runs/rate-new-sector), where seeds retired
 at the output, a slot was held 3.97 us on average, so four slots carry
 1.008 M groups/s against the 1.005 M groups/s of 6-seed groups at
