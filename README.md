@@ -282,17 +282,16 @@ Each open item has its reason. None of the targets has been eased.
     53 % of the time and the latency maximum is 12.85 us, up from 0 % and
     4.83 us on cd4e948. On the grade-7 RTL of e68d249 it sustains 6.021 M
     seeds/s with busy 53.0 % and a latency maximum of 13.10 us. On
-    b185e35 it fails its rate check at 5.964 M seeds/s (busy 54.1 %,
-    13.35 us), a listed miss: the parameter calculator's added fit cycle
-    and the SDRAM command stage's added sdram cycle lengthen the time a
-    group holds its slot (runs/rate-grade7). The four engine slots are the
-    limit. A group holds
-    its slot 3.97 us, so they carry 1.008 M groups/s against the 1.005 M
-    offered, and every cycle that the pipelining added to the path from the
-    lookup to the fitter counts (runs/rate-new-sector, rerun on 08165e2).
-    No small change of the cache gives the rate back. More slots in the
+    b185e35 it failed its rate check at 5.964 M seeds/s (busy 54.1 %,
+    13.35 us): the parameter calculator's added fit cycle and the SDRAM
+    command stage's added sdram cycle lengthened the time a group holds
+    its slot. Since 7504a39 a seed with a track retires its slot in the
+    cycle after its calculator's last read, and the run passes on the RTL
+    of 110fa1f at 6.028 M seeds/s, busy 28.5 %, latency maximum 7.64 us
+    (runs/rate-grade7, design review, row 60). The four engine slots are
+    still the limit, which is why busy is raised. More slots in the
     fitters or reads started for groups behind one that waits for a slot
-    would, and both need a design review.
+    would lift it, and both need a design review.
 
 14. The MULT18X18D simulation model (tb/primitives) follows the
     primitive's parameter list and the sysDSP documents of earlier

@@ -49,3 +49,29 @@ about 1.008 M groups/s against 1.005 M offered), and b185e35 adds one fit
 cycle to the parameter calculator and one sdram cycle to every set read,
 which is enough to push it below the offered rate. The failure stays
 listed until either cycle is taken back or the slots are changed.
+
+## Early slot retire
+
+7504a39 retires a seed's constant slot in the cycle after its parameter
+calculator has read the last row of B (a seed with a track), or when its
+result drains from the collector (no track), instead of when the result
+leaves the fit cluster, and takes the calculator's range-check cycle back
+(specification, section 3.2, design review, row 60). A per-slot monitor in
+a scratch testbench (not committed) gave, over 8,000-seed new_sector runs,
+a mean of 1.800 us from the last seed's commit to its retire on the RTL of
+b185e35 and 1.622 us on 7504a39. The full runs are given in the following
+table. Every record equalled the model's.
+
+| Case, RTL | Seeds | Sustained (M/s) | Busy | Latency max | 99.9th | Verdict |
+|---|---|---|---|---|---|---|
+| new_sector, b185e35 | 40,000 | 5.964 | 54.1 % | 13.350 us | | FAIL, rate |
+| new_sector, 8,000 seeds, b185e35 | 8,000 | 5.846 | 54.7 % | 13.217 us | 12.859 us | FAIL, rate |
+| new_sector, 8,000 seeds, 7504a39 | 8,000 | 6.017 | 26.2 % | 7.383 us | 7.226 us | pass |
+| new_sector, 7504a39 | 40,000 | 6.028 | 28.5 % | 7.642 us | 7.425 us | pass |
+| new_sector, 110fa1f | 40,000 | 6.028 | 28.5 % | 7.642 us | 7.425 us | pass |
+
+The run on 110fa1f (source digest `04192cb7168c63bc`, 1,702 s of wall
+time) is the one on the RTL routed in the fourth round
+(runs/pnr-grade7-round4). The short runs end in a tail of the stream, so
+only the full runs decide. The four slots still limit 6-seed groups, now
+with busy raised 28.5 % of the time.
