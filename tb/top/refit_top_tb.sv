@@ -43,6 +43,21 @@
 `define SWAP_OPEN       netlist_probe
 `define REOPEN_TOGGLE   netlist_probe
 `define STANDBY_BANK    netlist_probe
+`define GROUP_ADMITTED(p)  netlist_probe
+`define ADMIT_GROUP(p)     netlist_probe
+`define HEAD_ROW(p)        netlist_probe_word
+`define GROUPS_TOTAL       netlist_probe_word
+`define BUSY_GROUPS_SET    netlist_probe_word
+`define PORT_CLOCK_A       netlist_probe
+`define PORT_CLOCK_B       netlist_probe
+`define PORT_RESET_A       netlist_probe
+`define PORT_RESET_B       netlist_probe
+`define ROW_WRITE_A        netlist_probe
+`define ROW_WRITE_B        netlist_probe
+`define ROW_A              netlist_probe_word
+`define ROW_B              netlist_probe_word
+`define BLOCK_TAKE(p)      netlist_probe
+`define BLOCK_ROW(p)       netlist_probe_word
 `endif
 
 // Only reset_n and qspi_cs_n reach a domain reset from the pins. The other
@@ -152,6 +167,56 @@
 `endif
 `ifndef OLD_LEFT_B
 `define OLD_LEFT_B      dut.scheduler.old_left_b
+`endif
+
+// Group admission and the group backlog compare that raises busy
+`ifndef GROUP_ADMITTED
+`define GROUP_ADMITTED(p)  dut.scheduler.group_admitted[p]
+`endif
+`ifndef ADMIT_GROUP
+`define ADMIT_GROUP(p)     ((p) ? dut.scheduler.admit_group_b : dut.scheduler.admit_group_a)
+`endif
+`ifndef HEAD_ROW
+`define HEAD_ROW(p)        dut.scheduler.head_data[(p)*72 +: 72]
+`endif
+`ifndef GROUPS_TOTAL
+`define GROUPS_TOTAL       dut.scheduler.groups_total
+`endif
+`ifndef BUSY_GROUPS_SET
+`define BUSY_GROUPS_SET    dut.scheduler.busy_groups
+`endif
+
+// Port buffer writes in the port clock and whole blocks into the scheduler
+`ifndef PORT_CLOCK_A
+`define PORT_CLOCK_A       dut.rx_a_word_clock
+`endif
+`ifndef PORT_CLOCK_B
+`define PORT_CLOCK_B       dut.rx_b_word_clock
+`endif
+`ifndef PORT_RESET_A
+`define PORT_RESET_A       dut.rx_a_reset_n
+`endif
+`ifndef PORT_RESET_B
+`define PORT_RESET_B       dut.rx_b_reset_n
+`endif
+`ifndef ROW_WRITE_A
+`define ROW_WRITE_A        (dut.port_a.row_valid && dut.port_a.row_ready)
+`endif
+`ifndef ROW_WRITE_B
+`define ROW_WRITE_B        (dut.port_b.row_valid && dut.port_b.row_ready)
+`endif
+`ifndef ROW_A
+`define ROW_A              dut.port_a.row_data
+`endif
+`ifndef ROW_B
+`define ROW_B              dut.port_b.row_data
+`endif
+`ifndef BLOCK_TAKE
+`define BLOCK_TAKE(p)      ((p) ? dut.port_b_valid && dut.port_b_ready && dut.port_b_last \
+                                : dut.port_a_valid && dut.port_a_ready && dut.port_a_last)
+`endif
+`ifndef BLOCK_ROW
+`define BLOCK_ROW(p)       ((p) ? dut.port_b_data : dut.port_a_data)
 `endif
 
 module refit_top_tb #(
@@ -405,6 +470,8 @@ module refit_top_tb #(
     integer saturation_margin;
     integer reset_at_reads;
     real    ppm_a, ppm_b, drift_a, drift_b;
+    real    admission_limit_ns;
+    real    busy_path_limit_ns;
 
     task automatic read_options;
         if (!$value$plusargs("vectors=%s", vectors))             vectors = "tests/cases/smoke";
@@ -434,6 +501,8 @@ module refit_top_tb #(
         if (!$value$plusargs("ppm_b=%f", ppm_b))                 ppm_b = -150.0;
         if (!$value$plusargs("drift_a=%f", drift_a))             drift_a = 20.0;
         if (!$value$plusargs("drift_b=%f", drift_b))             drift_b = -20.0;
+        if (!$value$plusargs("admission_limit_ns=%f", admission_limit_ns)) admission_limit_ns = -1.0;
+        if (!$value$plusargs("busy_path_limit_ns=%f", busy_path_limit_ns)) busy_path_limit_ns = -1.0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1404,6 +1473,220 @@ module refit_top_tb #(
     always @(rx_a_busy) if (dump_records && streaming_start >= 0.0) $display("%0s: busy A %b", now_us(), rx_a_busy);
     always @(rx_b_busy) if (dump_records && streaming_start >= 0.0) $display("%0s: busy B %b", now_us(), rx_b_busy);
 
+    // ------------------------------------------------------------------------
+    // Busy window timing
+    // ------------------------------------------------------------------------
+    // A group is timed from the end of the CRC word of its first seed record
+    // at the source to the acc edge at which the group backlog takes its
+    // admission. The scheduler admits a group with the descriptor of its
+    // first seed block, so that CRC word is the last one the admission
+    // waits for. The header's CRC word is timed as well and only reported.
+    typedef bit [24:0] group_key_t;
+
+    realtime   header_end      [group_key_t];
+    realtime   first_seed_end  [group_key_t];
+    bit        source_in_record [0:1];
+    reg  [1:0] source_kind      [0:1];
+    integer    source_index     [0:1];
+    group_key_t source_group    [0:1];
+    bit        first_seed_due   [0:1];
+
+    task automatic source_word(input integer port, input [31:0] word, input integer left);
+        if (!source_in_record[port]) begin
+            if (word[31:24] != 8'hD5)
+                return;
+            source_in_record[port] = 1'b1;
+            source_kind[port]      = word[23:22];
+            source_index[port]     = 0;
+        end else begin
+            source_index[port] = source_index[port] + 1;
+        end
+        if (source_kind[port] == 2'd0 && source_index[port] == 1)
+            source_group[port] = {port[0], word[31:16], word[15:8]};
+        if (left == 0) begin
+            source_in_record[port] = 1'b0;
+            if (source_kind[port] == 2'd0) begin
+                header_end[source_group[port]] = $realtime + WORD_PS;
+                first_seed_due[port] = 1'b1;
+            end else if (source_kind[port] == 2'd1 && first_seed_due[port]) begin
+                first_seed_end[source_group[port]] = $realtime + WORD_PS;
+                first_seed_due[port] = 1'b0;
+            end
+        end
+    endtask
+
+    initial begin : source_word_setup
+        integer port;
+        for (port = 0; port < 2; port = port + 1) begin
+            source_in_record[port] = 1'b0;
+            first_seed_due[port]   = 1'b0;
+        end
+    end
+
+    always @(source_a.words_sent) source_word(0, source_a.word, source_a.record_left);
+    always @(source_b.words_sent) source_word(1, source_b.word, source_b.record_left);
+
+    // Stage times of each group's first seed block: its descriptor written
+    // into the port buffer and taken from the block buffer
+    realtime    buffer_written [group_key_t];
+    realtime    block_taken    [group_key_t];
+    integer     port_rows [0:1];
+
+    initial begin
+        port_rows[0] = 0;
+        port_rows[1] = 0;
+    end
+
+    task automatic port_row(input integer port, input [71:0] row);
+        port_rows[port] = port_rows[port] + 1;
+        if (port_rows[port] % 8 == 0 && row[54:53] == 2'd0 && row[38])
+            buffer_written[{port[0], row[15:0], row[23:16]}] = $realtime;
+    endtask
+
+    always @(posedge `PORT_CLOCK_A) if (`ROW_WRITE_A === 1'b1) port_row(0, `ROW_A);
+    always @(posedge `PORT_CLOCK_B) if (`ROW_WRITE_B === 1'b1) port_row(1, `ROW_B);
+    always @(negedge `PORT_RESET_A) port_rows[0] = 0;
+    always @(negedge `PORT_RESET_B) port_rows[1] = 0;
+
+    always @(posedge `ACC_CLOCK) begin : block_monitor
+        integer    port;
+        reg [71:0] row;
+        for (port = 0; port < 2; port = port + 1) begin
+            row = `BLOCK_ROW(port);
+            if (`BLOCK_TAKE(port) === 1'b1 && row[54:53] == 2'd0 && row[38])
+                block_taken[{port[0], row[15:0], row[23:16]}] = $realtime;
+        end
+    end
+
+    // Admissions
+    // The values sampled at an edge are those before it. A group flagged by
+    // group_admitted reaches admit_group a cycle later, and the backlog
+    // register takes it at the edge after that.
+    group_key_t admitted_group [0:1];
+    integer     admitted_groups      = 0;
+    integer     unmatched_admissions = 0;
+    realtime    admission_max        = -1.0;
+    realtime    admission_min        = -1.0;
+    realtime    header_admission_max = -1.0;
+    realtime    receiver_max         = -1.0;
+    realtime    crossing_max         = -1.0;
+    realtime    scheduler_max        = -1.0;
+    integer     staged_groups        = 0;
+    group_key_t admission_max_group;
+
+    always @(posedge `ACC_CLOCK) begin : admission_monitor
+        integer    port;
+        realtime   latency;
+        reg [71:0] row;
+        for (port = 0; port < 2; port = port + 1) begin
+            if (`ADMIT_GROUP(port) === 1'b1) begin
+                if (first_seed_end.exists(admitted_group[port]) && header_end.exists(admitted_group[port])) begin
+                    latency = $realtime - first_seed_end[admitted_group[port]];
+                    if (admission_max < 0.0 || latency > admission_max) begin
+                        admission_max       = latency;
+                        admission_max_group = admitted_group[port];
+                    end
+                    if (admission_min < 0.0 || latency < admission_min)
+                        admission_min = latency;
+                    latency = $realtime - header_end[admitted_group[port]];
+                    if (latency > header_admission_max)
+                        header_admission_max = latency;
+                    if (buffer_written.exists(admitted_group[port]) && block_taken.exists(admitted_group[port])) begin
+                        latency = buffer_written[admitted_group[port]] - first_seed_end[admitted_group[port]];
+                        if (latency > receiver_max) receiver_max = latency;
+                        latency = block_taken[admitted_group[port]] - buffer_written[admitted_group[port]];
+                        if (latency > crossing_max) crossing_max = latency;
+                        latency = $realtime - block_taken[admitted_group[port]];
+                        if (latency > scheduler_max) scheduler_max = latency;
+                        buffer_written.delete(admitted_group[port]);
+                        block_taken.delete(admitted_group[port]);
+                        staged_groups = staged_groups + 1;
+                    end
+                    first_seed_end.delete(admitted_group[port]);
+                    header_end.delete(admitted_group[port]);
+                    admitted_groups = admitted_groups + 1;
+                end else begin
+                    unmatched_admissions = unmatched_admissions + 1;
+                end
+            end
+            row = `HEAD_ROW(port);
+            if (`GROUP_ADMITTED(port) === 1'b1)
+                admitted_group[port] = {port[0], row[15:0], row[23:16]};
+        end
+    end
+
+    // Backlog count to the busy pin
+    // The group backlog registers loaded at one edge are compared at the
+    // next, so a count seen at or above the threshold there reached it at
+    // the edge before. A rise is timed only on a pin that is still low then.
+    realtime previous_acc_edge  = 0.0;
+    bit      threshold_reached  = 1'b0;
+    realtime busy_start [0:1];
+    integer  busy_rises         = 0;
+    integer  busy_misses        = 0;
+    realtime busy_path_max      = -1.0;
+
+    initial begin
+        busy_start[0] = -1.0;
+        busy_start[1] = -1.0;
+    end
+
+    task automatic busy_pin_rise(input integer port);
+        realtime delay;
+        if (busy_start[port] < 0.0)
+            return;
+        delay = $realtime - busy_start[port];
+        if (delay > busy_path_max)
+            busy_path_max = delay;
+        busy_rises = busy_rises + 1;
+        busy_start[port] = -1.0;
+    endtask
+
+    always @(posedge rx_a_busy) busy_pin_rise(0);
+    always @(posedge rx_b_busy) busy_pin_rise(1);
+
+    always @(posedge `ACC_CLOCK) begin : busy_count_monitor
+        bit reached;
+        reached = `GROUPS_TOTAL >= `BUSY_GROUPS_SET && `BUSY_GROUPS_SET != 0;
+        if (streaming_start >= 0.0 && reached && !threshold_reached) begin
+            if (rx_a_busy === 1'b0 && busy_start[0] < 0.0) busy_start[0] = previous_acc_edge;
+            if (rx_b_busy === 1'b0 && busy_start[1] < 0.0) busy_start[1] = previous_acc_edge;
+        end
+        // A pin that has not risen within a microsecond is counted as a miss
+        if (busy_start[0] >= 0.0 && $realtime - busy_start[0] > US) begin
+            busy_misses = busy_misses + 1;
+            busy_start[0] = -1.0;
+        end
+        if (busy_start[1] >= 0.0 && $realtime - busy_start[1] > US) begin
+            busy_misses = busy_misses + 1;
+            busy_start[1] = -1.0;
+        end
+        threshold_reached = reached;
+        previous_acc_edge = $realtime;
+    end
+
+    task automatic check_busy_window;
+        if (admission_limit_ns >= 0.0)
+            result(admitted_groups > 0 && unmatched_admissions == 0 && admission_max <= admission_limit_ns * NS,
+                   "pins to group admission within the window limit",
+                   $sformatf("%0d groups, %0.2f to %0.2f ns from the first seed's CRC word (port %0s event %0d group %0d), limit %0.2f ns, %0d admissions unmatched, %0.2f ns at most from the header's CRC word",
+                             admitted_groups, admission_min / NS, admission_max / NS,
+                             admission_max_group[24] ? "B" : "A", admission_max_group[23:8],
+                             admission_max_group[7:0], admission_limit_ns, unmatched_admissions,
+                             header_admission_max / NS));
+        if (admitted_groups > 0)
+            $display("pins to admission over %0d groups: %0.2f to %0.2f ns", admitted_groups,
+                     admission_min / NS, admission_max / NS);
+        if (staged_groups > 0)
+            $display("pins to admission by stage over %0d groups: CRC word to port buffer %0.2f ns, port buffer to block taken %0.2f ns, block taken to backlog %0.2f ns at most",
+                     staged_groups, receiver_max / NS, crossing_max / NS, scheduler_max / NS);
+        if (busy_path_limit_ns >= 0.0)
+            result(busy_rises > 0 && busy_misses == 0 && busy_path_max <= busy_path_limit_ns * NS,
+                   "group backlog count to busy pin within the limit",
+                   $sformatf("%0d rises, %0.2f ns at most, limit %0.2f ns, %0d without a rise",
+                             busy_rises, busy_path_max / NS, busy_path_limit_ns, busy_misses));
+    endtask
+
     // Index of the n-th seed record of a port's event
     function automatic integer seed_record_of(input integer port, input integer event_number, input integer n);
         integer r, seen;
@@ -1965,6 +2248,9 @@ module refit_top_tb #(
         if (!loopback && test_case != "xcheck")
             result(sdram.errors == 0, "SDRAM commands and timing",
                    $sformatf("%0d violations, %0d reads, %0d writes", sdram.errors, sdram.reads, sdram.writes));
+
+        if (!loopback && test_case != "xcheck")
+            check_busy_window;
 
         if (test_case == "stalls")
             result(busy_high_time[0] >= 0.0 || busy_high_time[1] >= 0.0, "busy raised under load, no record dropped",

@@ -13,7 +13,7 @@ jobs=${JOBS:-3}
 
 usage() {
     echo "usage: tb/top/run.sh CASE [verilator|icarus]"
-    echo "cases: ci all coverage faults errors smoke stalls missing_layer phase crc_error lost_clock swap"
+    echo "cases: ci all coverage faults errors smoke stalls window missing_layer phase crc_error lost_clock swap"
     echo "       frame_errors registers"
     echo "       resets reset_rx_a reset_rx_b reset_acc reset_fit reset_sdram reset_tx reset_qspi"
     echo "       reset_fit_reads"
@@ -331,6 +331,10 @@ collect() {
 }
 
 events=+vectors=tests/cases/top_events
+
+# Limits of the busy window W: pins to admission and backlog count to the
+# busy pin (specification, section 5.1)
+window_limits="+admission_limit_ns=568 +busy_path_limit_ns=50"
 bank_cases="bank-swap-bypass bank-no-invalidate bank-swap-event bank-relock-replay bank-no-first-swap-rule
             bank-reset-no-error bank-no-reopen bank-keep-swap-event bank-release-resyncing bank-direct-clear
             pipe-no-slot-invalidate pipe-no-lookup-stall pipe-dispatch-early pipe-slot-not-recycled
@@ -382,6 +386,8 @@ run_named() {
         stalls)
             run_case stalls +vectors=tests/cases/smoke +case=stalls +pause_percent=30 +pause_max_ns=3000 \
                 +busy_seeds=4 +busy_groups=1 +start_b_ns=700 +gap_words=4 +seed=7 ;;
+        window)
+            run_case window $events +case=normal $window_limits ;;
         missing_layer)
             run_case missing_layer +vectors=tests/cases/top_missing_layer +case=normal ;;
         phase)
@@ -471,7 +477,7 @@ run_named() {
             run_named smoke
             run_named stalls ;;
         all)
-            for name in loopback smoke stalls missing_layer phase crc_error lost_clock swap frame_errors \
+            for name in loopback smoke stalls window missing_layer phase crc_error lost_clock swap frame_errors \
                         registers resets directed bank; do
                 run_named "$name"
             done ;;
