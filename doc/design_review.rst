@@ -915,3 +915,29 @@ synchronizer flip-flops and the output register in the port clock, about
        cells on the grade-8 release (961d80e), so the image grew by 1,156
        cells. Open: the cells per unit and the routed read capture terms
        of the grade-7 I/O budget, which neither round records.
+   * - 67
+     - Beam-spot set reads during a table load (1.20 us) at BUSY_GROUPS =
+       4, with W measured end to end as row 61 asks. A group takes 578.7
+       to 711.0 ns from the end of its first seed's CRC word at the source
+       to its backlog count, against the 0.54 us summed. The block buffer
+       gathers the eight rows of a block before it offers the first, so
+       the rows pass at the acc rate twice, where the sum counted one
+       pass, and a block also waits behind the other port's block and an
+       end-of-event block. The count reaches the busy pin through four acc
+       registers, 53.33 ns against 0.05 us. W is 1.264 us against the
+       1.118 us at which the bound holds, and the bound is (6.1 + 14.4 + 2)
+       x 1.20 us = 27.0 us.
+     - moderate
+     - Not fixed. The specification, section 5.1 takes the measured W:
+       the 90-word bound is 23.3 us with the loader's share, and beam-spot
+       sets during a load keep 25 us only at BUSY_GROUPS = 2 (23.3 us),
+       which costs rate on 6-seed groups (row 59). Meeting 1.118 us at 4
+       needs about 150 ns off W, more than the block buffer's second pass
+       of eight acc cycles (107 ns, derived).
+     - Row 61 is closed by the window case of the top-level testbench
+       (c0b3253, RTL of 57c9935), 21 groups on both ports: both checks
+       fail, 710.99 ns against 568 ns and 53.33 ns against 50 ns over 10
+       rises. With the limits at 711 ns and 53.4 ns the same run passes
+       its 12 checks. The smoke case gives 578.74 to 684.60 ns over 5
+       groups and the stalls case 580.20 to 591.13 ns. Open as a listed
+       miss, with row 64.

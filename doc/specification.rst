@@ -293,25 +293,45 @@ admits it, and busy reaches the pins after a further delay. Every group
 that reaches the pins before upstream has stopped is still let in. The
 delays that open this window are given in the following table.
 
-==========================================================  =======
-Delay                                                       us
-==========================================================  =======
-Pins to admission (receiver, CRC, port buffer, scheduler)   0.54
-Backlog count to the busy pin (acc register, synchronizer)  0.05
-Upstream reaction R                                         0.50
-**Window W**                                                **1.09**
-==========================================================  =======
+===========================================================  =========
+Delay                                                        us
+===========================================================  =========
+Pins to admission (receiver, port and block buffers, merge)  0.711
+Backlog count to the busy pin (four acc registers)           0.053
+Upstream reaction R                                          0.500
+**Window W**                                                 **1.264**
+===========================================================  =========
 
-The receiver's share of the first row is measured, not summed. The link
-testbench's receiver_latency check gives 316.62 to 366.75 ns from a
-record's CRC word to its block's last row in the port buffer (370 ns
-limit), where section 4 counts 0.12 us. The grade-7 pipelining added no
-cycle between the pins and admission: the receiver's staging buffer reads
-through the block RAM's own output register in place of the fabric
-register, its record check registers the CRC compare in place of the
-end-of-record flag, and neither the port buffer's read side nor the
-scheduler changed. The registers added behind admission lengthen the
-unloaded path of section 4, not W.
+The first two rows are measured end to end on refit_top, in the window
+case of the top-level testbench (c0b3253, RTL of 57c9935), where both ports
+stream the top_events vectors. A group is timed from the end of the CRC
+word of its first seed record at the upstream source to the acc edge at
+which the group backlog takes its admission. The scheduler admits a group
+with the descriptor of its first seed block, so that CRC word is the last
+word the admission waits for, and an upstream board that stops at a record
+end has sent it before it stops. A header alone is never admitted. Timing
+from the header's CRC word (919 ns at most) would add the first seed record
+to W, although R already ends with that record.
+
+Over the 21 groups of the run the time is 578.7 to 711.0 ns. The receiver
+takes at most 316.8 ns to the descriptor row in the port buffer, the port
+buffer and the block buffer at most 367.6 ns until the scheduler takes that
+row, and the merge and the admission and backlog registers at most
+26.7 ns. The block buffer offers a block only once its eight rows are in,
+so the rows pass at the acc rate twice, and a block can also wait behind
+the block of the other port and an end-of-event block. The largest time is
+that of the first group of an event on port B. The link testbench's
+receiver_latency check gives 316.62 to 366.75 ns for the receiver alone
+(370 ns limit).
+
+Busy is retimed in acc, which keeps running when a port clock stops. The
+backlog count therefore reaches the pin through the scheduler's busy
+register, two synchronizer flip-flops and the output flip-flop, four acc
+cycles. The run measures 53.33 ns at most over the 10 rises that started
+from a low pin. The window
+case checks the two figures against 0.568 us and 0.05 us, the limits at
+which the beam-spot bound during a table load holds at BUSY_GROUPS = 4,
+and fails both (design review, section 6, row 67).
 
 R was 1 us in the grade-8 release. With the measured receiver time that
 gives W = 1.59 us and a group bound of 27.1 us at BUSY_GROUPS = 4 with the
@@ -326,10 +346,10 @@ its latencies are on the safe side.
 
 The seed backlog drains at the rate of the slowest seed stage, 7.5 M
 seeds/s. The seed sums take one more acc register than the group count,
-so the seed window is 1.10 us. Both ports can send 2 x 120 words in each
-microsecond, which is 16 seeds of 17 words in that window beyond
-BUSY_SEEDS, so (96 + 16) / 7.5 M/s = 14.9 us of queue plus the 4.48 us
-unloaded path give 19.4 us.
+so the seed window is 1.28 us. Both ports can send 2 x 120 words in each
+microsecond, which is 18 seeds of 17 words in that window beyond
+BUSY_SEEDS, so (96 + 18) / 7.5 M/s = 15.2 us of queue plus the 4.48 us
+unloaded path give 19.7 us.
 
 The group threshold matters when the groups are small and each needs its
 own set, so that the SDRAM is the slowest stage. The worst case is a burst
@@ -345,8 +365,8 @@ it as follows:
    count reaches BUSY_GROUPS only after BUSY_GROUPS / 7.5 M/s, while
    11.4 / 7.5 x BUSY_GROUPS groups arrive at the pins. The rest wait
    uncounted in the port buffers.
-2. Groups that arrive in the window W after that, 11.4 M/s x 1.09 us =
-   12.4 groups, part of them also uncounted in the port buffers.
+2. Groups that arrive in the window W after that, 11.4 M/s x 1.264 us =
+   14.4 groups, part of them also uncounted in the port buffers.
 3. Groups whose set has been delivered but whose seeds are still in the fit
    cluster, parameter calculators, framer and transmitter. That path takes
    about 1.50 us, which is 2 groups at t_set of 0.95 us or more.
@@ -359,19 +379,22 @@ in the following table, for the set read intervals of section 3.2.
 BUSY_GROUPS  N + 1                     Loader idle     Loader share    Verdict
                                        (0.95 us)       (1.035 us)
 ===========  ========================  ==============  ==============  ==========
-3            4.6 + 12.4 + 2 = 19.0     18.1 us         19.7 us         met
-4            6.1 + 12.4 + 2 = 20.5     19.5 us         21.2 us         met
-5            7.6 + 12.4 + 2 = 22.0     20.9 us         22.8 us         met
-6            9.1 + 12.4 + 2 = 23.5     22.3 us         24.3 us         met
+3            4.6 + 14.4 + 2 = 21.0     20.0 us         21.7 us         met
+4            6.1 + 14.4 + 2 = 22.5     21.4 us         23.3 us         met
+5            7.6 + 14.4 + 2 = 24.0     22.8 us         24.8 us         met
+6            9.1 + 14.4 + 2 = 25.5     24.2 us         26.4 us         missed
 ===========  ========================  ==============  ==============  ==========
 
 At BUSY_GROUPS of 4 the bound keeps 25 us for set read intervals up to
-25 us / 20.5 = 1.22 us, which covers the beam-spot set reads of section
-7.1 (1.10 us, 1.20 us during a load). The share testbench fails above
-1.05 us, the limit of the grade-8 derivation, and is kept at that figure.
+25 us / 22.5 = 1.11 us. That covers the beam-spot set reads of section 7.1
+with the loader idle (1.10 us, 24.8 us), but not during a load (1.20 us,
+27.0 us). During a load the beam-spot sets keep 25 us only at BUSY_GROUPS
+= 2 (3.0 + 14.4 + 2 = 19.4, 23.3 us), because 3 gives 25.2 us. The share
+testbench fails above 1.05 us, the limit of the grade-8 derivation, and is
+kept at that figure.
 
 BUSY_GROUPS and BUSY_PORT_GROUPS default to 4, which keeps 25 us with the
-loader running for both the 90-word and the beam-spot sets. A larger
+loader running for the 90-word sets. A larger
 threshold would help only the 6-seed groups of section 3.2, which keep the
 rate at 4. The full-rate runs of 1-seed groups measure 21.16 us at 4 with
 the loader idle on the grade-7 RTL (e68d249), with the slower upstream

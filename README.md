@@ -353,8 +353,16 @@ Each open item has its reason. None of the targets has been eased.
     at BUSY_GROUPS = 4 with the loader's share, and BUSY_GROUPS = 2, which
     keeps 25 us at 1 us, cuts 6-seed groups on new sectors to 4.751 M
     seeds/s (design review, row 59, full-rate run on e68d249). With 0.5 us
-    the bound is 21.2 us, and 24.6 us for beam-spot set reads during a
-    load (specification, section 5.1). No upstream board exists here to
+    and W measured end to end (known issue 19) the bound is 23.3 us, and
+    27.0 us for beam-spot set reads during a load (specification, section
+    5.1). No upstream board exists here to
     measure its reaction. The full-rate testbench's upstream model reacts
     in 0.85 us plus the record in flight, slower than specified, and its
     1-seed runs stay within 23.27 us.
+19. The window W of the busy bound is 1.264 us measured, against the
+    1.118 us that beam-spot set reads during a table load allow at
+    BUSY_GROUPS = 4. A group takes up to 711.0 ns from its first seed's
+    CRC word at the source to its backlog count, against 568 ns, and the
+    count reaches the busy pin in 53.33 ns, against 50 ns (`make
+    top-window` fails both, c0b3253). Those reads keep 25 us only at
+    BUSY_GROUPS = 2 (design review, row 67).
