@@ -1481,14 +1481,30 @@ module refit_top_tb #(
     // admission. The scheduler admits a group with the descriptor of its
     // first seed block, so that CRC word is the last one the admission
     // waits for. The header's CRC word is timed as well and only reported.
-    typedef bit [24:0] group_key_t;
+    // Groups are kept by port, event and group index, newest last
+    localparam integer TIMED_GROUPS = 1024;
 
-    realtime   header_end      [group_key_t];
-    realtime   first_seed_end  [group_key_t];
+    reg [24:0] timed_key    [0:TIMED_GROUPS-1];
+    bit        timed_open   [0:TIMED_GROUPS-1];
+    realtime   header_end   [0:TIMED_GROUPS-1];
+    realtime   seed_end     [0:TIMED_GROUPS-1];
+    realtime   buffer_write [0:TIMED_GROUPS-1];
+    realtime   block_take   [0:TIMED_GROUPS-1];
+    integer    timed_count = 0;
+
+    function automatic integer timed_group(input [24:0] key);
+        integer k;
+        timed_group = -1;
+        for (k = timed_count - 1; k >= 0 && k >= timed_count - TIMED_GROUPS && timed_group < 0; k = k - 1)
+            if (timed_open[k % TIMED_GROUPS] && timed_key[k % TIMED_GROUPS] == key)
+                timed_group = k % TIMED_GROUPS;
+    endfunction
+
     bit        source_in_record [0:1];
     reg  [1:0] source_kind      [0:1];
     integer    source_index     [0:1];
-    group_key_t source_group    [0:1];
+    reg [24:0] source_group     [0:1];
+    integer    source_entry     [0:1];
     bit        first_seed_due   [0:1];
 
     task automatic source_word(input integer port, input [31:0] word, input integer left);
@@ -1506,10 +1522,17 @@ module refit_top_tb #(
         if (left == 0) begin
             source_in_record[port] = 1'b0;
             if (source_kind[port] == 2'd0) begin
-                header_end[source_group[port]] = $realtime + WORD_PS;
+                source_entry[port] = timed_count % TIMED_GROUPS;
+                timed_key[source_entry[port]]    = source_group[port];
+                timed_open[source_entry[port]]   = 1'b1;
+                header_end[source_entry[port]]   = $realtime + WORD_PS;
+                seed_end[source_entry[port]]     = -1.0;
+                buffer_write[source_entry[port]] = -1.0;
+                block_take[source_entry[port]]   = -1.0;
+                timed_count = timed_count + 1;
                 first_seed_due[port] = 1'b1;
             end else if (source_kind[port] == 2'd1 && first_seed_due[port]) begin
-                first_seed_end[source_group[port]] = $realtime + WORD_PS;
+                seed_end[source_entry[port]] = $realtime + WORD_PS;
                 first_seed_due[port] = 1'b0;
             end
         end
@@ -1528,9 +1551,7 @@ module refit_top_tb #(
 
     // Stage times of each group's first seed block: its descriptor written
     // into the port buffer and taken from the block buffer
-    realtime    buffer_written [group_key_t];
-    realtime    block_taken    [group_key_t];
-    integer     port_rows [0:1];
+    integer port_rows [0:1];
 
     initial begin
         port_rows[0] = 0;
@@ -1538,9 +1559,13 @@ module refit_top_tb #(
     end
 
     task automatic port_row(input integer port, input [71:0] row);
+        integer entry;
         port_rows[port] = port_rows[port] + 1;
-        if (port_rows[port] % 8 == 0 && row[54:53] == 2'd0 && row[38])
-            buffer_written[{port[0], row[15:0], row[23:16]}] = $realtime;
+        if (port_rows[port] % 8 == 0 && row[54:53] == 2'd0 && row[38]) begin
+            entry = timed_group({port[0], row[15:0], row[23:16]});
+            if (entry >= 0)
+                buffer_write[entry] = $realtime;
+        end
     endtask
 
     always @(posedge `PORT_CLOCK_A) if (`ROW_WRITE_A === 1'b1) port_row(0, `ROW_A);
@@ -1549,12 +1574,15 @@ module refit_top_tb #(
     always @(negedge `PORT_RESET_B) port_rows[1] = 0;
 
     always @(posedge `ACC_CLOCK) begin : block_monitor
-        integer    port;
+        integer    port, entry;
         reg [71:0] row;
         for (port = 0; port < 2; port = port + 1) begin
             row = `BLOCK_ROW(port);
-            if (`BLOCK_TAKE(port) === 1'b1 && row[54:53] == 2'd0 && row[38])
-                block_taken[{port[0], row[15:0], row[23:16]}] = $realtime;
+            if (`BLOCK_TAKE(port) === 1'b1 && row[54:53] == 2'd0 && row[38]) begin
+                entry = timed_group({port[0], row[15:0], row[23:16]});
+                if (entry >= 0)
+                    block_take[entry] = $realtime;
+            end
         end
     end
 
@@ -1562,7 +1590,7 @@ module refit_top_tb #(
     // The values sampled at an edge are those before it. A group flagged by
     // group_admitted reaches admit_group a cycle later, and the backlog
     // register takes it at the edge after that.
-    group_key_t admitted_group [0:1];
+    reg [24:0]  admitted_group [0:1];
     integer     admitted_groups      = 0;
     integer     unmatched_admissions = 0;
     realtime    admission_max        = -1.0;
@@ -1572,38 +1600,36 @@ module refit_top_tb #(
     realtime    crossing_max         = -1.0;
     realtime    scheduler_max        = -1.0;
     integer     staged_groups        = 0;
-    group_key_t admission_max_group;
+    reg [24:0]  admission_max_group;
 
     always @(posedge `ACC_CLOCK) begin : admission_monitor
-        integer    port;
+        integer    port, entry;
         realtime   latency;
         reg [71:0] row;
         for (port = 0; port < 2; port = port + 1) begin
             if (`ADMIT_GROUP(port) === 1'b1) begin
-                if (first_seed_end.exists(admitted_group[port]) && header_end.exists(admitted_group[port])) begin
-                    latency = $realtime - first_seed_end[admitted_group[port]];
+                entry = timed_group(admitted_group[port]);
+                if (entry >= 0 && seed_end[entry] >= 0.0) begin
+                    latency = $realtime - seed_end[entry];
                     if (admission_max < 0.0 || latency > admission_max) begin
                         admission_max       = latency;
                         admission_max_group = admitted_group[port];
                     end
                     if (admission_min < 0.0 || latency < admission_min)
                         admission_min = latency;
-                    latency = $realtime - header_end[admitted_group[port]];
+                    latency = $realtime - header_end[entry];
                     if (latency > header_admission_max)
                         header_admission_max = latency;
-                    if (buffer_written.exists(admitted_group[port]) && block_taken.exists(admitted_group[port])) begin
-                        latency = buffer_written[admitted_group[port]] - first_seed_end[admitted_group[port]];
+                    if (buffer_write[entry] >= 0.0 && block_take[entry] >= 0.0) begin
+                        latency = buffer_write[entry] - seed_end[entry];
                         if (latency > receiver_max) receiver_max = latency;
-                        latency = block_taken[admitted_group[port]] - buffer_written[admitted_group[port]];
+                        latency = block_take[entry] - buffer_write[entry];
                         if (latency > crossing_max) crossing_max = latency;
-                        latency = $realtime - block_taken[admitted_group[port]];
+                        latency = $realtime - block_take[entry];
                         if (latency > scheduler_max) scheduler_max = latency;
-                        buffer_written.delete(admitted_group[port]);
-                        block_taken.delete(admitted_group[port]);
                         staged_groups = staged_groups + 1;
                     end
-                    first_seed_end.delete(admitted_group[port]);
-                    header_end.delete(admitted_group[port]);
+                    timed_open[entry] = 1'b0;
                     admitted_groups = admitted_groups + 1;
                 end else begin
                     unmatched_admissions = unmatched_admissions + 1;
