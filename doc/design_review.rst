@@ -935,7 +935,7 @@ synchronizer flip-flops and the output register in the port clock, about
        needs about 150 ns off W, more than the block buffer's second pass
        of eight acc cycles (107 ns, derived).
      - Row 61 is closed by the window case of the top-level testbench
-       (c0b3253, RTL of 57c9935), 21 groups on both ports: both checks
+       (e40d682, RTL of 57c9935), 21 groups on both ports: both checks
        fail, 710.99 ns against 568 ns and 53.33 ns against 50 ns over 10
        rises. With the limits at 711 ns and 53.4 ns the same run passes
        its 12 checks. The smoke case gives 578.74 to 684.60 ns over 5

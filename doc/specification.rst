@@ -303,7 +303,7 @@ Upstream reaction R                                          0.500
 ===========================================================  =========
 
 The first two rows are measured end to end on refit_top, in the window
-case of the top-level testbench (c0b3253, RTL of 57c9935), where both ports
+case of the top-level testbench (e40d682, RTL of 57c9935), where both ports
 stream the top_events vectors. A group is timed from the end of the CRC
 word of its first seed record at the upstream source to the acc edge at
 which the group backlog takes its admission. The scheduler admits a group

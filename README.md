@@ -364,5 +364,5 @@ Each open item has its reason. None of the targets has been eased.
     BUSY_GROUPS = 4. A group takes up to 711.0 ns from its first seed's
     CRC word at the source to its backlog count, against 568 ns, and the
     count reaches the busy pin in 53.33 ns, against 50 ns (`make
-    top-window` fails both, c0b3253). Those reads keep 25 us only at
+    top-window` fails both, e40d682). Those reads keep 25 us only at
     BUSY_GROUPS = 2 (design review, row 67).
