@@ -185,19 +185,18 @@ module link_block_builder (
     // Row selection into the output register
     // ------------------------------------------------------------------------
     // The row to send is chosen by a one-hot register that is loaded with the
-    // next row index and end-slot flag, so the output register sees an
-    // AND-OR of registers and not a decode of row_index. An end-of-event
-    // block sends zero rows, so none of rows 0 to 6 is selected.
+    // next row index, so the output register sees an AND-OR of registers and
+    // not a decode of row_index. An end-of-event block sends zero rows before
+    // its descriptor. They are cleared at the output register, so that the
+    // select stays off the closing entry, which comes from the staging RAM.
     function [7:0] row_decode;
         input [2:0] index;
-        input       end_of_event;
         integer     k;
         for (k = 0; k < 8; k = k + 1)
-            row_decode[k] = (index == k[2:0]) && (k == 7 || !end_of_event);
+            row_decode[k] = (index == k[2:0]);
     endfunction
 
     wire [2:0] row_index_next = row_flush ? 3'd0 : emit ? row_index + 1'b1 : row_index;
-    wire       end_slot_next  = close ? end_slot : block_end_slot;
 
     reg  [7:0]  row_select;
     reg  [71:0] row_next;
@@ -207,7 +206,7 @@ module link_block_builder (
         if (!reset_n)
             row_select <= 8'd1;
         else
-            row_select <= row_decode(row_index_next, end_slot_next);
+            row_select <= row_decode(row_index_next);
 
     always @* begin
         row_next = row_select[7] ? {8'd0, block_descriptor} : 72'd0;
@@ -218,14 +217,18 @@ module link_block_builder (
 
 `ifndef SYNTHESIS
     always @(posedge clock)
-        if (emit && row_select != row_decode(row_index, block_end_slot))
-            $fatal(1, "%m: row select %b differs from row %0d, end slot %b at %0t",
-                   row_select, row_index, block_end_slot, $time);
+        if (emit && row_select != row_decode(row_index))
+            $fatal(1, "%m: row select %b differs from row %0d at %0t",
+                   row_select, row_index, $time);
 `endif
 
     always @(posedge clock)
-        if (emit)
-            row_data <= row_next;
+        if (emit) begin
+            if (block_end_slot && !row_select[7])
+                row_data <= 72'd0;
+            else
+                row_data <= row_next;
+        end
 
     assign row_valid = output_valid;
 
