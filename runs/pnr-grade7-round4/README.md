@@ -1,0 +1,136 @@
+# Grade 7, fourth round
+
+## 1. Causes read from the third round
+
+The worst inputs of the third round's failing clocks were read from the
+reports of b185e35 (`flow/endpoint_report.py --margin 1.0` and the
+critical paths of report.json, rows seeds 2 to 4 and engines seed 2).
+They are given in the following table.
+
+| Clock, run | Path | Delay | Levels, routing |
+|---|---|---|---|
+| rx_b, rows 4 | staging block RAM output register, count_entry, mask compare, valid_mask (19 endpoints) | 9.21 ns | 3, 84 % |
+| rx_b, rows 3 | record check: the error decision `fail` into accepting, store, entry_valid, the closing slot's 64 descriptor bits, event_open, last_closed (24 to 48 endpoints) | 8.74 ns | 7, 78 % |
+| rx_b, rows 2 | block builder: block_rows through the 8-to-1 row multiplexer into row_data | 8.39 ns | 3, 87 % |
+| rx_a, rows 3 | record check: resume_after through the 16-bit subtraction of later() and the zero test of its difference, into field_later | 8.50 ns | 9, 69 % |
+| fit, engines 2 | parameter calculator 1: step_group reset from job_fire and the step compare | 9.62 ns | LSR |
+| fit, engines 2 | constant cache: seed_refs_next, free_found | 9.59, 9.28 ns | |
+
+The cells of port B lay far apart on rows seed 4: its record check at
+x 27 to 42, y 25 to 31, its block builder at x 84 to 101, y 78 to 91 and
+its training at x 4 to 16, y 20 to 64 (10th to 90th percentile of the
+placed cells).
+
+The 6-seed run on new sectors missed its rate on b185e35 (5.964 M
+seeds/s, runs/rate-grade7). A group held its engine slot until its last
+seed's result left the fit cluster in seed order, 28 fit cycles after the
+parameter calculator's job started, although the calculator last reads
+the slot at cycle 16 (design review, row 60).
+
+## 2. Fixes
+
+Every fix keeps the records bit-exact and adds no cycle between the pins
+and admission.
+
+- Record check: the header's two outcomes (continue the event, open an
+  event) are registered a cycle before the end of the record, when the
+  field flags are already settled, and the closing slot's descriptor is
+  loaded in every cycle in which no closing slot is pending. Simulation
+  checks compare the registered outcomes with the original expressions at
+  every header end, and assert that no event is open while a closing slot
+  is pending. later() takes the inequality from its operands beside the
+  subtraction, so only the sign waits for the carry chain.
+- Block builder: the candidate mask is taken from the registered payload
+  write, a cycle later, as the payload words are. The output row is chosen
+  by a one-hot register loaded with the next row index and end-slot flag,
+  so the row register sees an AND-OR of registers. A simulation check
+  compares the select with the row index at every row sent.
+- Slot retire: a seed's constant slot is retired by the fit cluster when
+  its result is taken from its fitter (no track), or in the cycle after
+  its parameter calculator has read the last row of B (track), instead of
+  when the result leaves the cluster. The calculator's last parameter goes
+  into its result queue straight from the saturation stage (27 fit cycles
+  a job instead of 28), and its row and group counters are cleared by a
+  registered step_first flag.
+- Floorplan: a new plan, "receivers", keeps the sites of "rows" and gives
+  the two input ports regions of x 2 to 36 beside their banks (port A
+  y 17 to 46, port B y 50 to 79, 45 % of their tiles). It placed and
+  legalised on the netlist of b185e35 (seed 1), where the placer's
+  estimate for rx_b rose from 112.16 to 127.36 MHz and that for tx fell to
+  93.73 MHz.
+
+Each simulation check was seen to fail once on a planted copy: the row
+select with a stale end-slot flag stopped the smoke case, a header opening
+on a nonzero group stopped the link bench, and an event kept open after an
+error stopped the CRC error case.
+
+Not fixed: the block builder's rows_open and end_slot, the training's
+reference_ok, the record check's last_closed, which still takes the error
+decision as its enable, the constant cache paths (a registered queue head
+gave 133.80 and 131.15 MHz out of context on seeds 1 and 2, and was not
+taken) and the framer's port_to and seeds_b.
+
+## 3. Runs
+
+The RTL of 110fa1f was synthesized once (`make synth`) and placed and
+routed on grade 7 with `flow/pnr.sh`, without allow-fail: plan "rows"
+(the committed plan) on seeds 1 to 4, and plans "engines" and
+"receivers" on seeds 1 and 2, eight runs side by side with the full-rate
+runs, the unit benches and two reviews on the same machine. The image
+takes 57,436 logic cells, 62,467 flip-flops, 1,180 LUT RAM write cells,
+146 block RAMs and 97 multipliers after packing. The picture is the
+placement of rows seed 4.
+
+The four runs of "engines" and "receivers" were still in the static
+placer's strict legaliser after 70 minutes and were stopped at 20:50 on
+the machine's clock, although "receivers" had legalised within about ten
+minutes on the netlist of b185e35 with fewer runs beside it. The four
+"rows" runs placed in about 12 minutes.
+
+Rows seed 4 routed in 3,493 s and meets every clock, setup and hold. The
+crossing check passed (940 crossing paths, 23 reset nets) and the
+bitstream packed (1,723,501 bytes). Its figures are given in the
+following table (MHz) beside those of the third round.
+
+| Plan, seed, commit | acc | fit | sdram | rx_a | rx_b | tx | qspi |
+|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 |
+| rows 4, b185e35 | 84.65 | 109.48 | 118.67 | 129.94 | 108.53 FAIL | 158.73 | 149.77 |
+| rows 4, 110fa1f | 90.93 | 108.44 | 117.65 | 127.10 | 128.62 | 148.06 | 153.63 |
+
+On rows seed 4 the worst rx_b input is now the builder's row select,
+from the staging block RAM's output register through the closing-entry
+decode into end_slot_next (7.78 ns, 5 levels, 76 % routing), and the
+worst rx_a input a register of the record check's record stage
+(link_record_check.v line 383, 7.87 ns, 9 levels), which the report names
+after the training's verify_pass net. The
+fit inputs within 1 ns of the period are the fit FIFO's fetch (9.22 ns)
+and parameter calculator 0's result_valid (9.21 ns). The block builder of
+port B still lies at x 80 to 102, y 77 to 91, away from its record check
+at x 37 to 46, y 28 to 38.
+
+Out of context on 110fa1f, the block builder reaches 190.08 and 207.64
+MHz (seeds 1 and 2, `OOC_UNITS=link_block_builder flow/ooc_units.sh`,
+target 160 MHz), and the receiver on its pins 153.30 and 154.87 MHz
+(`tb/link/par.sh receiver 1 2`), against 146.13 and 152.44 MHz on
+00058ad, so it still misses its 160 MHz target.
+
+Rows seed 3 routed in about 6,100 s and misses both port clocks: rx_a
+reaches 119.99 MHz (slack -0.002 ns) and rx_b 117.92 MHz (-0.148 ns).
+acc 84.62, fit 114.03, sdram 113.51, tx 139.06 and qspi 173.34 MHz meet,
+hold is met and the crossing check passed. Both failing families are the
+block builder's new row select (7 endpoints on each port, 8.33 and
+8.48 ns, 5 to 6 levels, 75 to 78 % routing), fed from the staging block
+RAM's output register through the closing-entry decode and the end-slot
+flag. Rows seeds 1 and 2 were still routing after 7,800 s, with 33,953 and
+74,180 overused wires.
+
+## 4. Fix and fifth run
+
+d527f24 keeps the end-slot flag out of the row select, which now follows
+the row index alone, and clears the rows of an end-of-event block at the
+output register instead. The link bench and the top-level smoke, stalls,
+errors, phase and resets cases pass on it, and the select check stopped
+the smoke case on a planted copy whose select lags the row index. Its
+netlist was placed and routed on rows seeds 1 to 4 from 21:47 on the
+machine's clock, beside the two unfinished routes of this round.
