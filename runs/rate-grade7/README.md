@@ -75,3 +75,10 @@ time) is the one on the RTL routed in the fourth round
 (runs/pnr-grade7-round4). The short runs end in a tail of the stream, so
 only the full runs decide. The four slots still limit 6-seed groups, now
 with busy raised 28.5 % of the time.
+
+The other cases on the RTL of 110fa1f ran with `JOBS=3
+tb/performance/run.sh table_load new_sector single_seed_load balanced
+one_port empty_layer single_seed`, beside eight place and route runs.
+balanced: 60,000 seeds at 6.030 M seeds/s, busy 0 %, latency maximum
+5.084 us, 99.9th percentile 4.959 us. one_port: 60,000 seeds at 6.030 M
+seeds/s, busy 0 %, 4.375 us, 4.318 us. Every record equalled the model's.
