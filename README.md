@@ -374,3 +374,16 @@ Each open item has its reason. None of the targets has been eased.
     count reaches the busy pin in 53.33 ns, against 50 ns (`make
     top-window` fails both, e40d682). Those reads keep 25 us only at
     BUSY_GROUPS = 2 (design review, row 71).
+20. Weaknesses found in the fourth round and not removed. The constant
+    cache bench still passes with a wrong assignment-queue head planted,
+    which only a simulation check of a trial change caught, and no run of
+    it pushes and pops a one-entry queue in the same cycle. The bounded
+    equivalence check of the new record check against the old one ran
+    out of its 1,500 s without an answer, so the record check's changes
+    rest on the link bench, the top-level cases and their simulation
+    checks (design review, section 7). The receivers plan's port B
+    region leaves its clock pair and two data pairs outside (design
+    review, row 70). The fitters and fill units have no check of their
+    own that a slot is not read after its retire; the fit bench's slot
+    inversion (row 67) is their only cover. The window measurement covers
+    21 groups of one case and only the total group threshold.
