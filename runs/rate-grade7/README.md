@@ -81,4 +81,6 @@ tb/performance/run.sh table_load new_sector single_seed_load balanced
 one_port empty_layer single_seed`, beside eight place and route runs.
 balanced: 60,000 seeds at 6.030 M seeds/s, busy 0 %, latency maximum
 5.084 us, 99.9th percentile 4.959 us. one_port: 60,000 seeds at 6.030 M
-seeds/s, busy 0 %, 4.375 us, 4.318 us. Every record equalled the model's.
+seeds/s, busy 0 %, 4.375 us, 4.318 us. empty_layer: 50,000 seeds at
+6.030 M seeds/s, busy 0 %, 5.016 us, 4.900 us. Every record equalled the
+model's.
