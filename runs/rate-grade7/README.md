@@ -82,5 +82,7 @@ one_port empty_layer single_seed`, beside eight place and route runs.
 balanced: 60,000 seeds at 6.030 M seeds/s, busy 0 %, latency maximum
 5.084 us, 99.9th percentile 4.959 us. one_port: 60,000 seeds at 6.030 M
 seeds/s, busy 0 %, 4.375 us, 4.318 us. empty_layer: 50,000 seeds at
-6.030 M seeds/s, busy 0 %, 5.016 us, 4.900 us. Every record equalled the
-model's.
+6.030 M seeds/s, busy 0 %, 5.016 us, 4.900 us. single_seed: 6,000
+1-seed groups that all miss the cache, 1.054 M seeds/s with busy 90.2 %,
+latency maximum 21.167 us, 99.9th percentile 21.142 us, none without a
+record. Every record equalled the model's.
