@@ -75,7 +75,7 @@ sources it ran on. Targets are the customer's and are not eased.
 The design now targets grade 7, and release 2.0 is not made. The
 grade-7 pipelining of every unit, the loader fault fix, the cache line
 fix, the loader's credit in words and the SDRAM pin clock at 255 degrees
-are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there. Its engines seed 2 is the first grade-7 route that meets every clock, with 0.02 ns of slack on fit and rx_b, but the committed rows plan still misses rx_b on seeds 2, 3 and 4 (runs/pnr-grade7-round3). The fourth round (110fa1f) shortens the receiver's record check and block builder and retires a seed's constant slot after its parameter calculator's last read. Its rows seed 4 meets every clock, the first route of the committed plan to do so, and rows seed 3 misses rx_a and rx_b by 0.002 and 0.148 ns on a path that the builder's new row select added, which d527f24 removes (runs/pnr-grade7-round4). The committed seed 1 had not finished routing. The 6-seed groups on new sectors keep 6 M seeds/s again. The upstream busy reaction is specified at 0.5 us, and the window W of the busy bound, now measured end to end, gives a group bound of 23.3 us with the loader's share, but beam-spot set reads during a load would miss 25 us at BUSY_GROUPS = 4 (known issues 18 and 19).
+are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there. Its engines seed 2 is the first grade-7 route that meets every clock, with 0.02 ns of slack on fit and rx_b, but the committed rows plan still misses rx_b on seeds 2, 3 and 4 (runs/pnr-grade7-round3). The fourth round (110fa1f) shortens the receiver's record check and block builder and retires a seed's constant slot after its parameter calculator's last read. Its rows seed 4 meets every clock, the first route of the committed plan to do so, and rows seed 3 misses rx_a and rx_b by 0.002 and 0.148 ns on a path that the builder's new row select added, which d527f24 removes. On d527f24 the committed seed 1 misses acc only, at 73.76 MHz, in an accumulator engine's extraction (runs/pnr-grade7-round4). The 6-seed groups on new sectors keep 6 M seeds/s again. The upstream busy reaction is specified at 0.5 us, and the window W of the busy bound, now measured end to end, gives a group bound of 23.3 us with the loader's share, but beam-spot set reads during a load would miss 25 us at BUSY_GROUPS = 4 (known issues 18 and 19).
 
 Release 1.0 on grade 8 (961d80e) stays as it was. `make pnr` on a clean
 clone of 961d80e met all eight clocks, setup and hold, on the committed
@@ -91,6 +91,7 @@ the following table, each with its run and commit.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
+| Whole design on grade 7, committed seed after the fourth round | as below | rows seed 1 misses acc only (acc 73.76, fit 110.22, sdram 120.95, rx_a 151.61, rx_b 126.60, tx 147.38, qspi 161.81 MHz), hold met, crossing check passed; seeds 2 to 4 unfinished after 7,450 s | no | runs/pnr-grade7-round4 section 4, d527f24 |
 | Whole design on grade 7, fourth round | as below | rows seed 4 meets every clock, setup and hold (acc 90.93, fit 108.44, sdram 117.65, rx_a 127.10, rx_b 128.62, tx 148.06, qspi 153.63 MHz), crossing check passed, bitstream packed. Rows seed 3 misses rx_a (119.99) and rx_b (117.92). Rows seeds 1 and 2 were still routing after 7,800 s (33,953 and 74,180 overused wires). The engines and receivers plans did not legalise in 70 minutes and were stopped. Not met on the committed seed | no | runs/pnr-grade7-round4, 110fa1f |
 | Whole design on grade 7, third round | as below | engines seed 2 meets every clock, setup and hold (acc 89.97, fit 100.20, sdram 114.74, rx_a 136.84, rx_b 120.38, tx 151.61, qspi 156.49 MHz), crossing check passed, bitstream packed. Rows seed 2 misses rx_b only (119.23), rows seed 3 rx_a (117.61) and rx_b (114.36), rows seed 4 rx_b only (108.53). Rows seed 1 still routing after 9,400 s; engines seed 1 did not legalise and was stopped. Not the committed plan and seed, so not closed | no | runs/pnr-grade7-round3, b185e35 |
 | Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
@@ -151,9 +152,11 @@ Each open item has its reason. None of the targets has been eased.
 1. Grade 7 is not closed. In the fourth round (110fa1f) rows seed 4
    meets every clock, rows seed 3 misses rx_a (119.99 MHz) and rx_b
    (117.92 MHz) on the block builder's row select, which d527f24 shortens,
-   and the committed seed 1 and seed 2 had not finished routing after
-   7,800 s. Seed 1 of the rows plan also failed to finish in the third
-   round, so the committed seed itself has not yet routed on grade 7.
+   and seeds 1 and 2 had not finished routing. On d527f24 the committed
+   seed 1 routed for the first time on grade 7 and misses acc only
+   (73.76 MHz, accumulator engine 0's extraction, 8 levels, 84 %
+   routing), with both port clocks met; its seeds 2 to 4 had not finished
+   routing after 7,450 s.
    The engines and receivers plans did not legalise within 70 minutes
    (runs/pnr-grade7-round4). The receiver alone on its pins reaches
    153.30 and 154.87 MHz against its 160 MHz target. In the third round (b185e35) engines seed 2

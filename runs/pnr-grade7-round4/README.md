@@ -134,3 +134,33 @@ errors, phase and resets cases pass on it, and the select check stopped
 the smoke case on a planted copy whose select lags the row index. Its
 netlist was placed and routed on rows seeds 1 to 4 from 21:47 on the
 machine's clock, beside the two unfinished routes of this round.
+
+The committed seed 1 routed in 7,359 s and misses the acc clock only. Its
+figures are given in the following table (MHz). Hold was met on every
+clock and the crossing check passed (940 crossing paths, 23 reset nets).
+
+| Plan, seed, commit | acc | fit | sdram | rx_a | rx_b | tx | qspi |
+|---|---|---|---|---|---|---|---|
+| rows 1, d527f24 | 73.76 FAIL | 110.22 | 120.95 | 151.61 | 126.60 | 147.38 | 161.81 |
+
+The failing acc input is in accumulator engine 0's extraction, from
+cell_single through column_take and the next-state logic of
+remaining_empty into unit_valid_next (accumulator_extract.v line 250,
+13.56 ns against 13.33, 8 levels, 84 % routing), the family that missed
+on rows seed 3 of the second round before its finder was registered. The
+next acc inputs are the scheduler's spare_data enables (15 endpoints,
+12.64 ns). Seeds 2, 3 and 4 of d527f24 still had 59,916 to 85,255
+overused wires after about 7,450 s of routing, and rows seed 1 of
+110fa1f 4,665 after 15,470 s, when this record was written at 00:10 on
+the machine's clock. The port clocks meet on the committed seed with
+0.43 ns (rx_b) and 1.74 ns (rx_a) of slack.
+
+## 5. Next
+
+The extraction's column and cell selection (column_take, the
+remaining_empty update) ends in unit_valid_next through eight levels, so
+it is the next path to split. A registered column choice a cycle ahead,
+as the finder's idle flag was registered in the third round, must keep
+the stage time within 40 cycles a seed (38 measured). The routes of the
+committed seed take about two hours here, so a round needs about three
+hours with placement and the records.
