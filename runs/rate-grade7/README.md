@@ -86,3 +86,12 @@ seeds/s, busy 0 %, 4.375 us, 4.318 us. empty_layer: 50,000 seeds at
 1-seed groups that all miss the cache, 1.054 M seeds/s with busy 90.2 %,
 latency maximum 21.167 us, 99.9th percentile 21.142 us, none without a
 record. Every record equalled the model's.
+
+table_load on the RTL of 110fa1f: 368,000 seeds in 12-seed groups at
+6.030 M seeds/s while the whole bank was loaded over quad-SPI in
+59.843 ms (6.160 M words/s), busy 0 % on both ports during the load,
+latency maximum 5.165 us, 99.9th percentile 5.048 us, no seed without a
+record, every record equal to its bank's model, no table word wrong in the
+SDRAM, the swap done 71.2 us after its request at event 5016 (5011 to
+5021 allowed), 5,015 events on the old bank and 97 on the new. The run
+took 15,639 s of wall time beside the place and route runs.
