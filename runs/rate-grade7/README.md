@@ -95,3 +95,12 @@ record, every record equal to its bank's model, no table word wrong in the
 SDRAM, the swap done 71.2 us after its request at event 5016 (5011 to
 5021 allowed), 5,015 events on the old bank and 97 on the new. The run
 took 15,639 s of wall time beside the place and route runs.
+
+single_seed_load on the RTL of 110fa1f: 64,000 1-seed groups that all
+miss the cache while the whole bank was loaded in 59.843 ms (6.160 M
+words/s), 0.975 M seeds/s with busy 91.2 %, latency maximum 23.248 us,
+99.9th percentile 23.168 us, no seed without a record, every record equal
+to the model, no table word wrong, the swap done 123.3 us after its
+request without a load error. The run took 17,048 s of wall time. With
+it, all seven cases have passed on 110fa1f; d527f24 changes only the
+block builder's row select and was not run at full length.
