@@ -224,6 +224,7 @@ module accumulator_extract (
     reg         any_unit;
     reg  [31:0] later_units;
     reg         no_later;
+    reg         later_single;
 
     always @(posedge clock) begin
         summary     <= seed_flag_buffer
@@ -233,17 +234,24 @@ module accumulator_extract (
         any_unit    <= |summary;
         later_units <= summary & (summary - 32'd1);
         no_later    <= ~|(summary & (summary - 32'd1));
+        later_single <= single32(summary & (summary - 32'd1));
     end
 
     // Next finder state
     // finder_idle is registered from these, so start depends on six
     // registers only and not on the take chain of the finder stages. The
     // empty test after a take is an at-most-one-bit tree, off the carry chain.
+    // remaining_single holds single32(remaining) for the register in hand,
+    // so the empty flag after a take is a register and not a tree behind
+    // the take chain.
+    reg         remaining_single;
     wire [31:0] remaining_rest       = remaining & (remaining - 32'd1);
     wire        unit_valid_next      = start ? any_unit : abort ? 1'b0 :
                                        unit_take ? ~remaining_empty : unit_valid;
     wire        remaining_empty_next = start ? no_later : abort ? 1'b1 :
-                                       unit_take ? single32(remaining) : remaining_empty;
+                                       unit_take ? remaining_single : remaining_empty;
+    wire        remaining_single_next = start ? later_single : abort ? 1'b1 :
+                                        unit_take ? single32(remaining_rest) : remaining_single;
     wire        column_valid_next    = ~abort & (column_take ? unit_valid : column_valid);
     wire        cell_valid_next      = ~abort & (cell_take ? column_valid : cell_valid);
 
@@ -258,6 +266,7 @@ module accumulator_extract (
             flag_release    <= 1'b0;
             remaining       <= 32'd0;
             remaining_empty <= 1'b1;
+            remaining_single <= 1'b1;
             unit_valid      <= 1'b0;
             column_valid    <= 1'b0;
             cell_valid      <= 1'b0;
@@ -271,6 +280,7 @@ module accumulator_extract (
 
             unit_valid      <= unit_valid_next;
             remaining_empty <= remaining_empty_next;
+            remaining_single <= remaining_single_next;
             column_valid    <= column_valid_next;
             cell_valid      <= cell_valid_next;
             finder_idle     <= ~cell_valid_next & ~column_valid_next &
@@ -636,6 +646,10 @@ module accumulator_extract (
                 $fatal(1, "%m: registered start hold-off differs from seed_taken at %0t", $time);
             if (finder_idle != (~cell_valid & ~column_valid & ~unit_valid & remaining_empty))
                 $fatal(1, "%m: registered finder_idle differs from the stage flags at %0t", $time);
+            if (remaining_single != single32(remaining))
+                $fatal(1, "%m: registered remaining_single differs from the remaining units at %0t", $time);
+            if (remaining_empty != ~|remaining)
+                $fatal(1, "%m: registered remaining_empty differs from the remaining units at %0t", $time);
         end
 `endif
 

@@ -225,7 +225,10 @@ module sector_scheduler #(
                     head_new_group[port]      <= new_group_in;
                     head_end_of_event[port]   <= end_of_event;
                 end
-                if (take && !(head_free && !spare_valid[port])) begin
+                // Written on every take, so its enable does not wait on
+                // head_pop. A row that goes straight to the head leaves the
+                // spare invalid, and the spare is read only while valid.
+                if (take) begin
                     spare_data[port*72 +: 72] <= data;
                     spare_last[port]          <= in_last[port];
                     spare_new_group[port]     <= new_group_in;
