@@ -155,6 +155,40 @@ overused wires after about 7,450 s of routing, and rows seed 1 of
 the machine's clock. The port clocks meet on the committed seed with
 0.43 ns (rx_b) and 1.74 ns (rx_a) of slack.
 
+Rows seed 1 of 110fa1f finished routing after 16,736 s and misses the
+sdram clock only, at 95.66 MHz (slack -0.454 ns). acc 90.69, fit 110.75,
+rx_a 127.71, rx_b 122.74, tx 157.28 and qspi 149.28 MHz meet, hold is met
+and the crossing check passed (940 crossing paths, 23 reset nets). The
+failing family is the table loader's entry handshake, from item_taken
+through swap_toggle, the controller's write_valid and write_accept and
+the loader's head_taken back into the entry registers (table_loader.v
+line 143, 10.45 ns, 6 levels, 84 % routing). The same family passed with
+1.7 ns or more on every other finished route, so it is placement spread
+and not depth alone that failed it.
+
+How long a route takes follows the wirelength that the placer leaves.
+The following table gives the final wirelength of the placement and the
+end of routing for every rows route of the third to fifth runs.
+
+| Run | Commit | Seed | Placement wirelength | Routing |
+|---|---|---|---|---|
+| third | b185e35 | 3 | 795,090 | done, 5,925 s |
+| third | b185e35 | 2 | 799,063 | done, 6,033 s |
+| third | b185e35 | 1 | 801,438 | 26,715 overused wires at 9,471 s, stopped |
+| third | b185e35 | 4 | 814,765 | done, 9,444 s |
+| fourth | 110fa1f | 4 | 769,181 | done, 3,493 s |
+| fourth | 110fa1f | 3 | 813,431 | done, 6,221 s |
+| fourth | 110fa1f | 1 | 838,752 | done, 16,736 s |
+| fourth | 110fa1f | 2 | 861,376 | 71,123 overused wires at 9,223 s, stopped |
+| fifth | d527f24 | 1 | 800,861 | done, 7,359 s |
+| fifth | d527f24 | 4 | 862,383 | 43,977 overused wires at 9,548 s, stopped |
+| fifth | d527f24 | 3 | 845,591 | 77,982 overused wires at 9,637 s, stopped |
+| fifth | d527f24 | 2 | 855,563 | 57,275 overused wires at 9,634 s, stopped |
+
+Below about 815,000 every route but one finished within 9,500 s, and
+above 835,000 only one finished, after 4.6 hours. The stopped routes
+were ended by hand, not by the router.
+
 ## 5. Next
 
 The extraction's column and cell selection (column_take, the
