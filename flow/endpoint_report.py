@@ -61,19 +61,28 @@ def load(report_path, cells_path):
     if not report["detailed_net_timings"]:
         raise CheckError(f"{report_path}: detailed_net_timings is empty")
 
-    types = {}
+    types = {name: place[0] for name, place in read_cells(cells_path).items()}
+    return report, types
+
+
+def read_cells(cells_path):
+    """Placed cells written by flow/write_cells.py, as name: (type, x, y, z)."""
+    cells = {}
     try:
         with open(cells_path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
                 if len(fields) != 5:
                     raise CheckError(f"{cells_path}:{number}: expected five fields, got {len(fields)}")
-                types[fields[4]] = fields[0]
+                try:
+                    cells[fields[4]] = (fields[0], *map(int, fields[1:4]))
+                except ValueError:
+                    raise CheckError(f"{cells_path}:{number}: site is not numeric")
     except OSError as error:
         raise CheckError(f"cannot read {cells_path}: {error}")
-    if not types:
+    if not cells:
         raise CheckError(f"{cells_path} lists no cell")
-    return report, types
+    return cells
 
 
 def analyse(report, types, margin=0.0):
