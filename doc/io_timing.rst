@@ -35,11 +35,12 @@ the fast-corner minimum of every database delay included. No data sheet
 of the FPGA, the SDRAM, the host controller or the board is on hand, so
 each database and assumed figure must be replaced by the data sheet value
 before sign-off. A derived figure is arithmetic of this document. A routed
-figure is read from the nextpnr report of a full-design run on grade 7
-(section 7), named by its report line. Until that run exists, such a term
-is marked "to be taken from the grade-7 route", and the figure of the pin
-harness of section 3.1 on grade 7 and that of the grade-8 run of 961d80e
-are quoted with their runs.
+figure is read from the nextpnr report of a full-design route on grade 7,
+named by its report line, run, seed and commit (section 7). The three
+routes quoted are not from RTL that meets every clock on the committed
+seed, so every routed term must be read again from the routes that close.
+A term that the report does not give keeps its database or assumed
+figure, marked as such.
 
 2. Sources of the figures
 =========================
@@ -79,10 +80,10 @@ The budgets use the FPGA figures of the following table. Ranges run from
 the fast to the slow corner. The slow end of a database figure is the
 largest of its entries, and its fast end is assumed at the figure assumed
 for grade 8. The database gives no drive strength or slew rate for
-LVCMOS33, and its global networks have no delay. t_SCK, t_CS and t_OE
-cross the fabric and are not cell delays, so their slow ends are the
-grade-8 assumptions raised by 14 %, the ratio of the interconnect delays
-of the two grades in the database.
+LVCMOS33, and its global networks have no delay. t_SCK and t_CS cross
+the fabric and are not cell delays, so their slow ends are the grade-8
+assumptions raised by 14 %, the ratio of the interconnect delays of the
+two grades in the database.
 
 =========  ========================================================  ============  ==================
 Symbol     Figure                                                    ns            Kind
@@ -137,21 +138,33 @@ Run           Commit   Grade  What was run
 whole design  146ef62  8      ``make pack`` netlist, nextpnr 0.11.1 to placement
 pin harness   146ef62  8      ``tb/sdram/par.sh``, seed 1, placed and routed
 pin harness   64f2b35  7      ``tb/sdram/par.sh``, seed 1, placed and routed
+whole design  110fa1f  7      ``flow/pnr.sh``, plan rows, seeds 4 and 1, routed
+whole design  d527f24  7      ``flow/pnr.sh``, plan rows, seed 1, routed
 ============  =======  =====  ===================================================
 
-Every run placed the pads as given in the following table. Every cell is
-an SIOLOGIC, in bank 0 or 1 for the SDRAM and in bank 8 for the quad-SPI
-port.
+The three grade-7 routes place the pads as given in the following table.
+Every I/O logic cell is an SIOLOGIC, in bank 0 or 1 for the SDRAM and in
+bank 8 for the quad-SPI port. The modes were listed in the first three
+runs. The grade-7 routes hold the same I/O logic cells on the same sites,
+and their reports time the fabric inputs of the output registers and the
+outputs of the input registers (section 7).
 
-====================  =====  =============  ===================================
-Pads                  Count  Mode           Registers
-====================  =====  =============  ===================================
-sdram_clock (C11)     1      IDDRX1_ODDRX1  ODDRX1F on ``sdram_pin_clock``
-command and address   19     IREG_OREG      output register
-sdram_dq              32     IREG_OREG      output and input register
-sdram_dqm             4      none           tied low
-qspi_io               4      IREG_OREG      output register
-====================  =====  =============  ===================================
+========================  =====  =============  ===================================
+Pads                      Count  Mode           Registers
+========================  =====  =============  ===================================
+sdram_clock (C11)         1      IDDRX1_ODDRX1  ODDRX1F on ``sdram_pin_clock``
+command and address       17     IREG_OREG      output register
+sdram_ba                  2      none           constant low in the netlist
+sdram_dq                  32     IREG_OREG      output and input register
+sdram_dqm                 4      none           tied low
+qspi_io                   4      IREG_OREG      output register
+========================  =====  =============  ===================================
+
+The first three runs listed 19 command and address pads with an output
+register, the bank select pads included. In the netlists of 110fa1f and
+d527f24 both ``sdram_ba`` pads are driven by a constant 0, because
+synthesis finds the bank bits of the command address constant, so they
+have no I/O register and carry no timing, like DQM.
 
 Note that the utilization table of ``make pack`` counts one SIOLOGIC per
 pad, whatever registers it holds, so only the listing shows whether the
@@ -286,10 +299,13 @@ differ from the model because constant words are read wrongly.
 The DQ drivers are enabled by one fabric register (``sdram_dq_enable``), a
 cycle before the first write of a burst and a cycle after the last. Its
 path to the 32 pads is the ``posedge sdram_core_clock -> <async>`` path of
-the report and must stay below T - t_OEN = 7.22 ns (derived). On grade 7
-r_oe is to be taken from the grade-7 route. The pin harness of section 3.1
-routes it in 5.91 ns on grade 7 (routed, seed 1, to ``sdram_dq[26]``), and
-the run of 961d80e routed it in 4.53 to 5.27 ns on grade 8 (section 7).
+the report and must stay below T - t_OEN = 7.22 ns (derived). The three
+grade-7 routes of section 7 give r_oe = 5.41 to 5.88 ns (routed), which
+leaves 1.34 to 1.81 ns. The register is placed at x 46 to 53, y 4 to 6,
+and the worst pad is ``sdram_dq[28]`` (x 114) or ``sdram_dq[26]`` (x 112)
+in bank 1, 61 to 66 columns away. That route takes 3.86 to 4.58 ns of
+r_oe. The pin harness of section 3.1 routed 5.91 ns on
+grade 7 (seed 1), and the run of 961d80e 4.53 to 5.27 ns on grade 8.
 Because a row is closed between a read and a write, the enable turns on
 four edges after the last READ. At the FPGA balls that is 40 - 29.78 -
 Δmax - 2bmax = 9.4 - Δmax ns after the device has stopped driving, taking
@@ -371,9 +387,12 @@ edge clock. The derived 240 MHz constraints of the edge clocks appear in
 the log but reach no timed path, so the sampling margin of section 4.2
 rests on the training alone. The report times the port clocks (rx_a and
 rx_b), which includes the IDDRX2F outputs into their capture registers.
-On grade 7 these figures are to be taken from the grade-7 route. In the
-grade-8 run of 961d80e rx_a reached 127.86 to 140.02 MHz and rx_b 121.62
-to 137.63 MHz against 120 MHz (seeds 1 to 4, section 7).
+In the three grade-7 routes of section 7, rx_a reaches 127.10 to 151.61
+MHz and rx_b 122.74 to 128.62 MHz against 120 MHz (routed), and the
+IDDRX2F outputs arrive at their capture registers 2.93 to 3.51 ns after
+the port clock edge, against its 8.33 ns period. The grade-8 run of
+961d80e gave rx_a 127.86 to 140.02 MHz and rx_b 121.62 to 137.63 MHz
+(seeds 1 to 4).
 
 5. Output link
 ==============
@@ -432,9 +451,11 @@ forwarded clock stopped at start-up or relock        up to 16 board clock cycles
 ===================================================  ===================================
 
 The report times the tx clock into the ODDRX2F data inputs, with a setup
-of 0.10 ns in the database. On grade 7 the figure is to be taken from the
-grade-7 route, and the grade-8 run of 961d80e reached 131.04 to 158.81 MHz
-against 120 MHz (section 7). Nothing after the ODDRX2F cells is timed.
+of 0.10 ns in the database. In the three grade-7 routes of section 7, tx
+reaches 147.38 to 157.28 MHz against 120 MHz (routed), and the data
+arrives at the ODDRX2F inputs 2.00 to 2.55 ns after the clock edge. The
+grade-8 run of 961d80e gave 131.04 to 158.81 MHz. Nothing after the
+ODDRX2F cells is timed.
 
 6. Quad-SPI port
 ================
@@ -460,7 +481,6 @@ t_HV        host IO valid after its falling SCK edge            4.0    assumed
 t_HO        host IO held after its falling SCK edge             1.0    assumed
 t_HSU       host input setup                                    2.0    assumed
 t_HH        host input hold                                     1.0    assumed
-t_OE        IO enable register, reset to the buffer enable      1.8    assumed
 ==========  ==================================================  =====  ========
 
 6.2 Commands, addresses and write data
@@ -481,8 +501,18 @@ hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.2 + r
                           + t_IBUF,min + r_q,min - t_H
 ========================  =============================================  ==================  ========
 
-On grade 7, r_q,max is to be taken from the grade-7 route. The pin
-harness of section 3.1 places the front end without the floorplan and
+The three grade-7 routes of section 7 give r_q,max = 3.40 to 4.45 ns
+(routed), which leaves 0.95 to 2.00 ns of setup. The report gives no
+minimum of a pad path, so the hold margin is taken with r_q,min = 0. In
+each route the worst path runs from an IO pad through three LUTs of the
+phase and issue decode into a front-end register, not through the single
+LUT of the FIFO push described below. That register is placed at y 93
+beside the pads (y 95) on seed 4 of 110fa1f and seed 1 of d527f24, and at
+y 75 on seed 1 of 110fa1f, whose front end spreads further down the
+floorplan's quad-SPI region (x 2 to 30, y 66 to 94). There the route of
+the first LUT input alone takes 2.21 ns.
+
+The pin harness of section 3.1 places the front end without the floorplan and
 routes r_q,max = 7.39 ns on grade 7 and 8.48 ns on grade 8 (routed, seed
 1), and the release run of fe7f788, which placed the front end at y 17 to
 23, far from the pads at y 95, routed 10.35 to 10.51 ns, so writes at 50
@@ -517,6 +547,14 @@ setup at the host   T - 10.04 - t_HSU         8.0          derived
 hold at the host    4.0 - t_HH                3.0          derived
 ==================  ========================  ===========  ========
 
+The first nibble after the dummy cycles leaves on the edge that also sets
+the IO enable register (``qspi_io_enable``), so its valid time at the
+host is bounded by the enable path as well. With r_en, the enable path
+of section 6.4, its setup at the host is T - (2 bmax + t_SCK,max + r_en
++ t_OEN) - t_HSU = 8.72 - r_en (derived), which is 3.78 to 6.12 ns at
+the three grade-7 routes (routed). The first nibble therefore has less
+setup than the 8.0 ns of the table.
+
 Launched on the falling edge, the same path left -1.8 ns of setup at
 50 MHz, because it does not fit in half a period. A host that samples read
 data half a cycle late now takes the next nibble and is not supported. At
@@ -533,16 +571,24 @@ t_HSU before or t_HH after a rising edge at the host. Both builds pass on
 6.4 Select and turnaround
 -------------------------
 
-CS_N acts on the front end through t_CS. The report gives at most the
-maximum of its routing, and the second check below needs its minimum, so
-t_CS is assumed throughout. The checks are given in the following table.
+CS_N acts on the front end through t_CS. The report gives no path from
+the ``qspi_cs_n`` ball, whose net clocks the front end's arming register
+(``armed``) and is therefore not timed as data, and the second check
+below needs a minimum, which the report never gives. t_CS therefore stays
+assumed. The IO drivers are switched off by the asynchronous reset of
+``qspi_io_enable``. Its path to the buffer enable of the four IO pads is
+the ``posedge qspi_sck -> <async>`` path of the report, r_en, which
+includes the register's clock-to-output (0.46 ns, database) in place of
+its reset-to-output. The three grade-7 routes of section 7 give r_en =
+2.60 to 4.94 ns (routed), more than the 1.8 ns assumed before them. The
+checks are given in the following table.
 
 ==========================================  ==================================================  ===========  ========
 Check                                       Expression                                          Margin (ns)  Kind
 ==========================================  ==================================================  ===========  ========
 reset released before the first rising SCK  10 + t_SCK,min - t_CS,max - (bmax - bmin) - t_SU    4.7          derived
 last rising SCK before the reset arrives    5 + t_CS,min - t_SCK,max - (bmax - bmin) - t_H      0.2          derived
-IO drivers off before the next transfer     20 - (2 bmax + t_CS,max + t_OE + t_OEN)             7.8          derived
+IO drivers off before the next transfer     20 - (2 bmax + t_CS,max + r_en + t_OEN)             9.62 - r_en  derived
 ==========================================  ==================================================  ===========  ========
 
 The first two use the host's 10 ns and 5 ns of the register
@@ -557,43 +603,125 @@ domain (register specification, section 2.2).
 7. Results
 ==========
 
-The margins at the database and assumed figures of speed grade 7 are given
-in the following table. Every routed term is to be taken from the report
-line named in its section on a full-design run on grade 7. The status
-column gives the three routes of b185e35 that had finished when it was
-written (run record "Grade 7, third round": rows seeds 2 and 3, engines
-seed 2, of which only engines seed 2 meets every clock). Before them it
-quoted the pin harness on grade 7 (run of 64f2b35, seed 1),
-which gave r_oe = 5.91 ns and r_q,max = 7.39 ns, and the grade-8 run of
-961d80e (run record "Grade 8, quad-SPI loader push from flops", section
-3), which gave r_oe = 4.53 to 5.27 ns and r_q,max = 2.58 to 3.41 ns over
-four seeds.
+The routed terms are read from three full-design routes on grade 7 with
+the committed LPF and floorplan (``flow/pnr.sh``, plan rows, nextpnr
+0.11.1 with ``--report`` and ``--detailed-timing-report``), which are
+given in the following table. None of them is from RTL that meets every
+clock on the committed seed, so every routed term must be read again from
+the routes that close.
 
-============  ============================  ========================  ==========================================
-Interface     Check                         Margin (ns)               Status
-============  ============================  ========================  ==========================================
-SDRAM         command setup and hold        4.84, 1.86                met at the database and assumed figures
-SDRAM         read setup and hold           1.19, 0.95                met at the database and assumed figures
-SDRAM         enable to pads                7.22 - r_oe               0.43 to 0.78 routed (r_oe 6.44 to
-                                                                      6.79 ns, three routes of b185e35)
-Input ports   sample each side              0.54 (0.25 cut off eye)   rests on training, not timed
-Output link   eye at the receiving board    1.473 ns wide             receiving board to meet 5.3
-Quad-SPI      capture setup and hold        5.4 - r_q,max, 4.2        0.80 to 2.13 routed (r_q,max 3.27 to
-                                                                      4.60 ns, three routes of b185e35)
-Quad-SPI      read, rising-edge sampling    8.0, 3.0                  met at the database and assumed figures
-Quad-SPI      CS_N recovery and removal     4.7, 0.2                  assumed delays only
-Quad-SPI      drivers off after CS_N        7.8                       assumed delays only
-============  ============================  ========================  ==========================================
+=====  =======  ====  ======================================================
+Route  Commit   Seed  Outcome
+=====  =======  ====  ======================================================
+A      110fa1f  4     every clock met, setup and hold, crossing check
+                      passed, bitstream packed
+B      d527f24  1     committed seed, every clock met but acc (73.76 MHz),
+                      hold met, crossing check passed
+C      110fa1f  1     every clock met but sdram (95.66 MHz)
+=====  =======  ====  ======================================================
 
-The routed figures are listed in the following table, each with the
-report line that gives it. The SDRAM pin clock and the read data of both
-interfaces pass only through I/O registers, whose pad paths are not in the
-report, so they add no routed term.
+``flow/io_terms.py`` prints every routed term below from the
+``report.json`` and ``cells.tsv`` of each route, and fails when a report
+section, one of the named paths or a group of pad registers is missing,
+or when a named path does not start and end where its term requires.
 
-==========================================  ===========================================  =========
-Term                                        Report line                                  Section
-==========================================  ===========================================  =========
-r_oe                                        ``posedge sdram_core_clock -> <async>``      3.6
-r_q,max                                     ``<async> -> posedge qspi_sck``              6.2
-sdram, rx_a, rx_b, tx and qspi frequencies  maximum frequency of each clock              3, 4, 5, 6
-==========================================  ===========================================  =========
+7.1 Routed terms
+----------------
+
+The routed terms are given in the following table, each with the report
+line that gives it and the figure that this document quoted before the
+three routes.
+
+==============  ==========================================  =====================  ======  ======  ======
+Term            Report line                                 Before                 A       B       C
+==============  ==========================================  =====================  ======  ======  ======
+r_oe (ns)       ``posedge sdram_core_clock -> <async>``     6.44 to 6.79 (1)       5.84    5.41    5.88
+r_q,max (ns)    ``<async> -> posedge qspi_sck``             3.27 to 4.60 (1)       4.45    3.40    4.43
+r_en (ns)       ``posedge qspi_sck -> <async>``             1.8, assumed           2.60    2.76    4.94
+sdram (MHz)     maximum frequency, target 100               105.67 to 111.73 (2)   117.65  120.95  95.66
+rx_a (MHz)      maximum frequency, target 120               127.86 to 140.02 (2)   127.10  151.61  127.71
+rx_b (MHz)      maximum frequency, target 120               121.62 to 137.63 (2)   128.62  126.60  122.74
+tx (MHz)        maximum frequency, target 120               131.04 to 158.81 (2)   148.06  147.38  157.28
+qspi (MHz)      maximum frequency, target 50                172.56 to 182.98 (2)   153.63  161.81  149.28
+==============  ==========================================  =====================  ======  ======  ======
+
+(1) The three routes of b185e35 that had finished when the run record
+"Grade 7, third round" was written (rows seeds 2 and 3, engines seed 2).
+(2) The four grade-8 seeds of 961d80e (run record "Grade 8, quad-SPI
+loader push from flops", section 3), since no grade-7 figure was quoted.
+
+The paths between the fabric and the pad registers are timed within
+their clocks. Their worst arrivals, against periods of 10 ns (sdram),
+20 ns (qspi) and 8.33 ns (tx, rx_a, rx_b), are given in the following
+table (ns, routed). None of them sets a clock's maximum frequency.
+
+====================================================  =====  =====  =====
+Path                                                  A      B      C
+====================================================  =====  =====  =====
+into the SDRAM command and address output registers   2.76   2.80   3.46
+into the SDRAM DQ output registers                    5.49   5.52   5.26
+out of the SDRAM DQ input registers                   3.99   4.76   5.12
+into the quad-SPI IO output registers                 5.04   4.77   5.70
+into the ODDRX2F data inputs                          2.02   2.55   2.00
+out of the IDDRX2F of port A                          2.93   3.12   2.99
+out of the IDDRX2F of port B                          3.20   3.51   3.33
+====================================================  =====  =====  =====
+
+The 165 I/O cells (90 pads and 75 I/O logic cells) are placed on the same
+sites in the three routes, since the LPF fixes every pad, so the I/O
+registers did not move. The terms move with their fabric ends. The DQ
+enable register is placed at x 52, y 5 (A), x 53, y 6 (B) and x 46, y 4
+(C). The quad-SPI flip-flops lie at y 80 to 93, 79 to 92 and 68 to 90
+(10th to 90th percentile), and the end of the r_q,max path at y 93, 93
+and 75 and ``qspi_io_enable`` at y 93, 93 and 74, so on route C both
+quad-SPI registers lie 18 to 19 rows below their places in A and B.
+
+The report does not give the following figures, which keep their
+database or assumed values: the input and output buffers, every path
+between a pad and its I/O register, the minimum of every pad path
+(r_q,min is taken as 0), the insertion delays t_SCK and t_CS and the
+skew t_GSKEW of the SDRAM clocks, the path from DELAYF through IDDRX2F
+and the path from ODDRX2F to the pads.
+
+7.2 Budgets
+-----------
+
+The margins at the routed figures and at the database and assumed figures
+of speed grade 7 are given in the following table. Routed margins are
+given over routes A to C.
+
+============  ============================  =======================  ============================================
+Interface     Check                         Margin (ns)              Status
+============  ============================  =======================  ============================================
+SDRAM         command setup and hold        4.84, 1.86               met at the database and assumed figures
+SDRAM         read setup and hold           1.19, 0.95               met at the database and assumed figures
+SDRAM         enable to pads                7.22 - r_oe              1.34 to 1.81, met (routed)
+Input ports   sample each side              0.54 (0.25 cut off eye)  rests on training, not timed
+Output link   eye at the receiving board    1.473 ns wide            receiving board to meet 5.3
+Quad-SPI      capture setup and hold        5.4 - r_q,max, 4.2       0.95 to 2.00 and 4.2, met (routed)
+Quad-SPI      read, rising-edge sampling    8.0, 3.0                 met at the database and assumed figures
+Quad-SPI      first read nibble             8.72 - r_en              3.78 to 6.12, met (routed)
+Quad-SPI      CS_N recovery and removal     4.7, 0.2                 assumed delays only
+Quad-SPI      drivers off after CS_N        9.62 - r_en              4.68 to 7.02, met (routed)
+============  ============================  =======================  ============================================
+
+The outcome of each budget on each route is given in the following
+table. A budget is met on a route when every check above is met and its
+interface clocks reach their frequencies there. The input ports and the
+output link are timed only up to their gearing cells, so for them the
+table gives the clocks alone. The acc and fit clocks belong to no budget.
+
+============  ==================  ==================  ==========================================
+Budget        A                   B                   C
+============  ==================  ==================  ==========================================
+SDRAM         met                 met                 not met, sdram at 95.66 MHz (table loader)
+Input ports   rx_a and rx_b met   rx_a and rx_b met   rx_a and rx_b met
+Output link   tx met              tx met              tx met
+Quad-SPI      met                 met                 met
+============  ==================  ==================  ==========================================
+
+On route C the failing sdram inputs are the table loader's item_taken and
+head_taken (10.45 and 10.11 ns), not the pad registers. The quad-SPI
+margins are smallest on route C, where r_en leaves 3.78 ns to the first
+read nibble, and on route A, where r_q,max leaves 0.95 ns of capture
+setup.

@@ -273,14 +273,16 @@ Each open item has its reason. None of the targets has been eased.
 12. The I/O timing budgets (doc/io_timing.rst) rest on assumed device
     figures. The SDRAM pin clock leaves an ODDRX1F on a global network,
     and every SDRAM and quad-SPI data register sits in its pad's I/O
-    cell, which leaves the SDRAM 0.5 ns of read setup and the quad-SPI
-    read 8.6 ns at those figures. The quad-SPI host must sample read data
-    on the rising edge, because read data now leaves on that edge
-    (register specification, section 2.1). On 961d80e the DQ enable path
-    routes 4.53 to 5.27 ns against 7.0 ns, and the quad-SPI write path
-    from the IO pads 2.79 to 3.41 ns against 5.3 ns, on every seed
-    (runs/pnr-grade8-loader-push, section 3). For that, every CONTROL word
-    that is taken enters the loader FIFO, also one without SWAP or
+    cell, which leaves the SDRAM 1.19 ns of read setup and the quad-SPI
+    read 8.0 ns at the grade-7 figures. The quad-SPI host must sample read
+    data on the rising edge, because read data now leaves on that edge
+    (register specification, section 2.1). On grade 7 the DQ enable path
+    routes 5.41 to 5.88 ns against 7.22 ns, the quad-SPI write path from
+    the IO pads 3.40 to 4.45 ns against 5.4 ns and the quad-SPI IO enable
+    2.60 to 4.94 ns, on seed 4 of 110fa1f and seed 1 of 110fa1f and
+    d527f24 (runs/io-terms-grade7), none of them from RTL that closes
+    every clock on the committed seed. To keep the write path short, every
+    CONTROL word that is taken enters the loader FIFO, also one without SWAP or
     CLEAR_LOAD_ERROR, and such a word dropped at a full or flushing FIFO
     is counted in REFUSED_WRITES and sets LOAD_ERROR (register
     specification, section 6).
