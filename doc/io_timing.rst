@@ -552,8 +552,10 @@ the IO enable register (``qspi_io_enable``), so its valid time at the
 host is bounded by the enable path as well. With r_en, the enable path
 of section 6.4, its setup at the host is T - (2 bmax + t_SCK,max + r_en
 + t_OEN) - t_HSU = 8.72 - r_en (derived), which is 3.78 to 6.12 ns at
-the three grade-7 routes (routed). The first nibble therefore has less
-setup than the 8.0 ns of the table.
+the three grade-7 routes (routed). The first nibble is therefore valid at
+the host up to 9.28 + r_en = 11.88 to 14.22 ns after the rising edge,
+later than the other nibbles and later than the read data figure that
+the register specification, section 2.1, gives the host.
 
 Launched on the falling edge, the same path left -1.8 ns of setup at
 50 MHz, because it does not fit in half a period. A host that samples read
@@ -637,18 +639,19 @@ Term            Report line                                 Before              
 ==============  ==========================================  =====================  ======  ======  ======
 r_oe (ns)       ``posedge sdram_core_clock -> <async>``     6.44 to 6.79 (1)       5.84    5.41    5.88
 r_q,max (ns)    ``<async> -> posedge qspi_sck``             3.27 to 4.60 (1)       4.45    3.40    4.43
-r_en (ns)       ``posedge qspi_sck -> <async>``             1.8, assumed           2.60    2.76    4.94
-sdram (MHz)     maximum frequency, target 100               105.67 to 111.73 (2)   117.65  120.95  95.66
+r_en (ns)       ``posedge qspi_sck -> <async>``             t_OE 1.8, assumed      2.60    2.76    4.94
+sdram (MHz)     maximum frequency, target 100               none quoted            117.65  120.95  95.66
 rx_a (MHz)      maximum frequency, target 120               127.86 to 140.02 (2)   127.10  151.61  127.71
 rx_b (MHz)      maximum frequency, target 120               121.62 to 137.63 (2)   128.62  126.60  122.74
 tx (MHz)        maximum frequency, target 120               131.04 to 158.81 (2)   148.06  147.38  157.28
-qspi (MHz)      maximum frequency, target 50                172.56 to 182.98 (2)   153.63  161.81  149.28
+qspi (MHz)      maximum frequency, target 50                none quoted            153.63  161.81  149.28
 ==============  ==========================================  =====================  ======  ======  ======
 
 (1) The three routes of b185e35 that had finished when the run record
 "Grade 7, third round" was written (rows seeds 2 and 3, engines seed 2).
 (2) The four grade-8 seeds of 961d80e (run record "Grade 8, quad-SPI
-loader push from flops", section 3), since no grade-7 figure was quoted.
+loader push from flops", section 3), quoted in sections 4.3 and 5.3 in
+place of a grade-7 figure.
 
 The paths between the fabric and the pad registers are timed within
 their clocks. Their worst arrivals, against periods of 10 ns (sdram),
