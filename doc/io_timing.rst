@@ -554,8 +554,10 @@ of section 6.4, its setup at the host is T - (2 bmax + t_SCK,max + r_en
 + t_OEN) - t_HSU = 8.72 - r_en (derived), which is 3.78 to 6.12 ns at
 the three grade-7 routes (routed). The first nibble is therefore valid at
 the host up to 9.28 + r_en = 11.88 to 14.22 ns after the rising edge,
-later than the other nibbles and later than the read data figure that
-the register specification, section 2.1, gives the host.
+later than the other nibbles. The register specification, section 2.1,
+gives the host a figure of its own for it, from the slowest of these
+routes. The enable path is not constrained in place and route, so the
+figure holds only for routes read with flow/io_terms.py.
 
 Launched on the falling edge, the same path left -1.8 ns of setup at
 50 MHz, because it does not fit in half a period. A host that samples read

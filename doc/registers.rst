@@ -55,13 +55,18 @@ CS_N low to the first rising SCK edge                10 ns min
 Last rising SCK edge to CS_N high                    5 ns min
 CS_N high between transfers                          20 ns min
 IO released after the last address nibble's edge     160 ns max
-Read data setup at the host, at 50 MHz               10.6 ns max
+Read data setup at the host, at 50 MHz               9.9 ns max
+Setup of the first read nibble, at 50 MHz            5.7 ns max
 Read data hold at the host                           4.0 ns max
 ===================================================  ============
 
-The read data figures follow from the assumed FPGA and board delays of the
-I/O timing specification, section 6.3, where read data changes at the
-host's pins between 4.0 ns and 9.4 ns after each rising edge.
+The read data figures follow from the grade-7 database and assumed delays
+of the I/O timing specification, section 6.3, where read data changes at
+the host's pins between 4.0 ns and 10.04 ns after each rising edge. The
+first nibble after the dummy cycles leaves with the IO enable, whose
+fabric path is not constrained in place and route, so its figure is that
+of the slowest grade-7 route read so far (14.22 ns after the edge) and
+must be read again from each released route.
 
 The front end is held in reset while CS_N is high, and it is armed by the
 falling edge of CS_N. A quad-SPI reset (``qspi_reset_n``) disarms it at

@@ -281,7 +281,12 @@ Each open item has its reason. None of the targets has been eased.
     the IO pads 3.40 to 4.45 ns against 5.4 ns and the quad-SPI IO enable
     2.60 to 4.94 ns, on seed 4 of 110fa1f and seed 1 of 110fa1f and
     d527f24 (runs/io-terms-grade7), none of them from RTL that closes
-    every clock on the committed seed. To keep the write path short, every
+    every clock on the committed seed. The first read nibble after the
+    dummy cycles leaves with the IO enable, whose fabric path is not
+    constrained, so it reaches the host 11.88 to 14.22 ns after the edge
+    on those routes, and the host's setup for it is limited to 5.7 ns
+    (register specification, section 2.1) until a closing route is read.
+    To keep the write path short, every
     CONTROL word that is taken enters the loader FIFO, also one without SWAP or
     CLEAR_LOAD_ERROR, and such a word dropped at a full or flushing FIFO
     is counted in REFUSED_WRITES and sets LOAD_ERROR (register
