@@ -875,8 +875,8 @@ synchronizer flip-flops and the output register in the port clock, about
        90 blocks (370 ns limit), as on b16ce73, and 375.08 ns (caught)
        with the staging commit planted a cycle late. The port buffer and
        the scheduler are unchanged since b16ce73. Accumulator bench on
-       00058ad: step-cap case 7,465 cycles for 200 slots, 37.51 a seed
-       (38.44 on b16ce73), all tests pass. Full-rate single_seed on
+       00058ad: step-cap case 7,649 cycles for 200 slots, 38.44 a seed
+       as on b16ce73 (corrected by row 72), all tests pass. Full-rate single_seed on
        b185e35: 21.175 us at BUSY_GROUPS = 4 (runs/rate-grade7).
    * - 63
      - Rows 50 and 51 cite the SDRAM bench on b16ce73. The command stage
@@ -1089,3 +1089,123 @@ below.
        its 12 checks. The smoke case gives 578.74 to 684.60 ns over 5
        groups and the stalls case 580.20 to 591.13 ns. Open as a listed
        miss, with row 64.
+
+9. Review of the row select and finder changes
+==============================================
+
+Two later closure changes were reviewed by working cases through them cycle
+by cycle: the block builder's row select, which now follows the row index
+alone while the rows of an end-of-event block are cleared at the output
+register (d527f24), and the extraction finder's remaining_single register
+with the scheduler's spare row written on every take (669904a). The
+following were found to keep the behaviour of the earlier RTL in every
+cycle.
+
+* The row select is reset to row 0 and loaded with the decode of the next
+  row index, so it equals the decode of row_index in every cycle. The
+  end-of-event flag changes only when a record closes, which needs an
+  empty block, while a row is emitted only from a full one, so each
+  emitted row is cleared by the flag of its own block. A yosys equivalence
+  run (equiv_make of link_block_builder at 524ffc1 and at d527f24 with
+  row_select and row_next unmatched, equiv_simple and equiv_induct over two
+  cycles) proved all 2,122 remaining points equal, row_data, row_valid and
+  entry_ready among them. With the clear removed, or with row 6 of an
+  end-of-event block kept, 72 points stay unproven.
+* Worked cases on d527f24. A seed of five payload words has count 0, so
+  its mask is 0 and rows 2 to 6 carry only zeros, whatever payload words 5
+  to 14 still hold. A seed of 16 candidates fills all 15 words and every
+  row. An end-of-event block loads the last seed's rows into rows 0 to 6,
+  and all seven are sent as zeros. A seed block after it reloads all seven
+  rows at its close. A closing entry that waits is taken in the cycle after
+  row 7 is emitted, and the rows load on that edge because rows_open was
+  set on the edge of the emit, so one cycle without an emit separates two
+  blocks, as before.
+  After a reset the select is row 0 and no row is valid in the first cycle.
+* remaining_single is updated with the priorities of remaining: a start
+  loads later_single with later_units, both registered from the same
+  summary, an abort loads 1 with 0, a take loads single32 of
+  remaining_rest with remaining_rest, and a hold keeps both. A reset gives 1
+  with 0. A start and an abort in one cycle take the start, and a start in
+  the cycle of a normal send_end overrides the take that the idle finder
+  also has. The empty flag after a take therefore equals that of the
+  earlier RTL in every cycle, and no cycle count can change. The accumulator bench gives
+  identical logs on 669904a and on its parent 18524d8, step-cap 7,649
+  cycles for 200 slots (38.44 a seed), occupancy at most 40 cycles a seed.
+  The simulation check catches each of seven planted update paths (start
+  value 1, abort value 0, take one step late, abort before start, start on
+  a normal send_end ignored, hold value 1, reset value 0). No engine run of
+  the bench starts on a normal send_end, but the cluster runs do, and seven
+  of them fail with that start ignored.
+* A scheduler port takes a row only while in_space is high, and in_space
+  is registered from the inverse of spare_next, so a take never meets a
+  valid spare. The spare is therefore written only while it is invalid,
+  and spare_valid rises only on an edge that also writes it. The head reads
+  the spare only when spare_valid is high. The reset clears spare_valid and
+  in_space, a fall of retire_stable stops takes a cycle later without
+  touching the spare, and the two ports write their own slices. The
+  scheduler bench with the head planted to read the spare on every take
+  fails all 13 tests (seed 1) with an unknown scheduler output at the first
+  take.
+
+A testbench of the block builder alone (tb_block_builder, in the link
+bench) sends seeds of 0 to 16 candidates and end-of-event records with
+random gaps and stalls, and port buffer flushes and resets at chosen points
+and at random. Every row taken is compared with the record's expected row.
+The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 72
+     - Row 62 gives the step-cap case on 00058ad as 7,465 cycles for 200
+       slots, 37.51 a seed. That is the engine run with a reset at cycle
+       777, which the bench prints last. The step-cap run itself gives
+       7,649 cycles and 38.44 a seed, exactly the bench's limit.
+     - minor
+     - Row 62 now gives 38.44. The engine keeps no cycle of margin on the
+       step-cap case.
+     - Accumulator bench on 18524d8 and 669904a, identical logs: step_cap
+       engine 7,649 cycles (38.44), step_cap with +reset_at=777 7,465
+       cycles (37.51). The accumulator RTL, bench, model and cases do not
+       differ between 00058ad and 18524d8.
+   * - 73
+     - In 22 receiver runs of the link bench (its directed, reset,
+       overflow, latency and model cases) the port buffer is flushed once,
+       in the middle of a seed block (receiver_acc_reset). No run flushes
+       it during or after an end-of-event block, or with the last row of a
+       block waiting, where the builder does not send the block again
+       because it is no longer full. That slot is lost, and its event ends
+       incomplete through the lost flag or through the next slot.
+     - minor
+     - tb_block_builder covers these cases, and the block sent again or
+       lost follows the rule above.
+     - Link bench on 669904a with tb_block_builder, seeds 1 and 2: 586 and
+       588 blocks, every row equal, 2 and 5 blocks lost with the last row
+       waiting, 21 and 15 flushes in seed blocks, 10 and 9 in or after
+       end-of-event blocks, 12 and 11 resets. The planted builders with the
+       end-of-event rows kept, the mask from payload word 5, or no mark on
+       a block sent again after a flush each fail.
+   * - 74
+     - A flush sets the lost flag, which marks the next end-of-event slot
+       incomplete. When the last record closed before the flush was an end
+       of event, the flush can lose rows of that event only. Example: the
+       end of event N closes in cycle c and its eight rows are taken by
+       c + 9, an acc reset drops row_ready in c + 12 and the flush
+       follows, and every row of event N + 1 reaches the port buffer after
+       it. The end of event N + 1 still closes with bit 55 set, so a
+       complete event is reported incomplete. Event N is closed as
+       incomplete by the next slot, as the specification, section 12.1
+       gives.
+     - minor
+     - Not fixed, because the RTL is outside this review. Setting lost
+       only when the last closed record was a seed would keep the rule of
+       the specification, section 11 for an acc reset. The first-flush rule
+       of tb_link_receiver would change with it.
+     - Open. tb_block_builder counts such slots: 8, 10 and 7 on seeds 1 to
+       3 of its run on 669904a.

@@ -106,6 +106,34 @@ check crc vvp -n crc.vvp
 check_fails crc_wrong_value vvp -n crc.vvp +inject=1
 
 # ----------------------------------------------------------------------------
+# Block builder: rows against records, with flushes and resets
+# ----------------------------------------------------------------------------
+iverilog -g2012 -o builder.vvp "$tb/link/tb_block_builder.v" "$rtl/link/link_block_builder.v" || exit 1
+check builder_seed_1 vvp -n builder.vvp +seed=1 &
+check builder_seed_2 vvp -n builder.vvp +seed=2 &
+check builder_no_events vvp -n builder.vvp +seed=3 +events=0 &
+wait
+
+# Each planted builder must fail: end-of-event rows left uncleared, the mask
+# taken from payload word 5, and a block sent again after a flush without
+# its incomplete mark
+plant_builder() {
+    local name=$1 pattern=$2
+    local copy=$out/plant_builder_$name.v
+    sed "$pattern" "$rtl/link/link_block_builder.v" > "$copy"
+    if cmp -s "$rtl/link/link_block_builder.v" "$copy"; then
+        echo fail > "$out/plant_builder_$name.result"
+        echo "FAIL  plant_builder_$name: the substitution does not change link_block_builder.v"
+        return
+    fi
+    iverilog -g2012 -o "builder_$name.vvp" "$tb/link/tb_block_builder.v" "$copy" || exit 1
+    check_fails "plant_builder_$name" vvp -n "builder_$name.vvp" +seed=1
+}
+plant_builder end_rows_kept 's/if (block_end_slot \&\& !row_select\[7\])/if (1'"'"'b0)/'
+plant_builder mask_late 's/payload_write_index == 4.d4)/payload_write_index == 4'"'"'d5)/'
+plant_builder flush_unmarked '/^                if (block_end_slot)$/,/block_descriptor\[55\] <= 1.b1;/d'
+
+# ----------------------------------------------------------------------------
 # Receiver: directed records with errors, and the model's vectors
 # ----------------------------------------------------------------------------
 cases="$out/cases"
