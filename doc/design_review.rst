@@ -1208,4 +1208,8 @@ The cases below were found.
        the specification, section 11 for an acc reset. The first-flush rule
        of tb_link_receiver would change with it.
      - Open. tb_block_builder counts such slots: 8, 10 and 7 on seeds 1 to
-       3 of its run on 669904a.
+       3 of its run on 669904a. With the flush planted to set lost only
+       after a seed (lost <= lost || !block_end_slot), receiver_acc_reset
+       still passes, and tb_block_builder, which checks the present rule,
+       fails with 6, 9 and 6 errors, each on bit 55 of an end-of-event
+       descriptor.
