@@ -396,4 +396,10 @@ Each open item has its reason. None of the targets has been eased.
     review, row 70). The fitters and fill units have no check of their
     own that a slot is not read after its retire; the fit bench's slot
     inversion (row 67) is their only cover. The window measurement covers
-    21 groups of one case and only the total group threshold.
+    21 groups of one case and only the total group threshold. Every
+    flush of a port's block builder marks the port's next end-of-event
+    record incomplete, also when nothing of that event was lost (design
+    review, row 74), so an event that arrives whole after an acc-domain
+    reset or a retrain can be reported incomplete. The accumulator's
+    step-cap case takes 38.44 cycles a seed, exactly its bench limit
+    (row 72).
