@@ -172,6 +172,17 @@ PLANS["engines"] = PLANS["regions"]
 # rows seed 4 of runs/pnr-grade7-round3), and the rx_b paths between them
 # were 78 to 87 % routing.
 PLANS["receivers"] = PLANS["rows"]
+# "spread" has the sites of "regions" and neither logic regions nor the
+# constant cache's region. In "rows" the engines' 8,500 cells each spread
+# over x 4 to 115 round their sites at x 4 to 37, and the four routes of
+# 669904a placed at 834,000 to 895,000 of wirelength, too much to route in
+# four hours. With the engines' sites spread, seeds 2 and 3 placed at
+# 797,548 and 809,253, while seeds 1 and 4 did not leave the strict
+# legaliser within 30 minutes. Seed 1 legalised at once without the cache's
+# region and placed at 788,253, and not without the quad-SPI region, so the
+# cache's region is what the legaliser could not fill
+# (runs/pnr-grade7-round6).
+PLANS["spread"] = PLANS["regions"]
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
 if PLAN_NAME not in PLANS:
     raise RuntimeError("floorplan: unknown plan %s" % PLAN_NAME)
@@ -274,10 +285,13 @@ for name, cell in ctx.cells:
         cache_cells.append(name)
 if not cache_cells:
     raise RuntimeError("floorplan: no logic cell in cache")
-for name in cache_cells:
-    ctx.constrainCellToRegion(name, "cache_logic")
-print("floorplan: %d constant cache cells in x %d to %d, y %d to %d"
-      % ((len(cache_cells),) + CACHE_X + CACHE_Y))
+if PLAN_NAME == "spread":
+    print("floorplan: %d constant cache cells without a region" % len(cache_cells))
+else:
+    for name in cache_cells:
+        ctx.constrainCellToRegion(name, "cache_logic")
+    print("floorplan: %d constant cache cells in x %d to %d, y %d to %d"
+          % ((len(cache_cells),) + CACHE_X + CACHE_Y))
 
 # ----------------------------------------------------------------------------
 # Regions
