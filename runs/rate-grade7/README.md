@@ -104,3 +104,15 @@ to the model, no table word wrong, the swap done 123.3 us after its
 request without a load error. The run took 17,048 s of wall time. With
 it, all seven cases have passed on 110fa1f; d527f24 changes only the
 block builder's row select and was not run at full length.
+
+On the RTL of 669904a (the extraction's remaining_single register and the
+scheduler's spare row enable) the seven cases ran with `JOBS=7
+tb/performance/run.sh table_load single_seed_load single_seed new_sector
+balanced one_port empty_layer`, beside the sixth round's place and route
+runs. The five shorter cases gave the figures of 110fa1f to the last
+digit, as the unchanged cycle counts of the accumulator bench lead one to
+expect. balanced: 6.030 M seeds/s, busy 0 %, latency maximum 5.084 us.
+one_port: 6.030, 0 %, 4.375 us. empty_layer: 6.030, 0 %, 5.016 us.
+new_sector: 6.028 M seeds/s, busy 28.5 %, 7.642 us. single_seed: 1.054 M
+seeds/s, busy 90.2 %, 21.167 us. Every seed had its record and every
+record equalled the model's in all five.
