@@ -424,7 +424,7 @@ Receiver staging    34      512     a seed's rows, written one row a cycle     1
 Fit FIFO            72      512     51 fit slots                               2
 Constant request    22      16      16 group requests                          LUT
 SDRAM read data     33      512     5 constant sets                            1
-Loader FIFO         33      512     82 us of a 25 MB/s stream                  1
+Loader FIFO         35      512     82 us of a 25 MB/s stream                  1
 Record FIFO         16      1,024   85 track records                           1
 ==================  ======  ======  =========================================  =====
 
@@ -518,6 +518,14 @@ its command stage takes it, and the I/O registers of the pins take it from
 there one cycle later. The command stage adds one SDRAM cycle to every
 command at the pins and to the arrival of each set word, and changes
 neither the 94-cycle set read interval nor the loader's share.
+
+A loader word is accepted in the cycle before its WRITE, so a burst writes
+one word every cycle. The accept is formed in the same cycle from flags
+held in registers: the controller's burst flags and the loader's flags for
+the kind of its head item. The kind of every item (table word, address,
+swap or clear, other command) is decoded in the quad-SPI domain before the
+loader FIFO, which carries it in two bits beside the 33-bit item, and the
+decode adds no cycle to the path from the FIFO to the SDRAM.
 
 The loader is guaranteed 16 words in every 256 cycles on average
 (6.25 M words/s, the full 25 MB/s of the quad-SPI port) even while the

@@ -120,6 +120,7 @@ module sdram_controller #(
     reg [9:0] refresh_timer;
     reg       refresh_tick;
     reg [3:0] refresh_owed;
+    reg       refresh_due;
     reg       refresh_take;
     reg [8:0] window_timer;
     reg [5:0] credit_words;
@@ -145,6 +146,7 @@ module sdram_controller #(
             refresh_timer <= 10'd0;
             refresh_tick  <= 1'b0;
             refresh_owed  <= 4'd0;
+            refresh_due   <= 1'b0;
             window_timer  <= 9'd0;
             credit_words  <= 6'd0;
             loader_credit <= 1'b0;
@@ -156,10 +158,14 @@ module sdram_controller #(
                 refresh_timer <= refresh_timer + 10'd1;
             refresh_tick <= ready && !refresh_tick && refresh_timer == REFRESH_INTERVAL - 2;
 
-            if (refresh_tick && !refresh_take)
+            // refresh_due is refresh_owed != 0, kept as a flop for the idle choice
+            if (refresh_tick && !refresh_take) begin
                 refresh_owed <= refresh_owed + (refresh_owed != 4'd15);
-            else if (refresh_take && !refresh_tick)
+                refresh_due  <= 1'b1;
+            end else if (refresh_take && !refresh_tick) begin
                 refresh_owed <= refresh_owed - 4'd1;
+                refresh_due  <= refresh_owed != 4'd1;
+            end
 
             if (window_end)
                 window_timer <= 9'd0;
@@ -176,9 +182,12 @@ module sdram_controller #(
     // ------------------------------------------------------------------------
 
     reg [3:0]  state;
-    reg [14:0] timer;
+    reg [3:0]  timer;
     reg        timer_done;
+    reg [14:0] power_timer;
+    reg        power_done;
     reg [2:0]  since_activate;
+    reg        activate_ready;
     reg [1:0]  since_write;
     reg [6:0]  count;
     reg        last_read;
@@ -196,11 +205,14 @@ module sdram_controller #(
     // Idle choice from registered inputs
     // A loader word seen a cycle late at worst opens a row that the burst
     // check below then closes unused, so the choice may use old flags.
-    wire refresh_due  = refresh_owed != 4'd0;
+    // activate_ready is since_activate == T_RC - 1 kept as a flop.
     wire write_now    = write_seen && urgent_seen && loader_credit;
     wire read_now     = read_request_valid && response_room;
     wire open_write   = write_now || (!read_now && write_seen);
     wire close_ok     = since_activate >= T_RAS - 1 && since_write >= T_WR - 1;
+    wire idle_open    = state == STATE_IDLE && timer_done && !refresh_due && activate_ready;
+    wire issue_active = idle_open && (write_seen || read_now);
+    wire issue_write  = state == STATE_WRITE && write_done;
 
     wire [21:0] set_address = {2'b00, read_request_set, 7'd0};
 
@@ -220,8 +232,11 @@ module sdram_controller #(
 
     wire same_row = write_address[21:8] == {open_bank, open_row};
 
-    assign write_accept = write_window && write_valid && write_seen && row_match &&
-                          write_address[19] == open_row[11];
+    // Kept as a net, so the accept maps as one LUT on it, the loader's valid
+    // flag and the two bank bits
+    (* keep *) wire accept_open = write_window && write_seen && row_match;
+
+    assign write_accept = accept_open && write_valid && write_address[19] == open_row[11];
 
     always @(*) begin
         command         = COMMAND_NOP;
@@ -248,7 +263,7 @@ module sdram_controller #(
                     if (refresh_due) begin
                         command      = COMMAND_REFRESH;
                         refresh_take = 1'b1;
-                    end else if (since_activate == T_RC - 1) begin
+                    end else if (activate_ready) begin
                         if (open_write) begin
                             command         = COMMAND_ACTIVE;
                             command_bank    = write_address[21:20];
@@ -276,12 +291,62 @@ module sdram_controller #(
         endcase
     end
 
+    // Wait timer
+    // Every command is given with the timer done, which holds it at zero,
+    // so the load depends on the state and the command condition alone. The
+    // power-up wait has a timer of its own, and with tRCD = 2 the ACTIVE
+    // loads nothing.
+    reg       timer_load;
+    reg [3:0] timer_value;
+
+    always @(*) begin
+        timer_load  = 1'b0;
+        timer_value = T_RP - 1;
+        case (state)
+            STATE_INIT_CLOSE:
+                timer_load = timer_done;
+            STATE_INIT_FIRST, STATE_INIT_NEXT: begin
+                timer_load  = timer_done;
+                timer_value = T_RFC - 1;
+            end
+            STATE_INIT_MODE: begin
+                timer_load  = timer_done;
+                timer_value = T_MRD - 1;
+            end
+            STATE_IDLE:
+                if (refresh_take) begin
+                    timer_load  = 1'b1;
+                    timer_value = T_RFC - 1;
+                end else if (issue_active && T_RCD > 2) begin
+                    timer_load  = 1'b1;
+                    timer_value = T_RCD - 2;
+                end
+            STATE_CLOSE:
+                timer_load = close_ok;
+            default: ;
+        endcase
+    end
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            timer      <= 4'd8;
+            timer_done <= 1'b0;
+        end else if (timer_load) begin
+            timer      <= timer_value;
+            timer_done <= timer_value == 4'd0;
+        end else if (!timer_done) begin
+            timer      <= timer - 4'd1;
+            timer_done <= timer == 4'd1;
+        end
+    end
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             state              <= STATE_RESET;
-            timer              <= 15'd8;
-            timer_done         <= 1'b0;
+            power_timer        <= 15'd0;
+            power_done         <= 1'b1;
             since_activate     <= T_RC - 1;
+            activate_ready     <= 1'b1;
             since_write        <= T_WR - 1;
             count              <= 7'd0;
             last_read          <= 1'b0;
@@ -305,7 +370,7 @@ module sdram_controller #(
             urgent_seen        <= write_urgent;
             refresh_issued     <= command == COMMAND_REFRESH;
 
-            if (command == COMMAND_ACTIVE)
+            if (issue_active)
                 row_match <= 1'b1;
             else if (write_accept)
                 row_match <= row_match && write_address[7:0] != 8'hFF;
@@ -315,23 +380,25 @@ module sdram_controller #(
             // Words are taken from the last cycle of tRCD on, back to back.
             // count holds the WRITEs issued, one behind the words taken, and
             // a burst ends at the first cycle without a word.
-            write_window <= (command == COMMAND_ACTIVE && open_write && T_RCD == 2)
-                            || (state == STATE_OPEN && !reading && timer == 15'd1)
+            write_window <= (issue_active && open_write && T_RCD == 2)
+                            || (state == STATE_OPEN && !reading && timer == 4'd1)
                             || (write_accept && (write_done ? count != LOADER_BURST - 2
                                                             : count != LOADER_BURST - 1));
 
-            // Every load of the timer sets timer_done with it
-            if (!timer_done) begin
-                timer      <= timer - 15'd1;
-                timer_done <= timer == 15'd1;
+            if (!power_done) begin
+                power_timer <= power_timer - 15'd1;
+                power_done  <= power_timer == 15'd1;
             end
 
-            if (command == COMMAND_ACTIVE)
+            if (issue_active) begin
                 since_activate <= 3'd0;
-            else if (since_activate != T_RC - 1)
+                activate_ready <= T_RC == 1;
+            end else if (since_activate != T_RC - 1) begin
                 since_activate <= since_activate + 3'd1;
+                activate_ready <= since_activate == T_RC - 2;
+            end
 
-            if (command == COMMAND_WRITE)
+            if (issue_write)
                 since_write <= 2'd0;
             else if (since_write != T_WR - 1)
                 since_write <= since_write + 2'd1;
@@ -339,42 +406,31 @@ module sdram_controller #(
             case (state)
                 STATE_RESET:
                     if (timer_done) begin
-                        state      <= device_initialized ? STATE_REOPEN : STATE_POWER_UP;
-                        timer      <= device_initialized ? 15'd0 : POWER_UP_CYCLES[14:0];
-                        timer_done <= device_initialized || POWER_UP_CYCLES == 0;
+                        state       <= device_initialized ? STATE_REOPEN : STATE_POWER_UP;
+                        power_timer <= POWER_UP_CYCLES[14:0];
+                        power_done  <= POWER_UP_CYCLES == 0;
                     end
                 STATE_REOPEN: begin
-                    state      <= STATE_POWER_UP;
-                    timer      <= POWER_UP_CYCLES[14:0];
-                    timer_done <= POWER_UP_CYCLES == 0;
+                    state       <= STATE_POWER_UP;
+                    power_timer <= POWER_UP_CYCLES[14:0];
+                    power_done  <= POWER_UP_CYCLES == 0;
                 end
                 STATE_POWER_UP:
-                    if (timer_done)
+                    if (power_done)
                         state <= STATE_INIT_CLOSE;
                 STATE_INIT_CLOSE:
-                    if (timer_done) begin
-                        state      <= STATE_INIT_FIRST;
-                        timer      <= T_RP - 1;
-                        timer_done <= T_RP == 1;
-                    end
+                    if (timer_done)
+                        state <= STATE_INIT_FIRST;
                 STATE_INIT_FIRST:
-                    if (timer_done) begin
-                        state      <= STATE_INIT_NEXT;
-                        timer      <= T_RFC - 1;
-                        timer_done <= T_RFC == 1;
-                    end
+                    if (timer_done)
+                        state <= STATE_INIT_NEXT;
                 STATE_INIT_NEXT:
-                    if (timer_done) begin
-                        state      <= STATE_INIT_MODE;
-                        timer      <= T_RFC - 1;
-                        timer_done <= T_RFC == 1;
-                    end
+                    if (timer_done)
+                        state <= STATE_INIT_MODE;
                 STATE_INIT_MODE:
                     if (timer_done) begin
-                        state      <= STATE_IDLE;
-                        timer      <= T_MRD - 1;
-                        timer_done <= T_MRD == 1;
-                        ready      <= 1'b1;
+                        state <= STATE_IDLE;
+                        ready <= 1'b1;
                     end
 
                 // The row registers follow the idle choice in every idle
@@ -388,13 +444,8 @@ module sdram_controller #(
                     column     <= set_address[7:0];
                     count      <= 7'd0;
                     last_read  <= 1'b0;
-                    if (command == COMMAND_REFRESH) begin
-                        timer      <= T_RFC - 1;
-                        timer_done <= T_RFC == 1;
-                    end else if (command == COMMAND_ACTIVE) begin
-                        state      <= STATE_OPEN;
-                        timer      <= T_RCD - 2;
-                        timer_done <= T_RCD == 2;
+                    if (issue_active) begin
+                        state              <= STATE_OPEN;
                         read_request_ready <= !open_write;
                     end
                 end
@@ -414,16 +465,31 @@ module sdram_controller #(
                     else if (!write_window)
                         state <= STATE_CLOSE;
                 STATE_CLOSE:
-                    if (command == COMMAND_PRECHARGE) begin
-                        state      <= STATE_IDLE;
-                        timer      <= T_RP - 1;
-                        timer_done <= T_RP == 1;
-                    end
+                    if (close_ok)
+                        state <= STATE_IDLE;
                 default:
                     state <= STATE_RESET;
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // Decision flags against the command and the counts they stand for
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && (issue_active !== (command == COMMAND_ACTIVE) ||
+                        issue_write !== (command == COMMAND_WRITE) ||
+                        refresh_due !== (refresh_owed != 4'd0) ||
+                        activate_ready !== (since_activate == T_RC - 1)))
+            $fatal(1, "%m: decision flags differ from the command at %0t", $time);
+
+    initial
+        if (T_RFC > 15 || T_RCD > 15 || T_RP > 15 || T_MRD > 15)
+            $fatal(1, "%m: a device wait does not fit the 4-bit timer");
+
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && timer_done && timer != 4'd0)
+            $fatal(1, "%m: timer %0d with its done flag set at %0t", timer, $time);
+`endif
 
     // ------------------------------------------------------------------------
     // Read data capture

@@ -16,7 +16,7 @@ module table_loader #(
 
     input  wire                   item_valid,
     output wire                   item_ready,
-    input  wire [32:0]            item_data,
+    input  wire [34:0]            item_data,
     input  wire [LEVEL_WIDTH-1:0] fifo_level,
     input  wire [COUNT_WIDTH-1:0] attempts_gray,
 
@@ -43,8 +43,6 @@ module table_loader #(
     output reg  [7:0]             refreshes_gray
 );
 
-    localparam [7:0] KIND_ADDRESS  = 8'h32;
-    localparam [7:0] KIND_CONTROL  = 8'h02;
     localparam       GAP_WIDTH     = 22;
 
     // ------------------------------------------------------------------------
@@ -113,17 +111,13 @@ module table_loader #(
 
     // Two registered entries sit between the FIFO and the head logic, so the
     // FIFO pop is driven from a flop and the SDRAM write handshake never
-    // reaches the FIFO pointers. Entries are decoded on the way in. They are
-    // written and read through their own pointers, so the entry enables come
-    // from flops and only the read pointer waits for the write handshake.
+    // reaches the FIFO pointers. Items arrive with their kind decoded
+    // (control and address flags above the word). Entries are written and
+    // read through their own pointers, so the entry enables come from flops
+    // and only the read pointer waits for the write handshake.
     localparam HEAD_WIDTH = 36;
 
-    wire [HEAD_WIDTH-1:0] item_decoded = {
-        !item_data[32],
-        item_data[32] && item_data[31:24] == KIND_ADDRESS,
-        item_data[32] && item_data[31:24] == KIND_CONTROL,
-        item_data
-    };
+    wire [HEAD_WIDTH-1:0] item_decoded = {!item_data[32], item_data[33], item_data[34], item_data[32:0]};
 
     reg  [HEAD_WIDTH-1:0] entry_0;
     reg  [HEAD_WIDTH-1:0] entry_1;
@@ -132,8 +126,6 @@ module table_loader #(
     reg                   entry_room;
     wire                  head_taken;
     wire                  item_taken = item_valid && entry_room;
-    wire                  head_valid = read_select ? entry_valid[1] : entry_valid[0];
-    wire [HEAD_WIDTH-1:0] head_entry = read_select ? entry_1 : entry_0;
 
     assign item_ready = entry_room;
 
@@ -166,26 +158,56 @@ module table_loader #(
             entry_1 <= item_decoded;
     end
 
+    // Head flags
+    // The head's kind is held in flags of its own, loaded from the entry or
+    // the item that becomes the head. The write handshake then starts at
+    // flops rather than at the entry select. head_skip marks an address or a
+    // command of unknown kind, which leave at once. An empty head entry
+    // always has an empty entry behind it.
+    reg head_valid;
+    reg head_data;
+    reg head_address;
+    reg head_command;
+    reg head_skip;
+
+    wire       next_valid   = read_select ? entry_valid[0] : entry_valid[1];
+    wire [3:0] entry_0_kind = {entry_0[35:33], entry_0[32] && !entry_0[33]};
+    wire [3:0] entry_1_kind = {entry_1[35:33], entry_1[32] && !entry_1[33]};
+    wire [3:0] next_kind    = read_select ? entry_0_kind : entry_1_kind;
+    wire [3:0] item_kind    = {item_decoded[35:33], item_data[32] && !item_data[34]};
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            head_valid <= 1'b0;
+            {head_data, head_address, head_command, head_skip} <= 4'b0000;
+        end else if (head_taken || !head_valid) begin
+            head_valid <= next_valid || item_taken;
+            {head_data, head_address, head_command, head_skip} <=
+                next_valid ? next_kind : item_taken ? item_kind : 4'b0000;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Head decode
     // ------------------------------------------------------------------------
 
     reg  [18:0] pointer;
     reg         pointer_valid;
-    reg         checked;
+    reg         check_held;
+    reg         taken_last;
+    reg         stirred_counts;
+    reg         quiet_full;
     wire        quiet_settled;
     wire        mismatch;
 
-    wire [32:0] head_word    = head_entry[32:0];
-    wire        head_address = head_valid && head_entry[34];
-    wire        head_command = head_valid && head_entry[33];
-    wire        head_other   = head_valid && head_word[32] && !head_entry[34] && !head_entry[33];
-    wire        head_data    = head_valid && head_entry[35];
+    wire [31:0] head_word    = read_select ? entry_1[31:0] : entry_0[31:0];
     reg         writable;
 
+    // quiet_settled is low in the cycle after a take, which stands in for a
+    // check flag of its own
     wire        data_refused = head_data && !(pointer_valid && writable);
-    wire        command_done = head_command && checked && quiet_settled;
-    wire        item_skip    = head_address || head_other || data_refused || command_done;
+    wire        command_done = head_command && check_held && quiet_settled;
+    wire        item_skip    = head_skip || data_refused || command_done;
 
     assign write_valid   = head_data && pointer_valid && writable;
     assign write_address = {2'b00, standby_bank, pointer};
@@ -200,7 +222,6 @@ module table_loader #(
     // registered copy of head_taken, so the write handshake drives one flop
     // here instead of their enables. head_age is the age of the head before
     // the take of the last cycle, and both read as zero after a take.
-    reg       taken_last;
     reg [8:0] head_age;
 
     always @(posedge clock or negedge reset_n) begin
@@ -236,9 +257,7 @@ module table_loader #(
     reg  [COUNT_WIDTH-1:0] last_handled;
     reg  [COUNT_WIDTH-1:0] balance;
     reg                    shortfall;
-    reg                    stirred;
     reg  [3:0]             quiet_count;
-    reg                    quiet_full;
 
     wire moved = attempts != last_attempts || item_level != last_level || handled != last_handled;
 
@@ -246,32 +265,35 @@ module table_loader #(
     // write handshake. The spell then ends a cycle before the check, and the
     // balance and the shortfall lag the counts by one and two cycles, which
     // the spell covers. A change in the cycle of the check is counted after
-    // the re-based count.
+    // the re-based count. A take of the head is seen through taken_last,
+    // which keeps head_taken off the count side.
+    wire stirred = stirred_counts || taken_last;
+
     assign quiet_settled = quiet_full && !stirred;
     assign mismatch      = quiet_settled && shortfall;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            balance       <= {COUNT_WIDTH{1'b0}};
-            shortfall     <= 1'b0;
-            last_attempts <= {COUNT_WIDTH{1'b0}};
-            last_level    <= {LEVEL_WIDTH{1'b0}};
-            last_handled  <= {COUNT_WIDTH{1'b0}};
-            stirred       <= 1'b1;
-            quiet_count   <= 4'd0;
-            quiet_full    <= 1'b0;
+            balance        <= {COUNT_WIDTH{1'b0}};
+            shortfall      <= 1'b0;
+            last_attempts  <= {COUNT_WIDTH{1'b0}};
+            last_level     <= {LEVEL_WIDTH{1'b0}};
+            last_handled   <= {COUNT_WIDTH{1'b0}};
+            stirred_counts <= 1'b1;
+            quiet_count    <= 4'd0;
+            quiet_full     <= 1'b0;
         end else begin
-            balance       <= attempts - {{(COUNT_WIDTH - LEVEL_WIDTH){1'b0}}, item_level};
-            shortfall     <= balance != handled;
-            last_attempts <= attempts;
-            last_level    <= item_level;
-            last_handled  <= handled;
-            stirred       <= moved || write_accept || write_done || item_skip || mismatch;
+            balance        <= attempts - {{(COUNT_WIDTH - LEVEL_WIDTH){1'b0}}, item_level};
+            shortfall      <= balance != handled;
+            last_attempts  <= attempts;
+            last_level     <= item_level;
+            last_handled   <= handled;
+            stirred_counts <= moved || write_done || mismatch;
             if (stirred)
                 quiet_count <= 4'd0;
             else if (quiet_count != QUIET_CYCLES)
                 quiet_count <= quiet_count + 4'd1;
-            quiet_full    <= !stirred && quiet_count >= QUIET_CYCLES - 1;
+            quiet_full     <= !stirred && quiet_count >= QUIET_CYCLES - 1;
         end
     end
 
@@ -279,8 +301,6 @@ module table_loader #(
     // never passes a loss that has not been reported yet. A check that finds
     // a loss re-bases the count, which ends the quiet spell, so the command
     // waits for the next one and then sees the error flag.
-    reg check_held;
-
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             check_held <= 1'b0;
@@ -292,7 +312,21 @@ module table_loader #(
             check_held <= 1'b0;
     end
 
-    always @(*) checked = check_held && !taken_last;
+`ifndef SYNTHESIS
+    // Head flags against the entry select and the kind field of the word
+    wire [8:0] check_field   = read_select ? entry_1[32:24] : entry_0[32:24];
+    wire       check_valid   = read_select ? entry_valid[1] : entry_valid[0];
+    wire       check_address = check_field[8] && check_field[7:0] == 8'h32;
+    wire       check_command = check_field[8] && check_field[7:0] == 8'h02;
+    wire [4:0] check_flags   = {check_valid, {4{check_valid}} &
+                                {!check_field[8], check_address, check_command,
+                                 check_field[8] && !check_command}};
+
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && {head_valid, head_data, head_address, head_command, head_skip} !== check_flags)
+            $fatal(1, "%m: head flags %b differ from the head entry (%b) at %0t",
+                   {head_valid, head_data, head_address, head_command, head_skip}, check_flags, $time);
+`endif
 
     // ------------------------------------------------------------------------
     // Table pointer
@@ -305,7 +339,7 @@ module table_loader #(
         if (!reset_n) begin
             pointer       <= 19'd0;
             pointer_valid <= 1'b0;
-        end else if (head_address && head_taken) begin
+        end else if (head_address) begin
             pointer       <= head_word[18:0];
             pointer_valid <= 1'b1;
         end else if (write_accept || data_refused) begin

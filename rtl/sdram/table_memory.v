@@ -92,15 +92,24 @@ module table_memory #(
 
     wire        item_valid;
     wire        item_ready;
-    wire [32:0] item_data;
+    wire [34:0] item_data;
     wire [9:0]  item_level;
 
-    dual_clock_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) loader_fifo (
+    // Item kinds
+    // Control and address items are told apart before the FIFO, in the
+    // quad-SPI domain, so the loader reads its head flags from flops
+    localparam [7:0] KIND_ADDRESS = 8'h32;
+    localparam [7:0] KIND_CONTROL = 8'h02;
+
+    wire loader_address = loader_data[32] && loader_data[31:24] == KIND_ADDRESS;
+    wire loader_control = loader_data[32] && loader_data[31:24] == KIND_CONTROL;
+
+    dual_clock_fifo #(.WIDTH(35), .DEPTH_LOG2(9)) loader_fifo (
         .write_clock   (qspi_sck),
         .write_reset_n (loader_write_reset_n),
         .write_valid   (loader_valid),
         .write_ready   (loader_ready),
-        .write_data    (loader_data),
+        .write_data    ({loader_control, loader_address, loader_data}),
         .write_level   (loader_level_unused),
         .read_clock    (sdram_clock),
         .read_reset_n  (sdram_reset_n),
@@ -166,13 +175,15 @@ module table_memory #(
     // Loader and controller
     // ------------------------------------------------------------------------
 
-    wire        write_valid;
     wire        write_urgent;
     wire [21:0] write_address;
     wire [31:0] write_data;
-    wire        write_accept;
     wire        write_done;
     wire        refresh_issued;
+
+    // Handshake nets kept for the accept LUT
+    (* keep *) wire write_valid;
+    (* keep *) wire write_accept;
 
     table_loader #(
         .COUNT_WIDTH (COUNT_WIDTH),
