@@ -79,7 +79,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, u, v, w, g, t, e, r, f, h, p, c;
+    integer s, n, u, v, w, g, t, e, r, f, h, p, c, q, i;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -215,7 +215,6 @@ module constant_cache #(
     reg  head_drop;
 
     wire head_claim  = action_decision[DECIDE_ATTACH] && action_entry == read_head;
-    wire head_done   = head_valid && head_returned;
     wire fill_start  = bus_free && head_fill && !invalidate;
     wire fill_park   = head_park && !invalidate && !head_claim;
     wire fill_drop   = head_drop && !invalidate && !head_claim;
@@ -283,22 +282,20 @@ module constant_cache #(
     reg                 victim_found;
     reg [LINE_BITS-1:0] victim_line;
     reg [1:0]           slot_pointer;
-    reg [LINE_BITS-1:0] line_pointer;
 
     // Victim candidates, one cycle old. A probe is dropped after any write
     // that could make a line unusable in that cycle. The invalid lines are
     // kept as the lowest one of each group of eight.
-    reg [LINES-1:0]         line_usable_now;
     reg [LINES/8-1:0]       empty_groups;
     reg [3*LINES/8-1:0]     empty_offsets;
     reg [3:0]               usable_window;
     reg [4*LINE_BITS-1:0]   window_lines;
     reg                     table_written;
 
-    always @(*)
-        for (v = 0; v < LINES; v = v + 1)
-            line_usable_now[v] = line_state[v] != LINE_FETCHING &&
-                                 !(bus_active && bus_line == v[LINE_BITS-1:0]);
+    // The four window lines are kept as registers, and the fetching state
+    // as one flag a line, so that the window lookup is a plain multiplexer.
+    reg [4*LINE_BITS-1:0]   pointer_lines;
+    reg [LINES-1:0]         line_fetching;
 
     function [2:0] lowest_of_eight;
         input [7:0] vector;
@@ -326,8 +323,9 @@ module constant_cache #(
             table_written <= 1'b1;
         end else begin
             for (u = 0; u < 4; u = u + 1) begin
-                window_lines[u*LINE_BITS +: LINE_BITS] <= line_pointer + u[LINE_BITS-1:0];
-                usable_window[u] <= line_usable_now[line_pointer + u[LINE_BITS-1:0]];
+                window_lines[u*LINE_BITS +: LINE_BITS] <= pointer_lines[u*LINE_BITS +: LINE_BITS];
+                usable_window[u] <= !line_fetching[pointer_lines[u*LINE_BITS +: LINE_BITS]] &&
+                                    !(bus_active && bus_line == pointer_lines[u*LINE_BITS +: LINE_BITS]);
             end
             for (u = 0; u < LINES / 8; u = u + 1) begin
                 empty_groups[u]         <= |line_invalid[8*u +: 8];
@@ -580,15 +578,38 @@ module constant_cache #(
     reg [QUEUE_BITS:0] queue_tail;
     wire               queue_push = action_done && !action_orphan;
     wire               queue_pop;
-    wire [23:0]        queue_front = queue[queue_head[QUEUE_BITS-1:0]];
     wire [QUEUE_BITS:0] queue_tail_next  = queue_tail + 1'b1;
     wire [QUEUE_BITS:0] queue_count_up   = queue_count + 1'b1;
     wire [QUEUE_BITS:0] queue_count_down = queue_count - 1'b1;
+    wire [23:0]         queue_entry      = {action_slot, action_port, action_group,
+                                            action_bank, action_sector};
 
     always @(posedge clock)
         if (queue_push)
-            queue[queue_tail[QUEUE_BITS-1:0]] <= {action_slot, action_port, action_group,
-                                                   action_bank, action_sector};
+            queue[queue_tail[QUEUE_BITS-1:0]] <= queue_entry;
+
+    // Registered queue head
+    // The head entry is read a cycle early into a register, so the resolver
+    // compare starts at a flip-flop. A push into the entry that becomes the
+    // head is forwarded. The register is only meaningful while the queue
+    // holds an entry, which covers the flush of an acc-domain reset.
+    reg [23:0]           queue_front;
+    reg [QUEUE_BITS-1:0] queue_head_plus;
+    reg                  queue_single;
+
+    wire                  head_at_tail  = queue_empty || queue_count[QUEUE_BITS];
+    wire [QUEUE_BITS-1:0] queue_read    = queue_pop ? queue_head_plus : queue_head[QUEUE_BITS-1:0];
+    wire                  queue_forward = queue_push && (queue_pop ? queue_single : head_at_tail);
+
+    always @(posedge clock)
+        queue_front <= queue_forward ? queue_entry : queue[queue_read];
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!queue_empty && queue_front !== queue[queue_head[QUEUE_BITS-1:0]])
+            $fatal(1, "constant_cache: registered queue head %h differs from entry %h",
+                   queue_front, queue[queue_head[QUEUE_BITS-1:0]]);
+`endif
 
     reg        orphan_assigned;
     reg [1:0]  orphan_slot;
@@ -955,7 +976,7 @@ module constant_cache #(
     reg [9:0]   quiet_count;
 
     wire        word_valid;
-    wire        word_ready;
+    reg         word_ready;
     wire [31:0] word;
     wire        word_last;
 
@@ -988,8 +1009,7 @@ module constant_cache #(
 
     // Words of the next set wait in the read FIFO while the head waits for
     // the bus. Words with no issued read are dropped.
-    assign word_ready   = running && !head_done && !set_taken;
-    wire   word_dropped = word_valid && word_ready && !fill_word;
+    wire word_dropped = word_valid && word_ready && !fill_word;
 
     // Set layout: S in beats 0 to 6, h at the head of beat 7, B in beats 8
     // to 12, q at the tail of beat 7 and the reciprocals in beat 13. The
@@ -1309,6 +1329,23 @@ module constant_cache #(
             head_drop <= next_returned && next_stale;
         end
 
+    // The read FIFO's ready is registered from the next state of the head,
+    // which keeps the head logic off the FIFO's register enables.
+    wire next_taken = !read_restart && !read_pop &&
+                      (set_taken || (fill_word && sdram_word == SDRAM_WORDS - 1));
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            word_ready <= 1'b0;
+        else
+            word_ready <= !(read_count_next != 2'd0 && next_returned) && !next_taken;
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (running && word_ready !== (!(head_valid && head_returned) && !set_taken))
+            $fatal(1, "constant_cache: registered read FIFO ready %b differs from the head state", word_ready);
+`endif
+
     // ------------------------------------------------------------------------
     // Lookup and action registers
     // ------------------------------------------------------------------------
@@ -1329,11 +1366,14 @@ module constant_cache #(
             orphan_assigned <= 1'b0;
             orphan_slot     <= 2'd0;
             slot_pointer    <= 2'd0;
-            line_pointer    <= {LINE_BITS{1'b0}};
+            for (q = 0; q < 4; q = q + 1)
+                pointer_lines[q*LINE_BITS +: LINE_BITS] <= q[LINE_BITS-1:0];
             queue_head      <= {(QUEUE_BITS + 1){1'b0}};
+            queue_head_plus <= {{(QUEUE_BITS - 1){1'b0}}, 1'b1};
             queue_tail      <= {(QUEUE_BITS + 1){1'b0}};
             queue_count     <= {(QUEUE_BITS + 1){1'b0}};
             queue_empty     <= 1'b1;
+            queue_single    <= 1'b0;
             cache_hit       <= 1'b0;
             cache_miss      <= 1'b0;
         end else begin
@@ -1370,7 +1410,8 @@ module constant_cache #(
             if (action_done && !action_join)
                 slot_pointer <= action_slot + 2'd1;
             if (action_read)
-                line_pointer <= action_line + 1'b1;
+                for (q = 0; q < 4; q = q + 1)
+                    pointer_lines[q*LINE_BITS +: LINE_BITS] <= action_line + q[LINE_BITS-1:0] + 1'b1;
 
             if (action_done && action_orphan) begin
                 orphan_assigned <= 1'b1;
@@ -1383,14 +1424,18 @@ module constant_cache #(
             // the carry chains.
             if (queue_push)
                 queue_tail <= queue_tail_next;
-            if (queue_pop)
-                queue_head <= queue_head + 1'b1;
+            if (queue_pop) begin
+                queue_head      <= queue_head + 1'b1;
+                queue_head_plus <= queue_head_plus + 1'b1;
+            end
             if (queue_push && !queue_pop) begin
-                queue_count <= queue_count_up;
-                queue_empty <= 1'b0;
+                queue_count  <= queue_count_up;
+                queue_empty  <= 1'b0;
+                queue_single <= queue_empty;
             end else if (queue_pop && !queue_push) begin
-                queue_count <= queue_count_down;
-                queue_empty <= queue_count == 1;
+                queue_count  <= queue_count_down;
+                queue_empty  <= queue_count == 1;
+                queue_single <= queue_count == 2;
             end
 
             if (!upstream_running) begin
@@ -1398,9 +1443,12 @@ module constant_cache #(
                 action_decision <= 5'd0;
                 orphan_assigned <= 1'b0;
                 queue_head      <= queue_push ? queue_tail_next : queue_tail;
+                queue_head_plus <= queue_push ? queue_tail_next[QUEUE_BITS-1:0] + 1'b1 :
+                                                queue_tail_next[QUEUE_BITS-1:0];
                 queue_tail      <= queue_push ? queue_tail_next : queue_tail;
                 queue_count     <= {(QUEUE_BITS + 1){1'b0}};
                 queue_empty     <= 1'b1;
+                queue_single    <= 1'b0;
             end
         end
     end
@@ -1527,6 +1575,7 @@ module constant_cache #(
                 line_sector[e] <= 12'd0;
                 line_bank[e]   <= 1'b0;
             end
+            line_fetching <= {LINES{1'b0}};
         end else begin
             for (e = 0; e < SLOTS; e = e + 1) begin
                 group_refs[e] <= group_refs_next[e];
@@ -1563,20 +1612,38 @@ module constant_cache #(
             for (e = 0; e < LINES; e = e + 1) begin
                 if (invalidate && line_state[e] == LINE_VALID && line_bank[e] == invalidated_bank)
                     line_state[e] <= LINE_INVALID;
-                if (action_read && action_line == e[LINE_BITS-1:0]) begin
-                    line_state[e]  <= LINE_FETCHING;
-                    line_sector[e] <= action_sector;
-                    line_bank[e]   <= action_bank;
-                end
                 // A release that meets the late end of a fill leaves the line
                 // invalid, because no read is left to end its fetching state
                 if (line_filled[e])
                     line_state[e] <= invalidate && line_bank[e] == invalidated_bank ? LINE_INVALID : LINE_VALID;
                 if (line_dropped[e])
                     line_state[e] <= LINE_INVALID;
+                if (line_filled[e] || line_dropped[e])
+                    line_fetching[e] <= 1'b0;
+
+                // A new read never takes a fetching line, so it never meets
+                // the end of a fill on its line and is written last, next to
+                // the register (checked in simulation).
+                if (action_read && action_line == e[LINE_BITS-1:0]) begin
+                    line_state[e]    <= LINE_FETCHING;
+                    line_sector[e]   <= action_sector;
+                    line_bank[e]     <= action_bank;
+                    line_fetching[e] <= 1'b1;
+                end
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (running)
+            for (i = 0; i < LINES; i = i + 1) begin
+                if (line_fetching[i] !== (line_state[i] == LINE_FETCHING))
+                    $fatal(1, "constant_cache: fetching flag of line %0d differs from its state", i);
+                if (action_read && action_line == i[LINE_BITS-1:0] && (line_filled[i] || line_dropped[i]))
+                    $fatal(1, "constant_cache: new read of line %0d meets the end of its fill", i);
+            end
+`endif
 
     // ------------------------------------------------------------------------
     // Delivery counts

@@ -61,7 +61,7 @@ plant() {
     fi
     vvp -n "$out/$name/constant_cache_tb.vvp" +sets="$sets" +seed=1 +drain_cycles=30000 >> "$log" 2>&1
     result=$?
-    if [ "$result" -ne 0 ] && grep -q "^FAIL .*$check" "$log"; then
+    if [ "$result" -ne 0 ] && grep -qE "^(FAIL|FATAL).*$check" "$log"; then
         echo "PASS $name (fails as it must): $check"
     else
         echo "FAIL $name: '$check' did not fail, exit $result, see $log"
@@ -89,6 +89,8 @@ plant late_count_at_end "meets its broadcast end" \
     's/waiting_added\[t\] <= slot_allocated\[t\] \&\& !action_join/waiting_added[t] <= (slot_allocated[t] || (bus_pending_last \&\& bus_pending_slot == t[1:0])) \&\& !action_join/'
 plant head_flags_late "head flags matched the read queue" \
     's/wire next_returned = !read_pop \&\& (head_returned || set_complete);/wire next_returned = !read_pop \&\& head_returned;/'
+plant queue_head_stays "registered queue head" \
+    's/queue_read    = queue_pop ? queue_head_plus : queue_head/queue_read    = queue_head/'
 
 # Release against the late end of a fill, with its planted copy
 sh tb/constants/release_fill.sh || status=1
