@@ -186,6 +186,14 @@ protocol specification, section 5.2). The line store takes each set word
 in the cycle after it is cut from the SDRAM word, and the broadcast of a
 returned set starts in the same cycle as in the grade-8 release.
 
+Some of the cache's state is held a second time in registers that are
+loaded from the next state of their source, which shortens the logic in
+front of them and adds no cycle. These are the head entry of the
+assignment queue, the fetching state of each line, the ready of the set
+read FIFO and one copy of the lookup key for each group of eight lines.
+The first three are compared with their source in every cycle of
+simulation, and a difference stops the run.
+
 4. Latency
 ==========
 

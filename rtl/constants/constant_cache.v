@@ -79,7 +79,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, u, v, w, g, t, e, r, f, h, p, c, q, i;
+    integer s, n, u, v, w, g, t, e, r, f, h, p, c, q, i, m, x;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -275,6 +275,16 @@ module constant_cache #(
     wire key_current = key_sector == lookup_sector && key_bank == lookup_bank &&
                        key_orphan == lookup_from_orphan;
 
+    // Each group of eight lines compares with its own copy of the key, so
+    // that no copy drives more than about ten compares. The keep attribute
+    // stops synthesis from merging the copies.
+    reg [13*LINES/8-1:0] line_keys;
+
+    (* keep *)
+    always @(posedge clock)
+        for (x = 0; x < LINES / 8; x = x + 1)
+            line_keys[13*x +: 13] <= {lookup_bank, lookup_sector};
+
     reg                 slot_found;
     reg                 free_found;
     reg                 attach_found;
@@ -335,30 +345,6 @@ module constant_cache #(
         end
     end
 
-    // Lowest set bit of a line vector as a tree of two-way choices. A loop
-    // of ifs maps to a chain of 32 multiplexers.
-    function [LINE_BITS-1:0] lowest_line;
-        input [LINES-1:0] vector;
-        reg   [LINES-1:0]           found;
-        reg   [LINES*LINE_BITS-1:0] index;
-        integer level, k;
-        begin
-            found = vector;
-            index = {(LINES * LINE_BITS){1'b0}};
-            for (level = 0; level < LINE_BITS; level = level + 1) begin
-                for (k = 0; k < (LINES >> (level + 1)); k = k + 1) begin
-                    if (found[2*k])
-                        index[k*LINE_BITS +: LINE_BITS] = index[2*k*LINE_BITS +: LINE_BITS];
-                    else
-                        index[k*LINE_BITS +: LINE_BITS] = index[(2*k+1)*LINE_BITS +: LINE_BITS] |
-                                                          (1 << level);
-                    found[k] = found[2*k] || found[2*k+1];
-                end
-            end
-            lowest_line = index[LINE_BITS-1:0];
-        end
-    endfunction
-
     // lowest matching slot
     function [1:0] lowest_slot;
         input [SLOTS-1:0] match;
@@ -405,8 +391,8 @@ module constant_cache #(
         free_found     = |slot_free;
 
         for (n = 0; n < LINES; n = n + 1)
-            line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == key_sector &&
-                            line_bank[n] == key_bank;
+            line_match[n] = line_state[n] == LINE_VALID &&
+                            {line_bank[n], line_sector[n]} == line_keys[13*(n/8) +: 13];
 
         // a prefetched read of the set that no slot has claimed
         attach_found = 1'b0;
@@ -507,9 +493,22 @@ module constant_cache #(
                         upstream_running && !action_valid && !pop_idle &&
                         (orphan_valid || (held_valid && !queue_count[QUEUE_BITS]));
 
-    // hit line after the probe register
+    // Hit line after the probe register
+    // The lowest matching group of eight is taken, and in it the lowest
+    // line. The choice is an AND-OR of one-hot terms, because a loop of ifs
+    // maps to a chain of multiplexers.
     wire                 probe_line_hit = |probe_line_groups;
-    wire [LINE_BITS-1:0] probe_hit_line = lowest_line(probe_line_match);
+    reg  [LINES/8-1:0]   first_group;
+    reg  [LINE_BITS-1:0] probe_hit_line;
+
+    always @(*) begin
+        probe_hit_line = {LINE_BITS{1'b0}};
+        for (m = 0; m < LINES / 8; m = m + 1) begin
+            first_group[m] = probe_line_groups[m] && (probe_line_groups & ((1 << m) - 1)) == 0;
+            probe_hit_line = probe_hit_line | ({LINE_BITS{first_group[m]}} &
+                             {m[LINE_BITS-4:0], lowest_of_eight(probe_line_match[8*m +: 8])});
+        end
+    end
 
     // While groups without a request may still arrive, a queued request
     // leaves one slot free for them, unless the dispatch waits for it.
@@ -590,19 +589,20 @@ module constant_cache #(
 
     // Registered queue head
     // The head entry is read a cycle early into a register, so the resolver
-    // compare starts at a flip-flop. A push into the entry that becomes the
-    // head is forwarded. The register is only meaningful while the queue
-    // holds an entry, which covers the flush of an acc-domain reset.
+    // compare starts at a flip-flop. The register is only meaningful while
+    // the queue holds an entry, which covers the flush of an acc-domain
+    // reset. Where the queue ends the cycle holding at most the entry
+    // pushed in it, the register takes the action's entry, pushed or not,
+    // which keeps the push off the register.
     reg [23:0]           queue_front;
     reg [QUEUE_BITS-1:0] queue_head_plus;
     reg                  queue_single;
 
-    wire                  head_at_tail  = queue_empty || queue_count[QUEUE_BITS];
-    wire [QUEUE_BITS-1:0] queue_read    = queue_pop ? queue_head_plus : queue_head[QUEUE_BITS-1:0];
-    wire                  queue_forward = queue_push && (queue_pop ? queue_single : head_at_tail);
+    wire [QUEUE_BITS-1:0] queue_read     = queue_pop ? queue_head_plus : queue_head[QUEUE_BITS-1:0];
+    wire                  queue_to_entry = queue_pop ? queue_single : queue_empty;
 
     always @(posedge clock)
-        queue_front <= queue_forward ? queue_entry : queue[queue_read];
+        queue_front <= queue_to_entry ? queue_entry : queue[queue_read];
 
 `ifndef SYNTHESIS
     always @(posedge clock)
@@ -705,9 +705,6 @@ module constant_cache #(
     wire        queue_matches  = queue_front[21:0] == resolved_group;
     wire        action_matches = {action_port, action_group, action_bank, action_sector} == resolved_group;
     wire        held_matches   = {held_port, held_group, held_bank, held_sector} == resolved_group;
-    wire        next_exists    = next_in_queue || next_in_action || next_in_fifo;
-    wire        next_matches   = next_in_queue  ? queue_matches :
-                                 next_in_action ? action_matches : held_matches;
 
     // The match against the next group is registered and acted on in the
     // next cycle. The queue head changes only by this pop, so a match taken
@@ -722,7 +719,8 @@ module constant_cache #(
     wire assign_from_orphan = resolve_state == RESOLVE_ASSIGN && orphan_assigned;
     wire assign_orphan      = resolve_state == RESOLVE_ASSIGN && orphan_confirmed && !orphan_valid &&
                               !orphan_assigned && !(action_valid && action_orphan);
-    wire no_match           = resolve_state == RESOLVE_ASSIGN && (!next_exists || !next_matches);
+    wire no_match           = resolve_state == RESOLVE_ASSIGN && !(next_in_queue && queue_matches) &&
+                              !(next_in_action && action_matches) && !(next_in_fifo && held_matches);
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -1330,15 +1328,17 @@ module constant_cache #(
         end
 
     // The read FIFO's ready is registered from the next state of the head,
-    // which keeps the head logic off the FIFO's register enables.
-    wire next_taken = !read_restart && !read_pop &&
-                      (set_taken || (fill_word && sdram_word == SDRAM_WORDS - 1));
+    // which keeps the head logic off the FIFO's register enables. A pop
+    // always opens the FIFO. Without one, the FIFO closes once the head's set
+    // has returned or its last word is taken, because a returned set always
+    // has a valid head.
+    wire next_taken = !read_restart && (set_taken || (fill_word && sdram_word == SDRAM_WORDS - 1));
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
             word_ready <= 1'b0;
         else
-            word_ready <= !(read_count_next != 2'd0 && next_returned) && !next_taken;
+            word_ready <= read_pop || (!head_returned && !set_complete && !next_taken);
 
 `ifndef SYNTHESIS
     always @(posedge clock)

@@ -90,7 +90,7 @@ plant late_count_at_end "meets its broadcast end" \
 plant head_flags_late "head flags matched the read queue" \
     's/wire next_returned = !read_pop \&\& (head_returned || set_complete);/wire next_returned = !read_pop \&\& head_returned;/'
 plant queue_head_stays "registered queue head" \
-    's/queue_read    = queue_pop ? queue_head_plus : queue_head/queue_read    = queue_head/'
+    's/= queue_pop ? queue_head_plus : queue_head\[/= queue_head[/'
 
 # Release against the late end of a fill, with its planted copy
 sh tb/constants/release_fill.sh || status=1
