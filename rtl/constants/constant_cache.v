@@ -79,7 +79,7 @@ module constant_cache #(
 
     localparam [1:0] READS = 2'd2;
 
-    integer s, n, u, v, w, g, t, e, r, f, h, p, c;
+    integer s, n, u, v, w, g, t, e, r, f, h, p, c, q, i, m, x;
 
     // no transfer is taken in reset or in the cycle it ends
     reg running;
@@ -215,7 +215,6 @@ module constant_cache #(
     reg  head_drop;
 
     wire head_claim  = action_decision[DECIDE_ATTACH] && action_entry == read_head;
-    wire head_done   = head_valid && head_returned;
     wire fill_start  = bus_free && head_fill && !invalidate;
     wire fill_park   = head_park && !invalidate && !head_claim;
     wire fill_drop   = head_drop && !invalidate && !head_claim;
@@ -276,6 +275,16 @@ module constant_cache #(
     wire key_current = key_sector == lookup_sector && key_bank == lookup_bank &&
                        key_orphan == lookup_from_orphan;
 
+    // Each group of eight lines compares with its own copy of the key, so
+    // that no copy drives more than about ten compares. The keep attribute
+    // stops synthesis from merging the copies.
+    reg [13*LINES/8-1:0] line_keys;
+
+    (* keep *)
+    always @(posedge clock)
+        for (x = 0; x < LINES / 8; x = x + 1)
+            line_keys[13*x +: 13] <= {lookup_bank, lookup_sector};
+
     reg                 slot_found;
     reg                 free_found;
     reg                 attach_found;
@@ -283,22 +292,20 @@ module constant_cache #(
     reg                 victim_found;
     reg [LINE_BITS-1:0] victim_line;
     reg [1:0]           slot_pointer;
-    reg [LINE_BITS-1:0] line_pointer;
 
     // Victim candidates, one cycle old. A probe is dropped after any write
     // that could make a line unusable in that cycle. The invalid lines are
     // kept as the lowest one of each group of eight.
-    reg [LINES-1:0]         line_usable_now;
     reg [LINES/8-1:0]       empty_groups;
     reg [3*LINES/8-1:0]     empty_offsets;
     reg [3:0]               usable_window;
     reg [4*LINE_BITS-1:0]   window_lines;
     reg                     table_written;
 
-    always @(*)
-        for (v = 0; v < LINES; v = v + 1)
-            line_usable_now[v] = line_state[v] != LINE_FETCHING &&
-                                 !(bus_active && bus_line == v[LINE_BITS-1:0]);
+    // The four window lines are kept as registers, and the fetching state
+    // as one flag a line, so that the window lookup is a plain multiplexer.
+    reg [4*LINE_BITS-1:0]   pointer_lines;
+    reg [LINES-1:0]         line_fetching;
 
     function [2:0] lowest_of_eight;
         input [7:0] vector;
@@ -326,8 +333,9 @@ module constant_cache #(
             table_written <= 1'b1;
         end else begin
             for (u = 0; u < 4; u = u + 1) begin
-                window_lines[u*LINE_BITS +: LINE_BITS] <= line_pointer + u[LINE_BITS-1:0];
-                usable_window[u] <= line_usable_now[line_pointer + u[LINE_BITS-1:0]];
+                window_lines[u*LINE_BITS +: LINE_BITS] <= pointer_lines[u*LINE_BITS +: LINE_BITS];
+                usable_window[u] <= !line_fetching[pointer_lines[u*LINE_BITS +: LINE_BITS]] &&
+                                    !(bus_active && bus_line == pointer_lines[u*LINE_BITS +: LINE_BITS]);
             end
             for (u = 0; u < LINES / 8; u = u + 1) begin
                 empty_groups[u]         <= |line_invalid[8*u +: 8];
@@ -336,30 +344,6 @@ module constant_cache #(
             table_written <= action_valid || read_pop || invalidate;
         end
     end
-
-    // Lowest set bit of a line vector as a tree of two-way choices. A loop
-    // of ifs maps to a chain of 32 multiplexers.
-    function [LINE_BITS-1:0] lowest_line;
-        input [LINES-1:0] vector;
-        reg   [LINES-1:0]           found;
-        reg   [LINES*LINE_BITS-1:0] index;
-        integer level, k;
-        begin
-            found = vector;
-            index = {(LINES * LINE_BITS){1'b0}};
-            for (level = 0; level < LINE_BITS; level = level + 1) begin
-                for (k = 0; k < (LINES >> (level + 1)); k = k + 1) begin
-                    if (found[2*k])
-                        index[k*LINE_BITS +: LINE_BITS] = index[2*k*LINE_BITS +: LINE_BITS];
-                    else
-                        index[k*LINE_BITS +: LINE_BITS] = index[(2*k+1)*LINE_BITS +: LINE_BITS] |
-                                                          (1 << level);
-                    found[k] = found[2*k] || found[2*k+1];
-                end
-            end
-            lowest_line = index[LINE_BITS-1:0];
-        end
-    endfunction
 
     // lowest matching slot
     function [1:0] lowest_slot;
@@ -407,8 +391,8 @@ module constant_cache #(
         free_found     = |slot_free;
 
         for (n = 0; n < LINES; n = n + 1)
-            line_match[n] = line_state[n] == LINE_VALID && line_sector[n] == key_sector &&
-                            line_bank[n] == key_bank;
+            line_match[n] = line_state[n] == LINE_VALID &&
+                            {line_bank[n], line_sector[n]} == line_keys[13*(n/8) +: 13];
 
         // a prefetched read of the set that no slot has claimed
         attach_found = 1'b0;
@@ -509,9 +493,22 @@ module constant_cache #(
                         upstream_running && !action_valid && !pop_idle &&
                         (orphan_valid || (held_valid && !queue_count[QUEUE_BITS]));
 
-    // hit line after the probe register
+    // Hit line after the probe register
+    // The lowest matching group of eight is taken, and in it the lowest
+    // line. The choice is an AND-OR of one-hot terms, because a loop of ifs
+    // maps to a chain of multiplexers.
     wire                 probe_line_hit = |probe_line_groups;
-    wire [LINE_BITS-1:0] probe_hit_line = lowest_line(probe_line_match);
+    reg  [LINES/8-1:0]   first_group;
+    reg  [LINE_BITS-1:0] probe_hit_line;
+
+    always @(*) begin
+        probe_hit_line = {LINE_BITS{1'b0}};
+        for (m = 0; m < LINES / 8; m = m + 1) begin
+            first_group[m] = probe_line_groups[m] && (probe_line_groups & ((1 << m) - 1)) == 0;
+            probe_hit_line = probe_hit_line | ({LINE_BITS{first_group[m]}} &
+                             {m[LINE_BITS-4:0], lowest_of_eight(probe_line_match[8*m +: 8])});
+        end
+    end
 
     // While groups without a request may still arrive, a queued request
     // leaves one slot free for them, unless the dispatch waits for it.
@@ -580,15 +577,39 @@ module constant_cache #(
     reg [QUEUE_BITS:0] queue_tail;
     wire               queue_push = action_done && !action_orphan;
     wire               queue_pop;
-    wire [23:0]        queue_front = queue[queue_head[QUEUE_BITS-1:0]];
     wire [QUEUE_BITS:0] queue_tail_next  = queue_tail + 1'b1;
     wire [QUEUE_BITS:0] queue_count_up   = queue_count + 1'b1;
     wire [QUEUE_BITS:0] queue_count_down = queue_count - 1'b1;
+    wire [23:0]         queue_entry      = {action_slot, action_port, action_group,
+                                            action_bank, action_sector};
 
     always @(posedge clock)
         if (queue_push)
-            queue[queue_tail[QUEUE_BITS-1:0]] <= {action_slot, action_port, action_group,
-                                                   action_bank, action_sector};
+            queue[queue_tail[QUEUE_BITS-1:0]] <= queue_entry;
+
+    // Registered queue head
+    // The head entry is read a cycle early into a register, so the resolver
+    // compare starts at a flip-flop. The register is only meaningful while
+    // the queue holds an entry, which covers the flush of an acc-domain
+    // reset. Where the queue ends the cycle holding at most the entry
+    // pushed in it, the register takes the action's entry, pushed or not,
+    // which keeps the push off the register.
+    reg [23:0]           queue_front;
+    reg [QUEUE_BITS-1:0] queue_head_plus;
+    reg                  queue_single;
+
+    wire [QUEUE_BITS-1:0] queue_read     = queue_pop ? queue_head_plus : queue_head[QUEUE_BITS-1:0];
+    wire                  queue_to_entry = queue_pop ? queue_single : queue_empty;
+
+    always @(posedge clock)
+        queue_front <= queue_to_entry ? queue_entry : queue[queue_read];
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!queue_empty && queue_front !== queue[queue_head[QUEUE_BITS-1:0]])
+            $fatal(1, "constant_cache: registered queue head %h differs from entry %h",
+                   queue_front, queue[queue_head[QUEUE_BITS-1:0]]);
+`endif
 
     reg        orphan_assigned;
     reg [1:0]  orphan_slot;
@@ -684,9 +705,6 @@ module constant_cache #(
     wire        queue_matches  = queue_front[21:0] == resolved_group;
     wire        action_matches = {action_port, action_group, action_bank, action_sector} == resolved_group;
     wire        held_matches   = {held_port, held_group, held_bank, held_sector} == resolved_group;
-    wire        next_exists    = next_in_queue || next_in_action || next_in_fifo;
-    wire        next_matches   = next_in_queue  ? queue_matches :
-                                 next_in_action ? action_matches : held_matches;
 
     // The match against the next group is registered and acted on in the
     // next cycle. The queue head changes only by this pop, so a match taken
@@ -701,7 +719,8 @@ module constant_cache #(
     wire assign_from_orphan = resolve_state == RESOLVE_ASSIGN && orphan_assigned;
     wire assign_orphan      = resolve_state == RESOLVE_ASSIGN && orphan_confirmed && !orphan_valid &&
                               !orphan_assigned && !(action_valid && action_orphan);
-    wire no_match           = resolve_state == RESOLVE_ASSIGN && (!next_exists || !next_matches);
+    wire no_match           = resolve_state == RESOLVE_ASSIGN && !(next_in_queue && queue_matches) &&
+                              !(next_in_action && action_matches) && !(next_in_fifo && held_matches);
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -955,7 +974,7 @@ module constant_cache #(
     reg [9:0]   quiet_count;
 
     wire        word_valid;
-    wire        word_ready;
+    reg         word_ready;
     wire [31:0] word;
     wire        word_last;
 
@@ -988,8 +1007,7 @@ module constant_cache #(
 
     // Words of the next set wait in the read FIFO while the head waits for
     // the bus. Words with no issued read are dropped.
-    assign word_ready   = running && !head_done && !set_taken;
-    wire   word_dropped = word_valid && word_ready && !fill_word;
+    wire word_dropped = word_valid && word_ready && !fill_word;
 
     // Set layout: S in beats 0 to 6, h at the head of beat 7, B in beats 8
     // to 12, q at the tail of beat 7 and the reciprocals in beat 13. The
@@ -1309,6 +1327,25 @@ module constant_cache #(
             head_drop <= next_returned && next_stale;
         end
 
+    // The read FIFO's ready is registered from the next state of the head,
+    // which keeps the head logic off the FIFO's register enables. A pop
+    // always opens the FIFO. Without one, the FIFO closes once the head's set
+    // has returned or its last word is taken, because a returned set always
+    // has a valid head.
+    wire next_taken = !read_restart && (set_taken || (fill_word && sdram_word == SDRAM_WORDS - 1));
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            word_ready <= 1'b0;
+        else
+            word_ready <= read_pop || (!head_returned && !set_complete && !next_taken);
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (running && word_ready !== (!(head_valid && head_returned) && !set_taken))
+            $fatal(1, "constant_cache: registered read FIFO ready %b differs from the head state", word_ready);
+`endif
+
     // ------------------------------------------------------------------------
     // Lookup and action registers
     // ------------------------------------------------------------------------
@@ -1329,11 +1366,14 @@ module constant_cache #(
             orphan_assigned <= 1'b0;
             orphan_slot     <= 2'd0;
             slot_pointer    <= 2'd0;
-            line_pointer    <= {LINE_BITS{1'b0}};
+            for (q = 0; q < 4; q = q + 1)
+                pointer_lines[q*LINE_BITS +: LINE_BITS] <= q[LINE_BITS-1:0];
             queue_head      <= {(QUEUE_BITS + 1){1'b0}};
+            queue_head_plus <= {{(QUEUE_BITS - 1){1'b0}}, 1'b1};
             queue_tail      <= {(QUEUE_BITS + 1){1'b0}};
             queue_count     <= {(QUEUE_BITS + 1){1'b0}};
             queue_empty     <= 1'b1;
+            queue_single    <= 1'b0;
             cache_hit       <= 1'b0;
             cache_miss      <= 1'b0;
         end else begin
@@ -1370,7 +1410,8 @@ module constant_cache #(
             if (action_done && !action_join)
                 slot_pointer <= action_slot + 2'd1;
             if (action_read)
-                line_pointer <= action_line + 1'b1;
+                for (q = 0; q < 4; q = q + 1)
+                    pointer_lines[q*LINE_BITS +: LINE_BITS] <= action_line + q[LINE_BITS-1:0] + 1'b1;
 
             if (action_done && action_orphan) begin
                 orphan_assigned <= 1'b1;
@@ -1383,14 +1424,18 @@ module constant_cache #(
             // the carry chains.
             if (queue_push)
                 queue_tail <= queue_tail_next;
-            if (queue_pop)
-                queue_head <= queue_head + 1'b1;
+            if (queue_pop) begin
+                queue_head      <= queue_head + 1'b1;
+                queue_head_plus <= queue_head_plus + 1'b1;
+            end
             if (queue_push && !queue_pop) begin
-                queue_count <= queue_count_up;
-                queue_empty <= 1'b0;
+                queue_count  <= queue_count_up;
+                queue_empty  <= 1'b0;
+                queue_single <= queue_empty;
             end else if (queue_pop && !queue_push) begin
-                queue_count <= queue_count_down;
-                queue_empty <= queue_count == 1;
+                queue_count  <= queue_count_down;
+                queue_empty  <= queue_count == 1;
+                queue_single <= queue_count == 2;
             end
 
             if (!upstream_running) begin
@@ -1398,9 +1443,12 @@ module constant_cache #(
                 action_decision <= 5'd0;
                 orphan_assigned <= 1'b0;
                 queue_head      <= queue_push ? queue_tail_next : queue_tail;
+                queue_head_plus <= queue_push ? queue_tail_next[QUEUE_BITS-1:0] + 1'b1 :
+                                                queue_tail_next[QUEUE_BITS-1:0];
                 queue_tail      <= queue_push ? queue_tail_next : queue_tail;
                 queue_count     <= {(QUEUE_BITS + 1){1'b0}};
                 queue_empty     <= 1'b1;
+                queue_single    <= 1'b0;
             end
         end
     end
@@ -1527,6 +1575,7 @@ module constant_cache #(
                 line_sector[e] <= 12'd0;
                 line_bank[e]   <= 1'b0;
             end
+            line_fetching <= {LINES{1'b0}};
         end else begin
             for (e = 0; e < SLOTS; e = e + 1) begin
                 group_refs[e] <= group_refs_next[e];
@@ -1563,20 +1612,38 @@ module constant_cache #(
             for (e = 0; e < LINES; e = e + 1) begin
                 if (invalidate && line_state[e] == LINE_VALID && line_bank[e] == invalidated_bank)
                     line_state[e] <= LINE_INVALID;
-                if (action_read && action_line == e[LINE_BITS-1:0]) begin
-                    line_state[e]  <= LINE_FETCHING;
-                    line_sector[e] <= action_sector;
-                    line_bank[e]   <= action_bank;
-                end
                 // A release that meets the late end of a fill leaves the line
                 // invalid, because no read is left to end its fetching state
                 if (line_filled[e])
                     line_state[e] <= invalidate && line_bank[e] == invalidated_bank ? LINE_INVALID : LINE_VALID;
                 if (line_dropped[e])
                     line_state[e] <= LINE_INVALID;
+                if (line_filled[e] || line_dropped[e])
+                    line_fetching[e] <= 1'b0;
+
+                // A new read never takes a fetching line, so it never meets
+                // the end of a fill on its line and is written last, next to
+                // the register (checked in simulation).
+                if (action_read && action_line == e[LINE_BITS-1:0]) begin
+                    line_state[e]    <= LINE_FETCHING;
+                    line_sector[e]   <= action_sector;
+                    line_bank[e]     <= action_bank;
+                    line_fetching[e] <= 1'b1;
+                end
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (running)
+            for (i = 0; i < LINES; i = i + 1) begin
+                if (line_fetching[i] !== (line_state[i] == LINE_FETCHING))
+                    $fatal(1, "constant_cache: fetching flag of line %0d differs from its state", i);
+                if (action_read && action_line == i[LINE_BITS-1:0] && (line_filled[i] || line_dropped[i]))
+                    $fatal(1, "constant_cache: new read of line %0d meets the end of its fill", i);
+            end
+`endif
 
     // ------------------------------------------------------------------------
     // Delivery counts
