@@ -97,7 +97,7 @@ the following table, each with its run and commit.
 | Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
 | The same, first round | as above | no seed met every clock; rows seed 1 missed rx_b only (117.90 MHz), rows seed 2 fit only (94.27 MHz) | no | runs/pnr-grade7-round1, b16ce73 |
 | The grade-8 release netlist on grade 7 | as above | fit 92.95 and 83.71, sdram 92.40 and 95.18, rx_b 115.75 and 110.31 MHz (seeds 1, 2) | no | runs/pnr-grade7-start, 961d80e |
-| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 27 of 28 met, and `make ooc` now fails on the miss; the constant cache reaches 132.28 MHz on seed 1 (136.46 on seed 2), the same on 98b4d7d, b185e35 and d527f24, whose changes leave the cache alone. Parameter calculator 154.18 and 150.24, block builder 220.36 and 204.92 MHz | no | make ooc, d527f24 |
+| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 27 of 28 met, and `make ooc` fails on the miss; the constant cache reaches 132.28 MHz on seed 1 (136.46 on seed 2), the same on 98b4d7d, b185e35, d527f24 and 669904a, whose changes leave the cache alone. Accumulator engine 122.87 and 120.57, accumulator cluster 112.16 and 118.47, sector scheduler 127.16 and 118.79, parameter calculator 154.18 and 150.24, block builder 220.36 and 204.92 MHz | no | make ooc, 669904a |
 | Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,239 of 5,350 lines), the 111 uncovered lines listed by `make coverage` | yes | make coverage, RTL of 669904a with the exclusion list of b062c50 |
 | Fit cluster in its harness, grade 7 | 133 MHz | 120.08 and 132.93 MHz (seeds 1, 2) on c6dce9c, 117.54 on seed 1 of 4ab216d; limited by block RAM outputs (4.85 to 5.05 ns clock to output) into fabric registers | no | runs/ooc-grade7-fit section 7 |
 | Receiver on its pins, grade 7 | port clock 160 MHz | 164.07 and 155.59 MHz (seeds 1, 2) | no | runs/ooc-grade7-receiver, 79dbe1a |
