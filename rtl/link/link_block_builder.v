@@ -29,15 +29,26 @@ module link_block_builder (
 
     wire [1:0]   entry_kind = entry_data[33:32];
 
+    // A record with no payload word is an end-of-event slot, because every
+    // seed has at least five payload words
+    reg          payload_seen;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             payload_index  <= 4'd0;
+            payload_seen   <= 1'b0;
             descriptor_low <= 32'd0;
         end else if (entry_valid && entry_ready) begin
             case (entry_kind)
-                ENTRY_PAYLOAD: payload_index  <= payload_index + 1'b1;
+                ENTRY_PAYLOAD: begin
+                    payload_index <= payload_index + 1'b1;
+                    payload_seen  <= 1'b1;
+                end
                 ENTRY_LOW:     descriptor_low <= entry_data[31:0];
-                default:       payload_index  <= 4'd0;
+                default: begin
+                    payload_index <= 4'd0;
+                    payload_seen  <= 1'b0;
+                end
             endcase
         end
     end
@@ -110,14 +121,14 @@ module link_block_builder (
     reg          block_end_slot;
     reg  [63:0]  block_descriptor;
     reg          block_full;
-    reg  [2:0]   row_index;
+    reg  [7:0]   row_select;
     reg          lost;
     reg          output_valid;
 
     wire close      = entry_valid && entry_ready && entry_kind == ENTRY_HIGH;
     wire end_slot   = (entry_data[22:21] == 2'd1);
     wire emit       = block_full && !row_flush && (!output_valid || row_ready);
-    wire block_next = close || (block_full && !(emit && row_index == 3'd7));
+    wire block_next = close || (block_full && !(emit && row_select[7]));
 
     // A closing entry waits until the output block is empty, which keeps the
     // port buffer's ready off the load of the row bits.
@@ -127,21 +138,18 @@ module link_block_builder (
         if (!reset_n) begin
             block_full       <= 1'b0;
             block_end_slot   <= 1'b0;
-            row_index        <= 3'd0;
             lost             <= 1'b0;
             output_valid     <= 1'b0;
             block_descriptor <= 64'd0;
         end else begin
             if (row_flush) begin
                 lost         <= 1'b1;
-                row_index    <= 3'd0;
                 output_valid <= 1'b0;
                 if (block_end_slot)
                     block_descriptor[55] <= 1'b1;
             end else begin
                 if (emit) begin
                     output_valid <= 1'b1;
-                    row_index    <= row_index + 1'b1;
                 end else if (row_ready) begin
                     output_valid <= 1'b0;
                 end
@@ -184,51 +192,52 @@ module link_block_builder (
     // ------------------------------------------------------------------------
     // Row selection into the output register
     // ------------------------------------------------------------------------
-    // The row to send is chosen by a one-hot register that is loaded with the
-    // next row index, so the output register sees an AND-OR of registers and
-    // not a decode of row_index. An end-of-event block sends zero rows before
-    // its descriptor. They are cleared at the output register, so that the
-    // select stays off the closing entry, which comes from the staging RAM.
-    function [7:0] row_decode;
-        input [2:0] index;
-        integer     k;
-        for (k = 0; k < 8; k = k + 1)
-            row_decode[k] = (index == k[2:0]);
-    endfunction
-
-    wire [2:0] row_index_next = row_flush ? 3'd0 : emit ? row_index + 1'b1 : row_index;
-
-    reg  [7:0]  row_select;
+    // The row to send is a one-hot register that steps with each row, so the
+    // output register sees an AND-OR of registers. An end-of-event block
+    // sends zero rows before its descriptor. Its row picks are cleared a
+    // cycle ahead from the payload flag, which keeps both the clear and the
+    // closing entry from the staging RAM off the output register.
+    reg  [6:0]  row_pick;
+    reg         block_blank;
     reg  [71:0] row_next;
     integer     row;
 
+    wire [7:0] row_select_next = row_flush ? 8'd1
+                               : emit      ? {row_select[6:0], row_select[7]}
+                               : row_select;
+    wire       blank_next      = block_full ? block_blank : !payload_seen;
+
     always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            row_select <= 8'd1;
-        else
-            row_select <= row_decode(row_index_next);
+        if (!reset_n) begin
+            row_select  <= 8'd1;
+            row_pick    <= 7'd1;
+            block_blank <= 1'b0;
+        end else begin
+            row_select  <= row_select_next;
+            row_pick    <= blank_next ? 7'd0 : row_select_next[6:0];
+            block_blank <= blank_next;
+        end
 
     always @* begin
         row_next = row_select[7] ? {8'd0, block_descriptor} : 72'd0;
         for (row = 0; row < 7; row = row + 1)
-            if (row_select[row])
+            if (row_pick[row])
                 row_next = row_next | block_rows[72*row +: 72];
     end
 
 `ifndef SYNTHESIS
+    // Row select one-hot, row picks and blank flag against the end slot
     always @(posedge clock)
-        if (emit && row_select != row_decode(row_index))
-            $fatal(1, "%m: row select %b differs from row %0d at %0t",
-                   row_select, row_index, $time);
+        if (emit && (row_select == 8'd0 || (row_select & (row_select - 8'd1)) != 8'd0
+                     || row_pick !== (block_blank ? 7'd0 : row_select[6:0])
+                     || block_blank !== block_end_slot))
+            $fatal(1, "%m: row select %b, picks %b, blank %b against end slot %b at %0t",
+                   row_select, row_pick, block_blank, block_end_slot, $time);
 `endif
 
     always @(posedge clock)
-        if (emit) begin
-            if (block_end_slot && !row_select[7])
-                row_data <= 72'd0;
-            else
-                row_data <= row_next;
-        end
+        if (emit)
+            row_data <= row_next;
 
     assign row_valid = output_valid;
 

@@ -335,28 +335,6 @@ module link_record_check #(
     reg        synthetic_pending;
     reg [63:0] synthetic_descriptor;
 
-    // Header decisions, registered from the field flags a cycle ahead of
-    // the end event. The fields of a header are loaded from its first word
-    // and its CRC is checked two words later, so both copies agree at the
-    // end event.
-    reg header_continue;
-    reg header_opens;
-
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            header_continue <= 1'b0;
-            header_opens    <= 1'b0;
-        end else begin
-            header_continue <= field_count_ok && field_same && field_next;
-            header_opens    <= field_count_ok && field_zero && field_later;
-        end
-    end
-
-    wire order_ok = !accepting
-                 || (seeds_pending ? start_type == TYPE_SEED
-                    : event_open ? start_type != TYPE_SEED
-                    : start_type == TYPE_HEADER);
-
     // Seed descriptor from the group context
     wire [63:0] seed_descriptor = {
         8'd0,                          // group count
@@ -380,245 +358,261 @@ module link_record_check #(
         end_descriptor = {group_total, incomplete, 2'd1, 16'd0, PORT[0], 12'd0, 8'd0, number};
     endfunction
 
-    always @(posedge clock or negedge reset_n) begin : record_logic
-        reg        fail;
-        reg        fail_rollback;
-        reg        fail_retrain;
-        reg        write_descriptor;
-        reg [63:0] descriptor;
+    // ------------------------------------------------------------------------
+    // End decisions, one cycle ahead of the end event
+    // ------------------------------------------------------------------------
+    // A record's CRC is checked the cycle after its last payload word, and
+    // that word is the only event of the cycle before, so the record state is
+    // the same in both cycles. A header's fields come from its first word,
+    // two cycles ahead. An end-of-event record has a single payload word,
+    // which is compared here as it is loaded into the fields.
+    wire [15:0] word_event = payload_word[31:16];
+    wire        word_same  = (word_event == event_number);
+    wire        word_later = framer_current
+                             && (!resume_after_valid || later(word_event, resume_after));
 
+    // An open event is always accepting, so event_open stands for both
+    wire        in_event    = event_open;
+    wire        continue_ok = field_count_ok && field_same && field_next;
+    wire        opens_ok    = field_count_ok && field_zero && field_later;
+
+    reg         end_continue;
+    reg         end_opens;
+    reg         end_fails;
+    reg         end_seed;
+    reg         end_close;
+    reg         end_discard;
+    reg  [31:0] end_low;
+
+    always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            accepting            <= 1'b0;
-            halted               <= 1'b0;
-            active_type          <= 2'd0;
-            store                <= 1'b0;
-            event_number         <= 16'd0;
-            group_index          <= 8'd0;
-            next_group           <= 8'd1;
-            seed_count           <= 7'd0;
-            sector               <= 12'd0;
-            seed_index           <= 7'd0;
-            seeds_left           <= 7'd0;
-            seeds_pending        <= 1'b0;
-            groups_received      <= 8'd0;
-            event_open           <= 1'b0;
-            last_closed          <= 16'd0;
-            last_closed_valid    <= 1'b0;
-            field_event          <= 16'd0;
-            field_group          <= 8'd0;
-            field_count          <= 7'd0;
-            field_sector         <= 12'd0;
-            field_later          <= 1'b0;
-            field_same           <= 1'b0;
-            field_zero           <= 1'b0;
-            field_next           <= 1'b0;
-            field_total_ok       <= 1'b0;
-            field_count_ok       <= 1'b0;
-            high_pending         <= 1'b0;
-            high_word            <= 32'd0;
-            synthetic_pending    <= 1'b0;
-            retrain              <= 1'b0;
-            entry_valid          <= 1'b0;
-            entry_data           <= 34'd0;
-            commit               <= 1'b0;
-            rollback             <= 1'b0;
-            crc_error            <= 1'b0;
-            sequence_error       <= 1'b0;
-            framing_error        <= 1'b0;
-            overflow             <= 1'b0;
-            seed_accepted        <= 1'b0;
+            end_continue <= 1'b0;
+            end_opens    <= 1'b0;
+            end_fails    <= 1'b0;
+            end_seed     <= 1'b0;
+            end_close    <= 1'b0;
+            end_discard  <= 1'b0;
         end else begin
-            fail             = 1'b0;
-            fail_rollback    = 1'b0;
-            fail_retrain     = 1'b1;
-            write_descriptor = 1'b0;
-            descriptor       = 64'd0;
+            end_continue <= active_type == TYPE_HEADER && in_event && continue_ok;
+            end_opens    <= active_type == TYPE_HEADER && !in_event && opens_ok;
+            end_fails    <= (active_type == TYPE_HEADER
+                             && (in_event ? !continue_ok
+                                          : !opens_ok && (accepting || !field_count_ok)))
+                         || (active_type == TYPE_END && store && accepting && !word_same);
+            end_seed     <= active_type == TYPE_SEED && store;
+            end_close    <= active_type == TYPE_END && store && accepting && word_same;
+            end_discard  <= active_type == TYPE_END && store && !accepting && word_later;
+        end
+    end
 
-            retrain        <= 1'b0;
-            entry_valid    <= 1'b0;
-            commit         <= 1'b0;
-            rollback       <= 1'b0;
-            crc_error      <= 1'b0;
-            sequence_error <= 1'b0;
-            framing_error  <= 1'b0;
-            overflow       <= 1'b0;
-            seed_accepted  <= 1'b0;
+    // Low descriptor word, read only with a descriptor write
+    always @(posedge clock)
+        if (active_type == TYPE_SEED)
+            end_low <= {sector[7:0], group_index, event_number};
+        else
+            end_low <= {16'd0, word_event};
 
-            // Second descriptor word of the record closed last cycle, or a
-            // closing slot written after an error
-            if (high_pending) begin
-                high_pending <= 1'b0;
-                entry_valid  <= 1'b1;
-                entry_data   <= {ENTRY_HIGH, high_word};
-                commit       <= 1'b1;
-            end else if (synthetic_pending) begin
-                synthetic_pending <= 1'b0;
-                entry_valid       <= 1'b1;
-                entry_data        <= {ENTRY_LOW, synthetic_descriptor[31:0]};
-                high_pending      <= 1'b1;
-                high_word         <= synthetic_descriptor[63:32];
-            end
+    // ------------------------------------------------------------------------
+    // Record stage decisions
+    // ------------------------------------------------------------------------
+    wire live = !halted;
 
-            if (halted) begin
+    wire type_bad   = seeds_pending ? start_type != TYPE_SEED
+                    : event_open    ? start_type == TYPE_SEED
+                    : start_type != TYPE_HEADER;
+    wire needs_room = (accepting && start_type == TYPE_SEED) || start_type == TYPE_END;
+    wire order_bad  = accepting && type_bad;
+
+    wire start_bad   = start_event && order_bad;
+    wire start_full  = start_event && !order_bad && needs_room && !room;
+    wire start_store = !order_bad && needs_room && room;
+    wire end_bad     = end_event && end_fails;
+    wire frame_stops = framing_event || sequence_event || (crc_checked && (!crc_match || end_fails));
+
+    // Errors that stop the frame until the lock drops, and all errors. In an
+    // open event a start fails on its order or on a lack of room, which is
+    // decoded apart so that the closing slot sees fewer terms.
+    wire open_start_fails = (seeds_pending ? start_type != TYPE_SEED : start_type == TYPE_SEED)
+                            || ((start_type == TYPE_SEED || start_type == TYPE_END) && !room);
+
+    wire framing_now = live && (framing_event || start_bad || end_bad);
+    wire stop        = live && (frame_stops || start_bad);
+    wire fail        = live && (frame_stops || start_bad || start_full);
+    wire fail_close  = live && in_event && (frame_stops || (start_event && open_start_fails));
+
+    wire open_now     = live && end_event && end_opens && room;
+    wire continue_now = live && end_event && end_continue;
+    wire seed_now     = live && end_event && end_seed;
+    wire close_now    = live && end_event && (end_close || end_discard);
+    wire describe     = seed_now || close_now;
+    wire payload_now  = live && payload_event && store && active_type == TYPE_SEED;
+    wire rollback_now = live && store && (framing_event || crc_event);
+
+    // High descriptor word
+    wire        incomplete  = !(accepting && field_total_ok);
+    wire [31:0] seed_high   = seed_descriptor[63:32];
+    wire [31:0] end_high    = {field_group, incomplete, 2'd1, 16'd0, PORT[0], 4'd0};
+    wire        closing_low = synthetic_pending && !high_pending;
+
+    // ------------------------------------------------------------------------
+    // Record state
+    // ------------------------------------------------------------------------
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            halted      <= 1'b0;
+            retrain     <= 1'b0;
+            accepting   <= 1'b0;
+            event_open  <= 1'b0;
+            store       <= 1'b0;
+            active_type <= 2'd0;
+        end else begin
+            retrain <= stop;
+            if (halted)
                 halted <= locked;
-            end else begin
-                if (framing_event) begin
-                    fail          = 1'b1;
-                    fail_rollback = store;
-                    framing_error <= 1'b1;
-                end
+            else
+                halted <= stop;
 
-                if (sequence_event) begin
-                    fail = 1'b1;
-                    sequence_error <= 1'b1;
-                end
+            accepting  <= (accepting && !fail) || open_now;
+            event_open <= (event_open && !fail_close && !(live && end_event && end_close))
+                          || open_now;
 
-                if (crc_event) begin
-                    fail          = 1'b1;
-                    fail_rollback = store;
-                    crc_error    <= 1'b1;
-                end
+            if (live && start_event) begin
+                active_type <= start_type;
+                store       <= start_store;
+            end else if (fail) begin
+                store <= 1'b0;
+            end
+        end
+    end
 
-                if (start_event) begin
-                    active_type <= start_type;
-                    store       <= 1'b0;
-                    if (!order_ok) begin
-                        fail = 1'b1;
-                        framing_error <= 1'b1;
-                    end else if ((accepting && start_type == TYPE_SEED) || start_type == TYPE_END) begin
-                        if (!room) begin
-                            fail         = 1'b1;
-                            fail_retrain = 1'b0;
-                            overflow    <= 1'b1;
-                        end else begin
-                            store <= 1'b1;
-                        end
-                    end
-                end
+    // Group context
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            event_number    <= 16'd0;
+            group_index     <= 8'd0;
+            next_group      <= 8'd1;
+            seed_count      <= 7'd0;
+            sector          <= 12'd0;
+            seed_index      <= 7'd0;
+            seeds_left      <= 7'd0;
+            seeds_pending   <= 1'b0;
+            groups_received <= 8'd0;
+            seed_accepted   <= 1'b0;
+        end else begin
+            seed_accepted <= seed_now;
 
-                if (payload_event) begin
-                    if (payload_number == 4'd0) begin
-                        field_event    <= payload_word[31:16];
-                        field_group    <= payload_word[15:8];
-                        field_count    <= payload_word[6:0];
-                        field_later    <= framer_current &&
-                                          (!resume_after_valid || later(payload_word[31:16], resume_after));
-                        field_same     <= (payload_word[31:16] == event_number);
-                        field_zero     <= (payload_word[15:8] == 8'd0);
-                        field_next     <= (payload_word[15:8] == next_group);
-                        field_total_ok <= (payload_word[15:8] == groups_received);
-                        field_count_ok <= (payload_word[6:0] != 7'd0) && (payload_word[6:0] <= 7'd64);
-                    end
-                    if (payload_number == 4'd1)
-                        field_sector <= payload_word[11:0];
-                    if (store && active_type == TYPE_SEED) begin
-                        entry_valid <= 1'b1;
-                        entry_data  <= {ENTRY_PAYLOAD, payload_word};
-                    end
-                end
-
-                if (end_event) begin
-                    case (active_type)
-                        TYPE_HEADER: begin
-                            if (accepting && event_open) begin
-                                if (header_continue) begin
-                                    group_index     <= field_group;
-                                    next_group      <= field_group + 8'd1;
-                                    seed_count      <= field_count;
-                                    seeds_left      <= field_count;
-                                    seeds_pending   <= 1'b1;
-                                    sector          <= field_sector;
-                                    seed_index      <= 7'd0;
-                                    groups_received <= groups_received + 8'd1;
-                                end else begin
-                                    fail = 1'b1;
-                                    framing_error <= 1'b1;
-                                end
-                            end else if (header_opens && !room) begin
-                                // An event opens only with room for its closing slot
-                                overflow <= 1'b1;
-                            end else if (header_opens) begin
-                                accepting       <= 1'b1;
-                                event_open      <= 1'b1;
-                                event_number    <= field_event;
-                                group_index     <= 8'd0;
-                                next_group      <= 8'd1;
-                                seed_count      <= field_count;
-                                seeds_left      <= field_count;
-                                seeds_pending   <= 1'b1;
-                                sector          <= field_sector;
-                                seed_index      <= 7'd0;
-                                groups_received <= 8'd1;
-                            end else if (accepting || !field_count_ok) begin
-                                fail = 1'b1;
-                                framing_error <= 1'b1;
-                            end
-                        end
-
-                        TYPE_SEED: begin
-                            if (store) begin
-                                write_descriptor = 1'b1;
-                                descriptor       = seed_descriptor;
-                                seed_index      <= seed_index + 7'd1;
-                                seeds_left      <= seeds_left - 7'd1;
-                                seeds_pending   <= seeds_left != 7'd1;
-                                seed_accepted   <= 1'b1;
-                            end
-                        end
-
-                        TYPE_END: begin
-                            if (store && accepting) begin
-                                if (!field_same) begin
-                                    fail = 1'b1;
-                                    framing_error <= 1'b1;
-                                end else begin
-                                    write_descriptor  = 1'b1;
-                                    descriptor        = end_descriptor(field_event, !field_total_ok,
-                                                                       field_group);
-                                    event_open        <= 1'b0;
-                                    last_closed       <= field_event;
-                                    last_closed_valid <= 1'b1;
-                                end
-                            end else if (store && field_later) begin
-                                // An event discarded while resuming is reported once
-                                write_descriptor  = 1'b1;
-                                descriptor        = end_descriptor(field_event, 1'b1, field_group);
-                                last_closed       <= field_event;
-                                last_closed_valid <= 1'b1;
-                            end
-                        end
-
-                        default: ;
-                    endcase
-                end
+            if (open_now || continue_now) begin
+                group_index     <= field_group;
+                next_group      <= field_group + 8'd1;
+                seed_count      <= field_count;
+                seeds_left      <= field_count;
+                seeds_pending   <= 1'b1;
+                sector          <= field_sector;
+                seed_index      <= 7'd0;
+                groups_received <= open_now ? 8'd1 : groups_received + 8'd1;
+            end else if (seed_now) begin
+                seed_index      <= seed_index + 7'd1;
+                seeds_left      <= seeds_left - 7'd1;
+                seeds_pending   <= seeds_left != 7'd1;
             end
 
-            if (write_descriptor) begin
-                entry_valid  <= 1'b1;
-                entry_data   <= {ENTRY_LOW, descriptor[31:0]};
-                high_pending <= 1'b1;
-                high_word    <= descriptor[63:32];
-            end
+            if (open_now)
+                event_number <= field_event;
+        end
+    end
 
-            // An error drops the record, closes the open event as incomplete
-            // and resumes at the next group 0
-            if (fail) begin
-                rollback  <= fail_rollback;
-                accepting <= 1'b0;
-                store     <= 1'b0;
-                if (fail_rollback)
-                    entry_valid <= 1'b0;
-                if (accepting && event_open) begin
-                    synthetic_pending    <= 1'b1;
-                    event_open           <= 1'b0;
-                    last_closed          <= event_number;
-                    last_closed_valid    <= 1'b1;
-                end
-                if (fail_retrain) begin
-                    retrain <= 1'b1;
-                    halted  <= 1'b1;
-                end
+    // Fields of the record being received
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            field_event    <= 16'd0;
+            field_group    <= 8'd0;
+            field_count    <= 7'd0;
+            field_sector   <= 12'd0;
+            field_later    <= 1'b0;
+            field_same     <= 1'b0;
+            field_zero     <= 1'b0;
+            field_next     <= 1'b0;
+            field_total_ok <= 1'b0;
+            field_count_ok <= 1'b0;
+        end else if (live && payload_event) begin
+            if (payload_number == 4'd0) begin
+                field_event    <= word_event;
+                field_group    <= payload_word[15:8];
+                field_count    <= payload_word[6:0];
+                field_later    <= word_later;
+                field_same     <= word_same;
+                field_zero     <= (payload_word[15:8] == 8'd0);
+                field_next     <= (payload_word[15:8] == next_group);
+                field_total_ok <= (payload_word[15:8] == groups_received);
+                field_count_ok <= (payload_word[6:0] != 7'd0) && (payload_word[6:0] <= 7'd64);
             end
+            if (payload_number == 4'd1)
+                field_sector <= payload_word[11:0];
+        end
+    end
+
+    // Event close, taken a cycle after an error
+    // An error closes the event a cycle late, which keeps the error decision
+    // off the 16 enables. The resume point is next compared at the first
+    // word of a later record, at least three cycles on.
+    reg fail_closed;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            fail_closed       <= 1'b0;
+            last_closed       <= 16'd0;
+            last_closed_valid <= 1'b0;
+        end else begin
+            fail_closed <= fail_close;
+            if (fail_closed || close_now) begin
+                last_closed       <= fail_closed ? event_number : field_event;
+                last_closed_valid <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Staging writes and error flags
+    // ------------------------------------------------------------------------
+    // The word is chosen from the pending words and the record's own, and is
+    // read by the staging buffer only with entry_valid. A descriptor or a
+    // payload word is never written while a descriptor word is pending.
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            entry_valid       <= 1'b0;
+            entry_data        <= 34'd0;
+            commit            <= 1'b0;
+            rollback          <= 1'b0;
+            high_pending      <= 1'b0;
+            high_word         <= 32'd0;
+            synthetic_pending <= 1'b0;
+            crc_error         <= 1'b0;
+            sequence_error    <= 1'b0;
+            framing_error     <= 1'b0;
+            overflow          <= 1'b0;
+        end else begin
+            entry_valid <= (high_pending || synthetic_pending || payload_now || describe)
+                           && !rollback_now;
+            if (high_pending)
+                entry_data <= {ENTRY_HIGH, high_word};
+            else if (synthetic_pending)
+                entry_data <= {ENTRY_LOW, synthetic_descriptor[31:0]};
+            else if (crc_checked)
+                entry_data <= {ENTRY_LOW, end_low};
+            else
+                entry_data <= {ENTRY_PAYLOAD, payload_word};
+
+            commit            <= high_pending;
+            rollback          <= rollback_now;
+            high_pending      <= describe || closing_low;
+            high_word         <= closing_low ? synthetic_descriptor[63:32]
+                                 : active_type == TYPE_SEED ? seed_high : end_high;
+            synthetic_pending <= fail_close || (synthetic_pending && high_pending);
+
+            crc_error      <= live && crc_event;
+            sequence_error <= live && sequence_event;
+            framing_error  <= framing_now;
+            overflow       <= live && (start_full || (end_event && end_opens && !room));
         end
     end
 
@@ -633,19 +627,75 @@ module link_record_check #(
             synthetic_descriptor <= end_descriptor(event_number, 1'b1, groups_received);
 
 `ifndef SYNTHESIS
-    // Early header decisions against their original expressions
+    // ------------------------------------------------------------------------
+    // Early decisions against their original expressions
+    // ------------------------------------------------------------------------
+    wire [31:0] described = (active_type == TYPE_SEED) ? seed_descriptor[31:0] : {16'd0, field_event};
+
     always @(posedge clock or negedge reset_n)
-        if (reset_n && !halted && end_event && active_type == TYPE_HEADER) begin
-            if (header_continue !== (field_count_ok && field_same && field_next))
-                $fatal(1, "%m: header_continue differs from its fields at %0t", $time);
-            if (header_opens !== (field_count_ok && field_zero && field_later))
-                $fatal(1, "%m: header_opens differs from its fields at %0t", $time);
+        if (reset_n && live && end_event) begin
+            if (end_continue !== (active_type == TYPE_HEADER && accepting && event_open
+                                  && field_count_ok && field_same && field_next))
+                $fatal(1, "%m: end_continue differs from its fields at %0t", $time);
+            if (end_opens !== (active_type == TYPE_HEADER && !(accepting && event_open) && field_count_ok
+                               && field_zero && field_later))
+                $fatal(1, "%m: end_opens differs from its fields at %0t", $time);
+            if (end_fails !== ((active_type == TYPE_HEADER
+                                && ((accepting && event_open)
+                                    ? !(field_count_ok && field_same && field_next)
+                                    : !(field_count_ok && field_zero && field_later)
+                                     && (accepting || !field_count_ok)))
+                               || (active_type == TYPE_END && store && accepting && !field_same)))
+                $fatal(1, "%m: end_fails differs from its fields at %0t", $time);
+            if (end_seed !== (active_type == TYPE_SEED && store))
+                $fatal(1, "%m: end_seed differs from the record state at %0t", $time);
+            if (end_close !== (active_type == TYPE_END && store && accepting && field_same))
+                $fatal(1, "%m: end_close differs from its fields at %0t", $time);
+            if (end_discard !== (active_type == TYPE_END && store && !accepting && field_later))
+                $fatal(1, "%m: end_discard differs from its fields at %0t", $time);
+            if (describe && end_low !== described)
+                $fatal(1, "%m: descriptor word %h differs from %h at %0t",
+                       end_low, described, $time);
+        end
+
+    // One frame event a cycle, so no two decisions meet
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && (framing_event + sequence_event + start_event + payload_event
+                        + crc_checked) > 1)
+            $fatal(1, "%m: two frame events in one cycle at %0t", $time);
+
+    // Writes of the record never meet a pending descriptor word
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && (payload_now || describe) && (high_pending || synthetic_pending))
+            $fatal(1, "%m: record write meets a pending descriptor word at %0t", $time);
+
+    // The late event close is seen by no resume compare
+    reg resume_late;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+            resume_late <= 1'b0;
+        end else begin
+            resume_late <= fail_closed;
+            if (resume_late && live && payload_event && payload_number == 4'd0)
+                $fatal(1, "%m: resume compare a cycle after an error close at %0t", $time);
+            if (fail_closed && close_now)
+                $fatal(1, "%m: event close meets an error close at %0t", $time);
         end
 
     // No event may close on an error while a closing slot is pending
     always @(posedge clock or negedge reset_n)
-        if (reset_n && synthetic_pending && accepting && event_open)
+        if (reset_n && synthetic_pending && in_event)
             $fatal(1, "%m: event open while a closing slot is pending at %0t", $time);
+
+    // An open event is accepting, and the closing slot follows every error in it
+    always @(posedge clock or negedge reset_n)
+        if (reset_n) begin
+            if (event_open && !accepting)
+                $fatal(1, "%m: event open while not accepting at %0t", $time);
+            if (fail_close !== (fail && accepting && event_open))
+                $fatal(1, "%m: error close differs from its original at %0t", $time);
+        end
 `endif
 
 endmodule
