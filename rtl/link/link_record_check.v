@@ -171,10 +171,16 @@ module link_record_check #(
     reg         payload_event;
     reg  [3:0]  payload_number;
     reg  [31:0] payload_word;
+
+    // The CRC word's compare goes straight into the end and CRC error
+    // events, and the frame fault merges the framing and sequence events,
+    // which keeps the record stage's error decision short
     reg         crc_checked;
-    reg         crc_match;
+    reg         end_event;
+    reg         crc_event;
     reg         framing_event;
     reg         sequence_event;
+    reg         frame_fault;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -195,16 +201,20 @@ module link_record_check #(
             payload_number    <= 4'd0;
             payload_word      <= 32'd0;
             crc_checked       <= 1'b0;
-            crc_match         <= 1'b0;
+            end_event         <= 1'b0;
+            crc_event         <= 1'b0;
             framing_event     <= 1'b0;
             sequence_event    <= 1'b0;
+            frame_fault       <= 1'b0;
         end else begin
             start_event    <= 1'b0;
             payload_event  <= 1'b0;
             crc_checked    <= 1'b0;
-            crc_match      <= (current == crc);
+            end_event      <= 1'b0;
+            crc_event      <= 1'b0;
             framing_event  <= 1'b0;
             sequence_event <= 1'b0;
+            frame_fault    <= 1'b0;
             payload_word   <= current;
             payload_number <= payload_index;
 
@@ -226,6 +236,7 @@ module link_record_check #(
                             idle_phase <= 2'd1;
                         end else if (!is_fill) begin
                             framing_event <= 1'b1;
+                            frame_fault   <= 1'b1;
                             frame_halted  <= 1'b1;
                         end
                     end
@@ -248,9 +259,11 @@ module link_record_check #(
                             start_type        <= current[23:22];
                         end else if (idle_phase == 2'd0 && control_ok) begin
                             sequence_event <= 1'b1;
+                            frame_fault    <= 1'b1;
                             frame_halted   <= 1'b1;
                         end else begin
                             framing_event <= 1'b1;
+                            frame_fault   <= 1'b1;
                             frame_halted  <= 1'b1;
                         end
                     end
@@ -264,6 +277,7 @@ module link_record_check #(
                         if (count_word && !candidates_ok) begin
                             payload_event <= 1'b0;
                             framing_event <= 1'b1;
+                            frame_fault   <= 1'b1;
                             frame_halted  <= 1'b1;
                         end
                     end
@@ -272,22 +286,19 @@ module link_record_check #(
                         frame       <= FRAME_IDLE;
                         idle_phase  <= 2'd0;
                         crc_checked <= 1'b1;
+                        end_event   <= (current == crc);
+                        crc_event   <= (current != crc);
                     end
                 endcase
 
                 // A record whose CRC failed stops the frame a cycle after
                 // its CRC word. Events of that cycle reach a record stage
                 // that the CRC error has halted.
-                if (crc_checked && !crc_match)
+                if (crc_event)
                     frame_halted <= 1'b1;
             end
         end
     end
-
-    // The CRC word is compared into a register, and the record ends a cycle
-    // later from that result, as it did from an event flop
-    wire end_event = crc_checked && crc_match;
-    wire crc_event = crc_checked && !crc_match;
 
     // ------------------------------------------------------------------------
     // Record stage: order, group context, seed blocks into the staging buffer
@@ -366,8 +377,19 @@ module link_record_check #(
     // the same in both cycles. A header's fields come from its first word,
     // two cycles ahead. An end-of-event record has a single payload word,
     // which is compared here as it is loaded into the fields.
+
+    // Event compare of the payload word, a cycle ahead
+    // The event number changes only as a header ends, and the cycle after
+    // that has no payload word, so the compare holds at every payload word.
+    reg         word_same;
+
+    always @(posedge clock or negedge reset_n)
+        if (!reset_n)
+            word_same <= 1'b0;
+        else
+            word_same <= (current[31:16] == event_number);
+
     wire [15:0] word_event = payload_word[31:16];
-    wire        word_same  = (word_event == event_number);
     wire        word_later = framer_current
                              && (!resume_after_valid || later(word_event, resume_after));
 
@@ -427,7 +449,7 @@ module link_record_check #(
     wire start_full  = start_event && !order_bad && needs_room && !room;
     wire start_store = !order_bad && needs_room && room;
     wire end_bad     = end_event && end_fails;
-    wire frame_stops = framing_event || sequence_event || (crc_checked && (!crc_match || end_fails));
+    wire frame_stops = frame_fault || crc_event || end_bad;
 
     // Errors that stop the frame until the lock drops, and all errors. In an
     // open event a start fails on its order or on a lack of room, which is
@@ -657,6 +679,16 @@ module link_record_check #(
                 $fatal(1, "%m: descriptor word %h differs from %h at %0t",
                        end_low, described, $time);
         end
+
+    // Early event compare and merged frame events
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && payload_event && word_same !== (word_event == event_number))
+            $fatal(1, "%m: early event compare differs from its word at %0t", $time);
+
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && (frame_fault !== (framing_event || sequence_event)
+                        || (end_event || crc_event) !== crc_checked || (end_event && crc_event)))
+            $fatal(1, "%m: merged frame events differ at %0t", $time);
 
     // One frame event a cycle, so no two decisions meet
     always @(posedge clock or negedge reset_n)
