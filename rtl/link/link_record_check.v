@@ -308,11 +308,41 @@ module link_record_check #(
     localparam [STAGING_LOG2:0] ROOM = 21;
     reg room;
 
+    // The compare is split at bit 5 into a wide OR and a 5-bit compare, which
+    // keeps a second carry chain off the staging buffer's free count
+    generate
+        if (ROOM >= 32) begin : room_too_large
+            initial $fatal(1, "link_record_check: ROOM must be below 32");
+        end
+    endgenerate
+
+    // Unsigned value >= limit, bit by bit from the top, so that synthesis
+    // builds it from LUTs rather than a carry chain
+    function at_least;
+        input [4:0] value;
+        input [4:0] limit;
+        integer     k;
+        reg         greater;
+        reg         equal;
+        begin
+            greater = 1'b0;
+            equal   = 1'b1;
+            for (k = 4; k >= 0; k = k - 1) begin
+                greater = greater || (equal && value[k] && !limit[k]);
+                equal   = equal && (value[k] == limit[k]);
+            end
+            at_least = greater || equal;
+        end
+    endfunction
+
+    wire room_high = |staging_free[STAGING_LOG2:5];
+    wire room_low  = at_least(staging_free[4:0], ROOM[4:0]);
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             room <= 1'b0;
         else
-            room <= (staging_free >= ROOM);
+            room <= room_high || room_low;
     end
 
     always @(posedge clock or negedge reset_n) begin
@@ -679,6 +709,11 @@ module link_record_check #(
                 $fatal(1, "%m: descriptor word %h differs from %h at %0t",
                        end_low, described, $time);
         end
+
+    // Split room compare
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && (room_high || room_low) !== (staging_free >= ROOM))
+            $fatal(1, "%m: split room compare differs at %0t", $time);
 
     // Early event compare and merged frame events
     always @(posedge clock or negedge reset_n)

@@ -264,34 +264,40 @@ module link_training #(
         end
     endgenerate
 
-    // Registered, because the ring holds still long before CENTER_LOAD ends
-    always @(posedge clock)
-        eyes_found <= &eye_found;
+    // Registered per lane and then as a whole, because the ring holds still
+    // long before CENTER_LOAD ends
+    reg  [LANES-1:0] eye_found_lanes;
+
+    always @(posedge clock) begin
+        eye_found_lanes <= eye_found;
+        eyes_found      <= &eye_found_lanes;
+    end
 
     // ------------------------------------------------------------------------
     // Reference lane: the latest lane, with every other lane less than half
     // an idle period (8 bits) ahead of it. Lanes that qualify share one
     // position, so any of them will do. The candidates are tried in turn
-    // through a two-stage pipeline that runs all the time.
+    // through a three-stage pipeline that runs all the time, with the lane
+    // compares registered apart from their AND.
     // ------------------------------------------------------------------------
-    reg  [2:0]  candidate;
-    reg  [3:0]  candidate_position;
-    reg  [1:0]  candidate_phase;
-    reg         candidate_ok;
-    reg  [1:0]  checked_phase;
-    reg  [3:0]  difference;
-    reg         reference_ok;
-    reg         deskew_found;
-    reg  [1:0]  reference_phase;
-    integer     j;
-    integer     lane;
+    reg  [2:0]       candidate;
+    reg  [3:0]       candidate_position;
+    reg  [1:0]       candidate_phase;
+    reg  [LANES-1:0] near_next;
+    reg  [LANES-1:0] lanes_near;
+    reg  [1:0]       near_phase;
+    reg              candidate_ok;
+    reg  [1:0]       checked_phase;
+    reg  [3:0]       difference;
+    reg              deskew_found;
+    reg  [1:0]       reference_phase;
+    integer          j;
+    integer          lane;
 
     always @* begin
-        reference_ok = 1'b1;
         for (j = 0; j < LANES; j = j + 1) begin
-            difference = candidate_position - positions[4*j +: 4];
-            if (difference >= 4'd8)
-                reference_ok = 1'b0;
+            difference   = candidate_position - positions[4*j +: 4];
+            near_next[j] = difference < 4'd8;
         end
     end
 
@@ -300,14 +306,18 @@ module link_training #(
             candidate          <= 3'd0;
             candidate_position <= 4'd0;
             candidate_phase    <= 2'd0;
+            lanes_near         <= {LANES{1'b0}};
+            near_phase         <= 2'd0;
             candidate_ok       <= 1'b0;
             checked_phase      <= 2'd0;
         end else begin
             candidate          <= (candidate == LAST_LANE[2:0]) ? 3'd0 : candidate + 1'b1;
             candidate_position <= positions[4*candidate +: 4];
             candidate_phase    <= marker_phases[2*candidate +: 2];
-            candidate_ok       <= reference_ok;
-            checked_phase      <= candidate_phase;
+            lanes_near         <= near_next;
+            near_phase         <= candidate_phase;
+            candidate_ok       <= &lanes_near;
+            checked_phase      <= near_phase;
         end
     end
 
@@ -512,12 +522,12 @@ module link_training #(
                         window_close <= 1'b1;
                         deskew_found <= 1'b0;
                         load_timer   <= 1'b1;
-                        timer_value  <= 10'd5;
+                        timer_value  <= 10'd6;
                     end
                 end
 
                 // Slip and phase of every lane are ready two cycles after the
-                // window closes, and the candidate pipeline needs three more
+                // window closes, and the candidate pipeline needs four more
                 DESKEW_WAIT: begin
                     if (expired) begin
                         state       <= DESKEW_SCAN;
@@ -587,5 +597,38 @@ module link_training #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // Reference lane check against the single-stage compare, two cycles on
+    reg       original_ok;
+    reg [3:0] original_difference;
+    reg [1:0] original_ok_delay;
+    reg [3:0] original_phase_delay;
+    integer   m;
+
+    always @* begin
+        original_ok = 1'b1;
+        for (m = 0; m < LANES; m = m + 1) begin
+            original_difference = candidate_position - positions[4*m +: 4];
+            if (original_difference >= 4'd8)
+                original_ok = 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        original_ok_delay    <= {original_ok_delay[0], original_ok};
+        original_phase_delay <= {original_phase_delay[1:0], candidate_phase};
+    end
+
+    always @(posedge clock)
+        if (state == DESKEW_SCAN && (candidate_ok !== original_ok_delay[1]
+                                     || checked_phase !== original_phase_delay[3:2]))
+            $fatal(1, "%m: reference lane check differs from its compare at %0t", $time);
+
+    // Eye decision against the ring it is taken from
+    always @(posedge clock or negedge reset_n)
+        if (reset_n && state == CENTER_LOAD && expired && eyes_found !== &eye_found)
+            $fatal(1, "%m: registered eye flag differs from the ring at %0t", $time);
+`endif
 
 endmodule
