@@ -97,8 +97,8 @@ the following table, each with its run and commit.
 | Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
 | The same, first round | as above | no seed met every clock; rows seed 1 missed rx_b only (117.90 MHz), rows seed 2 fit only (94.27 MHz) | no | runs/pnr-grade7-round1, b16ce73 |
 | The grade-8 release netlist on grade 7 | as above | fit 92.95 and 83.71, sdram 92.40 and 95.18, rx_b 115.75 and 110.31 MHz (seeds 1, 2) | no | runs/pnr-grade7-start, 961d80e |
-| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 27 of 28 met, and `make ooc` now fails on the miss; the constant cache reaches 132.28 MHz on seed 1 (136.46 on seed 2), the same on 98b4d7d, b185e35 and d527f24, whose changes leave the cache alone. Parameter calculator 154.18 and 150.24, block builder 220.36 and 204.92 MHz | no | make ooc, d527f24 |
-| Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,172 of 5,281 lines), the 109 uncovered lines listed by `make coverage` | yes | make coverage, RTL of b185e35 with the exclusion list of b062c50 |
+| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 27 of 28 met, and `make ooc` fails on the miss; the constant cache reaches 132.28 MHz on seed 1 (136.46 on seed 2), the same on 98b4d7d, b185e35, d527f24 and 669904a, whose changes leave the cache alone. Accumulator engine 122.87 and 120.57, accumulator cluster 112.16 and 118.47, sector scheduler 127.16 and 118.79, parameter calculator 154.18 and 150.24, block builder 220.36 and 204.92 MHz | no | make ooc, 669904a |
+| Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,239 of 5,350 lines), the 111 uncovered lines listed by `make coverage` | yes | make coverage, RTL of 669904a with the exclusion list of b062c50 |
 | Fit cluster in its harness, grade 7 | 133 MHz | 120.08 and 132.93 MHz (seeds 1, 2) on c6dce9c, 117.54 on seed 1 of 4ab216d; limited by block RAM outputs (4.85 to 5.05 ns clock to output) into fabric registers | no | runs/ooc-grade7-fit section 7 |
 | Receiver on its pins, grade 7 | port clock 160 MHz | 164.07 and 155.59 MHz (seeds 1, 2) | no | runs/ooc-grade7-receiver, 79dbe1a |
 | Transmitter on its pins, grade 7 | tx word 160, fit 133 MHz | tx word 165.04 and 164.50, fit 150.49 and 149.81 MHz | yes | runs/ooc-grade7-output, 7df3f2e |
@@ -273,14 +273,21 @@ Each open item has its reason. None of the targets has been eased.
 12. The I/O timing budgets (doc/io_timing.rst) rest on assumed device
     figures. The SDRAM pin clock leaves an ODDRX1F on a global network,
     and every SDRAM and quad-SPI data register sits in its pad's I/O
-    cell, which leaves the SDRAM 0.5 ns of read setup and the quad-SPI
-    read 8.6 ns at those figures. The quad-SPI host must sample read data
-    on the rising edge, because read data now leaves on that edge
-    (register specification, section 2.1). On 961d80e the DQ enable path
-    routes 4.53 to 5.27 ns against 7.0 ns, and the quad-SPI write path
-    from the IO pads 2.79 to 3.41 ns against 5.3 ns, on every seed
-    (runs/pnr-grade8-loader-push, section 3). For that, every CONTROL word
-    that is taken enters the loader FIFO, also one without SWAP or
+    cell, which leaves the SDRAM 1.19 ns of read setup and the quad-SPI
+    read 8.0 ns at the grade-7 figures. The quad-SPI host must sample read
+    data on the rising edge, because read data now leaves on that edge
+    (register specification, section 2.1). On grade 7 the DQ enable path
+    routes 5.41 to 5.88 ns against 7.22 ns, the quad-SPI write path from
+    the IO pads 3.40 to 4.45 ns against 5.4 ns and the quad-SPI IO enable
+    2.60 to 4.94 ns, on seed 4 of 110fa1f and seed 1 of 110fa1f and
+    d527f24 (runs/io-terms-grade7), none of them from RTL that closes
+    every clock on the committed seed. The first read nibble after the
+    dummy cycles leaves with the IO enable, whose fabric path is not
+    constrained, so it reaches the host 11.88 to 14.22 ns after the edge
+    on those routes, and the host's setup for it is limited to 5.7 ns
+    (register specification, section 2.1) until a closing route is read.
+    To keep the write path short, every
+    CONTROL word that is taken enters the loader FIFO, also one without SWAP or
     CLEAR_LOAD_ERROR, and such a word dropped at a full or flushing FIFO
     is counted in REFUSED_WRITES and sets LOAD_ERROR (register
     specification, section 6).
@@ -389,4 +396,10 @@ Each open item has its reason. None of the targets has been eased.
     review, row 70). The fitters and fill units have no check of their
     own that a slot is not read after its retire; the fit bench's slot
     inversion (row 67) is their only cover. The window measurement covers
-    21 groups of one case and only the total group threshold.
+    21 groups of one case and only the total group threshold. Every
+    flush of a port's block builder marks the port's next end-of-event
+    record incomplete, also when nothing of that event was lost (design
+    review, row 74), so an event that arrives whole after an acc-domain
+    reset or a retrain can be reported incomplete. The accumulator's
+    step-cap case takes 38.44 cycles a seed, exactly its bench limit
+    (row 72).
