@@ -116,7 +116,8 @@ wait
 
 # Each planted builder must fail: end-of-event rows left uncleared, the mask
 # taken from payload word 5, and a block sent again after a flush without
-# its incomplete mark
+# its incomplete mark. The copies are built without the builder's own
+# assertions, so that the testbench's row compare must catch each.
 plant_builder() {
     local name=$1 pattern=$2
     local copy=$out/plant_builder_$name.v
@@ -126,10 +127,10 @@ plant_builder() {
         echo "FAIL  plant_builder_$name: the substitution does not change link_block_builder.v"
         return
     fi
-    iverilog -g2012 -o "builder_$name.vvp" "$tb/link/tb_block_builder.v" "$copy" || exit 1
+    iverilog -g2012 -DSYNTHESIS -o "builder_$name.vvp" "$tb/link/tb_block_builder.v" "$copy" || exit 1
     check_fails "plant_builder_$name" vvp -n "builder_$name.vvp" +seed=1
 }
-plant_builder end_rows_kept 's/if (block_end_slot \&\& !row_select\[7\])/if (1'"'"'b0)/'
+plant_builder end_rows_kept 's/row_pick    <= blank_next ? 7.d0 : row_select_next\[6:0\];/row_pick    <= row_select_next[6:0];/'
 plant_builder mask_late 's/payload_write_index == 4.d4)/payload_write_index == 4'"'"'d5)/'
 plant_builder flush_unmarked '/^                if (block_end_slot)$/,/block_descriptor\[55\] <= 1.b1;/d'
 

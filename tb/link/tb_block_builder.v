@@ -283,7 +283,7 @@ module tb_block_builder;
                     end
                 end
             end
-            last_emit = dut.emit && dut.row_index == 3'd7;
+            last_emit = dut.emit && dut.row_select[7];
 
             // First flush cycle
             if (row_flush && !flush_seen) begin
