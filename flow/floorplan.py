@@ -172,15 +172,22 @@ PLANS["engines"] = PLANS["regions"]
 # rows seed 4 of runs/pnr-grade7-round3), and the rx_b paths between them
 # were 78 to 87 % routing.
 PLANS["receivers"] = PLANS["rows"]
-# "spread" has the sites of "regions" and neither logic regions nor the
-# constant cache's region. In "rows" the engines' 8,500 cells each spread
+# "spread" has the sites of "regions", no logic regions, and a wider
+# region for the constant cache. In "rows" the engines' 8,500 cells each spread
 # over x 4 to 115 round their sites at x 4 to 37, and the four routes of
 # 669904a placed at 834,000 to 895,000 of wirelength, too much to route in
 # four hours. With the engines' sites spread, seeds 2 and 3 placed at
 # 797,548 and 809,253, while seeds 1 and 4 did not leave the strict
 # legaliser within 30 minutes. Seed 1 legalised at once without the cache's
 # region and placed at 788,253, and not without the quad-SPI region, so the
-# cache's region is what the legaliser could not fill
+# cache's region is what the legaliser could not fill. The legaliser
+# searches for each cell round the place the solver gave it, which ignores
+# regions, in a radius that grows by one every ten tries per tile of
+# radius, so a region far from its cells' solved places takes hours. Seed
+# 1 of 669904a placed without the cache's region missed fit at 91.44 MHz in
+# the cache's queue and descriptor, with its cells spread over a standard
+# deviation of 24.7 rows against 11.0 in its region. The wider region,
+# x 48 to 117 and y 2 to 52, legalised at once on seeds 1 and 4
 # (runs/pnr-grade7-round6).
 PLANS["spread"] = PLANS["regions"]
 PLAN_NAME = os.environ.get("FLOORPLAN_PLAN", "rows")
@@ -276,8 +283,8 @@ print("floorplan: %d quad-SPI flip-flops in x %d to %d, y %d to %d"
 # slot buffer went to x 13 to 24 beside the fitters and its resolver and
 # queue to x 64 to 100, and the fit clock's longest paths crossed that gap
 # two or three times (runs/pnr-grade8-loader-push, section 2).
-CACHE_X = (60, 105)
-CACHE_Y = (2, 45)
+CACHE_X = (48, 117) if PLAN_NAME == "spread" else (60, 105)
+CACHE_Y = (2, 52) if PLAN_NAME == "spread" else (2, 45)
 ctx.createRectangularRegion("cache_logic", CACHE_X[0], CACHE_Y[0], CACHE_X[1], CACHE_Y[1])
 cache_cells = []
 for name, cell in ctx.cells:
@@ -285,13 +292,10 @@ for name, cell in ctx.cells:
         cache_cells.append(name)
 if not cache_cells:
     raise RuntimeError("floorplan: no logic cell in cache")
-if PLAN_NAME == "spread":
-    print("floorplan: %d constant cache cells without a region" % len(cache_cells))
-else:
-    for name in cache_cells:
-        ctx.constrainCellToRegion(name, "cache_logic")
-    print("floorplan: %d constant cache cells in x %d to %d, y %d to %d"
-          % ((len(cache_cells),) + CACHE_X + CACHE_Y))
+for name in cache_cells:
+    ctx.constrainCellToRegion(name, "cache_logic")
+print("floorplan: %d constant cache cells in x %d to %d, y %d to %d"
+      % ((len(cache_cells),) + CACHE_X + CACHE_Y))
 
 # ----------------------------------------------------------------------------
 # Regions
