@@ -29,7 +29,7 @@ following table gives the figures.
 
 | Seed | Placement wirelength | Overused wires at about 3,800 s | End |
 |---|---|---|---|
-| 1 | 864,431 | 85,926 | RESULT1 |
+| 1 | 864,431 | 85,926 | stopped at 7,048 s with 68,594 |
 | 2 | 871,643 | 163,719 | stopped at 3,759 s |
 | 3 | 833,902 | 63,917 | RESULT3 |
 | 4 | 895,356 | 105,842 | stopped at 3,797 s |
@@ -37,7 +37,8 @@ following table gives the figures.
 At about 4,000 s rows seed 1 of 110fa1f, which finished after 16,736 s,
 had 62,186 overused wires, and rows seed 1 of d527f24, which finished
 after 7,359 s, had 36,241 (runs/pnr-grade7-round4, section 4). Seeds 2
-and 4 were stopped to free their cores for the spread plan below.
+and 4 were stopped to free their cores for the spread plan below, and
+seed 1 later for the seventh and eighth runs (runs/pnr-grade7-round7).
 
 ## 3. Engines' sites spread
 
@@ -61,4 +62,44 @@ region. Whether the fit clock closes without that region, which was
 needed on grade 8 before the cache was pipelined, is what its routes
 show. They were started at 02:25 on the machine's clock, seeds 1 to 4.
 
-SPREADRESULTS
+Seeds 1 and 2 routed in 4,374 and 5,330 s and miss the fit clock
+only, inside the constant cache, and seed 4 did not leave the strict
+legaliser within 35 minutes (stopped). The acc clock now meets with 1.7 to
+2.1 ns of slack, the extraction's family no longer among its inputs within
+1 ns. Hold is met and the crossing check passed (940 crossing paths, 23
+reset nets) on both. The figures are given in the following table (MHz).
+
+| Plan, seed, commit | acc | fit | sdram | rx_a | rx_b | tx | qspi | Placement wirelength |
+|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | |
+| rows 1, d527f24 | 73.76 FAIL | 110.22 | 120.95 | 151.61 | 126.60 | 147.38 | 161.81 | 800,861 |
+| spread 1, 669904a | 86.15 | 91.44 FAIL | 103.62 | 157.11 | 132.59 | 148.35 | 138.70 | 787,155 |
+| spread 2, 669904a | 89.04 | 93.12 FAIL | 108.18 | 149.93 | 149.25 | 155.55 | 139.14 | 789,134 |
+
+The fit inputs past the period are all in the constant cache. On seed 1
+the worst is the assignment queue's write, from the half_write register
+through the descriptor, the lookup sector and bank compare into the
+queue (constant_cache.v line 706, 10.94 ns, 8 levels, 81 % routing),
+followed by seed_refs_next (10.63 ns) and the descriptor's enable (61
+endpoints, 10.33 ns). On seed 2 the read FIFO's out_stays enable (19
+endpoints, 10.74 ns), victim_found (10.71), free_found (10.39) and the
+queue (10.15) lead. Without its region the cache's 5,319 cells spread
+over a standard deviation of 15.6 columns and 24.7 rows on seed 1, against
+12.2 and 11.0 on rows seed 1 of d527f24, while the engines' spread fell
+from 25 to 32 columns to 10 to 17.
+
+```
+rows 1, d527f24  acc   13.56 ns  accumulator_extract.v:250  unit_valid_next  8 levels  84 % routing
+spread 1, 669904a fit  10.94 ns  constant_cache.v:706       cache.queue      8 levels  81 % routing
+```
+
+## 4. Next
+
+The legaliser searches for each cell round the place that the solver gave
+it, which ignores regions, in a radius that grows by one every ten tries
+per tile of radius, so a region far from its cells' solved places takes
+hours to fill. A wider cache region, x 48 to 117 and y 2 to 52, legalised
+at once on seeds 1 and 4 of the later netlist that the old region had
+held in the legaliser with the spread sites (placement only, wirelength
+807,284 and 833,935), and is given to the spread plan in 5fae976. The
+cache's own paths are shortened in the same netlist (runs/ooc-grade7-cache).
