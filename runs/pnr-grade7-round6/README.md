@@ -31,7 +31,7 @@ following table gives the figures.
 |---|---|---|---|
 | 1 | 864,431 | 85,926 | stopped at 7,048 s with 68,594 |
 | 2 | 871,643 | 163,719 | stopped at 3,759 s |
-| 3 | 833,902 | 63,917 | RESULT3 |
+| 3 | 833,902 | 63,917 | done, 12,802 s, misses rx_b only |
 | 4 | 895,356 | 105,842 | stopped at 3,797 s |
 
 At about 4,000 s rows seed 1 of 110fa1f, which finished after 16,736 s,
@@ -39,6 +39,14 @@ had 62,186 overused wires, and rows seed 1 of d527f24, which finished
 after 7,359 s, had 36,241 (runs/pnr-grade7-round4, section 4). Seeds 2
 and 4 were stopped to free their cores for the spread plan below, and
 seed 1 later for the seventh and eighth runs (runs/pnr-grade7-round7).
+
+Rows seed 3 finished after 12,802 s and misses rx_b only, at 118.41 MHz
+(slack -0.113 ns), on the block builder's row_index_next (8 endpoints,
+8.44 ns), the family that 4e80957 replaces with a rotating one-hot row
+select. acc 80.24, fit 109.69, sdram 108.42, rx_a 137.29, tx 149.28 and
+qspi 159.54 MHz meet, hold is met, and the crossing check passed. The acc
+clock meets here with 0.87 ns of slack, and its worst input is no longer
+in the extraction.
 
 ## 3. Engines' sites spread
 
@@ -62,12 +70,12 @@ region. Whether the fit clock closes without that region, which was
 needed on grade 8 before the cache was pipelined, is what its routes
 show. They were started at 02:25 on the machine's clock, seeds 1 to 4.
 
-Seeds 1 and 2 routed in 4,374 and 5,330 s and miss the fit clock
-only, inside the constant cache, and seed 4 did not leave the strict
-legaliser within 35 minutes (stopped). The acc clock now meets with 1.7 to
-2.1 ns of slack, the extraction's family no longer among its inputs within
-1 ns. Hold is met and the crossing check passed (940 crossing paths, 23
-reset nets) on both. The figures are given in the following table (MHz).
+Seeds 1, 2 and 3 routed in 4,374, 5,330 and 6,233 s and miss the fit
+clock only, inside the constant cache, and seed 4 did not leave the
+strict legaliser within 35 minutes (stopped). The acc clock now meets
+with 1.7 to 2.2 ns of slack, the extraction's family no longer among its
+inputs within 1 ns. Hold is met and the crossing check passed (940
+crossing paths, 23 reset nets) on all three. The figures are given in the following table (MHz).
 
 | Plan, seed, commit | acc | fit | sdram | rx_a | rx_b | tx | qspi | Placement wirelength |
 |---|---|---|---|---|---|---|---|---|
@@ -75,6 +83,8 @@ reset nets) on both. The figures are given in the following table (MHz).
 | rows 1, d527f24 | 73.76 FAIL | 110.22 | 120.95 | 151.61 | 126.60 | 147.38 | 161.81 | 800,861 |
 | spread 1, 669904a | 86.15 | 91.44 FAIL | 103.62 | 157.11 | 132.59 | 148.35 | 138.70 | 787,155 |
 | spread 2, 669904a | 89.04 | 93.12 FAIL | 108.18 | 149.93 | 149.25 | 155.55 | 139.14 | 789,134 |
+| spread 3, 669904a | 90.20 | 92.46 FAIL | 109.03 | 147.47 | 136.86 | 165.23 | 135.32 | 798,433 |
+| rows 3, 669904a | 80.24 | 109.69 | 108.42 | 137.29 | 118.41 FAIL | 149.28 | 159.54 | 833,902 |
 
 The fit inputs past the period are all in the constant cache. On seed 1
 the worst is the assignment queue's write, from the half_write register

@@ -1,0 +1,59 @@
+# Grade 7, seventh and eighth rounds: the cache, loader and receiver paths on the spread sites
+
+## 1. Fixes
+
+Three sets of changes followed the routes of the fourth to sixth rounds.
+Each keeps the cycle behaviour at the unit's ports, and each unit's bench
+and the top-level smoke, stalls, errors and resets cases pass on it.
+
+The table loader holds the kind of its head item in five flags, loaded
+with the entry that becomes the head, and the item kinds are decoded in
+the quad-SPI domain before the loader FIFO (35 bits instead of 33, still
+one block RAM), so write_valid, item_skip and the controller's
+write_accept start at flip-flops. The controller's wait timer is 4 bits,
+with the power-up wait in a counter of its own, and its refresh and
+activate decisions are registered flags (207a3dc). A per-cycle trace of
+the SDRAM pins and the handshake matched the earlier RTL on 307,662,
+4,050,960 and 316,322 cycles of three SDRAM bench tests. This answers rows
+seed 1 of 110fa1f, which missed sdram at 95.66 MHz on the entry handshake
+(runs/pnr-grade7-round4, section 4).
+
+The constant cache registers its assignment queue's head, keeps the
+victim window's line numbers and a fetching flag per line in registers,
+gives each group of eight lines its own copy of the lookup key, and picks
+the hit line with a flat AND-OR (9062d06, 6ce5c9c). Its bench carries a
+planted queue head that misses a pop, which the new simulation check
+catches.
+
+The receiver's record check registers its end decisions a cycle ahead,
+splits the error decision, closes an event ended by an error a cycle later
+so that the error no longer drives the 16 enables of last_closed, and
+merges the framing and sequence events into one flag. The block builder's
+row select is a rotating one-hot register, and the training's eye flag and
+reference-lane check take one more register each (4e80957, c5c4139,
+f2ef87d). No cycle is added between the pins and the port buffer. A
+training attempt takes one port cycle more.
+
+Out of context on grade 7 the three units give the following figures
+(MHz, two seeds, targets a third above their clocks).
+
+| Unit | Target | Before (669904a) | After |
+|---|---|---|---|
+| constant cache | 133 | 132.28, 136.46 | 144.09, 139.18 (6ce5c9c) |
+| table store (sdram clock) | 133 | 153.07, 152.49 | 153.92, 149.32 (207a3dc) |
+| receiver on its pins (port clock) | 160 | 155.86, 159.26 | 161.19, 159.41 (f2ef87d) |
+
+The receiver still misses by 0.02 ns on seed 2, on the staging buffer's
+free count into its room flag (link_staging.v) and the port buffer's
+write_ready_q (dual_clock_fifo.v), neither of which was changed. The
+cache's worst path on seed 2 is now the SDRAM word unpacking (7.18 ns).
+
+## 2. Routes
+
+The seventh run places the netlist of 16c712b (loader and cache changes,
+the RTL of 669904a otherwise) on the spread plan of 8f87f89, without the
+cache's region, seeds 1 to 4, from 03:21 on the machine's clock. The
+eighth run places the netlist of 5fae976 (with the receiver changes) on
+the spread plan with the wider cache region, seeds 1 to 4, from 04:08.
+
+ROUTES
