@@ -1158,3 +1158,16 @@ large units"). A fitter's cells gather round its sites without a region,
 80 % of them within about 30 columns, so the fitters' regions remain
 open. The placement of rows seed 1 of the second grade-7 round is shown
 in that run record's picture.
+
+The plan "spread" has the engines' sites of "engines" without any logic
+region but the quad-SPI front end's and a wider constant cache region
+(x 48 to 117, y 2 to 52). With the engines' sites spread, the placement's
+wirelength fell from 834,000 to 895,000 to 787,000 to 809,000 on the same
+netlist, and the acc clock met with about 2 ns of slack on every routed
+seed. Without any cache region the fit clock missed inside the cache on
+every routed seed, and with the old region the legaliser did not finish
+on two seeds of four, because it searches for each cell round the place
+the solver gave it and the solver ignores regions (run records "Grade 7,
+sixth round: the extraction's empty flag and the spread plan" and
+"Grade 7, seventh and eighth rounds: the cache, loader and receiver paths
+on the spread sites").

@@ -91,22 +91,25 @@ the following table, each with its run and commit.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
+R8ROW
+| Whole design on grade 7, seventh round | as below | spread plan without the cache's region: seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz) in the constant cache, acc 89.09 to 89.86, sdram 104.90 to 111.05, rx_a 125.75 to 142.41, rx_b 131.48 to 135.69 MHz; hold met, crossing check passed; seed 3 still routing after 5,791 s | no | runs/pnr-grade7-round7, 16c712b |
+| Whole design on grade 7, sixth round | as below | spread plan without the cache's region: seeds 1 to 3 miss fit only (91.44, 93.12, 92.46 MHz), acc 86.15 to 90.20 MHz; seed 4 did not legalise. Rows plan: seed 3 misses rx_b only (118.41 MHz), acc 80.24, fit 109.69; seeds 1, 2 and 4 placed at 864,431 to 895,356 of wirelength and were stopped while routing | no | runs/pnr-grade7-round6, 669904a |
 | Whole design on grade 7, committed seed after the fourth round | as below | rows seed 1 misses acc only (acc 73.76, fit 110.22, sdram 120.95, rx_a 151.61, rx_b 126.60, tx 147.38, qspi 161.81 MHz), hold met, crossing check passed; seeds 2 to 4 unfinished after 7,450 s | no | runs/pnr-grade7-round4 section 4, d527f24 |
 | Whole design on grade 7, fourth round | as below | rows seed 4 meets every clock, setup and hold (acc 90.93, fit 108.44, sdram 117.65, rx_a 127.10, rx_b 128.62, tx 148.06, qspi 153.63 MHz), crossing check passed, bitstream packed. Rows seed 3 misses rx_a (119.99) and rx_b (117.92). Rows seeds 1 and 2 were still routing after 7,800 s (33,953 and 74,180 overused wires). The engines and receivers plans did not legalise in 70 minutes and were stopped. Not met on the committed seed | no | runs/pnr-grade7-round4, 110fa1f |
 | Whole design on grade 7, third round | as below | engines seed 2 meets every clock, setup and hold (acc 89.97, fit 100.20, sdram 114.74, rx_a 136.84, rx_b 120.38, tx 151.61, qspi 156.49 MHz), crossing check passed, bitstream packed. Rows seed 2 misses rx_b only (119.23), rows seed 3 rx_a (117.61) and rx_b (114.36), rows seed 4 rx_b only (108.53). Rows seed 1 still routing after 9,400 s; engines seed 1 did not legalise and was stopped. Not the committed plan and seed, so not closed | no | runs/pnr-grade7-round3, b185e35 |
 | Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
 | The same, first round | as above | no seed met every clock; rows seed 1 missed rx_b only (117.90 MHz), rows seed 2 fit only (94.27 MHz) | no | runs/pnr-grade7-round1, b16ce73 |
 | The grade-8 release netlist on grade 7 | as above | fit 92.95 and 83.71, sdram 92.40 and 95.18, rx_b 115.75 and 110.31 MHz (seeds 1, 2) | no | runs/pnr-grade7-start, 961d80e |
-| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 27 of 28 met, and `make ooc` fails on the miss; the constant cache reaches 132.28 MHz on seed 1 (136.46 on seed 2), the same on 98b4d7d, b185e35, d527f24 and 669904a, whose changes leave the cache alone. Accumulator engine 122.87 and 120.57, accumulator cluster 112.16 and 118.47, sector scheduler 127.16 and 118.79, parameter calculator 154.18 and 150.24, block builder 220.36 and 204.92 MHz | no | make ooc, 669904a |
+| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | On 669904a 27 of 28 met, and `make ooc` fails on the constant cache, 132.28 MHz on seed 1 (136.46 on seed 2). Accumulator engine 122.87 and 120.57, accumulator cluster 112.16 and 118.47, sector scheduler 127.16 and 118.79, parameter calculator 154.18 and 150.24 MHz. On f13f295 the three units changed since meet: constant cache 144.09 and 139.18, table store 153.92 and 149.32, block builder 248.14 and 257.53 MHz (`OOC_UNITS` of those three); `make ooc` as one run has not been repeated there | no | make ooc, 669904a; flow/ooc_units.sh, f13f295 |
 | Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,239 of 5,350 lines), the 111 uncovered lines listed by `make coverage` | yes | make coverage, RTL of 669904a with the exclusion list of b062c50 |
 | Fit cluster in its harness, grade 7 | 133 MHz | 120.08 and 132.93 MHz (seeds 1, 2) on c6dce9c, 117.54 on seed 1 of 4ab216d; limited by block RAM outputs (4.85 to 5.05 ns clock to output) into fabric registers | no | runs/ooc-grade7-fit section 7 |
-| Receiver on its pins, grade 7 | port clock 160 MHz | 164.07 and 155.59 MHz (seeds 1, 2) | no | runs/ooc-grade7-receiver, 79dbe1a |
+| Receiver on its pins, grade 7 | port clock 160 MHz | 161.19 and 159.41 MHz (seeds 1, 2), limited by the staging buffer's free count and the port buffer's write_ready_q; 155.86 and 159.26 on 669904a | no | runs/pnr-grade7-round7 section 1, f2ef87d |
 | Transmitter on its pins, grade 7 | tx word 160, fit 133 MHz | tx word 165.04 and 164.50, fit 150.49 and 149.81 MHz | yes | runs/ooc-grade7-output, 7df3f2e |
 | Loader share with set reads saturating the SDRAM | 6.16 M words/s or more | 6.256 M words/s, set read interval 1.035 us | yes | runs/sdram-loader-share, cefc665 |
 | A table word dropped at a full loader FIFO before CLEAR_LOAD_ERROR and SWAP | LOAD_ERROR raised, SWAP refused | all 15 runs of drop_clear pass, the planted clear_queued fails; failed on 961d80e | yes | tb/control, 0ac697d and later |
 | STATUS after a fit-domain reset with a swap queued | as the register specification, section 6 | fit_reset_window passes, two forced faults caught | yes | tb/control, d681af6 |
 | Cache two-cycle lookup in the Murphi cycle model | no error, under 5 min a run | five runs pass, 22 planted faults caught; the resets run found a line left fetching, fixed in 3750b39 with its case | yes | make model with MODEL_THREADS=2, b9fe40a |
-| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length | yes on 110fa1f | tb/performance, RTL of 98b4d7d, e68d249, b185e35 and 110fa1f |
+| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length. On 669904a the five shorter cases give the figures of 110fa1f to the last digit; LOADRUNS On f13f295 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us and 1-seed groups 1.054 M/s, 21.17 us, both pass; its other five cases were not run | yes on 110fa1f and 669904a | tb/performance, RTL of 98b4d7d, e68d249, b185e35, 110fa1f, 669904a and f13f295 (runs/rate-grade7) |
 | CI | about 20 minutes | 781 s (13.0 minutes), 19 checks passed on a clean clone with an empty HOME, while six place and route runs and three rate runs shared the machine | yes | .ci/run, ecaea5b |
 | Logic cells | customer's estimate 52,400 LUTs | 57,450 logic cells and 61,880 flip-flops after packing (68 % and 73 %) | over the estimate | runs/pnr-grade7-round2, 98b4d7d |
 
@@ -149,35 +152,32 @@ the following table, each with its run and commit.
 
 Each open item has its reason. None of the targets has been eased.
 
-1. Grade 7 is not closed. In the fourth round (110fa1f) rows seed 4
-   meets every clock, rows seed 3 misses rx_a (119.99 MHz) and rx_b
-   (117.92 MHz) on the block builder's row select, which d527f24 shortens,
-   and seeds 1 and 2 had not finished routing. On d527f24 the committed
-   seed 1 routed for the first time on grade 7 and misses acc only
-   (73.76 MHz, accumulator engine 0's extraction, 8 levels, 84 %
-   routing), with both port clocks met; its seeds 2 to 4 had not finished
-   routing after 7,450 s.
-   The engines and receivers plans did not legalise within 70 minutes
-   (runs/pnr-grade7-round4). The receiver alone on its pins reaches
-   153.30 and 154.87 MHz against its 160 MHz target. In the third round (b185e35) engines seed 2
-   meets every clock with 0.020 ns of slack on fit and 0.025 ns on rx_b,
-   rows seed 2 misses rx_b only (119.23 MHz) and rows seed 3 rx_a and rx_b
-   (117.61, 114.36 MHz), rows seed 4 rx_b only (108.53 MHz); rows seed 1
-   had not finished routing
-   (runs/pnr-grade7-round3). The ports now limit, on the record check's
-   framing_error decision and the training's verify_pass, which were not
-   changed, nor were the framer's port_same_event compare, the register
-   file's threshold_word and the constant cache's free_found. In the second round (98b4d7d) each finished
-   seed misses one or two clocks: rows seed 3 acc (70.58 MHz), rows seed
-   4 rx_b (109.37 MHz), engines seed 1 fit (97.25) and rx_b (115.29), and
-   rows seeds 1 and 2 had not finished routing (runs/pnr-grade7-round2).
-   Their worst paths were not read. The first round's misses and fixes are
-   in runs/pnr-grade7-round1. The fit cluster harness is limited by block
-   RAM outputs into fabric registers (4.85 to 5.05 ns clock to output),
+1. Grade 7 is not closed. No commit has yet met every clock on the
+   committed seed and one other. R8KI
+   In the seventh run (16c712b, spread plan without the cache's region)
+   seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz), inside the
+   constant cache, and in the sixth (669904a) the spread seeds 1 to 3
+   miss fit only (91.44, 93.12, 92.46 MHz) for the same reason, while acc
+   meets on all six with 1.7 to 2.2 ns of slack (runs/pnr-grade7-round7,
+   runs/pnr-grade7-round6). On 669904a the rows plan placed every seed at
+   834,000 to 895,000 of wirelength; only seed 3 finished routing, after
+   12,802 s, and it misses rx_b only (118.41 MHz) on the builder's row
+   index, which the receiver changes of 4e80957 replace. How long a
+   route takes follows the placement's wirelength (runs/pnr-grade7-round4,
+   section 4), and the static placer's strict legaliser did not finish on
+   some seeds whose cells lay far from their regions. The best figures so
+   far: rows seed 4 of 110fa1f meets every clock (acc 90.93, fit 108.44,
+   sdram 117.65, rx_a 127.10, rx_b 128.62, tx 148.06, qspi 153.63 MHz),
+   but its committed seed 1 misses sdram (95.66 MHz), and rows seed 1 of
+   d527f24 misses acc only (73.76 MHz). The earlier rounds are recorded
+   in runs/pnr-grade7-round1 to round4. The receiver alone on its pins
+   reaches 161.19 and 159.41 MHz against 160 (f2ef87d), limited by the
+   staging buffer's free count and the port buffer's write_ready_q, which
+   were not changed. The fit cluster harness is limited by block RAM
+   outputs into fabric registers (4.85 to 5.05 ns clock to output),
    because yosys does not map the DP16KD output register and the block RAM
-   model used by the fit benches does not check it. The constant cache
-   misses 133 MHz out of context on seed 1 by 0.05 ns (make ooc on
-   98b4d7d). The grade-8 notes follow. Every clock is met on every seed of
+   model used by the fit benches does not check it. The grade-8 notes
+   follow. Every clock is met on every seed of
    961d80e, but with little in hand.
    The fit clock has 0.13 to 0.48 ns of slack, sdram 0.54 to 1.05 ns and
    rx_b 0.11 to 1.07 ns (runs/pnr-grade8-loader-push, section 3). The
@@ -402,4 +402,16 @@ Each open item has its reason. None of the targets has been eased.
     review, row 74), so an event that arrives whole after an acc-domain
     reset or a retrain can be reported incomplete. The accumulator's
     step-cap case takes 38.44 cycles a seed, exactly its bench limit
-    (row 72).
+    (row 72). The constant cache bench never takes a victim from the victim
+    window, never pushes and pops a one-entry assignment queue in one
+    cycle, and never holds one set in two line groups, so faults there
+    pass it; a fault in the queue head pointer itself still passes, since
+    the new check compares the head register with the entry at that
+    pointer, and the check that a new read never meets a line whose fill
+    is ending was not seen to fail. The cache grew by 80 LUT4 besides its
+    registers (6ce5c9c). The receiver's deskew wait of six port cycles has
+    no assertion, and the rule that a closing record without payload is an
+    end-of-event slot is checked in simulation only (f2ef87d). The loader
+    FIFO's block RAM output still passes a LUT before its register in
+    rtl/common/dual_clock_fifo.v. These loader, cache and receiver changes (207a3dc,
+    6ce5c9c, f2ef87d) have had no review by anyone outside them.

@@ -56,4 +56,26 @@ cache's region, seeds 1 to 4, from 03:21 on the machine's clock. The
 eighth run places the netlist of 5fae976 (with the receiver changes) on
 the spread plan with the wider cache region, seeds 1 to 4, from 04:08.
 
-ROUTES
+The seventh run's seeds 1, 2 and 4 routed in 5,768, 4,049 and 5,727 s
+and miss the fit clock only, again inside the unregioned constant cache,
+by less than on 669904a. Seed 3 had 5,457 overused wires left after
+5,791 s, when this record was written. Hold is met and the crossing check
+passed (940 crossing paths, 23 reset nets) on all three. The figures are
+given in the following table (MHz).
+
+| Plan, seed, commit | acc | fit | sdram | rx_a | rx_b | tx | qspi | Placement wirelength |
+|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | |
+| spread 1, 669904a | 86.15 | 91.44 FAIL | 103.62 | 157.11 | 132.59 | 148.35 | 138.70 | 787,155 |
+| spread 1, 16c712b | 89.86 | 97.52 FAIL | 111.05 | 134.16 | 131.48 | 148.88 | 143.04 | 803,933 |
+| spread 2, 16c712b | 89.09 | 97.01 FAIL | 104.90 | 142.41 | 135.69 | 139.53 | 149.66 | 797,273 |
+| spread 4, 16c712b | 89.78 | 91.35 FAIL | 106.00 | 125.75 | 134.68 | 144.68 | 140.04 | 804,584 |
+
+The fit inputs past the period are the cache's read_room (10.31 and
+10.95 ns on seeds 2 and 4, from the descriptor through the bank compare),
+seed_refs_next (10.15 to 10.30 ns) and two_free. The cache's changes took
+the queue, victim and read FIFO families off the top of the list, but
+without its region its worst fit input stays at 10.25 to 10.95 ns. The sdram clock meets on every
+seed, with the loader's item_taken family at 9.25 ns or less.
+
+R8RESULTS
