@@ -91,8 +91,8 @@ the following table, each with its run and commit.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
-R8ROW
-| Whole design on grade 7, seventh round | as below | spread plan without the cache's region: seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz) in the constant cache, acc 89.09 to 89.86, sdram 104.90 to 111.05, rx_a 125.75 to 142.41, rx_b 131.48 to 135.69 MHz; hold met, crossing check passed; seed 3 still routing after 5,791 s | no | runs/pnr-grade7-round7, 16c712b |
+| Whole design on grade 7, eighth round | as below | spread plan with the wider cache region; seeds 1 to 4 legalised and placed at 803,961 to 836,149 of wirelength, and were still routing when this was written | open | runs/pnr-grade7-round7 section 2, 5fae976 |
+| Whole design on grade 7, seventh round | as below | spread plan without the cache's region: seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz) in the constant cache, acc 89.09 to 89.86, sdram 104.90 to 111.05, rx_a 125.75 to 142.41, rx_b 131.48 to 135.69 MHz; seed 3 misses fit (99.46) and sdram (93.64 MHz, the loader's handshake across the die); hold met and crossing check passed on all four | no | runs/pnr-grade7-round7, 16c712b |
 | Whole design on grade 7, sixth round | as below | spread plan without the cache's region: seeds 1 to 3 miss fit only (91.44, 93.12, 92.46 MHz), acc 86.15 to 90.20 MHz; seed 4 did not legalise. Rows plan: seed 3 misses rx_b only (118.41 MHz), acc 80.24, fit 109.69; seeds 1, 2 and 4 placed at 864,431 to 895,356 of wirelength and were stopped while routing | no | runs/pnr-grade7-round6, 669904a |
 | Whole design on grade 7, committed seed after the fourth round | as below | rows seed 1 misses acc only (acc 73.76, fit 110.22, sdram 120.95, rx_a 151.61, rx_b 126.60, tx 147.38, qspi 161.81 MHz), hold met, crossing check passed; seeds 2 to 4 unfinished after 7,450 s | no | runs/pnr-grade7-round4 section 4, d527f24 |
 | Whole design on grade 7, fourth round | as below | rows seed 4 meets every clock, setup and hold (acc 90.93, fit 108.44, sdram 117.65, rx_a 127.10, rx_b 128.62, tx 148.06, qspi 153.63 MHz), crossing check passed, bitstream packed. Rows seed 3 misses rx_a (119.99) and rx_b (117.92). Rows seeds 1 and 2 were still routing after 7,800 s (33,953 and 74,180 overused wires). The engines and receivers plans did not legalise in 70 minutes and were stopped. Not met on the committed seed | no | runs/pnr-grade7-round4, 110fa1f |
@@ -153,10 +153,14 @@ R8ROW
 Each open item has its reason. None of the targets has been eased.
 
 1. Grade 7 is not closed. No commit has yet met every clock on the
-   committed seed and one other. R8KI
+   committed seed and one other. The eighth run (5fae976: the receiver,
+   loader and cache changes, and the spread plan with a wider cache region)
+   was still routing when this was written.
    In the seventh run (16c712b, spread plan without the cache's region)
    seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz), inside the
-   constant cache, and in the sixth (669904a) the spread seeds 1 to 3
+   constant cache, and seed 3 fit (99.46) and sdram (93.64 MHz), where
+   the loader's write handshake crosses about 70 tiles from the loader
+   FIFO beside the quad-SPI pads to the controller beside the SDRAM pins, and in the sixth (669904a) the spread seeds 1 to 3
    miss fit only (91.44, 93.12, 92.46 MHz) for the same reason, while acc
    meets on all six with 1.7 to 2.2 ns of slack (runs/pnr-grade7-round7,
    runs/pnr-grade7-round6). On 669904a the rows plan placed every seed at

@@ -78,4 +78,35 @@ the queue, victim and read FIFO families off the top of the list, but
 without its region its worst fit input stays at 10.25 to 10.95 ns. The sdram clock meets on every
 seed, with the loader's item_taken family at 9.25 ns or less.
 
-R8RESULTS
+Seed 3 of the seventh run finished after 6,151 s and misses fit (99.46
+MHz, the cache's seed_refs_next, 10.05 ns) and sdram (93.64 MHz). Its
+sdram path runs from the loader's swap_toggle through the controller's
+write_valid and write_accept and the loader's head_taken into the head
+address enable, only 4 levels but 10.68 ns, 88 % of it routing. On that
+seed the loader's cells lie at x 7, y 40 on average (standard deviation
+20 rows), between its FIFO's block RAM, locked in row 82 beside the
+quad-SPI pads, and the SDRAM controller at x 44, y 6 beside the SDRAM
+pins, so the write handshake crosses about 70 tiles within one sdram
+cycle. The loader's registered head flags (207a3dc) shortened its logic
+but not that distance. A register stage in the write handshake, with the
+credit counted so that the loader's share is unchanged, would cut it.
+
+The eighth run's four seeds legalised at once with the wider cache region
+and placed at 803,961, 827,190, 821,400 and 836,149 of wirelength. They
+were still routing when this record was written, at 05:25 on the
+machine's clock (seed 1 with 35,678 overused wires after 3,716 s, seed 4
+with 82,950 after 3,498 s). Their placement is shown in the picture
+beside this record (seed 1), with the engines in four bands along the
+bottom and the cache in the upper right.
+
+## 3. Next
+
+The routes of the eighth run are to be read as they finish. The spread
+plan keeps the engines and the acc clock well placed, and the fit clock
+needs the cache's region, so it stays with its wider region unless the
+eighth run shows the cache's paths failing inside it. The loader's write
+handshake gets a register stage between the loader and the controller.
+The receiver's staging free count and the port buffer's write_ready_q
+are the next port-clock paths. The RTL that closes then needs the seven
+full-rate cases, `make ooc` as one run, and the I/O terms read again with
+flow/io_terms.py from its routes.
