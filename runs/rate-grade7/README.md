@@ -116,3 +116,23 @@ one_port: 6.030, 0 %, 4.375 us. empty_layer: 6.030, 0 %, 5.016 us.
 new_sector: 6.028 M seeds/s, busy 28.5 %, 7.642 us. single_seed: 1.054 M
 seeds/s, busy 90.2 %, 21.167 us. Every seed had its record and every
 record equalled the model's in all five.
+
+table_load on 669904a (source digest `8ecf450cc53b5f45`, 15,237 s of wall
+time): 368,000 seeds at 6.030 M seeds/s while the whole bank was loaded
+in 59.843 ms, busy 0 %, latency maximum 5.165 us, the swap done 71.2 us
+after its request at event 5016, no table word wrong, every record equal
+to its bank's model, all nine checks passed, the same figures as on
+110fa1f. single_seed_load on 669904a (16,064 s): 64,000
+1-seed groups that all miss the cache during the whole-bank load, 0.975 M
+seeds/s with busy 91.2 %, latency maximum 23.248 us, 99.9th percentile
+23.168 us, no table word wrong, the swap done 123.3 us after its request
+without a load error, all nine checks passed. All seven cases have
+therefore passed on 669904a.
+
+On the RTL of f13f295 (the loader, cache and receiver changes of the
+seventh and eighth runs, runs/pnr-grade7-round7), `JOBS=2
+tb/performance/run.sh new_sector single_seed` gave new_sector 6.028 M
+seeds/s, busy 28.5 %, latency maximum 7.642 us, and single_seed 1.054 M
+seeds/s, busy 90.2 %, 21.167 us, both passing with every record equal to
+the model, the figures of 669904a. Its other five cases, the loads among
+them, were not run.
