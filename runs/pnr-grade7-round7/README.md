@@ -95,7 +95,9 @@ The eighth run's four seeds legalised at once with the wider cache region
 and placed at 803,961, 827,190, 821,400 and 836,149 of wirelength. They
 were still routing when this record was written, at 05:25 on the
 machine's clock (seed 1 with 35,678 overused wires after 3,716 s, seed 4
-with 82,950 after 3,498 s). Their placement is shown in the picture
+with 82,950 after 3,498 s), and at 06:09 seed 1 had 3,576 overused wires
+left after 6,329 s, seed 3 9,336 after 6,414 s, seed 2 40,524 and seed 4
+66,640, so none had finished. Their placement is shown in the picture
 beside this record (seed 1), with the engines in four bands along the
 bottom and the cache in the upper right.
 
