@@ -44,9 +44,10 @@ Released     No group refers to it. The cache invalidates its lines and slots
              and then reopens it, which makes it Open.
 ===========  ================================================================
 
-After power-up the loader is open on one bank and no bank is active. Both
-ports keep busy raised until the scheduler has applied the first swap, so no
-group is ever fitted from a bank that was never loaded.
+After a whole-device reset the loader is open on bank 1 and no bank is
+active, so ACTIVE_BANK reads 0 until the first swap, which makes bank 1
+active. Both ports keep busy raised until the scheduler has applied the
+first swap, so no group is ever fitted from a bank that was never loaded.
 
 2. Loader
 =========

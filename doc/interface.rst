@@ -80,7 +80,9 @@ for n = 16. The end-of-event payload has one word: event number [31:16] and
 group count [15:8]. A group header is followed by exactly its seed count of
 seeds, then by another group header or an end of event. Any other order, a
 length that does not match, a wrong marker, sequence number or CRC is a
-frame error.
+frame error. So are a group index other than 0 at the start of an event or
+other than one more than the previous group's, and a group header of
+another event before the open event's end of event.
 
 1.5 Busy and lost input
 -----------------------
@@ -243,8 +245,9 @@ event status    3        event number [15:0], port [16], incomplete [17],
 ==============  =======  ====================================================
 
 Groups received is the number of group headers received on that port for
-the event, and group count is the count of the end-of-event record (0 when
-none arrived). The two are equal for a complete event.
+the event. Group count is the count of the end-of-event record received
+intact, also of one discarded while the port resumed, and 0 when none
+arrived intact. The two are equal for a complete event.
 
 The group header leaves before the first seed record of its group. Each
 seed gives exactly one track or no-track record. Each port's records leave

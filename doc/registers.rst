@@ -214,21 +214,27 @@ state.
 The STATUS bits are listed in the following table. Bits 0, 2, 3, 4 and 7
 come from the SDRAM domain through two-flop synchronizers and lag it by up
 to three fit cycles. The reset column gives the value once those have
-settled after a reset.
+settled after a reset. After a whole-device reset the loader is open on
+bank 1 and no bank is active. ACTIVE_BANK reads 0 until the first swap,
+which makes bank 1 active.
 
-=====  ==================  =======  ===========================================================
-Bit    Name                Reset    Meaning
-=====  ==================  =======  ===========================================================
-0      STANDBY_WRITABLE    1        table words are written, not refused, and no swap is queued
-1      ACTIVE_BANK         0        bank used by new groups
-2      SWAP_PENDING        0        a swap is queued or its old bank is not yet released
-3      LOAD_ERROR          0        sticky: accepted loader work was lost, section 7.2
-4      TABLE_LOST          0        sticky: refresh stopped for longer than the slack, section 8
-5      PORT_A_LOCKED       0        port A is locked, 0 while its clock is lost
-6      PORT_B_LOCKED       0        port B is locked, 0 while its clock is lost
-7      SDRAM_READY         0        the SDRAM is initialized
-8      RESET_SEEN          1        sticky: the fit domain has been reset since the last clear
-=====  ==================  =======  ===========================================================
+=====  ==================  ======================  ===========================================================
+Bit    Name                Reset                   Meaning
+=====  ==================  ======================  ===========================================================
+0      STANDBY_WRITABLE    1                       table words are written, not refused, and no swap is queued
+1      ACTIVE_BANK         0                       bank used by new groups
+2      SWAP_PENDING        0                       a swap is queued or its old bank is not yet released
+3      LOAD_ERROR          0 after configuration,  sticky: accepted loader work was lost, section 7.2
+                           kept through every
+                           reset (section 7.2)
+4      TABLE_LOST          0 after configuration,  sticky: refresh stopped for longer than the slack, section 8
+                           kept through every
+                           reset (section 7.2)
+5      PORT_A_LOCKED       0                       port A is locked, 0 while its clock is lost
+6      PORT_B_LOCKED       0                       port B is locked, 0 while its clock is lost
+7      SDRAM_READY         0                       the SDRAM is initialized
+8      RESET_SEEN          1                       sticky: the fit domain has been reset since the last clear
+=====  ==================  ======================  ===========================================================
 
 4.3 Interrupt
 -------------
@@ -269,6 +275,12 @@ Each counter gathers its events in an 8-bit pending count and takes it into
 its RAM word once every 16 fit cycles, so a read lags the events by up to
 16 cycles. The counters of SDRAM-domain events cross as Gray codes and lag
 by up to three more cycles.
+
+Each sector group counts once in CACHE_HITS or CACHE_MISSES, when it takes
+its constant slot. It is a hit when a slot or a valid cache line holds its
+set, and a miss when it issues a set read or joins one that is outstanding.
+A set read issued for a group that found no free slot counts only through
+that group, so CACHE_MISSES can be below the number of set reads.
 
 6. Requests that meet
 =====================
@@ -316,11 +328,16 @@ after that                                      SWAP_PENDING shows the swap only
 Configuration register written while seeds are  The accumulator registers and the busy thresholds
 in flight                                       reach the acc domain together with the next copy of
                                                 the configuration word, and CHI2_CUT reaches the
-                                                fitters a few fit cycles after the write. Neither
-                                                waits for a seed boundary, so a seed in flight can
-                                                use old and new values and then differs from the
-                                                model. The host writes them while no seed is in
-                                                flight, for example before the first swap.
+                                                fitters a few fit cycles after the write. Every
+                                                seed admitted more than 0.25 us after the write's
+                                                acknowledge uses the new values. That bound is a
+                                                copy already under way plus a new one, each at most
+                                                six acc cycles, and the return between them, at
+                                                most five fit cycles. Neither copy waits for a seed
+                                                boundary, so a seed in flight can use old and new
+                                                values and then differs from the model. The host
+                                                writes them while no seed is in flight, for example
+                                                before the first swap.
 Busy threshold written while busy is raised     Busy follows the backlog against the new threshold
                                                 from the next copy of the configuration word. No
                                                 admitted group is dropped.

@@ -586,7 +586,6 @@ Crossing               From        To          Cell                   Bound (ns)
 =====================  ==========  ==========  =====================  ==========  ================================
 Port buffer A          rx_a        acc         dual-clock FIFO        4.17        Gray pointers
 Port buffer B          rx_b        acc         dual-clock FIFO        4.17        Gray pointers
-Busy A, busy B         acc         rx_a, rx_b  two-flop synchronizer  4.17        single bit
 Lock status            rx_a, rx_b  acc, fit    two-flop synchronizer  4.17        single bit
 Clock activity         rx_a, rx_b  fit         two-flop synchronizer  4.17        single bit
 Lost clock             fit         rx_a, rx_b  reset synchronizer     reset       single bit
