@@ -78,9 +78,10 @@ Stream bits                   Field
 The payload therefore has ceil((149 + 20n) / 32) words, 5 for n = 0 and 15
 for n = 16. The end-of-event payload has one word: event number [31:16] and
 group count [15:8]. A group header is followed by exactly its seed count of
-seeds, then by another group header or an end of event. Any other order, a
-length that does not match, a wrong marker, sequence number or CRC is a
-frame error.
+seeds, then by another group header or an end of event. An event without
+seeds on a port is sent as its end-of-event record alone, with group count 0,
+directly after the previous event's end. Any other order, a length that does
+not match, a wrong marker, sequence number or CRC is a frame error.
 
 1.5 Busy and lost input
 -----------------------

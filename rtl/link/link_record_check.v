@@ -84,6 +84,7 @@ module link_record_check #(
     reg        accepting;
     reg        halted;
     reg [15:0] event_number;
+    reg [15:0] following_event;
     reg [7:0]  group_index;
     reg [7:0]  next_group;
     reg [6:0]  seed_count;
@@ -408,16 +409,21 @@ module link_record_check #(
     // two cycles ahead. An end-of-event record has a single payload word,
     // which is compared here as it is loaded into the fields.
 
-    // Event compare of the payload word, a cycle ahead
-    // The event number changes only as a header ends, and the cycle after
-    // that has no payload word, so the compare holds at every payload word.
+    // Event compares of the payload word, a cycle ahead
+    // The event number changes only as a header or an end of event ends,
+    // and the cycle after that has no payload word, so the compares hold at
+    // every payload word.
     reg         word_same;
+    reg         word_empty;
 
     always @(posedge clock or negedge reset_n)
-        if (!reset_n)
-            word_same <= 1'b0;
-        else
-            word_same <= (current[31:16] == event_number);
+        if (!reset_n) begin
+            word_same  <= 1'b0;
+            word_empty <= 1'b0;
+        end else begin
+            word_same  <= (current[31:16] == event_number);
+            word_empty <= (current[31:16] == following_event) && (current[15:8] == 8'd0);
+        end
 
     wire [15:0] word_event = payload_word[31:16];
     wire        word_later = framer_current
@@ -427,6 +433,7 @@ module link_record_check #(
     wire        in_event    = event_open;
     wire        continue_ok = field_count_ok && field_same && field_next;
     wire        opens_ok    = field_count_ok && field_zero && field_later;
+    wire        closes_ok   = in_event ? word_same : word_empty;
 
     reg         end_continue;
     reg         end_opens;
@@ -450,9 +457,9 @@ module link_record_check #(
             end_fails    <= (active_type == TYPE_HEADER
                              && (in_event ? !continue_ok
                                           : !opens_ok && (accepting || !field_count_ok)))
-                         || (active_type == TYPE_END && store && accepting && !word_same);
+                         || (active_type == TYPE_END && store && accepting && !closes_ok);
             end_seed     <= active_type == TYPE_SEED && store;
-            end_close    <= active_type == TYPE_END && store && accepting && word_same;
+            end_close    <= active_type == TYPE_END && store && accepting && closes_ok;
             end_discard  <= active_type == TYPE_END && store && !accepting && word_later;
         end
     end
@@ -469,9 +476,7 @@ module link_record_check #(
     // ------------------------------------------------------------------------
     wire live = !halted;
 
-    wire type_bad   = seeds_pending ? start_type != TYPE_SEED
-                    : event_open    ? start_type == TYPE_SEED
-                    : start_type != TYPE_HEADER;
+    wire type_bad   = seeds_pending ? start_type != TYPE_SEED : start_type == TYPE_SEED;
     wire needs_room = (accepting && start_type == TYPE_SEED) || start_type == TYPE_END;
     wire order_bad  = accepting && type_bad;
 
@@ -501,7 +506,7 @@ module link_record_check #(
     wire rollback_now = live && store && (framing_event || crc_event);
 
     // High descriptor word
-    wire        incomplete  = !(accepting && field_total_ok);
+    wire        incomplete  = !(accepting && (field_total_ok || !in_event));
     wire [31:0] seed_high   = seed_descriptor[63:32];
     wire [31:0] end_high    = {field_group, incomplete, 2'd1, 16'd0, PORT[0], 4'd0};
     wire        closing_low = synthetic_pending && !high_pending;
@@ -528,10 +533,13 @@ module link_record_check #(
             event_open <= (event_open && !fail_close && !(live && end_event && end_close))
                           || open_now;
 
+            // The record's flag is cleared at its end, because an error in
+            // the control word that follows must not roll back its pending
+            // descriptor word.
             if (live && start_event) begin
                 active_type <= start_type;
                 store       <= start_store;
-            end else if (fail) begin
+            end else if (fail || end_event) begin
                 store <= 1'b0;
             end
         end
@@ -541,6 +549,7 @@ module link_record_check #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             event_number    <= 16'd0;
+            following_event <= 16'd1;
             group_index     <= 8'd0;
             next_group      <= 8'd1;
             seed_count      <= 7'd0;
@@ -568,8 +577,10 @@ module link_record_check #(
                 seeds_pending   <= seeds_left != 7'd1;
             end
 
-            if (open_now)
-                event_number <= field_event;
+            if (open_now || close_now) begin
+                event_number    <= field_event;
+                following_event <= field_event + 16'd1;
+            end
         end
     end
 
@@ -676,13 +687,18 @@ module link_record_check #(
         if (!reset_n)
             synthetic_descriptor <= 64'd0;
         else if (!synthetic_pending)
-            synthetic_descriptor <= end_descriptor(event_number, 1'b1, groups_received);
+            synthetic_descriptor <= end_descriptor(event_number, 1'b1, 8'd0);
 
 `ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Early decisions against their original expressions
     // ------------------------------------------------------------------------
     wire [31:0] described = (active_type == TYPE_SEED) ? seed_descriptor[31:0] : {16'd0, field_event};
+
+    // An end of event closes the open event, or outside one the next event
+    // without groups
+    wire        field_closes = event_open ? field_same
+                             : field_event == event_number + 16'd1 && field_zero;
 
     always @(posedge clock or negedge reset_n)
         if (reset_n && live && end_event) begin
@@ -697,11 +713,11 @@ module link_record_check #(
                                     ? !(field_count_ok && field_same && field_next)
                                     : !(field_count_ok && field_zero && field_later)
                                      && (accepting || !field_count_ok)))
-                               || (active_type == TYPE_END && store && accepting && !field_same)))
+                               || (active_type == TYPE_END && store && accepting && !field_closes)))
                 $fatal(1, "%m: end_fails differs from its fields at %0t", $time);
             if (end_seed !== (active_type == TYPE_SEED && store))
                 $fatal(1, "%m: end_seed differs from the record state at %0t", $time);
-            if (end_close !== (active_type == TYPE_END && store && accepting && field_same))
+            if (end_close !== (active_type == TYPE_END && store && accepting && field_closes))
                 $fatal(1, "%m: end_close differs from its fields at %0t", $time);
             if (end_discard !== (active_type == TYPE_END && store && !accepting && field_later))
                 $fatal(1, "%m: end_discard differs from its fields at %0t", $time);
@@ -717,7 +733,9 @@ module link_record_check #(
 
     // Early event compare and merged frame events
     always @(posedge clock or negedge reset_n)
-        if (reset_n && payload_event && word_same !== (word_event == event_number))
+        if (reset_n && payload_event && (word_same !== (word_event == event_number)
+                                         || word_empty !== (word_event == event_number + 16'd1
+                                                            && payload_word[15:8] == 8'd0)))
             $fatal(1, "%m: early event compare differs from its word at %0t", $time);
 
     always @(posedge clock or negedge reset_n)
