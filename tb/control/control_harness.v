@@ -284,6 +284,32 @@ module control_harness #(
         .sdram_dq_in          (sdram_dq_in)
     );
 
+    // ------------------------------------------------------------------------
+    // SDRAM event counts
+    // ------------------------------------------------------------------------
+
+    // A test can route chosen bits of every count to the register file
+    // GRAY_SKEW later than the others, so that a fit edge can fall between
+    // the bits of one change. The skew stays inside the crossing bound of
+    // 5.00 ns.
+    localparam      GRAY_COUNTS = 5;
+    localparam real GRAY_SKEW   = 4.5;
+
+    reg  [7:0]               gray_late_bits = 8'h00;
+    wire [8*GRAY_COUNTS-1:0] grays_sent = {refreshes_gray, swaps_refused_gray, swaps_passed_gray,
+                                           writes_refused_gray, words_written_gray};
+    wire [8*GRAY_COUNTS-1:0] grays_late;
+    wire [8*GRAY_COUNTS-1:0] grays_seen;
+
+    genvar gray_bit;
+    generate
+        for (gray_bit = 0; gray_bit < 8 * GRAY_COUNTS; gray_bit = gray_bit + 1) begin : gray_route
+            assign #(GRAY_SKEW) grays_late[gray_bit] = grays_sent[gray_bit];
+            assign grays_seen[gray_bit] = gray_late_bits[gray_bit % 8] ? grays_late[gray_bit]
+                                                                       : grays_sent[gray_bit];
+        end
+    endgenerate
+
     // A seed event can be placed in the cycle of the next register write
     reg  seed_on_write = 1'b0;
     wire seed_in_a     = seed_on_write && bus_write;
@@ -318,11 +344,11 @@ module control_harness #(
         .loader_standby_writable (standby_writable),
         .sdram_ready             (sdram_ready),
         .sdram_running           (sdram_running_fit),
-        .words_written_gray      (words_written_gray),
-        .writes_refused_gray     (writes_refused_gray),
-        .swaps_passed_gray       (swaps_passed_gray),
-        .swaps_refused_gray      (swaps_refused_gray),
-        .refreshes_gray          (refreshes_gray),
+        .words_written_gray      (grays_seen[7:0]),
+        .writes_refused_gray     (grays_seen[15:8]),
+        .swaps_passed_gray       (grays_seen[23:16]),
+        .swaps_refused_gray      (grays_seen[31:24]),
+        .refreshes_gray          (grays_seen[39:32]),
         .loader_drops_gray       (loader_drops_gray),
         .seed_in_a               (seed_in_a),
         .seed_in_b               (1'b0),

@@ -35,6 +35,12 @@ module loader_queue_tb;
     localparam real    SWEEP_STEP  = 50.0;
     localparam integer SWEEP_RUNS  = 15;
 
+    // Fit edges at 0.5 ns to 4.25 ns after a change of the refused-swap
+    // count, one run each, inside the 4.5 ns by which the late bits follow
+    localparam integer LEAD_RUNS  = 16;
+    localparam real    LEAD_FIRST = 0.5;
+    localparam real    LEAD_STEP  = 0.25;
+
     control_harness h ();
 
     integer passed = 0;
@@ -83,6 +89,54 @@ module loader_queue_tb;
             error_time  = $realtime;
             error_armed = 1'b0;
         end
+
+    // Last fit edge and the fit period
+    realtime fit_edge   = 0.0;
+    realtime fit_period = 0.0;
+
+    always @(posedge h.fit_clock) begin
+        if (fit_edge != 0.0)
+            fit_period = $realtime - fit_edge;
+        fit_edge = $realtime;
+    end
+
+    // SDRAM cycles, first rises of LOAD_ERROR and STANDBY_WRITABLE at the
+    // loader once cleared, and event counts that move by more than one code
+    // in a cycle
+    integer                       sdram_cycle   = 0;
+    integer                       error_rose    = 0;
+    integer                       writable_rose = 0;
+    integer                       gray_jumps    = 0;
+    integer                       refused_moved = 0;
+    reg [7:0]                     refused_last  = 8'd0;
+    reg                           error_last    = 1'b0;
+    reg                           writable_last = 1'b0;
+    reg [$bits(h.grays_sent)-1:0] grays_last    = 0;
+    reg [7:0]                     gray_step;
+    integer                       count;
+
+    always @(posedge h.sdram_clock) begin
+        sdram_cycle = sdram_cycle + 1;
+        if (h.load_error === 1'b1 && !error_last && error_rose == 0)
+            error_rose = sdram_cycle;
+        if (h.standby_writable === 1'b1 && !writable_last && writable_rose == 0)
+            writable_rose = sdram_cycle;
+        if (h.swaps_refused_gray !== refused_last && refused_moved == 0)
+            refused_moved = sdram_cycle;
+        error_last    = h.load_error === 1'b1;
+        writable_last = h.standby_writable === 1'b1;
+        refused_last  = h.swaps_refused_gray;
+
+        for (count = 0; count < $bits(h.grays_sent) / 8; count = count + 1) begin
+            gray_step = h.grays_sent[8*count +: 8] ^ grays_last[8*count +: 8];
+            if ((gray_step & (gray_step - 8'd1)) != 8'd0) begin
+                gray_jumps = gray_jumps + 1;
+                $display("SDRAM event count %0d moved from %b to %b in one cycle at %0t",
+                         count, grays_last[8*count +: 8], h.grays_sent[8*count +: 8], $realtime);
+            end
+        end
+        grays_last = h.grays_sent;
+    end
 
     // ------------------------------------------------------------------------
     // Planted faults
@@ -140,6 +194,65 @@ module loader_queue_tb;
         end
     endtask
 
+    task wait_cycle(input integer cycle);
+        begin
+            while (sdram_cycle < cycle) begin
+                @(posedge h.sdram_clock);
+                #1;
+            end
+        end
+    endtask
+
+    // SDRAM and fit resets. The SDRAM reset is released 1 ns after an SDRAM
+    // edge chosen so that, distance cycles after it, the next fit edge
+    // follows by lead to lead + 0.2 ns. The loader works at fixed distances
+    // in SDRAM cycles from the release, so this sets the fit phase of its
+    // changes. The fit reset is released fit_cycles fit edges later, which
+    // sets the phase of the counter update round.
+    integer  release_cycle;
+    realtime change_time;
+    realtime edge_lead;
+
+    task reset_domains(input integer distance, input real lead, input integer fit_cycles);
+        begin
+            h.sdram_reset_raw_n = 1'b0;
+            h.fit_reset_raw_n   = 1'b0;
+            #100;
+            edge_lead = -1.0;
+            while (edge_lead < lead || edge_lead >= lead + 0.2) begin
+                @(posedge h.sdram_clock);
+                change_time = $realtime + distance * h.SDRAM_PERIOD;
+                edge_lead   = fit_edge + fit_period * ($floor((change_time - fit_edge) / fit_period) + 1.0)
+                              - change_time;
+            end
+            #1 h.sdram_reset_raw_n = 1'b1;
+            release_cycle = sdram_cycle;
+            repeat (fit_cycles + 1)
+                @(posedge h.fit_clock);
+            #1 h.fit_reset_raw_n = 1'b1;
+            #200;
+        end
+    endtask
+
+    // A table word and four swaps, the third with CLEAR_LOAD_ERROR, queued
+    // behind the SDRAM initialization. The write side of the FIFO leaves
+    // its flush with the first SCK edges, so a read goes first.
+    reg [31:0] queue_status;
+
+    task queue_swaps(input [31:0] table_word);
+        begin
+            h.master.read_register(STATUS, status, value);
+            h.master.buffer[0] = table_word;
+            h.master.write_table({5'd0, TABLE_ADDRESS}, 0, 1);
+            h.master.write_register(CONTROL, 32'h1);
+            h.master.write_register(CONTROL, 32'h1);
+            h.master.write_register(CONTROL, 32'h3);
+            h.master.write_register(CONTROL, 32'h1);
+            h.master.write_register(IRQ_PENDING, 32'h1FF);
+            h.master.read_register(STATUS, status, queue_status);
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -166,6 +279,14 @@ module loader_queue_tb;
     integer    wrong;
     integer    window_reads;
     integer    window_wrong;
+    integer    error_offset;
+    integer    refused_offset;
+    integer    refusal_latency;
+    integer    flip_cycle;
+    integer    unaligned;
+    integer    late_queue;
+    integer    guard;
+    reg [31:0] word;
     integer    i;
 
     initial begin
@@ -354,6 +475,123 @@ module loader_queue_tb;
                   writes_after == 0 && swaps_after == 0 &&
                   (value & STATUS_BANK_BITS) == (STATUS_ACTIVE_BANK | STATUS_WRITABLE),
                   "queued swap applied after the fit reset");
+        end
+
+        if (test == "refusal_meets_swap") begin
+            // A swap passes the loader and the scheduler refuses it in the
+            // SDRAM cycle in which the loader refuses a second swap, held at
+            // its head because the first is outstanding. Two more swaps wait
+            // behind it, the first of them with CLEAR_LOAD_ERROR, so that it
+            // passes once the refusal has reopened the standby bank. With
+            // the release held, SWAP_PENDING must stay set throughout.
+            h.hold_release = 1'b1;
+            wait_ready;
+
+            // Timing, with the refusal after every swap is judged
+            markers_before = h.markers_seen;
+            reset_domains(0, 0.0, 0);
+            h.master.read_register(REFUSED_SWAPS, status, swaps_before);
+            queue_swaps(32'h6A000000);
+            error_rose    = 0;
+            refused_moved = 0;
+            guard         = 0;
+            while ((error_rose == 0 || h.markers_seen != markers_before + 1) && guard < 400) begin
+                #1000;
+                guard = guard + 1;
+            end
+            error_offset   = error_rose - release_cycle;
+            refused_offset = refused_moved - 1 - release_cycle;
+            #3000;
+            @(posedge h.sdram_clock) #1;
+            flip_cycle    = sdram_cycle;
+            writable_rose = 0;
+            h.refusal_toggle = !h.refusal_toggle;
+            #3000;
+            refusal_latency = writable_rose - flip_cycle;
+            h.master.read_register(REFUSED_SWAPS, status, swaps_after);
+            h.master.read_register(STATUS, status, value);
+            $display("second swap refused %0d SDRAM cycles after the release, refused-swap count moved %0d cycles after the release, refusal seen %0d cycles after its toggle",
+                     error_offset, refused_offset, refusal_latency);
+            check(error_rose != 0 && refused_moved != 0 && writable_rose != 0 &&
+                  refusal_latency > 0 && refusal_latency < 10,
+                  "stimulus: timing of the second swap and of a refusal");
+            check(status == 8'hA5 && h.markers_seen == markers_before + 1 && swaps_after - swaps_before == 4 &&
+                  (value & STATUS_BANK_BITS) == ((queue_status & STATUS_ACTIVE_BANK) | STATUS_WRITABLE |
+                                                STATUS_LOAD_ERROR),
+                  "swaps behind an unreleased swap refused");
+            h.master.write_register(CONTROL, 32'h2);
+            #5000;
+
+            // The refused-swap count reaches the register file with the
+            // bits that a move by two codes from its present value changes
+            // second held back, so a fit edge inside the skew reads a code
+            // that is neither. The fit edge is swept across the skew and the
+            // counter update round across its 16 cycles.
+            unaligned  = 0;
+            late_queue = 0;
+            wrong      = 0;
+            for (run = 0; run < LEAD_RUNS; run = run + 1) begin
+                h.gray_late_bits = ^h.swaps_refused_gray ? 8'hFE : 8'h01;
+                markers_before   = h.markers_seen;
+                mismatch         = 1'b0;
+                word             = {8'h6B, run[7:0], 16'h0000};
+                reset_domains(refused_offset, LEAD_FIRST + LEAD_STEP * run, run);
+                h.master.read_register(REFUSED_SWAPS, status, swaps_before);
+                queue_swaps(word);
+                bank_before = queue_status & STATUS_ACTIVE_BANK;
+                standby     = bank_before == 0;
+                if (status != 8'hA5 || (queue_status & (STATUS_SWAP_PENDING | STATUS_LOAD_ERROR |
+                                                        STATUS_SDRAM_READY)) != STATUS_SWAP_PENDING)
+                    mismatch = 1'b1;
+
+                // Refusal
+                flip_cycle = release_cycle + error_offset - refusal_latency;
+                if (sdram_cycle >= flip_cycle)
+                    late_queue = late_queue + 1;
+                error_rose    = 0;
+                writable_rose = 0;
+                wait_cycle(flip_cycle);
+                h.refusal_toggle = !h.refusal_toggle;
+                if (h.markers_seen != markers_before + 1)
+                    unaligned = unaligned + 1;
+
+                // Third swap passed, fourth refused
+                guard = 0;
+                while (h.markers_seen != markers_before + 2 && guard < 100) begin
+                    #100;
+                    guard = guard + 1;
+                end
+                #3000;
+                if (error_rose != release_cycle + error_offset || writable_rose != error_rose)
+                    unaligned = unaligned + 1;
+                h.master.read_register(REFUSED_SWAPS, status, swaps_after);
+                h.master.read_register(IRQ_PENDING, status, irq_pending);
+                h.master.read_register(STATUS, status, value);
+                if (status != 8'hA5 || h.markers_seen != markers_before + 2 || swaps_after - swaps_before != 3 ||
+                        (irq_pending & (STATUS_SWAP_PENDING | STATUS_WRITABLE)) != 0 ||
+                        (value & STATUS_BANK_BITS) != (bank_before | STATUS_SWAP_PENDING | STATUS_LOAD_ERROR))
+                    mismatch = 1'b1;
+                $display("fit edge %0.2f ns after the count moves, late bits %b: REFUSED_SWAPS up by %0d, IRQ_PENDING %h, status %h",
+                         edge_lead, h.gray_late_bits, swaps_after - swaps_before, irq_pending, value);
+
+                // Release of the third swap
+                h.release_toggle = !h.release_toggle;
+                #3000;
+                h.master.write_register(CONTROL, 32'h2);
+                #5000;
+                h.master.read_register(STATUS, status, value);
+                if (status != 8'hA5 || h.memory.peek({2'b00, standby, TABLE_ADDRESS}) !== word ||
+                        (value & STATUS_BANK_BITS) != ((bank_before ^ STATUS_ACTIVE_BANK) | STATUS_WRITABLE))
+                    mismatch = 1'b1;
+                if (mismatch) begin
+                    wrong = wrong + 1;
+                    $display("    against the specification, status %h after the release", value);
+                end
+            end
+            h.gray_late_bits = 8'h00;
+            check(late_queue == 0 && unaligned == 0, "stimulus: refusal in the cycle that refuses the second swap");
+            check(gray_jumps == 0, "SDRAM event counts move by one code a cycle");
+            check(wrong == 0, "refusal meeting a refused swap counted, later swaps pending");
         end
 
         $display("%0d passed, %0d failed", passed, failed);

@@ -58,7 +58,7 @@ compile control_tb_fast -Pcontrol_tb.QSPI_READ_DELAY=4.0
 compile control_tb_fit_slow -Pcontrol_tb.FIT_PERIOD=14.9
 compile control_tb_fit_low -Pcontrol_tb.FIT_PERIOD=15.4
 
-# Full loader FIFO and queued swap cases
+# Full loader FIFO, queued swap and refused swap cases
 compile_top loader_queue_tb loader_queue_tb "${sources[@]}" tb/control/loader_queue_tb.v
 
 # The same with a planted loader whose CLEAR_LOAD_ERROR also clears a loss
@@ -116,7 +116,7 @@ for image in control_tb control_tb_fast control_tb_fit_slow; do
     clean_run "clean_$image" "$image"
 done
 
-for test in drop_clear fit_reset_window; do
+for test in drop_clear fit_reset_window refusal_meets_swap; do
     clean_run "queue_$test" loader_queue_tb +test="$test"
 done
 
