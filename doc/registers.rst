@@ -268,7 +268,10 @@ Address    Name                Counts
 Each counter gathers its events in an 8-bit pending count and takes it into
 its RAM word once every 16 fit cycles, so a read lags the events by up to
 16 cycles. The counters of SDRAM-domain events cross as Gray codes and lag
-by up to three more cycles.
+by up to three more cycles. A SWAP refused at the loader and a swap marker
+refused by the scheduler that arrive in the same SDRAM cycle are counted in
+REFUSED_SWAPS one SDRAM cycle apart, because each Gray count moves by at
+most one a cycle.
 
 6. Requests that meet
 =====================

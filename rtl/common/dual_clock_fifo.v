@@ -136,6 +136,25 @@ module dual_clock_fifo #(
     assign write_ready = write_ready_q;
     assign write_level = write_level_q;
 
+`ifndef SYNTHESIS
+    // The write pointer moves by at most one code a cycle outside a clear
+    reg  [DEPTH_LOG2:0] write_gray_before;
+    reg                 write_stepped;
+    wire [DEPTH_LOG2:0] write_gray_step = write_gray ^ write_gray_before;
+
+    always @(posedge write_clock or negedge write_reset_n) begin
+        if (!write_reset_n) begin
+            write_gray_before <= {(DEPTH_LOG2 + 1){1'b0}};
+            write_stepped     <= 1'b0;
+        end else begin
+            write_gray_before <= write_gray;
+            write_stepped     <= !write_clear;
+            if (write_stepped && (write_gray_step & (write_gray_step - 1'b1)) != {(DEPTH_LOG2 + 1){1'b0}})
+                $fatal(1, "%m: write_gray stepped by more than one code");
+        end
+    end
+`endif
+
     always @(posedge write_clock) begin
         if (write_enable)
             memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
@@ -233,6 +252,25 @@ module dual_clock_fifo #(
     assign read_valid = read_valid_q;
     assign read_data  = head_data;
     assign read_level = read_level_q;
+
+`ifndef SYNTHESIS
+    // The read pointer moves by at most one code a cycle outside a clear
+    reg  [DEPTH_LOG2:0] read_gray_before;
+    reg                 read_stepped;
+    wire [DEPTH_LOG2:0] read_gray_step = read_gray ^ read_gray_before;
+
+    always @(posedge read_clock or negedge read_reset_n) begin
+        if (!read_reset_n) begin
+            read_gray_before <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_stepped     <= 1'b0;
+        end else begin
+            read_gray_before <= read_gray;
+            read_stepped     <= !read_clear;
+            if (read_stepped && (read_gray_step & (read_gray_step - 1'b1)) != {(DEPTH_LOG2 + 1){1'b0}})
+                $fatal(1, "%m: read_gray stepped by more than one code");
+        end
+    end
+`endif
 
     generate
         if (OUTPUT_REGISTER == 0) begin : two_words

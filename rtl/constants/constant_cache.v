@@ -1697,4 +1697,26 @@ module constant_cache #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Delivery counts move by at most one code a cycle
+    reg  [COUNT_WIDTH-1:0] delivered_a_gray_before;
+    reg  [COUNT_WIDTH-1:0] delivered_b_gray_before;
+    wire [COUNT_WIDTH-1:0] delivered_a_gray_step = delivered_groups_a_gray ^ delivered_a_gray_before;
+    wire [COUNT_WIDTH-1:0] delivered_b_gray_step = delivered_groups_b_gray ^ delivered_b_gray_before;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            delivered_a_gray_before <= {COUNT_WIDTH{1'b0}};
+            delivered_b_gray_before <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            delivered_a_gray_before <= delivered_groups_a_gray;
+            delivered_b_gray_before <= delivered_groups_b_gray;
+            if ((delivered_a_gray_step & (delivered_a_gray_step - 1'b1)) != {COUNT_WIDTH{1'b0}})
+                $fatal(1, "%m: delivered_groups_a_gray stepped by more than one code");
+            if ((delivered_b_gray_step & (delivered_b_gray_step - 1'b1)) != {COUNT_WIDTH{1'b0}})
+                $fatal(1, "%m: delivered_groups_b_gray stepped by more than one code");
+        end
+    end
+`endif
+
 endmodule

@@ -232,6 +232,28 @@ module qspi_port #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Gray counts move by at most one code an SCK edge
+    reg [COUNT_WIDTH-1:0] attempts_gray_before;
+    reg [7:0]             drops_gray_before;
+    wire [COUNT_WIDTH-1:0] attempts_step = loader_attempts_gray ^ attempts_gray_before;
+    wire [7:0]             drops_step    = loader_drops_gray ^ drops_gray_before;
+
+    initial begin
+        attempts_gray_before = {COUNT_WIDTH{1'b0}};
+        drops_gray_before    = 8'd0;
+    end
+
+    always @(posedge qspi_sck) begin
+        attempts_gray_before <= loader_attempts_gray;
+        drops_gray_before    <= loader_drops_gray;
+        if ((attempts_step & (attempts_step - 1'b1)) != {COUNT_WIDTH{1'b0}})
+            $fatal(1, "%m: loader_attempts_gray stepped by more than one code");
+        if ((drops_step & (drops_step - 8'd1)) != 8'd0)
+            $fatal(1, "%m: loader_drops_gray stepped by more than one code");
+    end
+`endif
+
     // ------------------------------------------------------------------------
     // Command handshake, quad-SPI side
     // ------------------------------------------------------------------------

@@ -387,6 +387,9 @@ module table_loader #(
     reg [7:0]              swaps_passed;
     reg [7:0]              swaps_refused;
     reg [7:0]              refreshes;
+    reg                    refusal_carried;
+
+    wire [1:0] refusals_now = {1'b0, sample_swap_refused} + {1'b0, sample_refusal} + {1'b0, refusal_carried};
 
     initial begin
         sample_done         = 1'b0;
@@ -410,6 +413,7 @@ module table_loader #(
         swaps_passed        = 8'd0;
         swaps_refused       = 8'd0;
         refreshes           = 8'd0;
+        refusal_carried     = 1'b0;
         words_written_gray  = 8'd0;
         writes_refused_gray = 8'd0;
         swaps_passed_gray   = 8'd0;
@@ -483,10 +487,16 @@ module table_loader #(
         else if (sample_clear_error)
             load_error <= 1'b0;
 
+        // A refused SWAP at the head and a refused marker can land in one
+        // cycle. The second is carried to the next cycle, so the Gray count
+        // never steps by two. Refusals of either kind alone are many cycles
+        // apart, so the carry is free again before it can be needed.
+        refusal_carried <= refusals_now[1];
+
         words_written  <= words_written  + sample_done;
         writes_refused <= writes_refused + sample_refused;
         swaps_passed   <= swaps_passed   + passed_delay[1];
-        swaps_refused  <= swaps_refused  + sample_swap_refused + sample_refusal;
+        swaps_refused  <= swaps_refused  + (refusals_now != 2'd0);
         refreshes      <= refreshes      + sample_refresh;
 
         words_written_gray  <= words_written  ^ (words_written  >> 1);
@@ -495,6 +505,27 @@ module table_loader #(
         swaps_refused_gray  <= swaps_refused  ^ (swaps_refused  >> 1);
         refreshes_gray      <= refreshes      ^ (refreshes      >> 1);
     end
+
+`ifndef SYNTHESIS
+    // Gray counts move by at most one code a cycle
+    wire [39:0] grays_now = {words_written_gray, writes_refused_gray, swaps_passed_gray,
+                             swaps_refused_gray, refreshes_gray};
+    reg  [39:0] grays_before;
+    wire [39:0] grays_step = grays_now ^ grays_before;
+    integer     count;
+
+    initial grays_before = 40'd0;
+
+    always @(posedge clock) begin
+        grays_before <= grays_now;
+        for (count = 0; count < 5; count = count + 1)
+            if ((grays_step[8*count +: 8] & (grays_step[8*count +: 8] - 8'd1)) != 8'd0)
+                $fatal(1, "%m: Gray count %0d of 5 (words written first) stepped by more than one code",
+                       5 - count);
+        if (refusals_now == 2'd3)
+            $fatal(1, "%m: three swap refusals in one cycle");
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Swap handshake

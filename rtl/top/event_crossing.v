@@ -38,6 +38,22 @@ module event_crossing #(
         end
     end
 
+`ifndef SYNTHESIS
+    // The count moves by at most one code a cycle
+    reg  [WIDTH-1:0] source_gray_before;
+    wire [WIDTH-1:0] source_gray_step = source_gray ^ source_gray_before;
+
+    always @(posedge source_clock or negedge source_reset_n) begin
+        if (!source_reset_n) begin
+            source_gray_before <= {WIDTH{1'b0}};
+        end else begin
+            source_gray_before <= source_gray;
+            if ((source_gray_step & (source_gray_step - 1'b1)) != {WIDTH{1'b0}})
+                $fatal(1, "%m: source_gray stepped by more than one code");
+        end
+    end
+`endif
+
     // ------------------------------------------------------------------------
     // Destination pulses
     // ------------------------------------------------------------------------
