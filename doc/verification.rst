@@ -39,7 +39,10 @@ tb/fit                 model fit slots and constant sets through the fit cluster
 tb/link                dual-clock FIFO with 500 random one-sided resets at five clock
                        ratios, toggle handshake, CRC known answers, receiver on 14 model
                        cases with one word of lane skew and 200 ppm drift, CRC and
-                       sequence errors with retraining, a stopped clock seen lost
+                       sequence errors with retraining, a control word with a wrong
+                       marker, length or type directly after an end of event or a
+                       seed, an event without its end of event, an event without
+                       seeds and no retraining for it, a stopped clock seen lost
                        within 264 fit cycles with the port held in reset and
                        retrained, a running clock never seen lost, overflow, events
                        already closed by the framer discarded, events closed by the

@@ -3,7 +3,7 @@
 # link_case.py  Directed input-link records and expected seed blocks
 # ============================================================================
 """Record stream of one input port and the seed blocks the receiver must
-deliver for it, after its resume rules for CRC and sequence errors."""
+deliver for it, after its resume rules for CRC, sequence and frame errors."""
 
 import argparse
 import os
@@ -66,9 +66,10 @@ def end_rows(port, event, incomplete, group_count):
 
 
 def build_records(rng, events, first_event, one_seed_groups=False):
-    """Records as (kind, fields, payload words, rows builder)."""
-    records = []
+    """Records of each event as (kind, fields, payload words)."""
+    event_records = []
     for e in range(events):
+        records = []
         event = (first_event + e) & 0xFFFF
         groups = 2 if one_seed_groups else rng.randint(1, 3)
         for g in range(groups):
@@ -81,7 +82,39 @@ def build_records(rng, events, first_event, one_seed_groups=False):
                 words, inner, hits = seed_payload(rng, candidates)
                 records.append(("seed", dict(inner=inner, hits=hits), words))
         records.append(("end", dict(event=event, groups=groups), [(event << 16) | (groups << 8)]))
-    return records
+        event_records.append(records)
+    return event_records
+
+
+# ----------------------------------------------------------------------------
+# Frame errors in the control word
+# ----------------------------------------------------------------------------
+TYPE_CODES = {"header": 0, "seed": 1, "end": 2}
+
+# A payload length that no record of the type may have
+WRONG_LENGTH = {"header": 3, "seed": 16, "end": 2}
+
+
+def control_word(kind, length, sequence, error=None):
+    type_code = 3 if error == "type" else TYPE_CODES[kind]
+    control = 0xD5000000 | (type_code << 22) | (length << 16) | sequence
+    if error == "marker":
+        control ^= 0x80000000
+    return control
+
+
+def spoiled_payload(kind, payload, error):
+    if error != "length":
+        return payload
+    length = WRONG_LENGTH[kind]
+    return (payload + [0] * length)[:length]
+
+
+def event_and_error(text):
+    event, _, error = text.partition(":")
+    if error not in ("marker", "length", "type"):
+        raise argparse.ArgumentTypeError("%s: the error is marker, length or type" % text)
+    return int(event), error
 
 
 def main():
@@ -94,19 +127,56 @@ def main():
                         help="index of a record whose CRC word is corrupted")
     parser.add_argument("--sequence-error", type=int, action="append", default=[],
                         help="index of a record with a wrong sequence number")
+    parser.add_argument("--error-after-end", type=event_and_error, action="append", default=[],
+                        metavar="EVENT:ERROR",
+                        help="the record after the end of event EVENT (counted from 0) has a "
+                             "control word with a wrong marker, length or type")
+    parser.add_argument("--error-after-seed", type=event_and_error, action="append", default=[],
+                        metavar="EVENT:ERROR",
+                        help="the record after the first seed of event EVENT has such a "
+                             "control word")
+    parser.add_argument("--no-end", type=int, action="append", default=[], metavar="EVENT",
+                        help="event EVENT is sent without its end-of-event record")
+    parser.add_argument("--no-seeds", type=int, action="append", default=[], metavar="EVENT",
+                        help="event EVENT is sent as its end-of-event record alone, group "
+                             "count 0")
     parser.add_argument("--one-seed-groups", action="store_true",
                         help="two groups an event, each one seed of 16 candidates")
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
-    records = build_records(rng, arguments.events, rng.getrandbits(16), arguments.one_seed_groups)
+    event_records = build_records(rng, arguments.events, rng.getrandbits(16),
+                                  arguments.one_seed_groups)
     port = arguments.port
+
+    # Events without seeds or without an end, then control word errors
+    for e in arguments.no_seeds:
+        event = event_records[e][-1][1]["event"]
+        event_records[e] = [("end", dict(event=event, groups=0), [event << 16])]
+    for e in arguments.no_end:
+        event_records[e] = event_records[e][:-1]
+
+    after_seed = dict(arguments.error_after_seed)
+    after_end = dict(arguments.error_after_end)
+    records = []
+    control_errors = {}
+    for e, event_list in enumerate(event_records):
+        if e in after_seed:
+            if len(event_list) < 3 or event_list[1][0] != "seed":
+                parser.error("event %d has no seed" % e)
+            control_errors[len(records) + 2] = after_seed[e]
+        records += event_list
+        if e in after_end:
+            control_errors[len(records)] = after_end[e]
+    if any(number >= len(records) for number in control_errors):
+        parser.error("a control word error after the last record")
 
     lines = []
     rows = []
     sequence = rng.getrandbits(12)
     crc_errors = 0
     sequence_errors = 0
+    framing_errors = 0
     seeds = 0
 
     accepting = False
@@ -114,30 +184,54 @@ def main():
     last_closed = None
     event = group = count = sector = index = groups_received = 0
 
+    # An event closed by an error has no group count
+    def stop():
+        nonlocal accepting, event_open, last_closed
+        if accepting and event_open:
+            rows.extend(end_rows(port, event, 1, 0))
+            last_closed = event
+            event_open = False
+        accepting = False
+        lines.append("# relock")
+
     for number, (kind, fields, payload) in enumerate(records):
-        type_code = {"header": 0, "seed": 1, "end": 2}[kind]
+        error = control_errors.get(number)
+        payload = spoiled_payload(kind, payload, error)
         sent_sequence = sequence
         if number in arguments.sequence_error:
             sent_sequence = (sequence + 5) & 0xFFF
-        control = 0xD5000000 | (type_code << 22) | (len(payload) << 16) | sent_sequence
+        control = control_word(kind, len(payload), sent_sequence, error)
         crc = crc32_words([control] + payload)
         if number in arguments.crc_error:
             crc ^= 0x00010000
         lines += ["%08x" % w for w in [control] + payload + [crc]]
         sequence = (sequence + 1) & 0xFFF
 
-        if number in arguments.crc_error or number in arguments.sequence_error:
-            if number in arguments.crc_error:
+        if error is not None or number in arguments.crc_error or number in arguments.sequence_error:
+            if error is not None:
+                framing_errors += 1
+            elif number in arguments.crc_error:
                 crc_errors += 1
             else:
                 sequence_errors += 1
-            if accepting and event_open:
-                rows += end_rows(port, event, 1, groups_received)
-                last_closed = event
-                event_open = False
-            accepting = False
-            lines.append("# relock")
+            stop()
             continue
+
+        # Record order in an accepted event
+        if accepting:
+            if event_open and index < count:
+                in_order = kind == "seed"
+            elif event_open:
+                in_order = (kind == "header" and fields["event"] == event
+                            and fields["group"] == group + 1) \
+                    or (kind == "end" and fields["event"] == event)
+            else:
+                in_order = kind in ("header", "end") and later(fields["event"], last_closed) \
+                    and (kind == "end" or fields["group"] == 0)
+            if not in_order:
+                framing_errors += 1
+                stop()
+                continue
 
         if kind == "header":
             if not event_open and fields["group"] == 0 and (last_closed is None or later(fields["event"], last_closed)):
@@ -157,10 +251,14 @@ def main():
                 index += 1
                 seeds += 1
         else:
+            # An event without seeds closes outside an open event
+            if accepting and not event_open:
+                groups_received = 0
             if accepting:
-                rows += end_rows(port, event, int(fields["groups"] != groups_received), fields["groups"])
+                rows += end_rows(port, fields["event"], int(fields["groups"] != groups_received),
+                                 fields["groups"])
                 event_open = False
-                last_closed = event
+                last_closed = fields["event"]
             elif last_closed is None or later(fields["event"], last_closed):
                 rows += end_rows(port, fields["event"], 1, fields["groups"])
                 last_closed = fields["event"]
@@ -171,9 +269,9 @@ def main():
     with open(os.path.join(arguments.out, "expected.rows"), "w") as out:
         out.write("\n".join("%018x" % r for r in rows) + "\n")
     with open(os.path.join(arguments.out, "expected.counts"), "w") as out:
-        out.write("%d %d %d\n" % (crc_errors, sequence_errors, seeds))
-    print("link_case: %d records, %d rows, %d seeds, %d CRC and %d sequence errors"
-          % (len(records), len(rows), seeds, crc_errors, sequence_errors))
+        out.write("%d %d %d %d\n" % (crc_errors, sequence_errors, seeds, framing_errors))
+    print("link_case: %d records, %d rows, %d seeds, %d CRC, %d sequence and %d frame errors"
+          % (len(records), len(rows), seeds, crc_errors, sequence_errors, framing_errors))
 
 
 if __name__ == "__main__":

@@ -163,6 +163,33 @@ check receiver_errors directed errors &
 check_fails receiver_bad_rows directed basic bad.rows &
 wait
 
+# Control words with a wrong marker, length or type directly after an end of
+# event or a seed, an event closed without its end of event, and an event
+# without seeds sent as its end of event alone
+python3 "$tb/link/link_case.py" --out "$cases/end_then_bad_marker" --events 6 --seed 7 \
+    --error-after-end 1:marker > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/end_then_bad_length" --events 6 --seed 7 \
+    --error-after-end 1:length > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/end_then_type_3" --events 6 --seed 7 \
+    --error-after-end 1:type > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/seed_then_type_3" --events 6 --seed 7 \
+    --error-after-seed 3:type > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/missing_end" --events 6 --seed 7 \
+    --no-end 1 > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/event_without_seeds" --events 5 --seed 7 \
+    --no-seeds 1 > /dev/null || exit 1
+frame_run() {
+    directed "$1" expected.rows +timeout_us=500 "${@:2}"
+}
+check receiver_end_then_bad_marker frame_run end_then_bad_marker +any_marker &
+check receiver_end_then_bad_length frame_run end_then_bad_length &
+check receiver_end_then_type_3 frame_run end_then_type_3 &
+wait
+check receiver_seed_then_type_3 frame_run seed_then_type_3 &
+check receiver_missing_end frame_run missing_end &
+check receiver_event_without_seeds frame_run event_without_seeds &
+wait
+
 # The framer has closed the first two events of the port already, so they
 # are discarded without a status
 check receiver_framer_closed vvp -n receiver.vvp +words="$cases/long/port.words32" \

@@ -21,8 +21,9 @@ module tb_link_receiver;
 
     // Files: +words= (records, one 32-bit word a line, "# relock" waits for
     // the receiver to relock), +rows= (seed blocks of either port, only the
-    // blocks of port PORT are expected), +counts= (CRC errors, sequence errors
-    // and seeds; without it no error is expected)
+    // blocks of port PORT are expected), +counts= (CRC errors, sequence errors,
+    // seeds and frame errors; without it no error is expected). +any_marker
+    // lets the source send a control word with a wrong marker.
     reg  [8*256-1:0] words_name;
     reg  [8*256-1:0] rows_name;
     reg  [8*256-1:0] counts_name;
@@ -262,12 +263,15 @@ module tb_link_receiver;
     // ------------------------------------------------------------------------
     // Stimulus
     // ------------------------------------------------------------------------
-    integer    file, count, expected_crc, expected_sequence, expected_seeds;
+    integer    file, count, expected_crc, expected_sequence, expected_seeds, expected_framing;
     integer    line_count, r;
     reg [71:0] value;
     integer    digits;
     reg [8*256-1:0] line;
     time       deadline;
+
+    // +timeout_us=N shortens the run of a short case that loses rows
+    integer    timeout_us = TIMEOUT_US;
 
     // Hexadecimal digits at the start of a line read with $fgets, since
     // $sscanf does not skip the unused leading bytes in every simulator
@@ -297,6 +301,15 @@ module tb_link_receiver;
             end
         end
     endtask
+
+    // Lock losses after the first lock, against the relocks of the words
+    reg        lock_seen   = 1'b0;
+    integer    lock_losses = 0;
+    integer    relocks     = 0;
+
+    always @(negedge locked)
+        if (lock_seen)
+            lock_losses = lock_losses + 1;
 
     task wait_relock;
         begin
@@ -377,11 +390,12 @@ module tb_link_receiver;
 
         expected_crc      = 0;
         expected_sequence = 0;
+        expected_framing  = 0;
         if ($value$plusargs("counts=%s", counts_name)) begin
             file = $fopen(counts_name, "r");
-            file_ok = (file != 0) ? $fscanf(file, "%d %d %d", expected_crc, expected_sequence,
-                                            expected_seeds) : 0;
-            if (file_ok != 3) begin
+            file_ok = (file != 0) ? $fscanf(file, "%d %d %d %d", expected_crc, expected_sequence,
+                                            expected_seeds, expected_framing) : 0;
+            if (file_ok != 4) begin
                 $display("ERROR cannot read %0s", counts_name);
                 $display("FAIL");
                 $finish;
@@ -390,6 +404,8 @@ module tb_link_receiver;
         end
 
         source.set_ppm(150.0, 40.0, 200.0);
+        if ($test$plusargs("any_marker"))
+            source.marker_checked = 1'b0;
 
         #(100000);
         port_reset_request_n = 1'b1;
@@ -397,6 +413,7 @@ module tb_link_receiver;
         acc_reset_n = 1'b1;
 
         wait (locked === 1'b1);
+        lock_seen = 1'b1;
         $display("%0t locked after %0d attempts", $time, training_attempts);
 
         file = $fopen(words_name, "r");
@@ -411,6 +428,7 @@ module tb_link_receiver;
             count = $fgets(line, file);
             if (count > 0) begin
                 if (count >= 8 && line[8*count-1 -: 64] == "# relock") begin
+                    relocks = relocks + 1;
                     wait (source.head == source.tail && source.record_left == 0);
                     wait_relock;
                     $display("%0t relocked, attempt %0d", $time, training_attempts);
@@ -425,7 +443,7 @@ module tb_link_receiver;
         end
         $fclose(file);
 
-        deadline = $time + TIMEOUT_US * 1000000;
+        deadline = $time + timeout_us * 1000000;
         wait (position >= expected_count || $time > deadline);
         #(2000000);
 
@@ -446,12 +464,16 @@ module tb_link_receiver;
             || (stop_word == 0
             && (crc_errors != expected_crc || sequence_errors != expected_sequence
                 || (reset_row == 0 && stall_rows == 0 && seeds_received != expected_seeds)
-                || framing_errors != 0))
+                || framing_errors != expected_framing))
             || (stop_word != 0 && lost_time == 0 && crc_errors + framing_errors + sequence_errors == 0)) begin
             errors = errors + 1;
-            $display("ERROR counters: CRC %0d (%0d), sequence %0d (%0d), seeds %0d (%0d), framing %0d, overflow %0d",
+            $display("ERROR counters: CRC %0d (%0d), sequence %0d (%0d), seeds %0d (%0d), framing %0d (%0d), overflow %0d",
                      crc_errors, expected_crc, sequence_errors, expected_sequence,
-                     seeds_received, expected_seeds, framing_errors, overflows);
+                     seeds_received, expected_seeds, framing_errors, expected_framing, overflows);
+        end
+        if (reset_row == 0 && stop_word == 0 && stall_rows == 0 && lock_losses != relocks) begin
+            errors = errors + 1;
+            $display("ERROR lock lost %0d times, %0d relocks expected", lock_losses, relocks);
         end
         if (stop_word == 0 && lost_rises != 0) begin
             errors = errors + 1;
@@ -546,8 +568,10 @@ module tb_link_receiver;
     end
 
     initial begin
-        #(TIMEOUT_US * 1000000 + 100000000);
-        $display("ERROR simulation timeout");
+        if ($value$plusargs("timeout_us=%d", timeout_us)) ;
+        #(timeout_us * 1000000 + 100000000);
+        $display("ERROR simulation timeout at row %0d of %0d expected, framing %0d, lock lost %0d times",
+                 position, expected_count, framing_errors, lock_losses);
         $display("FAIL");
         $finish;
     end

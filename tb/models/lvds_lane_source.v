@@ -78,6 +78,10 @@ module lvds_lane_source #(
     integer idle_phase  = 0;
     reg     busy_seen   = 1'b1;
 
+    // A testbench clears this to send a record with a wrong marker on
+    // purpose. The record's length is still taken from its control word.
+    reg     marker_checked = 1'b1;
+
     always @(busy)
         busy_seen <= #(BUSY_REACTION_PS) busy;
 
@@ -96,7 +100,7 @@ module lvds_lane_source #(
             end else begin
                 length = (tail > head) ? queue[head % QUEUE_WORDS][21:16] + 2 : 0;
                 if (idle_phase == 0 && !busy_seen && tail > head && tail - head >= length) begin
-                    if (queue[head % QUEUE_WORDS][31:24] != 8'hD5) begin
+                    if (marker_checked && queue[head % QUEUE_WORDS][31:24] != 8'hD5) begin
                         $display("lvds_lane_source: word %h is not a control word", queue[head % QUEUE_WORDS]);
                         $finish;
                     end
