@@ -360,7 +360,26 @@ def never_locked(generator):
     return stream
 
 
-SCENARIOS = {"directed": scenario, "never_locked": never_locked}
+def long_run(generator):
+    """Events 1000 to 1299 on both ports, one or two small groups each, so
+    that a flush late in the run comes more than 256 events after the
+    first."""
+    stream = []
+    for event in range(1000, 1300):
+        a = []
+        b = []
+        for group in range(generator.randrange(1, 3)):
+            a += seeds(generator, 0, event, group, generator.randrange(4096), generator.randrange(1, 3))
+        for group in range(generator.randrange(1, 3)):
+            b += seeds(generator, 1, event, group, generator.randrange(4096), generator.randrange(1, 3))
+        count_a = len({r.descriptor.group for r in a})
+        count_b = len({r.descriptor.group for r in b})
+        stream += interleave(generator, a, b)
+        stream += [end_of_event(0, event, count_a), end_of_event(1, event, count_b)]
+    return stream
+
+
+SCENARIOS = {"directed": scenario, "never_locked": never_locked, "long": long_run}
 
 
 def main():

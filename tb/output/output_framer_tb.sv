@@ -22,6 +22,7 @@ module output_framer_tb;
     string  inject;
     integer flush_record;
     integer flush_drained;
+    integer flush_status;
     reg     flush_wanted;
     integer random_seed;
 
@@ -31,7 +32,8 @@ module output_framer_tb;
         if ($value$plusargs("dump=%s", dump_path)) dump = $fopen(dump_path, "w");
         if (!$value$plusargs("flush=%d", flush_record)) flush_record = -1;
         if (!$value$plusargs("flush_drained=%d", flush_drained)) flush_drained = -1;
-        flush_wanted = flush_record >= 0 || flush_drained >= 0;
+        if (!$value$plusargs("flush_status=%d", flush_status)) flush_status = -1;
+        flush_wanted = flush_record >= 0 || flush_drained >= 0 || flush_status >= 0;
         if (!$value$plusargs("seed=%d", random_seed)) random_seed = 1;
         void'($urandom(random_seed));
     end
@@ -233,6 +235,7 @@ module output_framer_tb;
     integer drain_percent;
     integer flush_countdown = 0;
     integer flushes = 0;
+    integer boundary_flushes = 0;
     integer words_of_record = 0;
     integer length_of_record = 0;
     integer records_started = 0;
@@ -249,6 +252,14 @@ module output_framer_tb;
     reg [6:0]  header_count [0:1];
     reg [1:0]  group_pending = 2'b00;
     reg [1:0]  ports_lost    = 2'b00;
+    reg        sent_clear    = 1'b0;
+
+    // Status records in the FIFO model, as event * 2 + port, and those that
+    // a flush took
+    integer    status_queued  [$];
+    integer    flushed_keys   [$];
+    reg        status_flushed [0:131071];
+    integer    status_written = -1;
 
     task note_written;
         begin
@@ -274,7 +285,8 @@ module output_framer_tb;
     end
 
     always @(posedge clock) begin
-        head_complete = 1'b0;
+        head_complete  = 1'b0;
+        status_written = -1;
         if (record_valid && record_ready) begin
             if (fifo.size() >= model_depth)
                 fail($sformatf("record FIFO overflow at %0d words", fifo.size()));
@@ -293,21 +305,28 @@ module output_framer_tb;
                 words_of_record  = 1;
             end else if (words_of_record == length_of_record + 1) begin
                 words_of_record  = 0;
+                if (written_head[0][11:10] == 2'd3) begin
+                    status_written = written_head[1];
+                    status_queued.push_back(written_head[1] * 2 + written_head[2][0]);
+                end
             end else begin
                 words_of_record  = words_of_record + 1;
             end
         end
 
-        // Flush inside record number flush_record, after its third word, or
+        // Flush inside record number flush_record, after its third word,
         // inside the first record from number flush_drained on that is
-        // alone in the FIFO while the other port's group has seeds to come.
+        // alone in the FIFO while the other port's group has seeds to come,
+        // or right after the first status record of event flush_status or
+        // later has entered the FIFO.
         if (flush_countdown > 0) begin
             flush_countdown = flush_countdown - 1;
             if (flush_countdown == 0) record_ready <= 1'b1;
         end else if ((flush_record >= 0 && records_started == flush_record + 1 &&
                       words_of_record == 3) ||
                      (flush_drained >= 0 && records_started > flush_drained && head_complete &&
-                      fifo.size() <= 3 && group_pending[!head_port])) begin
+                      fifo.size() <= 3 && group_pending[!head_port]) ||
+                     (flush_status >= 0 && status_written >= flush_status)) begin
             record_ready    <= 1'b0;
             flush_countdown = 3;
             ports_lost      = {undrained[1] != 0, undrained[0] != 0};
@@ -316,11 +335,24 @@ module output_framer_tb;
             if (flush_drained >= 0)
                 $display("flush in record %0d of port %0d, ports losing records %b",
                          records_started - 1, head_port, ports_lost);
+            foreach (status_queued[k]) begin
+                status_flushed[status_queued[k]] = 1'b1;
+                flushed_keys.push_back(status_queued[k]);
+            end
+            // A flush at a record boundary cuts a record only when the
+            // framer starts one before it sees the flush.
+            if (words_of_record == 0)
+                boundary_flushes = boundary_flushes + 1;
+            if (inject == "sent_cleared")
+                sent_clear = 1'b1;
+            $display("flush at %0t takes %0d status records", $time, status_queued.size());
+            status_queued.delete();
             fifo.delete();
             words_of_record = 0;
             resync          = 1'b1;
             flush_record    = -1;
             flush_drained   = -1;
+            flush_status    = -1;
             flushes         = flushes + 1;
         end
 
@@ -345,6 +377,7 @@ module output_framer_tb;
     initial begin : clear_status
         integer index;
         for (index = 0; index < 131072; index = index + 1) status_count[index] = 0;
+        for (index = 0; index < 131072; index = index + 1) status_flushed[index] = 1'b0;
         for (index = 0; index < 65536; index = index + 1) event_count[index] = 1'b0;
     end
 
@@ -383,6 +416,11 @@ module output_framer_tb;
                         event_count[record_buffer[1]] = 1'b1;
                         status_count[key] = status_count[key] + 1;
                     end
+                    if (status_queued.size() > 0 && status_queued[0] == key)
+                        void'(status_queued.pop_front());
+                    if (status_flushed[key] && !record_buffer[2][1])
+                        fail($sformatf("event %04x port %0d status written again after the flush without the incomplete mark",
+                                       record_buffer[1], record_buffer[2][0]));
                 end
                 default: ;
             endcase
@@ -514,6 +552,13 @@ module output_framer_tb;
     endtask
 
     always @(posedge clock) begin
+        // planted: the report of what was sent restarts with the flush
+        if (sent_clear) begin
+            popped_any      = 1'b0;
+            popped_sequence = 6'd0;
+            popped_seen     = 2'b00;
+            sent_clear      = 1'b0;
+        end
         report_cycle = report_cycle + 1;
         sent_update <= 1'b0;
         if (report_cycle % 8 == 0)
@@ -601,13 +646,19 @@ module output_framer_tb;
             fail($sformatf("group retires %0d/%0d, expected %0d/%0d",
                            groups_a, groups_b, want_groups_a, want_groups_b));
         check_status;
+        foreach (flushed_keys[k])
+            if (status_count[flushed_keys[k]] != 1)
+                fail($sformatf("event %04x port %0d status flushed, then written %0d times", flushed_keys[k] / 2,
+                               flushed_keys[k] % 2, status_count[flushed_keys[k]]));
         if (flushes == 0 && (tracks_pulsed != tracks_parsed || no_tracks_pulsed != no_tracks_parsed))
             fail($sformatf("%0d/%0d track and no-track pulses for %0d/%0d records", tracks_pulsed,
                            no_tracks_pulsed, tracks_parsed, no_tracks_parsed));
         if (flush_wanted && flushes == 0)
             fail("no flush was placed");
-        if (records_cut != flushes + (inject == "flush" ? 1 : 0))
-            fail($sformatf("%0d records cut after %0d flushes", records_cut, flushes));
+        if (records_cut > flushes + (inject == "flush" ? 1 : 0) ||
+            records_cut < flushes - boundary_flushes + (inject == "flush" ? 1 : 0))
+            fail($sformatf("%0d records cut after %0d flushes, %0d of them at a record boundary", records_cut,
+                           flushes, boundary_flushes));
 
         $display("%0d results, %0d words, %0d records, %0d flushes, %0d cycles",
                  result_count, checked, records_written, flushes, cycles);

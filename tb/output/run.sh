@@ -111,6 +111,16 @@ for drained in 40 120 300; do
     fi
 done
 
+# A flush more than 256 events after the first, right after a status record
+# of event 1260 has entered the FIFO
+python3 tb/output/framer_vectors.py "$work/vectors_long" --scenario long
+if run flush_long +vectors="$work/vectors_long" +flush_status=1260; then
+    echo "pass  flush after 260 events: $(grep -m1 'takes' "$work/flush_long.log"), $(grep -m1 'results,' "$work/flush_long.log")"
+else
+    echo "FAIL  flush_long (see $work/flush_long.log)"
+    failed
+fi
+
 # ---------------------------------------------------------------------------
 # Model cases
 # ---------------------------------------------------------------------------
@@ -165,6 +175,15 @@ for fault in report sent_late; do
         echo "pass  planted fault '$fault' caught: $(grep -m1 '^FAIL' "$work/fault_$fault.log" || echo 'no message')"
     fi
 done
+
+# a report of what was sent that restarts with the flush, so the status
+# moves back to the first event, more than 256 events away
+if run fault_sent_cleared +vectors="$work/vectors_long" +flush_status=1260 +inject=sent_cleared > /dev/null; then
+    echo "FAIL  planted fault 'sent_cleared' was not caught"
+    failed
+else
+    echo "pass  planted fault 'sent_cleared' caught: $(grep -m1 '^FAIL' "$work/fault_sent_cleared.log" || echo 'no message')"
+fi
 
 # one payload word of an expected smoke record changed, CRC untouched
 planted=$work/planted_smoke

@@ -15,7 +15,12 @@
 `define RESET_ACC       netlist_probe
 `define RESET_FIT       netlist_probe
 `define RESET_SDRAM     netlist_probe
-`define RESET_TX        netlist_probe
+`define TRANSMIT_LOCK   netlist_probe
+`define TRANSMIT_PLL    netlist_probe
+`define TX_CLOCK        netlist_probe
+`define RECORD_WRITE    netlist_probe
+`define RECORD_READY    netlist_probe
+`define RECORD_WORD     netlist_probe_word
 `define RESET_QSPI      netlist_probe
 `define CORE_LOCKED     netlist_probe
 `define TRANSMIT_LOCKED netlist_probe
@@ -62,7 +67,10 @@
 
 // Only reset_n and qspi_cs_n reach a domain reset from the pins. The other
 // domain resets are forced at the input of the domain's reset_sync, so that
-// the release still passes its two flops.
+// the release still passes its two flops. The tx domain is reset alone only
+// by a loss of transmit PLL lock, so its reset enters at the lock
+// synchronizer of the transmit start-up sequence, and the PLL output is
+// stopped meanwhile.
 `ifndef RESET_RX_A
 `define RESET_RX_A      dut.port_a.port_reset.reset_in_n
 `endif
@@ -78,8 +86,14 @@
 `ifndef RESET_SDRAM
 `define RESET_SDRAM     dut.sdram_reset.reset_in_n
 `endif
-`ifndef RESET_TX
-`define RESET_TX        dut.tx_reset.reset_in_n
+`ifndef TRANSMIT_LOCK
+`define TRANSMIT_LOCK   dut.transmit.lock_sync.reset_in_n
+`endif
+`ifndef TRANSMIT_PLL
+`define TRANSMIT_PLL    dut.transmit.pll_clock
+`endif
+`ifndef TX_CLOCK
+`define TX_CLOCK        dut.tx_word_clock
 `endif
 `ifndef RESET_QSPI
 `define RESET_QSPI      dut.qspi.qspi_reset_n
@@ -89,6 +103,17 @@
 `endif
 `ifndef TRANSMIT_LOCKED
 `define TRANSMIT_LOCKED dut.transmit.locked
+`endif
+
+// Write side of the record FIFO, in the fit clock
+`ifndef RECORD_WRITE
+`define RECORD_WRITE    (dut.record_valid && dut.record_ready)
+`endif
+`ifndef RECORD_READY
+`define RECORD_READY    dut.record_ready
+`endif
+`ifndef RECORD_WORD
+`define RECORD_WORD     dut.record_data
 `endif
 
 // Constant cache and dispatch, seen by the bank protocol cases where the
@@ -908,10 +933,13 @@ module refit_top_tb #(
     realtime    last_progress = 0.0;
     realtime    excuse_from = -1.0;
     realtime    excuse_until = -1.0;
-    bit         sequence_may_restart = 1'b0;
+
+    function automatic bit in_reset_window;
+        in_reset_window = excuse_from >= 0.0 && $realtime >= excuse_from && $realtime <= excuse_until;
+    endfunction
 
     task automatic link_error(input string message, inout integer counter);
-        if ($realtime >= excuse_from && $realtime <= excuse_until && excuse_from >= 0.0) begin
+        if (in_reset_window()) begin
             link_errors_excused = link_errors_excused + 1;
             $display("note: %0s at %0s, inside the reset window", message, now_us());
         end else begin
@@ -925,7 +953,9 @@ module refit_top_tb #(
         integer    consumed, left, words, port;
         reg [15:0] word, crc;
         reg [5:0]  previous;
+        reg [5:0]  cut_sequence;
         bit        have_previous;
+        bit        have_cut;
         reg [175:0] record;
         received_count[0] = 0;
         received_count[1] = 0;
@@ -933,7 +963,9 @@ module refit_top_tb #(
         left          = -1;
         words         = 0;
         have_previous = 1'b0;
+        have_cut      = 1'b0;
         previous      = 6'd0;
+        cut_sequence  = 6'd0;
         crc           = 16'hFFFF;
         record        = 176'd0;
         forever begin
@@ -955,14 +987,25 @@ module refit_top_tb #(
             end else begin
                 left = -1;
                 if (word != crc) begin
+                    if (in_reset_window() && record[5:0] == previous + 6'd1) begin
+                        have_cut     = 1'b1;
+                        cut_sequence = record[5:0];
+                    end
                     link_error($sformatf("output record %0s: CRC %h, expected %h", record_text(record), word, crc),
                                link_crc_errors);
                 end else begin
+                    // The sequence runs on through a tx reset, and no window
+                    // excuses a break. It may step over the record that the
+                    // reset cut on the wire, since that record can have
+                    // counted as sent.
                     if (have_previous && record[5:0] != previous + 6'd1
-                        && !(sequence_may_restart && record[5:0] == 6'd0))
-                        link_error($sformatf("output sequence %0d after %0d", record[5:0], previous),
-                                   link_sequence_errors);
+                        && !(have_cut && record[5:0] == cut_sequence + 6'd1)) begin
+                        link_sequence_errors = link_sequence_errors + 1;
+                        if (link_sequence_errors <= 5)
+                            $display("ERROR output sequence %0d after %0d at %0s", record[5:0], previous, now_us());
+                    end
                     have_previous = 1'b1;
+                    have_cut      = 1'b0;
                     previous      = record[5:0];
                     if (record[9:6] != record_length(record[11:10]))
                         link_error($sformatf("output record %0s: length %0d for type %0d",
@@ -1822,7 +1865,7 @@ module refit_top_tb #(
         end else if (domain == "sdram") begin
             if (active) force `RESET_SDRAM = 1'b0; else release `RESET_SDRAM;
         end else if (domain == "tx") begin
-            if (active) force `RESET_TX = 1'b0; else release `RESET_TX;
+            if (active) force `TRANSMIT_LOCK = 1'b0; else release `TRANSMIT_LOCK;
         end else if (domain == "qspi") begin
             if (active) force `RESET_QSPI = 1'b0; else release `RESET_QSPI;
         end else begin
@@ -1836,6 +1879,113 @@ module refit_top_tb #(
     integer  fault_event = -1;
     bit      first_access_ok = 1'b1;
     string   first_access_detail = "not made";
+
+    // ------------------------------------------------------------------------
+    // Transmit PLL lock loss
+    // ------------------------------------------------------------------------
+    // The records that the framer writes into the record FIFO, parsed on its
+    // write side, show which records a tx reset flushed. A record counts as
+    // written before the flush when its control word entered the FIFO before
+    // the write side first closed after the reset.
+    localparam integer MAX_WRITTEN = 2 * MAX_RECORDS;
+
+    integer    written_port  [0:MAX_WRITTEN-1];
+    bit        written_whole [0:MAX_WRITTEN-1];
+    realtime   written_time  [0:MAX_WRITTEN-1];
+    integer    written_count    = 0;
+    integer    status_writes    = 0;
+    realtime   flush_close_time = -1.0;
+    integer    write_index      = 0;
+    integer    write_length     = 0;
+    reg [15:0] write_control    = 16'd0;
+
+    always @(posedge `FIT_CLOCK) begin : record_writes
+        integer    k;
+        reg [15:0] word;
+        if (reset_domain == "tx" && fault_time >= 0.0 && flush_close_time < 0.0 && `RECORD_READY === 1'b0) begin
+            flush_close_time = $realtime;
+            write_index = 0;
+        end
+        if (`RECORD_WRITE === 1'b1) begin
+            word = `RECORD_WORD;
+            k = written_count - 1;
+            if (write_index == 0) begin
+                k = written_count;
+                if (k < MAX_WRITTEN) begin
+                    written_port[k]  = -1;
+                    written_whole[k] = 1'b0;
+                    written_time[k]  = $realtime;
+                end
+                written_count = written_count + 1;
+                write_control = word;
+                write_length  = word[9:6];
+                write_index   = 1;
+            end else begin
+                // The port is bit 0 of the first payload word, of the second
+                // in a status record
+                if (k < MAX_WRITTEN && write_index == (write_control[11:10] == 2'd3 ? 2 : 1))
+                    written_port[k] = word[0];
+                if (write_index == write_length + 1) begin
+                    if (k < MAX_WRITTEN)
+                        written_whole[k] = 1'b1;
+                    if (write_control[11:10] == 2'd3)
+                        status_writes = status_writes + 1;
+                    write_index = 0;
+                end else begin
+                    write_index = write_index + 1;
+                end
+            end
+        end
+    end
+
+    // The reset falls right after a status record has entered the record
+    // FIFO, so the flush takes at least that status record.
+    bit status_in_flush = 1'b0;
+
+    task automatic wait_status_written;
+        integer  writes;
+        realtime deadline;
+        writes   = status_writes;
+        deadline = $realtime + 200.0 * US;
+        while (status_writes == writes && $realtime < deadline)
+            @(status_writes or posedge `FIT_CLOCK);
+        status_in_flush = status_writes != writes;
+    endtask
+
+    // Tx word clock edges while the PLL output is stopped, core PLL lock
+    // lost during traffic, and transmit lock seen low
+    bit      pll_stopped       = 1'b0;
+    realtime pll_stop_length   = 0.0;
+    integer  tx_edges_stopped  = 0;
+    integer  core_lock_losses  = 0;
+    bit      transmit_lock_low = 1'b0;
+
+    always @(posedge `TX_CLOCK)
+        if (pll_stopped)
+            tx_edges_stopped = tx_edges_stopped + 1;
+
+    always @(negedge `CORE_LOCKED)
+        if (streaming_start >= 0.0)
+            core_lock_losses = core_lock_losses + 1;
+
+    always @(negedge `TRANSMIT_LOCKED)
+        if (fault_time >= 0.0)
+            transmit_lock_low = 1'b1;
+
+    // The lock falls at the synchronizer of the start-up sequence and the
+    // PLL output stops. It runs again 1 us before the lock returns, as a
+    // PLL that relocks, so the start-up sequence sees a running clock.
+    task automatic transmit_lock_loss;
+        pll_stop_length = reset_length_ns > 1000 ? (reset_length_ns - 1000) * NS : 0.0;
+        force_reset("tx", 1'b1);
+        force `TRANSMIT_PLL = 1'b0;
+        pll_stopped = 1'b1;
+        #(pll_stop_length);
+        pll_stopped = 1'b0;
+        release `TRANSMIT_PLL;
+        #(reset_length_ns * NS - pll_stop_length);
+        force_reset("tx", 1'b0);
+    endtask
 
     // Set words of the reads in flight at a fit reset that still arrive
     // after it, and whether the reset met two reads with one being read
@@ -1864,12 +2014,13 @@ module refit_top_tb #(
         end else begin
             wait_inside_record(0, record);
         end
+        if (reset_domain == "tx")
+            wait_status_written;
         fault_event = record_event[record];
         fault_time  = $realtime;
         if (reset_domain == "tx") begin
             excuse_from  = $realtime;
             excuse_until = $realtime + reset_length_ns * NS + 2.0 * US;
-            sequence_may_restart = 1'b1;
         end
         $display("%0s: %0s domain reset asserted, port A inside record %0d of event %0d",
                  now_us(), reset_domain, record, fault_event);
@@ -1922,6 +2073,9 @@ module refit_top_tb #(
             write_configuration(valid);
             if (!valid)
                 first_access_ok = 1'b0;
+        end else if (reset_domain == "tx") begin
+            transmit_lock_loss;
+            first_access_detail = "records held back during the loss of lock leave after the release";
         end else begin
             force_reset(reset_domain, 1'b1);
             #(reset_length_ns * NS);
@@ -2224,6 +2378,126 @@ module refit_top_tb #(
                          no_tracks, expected_no_tracks, crc_a, crc_b, seq_a, seq_b, frame_a, frame_b));
     endtask
 
+    // ------------------------------------------------------------------------
+    // Records flushed by the tx reset
+    // ------------------------------------------------------------------------
+    // Up to the flush each port's records follow the model, so the n-th
+    // record written for a port is its n-th expected record.
+    function automatic integer expected_event(input integer port, input integer index);
+        integer     k;
+        reg [175:0] r;
+        expected_event = -1;
+        for (k = index; k >= 0 && expected_event < 0; k = k - 1) begin
+            r = expected_record[port*MAX_RECORDS + k];
+            if (r[11:10] == 2'd0)
+                expected_event = r[47:32];
+            else if (r[11:10] == 2'd3 && k == index)
+                expected_event = r[31:16];
+        end
+    endfunction
+
+    task automatic check_transmit_flush;
+        integer     port, k, e, index, copies, last, lost, lost_status, bad_status, bad_incomplete;
+        integer     received_before [0:1];
+        integer     written_before  [0:1];
+        integer     status_port     [$];
+        integer     status_event    [$];
+        bit         touched         [int];
+        bit         incomplete_copy;
+        realtime    close, copy_time;
+        reg [175:0] r;
+        string      detail;
+
+        // Records that had left whole before the reset
+        for (port = 0; port < 2; port = port + 1) begin
+            received_before[port] = 0;
+            written_before[port]  = 0;
+            last = received_count[port] < MAX_RECORDS ? received_count[port] : MAX_RECORDS;
+            for (k = 0; k < last; k = k + 1)
+                if (received_time[port*MAX_RECORDS + k] < fault_time)
+                    received_before[port] = received_before[port] + 1;
+        end
+
+        // Records written before the write side closed and not sent
+        close = flush_close_time >= 0.0 ? flush_close_time : $realtime;
+        lost  = 0;
+        last  = written_count < MAX_WRITTEN ? written_count : MAX_WRITTEN;
+        for (k = 0; k < last && written_time[k] < close; k = k + 1) begin
+            for (port = 0; port < 2; port = port + 1) begin
+                if (written_port[k] >= 0 && written_port[k] != port)
+                    continue;
+                // A record cut at the close may lack its port, and then it
+                // is the next record of either port.
+                index = written_before[port];
+                if (written_port[k] >= 0)
+                    written_before[port] = index + 1;
+                if (index < received_before[port] || index >= expected_count[port])
+                    continue;
+                e = expected_event(port, index);
+                touched[port*65536 + e] = 1'b1;
+                if (written_port[k] < 0)
+                    continue;
+                lost = lost + 1;
+                r = expected_record[port*MAX_RECORDS + index];
+                if (written_whole[k] && r[11:10] == 2'd3) begin
+                    status_port.push_back(port);
+                    status_event.push_back(e);
+                    $display("note: port %0s status record of event %0d flushed from the record FIFO",
+                             port ? "B" : "A", e);
+                end
+            end
+        end
+        lost_status = status_port.size();
+
+        // Each flushed status record comes again once, incomplete
+        bad_status = 0;
+        for (k = 0; k < lost_status; k = k + 1) begin
+            port   = status_port[k];
+            copies = 0;
+            incomplete_copy = 1'b0;
+            copy_time = -1.0;
+            last = received_count[port] < MAX_RECORDS ? received_count[port] : MAX_RECORDS;
+            for (index = 0; index < last; index = index + 1) begin
+                r = received_record[port*MAX_RECORDS + index];
+                if (r[11:10] == 2'd3 && r[31:16] == status_event[k]) begin
+                    copies          = copies + 1;
+                    incomplete_copy = r[33];
+                    copy_time       = received_time[port*MAX_RECORDS + index];
+                end
+            end
+            if (copies != 1 || !incomplete_copy || copy_time < fault_time) begin
+                bad_status = bad_status + 1;
+                if (bad_status <= 3)
+                    $display("ERROR port %0s event %0d: flushed status record received %0d times, %0s",
+                             port ? "B" : "A", status_event[k], copies,
+                             incomplete_copy ? "incomplete" : "not marked incomplete");
+            end
+        end
+
+        // No event is incomplete unless the flush took one of its records
+        bad_incomplete = 0;
+        for (port = 0; port < 2; port = port + 1)
+            for (e = 0; e < 65536; e = e + 1)
+                if (incomplete_event[port*65536 + e] && !touched.exists(port*65536 + e)) begin
+                    bad_incomplete = bad_incomplete + 1;
+                    if (bad_incomplete <= 3)
+                        $display("ERROR port %0s event %0d reported incomplete, but the flush took none of its records",
+                                 port ? "B" : "A", e);
+                end
+
+        detail = $sformatf("%0d records flushed, %0d of them status records, PLL output stopped %0.1f us with %0d tx clock edges, transmit lock %0s, core lock lost %0d times",
+                           lost, lost_status, pll_stop_length / US, tx_edges_stopped,
+                           transmit_lock_low ? "fell" : "stayed high", core_lock_losses);
+        result(status_in_flush && lost_status > 0 && flush_close_time >= 0.0 && transmit_lock_low
+               && pll_stop_length >= 1.0 * US && tx_edges_stopped == 0 && core_lock_losses == 0,
+               "stimulus: transmit lock lost with status records in the record FIFO", detail);
+        result(bad_status == 0, "tx reset: flushed status records sent again once, incomplete",
+               $sformatf("%0d of %0d wrong", bad_status, lost_status));
+        result(bad_incomplete == 0, "tx reset: only events that lost records in the flush incomplete",
+               $sformatf("%0d events incomplete on A and %0d on B, %0d of them without a flushed record",
+                         incomplete_events[0], incomplete_events[1], bad_incomplete));
+    endtask
+
     task automatic finish_run(input string reason);
         bit    ok_a, ok_b, ok, tolerant_a, tolerant_b;
         string detail_a, detail_b, detail, name;
@@ -2263,6 +2537,8 @@ module refit_top_tb #(
             compare_port(1, tolerant_b, ok_b, detail_b);
             result(ok_a, "port A records against the model", detail_a);
             result(ok_b, "port B records against the model", detail_b);
+            if (test_case == "reset" && reset_domain == "tx")
+                check_transmit_flush;
             result(link_crc_errors == 0 && link_sequence_errors == 0 && link_format_errors == 0
                    && (loopback || sink.framing_errors == 0 || link_errors_excused > 0),
                    "output link CRC, sequence and framing",

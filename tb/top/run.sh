@@ -416,8 +416,11 @@ run_named() {
             run_case lost_clock $events +case=lost_clock ;;
         swap)
             run_case swap $events +case=swap +gap_words=48 ;;
-        reset_rx_a|reset_rx_b|reset_acc|reset_fit|reset_sdram|reset_tx|reset_qspi)
+        reset_rx_a|reset_rx_b|reset_acc|reset_fit|reset_sdram|reset_qspi)
             run_case "$1" $events +case=reset +reset_domain="${1#reset_}" ;;
+        reset_tx)
+            # transmit lock lost for 4 us, PLL output stopped for 3 us of it
+            run_case reset_tx $events +case=reset +reset_domain=tx +reset_length_ns=4000 ;;
         reset_fit_reads)
             run_case reset_fit_reads $events +case=reset +reset_domain=fit +reset_at_reads=1 +reset_length_ns=20 ;;
         resets)
