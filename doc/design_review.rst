@@ -1213,3 +1213,78 @@ The cases below were found.
        still passes, and tb_block_builder, which checks the present rule,
        fails with 6, 9 and 6 errors, each on bit 55 of an end-of-event
        descriptor.
+
+10. Faults in the record check, transmit reset and Gray counts
+==============================================================
+
+Five faults of the RTL of c0fad8d each broke a rule of the documents on
+input that the documents allow. Each was mended at its cause, and each
+has a case that fails on c0fad8d and passes on the mended RTL. They are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 75
+     - A framing error in the control word directly after an end of event
+       or a seed rolled back that record's pending descriptor, because the
+       record's store flag was still set after its CRC word. The finished
+       event was reported incomplete with group count 0, or the seed block
+       was lost.
+     - serious
+     - The store flag is cleared at the record's end event, so a rollback
+       undoes only the record that the error belongs to.
+     - tb/link: receiver_end_then_bad_marker, _bad_length, _type_3 and
+       receiver_seed_then_type_3, each failing on c0fad8d.
+   * - 76
+     - The slot that closes an event on an error carried the groups
+       received in its group-count field, against the interface
+       specification, section 3.3.
+     - minor
+     - The closing slot carries group count 0.
+     - tb/link: receiver_missing_end and receiver_errors (with
+       verilator_receiver_errors), whose expected rows now give group
+       count 0.
+   * - 77
+     - An event without seeds on a port, sent as its end-of-event record
+       alone, was taken as a frame error. The port retrained for about
+       58 us and the events after it on that port were lost.
+     - serious
+     - Outside an open event, an end-of-event record of the next event
+       number with group count 0 closes that event as complete. Any other
+       lone end of event is a frame error. The interface specification,
+       section 1.4, states how such an event is sent.
+     - tb/link: receiver_event_without_seeds (no frame error, no loss of
+       lock, the later events complete).
+   * - 78
+     - A loss of transmit PLL lock cleared the sent-record state with the
+       tx domain, so the sequence restarted at 0 and the flushed status
+       records were not written again. Above 256 events the fill took the
+       rewind as a numbering jump.
+     - serious
+     - The sent-record state is reset with the framer only. The transmit
+       start-up sequence stops the edge clock at once on a loss of lock
+       and resets the tx domain two board cycles later.
+     - tb/top reset_tx, now entered at the transmit lock synchronizer
+       with the PLL output stopped, and without the tolerance of a
+       sequence that restarts at 0. tb/output flush_long with its planted
+       sent_cleared fault for the case above 256 events.
+   * - 79
+     - Two refusals in one SDRAM cycle (a SWAP refused at the loader FIFO
+       head and a marker refused by the scheduler) stepped the Gray-crossed
+       refused-swap count by two codes. A fit-domain sample could read a
+       code of neither value, so REFUSED_SWAPS jumped by 258 and
+       SWAP_PENDING fell while a swap was queued.
+     - serious
+     - The second refusal of a cycle is counted one cycle later. Every
+       Gray-crossed count has a simulation check that it moves by at most
+       one code a cycle.
+     - tb/control queue_refusal_meets_swap, which delays the bits that
+       change second within the crossing bound and checks the Gray step,
+       REFUSED_SWAPS and IRQ_PENDING.
