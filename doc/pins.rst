@@ -139,11 +139,17 @@ edge clock 1 and CLKDIV1. The bridge is dedicated clock routing and the
 receiver deskew absorbs its delay.
 
 The transmit gearing starts from a fixed phase. The sequence in
-``transmit_clocks`` runs on the board clock after the PLL locks. It stops
-the edge clock, releases the divider and the ODDRX2F reset
-(``gearing_reset``) while the edge clock is stopped, restarts the edge clock
-and then raises ``locked``. Each step lasts 8 board clock cycles (320 ns).
-Loss of lock restarts the sequence.
+``transmit_clocks`` runs on the board clock and counts board cycles from
+the release of the PLL's lock through ``transmit.lock_sync``. The edge clock
+is held stopped by ECLKSYNCB until cycle 24. The divider and the ODDRX2F
+reset (``gearing_reset``) is released at cycle 16, while the edge clock is
+stopped, and ``locked`` rises at cycle 32.
+
+A loss of lock stops the edge clock at once. ``gearing_reset`` rises and
+``locked`` falls on the second board clock edge after it (40 to 80 ns), so
+the tx clock has stopped on a whole cycle before the tx domain enters
+reset. The sequence
+then waits for the lock and starts again.
 
 2.4 Resets
 ----------
@@ -179,12 +185,17 @@ clock monitor toggle             rx_a,  ``port_a.monitor.activity_reset``,   ``r
                                  rx_b   ``port_b.monitor.activity_reset``
 ``tx_reset_n``                   tx     ``tx_reset``                         ``reset_n`` low or transmit PLL     local
                                                                              unlocked
-``sent_reset_n``                 tx     ``sent_reset``                       as ``tx_reset_n``                   local
+``sent_reset_n``                 tx     ``sent_reset``                       as ``bank_reset_n``                 local
 quad-SPI front end               qspi   none, armed by the falling CS_N      ``reset_n`` low or CS_N high        local
 quad-SPI handshake side          qspi   ``qspi.link_reset``                  ``fit_reset_n`` low                 local
 loader FIFO write side           qspi   ``table_store.loader_write_reset``   ``sdram_reset_n`` low               local
 transmit start-up sequence       board  ``transmit.lock_sync``               transmit PLL unlocked               local
 ===============================  =====  ===================================  ==================================  ========
+
+``sent_reset_n`` clears the sent state that the framer rebuilds from
+after a tx-domain reset, so it takes the framer's request and not the
+transmit PLL's lock. A loss of that lock is the only reset of the tx
+domain alone, and the sent state holds while the tx clock is stopped.
 
 The SDRAM pin registers have no reset and follow a synchronized copy of
 ``sdram_reset_n`` (register specification, section 11). The transmit

@@ -765,11 +765,15 @@ sdram    The SDRAM is re-initialized. Reads in flight are repeated once by
          while its command was still crossing is not left pending. A marker
          written after the reset waits for the loader FIFO's flush, at
          least 9 SCK edges (180 ns), so it is always counted.
-tx       The transmitter restarts with idle words. The record FIFO is
-         flushed. The sequence number of the last record sent and the event
-         of the last status record sent for each port are kept through the
-         reset. The framer continues the sequence from there and writes the
-         status records lost in the flush again, marked incomplete. An event
+tx       Only a loss of lock of the transmit PLL resets this domain alone.
+         The tx clock stops on a whole cycle before the reset is asserted
+         (pin specification, section 2.4). The transmitter restarts with
+         idle words. The record FIFO is flushed. The sequence number of the
+         last record sent and the event of the last status record sent for
+         each port are reset only with the framer, so they are kept through
+         the reset and hold while the tx clock is stopped. The framer
+         continues the sequence from there and writes the status records
+         lost in the flush again, marked incomplete (section 12.1). An event
          that was open is reported incomplete when the flush took any of its
          records, and the header of its open group is written again before
          the group's next seed when the flush took that header.
@@ -792,7 +796,7 @@ for every asynchronous reset pin and does not bound these nets.
 =======================================  ======  ======  =======  ===================================================
 Net                                      From    To      Pins     Release
 =======================================  ======  ======  =======  ===================================================
-sent_reset request (transmit lock)       board   tx      2        sent_reset chain, released on tx
+tx_reset request (transmit lock)         board   tx      2        tx_reset chain, released on tx
 port_a.port_reset request (lost clock)   fit     rx_a    2        port_a.port_reset chain, released on rx_a
 port_b.port_reset request (lost clock)   fit     rx_b    2        port_b.port_reset chain, released on rx_b
 qspi.link_reset request (fit reset)      fit     qspi    2        qspi.link_reset chain, released on qspi SCK
@@ -869,9 +873,10 @@ event, this port down    incomplete.
 Gap above 256 events     Not filled. It is taken as a jump of the upstream
                          numbering, and only the open event is closed.
 Record FIFO flushed      The status records after the last one sent are
-                         written again as incomplete. The open event is
-                         reported incomplete when the flush took any of its
-                         records.
+                         written again as incomplete, whatever their span,
+                         and a jump among them is passed over. The open
+                         event is reported incomplete when the flush took
+                         any of its records.
 =======================  ==================================================
 
 A slot lost in any domain therefore ends in an incomplete status, whatever
@@ -881,12 +886,13 @@ arrives, or along with the other port once this port is down. The limit of
 thresholds hold the backlog below 110 seeds, and a port that is down
 follows the other port's status.
 
-A jump above 256 events is not written again when a transmitter reset
-flushes it. The record FIFO holds at most 85 track records, which leave in
-about 9 us, so only a transmitter reset within 9 us after such a jump can
-lose the status record of the event reached by the jump, and then only
-that one record per port. The next event's status record shows the new
-numbering.
+A jump above 256 events is never filled, in a rewrite either. The framer
+keeps the start and end of each port's last jump and passes over it when it
+writes the flushed status records again. A jump waits until every record
+written before it has been sent, so a flush never holds a record of the
+port from before its last jump, and the kept jump is enough. The wait lasts
+at most as long as the record FIFO takes to drain, about 9 us for its 85
+track records.
 
 12.2 Lost clock
 ---------------

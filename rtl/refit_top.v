@@ -113,7 +113,7 @@ module refit_top (
     wire sdram_reset_request_n = reset_n && core_locked;
     wire bank_reset_request_n  = reset_n && core_locked;
     wire tx_reset_request_n    = reset_n && transmit_locked;
-    wire sent_reset_request_n  = reset_n && transmit_locked;
+    wire sent_reset_request_n  = reset_n && core_locked;
     wire qspi_reset_n          = reset_n;
 
     wire acc_reset_n;
@@ -180,8 +180,8 @@ module refit_top (
     );
 
     // What has left on the output link is kept through a tx-domain reset,
-    // because the framer rebuilds the records lost in the record FIFO
-    // from it.
+    // because the framer rebuilds the records lost in the record FIFO from
+    // it. It is cleared with the framer, and never by the transmit lock.
     reset_sync sent_reset (
         .clock       (tx_word_clock),
         .reset_in_n  (sent_reset_request_n),

@@ -95,16 +95,27 @@ module transmit_clocks (
     always @(posedge board_clock or negedge pll_locked_sync_n) begin
         if (!pll_locked_sync_n) begin
             sequence_count <= 5'd0;
-            edge_stop      <= 1'b0;
-            gearing_reset  <= 1'b1;
-            locked         <= 1'b0;
+            edge_stop      <= 1'b1;
         end else begin
             if (sequence_count != 5'd31)
                 sequence_count <= sequence_count + 5'd1;
-            edge_stop     <= sequence_count >= 5'd8 && sequence_count < 5'd24;
-            gearing_reset <= sequence_count < 5'd16;
-            locked        <= sequence_count == 5'd31;
+            edge_stop <= sequence_count < 5'd24;
         end
+    end
+
+    // A loss of lock stops the edge clock at once, and the divider and the
+    // tx domain are reset two board cycles later, once the tx clock has
+    // stopped on a whole cycle. The sent state that is kept through the tx
+    // reset takes its enable from flops of that reset, so the reset must
+    // never land next to a tx clock edge.
+    reg gearing_next;
+    reg locked_next;
+
+    always @(posedge board_clock) begin
+        gearing_next  <= sequence_count < 5'd15;
+        locked_next   <= sequence_count == 5'd31;
+        gearing_reset <= gearing_next;
+        locked        <= locked_next;
     end
 
 endmodule

@@ -431,6 +431,17 @@ module output_framer #(
     // event, until the fill target is reached. A gap wider than FILL_LIMIT
     // is not an outage but a jump of the upstream numbering, so only the
     // port's open event is closed and the status moves to the target.
+    //
+    // After a rewind the events up to the last status written before it are
+    // rewritten one by one, whatever the span, because a span that is wider
+    // than FILL_LIMIT there holds records that were written and flushed. The
+    // port's last jump is kept so that its skipped events stay skipped.
+    reg  [1:0]  rewrite;
+    reg  [31:0] rewrite_to;
+    reg  [1:0]  jump_seen;
+    reg  [31:0] jump_from;
+    reg  [31:0] jump_to;
+
     reg         fill_fresh;
     reg         fill_port;
     reg         fill_done;
@@ -441,6 +452,7 @@ module output_framer #(
     reg         fill_close_open;
     reg         fill_group_close;
     reg  [7:0]  fill_received;
+    reg         fill_jump;
 
     reg         fill_view_fresh;
     reg         select_port;
@@ -454,6 +466,14 @@ module output_framer #(
     reg         select_open;
     reg         select_seen;
     reg  [7:0]  select_groups;
+    reg         select_rewrite;
+    reg  [15:0] select_rewrite_after;
+    reg         select_jump_seen;
+    reg  [15:0] select_from;
+    reg  [15:0] select_from_after;
+    reg  [15:0] select_jump_to;
+    reg  [15:0] select_jump_beyond;
+    reg  [15:0] select_jump_left;
 
     // Port view, with the distances of its event from the closed event and
     // from the fill target
@@ -461,6 +481,9 @@ module output_framer #(
     wire [15:0] port_closed   = fill_select ? closed_event[31:16] : closed_event[15:0];
     wire [15:0] port_to       = fill_select ? fill_to[31:16]      : fill_to[15:0];
     wire [15:0] port_number   = fill_select ? event_number[31:16] : event_number[15:0];
+    wire [15:0] port_rewrite  = fill_select ? rewrite_to[31:16]   : rewrite_to[15:0];
+    wire [15:0] port_from     = fill_select ? jump_from[31:16]    : jump_from[15:0];
+    wire [15:0] port_jump     = fill_select ? jump_to[31:16]      : jump_to[15:0];
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -476,6 +499,14 @@ module output_framer #(
             select_open     <= 1'b0;
             select_seen     <= 1'b0;
             select_groups   <= 8'd0;
+            select_rewrite       <= 1'b0;
+            select_rewrite_after <= 16'd0;
+            select_jump_seen     <= 1'b0;
+            select_from          <= 16'd0;
+            select_from_after    <= 16'd0;
+            select_jump_to       <= 16'd0;
+            select_jump_beyond   <= 16'd0;
+            select_jump_left     <= 16'd0;
         end else begin
             fill_view_fresh <= (|fill_pending) && !state_change;
             select_port     <= fill_select;
@@ -489,12 +520,28 @@ module output_framer #(
             select_open     <= fill_select ? group_open[1]   : group_open[0];
             select_seen     <= fill_select ? closed_seen[1]  : closed_seen[0];
             select_groups   <= fill_select ? event_groups[15:8] : event_groups[7:0];
+            select_rewrite       <= fill_select ? rewrite[1] : rewrite[0];
+            select_rewrite_after <= port_rewrite - port_closed;
+            select_jump_seen     <= fill_select ? jump_seen[1] : jump_seen[0];
+            select_from          <= port_from;
+            select_from_after    <= port_from - port_closed;
+            select_jump_to       <= port_jump;
+            select_jump_beyond   <= port_jump - port_rewrite;
+            select_jump_left     <= port_to - port_jump;
         end
     end
 
     wire select_far     = select_span > FILL_SPAN;
     wire select_open_in = select_active && ahead(select_after) && !ahead(select_beyond);
     wire select_follows = select_active && select_after == 16'd1;
+
+    // A replay that has the port's last jump ahead moves to its start and
+    // over it without records. No record of the port lies before that
+    // start, because a jump waits until every record before it was sent.
+    wire select_replay = select_rewrite && ahead(select_rewrite_after);
+    wire jump_ahead    = select_replay && select_jump_seen && !select_from_after[15]
+                         && !ahead(select_jump_beyond);
+    wire jump_start    = select_from_after == 16'd0;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -508,11 +555,21 @@ module output_framer #(
             fill_close_open  <= 1'b0;
             fill_group_close <= 1'b0;
             fill_received    <= 8'd0;
+            fill_jump        <= 1'b0;
         end else begin
             fill_fresh  <= fill_view_fresh && !state_change;
             fill_port   <= select_port;
             fill_done   <= !select_seen || !ahead(select_span);
-            if (select_far) begin
+            if (jump_ahead) begin
+                fill_record      <= 1'b0;
+                fill_event       <= select_event;
+                fill_closed      <= jump_start ? select_jump_to : select_from;
+                fill_clear       <= jump_start && select_jump_left == 16'd0;
+                fill_close_open  <= 1'b0;
+                fill_group_close <= 1'b0;
+                fill_received    <= select_groups;
+                fill_jump        <= 1'b0;
+            end else if (select_far && !select_replay) begin
                 fill_record      <= select_open_in;
                 fill_event       <= select_event;
                 fill_closed      <= select_open_in ? select_event : select_to;
@@ -520,6 +577,7 @@ module output_framer #(
                 fill_close_open  <= select_open_in;
                 fill_group_close <= select_open_in && select_open;
                 fill_received    <= select_groups;
+                fill_jump        <= !select_open_in;
             end else begin
                 fill_record      <= 1'b1;
                 fill_event       <= select_next;
@@ -528,11 +586,19 @@ module output_framer #(
                 fill_close_open  <= select_follows;
                 fill_group_close <= select_follows && select_open;
                 fill_received    <= select_follows ? select_groups : 8'd0;
+                fill_jump        <= 1'b0;
             end
         end
     end
 
-    wire fill_ready = fill_fresh && !emitting && !rewind_wait && space;
+    // A jump waits until every record written before it has been sent, so
+    // that a flush never holds a record of the port from before its last
+    // jump. The wait lasts at most until the record FIFO has drained.
+    reg sent_all;
+    reg written_any;
+
+    wire jump_wait  = fill_jump && !fill_done && !sent_all;
+    wire fill_ready = fill_fresh && !emitting && !rewind_wait && space && !jump_wait;
     wire fill_stop  = fill_ready && fill_done;
     wire fill_step  = fill_ready && !fill_done;
 
@@ -572,6 +638,7 @@ module output_framer #(
     reg [31:0] rewind_event;
     reg [1:0]  rewind_later;
     reg [1:0]  rewind_extend;
+    reg [1:0]  rewind_keep;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -579,6 +646,7 @@ module output_framer #(
             rewind_event  <= 32'd0;
             rewind_later  <= 2'b00;
             rewind_extend <= 2'b00;
+            rewind_keep   <= 2'b00;
         end else begin
             rewind_fresh     <= rewind_wait && sent_updates == 2'd2;
             rewind_event     <= {rewind_b, rewind_a};
@@ -586,6 +654,8 @@ module output_framer #(
             rewind_later[1]  <= closed_seen[1] && later(closed_event[31:16], rewind_b);
             rewind_extend[0] <= !fill_pending[0] || later(closed_event[15:0], fill_to[15:0]);
             rewind_extend[1] <= !fill_pending[1] || later(closed_event[31:16], fill_to[31:16]);
+            rewind_keep[0]   <= rewrite[0] && later(rewrite_to[15:0], closed_event[15:0]);
+            rewind_keep[1]   <= rewrite[1] && later(rewrite_to[31:16], closed_event[31:16]);
         end
     end
 
@@ -668,6 +738,38 @@ module output_framer #(
                     fill_pending[1] <= 1'b1;
                 event_intact <= event_intact & ~(event_active & last_record_lost);
                 header_lost  <= event_active & last_header_lost;
+            end
+        end
+    end
+
+    // Rewrite bound and last jump
+    // A rewind during a rewrite keeps the bound of the first one, because
+    // the records between them were never sent either.
+    integer port;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            rewrite    <= 2'b00;
+            rewrite_to <= 32'd0;
+            jump_seen  <= 2'b00;
+            jump_from  <= 32'd0;
+            jump_to    <= 32'd0;
+        end else begin
+            for (port = 0; port < 2; port = port + 1) begin
+                if (rewind_apply && rewind_later[port]) begin
+                    rewrite[port] <= 1'b1;
+                    if (!rewind_keep[port])
+                        rewrite_to[16*port +: 16] <= closed_event[16*port +: 16];
+                end
+
+                if ((fill_stop || (fill_step && fill_clear)) && fill_port == port[0])
+                    rewrite[port] <= 1'b0;
+
+                if (fill_step && fill_jump && fill_port == port[0]) begin
+                    jump_seen[port]          <= 1'b1;
+                    jump_from[16*port +: 16] <= closed_event[16*port +: 16];
+                    jump_to[16*port +: 16]   <= fill_closed;
+                end
             end
         end
     end
@@ -1011,6 +1113,19 @@ module output_framer #(
 
     assign last_record_lost = record_unsent;
     assign last_header_lost = header_unsent;
+
+    // Everything written has been sent
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            sent_all    <= 1'b0;
+            written_any <= 1'b0;
+        end else begin
+            sent_all <= (sent_any ? sent_sequence == sequence_number - 6'd1 : !written_any)
+                        && record_level == {LEVEL_WIDTH{1'b0}};
+            if (record_end && !rewind_wait)
+                written_any <= 1'b1;
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Retire
