@@ -148,8 +148,7 @@ stopped, and ``locked`` rises at cycle 32.
 A loss of lock stops the edge clock at once. ``gearing_reset`` rises and
 ``locked`` falls on the second board clock edge after it (40 to 80 ns), so
 the tx clock has stopped on a whole cycle before the tx domain enters
-reset. The sequence
-then waits for the lock and starts again.
+reset. The sequence then waits for the lock and starts again.
 
 2.4 Resets
 ----------

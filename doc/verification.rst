@@ -78,7 +78,11 @@ tb/control             register read-back, busy threshold reset values, first tr
                        initialization (section 2.1), and a SWAP queued behind the
                        initialization through a fit-domain reset, with STATUS
                        read in the window until the loader passes the marker and
-                       after the release
+                       after the release, and a scheduler refusal arriving in the
+                       cycle in which a queued SWAP is refused at the FIFO head, at
+                       16 fit-clock phases with the bits that change second delayed
+                       by 4.5 ns, checking every Gray step, REFUSED_SWAPS and
+                       IRQ_PENDING
 tb/sdram               table words from quad-SPI into the SDRAM model, set reads during a
                        25 MB/s load, refresh count, 1 ms and 40 ms SDRAM resets against
                        per-row refresh ages, set reads with a board round trip of 0, 2.5
@@ -106,8 +110,9 @@ tb/output              framer records against the model for every committed case
                        down, port B down from power-up, stale end-of-event slots, wrap
                        of event numbers, skipped events, a lost end of event and a
                        lost seed, record FIFO flushes in three places with the lost
-                       status records written again, the decided event never moving
-                       back
+                       status records written again, a flush after more than 256
+                       events with its planted cleared sent state caught, the
+                       decided event never moving back
 tb/constants           set fill against the model, slot reuse after retire, two set reads
                        outstanding, reads started without a slot and claimed later, the
                        stale line after a swap and reload, a release between two
@@ -241,7 +246,7 @@ reset_rx_b         pass    none / 2 and 3
 reset_acc          pass    3 and 4 / 2
 reset_fit          pass    2, 3 and 4 / 1 and 2
 reset_sdram        pass
-reset_tx           pass    2 / 1
+reset_tx           pass    see below
 reset_qspi         pass
 reset_fit_reads    pass    none (no slot was in the fit domain at the reset)
 xcheck (Icarus)    pass    four-state run, section 3.1
