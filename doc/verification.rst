@@ -105,9 +105,10 @@ tb/scheduler           overlapping groups on both ports, port B 5 us behind with
 tb/output              framer records against the model for every committed case, port
                        down, port B down from power-up, stale end-of-event slots, wrap
                        of event numbers, skipped events, a lost end of event and a
-                       lost seed, record FIFO flushes in three places with the lost
-                       status records written again, the decided event never moving
-                       back
+                       lost seed, record FIFO flushes in three places, of one port,
+                       after 260 events and over numbering jumps, with the lost
+                       status records written again and no status for a skipped
+                       event, the decided event never moving back
 tb/constants           set fill against the model, slot reuse after retire, two set reads
                        outstanding, reads started without a slot and claimed later, the
                        stale line after a swap and reload, a release between two
@@ -464,6 +465,9 @@ never_locked_open     tb/scheduler  a port that is down is not closed with the o
                                     status records
 early_release         tb/scheduler  E dropped at once and retire counts ignored,
                                     caught by the release checks
+jump_filled           tb/output     the events of a numbering jump written again after
+                                    a flush, caught as status records that the model
+                                    does not write
 closed_export         tb/output     the receivers get the last status written instead
                                     of the decided event, caught as a decided event
                                     moving back in a flush

@@ -360,26 +360,44 @@ def never_locked(generator):
     return stream
 
 
-def long_run(generator):
-    """Events 1000 to 1299 on both ports, one or two small groups each, so
-    that a flush late in the run comes more than 256 events after the
-    first."""
-    stream = []
-    for event in range(1000, 1300):
-        a = []
-        b = []
-        for group in range(generator.randrange(1, 3)):
-            a += seeds(generator, 0, event, group, generator.randrange(4096), generator.randrange(1, 3))
-        for group in range(generator.randrange(1, 3)):
-            b += seeds(generator, 1, event, group, generator.randrange(4096), generator.randrange(1, 3))
-        count_a = len({r.descriptor.group for r in a})
-        count_b = len({r.descriptor.group for r in b})
-        stream += interleave(generator, a, b)
-        stream += [end_of_event(0, event, count_a), end_of_event(1, event, count_b)]
+def both_ports(generator, event, longest, end_b=True):
+    """One or two groups of up to `longest` seeds on each port, then the
+    end of event of each port."""
+    a = []
+    b = []
+    for group in range(generator.randrange(1, 3)):
+        a += seeds(generator, 0, event, group, generator.randrange(4096), generator.randrange(1, longest + 1))
+    for group in range(generator.randrange(1, 3)):
+        b += seeds(generator, 1, event, group, generator.randrange(4096), generator.randrange(1, longest + 1))
+    count_a = len({r.descriptor.group for r in a})
+    count_b = len({r.descriptor.group for r in b})
+    stream = interleave(generator, a, b) + [end_of_event(0, event, count_a)]
+    if end_b:
+        stream += [end_of_event(1, event, count_b)]
     return stream
 
 
-SCENARIOS = {"directed": scenario, "never_locked": never_locked, "long": long_run}
+def long_run(generator):
+    """Events 1000 to 1299 on both ports, so that a flush late in the run
+    comes more than 256 events after the first."""
+    stream = []
+    for event in range(1000, 1300):
+        stream += both_ports(generator, event, 2)
+    return stream
+
+
+def numbering_jumps(generator):
+    """Events 100 to 111, 700 to 711 and 1500 to 1511 on both ports, so the
+    upstream numbering jumps twice by more than the fill limit. Port B loses
+    its end of event of 111, so the first jump closes that event."""
+    stream = []
+    for event in list(range(100, 112)) + list(range(700, 712)) + list(range(1500, 1512)):
+        stream += both_ports(generator, event, 3, end_b=event != 111)
+    return stream
+
+
+SCENARIOS = {"directed": scenario, "never_locked": never_locked, "long": long_run,
+             "jumps": numbering_jumps}
 
 
 def main():

@@ -381,8 +381,10 @@ module output_framer_tb;
         for (index = 0; index < 65536; index = index + 1) event_count[index] = 1'b0;
     end
 
-    // A port that lost no record in the flush keeps the model's status, and
-    // no group header is written twice in a row on one port.
+    // A port that lost no record in the flush keeps the model's status, an
+    // event that the model gives no status, such as one that a numbering
+    // jump skips, gets none after a flush either, and no group header is
+    // written twice in a row on one port.
     reg [31:0] model_status [0:131071];
     reg        model_known  [0:131071];
     reg [23:0] last_header  [0:1];
@@ -412,6 +414,9 @@ module output_framer_tb;
                         fail($sformatf("event %04x port %0d status %04x %04x, model %04x %04x",
                                        record_buffer[1], record_buffer[2][0], record_buffer[2],
                                        record_buffer[3], model_status[key][15:0], model_status[key][31:16]));
+                    if (word_count >= 0 && !model_known[key])
+                        fail($sformatf("event %04x port %0d status record that the model does not write",
+                                       record_buffer[1], record_buffer[2][0]));
                     if (!(inject == "status" && status_records == 5)) begin
                         event_count[record_buffer[1]] = 1'b1;
                         status_count[key] = status_count[key] + 1;

@@ -121,6 +121,31 @@ else
     failed
 fi
 
+# Flushes over a numbering jump wider than the fill limit, in events 100 to
+# 111, 700 to 711 and 1500 to 1511 with port B's end of event of 111 lost.
+# Record 133 is the status of 111 that the first jump writes for port B, and
+# records 142 and 279 follow the status records of 700 and 1500, so each
+# flush takes status records written after the last one sent before a jump.
+# Records 125, 153 and 272 are not used. Each is a four-word no-track
+# record whose CRC word has already left the framer when the flush comes
+# after its third word, so no record is cut and the records-cut count fails
+# whatever the framer does.
+python3 tb/output/framer_vectors.py "$work/vectors_jumps" --scenario jumps
+if run jumps +vectors="$work/vectors_jumps"; then
+    echo "pass  numbering jumps: $(grep -m1 'results,' "$work/jumps.log")"
+else
+    echo "FAIL  jumps (see $work/jumps.log)"
+    failed
+fi
+for flush in 133 142 279; do
+    if run "flush_jump_$flush" +vectors="$work/vectors_jumps" +flush="$flush"; then
+        echo "pass  flush over a jump in record $flush: $(grep -m1 'takes' "$work/flush_jump_$flush.log"), $(grep -m1 'results,' "$work/flush_jump_$flush.log")"
+    else
+        echo "FAIL  flush_jump_$flush (see $work/flush_jump_$flush.log)"
+        failed
+    fi
+done
+
 # ---------------------------------------------------------------------------
 # Model cases
 # ---------------------------------------------------------------------------
@@ -200,8 +225,10 @@ fi
 
 # Design faults in a copy of the framer: never_locked_open does not close
 # a down port with the other port, the rule for a port that had never
-# locked, and closed_export gives the receivers the last status written
-# instead of the decided one, which moves back in a flush.
+# locked, jump_filled rewrites the events of a numbering jump after a flush
+# instead of passing over them, and closed_export gives the receivers the
+# last status written instead of the decided one, which moves back in a
+# flush.
 plant() {
     local name=$1 pattern=$2
     shift 2
@@ -229,6 +256,9 @@ plant() {
 plant never_locked_open \
     's/in_end_of_event \&\& other_down \&\& other_closed_seen/in_end_of_event \&\& other_down \&\& 1'"'"'b0 \&\& other_closed_seen/' \
     +vectors="$work/vectors_never_locked"
+plant jump_filled \
+    's/wire jump_ahead    = select_replay \&\&/wire jump_ahead    = 1'"'"'b0 \&\&/' \
+    +vectors="$work/vectors_jumps" +flush=142
 plant closed_export \
     's/^\(            decided_event_a <= \).*/\1closed_event[15:0];/' \
     +vectors="$work/vectors_1" +flush=120
