@@ -472,6 +472,9 @@ early_release         tb/scheduler  E dropped at once and retire counts ignored,
 jump_filled           tb/output     the events of a numbering jump written again after
                                     a flush, caught as status records that the model
                                     does not write
+sent_cleared          tb/output     the sent state cleared at a flush after 1,260
+                                    events, caught as the sequence restarting at 0 and
+                                    flushed status records not written again
 closed_export         tb/output     the receivers get the last status written instead
                                     of the decided event, caught as a decided event
                                     moving back in a flush
