@@ -446,8 +446,10 @@ eye at its pins                                      1,473 ps for its sampling w
 word boundary                                        found from the idle pattern
                                                      (interface specification,
                                                      section 3.1)
-forwarded clock stopped at start-up or relock        up to 16 board clock cycles
-                                                     (640 ns), then idle words
+forwarded clock stopped at start-up or relock        while the transmit PLL is unlocked
+                                                     and about 26 board clock cycles
+                                                     (1.04 us) after its lock returns,
+                                                     then idle words
 ===================================================  ===================================
 
 The report times the tx clock into the ODDRX2F data inputs, with a setup
