@@ -2396,17 +2396,23 @@ module refit_top_tb #(
         end
     endfunction
 
+    // Flushed status records and the events that the flush touched
+    localparam MAX_FLUSHED = 256;
+    integer flushed_port  [0:MAX_FLUSHED-1];
+    integer flushed_event [0:MAX_FLUSHED-1];
+    reg     touched       [0:2*65536-1];
+
     task automatic check_transmit_flush;
         integer     port, k, e, index, copies, last, lost, lost_status, bad_status, bad_incomplete;
         integer     received_before [0:1];
         integer     written_before  [0:1];
-        integer     status_port     [$];
-        integer     status_event    [$];
-        bit         touched         [int];
         bit         incomplete_copy;
         realtime    close, copy_time;
         reg [175:0] r;
         string      detail;
+
+        for (k = 0; k < 2*65536; k = k + 1)
+            touched[k] = 1'b0;
 
         // Records that had left whole before the reset
         for (port = 0; port < 2; port = port + 1) begin
@@ -2421,6 +2427,7 @@ module refit_top_tb #(
         // Records written before the write side closed and not sent
         close = flush_close_time >= 0.0 ? flush_close_time : $realtime;
         lost  = 0;
+        lost_status = 0;
         last  = written_count < MAX_WRITTEN ? written_count : MAX_WRITTEN;
         for (k = 0; k < last && written_time[k] < close; k = k + 1) begin
             for (port = 0; port < 2; port = port + 1) begin
@@ -2440,26 +2447,28 @@ module refit_top_tb #(
                 lost = lost + 1;
                 r = expected_record[port*MAX_RECORDS + index];
                 if (written_whole[k] && r[11:10] == 2'd3) begin
-                    status_port.push_back(port);
-                    status_event.push_back(e);
+                    if (lost_status < MAX_FLUSHED) begin
+                        flushed_port[lost_status]  = port;
+                        flushed_event[lost_status] = e;
+                    end
+                    lost_status = lost_status + 1;
                     $display("note: port %0s status record of event %0d flushed from the record FIFO",
                              port ? "B" : "A", e);
                 end
             end
         end
-        lost_status = status_port.size();
 
         // Each flushed status record comes again once, incomplete
         bad_status = 0;
-        for (k = 0; k < lost_status; k = k + 1) begin
-            port   = status_port[k];
+        for (k = 0; k < lost_status && k < MAX_FLUSHED; k = k + 1) begin
+            port   = flushed_port[k];
             copies = 0;
             incomplete_copy = 1'b0;
             copy_time = -1.0;
             last = received_count[port] < MAX_RECORDS ? received_count[port] : MAX_RECORDS;
             for (index = 0; index < last; index = index + 1) begin
                 r = received_record[port*MAX_RECORDS + index];
-                if (r[11:10] == 2'd3 && r[31:16] == status_event[k]) begin
+                if (r[11:10] == 2'd3 && r[31:16] == flushed_event[k]) begin
                     copies          = copies + 1;
                     incomplete_copy = r[33];
                     copy_time       = received_time[port*MAX_RECORDS + index];
@@ -2469,7 +2478,7 @@ module refit_top_tb #(
                 bad_status = bad_status + 1;
                 if (bad_status <= 3)
                     $display("ERROR port %0s event %0d: flushed status record received %0d times, %0s",
-                             port ? "B" : "A", status_event[k], copies,
+                             port ? "B" : "A", flushed_event[k], copies,
                              incomplete_copy ? "incomplete" : "not marked incomplete");
             end
         end
@@ -2478,7 +2487,7 @@ module refit_top_tb #(
         bad_incomplete = 0;
         for (port = 0; port < 2; port = port + 1)
             for (e = 0; e < 65536; e = e + 1)
-                if (incomplete_event[port*65536 + e] && !touched.exists(port*65536 + e)) begin
+                if (incomplete_event[port*65536 + e] && !touched[port*65536 + e]) begin
                     bad_incomplete = bad_incomplete + 1;
                     if (bad_incomplete <= 3)
                         $display("ERROR port %0s event %0d reported incomplete, but the flush took none of its records",
@@ -2488,7 +2497,8 @@ module refit_top_tb #(
         detail = $sformatf("%0d records flushed, %0d of them status records, PLL output stopped %0.1f us with %0d tx clock edges, transmit lock %0s, core lock lost %0d times",
                            lost, lost_status, pll_stop_length / US, tx_edges_stopped,
                            transmit_lock_low ? "fell" : "stayed high", core_lock_losses);
-        result(status_in_flush && lost_status > 0 && flush_close_time >= 0.0 && transmit_lock_low
+        result(status_in_flush && lost_status > 0 && lost_status <= MAX_FLUSHED
+               && flush_close_time >= 0.0 && transmit_lock_low
                && pll_stop_length >= 1.0 * US && tx_edges_stopped == 0 && core_lock_losses == 0,
                "stimulus: transmit lock lost with status records in the record FIFO", detail);
         result(bad_status == 0, "tx reset: flushed status records sent again once, incomplete",
