@@ -610,6 +610,14 @@ top glue       282      282        100.0    0
 all            4913     5030       97.7     36
 =============  =======  =========  =======  ========
 
+On the RTL of df3d7ac, with the exclusion list of a3986b5, ``make
+coverage`` gave 97.9 % of all lines (5,392 of 5,507, 33 excluded), with
+every unit at 95.1 % or more and the scheduler lowest. All 27 runs passed
+(302 checks). Its 115 uncovered lines were not sorted into the table of
+section 6.4, which lists those of 6b733e4. Among them are the framer's
+lines that pass over a numbering jump in a rewrite, which the framer bench
+covers.
+
 The CI cases alone (smoke, stalls, errors, resets and phase, 14 runs) gave
 95.0 % over all lines on 8da5c4f, before any exclusion, with the scheduler
 lowest at 90.2 %. The swap case raised the scheduler to 95.9 %, the frame
@@ -634,8 +642,6 @@ crc32_word.v           functions step and feeding   14     constant functions, e
                                                            elaboration for the localparam masks
 accumulator_cluster.v  error branches of the order  13     simulation-only check, runs only on a faulty
                        check                               design
-link_record_check.v    default of the end-of-       1      the record type is never 3, because control_ok
-                       record case                         refuses the reserved type
 link_training.v        default of the state case    4      state only takes the 14 listed encodings
 fitter_engine.v        default of the gather case   2      gather_state only takes the 7 listed encodings
 sdram_controller.v     default of the state case    2      state only takes the 12 listed encodings

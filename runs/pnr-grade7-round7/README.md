@@ -97,13 +97,16 @@ were still routing when this record was written, at 05:25 on the
 machine's clock (seed 1 with 35,678 overused wires after 3,716 s, seed 4
 with 82,950 after 3,498 s), and at 06:09 seed 1 had 3,576 overused wires
 left after 6,329 s, seed 3 9,336 after 6,414 s, seed 2 40,524 and seed 4
-66,640, so none had finished. Their placement is shown in the picture
+66,640, so none had finished. They were ended unfinished when every run
+on the machine was stopped, and their reports were not kept, so the
+eighth run gave no timing figures. Their placement is shown in the picture
 beside this record (seed 1), with the engines in four bands along the
 bottom and the cache in the upper right.
 
 ## 3. Next
 
-The routes of the eighth run are to be read as they finish. The spread
+The eighth run was not repeated, because the RTL changed after it
+(runs/pnr-grade7-round9). The spread
 plan keeps the engines and the acc clock well placed, and the fit clock
 needs the cache's region, so it stays with its wider region unless the
 eighth run shows the cache's paths failing inside it. The loader's write

@@ -136,3 +136,12 @@ seeds/s, busy 28.5 %, latency maximum 7.642 us, and single_seed 1.054 M
 seeds/s, busy 90.2 %, 21.167 us, both passing with every record equal to
 the model, the figures of 669904a. Its other five cases, the loads among
 them, were not run.
+
+On the RTL of df3d7ac (the five mends of runs/pnr-grade7-round9) `JOBS=7
+tb/performance/run.sh all` ran beside the ninth round's place and route
+runs. The five shorter cases gave the figures of 669904a to the last
+digit. balanced: 6.030 M seeds/s, busy 0 %, latency maximum 5.084 us.
+one_port: 6.030, 0 %, 4.375 us. empty_layer: 6.030, 0 %, 5.016 us.
+new_sector: 6.028 M seeds/s, busy 28.5 %, 7.642 us. single_seed: 1.054 M
+seeds/s, busy 90.2 %, 21.167 us. Every seed had its record and every
+record equalled the model's in all five, and all five passed.
