@@ -810,11 +810,12 @@ Each is an acc flop that joins the port's reset request and enters only the
 asynchronous clear of the port_reset chain, in the same way as the lost
 clock flag.
 
-The transmit gearing is reset by transmit_clocks on the board clock. Its
-reset is released eight board cycles after ECLKSYNCB has stopped the edge
-clock and eight cycles before it restarts it, so the divider and the five
-ODDRX2F cells start on the same first edge and no tx edge meets the
-release.
+The transmit gearing is reset by transmit_clocks on the board clock. The
+edge clock is stopped by ECLKSYNCB from a loss of lock until 24 board
+cycles after the lock returns, and the gearing reset is released at cycle
+16 of that count, eight cycles before the edge clock restarts, so the
+divider and the five ODDRX2F cells start on the same first edge and no tx
+edge meets the release.
 
 12. Lost input
 ==============

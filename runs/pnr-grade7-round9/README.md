@@ -1,0 +1,53 @@
+# Grade 7, ninth round: the record check, transmit reset, framer and Gray count mends laid out
+
+## 1. Changes
+
+Five faults of the RTL of c0fad8d broke rules of the documents on input
+that the documents allow (design review, section 10). They are mended
+together in df3d7ac, and this round lays that RTL out once.
+
+The receiver's record check clears its store flag at the record's end, so
+a frame error in the next control word no longer rolls back a finished
+end of event or seed. A slot that closes an event on an error carries
+group count 0, and an end-of-event record of the next event with group
+count 0, outside an open event, closes that event as complete (e9af85c).
+The sent-record state is reset with the framer and no longer by the
+transmit PLL's lock, and the transmit start-up sequence stops the edge
+clock at once on a loss of lock and resets the tx domain two board cycles
+later. The framer rewrites every flushed status record after a rewind and
+passes over a numbering jump among them (028d6db). The table loader
+counts the second of two swap refusals in one cycle a cycle later, so its
+Gray count steps by one code at most, and every Gray-crossed count has a
+simulation check of that (115a292).
+
+Each fault has a case that fails on c0fad8d and passes on df3d7ac: the
+six new receiver cases of tb/link, reset_tx of tb/top entered through the
+transmit lock synchronizer, flush_long and the jumps flushes of
+tb/output, and queue_refusal_meets_swap of tb/control.
+
+## 2. Units
+
+The changed units were timed alone on grade 7 on df3d7ac (MHz, targets a
+third above their clocks).
+
+| Unit | Target | c0fad8d or earlier | df3d7ac |
+|---|---|---|---|
+| receiver on its pins (port clock) | 160 | 161.19, 159.41 (f2ef87d) | 165.70, 165.43 |
+| transmitter on its pins (tx word clock) | 160 | 162.81, 158.25, 161.11 (seeds 1 to 3) | 165.10, 158.50 FAIL, 158.30 FAIL |
+| output framer | 133 | 152.30, 153.49 (cec67c5) | 156.67, 151.77 |
+| table store | 133, 133, 67 | 153.92, 149.32 (f13f295) | 150.88, 151.15 |
+
+The receiver's record check gained no logic level, and its worst path is
+still the staging buffer's free count into the room flag. The
+transmitter's worst path on seeds 2 and 3 runs from the record FIFO's
+output register through six LUT levels into its fetch enable (6.31 ns on
+seed 2), in rtl/common/dual_clock_fifo.v, which these changes did not
+alter for synthesis. c0fad8d misses on seed 2 the same way (158.25 MHz),
+so the miss predates these changes. The transmitter had not been timed
+again since 7df3f2e (165.04, 164.50 MHz), and which change since then
+brought the miss was not traced. In the whole design the tx clock runs at 120 MHz.
+
+`make ooc` on df3d7ac met every target as one run, 28 of 28, with the
+constant cache at 144.09 and 139.18 MHz, where 669904a had missed at
+132.28. The accumulator cluster, at 112.16 and 118.47 MHz, keeps the
+least margin over its 100 MHz target.
