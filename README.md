@@ -75,7 +75,7 @@ sources it ran on. Targets are the customer's and are not eased.
 The design now targets grade 7, and release 2.0 is not made. The
 grade-7 pipelining of every unit, the loader fault fix, the cache line
 fix, the loader's credit in words and the SDRAM pin clock at 255 degrees
-are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there. Its engines seed 2 is the first grade-7 route that meets every clock, with 0.02 ns of slack on fit and rx_b, but the committed rows plan still misses rx_b on seeds 2, 3 and 4 (runs/pnr-grade7-round3). The fourth round (110fa1f) shortens the receiver's record check and block builder and retires a seed's constant slot after its parameter calculator's last read. Its rows seed 4 meets every clock, the first route of the committed plan to do so, and rows seed 3 misses rx_a and rx_b by 0.002 and 0.148 ns on a path that the builder's new row select added, which d527f24 removes. On d527f24 the committed seed 1 misses acc only, at 73.76 MHz, in an accumulator engine's extraction (runs/pnr-grade7-round4). The 6-seed groups on new sectors keep 6 M seeds/s again. The upstream busy reaction is specified at 0.5 us, and the window W of the busy bound, now measured end to end, gives a group bound of 23.3 us with the loader's share, but beam-spot set reads during a load would miss 25 us at BUSY_GROUPS = 4 (known issues 18 and 19).
+are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there. Its engines seed 2 is the first grade-7 route that meets every clock, with 0.02 ns of slack on fit and rx_b, but the committed rows plan still misses rx_b on seeds 2, 3 and 4 (runs/pnr-grade7-round3). The fourth round (110fa1f) shortens the receiver's record check and block builder and retires a seed's constant slot after its parameter calculator's last read. Its rows seed 4 meets every clock, the first route of the committed plan to do so, and rows seed 3 misses rx_a and rx_b by 0.002 and 0.148 ns on a path that the builder's new row select added, which d527f24 removes. On d527f24 the committed seed 1 misses acc only, at 73.76 MHz, in an accumulator engine's extraction (runs/pnr-grade7-round4). The 6-seed groups on new sectors keep 6 M seeds/s again. The upstream busy reaction is specified at 0.5 us, and the window W of the busy bound, now measured end to end, gives a group bound of 23.3 us with the loader's share, but beam-spot set reads during a load would miss 25 us at BUSY_GROUPS = 4 (known issues 18 and 19). Five faults of the RTL of c0fad8d, in the receiver's record check, the transmit reset, the framer's rewrite after a flush and the refused-swap Gray count, are mended in df3d7ac, each with a case that fails on c0fad8d (design review, section 10), and the ninth round lays that RTL out (runs/pnr-grade7-round9).
 
 Release 1.0 on grade 8 (961d80e) stays as it was. `make pnr` on a clean
 clone of 961d80e met all eight clocks, setup and hold, on the committed
@@ -91,7 +91,8 @@ the following table, each with its run and commit.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
-| Whole design on grade 7, eighth round | as below | spread plan with the wider cache region; seeds 1 to 4 legalised and placed at 803,961 to 836,149 of wirelength, and were still routing when this was written | open | runs/pnr-grade7-round7 section 2, 5fae976 |
+| Whole design on grade 7, ninth round | as below | spread plan with the wider cache region: seed 4 placed at 809,814 of wirelength and had 8,847 overused wires left after 7,654 s of routing when this was written; seed 7 placed at 836,338 and had 85,447 left after 5,441 s; seeds 1, 2, 3, 5 and 6 stayed in the strict legaliser for 20 to 35 minutes and were stopped. Rows plan: seeds 1 and 2 placed at 847,421 and 846,741 and had 61,648 and 55,333 left after about 7,700 s. No timing figure yet | open | runs/pnr-grade7-round9, df3d7ac |
+| Whole design on grade 7, eighth round | as below | spread plan with the wider cache region; seeds 1 to 4 placed at 803,961 to 836,149 of wirelength and were ended unfinished, without timing figures | no result | runs/pnr-grade7-round7 section 2, 5fae976 |
 | Whole design on grade 7, seventh round | as below | spread plan without the cache's region: seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz) in the constant cache, acc 89.09 to 89.86, sdram 104.90 to 111.05, rx_a 125.75 to 142.41, rx_b 131.48 to 135.69 MHz; seed 3 misses fit (99.46) and sdram (93.64 MHz, the loader's handshake across the die); hold met and crossing check passed on all four | no | runs/pnr-grade7-round7, 16c712b |
 | Whole design on grade 7, sixth round | as below | spread plan without the cache's region: seeds 1 to 3 miss fit only (91.44, 93.12, 92.46 MHz), acc 86.15 to 90.20 MHz; seed 4 did not legalise. Rows plan: seed 3 misses rx_b only (118.41 MHz), acc 80.24, fit 109.69; seeds 1, 2 and 4 placed at 864,431 to 895,356 of wirelength and were stopped while routing | no | runs/pnr-grade7-round6, 669904a |
 | Whole design on grade 7, committed seed after the fourth round | as below | rows seed 1 misses acc only (acc 73.76, fit 110.22, sdram 120.95, rx_a 151.61, rx_b 126.60, tx 147.38, qspi 161.81 MHz), hold met, crossing check passed; seeds 2 to 4 unfinished after 7,450 s | no | runs/pnr-grade7-round4 section 4, d527f24 |
@@ -100,16 +101,17 @@ the following table, each with its run and commit.
 | Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
 | The same, first round | as above | no seed met every clock; rows seed 1 missed rx_b only (117.90 MHz), rows seed 2 fit only (94.27 MHz) | no | runs/pnr-grade7-round1, b16ce73 |
 | The grade-8 release netlist on grade 7 | as above | fit 92.95 and 83.71, sdram 92.40 and 95.18, rx_b 115.75 and 110.31 MHz (seeds 1, 2) | no | runs/pnr-grade7-start, 961d80e |
-| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | On 669904a 27 of 28 met, and `make ooc` fails on the constant cache, 132.28 MHz on seed 1 (136.46 on seed 2). Accumulator engine 122.87 and 120.57, accumulator cluster 112.16 and 118.47, sector scheduler 127.16 and 118.79, parameter calculator 154.18 and 150.24 MHz. On f13f295 the three units changed since meet: constant cache 144.09 and 139.18, table store 153.92 and 149.32, block builder 248.14 and 257.53 MHz (`OOC_UNITS` of those three); `make ooc` as one run has not been repeated there | no | make ooc, 669904a; flow/ooc_units.sh, f13f295 |
-| Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,239 of 5,350 lines), the 111 uncovered lines listed by `make coverage` | yes | make coverage, RTL of 669904a with the exclusion list of b062c50 |
+| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 28 of 28 met as one run. Worst of two seeds: accumulator cluster 112.16, accumulator engine 120.57, sector scheduler 118.79, constant cache 139.18, parameter calculator 150.24, output framer 151.77, table store 150.88, fill unit 154.08, fitter engine 153.96, record FIFO 167.20, quad-SPI port 179.53, block buffer 196.46, register file 200.32, block builder 248.14 MHz. On 669904a 27 of 28 met, the constant cache missing at 132.28 MHz | yes | make ooc, df3d7ac; make ooc, 669904a |
+| Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,392 of 5,507 lines), the 115 uncovered lines listed by `make coverage`; 97.9 % (5,239 of 5,350) on 669904a | yes | make coverage, RTL of df3d7ac with the exclusion list of a3986b5 |
 | Fit cluster in its harness, grade 7 | 133 MHz | 120.08 and 132.93 MHz (seeds 1, 2) on c6dce9c, 117.54 on seed 1 of 4ab216d; limited by block RAM outputs (4.85 to 5.05 ns clock to output) into fabric registers | no | runs/ooc-grade7-fit section 7 |
-| Receiver on its pins, grade 7 | port clock 160 MHz | 161.19 and 159.41 MHz (seeds 1, 2), limited by the staging buffer's free count and the port buffer's write_ready_q; 155.86 and 159.26 on 669904a | no | runs/pnr-grade7-round7 section 1, f2ef87d |
-| Transmitter on its pins, grade 7 | tx word 160, fit 133 MHz | tx word 165.04 and 164.50, fit 150.49 and 149.81 MHz | yes | runs/ooc-grade7-output, 7df3f2e |
+| Receiver on its pins, grade 7 | port clock 160 MHz | 165.70 and 165.43 MHz (seeds 1, 2), limited by the staging buffer's free count; 161.19 and 159.41 on f2ef87d | yes | runs/pnr-grade7-round9 section 2, df3d7ac |
+| Transmitter on its pins, grade 7 | tx word 160, fit 133 MHz | tx word 165.10, 158.50 and 158.30 MHz (seeds 1 to 3), fit 174.55, 178.57 and 168.92 MHz, tx word limited by the record FIFO's fetch enable, six LUT levels from its output register; c0fad8d 162.81, 158.25 and 161.11; 165.04 and 164.50 on 7df3f2e | no | runs/pnr-grade7-round9 section 2, df3d7ac |
 | Loader share with set reads saturating the SDRAM | 6.16 M words/s or more | 6.256 M words/s, set read interval 1.035 us | yes | runs/sdram-loader-share, cefc665 |
 | A table word dropped at a full loader FIFO before CLEAR_LOAD_ERROR and SWAP | LOAD_ERROR raised, SWAP refused | all 15 runs of drop_clear pass, the planted clear_queued fails; failed on 961d80e | yes | tb/control, 0ac697d and later |
 | STATUS after a fit-domain reset with a swap queued | as the register specification, section 6 | fit_reset_window passes, two forced faults caught | yes | tb/control, d681af6 |
 | Cache two-cycle lookup in the Murphi cycle model | no error, under 5 min a run | five runs pass, 22 planted faults caught; the resets run found a line left fetching, fixed in 3750b39 with its case | yes | make model with MODEL_THREADS=2, b9fe40a |
-| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length. On 669904a the five shorter cases and the whole-bank table load under 12-seed groups give the figures of 110fa1f to the last digit, and 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done, so every case passes on 669904a. On f13f295 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us and 1-seed groups 1.054 M/s, 21.17 us, both pass; its other five cases were not run | yes on 110fa1f and 669904a | tb/performance, RTL of 98b4d7d, e68d249, b185e35, 110fa1f, 669904a and f13f295 (runs/rate-grade7) |
+| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length. On 669904a the five shorter cases and the whole-bank table load under 12-seed groups give the figures of 110fa1f to the last digit, and 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done, so every case passes on 669904a. On f13f295 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us and 1-seed groups 1.054 M/s, 21.17 us, both pass; its other five cases were not run. On df3d7ac balanced, one port, one outer layer empty, 6-seed groups on new sectors and 1-seed groups give the figures of 669904a to the last digit and pass; its whole-bank load cases, table_load and single_seed_load, were still running when this was written | yes on 110fa1f and 669904a | tb/performance, RTL of 98b4d7d, e68d249, b185e35, 110fa1f, 669904a, f13f295 and df3d7ac (runs/rate-grade7) |
+| Four-state run, netlist smoke and bank cases on the mended RTL | as in release 1.0 | four-state run under Icarus 4 passed, its planted reset fault caught; smoke case on the synthesized netlist 10 passed, record for record; the eighteen bank protocol cases 306 passed in 23 runs. The four-state testbench did not build under Icarus at df3d7ac and was mended in a3986b5 | yes | make top-xcheck and tb/top bank, testbench of a3986b5; make top-netlist, netlist of df3d7ac |
 | CI | about 20 minutes | 588 s (9.8 minutes), 19 checks passed on a clean clone with an empty HOME, while four place and route runs shared the machine | yes | .ci/run, 1c96382 |
 | Logic cells | customer's estimate 52,400 LUTs | 57,450 logic cells and 61,880 flip-flops after packing (68 % and 73 %) | over the estimate | runs/pnr-grade7-round2, 98b4d7d |
 
@@ -153,9 +155,10 @@ the following table, each with its run and commit.
 Each open item has its reason. None of the targets has been eased.
 
 1. Grade 7 is not closed. No commit has yet met every clock on the
-   committed seed and one other. The eighth run (5fae976: the receiver,
-   loader and cache changes, and the spread plan with a wider cache region)
-   was still routing when this was written.
+   committed seed and one other. The ninth run lays out df3d7ac (the five
+   mends of design review, section 10) on the spread plan with the wider
+   cache region and on the rows plan. Its routes had not finished when this was written (runs/pnr-grade7-round9, section 3), and five of the seven spread seeds did not leave the strict legaliser. The eighth run (5fae976)
+   was ended unfinished and gave no timing figures.
    In the seventh run (16c712b, spread plan without the cache's region)
    seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz), inside the
    constant cache, and seed 3 fit (99.46) and sdram (93.64 MHz), where
@@ -419,3 +422,33 @@ Each open item has its reason. None of the targets has been eased.
     FIFO's block RAM output still passes a LUT before its register in
     rtl/common/dual_clock_fifo.v. These loader, cache and receiver changes (207a3dc,
     6ce5c9c, f2ef87d) have had no review by anyone outside them.
+21. Weaknesses of the mends of df3d7ac (design review, section 10). An
+    event without seeds sent as its end-of-event record alone is tested
+    in the link bench only while the port accepts and directly after an
+    end, not after a relock, not with a group count other than 0 and not
+    twice in a row. The model's vector writer sends nothing on a port for
+    an event without seeds there, rather than that record, so no
+    top-level or full-rate case sends one. The sent-record state counts a
+    record as sent one cycle after its CRC word leaves the record FIFO,
+    so a loss of transmit lock within a cycle or two of that can count a
+    record as sent that never reached the wire, and a status record lost
+    that way is not written again; glitches of the PLL output before its
+    lock flag falls cannot be guarded against in the RTL. The top-level
+    tx reset case flushes one status record, and the framer bench's
+    flush points are tied to vector seed 1 and skip seven record numbers
+    at which its own count of cut records is wrong. A numbering jump now
+    waits until every record written before it has been sent, at most
+    about 9 us. The refused-swap carry holds only because refusals of
+    each kind are many cycles apart, which is argued from the RTL and
+    backed by a simulation check, not by construction, and the framer's
+    retired counts have no check of their Gray step. The control bench's
+    case needs a third refused swap to see the fault through SWAP_PENDING,
+    and REFUSED_SWAPS shows it in 1 of its 16 runs, so the Gray step check
+    is its main cover.
+22. The transmitter on its pins misses its 160 MHz target on seeds 2 and 3
+    (158.50 and 158.30 MHz on df3d7ac, 158.25 on seed 2 of c0fad8d), on
+    the record FIFO's fetch enable, six LUT levels from its output
+    register in rtl/common/dual_clock_fifo.v. It met on 7df3f2e (165.04,
+    164.50 MHz), and the change that lost it was not traced. The whole
+    design runs the tx clock at 120 MHz (runs/pnr-grade7-round9,
+    section 2).

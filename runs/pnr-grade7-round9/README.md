@@ -51,3 +51,30 @@ brought the miss was not traced. In the whole design the tx clock runs at 120 MH
 constant cache at 144.09 and 139.18 MHz, where 669904a had missed at
 132.28. The accumulator cluster, at 112.16 and 118.47 MHz, keeps the
 least margin over its 100 MHz target.
+
+## 3. Routes
+
+The netlist of df3d7ac was placed with `flow/pnr.sh` on the spread plan
+with the wider cache region, seeds 1 to 4, and on the rows plan, seeds 1
+and 2, from 19:28 on the machine's clock, beside the full-rate runs and
+the other checks. Spread seeds 1, 2 and 3 stayed in the static placer's
+strict legaliser (last log line "Strict legalising 76595 cells...") for
+about 35 minutes and were stopped at 20:07, when seeds 5, 6 and 7 were
+started in their place. Seeds 5 and 6 stayed there for over 20 minutes
+and were stopped too. On the netlist of 5fae976 all four spread seeds had
+legalised at once, so the hang depends on the seed and the netlist, as in
+the sixth round.
+
+The seeds that placed are listed in the following table, with their state
+when this record was written.
+
+| Plan, seed | Placement wirelength | Routing |
+|---|---|---|
+| spread 4 | 809,814 | 8,847 overused wires after 7,654 s |
+| spread 7 | 836,338 | 85,447 after 5,441 s |
+| rows 1 | 847,421 | 61,648 after 7,740 s |
+| rows 2 | 846,741 | 55,333 after 7,673 s |
+
+The placement of spread seed 4 is shown in the picture beside this record.
+The rows plan placed about 37,000 units of wirelength above spread seed 4,
+and its routes converge more slowly, as in the fourth to sixth rounds.
