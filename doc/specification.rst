@@ -788,8 +788,8 @@ Every flop with an asynchronous reset takes it from the reset synchronizer
 (rtl/clocking/reset_sync.v) of its own clock, whose chain is cleared at
 once and released by two edges of that clock. A reset net of another
 domain enters only at the asynchronous clear of such a chain. The reset
-nets that cross into another domain in the routed run g-router1-seed1 are
-listed in the following table. The crossing check requires this structure
+nets that cross into another domain in spread seed 4 of the ninth grade-7
+run (23 nets) are listed in the following table. The crossing check requires this structure
 for every asynchronous reset pin and does not bound these nets.
 
 =======================================  ======  ======  =======  ===================================================
@@ -805,10 +805,10 @@ tx_gearing_reset                         board   tx      5        ODDRX2F and CL
                                                                   is stopped
 =======================================  ======  ======  =======  ===================================================
 
-The retrain requests of the scheduler (section 13) are newer than that run.
-Each is an acc flop that joins the port's reset request and enters only the
-asynchronous clear of the port_reset chain, in the same way as the lost
-clock flag.
+The retrain requests of the scheduler (section 13) are not in the table.
+They are the acc-to-rx nets of that run, four pins a port. Each is an acc
+flop that joins the port's reset request and enters only the asynchronous
+clear of the port_reset chain, in the same way as the lost clock flag.
 
 The transmit gearing is reset by transmit_clocks on the board clock. The
 edge clock is stopped by ECLKSYNCB from a loss of lock until 24 board

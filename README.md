@@ -91,7 +91,7 @@ the following table, each with its run and commit.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
-| Whole design on grade 7, ninth round | as below | spread plan with the wider cache region: seed 4 placed at 809,814 of wirelength and had 8,847 overused wires left after 7,654 s of routing when this was written; seed 7 placed at 836,338 and had 85,447 left after 5,441 s; seeds 1, 2, 3, 5 and 6 stayed in the strict legaliser for 20 to 35 minutes and were stopped. Rows plan: seeds 1 and 2 placed at 847,421 and 846,741 and had 61,648 and 55,333 left after about 7,700 s. No timing figure yet | open | runs/pnr-grade7-round9, df3d7ac |
+| Whole design on grade 7, ninth round | as below | spread plan with the wider cache region: seed 4 (placed at 809,814 of wirelength) misses acc only, 72.87 MHz, on the fit FIFO's flush request into engine 0's output enables; fit 101.69, sdram 101.58, rx_a 162.68, rx_b 125.53, tx 157.28, qspi 144.91 MHz, hold met; the crossing check fails on one held-data path of port A's closed-event handshake, 5.09 ns against 4.17 ns. Seed 7 and rows seeds 1 and 2 had not finished routing when this was written; spread seeds 1, 2, 3, 5 and 6 stayed in the strict legaliser and were stopped | no | runs/pnr-grade7-round9, df3d7ac |
 | Whole design on grade 7, eighth round | as below | spread plan with the wider cache region; seeds 1 to 4 placed at 803,961 to 836,149 of wirelength and were ended unfinished, without timing figures | no result | runs/pnr-grade7-round7 section 2, 5fae976 |
 | Whole design on grade 7, seventh round | as below | spread plan without the cache's region: seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz) in the constant cache, acc 89.09 to 89.86, sdram 104.90 to 111.05, rx_a 125.75 to 142.41, rx_b 131.48 to 135.69 MHz; seed 3 misses fit (99.46) and sdram (93.64 MHz, the loader's handshake across the die); hold met and crossing check passed on all four | no | runs/pnr-grade7-round7, 16c712b |
 | Whole design on grade 7, sixth round | as below | spread plan without the cache's region: seeds 1 to 3 miss fit only (91.44, 93.12, 92.46 MHz), acc 86.15 to 90.20 MHz; seed 4 did not legalise. Rows plan: seed 3 misses rx_b only (118.41 MHz), acc 80.24, fit 109.69; seeds 1, 2 and 4 placed at 864,431 to 895,356 of wirelength and were stopped while routing | no | runs/pnr-grade7-round6, 669904a |
@@ -157,8 +157,15 @@ Each open item has its reason. None of the targets has been eased.
 1. Grade 7 is not closed. No commit has yet met every clock on the
    committed seed and one other. The ninth run lays out df3d7ac (the five
    mends of design review, section 10) on the spread plan with the wider
-   cache region and on the rows plan. Its routes had not finished when this was written (runs/pnr-grade7-round9, section 3), and five of the seven spread seeds did not leave the strict legaliser. The eighth run (5fae976)
-   was ended unfinished and gave no timing figures.
+   cache region and on the rows plan. Its spread seed 4 meets fit (101.69)
+   and sdram (101.58 MHz), the first spread route to meet both, but
+   misses acc (72.87 MHz) on the fit FIFO's flush request into engine
+   0's output enables, mostly routing from the leftmost engine band, and
+   fails the crossing check on port A's closed-event handshake (5.09 ns
+   against 4.17 ns). Its other seeds had not finished routing when this
+   was written, and five of the seven spread seeds did not leave the
+   strict legaliser (runs/pnr-grade7-round9, section 3). The eighth run
+   (5fae976) was ended unfinished and gave no timing figures.
    In the seventh run (16c712b, spread plan without the cache's region)
    seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz), inside the
    constant cache, and seed 3 fit (99.46) and sdram (93.64 MHz), where

@@ -65,16 +65,51 @@ and were stopped too. On the netlist of 5fae976 all four spread seeds had
 legalised at once, so the hang depends on the seed and the netlist, as in
 the sixth round.
 
-The seeds that placed are listed in the following table, with their state
-when this record was written.
+Spread seed 4 finished routing after 8,658 s. It meets every clock but
+acc, holds on every clock, and fails the crossing check on one path, so
+the round has no seed that passes. Its figures are given in the following
+table (MHz), beside the best earlier spread seeds.
+
+| Plan, seed, commit | acc | fit | sdram | rx_a | rx_b | tx | qspi | Placement wirelength |
+|---|---|---|---|---|---|---|---|---|
+| target | 75 | 100 | 100 | 120 | 120 | 120 | 50 | |
+| spread 1, 16c712b | 89.86 | 97.52 FAIL | 111.05 | 134.16 | 131.48 | 148.88 | 143.04 | 803,933 |
+| spread 4, df3d7ac | 72.87 FAIL | 101.69 | 101.58 | 162.68 | 125.53 | 157.28 | 144.91 | 809,814 |
+
+The acc path runs from the fit FIFO's flush request (fit_fifo.flush) into
+the enables of engine 0's fit output register (accumulator_engine.v,
+16 endpoints at 13.37 ns against 13.33), five LUT levels with 11.87 of its
+13.72 ns in routing: engine 0 sits in the leftmost band of the spread
+plan, far from the fit FIFO. The fit clock meets with the cache's region,
+with the framer's record CRC (9.82 ns), the cache's read queue (9.59 ns)
+and the fit cluster's grant history (9.48 ns) as its worst inputs, and
+the sdram clock meets with 0.16 ns of slack, although the loader's write
+handshake has no register stage yet.
+
+The crossing check counted 940 crossing paths and 23 reset nets, and
+failed on one held-data path: port A's closed-event handshake
+(port_a.closed_crossing, fit to rx_a) takes 5.09 ns from its held word
+to the receiving register, against the bound of 4.17 ns. The word is
+held until the acknowledge, so it settles long before it is loaded, but
+the bound is the specification's (section 10) and the check fails on it.
+Port B's copy of the same handshake takes 2.84 ns.
+
+The other seeds had not finished when this record was written.
 
 | Plan, seed | Placement wirelength | Routing |
 |---|---|---|
-| spread 4 | 809,814 | 8,847 overused wires after 7,654 s |
-| spread 7 | 836,338 | 85,447 after 5,441 s |
-| rows 1 | 847,421 | 61,648 after 7,740 s |
-| rows 2 | 846,741 | 55,333 after 7,673 s |
+| spread 7 | 836,338 | 77,153 overused wires after 6,719 s |
+| rows 1 | 847,421 | 53,322 after 8,990 s |
+| rows 2 | 846,741 | 49,989 after 8,981 s |
 
 The placement of spread seed 4 is shown in the picture beside this record.
 The rows plan placed about 37,000 units of wirelength above spread seed 4,
 and its routes converge more slowly, as in the fourth to sixth rounds.
+
+## 4. Next
+
+The fit FIFO's flush request into the engines' output enables needs a
+register stage or a copy per engine band, and the closed-event handshake
+of port A needs its held word and receiving register placed together. The
+two whole-bank
+load cases of df3d7ac and the routes above are to be read as they finish.
