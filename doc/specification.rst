@@ -789,7 +789,7 @@ Every flop with an asynchronous reset takes it from the reset synchronizer
 once and released by two edges of that clock. A reset net of another
 domain enters only at the asynchronous clear of such a chain. The reset
 nets that cross into another domain in spread seed 4 of the ninth grade-7
-run (23 nets) are listed in the following table. The crossing check requires this structure
+run are listed in the following table. The crossing check requires this structure
 for every asynchronous reset pin and does not bound these nets.
 
 =======================================  ======  ======  =======  ===================================================
