@@ -246,7 +246,7 @@ reset_rx_b         pass    none / 2 and 3
 reset_acc          pass    3 and 4 / 2
 reset_fit          pass    2, 3 and 4 / 1 and 2
 reset_sdram        pass
-reset_tx           pass    see below
+reset_tx           pass    2 / 1 (a3986b5)
 reset_qspi         pass
 reset_fit_reads    pass    none (no slot was in the fit domain at the reset)
 xcheck (Icarus)    pass    four-state run, section 3.1
