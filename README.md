@@ -112,7 +112,7 @@ the following table, each with its run and commit.
 | Cache two-cycle lookup in the Murphi cycle model | no error, under 5 min a run | five runs pass, 22 planted faults caught; the resets run found a line left fetching, fixed in 3750b39 with its case | yes | make model with MODEL_THREADS=2, b9fe40a |
 | Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length. On 669904a the five shorter cases and the whole-bank table load under 12-seed groups give the figures of 110fa1f to the last digit, and 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done, so every case passes on 669904a. On f13f295 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us and 1-seed groups 1.054 M/s, 21.17 us, both pass; its other five cases were not run. On df3d7ac balanced, one port, one outer layer empty, 6-seed groups on new sectors and 1-seed groups give the figures of 669904a to the last digit and pass; its whole-bank load cases, table_load and single_seed_load, were still running when this was written | yes on 110fa1f and 669904a | tb/performance, RTL of 98b4d7d, e68d249, b185e35, 110fa1f, 669904a, f13f295 and df3d7ac (runs/rate-grade7) |
 | Four-state run, netlist smoke and bank cases on the mended RTL | as in release 1.0 | four-state run under Icarus 4 passed, its planted reset fault caught; smoke case on the synthesized netlist 10 passed, record for record; the eighteen bank protocol cases 306 passed in 23 runs. The four-state testbench did not build under Icarus at df3d7ac and was mended in a3986b5 | yes | make top-xcheck and tb/top bank, testbench of a3986b5; make top-netlist, netlist of df3d7ac |
-| CI | about 20 minutes | 588 s (9.8 minutes), 19 checks passed on a clean clone with an empty HOME, while four place and route runs shared the machine | yes | .ci/run, 1c96382 |
+| CI | about 20 minutes | 900 s (15.0 minutes), 19 checks passed on a clean clone with an empty HOME, while four place and route runs and two full-rate runs shared the machine; 588 s on 1c96382 | yes | .ci/run, cf4b1a0 |
 | Logic cells | customer's estimate 52,400 LUTs | 57,450 logic cells and 61,880 flip-flops after packing (68 % and 73 %) | over the estimate | runs/pnr-grade7-round2, 98b4d7d |
 
 ### Release 1.0, grade 8
