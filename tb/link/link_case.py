@@ -65,12 +65,11 @@ def end_rows(port, event, incomplete, group_count):
     return [0] * 7 + [descriptor]
 
 
-def build_records(rng, events, first_event, one_seed_groups=False):
+def build_records(rng, numbers, one_seed_groups=False):
     """Records of each event as (kind, fields, payload words)."""
     event_records = []
-    for e in range(events):
+    for event in numbers:
         records = []
-        event = (first_event + e) & 0xFFFF
         groups = 2 if one_seed_groups else rng.randint(1, 3)
         for g in range(groups):
             count = 1 if one_seed_groups else rng.choice([1, 2, 5, rng.randint(1, 12)])
@@ -110,6 +109,11 @@ def spoiled_payload(kind, payload, error):
     return (payload + [0] * length)[:length]
 
 
+def event_and_count(text):
+    event, _, count = text.partition(":")
+    return int(event), int(count or 0)
+
+
 def event_and_error(text):
     event, _, error = text.partition(":")
     if error not in ("marker", "length", "type"):
@@ -137,22 +141,42 @@ def main():
                              "control word")
     parser.add_argument("--no-end", type=int, action="append", default=[], metavar="EVENT",
                         help="event EVENT is sent without its end-of-event record")
-    parser.add_argument("--no-seeds", type=int, action="append", default=[], metavar="EVENT",
-                        help="event EVENT is sent as its end-of-event record alone, group "
-                             "count 0")
+    parser.add_argument("--no-seeds", type=event_and_count, action="append", default=[],
+                        metavar="EVENT[:GROUPS]",
+                        help="event EVENT is sent as its end-of-event record alone, with group "
+                             "count GROUPS (0 unless given)")
+    parser.add_argument("--first-event", type=int, metavar="NUMBER",
+                        help="number of event 0, random unless given")
+    parser.add_argument("--gap", type=event_and_count, action="append", default=[],
+                        metavar="EVENT:SKIPPED",
+                        help="SKIPPED event numbers are left out before event EVENT")
+    parser.add_argument("--repeat", type=int, action="append", default=[], metavar="EVENT",
+                        help="event EVENT has the number of the event before it")
     parser.add_argument("--one-seed-groups", action="store_true",
                         help="two groups an event, each one seed of 16 candidates")
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
-    event_records = build_records(rng, arguments.events, rng.getrandbits(16),
-                                  arguments.one_seed_groups)
+    number = rng.getrandbits(16)
+    if arguments.first_event is not None:
+        number = arguments.first_event
+
+    # Event numbers with gaps and repeats
+    gaps = dict(arguments.gap)
+    numbers = []
+    for e in range(arguments.events):
+        number += gaps.get(e, 0) - (e in arguments.repeat)
+        numbers.append(number & 0xFFFF)
+        number += 1
+
+    event_records = build_records(rng, numbers, arguments.one_seed_groups)
     port = arguments.port
 
     # Events without seeds or without an end, then control word errors
-    for e in arguments.no_seeds:
+    for e, groups in arguments.no_seeds:
         event = event_records[e][-1][1]["event"]
-        event_records[e] = [("end", dict(event=event, groups=0), [event << 16])]
+        event_records[e] = [("end", dict(event=event, groups=groups),
+                             [(event << 16) | (groups << 8)])]
     for e in arguments.no_end:
         event_records[e] = event_records[e][:-1]
 
@@ -226,8 +250,9 @@ def main():
                             and fields["group"] == group + 1) \
                     or (kind == "end" and fields["event"] == event)
             else:
-                in_order = kind in ("header", "end") and later(fields["event"], last_closed) \
-                    and (kind == "end" or fields["group"] == 0)
+                in_order = later(fields["event"], last_closed) \
+                    and ((kind == "header" and fields["group"] == 0)
+                         or (kind == "end" and fields["groups"] == 0))
             if not in_order:
                 framing_errors += 1
                 stop()
@@ -260,7 +285,8 @@ def main():
                 event_open = False
                 last_closed = fields["event"]
             elif last_closed is None or later(fields["event"], last_closed):
-                rows += end_rows(port, fields["event"], 1, fields["groups"])
+                rows += end_rows(port, fields["event"], int(fields["groups"] != 0),
+                                 fields["groups"])
                 last_closed = fields["event"]
 
     os.makedirs(arguments.out, exist_ok=True)

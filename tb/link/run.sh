@@ -190,12 +190,46 @@ check receiver_missing_end frame_run missing_end &
 check receiver_event_without_seeds frame_run event_without_seeds &
 wait
 
+# Events without seeds after a gap in the numbering: 113 after 104, the
+# jump to 23970 after 104, and on port B. A lone end of event after a
+# relock must close its event as complete as well. A lone end of event
+# with a group count, or with the number of the event before it, is a
+# frame error.
+python3 "$tb/link/link_case.py" --out "$cases/gap_without_seeds" --events 9 --seed 7 \
+    --first-event 100 --gap 5:8 --no-seeds 5 > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/jump_without_seeds" --events 9 --seed 7 \
+    --first-event 100 --gap 5:23865 --no-seeds 5 > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/gap_without_seeds_b" --events 9 --seed 7 --port 1 \
+    --first-event 100 --gap 5:8 --no-seeds 5 > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/gap_end_with_groups" --events 9 --seed 7 \
+    --first-event 100 --gap 5:8 --no-seeds 5:2 > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/repeated_end" --events 9 --seed 7 \
+    --first-event 100 --repeat 5 --no-seeds 5 > /dev/null || exit 1
+python3 "$tb/link/link_case.py" --out "$cases/relock_then_without_seeds" --events 6 --seed 7 \
+    --error-after-seed 1:type --no-seeds 2 > /dev/null || exit 1
+check receiver_gap_without_seeds frame_run gap_without_seeds &
+check receiver_jump_without_seeds frame_run jump_without_seeds &
+check receiver_b_gap_without_seeds vvp -n receiver_b.vvp +timeout_us=500 \
+    +words="$cases/gap_without_seeds_b/port.words32" +rows="$cases/gap_without_seeds_b/expected.rows" \
+    +counts="$cases/gap_without_seeds_b/expected.counts" &
+wait
+check receiver_gap_end_with_groups frame_run gap_end_with_groups &
+check receiver_repeated_end frame_run repeated_end &
+check receiver_relock_then_without_seeds frame_run relock_then_without_seeds &
+wait
+
 # The framer has closed the first two events of the port already, so they
 # are discarded without a status
 check receiver_framer_closed vvp -n receiver.vvp +words="$cases/long/port.words32" \
     +rows="$cases/long/expected.rows" +framer_closed=2 &
 check_fails receiver_framer_closed_kept vvp -n receiver.vvp +words="$cases/long/port.words32" \
     +rows="$cases/long/expected.rows" +framer_closed=2 +keep_closed &
+
+# The framer has decided event 107, in the gap before the lone end of event
+# of 113, so the receiver resumes there
+check receiver_framer_closed_in_gap vvp -n receiver.vvp +timeout_us=500 \
+    +words="$cases/gap_without_seeds/port.words32" +rows="$cases/gap_without_seeds/expected.rows" \
+    +framer_closed=8 &
 wait
 
 # The framer closes the two events 150 ns after lock, and the upstream

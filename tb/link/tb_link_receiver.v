@@ -140,7 +140,9 @@ module tb_link_receiver;
     // resynchronizes on the next whole block that matches an expected one
     // further on. An end-of-event slot found there may be marked incomplete
     // (its event lost records), and the first one after a port buffer flush
-    // must be.
+    // must be. The resets at power-up end before the first lock, so the
+    // first blocks are compared in full.
+    reg        lock_seen = 1'b0;
     integer    reset_row = 0;
     integer    stop_word = 0;
     integer    stop_us = 20;
@@ -236,7 +238,7 @@ module tb_link_receiver;
         busy <= (!locked_acc || block_level > 900) && !stalled;
         if (!acc_reset_n || !port_reset_n) begin
             held_rows = 0;
-            resync    = 1'b1;
+            resync    = lock_seen;
         end else if (block_valid && block_ready) begin
             held[held_rows] = block_data;
             held_rows = held_rows + 1;
@@ -303,7 +305,6 @@ module tb_link_receiver;
     endtask
 
     // Lock losses after the first lock, against the relocks of the words
-    reg        lock_seen   = 1'b0;
     integer    lock_losses = 0;
     integer    relocks     = 0;
 

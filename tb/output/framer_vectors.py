@@ -396,8 +396,32 @@ def numbering_jumps(generator):
     return stream
 
 
+def gap_without_seeds(generator):
+    """Port A leaves out events 105 to 112, which port B carries, and sends
+    113 as its end of event alone, so that slot closes 105 to 112 on port A.
+    Both ports then jump from 116 to 23970, and port A again sends its end
+    of event alone, with no status filled in."""
+    stream = []
+    for event in range(100, 105):
+        stream += both_ports(generator, event, 3)
+    for event in range(105, 113):
+        stream += seeds(generator, 1, event, 0, generator.randrange(4096), 2)
+        stream += [end_of_event(1, event, 1)]
+
+    stream += [end_of_event(0, 113, 0)]
+    stream += seeds(generator, 1, 113, 0, 113, 3) + [end_of_event(1, 113, 1)]
+    for event in range(114, 117):
+        stream += both_ports(generator, event, 3)
+
+    stream += [end_of_event(0, 23970, 0)]
+    stream += seeds(generator, 1, 23970, 0, 970, 2) + [end_of_event(1, 23970, 1)]
+    for event in range(23971, 23974):
+        stream += both_ports(generator, event, 3)
+    return stream
+
+
 SCENARIOS = {"directed": scenario, "never_locked": never_locked, "long": long_run,
-             "jumps": numbering_jumps}
+             "jumps": numbering_jumps, "gap_without_seeds": gap_without_seeds}
 
 
 def main():

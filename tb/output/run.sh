@@ -146,6 +146,16 @@ for flush in 133 142 279; do
     fi
 done
 
+# Port A's first slot after a gap is its end of event alone, group count
+# 0, once after a gap of 8 events and once after a jump to 23970
+python3 tb/output/framer_vectors.py "$work/vectors_gap_without_seeds" --scenario gap_without_seeds
+if run gap_without_seeds +vectors="$work/vectors_gap_without_seeds"; then
+    echo "pass  end of event alone after a gap: $(grep -m1 'results,' "$work/gap_without_seeds.log")"
+else
+    echo "FAIL  gap_without_seeds (see $work/gap_without_seeds.log)"
+    failed
+fi
+
 # ---------------------------------------------------------------------------
 # Model cases
 # ---------------------------------------------------------------------------
