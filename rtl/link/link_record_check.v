@@ -84,7 +84,6 @@ module link_record_check #(
     reg        accepting;
     reg        halted;
     reg [15:0] event_number;
-    reg [15:0] following_event;
     reg [7:0]  group_index;
     reg [7:0]  next_group;
     reg [6:0]  seed_count;
@@ -414,15 +413,15 @@ module link_record_check #(
     // and the cycle after that has no payload word, so the compares hold at
     // every payload word.
     reg         word_same;
-    reg         word_empty;
+    reg         word_zero;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
-            word_same  <= 1'b0;
-            word_empty <= 1'b0;
+            word_same <= 1'b0;
+            word_zero <= 1'b0;
         end else begin
-            word_same  <= (current[31:16] == event_number);
-            word_empty <= (current[31:16] == following_event) && (current[15:8] == 8'd0);
+            word_same <= (current[31:16] == event_number);
+            word_zero <= (current[15:8] == 8'd0);
         end
 
     wire [15:0] word_event = payload_word[31:16];
@@ -433,7 +432,7 @@ module link_record_check #(
     wire        in_event    = event_open;
     wire        continue_ok = field_count_ok && field_same && field_next;
     wire        opens_ok    = field_count_ok && field_zero && field_later;
-    wire        closes_ok   = in_event ? word_same : word_empty;
+    wire        closes_ok   = in_event ? word_same : word_later && word_zero;
 
     reg         end_continue;
     reg         end_opens;
@@ -549,7 +548,6 @@ module link_record_check #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             event_number    <= 16'd0;
-            following_event <= 16'd1;
             group_index     <= 8'd0;
             next_group      <= 8'd1;
             seed_count      <= 7'd0;
@@ -577,10 +575,8 @@ module link_record_check #(
                 seeds_pending   <= seeds_left != 7'd1;
             end
 
-            if (open_now || close_now) begin
-                event_number    <= field_event;
-                following_event <= field_event + 16'd1;
-            end
+            if (open_now || close_now)
+                event_number <= field_event;
         end
     end
 
@@ -695,10 +691,9 @@ module link_record_check #(
     // ------------------------------------------------------------------------
     wire [31:0] described = (active_type == TYPE_SEED) ? seed_descriptor[31:0] : {16'd0, field_event};
 
-    // An end of event closes the open event, or outside one the next event
+    // An end of event closes the open event, or outside one a later event
     // without groups
-    wire        field_closes = event_open ? field_same
-                             : field_event == event_number + 16'd1 && field_zero;
+    wire        field_closes = event_open ? field_same : field_later && field_zero;
 
     always @(posedge clock or negedge reset_n)
         if (reset_n && live && end_event) begin
@@ -734,8 +729,7 @@ module link_record_check #(
     // Early event compare and merged frame events
     always @(posedge clock or negedge reset_n)
         if (reset_n && payload_event && (word_same !== (word_event == event_number)
-                                         || word_empty !== (word_event == event_number + 16'd1
-                                                            && payload_word[15:8] == 8'd0)))
+                                         || word_zero !== (payload_word[15:8] == 8'd0)))
             $fatal(1, "%m: early event compare differs from its word at %0t", $time);
 
     always @(posedge clock or negedge reset_n)
