@@ -1256,10 +1256,10 @@ listed in the following table.
        alone, was taken as a frame error. The port retrained for about
        58 us and the events after it on that port were lost.
      - serious
-     - Outside an open event, an end-of-event record of the next event
-       number with group count 0 closes that event as complete. Any other
-       lone end of event is a frame error. The interface specification,
-       section 1.4, states how such an event is sent.
+     - Outside an open event, an end-of-event record with group count 0
+       closes its event as complete, under the event rule of row 80. The
+       interface specification, section 1.4, states how such an event is
+       sent.
      - tb/link: receiver_event_without_seeds (no frame error, no loss of
        lock, the later events complete).
    * - 78
@@ -1288,3 +1288,39 @@ listed in the following table.
      - tb/control queue_refusal_meets_swap, which delays the bits that
        change second within the crossing bound and checks the Gray step,
        REFUSED_SWAPS and IRQ_PENDING.
+
+11. Event without seeds after a gap
+===================================
+
+The mend of row 77 left one case of the same fault, listed in the
+following table. The case fails on 0ca3bd2 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 80
+     - An event without seeds whose end-of-event record came after a gap in
+       the port's numbering (event 113 after 104, or 23970 after 104 as a
+       jump of the upstream numbering) was taken as a frame error, because
+       only the event after the port's last one was accepted. The port
+       retrained for about 54 us and lost the events after it. While the
+       port waited to resume after a relock, such a record closed its
+       event as incomplete, although the event had no groups to lose.
+     - serious
+     - A lone end-of-event record takes the event rule of a group header
+       with group index 0 (interface specification, section 1.4): an event
+       later than the resume point, with group count 0. Before the port
+       resumes it closes its event as complete and the port still waits
+       for a group header. The output framer already closed the events in
+       the gap as incomplete and left a jump unfilled.
+     - tb/link: receiver_gap_without_seeds, receiver_jump_without_seeds,
+       receiver_b_gap_without_seeds, receiver_relock_then_without_seeds
+       and receiver_framer_closed_in_gap, each failing on 0ca3bd2;
+       receiver_gap_end_with_groups and receiver_repeated_end, frame
+       errors on both. tb/output: gap_without_seeds.

@@ -80,11 +80,18 @@ for n = 16. The end-of-event payload has one word: event number [31:16] and
 group count [15:8]. A group header is followed by exactly its seed count of
 seeds, then by another group header or an end of event. An event without
 seeds on a port is sent as its end-of-event record alone, with group count 0,
-directly after the previous event's end. Any other order, a length that does
-not match, a wrong marker, sequence number or CRC is a frame error. So are a
-group index other than 0 at the start of an event or other than one more
-than the previous group's, and a group header of another event before the
-open event's end of event.
+directly after the previous event's end. Between events the receiver takes
+that record by the event rule of a group header with group index 0: its
+event must be later than every event whose status the port has already been
+given. Events skipped in the numbering before it are closed as incomplete,
+and a gap above 256 events is a jump (specification, section 12.1).
+
+Any other order, a length that does not match, a wrong marker, sequence
+number or CRC is a frame error. So are a group index other than 0 at the
+start of an event or other than one more than the previous group's, a group
+header of another event before the open event's end of event, and an
+end-of-event record between events whose group count is not 0 or whose
+event is not later than every event whose status the port has been given.
 
 1.5 Busy and lost input
 -----------------------
@@ -112,7 +119,9 @@ Relock                     No record is accepted for 32 port cycles after
                            has been received twice. The port then resumes at
                            a group header with group index 0 of an event
                            later than every event whose status it has
-                           already been given.
+                           already been given. An end-of-event record with
+                           group count 0 of such an event closes that event
+                           as complete before then.
 =========================  ===================================================
 
 2. Internal streams

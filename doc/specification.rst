@@ -825,7 +825,9 @@ A lost clock is detected in the fit domain from the port clock's activity
 port then reports every open or skipped event as incomplete for that port,
 keeps busy raised, retrains without the host and resumes only at a group
 header with group index 0, so an event that lost its first groups is never
-reported complete. The other port runs on, and for every event number seen
+reported complete. An event without seeds, sent as its end-of-event record
+alone with group count 0, has no groups to lose, so that record closes its
+event as complete also before the port resumes. The other port runs on, and for every event number seen
 on either port the output carries one status record per port. Relock takes
 well under 1 ms. Event numbers are compared with wrap-safe arithmetic: a is
 later than b when (a - b) mod 2^16 lies in 1 ... 2^15 - 1.
@@ -846,7 +848,8 @@ already passed.
 
 The output framer owns the status of both ports and keeps it through a
 reset of any single domain. Upstream numbers the events of each port
-consecutively, so a port's status advances one event number at a time.
+consecutively, so a port's status normally advances one event number at a
+time. A gap in a port's numbering is closed as the table below gives.
 The first event F is the event of the first slot that the scheduler merges
 on either port. It is also the first event to reach the framer, which sets
 the last closed event of both ports to F - 1. Before F no decided event

@@ -505,7 +505,8 @@ module link_record_check #(
     wire rollback_now = live && store && (framing_event || crc_event);
 
     // High descriptor word
-    wire        incomplete  = !(accepting && (field_total_ok || !in_event));
+    // An end of event without groups loses nothing while the port resumes
+    wire        incomplete  = accepting ? in_event && !field_total_ok : !field_zero;
     wire [31:0] seed_high   = seed_descriptor[63:32];
     wire [31:0] end_high    = {field_group, incomplete, 2'd1, 16'd0, PORT[0], 4'd0};
     wire        closing_low = synthetic_pending && !high_pending;
