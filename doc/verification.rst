@@ -42,8 +42,12 @@ tb/link                dual-clock FIFO with 500 random one-sided resets at five 
                        sequence errors with retraining, a control word with a wrong
                        marker, length or type directly after an end of event or a
                        seed, an event without its end of event, an event without
-                       seeds and no retraining for it, a stopped clock seen lost
-                       within 264 fit cycles with the port held in reset and
+                       seeds and no retraining for it, also after a gap of 8
+                       events, after a jump of the numbering, on port B, after a
+                       relock and after a framer's decided event in the gap, a
+                       lone end of event with a group count or with the previous
+                       event's number taken as a frame error, a stopped clock seen
+                       lost within 264 fit cycles with the port held in reset and
                        retrained, a running clock never seen lost, overflow, events
                        already closed by the framer discarded, events closed by the
                        framer 150 ns after lock discarded, at most 370 ns from a
@@ -112,7 +116,8 @@ tb/output              framer records against the model for every committed case
                        lost seed, record FIFO flushes in three places, of one port,
                        after 260 events and over numbering jumps, with the lost
                        status records written again and no status for a skipped
-                       event, the decided event never moving back
+                       event, an end-of-event slot alone after a gap of 8 events
+                       and after a jump, the decided event never moving back
 tb/constants           set fill against the model, slot reuse after retire, two set reads
                        outstanding, reads started without a slot and claimed later, the
                        stale line after a swap and reload, a release between two
