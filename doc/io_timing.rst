@@ -36,9 +36,9 @@ of the FPGA, the SDRAM, the host controller or the board is on hand, so
 each database and assumed figure must be replaced by the data sheet value
 before sign-off. A derived figure is arithmetic of this document. A routed
 figure is read from the nextpnr report of a full-design route on grade 7,
-named by its report line, run, seed and commit (section 7). The three
-routes quoted are not from RTL that meets every clock on the committed
-seed, so every routed term must be read again from the routes that close.
+named by its report line, run, seed and commit (section 7). Route D of
+section 7 is the committed seed of RTL that meets every clock, and the
+other three routes quoted come from earlier RTL.
 A term that the report does not give keeps its database or assumed
 figure, marked as such.
 
@@ -140,9 +140,10 @@ pin harness   146ef62  8      ``tb/sdram/par.sh``, seed 1, placed and routed
 pin harness   64f2b35  7      ``tb/sdram/par.sh``, seed 1, placed and routed
 whole design  110fa1f  7      ``flow/pnr.sh``, plan rows, seeds 4 and 1, routed
 whole design  d527f24  7      ``flow/pnr.sh``, plan rows, seed 1, routed
+whole design  7cc9409  7      ``flow/pnr.sh``, plan rows, seed 1, routed
 ============  =======  =====  ===================================================
 
-The three grade-7 routes place the pads as given in the following table.
+The four grade-7 routes place the pads as given in the following table.
 Every I/O logic cell is an SIOLOGIC, in bank 0 or 1 for the SDRAM and in
 bank 8 for the quad-SPI port. The modes were listed in the first three
 runs. The grade-7 routes hold the same I/O logic cells on the same sites,
@@ -161,8 +162,8 @@ qspi_io                   4      IREG_OREG      output register
 ========================  =====  =============  ===================================
 
 The first three runs listed 19 command and address pads with an output
-register, the bank select pads included. In the netlists of 110fa1f and
-d527f24 both ``sdram_ba`` pads are driven by a constant 0, because
+register, the bank select pads included. In the netlists of 110fa1f,
+d527f24 and 7cc9409 both ``sdram_ba`` pads are driven by a constant 0, because
 synthesis finds the bank bits of the command address constant, so they
 have no I/O register and carry no timing, like DQM.
 
@@ -299,12 +300,12 @@ differ from the model because constant words are read wrongly.
 The DQ drivers are enabled by one fabric register (``sdram_dq_enable``), a
 cycle before the first write of a burst and a cycle after the last. Its
 path to the 32 pads is the ``posedge sdram_core_clock -> <async>`` path of
-the report and must stay below T - t_OEN = 7.22 ns (derived). The three
-grade-7 routes of section 7 give r_oe = 5.41 to 5.88 ns (routed), which
-leaves 1.34 to 1.81 ns. The register is placed at x 46 to 53, y 4 to 6,
-and the worst pad is ``sdram_dq[28]`` (x 114) or ``sdram_dq[26]`` (x 112)
-in bank 1, 61 to 66 columns away. That route takes 3.86 to 4.58 ns of
-r_oe. The pin harness of section 3.1 routed 5.91 ns on
+the report and must stay below T - t_OEN = 7.22 ns (derived). The four
+grade-7 routes of section 7 give r_oe = 5.28 to 5.88 ns (routed), which
+leaves 1.34 to 1.94 ns. The register is placed at x 46 to 54, y 3 to 6,
+and the worst pad is ``sdram_dq[28]`` (x 114), ``sdram_dq[26]`` (x 112)
+or ``sdram_dq[31]`` (x 119) in bank 1, 61 to 66 columns away. That route
+takes 3.73 to 4.58 ns of r_oe. The pin harness of section 3.1 routed 5.91 ns on
 grade 7 (seed 1), and the run of 961d80e 4.53 to 5.27 ns on grade 8.
 Because a row is closed between a read and a write, the enable turns on
 four edges after the last READ. At the FPGA balls that is 40 - 29.78 -
@@ -387,9 +388,9 @@ edge clock. The derived 240 MHz constraints of the edge clocks appear in
 the log but reach no timed path, so the sampling margin of section 4.2
 rests on the training alone. The report times the port clocks (rx_a and
 rx_b), which includes the IDDRX2F outputs into their capture registers.
-In the three grade-7 routes of section 7, rx_a reaches 127.10 to 151.61
-MHz and rx_b 122.74 to 128.62 MHz against 120 MHz (routed), and the
-IDDRX2F outputs arrive at their capture registers 2.93 to 3.51 ns after
+In the four grade-7 routes of section 7, rx_a reaches 127.10 to 154.99
+MHz and rx_b 122.74 to 144.43 MHz against 120 MHz (routed), and the
+IDDRX2F outputs arrive at their capture registers 2.78 to 3.65 ns after
 the port clock edge, against its 8.33 ns period. The grade-8 run of
 961d80e gave rx_a 127.86 to 140.02 MHz and rx_b 121.62 to 137.63 MHz
 (seeds 1 to 4).
@@ -453,9 +454,9 @@ forwarded clock stopped at start-up or relock        while the transmit PLL is u
 ===================================================  ===================================
 
 The report times the tx clock into the ODDRX2F data inputs, with a setup
-of 0.10 ns in the database. In the three grade-7 routes of section 7, tx
+of 0.10 ns in the database. In the four grade-7 routes of section 7, tx
 reaches 147.38 to 157.28 MHz against 120 MHz (routed), and the data
-arrives at the ODDRX2F inputs 2.00 to 2.55 ns after the clock edge. The
+arrives at the ODDRX2F inputs 1.80 to 2.55 ns after the clock edge. The
 grade-8 run of 961d80e gave 131.04 to 158.81 MHz. Nothing after the
 ODDRX2F cells is timed.
 
@@ -503,14 +504,14 @@ hold at the front end     H + t_HO + bmin - bmax - t_SCK,max             4.2 + r
                           + t_IBUF,min + r_q,min - t_H
 ========================  =============================================  ==================  ========
 
-The three grade-7 routes of section 7 give r_q,max = 3.40 to 4.45 ns
-(routed), which leaves 0.95 to 2.00 ns of setup. The report gives no
+The four grade-7 routes of section 7 give r_q,max = 3.40 to 4.56 ns
+(routed), which leaves 0.84 to 2.00 ns of setup. The report gives no
 minimum of a pad path, so the hold margin is taken with r_q,min = 0. In
 each route the worst path runs from an IO pad through three LUTs of the
 phase and issue decode into a front-end register, not through the single
 LUT of the FIFO push described below. That register is placed at y 93
-beside the pads (y 95) on seed 4 of 110fa1f and seed 1 of d527f24, and at
-y 75 on seed 1 of 110fa1f, whose front end spreads further down the
+beside the pads (y 95) on seed 4 of 110fa1f and seed 1 of d527f24, at
+y 90 on seed 1 of 7cc9409, and at y 75 on seed 1 of 110fa1f, whose front end spreads further down the
 floorplan's quad-SPI region (x 2 to 30, y 66 to 94). There the route of
 the first LUT input alone takes 2.21 ns.
 
@@ -554,7 +555,7 @@ the IO enable register (``qspi_io_enable``), so its valid time at the
 host is bounded by the enable path as well. With r_en, the enable path
 of section 6.4, its setup at the host is T - (2 bmax + t_SCK,max + r_en
 + t_OEN) - t_HSU = 8.72 - r_en (derived), which is 3.78 to 6.12 ns at
-the three grade-7 routes (routed). The first nibble is therefore valid at
+the four grade-7 routes (routed). The first nibble is therefore valid at
 the host up to 9.28 + r_en = 11.88 to 14.22 ns after the rising edge,
 later than the other nibbles. The register specification, section 2.1,
 gives the host a figure of its own for it, from the slowest of these
@@ -585,7 +586,7 @@ assumed. The IO drivers are switched off by the asynchronous reset of
 ``qspi_io_enable``. Its path to the buffer enable of the four IO pads is
 the ``posedge qspi_sck -> <async>`` path of the report, r_en, which
 includes the register's clock-to-output (0.46 ns, database) in place of
-its reset-to-output. The three grade-7 routes of section 7 give r_en =
+its reset-to-output. The four grade-7 routes of section 7 give r_en =
 2.60 to 4.94 ns (routed), more than the 1.8 ns assumed before them. The
 checks are given in the following table.
 
@@ -609,12 +610,12 @@ domain (register specification, section 2.2).
 7. Results
 ==========
 
-The routed terms are read from three full-design routes on grade 7 with
+The routed terms are read from four full-design routes on grade 7 with
 the committed LPF and floorplan (``flow/pnr.sh``, plan rows, nextpnr
 0.11.1 with ``--report`` and ``--detailed-timing-report``), which are
-given in the following table. None of them is from RTL that meets every
-clock on the committed seed, so every routed term must be read again from
-the routes that close.
+given in the following table. Route D is the committed seed of RTL that
+meets every clock there. Routes A to C come from earlier RTL and show how
+far the terms move between placements.
 
 =====  =======  ====  ======================================================
 Route  Commit   Seed  Outcome
@@ -624,6 +625,8 @@ A      110fa1f  4     every clock met, setup and hold, crossing check
 B      d527f24  1     committed seed, every clock met but acc (73.76 MHz),
                       hold met, crossing check passed
 C      110fa1f  1     every clock met but sdram (95.66 MHz)
+D      7cc9409  1     committed seed, every clock met, setup and hold,
+                      crossing check passed, bitstream packed
 =====  =======  ====  ======================================================
 
 ``flow/io_terms.py`` prints every routed term below from the
@@ -635,21 +638,21 @@ or when a named path does not start and end where its term requires.
 ----------------
 
 The routed terms are given in the following table, each with the report
-line that gives it and the figure that this document quoted before the
-three routes.
+line that gives it and the figure that this document quoted before
+routes A to C.
 
-==============  ==========================================  =====================  ======  ======  ======
-Term            Report line                                 Before                 A       B       C
-==============  ==========================================  =====================  ======  ======  ======
-r_oe (ns)       ``posedge sdram_core_clock -> <async>``     6.44 to 6.79 (1)       5.84    5.41    5.88
-r_q,max (ns)    ``<async> -> posedge qspi_sck``             3.27 to 4.60 (1)       4.45    3.40    4.43
-r_en (ns)       ``posedge qspi_sck -> <async>``             t_OE 1.8, assumed      2.60    2.76    4.94
-sdram (MHz)     maximum frequency, target 100               none quoted            117.65  120.95  95.66
-rx_a (MHz)      maximum frequency, target 120               127.86 to 140.02 (2)   127.10  151.61  127.71
-rx_b (MHz)      maximum frequency, target 120               121.62 to 137.63 (2)   128.62  126.60  122.74
-tx (MHz)        maximum frequency, target 120               131.04 to 158.81 (2)   148.06  147.38  157.28
-qspi (MHz)      maximum frequency, target 50                none quoted            153.63  161.81  149.28
-==============  ==========================================  =====================  ======  ======  ======
+==============  ==========================================  =====================  ======  ======  ======  ======
+Term            Report line                                 Before                 A       B       C       D
+==============  ==========================================  =====================  ======  ======  ======  ======
+r_oe (ns)       ``posedge sdram_core_clock -> <async>``     6.44 to 6.79 (1)       5.84    5.41    5.88    5.28
+r_q,max (ns)    ``<async> -> posedge qspi_sck``             3.27 to 4.60 (1)       4.45    3.40    4.43    4.56
+r_en (ns)       ``posedge qspi_sck -> <async>``             t_OE 1.8, assumed      2.60    2.76    4.94    3.18
+sdram (MHz)     maximum frequency, target 100               none quoted            117.65  120.95  95.66   111.74
+rx_a (MHz)      maximum frequency, target 120               127.86 to 140.02 (2)   127.10  151.61  127.71  154.99
+rx_b (MHz)      maximum frequency, target 120               121.62 to 137.63 (2)   128.62  126.60  122.74  144.43
+tx (MHz)        maximum frequency, target 120               131.04 to 158.81 (2)   148.06  147.38  157.28  151.49
+qspi (MHz)      maximum frequency, target 50                none quoted            153.63  161.81  149.28  160.36
+==============  ==========================================  =====================  ======  ======  ======  ======
 
 (1) The three routes of b185e35 that had finished when the run record
 "Grade 7, third round" was written (rows seeds 2 and 3, engines seed 2).
@@ -662,26 +665,27 @@ their clocks. Their worst arrivals, against periods of 10 ns (sdram),
 20 ns (qspi) and 8.33 ns (tx, rx_a, rx_b), are given in the following
 table (ns, routed). None of them sets a clock's maximum frequency.
 
-====================================================  =====  =====  =====
-Path                                                  A      B      C
-====================================================  =====  =====  =====
-into the SDRAM command and address output registers   2.76   2.80   3.46
-into the SDRAM DQ output registers                    5.49   5.52   5.26
-out of the SDRAM DQ input registers                   3.99   4.76   5.12
-into the quad-SPI IO output registers                 5.04   4.77   5.70
-into the ODDRX2F data inputs                          2.02   2.55   2.00
-out of the IDDRX2F of port A                          2.93   3.12   2.99
-out of the IDDRX2F of port B                          3.20   3.51   3.33
-====================================================  =====  =====  =====
+====================================================  =====  =====  =====  =====
+Path                                                  A      B      C      D
+====================================================  =====  =====  =====  =====
+into the SDRAM command and address output registers   2.76   2.80   3.46   2.83
+into the SDRAM DQ output registers                    5.49   5.52   5.26   5.90
+out of the SDRAM DQ input registers                   3.99   4.76   5.12   3.97
+into the quad-SPI IO output registers                 5.04   4.77   5.70   5.31
+into the ODDRX2F data inputs                          2.02   2.55   2.00   1.80
+out of the IDDRX2F of port A                          2.93   3.12   2.99   3.65
+out of the IDDRX2F of port B                          3.20   3.51   3.33   2.78
+====================================================  =====  =====  =====  =====
 
 The 165 I/O cells (90 pads and 75 I/O logic cells) are placed on the same
-sites in the three routes, since the LPF fixes every pad, so the I/O
+sites in the four routes, since the LPF fixes every pad, so the I/O
 registers did not move. The terms move with their fabric ends. The DQ
-enable register is placed at x 52, y 5 (A), x 53, y 6 (B) and x 46, y 4
-(C). The quad-SPI flip-flops lie at y 80 to 93, 79 to 92 and 68 to 90
-(10th to 90th percentile), and the end of the r_q,max path at y 93, 93
-and 75 and ``qspi_io_enable`` at y 93, 93 and 74, so on route C both
-quad-SPI registers lie 18 to 19 rows below their places in A and B.
+enable register is placed at x 52, y 5 (A), x 53, y 6 (B), x 46, y 4 (C)
+and x 54, y 3 (D). The quad-SPI flip-flops lie at y 80 to 93, 79 to 92,
+68 to 90 and 73 to 91 (10th to 90th percentile), and the end of the
+r_q,max path at y 93, 93, 75 and 90 and ``qspi_io_enable`` at y 93, 93,
+74 and 91, so on route C both quad-SPI registers lie 18 to 19 rows below
+their places in A and B.
 
 The report does not give the following figures, which keep their
 database or assumed values: the input and output buffers, every path
@@ -695,17 +699,17 @@ and the path from ODDRX2F to the pads.
 
 The margins at the routed figures and at the database and assumed figures
 of speed grade 7 are given in the following table. Routed margins are
-given over routes A to C.
+given over routes A to D.
 
 ============  ============================  =======================  ============================================
 Interface     Check                         Margin (ns)              Status
 ============  ============================  =======================  ============================================
 SDRAM         command setup and hold        4.84, 1.86               met at the database and assumed figures
 SDRAM         read setup and hold           1.19, 0.95               met at the database and assumed figures
-SDRAM         enable to pads                7.22 - r_oe              1.34 to 1.81, met (routed)
+SDRAM         enable to pads                7.22 - r_oe              1.34 to 1.94, met (routed)
 Input ports   sample each side              0.54 (0.25 cut off eye)  rests on training, not timed
 Output link   eye at the receiving board    1.473 ns wide            receiving board to meet 5.3
-Quad-SPI      capture setup and hold        5.4 - r_q,max, 4.2       0.95 to 2.00 and 4.2, met (routed)
+Quad-SPI      capture setup and hold        5.4 - r_q,max, 4.2       0.84 to 2.00 and 4.2, met (routed)
 Quad-SPI      read, rising-edge sampling    8.0, 3.0                 met at the database and assumed figures
 Quad-SPI      first read nibble             8.72 - r_en              3.78 to 6.12, met (routed)
 Quad-SPI      CS_N recovery and removal     4.7, 0.2                 assumed delays only
@@ -718,17 +722,17 @@ interface clocks reach their frequencies there. The input ports and the
 output link are timed only up to their gearing cells, so for them the
 table gives the clocks alone. The acc and fit clocks belong to no budget.
 
-============  ==================  ==================  ==========================================
-Budget        A                   B                   C
-============  ==================  ==================  ==========================================
-SDRAM         met                 met                 not met, sdram at 95.66 MHz (table loader)
-Input ports   rx_a and rx_b met   rx_a and rx_b met   rx_a and rx_b met
-Output link   tx met              tx met              tx met
-Quad-SPI      met                 met                 met
-============  ==================  ==================  ==========================================
+============  ==================  ==================  ==========================================  ==================
+Budget        A                   B                   C                                           D
+============  ==================  ==================  ==========================================  ==================
+SDRAM         met                 met                 not met, sdram at 95.66 MHz (table loader)  met
+Input ports   rx_a and rx_b met   rx_a and rx_b met   rx_a and rx_b met                           rx_a and rx_b met
+Output link   tx met              tx met              tx met                                      tx met
+Quad-SPI      met                 met                 met                                         met
+============  ==================  ==================  ==========================================  ==================
 
 On route C the failing sdram inputs are the table loader's item_taken and
 head_taken (10.45 and 10.11 ns), not the pad registers. The quad-SPI
 margins are smallest on route C, where r_en leaves 3.78 ns to the first
-read nibble, and on route A, where r_q,max leaves 0.95 ns of capture
+read nibble, and on route D, where r_q,max leaves 0.84 ns of capture
 setup.

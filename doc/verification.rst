@@ -615,10 +615,11 @@ top glue       282      282        100.0    0
 all            4913     5030       97.7     36
 =============  =======  =========  =======  ========
 
-On the RTL of df3d7ac, with the exclusion list of a3986b5, ``make
-coverage`` gave 97.9 % of all lines (5,392 of 5,507, 33 excluded), with
-every unit at 95.1 % or more and the scheduler lowest. All 27 runs passed
-(302 checks). Its 115 uncovered lines were not sorted into the table of
+On 7cc9409 ``make coverage`` gave 97.9 % of all lines (5,390 of 5,505,
+33 excluded), with every unit at 95.1 % or more and the scheduler lowest,
+and all 27 runs passed (302 checks). df3d7ac had given 5,392 of 5,507
+lines, and the two lines fewer are in the record check, the only file
+changed. Its 115 uncovered lines were not sorted into the table of
 section 6.4, which lists those of 6b733e4. Among them are the framer's
 lines that pass over a numbering jump in a rewrite, which the framer bench
 covers.

@@ -75,7 +75,7 @@ sources it ran on. Targets are the customer's and are not eased.
 The design now targets grade 7, and release 2.0 is not made. The
 grade-7 pipelining of every unit, the loader fault fix, the cache line
 fix, the loader's credit in words and the SDRAM pin clock at 255 degrees
-are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there. Its engines seed 2 is the first grade-7 route that meets every clock, with 0.02 ns of slack on fit and rx_b, but the committed rows plan still misses rx_b on seeds 2, 3 and 4 (runs/pnr-grade7-round3). The fourth round (110fa1f) shortens the receiver's record check and block builder and retires a seed's constant slot after its parameter calculator's last read. Its rows seed 4 meets every clock, the first route of the committed plan to do so, and rows seed 3 misses rx_a and rx_b by 0.002 and 0.148 ns on a path that the builder's new row select added, which d527f24 removes. On d527f24 the committed seed 1 misses acc only, at 73.76 MHz, in an accumulator engine's extraction (runs/pnr-grade7-round4). The 6-seed groups on new sectors keep 6 M seeds/s again. The upstream busy reaction is specified at 0.5 us, and the window W of the busy bound, now measured end to end, gives a group bound of 23.3 us with the loader's share, but beam-spot set reads during a load would miss 25 us at BUSY_GROUPS = 4 (known issues 18 and 19). Five faults of the RTL of c0fad8d, in the receiver's record check, the transmit reset, the framer's rewrite after a flush and the refused-swap Gray count, are mended in df3d7ac, each with a case that fails on c0fad8d (design review, section 10), and the ninth round lays that RTL out (runs/pnr-grade7-round9).
+are on main, with the grade-7 figures in the first table. The second grade-7 round has no seed that meets every clock: each finished seed misses one or two clocks (runs/pnr-grade7-round2). The third round (b185e35) shortens the paths that failed there. Its engines seed 2 is the first grade-7 route that meets every clock, with 0.02 ns of slack on fit and rx_b, but the committed rows plan still misses rx_b on seeds 2, 3 and 4 (runs/pnr-grade7-round3). The fourth round (110fa1f) shortens the receiver's record check and block builder and retires a seed's constant slot after its parameter calculator's last read. Its rows seed 4 meets every clock, the first route of the committed plan to do so, and rows seed 3 misses rx_a and rx_b by 0.002 and 0.148 ns on a path that the builder's new row select added, which d527f24 removes. On d527f24 the committed seed 1 misses acc only, at 73.76 MHz, in an accumulator engine's extraction (runs/pnr-grade7-round4). The 6-seed groups on new sectors keep 6 M seeds/s again. The upstream busy reaction is specified at 0.5 us, and the window W of the busy bound, now measured end to end, gives a group bound of 23.3 us with the loader's share, but beam-spot set reads during a load would miss 25 us at BUSY_GROUPS = 4 (known issues 18 and 19). Five faults of the RTL of c0fad8d, in the receiver's record check, the transmit reset, the framer's rewrite after a flush and the refused-swap Gray count, are mended in df3d7ac, each with a case that fails on c0fad8d (design review, section 10), and the ninth round lays that RTL out (runs/pnr-grade7-round9). An event without seeds after a gap in a port's numbering was still taken as a frame error, and one taken before its port resumed was reported incomplete. Both are mended in 7cc9409, with cases that fail on 0ca3bd2 (design review, section 11). The tenth round lays that RTL out, and its committed rows seed 1 meets every clock, setup and hold, passes the crossing check and packs its bitstream, the first grade-7 commit whose committed seed does so. No second rows seed was routed, and the spread seeds that finished each miss one or two clocks (runs/pnr-grade7-round10).
 
 Release 1.0 on grade 8 (961d80e) stays as it was. `make pnr` on a clean
 clone of 961d80e met all eight clocks, setup and hold, on the committed
@@ -91,6 +91,7 @@ the following table, each with its run and commit.
 
 | Item | Target | Result | Met | Run, commit |
 |---|---|---|---|---|
+| Whole design on grade 7, tenth round | as below | rows seed 1, the committed plan and seed (placed at 830,292 of wirelength), meets every clock, setup and hold: acc 86.87, fit 102.74, sdram 111.74, rx_a 154.99, rx_b 144.43, tx 151.49, qspi 160.36 MHz; crossing check passed (940 crossing paths, 23 reset nets); bitstream packed. Spread seed 1 misses rx_b only (119.08 MHz), seed 2 sdram only (99.44 MHz), seed 3 fit (99.59) and sdram (89.94 MHz), seed 6 fit only (96.07 MHz), each with hold met and the crossing check passed; spread seeds 8 and 10 were still routing when this was written; spread seeds 4, 5, 7 and 9 stayed in the strict legaliser and were stopped. No second seed of the rows plan was routed | committed seed met, one other not run | runs/pnr-grade7-round10, 7cc9409 |
 | Whole design on grade 7, ninth round | as below | spread plan with the wider cache region: seed 4 (placed at 809,814 of wirelength) misses acc only, 72.87 MHz, on the fit FIFO's flush request into engine 0's output enables; fit 101.69, sdram 101.58, rx_a 162.68, rx_b 125.53, tx 157.28, qspi 144.91 MHz, hold met; the crossing check fails on one held-data path of port A's closed-event handshake, 5.09 ns against 4.17 ns. Seed 7 and rows seeds 1 and 2 had not finished routing when this was written; spread seeds 1, 2, 3, 5 and 6 stayed in the strict legaliser and were stopped | no | runs/pnr-grade7-round9, df3d7ac |
 | Whole design on grade 7, eighth round | as below | spread plan with the wider cache region; seeds 1 to 4 placed at 803,961 to 836,149 of wirelength and were ended unfinished, without timing figures | no result | runs/pnr-grade7-round7 section 2, 5fae976 |
 | Whole design on grade 7, seventh round | as below | spread plan without the cache's region: seeds 1, 2 and 4 miss fit only (97.52, 97.01, 91.35 MHz) in the constant cache, acc 89.09 to 89.86, sdram 104.90 to 111.05, rx_a 125.75 to 142.41, rx_b 131.48 to 135.69 MHz; seed 3 misses fit (99.46) and sdram (93.64 MHz, the loader's handshake across the die); hold met and crossing check passed on all four | no | runs/pnr-grade7-round7, 16c712b |
@@ -101,18 +102,18 @@ the following table, each with its run and commit.
 | Whole design on grade 7, every clock | acc 75, fit 100, sdram 100, tx and rx 120, qspi 50 MHz, on the committed seed and one other | not met. Rows seed 3 misses acc only (70.58 MHz), rows seed 4 rx_b only (109.37 MHz); the fit clock meets on both (105.13, 104.57 MHz). Engines seed 1 misses fit (97.25) and rx_b (115.29). Rows seeds 1 and 2 had not finished routing | no | runs/pnr-grade7-round2, 98b4d7d |
 | The same, first round | as above | no seed met every clock; rows seed 1 missed rx_b only (117.90 MHz), rows seed 2 fit only (94.27 MHz) | no | runs/pnr-grade7-round1, b16ce73 |
 | The grade-8 release netlist on grade 7 | as above | fit 92.95 and 83.71, sdram 92.40 and 95.18, rx_b 115.75 and 110.31 MHz (seeds 1, 2) | no | runs/pnr-grade7-start, 961d80e |
-| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 28 of 28 met as one run. Worst of two seeds: accumulator cluster 112.16, accumulator engine 120.57, sector scheduler 118.79, constant cache 139.18, parameter calculator 150.24, output framer 151.77, table store 150.88, fill unit 154.08, fitter engine 153.96, record FIFO 167.20, quad-SPI port 179.53, block buffer 196.46, register file 200.32, block builder 248.14 MHz. On 669904a 27 of 28 met, the constant cache missing at 132.28 MHz | yes | make ooc, df3d7ac; make ooc, 669904a |
-| Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,392 of 5,507 lines), the 115 uncovered lines listed by `make coverage`; 97.9 % (5,239 of 5,350) on 669904a | yes | make coverage, RTL of df3d7ac with the exclusion list of a3986b5 |
+| Every unit of `make ooc` on grade 7, two seeds each | its clock plus a third | 28 of 28 met as one run. Worst of two seeds: accumulator cluster 112.16, accumulator engine 120.57, sector scheduler 118.79, constant cache 139.18, parameter calculator 150.24, output framer 151.77, table store 150.88, fill unit 154.08, fitter engine 153.96, record FIFO 167.20, quad-SPI port 179.53, block buffer 196.46, register file 200.32, block builder 248.14 MHz. On 669904a 27 of 28 met, the constant cache missing at 132.28 MHz | yes | make ooc, df3d7ac, whose unit sources 7cc9409 keeps unchanged; make ooc, 669904a |
+| Line coverage of the RTL by the top-level testbench, per unit | 90 % | 95.1 to 100 % per unit, 97.9 % in all (5,390 of 5,505 lines), the 115 uncovered lines listed by `make coverage`, 302 checks passed; 97.9 % (5,392 of 5,507) on df3d7ac | yes | make coverage, 7cc9409 |
 | Fit cluster in its harness, grade 7 | 133 MHz | 120.08 and 132.93 MHz (seeds 1, 2) on c6dce9c, 117.54 on seed 1 of 4ab216d; limited by block RAM outputs (4.85 to 5.05 ns clock to output) into fabric registers | no | runs/ooc-grade7-fit section 7 |
-| Receiver on its pins, grade 7 | port clock 160 MHz | 165.70 and 165.43 MHz (seeds 1, 2), limited by the staging buffer's free count; 161.19 and 159.41 on f2ef87d | yes | runs/pnr-grade7-round9 section 2, df3d7ac |
-| Transmitter on its pins, grade 7 | tx word 160, fit 133 MHz | tx word 165.10, 158.50 and 158.30 MHz (seeds 1 to 3), fit 174.55, 178.57 and 168.92 MHz, tx word limited by the record FIFO's fetch enable, six LUT levels from its output register; c0fad8d 162.81, 158.25 and 161.11; 165.04 and 164.50 on 7df3f2e | no | runs/pnr-grade7-round9 section 2, df3d7ac |
+| Receiver on its pins, grade 7 | port clock 160 MHz | 160.51, 166.44 and 166.31 MHz (seeds 1 to 3), seed 1 limited by the harness's status output and seeds 2 and 3 by the buffer write pointers; 165.70 and 165.43 on df3d7ac | yes | runs/pnr-grade7-round10 section 2, 7cc9409 |
+| Transmitter on its pins, grade 7 | tx word 160, fit 133 MHz | tx word 165.10, 158.50 and 158.30 MHz (seeds 1 to 3), fit 174.55, 178.57 and 168.92 MHz, tx word limited by the record FIFO's fetch enable, six LUT levels from its output register; c0fad8d 162.81, 158.25 and 161.11; 165.04 and 164.50 on 7df3f2e | no | runs/pnr-grade7-round9 section 2, df3d7ac, whose transmitter sources 7cc9409 keeps unchanged |
 | Loader share with set reads saturating the SDRAM | 6.16 M words/s or more | 6.256 M words/s, set read interval 1.035 us | yes | runs/sdram-loader-share, cefc665 |
 | A table word dropped at a full loader FIFO before CLEAR_LOAD_ERROR and SWAP | LOAD_ERROR raised, SWAP refused | all 15 runs of drop_clear pass, the planted clear_queued fails; failed on 961d80e | yes | tb/control, 0ac697d and later |
 | STATUS after a fit-domain reset with a swap queued | as the register specification, section 6 | fit_reset_window passes, two forced faults caught | yes | tb/control, d681af6 |
 | Cache two-cycle lookup in the Murphi cycle model | no error, under 5 min a run | five runs pass, 22 planted faults caught; the resets run found a line left fetching, fixed in 3750b39 with its case | yes | make model with MODEL_THREADS=2, b9fe40a |
-| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length. On 669904a the five shorter cases and the whole-bank table load under 12-seed groups give the figures of 110fa1f to the last digit, and 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done, so every case passes on 669904a. On f13f295 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us and 1-seed groups 1.054 M/s, 21.17 us, both pass; its other five cases were not run. On df3d7ac balanced, one port, one outer layer empty, 6-seed groups on new sectors and 1-seed groups give the figures of 669904a to the last digit and pass; its whole-bank load cases, table_load and single_seed_load, were still running when this was written | yes on 110fa1f and 669904a | tb/performance, RTL of 98b4d7d, e68d249, b185e35, 110fa1f, 669904a, f13f295 and df3d7ac (runs/rate-grade7) |
-| Four-state run, netlist smoke and bank cases on the mended RTL | as in release 1.0 | four-state run under Icarus 4 passed, its planted reset fault caught; smoke case on the synthesized netlist 10 passed, record for record; the eighteen bank protocol cases 306 passed in 23 runs. The four-state testbench did not build under Icarus at df3d7ac and was mended in a3986b5 | yes | make top-xcheck and tb/top bank, testbench of a3986b5; make top-netlist, netlist of df3d7ac |
-| CI | about 20 minutes | 900 s (15.0 minutes), 19 checks passed on a clean clone with an empty HOME, while four place and route runs and two full-rate runs shared the machine; 588 s on 1c96382 | yes | .ci/run, cf4b1a0 |
+| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length. On 669904a the five shorter cases and the whole-bank table load under 12-seed groups give the figures of 110fa1f to the last digit, and 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done, so every case passes on 669904a. On f13f295 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us and 1-seed groups 1.054 M/s, 21.17 us, both pass; its other five cases were not run. On df3d7ac balanced, one port, one outer layer empty, 6-seed groups on new sectors and 1-seed groups give the figures of 669904a to the last digit and pass; its whole-bank load cases were not finished. On 7cc9409 balanced (6.030 M/s, busy 0 %, 5.08 us), one port (4.38 us), one outer layer empty (5.02 us) and 6-seed groups on new sectors (6.028 M/s, busy 28.5 %, 7.64 us) give the figures of 669904a to the last digit and pass, as do 1-seed groups (1.054 M/s, busy 90.2 %, 21.17 us), every record equal to the model; its whole-bank load cases, table_load and single_seed_load, were still running when this was written | yes on 110fa1f and 669904a | tb/performance, RTL of 98b4d7d, e68d249, b185e35, 110fa1f, 669904a, f13f295, df3d7ac and 7cc9409 (runs/rate-grade7) |
+| Four-state run, netlist smoke and bank cases on the mended RTL | as in release 1.0 | four-state run under Icarus 4 passed, its planted reset fault caught; smoke case on the synthesized netlist 10 passed, record for record; the eighteen bank protocol cases 306 passed in 23 runs. The same counts on df3d7ac, whose four-state testbench was mended in a3986b5 | yes | make top-xcheck, make top-netlist and tb/top bank, 7cc9409 |
+| CI | about 20 minutes | 1,055 s (17.6 minutes), 19 checks passed on a clean clone with an empty HOME, while seven place and route runs, six full-rate runs and the bank cases shared the machine; 900 s on cf4b1a0 | yes | .ci/run, 9e9d78b |
 | Logic cells | customer's estimate 52,400 LUTs | 57,450 logic cells and 61,880 flip-flops after packing (68 % and 73 %) | over the estimate | runs/pnr-grade7-round2, 98b4d7d |
 
 ### Release 1.0, grade 8
@@ -155,7 +156,16 @@ the following table, each with its run and commit.
 Each open item has its reason. None of the targets has been eased.
 
 1. Grade 7 is not closed. No commit has yet met every clock on the
-   committed seed and one other. The ninth run lays out df3d7ac (the five
+   committed seed and one other. On 7cc9409 the committed rows seed 1
+   meets every clock, setup and hold, and passes the crossing check, but
+   no other rows seed was routed. The spread seeds that finished each miss
+   one or two clocks on paths known from earlier rounds: port B's lane
+   training tap enables (rx_b 119.08 MHz), the loader's write handshake
+   into the SDRAM controller (sdram 99.44 and 89.94 MHz), and the
+   framer's take enable and the result register enables in the fit
+   cluster (fit 99.59 and 96.07 MHz). Four of the ten spread
+   seeds started did not leave the static placer's strict legaliser
+   (runs/pnr-grade7-round10, section 3). The ninth run lays out df3d7ac (the five
    mends of design review, section 10) on the spread plan with the wider
    cache region and on the rows plan. Its spread seed 4 meets fit (101.69)
    and sdram (101.58 MHz), the first spread route to meet both, but
@@ -291,15 +301,17 @@ Each open item has its reason. None of the targets has been eased.
     read 8.0 ns at the grade-7 figures. The quad-SPI host must sample read
     data on the rising edge, because read data now leaves on that edge
     (register specification, section 2.1). On grade 7 the DQ enable path
-    routes 5.41 to 5.88 ns against 7.22 ns, the quad-SPI write path from
-    the IO pads 3.40 to 4.45 ns against 5.4 ns and the quad-SPI IO enable
-    2.60 to 4.94 ns, on seed 4 of 110fa1f and seed 1 of 110fa1f and
-    d527f24 (runs/io-terms-grade7), none of them from RTL that closes
-    every clock on the committed seed. The first read nibble after the
+    routes 5.28 ns against 7.22 ns, the quad-SPI write path from the IO
+    pads 4.56 ns against 5.4 ns and the quad-SPI IO enable 3.18 ns on the
+    committed seed 1 of 7cc9409, which closes every clock
+    (runs/pnr-grade7-round10, section 4), and 5.41 to 5.88, 3.40 to 4.45
+    and 2.60 to 4.94 ns on seed 4 of 110fa1f and seed 1 of 110fa1f and
+    d527f24 (runs/io-terms-grade7). The first read nibble after the
     dummy cycles leaves with the IO enable, whose fabric path is not
     constrained, so it reaches the host 11.88 to 14.22 ns after the edge
-    on those routes, and the host's setup for it is limited to 5.7 ns
-    (register specification, section 2.1) until a closing route is read.
+    on those routes (12.46 ns on 7cc9409), and the host's setup for it is
+    limited to 5.7 ns (register specification, section 2.1), the figure
+    of the slowest route read.
     To keep the write path short, every
     CONTROL word that is taken enters the loader FIFO, also one without SWAP or
     CLEAR_LOAD_ERROR, and such a word dropped at a full or flushing FIFO
@@ -429,13 +441,17 @@ Each open item has its reason. None of the targets has been eased.
     FIFO's block RAM output still passes a LUT before its register in
     rtl/common/dual_clock_fifo.v. These loader, cache and receiver changes (207a3dc,
     6ce5c9c, f2ef87d) have had no review by anyone outside them.
-21. Weaknesses of the mends of df3d7ac (design review, section 10). An
-    event without seeds sent as its end-of-event record alone is tested
-    in the link bench only while the port accepts and directly after an
-    end, not after a relock, not with a group count other than 0 and not
-    twice in a row. The model's vector writer sends nothing on a port for
-    an event without seeds there, rather than that record, so no
-    top-level or full-rate case sends one. The sent-record state counts a
+21. Weaknesses of the mends of df3d7ac and 7cc9409 (design review,
+    sections 10 and 11). An event without seeds sent as its end-of-event
+    record alone is tested in the link bench directly after an end, after
+    a gap of 8 events, after a jump, after a relock and after the framer's
+    decided event, and with a group count or a repeated event number as a
+    frame error, but never twice in a row, and in the framer bench after
+    a gap and a jump. The model's vector writer sends nothing on a port
+    for an event without seeds there, rather than that record, so no
+    top-level or full-rate case sends one. Before its port resumes, such
+    a record closes its event as complete while the port still waits for
+    a group header, and only the link bench covers that. The sent-record state counts a
     record as sent one cycle after its CRC word leaves the record FIFO,
     so a loss of transmit lock within a cycle or two of that can count a
     record as sent that never reached the wire, and a status record lost

@@ -145,3 +145,18 @@ one_port: 6.030, 0 %, 4.375 us. empty_layer: 6.030, 0 %, 5.016 us.
 new_sector: 6.028 M seeds/s, busy 28.5 %, 7.642 us. single_seed: 1.054 M
 seeds/s, busy 90.2 %, 21.167 us. Every seed had its record and every
 record equalled the model's in all five, and all five passed.
+Its two whole-bank load cases were ended unfinished.
+
+On the RTL of 7cc9409 (the lone end-of-event mend of
+runs/pnr-grade7-round10) `JOBS=6 tb/performance/run.sh table_load
+single_seed_load balanced one_port empty_layer new_sector single_seed`
+ran beside the tenth round's place and route runs. The five shorter cases
+gave the figures of 669904a to the last digit. balanced: 6.030 M
+seeds/s, busy 0 %, latency maximum 5.084 us (2,396 s of wall time).
+one_port: 6.030, 0 %, 4.375 us. empty_layer: 6.030, 0 %, 5.016 us.
+new_sector: 6.028 M seeds/s, busy 28.5 %, 7.642 us. single_seed: 1.054 M
+seeds/s, busy 90.2 %, 21.167 us. Every seed had its record and every
+record equalled the model's in all five, and all five passed. The
+vectors of these cases hold no event without seeds, so they exercise the
+mended record check only in its unchanged paths. table_load and
+single_seed_load were still running when this was written.
