@@ -111,7 +111,7 @@ the following table, each with its run and commit.
 | A table word dropped at a full loader FIFO before CLEAR_LOAD_ERROR and SWAP | LOAD_ERROR raised, SWAP refused | all 15 runs of drop_clear pass, the planted clear_queued fails; failed on 961d80e | yes | tb/control, 0ac697d and later |
 | STATUS after a fit-domain reset with a swap queued | as the register specification, section 6 | fit_reset_window passes, two forced faults caught | yes | tb/control, d681af6 |
 | Cache two-cycle lookup in the Murphi cycle model | no error, under 5 min a run | five runs pass, 22 planted faults caught; the resets run found a line left fetching, fixed in 3750b39 with its case | yes | make model with MODEL_THREADS=2, b9fe40a |
-| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length. On 669904a the five shorter cases and the whole-bank table load under 12-seed groups give the figures of 110fa1f to the last digit, and 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done, so every case passes on 669904a. On f13f295 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us and 1-seed groups 1.054 M/s, 21.17 us, both pass; its other five cases were not run. On df3d7ac balanced, one port, one outer layer empty, 6-seed groups on new sectors and 1-seed groups give the figures of 669904a to the last digit and pass; its whole-bank load cases were not finished. On 7cc9409 balanced (6.030 M/s, busy 0 %, 5.08 us), one port (4.38 us), one outer layer empty (5.02 us) and 6-seed groups on new sectors (6.028 M/s, busy 28.5 %, 7.64 us) give the figures of 669904a to the last digit and pass, as do 1-seed groups (1.054 M/s, busy 90.2 %, 21.17 us), every record equal to the model; its whole-bank load cases, table_load and single_seed_load, were still running when this was written | yes on 110fa1f and 669904a | tb/performance, RTL of 98b4d7d, e68d249, b185e35, 110fa1f, 669904a, f13f295, df3d7ac and 7cc9409 (runs/rate-grade7) |
+| Full-rate runs on the grade-7 RTL | as in release 1.0 | balanced 6.03 M/s, latency max 5.08 us; one port 6.03 M/s, 4.38 us; one outer layer empty 6.03 M/s, 5.01 us (98b4d7d). 6-seed groups on new sectors 6.021 M/s, busy 53.0 %, 13.10 us; 1-seed groups 1.054 M/s with busy 90.2 %, 21.16 us; 1-seed groups during a whole-bank load 0.975 M/s, 23.27 us, 368,640 table words written, none lost, swap done (e68d249). On b185e35 balanced 6.030 M/s, busy 0 %, 5.12 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 1-seed groups 1.054 M/s, 21.18 us; but 6-seed groups on new sectors FAIL at 5.964 M/s (busy 54.1 %, 13.35 us), see known issue 13. Every record equal to the model in each. On 110fa1f balanced 6.030 M/s, busy 0 %, 5.08 us; one port 6.030 M/s, 4.38 us; one outer layer empty 6.030 M/s, 5.02 us; 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us, pass (known issue 13); 1-seed groups 1.054 M/s, busy 90.2 %, 21.17 us; whole-bank table load under 12-seed groups 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model. 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done. Every case passes on 110fa1f; d527f24 was not run at full length. On 669904a the five shorter cases and the whole-bank table load under 12-seed groups give the figures of 110fa1f to the last digit, and 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done, so every case passes on 669904a. On f13f295 6-seed groups on new sectors 6.028 M/s, busy 28.5 %, 7.64 us and 1-seed groups 1.054 M/s, 21.17 us, both pass; its other five cases were not run. On df3d7ac balanced, one port, one outer layer empty, 6-seed groups on new sectors and 1-seed groups give the figures of 669904a to the last digit and pass; its whole-bank load cases were not finished. On 7cc9409 balanced (6.030 M/s, busy 0 %, 5.08 us), one port (4.38 us), one outer layer empty (5.02 us) and 6-seed groups on new sectors (6.028 M/s, busy 28.5 %, 7.64 us) give the figures of 669904a to the last digit and pass, as do 1-seed groups (1.054 M/s, busy 90.2 %, 21.17 us), every record equal to the model. The whole-bank table load under 12-seed groups gives 6.030 M/s, busy 0 %, 5.17 us, load 59.84 ms, swap done, every record equal to its bank's model, the figures of 669904a; 1-seed groups during a whole-bank load 0.975 M/s, busy 91.2 %, 23.25 us, swap done, so every case passes on 7cc9409 | yes on 110fa1f, 669904a and 7cc9409 | tb/performance, RTL of 98b4d7d, e68d249, b185e35, 110fa1f, 669904a, f13f295, df3d7ac and 7cc9409 (runs/rate-grade7) |
 | Four-state run, netlist smoke and bank cases on the mended RTL | as in release 1.0 | four-state run under Icarus 4 passed, its planted reset fault caught; smoke case on the synthesized netlist 10 passed, record for record; the eighteen bank protocol cases 306 passed in 23 runs. The same counts on df3d7ac, whose four-state testbench was mended in a3986b5 | yes | make top-xcheck, make top-netlist and tb/top bank, 7cc9409 |
 | CI | about 20 minutes | 1,055 s (17.6 minutes), 19 checks passed on a clean clone with an empty HOME, while seven place and route runs, six full-rate runs and the bank cases shared the machine; 900 s on cf4b1a0 | yes | .ci/run, 9e9d78b |
 | Logic cells | customer's estimate 52,400 LUTs | 57,450 logic cells and 61,880 flip-flops after packing (68 % and 73 %) | over the estimate | runs/pnr-grade7-round2, 98b4d7d |

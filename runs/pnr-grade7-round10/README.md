@@ -97,7 +97,7 @@ port A's closed-event handshake failed on spread seed 4 of df3d7ac at
 to the bound.
 
 Spread seeds 8 and 10, started later, were still routing when this was
-written (41,286 and 32,699 arcs left at 03:39).
+written (34,689 and 10,826 arcs left at 04:54).
 
 ## 4. I/O terms
 

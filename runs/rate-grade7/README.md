@@ -158,5 +158,16 @@ new_sector: 6.028 M seeds/s, busy 28.5 %, 7.642 us. single_seed: 1.054 M
 seeds/s, busy 90.2 %, 21.167 us. Every seed had its record and every
 record equalled the model's in all five, and all five passed. The
 vectors of these cases hold no event without seeds, so they exercise the
-mended record check only in its unchanged paths. table_load and
-single_seed_load were still running when this was written.
+mended record check only in its unchanged paths.
+
+table_load on 7cc9409 (source digest `120910f92b8ddc49`, 15,206 s of
+wall time): 368,000 seeds at 6.030 M seeds/s while the whole bank was
+loaded in 59.843 ms, busy 0 %, latency maximum 5.165 us, the swap done
+71.2 us after its request at event 5016, no table word wrong, every
+record equal to its bank's model, all nine checks passed, the figures of
+669904a. single_seed_load on 7cc9409 (16,777 s): 64,000 1-seed groups
+that all miss the cache during the whole-bank load, 0.975 M seeds/s with
+busy 91.2 %, latency maximum 23.248 us, 99.9th percentile 23.168 us, no
+table word wrong, the swap done 123.3 us after its request without a
+load error, all nine checks passed. All seven cases have therefore
+passed on 7cc9409.
